@@ -1,0 +1,226 @@
+=========================
+Randers-L1I design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases through it, and each fault
+below was shown by such a case. Rows DR come from the first review and SR from a second reading of the
+plan, and rows D are later changes to the architecture, each with the case that motivated it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - DR1
+     - Line X ends with ``48 8B`` at bytes 62 and 63, and its ModRM ``45`` is byte 0 of X+1. Slice 7
+       cannot see it, no carry is recorded, and X+1 is resolved from offset 0 with mark-valid set,
+       although the true carry is 2.
+     - high
+     - Slice 7 gets bytes 0 to 7 of a paired successor. Without one, the line ends with a continuation
+       carry that the successor finishes in one more pass.
+     - Bench cases with the deciding bytes of the last instruction in the next line, back to back, with
+       a gap, and with the successor filled later.
+     - test planned
+   * - DR2
+     - Two stores to chunks 2 and 5 of one slot, one line slot apart. The second reads the row before
+       the first is written and drops it. Likewise a store to a line whose fill was just accepted merges
+       into the evicted line and writes that over the fill.
+     - high
+     - A store waits while a line write to its slot is staged or in flight.
+     - Bench cases for both, and the slot-protocol model.
+     - test planned
+   * - DR3
+     - A fill of slot S is accepted in cycles 0 and 1, a fetch of S is accepted in cycle 3 and reads in
+       cycle 5, and the write lands in cycle 11. The fetch returns the evicted line with mark-valid set.
+     - high
+     - The arbiter holds a request for a slot with a line write pending until it has landed.
+     - Bench fetches of S in every cycle from the first beat to two cycles after the write, and the
+       same after a store.
+     - test planned
+   * - DR4
+     - A store re-predecodes line X with offset 0 after X's table entry was replaced, over marks that
+       were right. X+1 filled before X keeps the marks it got from offset 0.
+     - medium
+     - A store takes its carry from the first start of the old marks. A line resolved after a miss leaves
+       an entry with its slot, and a changed carry queues a re-predecode of that slot.
+     - Bench cases for both, and the slot-protocol model.
+     - test planned
+   * - DR5
+     - A store changes the carry into A+1 from 3 to 5 and the table keeps both. A later fill of A+1 hits
+       twice and the AND-OR select gives 7. A change to 0 leaves the stale 3 alone.
+     - high
+     - One entry per address, updated in place.
+     - An RTL assertion that a search never hits twice, and bench cases for each update.
+     - test planned
+   * - DR6
+     - A 15-byte NOP starting at byte 15 needs its ModRM at byte 24, past slice 1's window. Prefix runs
+       of 9 to 14 bytes need more than two passes. A second pass that forgets the counted prefixes makes
+       ``66 2E 2E 2E 2E B8 34 12`` 10 bytes long instead of 8 in 32-bit code.
+     - high
+     - An unfinished position returns its next byte and decoder state, and further passes finish it in
+       the slice that holds that byte.
+     - Reference model and bench with every legal length at every position and across the line end,
+       prefix runs of 0 to 14 bytes, and ``PREFIX_BYTES`` from 2 to 4.
+     - test planned
+   * - DR7
+     - Software clears parity check enable, then only ``core_rst_n`` is pulsed. The core copy returns to
+       1 while the register reads 0, and nothing sends it again.
+     - medium
+     - Control bits cross as levels through one synchronizer each, and counters as a snapshot under a
+       handshake.
+     - Bench read-back and behaviour after each reset alone.
+     - test planned
+   * - DR8
+     - The far slice clock pin is about 700 µm from the corner. With RVT repeaters the trunk takes 330 to
+       350 ps, the branch points about 40 ps and the slice tree 180 to 240 ps, 550 to 660 ps against the
+       595 ps cap.
+     - high
+     - LVT or SLVT clock buffers at both levels, an own trunk on M6 and M7, and a split of 380 ps to the
+       slice pin and 190 ps inside the slice.
+     - Insertion from the corner pin to every register on the flat routed design at SS, and each level
+       against its share.
+     - run planned
+   * - DR9
+     - A trunk built from a list of tap nets leaves gated branches unbalanced, which uses most of the
+       100 ps skew before the slice's own skew and the error of its abstract latency are added.
+     - medium
+     - Skew split as 30 ps in the slice and 60 ps at the top, gated branches balanced with free ones,
+       skew measured flat.
+     - Flat skew measurement on the routed design.
+     - run planned
+   * - DR10
+     - The slice outline used the Liberty area of the SRAMs (2,107 µm²) instead of their LEF footprints
+       (2,155 µm²) and left out taps, hold buffers and the clock tree, for about 56% on the final layout
+       against 53%.
+     - medium
+     - Core of 139.32 µm × 69.66 µm sized for 50% before those additions, and a top of 607 µm × 240 µm,
+       to be corrected after the first synthesis.
+     - Utilization on the final slice layout.
+     - run planned
+   * - DR11
+     - The read command runs 530 to 620 µm from the request register to the SRAM address pins of slice 0
+       or 7. On M4 with BUFx4 the stage needs about 1,267 ps against 1,250 ps at SS.
+     - medium
+     - Read command and read buses on M6 and M7 with strong repeaters and a wide rule (about 1,040 ps),
+       SRAMs in the east half of the slice, read pins at the east end of its port edge.
+     - Placed timing of the read command and gather paths at SS.
+     - run planned
+   * - DR12
+     - A budget of 750 ps for the top and 500 ps for the slice leaves nothing for 40 ps uncertainty, up
+       to 100 ps skew between the levels and clock OCV, so a path that uses both shares fails flat timing
+       by about 130 ps.
+     - low
+     - 55% for the top, 30% for the slice and 15% kept, with the read command as a named exception.
+     - Flat timing of every boundary path.
+     - run planned
+   * - SR1
+     - A line ends with opcode ``81`` at byte 63 and the next begins ``C0 01 00 00 00``. A continuation
+       that carries only sizes, REX and map either decodes ``C0`` as an opcode (next start 3, not 5) or
+       points at byte 63, which slice 7 cannot finish. The late prefix fails the same way when its first
+       byte is byte 63.
+     - high
+     - Adopted as D3 for stops after the opcode, ModRM and SIB. The late prefix is open until its ECO.
+       Phase codes 5 to 7 of the state are unused, so the ECO can encode a pending second byte without
+       changing the slice pins.
+     - Bench cases with a stop after each deciding byte at byte 63, including this one.
+     - test planned, late prefix open
+   * - SR2
+     - Slot 5 holds line X. Beat 0 of line Y for slot 5 and a store for X in slot 5 are accepted together.
+       The store waits for Y's write, then merges X's bytes into Y with mark-valid set.
+     - high
+     - Adopted as D6.
+     - Bench cases with the fill before, in the same cycle as, and while the store waits, each with a
+       different and with an equal line address.
+     - test planned
+   * - SR3
+     - Line A ends with ``8B`` at byte 63 and B begins with ModRM ``C0``, so B's first start is 1. A store
+       changes B's byte 0 to ``80``, which moves the start to 5, but the re-predecode takes 1 from the
+       old marks and writes it with mark-valid set.
+     - high
+     - Adopted as D7.
+     - This case, and a store at or after the first start that keeps valid marks.
+     - test planned
+   * - SR4
+     - Line A is filled alone and an instruction starts at its byte 63 with ``0F``. B brings ``84``, which
+       makes it a branch, but A's row was written valid without the branch flag and is never written
+       again.
+     - medium
+     - Adopted as D8. The specification also clears the slice that holds the origin when that is slice 6.
+     - This case, and a prefix run that starts in slice 6 and crosses the line end.
+     - test planned
+   * - SR5
+     - A and B are filled back to back with carry 0, so B has no entry, and a store to A makes the carry
+       2 without a slot to re-predecode. Or B's entry (carry 3) names slot 11, a refill of slot 11 deletes
+       it, and B filled later into slot 12 is resolved from 0.
+     - high
+     - Adopted as D4.
+     - Both cases.
+     - test planned
+   * - SR6
+     - After an odd number of flushes the flush toggle is 1 in both domains. A fabric reset alone returns
+       it to 0, the core sees a change and flushes the table, and a later line B misses the carry 3 that
+       A had left.
+     - high
+     - Adopted as D5.
+     - A fabric reset alone after one and after two flushes, with B checked for offset 3.
+     - test planned
+   * - D1
+     - A pass of two cycles would put the length decode and both slice boundary crossings between two
+       top registers, which the boundary budget of DR12 does not allow.
+     - low
+     - Each extra pass costs five cycles through registered slice pins. Single-pass throughput is
+       unchanged.
+     - Sustained-workload run at one line every two cycles, and latency of multi-pass lines in the bench.
+     - test planned
+   * - D2
+     - The NOP of DR6 starting at byte 15 (slice 1) is finished by a second pass in slice 2, which finds
+       its class, but the class belongs in slice 1's mark row.
+     - medium
+     - Class and branch return to the slices with the start bits.
+     - DR6 cases, checking class and branch at the origin.
+     - test planned
+   * - D3
+     - Case SR1. Also, in ``66 2E 2E 2E ...`` origins 0 and 2 reach byte 4 with different states and
+       cannot share one request.
+     - high
+     - The state carries the opcode's ModRM and immediate kind, so a stop is allowed after any byte.
+       The lower origin goes first, and passes end after eight.
+     - SR1 cases, and a collision case for each ``PREFIX_BYTES``.
+     - test planned
+   * - D4
+     - Case SR5.
+     - high
+     - Entries with offset 0 are kept with their slots, and a refill clears only an entry's slot field.
+     - As SR5.
+     - test planned
+   * - D5
+     - Case SR6.
+     - high
+     - The flush crosses as a level request with an acknowledge and happens on the rising edge of the
+       synchronized request.
+     - As SR6.
+     - test planned
+   * - D6
+     - Case SR2.
+     - high
+     - A store that waits for a fill to its slot with a different line address is discarded.
+     - As SR2.
+     - test planned
+   * - D7
+     - Case SR3.
+     - high
+     - A store that touches bytes before the old first start writes mark-valid clear in every slice.
+     - As SR3.
+     - test planned
+   * - D8
+     - Case SR4.
+     - medium
+     - The slice row that holds an unfinished last instruction is written with mark-valid clear and is
+       not completed later.
+     - As SR4.
+     - test planned

@@ -1,0 +1,1145 @@
+===================================
+Randers-L1I interface specification
+===================================
+
+Randers-L1I stores the instruction bytes of 512 cache lines of 64 bytes and four predecode marks for
+every byte. The L2 writes whole lines through the fill port, the load-store unit patches bytes of a
+resident line through the store invalidation port, and the fetch unit reads 32 bytes and their marks
+through the fetch port. The tag side owns the mapping of line addresses to slots, so every request names
+its slot. Software reaches control, status and event counters through an AHB-Lite slave. This document
+gives everything that can be seen at the ports of ``l1i_top`` and ``l1i_slice`` and in the registers.
+Sizes, pipelines and the floorplan are in the Randers-L1I design plan.
+
+Conventions
+===========
+
+A transfer on a valid/ready port takes place at a rising edge of ``core_clk`` at which both valid and
+ready are high. We number cycles from the cycle in which a transfer is presented, so a request accepted
+in cycle 0 is registered at edge 1. Byte *i* of a bus is at bits ``[8i+7:8i]``. Hexadecimal values are
+written without a prefix in instruction examples (``0F 84``) and with ``0x`` elsewhere. Every output
+of both levels is driven from a register.
+
+Line storage
+============
+
+A slot ``slot[8:0]`` selects bank ``slot[0]`` and row ``slot[8:1]``. Slice *k* holds bytes 8k to 8k+7
+of every line in one data row (64 bits, byte *i* of the slice at ``[8i+7:8i]``) and one mark row of
+34 bits:
+
+.. list-table:: Mark row
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - content
+   * - ``4i``
+     - start: an instruction begins at byte *i* of the slice
+   * - ``4i+2:4i+1``
+     - class of the instruction that begins at byte *i* (section Class and branch)
+   * - ``4i+3``
+     - branch flag of that instruction
+   * - 32
+     - mark-valid
+   * - 33
+     - parity, set so that the XOR of all 34 bits is 0
+
+Class and branch are written at every byte as decoded there and mean something only where start is
+set. Mark-valid says that the marks were computed from the bytes now in the data row with a carry that
+the unit trusted. A mark-valid clear writes the whole mark row as zero and leaves the data row alone.
+A line write writes the data and mark rows of one bank in all eight slices at the same edge, so a read
+never sees new data with old marks. A line write is done in all eight slices or in none.
+
+Fill port
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``fill_valid``
+     - in
+     - 1
+     - a beat is presented
+   * - ``fill_ready``
+     - out
+     - 1
+     - registered
+   * - ``fill_beat``
+     - in
+     - 1
+     - 0 for bytes 0 to 31, 1 for bytes 32 to 63
+   * - ``fill_data``
+     - in
+     - 256
+     - byte *i* of the beat at ``[8i+7:8i]``
+   * - ``fill_slot``
+     - in
+     - 9
+     - slot written
+   * - ``fill_line_addr``
+     - in
+     - 46
+     - physical address bits 51 to 6 of the line
+   * - ``fill_mode``
+     - in
+     - 2
+     - code mode: 0 for 16-bit, 1 for 32-bit, 2 for 64-bit, 3 decoded as 64-bit
+
+A line is sent as beat 0 and then beat 1, with the same slot, address and mode, and no beat of another
+line between them. The beats may come back to back or with gaps. The unit accepts one line every two
+cycles for as long as the lines need one decode pass and no store or re-predecode takes a line slot.
+Lines are predecoded and written in the order in which they were accepted.
+
+When the beat accepted right after beat 1 of line L (at the next edge) is beat 0 of line L+1 in the same
+mode, that beat's bytes 0 to 7 complete the window of slice 7 of L. We call L+1 the paired successor.
+Otherwise slice 7 of L decodes without next bytes.
+
+``fill_ready`` is low in these cases:
+
+* while the core domain is in reset and in the first cycle after it (section Resets),
+* while every in-flight entry is taken (eight lines, counting stores and re-predecodes),
+* while the re-predecode queue is full,
+* in the cycles in which a store or a queued re-predecode takes the line slot of the pipeline.
+
+``fill_ready`` can fall between beat 0 and beat 1 of a line.
+
+Length decoding
+===============
+
+Every byte position of a line is decoded as if an instruction started there. The unit implements the
+subset of the x86 encoding given in this section, and the reference model must follow it exactly,
+including the limits of section Passes.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 18 20
+
+   * - mode
+     - operand size
+     - address size
+     - with ``66``
+     - with ``67``
+     - with REX.W
+   * - 0 (16-bit)
+     - 16
+     - 16
+     - operand 32
+     - address 32
+     - not a prefix
+   * - 1 (32-bit)
+     - 32
+     - 32
+     - operand 16
+     - address 16
+     - not a prefix
+   * - 2, 3 (64-bit)
+     - 32
+     - 64
+     - operand 16 unless REX.W
+     - address 32
+     - operand 64
+
+Several ``66`` or ``67`` bytes have the effect of one.
+
+Prefixes and opcode maps
+------------------------
+
+The prefix bytes are ``26 2E 36 3E 64 65 66 67 F0 F2 F3`` in every mode, and ``40`` to ``4F`` (REX) in
+64-bit mode. In 16-bit and 32-bit mode ``40`` to ``4F`` are one-byte opcodes. A REX counts only when it
+is the last prefix before the opcode, so a legacy prefix after a REX cancels its W. When several REX
+bytes come in a row, the last one counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - map
+     - opcode bytes
+     - class
+   * - 0
+     - one byte
+     - 0
+   * - 1
+     - ``0F`` xx
+     - 1
+   * - 2
+     - ``0F 38`` xx
+     - 2
+   * - 3
+     - ``0F 3A`` xx
+     - 2
+
+VEX, EVEX and the two-byte late prefix are not recognized in this revision. ``C4``, ``C5``, ``62`` and
+``D5`` decode as their map 0 forms in every mode.
+
+ModRM
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - map
+     - opcodes followed by a ModRM byte
+   * - 0
+     - ``00-03 08-0B 10-13 18-1B 20-23 28-2B 30-33 38-3B 62 63 69 6B 80-8F C0 C1 C4-C7 D0-D3 D8-DF
+       F6 F7 FE FF``
+   * - 1
+     - every opcode except ``04-0B 0C 0E 30-37 39 3B 3C-3F 77 80-8F A0-A2 A8-AA C8-CF``
+       (``38`` and ``3A`` are the escapes to maps 2 and 3)
+   * - 2, 3
+     - every opcode
+
+.. list-table:: SIB and displacement
+   :header-rows: 1
+   :widths: 18 12 22 48
+
+   * - address size
+     - mod
+     - rm
+     - SIB and displacement bytes
+   * - 16
+     - 00
+     - 110
+     - no SIB, 2
+   * - 16
+     - 00
+     - other
+     - no SIB, 0
+   * - 16
+     - 01
+     - any
+     - no SIB, 1
+   * - 16
+     - 10
+     - any
+     - no SIB, 2
+   * - any
+     - 11
+     - any
+     - no SIB, 0
+   * - 32, 64
+     - 00
+     - 100
+     - SIB, then 4 if SIB.base is 101, else 0
+   * - 32, 64
+     - 00
+     - 101
+     - no SIB, 4
+   * - 32, 64
+     - 00
+     - other
+     - no SIB, 0
+   * - 32, 64
+     - 01
+     - 100 or other
+     - SIB when rm is 100, then 1
+   * - 32, 64
+     - 10
+     - 100 or other
+     - SIB when rm is 100, then 4
+
+Immediates
+----------
+
+The code is the value of the ``imm`` field of the decoder state (section Passes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 22 38 18
+
+   * - kind
+     - code
+     - bytes
+     - map 0 opcodes
+     - map 1 opcodes
+   * - none
+     - 0
+     - 0
+     - all others
+     - all others, map 2
+   * - imm8
+     - 1
+     - 1
+     - ``04 0C 14 1C 24 2C 34 3C 6A 6B 70-7F 80 82 83 A8 B0-B7 C0 C1 C6 CD D4 D5 E0-E7 EB``
+     - ``70-73 A4 AC BA C2 C4 C5 C6``, every map 3 opcode
+   * - imm16
+     - 2
+     - 2
+     - ``C2 CA``
+     -
+   * - immz
+     - 3
+     - 2 at operand size 16, else 4
+     - ``05 0D 15 1D 25 2D 35 3D 68 69 81 A9 C7``
+     -
+   * - immv
+     - 4
+     - 8 with REX.W in 64-bit mode, else as immz
+     - ``B8-BF``
+     -
+   * - imm16+imm8
+     - 5
+     - 3
+     - ``C8``
+     -
+   * - moffs
+     - 6
+     - address size in bytes (2, 4 or 8)
+     - ``A0-A3``
+     -
+   * - far
+     - 7
+     - immz + 2
+     - ``9A EA``
+     -
+   * - rel
+     - 8
+     - 4 in 64-bit mode whatever the prefixes, else as immz
+     - ``E8 E9``
+     - ``80-8F``
+   * - group 3 imm8
+     - 9
+     - 1 when ModRM.reg is 0 or 1, else 0
+     - ``F6``
+     -
+   * - group 3 immz
+     - 10
+     - immz when ModRM.reg is 0 or 1, else 0
+     - ``F7``
+     -
+
+Class and branch
+----------------
+
+The length is the sum of the prefixes, opcode bytes, ModRM, SIB, displacement and immediate. The class is
+that of the opcode map (table above). An instruction is invalid when its length would exceed 15, when
+15 bytes are consumed before the prefixes and opcode are complete, or when it is still unfinished after
+the last pass (section Passes). An invalid instruction has length 15, class 3 and branch 0.
+
+.. list-table:: Branch flag
+   :header-rows: 1
+   :widths: 15 85
+
+   * - map
+     - opcodes with the branch flag set
+   * - 0
+     - ``70-7F 9A C2 C3 CA CB CC CD CE CF E0-E3 E8 E9 EA EB``, and ``FF`` when ModRM.reg is 2 to 5
+   * - 1
+     - ``05 07 34 35 80-8F``
+   * - 2, 3
+     - none
+
+.. list-table:: Examples
+   :header-rows: 1
+   :widths: 42 8 8 7 7 28
+
+   * - bytes
+     - mode
+     - length
+     - class
+     - branch
+     - note
+   * - ``48 8B 45 08``
+     - 64
+     - 4
+     - 0
+     - 0
+     - REX.W, ModRM mod 01, disp8
+   * - ``0F 84 10 00 00 00``
+     - 32
+     - 6
+     - 1
+     - 1
+     - rel at operand size 32
+   * - ``66 0F 84 10 00``
+     - 32
+     - 5
+     - 1
+     - 1
+     - rel at operand size 16
+   * - ``FF 15 00 10 00 00``
+     - 64
+     - 6
+     - 0
+     - 1
+     - mod 00 rm 101, reg 2
+   * - ``F7 C0 01 00 00 00``
+     - 32
+     - 6
+     - 0
+     - 0
+     - group 3 with reg 0 takes immz
+   * - ``F7 D8``
+     - 32
+     - 2
+     - 0
+     - 0
+     - group 3 with reg 3 takes none
+   * - ``66 2E 2E 2E 2E B8 34 12``
+     - 32
+     - 8
+     - 0
+     - 0
+     - immv at operand size 16
+   * - ``66 66 66 66 66 66 2E 0F 1F 84 00 00 00 00 00``
+     - 32
+     - 15
+     - 1
+     - 0
+     - SIB and disp32
+   * - ``C4 E2 79 18``
+     - 64
+     - 2
+     - 0
+     - 0
+     - decoded as map 0 ``C4`` with ModRM ``E2`` (mod 11)
+
+Passes
+======
+
+Each slice decodes its eight positions from a 16-byte window: its own eight bytes (window bytes 0 to 7)
+and the next eight (window bytes 8 to 15). The next eight are the next slice's bytes, and for slice 7 the
+paired successor's bytes 0 to 7 when there is one. Position *j* sees window bytes *j* to 15, or *j* to 7
+in slice 7 without a paired successor.
+
+Deciding bytes are the prefixes, the opcode bytes, the ModRM and the SIB. Once they are known the
+length is known, so displacement and immediate bytes need not be in the window. One pass of a decoder
+consumes at most ``PREFIX_BYTES`` prefix bytes (a package parameter, 2 to 4, default 4). A position stops
+unfinished when it has consumed ``PREFIX_BYTES`` prefixes in this pass and the next byte is another
+prefix, or when its next deciding byte lies past the last byte of its window. It then returns the window
+index of the next byte to decode, the number of bytes consumed in this pass, and the decoder state at
+that byte. A stop is allowed after any byte.
+
+.. list-table:: Decoder state (``l1i_pkg::dec_state_t``, 19 bits, first field at the top)
+   :header-rows: 1
+   :widths: 16 8 10 66
+
+   * - field
+     - bits
+     - position
+     - meaning
+   * - ``phase``
+     - 3
+     - 18:16
+     - 0 prefix or opcode next, 1 after ``0F``, 2 after ``0F 38`` or ``0F 3A``, 3 ModRM next,
+       4 SIB next. Codes 5 to 7 are not used.
+   * - ``opsize``
+     - 1
+     - 15
+     - ``66`` seen
+   * - ``adsize``
+     - 1
+     - 14
+     - ``67`` seen
+   * - ``rex_w``
+     - 1
+     - 13
+     - REX.W in effect
+   * - ``map``
+     - 2
+     - 12:11
+     - opcode map
+   * - ``imm``
+     - 4
+     - 10:7
+     - immediate kind of the opcode in phases 3 and 4 (codes in section Immediates)
+   * - ``grp5``
+     - 1
+     - 6
+     - opcode ``FF``, so the branch flag depends on ModRM.reg
+   * - ``branch``
+     - 1
+     - 5
+     - branch flag of the opcode in phases 3 and 4
+   * - ``disp``
+     - 3
+     - 4:2
+     - phase 4: displacement bytes from the ModRM (0, 1 or 4)
+   * - ``sib_base_chk``
+     - 1
+     - 1
+     - phase 4: mod was 00, so SIB.base 101 adds 4
+   * - ``imm_grp3_on``
+     - 1
+     - 0
+     - phase 4: the group 3 immediate applies (ModRM.reg 0 or 1)
+
+The mode comes with the line and is not part of the state. The top keeps, for every origin position, the
+bytes consumed so far.
+
+Pass 1 decodes all 64 positions from phase 0 with no prefix seen. After each pass the top collects the
+positions that stopped and sends, for pass *k* > 1, at most one request per byte position (a byte and a
+state to start from):
+
+* Origins whose next byte and state are equal share one request.
+* When two origins need the same byte with different states, the lower origin goes first and the other
+  waits one pass.
+* An origin whose consumed count reaches 15 without finishing finishes as invalid.
+* An origin whose next byte is 64 or more is crossing. It stays unfinished in this line.
+* At most ``MAX_PASSES`` = 8 passes are run. A position still unfinished then finishes as invalid.
+
+For example, with ``PREFIX_BYTES`` = 4 the bytes ``66 2E 2E 2E 2E B8 34 12`` at byte 0 in 32-bit mode
+stop after ``66 2E 2E 2E`` with next byte 4, 4 bytes used and the state ``opsize`` = 1. Pass 2 decodes
+``2E B8`` at byte 4 with that state and returns a remaining length of 4, so the instruction is 8 bytes
+long.
+
+Resolver and carry
+==================
+
+After the last pass every position is finished (a length of 1 to 15, a class and a branch flag) or
+crossing (a state, a next byte 0 to 14 in the next line, and a consumed count). For each entry offset
+*e* from 0 to 15 the resolver walks *e*, *e* + len(*e*), and so on while below 64, and sets those start
+bits. The walk gives the carry out of the line:
+
+* an offset carry, equal to the last start plus its length minus 64 (0 to 14, and 0 when the chain ends
+  exactly at byte 64), or
+* a continuation carry, when the chain reaches a crossing position. It holds the next byte in the next
+  line, the state, and the bytes consumed from the origin.
+
+The carry into the line selects one of the 16 results. It is found by the first rule that applies:
+
+#. A re-predecode from a store takes the first start in bytes 0 to 14 of the old marks when the old
+   mark rows of slices 0 and 1 were both valid, and otherwise goes to rule 3.
+#. A line that is the sequential successor (same mode, address plus one) of the line resolved just
+   before it in the pipeline takes that line's carry out.
+#. Otherwise the carry table is searched by line address. A hit gives its carry, a miss gives offset 0.
+
+A carry in of kind continuation adds a pass after pass 1 whose first request is the carried state at
+the carried byte, and further passes under the rules of section Passes if it needs them. It returns the
+remaining length *r* of the carried instruction. The total length of that instruction is the carried
+count plus *r*, capped at 15, so the line's first start is next + min(*r*, 15 − count). The result lies
+in 0 to 14, and entry offset 15 never occurs.
+
+The carry in the package (``l1i_pkg::carry_t``, 28 bits) holds ``cont`` (1 for a continuation),
+``offset`` (the first start for an offset carry, the next byte for a continuation), ``count`` (bytes
+consumed from the origin) and ``state``.
+
+For example, line X ends with ``48 8B`` at bytes 62 and 63 and line X+1 begins with ``45 08``. If X+1
+is the paired successor, slice 7 finishes byte 62 with length 4, and the carry out is the offset 2. If
+X+1 comes later, byte 62 is crossing with next byte 0, state phase 3 with ``rex_w`` = 1, and count 2.
+X+1 then decodes ``45 08`` from that state, finds *r* = 2, and starts at byte 2. Likewise, a line that
+ends with opcode ``81`` at byte 63, followed by ``C0 01 00 00 00``, gives a continuation in phase 3 with
+the immz kind, and the next line's first start is 5 in 32-bit mode.
+
+Carry table
+===========
+
+The table has 16 entries. An entry holds a valid bit, a line address (46 bits), the carry into that line
+(kind, offset or continuation with next byte, state and count), a slot valid bit, a slot (9 bits) and
+its age. The rules:
+
+* A search never hits more than one entry.
+* When line L is resolved with carry in *c*, the entry for L's address is written with *c* and L's
+  slot, and created if absent. The entry for the address plus one is written with L's carry out, created
+  if absent, and keeps its slot field. Entries with offset 0 are kept with their slots.
+* When a write changes the carry of an entry whose slot is valid, that slot is queued for a re-predecode.
+  The write of L's own entry never queues L's slot.
+* A fill into slot S clears the slot field of every entry that names S, at the fill's carry table
+  update. The carry stays.
+* When all 16 entries are valid, a new entry replaces the one created earliest. When one line creates
+  two entries, it replaces the two created earliest.
+* A flush empties the table (section Registers).
+* The event counter CARRY_HITS counts searches that hit.
+
+The re-predecode queue has four entries. Each holds a slot, the line address and the mode of the line in
+that slot, taken from the line's last resolution. A queued re-predecode starts only when no fill, started
+store or started re-predecode of its slot is staged or in flight. A store still waiting in staging does
+not hold it, because that store waits for the re-predecode. The re-predecode reads the data rows, takes
+its carry by rules 2 and 3 above when it enters the pipeline, and ends with a line write like a fill.
+A slot that is already queued is not queued again. A fill into slot S removes S from the queue at the
+fill's carry table update.
+
+Store invalidation port
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``inv_valid``
+     - in
+     - 1
+     - a store is presented
+   * - ``inv_ready``
+     - out
+     - 1
+     - registered, low while the staging register is occupied
+   * - ``inv_slot``
+     - in
+     - 9
+     - slot of the stored line
+   * - ``inv_line_addr``
+     - in
+     - 46
+     - physical address bits 51 to 6 of the stored line
+   * - ``inv_chunk``
+     - in
+     - 3
+     - 8-byte chunk, equal to the number of the slice that holds it
+   * - ``inv_byte_en``
+     - in
+     - 8
+     - bytes of the chunk written
+   * - ``inv_data``
+     - in
+     - 64
+     - byte *i* of the chunk at ``[8i+7:8i]``
+   * - ``inv_mode``
+     - in
+     - 2
+     - code mode for the re-predecode, coded as ``fill_mode``
+
+One store is taken per handshake into one staging register. The store waits there while a fill, an
+earlier store or a re-predecode of its slot is staged, in flight or queued, so that it reads the newest
+bytes. Then the unit:
+
+#. reads the data and mark rows of the slot in all eight slices,
+#. writes mark-valid clear in all eight slices,
+#. merges the enabled bytes into the chunk,
+#. sends the line through the predecode pipeline without successor bytes, with the carry of section
+   Resolver and carry,
+#. writes the merged data and the new marks as one line write.
+
+A store waiting or in flight counts as a line write pending to its slot for later stores and fetches.
+Once started, it also holds queued re-predecodes of its slot. The tag side must not send a store to a line after the line that replaces it
+has been written, because the unit does not keep line addresses in its arrays. REPREDECODES counts the
+line writes of stores and queued re-predecodes.
+
+Fetch port
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``fetch_req_valid``
+     - in
+     - 1
+     - a request is presented
+   * - ``fetch_req_ready``
+     - out
+     - 1
+     - registered, low while the skid register holds a request
+   * - ``fetch_req_slot``
+     - in
+     - 9
+     - slot read
+   * - ``fetch_req_half``
+     - in
+     - 1
+     - 0 for bytes 0 to 31 (slices 0 to 3), 1 for bytes 32 to 63 (slices 4 to 7)
+   * - ``fetch_rsp_valid``
+     - out
+     - 1
+     - response in this cycle
+   * - ``fetch_rsp_data``
+     - out
+     - 256
+     - byte *i* of the half at ``[8i+7:8i]``
+   * - ``fetch_rsp_marks``
+     - out
+     - 128
+     - marks of byte *i* of the half at ``[4i+3:4i]`` as {branch, class[1:0], start}, the
+       concatenation of bits 31 to 0 of the four mark rows
+   * - ``fetch_rsp_mark_valid``
+     - out
+     - 4
+     - bit *k* is the mark-valid bit of slice 4 × half + *k*
+   * - ``fetch_rsp_parity_error``
+     - out
+     - 1
+     - parity check enable is set and one of the four mark rows has odd parity
+
+A request accepted in cycle 0 is answered in cycle 5 when nothing holds it (the stages are in the design plan,
+section Pipelines). One request per cycle is taken when nothing holds them, and responses come back in
+request order. Each response counts once in FETCHES.
+
+The arbiter holds a request in the skid register, so its latency exceeds 5, in two cases:
+
+* its bank is written or read by the predecode side in the cycle in which it would read,
+* a line write to its slot is pending, from the acceptance of a fill's beat 0 or a store until the
+  write has landed, including a store waiting in staging and a queued re-predecode of the slot.
+
+A fill, store or re-predecode accepted or queued in the same cycle as the fetch counts as earlier.
+A fetch therefore returns the line written by the last fill or store to its slot accepted before it.
+The predecode side uses a bank at most one cycle in two, so a held fetch gets its bank within two cycles
+once its slot is free. No access class waits forever.
+
+A response with ``fetch_rsp_parity_error`` set also counts in PARITY_ERRORS and is recorded in
+PARITY_INFO with its slot and the lowest slice whose mark row has odd parity. Parity covers the mark
+rows only.
+
+Special cases
+=============
+
+* **Unfinished last instruction.** When the chain of the line reaches a crossing position, the mark rows
+  of the slice that holds its origin and of slice 7 are written with mark-valid clear, and the other
+  slices are written normally. The continuation carry is recorded for the next address. These rows are
+  not completed later.
+* **Store before the first start.** When the old marks were valid and the byte mask touches a byte below
+  the old first start, or when the old marks were not valid and the mask touches a byte of slice 0 or 1,
+  the re-predecoded line is written with mark-valid clear in all eight slices. The carry into it can no
+  longer be trusted.
+* **Store for an evicted line.** When a store waits for a fill to its slot whose line address differs
+  from ``inv_line_addr``, the store is discarded. It was acknowledged at the port, nothing is written and
+  nothing is counted.
+* **Predecode disabled.** With predecode enable at 0, every line write (fill, store or re-predecode)
+  writes all marks 0 with mark-valid clear, and no carry is written to the table. A fill still clears the
+  slot fields that name its slot and removes its slot from the re-predecode queue.
+
+Meeting cases
+=============
+
+The table gives the outcome wherever two kinds of work meet on one slot, bank or table entry. "Free" means
+that the order is not specified and either outcome is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - Fill and fetch on one slot, fetch accepted before the fill's beat 0
+     - The fetch is not held and returns the old line.
+   * - Fill and fetch on one slot, fetch accepted in the cycle of beat 0 or later, before the write has
+       landed
+     - The fetch is held and returns the new line.
+   * - Two fills to one slot
+     - Both are written in acceptance order, and the second stays. The second fill's table update
+       clears the slot field that the first one wrote.
+   * - Store and fetch on one slot
+     - A fetch accepted while the store waits or is in flight is held and returns the merged line.
+       A fetch accepted earlier returns the line before the store.
+   * - Two stores to one slot
+     - The second is accepted after the first leaves staging and waits until the first has been written.
+       Both are applied, and where they overlap the later one's bytes stay.
+   * - Store and fill on one slot, equal line address, fill pending while the store waits
+     - The store waits until the fill has been written, then merges into the filled line.
+   * - Store and fill on one slot, different line address, fill accepted before, in the same cycle as,
+       or while the store waits
+     - The store is discarded and the fill's line stays as sent.
+   * - Store that has started its read, then a fill of its slot with a different address
+     - The store's line write lands first, then the fill's. The slot ends with the fill's line.
+   * - Store after the fill's write has landed
+     - With an equal address it is applied normally. With a different address it is not allowed at the
+       port, and the unit would merge the bytes into the resident line.
+   * - Store and a queued re-predecode on one slot
+     - The store waits until the re-predecode has been written, then takes its carry from those marks.
+   * - Re-predecode from a carry change and a fetch of that slot
+     - A fetch accepted from the cycle in which the slot is queued is held and returns the new marks.
+       A fetch accepted earlier returns the old marks.
+   * - Second carry change of an entry whose slot is already queued
+     - No second queue entry. The queued re-predecode reads the newest carry when it starts.
+   * - Carry change and a fill of the entry's slot
+     - An update from a line ahead of the fill in the pipeline queues the slot, and the fill's table update
+       then removes it from the queue and clears the slot field. An update from a line behind the fill
+       finds the slot field cleared and queues nothing.
+   * - Carry change while the re-predecode queue is full
+     - Not settled in this revision. The rule that no fill is accepted while the queue is full does not
+       cover the lines already in flight.
+   * - Sequential successor and a table entry for the same line
+     - The carry out of the line resolved just before wins, and the entry is overwritten with it.
+   * - Flush and a table update in the same cycle
+     - The flush wins. The table is empty after that cycle and the update queues nothing.
+   * - Flush and queued re-predecodes
+     - The queue is kept. Each queued re-predecode takes its carry from the table when it starts.
+   * - Fetch and a line write or a predecode read on one bank in one cycle
+     - The predecode side goes first and the fetch waits one cycle.
+   * - Fetch and a line write on different banks, or the other half's slices
+     - No interaction.
+   * - Event in the cycle of a snapshot
+     - Free. It is in this snapshot or in the next one.
+   * - Write of 1 to a CMD bit while its handshake is busy
+     - The write has no effect. Software waits until the STATUS busy bit is clear.
+   * - Core reset during a line write
+     - A line write whose command is already in the slices' write registers lands in all eight slices.
+       Every earlier fill, store and re-predecode is lost, and the row keeps its old contents.
+
+Registers
+=========
+
+The AHB-Lite slave runs on ``fabric_clk``, takes word transfers only and answers with zero wait states.
+Addresses are decoded from ``ahb_haddr[11:2]``. A transfer with ``ahb_hsize`` other than word, or a write
+to CMD while STATUS reports the core in reset, gets a two-cycle ERROR response and has no effect. Other
+offsets read 0 and ignore writes, and writes to read-only registers are ignored, both with an OKAY
+response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 66
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C314901
+   * - 0x004
+     - CTRL
+     - RW
+     - bit 0 predecode enable (reset 1), bit 1 parity check enable (reset 1)
+   * - 0x008
+     - CMD
+     - RW
+     - bit 0 flush request, bit 1 snapshot request. Writing 1 sets a bit, writing 0 has no effect, and
+       the bit clears itself when the core acknowledges.
+   * - 0x00C
+     - STATUS
+     - RO
+     - bit 0 core in reset, bit 1 flush busy, bit 2 snapshot busy
+   * - 0x010
+     - LINES_FILLED
+     - RO
+     - fill lines written, at the last snapshot
+   * - 0x014
+     - SECOND_PASSES
+     - RO
+     - lines that needed more than one pass, at the last snapshot
+   * - 0x018
+     - REPREDECODES
+     - RO
+     - line writes of stores and queued re-predecodes, at the last snapshot
+   * - 0x01C
+     - FETCHES
+     - RO
+     - fetch responses, at the last snapshot
+   * - 0x020
+     - PARITY_ERRORS
+     - RO
+     - responses with a parity error, at the last snapshot
+   * - 0x024
+     - CARRY_HITS
+     - RO
+     - carry table searches that hit, at the last snapshot
+   * - 0x028
+     - PARITY_INFO
+     - RO
+     - at the last snapshot: bit 31 valid, bits 11:3 slot, bits 2:0 slice of the last parity error
+
+The counters are 32 bits wide, live in the core domain, wrap, and are cleared by a core reset. A busy
+bit in STATUS is set from the write of its CMD bit until the core's acknowledge has been seen low again.
+
+Each control bit crosses to ``core_clk`` as a level through its own ``l1i_sync``. The flush request is a
+level as well. The core flushes the table on the rising edge of its synchronized copy and raises an
+acknowledge that crosses back. The fabric side clears the request when it sees the acknowledge, and the
+core drops the acknowledge when the request falls. A snapshot uses the same handshake. The core copies
+the counters and PARITY_INFO into holding registers, then raises its acknowledge, and the fabric side
+copies the held values, which stay stable while the acknowledge is up.
+
+.. list-table:: AHB-Lite ports
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - slave selected
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - IDLE and BUSY transfers are answered OKAY with no effect
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - write transfer
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - 2 (word) only
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - previous transfer complete on the bus
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - low only in the first cycle of an ERROR response
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data in the data phase
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR
+
+Clocks, resets and scan
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 800 MHz in ``func``, 100 MHz in ``shift``
+   * - ``fabric_clk``
+     - in
+     - 1
+     - 400 MHz in ``func``, 100 MHz in ``shift``, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - active low, asserted asynchronously
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - active low, asserted asynchronously
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable of every chain
+   * - ``scan_mode``
+     - in
+     - 1
+     - opens the clock gates and bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 20
+     - bits 15:0 slice chains (slice *k* at 2k+1:2k), bits 18:16 ``core_clk`` chains of the top,
+       bit 19 the ``fabric_clk`` chain
+   * - ``scan_out``
+     - out
+     - 20
+     - same order
+
+Resets
+------
+
+Each reset is released through its own ``l1i_reset_sync`` and asserts at once. With ``scan_mode`` at 1
+the synchronizer passes the reset port straight through.
+
+A core reset alone clears the pipeline, fill staging, store staging, the re-predecode queue, the carry
+table, the event counters and the fetch path. Lines whose fill or store was accepted but not yet written
+are lost (section Meeting cases). The SRAMs are not cleared. The fabric side sees the core in reset
+through a synchronizer, reports it in STATUS bit 0, and answers a write to CMD with ERROR while it is
+set. CTRL keeps its value, and the core copies of its bits equal it again before the fill, store and
+fetch ports accept their first transfer. A flush or snapshot request still up when the core leaves reset
+is carried out then.
+
+A fabric reset alone returns CTRL and CMD to their reset values (predecode enable 1, parity check enable
+1, no request), and the core copies follow through their synchronizers. A flush or snapshot handshake in
+progress is withdrawn and the core drops its acknowledge. A fabric reset never flushes the carry table
+and never clears a counter.
+
+No port accepts a transfer while the logic behind it is in reset. ``fill_ready``, ``inv_ready`` and
+``fetch_req_ready`` have an asynchronous clear, fall together with ``core_rst_n`` and stay low until one
+cycle after the synchronized reset has been released. A ready output therefore rises at the third, or
+with a late release the fourth, rising edge of ``core_clk`` after ``core_rst_n`` rises.
+``fetch_rsp_valid`` is 0 in reset. During a fabric reset the AHB-Lite slave drives
+``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0, as AHB-Lite requires, and a transfer
+presented then has no effect. Its first transfer after reset is handled normally.
+
+Each reset must be held low for at least 20 ns, which is 8 ``fabric_clk`` periods or 16 ``core_clk``
+periods, with both clocks running. The longest thing a reset must clear is the flush or snapshot
+handshake, whose far side sees it through a two-flop synchronizer:
+
+.. list-table:: Minimum reset length (``fabric_rst_n``, the longer case)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - periods
+     - ns
+   * - the request flop takes its reset at the next ``fabric_clk`` edge
+     - 1 fabric
+     - 2.5
+   * - the core's ``l1i_sync`` sees the request low (two flops plus one for the phase)
+     - 3 core
+     - 3.75
+   * - the core drops its acknowledge
+     - 1 core
+     - 1.25
+   * - the fabric's ``l1i_sync`` sees the acknowledge low, so no stale acknowledge clears a request
+       written right after the reset
+     - 3 fabric
+     - 7.5
+   * - total
+     -
+     - 15.0
+
+A core reset needs 1 ``core_clk`` period for the synchronous clear and 3 ``fabric_clk`` periods for the
+fabric side to see the core in reset and the acknowledge low, 8.75 ns in all. The longest core
+pipeline, 12 stages from fill acceptance to the SRAM write, would also drain within 15 ns. The 20 ns minimum
+covers both cases with 5 ns to spare.
+
+Slice ports
+===========
+
+Every slice input except the read command is registered right behind its pin, and every output comes
+from a flop. Per-position fields are packed with position *j* in the *j*-th lowest group of bits (for
+``res_len``, bits ``[5j+4:5j]``). ``STATE_W`` is 19. The top never reads and writes one bank of a slice in
+the same cycle. A slice keeps eight in-flight entries, each with its 16-byte window, mode and next-valid
+flag, and frees an entry after its write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 13 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - ``core_clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset from the top
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - two chains, ``scan_out`` tied 0 in the RTL
+   * - ``dec_valid``
+     - in
+     - 1
+     - a decode pass
+   * - ``dec_load``
+     - in
+     - 1
+     - pass 1: load the window into entry ``dec_tag`` and decode every position from phase 0
+   * - ``dec_tag``
+     - in
+     - 3
+     - in-flight entry
+   * - ``dec_mode``
+     - in
+     - 2
+     - code mode
+   * - ``dec_next_valid``
+     - in
+     - 1
+     - window bytes 8 to 15 present, always 1 for slices 0 to 6
+   * - ``dec_window``
+     - in
+     - 128
+     - window bytes 0 to 15, with ``dec_load``
+   * - ``dec_req``
+     - in
+     - 8
+     - pass > 1: positions to decode
+   * - ``dec_state``
+     - in
+     - 8 × 19
+     - start states of the requested positions
+   * - ``res_valid``
+     - out
+     - 1
+     - three cycles after ``dec_valid`` at the pin (input register, decode stage, output register)
+   * - ``res_tag``
+     - out
+     - 3
+     - entry of the result
+   * - ``res_pos``
+     - out
+     - 8
+     - positions decoded in this result
+   * - ``res_done``
+     - out
+     - 8
+     - position finished
+   * - ``res_len``
+     - out
+     - 8 × 5
+     - finished: bytes from the decoded byte to the end of the instruction
+   * - ``res_class``
+     - out
+     - 8 × 2
+     - finished: class
+   * - ``res_branch``
+     - out
+     - 8
+     - finished: branch flag
+   * - ``res_next``
+     - out
+     - 8 × 5
+     - unfinished: window index of the next byte (up to 16)
+   * - ``res_used``
+     - out
+     - 8 × 4
+     - unfinished: bytes consumed in this pass
+   * - ``res_state``
+     - out
+     - 8 × 19
+     - unfinished: state at ``res_next``
+   * - ``wr_valid``
+     - in
+     - 1
+     - write command, registered in the slice, the SRAMs written in the next cycle
+   * - ``wr_marks_only``
+     - in
+     - 1
+     - 1 for a mark-valid clear (mark row written 0, data row untouched)
+   * - ``wr_tag``
+     - in
+     - 3
+     - entry whose own eight bytes are written as data
+   * - ``wr_bank``, ``wr_row``
+     - in
+     - 1, 8
+     - row written
+   * - ``wr_start``, ``wr_class``, ``wr_branch``
+     - in
+     - 8, 16, 8
+     - marks written
+   * - ``wr_mark_valid``
+     - in
+     - 1
+     - mark-valid written
+   * - ``rd_valid``
+     - in
+     - 1
+     - read command, not registered, straight to the SRAM address multiplexer
+   * - ``rd_bank``, ``rd_row``
+     - in
+     - 1, 8
+     - row read
+   * - ``rd_data``
+     - out
+     - 64
+     - read register, valid two cycles after the read command at the pin
+   * - ``rd_marks``
+     - out
+     - 34
+     - mark row read, with ``rd_data``
