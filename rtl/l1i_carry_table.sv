@@ -1,0 +1,212 @@
+// Carry table: the carry into a line by its address, and the slot that holds the line
+//
+// Both the line's address and the next address are searched one cycle ahead of the select stage, so
+// the update at the end of the select stage uses registered hits. Entries are allocated in order and
+// the oldest is replaced, since an entry is only ever removed by a flush. A changed carry into a line
+// whose slot is known queues that slot for a re-predecode.
+
+module l1i_carry_table
+  import l1i_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       flush_req,
+  output logic                       flush_ack,
+
+  input  logic [ADDR_W-1:0]          search_addr,
+  input  logic [ADDR_W-1:0]          search_addr_next,
+  output logic                       hit,
+  output carry_t                     hit_carry,
+  output logic                       block,
+
+  input  logic                       update,
+  input  logic [ADDR_W-1:0]          update_addr,
+  input  logic [ADDR_W-1:0]          update_addr_next,
+  input  carry_t                     update_carry_in,
+  input  carry_t                     update_carry_out,
+  input  logic [SLOT_W-1:0]          update_slot,
+  input  logic                       update_fill,
+  input  logic [1:0]                 update_mode,
+
+  input  logic                       requeue_full,
+  output logic                       requeue_push,
+  output logic [SLOT_W-1:0]          requeue_slot,
+  output logic [ADDR_W-1:0]          requeue_addr,
+  output logic [1:0]                 requeue_mode
+);
+
+  localparam int IDX_W = $clog2(CARRY_ENTRIES);
+
+  logic [CARRY_ENTRIES-1:0]               entry_valid;
+  logic [CARRY_ENTRIES-1:0][ADDR_W-1:0]   entry_addr;
+  carry_t [CARRY_ENTRIES-1:0]             entry_carry;
+  logic [CARRY_ENTRIES-1:0]               entry_slot_valid;
+  logic [CARRY_ENTRIES-1:0][SLOT_W-1:0]   entry_slot;
+  logic [IDX_W-1:0]                       oldest;
+
+  // Search
+  logic [CARRY_ENTRIES-1:0] match_line;
+  logic [CARRY_ENTRIES-1:0] match_next;
+  logic [IDX_W-1:0]         index_line;
+  logic [IDX_W-1:0]         index_next;
+
+  always_comb begin
+    index_line = '0;
+    index_next = '0;
+    for (int i = 0; i < CARRY_ENTRIES; i++) begin
+      match_line[i] = entry_valid[i] & (entry_addr[i] == search_addr);
+      match_next[i] = entry_valid[i] & (entry_addr[i] == search_addr_next);
+      if (match_line[i]) begin
+        index_line = index_line | IDX_W'(i);
+      end
+      if (match_next[i]) begin
+        index_next = index_next | IDX_W'(i);
+      end
+    end
+  end
+
+  // Flush on the rising edge of the request, while no update is being made
+  logic flush_seen;
+  logic flush_pending;
+  logic flush_now;
+
+  assign flush_now = flush_pending & ~update;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_seen <= 1'b0;
+      flush_pending <= 1'b0;
+      flush_ack <= 1'b0;
+    end else begin
+      flush_seen <= flush_req;
+      if (flush_req && !flush_seen) begin
+        flush_pending <= 1'b1;
+      end else if (flush_now) begin
+        flush_pending <= 1'b0;
+      end
+      if (flush_now) begin
+        flush_ack <= 1'b1;
+      end else if (!flush_req) begin
+        flush_ack <= 1'b0;
+      end
+    end
+  end
+
+  // Registered search results. A flush in the same edge empties the table, so both read as misses.
+  logic                 hit_line;
+  logic                 hit_next;
+  logic [IDX_W-1:0]     hit_line_index;
+  logic [IDX_W-1:0]     hit_next_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_line <= 1'b0;
+      hit_next <= 1'b0;
+    end else begin
+      hit_line <= |match_line & ~flush_now;
+      hit_next <= |match_next & ~flush_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_line_index <= index_line;
+    hit_next_index <= index_next;
+  end
+
+  assign hit = hit_line;
+  assign hit_carry = entry_carry[hit_line_index];
+
+  // The select stage holds its line while a changed carry could find the requeue full
+  assign block = hit_next & entry_slot_valid[hit_next_index] & requeue_full;
+
+  // Entries for the line and for its successor. When only one of them is new and the oldest entry is
+  // the other one, the new entry takes the next oldest, so an update never drops its own partner.
+  logic [IDX_W-1:0] slot_line;
+  logic [IDX_W-1:0] slot_next;
+  logic [IDX_W-1:0] oldest_next;
+  logic [IDX_W-1:0] oldest_after;
+
+  always_comb begin
+    slot_line = hit_line ? hit_line_index : oldest;
+    slot_next = hit_next ? hit_next_index : oldest;
+    oldest_after = oldest;
+    if (!hit_line && !hit_next) begin
+      slot_next = oldest + 1'b1;
+      oldest_after = oldest + IDX_W'(2);
+    end else if (!hit_line) begin
+      if (hit_next_index == oldest) begin
+        slot_line = oldest + 1'b1;
+        oldest_after = oldest + IDX_W'(2);
+      end else begin
+        oldest_after = oldest + 1'b1;
+      end
+    end else if (!hit_next) begin
+      if (hit_line_index == oldest) begin
+        slot_next = oldest + 1'b1;
+        oldest_after = oldest + IDX_W'(2);
+      end else begin
+        oldest_after = oldest + 1'b1;
+      end
+    end
+  end
+
+  assign oldest_next = oldest_after;
+
+  // Changed carry into a resident successor
+  carry_t next_old_carry;
+
+  assign next_old_carry = entry_carry[hit_next_index];
+  assign requeue_push = update & hit_next & entry_slot_valid[hit_next_index]
+                      & (next_old_carry != update_carry_out)
+                      & ~(update_fill & (entry_slot[hit_next_index] == update_slot));
+  assign requeue_slot = entry_slot[hit_next_index];
+  assign requeue_addr = update_addr_next;
+  assign requeue_mode = update_mode;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_slot_valid <= '0;
+      oldest <= '0;
+    end else if (flush_now) begin
+      entry_valid <= '0;
+      entry_slot_valid <= '0;
+      oldest <= '0;
+    end else if (update) begin
+      if (update_fill) begin
+        for (int i = 0; i < CARRY_ENTRIES; i++) begin
+          if (entry_slot[i] == update_slot) begin
+            entry_slot_valid[i] <= 1'b0;
+          end
+        end
+      end
+      entry_valid[slot_line] <= 1'b1;
+      entry_slot_valid[slot_line] <= 1'b1;
+      entry_valid[slot_next] <= 1'b1;
+      if (!hit_next || (update_fill && entry_slot[hit_next_index] == update_slot)) begin
+        entry_slot_valid[slot_next] <= 1'b0;
+      end
+      oldest <= oldest_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update && !flush_now) begin
+      entry_addr[slot_line] <= update_addr;
+      entry_carry[slot_line] <= update_carry_in;
+      entry_slot[slot_line] <= update_slot;
+      entry_addr[slot_next] <= update_addr_next;
+      entry_carry[slot_next] <= update_carry_out;
+    end
+  end
+
+  // At most one entry per address
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((match_line & (match_line - 1'b1)) == '0);
+      assert ((match_next & (match_next - 1'b1)) == '0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+// Fill port, two-beat staging and the window register of the decode command
+//
+// Beat 0 and beat 1 of a line are staged, and the complete line is issued to the slices in the cycle
+// after its beat 1, together with bytes 0..7 of the beat on the port in that cycle when it is beat 0
+// of the sequential successor. Staging therefore never waits, and a new line may follow back to back.
+// The window register also takes a line read back by the store path while the fill port is idle.
+
+module l1i_fill_stage
+  import l1i_pkg::*;
+(
+  input  logic                                   clk,
+  // fill_ready takes rst_n as an asynchronous clear so that it falls with the reset pin
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                                   rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                                   scan_mode,
+
+  input  logic                                   fill_valid,
+  output logic                                   fill_ready,
+  input  logic                                   fill_beat,
+  input  logic [4*SLICE_BYTES*8-1:0]             fill_data,
+  input  logic [SLOT_W-1:0]                      fill_slot,
+  input  logic [ADDR_W-1:0]                      fill_line_addr,
+  input  logic [1:0]                             fill_mode,
+
+  input  logic                                   line_allowed,
+
+  output logic                                   issue_valid,
+  output logic                                   issue_next_valid,
+  output logic [ADDR_W-1:0]                      issue_addr,
+  output logic [SLOT_W-1:0]                      issue_slot,
+  output logic [1:0]                             issue_mode,
+
+  output logic                                   staged_valid,
+  output logic                                   staged_next,
+  output logic [SLOT_W-1:0]                      staged_slot,
+  output logic [ADDR_W-1:0]                      staged_addr,
+
+  input  logic                                   line_load,
+  input  logic [LINE_BYTES*8-1:0]                line_data,
+
+  output logic [SLICES-1:0][2*SLICE_BYTES*8-1:0] dec_window
+);
+
+  localparam int BEAT_W = 4 * SLICE_BYTES * 8;
+
+  // Port handshake
+  logic accept;
+  logic accept_beat0;
+  logic accept_beat1;
+  logic started;
+  logic wait_beat1;
+  logic line_full;
+  logic wait_beat1_next;
+  logic line_full_next;
+
+  assign accept = fill_valid & fill_ready;
+  assign accept_beat0 = accept & ~fill_beat;
+  assign accept_beat1 = accept & fill_beat & wait_beat1;
+
+  assign wait_beat1_next = accept_beat0 | (wait_beat1 & ~accept_beat1);
+  assign line_full_next = accept_beat1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      wait_beat1 <= 1'b0;
+      line_full <= 1'b0;
+    end else begin
+      started <= 1'b1;
+      wait_beat1 <= wait_beat1_next;
+      line_full <= line_full_next;
+    end
+  end
+
+  // Ready stays high between the beats of a line, so only a new line can be refused
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= started & (wait_beat1_next | line_allowed);
+    end
+  end
+
+  // Staging registers on gated clocks
+  logic gated_clk_beat0;
+  logic gated_clk_beat1;
+  logic gated_clk_window;
+  logic window_load;
+
+  l1i_clock_gate u_gate_beat0 (
+    .clk         (clk),
+    .enable      (accept_beat0),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clk_beat0)
+  );
+
+  l1i_clock_gate u_gate_beat1 (
+    .clk         (clk),
+    .enable      (accept_beat1),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clk_beat1)
+  );
+
+  l1i_clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clk_window)
+  );
+
+  logic [BEAT_W-1:0] beat0_data;
+  logic [BEAT_W-1:0] beat1_data;
+  logic [ADDR_W-1:0] line_addr;
+  logic [ADDR_W-1:0] successor_addr;
+  logic [SLOT_W-1:0] line_slot;
+  logic [1:0]        line_mode;
+
+  always_ff @(posedge gated_clk_beat0) begin
+    beat0_data <= fill_data;
+    line_addr <= fill_line_addr;
+    line_slot <= fill_slot;
+    line_mode <= fill_mode;
+  end
+
+  always_ff @(posedge gated_clk_beat1) begin
+    beat1_data <= fill_data;
+  end
+
+  // The successor address is ready one cycle after beat 0, before the earliest compare
+  always_ff @(posedge clk) begin
+    successor_addr <= line_addr + 1'b1;
+  end
+
+  // Line issue and successor pairing
+  assign issue_valid = line_full;
+  assign issue_next_valid = line_full & accept_beat0
+                          & (fill_line_addr == successor_addr) & (fill_mode == line_mode);
+  assign issue_addr = line_addr;
+  assign issue_slot = line_slot;
+  assign issue_mode = line_mode;
+
+  assign staged_valid = wait_beat1 | line_full;
+  assign staged_next = wait_beat1_next | line_full_next;
+  assign staged_slot = line_slot;
+  assign staged_addr = line_addr;
+
+  // Window register: line bytes 0..63 and the successor's bytes 0..7
+  logic [LINE_BYTES*8-1:0]  window_line;
+  logic [SLICE_BYTES*8-1:0] window_next;
+
+  assign window_load = line_full | line_load;
+
+  always_ff @(posedge gated_clk_window) begin
+    if (line_full) begin
+      window_line <= {beat1_data, beat0_data};
+      window_next <= fill_data[SLICE_BYTES*8-1:0];
+    end else begin
+      window_line <= line_data;
+    end
+  end
+
+  // Slice k sees bytes 8k..8k+15
+  logic [LINE_BYTES*8+SLICE_BYTES*8-1:0] window_all;
+
+  assign window_all = {window_next, window_line};
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      dec_window[k] = window_all[k*SLICE_BYTES*8 +: 2*SLICE_BYTES*8];
+    end
+  end
+
+endmodule

@@ -1,0 +1,485 @@
+// Boundary resolver, carry select and write command
+//
+// For each slice we first build a map from the chain's entry offset to its exit offset and start bits.
+// The next stage composes the eight maps in a tree and keeps, for every entry offset 0..15 of the line,
+// the start bits and the carry out. The carry into the line then picks one of the sixteen, so the loop
+// from one line's carry out to the next line's select is a compare and a 16-way select.
+
+module l1i_resolver
+  import l1i_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+  input  logic                                      predecode_enable,
+
+  // Line from pass control
+  input  logic                                      line_valid,
+  output logic                                      line_ready,
+  input  logic [TAG_W-1:0]                          line_tag,
+  input  line_info_t                                line_info,
+  input  logic                                      line_multi,
+  input  pos_result_t [LINE_BYTES-1:0]              line_pos,
+  output logic                                      line_written,
+
+  // Carry table
+  output logic [ADDR_W-1:0]                         search_addr,
+  output logic [ADDR_W-1:0]                         search_addr_next,
+  input  logic                                      table_hit,
+  input  carry_t                                    table_carry,
+  input  logic                                      table_block,
+  output logic                                      update,
+  output logic [ADDR_W-1:0]                         update_addr,
+  output logic [ADDR_W-1:0]                         update_addr_next,
+  output carry_t                                    update_carry_in,
+  output carry_t                                    update_carry_out,
+  output logic [SLOT_W-1:0]                         update_slot,
+  output logic                                      update_fill,
+  output logic [1:0]                                update_mode,
+
+  // Passes for a carried continuation
+  output logic                                      carry_start,
+  output carry_t                                    carry_in,
+  output logic [TAG_W-1:0]                          carry_tag,
+  input  logic                                      carry_done,
+  input  logic [3:0]                                carry_entry,
+
+  // Mark-valid clear from the store path
+  input  logic                                      clear_req,
+  input  logic [SLOT_W-1:0]                         clear_slot,
+  output logic                                      clear_ack,
+
+  // Write command
+  output logic [SLICES-1:0]                         wr_valid,
+  output logic [SLICES-1:0]                         wr_marks_only,
+  output logic [SLICES-1:0][TAG_W-1:0]              wr_tag,
+  output logic [SLICES-1:0]                         wr_bank,
+  output logic [SLICES-1:0][ROW_W-1:0]              wr_row,
+  output logic [SLICES-1:0][SLICE_BYTES-1:0]        wr_start,
+  output logic [SLICES-1:0][2*SLICE_BYTES-1:0]      wr_class,
+  output logic [SLICES-1:0][SLICE_BYTES-1:0]        wr_branch,
+  output logic [SLICES-1:0]                         wr_mark_valid,
+  output logic [1:0]                                sram_busy,
+  output logic [1:0]                                write_pending,
+  output logic [1:0][SLOT_W-1:0]                    write_slot,
+
+  output logic                                      event_line_filled,
+  output logic                                      event_second_pass,
+  output logic                                      event_repredecode,
+  output logic                                      event_carry_hit
+);
+
+  localparam int ENTRIES = 16;
+  localparam int CROSS_BASE = 48;
+  localparam int CROSS_ORIGINS = LINE_BYTES - CROSS_BASE;
+
+  typedef chain_t [ENTRIES-1:0] chain_map_t;
+
+  // Crossing origin: where its next byte lies in the next line, and its decoder state there
+  typedef struct packed {
+    logic [3:0] next;
+    logic [3:0] count;
+    dec_state_t state;
+  } cross_t;
+
+  function automatic chain_map_t compose(input chain_map_t first, input chain_map_t second);
+    chain_map_t result;
+    for (int e = 0; e < ENTRIES; e++) begin
+      result[e] = first[e].cont ? first[e] : second[first[e].value[3:0]];
+    end
+    return result;
+  endfunction
+
+  // Per-slice maps
+  chain_t [SLICES-1:0][SLICE_BYTES-1:0]             map_exit;
+  logic   [SLICES-1:0][SLICE_BYTES-1:0][7:0]        map_starts;
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      for (int j = SLICE_BYTES - 1; j >= 0; j--) begin
+        logic [4:0] reach;
+        reach = 5'(j) + {1'b0, line_pos[k*SLICE_BYTES+j].len};
+        map_exit[k][j] = '0;
+        map_starts[k][j] = 8'(1) << j;
+        if (!line_pos[k*SLICE_BYTES+j].finished) begin
+          map_exit[k][j].cont = 1'b1;
+          map_exit[k][j].value = 6'(k*SLICE_BYTES + j);
+        end else if (reach >= 5'd8) begin
+          map_exit[k][j].value = {1'b0, reach - 5'd8};
+        end else begin
+          for (int m = j + 1; m < SLICE_BYTES; m++) begin
+            if (reach == 5'(m)) begin
+              map_exit[k][j] = map_exit[k][m];
+              map_starts[k][j] = map_starts[k][m] | (8'(1) << j);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Resolver stage 1: maps
+  logic                                       r1_valid;
+  logic [TAG_W-1:0]                           r1_tag;
+  line_info_t                                 r1_info;
+  logic                                       r1_multi;
+  logic [ADDR_W-1:0]                          r1_addr_next;
+  chain_t [SLICES-1:0][SLICE_BYTES-1:0]       r1_exit;
+  logic   [SLICES-1:0][SLICE_BYTES-1:0][7:0]  r1_starts;
+  logic   [LINE_BYTES-1:0][1:0]               r1_class;
+  logic   [LINE_BYTES-1:0]                    r1_branch;
+  cross_t [CROSS_ORIGINS-1:0]                 r1_cross;
+
+  logic r1_move;
+  logic r2_valid;
+
+  assign r1_move = r1_valid & ~r2_valid;
+  assign line_ready = ~r1_valid | r1_move;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r1_valid <= 1'b0;
+    end else begin
+      r1_valid <= (line_valid & line_ready) | (r1_valid & ~r1_move);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_valid && line_ready) begin
+      r1_tag <= line_tag;
+      r1_info <= line_info;
+      r1_multi <= line_multi;
+      r1_addr_next <= line_info.addr + 1'b1;
+      r1_exit <= map_exit;
+      r1_starts <= map_starts;
+      for (int p = 0; p < LINE_BYTES; p++) begin
+        r1_class[p] <= line_pos[p].finished ? line_pos[p].cls : 2'd0;
+        r1_branch[p] <= line_pos[p].finished & line_pos[p].branch;
+      end
+      for (int c = 0; c < CROSS_ORIGINS; c++) begin
+        r1_cross[c].next <= line_pos[CROSS_BASE+c].next;
+        r1_cross[c].count <= line_pos[CROSS_BASE+c].count;
+        r1_cross[c].state <= line_pos[CROSS_BASE+c].state;
+      end
+    end
+  end
+
+  // Composition over the slices, a prefix tree of depth three
+  chain_map_t [SLICES-1:0]  slice_map;
+  chain_map_t [SLICES:0]    entry_map;
+  chain_map_t               map_01;
+  chain_map_t               map_23;
+  chain_map_t               map_45;
+  chain_map_t               map_67;
+  chain_map_t               map_03;
+  chain_map_t               map_46;
+  chain_map_t               map_47;
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (e < SLICE_BYTES) begin
+          slice_map[k][e] = r1_exit[k][e];
+        end else begin
+          slice_map[k][e].cont = 1'b0;
+          slice_map[k][e].value = 6'(e - SLICE_BYTES);
+        end
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_map[0][e].cont = 1'b0;
+      entry_map[0][e].value = 6'(e);
+    end
+    map_01 = compose(slice_map[0], slice_map[1]);
+    map_23 = compose(slice_map[2], slice_map[3]);
+    map_45 = compose(slice_map[4], slice_map[5]);
+    map_67 = compose(slice_map[6], slice_map[7]);
+    map_03 = compose(map_01, map_23);
+    map_46 = compose(map_45, slice_map[6]);
+    map_47 = compose(map_45, map_67);
+    entry_map[1] = slice_map[0];
+    entry_map[2] = map_01;
+    entry_map[3] = compose(map_01, slice_map[2]);
+    entry_map[4] = map_03;
+    entry_map[5] = compose(map_03, slice_map[4]);
+    entry_map[6] = compose(map_03, map_45);
+    entry_map[7] = compose(map_03, map_46);
+    entry_map[8] = compose(map_03, map_47);
+  end
+
+  logic [ENTRIES-1:0][LINE_BYTES-1:0] entry_starts;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        chain_t x;
+        x = entry_map[k][e];
+        entry_starts[e][k*SLICE_BYTES +: SLICE_BYTES] = '0;
+        if (!x.cont && x.value < 6'd8) begin
+          entry_starts[e][k*SLICE_BYTES +: SLICE_BYTES] = r1_starts[k][x.value[2:0]];
+        end
+      end
+    end
+  end
+
+  // Resolver stage 2: the sixteen outcomes
+  logic [TAG_W-1:0]                    r2_tag;
+  // The slice keeps the line's next-valid flag, so that field is not used here
+  /* verilator lint_off UNUSEDSIGNAL */
+  line_info_t                          r2_info;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                                r2_multi;
+  logic [ADDR_W-1:0]                   r2_addr_next;
+  logic                                r2_successor;
+  logic [ENTRIES-1:0][LINE_BYTES-1:0]  r2_starts;
+  chain_t [ENTRIES-1:0]                r2_exit;
+  logic [LINE_BYTES-1:0][1:0]          r2_class;
+  logic [LINE_BYTES-1:0]               r2_branch;
+  cross_t [CROSS_ORIGINS-1:0]          r2_cross;
+
+  // Line resolved last
+  logic                last_valid;
+  logic [ADDR_W-1:0]   last_addr_next;
+  logic [1:0]          last_mode;
+  carry_t              last_carry;
+
+  logic complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r2_valid <= 1'b0;
+    end else begin
+      r2_valid <= r1_move | (r2_valid & ~complete);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r1_move) begin
+      r2_tag <= r1_tag;
+      r2_info <= r1_info;
+      r2_multi <= r1_multi;
+      r2_addr_next <= r1_addr_next;
+      r2_successor <= last_valid & (r1_info.addr == last_addr_next) & (r1_info.mode == last_mode);
+      r2_starts <= entry_starts;
+      r2_exit <= entry_map[SLICES];
+      r2_class <= r1_class;
+      r2_branch <= r1_branch;
+      r2_cross <= r1_cross;
+    end
+  end
+
+  assign search_addr = r2_valid ? r2_info.addr : r1_info.addr;
+  assign search_addr_next = r2_valid ? r2_addr_next : r1_addr_next;
+
+  // Carry into the line
+  carry_t carry_table_side;
+  carry_t carry_select;
+  logic   carry_from_table;
+
+  always_comb begin
+    carry_table_side = table_hit ? table_carry : carry_t'('0);
+    carry_select = carry_table_side;
+    carry_from_table = 1'b1;
+    if (r2_info.kind == LINE_STORE) begin
+      if (r2_info.old_valid) begin
+        carry_select = '0;
+        carry_select.offset = r2_info.old_first;
+        carry_from_table = 1'b0;
+      end
+    end else if (r2_successor) begin
+      carry_select = last_carry;
+      carry_from_table = 1'b0;
+    end
+  end
+
+  // A continuation waits for its own passes with the outcomes held here
+  logic        continuation_wait;
+  logic        continuation_ready;
+  logic [3:0]  continuation_entry;
+  carry_t      continuation_carry;
+  logic        continuation_table;
+  logic        continuation_needed;
+  carry_t      carry_used;
+  logic        used_table;
+  logic [3:0]  entry;
+
+  assign continuation_needed = r2_valid & predecode_enable & carry_select.cont
+                             & ~continuation_wait & ~continuation_ready;
+  assign carry_start = continuation_needed;
+  assign carry_in = carry_select;
+  assign carry_tag = r2_tag;
+
+  assign carry_used = (continuation_wait | continuation_ready) ? continuation_carry : carry_select;
+  assign used_table = (continuation_wait | continuation_ready) ? continuation_table
+                                                               : carry_from_table;
+  assign entry = continuation_ready ? continuation_entry : carry_select.offset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      continuation_wait <= 1'b0;
+      continuation_ready <= 1'b0;
+    end else begin
+      if (complete) begin
+        continuation_wait <= 1'b0;
+        continuation_ready <= 1'b0;
+      end else if (continuation_needed) begin
+        continuation_wait <= 1'b1;
+      end else if (continuation_wait && carry_done) begin
+        continuation_wait <= 1'b0;
+        continuation_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (continuation_needed) begin
+      continuation_carry <= carry_select;
+      continuation_table <= carry_from_table;
+    end
+    if (continuation_wait && carry_done) begin
+      continuation_entry <= carry_entry;
+    end
+  end
+
+  // Select
+  logic [LINE_BYTES-1:0] starts;
+  chain_t                exit_point;
+  carry_t                carry_out;
+  logic                  wr_busy;
+
+  assign starts = r2_starts[entry];
+  assign exit_point = r2_exit[entry];
+
+  always_comb begin
+    cross_t crossing;
+    crossing = r2_cross[exit_point.value[3:0]];
+    carry_out = '0;
+    if (exit_point.cont) begin
+      carry_out.cont = 1'b1;
+      carry_out.offset = crossing.next;
+      carry_out.count = crossing.count;
+      carry_out.state = crossing.state;
+    end else begin
+      carry_out.offset = exit_point.value[3:0];
+    end
+  end
+
+  // A line waits here while the requeue could overflow, see the carry table
+  assign complete = r2_valid & ~wr_busy
+                  & (~predecode_enable | ~carry_used.cont | continuation_ready)
+                  & ~(predecode_enable & table_block);
+
+  assign line_written = complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else if (complete) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      last_addr_next <= r2_addr_next;
+      last_mode <= r2_info.mode;
+      last_carry <= carry_out;
+    end
+  end
+
+  // Carry table update
+  assign update = complete & predecode_enable;
+  assign update_addr = r2_info.addr;
+  assign update_addr_next = r2_addr_next;
+  assign update_carry_in = carry_used;
+  assign update_carry_out = carry_out;
+  assign update_slot = r2_info.slot;
+  assign update_fill = r2_info.kind == LINE_FILL;
+  assign update_mode = r2_info.mode;
+
+  // Mark-valid clear goes only while nothing is being resolved, so writes stay two cycles apart
+  assign clear_ack = clear_req & ~r1_valid & ~r2_valid & ~wr_busy;
+
+  // Write command register
+  logic                        wr_valid_q;
+  logic                        wr_marks_only_q;
+  logic [TAG_W-1:0]            wr_tag_q;
+  logic [SLOT_W-1:0]           wr_slot_q;
+  logic [LINE_BYTES-1:0]       wr_start_q;
+  logic [LINE_BYTES-1:0][1:0]  wr_class_q;
+  logic [LINE_BYTES-1:0]       wr_branch_q;
+  logic [SLICES-1:0]           wr_mark_valid_q;
+  logic                        busy_valid;
+  logic [SLOT_W-1:0]           busy_slot;
+
+  assign wr_busy = wr_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid_q <= 1'b0;
+      busy_valid <= 1'b0;
+      event_line_filled <= 1'b0;
+      event_second_pass <= 1'b0;
+      event_repredecode <= 1'b0;
+      event_carry_hit <= 1'b0;
+    end else begin
+      wr_valid_q <= complete | clear_ack;
+      busy_valid <= wr_valid_q;
+      event_line_filled <= complete & (r2_info.kind == LINE_FILL);
+      event_second_pass <= complete & (r2_multi | continuation_ready);
+      event_repredecode <= complete & (r2_info.kind != LINE_FILL);
+      event_carry_hit <= complete & predecode_enable & used_table & table_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      wr_marks_only_q <= 1'b0;
+      wr_tag_q <= r2_tag;
+      wr_slot_q <= r2_info.slot;
+      if (predecode_enable) begin
+        wr_start_q <= starts;
+        wr_class_q <= r2_class;
+        wr_branch_q <= r2_branch;
+        for (int k = 0; k < SLICES; k++) begin
+          wr_mark_valid_q[k] <= ~r2_info.force_clear & ~((k == SLICES - 1) & carry_out.cont);
+        end
+      end else begin
+        wr_start_q <= '0;
+        wr_class_q <= '0;
+        wr_branch_q <= '0;
+        wr_mark_valid_q <= '0;
+      end
+    end else if (clear_ack) begin
+      wr_marks_only_q <= 1'b1;
+      wr_slot_q <= clear_slot;
+      wr_start_q <= '0;
+      wr_class_q <= '0;
+      wr_branch_q <= '0;
+      wr_mark_valid_q <= '0;
+    end
+    busy_slot <= wr_slot_q;
+  end
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      wr_valid[k] = wr_valid_q;
+      wr_marks_only[k] = wr_marks_only_q;
+      wr_tag[k] = wr_tag_q;
+      wr_bank[k] = wr_slot_q[0];
+      wr_row[k] = wr_slot_q[SLOT_W-1:1];
+      wr_start[k] = wr_start_q[k*SLICE_BYTES +: SLICE_BYTES];
+      wr_branch[k] = wr_branch_q[k*SLICE_BYTES +: SLICE_BYTES];
+      wr_mark_valid[k] = wr_mark_valid_q[k];
+      for (int j = 0; j < SLICE_BYTES; j++) begin
+        wr_class[k][2*j +: 2] = wr_class_q[k*SLICE_BYTES+j];
+      end
+    end
+  end
+
+  // Banks the slices write in this cycle, and the slot until the write has landed
+  assign sram_busy[0] = busy_valid & ~busy_slot[0];
+  assign sram_busy[1] = busy_valid & busy_slot[0];
+  assign write_pending = {busy_valid, wr_valid_q};
+  assign write_slot = {busy_slot, wr_slot_q};
+
+endmodule

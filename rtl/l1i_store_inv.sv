@@ -1,0 +1,329 @@
+// Store invalidation port and the re-predecode of resident lines
+//
+// A store, or a slot from the re-predecode queue, waits until no line write to its slot is staged or in
+// flight, and is dropped when one of those is a fill of another line. Then the fill port is held off,
+// the line is read from all eight slices into the window register (with the store's bytes merged),
+// a store writes mark-valid clear, and the line enters the predecode pipeline as a new line.
+
+module l1i_store_inv
+  import l1i_pkg::*;
+(
+  input  logic                                      clk,
+  // inv_ready takes rst_n as an asynchronous clear so that it falls with the reset pin
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                                      rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+
+  input  logic                                      inv_valid,
+  output logic                                      inv_ready,
+  input  logic [SLOT_W-1:0]                         inv_slot,
+  input  logic [ADDR_W-1:0]                         inv_line_addr,
+  input  logic [2:0]                                inv_chunk,
+  input  logic [SLICE_BYTES-1:0]                    inv_byte_en,
+  input  logic [SLICE_BYTES*8-1:0]                  inv_data,
+  input  logic [1:0]                                inv_mode,
+
+  output logic                                      store_pending,
+  output logic [SLOT_W-1:0]                         store_slot,
+
+  // Re-predecode queue
+  input  logic                                      queue_valid,
+  input  logic [SLOT_W-1:0]                         queue_slot,
+  input  logic [ADDR_W-1:0]                         queue_addr,
+  input  logic [1:0]                                queue_mode,
+  input  logic [REQUEUE_DEPTH-1:0]                  queue_entry_valid,
+  input  logic [REQUEUE_DEPTH-1:0][SLOT_W-1:0]      queue_entry_slot,
+  output logic                                      queue_pop,
+
+  // Line writes staged or in flight
+  input  logic                                      staged_valid,
+  input  logic [SLOT_W-1:0]                         staged_slot,
+  input  logic [ADDR_W-1:0]                         staged_addr,
+  input  logic [SLICES-1:0]                         line_pending,
+  input  line_info_t [SLICES-1:0]                   line_pending_info,
+  input  logic [1:0]                                write_pending,
+  input  logic [1:0][SLOT_W-1:0]                    write_slot,
+
+  input  logic                                      fill_ready,
+  output logic                                      quiet,
+
+  // Read through the fetch arbiter
+  output logic                                      rp_rd_req,
+  output logic                                      rp_rd_bank,
+  output logic [ROW_W-1:0]                          rp_rd_row,
+  input  logic                                      rp_rd_gnt,
+  input  logic [SLICES-1:0][SLICE_BYTES*8-1:0]      rd_data,
+  input  logic [SLICES-1:0][MARK_W-1:0]             rd_marks,
+
+  output logic                                      line_load,
+  output logic [LINE_BYTES*8-1:0]                   line_data,
+
+  output logic                                      clear_req,
+  output logic [SLOT_W-1:0]                         clear_slot,
+  input  logic                                      clear_ack,
+
+  output logic                                      load_req,
+  output line_info_t                                load_info,
+  input  logic                                      load_ack
+);
+
+  localparam int FIRST_BYTES = 2 * SLICE_BYTES - 1;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    QUIET,
+    READ,
+    DATA,
+    CAPTURE,
+    CLEAR,
+    LOAD
+  } step_t;
+
+  // Store staging
+  logic                      store_valid;
+  logic [SLOT_W-1:0]         store_line_slot;
+  logic [ADDR_W-1:0]         store_addr;
+  logic [2:0]                store_chunk;
+  logic [SLICE_BYTES-1:0]    store_byte_en;
+  logic [SLICE_BYTES*8-1:0]  store_data;
+  logic [1:0]                store_mode;
+  logic                      store_accept;
+  logic                      store_release;
+  logic                      store_valid_next;
+  logic                      started;
+
+  assign store_accept = inv_valid & inv_ready;
+  assign store_valid_next = store_accept | (store_valid & ~store_release);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      store_valid <= 1'b0;
+    end else begin
+      started <= 1'b1;
+      store_valid <= store_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inv_ready <= 1'b0;
+    end else begin
+      inv_ready <= started & ~store_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_accept) begin
+      store_line_slot <= inv_slot;
+      store_addr <= inv_line_addr;
+      store_chunk <= inv_chunk;
+      store_byte_en <= inv_byte_en;
+      store_data <= inv_data;
+      store_mode <= inv_mode;
+    end
+  end
+
+  assign store_pending = store_valid;
+  assign store_slot = store_line_slot;
+
+  // Line writes to the slots of the store and of the queue head
+  logic store_wait;
+  logic store_drop;
+  logic queue_wait;
+  logic queue_drop;
+
+  always_comb begin
+    store_wait = staged_valid & (staged_slot == store_line_slot);
+    store_drop = staged_valid & (staged_slot == store_line_slot) & (staged_addr != store_addr);
+    queue_wait = staged_valid & (staged_slot == queue_slot);
+    queue_drop = staged_valid & (staged_slot == queue_slot);
+    for (int i = 0; i < SLICES; i++) begin
+      logic fill;
+      fill = line_pending_info[i].kind == LINE_FILL;
+      if (line_pending[i] && line_pending_info[i].slot == store_line_slot) begin
+        store_wait = 1'b1;
+        store_drop = store_drop | (fill & (line_pending_info[i].addr != store_addr));
+      end
+      if (line_pending[i] && line_pending_info[i].slot == queue_slot) begin
+        queue_wait = 1'b1;
+        queue_drop = queue_drop | fill;
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      store_wait = store_wait | (write_pending[i] & (write_slot[i] == store_line_slot));
+      queue_wait = queue_wait | (write_pending[i] & (write_slot[i] == queue_slot));
+    end
+    for (int i = 0; i < REQUEUE_DEPTH; i++) begin
+      store_wait = store_wait | (queue_entry_valid[i] & (queue_entry_slot[i] == store_line_slot));
+    end
+    store_wait = store_wait | store_drop;
+    queue_wait = queue_wait | queue_drop;
+  end
+
+  // Sequencer. The queue goes first, since the resolver may be holding a line until it drains.
+  step_t               step;
+  logic                job_store;
+  logic [SLOT_W-1:0]   job_slot;
+  logic [ADDR_W-1:0]   job_addr;
+  logic [1:0]          job_mode;
+  logic                job_wait;
+  logic                job_drop;
+
+  assign job_wait = job_store ? store_wait : queue_wait;
+  assign job_drop = job_store ? store_drop : queue_drop;
+
+  always_comb begin
+    queue_pop = 1'b0;
+    store_release = 1'b0;
+    if (step == IDLE) begin
+      if (queue_valid && queue_drop) begin
+        queue_pop = 1'b1;
+      end else if (store_valid && store_drop) begin
+        store_release = 1'b1;
+      end
+    end else if (step == QUIET) begin
+      queue_pop = ~job_store & job_drop;
+      store_release = job_store & job_drop;
+    end else if (step == LOAD) begin
+      queue_pop = ~job_store & load_ack;
+      store_release = job_store & load_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= IDLE;
+      rp_rd_req <= 1'b0;
+    end else begin
+      case (step)
+        IDLE: begin
+          if (queue_valid && !queue_wait) begin
+            step <= QUIET;
+          end else if (!(queue_valid && queue_drop) && store_valid && !store_wait) begin
+            step <= QUIET;
+          end
+        end
+        QUIET: begin
+          if (job_wait) begin
+            step <= IDLE;
+          end else if (!staged_valid && !fill_ready) begin
+            step <= READ;
+            rp_rd_req <= 1'b1;
+          end
+        end
+        READ: begin
+          if (rp_rd_gnt) begin
+            step <= DATA;
+            rp_rd_req <= 1'b0;
+          end
+        end
+        DATA: begin
+          step <= CAPTURE;
+        end
+        CAPTURE: begin
+          step <= job_store ? CLEAR : LOAD;
+        end
+        CLEAR: begin
+          if (clear_ack) begin
+            step <= LOAD;
+          end
+        end
+        default: begin
+          if (load_ack) begin
+            step <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == IDLE) begin
+      if (queue_valid && !queue_wait) begin
+        job_store <= 1'b0;
+        job_slot <= queue_slot;
+        job_addr <= queue_addr;
+        job_mode <= queue_mode;
+      end else begin
+        job_store <= 1'b1;
+        job_slot <= store_line_slot;
+        job_addr <= store_addr;
+        job_mode <= store_mode;
+      end
+    end
+  end
+
+  assign quiet = step != IDLE;
+  assign rp_rd_bank = job_slot[0];
+  assign rp_rd_row = job_slot[SLOT_W-1:1];
+
+  // Read data arrives two cycles after the grant cycle; the window register takes it merged
+  logic [SLICE_BYTES*8-1:0] chunk_merged;
+
+  always_comb begin
+    for (int i = 0; i < SLICE_BYTES; i++) begin
+      chunk_merged[8*i +: 8] = (job_store & store_byte_en[i]) ? store_data[8*i +: 8]
+                                                             : rd_data[store_chunk][8*i +: 8];
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      line_data[k*SLICE_BYTES*8 +: SLICE_BYTES*8] = rd_data[k];
+    end
+    line_data[store_chunk*SLICE_BYTES*8 +: SLICE_BYTES*8] = chunk_merged;
+  end
+
+  assign line_load = step == CAPTURE;
+
+  // Old marks of bytes 0..14
+  logic                    old_mark_valid;
+  logic [FIRST_BYTES-1:0]  old_starts;
+
+  always_ff @(posedge clk) begin
+    if (step == CAPTURE) begin
+      old_mark_valid <= rd_marks[0][32] & rd_marks[1][32];
+      for (int i = 0; i < FIRST_BYTES; i++) begin
+        old_starts[i] <= rd_marks[i / SLICE_BYTES][4 * (i % SLICE_BYTES)];
+      end
+    end
+  end
+
+  logic       old_valid;
+  logic [3:0] old_first;
+  logic       touch_before;
+
+  always_comb begin
+    old_first = '0;
+    for (int i = FIRST_BYTES - 1; i >= 0; i--) begin
+      if (old_starts[i]) begin
+        old_first = 4'(i);
+      end
+    end
+    old_valid = old_mark_valid & (|old_starts);
+    touch_before = 1'b0;
+    for (int i = 0; i < SLICE_BYTES; i++) begin
+      if (store_byte_en[i] && ({store_chunk, 3'(i)} < {2'b00, old_first})) begin
+        touch_before = 1'b1;
+      end
+    end
+  end
+
+  // Mark-valid clear and the line for the pipeline
+  assign clear_req = step == CLEAR;
+  assign clear_slot = job_slot;
+
+  always_comb begin
+    load_req = step == LOAD;
+    load_info = '0;
+    load_info.kind = job_store ? LINE_STORE : LINE_REQUEUE;
+    load_info.addr = job_addr;
+    load_info.slot = job_slot;
+    load_info.mode = job_mode;
+    if (job_store) begin
+      load_info.old_valid = old_valid;
+      load_info.old_first = old_first;
+      load_info.force_clear = old_valid ? touch_before
+                                        : ((store_chunk < 3'd2) & (|store_byte_en));
+    end
+  end
+
+endmodule

@@ -1,0 +1,1694 @@
+// Testbench of l1i_top
+//
+// Runs, selected by +test=NAME (+seed=N where noted):
+//   workload  sequential fills at full rate in 64-bit and 32-bit code, fetches alongside,
+//             FIGURE fill_cycles_per_line
+//   random    fills with gaps and out of order, stores, fetches, register accesses (+seed)
+//   fetch     latency without contention, fetches held behind line writes (DR3)
+//   decode    every length at every position, prefix runs, line ends (DR1, DR6, cases 1 and 4)
+//   carry     stores, re-predecodes and the carry table (DR2, DR4, DR5, cases 2, 3 and 5)
+//   regs      register block, snapshot, flush, control after one reset (DR7, case 6)
+//   resets    each reset in traffic, first access after reset, minimum-length resets
+//             alone and together during the flush and snapshot handshakes
+
+`timescale 1ns/1ps
+
+module l1i_tb;
+  import l1i_ref_pkg::*;
+  import l1i_gen_pkg::*;
+
+  // Clocks and resets
+  real period_ns = 1.25;
+  real fabric_period_ns = 2.5;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
+
+  // Ports
+  logic fill_valid = 1'b0;
+  logic fill_ready;
+  logic fill_beat = 1'b0;
+  logic [255:0] fill_data = '0;
+  logic [8:0] fill_slot = '0;
+  logic [45:0] fill_line_addr = '0;
+  logic [1:0] fill_mode = '0;
+  logic inv_valid = 1'b0;
+  logic inv_ready;
+  logic [8:0] inv_slot = '0;
+  logic [45:0] inv_line_addr = '0;
+  logic [2:0] inv_chunk = '0;
+  logic [7:0] inv_byte_en = '0;
+  logic [63:0] inv_data = '0;
+  logic [1:0] inv_mode = '0;
+  logic fetch_req_valid = 1'b0;
+  logic fetch_req_ready;
+  logic [8:0] fetch_req_slot = '0;
+  logic fetch_req_half = 1'b0;
+  logic fetch_rsp_valid;
+  logic [255:0] fetch_rsp_data;
+  logic [127:0] fetch_rsp_marks;
+  logic [3:0] fetch_rsp_mark_valid;
+  logic fetch_rsp_parity_error;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  // Single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  l1i_top dut (
+    .core_clk              (core_clk),
+    .fabric_clk            (fabric_clk),
+    .core_rst_n            (core_rst_n),
+    .fabric_rst_n          (fabric_rst_n),
+    .fill_valid            (fill_valid),
+    .fill_ready            (fill_ready),
+    .fill_beat             (fill_beat),
+    .fill_data             (fill_data),
+    .fill_slot             (fill_slot),
+    .fill_line_addr        (fill_line_addr),
+    .fill_mode             (fill_mode),
+    .inv_valid             (inv_valid),
+    .inv_ready             (inv_ready),
+    .inv_slot              (inv_slot),
+    .inv_line_addr         (inv_line_addr),
+    .inv_chunk             (inv_chunk),
+    .inv_byte_en           (inv_byte_en),
+    .inv_data              (inv_data),
+    .inv_mode              (inv_mode),
+    .fetch_req_valid       (fetch_req_valid),
+    .fetch_req_ready       (fetch_req_ready),
+    .fetch_req_slot        (fetch_req_slot),
+    .fetch_req_half        (fetch_req_half),
+    .fetch_rsp_valid       (fetch_rsp_valid),
+    .fetch_rsp_data        (fetch_rsp_data),
+    .fetch_rsp_marks       (fetch_rsp_marks),
+    .fetch_rsp_mark_valid  (fetch_rsp_mark_valid),
+    .fetch_rsp_parity_error(fetch_rsp_parity_error),
+    .ahb_hsel              (ahb_hsel),
+    .ahb_haddr             (ahb_haddr),
+    .ahb_htrans            (ahb_htrans),
+    .ahb_hwrite            (ahb_hwrite),
+    .ahb_hsize             (ahb_hsize),
+    .ahb_hwdata            (ahb_hwdata),
+    .ahb_hready            (ahb_hready),
+    .ahb_hreadyout         (ahb_hreadyout),
+    .ahb_hrdata            (ahb_hrdata),
+    .ahb_hresp             (ahb_hresp),
+    .scan_en               (scan_en),
+    .scan_mode             (scan_mode),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  // Register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_CMD = 12'h008;
+  localparam bit [11:0] REG_STATUS = 12'h00C;
+  localparam bit [11:0] REG_LINES_FILLED = 12'h010;
+  localparam bit [11:0] REG_SECOND_PASSES = 12'h014;
+  localparam bit [11:0] REG_REPREDECODES = 12'h018;
+  localparam bit [11:0] REG_FETCHES = 12'h01C;
+  localparam bit [11:0] REG_PARITY_ERRORS = 12'h020;
+  localparam bit [11:0] REG_CARRY_HITS = 12'h024;
+  localparam bit [11:0] REG_PARITY_INFO = 12'h028;
+  localparam bit [31:0] ID_VALUE = 32'h4C31_4901;
+
+  // Minimum reset lengths
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int FABRIC_RESET_CYCLES = 8;
+
+  // Bench state
+  l1i_ref_model model;
+  string test_name = "workload";
+  int seed = 1;
+  longint cyc = 0;
+  longint fcyc = 0;
+  int errors = 0;
+  bit finished = 1'b0;
+  int fetches_accepted = 0;
+  int fetch_checked = 0;
+  int fetch_marks_checked = 0;
+  bit uncertain = 1'b0;
+  bit background_fetch = 1'b0;
+  bit background_ahb = 1'b0;
+  bit traffic_stop = 1'b0;
+  bit ahb_trace = 1'b0;
+  bit [8:0] fetch_pool [$];
+  int used_slots [int];
+  bit [45:0] next_fresh_addr = 46'h100;
+  int next_fresh_slot = 0;
+
+  // Fill monitor state
+  bit beat0_open = 1'b0;
+  longint beat0_stamp;
+  bit [255:0] beat0_data;
+  bit [8:0] beat0_slot;
+  bit [45:0] beat0_addr;
+  bit [1:0] beat0_mode;
+  bit line_pending = 1'b0;
+  bit [511:0] pend_data;
+  bit [8:0] pend_slot;
+  bit [45:0] pend_addr;
+  bit [1:0] pend_mode;
+  longint pend_stamp;
+  longint first_beat_cyc = -1;
+  longint last_beat_cyc = -1;
+  int lines_accepted = 0;
+  longint last_fill_cyc = -1000;
+  longint slot_write_cyc [int];
+  int fill_stalls = 0;
+
+  // Store monitor state
+  typedef struct {
+    bit [8:0] slot;
+    bit [45:0] addr;
+    bit [2:0] chunk;
+    bit [7:0] byte_en;
+    bit [63:0] data;
+    bit [1:0] mode;
+    longint stamp;
+    bit discard;
+  } store_t;
+  store_t store_q [$];
+  bit discard_next_store = 1'b0;
+  int stores_accepted = 0;
+  longint last_store_cyc = -1000;
+
+  // Fetch monitor state
+  typedef struct {
+    int id;
+    bit [8:0] slot;
+    bit half;
+    longint stamp;
+    bit uncertain;
+  } fetch_t;
+  typedef struct {
+    bit [255:0] data;
+    bit [127:0] marks;
+    bit [3:0] mark_valid;
+    bit parity_error;
+    int latency;
+  } response_t;
+  fetch_t fetch_q [$];
+  response_t responses [int];
+  int fetch_id = 0;
+
+  // Reset tracking
+  bit core_reset_seen = 1'b0;
+  longint core_release_cyc = -1000;
+  bit core_ready_checks = 1'b1;
+
+  // Errors and verdict
+
+  task automatic fail(string what);
+    errors++;
+    $display("ERROR at core cycle %0d (%0t): %s", cyc, $time, what);
+    if (errors >= 10) begin
+      $display("BENCH FAIL %0d errors, first shown above", errors);
+      $finish;
+    end
+  endtask
+
+  function automatic void note(string what);
+    $display("note: %s", what);
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The fabric clock starts at an unrelated phase so that edges drift against the core clock
+  initial begin
+    #0.7071;
+    forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  always @(posedge fabric_clk) fcyc <= fcyc + 1;
+
+  // Watchdog
+  initial begin
+    #400us;
+    $display("BENCH FAIL watchdog expired in test %s", test_name);
+    $finish;
+  end
+
+  // Port monitor, in one block so that the model sees events in a fixed order
+  always @(posedge core_clk) begin
+    bit fill_acc;
+    bit inv_acc;
+    bit req_acc;
+    cyc = cyc + 1;
+    fill_acc = fill_valid && fill_ready;
+    inv_acc = inv_valid && inv_ready;
+    req_acc = fetch_req_valid && fetch_req_ready;
+    if (fill_valid && !fill_ready && core_rst_n) fill_stalls++;
+
+    // Nothing is accepted or answered in reset
+    if (!core_rst_n && core_ready_checks) begin
+      if (fill_ready !== 1'b0 || inv_ready !== 1'b0 || fetch_req_ready !== 1'b0 || fetch_rsp_valid !== 1'b0) begin
+        fail($sformatf("ready or response high in core reset (fill %b inv %b fetch %b rsp %b)", fill_ready, inv_ready,
+                       fetch_req_ready, fetch_rsp_valid));
+      end
+    end
+    if (core_rst_n && cyc <= core_release_cyc + 2 && (fill_acc || inv_acc || req_acc)) begin
+      fail($sformatf("transfer accepted %0d cycles after core reset release", cyc - core_release_cyc));
+    end
+
+    if (!core_rst_n) begin
+      if (!core_reset_seen) on_core_reset();
+      core_reset_seen = 1'b1;
+    end else begin
+      if (core_reset_seen) core_release_cyc = cyc;
+      core_reset_seen = 1'b0;
+
+      // Line whose beat 1 came at the previous edge: pair it with this beat
+      if (line_pending) begin
+        bit paired;
+        paired = fill_acc && fill_beat == 1'b0 && fill_line_addr == pend_addr + 46'd1 && fill_mode == pend_mode;
+        model.fill(pend_slot, pend_addr, pend_mode, pend_data, paired, paired ? fill_data[63:0] : 64'd0, pend_stamp);
+        slot_write_cyc[pend_slot] = cyc;
+        line_pending = 1'b0;
+      end
+
+      // Fill beats
+      if (fill_acc) begin
+        if (first_beat_cyc < 0) first_beat_cyc = cyc;
+        last_beat_cyc = cyc;
+        last_fill_cyc = cyc;
+        if (fill_beat == 1'b0) begin
+          if (beat0_open) fail("beat 0 accepted while a line waits for its beat 1");
+          beat0_open = 1'b1;
+          beat0_stamp = cyc;
+          beat0_data = fill_data;
+          beat0_slot = fill_slot;
+          beat0_addr = fill_line_addr;
+          beat0_mode = fill_mode;
+        end else begin
+          if (!beat0_open) fail("beat 1 accepted without beat 0");
+          if (fill_slot != beat0_slot || fill_line_addr != beat0_addr || fill_mode != beat0_mode) begin
+            fail("bench drove beat 1 with another line's slot, address or mode");
+          end
+          beat0_open = 1'b0;
+          line_pending = 1'b1;
+          pend_data = {fill_data, beat0_data};
+          pend_slot = beat0_slot;
+          pend_addr = beat0_addr;
+          pend_mode = beat0_mode;
+          pend_stamp = beat0_stamp;
+          lines_accepted++;
+        end
+      end
+
+      // Stores, applied after every fill whose beat 0 came no later
+      if (inv_acc) begin
+        store_t s;
+        s.slot = inv_slot;
+        s.addr = inv_line_addr;
+        s.chunk = inv_chunk;
+        s.byte_en = inv_byte_en;
+        s.data = inv_data;
+        s.mode = inv_mode;
+        s.stamp = cyc;
+        s.discard = discard_next_store;
+        discard_next_store = 1'b0;
+        store_q.push_back(s);
+        stores_accepted++;
+        last_store_cyc = cyc;
+      end
+      while (store_q.size() > 0 && !line_pending && !(beat0_open && beat0_stamp <= store_q[0].stamp)) begin
+        store_t s;
+        s = store_q.pop_front();
+        if (!s.discard) begin
+          if (!model.has(s.slot)) begin
+            model.forget(s.slot, s.stamp);
+          end else begin
+            model.store(s.slot, s.addr, s.chunk, s.byte_en, s.data, s.mode, s.stamp);
+          end
+          slot_write_cyc[s.slot] = cyc;
+        end
+      end
+
+      // Fetch requests
+      if (req_acc) begin
+        fetch_t f;
+        f.id = fetch_id++;
+        f.slot = fetch_req_slot;
+        f.half = fetch_req_half;
+        f.stamp = cyc;
+        f.uncertain = uncertain || model.requeue.size() > 0;
+        fetch_q.push_back(f);
+        fetches_accepted++;
+      end
+    end
+
+    // Fetch responses
+    if (fetch_rsp_valid === 1'b1) begin
+      if (fetch_q.size() == 0) begin
+        fail("fetch response without a request");
+      end else begin
+        fetch_t f;
+        response_t r;
+        f = fetch_q.pop_front();
+        r.data = fetch_rsp_data;
+        r.marks = fetch_rsp_marks;
+        r.mark_valid = fetch_rsp_mark_valid;
+        r.parity_error = fetch_rsp_parity_error;
+        r.latency = int'(cyc - f.stamp);
+        responses[f.id] = r;
+        check_response(f, r);
+      end
+    end
+  end
+
+  task automatic check_response(fetch_t f, response_t r);
+    version_t v;
+    string msg;
+    bit marks_checked;
+    if (beat0_open && beat0_slot == f.slot && beat0_stamp <= f.stamp) begin
+      fail($sformatf("fetch of slot %0d answered while the fill accepted at cycle %0d is still in staging", f.slot,
+                     beat0_stamp));
+      return;
+    end
+    if (line_pending && pend_slot == f.slot && pend_stamp <= f.stamp) begin
+      fail($sformatf("fetch of slot %0d answered before its fill was written", f.slot));
+      return;
+    end
+    foreach (store_q[i]) begin
+      if (store_q[i].slot == f.slot && store_q[i].stamp <= f.stamp && !store_q[i].discard) begin
+        fail($sformatf("fetch of slot %0d answered before the store accepted at %0d", f.slot, store_q[i].stamp));
+        return;
+      end
+    end
+    v = model.lookup(f.slot, f.stamp);
+    if (!v.known) return;
+    marks_checked = !f.uncertain && !uncertain && model.requeue.size() == 0;
+    msg = check_fetch(v, f.half, r.data, r.marks, r.mark_valid, r.parity_error, marks_checked);
+    if (msg != "") begin
+      foreach (model.versions[f.slot][i]) begin
+        version_t later = model.versions[f.slot][i];
+        if (later.stamp > f.stamp && later.known && later.data[256*f.half +: 256] == r.data) begin
+          msg = $sformatf("returned the data of a later write accepted at cycle %0d (a %s), not of the last write accepted before the fetch",
+                          later.stamp, later.addr == v.addr ? "store or re-predecode" : $sformatf("fill of line %h", later.addr));
+          break;
+        end
+      end
+    end
+    fetch_checked++;
+    if (marks_checked) fetch_marks_checked++;
+    if (msg != "") begin
+      fail($sformatf("fetch id %0d slot %0d half %0d accepted at cycle %0d, answered after %0d (line %h mode %0d): %s", f.id,
+                     f.slot, f.half, f.stamp, r.latency, v.addr, v.mode, msg));
+      history(f.slot, f.half, r);
+    end
+  endtask
+
+  // Versions of a slot, marking those whose data the response carries
+  function automatic void history(bit [8:0] slot, bit half, response_t r);
+    foreach (model.versions[slot][i]) begin
+      version_t v = model.versions[slot][i];
+      $display("    slot %0d version %0d: stamp %0d known %0d line %h mode %0d data %s mark-valid %b", slot, i, v.stamp,
+               v.known, v.addr, v.mode, v.data[256*half +: 256] == r.data ? "matches" : "differs", v.mark_valid);
+    end
+  endfunction
+
+  // Core reset: writes in flight are lost, so their slots are no longer known
+  function automatic void on_core_reset();
+    if (line_pending) model.forget(pend_slot, cyc);
+    if (beat0_open) model.forget(beat0_slot, cyc);
+    foreach (store_q[i]) if (!store_q[i].discard) model.forget(store_q[i].slot, cyc);
+    foreach (slot_write_cyc[s]) if (slot_write_cyc[s] > cyc - 80) model.forget(9'(s), cyc);
+    line_pending = 1'b0;
+    beat0_open = 1'b0;
+    store_q.delete();
+    fetch_q.delete();
+    model.reset_core();
+    fetches_accepted = 0;
+  endfunction
+
+  // AHB outputs in fabric reset, from the second edge on since they are reset synchronously
+  int fabric_reset_edges = 0;
+  always @(posedge fabric_clk) begin
+    fabric_reset_edges = fabric_rst_n ? 0 : fabric_reset_edges + 1;
+    if (fabric_reset_edges >= 2 && !finished) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0) begin
+        fail($sformatf("AHB outputs in fabric reset: hreadyout %b hresp %b hrdata %h", ahb_hreadyout, ahb_hresp,
+                       ahb_hrdata));
+      end
+    end
+  end
+
+  // Drivers
+
+  task automatic core_cycles(int n);
+    repeat (n) @(posedge core_clk);
+    #0.1;
+  endtask
+
+  task automatic send_beat(bit beat, bit [255:0] data, bit [8:0] slot, bit [45:0] addr, bit [1:0] mode);
+    fill_valid = 1'b1;
+    fill_beat = beat;
+    fill_data = data;
+    fill_slot = slot;
+    fill_line_addr = addr;
+    fill_mode = mode;
+    do @(posedge core_clk); while (fill_ready !== 1'b1);
+    #0.1;
+    fill_valid = 1'b0;
+    fill_data = {8{$urandom}};
+  endtask
+
+  task automatic send_line(bit [8:0] slot, bit [45:0] addr, bit [1:0] mode, bit [511:0] data, int gap = 0);
+    send_beat(1'b0, data[255:0], slot, addr, mode);
+    if (gap > 0) core_cycles(gap);
+    send_beat(1'b1, data[511:256], slot, addr, mode);
+    used_slots[slot] = 1;
+  endtask
+
+  task automatic send_store(bit [8:0] slot, bit [45:0] addr, bit [2:0] chunk, bit [7:0] byte_en, bit [63:0] data,
+                            bit [1:0] mode, bit discard = 1'b0);
+    inv_valid = 1'b1;
+    inv_slot = slot;
+    inv_line_addr = addr;
+    inv_chunk = chunk;
+    inv_byte_en = byte_en;
+    inv_data = data;
+    inv_mode = mode;
+    discard_next_store = discard;
+    do @(posedge core_clk); while (inv_ready !== 1'b1);
+    #0.1;
+    inv_valid = 1'b0;
+  endtask
+
+  task automatic send_fetch(bit [8:0] slot, bit half, output int id);
+    fetch_req_valid = 1'b1;
+    fetch_req_slot = slot;
+    fetch_req_half = half;
+    id = fetch_id;
+    do @(posedge core_clk); while (fetch_req_ready !== 1'b1);
+    #0.1;
+    fetch_req_valid = 1'b0;
+  endtask
+
+  task automatic wait_response(int id, output response_t r);
+    int guard = 0;
+    while (!responses.exists(id)) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 2000) begin
+        fail($sformatf("no response to fetch id %0d", id));
+        r = '{default: '0};
+        return;
+      end
+    end
+    #0.1;
+    r = responses[id];
+  endtask
+
+  task automatic fetch_now(bit [8:0] slot, bit half, output response_t r);
+    int id;
+    send_fetch(slot, half, id);
+    wait_response(id, r);
+  endtask
+
+  // Let every write land, then run the queued re-predecodes in the model
+  task automatic settle(int cycles = 150);
+    core_cycles(cycles + 60 * model.requeue.size());
+    void'(model.drain(cyc));
+    core_cycles(cycles);
+    void'(model.drain(cyc));
+  endtask
+
+  // Strict fetch of both halves of every known slot
+  task automatic check_all_slots();
+    int id;
+    response_t r;
+    foreach (used_slots[s]) begin
+      if (!model.has(9'(s))) continue;
+      send_fetch(9'(s), 1'b0, id);
+      send_fetch(9'(s), 1'b1, id);
+    end
+    if (fetch_id > 0) wait_response(fetch_id - 1, r);
+  endtask
+
+  // AHB master: single transfers with an idle cycle after each
+  task automatic ahb_access(bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size, output bit [31:0] rdata,
+                            output bit error);
+    int wait_cycles = 0;
+    bit first_error = 1'b0;
+    @(posedge fabric_clk);
+    #0.1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    @(posedge fabric_clk);
+    #0.1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    error = 1'b0;
+    forever begin
+      @(posedge fabric_clk);
+      if (!fabric_rst_n) begin
+        rdata = '0;
+        #0.1;
+        return;
+      end
+      if (ahb_hreadyout === 1'b1) break;
+      if (ahb_hresp === 1'b1) first_error = 1'b1;
+      wait_cycles++;
+      if (wait_cycles > 20) begin
+        fail("AHB transfer never completed");
+        break;
+      end
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (ahb_trace) begin
+      $display("ahb %s %h size %0d data %h resp %0d at fabric cycle %0d", write ? "write" : "read", addr, size,
+               write ? wdata : rdata, error, fcyc);
+    end
+    if (error && !(first_error && wait_cycles == 1)) fail($sformatf("ERROR response at %h is not two cycles", addr));
+    if (!error && wait_cycles != 0) fail($sformatf("OKAY response at %h took %0d wait states", addr, wait_cycles));
+    #0.1;
+  endtask
+
+  task automatic ahb_read(bit [11:0] addr, output bit [31:0] rdata, input bit expect_error = 1'b0);
+    bit error;
+    ahb_access(1'b0, addr, 32'd0, 3'd2, rdata, error);
+    if (error !== expect_error) fail($sformatf("read of %h: response %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic ahb_write(bit [11:0] addr, bit [31:0] wdata, input bit expect_error = 1'b0);
+    bit [31:0] rdata;
+    bit error;
+    ahb_access(1'b1, addr, wdata, 3'd2, rdata, error);
+    if (error !== expect_error) fail($sformatf("write of %h: response %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic expect_reg(bit [11:0] addr, bit [31:0] value, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] rdata;
+    ahb_read(addr, rdata);
+    if ((rdata & mask) !== (value & mask)) fail($sformatf("register %h reads %h, expected %h", addr, rdata, value));
+  endtask
+
+  // Poll STATUS until the given bits are clear
+  task automatic wait_status_clear(bit [31:0] bits, int limit = 200);
+    bit [31:0] rdata;
+    for (int i = 0; i < limit; i++) begin
+      ahb_read(REG_STATUS, rdata);
+      if ((rdata & bits) == 0) return;
+    end
+    fail($sformatf("STATUS bits %h never cleared", bits));
+  endtask
+
+  task automatic do_flush();
+    ahb_write(REG_CMD, 32'h1);
+    wait_status_clear(32'h2);
+    model.flush();
+  endtask
+
+  typedef struct {
+    bit [31:0] lines_filled;
+    bit [31:0] second_passes;
+    bit [31:0] repredecodes;
+    bit [31:0] fetches;
+    bit [31:0] parity_errors;
+    bit [31:0] carry_hits;
+    bit [31:0] parity_info;
+  } snapshot_t;
+
+  task automatic do_snapshot(output snapshot_t s);
+    ahb_write(REG_CMD, 32'h2);
+    wait_status_clear(32'h4);
+    ahb_read(REG_LINES_FILLED, s.lines_filled);
+    ahb_read(REG_SECOND_PASSES, s.second_passes);
+    ahb_read(REG_REPREDECODES, s.repredecodes);
+    ahb_read(REG_FETCHES, s.fetches);
+    ahb_read(REG_PARITY_ERRORS, s.parity_errors);
+    ahb_read(REG_CARRY_HITS, s.carry_hits);
+    ahb_read(REG_PARITY_INFO, s.parity_info);
+  endtask
+
+  // Counters after quiet traffic: level 0 lines and fetches, 1 adds re-predecodes, 2 all
+  task automatic check_counters(int level);
+    snapshot_t s;
+    do_snapshot(s);
+    if (s.lines_filled != model.lines_filled) fail($sformatf("LINES_FILLED %0d, expected %0d", s.lines_filled, model.lines_filled));
+    if (s.fetches != fetches_accepted) fail($sformatf("FETCHES %0d, expected %0d", s.fetches, fetches_accepted));
+    if (s.parity_errors != 0 || s.parity_info[31]) fail($sformatf("parity errors counted: %0d, info %h", s.parity_errors, s.parity_info));
+    if (level >= 1 && s.repredecodes != model.repredecodes) begin
+      fail($sformatf("REPREDECODES %0d, expected %0d", s.repredecodes, model.repredecodes));
+    end
+    if (level >= 2) begin
+      if (s.second_passes != model.second_passes) fail($sformatf("SECOND_PASSES %0d, expected %0d", s.second_passes, model.second_passes));
+      if (s.carry_hits != model.carry_hits) fail($sformatf("CARRY_HITS %0d, expected %0d", s.carry_hits, model.carry_hits));
+    end else begin
+      note($sformatf("counters: second passes %0d (model %0d), re-predecodes %0d (model %0d), carry hits %0d (model %0d)",
+                     s.second_passes, model.second_passes, s.repredecodes, model.repredecodes, s.carry_hits, model.carry_hits));
+    end
+  endtask
+
+  // Resets, asserted between edges
+
+  task automatic core_reset(int cycles = CORE_RESET_CYCLES);
+    #0.37;
+    core_rst_n = 1'b0;
+    #0.01;
+    if (core_ready_checks && (fill_ready !== 1'b0 || inv_ready !== 1'b0 || fetch_req_ready !== 1'b0)) begin
+      fail("a ready output did not fall with the core reset port");
+    end
+    repeat (cycles) @(posedge core_clk);
+    #0.41;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset(int cycles = FABRIC_RESET_CYCLES);
+    #0.53;
+    fabric_rst_n = 1'b0;
+    repeat (cycles) @(posedge fabric_clk);
+    #0.61;
+    fabric_rst_n = 1'b1;
+    // The slave stays in reset until its synchronizer releases
+    repeat (3) @(posedge fabric_clk);
+    #0.1;
+  endtask
+
+  task automatic both_resets();
+    fork
+      core_reset();
+      fabric_reset();
+    join
+  endtask
+
+  // Data helpers
+
+  function automatic bit [45:0] fresh_addr(int lines = 1);
+    bit [45:0] a = next_fresh_addr;
+    next_fresh_addr += 46'(lines + 16);
+    return a;
+  endfunction
+
+  function automatic bit [8:0] fresh_slot();
+    bit [8:0] s = 9'(next_fresh_slot);
+    next_fresh_slot = (next_fresh_slot + 37) % 512;
+    return s;
+  endfunction
+
+  function automatic bit [511:0] nop_line();
+    return {64{8'h90}};
+  endfunction
+
+  function automatic bit [511:0] put(bit [511:0] line, int pos, bytes_t b);
+    foreach (b[i]) if (pos + i < 64) line[8*(pos + i) +: 8] = b[i];
+    return line;
+  endfunction
+
+  // Fetch a half and compare one start bit and, for a start, the class
+  task automatic expect_start(bit [8:0] slot, int pos, bit start, string what, int cls = -1);
+    response_t r;
+    fetch_now(slot, pos >= 32, r);
+    if (r.mark_valid[(pos % 32) / 8] !== 1'b1) begin
+      fail($sformatf("%s: slice %0d of slot %0d has mark-valid clear", what, pos / 8, slot));
+    end else if (r.marks[4 * (pos % 32)] !== start) begin
+      fail($sformatf("%s: start of byte %0d in slot %0d is %b, expected %b", what, pos, slot, r.marks[4 * (pos % 32)], start));
+    end else if (cls >= 0 && r.marks[4 * (pos % 32) + 1 +: 2] != 2'(cls)) begin
+      fail($sformatf("%s: class of byte %0d in slot %0d is %0d, expected %0d", what, pos, slot,
+                     r.marks[4 * (pos % 32) + 1 +: 2], cls));
+    end
+  endtask
+
+  task automatic expect_mark_valid(bit [8:0] slot, bit [7:0] valid, string what);
+    response_t r0;
+    response_t r1;
+    fetch_now(slot, 1'b0, r0);
+    fetch_now(slot, 1'b1, r1);
+    if ({r1.mark_valid, r0.mark_valid} !== valid) begin
+      fail($sformatf("%s: mark-valid of slot %0d is %b, expected %b", what, slot, {r1.mark_valid, r0.mark_valid}, valid));
+    end
+  endtask
+
+  // Instruction stream cut into lines, with its instruction starts
+  task automatic make_stream(int lines, bit [1:0] mode, output bit [511:0] data [$], output bit [63:0] starts [$],
+                             input bit lengths_only = 1'b0);
+    bit [7:0] stream [$];
+    bit is_start [$];
+    bytes_t insn;
+    while (stream.size() < 64 * lines) begin
+      insn = lengths_only ? of_length(1 + pick(15), mode) : instruction(mode);
+      foreach (insn[i]) begin
+        stream.push_back(insn[i]);
+        is_start.push_back(i == 0);
+      end
+    end
+    data.delete();
+    starts.delete();
+    for (int l = 0; l < lines; l++) begin
+      bit [511:0] d;
+      bit [63:0] s;
+      for (int i = 0; i < 64; i++) begin
+        d[8*i +: 8] = stream[64*l + i];
+        s[i] = is_start[64*l + i];
+      end
+      data.push_back(d);
+      starts.push_back(s);
+    end
+  endtask
+
+  // Background traffic
+
+  task automatic fetch_background(int percent);
+    int id;
+    while (background_fetch) begin
+      if (fetch_pool.size() > 0 && pick(100) < percent) begin
+        send_fetch(fetch_pool[pick(fetch_pool.size())], 1'(pick(2)), id);
+      end else begin
+        core_cycles(1);
+      end
+    end
+  endtask
+
+  task automatic ahb_background();
+    bit [31:0] rdata;
+    bit error;
+    while (background_ahb) begin
+      case (pick(6))
+        0: begin
+          ahb_read(REG_ID, rdata);
+          if (rdata !== ID_VALUE) fail($sformatf("ID reads %h", rdata));
+        end
+        1: begin
+          ahb_read(REG_CTRL, rdata);
+          if (rdata[1:0] !== 2'b11) fail($sformatf("CTRL reads %h", rdata));
+        end
+        2: ahb_write(REG_CTRL, 32'h3);
+        3: begin
+          ahb_access(1'b0, REG_ID, 32'd0, 3'd1, rdata, error);
+          if (!error) fail("halfword read gave OKAY");
+        end
+        4: begin
+          ahb_read(12'h0F0, rdata);
+          if (rdata !== 32'd0) fail($sformatf("unmapped offset reads %h", rdata));
+        end
+        default: ahb_read(REG_STATUS, rdata);
+      endcase
+    end
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int lines_per_stream = 24;
+    int streams = 20;
+    bit [511:0] data [$];
+    bit [63:0] starts [$];
+    bit [511:0] all_data [$];
+    bit [63:0] all_starts [$];
+    bit [8:0] all_slots [$];
+    bit [45:0] all_addr [$];
+    bit [1:0] all_mode [$];
+    real per_line;
+    int mismatches = 0;
+
+    background_fetch = 1'b1;
+    fork
+      fetch_background(60);
+    join_none
+    for (int s = 0; s < streams; s++) begin
+      bit [1:0] mode = s % 3 == 2 ? 2'd1 : 2'd2;
+      bit [45:0] addr = fresh_addr(lines_per_stream);
+      make_stream(lines_per_stream, mode, data, starts);
+      for (int l = 0; l < lines_per_stream; l++) begin
+        all_data.push_back(data[l]);
+        all_starts.push_back(starts[l]);
+        all_slots.push_back(9'(all_slots.size() % 512));
+        all_addr.push_back(addr + 46'(l));
+        all_mode.push_back(mode);
+      end
+    end
+
+    // Every beat back to back
+    for (int i = 0; i < all_data.size(); i++) begin
+      send_line(all_slots[i], all_addr[i], all_mode[i], all_data[i]);
+      fetch_pool.push_back(all_slots[i]);
+      if (fetch_pool.size() > 24) void'(fetch_pool.pop_front());
+    end
+    per_line = real'(last_beat_cyc - first_beat_cyc + 1) / real'(lines_accepted);
+    $display("workload: fill_ready low for %0d cycles while a beat was offered", fill_stalls);
+    background_fetch = 1'b0;
+    core_cycles(200);
+
+    // The model's starts must agree with the generator's instruction boundaries
+    for (int i = 0; i < all_slots.size(); i++) begin
+      version_t v = model.latest(all_slots[i]);
+      bit [63:0] got;
+      for (int p = 0; p < 64; p++) got[p] = v.marks[4*p];
+      if (i > 0 && i % lines_per_stream != 0 && got != all_starts[i] && mismatches < 3) begin
+        mismatches++;
+        fail($sformatf("model self-check: line %0d starts %h, generator %h", i, got, all_starts[i]));
+      end
+    end
+    if (model.inconsistencies != 0) note($sformatf("%0d lines with pass results unlike sequential decoding", model.inconsistencies));
+
+    check_all_slots();
+    check_counters(2);
+    $display("FIGURE fill_cycles_per_line %0.3f", per_line);
+    $display("workload: %0d lines, %0d with a second pass, %0d fetches checked (%0d with marks)", lines_accepted,
+             model.second_passes, fetch_checked, fetch_marks_checked);
+  endtask
+
+  // Random traffic. Fills, stores and refills are separated by quiet periods wherever the
+  // order of re-predecodes against later lines is left to the implementation.
+  task automatic run_random();
+    bit [45:0] pool [$];
+    bit [45:0] base0 = fresh_addr(8);
+    bit [45:0] base1 = fresh_addr(8);
+    bit [8:0] slot_of [bit [45:0]];
+    int iterations = 200;
+    for (int i = 0; i < 6; i++) begin
+      pool.push_back(base0 + 46'(i));
+      pool.push_back(base1 + 46'(i));
+    end
+    background_fetch = 1'b1;
+    background_ahb = 1'b1;
+    fork
+      fetch_background(40);
+      ahb_background();
+    join_none
+    for (int it = 0; it < iterations; it++) begin
+      case (pick(4))
+        0, 1: begin
+          // Burst of lines, sequential runs or scattered, random gaps
+          int n = 1 + pick(6);
+          bit [1:0] mode = pick(4) == 0 ? 2'd1 : pick(8) == 0 ? 2'd0 : 2'd2;
+          bit [45:0] addr = pool[pick(pool.size())];
+          for (int k = 0; k < n; k++) begin
+            bit [511:0] d;
+            bit [8:0] slot;
+            bytes_t insn;
+            bit [7:0] raw [$];
+            if (pick(3) == 0) addr = pool[pick(pool.size())];
+            else addr = addr + 46'd1;
+            if (slot_of.exists(addr) || !(addr >= base0 && addr < base0 + 6 || addr >= base1 && addr < base1 + 6)) continue;
+            slot = fresh_slot();
+            if (used_slots.exists(slot)) continue;
+            for (int i = 0; i < 64; i++) d[8*i +: 8] = 8'h90;
+            if (pick(2) == 0) begin
+              for (int i = 0; i < 64; i++) d[8*i +: 8] = 8'($urandom);
+            end else begin
+              while (raw.size() < 64) begin
+                insn = pick(3) == 0 ? of_length(1 + pick(15), mode) : instruction(mode);
+                foreach (insn[i]) raw.push_back(insn[i]);
+              end
+              for (int i = 0; i < 64; i++) d[8*i +: 8] = raw[i];
+            end
+            send_line(slot, addr, mode, d, pick(4) == 0 ? pick(3) : 0);
+            slot_of[addr] = slot;
+            fetch_pool.push_back(slot);
+            if (pick(3) == 0) core_cycles(pick(4));
+            if (model.requeue.size() > 0) break;
+          end
+          core_cycles(2);
+          if (model.requeue.size() > 0 || pick(4) == 0) settle();
+        end
+        2: begin
+          // Store to a resident line, away from the bytes before its first start
+          bit [45:0] addrs [$];
+          bit [45:0] a;
+          bit [8:0] slot;
+          bit [2:0] chunk;
+          bit [7:0] be;
+          version_t v;
+          foreach (slot_of[k]) addrs.push_back(k);
+          if (addrs.size() == 0) continue;
+          // Lines that need several passes stay in flight for long, and a fetch held across
+          // a fill and a store of one slot is the fetch run's case, so let the fills land first
+          core_cycles(cyc - last_fill_cyc < 120 ? 120 : 4);
+          a = addrs[pick(addrs.size())];
+          slot = slot_of[a];
+          v = model.latest(slot);
+          if (!v.known || v.addr != a || !v.mark_valid[0] || !v.mark_valid[1]) continue;
+          chunk = 3'(2 + pick(6));
+          be = 8'($urandom) | 8'h01;
+          if (model.store_untrusted(slot, chunk, be)) continue;
+          send_store(slot, a, chunk, be, {$urandom, $urandom}, v.mode);
+          // A second store once the first has landed, for the same reason
+          if (pick(2) == 0) begin
+            chunk = 3'(2 + pick(6));
+            be = 8'($urandom) | 8'h80;
+            core_cycles(120);
+            if (!model.store_untrusted(slot, chunk, be)) send_store(slot, a, chunk, be, {$urandom, $urandom}, v.mode);
+          end
+          settle();
+        end
+        default: begin
+          // Refill of a resident slot with another line of the pool
+          bit [45:0] addrs [$];
+          bit [45:0] old;
+          bit [45:0] addr;
+          bit [8:0] slot;
+          foreach (slot_of[k]) addrs.push_back(k);
+          addr = pool[pick(pool.size())];
+          if (addrs.size() == 0) continue;
+          // The tag side drops a resident line now and then, so that bursts find free addresses
+          if (slot_of.exists(addr)) begin
+            slot_of.delete(addr);
+            continue;
+          end
+          settle(60);
+          old = addrs[pick(addrs.size())];
+          slot = slot_of[old];
+          slot_of.delete(old);
+          send_line(slot, addr, model.latest(slot).mode, {16{$urandom}});
+          slot_of[addr] = slot;
+          core_cycles(2);
+          settle();
+        end
+      endcase
+    end
+    background_fetch = 1'b0;
+    background_ahb = 1'b0;
+    settle(200);
+    check_all_slots();
+    core_cycles(50);
+    check_counters(0);
+    $display("random: %0d lines, %0d stores, %0d fetches checked (%0d with marks), %0d carry table entries", lines_accepted,
+             stores_accepted, fetch_checked, fetch_marks_checked, model.entry_count());
+  endtask
+
+  task automatic run_fetch();
+    response_t r;
+    int id;
+    int ids [$];
+    bit [8:0] slot = 9'd20;
+    bit [45:0] addr = fresh_addr();
+    bit [511:0] old_data = {16{$urandom}};
+    bit [511:0] new_data = {16{$urandom}};
+
+    // Latency without contention, single and back to back
+    send_line(9'd10, fresh_addr(), 2'd2, nop_line());
+    send_line(9'd11, fresh_addr(), 2'd2, {16{$urandom}});
+    send_line(slot, addr, 2'd2, old_data);
+    core_cycles(100);
+    for (int h = 0; h < 2; h++) begin
+      fetch_now(9'd10, 1'(h), r);
+      if (r.latency != 5) fail($sformatf("fetch latency %0d cycles, expected 5", r.latency));
+    end
+    fetch_req_valid = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      fetch_req_slot = 9'(10 + i % 2);
+      fetch_req_half = 1'(i / 2);
+      ids.push_back(fetch_id);
+      @(posedge core_clk);
+      if (fetch_req_ready !== 1'b1) fail("fetch_req_ready fell in back-to-back requests without contention");
+      #0.1;
+    end
+    fetch_req_valid = 1'b0;
+    foreach (ids[i]) begin
+      wait_response(ids[i], r);
+      if (r.latency != 5) fail($sformatf("back-to-back fetch %0d: latency %0d, expected 5", i, r.latency));
+    end
+
+    // Fetches of the slot in every cycle around a fill of it (DR3)
+    fork
+      send_line(slot, fresh_addr(), 2'd2, new_data);
+      begin
+        fetch_req_valid = 1'b1;
+        fetch_req_slot = slot;
+        for (int i = 0; i < 40; i++) begin
+          fetch_req_half = 1'(i % 2);
+          @(posedge core_clk);
+          #0.1;
+        end
+        fetch_req_valid = 1'b0;
+      end
+    join
+    core_cycles(60);
+
+    // The same around a store to it
+    fork
+      send_store(slot, model.latest(slot).addr, 3'd3, 8'hF0, {$urandom, $urandom}, 2'd2);
+      begin
+        fetch_req_valid = 1'b1;
+        fetch_req_slot = slot;
+        for (int i = 0; i < 40; i++) begin
+          fetch_req_half = 1'(i % 2);
+          @(posedge core_clk);
+          #0.1;
+        end
+        fetch_req_valid = 1'b0;
+      end
+    join
+    settle(60);
+
+    // Two fills of the slot, fetched between and after
+    send_line(slot, fresh_addr(), 2'd1, {16{$urandom}});
+    send_fetch(slot, 1'b0, id);
+    send_line(slot, fresh_addr(), 2'd1, {16{$urandom}});
+    send_fetch(slot, 1'b1, id);
+    wait_response(id, r);
+    settle(60);
+    fetch_now(slot, 1'b0, r);
+    if (r.latency != 5) fail($sformatf("fetch latency %0d after the writes, expected 5", r.latency));
+    check_all_slots();
+    check_counters(2);
+  endtask
+
+  task automatic run_decode();
+    bit [511:0] data [$];
+    bit [63:0] starts [$];
+    bit [511:0] line;
+    bit [8:0] s0;
+    bit [8:0] s1;
+    bit [45:0] a;
+
+    // Every length at every position: runs of one length L after a pad of o bytes, for every o
+    // below L, over two lines, back to back in 64-bit code and with a gap in 32-bit code
+    for (int m = 0; m < 2; m++) begin
+      bit [1:0] mode = m == 0 ? 2'd2 : 2'd1;
+      for (int len = 1; len <= 15; len++) begin
+        for (int pad = 0; pad < len; pad++) begin
+          bit [7:0] stream [$];
+          bytes_t insn;
+          bit [1023:0] pair;
+          for (int i = 0; i < pad; i++) stream.push_back(8'h90);
+          while (stream.size() < 128) begin
+            insn = of_length(len, mode);
+            foreach (insn[i]) stream.push_back(insn[i]);
+          end
+          for (int i = 0; i < 128; i++) pair[8*i +: 8] = stream[i];
+          a = fresh_addr(2);
+          send_line(fresh_slot(), a, mode, pair[511:0]);
+          if (m == 1) core_cycles(2);
+          send_line(fresh_slot(), a + 46'd1, mode, pair[1023:512]);
+        end
+        core_cycles(20);
+      end
+      settle(60);
+      check_all_slots();
+    end
+
+    // Streams of random lengths in three orders and three modes
+    for (int order = 0; order < 3; order++) begin
+      for (int m = 0; m < 3; m++) begin
+        bit [1:0] mode = m == 0 ? 2'd2 : m == 1 ? 2'd1 : 2'd0;
+        make_stream(12, mode, data, starts, 1'b1);
+        a = fresh_addr(12);
+        if (order == 0) begin
+          for (int l = 0; l < 12; l++) send_line(fresh_slot(), a + 46'(l), mode, data[l]);
+        end else if (order == 1) begin
+          for (int l = 0; l < 12; l++) begin
+            send_line(fresh_slot(), a + 46'(l), mode, data[l], l % 2);
+            core_cycles(1 + l % 3);
+          end
+        end else begin
+          // Successor first, then its predecessor
+          for (int l = 0; l < 12; l += 2) begin
+            bit [8:0] later = fresh_slot();
+            send_line(fresh_slot(), a + 46'(l + 1), mode, data[l + 1]);
+            core_cycles(30);
+            send_line(later, a + 46'(l), mode, data[l]);
+            settle(60);
+          end
+        end
+        settle(60);
+      end
+    end
+    check_all_slots();
+
+    // DR6 case A: a 15-byte NOP at byte 15
+    line = put(nop_line(), 15, '{8'h66, 8'h66, 8'h66, 8'h66, 8'h66, 8'h66, 8'h2E, 8'h0F, 8'h1F, 8'h84, 8'h00, 8'h00,
+                                8'h00, 8'h00, 8'h00});
+    s0 = fresh_slot();
+    send_line(s0, fresh_addr(), 2'd2, line);
+    core_cycles(60);
+    expect_start(s0, 15, 1'b1, "15-byte NOP at 15", 1);
+    expect_start(s0, 21, 1'b0, "inside the 15-byte NOP");
+    expect_start(s0, 30, 1'b1, "after the 15-byte NOP");
+
+    // Prefix runs of 0 to 14 bytes at several positions, in both 64-bit and 32-bit code
+    for (int n = 0; n <= 14; n++) begin
+      for (int m = 0; m < 2; m++) begin
+        bit [7:0] pfx [8] = '{8'h66, 8'h2E, 8'h3E, 8'hF3, 8'h26, 8'h64, 8'h67, 8'hF0};
+        bytes_t insn;
+        int pos = (n * 7 + m * 20) % 40;
+        int len = n + 2 > 15 ? 15 : n + 2;
+        for (int i = 0; i < n; i++) insn.push_back(m == 0 && i % 3 == 2 ? 8'h48 : pfx[(i * 5 + n) % 8]);
+        insn.push_back(8'h8B);
+        insn.push_back(8'hC0);
+        insn.push_back(8'h90);
+        line = put(nop_line(), pos, insn);
+        s0 = fresh_slot();
+        send_line(s0, fresh_addr(), m == 0 ? 2'd2 : 2'd1, line);
+        core_cycles(80);
+        expect_start(s0, pos, 1'b1, $sformatf("%0d prefixes", n), n + 2 > 15 ? 3 : 0);
+        expect_start(s0, pos + len, 1'b1, $sformatf("after %0d prefixes", n));
+      end
+    end
+
+    // DR6 case C in 32-bit code, inside a line and across its end
+    line = put(nop_line(), 5, '{8'h66, 8'h2E, 8'h2E, 8'h2E, 8'h2E, 8'hB8, 8'h34, 8'h12});
+    s0 = fresh_slot();
+    send_line(s0, fresh_addr(), 2'd1, line);
+    core_cycles(60);
+    expect_start(s0, 13, 1'b1, "after 66 2E 2E 2E 2E B8 34 12");
+    line = put(nop_line(), 60, '{8'h66, 8'h2E, 8'h2E, 8'h2E, 8'h2E, 8'hB8, 8'h34, 8'h12});
+    for (int variant = 0; variant < 2; variant++) begin
+      a = fresh_addr(2);
+      s0 = fresh_slot();
+      s1 = fresh_slot();
+      send_line(s0, a, 2'd1, line);
+      if (variant == 1) core_cycles(5);
+      send_line(s1, a + 46'd1, 2'd1, put(nop_line(), 0, '{8'h2E, 8'hB8, 8'h34, 8'h12}));
+      core_cycles(80);
+      expect_start(s1, 4, 1'b1, "after a 66 2E 2E 2E 2E B8 34 12 across the line end");
+      expect_start(s1, 2, 1'b0, "inside 66 2E 2E 2E 2E B8 34 12 across the line end");
+    end
+
+    // DR1: 48 8B at bytes 62 and 63, ModRM 45 and disp8 in the next line
+    for (int variant = 0; variant < 3; variant++) begin
+      a = fresh_addr(2);
+      s0 = fresh_slot();
+      s1 = fresh_slot();
+      line = put(nop_line(), 62, '{8'h48, 8'h8B});
+      send_line(s0, a, 2'd2, line);
+      if (variant == 1) core_cycles(4);
+      if (variant == 2) begin
+        core_cycles(30);
+        send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+        core_cycles(30);
+      end
+      send_line(s1, a + 46'd1, 2'd2, put(nop_line(), 0, '{8'h45, 8'h10}));
+      core_cycles(80);
+      expect_start(s1, 2, 1'b1, $sformatf("DR1 variant %0d", variant));
+      expect_start(s1, 0, 1'b0, $sformatf("DR1 variant %0d, byte 0", variant));
+      expect_mark_valid(s0, variant == 0 ? 8'hFF : 8'h7F, $sformatf("DR1 variant %0d, first line", variant));
+    end
+
+    // Case 1: opcode 81 at byte 63, ModRM and imm32 in the next line
+    for (int variant = 0; variant < 2; variant++) begin
+      a = fresh_addr(2);
+      s0 = fresh_slot();
+      s1 = fresh_slot();
+      send_line(s0, a, 2'd1, put(nop_line(), 63, '{8'h81}));
+      core_cycles(4);
+      if (variant == 1) begin
+        send_line(fresh_slot(), fresh_addr(), 2'd1, nop_line());
+        core_cycles(30);
+      end
+      send_line(s1, a + 46'd1, 2'd1, put(nop_line(), 0, '{8'hC0, 8'h01, 8'h00, 8'h00, 8'h00}));
+      core_cycles(80);
+      expect_start(s1, 5, 1'b1, $sformatf("case 1 variant %0d", variant));
+      expect_start(s1, 0, 1'b0, $sformatf("case 1 variant %0d, byte 0", variant));
+      expect_mark_valid(s0, 8'h7F, "case 1, first line");
+    end
+
+    // Case 4: 0F at byte 63, 84 and rel32 in the next line, then a store to the first line
+    a = fresh_addr(2);
+    s0 = fresh_slot();
+    s1 = fresh_slot();
+    send_line(s0, a, 2'd2, put(nop_line(), 63, '{8'h0F}));
+    core_cycles(4);
+    send_line(s1, a + 46'd1, 2'd2, put(nop_line(), 0, '{8'h84, 8'h00, 8'h00, 8'h00, 8'h00}));
+    core_cycles(80);
+    expect_start(s1, 5, 1'b1, "case 4, after the JZ");
+    expect_mark_valid(s0, 8'h7F, "case 4, line with the 0F");
+    send_store(s0, a, 3'd3, 8'h0F, 64'h0, 2'd2);
+    settle(80);
+    expect_mark_valid(s0, 8'h7F, "case 4, after a store");
+    check_all_slots();
+    check_counters(2);
+  endtask
+
+  task automatic run_carry();
+    bit [511:0] line;
+    bit [45:0] a;
+    bit [45:0] x;
+    bit [8:0] s0;
+    bit [8:0] s1;
+    bit [8:0] s2;
+    response_t r;
+
+    // DR2 case A: two stores to one slot, one after the other
+    s0 = fresh_slot();
+    a = fresh_addr();
+    send_line(s0, a, 2'd2, nop_line());
+    core_cycles(40);
+    send_store(s0, a, 3'd2, 8'hFF, 64'h9090_9090_9090_9090, 2'd2);
+    send_store(s0, a, 3'd5, 8'h0F, 64'h9090_9090_9090_9090, 2'd2);
+    settle(60);
+
+    // DR2 case B: fill at cycles 0 and 1, store to the new line at cycle 2
+    s0 = fresh_slot();
+    a = fresh_addr();
+    fork
+      send_line(s0, a, 2'd2, {16{$urandom}});
+      begin
+        core_cycles(1);
+        send_store(s0, a, 3'd6, 8'hFF, 64'h1122_3344_5566_7788, 2'd2);
+      end
+    join
+    settle(60);
+    fetch_now(s0, 1'b1, r);
+    if (r.data[128 +: 64] !== 64'h1122_3344_5566_7788) fail("DR2 case B: store not merged into the new line");
+
+    // Lines with a carry of 3: 10-byte movabs at byte 57
+    line = put(nop_line(), 57, '{8'h48, 8'hB8, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07});
+
+    // DR4 case A: carry 3 resolved, entry replaced, then a store re-predecodes with the old marks
+    x = fresh_addr(2);
+    s0 = fresh_slot();
+    s1 = fresh_slot();
+    send_line(s0, x, 2'd2, line);
+    send_line(s1, x + 46'd1, 2'd2, put(nop_line(), 0, '{8'h08}));
+    for (int i = 0; i < 12; i++) send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+    settle(60);
+    send_store(s1, x + 46'd1, 3'd4, 8'hFF, 64'h9090_9090_9090_9090, 2'd2);
+    settle(60);
+    expect_start(s1, 3, 1'b1, "DR4 case A");
+    expect_start(s1, 0, 1'b0, "DR4 case A, byte 0");
+
+    // DR4 case B: successor first with offset 0, predecessor later with carry out 3
+    x = fresh_addr(2);
+    s0 = fresh_slot();
+    s1 = fresh_slot();
+    send_line(s1, x + 46'd1, 2'd2, put(nop_line(), 0, '{8'h08}));
+    core_cycles(40);
+    send_line(s0, x, 2'd2, line);
+    settle(80);
+    expect_start(s1, 3, 1'b1, "DR4 case B");
+    expect_start(s1, 0, 1'b0, "DR4 case B, byte 0");
+
+    // DR5: carry 3 into x+1, a store makes it 5, later it becomes 0
+    x = fresh_addr(2);
+    s0 = fresh_slot();
+    send_line(s0, x, 2'd2, line);
+    core_cycles(40);
+    send_store(s0, x, 3'd7, 8'hFF, 64'h0000_00B8_4890_9090, 2'd2);
+    settle(80);
+    s1 = fresh_slot();
+    send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+    send_line(s1, x + 46'd1, 2'd2, nop_line());
+    core_cycles(60);
+    expect_start(s1, 0, 1'b0, "DR5 carry 5, byte 0");
+    expect_start(s1, 3, 1'b0, "DR5 carry 5, old carry 3");
+    expect_start(s1, 5, 1'b1, "DR5 carry 5");
+    send_store(s0, x, 3'd7, 8'hFF, 64'h9090_9090_9090_9090, 2'd2);
+    settle(80);
+    s2 = fresh_slot();
+    send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+    send_line(s2, x + 46'd1, 2'd2, nop_line());
+    core_cycles(60);
+    expect_start(s2, 0, 1'b1, "DR5 carry back to 0");
+    expect_start(s1, 0, 1'b1, "DR5 carry back to 0, earlier copy re-predecoded");
+
+    // Case 2: store for the old line in the same cycle as beat 0 of the new one
+    s0 = 9'd5;
+    x = fresh_addr();
+    a = fresh_addr();
+    send_line(s0, x, 2'd2, nop_line());
+    settle(40);
+    fork
+      send_line(s0, a, 2'd2, {16{32'h9090_9090}});
+      send_store(s0, x, 3'd1, 8'hFF, 64'hCCCC_CCCC_CCCC_CCCC, 2'd2, 1'b1);
+    join
+    settle(60);
+    fetch_now(s0, 1'b0, r);
+    if (r.data[64 +: 64] !== {8{8'h90}}) fail("case 2: store for the evicted line was merged into the new one");
+
+    // Case 2, second form: the new line is accepted while the store waits
+    x = fresh_addr();
+    a = fresh_addr();
+    send_line(s0, x, 2'd2, nop_line());
+    fork
+      send_store(s0, x, 3'd2, 8'hFF, 64'hCCCC_CCCC_CCCC_CCCC, 2'd2, 1'b1);
+      begin
+        core_cycles(2);
+        send_line(s0, a, 2'd2, {16{32'h9090_9090}});
+      end
+    join
+    settle(60);
+    fetch_now(s0, 1'b0, r);
+    if (r.data[128 +: 64] !== {8{8'h90}}) fail("case 2: store waiting in staging was merged into the new line");
+
+    // Case 3: 8B at byte 63, ModRM C0 in the next line; a store turns the ModRM into 80
+    x = fresh_addr(2);
+    s0 = fresh_slot();
+    s1 = fresh_slot();
+    send_line(s0, x, 2'd1, put(nop_line(), 63, '{8'h8B}));
+    send_line(s1, x + 46'd1, 2'd1, put(nop_line(), 0, '{8'hC0}));
+    core_cycles(60);
+    expect_start(s1, 1, 1'b1, "case 3 before the store");
+    send_store(s1, x + 46'd1, 3'd0, 8'h01, 64'h80, 2'd1);
+    settle(60);
+    expect_mark_valid(s1, 8'h00, "case 3, store before the first start");
+
+    // Case 5, first form: carry 0 into b, a store to a makes it 2
+    x = fresh_addr(2);
+    s0 = fresh_slot();
+    s1 = fresh_slot();
+    send_line(s0, x, 2'd2, nop_line());
+    send_line(s1, x + 46'd1, 2'd2, nop_line());
+    core_cycles(60);
+    send_store(s0, x, 3'd7, 8'h80, 64'hC200_0000_0000_0000, 2'd2);
+    settle(80);
+    expect_start(s1, 0, 1'b0, "case 5 first form, byte 0");
+    expect_start(s1, 2, 1'b1, "case 5 first form, after C2 iw");
+
+    // Case 5, second form: b's slot is refilled with another line, b comes back elsewhere
+    x = fresh_addr(2);
+    s0 = fresh_slot();
+    s1 = fresh_slot();
+    s2 = fresh_slot();
+    send_line(s0, x, 2'd2, line);
+    send_line(s1, x + 46'd1, 2'd2, nop_line());
+    core_cycles(40);
+    send_line(s1, fresh_addr(), 2'd2, nop_line());
+    core_cycles(40);
+    send_line(s2, x + 46'd1, 2'd2, nop_line());
+    core_cycles(60);
+    expect_start(s2, 3, 1'b1, "case 5 second form");
+    expect_start(s2, 0, 1'b0, "case 5 second form, byte 0");
+    check_all_slots();
+    check_counters(2);
+  endtask
+
+  task automatic run_regs();
+    bit [31:0] rdata;
+    bit error;
+    bit [45:0] x;
+    bit [8:0] s0;
+    bit [8:0] s1;
+    bit [511:0] line = put(nop_line(), 57, '{8'h48, 8'hB8, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07});
+    snapshot_t s;
+
+    // Reset values and read-back
+    expect_reg(REG_ID, ID_VALUE);
+    expect_reg(REG_CTRL, 32'h3, 32'h3);
+    expect_reg(REG_CMD, 32'h0, 32'h3);
+    expect_reg(REG_STATUS, 32'h0, 32'h7);
+    ahb_write(REG_CTRL, 32'h2);
+    expect_reg(REG_CTRL, 32'h2, 32'h3);
+    ahb_write(REG_CTRL, 32'h1);
+    expect_reg(REG_CTRL, 32'h1, 32'h3);
+    ahb_write(REG_CTRL, 32'h3);
+    expect_reg(REG_CTRL, 32'h3, 32'h3);
+    ahb_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE);
+    ahb_write(REG_CMD, 32'h0);
+    expect_reg(REG_CMD, 32'h0, 32'h3);
+
+    // Unmapped offsets and sizes other than word
+    for (int i = 0; i < 4; i++) begin
+      bit [11:0] offset = i == 0 ? 12'h02C : i == 1 ? 12'h100 : i == 2 ? 12'hFFC : 12'h800;
+      ahb_write(offset, 32'hFFFF_FFFF);
+      expect_reg(offset, 32'h0);
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_access(1'b0, REG_ID, 32'd0, 3'(size), rdata, error);
+      if (!error) fail($sformatf("read with HSIZE %0d gave OKAY", size));
+      ahb_access(1'b1, REG_CTRL, 32'h0, 3'(size), rdata, error);
+      if (!error) fail($sformatf("write with HSIZE %0d gave OKAY", size));
+    end
+    expect_reg(REG_CTRL, 32'h3, 32'h3);
+
+    // Snapshot of known traffic
+    s0 = fresh_slot();
+    send_line(s0, fresh_addr(), 2'd2, nop_line());
+    send_line(fresh_slot(), fresh_addr(), 2'd2, put(nop_line(), 3, '{8'h66, 8'h66, 8'h66, 8'h66, 8'h66, 8'h66, 8'h90}));
+    send_store(s0, model.latest(s0).addr, 3'd4, 8'hFF, {2{32'h9090_9090}}, 2'd2);
+    settle(60);
+    check_all_slots();
+    core_cycles(20);
+    check_counters(2);
+
+    // Flush: a carry of 3 for x+1 is gone afterwards
+    x = fresh_addr(2);
+    send_line(fresh_slot(), x, 2'd2, line);
+    core_cycles(40);
+    do_flush();
+    expect_reg(REG_CMD, 32'h0, 32'h3);
+    send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+    s1 = fresh_slot();
+    send_line(s1, x + 46'd1, 2'd2, nop_line());
+    core_cycles(60);
+    expect_start(s1, 0, 1'b1, "after a flush");
+
+    // Case 6: a fabric reset alone does not flush
+    x = fresh_addr(2);
+    send_line(fresh_slot(), x, 2'd2, line);
+    core_cycles(40);
+    fabric_reset();
+    expect_reg(REG_CTRL, 32'h3, 32'h3);
+    core_cycles(20);
+    send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+    s1 = fresh_slot();
+    send_line(s1, x + 46'd1, 2'd2, nop_line());
+    core_cycles(60);
+    expect_start(s1, 3, 1'b1, "case 6, carry kept over a fabric reset");
+    expect_start(s1, 0, 1'b0, "case 6, byte 0");
+
+    // DR7: predecode disabled, core reset alone, the core copy follows the register again
+    ahb_write(REG_CTRL, 32'h2);
+    core_cycles(20);
+    core_reset();
+    ahb_read(REG_STATUS, rdata);
+    core_cycles(30);
+    expect_reg(REG_CTRL, 32'h2, 32'h3);
+    expect_reg(REG_STATUS, 32'h0, 32'h1);
+    model.predecode_enable = 1'b0;
+    s0 = fresh_slot();
+    send_line(s0, fresh_addr(), 2'd2, nop_line());
+    core_cycles(60);
+    expect_mark_valid(s0, 8'h00, "predecode disabled after a core reset");
+
+    // Core in reset: STATUS shows it and writes of CMD get ERROR
+    fork
+      core_reset(40);
+      begin
+        #8;
+        ahb_read(REG_STATUS, rdata);
+        if (!rdata[0]) fail("STATUS does not show the core in reset");
+        ahb_write(REG_CMD, 32'h1, 1'b1);
+        ahb_write(REG_CMD, 32'h2, 1'b1);
+        ahb_write(REG_CTRL, 32'h2);
+      end
+    join
+    core_cycles(30);
+    expect_reg(REG_STATUS, 32'h0, 32'h7);
+    expect_reg(REG_CMD, 32'h0, 32'h3);
+
+    // Fabric reset alone returns the control bits to enabled
+    fabric_reset();
+    model.predecode_enable = 1'b1;
+    expect_reg(REG_CTRL, 32'h3, 32'h3);
+    core_cycles(20);
+    s0 = fresh_slot();
+    send_line(s0, fresh_addr(), 2'd2, nop_line());
+    core_cycles(60);
+    expect_mark_valid(s0, 8'hFF, "predecode enabled after a fabric reset");
+    expect_start(s0, 0, 1'b1, "predecode enabled after a fabric reset");
+
+    // Parity check disabled changes nothing on rows written by the unit
+    ahb_write(REG_CTRL, 32'h1);
+    core_cycles(20);
+    check_all_slots();
+    ahb_write(REG_CTRL, 32'h3);
+    core_cycles(20);
+    check_counters(2);
+  endtask
+
+  // Fill, store and fetch traffic until stop is set
+  task automatic traffic();
+    bit [511:0] data [$];
+    bit [63:0] starts [$];
+    while (!traffic_stop) begin
+      bit [45:0] a = fresh_addr(4);
+      make_stream(4, 2'd2, data, starts);
+      for (int l = 0; l < 4 && !traffic_stop; l++) begin
+        bit [8:0] s = fresh_slot();
+        send_line(s, a + 46'(l), 2'd2, data[l]);
+        fetch_pool.push_back(s);
+      end
+    end
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] rdata;
+    bit [8:0] s0;
+    response_t r;
+    int id;
+
+    // Each reset alone in traffic
+    for (int kind = 0; kind < 3; kind++) begin
+      traffic_stop = 1'b0;
+      background_fetch = 1'b1;
+      fork
+        traffic();
+        fetch_background(50);
+        begin
+          core_cycles(150 + pick(40));
+          // Reset between lines, so that the fill side never sends half a line across it
+          do begin
+            @(posedge core_clk);
+            #0.2;
+          end while (beat0_open);
+          if (kind == 0) core_reset();
+          else if (kind == 1) fabric_reset();
+          else both_resets();
+          core_cycles(100);
+          traffic_stop = 1'b1;
+          background_fetch = 1'b0;
+        end
+      join
+      settle(60);
+      expect_reg(REG_CTRL, 32'h3, 32'h3);
+      check_all_slots();
+    end
+
+    // First cycle after each reset: requests are held up during the reset
+    s0 = fresh_slot();
+    send_line(s0, fresh_addr(), 2'd2, nop_line());
+    settle(60);
+    fork
+      core_reset();
+      begin
+        core_cycles(2);
+        fetch_req_valid = 1'b1;
+        fetch_req_slot = s0;
+        fetch_req_half = 1'b0;
+        id = fetch_id;
+        do @(posedge core_clk); while (fetch_req_ready !== 1'b1 || core_rst_n !== 1'b1);
+        #0.1;
+        fetch_req_valid = 1'b0;
+      end
+    join
+    wait_response(id, r);
+    fork
+      core_reset();
+      begin
+        bit [45:0] a = fresh_addr();
+        core_cycles(2);
+        send_line(s0, a, 2'd2, {16{$urandom}});
+        send_store(s0, a, 3'd0, 8'hFF, {2{$urandom}}, 2'd2);
+      end
+    join
+    settle(60);
+    fetch_now(s0, 1'b1, r);
+    fork
+      fabric_reset();
+      begin
+        @(posedge fabric_rst_n);
+        ahb_read(REG_ID, rdata);
+        if (rdata !== ID_VALUE && rdata !== 32'd0) fail($sformatf("ID reads %h right after fabric reset", rdata));
+        ahb_read(REG_ID, rdata);
+        ahb_read(REG_ID, rdata);
+        if (rdata !== ID_VALUE) fail($sformatf("ID reads %h two accesses after fabric reset", rdata));
+      end
+    join
+
+    // Minimum-length resets in each cycle of the flush and snapshot handshakes
+    do_flush();
+    for (int which = 0; which < 3; which++) begin
+      for (int handshake = 0; handshake < 2; handshake++) begin
+        for (int delay = 0; delay < 14; delay++) begin
+          fork
+            begin
+              @(posedge fabric_clk);
+              #0.1;
+              ahb_hsel = 1'b1;
+              ahb_haddr = REG_CMD;
+              ahb_htrans = 2'b10;
+              ahb_hwrite = 1'b1;
+              ahb_hsize = 3'd2;
+              @(posedge fabric_clk);
+              #0.1;
+              ahb_hsel = 1'b0;
+              ahb_htrans = 2'b00;
+              ahb_hwrite = 1'b0;
+              ahb_hwdata = handshake == 0 ? 32'h1 : 32'h2;
+            end
+            begin
+              repeat (delay + 1) @(posedge fabric_clk);
+              if (which == 0) core_reset();
+              else if (which == 1) fabric_reset();
+              else both_resets();
+            end
+          join
+          core_cycles(40);
+          wait_status_clear(32'h6, 60);
+          expect_reg(REG_CMD, 32'h0, 32'h3);
+        end
+        // Both handshakes still work afterwards
+        do_flush();
+        check_counters(0);
+      end
+    end
+    s0 = fresh_slot();
+    send_line(s0, fresh_addr(), 2'd2, nop_line());
+    settle(60);
+    check_all_slots();
+  endtask
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    if ($test$plusargs("verbose")) model.verbose = 1'b1;
+    if ($test$plusargs("ahb_trace")) ahb_trace = 1'b1;
+
+
+    // Both resets, asserted with an edge so that asynchronous clears act, held for the minimum length and more
+    #0.2;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES + 4) @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    core_cycles(20);
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "fetch": run_fetch();
+      "decode": run_decode();
+      "carry": run_carry();
+      "regs": run_regs();
+      "resets": run_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    core_cycles(20);
+    if (fetch_q.size() != 0) fail($sformatf("%0d fetch requests never answered", fetch_q.size()));
+    if (model.inconsistencies != 0) note("pass emulation differed from sequential decoding on some lines");
+    finished = 1'b1;
+    $display("test %s seed %0d: %0d core cycles, %0d errors", test_name, seed, cyc, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
