@@ -4,7 +4,10 @@ Randers-L1I design review
 
 The plan was reviewed against the requirements by working concrete cases through it, and each fault
 below was shown by such a case. Rows DR come from the first review and SR from a second reading of the
-plan, and rows D are later changes to the architecture, each with the case that motivated it.
+plan, and rows D are later changes to the architecture, each with the case that motivated it. Rows F
+are counterexamples found by the Murphi model of the slot protocol and the Murphi model of the
+predecode pipeline (``make model`` runs both) with the rule in question taken out, and row B1 comes from
+the first bench run.
 
 .. list-table::
    :header-rows: 1
@@ -185,12 +188,14 @@ plan, and rows D are later changes to the architecture, each with the case that 
      - DR6 cases, checking class and branch at the origin.
      - test planned
    * - D3
-     - Case SR1. Also, in ``66 2E 2E 2E ...`` origins 0 and 2 reach byte 4 with different states and
-       cannot share one request.
+     - Case SR1. Also, a prefix run longer than ``PREFIX_BYTES`` needs further passes, and those need a
+       bound.
      - high
      - The state carries the opcode's ModRM and immediate kind, so a stop is allowed after any byte.
-       The lower origin goes first, and passes end after eight.
-     - SR1 cases, and a collision case for each ``PREFIX_BYTES``.
+       Passes end after eight. Inside the line a position stops only after exactly ``PREFIX_BYTES``
+       prefixes, so the next pass's requests are a fixed shift of the stopped positions and two origins
+       never meet on one byte. The collision rule of the first version is dropped.
+     - SR1 cases, and prefix runs of every length at every position for each ``PREFIX_BYTES``.
      - test planned
    * - D4
      - Case SR5.
@@ -223,4 +228,84 @@ plan, and rows D are later changes to the architecture, each with the case that 
      - The slice row that holds an unfinished last instruction is written with mark-valid clear and is
        not completed later.
      - As SR4.
+     - test planned
+   * - F1
+     - Slot 5 holds X. Fills of X and then Y to slot 5 are in flight when a store for Y is accepted. The
+       rule of D6 also compares the store with the older fill of X and discards it, so slot 5 ends with
+       Y without the store's bytes.
+     - high
+     - The store is compared with the newest fill to its slot that is staged or in flight, including one
+       accepted while it waits.
+     - Directed case in the bench run carry.
+     - test planned
+   * - F2
+     - A store for X in slot 5 is presented but not accepted when beat 0 of Y for slot 5 is accepted. Y is
+       written before the store is accepted, so no fill is pending to compare with, and X's bytes are
+       merged into Y.
+     - high
+     - An interface rule on the tag side: it withdraws a store for a line once beat 0 of the line's
+       replacement has been presented, and ``inv_valid`` may fall before the store is accepted.
+     - Directed case in the bench run carry.
+     - test planned
+   * - F3
+     - A store for X waits in slot 5 for the fill of X when a refill of X to slot 5 is accepted. The store
+       must come after the refill but was accepted before it, and no rule gave the order.
+     - low
+     - The store waits for the refill and is merged into the refilled line, which holds the same bytes.
+     - Directed case in the bench run carry.
+     - test planned
+   * - F4
+     - Slot 1 holds line 2 with a table entry. A fill of line 0 to slot 1 is accepted, and a line
+       resolved ahead of it changes the carry into line 2 and queues slot 1. The re-predecode runs after
+       the fill and decodes line 0's bytes as line 2.
+     - high
+     - A queue entry holds slot, line address and mode. No entry is queued while a line write to the slot
+       has yet to resolve, a fill's table update or a store's acceptance drops the slot's entries, and a
+       re-predecode starts only when no line write to its slot is staged or in flight. A store no longer
+       waits for queued re-predecodes.
+     - Directed case in the bench run carry.
+     - test planned
+   * - F5
+     - Lines X and X+1 are resident. A store to X changes X's carry out, and a store to X+1 follows. The
+       second store takes its carry from X+1's old marks, which predate the change, and writes them with
+       mark-valid set.
+     - high
+     - A store takes the table's carry on a hit and the old marks only on a miss.
+     - Directed case in the bench run carry.
+     - test planned
+   * - F6
+     - The table is full and the entry of resident line X, with a valid slot field, is replaced. A later
+       change of the carry into X no longer reaches it, and X keeps marks from the old carry with
+       mark-valid set.
+     - medium
+     - Proposed: a replacement clears the mark-valid of the slot it names. Not yet proved or built.
+     - Open.
+     - open
+   * - F7
+     - After a flush, a change of the carry into a resident line finds no entry, and the line keeps marks
+       from a carry that is no longer known with mark-valid set.
+     - low
+     - None in the hardware. The flush clears the table only, and the interface specification tells
+       software to flush only when it needs no further carry corrections.
+     - Open.
+     - open
+   * - F8
+     - The queue has one free entry, and two lines already past the fill port each change the carry of a
+       resident line at their table update. The second change finds the queue full, and its
+       re-predecode is lost.
+     - high
+     - No line is accepted from the fill port, and no store enters the pipeline, while the queue has
+       fewer free entries than there are lines between fill staging and the table update, the new line
+       included. With four entries this holds the fill port below one line every two cycles (design
+       plan, section Pipelines).
+     - Directed case in the bench run carry.
+     - test planned
+   * - B1
+     - A fetch held behind a line write to its slot returned the data of a write to that slot accepted
+       after the fetch, where the bench expected the last one accepted before it.
+     - high
+     - An interface rule on the tag side: no beat 0 of a fill is presented to a slot while a fetch of
+       that slot is outstanding. A held fetch returns the newest write landed when it reads, which is at
+       least the last fill or store accepted before it.
+     - Bench run fetch, with the bench's tag side following the rule.
      - test planned

@@ -90,9 +90,10 @@ Fill port
      - code mode: 0 for 16-bit, 1 for 32-bit, 2 for 64-bit, 3 decoded as 64-bit
 
 A line is sent as beat 0 and then beat 1, with the same slot, address and mode, and no beat of another
-line between them. The beats may come back to back or with gaps. The unit accepts one line every two
-cycles for as long as the lines need one decode pass and no store or re-predecode takes a line slot.
-Lines are predecoded and written in the order in which they were accepted.
+line between them. The beats may come back to back or with gaps. The unit sustains one line every two
+cycles on realistic code. Extra decode passes use the decode cycles that fills leave free, so the fill
+port goes on accepting lines while a line ahead takes them. Lines are predecoded and written in the
+order in which they were accepted.
 
 When the beat accepted right after beat 1 of line L (at the next edge) is beat 0 of line L+1 in the same
 mode, that beat's bytes 0 to 7 complete the window of slice 7 of L. We call L+1 the paired successor.
@@ -102,7 +103,7 @@ Otherwise slice 7 of L decodes without next bytes.
 
 * while the core domain is in reset and in the first cycle after it (section Resets),
 * while every in-flight entry is taken (eight lines, counting stores and re-predecodes),
-* while the re-predecode queue is full,
+* while the re-predecode queue lacks free entries (section Carry table),
 * in the cycles in which a store or a queued re-predecode takes the line slot of the pipeline.
 
 ``fill_ready`` can fall between beat 0 and beat 1 of a line.
@@ -475,16 +476,19 @@ that byte. A stop is allowed after any byte.
 The mode comes with the line and is not part of the state. The top keeps, for every origin position, the
 bytes consumed so far.
 
-Pass 1 decodes all 64 positions from phase 0 with no prefix seen. After each pass the top collects the
-positions that stopped and sends, for pass *k* > 1, at most one request per byte position (a byte and a
-state to start from):
+Pass 1 decodes all 64 positions from phase 0 with no prefix seen. One pass decides at most
+``PREFIX_BYTES`` + 5 bytes (its prefixes, up to three opcode bytes, ModRM and SIB), at most 9, and
+from each of its positions a window holds at least 9 bytes or every byte up to the line end. Inside the
+line a position therefore stops only after exactly ``PREFIX_BYTES`` prefixes, and otherwise only at byte 64 or beyond.
+An origin *p* still unfinished in pass *k* is decoded at byte *p* + (*k* − 1) × ``PREFIX_BYTES`` and has
+consumed (*k* − 1) × ``PREFIX_BYTES`` bytes. The request of pass *k* + 1 at byte *q* is the result of pass
+*k* at byte *q* − ``PREFIX_BYTES``, a fixed shift, so no two origins ever need the same byte in one pass.
 
-* Origins whose next byte and state are equal share one request.
-* When two origins need the same byte with different states, the lower origin goes first and the other
-  waits one pass.
 * An origin whose consumed count reaches 15 without finishing finishes as invalid.
 * An origin whose next byte is 64 or more is crossing. It stays unfinished in this line.
 * At most ``MAX_PASSES`` = 8 passes are run. A position still unfinished then finishes as invalid.
+* A continuation carried in from the previous line is decoded in passes of its own (section Resolver
+  and carry).
 
 For example, with ``PREFIX_BYTES`` = 4 the bytes ``66 2E 2E 2E 2E B8 34 12`` at byte 0 in 32-bit mode
 stop after ``66 2E 2E 2E`` with next byte 4, 4 bytes used and the state ``opsize`` = 1. Pass 2 decodes
@@ -504,16 +508,20 @@ bits. The walk gives the carry out of the line:
 * a continuation carry, when the chain reaches a crossing position. It holds the next byte in the next
   line, the state, and the bytes consumed from the origin.
 
-The carry into the line selects one of the 16 results. It is found by the first rule that applies:
+The carry into the line selects one of the 16 results. Every line, whether fill, store or re-predecode,
+takes it by the first rule that applies:
 
-#. A re-predecode from a store takes the first start in bytes 0 to 14 of the old marks when the old
-   mark rows of slices 0 and 1 were both valid, and otherwise goes to rule 3.
 #. A line that is the sequential successor (same mode, address plus one) of the line resolved just
    before it in the pipeline takes that line's carry out.
-#. Otherwise the carry table is searched by line address. A hit gives its carry, a miss gives offset 0.
+#. Otherwise the carry table is searched by line address, and a hit gives its carry.
+#. On a miss, a store takes the first start in bytes 0 to 14 of the old marks when the old mark rows of
+   slices 0 and 1 were both valid and hold such a start. Every other miss gives offset 0.
 
-A carry in of kind continuation adds a pass after pass 1 whose first request is the carried state at
-the carried byte, and further passes under the rules of section Passes if it needs them. It returns the
+A store therefore uses its old marks only when the table no longer knows the line. The table's carry is
+newer, because the old marks may have been written before the carry into the line changed.
+
+A carry in of kind continuation adds passes after pass 1, which decode only the carried state from the
+carried byte on, under the rules of section Passes. They return the
 remaining length *r* of the carried instruction. The total length of that instruction is the carried
 count plus *r*, capped at 15, so the line's first start is next + min(*r*, 15 − count). The result lies
 in 0 to 14, and entry offset 15 never occurs.
@@ -533,29 +541,38 @@ Carry table
 ===========
 
 The table has 16 entries. An entry holds a valid bit, a line address (46 bits), the carry into that line
-(kind, offset or continuation with next byte, state and count), a slot valid bit, a slot (9 bits) and
-its age. The rules:
+(kind, offset or continuation with next byte, state and count), a slot valid bit, a slot (9 bits), the
+code mode (2 bits) and its age. The rules:
 
 * A search never hits more than one entry.
-* When line L is resolved with carry in *c*, the entry for L's address is written with *c* and L's
-  slot, and created if absent. The entry for the address plus one is written with L's carry out, created
-  if absent, and keeps its slot field. Entries with offset 0 are kept with their slots.
+* When line L is resolved with carry in *c*, the entry for L's address is written with *c*, L's slot
+  and L's mode, and created if absent. The entry for the address plus one is written with L's carry
+  out, created if absent, and keeps its slot field. Entries with offset 0 are kept with their slots.
 * When a write changes the carry of an entry whose slot is valid, that slot is queued for a re-predecode.
   The write of L's own entry never queues L's slot.
 * A fill into slot S clears the slot field of every entry that names S, at the fill's carry table
   update. The carry stays.
 * When all 16 entries are valid, a new entry replaces the one created earliest. When one line creates
-  two entries, it replaces the two created earliest.
-* A flush empties the table (section Registers).
+  two entries, it replaces the two created earliest. A resident line whose entry is replaced keeps its
+  marks and mark-valid, and later carry changes no longer reach it.
+* A flush empties the table (section Registers) and nothing else. Resident lines keep their marks and
+  mark-valid, also where these were computed from a carry that the flush removed, so software flushes
+  only when it has no need of further carry corrections.
 * The event counter CARRY_HITS counts searches that hit.
 
-The re-predecode queue has four entries. Each holds a slot, the line address and the mode of the line in
-that slot, taken from the line's last resolution. A queued re-predecode starts only when no fill, started
-store or started re-predecode of its slot is staged or in flight. A store still waiting in staging does
-not hold it, because that store waits for the re-predecode. The re-predecode reads the data rows, takes
-its carry by rules 2 and 3 above when it enters the pipeline, and ends with a line write like a fill.
-A slot that is already queued is not queued again. A fill into slot S removes S from the queue at the
-fill's carry table update.
+The re-predecode queue has four entries. Each holds the slot, line address and mode of the entry whose
+carry changed. The queue follows these rules:
+
+* No entry is queued for a slot while a fill, store or re-predecode of that slot is staged or has not
+  yet reached its carry table update, because that line resolves with the new carry.
+* A slot that is already queued is not queued again.
+* A fill's carry table update drops the entries queued for its slot, and so does the acceptance of a
+  store for that slot.
+* A queued re-predecode starts only when no line write to its slot is staged or in flight. It reads the
+  data rows, resolves like any other line and ends with a line write.
+* While the queue has fewer free entries than there are lines between fill staging and the carry table
+  update, the line offered included, no new line is accepted from the fill port and no store enters the
+  pipeline. Every line can queue one entry at its table update, so the queue never overflows.
 
 Store invalidation port
 =======================
@@ -601,9 +618,9 @@ Store invalidation port
      - 2
      - code mode for the re-predecode, coded as ``fill_mode``
 
-One store is taken per handshake into one staging register. The store waits there while a fill, an
-earlier store or a re-predecode of its slot is staged, in flight or queued, so that it reads the newest
-bytes. Then the unit:
+One store is taken per handshake into one staging register. The store waits there while a fill of its
+slot is staged or a line write to its slot is in flight, so that it reads the newest bytes. It does not
+wait for queued re-predecodes, because its acceptance drops them. Then the unit:
 
 #. reads the data and mark rows of the slot in all eight slices,
 #. writes mark-valid clear in all eight slices,
@@ -612,10 +629,13 @@ bytes. Then the unit:
    Resolver and carry,
 #. writes the merged data and the new marks as one line write.
 
-A store waiting or in flight counts as a line write pending to its slot for later stores and fetches.
-Once started, it also holds queued re-predecodes of its slot. The tag side must not send a store to a line after the line that replaces it
-has been written, because the unit does not keep line addresses in its arrays. REPREDECODES counts the
-line writes of stores and queued re-predecodes.
+A store waiting or in flight counts as a line write pending to its slot for later stores,
+re-predecodes and fetches. REPREDECODES counts the line writes of stores and queued re-predecodes.
+
+Unlike the other valid/ready ports, ``inv_valid`` may fall before the store has been accepted. The tag
+side withdraws a store for a line once beat 0 of that line's replacement has been presented on the fill
+port, and sends none after that. The unit keeps no line addresses in its arrays, so a store accepted
+after the replacement has been written would be merged into the new line.
 
 Fetch port
 ==========
@@ -677,7 +697,10 @@ The arbiter holds a request in the skid register, so its latency exceeds 5, in t
   write has landed, including a store waiting in staging and a queued re-predecode of the slot.
 
 A fill, store or re-predecode accepted or queued in the same cycle as the fetch counts as earlier.
-A fetch therefore returns the line written by the last fill or store to its slot accepted before it.
+A fetch therefore returns at least the last fill or store to its slot accepted before it. A held fetch
+reads once nothing holds it and returns the newest line write landed by then, which can include a store
+accepted after the fetch. The tag side presents no beat 0 of a fill to a slot while a fetch of that slot
+is outstanding (accepted and not yet answered), because a held fetch would return the new line.
 The predecode side uses a bank at most one cycle in two, so a held fetch gets its bank within two cycles
 once its slot is free. No access class waits forever.
 
@@ -696,9 +719,12 @@ Special cases
   the old first start, or when the old marks were not valid and the mask touches a byte of slice 0 or 1,
   the re-predecoded line is written with mark-valid clear in all eight slices. The carry into it can no
   longer be trusted.
-* **Store for an evicted line.** When a store waits for a fill to its slot whose line address differs
-  from ``inv_line_addr``, the store is discarded. It was acknowledged at the port, nothing is written and
-  nothing is counted.
+* **Store and fill on one slot.** A store is compared with the newest fill to its slot that is staged
+  or in flight, including a fill accepted while the store waits. Older fills do not count. When the line
+  address of that fill differs from ``inv_line_addr``, the store was meant for the evicted line and is
+  discarded. It was acknowledged at the port, nothing is written and nothing is counted. When the
+  address is equal (a refill of the same line), the store waits for the fill and is merged into the
+  refilled line, which is harmless because the refill brings the same line.
 * **Predecode disabled.** With predecode enable at 0, every line write (fill, store or re-predecode)
   writes all marks 0 with mark-valid clear, and no carry is written to the table. A fill still clears the
   slot fields that name its slot and removes its slot from the re-predecode queue.
@@ -715,8 +741,8 @@ that the order is not specified and either outcome is correct.
 
    * - case
      - outcome
-   * - Fill and fetch on one slot, fetch accepted before the fill's beat 0
-     - The fetch is not held and returns the old line.
+   * - Fill and fetch on one slot, fetch outstanding
+     - Not allowed. The tag side presents beat 0 only after the fetch has been answered.
    * - Fill and fetch on one slot, fetch accepted in the cycle of beat 0 or later, before the write has
        landed
      - The fetch is held and returns the new line.
@@ -725,40 +751,46 @@ that the order is not specified and either outcome is correct.
        clears the slot field that the first one wrote.
    * - Store and fetch on one slot
      - A fetch accepted while the store waits or is in flight is held and returns the merged line.
-       A fetch accepted earlier returns the line before the store.
+       A fetch accepted earlier and not held returns the line before the store. A fetch accepted earlier
+       and held by another line write to the slot returns the newest line landed when it reads, which
+       can include the store.
    * - Two stores to one slot
      - The second is accepted after the first leaves staging and waits until the first has been written.
        Both are applied, and where they overlap the later one's bytes stay.
-   * - Store and fill on one slot, equal line address, fill pending while the store waits
-     - The store waits until the fill has been written, then merges into the filled line.
-   * - Store and fill on one slot, different line address, fill accepted before, in the same cycle as,
-       or while the store waits
+   * - Store and fill on one slot, the newest staged or in-flight fill has the store's line address
+     - The store waits until that fill has been written, then merges into the filled line. This includes
+       a refill of the line accepted while the store waits.
+   * - Store and fill on one slot, the newest staged or in-flight fill has another line address,
+       accepted before, in the same cycle as, or while the store waits
      - The store is discarded and the fill's line stays as sent.
+   * - Store presented and not yet accepted, beat 0 of the line's replacement presented
+     - The tag side withdraws the store.
    * - Store that has started its read, then a fill of its slot with a different address
      - The store's line write lands first, then the fill's. The slot ends with the fill's line.
    * - Store after the fill's write has landed
      - With an equal address it is applied normally. With a different address it is not allowed at the
        port, and the unit would merge the bytes into the resident line.
-   * - Store and a queued re-predecode on one slot
-     - The store waits until the re-predecode has been written, then takes its carry from those marks.
+   * - Store accepted while re-predecodes of its slot are queued
+     - The queued entries are dropped. The store resolves with the carry of section Resolver and carry.
    * - Re-predecode from a carry change and a fetch of that slot
      - A fetch accepted from the cycle in which the slot is queued is held and returns the new marks.
        A fetch accepted earlier returns the old marks.
    * - Second carry change of an entry whose slot is already queued
-     - No second queue entry. The queued re-predecode reads the newest carry when it starts.
-   * - Carry change and a fill of the entry's slot
-     - An update from a line ahead of the fill in the pipeline queues the slot, and the fill's table update
-       then removes it from the queue and clears the slot field. An update from a line behind the fill
-       finds the slot field cleared and queues nothing.
-   * - Carry change while the re-predecode queue is full
-     - Not settled in this revision. The rule that no fill is accepted while the queue is full does not
-       cover the lines already in flight.
+     - No second queue entry. The queued re-predecode resolves with the newest carry.
+   * - Carry change while a fill, store or re-predecode of the entry's slot is staged or ahead of its
+       table update
+     - Nothing is queued, and that line resolves with the new carry.
+   * - Fill of a slot whose re-predecodes are queued
+     - The queued re-predecodes wait, and the fill's table update drops them and clears the slot field.
+       An update from a line behind the fill finds the slot field cleared and queues nothing.
+   * - Carry change with the re-predecode queue full
+     - Does not occur, because of the admission rule of section Carry table.
    * - Sequential successor and a table entry for the same line
      - The carry out of the line resolved just before wins, and the entry is overwritten with it.
    * - Flush and a table update in the same cycle
      - The flush wins. The table is empty after that cycle and the update queues nothing.
    * - Flush and queued re-predecodes
-     - The queue is kept. Each queued re-predecode takes its carry from the table when it starts.
+     - The queue is kept. Each queued re-predecode resolves with the carry found after the flush.
    * - Fetch and a line write or a predecode read on one bank in one cycle
      - The predecode side goes first and the fetch waits one cycle.
    * - Fetch and a line write on different banks, or the other half's slices

@@ -27,7 +27,10 @@ Each slice length-decodes its eight positions speculatively, as if an instructio
 returns a length, class and branch flag per position. A position can stop unfinished, because its
 prefix run is longer than ``PREFIX_BYTES`` or because its deciding bytes run past its window. Then it
 returns the next byte and the decoder state, and the top sends that state in a further pass to the
-slice that holds the byte. Most lines need one pass.
+slice that holds the byte. Since one pass decides at most nine bytes and a window holds sixteen, a
+position inside the line stops only after exactly ``PREFIX_BYTES`` prefixes. The requests of the next
+pass are thus the stopped positions shifted by ``PREFIX_BYTES``, and two origins never meet on one byte.
+Most lines need one pass.
 
 The boundary resolver in the top walks the 64 lengths from each of the 16 possible entry offsets and
 gives, for each, the start bits of the line and the carry into the next line. All 16 outcomes exist
@@ -52,7 +55,8 @@ Stores and re-predecodes
 A store invalidation from the load-store unit names a slot, a chunk of 8 bytes and a byte mask. The unit
 reads the line back, clears its mark-valid bits, merges the bytes and sends the line through the same
 predecode pipeline as a fill. A change of a known carry into a resident line queues the same kind of
-re-predecode from the carry table. Both take one line slot of the pipeline.
+re-predecode from the carry table, unless a line write to that slot has yet to resolve and will pick up
+the new carry anyway. Both take one line slot of the pipeline.
 
 Registers
 ---------
@@ -104,16 +108,28 @@ The fill and predecode pipeline for a line that needs one pass is below. Beat 0 
 A line that stops unfinished takes further passes before cycle 7. A pass request leaves a top register,
 spends three cycles in the slice (input register, decode stage, output register) and its result is
 registered in the top one cycle later, and the top needs one more cycle to form the next requests. Each
-extra pass therefore adds five cycles, and at most seven extra passes can follow pass 1
+extra pass therefore adds five cycles to that line, and at most seven extra passes can follow pass 1
 (``MAX_PASSES`` = 8). Class and branch go back to the slices with the start bits because a continuation
 pass finishes a position in another slice than its origin.
 
 Lines are resolved and written in acceptance order. A single-pass line uses its slices' decoders in one
 cycle of two and the resolver loop in one cycle, so the unit sustains one line every two cycles, and
-about six lines are in flight between acceptance and write. Each slice keeps a line in an in-flight
-entry from cycle 3 until its write, about five entries at full rate out of eight. The three spare entries
-let the fill port go on accepting for about six more cycles while a line ahead takes an extra pass. A
-store or queued re-predecode takes one line slot, so the fill port pauses for two cycles.
+about six lines are in flight between acceptance and write. Extra passes take the decode cycles that
+fills leave free, so the fill port goes on accepting while a line takes them, and the lines behind it
+wait in their in-flight entries until it has been resolved. Each slice keeps a line in an in-flight
+entry from cycle 3 until its write, about five entries at full rate out of eight. The three spare
+entries cover about six cycles of delay at the resolver, one extra pass, before the fill port stops.
+On realistic code, where a line with an extra pass is rare, the rate stays at one line every two
+cycles. A store or queued re-predecode takes
+one line slot, so the fill port pauses for two cycles.
+
+Every line can queue one re-predecode at its carry table update in cycle 9, so the fill port takes a
+line only while the re-predecode queue has a free entry for it and for every line still ahead of its
+table update. At one line every two cycles, four lines are ahead of their update when a beat 0 is
+accepted, so the fill port runs at full rate only with five free entries. With the queue's four
+entries the rule allows at most four lines in the ten cycles from acceptance to update, one line every
+two and a half cycles even with the queue empty, so the queue depth has to grow to at least five before
+the sustained rate holds.
 
 .. list-table:: Fetch read
    :header-rows: 1
