@@ -21,4 +21,4 @@ lint:
 
 # Landing checks
 ci:
-	flow/ci.sh
+	tests/ci.sh

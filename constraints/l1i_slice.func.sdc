@@ -1,0 +1,69 @@
+# l1i_slice, functional mode (ps, fF)
+
+# Clock
+create_clock -name core_clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
+
+# Test controls held in functional mode. The flow sets flow_scan_free to leave them
+# open, so that its repair also sees the shift paths.
+if {![info exists ::flow_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# Drivers and loads
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing view is written without a clock driver, because write_timing_model
+# would add the driver's delay to every arc of the view.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Boundary budget: the top takes 690 ps, 185 ps are kept for uncertainty, skew
+# between the levels and clock OCV, and the slice keeps 375 ps.
+set boundary 875
+
+# Decode
+set_input_delay {*}$outside -max $boundary [get_ports dec_*]
+set_input_delay {*}$outside -min 0 [get_ports dec_*]
+set_output_delay {*}$outside -max $boundary [get_ports res_*]
+set_output_delay {*}$outside -min 0 [get_ports res_*]
+
+# Line write
+set_input_delay {*}$outside -max $boundary [get_ports wr_*]
+set_input_delay {*}$outside -min 0 [get_ports wr_*]
+
+# Fetch read. The address goes from the top's request register straight to the
+# SRAM address pins, so the slice keeps only the route from the pin (150 ps) and
+# the SRAM's 50 ps address setup: 1250 - 150 - 50 = 1050 ps outside.
+set_input_delay {*}$outside -max 1050 [get_ports {rd_valid rd_bank rd_row*}]
+set_input_delay {*}$outside -min 0 [get_ports {rd_valid rd_bank rd_row*}]
+set_output_delay {*}$outside -max $boundary [get_ports {rd_data* rd_marks*}]
+set_output_delay {*}$outside -min 0 [get_ports {rd_data* rd_marks*}]
+
+# Reset
+set_input_delay {*}$outside -max $boundary [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan. The test controls are static in functional mode, so the flow, which
+# leaves them open, times their trees against a whole cycle.
+set_input_delay {*}$outside -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -max $boundary [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $boundary [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

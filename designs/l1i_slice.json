@@ -1,0 +1,78 @@
+{
+  "top": "l1i_slice",
+  "files": [
+    "rtl/l1i_pkg.sv",
+    "rtl/l1i_clock_gate.sv",
+    "rtl/l1i_sram_data.sv",
+    "rtl/l1i_sram_mark.sv",
+    "rtl/l1i_decode_byte.sv",
+    "rtl/l1i_decode_window.sv",
+    "rtl/l1i_length_decoder.sv",
+    "rtl/l1i_slice_decode.sv",
+    "rtl/l1i_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "l1i_tb",
+    "files": [
+      "rtl/l1i_sync.sv",
+      "rtl/l1i_reset_sync.sv",
+      "rtl/l1i_fill_stage.sv",
+      "rtl/l1i_pass_ctrl.sv",
+      "rtl/l1i_resolver.sv",
+      "rtl/l1i_carry_table.sv",
+      "rtl/l1i_repredecode_queue.sv",
+      "rtl/l1i_store_inv.sv",
+      "rtl/l1i_predecode.sv",
+      "rtl/l1i_fetch.sv",
+      "rtl/l1i_regs.sv",
+      "rtl/l1i_core_ctrl.sv",
+      "rtl/l1i_top.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram7_256x34.sv",
+      "tb/models/ICGx2_ASAP7_75t_R.sv",
+      "model/l1i_ref_pkg.sv",
+      "tb/l1i_gen_pkg.sv",
+      "tb/l1i_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "seconds": 30
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/l1i_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/l1i_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "utilisation_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,106 @@
+# Floorplan: outline, macros, keep-outs, taps and pins
+
+source [file join [file dirname [info script]] open.tcl]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Slice outline. The placed slice holds 3,716 um2 of cells, taps and SRAMs, and
+# the clock tree, hold buffers on the SRAM inputs and repair add about three
+# points, so a core of 7,430 um2 lands at 53% in the final layout. The SRAM row
+# (69.6 um with its channels) fills the east half, which sets the width at
+# 139.32 um and leaves 198 rows (53.46 um).
+set margin_x 0.324
+set margin_y 0.27
+if {$design eq "l1i_slice"} {
+  set core_width 139.32
+  set core_height 53.46
+} else {
+  # Top outline from the placed slice: four slices a row with 10 um channels and
+  # 10 um at either end, two rows around a spine of 100 um
+  set master [[ord::get_db] findMaster l1i_slice]
+  set slice_width [expr {[$master getWidth] / 1000.0}]
+  set slice_height [expr {[$master getHeight] / 1000.0}]
+  set channel 10.0
+  set end_space 10.0
+  set spine 100.0
+  set core_width [expr {round((4 * $slice_width + 3 * $channel + 2 * $end_space) / 0.054) * 0.054}]
+  set core_height [expr {round((2 * $slice_height + $spine) / 0.27) * 0.27}]
+}
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Macro placement by role, found by master name
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc place_at {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_y + $core_height}]
+
+if {$design eq "l1i_slice"} {
+  # Four SRAMs along the south edge in the east half, west to east:
+  # data 0 (MY), channel, mark 0 (R0), mark 1 (MY), channel, data 1 (R0).
+  # The pins of fakeram lie on its west edge, so each bank's pair faces one channel.
+  set data [macros_of fakeram_256x64]
+  set mark [macros_of fakeram7_256x34]
+  if {[llength $data] != 2 || [llength $mark] != 2} { error "expected two SRAMs of each kind, found [llength $data] and [llength $mark]" }
+  set data_width 16.72
+  set mark_width 8.93
+  set channel 8.6
+  set gap 1.08
+
+  set x [expr {$core_x1 - $data_width}]
+  place_at [lindex $data 1] $x $core_y0 R0
+  set x [expr {$x - $channel - $mark_width}]
+  place_at [lindex $mark 1] $x $core_y0 MY
+  set x [expr {$x - $gap - $mark_width}]
+  place_at [lindex $mark 0] $x $core_y0 R0
+  set x [expr {$x - $channel - $data_width}]
+  place_at [lindex $data 0] $x $core_y0 MY
+} else {
+  # Two rows of four slices around a spine. The south row (slices 4 to 7, east
+  # to west) is R0 with its ports on its north edge, the north row (slices 0 to 3,
+  # west to east) is MX, so both face the spine.
+  set slices [macros_of l1i_slice]
+  if {[llength $slices] != 8} { error "expected eight slices, found [llength $slices]" }
+  foreach inst $slices {
+    regexp {(\d+)$} [$inst getName] -> index
+    if {$index < 4} {
+      set column $index
+      set y [expr {$core_y1 - $slice_height}]
+      set orient MX
+    } else {
+      set column [expr {7 - $index}]
+      set y $core_y0
+      set orient R0
+    }
+    set x [expr {$core_x0 + $end_space + $column * ($slice_width + $channel)}]
+    # Snap to the placement grid so that mirrored copies stay on track
+    set x [expr {round($x / 0.054) * 0.054}]
+    set y [expr {round(($y - $core_y0) / 0.27) * 0.27 + $core_y0}]
+    place_at $inst $x $y $orient
+  }
+}
+
+# Keep-outs around macros: rows are cut there, so no cell lands in the halo
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Pins
+source [file join [file dirname [info script]] pins.tcl]
+
+write_db $out/floorplan.odb

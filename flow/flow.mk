@@ -1,0 +1,96 @@
+# Physical design flow: make STAGE-LEVEL, for example make place-l1i_slice.
+# A stage runs again when the content of its inputs changes: each checkpoint
+# depends on a stamp that holds a hash of its scripts, constraints, variables and
+# the previous stage's stamp, and the stamp is rewritten only when that changes.
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+VT ?= LVT RVT SLVT
+PREFIX_BYTES ?=
+TIMING_DRIVEN ?= 1
+BUILD ?= build
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+LEVELS := l1i_slice l1i_top
+
+export FLOW_HOME THREADS VT PREFIX_BYTES TIMING_DRIVEN
+
+flow_common := flow/settings.tcl flow/flow.mk
+openroad_common := $(flow_common) flow/open.tcl
+
+# RTL files of a level, from its design description
+rtl_files = $(or $(RTL_FILES_$(1)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null))
+
+# Stamp: a hash of the named files and words, rewritten only when it differs
+define stamp
+	@mkdir -p $(dir $@)
+	@{ cat $(1) | sha256sum; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+define level
+$(1)_out := $(BUILD)/$(1)
+$(1)_env := DESIGN=$(1) OUT=$$($(1)_out) SDC=constraints/$(1).func.sdc \
+  SLICE_LEF=$(BUILD)/l1i_slice/l1i_slice.lef SLICE_LIB=$(BUILD)/l1i_slice/l1i_slice_SS.lib
+$(1)_views := $(if $(filter l1i_top,$(1)),$(BUILD)/l1i_slice/l1i_slice.lef $(BUILD)/l1i_slice/l1i_slice_SS.lib)
+
+$$($(1)_out)/synth.stamp: FORCE
+	$$(call stamp,$(call rtl_files,$(1)) flow/synth.tcl $(flow_common),$(VT) $(PREFIX_BYTES))
+$$($(1)_out)/synth.v: $$($(1)_out)/synth.stamp
+	@echo '$(call rtl_files,$(1))' | tr ' ' '\n' > $$($(1)_out)/files.f
+	$$($(1)_env) FILE_LIST=$$($(1)_out)/files.f $(YOSYS) -q -l $$($(1)_out)/synth.log -c flow/synth.tcl
+
+$$($(1)_out)/floorplan.stamp: $$($(1)_out)/synth.stamp FORCE
+	$$(call stamp,$$< $$($(1)_views) flow/floorplan.tcl flow/pins.tcl constraints/$(1).func.sdc $(openroad_common),)
+$$($(1)_out)/floorplan.odb: $$($(1)_out)/floorplan.stamp $$($(1)_out)/synth.v
+	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/floorplan.tcl > $$($(1)_out)/floorplan.log 2>&1 || { tail -20 $$($(1)_out)/floorplan.log; exit 1; }
+
+$$($(1)_out)/pdn.stamp: $$($(1)_out)/floorplan.stamp FORCE
+	$$(call stamp,$$< flow/pdn.tcl $(openroad_common),)
+$$($(1)_out)/pdn.odb: $$($(1)_out)/pdn.stamp $$($(1)_out)/floorplan.odb
+	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/pdn.tcl > $$($(1)_out)/pdn.log 2>&1 || { tail -20 $$($(1)_out)/pdn.log; exit 1; }
+
+$$($(1)_out)/scan.stamp: $$($(1)_out)/pdn.stamp FORCE
+	$$(call stamp,$$< flow/scan.tcl $(openroad_common),)
+$$($(1)_out)/scan.odb: $$($(1)_out)/scan.stamp $$($(1)_out)/pdn.odb
+	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/scan.tcl > $$($(1)_out)/scan.log 2>&1 || { tail -20 $$($(1)_out)/scan.log; exit 1; }
+
+$$($(1)_out)/place.stamp: $$($(1)_out)/scan.stamp FORCE
+	$$(call stamp,$$< flow/place.tcl $(openroad_common),$(TIMING_DRIVEN))
+$$($(1)_out)/place.odb: $$($(1)_out)/place.stamp $$($(1)_out)/scan.odb
+	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/place.tcl > $$($(1)_out)/place.log 2>&1 || { tail -20 $$($(1)_out)/place.log; exit 1; }
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) image-$(1)
+synth-$(1): $$($(1)_out)/synth.v
+floorplan-$(1): $$($(1)_out)/floorplan.odb
+pdn-$(1): $$($(1)_out)/pdn.odb
+scan-$(1): $$($(1)_out)/scan.odb
+place-$(1): $$($(1)_out)/place.odb
+
+check-$(1): $$($(1)_out)/place.odb
+	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+
+image-$(1): $$($(1)_out)/place.odb
+	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $$($(1)_out)/image.log 2>&1 || { tail -20 $$($(1)_out)/image.log; exit 1; }
+	$$($(1)_env) $(KLAYOUT) -zz -r flow/image.py >> $$($(1)_out)/image.log 2>&1 || { tail -20 $$($(1)_out)/image.log; exit 1; }
+endef
+
+$(foreach name,$(LEVELS),$(eval $(call level,$(name))))
+
+# Views of the placed slice for the top: an abstract, and a timing model for each
+# corner, each written in a session with that corner alone
+slice_views := $(BUILD)/l1i_slice/l1i_slice.lef $(foreach corner,SS TT FF,$(BUILD)/l1i_slice/l1i_slice_$(corner).lib)
+
+$(BUILD)/l1i_slice/abstract.stamp: $(BUILD)/l1i_slice/place.stamp FORCE
+	$(call stamp,$< flow/abstract.tcl $(openroad_common),)
+$(slice_views) &: $(BUILD)/l1i_slice/abstract.stamp $(BUILD)/l1i_slice/place.odb
+	for corner in SS TT FF; do \
+	  $(l1i_slice_env) CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl > $(BUILD)/l1i_slice/abstract_$$corner.log 2>&1 || { tail -20 $(BUILD)/l1i_slice/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: abstract-l1i_slice
+abstract-l1i_slice: $(slice_views)

@@ -1,0 +1,70 @@
+# Placement, electrical repair and timing at the slow corner
+
+set input_db $::env(OUT)/scan.odb
+source [file join [file dirname [info script]] open.tcl]
+
+set top_layer [dict get $top_routing_layer $design]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# A trial of a level far over its planned size can leave out timing-driven
+# placement and timing repair, which take hours there
+set timing_driven $::env(TIMING_DRIVEN)
+if {$timing_driven} {
+  global_placement -density $place_density -timing_driven
+} else {
+  global_placement -density $place_density
+}
+
+# Fanout limit for repair
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+repair_design
+if {$timing_driven} {
+  repair_timing -setup -repair_tns 100
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $out/place.odb
+
+# Reports
+estimate_parasitics -placement
+set reports $out/place
+file mkdir $reports
+report_design_area > $reports/area.txt
+report_worst_slack -max > $reports/slack.txt
+report_tns >> $reports/slack.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+
+# Cells, area, utilization and Vt shares
+set cells 0
+set taps 0
+set cell_area 0
+set macro_area 0
+set by_vt [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    incr taps
+    set cell_area [expr {$cell_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} { dict incr by_vt $vt }
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set figures [open $reports/figures.txt w]
+puts $figures [format "cells %d (and %d taps)" $cells $taps]
+puts $figures [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
+puts $figures [format "utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+dict for {vt count} $by_vt { puts $figures [format "%sVT %d (%.1f%%)" $vt $count [expr {100.0 * $count / $cells}]] }
+puts $figures [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+close $figures

@@ -1,0 +1,98 @@
+include = "signoff/l1i_top.limits.toml"
+design = "designs/l1i_top.json"
+
+[files]
+synth = "build/l1i_top/synth.v"
+odb = "build/l1i_top/final.odb"
+gds = "build/l1i_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l1i_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l1i_top.shift.sdc"]
+
+# Every port, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Ready outputs get the budget of their interface's inputs
+[[timing.port]]
+name = ["fill_ready", "inv_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name = ["fetch_req_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
+
+# Scan ports at half the period of their chain's clock, test controls held by
+# case analysis in functional mode
+[[timing.port]]
+name = ["scan_in[19]"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_out[19]"]
+modes = ["func"]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+# Shift: every port at half the period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "l1i_slice"
+lef = "build/l1i_slice/l1i_slice.lef"
+gds = "build/l1i_slice/final.gds"
+lib = { slow = "build/l1i_slice/l1i_slice_SS.lib", typical = "build/l1i_slice/l1i_slice_TT.lib", fast = "build/l1i_slice/l1i_slice_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "scan mode passes the reset ports around their synchronizers, and the tester holds them inactive while shifting"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, between floorplan and placement"
