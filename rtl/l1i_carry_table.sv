@@ -1,9 +1,10 @@
 // Carry table: the carry into a line by its address, and the slot that holds the line
 //
 // Both the line's address and the next address are searched one cycle ahead of the select stage, so
-// the update at the end of the select stage uses registered hits. Entries are allocated in order and
-// the oldest is replaced, since an entry is only ever removed by a flush. A changed carry into a line
-// whose slot is known queues that slot for a re-predecode.
+// the update at the end of the select stage uses registered hits. A search made in the cycle of an
+// update takes the entries that the update writes into account, so lines can follow back to back.
+// Entries are allocated in order and the oldest is replaced, since an entry is only ever removed by a
+// flush. A changed carry into a line whose slot is known queues that slot for a re-predecode.
 
 module l1i_carry_table
   import l1i_pkg::*;
@@ -30,6 +31,7 @@ module l1i_carry_table
   input  logic [1:0]                 update_mode,
 
   input  logic                       requeue_full,
+  input  logic                       requeue_hold,
   output logic                       requeue_push,
   output logic [SLOT_W-1:0]          requeue_slot,
   output logic [ADDR_W-1:0]          requeue_addr,
@@ -43,6 +45,7 @@ module l1i_carry_table
   carry_t [CARRY_ENTRIES-1:0]             entry_carry;
   logic [CARRY_ENTRIES-1:0]               entry_slot_valid;
   logic [CARRY_ENTRIES-1:0][SLOT_W-1:0]   entry_slot;
+  logic [CARRY_ENTRIES-1:0][1:0]          entry_mode;
   logic [IDX_W-1:0]                       oldest;
 
   // Search
@@ -99,19 +102,46 @@ module l1i_carry_table
   logic [IDX_W-1:0]     hit_line_index;
   logic [IDX_W-1:0]     hit_next_index;
 
+  // Entries written by an update in this cycle, for the search that is registered with it
+  logic [IDX_W-1:0] slot_line;
+  logic [IDX_W-1:0] slot_next;
+  logic             found_line;
+  logic             found_next;
+  logic [IDX_W-1:0] found_line_index;
+  logic [IDX_W-1:0] found_next_index;
+
+  function automatic logic [IDX_W:0] forward(input logic match, input logic [IDX_W-1:0] index,
+                                             input logic [ADDR_W-1:0] addr);
+    logic [IDX_W:0] result;
+    result = {match, index};
+    if (update) begin
+      if (addr == update_addr) begin
+        result = {1'b1, slot_line};
+      end else if (addr == update_addr_next) begin
+        result = {1'b1, slot_next};
+      end else if (index == slot_line || index == slot_next) begin
+        result[IDX_W] = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  assign {found_line, found_line_index} = forward(|match_line, index_line, search_addr);
+  assign {found_next, found_next_index} = forward(|match_next, index_next, search_addr_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_line <= 1'b0;
       hit_next <= 1'b0;
     end else begin
-      hit_line <= |match_line & ~flush_now;
-      hit_next <= |match_next & ~flush_now;
+      hit_line <= found_line & ~flush_now;
+      hit_next <= found_next & ~flush_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    hit_line_index <= index_line;
-    hit_next_index <= index_next;
+    hit_line_index <= found_line_index;
+    hit_next_index <= found_next_index;
   end
 
   assign hit = hit_line;
@@ -122,8 +152,6 @@ module l1i_carry_table
 
   // Entries for the line and for its successor. When only one of them is new and the oldest entry is
   // the other one, the new entry takes the next oldest, so an update never drops its own partner.
-  logic [IDX_W-1:0] slot_line;
-  logic [IDX_W-1:0] slot_next;
   logic [IDX_W-1:0] oldest_next;
   logic [IDX_W-1:0] oldest_after;
 
@@ -157,12 +185,15 @@ module l1i_carry_table
   carry_t next_old_carry;
 
   assign next_old_carry = entry_carry[hit_next_index];
+  // No slot is queued while a line write to it is staged or in flight, since that write resolves
+  // with the new carry
   assign requeue_push = update & hit_next & entry_slot_valid[hit_next_index]
                       & (next_old_carry != update_carry_out)
-                      & ~(update_fill & (entry_slot[hit_next_index] == update_slot));
+                      & ~(update_fill & (entry_slot[hit_next_index] == update_slot))
+                      & ~requeue_hold;
   assign requeue_slot = entry_slot[hit_next_index];
   assign requeue_addr = update_addr_next;
-  assign requeue_mode = update_mode;
+  assign requeue_mode = entry_mode[hit_next_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,8 +227,12 @@ module l1i_carry_table
       entry_addr[slot_line] <= update_addr;
       entry_carry[slot_line] <= update_carry_in;
       entry_slot[slot_line] <= update_slot;
+      entry_mode[slot_line] <= update_mode;
       entry_addr[slot_next] <= update_addr_next;
       entry_carry[slot_next] <= update_carry_out;
+      if (!hit_next) begin
+        entry_mode[slot_next] <= update_mode;
+      end
     end
   end
 

@@ -1,10 +1,12 @@
 // Pass control: tags, decode commands to the slices and the per-origin results of every line
 //
-// Every line in flight holds a tag (the slice entry) from its first decode command until its write.
-// Lines are resolved in tag order. A line whose first pass leaves positions unfinished is copied into
-// the origin table, which sends further passes until every origin has finished or crosses into the
-// next line, and lines behind it are decoded again once it is done. A carried continuation from the
-// previous line is finished by its own passes when the resolver asks for it.
+// Every line holds a tag (the slice entry) from its first decode command until its write, and lines
+// are handed to the resolver in tag order. A pass stops an origin only after a full run of prefixes,
+// so the requests of the next pass are the stops of this one moved up by PREFIX_BYTES, sent straight
+// from the slice results in a cycle that no fill takes. One line at a time runs such passes, while
+// the first-pass results of the lines behind it wait in a small pool, found by tag. A line that finds
+// no room is decoded again from its slice entry once it is the oldest without a record, and one pool
+// entry is kept for that line, so the line next in order always gets through.
 
 module l1i_pass_ctrl
   import l1i_pkg::*;
@@ -26,6 +28,7 @@ module l1i_pass_ctrl
   output logic [TAG_W:0]                                      lines_used,
   output logic [SLICES-1:0]                                   line_pending,
   output line_info_t [SLICES-1:0]                             line_pending_info,
+  output logic [TAG_W-1:0]                                    line_tail,
 
   // Decode command
   output logic [SLICES-1:0]                                   dec_valid,
@@ -39,10 +42,7 @@ module l1i_pass_ctrl
   // Slice results
   input  logic [SLICES-1:0]                                   res_valid,
   input  logic [SLICES-1:0][TAG_W-1:0]                        res_tag,
-  // Positions are known from our own command record, so res_pos is not needed
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SLICES-1:0][SLICE_BYTES-1:0]                  res_pos,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SLICES-1:0][SLICE_BYTES-1:0]                  res_done,
   input  logic [SLICES-1:0][SLICE_BYTES-1:0][4:0]             res_len,
   input  logic [SLICES-1:0][SLICE_BYTES-1:0][1:0]             res_class,
@@ -51,13 +51,14 @@ module l1i_pass_ctrl
   input  logic [SLICES-1:0][SLICE_BYTES-1:0][3:0]             res_used,
   input  logic [SLICES-1:0][SLICE_BYTES-1:0][STATE_W-1:0]     res_state,
 
-  // Finished line to the resolver
+  // Line to the resolver
   output logic                                                line_valid,
   input  logic                                                line_ready,
   output logic [TAG_W-1:0]                                    line_tag,
   output line_info_t                                          line_info,
   output logic                                                line_multi,
-  output pos_result_t [LINE_BYTES-1:0]                        line_pos,
+  output origin_t [LINE_BYTES-1:0]                            line_origin,
+  output cross_t [CROSS_ORIGINS-1:0]                          line_cross,
   input  logic                                                line_written,
 
   // Continuation carried into the line at the resolver's select stage
@@ -72,6 +73,13 @@ module l1i_pass_ctrl
 
   localparam int POSITIONS = LINE_BYTES;
   localparam int LINES = 1 << TAG_W;
+  localparam int PB = PREFIX_BYTES;
+  localparam int LAST_SLICE = POSITIONS - SLICE_BYTES;
+  localparam int POOL_ENTRIES = 4;
+
+  // Passes an origin can take before its count reaches 15, within MAX_PASSES
+  localparam int COUNT_PASSES = (15 + PB - 1) / PB;
+  localparam int PASS_LIMIT = (COUNT_PASSES < MAX_PASSES) ? COUNT_PASSES : MAX_PASSES;
 
   typedef enum logic [1:0] {
     CMD_FULL  = 2'd0,
@@ -79,136 +87,170 @@ module l1i_pass_ctrl
     CMD_CARRY = 2'd2
   } cmd_kind_t;
 
-  // One origin after a decoder result
-  typedef struct packed {
-    logic        pending;
-    logic [5:0]  target;
-    pos_result_t res;
-  } step_t;
-
-  function automatic pos_result_t invalid_result();
-    pos_result_t r;
-    r = '0;
-    r.finished = 1'b1;
-    r.len = 4'd15;
-    r.cls = 2'd3;
-    return r;
+  function automatic origin_t invalid_origin();
+    origin_t o;
+    o.finished = 1'b1;
+    o.len = 4'd15;
+    o.cls = 2'd3;
+    o.branch = 1'b0;
+    return o;
   endfunction
 
-  function automatic step_t origin_step(
-    input logic [3:0] count,
-    input logic [2:0] slice,
-    input logic       done,
-    input logic [4:0] len,
-    input logic [1:0] cls,
-    input logic       branch,
-    input logic [4:0] next,
-    input logic [3:0] used,
-    input dec_state_t state
-  );
-    step_t      s;
+  function automatic origin_t finish(input logic [3:0] count, input logic [4:0] len, input logic [1:0] cls,
+                                     input logic branch);
+    origin_t    o;
     logic [5:0] total;
-    logic [6:0] target;
-    logic [4:0] consumed;
-    s = '0;
     total = {2'b00, count} + {1'b0, len};
-    target = {1'b0, slice, 3'b000} + {2'b00, next};
-    consumed = {1'b0, count} + {1'b0, used};
-    if (done) begin
-      if (total > 6'd15) begin
-        s.res = invalid_result();
-      end else begin
-        s.res.finished = 1'b1;
-        s.res.len = total[3:0];
-        s.res.cls = cls;
-        s.res.branch = branch;
-      end
-    end else if (consumed >= 5'd15) begin
-      s.res = invalid_result();
-    end else if (target >= 7'd64) begin
-      s.res.next = target[3:0];
-      s.res.count = consumed[3:0];
-      s.res.state = state;
+    if (total > 6'd15) begin
+      o = invalid_origin();
     end else begin
-      s.pending = 1'b1;
-      s.target = target[5:0];
-      s.res.count = consumed[3:0];
-      s.res.state = state;
+      o.finished = 1'b1;
+      o.len = total[3:0];
+      o.cls = cls;
+      o.branch = branch;
     end
+    return o;
+  endfunction
+
+  function automatic dec_state_t prefix_state(input logic [2:0] bits);
+    dec_state_t s;
+    s = '0;
+    s.opsize = bits[2];
+    s.adsize = bits[1];
+    s.rex_w = bits[0];
     return s;
   endfunction
 
-  // Result input register, flattened by line position
-  logic [POSITIONS-1:0]              in_done;
-  logic [POSITIONS-1:0][4:0]         in_len;
-  logic [POSITIONS-1:0][1:0]         in_class;
-  logic [POSITIONS-1:0]              in_branch;
-  logic [POSITIONS-1:0][4:0]         in_next;
-  logic [POSITIONS-1:0][3:0]         in_used;
-  dec_state_t [POSITIONS-1:0]        in_state;
-  logic [SLICES-1:0]                 in_valid;
-  logic [SLICES-1:0][TAG_W-1:0]      in_tag;
+  // Slice results by line position
+  logic [POSITIONS-1:0]        r_pos;
+  logic [POSITIONS-1:0]        r_done;
+  logic [POSITIONS-1:0][4:0]   r_len;
+  logic [POSITIONS-1:0][1:0]   r_class;
+  logic [POSITIONS-1:0]        r_branch;
+  logic [POSITIONS-1:0][4:0]   r_next;
+  logic [POSITIONS-1:0][3:0]   r_used;
+  dec_state_t [POSITIONS-1:0]  r_state;
+  logic [POSITIONS-1:0]        r_cross;
+  logic [POSITIONS-1:0]        r_stop;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < SLICES; k++) begin
       for (int j = 0; j < SLICE_BYTES; j++) begin
-        in_done[k*SLICE_BYTES+j] <= res_done[k][j];
-        in_len[k*SLICE_BYTES+j] <= res_len[k][j];
-        in_class[k*SLICE_BYTES+j] <= res_class[k][j];
-        in_branch[k*SLICE_BYTES+j] <= res_branch[k][j];
-        in_next[k*SLICE_BYTES+j] <= res_next[k][j];
-        in_used[k*SLICE_BYTES+j] <= res_used[k][j];
-        in_state[k*SLICE_BYTES+j] <= dec_state_t'(res_state[k][j]);
+        r_pos[k*SLICE_BYTES+j] = res_pos[k][j];
+        r_done[k*SLICE_BYTES+j] = res_done[k][j];
+        r_len[k*SLICE_BYTES+j] = res_len[k][j];
+        r_class[k*SLICE_BYTES+j] = res_class[k][j];
+        r_branch[k*SLICE_BYTES+j] = res_branch[k][j];
+        r_next[k*SLICE_BYTES+j] = res_next[k][j];
+        r_used[k*SLICE_BYTES+j] = res_used[k][j];
+        r_state[k*SLICE_BYTES+j] = dec_state_t'(res_state[k][j]);
       end
     end
-    in_tag <= res_tag;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= '0;
-    end else begin
-      in_valid <= res_valid;
+  // Only the last slice sees past the line end. Everywhere else an unfinished position has
+  // stopped in front of a prefix, PREFIX_BYTES bytes on.
+  always_comb begin
+    for (int q = 0; q < POSITIONS; q++) begin
+      r_cross[q] = 1'b0;
+      if (q >= LAST_SLICE) begin
+        r_cross[q] = ~r_done[q] & (r_next[q] >= 5'(SLICE_BYTES));
+      end
+      r_stop[q] = r_pos[q] & ~r_done[q] & ~r_cross[q];
     end
   end
 
-  // Command record, aligned with the result input register after four stages
+  // Command record, aligned with the slice results
   logic                     cmd_valid;
   cmd_kind_t                cmd_kind;
   logic [TAG_W-1:0]         cmd_tag;
-  logic [4:1]               rec_valid;
-  cmd_kind_t [4:1]          rec_kind;
-  logic [4:1][TAG_W-1:0]    rec_tag;
+  logic [3:0]               cmd_pass;
+  logic                     cmd_replay;
+  logic [3:1]               rec_valid;
+  cmd_kind_t [3:1]          rec_kind;
+  logic [3:1][TAG_W-1:0]    rec_tag;
+  logic [3:1][3:0]          rec_pass;
+  logic [3:1]               rec_replay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= '0;
     end else begin
-      rec_valid <= {rec_valid[3:1], cmd_valid};
+      rec_valid <= {rec_valid[2:1], cmd_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    rec_kind <= {rec_kind[3:1], cmd_kind};
-    rec_tag <= {rec_tag[3:1], cmd_tag};
+    rec_kind <= {rec_kind[2:1], cmd_kind};
+    rec_tag <= {rec_tag[2:1], cmd_tag};
+    rec_pass <= {rec_pass[2:1], cmd_pass};
+    rec_replay <= {rec_replay[2:1], cmd_replay};
   end
 
-  logic result_full;
-  logic result_pass;
-  logic result_carry;
+  logic             result_full;
+  logic             result_pass;
+  logic             result_carry;
+  logic [TAG_W-1:0] result_tag;
+  logic [3:0]       result_pass_number;
+  logic [3:0]       result_count;
 
-  assign result_full = rec_valid[4] & (rec_kind[4] == CMD_FULL);
-  assign result_pass = rec_valid[4] & (rec_kind[4] == CMD_PASS);
-  assign result_carry = rec_valid[4] & (rec_kind[4] == CMD_CARRY);
+  assign result_full = rec_valid[3] & (rec_kind[3] == CMD_FULL);
+  assign result_pass = rec_valid[3] & (rec_kind[3] == CMD_PASS);
+  assign result_carry = rec_valid[3] & (rec_kind[3] == CMD_CARRY);
+  assign result_tag = rec_tag[3];
+  assign result_pass_number = rec_pass[3];
+  assign result_count = 4'(PB) * (result_pass_number - 4'd1);
+
+  // First pass: per-origin record
+  origin_t [POSITIONS-1:0]      first_origin;
+  cross_t [CROSS_ORIGINS-1:0]   first_cross;
+  logic                         first_multi;
+
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (r_done[p]) begin
+        first_origin[p] = finish(4'd0, r_len[p], r_class[p], r_branch[p]);
+      end else begin
+        first_origin[p] = '0;
+      end
+    end
+    for (int c = 0; c < CROSS_ORIGINS; c++) begin
+      first_cross[c].next = 4'(r_next[CROSS_FIRST+c] - 5'(SLICE_BYTES));
+      first_cross[c].count = r_used[CROSS_FIRST+c];
+      first_cross[c].state = r_state[CROSS_FIRST+c];
+    end
+    first_multi = |r_stop;
+  end
+
+  // Requests of the next pass: the stops of this one, PREFIX_BYTES bytes on
+  logic                      more_passes;
+  logic [POSITIONS-1:0]      next_req;
+  logic [POSITIONS-1:0][2:0] next_prefix;
+
+  assign more_passes = result_pass_number < 4'(PASS_LIMIT);
+
+  always_comb begin
+    for (int q = 0; q < POSITIONS; q++) begin
+      if (q >= PB) begin
+        next_req[q] = r_stop[q-PB] & more_passes;
+        next_prefix[q] = {r_state[q-PB].opsize, r_state[q-PB].adsize, r_state[q-PB].rex_w};
+      end else begin
+        next_req[q] = 1'b0;
+        next_prefix[q] = '0;
+      end
+    end
+  end
 
   // Tags in flight
   logic [LINES-1:0]           lq_valid;
   line_info_t [LINES-1:0]     lq_info;
-  logic [LINES-1:0]           lq_inflight;
   logic [LINES-1:0]           lq_replay;
   logic [TAG_W-1:0]           tail;
   logic [TAG_W-1:0]           head_resolve;
   logic [TAG_W-1:0]           head_free;
+  logic [LINES-1:0]           lq_captured;
+  logic [TAG_W-1:0]           next_capture;
+  logic                       replay_busy;
 
   always_comb begin
     lines_used = '0;
@@ -219,221 +261,244 @@ module l1i_pass_ctrl
 
   assign line_pending = lq_valid;
   assign line_pending_info = lq_info;
+  assign line_tail = tail;
 
-  // First pass conversion
-  step_t [POSITIONS-1:0] first_step;
-  logic                  first_single;
+  // Line with further passes
+  logic                         act_busy;
+  logic                         act_done;
+  logic [TAG_W-1:0]             act_tag;
+  logic [3:0]                   act_pass;
+  logic [POSITIONS-1:0]         act_pending;
+  origin_t [POSITIONS-1:0]      act_origin;
+  cross_t [CROSS_ORIGINS-1:0]   act_cross;
+
+  // Pool of first-pass records behind it
+  origin_t [POOL_ENTRIES-1:0][POSITIONS-1:0]     pool_origin;
+  cross_t [POOL_ENTRIES-1:0][CROSS_ORIGINS-1:0]  pool_cross;
+  logic [POOL_ENTRIES-1:0][TAG_W-1:0]            pool_tag;
+  logic [POOL_ENTRIES-1:0]                       pool_valid;
+  logic [POOL_ENTRIES-1:0]                       pool_write;
+  logic [POOL_ENTRIES-1:0]                       pool_read;
+  logic [$clog2(POOL_ENTRIES+1)-1:0]             pool_free;
 
   always_comb begin
-    first_single = 1'b1;
-    for (int o = 0; o < POSITIONS; o++) begin
-      first_step[o] = origin_step(4'd0, 3'(o / SLICE_BYTES), in_done[o], in_len[o], in_class[o], in_branch[o],
-                                  in_next[o], in_used[o], in_state[o]);
-      first_single = first_single & ~first_step[o].pending;
+    logic found;
+    found = 1'b0;
+    pool_free = '0;
+    for (int i = 0; i < POOL_ENTRIES; i++) begin
+      pool_write[i] = ~pool_valid[i] & ~found;
+      found = found | ~pool_valid[i];
+      pool_free = pool_free + {{$clog2(POOL_ENTRIES+1)-1{1'b0}}, ~pool_valid[i]};
+      pool_read[i] = pool_valid[i] & (pool_tag[i] == head_resolve);
     end
   end
 
-  // Origin table of the line that needs further passes
-  logic                        table_busy;
-  logic                        table_wait;
-  logic [TAG_W-1:0]            table_tag;
-  logic [3:0]                  table_passes;
-  logic [POSITIONS-1:0]        table_pending;
-  logic [POSITIONS-1:0]        table_sent;
-  logic [POSITIONS-1:0][5:0]   table_target;
-  pos_result_t [POSITIONS-1:0] table_res;
-
-  // Requests: per byte the lowest waiting origin, shared by origins with an equal state
-  logic [POSITIONS-1:0]        request_valid;
-  dec_state_t [POSITIONS-1:0]  request_state;
-  logic [POSITIONS-1:0]        served;
-  logic                        any_pending;
-
+  // Oldest line without a record
   always_comb begin
-    for (int b = 0; b < POSITIONS; b++) begin
-      logic found;
-      found = 1'b0;
-      request_state[b] = '0;
-      for (int o = b - 15; o < b; o++) begin
-        if (o >= 0) begin
-          if (table_pending[o] && (table_target[o] == 6'(b)) && !found) begin
-            request_state[b] = table_res[o].state;
-            found = 1'b1;
-          end
-        end
+    logic found;
+    found = 1'b0;
+    next_capture = head_resolve;
+    for (int i = 0; i < LINES; i++) begin
+      logic [TAG_W-1:0] t;
+      t = head_resolve + TAG_W'(i);
+      if (lq_valid[t] && !lq_captured[t] && !found) begin
+        found = 1'b1;
+        next_capture = t;
       end
-      request_valid[b] = found;
     end
   end
 
+  // Where a first-pass result goes. Only the oldest line without a record may run further passes
+  // or take the last pool entry.
+  logic oldest;
+  logic engine_free;
+  logic to_pool;
+  logic to_engine;
+  logic to_replay;
+  logic take_engine;
+
+  assign oldest = result_tag == next_capture;
+  assign engine_free = ~act_busy | take_engine;
+  assign to_pool = result_full & ~first_multi & (pool_free > 1 || (oldest && pool_free != 0));
+  assign to_engine = result_full & oldest & first_multi & engine_free;
+  assign to_replay = result_full & ~to_pool & ~to_engine;
+
+  // Pass results of the engine line, by origin
+  origin_t [POSITIONS-1:0]      merge_origin;
+  cross_t [CROSS_ORIGINS-1:0]   merge_cross;
+  logic [POSITIONS-1:0]         merge_pending;
+
   always_comb begin
-    for (int o = 0; o < POSITIONS; o++) begin
-      dec_state_t wanted;
-      wanted = '0;
-      for (int d = 1; d < 16; d++) begin
-        if (o + d < POSITIONS) begin
-          if (table_target[o] == 6'(o + d)) begin
-            wanted = request_state[o + d];
-          end
-        end
-      end
-      served[o] = table_pending[o] & (wanted == table_res[o].state);
-    end
-  end
-
-  assign any_pending = |table_pending;
-
-  // Pass results for the origins that were served
-  step_t [POSITIONS-1:0] pass_step;
-
-  always_comb begin
-    for (int o = 0; o < POSITIONS; o++) begin
+    for (int p = 0; p < POSITIONS; p++) begin
       logic       done;
       logic [4:0] len;
       logic [1:0] cls;
       logic       branch;
+      logic       crossing;
+      logic       stop;
       logic [4:0] next;
       logic [3:0] used;
       dec_state_t state;
+      logic [4:0] count;
       done = 1'b0;
       len = '0;
       cls = '0;
       branch = 1'b0;
+      crossing = 1'b0;
+      stop = 1'b0;
       next = '0;
       used = '0;
       state = '0;
-      for (int d = 1; d < 16; d++) begin
-        if (o + d < POSITIONS) begin
-          if (table_target[o] == 6'(o + d)) begin
-            done = in_done[o + d];
-            len = in_len[o + d];
-            cls = in_class[o + d];
-            branch = in_branch[o + d];
-            next = in_next[o + d];
-            used = in_used[o + d];
-            state = in_state[o + d];
+      for (int k = 2; k <= PASS_LIMIT; k++) begin
+        if (p + PB * (k - 1) < POSITIONS) begin
+          if (result_pass_number == 4'(k)) begin
+            done = r_done[p + PB*(k-1)];
+            len = r_len[p + PB*(k-1)];
+            cls = r_class[p + PB*(k-1)];
+            branch = r_branch[p + PB*(k-1)];
+            crossing = r_cross[p + PB*(k-1)];
+            stop = r_stop[p + PB*(k-1)];
+            next = r_next[p + PB*(k-1)];
+            used = r_used[p + PB*(k-1)];
+            state = r_state[p + PB*(k-1)];
           end
         end
       end
-      pass_step[o] = origin_step(table_res[o].count, table_target[o][5:3], done, len, cls, branch,
-                                 next, used, state);
-    end
-  end
-
-  // Carried continuation
-  logic        carry_busy;
-  logic        carry_wait;
-  logic [TAG_W-1:0] carry_line;
-  logic [3:0]  carry_byte;
-  logic [3:0]  carry_count;
-  logic [3:0]  carry_limit;
-  logic [3:0]  carry_passes;
-  dec_state_t  carry_state;
-
-  logic [5:0]  carry_total;
-  logic [3:0]  carry_end;
-  logic [4:0]  carry_target;
-  logic [4:0]  carry_consumed;
-
-  logic [5:0]  carry_position;
-
-  // The carried origin lies before this line, so a finished length that fits ends below byte 15
-  assign carry_position = {2'b00, carry_byte};
-  assign carry_total = {2'b00, carry_count} + {1'b0, in_len[carry_position]};
-  assign carry_end = carry_byte + in_len[carry_position][3:0];
-  assign carry_target = {1'b0, carry_byte[3], 3'b000} + in_next[carry_position];
-  assign carry_consumed = {1'b0, carry_count} + {1'b0, in_used[carry_position]};
-
-  // Command selection: a staged fill line always goes in the cycle after its beat 1
-  logic             grant_fill;
-  logic             grant_load;
-  logic             grant_carry;
-  logic             grant_pass;
-  logic             grant_replay;
-  logic             load_room;
-  logic             replay_found;
-  logic [TAG_W-1:0] replay_tag;
-  logic             table_expire;
-  logic             table_done;
-
-  always_comb begin
-    replay_found = 1'b0;
-    replay_tag = head_resolve;
-    for (int i = LINES - 1; i >= 0; i--) begin
-      logic [TAG_W-1:0] t;
-      t = head_resolve + TAG_W'(i);
-      if (lq_valid[t] && lq_replay[t] && !lq_inflight[t]) begin
-        replay_found = 1'b1;
-        replay_tag = t;
+      count = {1'b0, result_count} + {1'b0, used};
+      merge_origin[p] = act_origin[p];
+      merge_pending[p] = 1'b0;
+      if (act_pending[p]) begin
+        if (done) begin
+          merge_origin[p] = finish(result_count, len, cls, branch);
+        end else if (crossing) begin
+          if (p < CROSS_FIRST || count >= 5'd15) begin
+            merge_origin[p] = invalid_origin();
+          end else begin
+            merge_origin[p] = '0;
+          end
+        end else if (stop && more_passes) begin
+          merge_pending[p] = 1'b1;
+        end else begin
+          merge_origin[p] = invalid_origin();
+        end
+      end
+      if (p >= CROSS_FIRST) begin
+        merge_cross[p-CROSS_FIRST] = act_cross[p-CROSS_FIRST];
+        if (act_pending[p] && crossing) begin
+          merge_cross[p-CROSS_FIRST].next = 4'(next - 5'(SLICE_BYTES));
+          merge_cross[p-CROSS_FIRST].count = count[3:0];
+          merge_cross[p-CROSS_FIRST].state = state;
+        end
       end
     end
   end
+
+  // A pass whose requests are ready this cycle, and one that waits a cycle behind a fill
+  logic hot_pass;
+  logic held_pass;
+
+  assign hot_pass = (to_engine | (result_pass & act_busy)) & (|next_req);
+
+  // Carried continuation
+  logic             carry_busy;
+  logic             carry_wait;
+  logic [TAG_W-1:0] carry_line;
+  logic [3:0]       carry_byte;
+  logic [3:0]       carry_count;
+  logic [3:0]       carry_limit;
+  dec_state_t       carry_state;
+
+  logic             carry_res_done;
+  logic [4:0]       carry_res_len;
+  logic [4:0]       carry_res_next;
+  logic [3:0]       carry_res_used;
+  dec_state_t       carry_res_state;
+  logic [5:0]       carry_total;
+  logic [3:0]       carry_end;
+  logic [4:0]       carry_target;
+  logic [4:0]       carry_consumed;
+  logic             carry_stop;
+
+  always_comb begin
+    carry_res_done = 1'b0;
+    carry_res_len = '0;
+    carry_res_next = '0;
+    carry_res_used = '0;
+    carry_res_state = '0;
+    for (int q = 0; q < 15; q++) begin
+      if (carry_byte == 4'(q)) begin
+        carry_res_done = r_done[q];
+        carry_res_len = r_len[q];
+        carry_res_next = r_next[q];
+        carry_res_used = r_used[q];
+        carry_res_state = r_state[q];
+      end
+    end
+  end
+
+  // The carried origin lies before this line, so a finished length that fits ends below byte 15
+  assign carry_total = {2'b00, carry_count} + {1'b0, carry_res_len};
+  assign carry_end = carry_byte + carry_res_len[3:0];
+  assign carry_target = {1'b0, carry_byte[3], 3'b000} + carry_res_next;
+  assign carry_consumed = {1'b0, carry_count} + {1'b0, carry_res_used};
+  assign carry_stop = carry_res_done | (carry_consumed >= 5'd15) | (carry_target >= 5'd15);
+
+  // Command selection. A fill line goes in the cycle after its beat 1, and a pass that loses the
+  // cycle to it goes in the next one, which no fill can take.
+  logic             grant_fill;
+  logic             grant_pass;
+  logic             grant_load;
+  logic             grant_carry;
+  logic             grant_replay;
+  logic             load_room;
+  logic             replay_ready;
 
   // The last tag is kept for requeued lines, so a full requeue can always drain
   assign load_room = (load_info.kind == LINE_REQUEUE) ? (lines_used < (TAG_W+1)'(LINES))
                                                       : (lines_used < (TAG_W+1)'(LINES - 1));
 
-  assign table_expire = table_busy & ~table_wait & any_pending & (table_passes >= 4'(MAX_PASSES));
-  assign table_done = table_busy & ~table_wait & ~any_pending;
+  assign replay_ready = lq_replay[next_capture] & ~replay_busy & ~act_busy & (pool_free != 0);
 
   assign grant_fill = fill_issue;
-  assign grant_load = ~grant_fill & load_req & load_room;
-  assign grant_carry = ~grant_fill & ~grant_load & carry_busy & ~carry_wait;
-  assign grant_pass = ~grant_fill & ~grant_load & ~grant_carry
-                    & table_busy & ~table_wait & any_pending & ~table_expire;
-  assign grant_replay = ~grant_fill & ~grant_load & ~grant_carry & ~grant_pass
-                      & ~table_busy & replay_found
-                      & ~(cmd_valid & (cmd_kind == CMD_FULL));
+  assign grant_pass = (hot_pass & ~grant_fill) | held_pass;
+  assign grant_carry = ~grant_fill & ~grant_pass & carry_busy & ~carry_wait;
+  assign grant_load = ~grant_fill & ~grant_pass & ~grant_carry & load_req & load_room;
+  assign grant_replay = ~grant_fill & ~grant_pass & ~grant_carry & ~grant_load & ~hot_pass & replay_ready;
   assign load_ack = grant_load;
 
-  // Line to the resolver
-  logic accept_first;
-  logic take_first;
-  logic take_table;
-
-  assign accept_first = result_full & (rec_tag[4] == head_resolve) & ~table_busy;
-  assign take_first = accept_first & first_single & line_ready;
-  assign take_table = table_done & line_ready;
-
-  assign line_valid = (accept_first & first_single) | table_done;
-  assign line_tag = head_resolve;
-  assign line_info = lq_info[head_resolve];
-  assign line_multi = table_done;
-
-  always_comb begin
-    for (int o = 0; o < POSITIONS; o++) begin
-      line_pos[o] = table_done ? table_res[o] : first_step[o].res;
-    end
-  end
-
   // Decode command register
-  logic                                  cmd_load;
-  logic [1:0]                            cmd_mode;
-  logic                                  cmd_next_valid;
-  logic [POSITIONS-1:0]                  cmd_req;
-  dec_state_t [POSITIONS-1:0]            cmd_state;
-  logic                                  cmd_any;
-  logic [TAG_W-1:0]                      cmd_tag_next;
+  logic                       cmd_load;
+  logic [1:0]                 cmd_mode;
+  logic                       cmd_next_valid;
+  logic [POSITIONS-1:0]       cmd_req;
+  logic [POSITIONS-1:0][2:0]  cmd_prefix;
+  logic                       cmd_carry;
+  logic [3:0]                 cmd_carry_byte;
+  dec_state_t                 cmd_carry_state;
+  logic                       cmd_any;
+  logic [TAG_W-1:0]           cmd_tag_next;
 
-  assign cmd_any = grant_fill | grant_load | grant_carry | grant_pass | grant_replay;
+  assign cmd_any = grant_fill | grant_pass | grant_carry | grant_load | grant_replay;
 
   always_comb begin
     if (grant_fill | grant_load) begin
       cmd_tag_next = tail;
+    end else if (grant_pass) begin
+      cmd_tag_next = to_engine ? result_tag : act_tag;
     end else if (grant_carry) begin
       cmd_tag_next = carry_line;
-    end else if (grant_pass) begin
-      cmd_tag_next = table_tag;
     end else begin
-      cmd_tag_next = replay_tag;
+      cmd_tag_next = next_capture;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
+      held_pass <= 1'b0;
     end else begin
       cmd_valid <= cmd_any;
+      held_pass <= hot_pass & grant_fill;
     end
   end
 
@@ -441,6 +506,13 @@ module l1i_pass_ctrl
     if (cmd_any) begin
       cmd_tag <= cmd_tag_next;
       cmd_load <= grant_fill | grant_load;
+      cmd_carry <= grant_carry;
+      cmd_replay <= grant_replay;
+      if (grant_pass) begin
+        cmd_pass <= hot_pass ? result_pass_number + 1'b1 : act_pass;
+      end else begin
+        cmd_pass <= 4'd1;
+      end
       if (grant_fill) begin
         cmd_mode <= fill_mode;
         cmd_next_valid <= fill_next_valid;
@@ -451,20 +523,28 @@ module l1i_pass_ctrl
         cmd_mode <= lq_info[cmd_tag_next].mode;
         cmd_next_valid <= lq_info[cmd_tag_next].next_valid;
       end
-      if (grant_carry) begin
-        cmd_kind <= CMD_CARRY;
-        cmd_req <= POSITIONS'(1) << carry_byte;
-        cmd_state <= '0;
-        cmd_state[carry_byte] <= carry_state;
-      end else if (grant_pass) begin
+      if (grant_pass) begin
         cmd_kind <= CMD_PASS;
-        cmd_req <= request_valid;
-        cmd_state <= request_state;
+      end else if (grant_carry) begin
+        cmd_kind <= CMD_CARRY;
       end else begin
         cmd_kind <= CMD_FULL;
-        cmd_req <= '1;
-        cmd_state <= '0;
       end
+    end
+    if (grant_carry) begin
+      cmd_carry_byte <= carry_byte;
+      cmd_carry_state <= carry_state;
+    end
+  end
+
+  // Requests of a pass are taken when its results are seen, even if a fill goes first
+  always_ff @(posedge clk) begin
+    if (hot_pass) begin
+      cmd_req <= next_req;
+      cmd_prefix <= next_prefix;
+    end else if (grant_replay) begin
+      cmd_req <= '1;
+      cmd_prefix <= '0;
     end
   end
 
@@ -475,9 +555,40 @@ module l1i_pass_ctrl
       dec_tag[k] = cmd_tag;
       dec_mode[k] = cmd_mode;
       dec_next_valid[k] = (k < SLICES - 1) ? 1'b1 : cmd_next_valid;
-      dec_req[k] = cmd_req[k*SLICE_BYTES +: SLICE_BYTES];
       for (int j = 0; j < SLICE_BYTES; j++) begin
-        dec_state[k][j] = cmd_state[k*SLICE_BYTES+j];
+        if (cmd_carry) begin
+          dec_req[k][j] = cmd_carry_byte == 4'(k*SLICE_BYTES + j);
+          dec_state[k][j] = (k*SLICE_BYTES + j < 15 && cmd_carry_byte == 4'(k*SLICE_BYTES + j))
+                          ? cmd_carry_state : '0;
+        end else begin
+          dec_req[k][j] = cmd_req[k*SLICE_BYTES+j];
+          dec_state[k][j] = prefix_state(cmd_prefix[k*SLICE_BYTES+j]);
+        end
+      end
+    end
+  end
+
+  // Line to the resolver
+  logic from_engine;
+  logic from_pool;
+  logic take;
+
+  assign from_engine = act_busy & act_done & (act_tag == head_resolve);
+  assign from_pool = |pool_read;
+  assign line_valid = from_engine | from_pool;
+  assign take = line_valid & line_ready;
+  assign take_engine = take & from_engine;
+  assign line_tag = head_resolve;
+  assign line_info = lq_info[head_resolve];
+  assign line_multi = from_engine;
+
+  always_comb begin
+    line_origin = from_engine ? act_origin : '0;
+    line_cross = from_engine ? act_cross : '0;
+    for (int i = 0; i < POOL_ENTRIES; i++) begin
+      if (pool_read[i]) begin
+        line_origin = line_origin | pool_origin[i];
+        line_cross = line_cross | pool_cross[i];
       end
     end
   end
@@ -497,29 +608,33 @@ module l1i_pass_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lq_valid <= '0;
-      lq_inflight <= '0;
       lq_replay <= '0;
       tail <= '0;
       head_resolve <= '0;
       head_free <= '0;
+      lq_captured <= '0;
+      replay_busy <= 1'b0;
     end else begin
       if (grant_fill | grant_load) begin
         lq_valid[tail] <= 1'b1;
-        lq_inflight[tail] <= 1'b1;
         lq_replay[tail] <= 1'b0;
+        lq_captured[tail] <= 1'b0;
         tail <= tail + 1'b1;
       end
       if (grant_replay) begin
-        lq_inflight[replay_tag] <= 1'b1;
-        lq_replay[replay_tag] <= 1'b0;
+        lq_replay[next_capture] <= 1'b0;
+        replay_busy <= 1'b1;
       end
-      if (result_full) begin
-        lq_inflight[rec_tag[4]] <= 1'b0;
-        if (!(take_first || (accept_first && !first_single))) begin
-          lq_replay[rec_tag[4]] <= 1'b1;
-        end
+      if (result_full && rec_replay[3]) begin
+        replay_busy <= 1'b0;
       end
-      if (take_first || take_table) begin
+      if (to_replay) begin
+        lq_replay[result_tag] <= 1'b1;
+      end
+      if (to_pool || to_engine) begin
+        lq_captured[result_tag] <= 1'b1;
+      end
+      if (take) begin
         head_resolve <= head_resolve + 1'b1;
       end
       if (line_written) begin
@@ -537,69 +652,66 @@ module l1i_pass_ctrl
     end
   end
 
-  // Origin table
+  // Pool of first-pass records
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_busy <= 1'b0;
-      table_wait <= 1'b0;
-      table_pending <= '0;
-      table_sent <= '0;
+      pool_valid <= '0;
     end else begin
-      if (accept_first && !first_single) begin
-        table_busy <= 1'b1;
-        table_wait <= 1'b0;
-        for (int o = 0; o < POSITIONS; o++) begin
-          table_pending[o] <= first_step[o].pending;
+      for (int i = 0; i < POOL_ENTRIES; i++) begin
+        if (to_pool && pool_write[i]) begin
+          pool_valid[i] <= 1'b1;
+        end else if (take && pool_read[i]) begin
+          pool_valid[i] <= 1'b0;
         end
-        table_sent <= '0;
-      end else if (take_table) begin
-        table_busy <= 1'b0;
-      end else if (grant_pass) begin
-        table_wait <= 1'b1;
-        table_pending <= table_pending & ~served;
-        table_sent <= served;
-      end else if (result_pass) begin
-        table_wait <= 1'b0;
-        for (int o = 0; o < POSITIONS; o++) begin
-          if (table_sent[o]) begin
-            table_pending[o] <= pass_step[o].pending;
-          end
-        end
-        table_sent <= '0;
-      end else if (table_expire) begin
-        table_pending <= '0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < POOL_ENTRIES; i++) begin : g_pool
+    always_ff @(posedge clk) begin
+      if (to_pool && pool_write[i]) begin
+        pool_origin[i] <= first_origin;
+        pool_cross[i] <= first_cross;
+        pool_tag[i] <= result_tag;
+      end
+    end
+  end
+
+  // Engine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      act_busy <= 1'b0;
+      act_done <= 1'b0;
+    end else begin
+      if (to_engine) begin
+        act_busy <= 1'b1;
+        act_done <= ~hot_pass;
+      end else if (result_pass && act_busy) begin
+        act_done <= ~hot_pass;
+      end else if (take_engine) begin
+        act_busy <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept_first && !first_single) begin
-      table_tag <= rec_tag[4];
-      table_passes <= 4'd1;
-      for (int o = 0; o < POSITIONS; o++) begin
-        table_target[o] <= first_step[o].target;
-        table_res[o] <= first_step[o].res;
+    if (to_engine) begin
+      act_tag <= result_tag;
+      act_pass <= 4'd2;
+      act_origin <= first_origin;
+      act_cross <= first_cross;
+      for (int p = 0; p < POSITIONS; p++) begin
+        act_pending[p] <= r_stop[p];
       end
-    end else if (grant_pass) begin
-      table_passes <= table_passes + 1'b1;
-    end else if (result_pass) begin
-      for (int o = 0; o < POSITIONS; o++) begin
-        if (table_sent[o]) begin
-          table_target[o] <= pass_step[o].target;
-          table_res[o] <= pass_step[o].res;
-        end
-      end
-    end else if (table_expire) begin
-      for (int o = 0; o < POSITIONS; o++) begin
-        if (table_pending[o]) begin
-          table_res[o] <= invalid_result();
-        end
-      end
+    end else if (result_pass && act_busy) begin
+      act_pass <= result_pass_number + 1'b1;
+      act_origin <= merge_origin;
+      act_cross <= merge_cross;
+      act_pending <= merge_pending;
     end
   end
 
-  // Carried continuation passes. The passes of the line itself are done by now, so the carried
-  // origin is limited to the passes that remain of MAX_PASSES after the first.
+  // Carried continuation passes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carry_busy <= 1'b0;
@@ -614,8 +726,7 @@ module l1i_pass_ctrl
         carry_wait <= 1'b1;
       end else if (result_carry && carry_busy) begin
         carry_wait <= 1'b0;
-        if (in_done[carry_position] || carry_consumed >= 5'd15 || carry_target >= 5'd15
-            || carry_passes >= 4'(MAX_PASSES - 1)) begin
+        if (carry_stop) begin
           carry_busy <= 1'b0;
           carry_done <= 1'b1;
         end
@@ -630,19 +741,15 @@ module l1i_pass_ctrl
       carry_count <= carry_in.count;
       carry_state <= carry_in.state;
       carry_limit <= 4'd15 - carry_in.count + carry_in.offset;
-      carry_passes <= '0;
-    end else if (grant_carry) begin
-      carry_passes <= carry_passes + 1'b1;
     end else if (result_carry && carry_busy) begin
-      if (in_done[carry_position]) begin
+      if (carry_res_done) begin
         carry_entry <= (carry_total <= 6'd15) ? carry_end : carry_limit;
-      end else if (carry_consumed >= 5'd15 || carry_target >= 5'd15
-                   || carry_passes >= 4'(MAX_PASSES - 1)) begin
+      end else if (carry_stop) begin
         carry_entry <= carry_limit;
       end else begin
         carry_byte <= carry_target[3:0];
         carry_count <= carry_consumed[3:0];
-        carry_state <= in_state[carry_position];
+        carry_state <= carry_res_state;
       end
     end
   end
@@ -651,10 +758,12 @@ module l1i_pass_ctrl
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int k = 0; k < SLICES; k++) begin
-        assert (in_valid[k] == rec_valid[4]);
-        assert (!in_valid[k] || (in_tag[k] == rec_tag[4]));
+        assert (res_valid[k] == rec_valid[3]);
+        assert (!res_valid[k] || (res_tag[k] == rec_tag[3]));
       end
+      assert (!(held_pass && fill_issue));
       assert (!line_written || lq_valid[head_free]);
+      assert (!(result_pass && !act_busy));
     end
   end
 

@@ -158,22 +158,32 @@ package l1i_pkg;
     logic                force_clear;
   } line_info_t;
 
-  // Outcome of one origin position once its passes are done. A finished origin gives its whole
-  // length, class and branch; an unfinished one crosses into the next line at byte next.
+  // Outcome of one origin once its passes are done: a finished origin gives its whole length,
+  // class and branch, an unfinished one crosses into the next line
   typedef struct packed {
     logic       finished;
     logic [3:0] len;
     logic [1:0] cls;
     logic       branch;
+  } origin_t;
+
+  // Only origins within 14 bytes of the line end can cross, since 15 bytes make an instruction
+  // invalid
+  parameter int CROSS_FIRST = LINE_BYTES - 14;
+  parameter int CROSS_ORIGINS = LINE_BYTES - CROSS_FIRST;
+
+  // Crossing origin: its next byte in the next line, bytes consumed so far and decoder state
+  typedef struct packed {
     logic [3:0] next;
     logic [3:0] count;
     dec_state_t state;
-  } pos_result_t;
+  } cross_t;
 
-  // Point reached by a start chain: an offset from the next slice base, or the crossing origin
+  // Point reached by a start chain inside a slice: a position, an exit offset from the next slice
+  // base (value 8 and up), or a crossing origin
   typedef struct packed {
     logic       cont;
-    logic [5:0] value;
+    logic [4:0] value;
   } chain_t;
 
 endpackage

@@ -135,12 +135,14 @@ module l1i_predecode
   logic [TAG_W:0]                lines_used;
   logic [SLICES-1:0]             line_pending;
   line_info_t [SLICES-1:0]       line_pending_info;
+  logic [TAG_W-1:0]              line_tail;
   logic                          line_valid;
   logic                          line_ready;
   logic [TAG_W-1:0]              line_tag;
   line_info_t                    line_info;
   logic                          line_multi;
-  pos_result_t [LINE_BYTES-1:0]  line_pos;
+  origin_t [LINE_BYTES-1:0]      line_origin;
+  cross_t [CROSS_ORIGINS-1:0]    line_cross;
   logic                          line_written;
   logic                          carry_start;
   carry_t                        carry_in;
@@ -162,6 +164,7 @@ module l1i_predecode
     .lines_used        (lines_used),
     .line_pending      (line_pending),
     .line_pending_info (line_pending_info),
+    .line_tail         (line_tail),
     .dec_valid         (dec_valid),
     .dec_load          (dec_load),
     .dec_tag           (dec_tag),
@@ -184,7 +187,8 @@ module l1i_predecode
     .line_tag          (line_tag),
     .line_info         (line_info),
     .line_multi        (line_multi),
-    .line_pos          (line_pos),
+    .line_origin       (line_origin),
+    .line_cross        (line_cross),
     .line_written      (line_written),
     .carry_start       (carry_start),
     .carry_in          (carry_in),
@@ -194,6 +198,7 @@ module l1i_predecode
   );
 
   // Resolver
+  logic [TAG_W-1:0]         resolve_tag;
   logic [ADDR_W-1:0]        search_addr;
   logic [ADDR_W-1:0]        search_addr_next;
   logic                     table_hit;
@@ -222,7 +227,9 @@ module l1i_predecode
     .line_tag          (line_tag),
     .line_info         (line_info),
     .line_multi        (line_multi),
-    .line_pos          (line_pos),
+    .resolve_tag       (resolve_tag),
+    .line_origin       (line_origin),
+    .line_cross        (line_cross),
     .line_written      (line_written),
     .search_addr       (search_addr),
     .search_addr_next  (search_addr_next),
@@ -265,6 +272,7 @@ module l1i_predecode
 
   // Carry table and re-predecode queue
   logic                                  requeue_full;
+  logic                                  requeue_hold;
   logic                                  requeue_push;
   logic [SLOT_W-1:0]                     requeue_slot;
   logic [ADDR_W-1:0]                     requeue_addr;
@@ -296,15 +304,29 @@ module l1i_predecode
     .update_fill      (update_fill),
     .update_mode      (update_mode),
     .requeue_full     (requeue_full),
+    .requeue_hold     (requeue_hold),
     .requeue_push     (requeue_push),
     .requeue_slot     (requeue_slot),
     .requeue_addr     (requeue_addr),
     .requeue_mode     (requeue_mode)
   );
 
+  // A fill resolving into a slot, or a store accepted for it, drops the slot's queued entries
+  logic [1:0]               drop_valid;
+  logic [1:0][SLOT_W-1:0]   drop_slot;
+  logic                     store_accept;
+  logic [SLOT_W-1:0]        store_accept_slot;
+
+  assign drop_valid[0] = line_written & update_fill;
+  assign drop_slot[0] = update_slot;
+  assign drop_valid[1] = store_accept;
+  assign drop_slot[1] = store_accept_slot;
+
   l1i_repredecode_queue u_repredecode_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .drop_valid  (drop_valid),
+    .drop_slot   (drop_slot),
     .push        (requeue_push),
     .push_slot   (requeue_slot),
     .push_addr   (requeue_addr),
@@ -335,20 +357,21 @@ module l1i_predecode
     .inv_byte_en       (inv_byte_en),
     .inv_data          (inv_data),
     .inv_mode          (inv_mode),
+    .store_accept      (store_accept),
+    .store_accept_slot (store_accept_slot),
     .store_pending     (store_pending),
     .store_slot        (store_slot),
     .queue_valid       (queue_valid),
     .queue_slot        (queue_slot),
     .queue_addr        (queue_addr),
     .queue_mode        (queue_mode),
-    .queue_entry_valid (queue_entry_valid),
-    .queue_entry_slot  (queue_entry_slot),
     .queue_pop         (queue_pop),
     .staged_valid      (staged_valid),
     .staged_slot       (staged_slot),
     .staged_addr       (staged_addr),
     .line_pending      (line_pending),
     .line_pending_info (line_pending_info),
+    .line_tail         (line_tail),
     .write_pending     (write_pending),
     .write_slot        (write_slot),
     .fill_ready        (fill_ready),
@@ -369,13 +392,28 @@ module l1i_predecode
     .load_ack          (load_ack)
   );
 
-  // Fill admission: a new line needs a tag at its issue, one tag is kept for requeued lines, and the
-  // fill port stops while the requeue is full or a re-predecode is in progress
+  // Fill admission: a new line needs a tag at its issue. While the store path is idle and nothing
+  // is queued, fills may take every tag: a requeue that fills up later has freed a tag for each of
+  // its entries. Otherwise one tag is kept for requeued lines, and the fill port stops while the
+  // requeue is full or a re-predecode is in progress.
   logic [TAG_W+1:0] lines_ahead;
+  logic [TAG_W+1:0] fill_tags;
 
   assign lines_ahead = {1'b0, lines_used} + {{TAG_W+1{1'b0}}, issue_valid}
                      + {{TAG_W+1{1'b0}}, staged_next};
-  assign line_allowed = ~quiet & ~requeue_full & (lines_ahead < (TAG_W+2)'((1 << TAG_W) - 1));
+  assign fill_tags = (~store_pending & ~quiet & ~(|queue_entry_valid)) ? (TAG_W+2)'(1 << TAG_W)
+                                                                     : (TAG_W+2)'((1 << TAG_W) - 1);
+  assign line_allowed = ~quiet & ~requeue_full & (lines_ahead < fill_tags);
+
+  // Slot of a changed carry with a line write staged or in flight behind the resolving line. Writes
+  // resolved before it took the old carry, so they do not count.
+  always_comb begin
+    requeue_hold = (staged_valid & (staged_slot == requeue_slot)) | (store_pending & (store_slot == requeue_slot));
+    for (int i = 0; i < SLICES; i++) begin
+      requeue_hold = requeue_hold | (line_pending[i] & (TAG_W'(i) != resolve_tag)
+                                     & (line_pending_info[i].slot == requeue_slot));
+    end
+  end
 
   // Slots with a line write pending, for the fetch arbiter
   always_comb begin

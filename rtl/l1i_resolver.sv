@@ -1,9 +1,11 @@
 // Boundary resolver, carry select and write command
 //
-// For each slice we first build a map from the chain's entry offset to its exit offset and start bits.
-// The next stage composes the eight maps in a tree and keeps, for every entry offset 0..15 of the line,
-// the start bits and the carry out. The carry into the line then picks one of the sixteen, so the loop
-// from one line's carry out to the next line's select is a compare and a 16-way select.
+// For each slice we first build, by pointer doubling, the exit of the chain from every position and
+// the positions that the chain passes. The next stage composes the slice exits in a tree into the
+// entry offset of every slice for each of the sixteen entry offsets of the line. The carry into the
+// line then picks the line's exit, so the loop from one line's carry out to the next line's select is
+// a compare and a 16-way select, and the start bits follow from the selected entry of each slice.
+// One line a cycle goes through when consecutive writes go to different banks.
 
 module l1i_resolver
   import l1i_pkg::*;
@@ -18,7 +20,9 @@ module l1i_resolver
   input  logic [TAG_W-1:0]                          line_tag,
   input  line_info_t                                line_info,
   input  logic                                      line_multi,
-  input  pos_result_t [LINE_BYTES-1:0]              line_pos,
+  output logic [TAG_W-1:0]                          resolve_tag,
+  input  origin_t [LINE_BYTES-1:0]                  line_origin,
+  input  cross_t [CROSS_ORIGINS-1:0]                line_cross,
   output logic                                      line_written,
 
   // Carry table
@@ -69,70 +73,86 @@ module l1i_resolver
 );
 
   localparam int ENTRIES = 16;
-  localparam int CROSS_BASE = 48;
-  localparam int CROSS_ORIGINS = LINE_BYTES - CROSS_BASE;
 
-  typedef chain_t [ENTRIES-1:0] chain_map_t;
-
-  // Crossing origin: where its next byte lies in the next line, and its decoder state there
+  // Exit of a chain from an entry offset: the entry offset in the next slice, or a crossing origin
   typedef struct packed {
-    logic [3:0] next;
-    logic [3:0] count;
-    dec_state_t state;
-  } cross_t;
+    logic       cont;
+    logic [3:0] offset;
+  } exit_t;
 
-  function automatic chain_map_t compose(input chain_map_t first, input chain_map_t second);
-    chain_map_t result;
+  typedef exit_t [ENTRIES-1:0] exit_map_t;
+
+  function automatic exit_map_t compose(input exit_map_t first, input exit_map_t second);
+    exit_map_t result;
     for (int e = 0; e < ENTRIES; e++) begin
-      result[e] = first[e].cont ? first[e] : second[first[e].value[3:0]];
+      result[e] = first[e].cont ? first[e] : second[first[e].offset];
     end
     return result;
   endfunction
 
-  // Per-slice maps
-  chain_t [SLICES-1:0][SLICE_BYTES-1:0]             map_exit;
-  logic   [SLICES-1:0][SLICE_BYTES-1:0][7:0]        map_starts;
+  function automatic logic internal(input chain_t point);
+    return ~point.cont & (point.value < 5'(SLICE_BYTES));
+  endfunction
+
+  // Per-slice chains by pointer doubling: after n rounds every position knows the point 2^n
+  // instructions on and the positions passed on the way
+  chain_t [SLICES-1:0][SLICE_BYTES-1:0]                    map_exit;
+  logic   [SLICES-1:0][SLICE_BYTES-1:0][SLICE_BYTES-1:0]   map_starts;
 
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
-      for (int j = SLICE_BYTES - 1; j >= 0; j--) begin
-        logic [4:0] reach;
-        reach = 5'(j) + {1'b0, line_pos[k*SLICE_BYTES+j].len};
-        map_exit[k][j] = '0;
-        map_starts[k][j] = 8'(1) << j;
-        if (!line_pos[k*SLICE_BYTES+j].finished) begin
-          map_exit[k][j].cont = 1'b1;
-          map_exit[k][j].value = 6'(k*SLICE_BYTES + j);
-        end else if (reach >= 5'd8) begin
-          map_exit[k][j].value = {1'b0, reach - 5'd8};
+      chain_t [SLICE_BYTES-1:0]                   step;
+      chain_t [SLICE_BYTES-1:0]                   step_next;
+      logic   [SLICE_BYTES-1:0][SLICE_BYTES-1:0]  seen;
+      logic   [SLICE_BYTES-1:0][SLICE_BYTES-1:0]  seen_next;
+      for (int j = 0; j < SLICE_BYTES; j++) begin
+        origin_t o;
+        o = line_origin[k*SLICE_BYTES+j];
+        step[j] = '0;
+        if (!o.finished) begin
+          step[j].cont = 1'b1;
+          if (k*SLICE_BYTES + j >= CROSS_FIRST) begin
+            step[j].value = 5'(k*SLICE_BYTES + j - CROSS_FIRST);
+          end
         end else begin
-          for (int m = j + 1; m < SLICE_BYTES; m++) begin
-            if (reach == 5'(m)) begin
-              map_exit[k][j] = map_exit[k][m];
-              map_starts[k][j] = map_starts[k][m] | (8'(1) << j);
-            end
+          step[j].value = 5'(j) + {1'b0, o.len};
+        end
+        seen[j] = SLICE_BYTES'(1) << j;
+      end
+      for (int round = 0; round < 3; round++) begin
+        for (int j = 0; j < SLICE_BYTES; j++) begin
+          step_next[j] = step[j];
+          seen_next[j] = seen[j];
+          if (internal(step[j])) begin
+            step_next[j] = step[step[j].value[2:0]];
+            seen_next[j] = seen[j] | seen[step[j].value[2:0]];
           end
         end
+        step = step_next;
+        seen = seen_next;
       end
+      map_exit[k] = step;
+      map_starts[k] = seen;
     end
   end
 
-  // Resolver stage 1: maps
-  logic                                       r1_valid;
-  logic [TAG_W-1:0]                           r1_tag;
-  line_info_t                                 r1_info;
-  logic                                       r1_multi;
-  logic [ADDR_W-1:0]                          r1_addr_next;
-  chain_t [SLICES-1:0][SLICE_BYTES-1:0]       r1_exit;
-  logic   [SLICES-1:0][SLICE_BYTES-1:0][7:0]  r1_starts;
-  logic   [LINE_BYTES-1:0][1:0]               r1_class;
-  logic   [LINE_BYTES-1:0]                    r1_branch;
-  cross_t [CROSS_ORIGINS-1:0]                 r1_cross;
+  // Resolver stage 1: slice chains
+  logic                                                r1_valid;
+  logic [TAG_W-1:0]                                    r1_tag;
+  line_info_t                                          r1_info;
+  logic                                                r1_multi;
+  logic [ADDR_W-1:0]                                   r1_addr_next;
+  chain_t [SLICES-1:0][SLICE_BYTES-1:0]                r1_exit;
+  logic   [SLICES-1:0][SLICE_BYTES-1:0][SLICE_BYTES-1:0] r1_starts;
+  logic   [LINE_BYTES-1:0][1:0]                        r1_class;
+  logic   [LINE_BYTES-1:0]                             r1_branch;
+  cross_t [CROSS_ORIGINS-1:0]                          r1_cross;
 
   logic r1_move;
   logic r2_valid;
+  logic complete;
 
-  assign r1_move = r1_valid & ~r2_valid;
+  assign r1_move = r1_valid & (~r2_valid | complete);
   assign line_ready = ~r1_valid | r1_move;
 
   always_ff @(posedge clk) begin
@@ -152,42 +172,36 @@ module l1i_resolver
       r1_exit <= map_exit;
       r1_starts <= map_starts;
       for (int p = 0; p < LINE_BYTES; p++) begin
-        r1_class[p] <= line_pos[p].finished ? line_pos[p].cls : 2'd0;
-        r1_branch[p] <= line_pos[p].finished & line_pos[p].branch;
+        r1_class[p] <= line_origin[p].finished ? line_origin[p].cls : 2'd0;
+        r1_branch[p] <= line_origin[p].finished & line_origin[p].branch;
       end
-      for (int c = 0; c < CROSS_ORIGINS; c++) begin
-        r1_cross[c].next <= line_pos[CROSS_BASE+c].next;
-        r1_cross[c].count <= line_pos[CROSS_BASE+c].count;
-        r1_cross[c].state <= line_pos[CROSS_BASE+c].state;
-      end
+      r1_cross <= line_cross;
     end
   end
 
   // Composition over the slices, a prefix tree of depth three
-  chain_map_t [SLICES-1:0]  slice_map;
-  chain_map_t [SLICES:0]    entry_map;
-  chain_map_t               map_01;
-  chain_map_t               map_23;
-  chain_map_t               map_45;
-  chain_map_t               map_67;
-  chain_map_t               map_03;
-  chain_map_t               map_46;
-  chain_map_t               map_47;
+  exit_map_t [SLICES-1:0]  slice_map;
+  exit_map_t [SLICES:1]    entry_map;
+  exit_map_t               map_01;
+  exit_map_t               map_23;
+  exit_map_t               map_45;
+  exit_map_t               map_67;
+  exit_map_t               map_03;
+  exit_map_t               map_46;
+  exit_map_t               map_47;
 
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (e < SLICE_BYTES) begin
-          slice_map[k][e] = r1_exit[k][e];
+          slice_map[k][e].cont = r1_exit[k][e].cont;
+          slice_map[k][e].offset = r1_exit[k][e].cont ? r1_exit[k][e].value[3:0]
+                                                      : 4'(r1_exit[k][e].value - 5'(SLICE_BYTES));
         end else begin
           slice_map[k][e].cont = 1'b0;
-          slice_map[k][e].value = 6'(e - SLICE_BYTES);
+          slice_map[k][e].offset = 4'(e - SLICE_BYTES);
         end
       end
-    end
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_map[0][e].cont = 1'b0;
-      entry_map[0][e].value = 6'(e);
     end
     map_01 = compose(slice_map[0], slice_map[1]);
     map_23 = compose(slice_map[2], slice_map[3]);
@@ -206,35 +220,20 @@ module l1i_resolver
     entry_map[8] = compose(map_03, map_47);
   end
 
-  logic [ENTRIES-1:0][LINE_BYTES-1:0] entry_starts;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int k = 0; k < SLICES; k++) begin
-        chain_t x;
-        x = entry_map[k][e];
-        entry_starts[e][k*SLICE_BYTES +: SLICE_BYTES] = '0;
-        if (!x.cont && x.value < 6'd8) begin
-          entry_starts[e][k*SLICE_BYTES +: SLICE_BYTES] = r1_starts[k][x.value[2:0]];
-        end
-      end
-    end
-  end
-
-  // Resolver stage 2: the sixteen outcomes
-  logic [TAG_W-1:0]                    r2_tag;
+  // Resolver stage 2: entry of every slice for the sixteen line entries
+  logic [TAG_W-1:0]                                    r2_tag;
   // The slice keeps the line's next-valid flag, so that field is not used here
   /* verilator lint_off UNUSEDSIGNAL */
-  line_info_t                          r2_info;
+  line_info_t                                          r2_info;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                                r2_multi;
-  logic [ADDR_W-1:0]                   r2_addr_next;
-  logic                                r2_successor;
-  logic [ENTRIES-1:0][LINE_BYTES-1:0]  r2_starts;
-  chain_t [ENTRIES-1:0]                r2_exit;
-  logic [LINE_BYTES-1:0][1:0]          r2_class;
-  logic [LINE_BYTES-1:0]               r2_branch;
-  cross_t [CROSS_ORIGINS-1:0]          r2_cross;
+  logic                                                r2_multi;
+  logic [ADDR_W-1:0]                                   r2_addr_next;
+  logic                                                r2_successor;
+  exit_map_t [SLICES:1]                                r2_entry;
+  logic   [SLICES-1:0][SLICE_BYTES-1:0][SLICE_BYTES-1:0] r2_starts;
+  logic [LINE_BYTES-1:0][1:0]                          r2_class;
+  logic [LINE_BYTES-1:0]                               r2_branch;
+  cross_t [CROSS_ORIGINS-1:0]                          r2_cross;
 
   // Line resolved last
   logic                last_valid;
@@ -242,7 +241,16 @@ module l1i_resolver
   logic [1:0]          last_mode;
   carry_t              last_carry;
 
-  logic complete;
+  // Successor of the line that completes in the same cycle, or of the last one
+  logic successor;
+
+  always_comb begin
+    if (complete) begin
+      successor = (r1_info.addr == r2_addr_next) & (r1_info.mode == r2_info.mode);
+    end else begin
+      successor = last_valid & (r1_info.addr == last_addr_next) & (r1_info.mode == last_mode);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,17 +266,18 @@ module l1i_resolver
       r2_info <= r1_info;
       r2_multi <= r1_multi;
       r2_addr_next <= r1_addr_next;
-      r2_successor <= last_valid & (r1_info.addr == last_addr_next) & (r1_info.mode == last_mode);
-      r2_starts <= entry_starts;
-      r2_exit <= entry_map[SLICES];
+      r2_successor <= successor;
+      r2_entry <= entry_map;
+      r2_starts <= r1_starts;
       r2_class <= r1_class;
       r2_branch <= r1_branch;
       r2_cross <= r1_cross;
     end
   end
 
-  assign search_addr = r2_valid ? r2_info.addr : r1_info.addr;
-  assign search_addr_next = r2_valid ? r2_addr_next : r1_addr_next;
+  // The table is searched for the line that is in stage 2 in the next cycle
+  assign search_addr = r1_move ? r1_info.addr : r2_info.addr;
+  assign search_addr_next = r1_move ? r1_addr_next : r2_addr_next;
 
   // Carry into the line
   carry_t carry_table_side;
@@ -279,8 +288,9 @@ module l1i_resolver
     carry_table_side = table_hit ? table_carry : carry_t'('0);
     carry_select = carry_table_side;
     carry_from_table = 1'b1;
+    // A store takes the table's carry, and the old first start only on a miss
     if (r2_info.kind == LINE_STORE) begin
-      if (r2_info.old_valid) begin
+      if (!table_hit && r2_info.old_valid) begin
         carry_select = '0;
         carry_select.offset = r2_info.old_first;
         carry_from_table = 1'b0;
@@ -342,16 +352,31 @@ module l1i_resolver
 
   // Select
   logic [LINE_BYTES-1:0] starts;
-  chain_t                exit_point;
+  exit_t                 exit_point;
   carry_t                carry_out;
   logic                  wr_busy;
 
-  assign starts = r2_starts[entry];
-  assign exit_point = r2_exit[entry];
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      exit_t slice_entry;
+      if (k == 0) begin
+        slice_entry.cont = 1'b0;
+        slice_entry.offset = entry;
+      end else begin
+        slice_entry = r2_entry[k][entry];
+      end
+      starts[k*SLICE_BYTES +: SLICE_BYTES] = '0;
+      if (!slice_entry.cont && slice_entry.offset < 4'(SLICE_BYTES)) begin
+        starts[k*SLICE_BYTES +: SLICE_BYTES] = r2_starts[k][slice_entry.offset[2:0]];
+      end
+    end
+  end
+
+  assign exit_point = r2_entry[SLICES][entry];
 
   always_comb begin
     cross_t crossing;
-    crossing = r2_cross[exit_point.value[3:0]];
+    crossing = r2_cross[exit_point.offset];
     carry_out = '0;
     if (exit_point.cont) begin
       carry_out.cont = 1'b1;
@@ -359,16 +384,18 @@ module l1i_resolver
       carry_out.count = crossing.count;
       carry_out.state = crossing.state;
     end else begin
-      carry_out.offset = exit_point.value[3:0];
+      carry_out.offset = exit_point.offset;
     end
   end
 
-  // A line waits here while the requeue could overflow, see the carry table
+  // A line waits here while the requeue could overflow, see the carry table. Writes to one bank
+  // stay two cycles apart, which leaves every other cycle of a bank to the fetch side.
   assign complete = r2_valid & ~wr_busy
                   & (~predecode_enable | ~carry_used.cont | continuation_ready)
                   & ~(predecode_enable & table_block);
 
   assign line_written = complete;
+  assign resolve_tag = r2_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,8 +423,6 @@ module l1i_resolver
   assign update_fill = r2_info.kind == LINE_FILL;
   assign update_mode = r2_info.mode;
 
-  // Mark-valid clear goes only while nothing is being resolved, so writes stay two cycles apart
-  assign clear_ack = clear_req & ~r1_valid & ~r2_valid & ~wr_busy;
 
   // Write command register
   logic                        wr_valid_q;
@@ -411,7 +436,10 @@ module l1i_resolver
   logic                        busy_valid;
   logic [SLOT_W-1:0]           busy_slot;
 
-  assign wr_busy = wr_valid_q;
+  assign wr_busy = wr_valid_q & (wr_slot_q[0] == r2_info.slot[0]);
+
+  // Mark-valid clear goes only while nothing is being resolved and no write is under way
+  assign clear_ack = clear_req & ~r1_valid & ~r2_valid & ~wr_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -425,7 +453,7 @@ module l1i_resolver
       wr_valid_q <= complete | clear_ack;
       busy_valid <= wr_valid_q;
       event_line_filled <= complete & (r2_info.kind == LINE_FILL);
-      event_second_pass <= complete & (r2_multi | continuation_ready);
+      event_second_pass <= complete & predecode_enable & (r2_multi | continuation_ready);
       event_repredecode <= complete & (r2_info.kind != LINE_FILL);
       event_carry_hit <= complete & predecode_enable & used_table & table_hit;
     end

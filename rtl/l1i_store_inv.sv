@@ -1,7 +1,8 @@
 // Store invalidation port and the re-predecode of resident lines
 //
 // A store, or a slot from the re-predecode queue, waits until no line write to its slot is staged or in
-// flight, and is dropped when one of those is a fill of another line. Then the fill port is held off,
+// flight. A store is dropped when the newest fill to its slot among those is of another line, and a
+// refill of its own line takes it in. Then the fill port is held off,
 // the line is read from all eight slices into the window register (with the store's bytes merged),
 // a store writes mark-valid clear, and the line enters the predecode pipeline as a new line.
 
@@ -23,6 +24,8 @@ module l1i_store_inv
   input  logic [SLICE_BYTES*8-1:0]                  inv_data,
   input  logic [1:0]                                inv_mode,
 
+  output logic                                      store_accept,
+  output logic [SLOT_W-1:0]                         store_accept_slot,
   output logic                                      store_pending,
   output logic [SLOT_W-1:0]                         store_slot,
 
@@ -31,8 +34,6 @@ module l1i_store_inv
   input  logic [SLOT_W-1:0]                         queue_slot,
   input  logic [ADDR_W-1:0]                         queue_addr,
   input  logic [1:0]                                queue_mode,
-  input  logic [REQUEUE_DEPTH-1:0]                  queue_entry_valid,
-  input  logic [REQUEUE_DEPTH-1:0][SLOT_W-1:0]      queue_entry_slot,
   output logic                                      queue_pop,
 
   // Line writes staged or in flight
@@ -41,6 +42,7 @@ module l1i_store_inv
   input  logic [ADDR_W-1:0]                         staged_addr,
   input  logic [SLICES-1:0]                         line_pending,
   input  line_info_t [SLICES-1:0]                   line_pending_info,
+  input  logic [TAG_W-1:0]                          line_tail,
   input  logic [1:0]                                write_pending,
   input  logic [1:0][SLOT_W-1:0]                    write_slot,
 
@@ -87,7 +89,6 @@ module l1i_store_inv
   logic [SLICE_BYTES-1:0]    store_byte_en;
   logic [SLICE_BYTES*8-1:0]  store_data;
   logic [1:0]                store_mode;
-  logic                      store_accept;
   logic                      store_release;
   logic                      store_valid_next;
   logic                      started;
@@ -125,40 +126,46 @@ module l1i_store_inv
   end
 
   assign store_pending = store_valid;
+  assign store_accept_slot = inv_slot;
   assign store_slot = store_line_slot;
 
-  // Line writes to the slots of the store and of the queue head
+  // Line writes to the slots of the store and of the queue head. Tags are scanned from the oldest,
+  // and the staging register holds the newest line, so the last fill found is the newest.
   logic store_wait;
   logic store_drop;
   logic queue_wait;
-  logic queue_drop;
 
   always_comb begin
-    store_wait = staged_valid & (staged_slot == store_line_slot);
-    store_drop = staged_valid & (staged_slot == store_line_slot) & (staged_addr != store_addr);
+    logic              fill_found;
+    logic [ADDR_W-1:0] fill_addr;
+    store_wait = 1'b0;
     queue_wait = staged_valid & (staged_slot == queue_slot);
-    queue_drop = staged_valid & (staged_slot == queue_slot);
+    fill_found = 1'b0;
+    fill_addr = '0;
     for (int i = 0; i < SLICES; i++) begin
-      logic fill;
-      fill = line_pending_info[i].kind == LINE_FILL;
-      if (line_pending[i] && line_pending_info[i].slot == store_line_slot) begin
+      logic [TAG_W-1:0] t;
+      t = line_tail + TAG_W'(i);
+      if (line_pending[t] && line_pending_info[t].slot == store_line_slot) begin
         store_wait = 1'b1;
-        store_drop = store_drop | (fill & (line_pending_info[i].addr != store_addr));
+        if (line_pending_info[t].kind == LINE_FILL) begin
+          fill_found = 1'b1;
+          fill_addr = line_pending_info[t].addr;
+        end
       end
       if (line_pending[i] && line_pending_info[i].slot == queue_slot) begin
         queue_wait = 1'b1;
-        queue_drop = queue_drop | fill;
       end
+    end
+    if (staged_valid && staged_slot == store_line_slot) begin
+      store_wait = 1'b1;
+      fill_found = 1'b1;
+      fill_addr = staged_addr;
     end
     for (int i = 0; i < 2; i++) begin
       store_wait = store_wait | (write_pending[i] & (write_slot[i] == store_line_slot));
       queue_wait = queue_wait | (write_pending[i] & (write_slot[i] == queue_slot));
     end
-    for (int i = 0; i < REQUEUE_DEPTH; i++) begin
-      store_wait = store_wait | (queue_entry_valid[i] & (queue_entry_slot[i] == store_line_slot));
-    end
-    store_wait = store_wait | store_drop;
-    queue_wait = queue_wait | queue_drop;
+    store_drop = fill_found & (fill_addr != store_addr);
   end
 
   // Sequencer. The queue goes first, since the resolver may be holding a line until it drains.
@@ -170,23 +177,23 @@ module l1i_store_inv
   logic                job_wait;
   logic                job_drop;
 
-  assign job_wait = job_store ? store_wait : queue_wait;
-  assign job_drop = job_store ? store_drop : queue_drop;
+  // A queue job is given up when its entry has been dropped meanwhile, and leaves the queue when
+  // its read starts
+  logic job_lost;
+
+  assign job_lost = ~job_store & ~(queue_valid & (queue_slot == job_slot));
+  assign job_wait = job_store ? (store_wait | store_drop) : (queue_wait | job_lost);
+  assign job_drop = job_store & store_drop;
 
   always_comb begin
     queue_pop = 1'b0;
     store_release = 1'b0;
     if (step == IDLE) begin
-      if (queue_valid && queue_drop) begin
-        queue_pop = 1'b1;
-      end else if (store_valid && store_drop) begin
-        store_release = 1'b1;
-      end
+      store_release = store_valid & store_drop;
     end else if (step == QUIET) begin
-      queue_pop = ~job_store & job_drop;
-      store_release = job_store & job_drop;
+      store_release = job_drop;
+      queue_pop = ~job_store & ~job_wait & ~staged_valid & ~fill_ready;
     end else if (step == LOAD) begin
-      queue_pop = ~job_store & load_ack;
       store_release = job_store & load_ack;
     end
   end
@@ -200,7 +207,7 @@ module l1i_store_inv
         IDLE: begin
           if (queue_valid && !queue_wait) begin
             step <= QUIET;
-          end else if (!(queue_valid && queue_drop) && store_valid && !store_wait) begin
+          end else if (store_valid && !store_wait && !store_drop) begin
             step <= QUIET;
           end
         end
