@@ -12,11 +12,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Test controls held in functional mode. The flow sets flow_scan_free to leave them
-# open, so that its repair also sees the shift paths.
+# Test controls held in functional mode. The flow sets flow_scan_free to leave the
+# scan enable open, so that its repair also sees the shift paths. The scan mode stays
+# held there too: left open it routes the reset port through the synchronizer bypass
+# to every register, a path that exists only in shift mode.
+set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::flow_scan_free]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # Drivers and loads

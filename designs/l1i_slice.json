@@ -50,7 +50,15 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=fetch",
+      "+test=decode",
+      "+test=carry",
+      "+test=regs",
+      "+test=resets"
     ],
     "seconds": 30
   },

@@ -320,10 +320,7 @@ package l1i_ref_pkg;
     run_t pass_res [64];
     run_t seq [64];
     bit [1:0] status [64];
-    bit [71:0] claimed;
-    state_t claim_st [72];
     run_t cin;
-    bit cin_pending;
     int passes;
     int avail_last;
     bit pending_left;
@@ -340,39 +337,17 @@ package l1i_ref_pkg;
       status[p] = pass_res[p].done ? 2'd1 : pass_res[p].next >= 64 ? 2'd2 : 2'd0;
       seq[p] = decode_run(b, p, avail_last, mode, '0, 0, NO_LIMIT);
     end
-    cin = '0;
-    cin_pending = carry_in.cont;
-    if (cin_pending) begin
-      cin.next = 8'(carry_in.offset);
-      cin.count = carry_in.count;
-      cin.st = carry_in.st;
-    end
-
-    // Further passes: one request per byte, the lowest origin wins a collision
+    // Further passes. An origin stops only after a full run of prefixes, so every
+    // pending origin moves on to its own byte and no two ever meet. The carried
+    // continuation takes a pass of its own and only decides the second-pass flag.
     passes = 1;
-    forever begin
-      pending_left = cin_pending;
+    while (passes < MAX_PASSES) begin
+      pending_left = 1'b0;
       for (int p = 0; p < 64; p++) if (status[p] == 2'd0) pending_left = 1'b1;
-      if (!pending_left || passes >= MAX_PASSES) break;
+      if (!pending_left) break;
       passes++;
-      claimed = '0;
-      if (cin_pending) begin
-        claimed[cin.next] = 1'b1;
-        claim_st[cin.next] = cin.st;
-      end
       for (int p = 0; p < 64; p++) begin
-        if (status[p] == 2'd0 && !claimed[pass_res[p].next]) begin
-          claimed[pass_res[p].next] = 1'b1;
-          claim_st[pass_res[p].next] = pass_res[p].st;
-        end
-      end
-      if (cin_pending) begin
-        q = cin.next;
-        cin = decode_run(b, q, window_last(q, succ_present), mode, cin.st, cin.count, PREFIX_BYTES);
-        cin_pending = !cin.done;
-      end
-      for (int p = 0; p < 64; p++) begin
-        if (status[p] == 2'd0 && claim_st[pass_res[p].next] == pass_res[p].st) begin
+        if (status[p] == 2'd0) begin
           q = pass_res[p].next;
           pass_res[p] = decode_run(b, q, window_last(q, succ_present), mode, pass_res[p].st,
                                    pass_res[p].count, PREFIX_BYTES);
@@ -380,6 +355,7 @@ package l1i_ref_pkg;
         end
       end
     end
+    if (carry_in.cont) passes++;
     res.second_pass = passes > 1;
 
     // Positions still open after the last pass finish as invalid
@@ -456,6 +432,7 @@ package l1i_ref_pkg;
     carry_t    carry;
     bit        slot_valid;
     bit [8:0]  slot;
+    bit [1:0]  mode;
     longint    age;
   } entry_t;
 
@@ -479,6 +456,7 @@ package l1i_ref_pkg;
     int unsigned second_passes;
     int unsigned repredecodes;
     int unsigned carry_hits;
+    int unsigned dropped;
     int unsigned inconsistencies;
     carry_t last_carry_in;
     line_result_t last_result;
@@ -497,6 +475,7 @@ package l1i_ref_pkg;
       second_passes = 0;
       repredecodes = 0;
       carry_hits = 0;
+      dropped = 0;
     endfunction
 
     function void flush();
@@ -552,17 +531,19 @@ package l1i_ref_pkg;
       entries[i].carry = carry_in;
       entries[i].slot_valid = 1'b1;
       entries[i].slot = slot;
+      entries[i].mode = mode;
       i = find(addr + 46'd1);
       if (i < 0) begin
         i = allocate(addr + 46'd1);
         entries[i].carry = carry_out;
+        entries[i].mode = mode;
       end else if (entries[i].carry != carry_out) begin
         entries[i].carry = carry_out;
         if (entries[i].slot_valid) begin
           requeue_t r;
           r.slot = entries[i].slot;
           r.addr = addr + 46'd1;
-          r.mode = mode;
+          r.mode = entries[i].mode;
           requeue.push_back(r);
           if (verbose) $display("model: carry into %h changed to %s, slot %0d queued", addr + 46'd1, carry_text(carry_out), r.slot);
         end
@@ -598,6 +579,18 @@ package l1i_ref_pkg;
       versions[slot].push_back(v);
     endfunction
 
+    // A later write to the slot resolves with the newest carry, so the slot's queued
+    // re-predecodes are dropped. The unit may already have run one, which the
+    // counter checks allow for.
+    function void drop_queued(bit [8:0] slot);
+      requeue_t kept [$];
+      foreach (requeue[i]) begin
+        if (requeue[i].slot == slot) dropped++;
+        else kept.push_back(requeue[i]);
+      end
+      requeue = kept;
+    endfunction
+
     // Port events
 
     function void fill(bit [8:0] slot, bit [45:0] addr, bit [1:0] mode, bit [511:0] data, bit succ_present,
@@ -605,6 +598,7 @@ package l1i_ref_pkg;
       line_result_t res;
       carry_t c;
       lines_filled++;
+      drop_queued(slot);
       if (!predecode_enable) begin
         res = '0;
         res.check = '1;
@@ -657,14 +651,16 @@ package l1i_ref_pkg;
       int first = first_start(old);
       for (int i = 0; i < 8; i++) if (byte_en[i]) merged[64*chunk + 8*i +: 8] = data[8*i +: 8];
       repredecodes++;
+      drop_queued(slot);
       if (!predecode_enable) begin
         res = '0;
         res.check = '1;
         add_version(slot, merged, res, addr, mode, stamp);
         return;
       end
-      if (old.mark_valid[0] && old.mark_valid[1] && first >= 0) c.offset = 4'(first);
-      else c = search(addr);
+      // Table first, old marks only on a miss
+      if (find(addr) >= 0) c = search(addr);
+      else if (old.mark_valid[0] && old.mark_valid[1] && first >= 0) c.offset = 4'(first);
       res = run_line(merged, 1'b0, '0, mode, c);
       if (verbose) $display("model: store slot %0d addr %h chunk %0d carry in %s out %s untrusted %0d", slot, addr,
                             chunk, carry_text(c), carry_text(res.carry_out), untrusted);
@@ -706,8 +702,17 @@ package l1i_ref_pkg;
 
     // Newest version whose write was accepted at or before stamp
     function version_t lookup(bit [8:0] slot, longint stamp);
-      for (int i = versions[slot].size() - 1; i >= 0; i--) if (versions[slot][i].stamp <= stamp) return versions[slot][i];
-      return '0;
+      int i = lookup_index(slot, stamp);
+      if (i < 0) return '0;
+      return versions[slot][i];
+    endfunction
+
+    // Its place in the slot's history, -1 when there is none. Versions are kept in
+    // the order in which they land, and a store merged into a later fill lands after
+    // it although it was accepted first.
+    function int lookup_index(bit [8:0] slot, longint stamp);
+      for (int i = versions[slot].size() - 1; i >= 0; i--) if (versions[slot][i].stamp <= stamp) return i;
+      return -1;
     endfunction
 
     function int entry_count();

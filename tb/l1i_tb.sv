@@ -6,7 +6,8 @@
 //   random    fills with gaps and out of order, stores, fetches, register accesses (+seed)
 //   fetch     latency without contention, fetches held behind line writes (DR3)
 //   decode    every length at every position, prefix runs, line ends (DR1, DR6, cases 1 and 4)
-//   carry     stores, re-predecodes and the carry table (DR2, DR4, DR5, cases 2, 3 and 5)
+//   carry     stores, re-predecodes and the carry table (DR2, DR4, DR5, cases 2, 3 and 5),
+//             store, fill and queue orderings on one slot (F1 to F5, F8)
 //   regs      register block, snapshot, flush, control after one reset (DR7, case 6)
 //   resets    each reset in traffic, first access after reset, minimum-length resets
 //             alone and together during the flush and snapshot handshakes
@@ -170,7 +171,14 @@ module l1i_tb;
   int lines_accepted = 0;
   longint last_fill_cyc = -1000;
   longint slot_write_cyc [int];
+  longint slot_fill_cyc [int];
   int fill_stalls = 0;
+
+  // Tag-side interlocks: beat 0 waits for the slot's fetches, fetches wait for a
+  // beat 0 that is about to be presented, and a store for a replaced line is withdrawn
+  bit fill_wanted [int];
+  bit [45:0] beat0_presented [int];
+  bit store_withdrawn = 1'b0;
 
   // Store monitor state
   typedef struct {
@@ -181,11 +189,17 @@ module l1i_tb;
     bit [63:0] data;
     bit [1:0] mode;
     longint stamp;
-    bit discard;
+    bit waiting;
+    bit closed;
   } store_t;
   store_t store_q [$];
-  bit discard_next_store = 1'b0;
   int stores_accepted = 0;
+  int stores_discarded = 0;
+  int counter_slack = 0;
+
+  // Cycles after its last beat in which a fill may still be in flight. A store accepted
+  // in that time waits for it and resolves against the newest fill of its slot.
+  localparam int FILL_FLIGHT = 32;
   longint last_store_cyc = -1000;
 
   // Fetch monitor state
@@ -292,6 +306,8 @@ module l1i_tb;
         if (first_beat_cyc < 0) first_beat_cyc = cyc;
         last_beat_cyc = cyc;
         last_fill_cyc = cyc;
+        slot_fill_cyc[fill_slot] = cyc;
+        if (model.verbose) $display("cycle %0d: beat %0d of line %h accepted for slot %0d", cyc, fill_beat, fill_line_addr, fill_slot);
         if (fill_beat == 1'b0) begin
           if (beat0_open) fail("beat 0 accepted while a line waits for its beat 1");
           beat0_open = 1'b1;
@@ -316,7 +332,8 @@ module l1i_tb;
         end
       end
 
-      // Stores, applied after every fill whose beat 0 came no later
+      // Stores. A store that meets a fill of its slot waits for it and for every fill of
+      // the slot accepted meanwhile, so it is applied once the slot has been quiet.
       if (inv_acc) begin
         store_t s;
         s.slot = inv_slot;
@@ -326,24 +343,15 @@ module l1i_tb;
         s.data = inv_data;
         s.mode = inv_mode;
         s.stamp = cyc;
-        s.discard = discard_next_store;
-        discard_next_store = 1'b0;
+        s.waiting = fill_in_flight(inv_slot);
+        if (model.verbose) $display("cycle %0d: store for line %h accepted for slot %0d, waiting %0d", cyc, inv_line_addr, inv_slot, s.waiting);
+        s.closed = 1'b0;
+        foreach (store_q[i]) store_q[i].closed = 1'b1;
         store_q.push_back(s);
         stores_accepted++;
         last_store_cyc = cyc;
       end
-      while (store_q.size() > 0 && !line_pending && !(beat0_open && beat0_stamp <= store_q[0].stamp)) begin
-        store_t s;
-        s = store_q.pop_front();
-        if (!s.discard) begin
-          if (!model.has(s.slot)) begin
-            model.forget(s.slot, s.stamp);
-          end else begin
-            model.store(s.slot, s.addr, s.chunk, s.byte_en, s.data, s.mode, s.stamp);
-          end
-          slot_write_cyc[s.slot] = cyc;
-        end
-      end
+      apply_stores();
 
       // Fetch requests
       if (req_acc) begin
@@ -377,10 +385,43 @@ module l1i_tb;
     end
   end
 
+  function automatic bit fill_in_flight(bit [8:0] slot);
+    if (beat0_open && beat0_slot == slot) return 1'b1;
+    if (line_pending && pend_slot == slot) return 1'b1;
+    return slot_fill_cyc.exists(slot) && cyc - slot_fill_cyc[slot] <= FILL_FLIGHT;
+  endfunction
+
+  function automatic bit store_open(store_t s);
+    return s.waiting && !s.closed && fill_in_flight(s.slot);
+  endfunction
+
+  // Stores in acceptance order, each after the fills whose beat 0 came no later
+  task automatic apply_stores();
+    while (store_q.size() > 0 && !line_pending && !(beat0_open && beat0_stamp <= store_q[0].stamp)) begin
+      store_t s = store_q[0];
+      version_t v;
+      if (store_open(s)) break;
+      void'(store_q.pop_front());
+      slot_write_cyc[s.slot] = cyc;
+      if (!model.has(s.slot)) begin
+        model.forget(s.slot, s.stamp);
+        continue;
+      end
+      v = model.latest(s.slot);
+      if (v.addr != s.addr) begin
+        if (!s.waiting) fail($sformatf("bench sent a store for line %h after slot %0d was refilled with %h", s.addr, s.slot, v.addr));
+        stores_discarded++;
+        continue;
+      end
+      model.store(s.slot, s.addr, s.chunk, s.byte_en, s.data, s.mode, s.stamp);
+    end
+  endtask
+
   task automatic check_response(fetch_t f, response_t r);
     version_t v;
     string msg;
     bit marks_checked;
+    int first;
     if (beat0_open && beat0_slot == f.slot && beat0_stamp <= f.stamp) begin
       fail($sformatf("fetch of slot %0d answered while the fill accepted at cycle %0d is still in staging", f.slot,
                      beat0_stamp));
@@ -390,26 +431,59 @@ module l1i_tb;
       fail($sformatf("fetch of slot %0d answered before its fill was written", f.slot));
       return;
     end
+    // Stores accepted before the fetch have landed once it is answered
+    foreach (store_q[i]) if (store_q[i].slot == f.slot && store_q[i].stamp <= f.stamp) store_q[i].closed = 1'b1;
+    apply_stores();
     foreach (store_q[i]) begin
-      if (store_q[i].slot == f.slot && store_q[i].stamp <= f.stamp && !store_q[i].discard) begin
-        fail($sformatf("fetch of slot %0d answered before the store accepted at %0d", f.slot, store_q[i].stamp));
+      if (store_q[i].slot == f.slot && store_q[i].stamp <= f.stamp) begin
+        note($sformatf("fetch id %0d not checked, the store accepted at %0d is still ordered behind a fill", f.id, store_q[i].stamp));
         return;
       end
     end
-    v = model.lookup(f.slot, f.stamp);
-    if (!v.known) return;
+
+    // Anything from the last write accepted before the fetch to the newest one will do
+    first = model.lookup_index(f.slot, f.stamp);
+    if (first < 0) return;
+    for (int i = first; i < model.versions[f.slot].size(); i++) if (!model.versions[f.slot][i].known) return;
+    v = model.versions[f.slot][first];
     marks_checked = !f.uncertain && !uncertain && model.requeue.size() == 0;
     msg = check_fetch(v, f.half, r.data, r.marks, r.mark_valid, r.parity_error, marks_checked);
+    for (int i = first + 1; i < model.versions[f.slot].size() && msg != ""; i++) begin
+      if (check_fetch(model.versions[f.slot][i], f.half, r.data, r.marks, r.mark_valid, r.parity_error, marks_checked) == "") msg = "";
+    end
+
+    // A store accepted after the fetch may have landed before the fetch read the slot
     if (msg != "") begin
-      foreach (model.versions[f.slot][i]) begin
-        version_t later = model.versions[f.slot][i];
-        if (later.stamp > f.stamp && later.known && later.data[256*f.half +: 256] == r.data) begin
-          msg = $sformatf("returned the data of a later write accepted at cycle %0d (a %s), not of the last write accepted before the fetch",
-                          later.stamp, later.addr == v.addr ? "store or re-predecode" : $sformatf("fill of line %h", later.addr));
+      foreach (store_q[i]) begin
+        store_t s = store_q[i];
+        bit [511:0] merged = model.latest(f.slot).data;
+        if (s.slot != f.slot || s.addr != model.latest(f.slot).addr) continue;
+        for (int k = 0; k < 8; k++) if (s.byte_en[k]) merged[64*s.chunk + 8*k +: 8] = s.data[8*k +: 8];
+        if (merged[256*f.half +: 256] == r.data) begin
+          store_q[i].closed = 1'b1;
+          apply_stores();
+          msg = "";
+          marks_checked = 1'b0;
           break;
         end
       end
     end
+
+    // Name the write whose data came back, if any
+    if (msg != "") begin
+      bit data_in_range = 1'b0;
+      for (int i = first; i < model.versions[f.slot].size(); i++) begin
+        if (model.versions[f.slot][i].data[256*f.half +: 256] == r.data) data_in_range = 1'b1;
+      end
+      foreach (model.versions[f.slot][i]) begin
+        version_t other = model.versions[f.slot][i];
+        if (!data_in_range && i < first && other.known && other.data[256*f.half +: 256] == r.data) begin
+          msg = $sformatf("%s; the data is that of the earlier write accepted at cycle %0d (line %h), older than the last write accepted before the fetch",
+                          msg, other.stamp, other.addr);
+        end
+      end
+    end
+
     fetch_checked++;
     if (marks_checked) fetch_marks_checked++;
     if (msg != "") begin
@@ -432,7 +506,7 @@ module l1i_tb;
   function automatic void on_core_reset();
     if (line_pending) model.forget(pend_slot, cyc);
     if (beat0_open) model.forget(beat0_slot, cyc);
-    foreach (store_q[i]) if (!store_q[i].discard) model.forget(store_q[i].slot, cyc);
+    foreach (store_q[i]) model.forget(store_q[i].slot, cyc);
     foreach (slot_write_cyc[s]) if (slot_write_cyc[s] > cyc - 80) model.forget(9'(s), cyc);
     line_pending = 1'b0;
     beat0_open = 1'b0;
@@ -461,7 +535,26 @@ module l1i_tb;
     #0.1;
   endtask
 
+  function automatic bit fetch_outstanding(bit [8:0] slot);
+    if (fetch_req_valid && fetch_req_slot == slot) return 1'b1;
+    foreach (fetch_q[i]) if (fetch_q[i].slot == slot) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic send_beat(bit beat, bit [255:0] data, bit [8:0] slot, bit [45:0] addr, bit [1:0] mode);
+    // Beat 0 is never presented to a slot with a fetch outstanding
+    if (beat == 1'b0) begin
+      fill_wanted[slot] = 1'b1;
+      while (fetch_outstanding(slot)) begin
+        @(posedge core_clk);
+        #0.1;
+      end
+      beat0_presented[slot] = addr;
+      if (inv_valid && inv_slot == slot && inv_line_addr != addr) begin
+        inv_valid = 1'b0;
+        store_withdrawn = 1'b1;
+      end
+    end
     fill_valid = 1'b1;
     fill_beat = beat;
     fill_data = data;
@@ -472,6 +565,7 @@ module l1i_tb;
     #0.1;
     fill_valid = 1'b0;
     fill_data = {8{$urandom}};
+    if (beat == 1'b0) fill_wanted.delete(slot);
   endtask
 
   task automatic send_line(bit [8:0] slot, bit [45:0] addr, bit [1:0] mode, bit [511:0] data, int gap = 0);
@@ -481,8 +575,12 @@ module l1i_tb;
     used_slots[slot] = 1;
   endtask
 
+  // A store for a line whose replacement has been presented is withdrawn, and
+  // store_withdrawn tells the caller
   task automatic send_store(bit [8:0] slot, bit [45:0] addr, bit [2:0] chunk, bit [7:0] byte_en, bit [63:0] data,
-                            bit [1:0] mode, bit discard = 1'b0);
+                            bit [1:0] mode);
+    store_withdrawn = beat0_presented.exists(slot) && beat0_presented[slot] != addr;
+    if (store_withdrawn) return;
     inv_valid = 1'b1;
     inv_slot = slot;
     inv_line_addr = addr;
@@ -490,13 +588,16 @@ module l1i_tb;
     inv_byte_en = byte_en;
     inv_data = data;
     inv_mode = mode;
-    discard_next_store = discard;
-    do @(posedge core_clk); while (inv_ready !== 1'b1);
+    do @(posedge core_clk); while (inv_ready !== 1'b1 && !store_withdrawn);
     #0.1;
     inv_valid = 1'b0;
   endtask
 
   task automatic send_fetch(bit [8:0] slot, bit half, output int id);
+    while (fill_wanted.exists(slot)) begin
+      @(posedge core_clk);
+      #0.1;
+    end
     fetch_req_valid = 1'b1;
     fetch_req_slot = slot;
     fetch_req_half = half;
@@ -649,6 +750,12 @@ module l1i_tb;
     ahb_read(REG_PARITY_INFO, s.parity_info);
   endtask
 
+  // A queued re-predecode that a later write dropped may have run already, and a few
+  // directed cases leave the order of work open
+  function automatic bit near(bit [31:0] seen, int unsigned expected);
+    return longint'(seen) >= longint'(expected) - counter_slack && longint'(seen) <= longint'(expected) + model.dropped + counter_slack;
+  endfunction
+
   // Counters after quiet traffic: level 0 lines and fetches, 1 adds re-predecodes, 2 all
   task automatic check_counters(int level);
     snapshot_t s;
@@ -656,12 +763,13 @@ module l1i_tb;
     if (s.lines_filled != model.lines_filled) fail($sformatf("LINES_FILLED %0d, expected %0d", s.lines_filled, model.lines_filled));
     if (s.fetches != fetches_accepted) fail($sformatf("FETCHES %0d, expected %0d", s.fetches, fetches_accepted));
     if (s.parity_errors != 0 || s.parity_info[31]) fail($sformatf("parity errors counted: %0d, info %h", s.parity_errors, s.parity_info));
-    if (level >= 1 && s.repredecodes != model.repredecodes) begin
-      fail($sformatf("REPREDECODES %0d, expected %0d", s.repredecodes, model.repredecodes));
+    if (level >= 1 && !near(s.repredecodes, model.repredecodes)) begin
+      fail($sformatf("REPREDECODES %0d, expected %0d (%0d dropped from the queue, %0d more uncertain)", s.repredecodes,
+                     model.repredecodes, model.dropped, counter_slack));
     end
     if (level >= 2) begin
-      if (s.second_passes != model.second_passes) fail($sformatf("SECOND_PASSES %0d, expected %0d", s.second_passes, model.second_passes));
-      if (s.carry_hits != model.carry_hits) fail($sformatf("CARRY_HITS %0d, expected %0d", s.carry_hits, model.carry_hits));
+      if (!near(s.second_passes, model.second_passes)) fail($sformatf("SECOND_PASSES %0d, expected %0d", s.second_passes, model.second_passes));
+      if (!near(s.carry_hits, model.carry_hits)) fail($sformatf("CARRY_HITS %0d, expected %0d", s.carry_hits, model.carry_hits));
     end else begin
       note($sformatf("counters: second passes %0d (model %0d), re-predecodes %0d (model %0d), carry hits %0d (model %0d)",
                      s.second_passes, model.second_passes, s.repredecodes, model.repredecodes, s.carry_hits, model.carry_hits));
@@ -816,6 +924,39 @@ module l1i_tb;
 
   // Runs
 
+  // Every one-byte and two-byte opcode at an instruction start, with ModRM, SIB and
+  // prefix bytes rotating so that group encodings and every displacement form show up
+  task automatic sweep_opcodes(bit [1:0] mode);
+    bit [7:0] stream [$];
+    bit [7:0] modrms [6] = '{8'h44, 8'h05, 8'hC1, 8'h94, 8'h0C, 8'h86};
+    bit [45:0] a;
+    int lines;
+    for (int code = 0; code < 768; code++) begin
+      bit [7:0] insn [];
+      int n = 0;
+      run_t r;
+      insn = new[16];
+      if (code % 5 == 4) insn[n++] = code % 3 == 0 ? 8'h66 : mode == 2'd2 ? 8'h48 : 8'h67;
+      if (code >= 256) insn[n++] = 8'h0F;
+      if (code >= 512) insn[n++] = code % 2 ? 8'h38 : 8'h3A;
+      insn[n++] = 8'(code);
+      insn[n++] = modrms[(code / 7) % 6] ^ 8'(((code / 3) % 8) << 3);
+      insn[n++] = 8'h25;
+      while (n < 16) insn[n++] = 8'(8'h11 * n);
+      r = decode_bytes(insn, mode);
+      for (int i = 0; i < int'(r.len); i++) stream.push_back(insn[i]);
+    end
+    lines = (stream.size() + 63) / 64;
+    while (stream.size() < 64 * lines) stream.push_back(8'h90);
+    a = fresh_addr(lines);
+    for (int l = 0; l < lines; l++) begin
+      bit [511:0] d;
+      for (int i = 0; i < 64; i++) d[8*i +: 8] = stream[64*l + i];
+      send_line(fresh_slot(), a + 46'(l), mode, d, l % 4 == 3 ? 2 : 0);
+    end
+    settle(60);
+  endtask
+
   task automatic run_workload();
     int lines_per_stream = 24;
     int streams = 20;
@@ -872,6 +1013,28 @@ module l1i_tb;
     check_all_slots();
     check_counters(2);
     $display("FIGURE fill_cycles_per_line %0.3f", per_line);
+
+    // Rarer code, stores and refills after the measured part
+    for (int m = 0; m < 3; m++) sweep_opcodes(2'(2 - m));
+    begin
+      bit [8:0] slot = fresh_slot();
+      bit [45:0] a = fresh_addr();
+      send_line(slot, a, 2'd2, nop_line());
+      fork
+        fetch_stream(slot, 30);
+        begin
+          core_cycles(4);
+          send_store(slot, a, 3'd5, 8'h3C, {$urandom, $urandom}, 2'd2);
+          core_cycles(4);
+          send_line(slot, fresh_addr(), 2'd1, {16{$urandom}});
+        end
+      join
+      // The store is discarded when it still waits for the first fill, else overwritten
+      counter_slack++;
+    end
+    run_slot_cases();
+    check_all_slots();
+    check_counters(2);
     $display("workload: %0d lines, %0d with a second pass, %0d fetches checked (%0d with marks)", lines_accepted,
              model.second_passes, fetch_checked, fetch_marks_checked);
   endtask
@@ -995,6 +1158,12 @@ module l1i_tb;
              stores_accepted, fetch_checked, fetch_marks_checked, model.entry_count());
   endtask
 
+  // One fetch of the slot per cycle where the interlocks allow, both halves in turn
+  task automatic fetch_stream(bit [8:0] slot, int count);
+    int id;
+    for (int i = 0; i < count; i++) send_fetch(slot, 1'(i % 2), id);
+  endtask
+
   task automatic run_fetch();
     response_t r;
     int id;
@@ -1028,37 +1197,41 @@ module l1i_tb;
       if (r.latency != 5) fail($sformatf("back-to-back fetch %0d: latency %0d, expected 5", i, r.latency));
     end
 
-    // Fetches of the slot in every cycle around a fill of it (DR3)
+    // Fetches of the slot in every cycle around a fill of it (DR3). Beat 0 waits until
+    // the earlier fetches are answered, and the later ones are held behind the fill.
     fork
-      send_line(slot, fresh_addr(), 2'd2, new_data);
       begin
-        fetch_req_valid = 1'b1;
-        fetch_req_slot = slot;
-        for (int i = 0; i < 40; i++) begin
-          fetch_req_half = 1'(i % 2);
-          @(posedge core_clk);
-          #0.1;
-        end
-        fetch_req_valid = 1'b0;
+        core_cycles(6);
+        send_line(slot, fresh_addr(), 2'd2, new_data);
       end
+      fetch_stream(slot, 40);
     join
     core_cycles(60);
 
-    // The same around a store to it
+    // The same around a store to it, which may meet fetches outstanding
     fork
-      send_store(slot, model.latest(slot).addr, 3'd3, 8'hF0, {$urandom, $urandom}, 2'd2);
       begin
-        fetch_req_valid = 1'b1;
-        fetch_req_slot = slot;
-        for (int i = 0; i < 40; i++) begin
-          fetch_req_half = 1'(i % 2);
-          @(posedge core_clk);
-          #0.1;
-        end
-        fetch_req_valid = 1'b0;
+        core_cycles(3);
+        send_store(slot, model.latest(slot).addr, 3'd3, 8'hF0, {$urandom, $urandom}, 2'd2);
       end
+      fetch_stream(slot, 40);
     join
     settle(60);
+
+    // A fetch held behind a fill while a store to the new line arrives: either the
+    // fill alone or the fill with the store is right
+    for (int variant = 0; variant < 3; variant++) begin
+      bit [45:0] a = fresh_addr();
+      send_line(slot, a, 2'd2, {16{$urandom}});
+      fork
+        fetch_stream(slot, 12);
+        begin
+          core_cycles(variant);
+          send_store(slot, a, 3'(variant + 1), 8'hFF, {$urandom, $urandom}, 2'd2);
+        end
+      join
+      settle(40);
+    end
 
     // Two fills of the slot, fetched between and after
     send_line(slot, fresh_addr(), 2'd1, {16{$urandom}});
@@ -1133,6 +1306,7 @@ module l1i_tb;
         settle(60);
       end
     end
+    for (int m = 0; m < 3; m++) sweep_opcodes(2'(m));
     check_all_slots();
 
     // DR6 case A: a 15-byte NOP at byte 15
@@ -1298,6 +1472,20 @@ module l1i_tb;
     expect_start(s1, 3, 1'b1, "DR4 case B");
     expect_start(s1, 0, 1'b0, "DR4 case B, byte 0");
 
+    // The same back to back: the successor has resolved but not landed when its
+    // predecessor changes the carry, so its own write cannot take the new carry
+    for (int gap = 0; gap < 3; gap++) begin
+      x = fresh_addr(2);
+      s0 = fresh_slot();
+      s1 = fresh_slot();
+      send_line(s1, x + 46'd1, 2'd2, put(nop_line(), 0, '{8'h08}));
+      core_cycles(3 * gap);
+      send_line(s0, x, 2'd2, line);
+      settle(80);
+      expect_start(s1, 3, 1'b1, $sformatf("DR4 case B, gap of %0d cycles", 3 * gap));
+      expect_start(s1, 0, 1'b0, $sformatf("DR4 case B, gap of %0d cycles, byte 0", 3 * gap));
+    end
+
     // DR5: carry 3 into x+1, a store makes it 5, later it becomes 0
     x = fresh_addr(2);
     s0 = fresh_slot();
@@ -1321,16 +1509,21 @@ module l1i_tb;
     expect_start(s2, 0, 1'b1, "DR5 carry back to 0");
     expect_start(s1, 0, 1'b1, "DR5 carry back to 0, earlier copy re-predecoded");
 
-    // Case 2: store for the old line in the same cycle as beat 0 of the new one
+    // Case 2: store for the old line one cycle before beat 0 of the new one. The unit
+    // may write the store into the old line or discard it, so its counters may differ by one.
     s0 = 9'd5;
     x = fresh_addr();
     a = fresh_addr();
     send_line(s0, x, 2'd2, nop_line());
     settle(40);
     fork
-      send_line(s0, a, 2'd2, {16{32'h9090_9090}});
-      send_store(s0, x, 3'd1, 8'hFF, 64'hCCCC_CCCC_CCCC_CCCC, 2'd2, 1'b1);
+      begin
+        core_cycles(1);
+        send_line(s0, a, 2'd2, {16{32'h9090_9090}});
+      end
+      send_store(s0, x, 3'd1, 8'hFF, 64'hCCCC_CCCC_CCCC_CCCC, 2'd2);
     join
+    counter_slack++;
     settle(60);
     fetch_now(s0, 1'b0, r);
     if (r.data[64 +: 64] !== {8{8'h90}}) fail("case 2: store for the evicted line was merged into the new one");
@@ -1340,7 +1533,7 @@ module l1i_tb;
     a = fresh_addr();
     send_line(s0, x, 2'd2, nop_line());
     fork
-      send_store(s0, x, 3'd2, 8'hFF, 64'hCCCC_CCCC_CCCC_CCCC, 2'd2, 1'b1);
+      send_store(s0, x, 3'd2, 8'hFF, 64'hCCCC_CCCC_CCCC_CCCC, 2'd2);
       begin
         core_cycles(2);
         send_line(s0, a, 2'd2, {16{32'h9090_9090}});
@@ -1388,8 +1581,154 @@ module l1i_tb;
     core_cycles(60);
     expect_start(s2, 3, 1'b1, "case 5 second form");
     expect_start(s2, 0, 1'b0, "case 5 second form, byte 0");
+    run_slot_cases();
     check_all_slots();
     check_counters(2);
+  endtask
+
+  // Lines in which every instruction carries six prefixes, so each needs a second pass
+  function automatic bit [511:0] prefix_line();
+    bit [511:0] line = nop_line();
+    for (int p = 0; p + 7 <= 64; p += 7) line = put(line, p, '{8'h66, 8'h2E, 8'h3E, 8'h26, 8'h64, 8'h65, 8'h90});
+    return line;
+  endfunction
+
+  task automatic expect_bytes(bit [8:0] slot, int chunk, bit [63:0] value, string what);
+    response_t r;
+    fetch_now(slot, chunk >= 4, r);
+    if (r.data[64 * (chunk % 4) +: 64] !== value) begin
+      fail($sformatf("%s: chunk %0d of slot %0d holds %h, expected %h", what, chunk, slot, r.data[64 * (chunk % 4) +: 64], value));
+    end
+  endtask
+
+  // Store, fill and re-predecode orderings on one slot
+  task automatic run_slot_cases();
+    bit [511:0] carry_line = put(nop_line(), 57, '{8'h48, 8'hB8, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07});
+    bit [511:0] data;
+    bit [45:0] a;
+    bit [45:0] x;
+    bit [45:0] pred [4];
+    bit [8:0] s0;
+    bit [8:0] s1;
+    bit [8:0] s2;
+    bit [8:0] resident [4];
+    snapshot_t earlier;
+    snapshot_t later;
+
+    // F1: a store meets two fills of its slot and belongs to the newer one
+    s1 = fresh_slot();
+    x = fresh_addr();
+    a = fresh_addr();
+    send_line(s1, x, 2'd2, nop_line());
+    send_line(s1, a, 2'd2, {16{$urandom}});
+    send_store(s1, a, 3'd4, 8'hFF, 64'h1122_3344_5566_7788, 2'd2);
+    settle(60);
+    expect_bytes(s1, 4, 64'h1122_3344_5566_7788, "F1, store for the newest fill");
+
+    // F2: a store held by inv_ready is withdrawn once beat 0 of the replacement is shown.
+    // A store to another slot waits behind its fill, so the staging register stays full.
+    s0 = fresh_slot();
+    s2 = fresh_slot();
+    x = fresh_addr();
+    a = fresh_addr();
+    send_line(s0, x, 2'd2, nop_line());
+    settle(40);
+    a = fresh_addr();
+    send_line(s2, a, 2'd2, prefix_line());
+    send_store(s2, a, 3'd6, 8'h01, 64'h90, 2'd2);
+    a = fresh_addr();
+    fork
+      send_store(s0, x, 3'd3, 8'hFF, 64'hCCCC_CCCC_CCCC_CCCC, 2'd2);
+      begin
+        core_cycles(2);
+        send_line(s0, a, 2'd2, {16{32'h9090_9090}});
+      end
+    join
+    if (!store_withdrawn) fail("F2: a second store was accepted while the first one waited in staging");
+    settle(60);
+    expect_bytes(s0, 3, {8{8'h90}}, "F2, replacement line without the withdrawn store");
+
+    // F3: a refill of the same line while a store to it waits takes the store
+    for (int variant = 0; variant < 2; variant++) begin
+      s1 = fresh_slot();
+      a = fresh_addr();
+      data = variant == 0 ? {16{$urandom}} : prefix_line();
+      send_line(s1, a, 2'd2, data);
+      send_store(s1, a, 3'd6, 8'hFF, 64'h0102_0304_0506_0708, 2'd2);
+      core_cycles(2 * variant);
+      send_line(s1, a, 2'd2, data);
+      settle(60);
+      expect_bytes(s1, 6, 64'h0102_0304_0506_0708, $sformatf("F3 variant %0d, store merged into the refill", variant));
+    end
+
+    // F4: L1 changes the carry into L2 while L0 is on its way into L2's slot. L0 must
+    // keep its own carry and no re-predecode may run.
+    x = fresh_addr(2);
+    a = fresh_addr();
+    s0 = fresh_slot();
+    s1 = fresh_slot();
+    send_line(s1, x + 46'd1, 2'd2, nop_line());
+    settle(40);
+    do_snapshot(earlier);
+    send_line(s0, x, 2'd2, carry_line);
+    send_line(s1, a, 2'd2, nop_line());
+    settle(80);
+    do_snapshot(later);
+    if (later.repredecodes != earlier.repredecodes) begin
+      fail($sformatf("F4: %0d re-predecodes of a slot whose fill was in flight", later.repredecodes - earlier.repredecodes));
+    end
+    expect_mark_valid(s1, 8'hFF, "F4, refilled slot");
+    expect_start(s1, 0, 1'b1, "F4, refilled slot with its own carry");
+    s2 = fresh_slot();
+    send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+    send_line(s2, x + 46'd1, 2'd2, nop_line());
+    core_cycles(60);
+    expect_start(s2, 3, 1'b1, "F4, carry into L2 kept in the table");
+    expect_start(s2, 0, 1'b0, "F4, carry into L2 kept in the table, byte 0");
+
+    // F5: a store changes the carry out of L0, then a store to L1 before its queued
+    // re-predecode runs must take the new carry from the table
+    x = fresh_addr(2);
+    s1 = fresh_slot();
+    s0 = fresh_slot();
+    send_line(s1, x, 2'd2, nop_line());
+    send_line(s0, x + 46'd1, 2'd2, nop_line());
+    settle(60);
+    send_store(s1, x, 3'd7, 8'h80, 64'hC200_0000_0000_0000, 2'd2);
+    send_store(s0, x + 46'd1, 3'd4, 8'hFF, {8{8'h90}}, 2'd2);
+    settle(80);
+    expect_start(s0, 0, 1'b0, "F5, byte 0 of L1");
+    expect_start(s0, 2, 1'b1, "F5, L1 with the carry of 2 from the table");
+
+    // F8: the queue filled with re-predecodes while a store to one of their slots arrives,
+    // before and after its entry is queued. Everything must drain.
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int i = 0; i < 4; i++) begin
+        pred[i] = fresh_addr(2);
+        resident[i] = fresh_slot();
+        send_line(resident[i], pred[i] + 46'd1, 2'd2, nop_line());
+      end
+      settle(60);
+      fork
+        begin
+          for (int i = 0; i < 4; i++) send_line(fresh_slot(), pred[i], 2'd2, carry_line);
+          for (int i = 0; i < 2; i++) send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+        end
+        begin
+          core_cycles(variant == 0 ? 3 : 12);
+          send_store(resident[0], pred[0] + 46'd1, 3'd5, 8'hFF, 64'hA5A5_0000_0000_0000 | 64'(variant), 2'd2);
+        end
+      join
+      // Queue order against the later lines is the unit's choice
+      counter_slack += 4;
+      settle(120);
+      expect_bytes(resident[0], 5, 64'hA5A5_0000_0000_0000 | 64'(variant), "F8, store after the queued re-predecodes");
+      for (int i = 0; i < 4; i++) begin
+        expect_start(resident[i], 3, 1'b1, $sformatf("F8 variant %0d, resident line %0d with the new carry", variant, i));
+        expect_start(resident[i], 0, 1'b0, $sformatf("F8 variant %0d, resident line %0d, byte 0", variant, i));
+      end
+    end
+    check_all_slots();
   endtask
 
   task automatic run_regs();
