@@ -11,6 +11,7 @@ module l1i_carry_table
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_mode,
 
   input  logic                       flush_req,
   output logic                       flush_ack,
@@ -222,16 +223,34 @@ module l1i_carry_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update && !flush_now) begin
-      entry_addr[slot_line] <= update_addr;
-      entry_carry[slot_line] <= update_carry_in;
-      entry_slot[slot_line] <= update_slot;
-      entry_mode[slot_line] <= update_mode;
-      entry_addr[slot_next] <= update_addr_next;
-      entry_carry[slot_next] <= update_carry_out;
-      if (!hit_next) begin
-        entry_mode[slot_next] <= update_mode;
+  // Entry fields on a clock gated per entry. The two entries of an update always differ.
+  for (genvar i = 0; i < CARRY_ENTRIES; i++) begin : g_entry
+    logic write_line;
+    logic write_next;
+    logic entry_clk;
+
+    assign write_line = slot_line == IDX_W'(i);
+    assign write_next = slot_next == IDX_W'(i);
+
+    l1i_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (update & ~flush_now & (write_line | write_next)),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write_next) begin
+        entry_addr[i] <= update_addr_next;
+        entry_carry[i] <= update_carry_out;
+        if (!hit_next) begin
+          entry_mode[i] <= update_mode;
+        end
+      end else begin
+        entry_addr[i] <= update_addr;
+        entry_carry[i] <= update_carry_in;
+        entry_slot[i] <= update_slot;
+        entry_mode[i] <= update_mode;
       end
     end
   end

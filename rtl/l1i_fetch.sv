@@ -2,8 +2,8 @@
 //
 // A request is registered at the port and arbitrated in the next cycle. The predecode side's reads
 // win the slice read bus, and a request that meets one of them, a write to its bank or a pending
-// line write to its slot waits in the skid register. Read data is gathered from all eight slices,
-// and the half is selected and parity checked in the last stage, for a latency of five cycles.
+// line write to its slot waits in the skid register. The requested half is gathered from the four
+// slices that read it, and parity is checked in the last stage, for a latency of five cycles.
 
 module l1i_fetch
   import l1i_pkg::*;
@@ -167,12 +167,12 @@ module l1i_fetch
     latch_half <= read_half;
   end
 
-  // Gather register
-  logic                                  gather_valid;
-  logic [SLOT_W-1:0]                     gather_slot;
-  logic                                  gather_half;
-  logic [SLICES-1:0][SLICE_BYTES*8-1:0]  gather_data;
-  logic [SLICES-1:0][MARK_W-1:0]         gather_marks;
+  // Gather register, taking the half that was read
+  logic                                       gather_valid;
+  logic [SLOT_W-1:0]                          gather_slot;
+  logic                                       gather_half;
+  logic [HALF_SLICES-1:0][SLICE_BYTES*8-1:0]  gather_data;
+  logic [HALF_SLICES-1:0][MARK_W-1:0]         gather_marks;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,22 +185,20 @@ module l1i_fetch
   always_ff @(posedge clk) begin
     gather_slot <= latch_slot;
     gather_half <= latch_half;
-    gather_data <= rd_data;
-    gather_marks <= rd_marks;
+    for (int j = 0; j < HALF_SLICES; j++) begin
+      gather_data[j] <= latch_half ? rd_data[HALF_SLICES+j] : rd_data[j];
+      gather_marks[j] <= latch_half ? rd_marks[HALF_SLICES+j] : rd_marks[j];
+    end
   end
 
-  // Half select and parity
-  logic [HALF_SLICES-1:0][SLICE_BYTES*8-1:0] half_data;
-  logic [HALF_SLICES-1:0][MARK_W-1:0]        half_marks;
-  logic [HALF_SLICES-1:0]                    half_odd;
-  logic                                      parity_error;
-  logic [1:0]                                error_index;
+  // Parity
+  logic [HALF_SLICES-1:0] half_odd;
+  logic                   parity_error;
+  logic [1:0]             error_index;
 
   always_comb begin
     for (int j = 0; j < HALF_SLICES; j++) begin
-      half_data[j] = gather_half ? gather_data[HALF_SLICES+j] : gather_data[j];
-      half_marks[j] = gather_half ? gather_marks[HALF_SLICES+j] : gather_marks[j];
-      half_odd[j] = ^half_marks[j];
+      half_odd[j] = ^gather_marks[j];
     end
   end
 
@@ -226,9 +224,9 @@ module l1i_fetch
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < HALF_SLICES; j++) begin
-      fetch_rsp_data[j*SLICE_BYTES*8 +: SLICE_BYTES*8] <= half_data[j];
-      fetch_rsp_marks[j*SLICE_BYTES*4 +: SLICE_BYTES*4] <= half_marks[j][SLICE_BYTES*4-1:0];
-      fetch_rsp_mark_valid[j] <= half_marks[j][SLICE_BYTES*4];
+      fetch_rsp_data[j*SLICE_BYTES*8 +: SLICE_BYTES*8] <= gather_data[j];
+      fetch_rsp_marks[j*SLICE_BYTES*4 +: SLICE_BYTES*4] <= gather_marks[j][SLICE_BYTES*4-1:0];
+      fetch_rsp_mark_valid[j] <= gather_marks[j][SLICE_BYTES*4];
     end
     fetch_rsp_parity_error <= parity_error;
     event_parity_slot <= gather_slot;

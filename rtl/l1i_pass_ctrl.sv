@@ -13,6 +13,7 @@ module l1i_pass_ctrl
 (
   input  logic                                                clk,
   input  logic                                                rst_n,
+  input  logic                                                scan_mode,
 
   // Line issue from fill staging, and from the store path
   input  logic                                                fill_issue,
@@ -121,6 +122,35 @@ module l1i_pass_ctrl
     return s;
   endfunction
 
+  // Result bits that a stop can set. A position j of a slice stops either after PREFIX_BYTES
+  // prefixes (next j + PREFIX_BYTES, PREFIX_BYTES used) or at the end of a window without the
+  // successor (next 8, 8 - j used). The other bits are constant in the slice netlist and have no
+  // timing arc, so they are rebuilt here rather than taken from the pins.
+  function automatic logic [4:0] next_vary(input int j);
+    return 5'(j + PB) ^ 5'(SLICE_BYTES);
+  endfunction
+
+  function automatic logic [4:0] next_ones(input int j);
+    return 5'(j + PB) & 5'(SLICE_BYTES);
+  endfunction
+
+  function automatic logic [3:0] used_vary(input int j);
+    return 4'(PB) ^ 4'(SLICE_BYTES - j);
+  endfunction
+
+  function automatic logic [3:0] used_ones(input int j);
+    return 4'(PB) & 4'(SLICE_BYTES - j);
+  endfunction
+
+  // A stop carries at most a SIB, so its displacement is 0, 1 or 4 bytes, never the 2 of 16-bit
+  // addressing
+  function automatic dec_state_t stop_state(input logic [STATE_W-1:0] bits);
+    dec_state_t s;
+    s = dec_state_t'(bits);
+    s.disp[1] = 1'b0;
+    return s;
+  endfunction
+
   // Slice results by line position
   logic [POSITIONS-1:0]        r_pos;
   logic [POSITIONS-1:0]        r_done;
@@ -141,9 +171,9 @@ module l1i_pass_ctrl
         r_len[k*SLICE_BYTES+j] = res_len[k][j];
         r_class[k*SLICE_BYTES+j] = res_class[k][j];
         r_branch[k*SLICE_BYTES+j] = res_branch[k][j];
-        r_next[k*SLICE_BYTES+j] = res_next[k][j];
-        r_used[k*SLICE_BYTES+j] = res_used[k][j];
-        r_state[k*SLICE_BYTES+j] = dec_state_t'(res_state[k][j]);
+        r_next[k*SLICE_BYTES+j] = (res_next[k][j] & next_vary(j)) | next_ones(j);
+        r_used[k*SLICE_BYTES+j] = (res_used[k][j] & used_vary(j)) | used_ones(j);
+        r_state[k*SLICE_BYTES+j] = stop_state(res_state[k][j]);
       end
     end
   end
@@ -214,10 +244,15 @@ module l1i_pass_ctrl
         first_origin[p] = '0;
       end
     end
+    // Only the last slice can cross in the first pass, and the records of the origins before it
+    // are filled in by later passes
     for (int c = 0; c < CROSS_ORIGINS; c++) begin
-      first_cross[c].next = 4'(r_next[CROSS_FIRST+c] - 5'(SLICE_BYTES));
-      first_cross[c].count = r_used[CROSS_FIRST+c];
-      first_cross[c].state = r_state[CROSS_FIRST+c];
+      first_cross[c] = '0;
+      if (CROSS_FIRST + c >= LAST_SLICE) begin
+        first_cross[c].next = CROSS_NEXT_W'(r_next[CROSS_FIRST+c] - 5'(SLICE_BYTES));
+        first_cross[c].count = r_used[CROSS_FIRST+c];
+        first_cross[c].state = r_state[CROSS_FIRST+c];
+      end
     end
     first_multi = |r_stop;
   end
@@ -385,7 +420,7 @@ module l1i_pass_ctrl
       if (p >= CROSS_FIRST) begin
         merge_cross[p-CROSS_FIRST] = act_cross[p-CROSS_FIRST];
         if (act_pending[p] && crossing) begin
-          merge_cross[p-CROSS_FIRST].next = 4'(next - 5'(SLICE_BYTES));
+          merge_cross[p-CROSS_FIRST].next = CROSS_NEXT_W'(next - 5'(SLICE_BYTES));
           merge_cross[p-CROSS_FIRST].count = count[3:0];
           merge_cross[p-CROSS_FIRST].state = state;
         end
@@ -538,11 +573,20 @@ module l1i_pass_ctrl
   end
 
   // Requests of a pass are taken when its results are seen, even if a fill goes first
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  l1i_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (hot_pass | grant_replay),
+    .test_enable (scan_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (hot_pass) begin
       cmd_req <= next_req;
       cmd_prefix <= next_prefix;
-    end else if (grant_replay) begin
+    end else begin
       cmd_req <= '1;
       cmd_prefix <= '0;
     end
@@ -644,11 +688,18 @@ module l1i_pass_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_fill) begin
-      lq_info[tail] <= fill_line;
-    end else if (grant_load) begin
-      lq_info[tail] <= load_info;
+  for (genvar i = 0; i < LINES; i++) begin : g_line
+    logic info_clk;
+
+    l1i_clock_gate u_info_gate (
+      .clk         (clk),
+      .enable      ((grant_fill | grant_load) & (tail == TAG_W'(i))),
+      .test_enable (scan_mode),
+      .gated_clk   (info_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+      lq_info[i] <= grant_fill ? fill_line : load_info;
     end
   end
 
@@ -668,12 +719,19 @@ module l1i_pass_ctrl
   end
 
   for (genvar i = 0; i < POOL_ENTRIES; i++) begin : g_pool
-    always_ff @(posedge clk) begin
-      if (to_pool && pool_write[i]) begin
-        pool_origin[i] <= first_origin;
-        pool_cross[i] <= first_cross;
-        pool_tag[i] <= result_tag;
-      end
+    logic pool_clk;
+
+    l1i_clock_gate u_pool_gate (
+      .clk         (clk),
+      .enable      (to_pool & pool_write[i]),
+      .test_enable (scan_mode),
+      .gated_clk   (pool_clk)
+    );
+
+    always_ff @(posedge pool_clk) begin
+      pool_origin[i] <= first_origin;
+      pool_cross[i] <= first_cross;
+      pool_tag[i] <= result_tag;
     end
   end
 
@@ -694,7 +752,16 @@ module l1i_pass_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic engine_clk;
+
+  l1i_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (to_engine | (result_pass & act_busy)),
+    .test_enable (scan_mode),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
     if (to_engine) begin
       act_tag <= result_tag;
       act_pass <= 4'd2;
@@ -703,7 +770,7 @@ module l1i_pass_ctrl
       for (int p = 0; p < POSITIONS; p++) begin
         act_pending[p] <= r_stop[p];
       end
-    end else if (result_pass && act_busy) begin
+    end else begin
       act_pass <= result_pass_number + 1'b1;
       act_origin <= merge_origin;
       act_cross <= merge_cross;

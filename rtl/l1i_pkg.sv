@@ -172,9 +172,13 @@ package l1i_pkg;
   parameter int CROSS_FIRST = LINE_BYTES - 14;
   parameter int CROSS_ORIGINS = LINE_BYTES - CROSS_FIRST;
 
-  // Crossing origin: its next byte in the next line, bytes consumed so far and decoder state
+  // Crossing origin: its next byte in the next line, bytes consumed so far and decoder state. A
+  // crossing stops at the end of a prefix run at the latest, so its next byte lies below
+  // PREFIX_BYTES.
+  parameter int CROSS_NEXT_W = $clog2(PREFIX_BYTES);
+
   typedef struct packed {
-    logic [3:0] next;
+    logic [CROSS_NEXT_W-1:0] next;
     logic [3:0] count;
     dec_state_t state;
   } cross_t;

@@ -153,6 +153,7 @@ module l1i_predecode
   l1i_pass_ctrl u_pass_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
     .fill_issue        (issue_valid),
     .fill_next_valid   (issue_next_valid),
     .fill_addr         (issue_addr),
@@ -221,6 +222,7 @@ module l1i_predecode
   l1i_resolver u_resolver (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
     .predecode_enable  (predecode_enable),
     .line_valid        (line_valid),
     .line_ready        (line_ready),
@@ -288,6 +290,7 @@ module l1i_predecode
   l1i_carry_table u_carry_table (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_mode        (scan_mode),
     .flush_req        (flush_req),
     .flush_ack        (flush_ack),
     .search_addr      (search_addr),
@@ -349,6 +352,7 @@ module l1i_predecode
   l1i_store_inv u_store_inv (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
     .inv_valid         (inv_valid),
     .inv_ready         (inv_ready),
     .inv_slot          (inv_slot),

@@ -12,6 +12,7 @@ module l1i_resolver
 (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      scan_mode,
   input  logic                                      predecode_enable,
 
   // Line from pass control
@@ -95,8 +96,9 @@ module l1i_resolver
   endfunction
 
   // Per-slice chains by pointer doubling: after n rounds every position knows the point 2^n
-  // instructions on and the positions passed on the way
-  chain_t [SLICES-1:0][SLICE_BYTES-1:0]                    map_exit;
+  // instructions on and the positions passed on the way. Pass control finishes every origin
+  // before CROSS_FIRST, so only the last ones can stay open and end a chain.
+  exit_t  [SLICES-1:0][SLICE_BYTES-1:0]                    map_exit;
   logic   [SLICES-1:0][SLICE_BYTES-1:0][SLICE_BYTES-1:0]   map_starts;
 
   always_comb begin
@@ -109,29 +111,37 @@ module l1i_resolver
         origin_t o;
         o = line_origin[k*SLICE_BYTES+j];
         step[j] = '0;
-        if (!o.finished) begin
+        if (!o.finished && k*SLICE_BYTES + j >= CROSS_FIRST) begin
           step[j].cont = 1'b1;
-          if (k*SLICE_BYTES + j >= CROSS_FIRST) begin
-            step[j].value = 5'(k*SLICE_BYTES + j - CROSS_FIRST);
-          end
+          step[j].value = 5'(k*SLICE_BYTES + j - CROSS_FIRST);
         end else begin
           step[j].value = 5'(j) + {1'b0, o.len};
         end
         seen[j] = SLICE_BYTES'(1) << j;
       end
+
+      // A chain only moves forward, so its next point is one of the positions after it
       for (int round = 0; round < 3; round++) begin
         for (int j = 0; j < SLICE_BYTES; j++) begin
-          step_next[j] = step[j];
+          step_next[j] = internal(step[j]) ? chain_t'('0) : step[j];
           seen_next[j] = seen[j];
-          if (internal(step[j])) begin
-            step_next[j] = step[step[j].value[2:0]];
-            seen_next[j] = seen[j] | seen[step[j].value[2:0]];
+          for (int i = j + 1; i < SLICE_BYTES; i++) begin
+            logic take;
+            take = ~step[j].cont & (step[j].value == 5'(i));
+            step_next[j] = step_next[j] | (step[i] & {$bits(chain_t){take}});
+            seen_next[j] = seen_next[j] | (seen[i] & {SLICE_BYTES{take}});
           end
         end
         step = step_next;
         seen = seen_next;
       end
-      map_exit[k] = step;
+
+      // Every chain has left the slice after three rounds
+      for (int j = 0; j < SLICE_BYTES; j++) begin
+        map_exit[k][j].cont = step[j].cont;
+        map_exit[k][j].offset = step[j].cont ? step[j].value[3:0]
+                                             : 4'(step[j].value - 5'(SLICE_BYTES));
+      end
       map_starts[k] = seen;
     end
   end
@@ -142,7 +152,7 @@ module l1i_resolver
   line_info_t                                          r1_info;
   logic                                                r1_multi;
   logic [ADDR_W-1:0]                                   r1_addr_next;
-  chain_t [SLICES-1:0][SLICE_BYTES-1:0]                r1_exit;
+  exit_t  [SLICES-1:0][SLICE_BYTES-1:0]                r1_exit;
   logic   [SLICES-1:0][SLICE_BYTES-1:0][SLICE_BYTES-1:0] r1_starts;
   logic   [LINE_BYTES-1:0][1:0]                        r1_class;
   logic   [LINE_BYTES-1:0]                             r1_branch;
@@ -163,20 +173,32 @@ module l1i_resolver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_valid && line_ready) begin
-      r1_tag <= line_tag;
-      r1_info <= line_info;
-      r1_multi <= line_multi;
-      r1_addr_next <= line_info.addr + 1'b1;
-      r1_exit <= map_exit;
-      r1_starts <= map_starts;
-      for (int p = 0; p < LINE_BYTES; p++) begin
-        r1_class[p] <= line_origin[p].finished ? line_origin[p].cls : 2'd0;
-        r1_branch[p] <= line_origin[p].finished & line_origin[p].branch;
+  logic r1_clk;
+
+  l1i_clock_gate u_r1_gate (
+    .clk         (clk),
+    .enable      (line_valid & line_ready),
+    .test_enable (scan_mode),
+    .gated_clk   (r1_clk)
+  );
+
+  always_ff @(posedge r1_clk) begin
+    r1_tag <= line_tag;
+    r1_info <= line_info;
+    r1_multi <= line_multi;
+    r1_addr_next <= line_info.addr + 1'b1;
+    r1_exit <= map_exit;
+    r1_starts <= map_starts;
+    for (int p = 0; p < LINE_BYTES; p++) begin
+      if (line_origin[p].finished || p < CROSS_FIRST) begin
+        r1_class[p] <= line_origin[p].cls;
+        r1_branch[p] <= line_origin[p].branch;
+      end else begin
+        r1_class[p] <= 2'd0;
+        r1_branch[p] <= 1'b0;
       end
-      r1_cross <= line_cross;
     end
+    r1_cross <= line_cross;
   end
 
   // Composition over the slices, a prefix tree of depth three
@@ -194,9 +216,7 @@ module l1i_resolver
     for (int k = 0; k < SLICES; k++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (e < SLICE_BYTES) begin
-          slice_map[k][e].cont = r1_exit[k][e].cont;
-          slice_map[k][e].offset = r1_exit[k][e].cont ? r1_exit[k][e].value[3:0]
-                                                      : 4'(r1_exit[k][e].value - 5'(SLICE_BYTES));
+          slice_map[k][e] = r1_exit[k][e];
         end else begin
           slice_map[k][e].cont = 1'b0;
           slice_map[k][e].offset = 4'(e - SLICE_BYTES);
@@ -260,19 +280,26 @@ module l1i_resolver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r1_move) begin
-      r2_tag <= r1_tag;
-      r2_info <= r1_info;
-      r2_multi <= r1_multi;
-      r2_addr_next <= r1_addr_next;
-      r2_successor <= successor;
-      r2_entry <= entry_map;
-      r2_starts <= r1_starts;
-      r2_class <= r1_class;
-      r2_branch <= r1_branch;
-      r2_cross <= r1_cross;
-    end
+  logic r2_clk;
+
+  l1i_clock_gate u_r2_gate (
+    .clk         (clk),
+    .enable      (r1_move),
+    .test_enable (scan_mode),
+    .gated_clk   (r2_clk)
+  );
+
+  always_ff @(posedge r2_clk) begin
+    r2_tag <= r1_tag;
+    r2_info <= r1_info;
+    r2_multi <= r1_multi;
+    r2_addr_next <= r1_addr_next;
+    r2_successor <= successor;
+    r2_entry <= entry_map;
+    r2_starts <= r1_starts;
+    r2_class <= r1_class;
+    r2_branch <= r1_branch;
+    r2_cross <= r1_cross;
   end
 
   // The table is searched for the line that is in stage 2 in the next cycle
@@ -380,7 +407,7 @@ module l1i_resolver
     carry_out = '0;
     if (exit_point.cont) begin
       carry_out.cont = 1'b1;
-      carry_out.offset = crossing.next;
+      carry_out.offset = 4'(crossing.next);
       carry_out.count = crossing.count;
       carry_out.state = crossing.state;
     end else begin
@@ -459,7 +486,16 @@ module l1i_resolver
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic command_clk;
+
+  l1i_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (complete | clear_ack),
+    .test_enable (scan_mode),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (complete) begin
       wr_marks_only_q <= 1'b0;
       wr_tag_q <= r2_tag;
@@ -477,7 +513,7 @@ module l1i_resolver
         wr_branch_q <= '0;
         wr_mark_valid_q <= '0;
       end
-    end else if (clear_ack) begin
+    end else begin
       wr_marks_only_q <= 1'b1;
       wr_slot_q <= clear_slot;
       wr_start_q <= '0;
@@ -485,6 +521,9 @@ module l1i_resolver
       wr_branch_q <= '0;
       wr_mark_valid_q <= '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
     busy_slot <= wr_slot_q;
   end
 
@@ -500,6 +539,15 @@ module l1i_resolver
       wr_mark_valid[k] = wr_mark_valid_q[k];
       for (int j = 0; j < SLICE_BYTES; j++) begin
         wr_class[k][2*j +: 2] = wr_class_q[k*SLICE_BYTES+j];
+      end
+    end
+  end
+
+  // Open origins only where they can cross
+  always_ff @(posedge clk) begin
+    if (rst_n && line_valid) begin
+      for (int p = 0; p < CROSS_FIRST; p++) begin
+        assert (line_origin[p].finished);
       end
     end
   end

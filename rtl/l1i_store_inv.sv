@@ -14,6 +14,7 @@ module l1i_store_inv
   /* verilator lint_off SYNCASYNCNET */
   input  logic                                      rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                                      scan_mode,
 
   input  logic                                      inv_valid,
   output logic                                      inv_ready,
@@ -114,58 +115,73 @@ module l1i_store_inv
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_accept) begin
-      store_line_slot <= inv_slot;
-      store_addr <= inv_line_addr;
-      store_chunk <= inv_chunk;
-      store_byte_en <= inv_byte_en;
-      store_data <= inv_data;
-      store_mode <= inv_mode;
-    end
+  logic store_clk;
+
+  l1i_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_accept),
+    .test_enable (scan_mode),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_line_slot <= inv_slot;
+    store_addr <= inv_line_addr;
+    store_chunk <= inv_chunk;
+    store_byte_en <= inv_byte_en;
+    store_data <= inv_data;
+    store_mode <= inv_mode;
   end
 
   assign store_pending = store_valid;
   assign store_accept_slot = inv_slot;
   assign store_slot = store_line_slot;
 
-  // Line writes to the slots of the store and of the queue head. Tags are scanned from the oldest,
-  // and the staging register holds the newest line, so the last fill found is the newest.
-  logic store_wait;
-  logic store_drop;
-  logic queue_wait;
+  // Line writes to the slots of the store and of the queue head. The newest fill to the store's
+  // slot decides whether the store is dropped. That is the staged line when there is one, else the
+  // matching tag furthest from the tail, so the tags are compared in place and only the match bits
+  // are put in age order.
+  logic              store_wait;
+  logic              store_drop;
+  logic              queue_wait;
+  logic [SLICES-1:0] fill_match;
+  logic [SLICES-1:0] fill_other;
+  logic [SLICES-1:0] match_by_age;
+  logic [SLICES-1:0] other_by_age;
 
   always_comb begin
-    logic              fill_found;
-    logic [ADDR_W-1:0] fill_addr;
     store_wait = 1'b0;
     queue_wait = staged_valid & (staged_slot == queue_slot);
-    fill_found = 1'b0;
-    fill_addr = '0;
-    for (int i = 0; i < SLICES; i++) begin
-      logic [TAG_W-1:0] t;
-      t = line_tail + TAG_W'(i);
-      if (line_pending[t] && line_pending_info[t].slot == store_line_slot) begin
-        store_wait = 1'b1;
-        if (line_pending_info[t].kind == LINE_FILL) begin
-          fill_found = 1'b1;
-          fill_addr = line_pending_info[t].addr;
-        end
-      end
-      if (line_pending[i] && line_pending_info[i].slot == queue_slot) begin
-        queue_wait = 1'b1;
-      end
+    for (int t = 0; t < SLICES; t++) begin
+      logic slot_match;
+      slot_match = line_pending[t] & (line_pending_info[t].slot == store_line_slot);
+      store_wait = store_wait | slot_match;
+      fill_match[t] = slot_match & (line_pending_info[t].kind == LINE_FILL);
+      fill_other[t] = line_pending_info[t].addr != store_addr;
+      queue_wait = queue_wait | (line_pending[t] & (line_pending_info[t].slot == queue_slot));
     end
-    if (staged_valid && staged_slot == store_line_slot) begin
-      store_wait = 1'b1;
-      fill_found = 1'b1;
-      fill_addr = staged_addr;
+    for (int i = 0; i < SLICES; i++) begin
+      match_by_age[i] = fill_match[TAG_W'(line_tail + TAG_W'(i))];
+      other_by_age[i] = fill_other[TAG_W'(line_tail + TAG_W'(i))];
     end
     for (int i = 0; i < 2; i++) begin
       store_wait = store_wait | (write_pending[i] & (write_slot[i] == store_line_slot));
       queue_wait = queue_wait | (write_pending[i] & (write_slot[i] == queue_slot));
     end
-    store_drop = fill_found & (fill_addr != store_addr);
+    store_wait = store_wait | (staged_valid & (staged_slot == store_line_slot));
+  end
+
+  always_comb begin
+    logic newer;
+    store_drop = 1'b0;
+    newer = 1'b0;
+    for (int i = SLICES - 1; i >= 0; i--) begin
+      store_drop = store_drop | (match_by_age[i] & ~newer & other_by_age[i]);
+      newer = newer | match_by_age[i];
+    end
+    if (staged_valid && staged_slot == store_line_slot) begin
+      store_drop = staged_addr != store_addr;
+    end
   end
 
   // Sequencer. The queue goes first, since the resolver may be holding a line until it drains.
