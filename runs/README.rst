@@ -1,0 +1,68 @@
+====
+Runs
+====
+
+Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+40 ps setup uncertainty, estimated parasitics and ideal clocks unless a row says otherwise. A dash means
+the stage that measures the figure was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - core area (um2)
+   * - slice-1
+     - before 69985bb
+     - l1i_slice
+     - placement
+     - -1,349.6
+     - -1,716,853
+     - \-
+     - \-
+     - \-
+     - 9,705
+   * - slice-2
+     - before 69985bb
+     - l1i_slice
+     - placement
+     - -59.7
+     - -131.0
+     - \-
+     - \-
+     - \-
+     - 9,705
+   * - slice-3
+     - 69985bb
+     - l1i_slice
+     - placement
+     - -4.3
+     - -7.5
+     - \-
+     - \-
+     - \-
+     - 7,448
+   * - top-1
+     - 5bc49fb
+     - l1i_top
+     - placement without timing repair
+     - -1,505
+     - -4,490,000
+     - \-
+     - \-
+     - \-
+     - 126,980
+
+Records
+=======
+
+- ``l1i_slice_place.txt``: slice-1 to slice-3, the scan-enable chain and the outline correction.
+- ``prefix_bytes.rst``: cell counts for each ``PREFIX_BYTES`` value.
+- ``l1i_top_trial.rst``: top-1, the first top netlist, which was twelve times its planned size.
