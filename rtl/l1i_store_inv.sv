@@ -290,9 +290,8 @@ module l1i_store_inv
                                                              : rd_data[store_chunk][8*i +: 8];
     end
     for (int k = 0; k < SLICES; k++) begin
-      line_data[k*SLICE_BYTES*8 +: SLICE_BYTES*8] = rd_data[k];
+      line_data[k*SLICE_BYTES*8 +: SLICE_BYTES*8] = (store_chunk == 3'(k)) ? chunk_merged : rd_data[k];
     end
-    line_data[store_chunk*SLICE_BYTES*8 +: SLICE_BYTES*8] = chunk_merged;
   end
 
   assign line_load = step == CAPTURE;
