@@ -59,6 +59,16 @@ the stage that measures the figure was not reached.
      - \-
      - \-
      - 126,980
+   * - top-2
+     - bca2443
+     - l1i_top
+     - placement
+     - -138.1
+     - -43,976
+     - \-
+     - \-
+     - \-
+     - 126,793
 
 Records
 =======
@@ -66,3 +76,4 @@ Records
 - ``l1i_slice_place.txt``: slice-1 to slice-3, the scan-enable chain and the outline correction.
 - ``prefix_bytes.rst``: cell counts for each ``PREFIX_BYTES`` value.
 - ``l1i_top_trial.rst``: top-1, the first top netlist, which was twelve times its planned size.
+- ``l1i_top_place.rst``: top-2, the top after the pass-control rewrite and the size cuts.
