@@ -1,8 +1,9 @@
 // Carry table: the carry into a line by its address, and the slot that holds the line
 //
 // Both the line's address and the next address are searched one cycle ahead of the select stage, so
-// the update at the end of the select stage uses registered hits. A search made in the cycle of an
-// update takes the entries that the update writes into account, so lines can follow back to back.
+// the update at the end of the select stage uses registered hits, and the line's carry and the
+// successor's slot flag are registered with them. A search made in the cycle of an update takes the
+// entries that the update writes into account, so lines can follow back to back.
 // Entries are allocated in order and the oldest is replaced, since an entry is only ever removed by a
 // flush. A changed carry into a line whose slot is known queues that slot for a re-predecode.
 
@@ -18,6 +19,7 @@ module l1i_carry_table
 
   input  logic [ADDR_W-1:0]          search_addr,
   input  logic [ADDR_W-1:0]          search_addr_next,
+  input  logic                       search_take,
   output logic                       hit,
   output carry_t                     hit_carry,
   output logic                       block,
@@ -36,7 +38,8 @@ module l1i_carry_table
   output logic                       requeue_push,
   output logic [SLOT_W-1:0]          requeue_slot,
   output logic [ADDR_W-1:0]          requeue_addr,
-  output logic [1:0]                 requeue_mode
+  output logic [1:0]                 requeue_mode,
+  output carry_t                     requeue_old_carry
 );
 
   localparam int IDX_W = $clog2(CARRY_ENTRIES);
@@ -54,15 +57,18 @@ module l1i_carry_table
   logic [CARRY_ENTRIES-1:0] match_next;
   logic [IDX_W-1:0]         index_line;
   logic [IDX_W-1:0]         index_next;
+  carry_t                   match_carry;
 
   always_comb begin
     index_line = '0;
     index_next = '0;
+    match_carry = '0;
     for (int i = 0; i < CARRY_ENTRIES; i++) begin
       match_line[i] = entry_valid[i] & (entry_addr[i] == search_addr);
       match_next[i] = entry_valid[i] & (entry_addr[i] == search_addr_next);
       if (match_line[i]) begin
         index_line = index_line | IDX_W'(i);
+        match_carry = match_carry | entry_carry[i];
       end
       if (match_next[i]) begin
         index_next = index_next | IDX_W'(i);
@@ -97,11 +103,15 @@ module l1i_carry_table
     end
   end
 
-  // Registered search results. A flush in the same edge empties the table, so both read as misses.
+  // Registered search results, taken when a line enters the select stage. The table changes only
+  // with an update, which a line makes as it leaves, so a line that stays keeps its results. A flush
+  // in the same edge empties the table, so both read as misses.
   logic                 hit_line;
   logic                 hit_next;
   logic [IDX_W-1:0]     hit_line_index;
   logic [IDX_W-1:0]     hit_next_index;
+  carry_t               hit_line_carry;
+  logic                 hit_next_slot_valid;
 
   // Entries written by an update in this cycle, for the search that is registered with it
   logic [IDX_W-1:0] slot_line;
@@ -130,26 +140,77 @@ module l1i_carry_table
   assign {found_line, found_line_index} = forward(|match_line, index_line, search_addr);
   assign {found_next, found_next_index} = forward(|match_next, index_next, search_addr_next);
 
+  // Carry of the line's entry, with the update of this cycle
+  carry_t found_line_carry;
+
+  always_comb begin
+    found_line_carry = match_carry;
+    if (update && search_addr == update_addr) begin
+      found_line_carry = update_carry_in;
+    end else if (update && search_addr == update_addr_next) begin
+      found_line_carry = update_carry_out;
+    end
+  end
+
+  // Slot flag of the successor's entry after the update of this cycle
+  logic [CARRY_ENTRIES-1:0] slot_valid_next;
+  logic [CARRY_ENTRIES-1:0] found_next_entry;
+  logic                     found_next_slot_valid;
+
+  always_comb begin
+    slot_valid_next = entry_slot_valid;
+    found_next_entry = match_next;
+    if (update) begin
+      if (update_fill) begin
+        for (int i = 0; i < CARRY_ENTRIES; i++) begin
+          if (entry_slot[i] == update_slot) begin
+            slot_valid_next[i] = 1'b0;
+          end
+        end
+      end
+      slot_valid_next[slot_line] = 1'b1;
+      if (!hit_next || (update_fill && entry_slot[hit_next_index] == update_slot)) begin
+        slot_valid_next[slot_next] = 1'b0;
+      end
+      if (search_addr_next == update_addr) begin
+        found_next_entry = CARRY_ENTRIES'(1) << slot_line;
+      end else if (search_addr_next == update_addr_next) begin
+        found_next_entry = CARRY_ENTRIES'(1) << slot_next;
+      end else begin
+        found_next_entry[slot_line] = 1'b0;
+        found_next_entry[slot_next] = 1'b0;
+      end
+    end
+    found_next_slot_valid = |(found_next_entry & slot_valid_next);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_line <= 1'b0;
       hit_next <= 1'b0;
-    end else begin
-      hit_line <= found_line & ~flush_now;
-      hit_next <= found_next & ~flush_now;
+    end else if (flush_now) begin
+      hit_line <= 1'b0;
+      hit_next <= 1'b0;
+    end else if (search_take) begin
+      hit_line <= found_line;
+      hit_next <= found_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    hit_line_index <= found_line_index;
-    hit_next_index <= found_next_index;
+    if (search_take) begin
+      hit_line_index <= found_line_index;
+      hit_next_index <= found_next_index;
+      hit_line_carry <= found_line_carry;
+      hit_next_slot_valid <= found_next_slot_valid;
+    end
   end
 
   assign hit = hit_line;
-  assign hit_carry = entry_carry[hit_line_index];
+  assign hit_carry = hit_line_carry;
 
   // The select stage holds its line while a changed carry could find the requeue full
-  assign block = hit_next & entry_slot_valid[hit_next_index] & requeue_full;
+  assign block = hit_next & hit_next_slot_valid & requeue_full;
 
   // Entries for the line and for its successor. When only one of them is new and the oldest entry is
   // the other one, the new entry takes the next oldest, so an update never drops its own partner.
@@ -182,19 +243,16 @@ module l1i_carry_table
 
   assign oldest_next = oldest_after;
 
-  // Changed carry into a resident successor
-  carry_t next_old_carry;
-
-  assign next_old_carry = entry_carry[hit_next_index];
+  // Resident successor of an updated line. The queue compares its old and new carry.
   // No slot is queued while a line write to it is staged or in flight, since that write resolves
-  // with the new carry
-  assign requeue_push = update & hit_next & entry_slot_valid[hit_next_index]
-                      & (next_old_carry != update_carry_out)
+  // with the new carry.
+  assign requeue_push = update & hit_next & hit_next_slot_valid
                       & ~(update_fill & (entry_slot[hit_next_index] == update_slot))
                       & ~requeue_hold;
   assign requeue_slot = entry_slot[hit_next_index];
   assign requeue_addr = update_addr_next;
   assign requeue_mode = entry_mode[hit_next_index];
+  assign requeue_old_carry = entry_carry[hit_next_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,19 +264,9 @@ module l1i_carry_table
       entry_slot_valid <= '0;
       oldest <= '0;
     end else if (update) begin
-      if (update_fill) begin
-        for (int i = 0; i < CARRY_ENTRIES; i++) begin
-          if (entry_slot[i] == update_slot) begin
-            entry_slot_valid[i] <= 1'b0;
-          end
-        end
-      end
+      entry_slot_valid <= slot_valid_next;
       entry_valid[slot_line] <= 1'b1;
-      entry_slot_valid[slot_line] <= 1'b1;
       entry_valid[slot_next] <= 1'b1;
-      if (!hit_next || (update_fill && entry_slot[hit_next_index] == update_slot)) begin
-        entry_slot_valid[slot_next] <= 1'b0;
-      end
       oldest <= oldest_next;
     end
   end

@@ -71,15 +71,32 @@ module l1i_core_ctrl
   end
 
   // Event counters
+  // The pulses are registered first because some arrive late in their cycle, so a count and the
+  // last parity error follow their event one cycle later.
   logic [COUNTERS-1:0]                events;
+  logic [SLOT_W-1:0]                  parity_slot;
+  logic [2:0]                         parity_slice;
   logic [COUNTERS-1:0][COUNTER_W-1:0] counts;
 
-  assign events[EVENT_LINE_FILLED] = event_line_filled;
-  assign events[EVENT_SECOND_PASS] = event_second_pass;
-  assign events[EVENT_REPREDECODE] = event_repredecode;
-  assign events[EVENT_FETCH] = event_fetch;
-  assign events[EVENT_PARITY_ERROR] = event_parity_error;
-  assign events[EVENT_CARRY_HIT] = event_carry_hit;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events <= '0;
+    end else begin
+      events[EVENT_LINE_FILLED] <= event_line_filled;
+      events[EVENT_SECOND_PASS] <= event_second_pass;
+      events[EVENT_REPREDECODE] <= event_repredecode;
+      events[EVENT_FETCH] <= event_fetch;
+      events[EVENT_PARITY_ERROR] <= event_parity_error;
+      events[EVENT_CARRY_HIT] <= event_carry_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_parity_error) begin
+      parity_slot <= event_parity_slot;
+      parity_slice <= event_parity_slice;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,10 +116,10 @@ module l1i_core_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parity_info <= '0;
-    end else if (event_parity_error) begin
+    end else if (events[EVENT_PARITY_ERROR]) begin
       parity_info.valid <= 1'b1;
-      parity_info.slot <= event_parity_slot;
-      parity_info.slice <= event_parity_slice;
+      parity_info.slot <= parity_slot;
+      parity_info.slice <= parity_slice;
     end
   end
 

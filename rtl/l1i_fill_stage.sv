@@ -32,7 +32,7 @@ module l1i_fill_stage
   output logic [1:0]                             issue_mode,
 
   output logic                                   staged_valid,
-  output logic                                   staged_next,
+  output logic                                   staged_wait,
   output logic [SLOT_W-1:0]                      staged_slot,
   output logic [ADDR_W-1:0]                      staged_addr,
 
@@ -73,12 +73,19 @@ module l1i_fill_stage
     end
   end
 
-  // Ready stays high between the beats of a line, so only a new line can be refused
+  // Ready stays high between the beats of a line, so only a new line can be refused. The beat flag
+  // arrives late, so it only picks between two prepared values.
+  logic ready_beat0;
+  logic ready_beat1;
+
+  assign ready_beat0 = started & (line_allowed | accept | wait_beat1);
+  assign ready_beat1 = started & (line_allowed | (~accept & wait_beat1));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_ready <= 1'b0;
     end else begin
-      fill_ready <= started & (wait_beat1_next | line_allowed);
+      fill_ready <= fill_beat ? ready_beat1 : ready_beat0;
     end
   end
 
@@ -132,16 +139,24 @@ module l1i_fill_stage
     successor_addr <= line_addr + 1'b1;
   end
 
-  // Line issue and successor pairing
+  // Line issue and successor pairing. The pairing flag follows the issue by one cycle, in step with
+  // the decode command.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_next_valid <= 1'b0;
+    end else begin
+      issue_next_valid <= line_full & accept_beat0
+                        & (fill_line_addr == successor_addr) & (fill_mode == line_mode);
+    end
+  end
+
   assign issue_valid = line_full;
-  assign issue_next_valid = line_full & accept_beat0
-                          & (fill_line_addr == successor_addr) & (fill_mode == line_mode);
   assign issue_addr = line_addr;
   assign issue_slot = line_slot;
   assign issue_mode = line_mode;
 
   assign staged_valid = wait_beat1 | line_full;
-  assign staged_next = wait_beat1_next | line_full_next;
+  assign staged_wait = wait_beat1;
   assign staged_slot = line_slot;
   assign staged_addr = line_addr;
 

@@ -15,7 +15,8 @@ module l1i_pass_ctrl
   input  logic                                                rst_n,
   input  logic                                                scan_mode,
 
-  // Line issue from fill staging, and from the store path
+  // Line issue from fill staging, and from the store path. The successor flag of a fill comes one
+  // cycle after its issue.
   input  logic                                                fill_issue,
   input  logic                                                fill_next_valid,
   input  logic [ADDR_W-1:0]                                   fill_addr,
@@ -279,6 +280,7 @@ module l1i_pass_ctrl
   // Tags in flight
   logic [LINES-1:0]           lq_valid;
   line_info_t [LINES-1:0]     lq_info;
+  logic [LINES-1:0]           lq_next_valid;
   logic [LINES-1:0]           lq_replay;
   logic [TAG_W-1:0]           tail;
   logic [TAG_W-1:0]           head_resolve;
@@ -343,20 +345,26 @@ module l1i_pass_ctrl
     end
   end
 
-  // Where a first-pass result goes. Only the oldest line without a record may run further passes
-  // or take the last pool entry.
+  // Where a first-pass result goes. A line next in order that needs no further pass goes straight
+  // to the resolver, which registers its record, so that register adds no latency. Only the oldest
+  // line without a record may run further passes or take the last pool entry.
   logic oldest;
   logic engine_free;
+  logic from_engine;
+  logic direct;
+  logic to_direct;
   logic to_pool;
   logic to_engine;
   logic to_replay;
   logic take_engine;
 
   assign oldest = result_tag == next_capture;
-  assign engine_free = ~act_busy | take_engine;
-  assign to_pool = result_full & ~first_multi & (pool_free > 1 || (oldest && pool_free != 0));
+  assign engine_free = ~act_busy | (from_engine & line_ready);
+  assign direct = result_full & ~first_multi & (result_tag == head_resolve);
+  assign to_direct = direct & line_ready;
+  assign to_pool = result_full & ~first_multi & ~to_direct & (pool_free > 1 || (oldest && pool_free != 0));
   assign to_engine = result_full & oldest & first_multi & engine_free;
-  assign to_replay = result_full & ~to_pool & ~to_engine;
+  assign to_replay = result_full & ~to_direct & ~to_pool & ~to_engine;
 
   // Pass results of the engine line, by origin
   origin_t [POSITIONS-1:0]      merge_origin;
@@ -503,6 +511,7 @@ module l1i_pass_ctrl
 
   // Decode command register
   logic                       cmd_load;
+  logic                       cmd_fill;
   logic [1:0]                 cmd_mode;
   logic                       cmd_next_valid;
   logic [POSITIONS-1:0]       cmd_req;
@@ -514,6 +523,25 @@ module l1i_pass_ctrl
   logic [TAG_W-1:0]           cmd_tag_next;
 
   assign cmd_any = grant_fill | grant_pass | grant_carry | grant_load | grant_replay;
+
+  // Mode and successor flag of each tag that a command can take, looked up ahead of the grants
+  logic [1:0] mode_result;
+  logic [1:0] mode_act;
+  logic [1:0] mode_carry;
+  logic [1:0] mode_capture;
+  logic       next_result;
+  logic       next_act;
+  logic       next_carry;
+  logic       next_capture_valid;
+
+  assign mode_result = lq_info[result_tag].mode;
+  assign mode_act = lq_info[act_tag].mode;
+  assign mode_carry = lq_info[carry_line].mode;
+  assign mode_capture = lq_info[next_capture].mode;
+  assign next_result = lq_next_valid[result_tag];
+  assign next_act = lq_next_valid[act_tag];
+  assign next_carry = lq_next_valid[carry_line];
+  assign next_capture_valid = lq_next_valid[next_capture];
 
   always_comb begin
     if (grant_fill | grant_load) begin
@@ -541,6 +569,7 @@ module l1i_pass_ctrl
     if (cmd_any) begin
       cmd_tag <= cmd_tag_next;
       cmd_load <= grant_fill | grant_load;
+      cmd_fill <= grant_fill;
       cmd_carry <= grant_carry;
       cmd_replay <= grant_replay;
       if (grant_pass) begin
@@ -550,13 +579,19 @@ module l1i_pass_ctrl
       end
       if (grant_fill) begin
         cmd_mode <= fill_mode;
-        cmd_next_valid <= fill_next_valid;
+        cmd_next_valid <= 1'b0;
       end else if (grant_load) begin
         cmd_mode <= load_info.mode;
         cmd_next_valid <= 1'b0;
+      end else if (grant_pass) begin
+        cmd_mode <= to_engine ? mode_result : mode_act;
+        cmd_next_valid <= to_engine ? next_result : next_act;
+      end else if (grant_carry) begin
+        cmd_mode <= mode_carry;
+        cmd_next_valid <= next_carry;
       end else begin
-        cmd_mode <= lq_info[cmd_tag_next].mode;
-        cmd_next_valid <= lq_info[cmd_tag_next].next_valid;
+        cmd_mode <= mode_capture;
+        cmd_next_valid <= next_capture_valid;
       end
       if (grant_pass) begin
         cmd_kind <= CMD_PASS;
@@ -598,7 +633,7 @@ module l1i_pass_ctrl
       dec_load[k] = cmd_valid & cmd_load;
       dec_tag[k] = cmd_tag;
       dec_mode[k] = cmd_mode;
-      dec_next_valid[k] = (k < SLICES - 1) ? 1'b1 : cmd_next_valid;
+      dec_next_valid[k] = (k < SLICES - 1) ? 1'b1 : (cmd_next_valid | (cmd_fill & fill_next_valid));
       for (int j = 0; j < SLICE_BYTES; j++) begin
         if (cmd_carry) begin
           dec_req[k][j] = cmd_carry_byte == 4'(k*SLICE_BYTES + j);
@@ -612,23 +647,32 @@ module l1i_pass_ctrl
     end
   end
 
-  // Line to the resolver
-  logic from_engine;
+  // Line to the resolver. The engine line also goes straight from its last pass when it is next.
+  logic engine_last;
   logic from_pool;
   logic take;
 
   assign from_engine = act_busy & act_done & (act_tag == head_resolve);
+  assign engine_last = result_pass & act_busy & ~hot_pass & (act_tag == head_resolve);
   assign from_pool = |pool_read;
-  assign line_valid = from_engine | from_pool;
+  assign line_valid = from_engine | engine_last | from_pool | direct;
   assign take = line_valid & line_ready;
-  assign take_engine = take & from_engine;
+  assign take_engine = (from_engine | engine_last) & line_ready;
   assign line_tag = head_resolve;
   assign line_info = lq_info[head_resolve];
-  assign line_multi = from_engine;
+  assign line_multi = from_engine | engine_last;
 
   always_comb begin
     line_origin = from_engine ? act_origin : '0;
     line_cross = from_engine ? act_cross : '0;
+    if (engine_last) begin
+      line_origin = line_origin | merge_origin;
+      line_cross = line_cross | merge_cross;
+    end
+    if (direct) begin
+      line_origin = line_origin | first_origin;
+      line_cross = line_cross | first_cross;
+    end
     for (int i = 0; i < POOL_ENTRIES; i++) begin
       if (pool_read[i]) begin
         line_origin = line_origin | pool_origin[i];
@@ -646,7 +690,6 @@ module l1i_pass_ctrl
     fill_line.addr = fill_addr;
     fill_line.slot = fill_slot;
     fill_line.mode = fill_mode;
-    fill_line.next_valid = fill_next_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -675,7 +718,7 @@ module l1i_pass_ctrl
       if (to_replay) begin
         lq_replay[result_tag] <= 1'b1;
       end
-      if (to_pool || to_engine) begin
+      if (to_direct || to_pool || to_engine) begin
         lq_captured[result_tag] <= 1'b1;
       end
       if (take) begin
@@ -685,6 +728,16 @@ module l1i_pass_ctrl
         lq_valid[head_free] <= 1'b0;
         head_free <= head_free + 1'b1;
       end
+    end
+  end
+
+  // Successor flag of each line, written in the cycle after a fill issue
+  always_ff @(posedge clk) begin
+    if (grant_fill | grant_load) begin
+      lq_next_valid[tail] <= 1'b0;
+    end
+    if (cmd_valid && cmd_fill) begin
+      lq_next_valid[cmd_tag] <= fill_next_valid;
     end
   end
 
@@ -746,6 +799,9 @@ module l1i_pass_ctrl
         act_done <= ~hot_pass;
       end else if (result_pass && act_busy) begin
         act_done <= ~hot_pass;
+        if (take_engine) begin
+          act_busy <= 1'b0;
+        end
       end else if (take_engine) begin
         act_busy <= 1'b0;
       end
@@ -831,6 +887,7 @@ module l1i_pass_ctrl
       assert (!(held_pass && fill_issue));
       assert (!line_written || lq_valid[head_free]);
       assert (!(result_pass && !act_busy));
+      assert (!(direct && (from_engine || from_pool)));
     end
   end
 

@@ -1,7 +1,7 @@
 // Predecode side of the top: fill staging, pass control, resolver, carry table and store path
 //
 // Fill lines enter the pipeline in the cycle after their beat 1 and are written to the slices in
-// acceptance order, about eight cycles later. Stores and changed carries re-predecode a resident line
+// acceptance order, about nine cycles later. Stores and changed carries re-predecode a resident line
 // through the same pipeline while the fill port is held off.
 
 module l1i_predecode
@@ -96,7 +96,7 @@ module l1i_predecode
   logic [SLOT_W-1:0]    issue_slot;
   logic [1:0]           issue_mode;
   logic                 staged_valid;
-  logic                 staged_next;
+  logic                 staged_wait;
   logic [SLOT_W-1:0]    staged_slot;
   logic [ADDR_W-1:0]    staged_addr;
   logic                 line_load;
@@ -120,7 +120,7 @@ module l1i_predecode
     .issue_slot       (issue_slot),
     .issue_mode       (issue_mode),
     .staged_valid     (staged_valid),
-    .staged_next      (staged_next),
+    .staged_wait      (staged_wait),
     .staged_slot      (staged_slot),
     .staged_addr      (staged_addr),
     .line_load        (line_load),
@@ -202,6 +202,7 @@ module l1i_predecode
   logic [TAG_W-1:0]         resolve_tag;
   logic [ADDR_W-1:0]        search_addr;
   logic [ADDR_W-1:0]        search_addr_next;
+  logic                     search_take;
   logic                     table_hit;
   carry_t                   table_carry;
   logic                     table_block;
@@ -235,6 +236,7 @@ module l1i_predecode
     .line_written      (line_written),
     .search_addr       (search_addr),
     .search_addr_next  (search_addr_next),
+    .search_take       (search_take),
     .table_hit         (table_hit),
     .table_carry       (table_carry),
     .table_block       (table_block),
@@ -279,6 +281,7 @@ module l1i_predecode
   logic [SLOT_W-1:0]                     requeue_slot;
   logic [ADDR_W-1:0]                     requeue_addr;
   logic [1:0]                            requeue_mode;
+  carry_t                                requeue_old_carry;
   logic                                  queue_valid;
   logic [SLOT_W-1:0]                     queue_slot;
   logic [ADDR_W-1:0]                     queue_addr;
@@ -288,30 +291,32 @@ module l1i_predecode
   logic [REQUEUE_DEPTH-1:0][SLOT_W-1:0]  queue_entry_slot;
 
   l1i_carry_table u_carry_table (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_mode        (scan_mode),
-    .flush_req        (flush_req),
-    .flush_ack        (flush_ack),
-    .search_addr      (search_addr),
-    .search_addr_next (search_addr_next),
-    .hit              (table_hit),
-    .hit_carry        (table_carry),
-    .block            (table_block),
-    .update           (update),
-    .update_addr      (update_addr),
-    .update_addr_next (update_addr_next),
-    .update_carry_in  (update_carry_in),
-    .update_carry_out (update_carry_out),
-    .update_slot      (update_slot),
-    .update_fill      (update_fill),
-    .update_mode      (update_mode),
-    .requeue_full     (requeue_full),
-    .requeue_hold     (requeue_hold),
-    .requeue_push     (requeue_push),
-    .requeue_slot     (requeue_slot),
-    .requeue_addr     (requeue_addr),
-    .requeue_mode     (requeue_mode)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
+    .flush_req         (flush_req),
+    .flush_ack         (flush_ack),
+    .search_addr       (search_addr),
+    .search_addr_next  (search_addr_next),
+    .search_take       (search_take),
+    .hit               (table_hit),
+    .hit_carry         (table_carry),
+    .block             (table_block),
+    .update            (update),
+    .update_addr       (update_addr),
+    .update_addr_next  (update_addr_next),
+    .update_carry_in   (update_carry_in),
+    .update_carry_out  (update_carry_out),
+    .update_slot       (update_slot),
+    .update_fill       (update_fill),
+    .update_mode       (update_mode),
+    .requeue_full      (requeue_full),
+    .requeue_hold      (requeue_hold),
+    .requeue_push      (requeue_push),
+    .requeue_slot      (requeue_slot),
+    .requeue_addr      (requeue_addr),
+    .requeue_mode      (requeue_mode),
+    .requeue_old_carry (requeue_old_carry)
   );
 
   // A fill resolving into a slot, or a store accepted for it, drops the slot's queued entries
@@ -326,22 +331,24 @@ module l1i_predecode
   assign drop_slot[1] = store_accept_slot;
 
   l1i_repredecode_queue u_repredecode_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .drop_valid  (drop_valid),
-    .drop_slot   (drop_slot),
-    .push        (requeue_push),
-    .push_slot   (requeue_slot),
-    .push_addr   (requeue_addr),
-    .push_mode   (requeue_mode),
-    .full        (requeue_full),
-    .head_valid  (queue_valid),
-    .head_slot   (queue_slot),
-    .head_addr   (queue_addr),
-    .head_mode   (queue_mode),
-    .pop         (queue_pop),
-    .entry_valid (queue_entry_valid),
-    .entry_slot  (queue_entry_slot)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .drop_valid     (drop_valid),
+    .drop_slot      (drop_slot),
+    .push           (requeue_push),
+    .push_slot      (requeue_slot),
+    .push_addr      (requeue_addr),
+    .push_mode      (requeue_mode),
+    .push_old_carry (requeue_old_carry),
+    .push_new_carry (update_carry_out),
+    .full           (requeue_full),
+    .head_valid     (queue_valid),
+    .head_slot      (queue_slot),
+    .head_addr      (queue_addr),
+    .head_mode      (queue_mode),
+    .pop            (queue_pop),
+    .entry_valid    (queue_entry_valid),
+    .entry_slot     (queue_entry_slot)
   );
 
   // Store path
@@ -399,12 +406,13 @@ module l1i_predecode
   // Fill admission: a new line needs a tag at its issue. While the store path is idle and nothing
   // is queued, fills may take every tag: a requeue that fills up later has freed a tag for each of
   // its entries. Otherwise one tag is kept for requeued lines, and the fill port stops while the
-  // requeue is full or a re-predecode is in progress.
+  // requeue is full or a re-predecode is in progress. A line counts here from the cycle after its
+  // beat 0, which keeps the fill port inputs out of this sum, since ready stays up for beat 1 anyway.
   logic [TAG_W+1:0] lines_ahead;
   logic [TAG_W+1:0] fill_tags;
 
   assign lines_ahead = {1'b0, lines_used} + {{TAG_W+1{1'b0}}, issue_valid}
-                     + {{TAG_W+1{1'b0}}, staged_next};
+                     + {{TAG_W+1{1'b0}}, staged_wait};
   assign fill_tags = (~store_pending & ~quiet & ~(|queue_entry_valid)) ? (TAG_W+2)'(1 << TAG_W)
                                                                      : (TAG_W+2)'((1 << TAG_W) - 1);
   assign line_allowed = ~quiet & ~requeue_full & (lines_ahead < fill_tags);

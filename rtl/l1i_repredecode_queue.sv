@@ -1,7 +1,9 @@
 // Re-predecode queue for lines whose carry in has changed
 //
 // Entries leave in order. A fill or store to a slot drops that slot's entries where they stand, and
-// the read pointer steps over the holes one per cycle.
+// the read pointer steps over the holes one per cycle. A push is held in an input register for a
+// cycle and enters only if its carry has changed, because the new carry is known late in the push
+// cycle. The input register counts toward full.
 
 module l1i_repredecode_queue
   import l1i_pkg::*;
@@ -13,6 +15,8 @@ module l1i_repredecode_queue
   input  logic [SLOT_W-1:0]                        push_slot,
   input  logic [ADDR_W-1:0]                        push_addr,
   input  logic [1:0]                               push_mode,
+  input  carry_t                                   push_old_carry,
+  input  carry_t                                   push_new_carry,
   output logic                                     full,
 
   input  logic [1:0]                               drop_valid,
@@ -30,6 +34,8 @@ module l1i_repredecode_queue
 
   localparam int PTR_W = $clog2(REQUEUE_DEPTH);
 
+  logic [REQUEUE_DEPTH-1:0]             stored_valid;
+  logic [REQUEUE_DEPTH-1:0][SLOT_W-1:0] stored_slot;
   logic [REQUEUE_DEPTH-1:0][ADDR_W-1:0] entry_addr;
   logic [REQUEUE_DEPTH-1:0][1:0]        entry_mode;
   logic [PTR_W-1:0]                     read_ptr;
@@ -38,36 +44,81 @@ module l1i_repredecode_queue
   logic                                 advance;
   logic                                 accept;
 
+  // Input register
+  logic                                 in_valid;
+  logic [SLOT_W-1:0]                    in_slot;
+  logic [ADDR_W-1:0]                    in_addr;
+  logic [1:0]                           in_mode;
+  carry_t                               in_old_carry;
+  carry_t                               in_new_carry;
+  logic                                 push_dropped;
+  logic                                 in_dropped;
+
+  always_comb begin
+    push_dropped = 1'b0;
+    in_dropped = 1'b0;
+    for (int d = 0; d < 2; d++) begin
+      push_dropped = push_dropped | (drop_valid[d] & (drop_slot[d] == push_slot));
+      in_dropped = in_dropped | (drop_valid[d] & (drop_slot[d] == in_slot));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= push & ~full & ~push_dropped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      in_slot <= push_slot;
+      in_addr <= push_addr;
+      in_mode <= push_mode;
+      in_old_carry <= push_old_carry;
+      in_new_carry <= push_new_carry;
+    end
+  end
+
   // Places count until the read pointer passes them, holes included
-  assign full = used == (PTR_W+1)'(REQUEUE_DEPTH);
-  assign head_valid = entry_valid[read_ptr];
-  assign head_slot = entry_slot[read_ptr];
+  assign full = (used + (PTR_W+1)'(in_valid)) == (PTR_W+1)'(REQUEUE_DEPTH);
+  assign head_valid = stored_valid[read_ptr];
+  assign head_slot = stored_slot[read_ptr];
   assign head_addr = entry_addr[read_ptr];
   assign head_mode = entry_mode[read_ptr];
 
   assign advance = (used != '0) & (~head_valid | pop);
-  assign accept = push & ~full;
+  assign accept = in_valid & (in_old_carry != in_new_carry);
+
+  // Entry flags. A drop in the cycle of the write leaves a hole, so the late drop stays off the
+  // pointers.
+  logic [REQUEUE_DEPTH-1:0] stored_valid_next;
+
+  always_comb begin
+    for (int i = 0; i < REQUEUE_DEPTH; i++) begin
+      logic dropped;
+      dropped = 1'b0;
+      for (int d = 0; d < 2; d++) begin
+        dropped = dropped | (drop_valid[d] & (stored_slot[i] == drop_slot[d]));
+      end
+      stored_valid_next[i] = (stored_valid[i] & ~dropped & ~(advance & (read_ptr == PTR_W'(i))))
+                           | (accept & (write_ptr == PTR_W'(i)) & ~in_dropped);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      stored_valid <= '0;
       read_ptr <= '0;
       write_ptr <= '0;
       used <= '0;
     end else begin
-      for (int i = 0; i < REQUEUE_DEPTH; i++) begin
-        for (int d = 0; d < 2; d++) begin
-          if (drop_valid[d] && entry_slot[i] == drop_slot[d]) begin
-            entry_valid[i] <= 1'b0;
-          end
-        end
-      end
+      stored_valid <= stored_valid_next;
       if (advance) begin
-        entry_valid[read_ptr] <= 1'b0;
         read_ptr <= read_ptr + 1'b1;
       end
       if (accept) begin
-        entry_valid[write_ptr] <= 1'b1;
         write_ptr <= write_ptr + 1'b1;
       end
       used <= used + (PTR_W+1)'(accept) - (PTR_W+1)'(advance);
@@ -76,9 +127,21 @@ module l1i_repredecode_queue
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      entry_slot[write_ptr] <= push_slot;
-      entry_addr[write_ptr] <= push_addr;
-      entry_mode[write_ptr] <= push_mode;
+      stored_slot[write_ptr] <= in_slot;
+      entry_addr[write_ptr] <= in_addr;
+      entry_mode[write_ptr] <= in_mode;
+    end
+  end
+
+  // Slots with a re-predecode ahead, the input register in the place it will take
+  always_comb begin
+    for (int i = 0; i < REQUEUE_DEPTH; i++) begin
+      entry_valid[i] = stored_valid[i];
+      entry_slot[i] = stored_slot[i];
+      if (in_valid && write_ptr == PTR_W'(i)) begin
+        entry_valid[i] = 1'b1;
+        entry_slot[i] = in_slot;
+      end
     end
   end
 

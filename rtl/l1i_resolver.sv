@@ -1,10 +1,11 @@
 // Boundary resolver, carry select and write command
 //
-// For each slice we first build, by pointer doubling, the exit of the chain from every position and
-// the positions that the chain passes. The next stage composes the slice exits in a tree into the
-// entry offset of every slice for each of the sixteen entry offsets of the line. The carry into the
-// line then picks the line's exit, so the loop from one line's carry out to the next line's select is
-// a compare and a 16-way select, and the start bits follow from the selected entry of each slice.
+// A line's record is registered as it is taken from pass control. For each slice we then build, by
+// pointer doubling, the exit of the chain from every position and the positions that the chain
+// passes. The next stage composes the slice exits in a tree into the entry offset of every slice for
+// each of the sixteen entry offsets of the line. The carry into the line then picks the line's exit,
+// so the loop from one line's carry out to the next line's select is a compare and a 16-way select,
+// and the start bits follow from the selected entry of each slice.
 // One line a cycle goes through when consecutive writes go to different banks.
 
 module l1i_resolver
@@ -29,6 +30,7 @@ module l1i_resolver
   // Carry table
   output logic [ADDR_W-1:0]                         search_addr,
   output logic [ADDR_W-1:0]                         search_addr_next,
+  output logic                                      search_take,
   input  logic                                      table_hit,
   input  carry_t                                    table_carry,
   input  logic                                      table_block,
@@ -95,6 +97,45 @@ module l1i_resolver
     return ~point.cont & (point.value < 5'(SLICE_BYTES));
   endfunction
 
+  // Input register
+  logic                          r0_valid;
+  logic [TAG_W-1:0]              r0_tag;
+  line_info_t                    r0_info;
+  logic                          r0_multi;
+  origin_t [LINE_BYTES-1:0]      r0_origin;
+  cross_t [CROSS_ORIGINS-1:0]    r0_cross;
+  logic                          r0_move;
+  logic                          r1_valid;
+  logic                          r1_move;
+
+  assign r0_move = r0_valid & (~r1_valid | r1_move);
+  assign line_ready = ~r0_valid | r0_move;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r0_valid <= 1'b0;
+    end else begin
+      r0_valid <= (line_valid & line_ready) | (r0_valid & ~r0_move);
+    end
+  end
+
+  logic r0_clk;
+
+  l1i_clock_gate u_r0_gate (
+    .clk         (clk),
+    .enable      (line_valid & line_ready),
+    .test_enable (scan_mode),
+    .gated_clk   (r0_clk)
+  );
+
+  always_ff @(posedge r0_clk) begin
+    r0_tag <= line_tag;
+    r0_info <= line_info;
+    r0_multi <= line_multi;
+    r0_origin <= line_origin;
+    r0_cross <= line_cross;
+  end
+
   // Per-slice chains by pointer doubling: after n rounds every position knows the point 2^n
   // instructions on and the positions passed on the way. Pass control finishes every origin
   // before CROSS_FIRST, so only the last ones can stay open and end a chain.
@@ -109,7 +150,7 @@ module l1i_resolver
       logic   [SLICE_BYTES-1:0][SLICE_BYTES-1:0]  seen_next;
       for (int j = 0; j < SLICE_BYTES; j++) begin
         origin_t o;
-        o = line_origin[k*SLICE_BYTES+j];
+        o = r0_origin[k*SLICE_BYTES+j];
         step[j] = '0;
         if (!o.finished && k*SLICE_BYTES + j >= CROSS_FIRST) begin
           step[j].cont = 1'b1;
@@ -147,7 +188,6 @@ module l1i_resolver
   end
 
   // Resolver stage 1: slice chains
-  logic                                                r1_valid;
   logic [TAG_W-1:0]                                    r1_tag;
   line_info_t                                          r1_info;
   logic                                                r1_multi;
@@ -158,18 +198,16 @@ module l1i_resolver
   logic   [LINE_BYTES-1:0]                             r1_branch;
   cross_t [CROSS_ORIGINS-1:0]                          r1_cross;
 
-  logic r1_move;
   logic r2_valid;
   logic complete;
 
   assign r1_move = r1_valid & (~r2_valid | complete);
-  assign line_ready = ~r1_valid | r1_move;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
     end else begin
-      r1_valid <= (line_valid & line_ready) | (r1_valid & ~r1_move);
+      r1_valid <= r0_move | (r1_valid & ~r1_move);
     end
   end
 
@@ -177,28 +215,28 @@ module l1i_resolver
 
   l1i_clock_gate u_r1_gate (
     .clk         (clk),
-    .enable      (line_valid & line_ready),
+    .enable      (r0_move),
     .test_enable (scan_mode),
     .gated_clk   (r1_clk)
   );
 
   always_ff @(posedge r1_clk) begin
-    r1_tag <= line_tag;
-    r1_info <= line_info;
-    r1_multi <= line_multi;
-    r1_addr_next <= line_info.addr + 1'b1;
+    r1_tag <= r0_tag;
+    r1_info <= r0_info;
+    r1_multi <= r0_multi;
+    r1_addr_next <= r0_info.addr + 1'b1;
     r1_exit <= map_exit;
     r1_starts <= map_starts;
     for (int p = 0; p < LINE_BYTES; p++) begin
-      if (line_origin[p].finished || p < CROSS_FIRST) begin
-        r1_class[p] <= line_origin[p].cls;
-        r1_branch[p] <= line_origin[p].branch;
+      if (r0_origin[p].finished || p < CROSS_FIRST) begin
+        r1_class[p] <= r0_origin[p].cls;
+        r1_branch[p] <= r0_origin[p].branch;
       end else begin
         r1_class[p] <= 2'd0;
         r1_branch[p] <= 1'b0;
       end
     end
-    r1_cross <= line_cross;
+    r1_cross <= r0_cross;
   end
 
   // Composition over the slices, a prefix tree of depth three
@@ -302,9 +340,10 @@ module l1i_resolver
     r2_cross <= r1_cross;
   end
 
-  // The table is searched for the line that is in stage 2 in the next cycle
-  assign search_addr = r1_move ? r1_info.addr : r2_info.addr;
-  assign search_addr_next = r1_move ? r1_addr_next : r2_addr_next;
+  // The table is searched for the line in stage 1, and the results are taken as it moves on
+  assign search_addr = r1_info.addr;
+  assign search_addr_next = r1_addr_next;
+  assign search_take = r1_move;
 
   // Carry into the line
   carry_t carry_table_side;
@@ -466,7 +505,7 @@ module l1i_resolver
   assign wr_busy = wr_valid_q & (wr_slot_q[0] == r2_info.slot[0]);
 
   // Mark-valid clear goes only while nothing is being resolved and no write is under way
-  assign clear_ack = clear_req & ~r1_valid & ~r2_valid & ~wr_valid_q;
+  assign clear_ack = clear_req & ~r0_valid & ~r1_valid & ~r2_valid & ~wr_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
