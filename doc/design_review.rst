@@ -6,8 +6,8 @@ The plan was reviewed against the requirements by working concrete cases through
 below was shown by such a case. Rows DR come from the first review and SR from a second reading of the
 plan, and rows D are later changes to the architecture, each with the case that motivated it. Rows F
 are counterexamples found by the Murphi model of the slot protocol and the Murphi model of the
-predecode pipeline (``make model`` runs both) with the rule in question taken out, and row B1 comes from
-the first bench run.
+predecode pipeline (``make model`` runs both) with the rule in question taken out. Row B1 comes from the
+first bench run, and rows R from later synthesis, placement and bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -26,40 +26,41 @@ the first bench run.
      - high
      - Slice 7 gets bytes 0 to 7 of a paired successor. Without one, the line ends with a continuation
        carry that the successor finishes in one more pass.
-     - Bench cases with the deciding bytes of the last instruction in the next line, back to back, with
-       a gap, and with the successor filled later.
-     - test planned
+     - Bench run decode with the deciding bytes of the last instruction in the next line, back to back,
+       with a gap, and with the successor filled later.
+     - passes (bench run decode, commit 14512e1)
    * - DR2
      - Two stores to chunks 2 and 5 of one slot, one line slot apart. The second reads the row before
        the first is written and drops it. Likewise a store to a line whose fill was just accepted merges
        into the evicted line and writes that over the fill.
      - high
      - A store waits while a line write to its slot is staged or in flight.
-     - Bench cases for both, and the slot-protocol model.
-     - test planned
+     - Bench run carry, cases A (two stores to one slot) and B (a store right after a fill), and the
+       slot-protocol model.
+     - passes (bench run carry, commit 14512e1)
    * - DR3
      - A fill of slot S is accepted in cycles 0 and 1, a fetch of S is accepted in cycle 3 and reads in
        cycle 5, and the write lands in cycle 11. The fetch returns the evicted line with mark-valid set.
      - high
      - The arbiter holds a request for a slot with a line write pending until it has landed.
-     - Bench fetches of S in every cycle from the first beat to two cycles after the write, and the
-       same after a store.
-     - test planned
+     - Bench run fetch with fetches of S in every cycle around a fill of S and around a store to it.
+     - passes (bench run fetch, commit 14512e1)
    * - DR4
      - A store re-predecodes line X with offset 0 after X's table entry was replaced, over marks that
        were right. X+1 filled before X keeps the marks it got from offset 0.
      - medium
      - A store takes its carry from the first start of the old marks. A line resolved after a miss leaves
        an entry with its slot, and a changed carry queues a re-predecode of that slot.
-     - Bench cases for both, and the slot-protocol model.
-     - test planned
+     - Bench run carry, cases A and B, with B also back to back, and the slot-protocol model.
+     - passes (bench run carry, commit 14512e1)
    * - DR5
      - A store changes the carry into A+1 from 3 to 5 and the table keeps both. A later fill of A+1 hits
        twice and the AND-OR select gives 7. A change to 0 leaves the stale 3 alone.
      - high
      - One entry per address, updated in place.
-     - An RTL assertion that a search never hits twice, and bench cases for each update.
-     - test planned
+     - The carry table's assertion that a search never hits twice, and bench run carry with the carry
+       going from 3 to 5 and then to 0.
+     - passes (bench run carry, commit 14512e1)
    * - DR6
      - A 15-byte NOP starting at byte 15 needs its ModRM at byte 24, past slice 1's window. Prefix runs
        of 9 to 14 bytes need more than two passes. A second pass that forgets the counted prefixes makes
@@ -67,17 +68,18 @@ the first bench run.
      - high
      - An unfinished position returns its next byte and decoder state, and further passes finish it in
        the slice that holds that byte.
-     - Reference model and bench with every legal length at every position and across the line end,
-       prefix runs of 0 to 14 bytes, and ``PREFIX_BYTES`` from 2 to 4.
-     - test planned
+     - Bench run decode, cases A to C, every length at every position and across the line end, and prefix
+       runs of 0 to 14 bytes. Only ``PREFIX_BYTES`` = 4 is run.
+     - passes (bench run decode, commit 14512e1)
    * - DR7
      - Software clears parity check enable, then only ``core_rst_n`` is pulsed. The core copy returns to
        1 while the register reads 0, and nothing sends it again.
      - medium
      - Control bits cross as levels through one synchronizer each, and counters as a snapshot under a
        handshake.
-     - Bench read-back and behaviour after each reset alone.
-     - test planned
+     - Bench run regs with a core reset alone and a fabric reset alone, and bench run resets with each
+       reset alone and both together at minimum length.
+     - passes (bench runs regs and resets, commit 14512e1)
    * - DR8
      - The far slice clock pin is about 700 µm from the corner. With RVT repeaters the trunk takes 330 to
        350 ps, the branch points about 40 ps and the slice tree 180 to 240 ps, 550 to 660 ps against the
@@ -87,7 +89,7 @@ the first bench run.
        slice pin and 190 ps inside the slice.
      - Insertion from the corner pin to every register on the flat routed design at SS, and each level
        against its share.
-     - run planned
+     - not run, no clock tree yet
    * - DR9
      - A trunk built from a list of tap nets leaves gated branches unbalanced, which uses most of the
        100 ps skew before the slice's own skew and the error of its abstract latency are added.
@@ -95,24 +97,26 @@ the first bench run.
      - Skew split as 30 ps in the slice and 60 ps at the top, gated branches balanced with free ones,
        skew measured flat.
      - Flat skew measurement on the routed design.
-     - run planned
+     - not run, no clock tree yet
    * - DR10
      - The slice outline used the Liberty area of the SRAMs (2,107 µm²) instead of their LEF footprints
        (2,155 µm²) and left out taps, hold buffers and the clock tree, for about 56% on the final layout
        against 53%.
      - medium
-     - Core of 139.32 µm × 69.66 µm sized for 50% before those additions, and a top of 607 µm × 240 µm,
-       to be corrected after the first synthesis.
+     - Core of 139.32 µm × 69.66 µm sized for 50% before those additions, and a top of 607 µm × 240 µm.
+       After the first synthesis the slice core was corrected to 139.32 µm × 53.46 µm and the top core to
+       609.88 µm × 207.9 µm (design plan, sections Slice outline and Top outline).
      - Utilization on the final slice layout.
-     - run planned
+     - 49.8% after placement (run slice-3), final layout not yet
    * - DR11
      - The read command runs 530 to 620 µm from the request register to the SRAM address pins of slice 0
        or 7. On M4 with BUFx4 the stage needs about 1,267 ps against 1,250 ps at SS.
      - medium
      - Read command and read buses on M6 and M7 with strong repeaters and a wide rule (about 1,040 ps),
        SRAMs in the east half of the slice, read pins at the east end of its port edge.
-     - Placed timing of the read command and gather paths at SS.
-     - run planned
+     - Placed timing of the read command and gather paths at SS. In run slice-3 the slice side has -4.3 ps
+       from ``rd_row`` to the SRAM address, within the target of -62 ps.
+     - slice side passes, top side pending the next top run
    * - DR12
      - A budget of 750 ps for the top and 500 ps for the slice leaves nothing for 40 ps uncertainty, up
        to 100 ps skew between the levels and clock OCV, so a path that uses both shares fails flat timing
@@ -120,7 +124,7 @@ the first bench run.
      - low
      - 55% for the top, 30% for the slice and 15% kept, with the read command as a named exception.
      - Flat timing of every boundary path.
-     - run planned
+     - not run
    * - SR1
      - A line ends with opcode ``81`` at byte 63 and the next begins ``C0 01 00 00 00``. A continuation
        that carries only sizes, REX and map either decodes ``C0`` as an opcode (next start 3, not 5) or
@@ -130,63 +134,64 @@ the first bench run.
      - Adopted as D3 for stops after the opcode, ModRM and SIB. The late prefix is open until its ECO.
        Phase codes 5 to 7 of the state are unused, so the ECO can encode a pending second byte without
        changing the slice pins.
-     - Bench cases with a stop after each deciding byte at byte 63, including this one.
-     - test planned, late prefix open
+     - Bench run decode, this case back to back and with another line between, and every length across the
+       line end.
+     - passes (bench run decode, commit 14512e1), late prefix open
    * - SR2
      - Slot 5 holds line X. Beat 0 of line Y for slot 5 and a store for X in slot 5 are accepted together.
        The store waits for Y's write, then merges X's bytes into Y with mark-valid set.
      - high
      - Adopted as D6.
-     - Bench cases with the fill before, in the same cycle as, and while the store waits, each with a
-       different and with an equal line address.
-     - test planned
+     - Bench run carry, case 2 with the store one cycle before beat 0 and with the new line accepted while
+       the store waits.
+     - passes (bench run carry, commit 14512e1)
    * - SR3
      - Line A ends with ``8B`` at byte 63 and B begins with ModRM ``C0``, so B's first start is 1. A store
        changes B's byte 0 to ``80``, which moves the start to 5, but the re-predecode takes 1 from the
        old marks and writes it with mark-valid set.
      - high
      - Adopted as D7.
-     - This case, and a store at or after the first start that keeps valid marks.
-     - test planned
+     - Bench run carry, case 3.
+     - passes (bench run carry, commit 14512e1)
    * - SR4
      - Line A is filled alone and an instruction starts at its byte 63 with ``0F``. B brings ``84``, which
        makes it a branch, but A's row was written valid without the branch flag and is never written
        again.
      - medium
      - Adopted as D8. The specification also clears the slice that holds the origin when that is slice 6.
-     - This case, and a prefix run that starts in slice 6 and crosses the line end.
-     - test planned
+     - Bench run decode, case 4, and a store to the first line afterwards.
+     - passes (bench run decode, commit 14512e1)
    * - SR5
      - A and B are filled back to back with carry 0, so B has no entry, and a store to A makes the carry
        2 without a slot to re-predecode. Or B's entry (carry 3) names slot 11, a refill of slot 11 deletes
        it, and B filled later into slot 12 is resolved from 0.
      - high
      - Adopted as D4.
-     - Both cases.
-     - test planned
+     - Bench run carry, case 5 in both forms.
+     - passes (bench run carry, commit 14512e1)
    * - SR6
      - After an odd number of flushes the flush toggle is 1 in both domains. A fabric reset alone returns
        it to 0, the core sees a change and flushes the table, and a later line B misses the carry 3 that
        A had left.
      - high
      - Adopted as D5.
-     - A fabric reset alone after one and after two flushes, with B checked for offset 3.
-     - test planned
+     - Bench run regs, case 6.
+     - passes (bench run regs, commit 14512e1)
    * - D1
      - A pass of two cycles would put the length decode and both slice boundary crossings between two
        top registers, which the boundary budget of DR12 does not allow.
      - low
      - Each extra pass costs five cycles through registered slice pins. Single-pass throughput is
        unchanged.
-     - Sustained-workload run at one line every two cycles, and latency of multi-pass lines in the bench.
-     - test planned
+     - Bench run workload at 2.000 fill cycles per line. The latency of multi-pass lines is not measured.
+     - passes (bench run workload, commit 14512e1)
    * - D2
      - The NOP of DR6 starting at byte 15 (slice 1) is finished by a second pass in slice 2, which finds
        its class, but the class belongs in slice 1's mark row.
      - medium
      - Class and branch return to the slices with the start bits.
-     - DR6 cases, checking class and branch at the origin.
-     - test planned
+     - Bench run decode, DR6 case A with the class checked at the origin.
+     - passes (bench run decode, commit 14512e1)
    * - D3
      - Case SR1. Also, a prefix run longer than ``PREFIX_BYTES`` needs further passes, and those need a
        bound.
@@ -195,40 +200,40 @@ the first bench run.
        Passes end after eight. Inside the line a position stops only after exactly ``PREFIX_BYTES``
        prefixes, so the next pass's requests are a fixed shift of the stopped positions and two origins
        never meet on one byte. The collision rule of the first version is dropped.
-     - SR1 cases, and prefix runs of every length at every position for each ``PREFIX_BYTES``.
-     - test planned
+     - As SR1 and DR6, with ``PREFIX_BYTES`` = 4 only.
+     - passes (bench run decode, commit 14512e1), late prefix open
    * - D4
      - Case SR5.
      - high
      - Entries with offset 0 are kept with their slots, and a refill clears only an entry's slot field.
      - As SR5.
-     - test planned
+     - passes (bench run carry, commit 14512e1)
    * - D5
      - Case SR6.
      - high
      - The flush crosses as a level request with an acknowledge and happens on the rising edge of the
        synchronized request.
      - As SR6.
-     - test planned
+     - passes (bench run regs, commit 14512e1)
    * - D6
      - Case SR2.
      - high
      - A store that waits for a fill to its slot with a different line address is discarded.
      - As SR2.
-     - test planned
+     - passes (bench run carry, commit 14512e1)
    * - D7
      - Case SR3.
      - high
      - A store that touches bytes before the old first start writes mark-valid clear in every slice.
      - As SR3.
-     - test planned
+     - passes (bench run carry, commit 14512e1)
    * - D8
      - Case SR4.
      - medium
      - The slice row that holds an unfinished last instruction is written with mark-valid clear and is
        not completed later.
      - As SR4.
-     - test planned
+     - passes (bench run decode, commit 14512e1)
    * - F1
      - Slot 5 holds X. Fills of X and then Y to slot 5 are in flight when a store for Y is accepted. The
        rule of D6 also compares the store with the older fill of X and discards it, so slot 5 ends with
@@ -237,7 +242,7 @@ the first bench run.
      - The store is compared with the newest fill to its slot that is staged or in flight, including one
        accepted while it waits.
      - Directed case in the bench run carry.
-     - test planned
+     - passes (bench run carry, commit 14512e1)
    * - F2
      - A store for X in slot 5 is presented but not accepted when beat 0 of Y for slot 5 is accepted. Y is
        written before the store is accepted, so no fill is pending to compare with, and X's bytes are
@@ -246,14 +251,14 @@ the first bench run.
      - An interface rule on the tag side: it withdraws a store for a line once beat 0 of the line's
        replacement has been presented, and ``inv_valid`` may fall before the store is accepted.
      - Directed case in the bench run carry.
-     - test planned
+     - passes (bench run carry, commit 14512e1)
    * - F3
      - A store for X waits in slot 5 for the fill of X when a refill of X to slot 5 is accepted. The store
        must come after the refill but was accepted before it, and no rule gave the order.
      - low
      - The store waits for the refill and is merged into the refilled line, which holds the same bytes.
      - Directed case in the bench run carry.
-     - test planned
+     - passes (bench run carry, commit 14512e1)
    * - F4
      - Slot 1 holds line 2 with a table entry. A fill of line 0 to slot 1 is accepted, and a line
        resolved ahead of it changes the carry into line 2 and queues slot 1. The re-predecode runs after
@@ -264,7 +269,7 @@ the first bench run.
        re-predecode starts only when no line write to its slot is staged or in flight. A store no longer
        waits for queued re-predecodes.
      - Directed case in the bench run carry.
-     - test planned
+     - passes (bench run carry, commit 14512e1)
    * - F5
      - Lines X and X+1 are resident. A store to X changes X's carry out, and a store to X+1 follows. The
        second store takes its carry from X+1's old marks, which predate the change, and writes them with
@@ -272,7 +277,7 @@ the first bench run.
      - high
      - A store takes the table's carry on a hit and the old marks only on a miss.
      - Directed case in the bench run carry.
-     - test planned
+     - passes (bench run carry, commit 14512e1)
    * - F6
      - The table is full and the entry of resident line X, with a valid slot field, is replaced. A later
        change of the carry into X no longer reaches it, and X keeps marks from the old carry with
@@ -299,7 +304,7 @@ the first bench run.
        included. With four entries this holds the fill port below one line every two cycles (design
        plan, section Pipelines).
      - Directed case in the bench run carry.
-     - test planned
+     - passes (bench run carry, commit 14512e1)
    * - B1
      - A fetch held behind a line write to its slot returned the data of a write to that slot accepted
        after the fetch, where the bench expected the last one accepted before it.
@@ -308,4 +313,25 @@ the first bench run.
        that slot is outstanding. A held fetch returns the newest write landed when it reads, which is at
        least the last fill or store accepted before it.
      - Bench run fetch, with the bench's tag side following the rule.
-     - test planned
+     - fixed by the interface rule, passes (bench run fetch, commit 14512e1)
+   * - R1
+     - The first top netlist (run top-1) had 177,720 cells, twelve times the planned 15,000, and a line
+       that needed a second pass cost about 20 fill cycles, so realistic code ran at 4.142 cycles per line
+       against 2.0.
+     - high
+     - Continuation requests move by exactly ``PREFIX_BYTES`` bytes per pass inside a line, so pass
+       control is a fixed shift, extra passes take the decode cycles that fills leave free, and the
+       resolver composes only the carry for the sixteen entry offsets (run record Top trial placement of
+       the first RTL).
+     - Bench run workload, and the top's cell count after synthesis.
+     - throughput passes (bench run workload, commit 14512e1), size open at 64,129 to 67,671 cells against
+       45,000
+   * - R2
+     - The store merge wrote the merged chunk over a variable part-select of the line. Yosys reads that as
+       a shift, and Verilator simulates the netlist Yosys writes with the chunk always at bits 0 to 63, so
+       the design as Yosys reads it failed eight of the nine bench runs.
+     - medium
+     - Each chunk of the line is selected in place, either the merged chunk or the read data (commit
+       a909678). The new form is proved equivalent to the old by ``equiv_simple``.
+     - The nine bench runs on the RTL and on the design as Yosys reads it.
+     - passes in both readings (commit a909678)

@@ -163,27 +163,40 @@ Floorplan
 Slice outline
 -------------
 
-The slice has about 22,000 cells, about 2,700 µm² with scan (estimate). Its four SRAMs take 2,155 µm² by
-their LEF footprints:
+The first estimate was about 22,000 cells for the slice, about 2,700 µm² with scan. Its four SRAMs take
+2,155 µm² by their LEF footprints:
 
 * ``fakeram_256x64``: 2 × 16.72 µm × 42.0 µm = 1,404.5 µm²
 * ``fakeram7_256x34``: 2 × 8.93 µm × 42.0 µm = 750.1 µm²
 
 The utilization on the final layout (cells, taps and macros over the core) must be 53%. Taps, hold
-buffers on the SRAM inputs and the clock tree add about three points after placement (estimate), so we
-size the core for 50% before them:
+buffers on the SRAM inputs and the clock tree add about three points after placement (estimate), so the
+first outline was sized for 50% before them:
 
 * core area = (2,700 + 2,155) µm² / 0.50 = 9,710 µm²
 * outline at 2:1 with the wide side horizontal: 139.32 µm × 69.66 µm = 9,705 µm², which is 2,580 sites of
   0.054 µm by 258 rows of 0.27 µm
 * utilization before the additions = 4,855 / 9,705 = 50.0%
 
-The die is the core, and the pins sit on the north edge of the master. The four SRAMs stand along the
-south edge in the east half, so that they are near the read ports and the fetch address pins. Their pins
-are on their west edge on M4, so in each bank the data and mark SRAMs face each other across a logic
-channel (one of them placed MY). Together they are 51.3 µm wide plus the two channels, within the
-69.7 µm of the east half, and 42.0 µm high, which leaves a band of 27.7 µm between them and the port edge.
-The length decoders sit in that band beside the mark SRAMs. Slices route on M1 to M5.
+The slice synthesizes to far fewer cells than estimated, 9,254 after synthesis at ``PREFIX_BYTES`` = 4.
+Placed, it has 9,188 cells and 1,297 taps, and its cells take 1,554 µm² against the estimated 2,700 µm².
+The outline was therefore corrected after the first synthesis (design review, row DR10). The width
+cannot shrink, because the SRAM row and its channels take 69.6 µm of the east half, so only the height
+went down:
+
+* core = 139.32 µm × 53.46 µm = 7,448 µm², 2,580 sites by 198 rows
+* outline = 139.968 µm × 54.0 µm, with a margin of six sites at each side and one row at the top and bottom
+* utilization after placement = 49.8% (run slice-3, commit 69985bb)
+
+The clock tree, hold buffers and repair are expected to add about three points toward the 53% target
+(estimate).
+
+The pins sit on the north edge of the master. The four SRAMs stand along the south edge in the east half,
+so that they are near the read ports and the fetch address pins. Their pins are on their west edge on
+M4, so in each bank the data and mark SRAMs face each other across a logic channel (one of them placed
+MY). Together they are 51.3 µm wide plus the two channels, within the 69.7 µm of the east half, and
+42.0 µm high, which leaves a band of 11.5 µm between them and the port edge. The logic fills the west
+half and that band. Slices route on M1 to M5.
 
 Slice pins
 ----------
@@ -223,16 +236,31 @@ rows face a central spine that holds all top logic and carries the horizontal bu
 snake, 0 to 3 from west to east in the north row and 4 to 7 from east to west in the south row, so each
 fetch half is one row.
 
+The first estimate, with the first slice outline, was:
+
 * width = 10 + 4 × 139.32 + 3 × 10 + 10 = 607.28 µm
 * height = 69.66 + 100.68 + 69.66 = 240.0 µm, with a spine of 100.68 µm
 * aspect ratio = 607.28 / 240.0 = 2.53
 
-The top's 15,000 cells (about 1,840 µm² at the slice's cell mix, estimate) fill 3% of the spine, so the
-spine height is set by its wires. Just west of the centre, the decode, result and write buses of slices
-0, 1, 6 and 7 (651 wires each) and their read buses (108 each) cross one vertical cut, 3,036 wires in all.
-The centre buses have M2 (six tracks per row, about 2,240) and M4 (0.048 µm pitch, 2,097 tracks), so they
-use about 60%. The read buses need 864 track widths on M6 (1,573 tracks) with the wide rule, about 55%.
-These figures are estimates, and the first global route decides whether the spine keeps its height.
+With the corrected slice outline of 139.968 µm × 54.0 µm and a spine of 100 µm, rounded to whole sites
+and rows, the top core is 609.88 µm × 207.9 µm (126,793 µm², run top-2). The spine is then 99.9 µm high
+and the aspect ratio 2.93.
+
+The estimate for the top's own logic was 15,000 cells (about 1,840 µm² at the slice's cell mix), 3% of
+the spine. The logic is far larger. The first netlist had 177,720 cells (run top-1, in the run record
+Top trial placement of the first RTL). After the fixed-shift pass scheme and the size cuts, the
+versions since synthesize to 64,129 to 67,671 cells against the specification's limit of 45,000
+(64,129 in run top-2, in the run record Top placement after rework). Most of it is the 16-entry carry
+table with its 46-bit tags, the resolver's entry maps and the pass-control pool. Even so, the
+10,301 µm² placed in run top-2 fill about 17% of the spine, so the spine height is still set by its
+wires.
+
+Just west of the centre, the decode, result and write buses of slices 0, 1, 6 and 7 (651 wires each) and
+their read buses (108 each) cross one vertical cut, 3,036 wires in all. The centre buses have M2 (six
+tracks per row, about 2,240) and M4 (0.048 µm pitch, 2,097 tracks), so they use about 60%. The read
+buses need 864 track widths on M6 (1,573 tracks) with the wide rule, about 55%. These track counts are
+estimates for the first spine of 100.68 µm, and the first global route decides whether the spine keeps
+its height.
 
 Fill staging sits at the centre of the north side of the spine with the fill pins above slices 1 and 2.
 The store invalidation logic sits at the centre of the south side with its pins below slices 5 and 6.
@@ -277,8 +305,8 @@ Clocking
 
 ``core_clk`` enters at the southwest corner. The top builds its own trunk on M6 and M7 from the corner to
 the centre of the spine, then a balanced tree to the eight slice clock pins and the top's register
-groups. The farthest slice clock pin, in the middle of the port edge of slice 3, is 527.6 µm east and
-170.3 µm north of the corner, about 700 µm of route. Clock buffers are LVT or SLVT at both levels because
+groups. The farthest slice clock pin, in the middle of the port edge of slice 3, is 530.2 µm east and
+154.2 µm north of the corner, about 680 µm of route. Clock buffers are LVT or SLVT at both levels because
 RVT repeaters miss the insertion cap over that distance (design review, row DR8).
 
 .. list-table:: Clock budgets
