@@ -5,9 +5,10 @@
 //             FIGURE fill_cycles_per_line
 //   random    fills with gaps and out of order, stores, fetches, register accesses (+seed)
 //   fetch     latency without contention, fetches held behind line writes (DR3)
-//   decode    every length at every position, prefix runs, line ends (DR1, DR6, cases 1 and 4)
+//   decode    every length at every position, prefix runs, line ends (DR1, DR6, cases 1 and 4),
+//             every opcode and prefix run at every byte in every mode, with and without successor
 //   carry     stores, re-predecodes and the carry table (DR2, DR4, DR5, cases 2, 3 and 5),
-//             store, fill and queue orderings on one slot (F1 to F5, F8)
+//             store, fill and queue orderings on one slot (F1 to F5, F8), fetches of queued slots
 //   regs      register block, snapshot, flush, control after one reset (DR7, case 6)
 //   resets    each reset in traffic, first access after reset, minimum-length resets
 //             alone and together during the flush and snapshot handshakes
@@ -957,6 +958,210 @@ module l1i_tb;
     settle(60);
   endtask
 
+  // Both halves of every slot in check_queue, fetched behind the fills that put them there
+  bit [8:0] check_queue [$];
+  bit check_worker_on = 1'b0;
+
+  task automatic check_worker();
+    int id;
+    while (check_worker_on || check_queue.size() > 0) begin
+      if (check_queue.size() > 0) begin
+        bit [8:0] slot = check_queue.pop_front();
+        send_fetch(slot, 1'b0, id);
+        send_fetch(slot, 1'b1, id);
+      end else begin
+        core_cycles(1);
+      end
+    end
+  endtask
+
+  // First instruction of an opcode with a rotating ModRM and SIB, cut to its length
+  function automatic bytes_t code_insn(int code, bit [1:0] mode, int variant);
+    bit [7:0] modrms [6] = '{8'h44, 8'h05, 8'hC1, 8'h94, 8'h0C, 8'h86};
+    bit [7:0] raw [];
+    bytes_t b;
+    int n = 0;
+    run_t r;
+    raw = new[16];
+    if (variant == 1) raw[n++] = 8'h66;
+    if (variant == 2) raw[n++] = mode == 2'd2 ? 8'h48 : 8'h67;
+    if (code >= 256) raw[n++] = 8'h0F;
+    if (code >= 512) raw[n++] = code % 2 ? 8'h38 : 8'h3A;
+    raw[n++] = 8'(code);
+    raw[n++] = modrms[(code / 7 + variant) % 6] ^ 8'(((code / 3) % 8) << 3);
+    raw[n++] = 8'h25;
+    while (n < 16) raw[n++] = 8'(8'h11 * n);
+    r = decode_bytes(raw, mode);
+    for (int i = 0; i < int'(r.len); i++) b.push_back(raw[i]);
+    return b;
+  endfunction
+
+  function automatic bytes_t cut(bytes_t raw, bit [1:0] mode);
+    bit [7:0] window [];
+    bytes_t b;
+    run_t r;
+    window = new[16];
+    foreach (window[i]) window[i] = i < raw.size() ? raw[i] : 8'(8'h11 * i);
+    r = decode_bytes(window, mode);
+    for (int i = 0; i < int'(r.len); i++) b.push_back(window[i]);
+    return b;
+  endfunction
+
+  // NOPs up to a pad, then the instruction over and over, so that over all pads it starts at every
+  // byte of the line. A pair is sent back to back, so the second line is the paired successor.
+  task automatic sweep_insn(bytes_t insn, bit [1:0] mode, bit pair);
+    int len = insn.size();
+    for (int pad = 0; pad < len; pad++) begin
+      bit [1023:0] stream;
+      bit [45:0] a = fresh_addr(2);
+      bit [8:0] first = fresh_slot();
+      for (int i = 0; i < 128; i++) stream[8*i +: 8] = i < pad ? 8'h90 : insn[(i - pad) % len];
+      send_line(first, a, mode, stream[511:0]);
+      check_queue.push_back(first);
+      if (pair) begin
+        bit [8:0] second = fresh_slot();
+        send_line(second, a + 46'd1, mode, stream[1023:512]);
+        check_queue.push_back(second);
+      end
+    end
+  endtask
+
+  // Every opcode and prefix run at every byte of a line, in every mode, alone and with its successor
+  task automatic sweep_positions();
+    bit [7:0] legacy [11] = '{8'h66, 8'h2E, 8'hF3, 8'h67, 8'h3E, 8'h26, 8'h64, 8'h65, 8'hF0, 8'hF2, 8'h36};
+    bit [7:0] rex [3] = '{8'h48, 8'h4F, 8'h41};
+    check_worker_on = 1'b1;
+    fork
+      check_worker();
+    join_none
+    for (int m = 0; m < 3; m++) begin
+      bit [1:0] mode = 2'(2 - m);
+      for (int code = 0; code < 516; code++) begin
+        sweep_insn(code_insn(code, mode, 0), mode, code % 3 == 0);
+        if (code < 256) sweep_insn(code_insn(code, mode, 1 + code % 2), mode, code % 3 == 1);
+      end
+      for (int n = 1; n <= 9; n++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          bytes_t raw;
+          for (int i = 0; i < n; i++) raw.push_back(legacy[(n + i + 3 * pair) % 11]);
+          raw.push_back(8'h8B);
+          raw.push_back(8'h44);
+          raw.push_back(8'h88);
+          raw.push_back(8'h10);
+          sweep_insn(cut(raw, mode), mode, 1'(pair));
+        end
+      end
+      // 40 to 4F after legacy prefixes: REX in 64-bit code, an opcode otherwise
+      for (int k = 0; k <= 4; k++) begin
+        foreach (rex[x]) begin
+          bytes_t raw;
+          for (int i = 0; i < k; i++) raw.push_back(legacy[(k + i) % 11]);
+          raw.push_back(rex[x]);
+          raw.push_back(8'hB8);
+          for (int i = 1; i <= 8; i++) raw.push_back(8'(i));
+          sweep_insn(cut(raw, mode), mode, 1'((k + x) % 2));
+        end
+      end
+    end
+    check_worker_on = 1'b0;
+    wait (check_queue.size() == 0);
+    core_cycles(60);
+  endtask
+
+  // Fetches of slots whose re-predecodes are queued. A line ending in a five-byte instruction at
+  // byte 61 changes the carry into its successor's resident slot from offset 0 to 2. A fetch
+  // accepted once that slot has been queued must return the new marks.
+  task automatic requeue_fetches();
+    for (int burst = 0; burst < 4; burst++) begin
+      bit [45:0] base [3];
+      bit [8:0] target [3];
+      longint queued [3];
+      int ids [$];
+      longint stamps [$];
+      int which [$];
+      bit halves [$];
+      bit done = 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        base[i] = fresh_addr(2);
+        target[i] = fresh_slot();
+        queued[i] = 64'h7FFF_FFFF_FFFF_FFFF;
+        send_line(target[i], base[i] + 46'd1, 2'd2, nop_line());
+      end
+      settle(40);
+      fork
+        begin
+          if (burst % 2 == 1) core_cycles(1);
+          for (int i = 0; i < 3; i++) begin
+            send_line(fresh_slot(), base[i], 2'd2, put(nop_line(), 61, '{8'hB8, 8'h01, 8'h02, 8'h03, 8'h04}));
+            queued[i] = cyc;
+            if (burst >= 2) core_cycles(burst);
+          end
+          core_cycles(40);
+          done = 1'b1;
+        end
+        begin
+          int k = 0;
+          while (!done) begin
+            int id;
+            send_fetch(target[k % 3], 1'(k / 3 % 2), id);
+            ids.push_back(id);
+            stamps.push_back(cyc);
+            which.push_back(k % 3);
+            halves.push_back(1'(k / 3 % 2));
+            k++;
+          end
+        end
+      join
+      settle(60);
+
+      // The carry table update is at cycle 9 after beat 0, so from 13 cycles after beat 1 the slot is queued
+      foreach (ids[j]) begin
+        response_t r;
+        string msg;
+        wait_response(ids[j], r);
+        if (stamps[j] < queued[which[j]] + 13) continue;
+        msg = check_fetch(model.latest(target[which[j]]), halves[j], r.data, r.marks, r.mark_valid, r.parity_error, 1'b1);
+        if (msg != "") begin
+          fail($sformatf("fetch of slot %0d accepted %0d cycles after the line that queued its re-predecode: %s",
+                         target[which[j]], stamps[j] - queued[which[j]], msg));
+        end
+      end
+    end
+  endtask
+
+  // A store between fills of its slot, with other lines between them so that the fills of the
+  // slot sit at several places in the pipeline. The newest fill decides: the same line address
+  // merges the store, another one discards it. The third fill comes while the store still waits
+  // for the second, and a refill of the same line brings the same bytes.
+  task automatic store_fill_ages();
+    for (int t = 0; t < 64; t++) begin
+      bit [8:0] slot = fresh_slot();
+      bit [45:0] a1 = fresh_addr();
+      bit [45:0] a2 = fresh_addr();
+      bit [45:0] a3 = t % 3 == 0 ? a2 : fresh_addr();
+      int lead = t % 4;
+      int middle = (t / 4) % 4;
+      int trail = (t / 16) % (4 - middle);
+      bit [511:0] line = {16{$urandom}};
+      response_t r;
+      send_line(slot, a1, 2'd2, {16{$urandom}});
+      repeat (lead) send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+      send_line(slot, a2, 2'd2, line);
+      repeat (middle) send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+      fork
+        send_store(slot, a2, 3'(pick(8)), 8'($urandom) | 8'h01, {$urandom, $urandom}, 2'd2);
+        begin
+          repeat (trail) send_line(fresh_slot(), fresh_addr(), 2'd2, nop_line());
+          if (t % 3 == 0) send_line(slot, a3, 2'd2, line);
+          if (t % 3 == 2) send_line(slot, a3, 2'd2, {16{$urandom}});
+        end
+      join
+      settle(40);
+      fetch_now(slot, 1'b0, r);
+      fetch_now(slot, 1'b1, r);
+    end
+  endtask
+
   task automatic run_workload();
     int lines_per_stream = 24;
     int streams = 20;
@@ -1409,6 +1614,7 @@ module l1i_tb;
     send_store(s0, a, 3'd3, 8'h0F, 64'h0, 2'd2);
     settle(80);
     expect_mark_valid(s0, 8'h7F, "case 4, after a store");
+    sweep_positions();
     check_all_slots();
     check_counters(2);
   endtask
@@ -1581,6 +1787,8 @@ module l1i_tb;
     core_cycles(60);
     expect_start(s2, 3, 1'b1, "case 5 second form");
     expect_start(s2, 0, 1'b0, "case 5 second form, byte 0");
+    requeue_fetches();
+    store_fill_ages();
     run_slot_cases();
     check_all_slots();
     check_counters(2);
