@@ -69,6 +69,16 @@ the stage that measures the figure was not reached.
      - \-
      - \-
      - 126,793
+   * - top-3
+     - 14512e1
+     - l1i_top
+     - placement
+     - -9.3
+     - -121.4
+     - \-
+     - \-
+     - \-
+     - 126,793
 
 Records
 =======
@@ -76,4 +86,5 @@ Records
 - ``l1i_slice_place.txt``: slice-1 to slice-3, the scan-enable chain and the outline correction.
 - ``prefix_bytes.rst``: cell counts for each ``PREFIX_BYTES`` value.
 - ``l1i_top_trial.rst``: top-1, the first top netlist, which was twelve times its planned size.
-- ``l1i_top_place.rst``: top-2, the top after the pass-control rewrite and the size cuts.
+- ``l1i_top_place.rst``: top-2 and top-3, the top after the pass-control rewrite and the size cuts, and
+  after registering the select stage's side outputs and the resolver's line record.

@@ -37,8 +37,41 @@ The select stage drives the carry not only back into the loop but straight into 
 selected carry.
 
 Fix: the select stage feeds only the loop and one register, and the other consumers take the carry a
-cycle later; the selected line record is registered before resolver stage 1. Result in the next row of
-the table of runs.
+cycle later; the selected line record is registered before resolver stage 1 (commit 14512e1, 67,671 cells after
+synthesis).
+
+Run top-3 placed commit 14512e1 the same way::
+
+  cells 69574 (and 9172 taps)
+  cell area 10488 um2, macro area 60466 um2, core 126793 um2
+  utilization 56.0%
+  LVT 22847 (32.8%)  RVT 44453 (63.9%)  SLVT 2274 (3.3%)
+  setup WNS -9.3 ps, TNS -121.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - endpoints below -62 ps
+   * - top-2
+     - -138.1
+     - -43,976
+     - 863
+   * - top-3
+     - -9.3
+     - -121.4
+     - 0
+
+The worst remaining paths are inside the resolver's stage 2 and from the store port into the
+re-predecode queue::
+
+  u_resolver.entry_map[11] -> u_resolver.r2_entry[494]       -9.3 ps
+  u_resolver.r1_exit[85]   -> u_resolver.r2_entry[592]       -5.6 ps
+  inv_slot[2]              -> u_repredecode_queue.entry_addr -4.4 ps
+
+Not checked yet: hold (no clock tree), routing, and flat timing with the slices.
 
 The first attempt at this placement (on a working tree between commits) also showed that leaving
 ``scan_mode`` free in the flow routed the reset port through the reset synchronizer's bypass to every

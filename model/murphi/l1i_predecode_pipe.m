@@ -20,7 +20,8 @@
 -- store for a line that is not resident. Slot ownership under these
 -- collisions is checked in l1i_slot_protocol.m.
 --
--- The FIX_ constants select the rules proposed on top of the design contract.
+-- The FIX_ constants select the rules added to the first revision of the
+-- interface specification.
 
 const
   NSLOT:  2;

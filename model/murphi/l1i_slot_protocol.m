@@ -9,9 +9,11 @@
 -- line address of slot data is kept as a ghost next to the SRAM so that
 -- ownership can be checked; the hardware has no such field.
 --
--- The FIX_ constants select the rules proposed on top of the design
--- contract. Setting one to 0 gives the contract as written, and the
--- checker then reports the counterexample for that rule.
+-- The FIX_ constants select the rules added to the first revision of the
+-- interface specification. Setting one to 0 gives that revision, and the
+-- checker then reports the counterexample for that rule. FIX_LATE_FILL
+-- discards a waiting store on any later fill to its slot, which is stricter
+-- than the specification, where a refill of the same line takes the store.
 
 const
   NSLOT:  2;

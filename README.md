@@ -14,7 +14,7 @@ SRAMs, two 256x34 mark SRAMs and the length decoders for eight byte positions), 
 `l1i_top`, with fill staging, pass control, the boundary resolver, a 16-entry carry table, store
 invalidation, the fetch arbiter and the registers: 32 SRAM macros in all.
 
-![Top level after placement, run top-2](runs/l1i_top_place.png)
+![Top level after placement, run top-3](runs/l1i_top_place.png)
 
 The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface specification
 (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
@@ -27,15 +27,15 @@ ideal clocks; no level has been routed yet.
 
 | target | specification | measured | commit, run | state |
 | --- | --- | --- | --- | --- |
-| fill throughput (`bench_fill_cycles_per_line`) | at most 2.0 | 2.000 | a909678, bench run `workload` | met |
-| fetch latency without contention | 5 cycles | 5 | a909678, bench run `fetch` | met |
+| fill throughput (`bench_fill_cycles_per_line`) | at most 2.0 | 2.000 | c872252, bench run `workload` | met |
+| fetch latency without contention | 5 cycles | 5 | c872252, bench run `fetch` | met |
 | slice placed worst setup slack at SS | within 5% of 1.25 ns (-62 ps) | -4.3 ps | 69985bb, run slice-3 | met |
-| top placed worst setup slack at SS | within 5% of 1.25 ns (-62 ps) | -138.1 ps | bca2443, run top-2 | open |
+| top placed worst setup slack at SS | within 5% of 1.25 ns (-62 ps) | -9.3 ps (TNS -121 ps) | 14512e1, run top-3 | met |
 | slice cells (planned about 22,000) | estimate | 9,188 placed (PREFIX_BYTES 4) | 69985bb, run slice-3 | see below |
-| top own cells, size limit | at most 45,000 after synthesis | 64,129 | bca2443, synthesis of run top-2 | open, in signoff/pending |
+| top own cells, size limit | at most 45,000 after synthesis | 67,671 | 14512e1, synthesis of run top-3 | open, in signoff/pending |
 | slice utilization | 53% on the final layout | 49.8% after placement | 69985bb, run slice-3 | not final |
-| SLVT share | at most 35% of cells | 3.3% slice, 4.5% top | slice-3, top-2 | met at placement |
-| mutants caught (all / control) | at least 85% / 70% | 76.7% / 80% | a909678, `signoff --only mutants` | open |
+| SLVT share | at most 35% of cells | 3.3% slice, 3.3% top | slice-3, top-3 | met at placement |
+| mutants caught (all / control) | at least 85% / 70% | 76.7% / 80% (23 and 16 of 30 and 20) | a909678, `signoff --only mutants` in the landing check | open, in signoff/pending |
 | clock insertion, skew, IR drop, flat timing, DRC, LVS | see the plan | not run | | open |
 
 The slice is far below its planned 22,000 cells at every `PREFIX_BYTES` value (8,231 to 9,254 cells
@@ -46,18 +46,20 @@ reach the estimate. Its outline was corrected to 139.32 x 53.46 um core for the 
 
 Closed: the specification and review table, the two Murphi models (`make model`), the reference
 model, the RTL of both levels, the self-checking bench with nine runs that pass, constraints by mode
-for both levels, the flow through placement for both levels, the floorplan check, and the fill
-throughput goal.
+for both levels, the flow through placement for both levels, the floorplan check, the fill
+throughput goal, and placed timing at SS within 5% of the period at both levels (-4.3 ps slice,
+-9.3 ps top).
 
 Open:
-- Top placed timing: -138.1 ps against -62 ps at bca2443 (run top-2); the select stage of the carry
-  loop and the resolver's record select are being registered.
-- Top size: 64,129 cells against the limit of 45,000 after three reductions (177,728, 92,970,
-  64,129). The carry table's 46-bit tags, the resolver's entry maps and the pass-control pool hold
-  most of it. Listed in `signoff/pending`.
-- Mutants: 23 of 30 caught over all modules (26 needed). Two survivors cannot be reached from the
-  ports (bit 25 of a counter and the parity-error capture, since a parity error needs a corrupted SRAM
-  row).
+- Top size: 67,671 cells against the limit of 45,000 after three reductions (177,728, 92,970,
+  64,129; registering the long paths then added 4,034). The carry table's 46-bit tags, the
+  resolver's entry maps and the pass-control pool hold most of it. Listed in `signoff/pending`.
+- Mutants: 23 of 30 caught over all modules at a909678 (26 needed); the tests added at c872252 catch
+  two more survivors in a local rebuild, which the landing check will count. Two survivors cannot
+  be reached from the ports (bit 25 of a counter and the parity-error capture, since a parity error
+  needs a corrupted SRAM row), two look unobservable, and two need sharper tests. Listed in
+  `signoff/pending`.
+- `PREFIX_BYTES` values 2 and 3 are synthesized but not simulated; the bench runs with 4.
 - Clock trees, routing, GDS, the full sign-off at both levels and flat timing are not run yet.
 - Design review items F6 (a replaced carry-table entry loses the link to a resident line) and F7 (a
   flush leaves marks computed with flushed carries valid) are open in `doc/design_review.rst`.
