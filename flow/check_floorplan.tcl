@@ -210,5 +210,36 @@ foreach inst [$block getInsts] {
   if {[regexp {^(DFF|SDF)} $master] && ![dict exists $on_chain [$inst getName]]} { miss "[$inst getName] ($master) is on no chain" }
 }
 
+# Macros inside the core, on the manufacturing grid, apart from each other and fixed
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    miss "[$macro getName] reaches outside the core"
+  }
+  set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    miss "[$macro getName] is off the manufacturing grid"
+  }
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} { miss "[$macro getName] is not fixed" }
+  foreach other $macros {
+    if {[$other getName] <= [$macro getName]} continue
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      miss "[$macro getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# Every supply pin of every instance on a supply net
+foreach inst [$block getInsts] {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    set net [[$inst getITerm $mterm] getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      miss "[$inst getName]/[$mterm getName] is on no supply net"
+    }
+  }
+}
+
 puts "check_floorplan: $misses misses"
 exit [expr {$misses ? 1 : 0}]

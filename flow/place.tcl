@@ -27,6 +27,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair buffers join the supply nets like every other cell
+global_connect
+
 write_db $out/place.odb
 
 # Reports
