@@ -35,7 +35,7 @@ ideal clocks; no level has been routed yet.
 | top own cells, size limit | at most 45,000 after synthesis | 67,671 | 14512e1, synthesis of run top-3 | open, in signoff/pending |
 | slice utilization | 53% on the final layout | 49.8% after placement | 69985bb, run slice-3 | not final |
 | SLVT share | at most 35% of cells | 3.3% slice, 3.3% top | slice-3, top-3 | met at placement |
-| mutants caught (all / control) | at least 85% / 70% | 76.7% / 80% (23 and 16 of 30 and 20) | a909678, `signoff --only mutants` in the landing check | open, in signoff/pending |
+| mutants caught (all / control) | at least 85% / 70% | 73.3% / 85% (22 of 30, 17 of 20) | 650ee6e, `signoff --only mutants` in `make ci` | all: open, in signoff/pending; control: met |
 | clock insertion, skew, IR drop, flat timing, DRC, LVS | see the plan | not run | | open |
 
 The slice is far below its planned 22,000 cells at every `PREFIX_BYTES` value (8,231 to 9,254 cells
@@ -54,11 +54,11 @@ Open:
 - Top size: 67,671 cells against the limit of 45,000 after three reductions (177,728, 92,970,
   64,129; registering the long paths then added 4,034). The carry table's 46-bit tags, the
   resolver's entry maps and the pass-control pool hold most of it. Listed in `signoff/pending`.
-- Mutants: 23 of 30 caught over all modules at a909678 (26 needed); the tests added at c872252 catch
-  two more survivors in a local rebuild, which the landing check will count. Two survivors cannot
-  be reached from the ports (bit 25 of a counter and the parity-error capture, since a parity error
-  needs a corrupted SRAM row), two look unobservable, and two need sharper tests. Listed in
-  `signoff/pending`.
+- Mutants: 22 of 30 caught over all modules at 650ee6e (26 needed; 17 of 20 in control logic
+  passes). Two survivors cannot be reached from the ports (bit 25 of a counter and the parity-error
+  capture, since a parity error needs a corrupted SRAM row), two look unobservable, and four need
+  sharper tests (the fetch hold on the first re-predecode queue entry, the store discard by fill age,
+  a crossing-record bit and a resolver stall). Listed in `signoff/pending`.
 - `PREFIX_BYTES` values 2 and 3 are synthesized but not simulated; the bench runs with 4.
 - Clock trees, routing, GDS, the full sign-off at both levels and flat timing are not run yet.
 - Design review items F6 (a replaced carry-table entry loses the link to a resident line) and F7 (a
@@ -78,7 +78,7 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 | `make check-l1i_slice` | holds the placed slice to its floorplan and scan targets |
 | `make ci` | the landing checks, also run by `.ci/run` |
 
-The test command is `make ci` (`tests/ci.sh`): `signoff run --only lock,design,bench,mutants` on the
+The test command is `make ci` (`tests/ci.sh`, about 20 minutes on 8 cores): `signoff run --only lock,design,bench,mutants` on the
 top, the slice flow through placement and its floorplan check, and `signoff run --early` on the placed
 slice and the synthesized top. It ends with a line `N passed, N failed`.
 
