@@ -35,7 +35,7 @@ ideal clocks; no level has been routed yet.
 | top own cells, size limit | at most 45,000 after synthesis | 67,671 | 14512e1, synthesis of run top-3 | open, in signoff/pending |
 | slice utilization | 53% on the final layout | 49.8% after placement | 69985bb, run slice-3 | not final |
 | SLVT share | at most 35% of cells | 3.3% slice, 3.3% top | slice-3, top-3 | met at placement |
-| mutants caught (all / control) | at least 85% / 70% | 73.3% / 85% (22 of 30, 17 of 20) | 650ee6e, `signoff --only mutants` in `make ci` | all: open, in signoff/pending; control: met |
+| mutants caught (all / control) | at least 85% / 70% | 73.3% / 85% (22 of 30, 17 of 20) | 45a6efc, `signoff --only mutants` in `make ci` | all: open, in signoff/pending; control: met |
 | clock insertion, skew, IR drop, flat timing, DRC, LVS | see the plan | not run | | open |
 
 The slice is far below its planned 22,000 cells at every `PREFIX_BYTES` value (8,231 to 9,254 cells
@@ -54,7 +54,7 @@ Open:
 - Top size: 67,671 cells against the limit of 45,000 after three reductions (177,728, 92,970,
   64,129; registering the long paths then added 4,034). The carry table's 46-bit tags, the
   resolver's entry maps and the pass-control pool hold most of it. Listed in `signoff/pending`.
-- Mutants: 22 of 30 caught over all modules at 650ee6e (26 needed; 17 of 20 in control logic
+- Mutants: 22 of 30 caught over all modules at 45a6efc (26 needed; 17 of 20 in control logic
   passes). Two survivors cannot be reached from the ports (bit 25 of a counter and the parity-error
   capture, since a parity error needs a corrupted SRAM row), two look unobservable, and four need
   sharper tests (the fetch hold on the first re-predecode queue entry, the store discard by fill age,
