@@ -4,7 +4,8 @@ Runs
 
 Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 40 ps setup uncertainty, estimated parasitics and ideal clocks unless a row says otherwise. A dash means
-the stage that measures the figure was not reached.
+the stage that measures the figure was not reached. Runs slice-4 and top-4 repeat slice-3 and top-3
+with the supplies of repair buffers connected, at 6 threads instead of 8.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +76,26 @@ the stage that measures the figure was not reached.
      - placement
      - -9.3
      - -121.4
+     - \-
+     - \-
+     - \-
+     - 126,793
+   * - slice-4
+     - fbfd4c0
+     - l1i_slice
+     - placement
+     - -4.3
+     - -7.5
+     - \-
+     - \-
+     - \-
+     - 7,448
+   * - top-4
+     - fbfd4c0
+     - l1i_top
+     - placement
+     - -16.7
+     - -81.2
      - \-
      - \-
      - \-

@@ -76,3 +76,14 @@ Not checked yet: hold (no clock tree), routing, and flat timing with the slices.
 The first attempt at this placement (on a working tree between commits) also showed that leaving
 ``scan_mode`` free in the flow routed the reset port through the reset synchronizer's bypass to every
 register (-586 ps on the slice reset pins). The functional SDC now holds ``scan_mode`` in the flow.
+
+Run top-4 repeats top-3 at commit fbfd4c0, whose placement connects the supplies of repair buffers
+(6 threads instead of 8, and the slice views rebuilt from run slice-4)::
+
+  cells 71116 (and 9172 taps)
+  utilization 56.1%
+  LVT 22671 (31.9%)  RVT 45696 (64.3%)  SLVT 2749 (3.9%)
+  setup WNS -16.7 ps, TNS -81.2 ps
+
+The floorplan check passes on it (0 misses, four top chains of 4,991, 4,991, 4,990 and 255 flops
+besides the sixteen slice chains).

@@ -14,7 +14,7 @@ SRAMs, two 256x34 mark SRAMs and the length decoders for eight byte positions), 
 `l1i_top`, with fill staging, pass control, the boundary resolver, a 16-entry carry table, store
 invalidation, the fetch arbiter and the registers: 32 SRAM macros in all.
 
-![Top level after placement, run top-3](runs/l1i_top_place.png)
+![Top level after placement, run top-4](runs/l1i_top_place.png)
 
 The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface specification
 (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
@@ -30,7 +30,7 @@ ideal clocks; no level has been routed yet.
 | fill throughput (`bench_fill_cycles_per_line`) | at most 2.0 | 2.000 | c872252, bench run `workload` | met |
 | fetch latency without contention | 5 cycles | 5 | c872252, bench run `fetch` | met |
 | slice placed worst setup slack at SS | within 5% of 1.25 ns (-62 ps) | -4.3 ps | 69985bb, run slice-3 | met |
-| top placed worst setup slack at SS | within 5% of 1.25 ns (-62 ps) | -9.3 ps (TNS -121 ps) | 14512e1, run top-3 | met |
+| top placed worst setup slack at SS | within 5% of 1.25 ns (-62 ps) | -9.3 ps (TNS -121 ps); -16.7 ps (TNS -81 ps) with supplies of repair buffers connected | 14512e1, run top-3; fbfd4c0, run top-4 | met |
 | slice cells (planned about 22,000) | estimate | 9,188 placed (PREFIX_BYTES 4) | 69985bb, run slice-3 | see below |
 | top own cells, size limit | at most 45,000 after synthesis | 67,671 | 14512e1, synthesis of run top-3 | open, in signoff/pending |
 | slice utilization | 53% on the final layout | 49.8% after placement | 69985bb, run slice-3 | not final |
