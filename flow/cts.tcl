@@ -236,7 +236,23 @@ if {$design eq "l1i_top"} {
     lappend gate_nets [clock_buffer $gate_root_buffer "clock_gates_$column" $x [expr {$spine_y + int(2 * $dbu)}] $net]
   }
 
+  # A gate whose registers spread along most of the spine hangs on the trunk's
+  # end through a buffer of its own, two stages ahead of the taps. Its subtree
+  # is deeper than a column's, and from a tap the pass-control request gate,
+  # with registers over 400 um, set the target of every group about 130 ps
+  # above the slices' own arrival (top-12).
+  set wide_gates_net [clock_buffer $gate_root_buffer "clock_gates_wide" $spine_x [expr {$spine_y + int(2 * $dbu)}] $trunk_net]
+  proc register_span {gate} {
+    set xs {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend xs [lindex [[$iterm getInst] getLocation] 0] }
+    }
+    if {![llength $xs]} { return 0.0 }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+
   set gates {}
+  set wide_gates {}
   set slice_pins {}
   foreach iterm $loads {
     set inst [$iterm getInst]
@@ -253,7 +269,12 @@ if {$design eq "l1i_top"} {
     } elseif {[string match ICG* $master]} {
       # An RVT gate fed by a long wire took 160 ps
       $inst swapMaster [$db findMaster $top_gate_cell]
-      move_sink $iterm [lindex $gate_nets $column]
+      if {[register_span $inst] > $wide_gate_span} {
+        move_sink $iterm $wide_gates_net
+        lappend wide_gates [$inst getName]
+      } else {
+        move_sink $iterm [lindex $gate_nets $column]
+      }
       lappend gates $inst
     } else {
       move_sink $iterm [lindex $register_nets $column]
@@ -261,12 +282,12 @@ if {$design eq "l1i_top"} {
   }
   global_connect
   detailed_placement
-  puts "cts: trunk of $index buffers, [llength $taps] taps, [llength $slice_pins] slices, [llength $gates] gates"
+  puts "cts: trunk of $index buffers, [llength $taps] taps, [llength $slice_pins] slices, [llength $gates] gates, [llength $wide_gates] of them on the trunk's end: $wide_gates"
 
   # Subtrees below the taps: every column's registers and clock gates, the
   # output of every gate on either clock, and the fabric clock from its port
   set subtree_nets {}
-  foreach net [concat $register_nets $gate_nets] { lappend subtree_nets [$net getName] }
+  foreach net [concat $register_nets $gate_nets [list $wide_gates_net]] { lappend subtree_nets [$net getName] }
   set index 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue

@@ -36,9 +36,12 @@ file delete $reports/congestion.rpt
 global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 if {[file exists $reports/congestion.rpt]} { error "global routing left overflow, see $reports/congestion.rpt" }
 
+# Repair keeps margins over the global-route estimate, which sign-off's
+# extraction reads worse: the slice missed setup by 8.4 ps, hold by 1.0 ps and
+# the slew limit by 2.6% at single pins that repair had passed (slice-13).
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
@@ -51,6 +54,25 @@ global_connect
 file delete $reports/congestion_after_repair.rpt
 global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $reports/congestion_after_repair.rpt -verbose
 if {[file exists $reports/congestion_after_repair.rpt]} { error "global routing after repair left overflow, see $reports/congestion_after_repair.rpt" }
+
+# Second round on the routes that detailed routing will follow. The full route
+# runs some nets apart from the routes that the first round repaired on: at the
+# top a slice scan input became one 85 fF wire, and setup fell from the first
+# round's result to -174 ps (top-12). This round changes few nets, so only
+# those are routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/slack_before_second_round.txt
+report_worst_slack -min >> $reports/slack_before_second_round.txt
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_connect
+file delete $reports/congestion_second_round.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_second_round.rpt
+if {[file exists $reports/congestion_second_round.rpt]} { error "global routing after the second repair left overflow, see $reports/congestion_second_round.rpt" }
 write_db $out/grt.odb
 
 estimate_parasitics -global_routing

@@ -46,3 +46,13 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer [expr {$design eq "l1i_top" ? "M6" : "M5"}]
 
 set_dont_use $dont_use_cells
+
+# Electrical repair with scan_mode free. Both modes hold it constant, and
+# repair_design passes over a constant net, so its buffer tree at the top
+# reached 1.07 ns of slew at sign-off (top-12).
+proc repair_electrical {args} {
+  set scan_mode [get_ports scan_mode]
+  unset_case_analysis $scan_mode
+  repair_design {*}$args
+  set_case_analysis 0 $scan_mode
+}

@@ -31,8 +31,11 @@ if {$design eq "l1i_slice"} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 50.0 -offset 10.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 50.0 -offset 10.0
+  # VDD and VSS straps of the mesh alternate 25 um apart, so that each crossing
+  # of a rail's M8 and M9 straps has room for a bump pad of 16 um. At 0.8 um
+  # apart, a VDD bump and a VSS bump would have stood on one spot.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -18,10 +18,19 @@ if {$timing_driven} {
   global_placement -density $place_density
 }
 
+# A tie cell beside every constant input. Synthesis leaves one cell of each
+# kind, and repair_design passes over its net: at the top the tie-low net
+# crossed the die, with 5.4 ns of slew at sign-off (top-12).
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # Fanout limit for repair
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
-repair_design
+repair_electrical
 if {$timing_driven} {
   repair_timing -setup -repair_tns 100
 }

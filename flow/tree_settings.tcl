@@ -20,11 +20,17 @@ set top_tree_buffers [list BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
 set top_cluster_size 20
 set top_cluster_diameter 30
 
-# Hold repair keeps 6 ps over the 10 ps uncertainty, at the slow and the fast
+# Hold repair keeps 9 ps over the 10 ps uncertainty, at the slow and the fast
 # corner, because flat timing reads hold inside a block a few picoseconds worse
-# than the block alone. With 15 ps the fast corner wanted a buffer on nearly
+# than the block alone, and 6 ps left a slice scan input 1.0 ps short at
+# sign-off (slice-13). With 15 ps the fast corner wanted a buffer on nearly
 # every scan input of the slice, more than repair may add.
-set hold_margin 6
+set hold_margin 9
+
+# Margins of the repair after global routing, over the router's estimate
+set setup_margin 10
+set slew_margin 10
+set cap_margin 10
 
 # Hold repair may use the platform's delay cells, which the rule against weak
 # cells (*xp*) bars. An SRAM input wants about 50 ps of hold at FF, four or
@@ -49,4 +55,9 @@ set sram_clock_delay_ps 30.0
 # column's clock gates
 set slice_clock_buffer BUFx12f_ASAP7_75t_SL
 set gate_root_buffer BUFx12f_ASAP7_75t_SL
+
+# Gates whose registers span more than this (um) hang on the trunk's end. The
+# resolver's stage gates, the fill window gate and pass control's engine and
+# request gates span 265 to 401 um, the others 150 um or less (top-12).
+set wide_gate_span 250.0
 set top_gate_cell ICGx4_ASAP7_75t_SL

@@ -65,38 +65,192 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# The core's bumps feed the top's M8 and M9 mesh, one bump of each rail at
-# every crossing of that rail's straps, 50 um apart: VDD at x = 12.724 + 50i,
-# y = 12.67 + 50j and VSS at x = 10.324 + 50i, y = 10.27 + 50j (i 0 to 11,
-# j 0 to 4), read from the straps of top-12's DEF
+# The core's bumps feed the top's M8 and M9 mesh: one bump pad of each rail at
+# every crossing of that rail's straps, 50 um apart, with VDD and VSS pads 25 um
+# apart. Each pad is given as points along its M9 strap. The table below is
+# printed by signoff/bumps.py.
 [power]
 sources.VDD = [
-  ["M9", 12.724, 12.67], ["M9", 12.724, 62.67], ["M9", 12.724, 112.67], ["M9", 12.724, 162.67], ["M9", 12.724, 212.67],
-  ["M9", 62.724, 12.67], ["M9", 62.724, 62.67], ["M9", 62.724, 112.67], ["M9", 62.724, 162.67], ["M9", 62.724, 212.67],
-  ["M9", 112.724, 12.67], ["M9", 112.724, 62.67], ["M9", 112.724, 112.67], ["M9", 112.724, 162.67], ["M9", 112.724, 212.67],
-  ["M9", 162.724, 12.67], ["M9", 162.724, 62.67], ["M9", 162.724, 112.67], ["M9", 162.724, 162.67], ["M9", 162.724, 212.67],
-  ["M9", 212.724, 12.67], ["M9", 212.724, 62.67], ["M9", 212.724, 112.67], ["M9", 212.724, 162.67], ["M9", 212.724, 212.67],
-  ["M9", 262.724, 12.67], ["M9", 262.724, 62.67], ["M9", 262.724, 112.67], ["M9", 262.724, 162.67], ["M9", 262.724, 212.67],
-  ["M9", 312.724, 12.67], ["M9", 312.724, 62.67], ["M9", 312.724, 112.67], ["M9", 312.724, 162.67], ["M9", 312.724, 212.67],
-  ["M9", 362.724, 12.67], ["M9", 362.724, 62.67], ["M9", 362.724, 112.67], ["M9", 362.724, 162.67], ["M9", 362.724, 212.67],
-  ["M9", 412.724, 12.67], ["M9", 412.724, 62.67], ["M9", 412.724, 112.67], ["M9", 412.724, 162.67], ["M9", 412.724, 212.67],
-  ["M9", 462.724, 12.67], ["M9", 462.724, 62.67], ["M9", 462.724, 112.67], ["M9", 462.724, 162.67], ["M9", 462.724, 212.67],
-  ["M9", 512.724, 12.67], ["M9", 512.724, 62.67], ["M9", 512.724, 112.67], ["M9", 512.724, 162.67], ["M9", 512.724, 212.67],
-  ["M9", 562.724, 12.67], ["M9", 562.724, 62.67], ["M9", 562.724, 112.67], ["M9", 562.724, 162.67], ["M9", 562.724, 212.67]
+  ["M9", 35.324, 35.270], ["M9", 35.324, 37.070], ["M9", 35.324, 38.870], ["M9", 35.324, 40.670], ["M9", 35.324, 42.470],
+  ["M9", 35.324, 78.070], ["M9", 35.324, 79.870], ["M9", 35.324, 81.670], ["M9", 35.324, 83.470], ["M9", 35.324, 85.270],
+  ["M9", 35.324, 87.070], ["M9", 35.324, 88.870], ["M9", 35.324, 90.670], ["M9", 35.324, 92.470], ["M9", 35.324, 128.070],
+  ["M9", 35.324, 129.870], ["M9", 35.324, 131.670], ["M9", 35.324, 133.470], ["M9", 35.324, 135.270], ["M9", 35.324, 137.070],
+  ["M9", 35.324, 138.870], ["M9", 35.324, 140.670], ["M9", 35.324, 142.470], ["M9", 35.324, 178.070], ["M9", 35.324, 179.870],
+  ["M9", 35.324, 181.670], ["M9", 35.324, 183.470], ["M9", 35.324, 185.270], ["M9", 35.324, 187.070], ["M9", 35.324, 188.870],
+  ["M9", 35.324, 190.670], ["M9", 35.324, 192.470], ["M9", 35.324, 228.070], ["M9", 35.324, 229.870], ["M9", 35.324, 231.670],
+  ["M9", 35.324, 233.470], ["M9", 35.324, 235.270], ["M9", 85.324, 35.270], ["M9", 85.324, 37.070], ["M9", 85.324, 38.870],
+  ["M9", 85.324, 40.670], ["M9", 85.324, 42.470], ["M9", 85.324, 78.070], ["M9", 85.324, 79.870], ["M9", 85.324, 81.670],
+  ["M9", 85.324, 83.470], ["M9", 85.324, 85.270], ["M9", 85.324, 87.070], ["M9", 85.324, 88.870], ["M9", 85.324, 90.670],
+  ["M9", 85.324, 92.470], ["M9", 85.324, 128.070], ["M9", 85.324, 129.870], ["M9", 85.324, 131.670], ["M9", 85.324, 133.470],
+  ["M9", 85.324, 135.270], ["M9", 85.324, 137.070], ["M9", 85.324, 138.870], ["M9", 85.324, 140.670], ["M9", 85.324, 142.470],
+  ["M9", 85.324, 178.070], ["M9", 85.324, 179.870], ["M9", 85.324, 181.670], ["M9", 85.324, 183.470], ["M9", 85.324, 185.270],
+  ["M9", 85.324, 187.070], ["M9", 85.324, 188.870], ["M9", 85.324, 190.670], ["M9", 85.324, 192.470], ["M9", 85.324, 228.070],
+  ["M9", 85.324, 229.870], ["M9", 85.324, 231.670], ["M9", 85.324, 233.470], ["M9", 85.324, 235.270], ["M9", 135.324, 35.270],
+  ["M9", 135.324, 37.070], ["M9", 135.324, 38.870], ["M9", 135.324, 40.670], ["M9", 135.324, 42.470], ["M9", 135.324, 78.070],
+  ["M9", 135.324, 79.870], ["M9", 135.324, 81.670], ["M9", 135.324, 83.470], ["M9", 135.324, 85.270], ["M9", 135.324, 87.070],
+  ["M9", 135.324, 88.870], ["M9", 135.324, 90.670], ["M9", 135.324, 92.470], ["M9", 135.324, 128.070], ["M9", 135.324, 129.870],
+  ["M9", 135.324, 131.670], ["M9", 135.324, 133.470], ["M9", 135.324, 135.270], ["M9", 135.324, 137.070], ["M9", 135.324, 138.870],
+  ["M9", 135.324, 140.670], ["M9", 135.324, 142.470], ["M9", 135.324, 178.070], ["M9", 135.324, 179.870], ["M9", 135.324, 181.670],
+  ["M9", 135.324, 183.470], ["M9", 135.324, 185.270], ["M9", 135.324, 187.070], ["M9", 135.324, 188.870], ["M9", 135.324, 190.670],
+  ["M9", 135.324, 192.470], ["M9", 135.324, 228.070], ["M9", 135.324, 229.870], ["M9", 135.324, 231.670], ["M9", 135.324, 233.470],
+  ["M9", 135.324, 235.270], ["M9", 185.324, 35.270], ["M9", 185.324, 37.070], ["M9", 185.324, 38.870], ["M9", 185.324, 40.670],
+  ["M9", 185.324, 42.470], ["M9", 185.324, 78.070], ["M9", 185.324, 79.870], ["M9", 185.324, 81.670], ["M9", 185.324, 83.470],
+  ["M9", 185.324, 85.270], ["M9", 185.324, 87.070], ["M9", 185.324, 88.870], ["M9", 185.324, 90.670], ["M9", 185.324, 92.470],
+  ["M9", 185.324, 128.070], ["M9", 185.324, 129.870], ["M9", 185.324, 131.670], ["M9", 185.324, 133.470], ["M9", 185.324, 135.270],
+  ["M9", 185.324, 137.070], ["M9", 185.324, 138.870], ["M9", 185.324, 140.670], ["M9", 185.324, 142.470], ["M9", 185.324, 178.070],
+  ["M9", 185.324, 179.870], ["M9", 185.324, 181.670], ["M9", 185.324, 183.470], ["M9", 185.324, 185.270], ["M9", 185.324, 187.070],
+  ["M9", 185.324, 188.870], ["M9", 185.324, 190.670], ["M9", 185.324, 192.470], ["M9", 185.324, 228.070], ["M9", 185.324, 229.870],
+  ["M9", 185.324, 231.670], ["M9", 185.324, 233.470], ["M9", 185.324, 235.270], ["M9", 235.324, 35.270], ["M9", 235.324, 37.070],
+  ["M9", 235.324, 38.870], ["M9", 235.324, 40.670], ["M9", 235.324, 42.470], ["M9", 235.324, 78.070], ["M9", 235.324, 79.870],
+  ["M9", 235.324, 81.670], ["M9", 235.324, 83.470], ["M9", 235.324, 85.270], ["M9", 235.324, 87.070], ["M9", 235.324, 88.870],
+  ["M9", 235.324, 90.670], ["M9", 235.324, 92.470], ["M9", 235.324, 128.070], ["M9", 235.324, 129.870], ["M9", 235.324, 131.670],
+  ["M9", 235.324, 133.470], ["M9", 235.324, 135.270], ["M9", 235.324, 137.070], ["M9", 235.324, 138.870], ["M9", 235.324, 140.670],
+  ["M9", 235.324, 142.470], ["M9", 235.324, 178.070], ["M9", 235.324, 179.870], ["M9", 235.324, 181.670], ["M9", 235.324, 183.470],
+  ["M9", 235.324, 185.270], ["M9", 235.324, 187.070], ["M9", 235.324, 188.870], ["M9", 235.324, 190.670], ["M9", 235.324, 192.470],
+  ["M9", 235.324, 228.070], ["M9", 235.324, 229.870], ["M9", 235.324, 231.670], ["M9", 235.324, 233.470], ["M9", 235.324, 235.270],
+  ["M9", 285.324, 35.270], ["M9", 285.324, 37.070], ["M9", 285.324, 38.870], ["M9", 285.324, 40.670], ["M9", 285.324, 42.470],
+  ["M9", 285.324, 78.070], ["M9", 285.324, 79.870], ["M9", 285.324, 81.670], ["M9", 285.324, 83.470], ["M9", 285.324, 85.270],
+  ["M9", 285.324, 87.070], ["M9", 285.324, 88.870], ["M9", 285.324, 90.670], ["M9", 285.324, 92.470], ["M9", 285.324, 128.070],
+  ["M9", 285.324, 129.870], ["M9", 285.324, 131.670], ["M9", 285.324, 133.470], ["M9", 285.324, 135.270], ["M9", 285.324, 137.070],
+  ["M9", 285.324, 138.870], ["M9", 285.324, 140.670], ["M9", 285.324, 142.470], ["M9", 285.324, 178.070], ["M9", 285.324, 179.870],
+  ["M9", 285.324, 181.670], ["M9", 285.324, 183.470], ["M9", 285.324, 185.270], ["M9", 285.324, 187.070], ["M9", 285.324, 188.870],
+  ["M9", 285.324, 190.670], ["M9", 285.324, 192.470], ["M9", 285.324, 228.070], ["M9", 285.324, 229.870], ["M9", 285.324, 231.670],
+  ["M9", 285.324, 233.470], ["M9", 285.324, 235.270], ["M9", 335.324, 35.270], ["M9", 335.324, 37.070], ["M9", 335.324, 38.870],
+  ["M9", 335.324, 40.670], ["M9", 335.324, 42.470], ["M9", 335.324, 78.070], ["M9", 335.324, 79.870], ["M9", 335.324, 81.670],
+  ["M9", 335.324, 83.470], ["M9", 335.324, 85.270], ["M9", 335.324, 87.070], ["M9", 335.324, 88.870], ["M9", 335.324, 90.670],
+  ["M9", 335.324, 92.470], ["M9", 335.324, 128.070], ["M9", 335.324, 129.870], ["M9", 335.324, 131.670], ["M9", 335.324, 133.470],
+  ["M9", 335.324, 135.270], ["M9", 335.324, 137.070], ["M9", 335.324, 138.870], ["M9", 335.324, 140.670], ["M9", 335.324, 142.470],
+  ["M9", 335.324, 178.070], ["M9", 335.324, 179.870], ["M9", 335.324, 181.670], ["M9", 335.324, 183.470], ["M9", 335.324, 185.270],
+  ["M9", 335.324, 187.070], ["M9", 335.324, 188.870], ["M9", 335.324, 190.670], ["M9", 335.324, 192.470], ["M9", 335.324, 228.070],
+  ["M9", 335.324, 229.870], ["M9", 335.324, 231.670], ["M9", 335.324, 233.470], ["M9", 335.324, 235.270], ["M9", 385.324, 35.270],
+  ["M9", 385.324, 37.070], ["M9", 385.324, 38.870], ["M9", 385.324, 40.670], ["M9", 385.324, 42.470], ["M9", 385.324, 78.070],
+  ["M9", 385.324, 79.870], ["M9", 385.324, 81.670], ["M9", 385.324, 83.470], ["M9", 385.324, 85.270], ["M9", 385.324, 87.070],
+  ["M9", 385.324, 88.870], ["M9", 385.324, 90.670], ["M9", 385.324, 92.470], ["M9", 385.324, 128.070], ["M9", 385.324, 129.870],
+  ["M9", 385.324, 131.670], ["M9", 385.324, 133.470], ["M9", 385.324, 135.270], ["M9", 385.324, 137.070], ["M9", 385.324, 138.870],
+  ["M9", 385.324, 140.670], ["M9", 385.324, 142.470], ["M9", 385.324, 178.070], ["M9", 385.324, 179.870], ["M9", 385.324, 181.670],
+  ["M9", 385.324, 183.470], ["M9", 385.324, 185.270], ["M9", 385.324, 187.070], ["M9", 385.324, 188.870], ["M9", 385.324, 190.670],
+  ["M9", 385.324, 192.470], ["M9", 385.324, 228.070], ["M9", 385.324, 229.870], ["M9", 385.324, 231.670], ["M9", 385.324, 233.470],
+  ["M9", 385.324, 235.270], ["M9", 435.324, 35.270], ["M9", 435.324, 37.070], ["M9", 435.324, 38.870], ["M9", 435.324, 40.670],
+  ["M9", 435.324, 42.470], ["M9", 435.324, 78.070], ["M9", 435.324, 79.870], ["M9", 435.324, 81.670], ["M9", 435.324, 83.470],
+  ["M9", 435.324, 85.270], ["M9", 435.324, 87.070], ["M9", 435.324, 88.870], ["M9", 435.324, 90.670], ["M9", 435.324, 92.470],
+  ["M9", 435.324, 128.070], ["M9", 435.324, 129.870], ["M9", 435.324, 131.670], ["M9", 435.324, 133.470], ["M9", 435.324, 135.270],
+  ["M9", 435.324, 137.070], ["M9", 435.324, 138.870], ["M9", 435.324, 140.670], ["M9", 435.324, 142.470], ["M9", 435.324, 178.070],
+  ["M9", 435.324, 179.870], ["M9", 435.324, 181.670], ["M9", 435.324, 183.470], ["M9", 435.324, 185.270], ["M9", 435.324, 187.070],
+  ["M9", 435.324, 188.870], ["M9", 435.324, 190.670], ["M9", 435.324, 192.470], ["M9", 435.324, 228.070], ["M9", 435.324, 229.870],
+  ["M9", 435.324, 231.670], ["M9", 435.324, 233.470], ["M9", 435.324, 235.270], ["M9", 485.324, 35.270], ["M9", 485.324, 37.070],
+  ["M9", 485.324, 38.870], ["M9", 485.324, 40.670], ["M9", 485.324, 42.470], ["M9", 485.324, 78.070], ["M9", 485.324, 79.870],
+  ["M9", 485.324, 81.670], ["M9", 485.324, 83.470], ["M9", 485.324, 85.270], ["M9", 485.324, 87.070], ["M9", 485.324, 88.870],
+  ["M9", 485.324, 90.670], ["M9", 485.324, 92.470], ["M9", 485.324, 128.070], ["M9", 485.324, 129.870], ["M9", 485.324, 131.670],
+  ["M9", 485.324, 133.470], ["M9", 485.324, 135.270], ["M9", 485.324, 137.070], ["M9", 485.324, 138.870], ["M9", 485.324, 140.670],
+  ["M9", 485.324, 142.470], ["M9", 485.324, 178.070], ["M9", 485.324, 179.870], ["M9", 485.324, 181.670], ["M9", 485.324, 183.470],
+  ["M9", 485.324, 185.270], ["M9", 485.324, 187.070], ["M9", 485.324, 188.870], ["M9", 485.324, 190.670], ["M9", 485.324, 192.470],
+  ["M9", 485.324, 228.070], ["M9", 485.324, 229.870], ["M9", 485.324, 231.670], ["M9", 485.324, 233.470], ["M9", 485.324, 235.270],
+  ["M9", 535.324, 35.270], ["M9", 535.324, 37.070], ["M9", 535.324, 38.870], ["M9", 535.324, 40.670], ["M9", 535.324, 42.470],
+  ["M9", 535.324, 78.070], ["M9", 535.324, 79.870], ["M9", 535.324, 81.670], ["M9", 535.324, 83.470], ["M9", 535.324, 85.270],
+  ["M9", 535.324, 87.070], ["M9", 535.324, 88.870], ["M9", 535.324, 90.670], ["M9", 535.324, 92.470], ["M9", 535.324, 128.070],
+  ["M9", 535.324, 129.870], ["M9", 535.324, 131.670], ["M9", 535.324, 133.470], ["M9", 535.324, 135.270], ["M9", 535.324, 137.070],
+  ["M9", 535.324, 138.870], ["M9", 535.324, 140.670], ["M9", 535.324, 142.470], ["M9", 535.324, 178.070], ["M9", 535.324, 179.870],
+  ["M9", 535.324, 181.670], ["M9", 535.324, 183.470], ["M9", 535.324, 185.270], ["M9", 535.324, 187.070], ["M9", 535.324, 188.870],
+  ["M9", 535.324, 190.670], ["M9", 535.324, 192.470], ["M9", 535.324, 228.070], ["M9", 535.324, 229.870], ["M9", 535.324, 231.670],
+  ["M9", 535.324, 233.470], ["M9", 535.324, 235.270], ["M9", 585.324, 35.270], ["M9", 585.324, 37.070], ["M9", 585.324, 38.870],
+  ["M9", 585.324, 40.670], ["M9", 585.324, 42.470], ["M9", 585.324, 78.070], ["M9", 585.324, 79.870], ["M9", 585.324, 81.670],
+  ["M9", 585.324, 83.470], ["M9", 585.324, 85.270], ["M9", 585.324, 87.070], ["M9", 585.324, 88.870], ["M9", 585.324, 90.670],
+  ["M9", 585.324, 92.470], ["M9", 585.324, 128.070], ["M9", 585.324, 129.870], ["M9", 585.324, 131.670], ["M9", 585.324, 133.470],
+  ["M9", 585.324, 135.270], ["M9", 585.324, 137.070], ["M9", 585.324, 138.870], ["M9", 585.324, 140.670], ["M9", 585.324, 142.470],
+  ["M9", 585.324, 178.070], ["M9", 585.324, 179.870], ["M9", 585.324, 181.670], ["M9", 585.324, 183.470], ["M9", 585.324, 185.270],
+  ["M9", 585.324, 187.070], ["M9", 585.324, 188.870], ["M9", 585.324, 190.670], ["M9", 585.324, 192.470], ["M9", 585.324, 228.070],
+  ["M9", 585.324, 229.870], ["M9", 585.324, 231.670], ["M9", 585.324, 233.470], ["M9", 585.324, 235.270],
 ]
 sources.VSS = [
-  ["M9", 10.324, 10.27], ["M9", 10.324, 60.27], ["M9", 10.324, 110.27], ["M9", 10.324, 160.27], ["M9", 10.324, 210.27],
-  ["M9", 60.324, 10.27], ["M9", 60.324, 60.27], ["M9", 60.324, 110.27], ["M9", 60.324, 160.27], ["M9", 60.324, 210.27],
-  ["M9", 110.324, 10.27], ["M9", 110.324, 60.27], ["M9", 110.324, 110.27], ["M9", 110.324, 160.27], ["M9", 110.324, 210.27],
-  ["M9", 160.324, 10.27], ["M9", 160.324, 60.27], ["M9", 160.324, 110.27], ["M9", 160.324, 160.27], ["M9", 160.324, 210.27],
-  ["M9", 210.324, 10.27], ["M9", 210.324, 60.27], ["M9", 210.324, 110.27], ["M9", 210.324, 160.27], ["M9", 210.324, 210.27],
-  ["M9", 260.324, 10.27], ["M9", 260.324, 60.27], ["M9", 260.324, 110.27], ["M9", 260.324, 160.27], ["M9", 260.324, 210.27],
-  ["M9", 310.324, 10.27], ["M9", 310.324, 60.27], ["M9", 310.324, 110.27], ["M9", 310.324, 160.27], ["M9", 310.324, 210.27],
-  ["M9", 360.324, 10.27], ["M9", 360.324, 60.27], ["M9", 360.324, 110.27], ["M9", 360.324, 160.27], ["M9", 360.324, 210.27],
-  ["M9", 410.324, 10.27], ["M9", 410.324, 60.27], ["M9", 410.324, 110.27], ["M9", 410.324, 160.27], ["M9", 410.324, 210.27],
-  ["M9", 460.324, 10.27], ["M9", 460.324, 60.27], ["M9", 460.324, 110.27], ["M9", 460.324, 160.27], ["M9", 460.324, 210.27],
-  ["M9", 510.324, 10.27], ["M9", 510.324, 60.27], ["M9", 510.324, 110.27], ["M9", 510.324, 160.27], ["M9", 510.324, 210.27],
-  ["M9", 560.324, 10.27], ["M9", 560.324, 60.27], ["M9", 560.324, 110.27], ["M9", 560.324, 160.27], ["M9", 560.324, 210.27]
+  ["M9", 10.324, 10.270], ["M9", 10.324, 12.070], ["M9", 10.324, 13.870], ["M9", 10.324, 15.670], ["M9", 10.324, 17.470],
+  ["M9", 10.324, 53.070], ["M9", 10.324, 54.870], ["M9", 10.324, 56.670], ["M9", 10.324, 58.470], ["M9", 10.324, 60.270],
+  ["M9", 10.324, 62.070], ["M9", 10.324, 63.870], ["M9", 10.324, 65.670], ["M9", 10.324, 67.470], ["M9", 10.324, 103.070],
+  ["M9", 10.324, 104.870], ["M9", 10.324, 106.670], ["M9", 10.324, 108.470], ["M9", 10.324, 110.270], ["M9", 10.324, 112.070],
+  ["M9", 10.324, 113.870], ["M9", 10.324, 115.670], ["M9", 10.324, 117.470], ["M9", 10.324, 153.070], ["M9", 10.324, 154.870],
+  ["M9", 10.324, 156.670], ["M9", 10.324, 158.470], ["M9", 10.324, 160.270], ["M9", 10.324, 162.070], ["M9", 10.324, 163.870],
+  ["M9", 10.324, 165.670], ["M9", 10.324, 167.470], ["M9", 10.324, 203.070], ["M9", 10.324, 204.870], ["M9", 10.324, 206.670],
+  ["M9", 10.324, 208.470], ["M9", 10.324, 210.270], ["M9", 60.324, 10.270], ["M9", 60.324, 12.070], ["M9", 60.324, 13.870],
+  ["M9", 60.324, 15.670], ["M9", 60.324, 17.470], ["M9", 60.324, 53.070], ["M9", 60.324, 54.870], ["M9", 60.324, 56.670],
+  ["M9", 60.324, 58.470], ["M9", 60.324, 60.270], ["M9", 60.324, 62.070], ["M9", 60.324, 63.870], ["M9", 60.324, 65.670],
+  ["M9", 60.324, 67.470], ["M9", 60.324, 103.070], ["M9", 60.324, 104.870], ["M9", 60.324, 106.670], ["M9", 60.324, 108.470],
+  ["M9", 60.324, 110.270], ["M9", 60.324, 112.070], ["M9", 60.324, 113.870], ["M9", 60.324, 115.670], ["M9", 60.324, 117.470],
+  ["M9", 60.324, 153.070], ["M9", 60.324, 154.870], ["M9", 60.324, 156.670], ["M9", 60.324, 158.470], ["M9", 60.324, 160.270],
+  ["M9", 60.324, 162.070], ["M9", 60.324, 163.870], ["M9", 60.324, 165.670], ["M9", 60.324, 167.470], ["M9", 60.324, 203.070],
+  ["M9", 60.324, 204.870], ["M9", 60.324, 206.670], ["M9", 60.324, 208.470], ["M9", 60.324, 210.270], ["M9", 110.324, 10.270],
+  ["M9", 110.324, 12.070], ["M9", 110.324, 13.870], ["M9", 110.324, 15.670], ["M9", 110.324, 17.470], ["M9", 110.324, 53.070],
+  ["M9", 110.324, 54.870], ["M9", 110.324, 56.670], ["M9", 110.324, 58.470], ["M9", 110.324, 60.270], ["M9", 110.324, 62.070],
+  ["M9", 110.324, 63.870], ["M9", 110.324, 65.670], ["M9", 110.324, 67.470], ["M9", 110.324, 103.070], ["M9", 110.324, 104.870],
+  ["M9", 110.324, 106.670], ["M9", 110.324, 108.470], ["M9", 110.324, 110.270], ["M9", 110.324, 112.070], ["M9", 110.324, 113.870],
+  ["M9", 110.324, 115.670], ["M9", 110.324, 117.470], ["M9", 110.324, 153.070], ["M9", 110.324, 154.870], ["M9", 110.324, 156.670],
+  ["M9", 110.324, 158.470], ["M9", 110.324, 160.270], ["M9", 110.324, 162.070], ["M9", 110.324, 163.870], ["M9", 110.324, 165.670],
+  ["M9", 110.324, 167.470], ["M9", 110.324, 203.070], ["M9", 110.324, 204.870], ["M9", 110.324, 206.670], ["M9", 110.324, 208.470],
+  ["M9", 110.324, 210.270], ["M9", 160.324, 10.270], ["M9", 160.324, 12.070], ["M9", 160.324, 13.870], ["M9", 160.324, 15.670],
+  ["M9", 160.324, 17.470], ["M9", 160.324, 53.070], ["M9", 160.324, 54.870], ["M9", 160.324, 56.670], ["M9", 160.324, 58.470],
+  ["M9", 160.324, 60.270], ["M9", 160.324, 62.070], ["M9", 160.324, 63.870], ["M9", 160.324, 65.670], ["M9", 160.324, 67.470],
+  ["M9", 160.324, 103.070], ["M9", 160.324, 104.870], ["M9", 160.324, 106.670], ["M9", 160.324, 108.470], ["M9", 160.324, 110.270],
+  ["M9", 160.324, 112.070], ["M9", 160.324, 113.870], ["M9", 160.324, 115.670], ["M9", 160.324, 117.470], ["M9", 160.324, 153.070],
+  ["M9", 160.324, 154.870], ["M9", 160.324, 156.670], ["M9", 160.324, 158.470], ["M9", 160.324, 160.270], ["M9", 160.324, 162.070],
+  ["M9", 160.324, 163.870], ["M9", 160.324, 165.670], ["M9", 160.324, 167.470], ["M9", 160.324, 203.070], ["M9", 160.324, 204.870],
+  ["M9", 160.324, 206.670], ["M9", 160.324, 208.470], ["M9", 160.324, 210.270], ["M9", 210.324, 10.270], ["M9", 210.324, 12.070],
+  ["M9", 210.324, 13.870], ["M9", 210.324, 15.670], ["M9", 210.324, 17.470], ["M9", 210.324, 53.070], ["M9", 210.324, 54.870],
+  ["M9", 210.324, 56.670], ["M9", 210.324, 58.470], ["M9", 210.324, 60.270], ["M9", 210.324, 62.070], ["M9", 210.324, 63.870],
+  ["M9", 210.324, 65.670], ["M9", 210.324, 67.470], ["M9", 210.324, 103.070], ["M9", 210.324, 104.870], ["M9", 210.324, 106.670],
+  ["M9", 210.324, 108.470], ["M9", 210.324, 110.270], ["M9", 210.324, 112.070], ["M9", 210.324, 113.870], ["M9", 210.324, 115.670],
+  ["M9", 210.324, 117.470], ["M9", 210.324, 153.070], ["M9", 210.324, 154.870], ["M9", 210.324, 156.670], ["M9", 210.324, 158.470],
+  ["M9", 210.324, 160.270], ["M9", 210.324, 162.070], ["M9", 210.324, 163.870], ["M9", 210.324, 165.670], ["M9", 210.324, 167.470],
+  ["M9", 210.324, 203.070], ["M9", 210.324, 204.870], ["M9", 210.324, 206.670], ["M9", 210.324, 208.470], ["M9", 210.324, 210.270],
+  ["M9", 260.324, 10.270], ["M9", 260.324, 12.070], ["M9", 260.324, 13.870], ["M9", 260.324, 15.670], ["M9", 260.324, 17.470],
+  ["M9", 260.324, 53.070], ["M9", 260.324, 54.870], ["M9", 260.324, 56.670], ["M9", 260.324, 58.470], ["M9", 260.324, 60.270],
+  ["M9", 260.324, 62.070], ["M9", 260.324, 63.870], ["M9", 260.324, 65.670], ["M9", 260.324, 67.470], ["M9", 260.324, 103.070],
+  ["M9", 260.324, 104.870], ["M9", 260.324, 106.670], ["M9", 260.324, 108.470], ["M9", 260.324, 110.270], ["M9", 260.324, 112.070],
+  ["M9", 260.324, 113.870], ["M9", 260.324, 115.670], ["M9", 260.324, 117.470], ["M9", 260.324, 153.070], ["M9", 260.324, 154.870],
+  ["M9", 260.324, 156.670], ["M9", 260.324, 158.470], ["M9", 260.324, 160.270], ["M9", 260.324, 162.070], ["M9", 260.324, 163.870],
+  ["M9", 260.324, 165.670], ["M9", 260.324, 167.470], ["M9", 260.324, 203.070], ["M9", 260.324, 204.870], ["M9", 260.324, 206.670],
+  ["M9", 260.324, 208.470], ["M9", 260.324, 210.270], ["M9", 310.324, 10.270], ["M9", 310.324, 12.070], ["M9", 310.324, 13.870],
+  ["M9", 310.324, 15.670], ["M9", 310.324, 17.470], ["M9", 310.324, 53.070], ["M9", 310.324, 54.870], ["M9", 310.324, 56.670],
+  ["M9", 310.324, 58.470], ["M9", 310.324, 60.270], ["M9", 310.324, 62.070], ["M9", 310.324, 63.870], ["M9", 310.324, 65.670],
+  ["M9", 310.324, 67.470], ["M9", 310.324, 103.070], ["M9", 310.324, 104.870], ["M9", 310.324, 106.670], ["M9", 310.324, 108.470],
+  ["M9", 310.324, 110.270], ["M9", 310.324, 112.070], ["M9", 310.324, 113.870], ["M9", 310.324, 115.670], ["M9", 310.324, 117.470],
+  ["M9", 310.324, 153.070], ["M9", 310.324, 154.870], ["M9", 310.324, 156.670], ["M9", 310.324, 158.470], ["M9", 310.324, 160.270],
+  ["M9", 310.324, 162.070], ["M9", 310.324, 163.870], ["M9", 310.324, 165.670], ["M9", 310.324, 167.470], ["M9", 310.324, 203.070],
+  ["M9", 310.324, 204.870], ["M9", 310.324, 206.670], ["M9", 310.324, 208.470], ["M9", 310.324, 210.270], ["M9", 360.324, 10.270],
+  ["M9", 360.324, 12.070], ["M9", 360.324, 13.870], ["M9", 360.324, 15.670], ["M9", 360.324, 17.470], ["M9", 360.324, 53.070],
+  ["M9", 360.324, 54.870], ["M9", 360.324, 56.670], ["M9", 360.324, 58.470], ["M9", 360.324, 60.270], ["M9", 360.324, 62.070],
+  ["M9", 360.324, 63.870], ["M9", 360.324, 65.670], ["M9", 360.324, 67.470], ["M9", 360.324, 103.070], ["M9", 360.324, 104.870],
+  ["M9", 360.324, 106.670], ["M9", 360.324, 108.470], ["M9", 360.324, 110.270], ["M9", 360.324, 112.070], ["M9", 360.324, 113.870],
+  ["M9", 360.324, 115.670], ["M9", 360.324, 117.470], ["M9", 360.324, 153.070], ["M9", 360.324, 154.870], ["M9", 360.324, 156.670],
+  ["M9", 360.324, 158.470], ["M9", 360.324, 160.270], ["M9", 360.324, 162.070], ["M9", 360.324, 163.870], ["M9", 360.324, 165.670],
+  ["M9", 360.324, 167.470], ["M9", 360.324, 203.070], ["M9", 360.324, 204.870], ["M9", 360.324, 206.670], ["M9", 360.324, 208.470],
+  ["M9", 360.324, 210.270], ["M9", 410.324, 10.270], ["M9", 410.324, 12.070], ["M9", 410.324, 13.870], ["M9", 410.324, 15.670],
+  ["M9", 410.324, 17.470], ["M9", 410.324, 53.070], ["M9", 410.324, 54.870], ["M9", 410.324, 56.670], ["M9", 410.324, 58.470],
+  ["M9", 410.324, 60.270], ["M9", 410.324, 62.070], ["M9", 410.324, 63.870], ["M9", 410.324, 65.670], ["M9", 410.324, 67.470],
+  ["M9", 410.324, 103.070], ["M9", 410.324, 104.870], ["M9", 410.324, 106.670], ["M9", 410.324, 108.470], ["M9", 410.324, 110.270],
+  ["M9", 410.324, 112.070], ["M9", 410.324, 113.870], ["M9", 410.324, 115.670], ["M9", 410.324, 117.470], ["M9", 410.324, 153.070],
+  ["M9", 410.324, 154.870], ["M9", 410.324, 156.670], ["M9", 410.324, 158.470], ["M9", 410.324, 160.270], ["M9", 410.324, 162.070],
+  ["M9", 410.324, 163.870], ["M9", 410.324, 165.670], ["M9", 410.324, 167.470], ["M9", 410.324, 203.070], ["M9", 410.324, 204.870],
+  ["M9", 410.324, 206.670], ["M9", 410.324, 208.470], ["M9", 410.324, 210.270], ["M9", 460.324, 10.270], ["M9", 460.324, 12.070],
+  ["M9", 460.324, 13.870], ["M9", 460.324, 15.670], ["M9", 460.324, 17.470], ["M9", 460.324, 53.070], ["M9", 460.324, 54.870],
+  ["M9", 460.324, 56.670], ["M9", 460.324, 58.470], ["M9", 460.324, 60.270], ["M9", 460.324, 62.070], ["M9", 460.324, 63.870],
+  ["M9", 460.324, 65.670], ["M9", 460.324, 67.470], ["M9", 460.324, 103.070], ["M9", 460.324, 104.870], ["M9", 460.324, 106.670],
+  ["M9", 460.324, 108.470], ["M9", 460.324, 110.270], ["M9", 460.324, 112.070], ["M9", 460.324, 113.870], ["M9", 460.324, 115.670],
+  ["M9", 460.324, 117.470], ["M9", 460.324, 153.070], ["M9", 460.324, 154.870], ["M9", 460.324, 156.670], ["M9", 460.324, 158.470],
+  ["M9", 460.324, 160.270], ["M9", 460.324, 162.070], ["M9", 460.324, 163.870], ["M9", 460.324, 165.670], ["M9", 460.324, 167.470],
+  ["M9", 460.324, 203.070], ["M9", 460.324, 204.870], ["M9", 460.324, 206.670], ["M9", 460.324, 208.470], ["M9", 460.324, 210.270],
+  ["M9", 510.324, 10.270], ["M9", 510.324, 12.070], ["M9", 510.324, 13.870], ["M9", 510.324, 15.670], ["M9", 510.324, 17.470],
+  ["M9", 510.324, 53.070], ["M9", 510.324, 54.870], ["M9", 510.324, 56.670], ["M9", 510.324, 58.470], ["M9", 510.324, 60.270],
+  ["M9", 510.324, 62.070], ["M9", 510.324, 63.870], ["M9", 510.324, 65.670], ["M9", 510.324, 67.470], ["M9", 510.324, 103.070],
+  ["M9", 510.324, 104.870], ["M9", 510.324, 106.670], ["M9", 510.324, 108.470], ["M9", 510.324, 110.270], ["M9", 510.324, 112.070],
+  ["M9", 510.324, 113.870], ["M9", 510.324, 115.670], ["M9", 510.324, 117.470], ["M9", 510.324, 153.070], ["M9", 510.324, 154.870],
+  ["M9", 510.324, 156.670], ["M9", 510.324, 158.470], ["M9", 510.324, 160.270], ["M9", 510.324, 162.070], ["M9", 510.324, 163.870],
+  ["M9", 510.324, 165.670], ["M9", 510.324, 167.470], ["M9", 510.324, 203.070], ["M9", 510.324, 204.870], ["M9", 510.324, 206.670],
+  ["M9", 510.324, 208.470], ["M9", 510.324, 210.270], ["M9", 560.324, 10.270], ["M9", 560.324, 12.070], ["M9", 560.324, 13.870],
+  ["M9", 560.324, 15.670], ["M9", 560.324, 17.470], ["M9", 560.324, 53.070], ["M9", 560.324, 54.870], ["M9", 560.324, 56.670],
+  ["M9", 560.324, 58.470], ["M9", 560.324, 60.270], ["M9", 560.324, 62.070], ["M9", 560.324, 63.870], ["M9", 560.324, 65.670],
+  ["M9", 560.324, 67.470], ["M9", 560.324, 103.070], ["M9", 560.324, 104.870], ["M9", 560.324, 106.670], ["M9", 560.324, 108.470],
+  ["M9", 560.324, 110.270], ["M9", 560.324, 112.070], ["M9", 560.324, 113.870], ["M9", 560.324, 115.670], ["M9", 560.324, 117.470],
+  ["M9", 560.324, 153.070], ["M9", 560.324, 154.870], ["M9", 560.324, 156.670], ["M9", 560.324, 158.470], ["M9", 560.324, 160.270],
+  ["M9", 560.324, 162.070], ["M9", 560.324, 163.870], ["M9", 560.324, 165.670], ["M9", 560.324, 167.470], ["M9", 560.324, 203.070],
+  ["M9", 560.324, 204.870], ["M9", 560.324, 206.670], ["M9", 560.324, 208.470], ["M9", 560.324, 210.270],
 ]
 
 [[macro]]
