@@ -356,10 +356,17 @@ with a chain of six delay buffers and hung the SRAMs on leaves up to 57 µm away
 210 to 303 ps (run record Slice outline, clock tree and routing).
 
 At the top, a BUFx16f every 90 µm carries the clock from the corner pin up the west end and along the
-middle of the spine to its centre, and the builder makes the tree below that. The router keeps clock
-nets above the leaves on M6 and M7, so the trunk and the upper branches run there. The same balancing
-then treats each slice clock pin as a group whose registers follow it by the slice's own mean latency,
-which the slice's view stage writes for each corner.
+middle of the spine to its centre. From there two branches split into four taps, one over each column of
+slices, and each tap drives the two slice clock pins of its column through a buffer in front of each
+pin, the column's free registers and its clock gates. A gate whose registers spread over more than 250
+µm of the spine (the resolver's stage gates, the fill window gate, and pass control's engine and request
+gates) hangs instead on a buffer at the trunk's end, two stages earlier, because its subtree is deeper
+than a column's. Hung on a tap, the request gate, with registers over 400 µm, was the latest group by
+about 130 ps, and every other group, the slices included, was delayed to meet it (run record Top clock
+tree, hold and global route, top-12). The builder makes the tree below each of these buffers. The router
+keeps clock nets above the leaves on M6 and M7, so the trunk and the upper branches run there. The same
+balancing then treats each slice clock pin as a group whose registers follow it by the slice's own mean
+latency, which the slice's view stage writes for each corner.
 
 Clock gates (``l1i_clock_gate``) guard the wide register groups: fill staging, windows, read registers
 and the carry table. In ``shift`` both clocks run at 100 MHz and ``scan_mode`` opens every gate through
@@ -411,6 +418,12 @@ Each slice has M1 and M2 rails and M5 straps, and its power pins are the M5 stra
 M7 straps over the whole die, dropping onto the slice straps, and a mesh on M8 and M9. The static drop
 must stay within 3% of the supply per rail, and the drops of the two levels add, so each level gets
 1.5%, 9.45 mV at 0.63 V.
+
+The core's bumps sit on the mesh. Each rail's M8 and M9 straps are 1.6 µm wide and 50 µm apart, and the
+VSS straps lie 25 µm from the VDD straps, so that a bump pad of 16 µm fits at every crossing of a rail's
+straps without meeting the other rail's pads. That gives 60 bumps for each rail over the die, one every
+2,500 µm², and the sign-off configuration feeds each rail at its pads, each pad as points along 16 µm of
+its M9 strap (``signoff/bumps.py``).
 
 .. list-table:: Power estimates
    :header-rows: 1

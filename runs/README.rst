@@ -272,6 +272,26 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 0 (router), DRC pass
      - 146,553
+   * - slice-14
+     - dde6842, one pass of ``make signoff`` from a clean checkout
+     - l1i_slice
+     - GDS, views and full sign-off (``SIGNOFF PASS``)
+     - +10.2 (signoff; flow extraction +10.8)
+     - 0
+     - +3.4 (signoff at FF)
+     - 0
+     - 0
+     - 9,705
+   * - top-13
+     - dde6842, the same pass, views of slice-14
+     - l1i_top
+     - GDS and full sign-off; flat timing, scan shift and targets
+     - -46.5 (signoff; flow extraction -65.1, flat -90.0)
+     - -1,255 (flow extraction)
+     - -7.8 (signoff at FF; flat -15.3 in shift)
+     - 0
+     - 0 (router), DRC pass
+     - 146,553
 
 Records
 =======
@@ -281,9 +301,11 @@ Records
 - ``l1i_top_trial.rst``: top-1, the first top netlist, which was twelve times its planned size.
 - ``l1i_top_place.rst``: top-2 and top-3, the top after the pass-control rewrite and the size cuts, and
   after registering the select stage's side outputs and the resolver's line record.
-- ``l1i_slice_route.rst``: slice-5 to slice-8, the outline that routes, the slice's clock tree, SRAM pin
-  access, and the routed slice that went to sign-off.
+- ``l1i_slice_route.rst``: slice-5 to slice-14, the outline that routes, the slice's clock tree, SRAM
+  pin access, the routed slice that went to sign-off, and the repair on the last global route that
+  took it to ``SIGNOFF PASS``.
 - ``l1i_top_tree.rst``: the top's clock tree trials on the placement of top-5.
-- ``l1i_top_route.rst``: top-7 to top-12, the H-tree over the spine, scan chains restitched by clock
-  leaf, the overflow over the north slices, the clock nets on M6 and M7, and the clean rebuild to GDS
-  with its sign-off, flat timing and the GDS placement of flipped slices.
+- ``l1i_top_route.rst``: top-7 to top-13, the H-tree over the spine, scan chains restitched by clock
+  leaf, the overflow over the north slices, the clock nets on M6 and M7, the clean rebuilds to GDS
+  with their sign-off and flat timing, the GDS placement of flipped slices, the reading of top-12's
+  clock paths, slews and IR drop, and the copied clock gate of top-13.

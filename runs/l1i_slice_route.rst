@@ -155,3 +155,45 @@ LVS, equivalence, routing, grid, IR drop (0.27%), crossings, electrical, bench, 
 22) and coverage (100% of lines and branches). Setup is +7.1 ps at SS. Three endpoints still miss hold,
 rd_valid into the chip enable of the bank 1 mark SRAM, by 0.8 ps at TT and 2.3 ps at FF. The mutants on
 the slice alone catch 25 of 30, one short of 85%. Utilization is 40.3%.
+
+Run slice-14: repair on the last global route
+=============================================
+
+Slice-13 missed sign-off by single endpoints: setup -8.4 ps into a data input of a data SRAM, hold
+-1.0 ps at a scan input, and 11 pins just over the 320 ps slew limit (worst 328.5 ps). The flow had
+repaired them on the first global route, before the full route that detailed routing follows, and
+with no margin over the router's estimate. From dde6842 the global-route stage repairs a second time
+on the routes of its last full route, with margins of 10 ps for setup, 9 ps for hold and 10% for slew
+and capacitance (run record Top clock tree, hold and global route, "Reading top-12").
+
+Slice-14 is the slice of ``make signoff`` on a clean checkout of dde6842, at 8 threads. Global route
+read +3.5 ps of setup before its second round; repair could not lift the last 12 endpoints to the
+10 ps margin, so the stage ended at +3.5 ps as well. Detailed routing reached zero violations in 27
+iterations, and the flow's extraction then read +10.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - slice-13
+     - slice-14
+   * - setup at SS
+     - -8.4 ps
+     - +10.2 ps (``rd_row[5]`` into a mark SRAM address)
+   * - hold, worst corner
+     - -1.0 ps at FF
+     - +3.4 ps at FF (``rd_valid`` into a mark SRAM chip enable)
+   * - slew at SS
+     - 11 pins over, worst 328.5 ps
+     - none over, worst 308.4 ps
+   * - clock latency and skew at SS
+     - 188.5 ps and 39.6 ps
+     - 192.1 ps and 48.9 ps
+   * - utilization
+     - 40.3%
+     - 40.5%
+
+Every sign-off check of the slice then passed, and it failed only on its three pending rows, which
+covered nothing any more; they were removed at 217f456. The clock latency and skew inside the slice
+stay over the plan's shares of 190 ps and 30 ps (the SRAMs are clocked 30 ps after the registers on
+purpose).

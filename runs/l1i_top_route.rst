@@ -286,3 +286,222 @@ The first flat run also failed on the 1,608 dummy loads of the clock trees, whos
 nothing, and on 35 drivers without loads (33 unread AHB inputs and two tap buffers), which have no
 wire to annotate; the script now counts those apart. The scan shift simulation passed on all 20
 chains once it had a model of the top's ICGx4 clock gates.
+
+Reading top-12, and the changes for top-13
+==========================================
+
+We read top-12's clock paths with sign-off's parasitics at SS. The tree reaches the slice clock pins
+at 353 ps, inside the 380 ps budget, and then seven or eight delay buffers (132 ps) in front of each
+slice pin bring them to 485 ps:
+
+::
+
+     2   26.1   32.1   79.6  285.0 ^ clock_branch_1/Y (BUFx16f_ASAP7_75t_SL)
+     4   32.7   32.9   40.5  325.4 ^ clock_tap_2/Y (BUFx16f_ASAP7_75t_SL)
+     1    0.6    8.6   27.6  353.1 ^ u_slice2_clock/Y (BUFx12f_ASAP7_75t_SL)
+     1    0.6    8.5   15.8  368.9 ^ clock_delay_67474_0_0/Y (BUFx2_ASAP7_75t_SL)
+   ...
+     1    2.9   19.3   21.4  485.1 ^ clock_delay_67474_1_0/Y (BUFx2_ASAP7_75t_SL)
+
+The balancing had set every group to the latest one. In its first round only pass control's request
+gate got no delay: its 243 registers lie between x = 90 and 491 um, so its subtree below a column's
+tap is far deeper than the others (mean about 670 ps), and the other 49 groups got 2 to 11 delay
+buffers each to meet it. The resolver's stage gates and the fill window gate, whose registers span
+270 to 295 um, were the next latest, 36 to 57 ps early. The latest register in the flat run,
+``act_cross[210]`` at 721.6 ps, sits behind seven such buffers in front of the engine gate and a
+leaf stage of 92 ps. The worst setup path, ``act_tag[2]`` into the resolver's line record (-92.1 ps),
+is launched at 718.9 ps and captured at 614.5 ps, so 104 ps of it is this skew. It also carries two
+hold buffers of 114 and 83 ps that the tree stage put in.
+
+Most of the 497 slew misses have three causes. Synthesis leaves one tie cell of each kind
+(``hilomap -singleton``), and repair passes over constant nets: the tie-low net drives constant
+register inputs and slice pins across the die (4.8 ns), and the tie-high net drives the set inputs of
+the reset synchronizers and of the ready registers (0.94 ns). The flow holds ``scan_mode`` constant
+in both modes, so repair also passed over its buffer tree (1.07 ns). The rest, 0.4 to 0.52 ns, are
+inverters behind the window and write registers whose nets the second full global route ran
+differently from the routes that repair had seen; global route already read 0.45 ns on them.
+
+In the IR drop run each slice is one node of the top's grid, with the whole slice's current. The
+worst node is slice 4's (0.6785 V, 3.07%), and the eight slice nodes are the eight worst; the worst
+cell of the top itself reads 0.6859 V (2.0%), near the east edge. The VDD and VSS bumps, one at each
+crossing of a rail's straps, stood 2.4 um apart, so no real pad could have sat there.
+
+The changes of dde6842, all in the flow except the bump table:
+
+- placement puts a tie cell beside every constant input (``repair_tie_fanout``) before its repair;
+- electrical repair runs with ``scan_mode``'s case analysis lifted, at placement and global route;
+- the global-route stage repairs a second time on the routes of its last full route, with margins of
+  10 ps for setup, 9 ps for hold (6 before) and 10% for slew and capacitance, and routes only the
+  changed nets again (``global_route -start_incremental`` and ``-end_incremental``);
+- a gate whose registers span more than 250 um hangs on a buffer at the trunk's end instead of a
+  column's tap;
+- each rail's M8 and M9 straps lie 25 um from the other rail's, and the sign-off configuration feeds
+  each rail at 60 pads of 16 um, given as points along their M9 straps (``signoff/bumps.py``).
+
+Run top-13: the clean rebuild of dde6842
+========================================
+
+Top-13 is the top of ``make signoff`` on a clean checkout of dde6842 at 8 threads, in one pass, with
+the views of slice-14. The signed-off pending list is that of 217f456, which only removed rows.
+
+The tree stage put seven gates on the trunk's end (the resolver's stage and command gates, pass
+control's request and engine gates and the fill window gate). Before balancing, the slices' groups
+(pin arrival plus the slice's own latency) lay at 543 to 563 ps and the columns' free registers about
+100 ps earlier, and the latest groups were the four pass-control pool gates (registers over 158 um)
+and three of the slices. After balancing every group lies between 582 and 597 ps, against 666 to
+682 ps in top-12. Placement put a tie cell beside each of 788 constant-low and 18 constant-high
+inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - note
+   * - placement
+     - -75.5
+     - -4,706
+     - \-
+     - 71,871 cells and 7,204 taps
+   * - tree
+     - -105.0
+     - -572
+     - +8.2
+     - placement parasitics (top-12: -126.5, -16,393)
+   * - global route, before the second round
+     - -117.4
+     - \-
+     - -12.4
+     - no overflow
+   * - global route, after the second round
+     - -117.4
+     - -379
+     - +9.0
+     - 173 hold buffers; the incremental route left no overflow
+   * - detailed route, the flow's extraction
+     - -65.1
+     - -1,255
+     - -10.4
+     - 0 violations after 6 passes, 68 minutes, 25.8 GB (top-12: -101.8, -6,143, -24.3)
+
+The paths that still fail setup at global route are the scan ports in functional mode: the chain
+ends of slices 3 and 4 to ``scan_out[6]`` to ``scan_out[9]`` at the west edge, about 450 um, against
+the 625 ps output budget that the functional constraints give every scan port. The flow's slew report
+has 245 pins over 320 ps (497 in top-12), worst 457 ps. They are inverters behind the top's window
+and write registers that drive slice pins over 180 to 310 um of M6 with no buffer, such as
+``slice_dec_window[628]``: 163 um, 51.2 fF extracted, of which 36.5 fF is coupling to the two
+neighbouring bus wires. Over the 199 nets longer than 100 um that run at least 90% on M6, extraction
+reads 0.215 fF per um at the median and 0.255 fF at the 90th percentile, pins included, where the
+platform's estimate that repair uses is 0.176 fF per um. So repair at global route sees these nets
+as passing.
+
+Flat timing of top-13 with slice-14 (``tests/flat/run.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-12, SS
+     - top-13, SS
+     - top-13, FF
+   * - setup WNS (ps)
+     - -451.1
+     - -90.0 (``scan_in[6]`` into slice 3)
+     - +123.0
+   * - hold WNS (ps)
+     - +5.8 (-30.5 at FF)
+     - +12.6
+     - -7.8
+   * - boundary hold (ps)
+     - -23.0 at FF
+     - +52.1
+     - -1.6 (``u_slice7/res_state[105]``)
+   * - core_clk insertion from the corner pin (ps)
+     - 721.6
+     - 668.8 (``r0_cross[254]``)
+     - 494.2
+   * - slice clock pins reached (ps)
+     - 485.7
+     - 420.7
+     - 293.5
+   * - core_clk skew across the hierarchy (ps)
+     - 179.2
+     - 131.8
+     - 126.4
+   * - fetch address and gather setup (ps)
+     - +137.8 and +420.4
+     - +109.4 and +422.2
+     - \-
+
+Behind the scan ports, the worst register paths at SS are ``issue_next_valid`` (-47.4 ps), the
+resolver's line record (``r0_cross``, -44.2 ps) and the carry table's hit (-40.9 ps). The request
+gate's enable now misses its gating check by 24.2 ps, because the gate is clocked two stages earlier.
+
+A trial of the tree stage alone on top-13's placement, with the span for the trunk's end lowered to
+150 um so that the four pool gates and the fill beat 0 gate join it, balanced every group between
+546.6 and 564.2 ps, 33 ps earlier again. It was not taken further in this run.
+
+Sign-off of top-13, and the copied clock gate
+=============================================
+
+The slice of the same pass (slice-14) ended ``SIGNOFF PASS``, so the top's check of its levels
+passed. The top passed 16 checks, DRC, LVS, routing, placement, macros, grid, levels, bench (15 of
+15), coverage (99.3% of lines, 99.3% of branches) and mutants (90.0%) among them, and ended
+``SIGNOFF FAIL``. Seven checks failed on one fault:
+
+::
+
+   FAIL  structure    6 of 7 items passed, 99 s
+           fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": clone_1_u_predecode.u_fill_stage.u_gate_window.u_icg.CLK
+   FAIL  equiv        5 of 6 items passed, 185 s
+           fail clocks: 64 of 12831 registers' clocks and edges differ from the synthesised netlist: slice_dec_window[1000], ...
+   FAIL  rtl          4 of 6 items passed, 712 s
+           fail registers: 1 of 14557 registers' next states differ from the RTL: u_predecode.u_resolver.r0_cross[271]
+
+The first round of setup repair at global route cloned one instance (``RSZ-0049 Cloned 1
+instances``): the fill window's clock gate, whose enable now misses its gating check because the
+gate hangs on the trunk's end. The copy drives 64 of the window registers and its clock pin was left
+unconnected. Gate-level runs (6 of 22 fail, wrong marks), crossings and constraints fail with it,
+chain 16 of the scan shift returns nothing that matches its length, and power and IR drop did not
+run, since the workload fails on the final netlist. The RTL comparison also finds
+``r0_cross[271]``'s next state unequal, which top-12 passed; that has not been traced apart from the
+unclocked registers. Repair clones no gates from e215502 (``-skip_gate_cloning`` on every setup
+repair). The slice never cloned one, so its results do not change.
+
+The other misses:
+
+::
+
+   fail setup/func/SS: -0.046506 ns (at least 0), fill_line_addr[5] to u_predecode.issue_next_valid$_SDFF_PN0_/D; 140 of 27503 endpoints miss
+   fail output_setup/func/SS: -0.036453 ns (at least 0), u_slice3/scan_out[1] to scan_out[7]; 2 of 447 endpoints miss
+   fail hold/func/FF: -0.007757 ns (at least 0), u_predecode.line_pending_info[203]$_DFF_P_/QN to u_predecode.u_resolver.r0_info[5]$_DFF_P_/D; 44 of 27500 endpoints miss
+   fail removal/shift/FF: -0.015326 ns (at least 0), fabric_rst_n to u_fabric_reset_sync.meta$_DFF_PN0_/RESETN; 2 of 9 endpoints miss
+   fail slew/func/SS: 245 pins over; worst _093653_/Y 0.457 ns (at most 0.32)
+   fail slew/func/TT: 160.2 ps (at most 60), u_predecode.u_pass_ctrl.cmd_prefix[104]$_SDFF_PN0_/CLK; 13 of 12767 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - top-12
+     - top-13
+   * - setup at SS
+     - -97.7 ps, 313 endpoints
+     - -46.5 ps, 140 endpoints
+   * - hold at FF
+     - -25.5 ps, 384 endpoints
+     - -7.8 ps, 44 endpoints
+   * - slew at SS
+     - 497 pins, worst 4.8 ns
+     - 245 pins, worst 457 ps
+   * - clock slew at TT
+     - 21 pins, 135.7 ps
+     - 13 pins, 160.2 ps
+   * - cells (sign-off count)
+     - 60,914
+     - 60,914
+
+The 13 clock pins over the TT limit hang, with two leaf buffers, on an upper net of the request
+gate's subtree behind a wire-length buffer (``max_length24813``): that subtree still spans 400 um.
