@@ -505,3 +505,26 @@ The other misses:
 
 The 13 clock pins over the TT limit hang, with two leaf buffers, on an upper net of the request
 gate's subtree behind a wire-length buffer (``max_length24813``): that subtree still spans 400 um.
+
+Power and IR drop of top-13, estimated
+--------------------------------------
+
+To read the new mesh and bump pads, we connected the copy's clock pin to the original gate's clock
+net in a scratch copy of top-13's database (no wire was drawn for it) and ran ``signoff run
+--only power,ir`` on it. These are estimates, not sign-off figures. Power came out at 170.8 mW, each
+slice counted with the 20.08 mW of its own run.
+
+::
+
+   fail drop/VDD: 3.1729 % (at most 1.5), 22.2 mV at u_slice2 (379.74, 205.47)
+   fail drop/VSS: 3.2694 % (at most 1.5), 22.9 mV at u_slice4 (529.548, 35.372)
+   note: static, with ideal supplies: VDD at the 444 points of power.sources; VSS at the 444 points of power.sources
+
+The eight slice nodes are again the worst. Each slice enters the analysis as one node of the top's
+grid that draws the slice's whole current (about 29 mA), so the drop there is mostly the spreading
+around that one point, and the slice's own 0.27% comes on top in its own run. The top's own cells
+read 11.2 mV (1.60%) on VDD and 14.9 mV (2.13%) on VSS, against 2.0% on VDD in top-12. The worst
+VSS cells sit at the east edge (x = 605 to 610 um), 50 um beyond the last VSS strap of the mesh at
+x = 560.3 um, since the VSS straps now start 25 um west of the VDD straps. A VSS strap and a column
+of pads within the east end, and a measure of the drop at the slice pins with the slice's current
+spread over its straps, are the next steps; no own check of the latter has been written.

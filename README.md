@@ -56,7 +56,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | top slew, signoff | 320 ps | 245 pins over at SS, worst 457 ps | dde6842, top-13 | open |
 | top clock slew, signoff | 60 ps | 160.2 ps at TT on 13 pins of pass control's request-gate tree | dde6842, top-13 | open |
 | top DRC, LVS, routing, levels, bench, coverage, mutants | clean, every run | pass | dde6842, top-13 | met |
-| static IR drop | at most 3% in all, 1.5% at the top | top not measured (the workload fails on the final netlist), 3.07% and 3.27% in top-12; slice 0.27% | top-13, top-12, slice-14 | open |
+| static IR drop | at most 3% in all, 1.5% at the top | top not measured in sign-off (the workload fails on the final netlist); estimate on top-13 with the copied gate connected by hand 3.17% (VDD) and 3.27% (VSS) at the slice nodes, 1.60% and 2.13% at the top's own cells; slice 0.27% | top-13 (`signoff --only power,ir` on a scratch copy), slice-14 | open |
 | clock insertion from the corner pin, flat | at most 595 ps | 668.8 ps at SS, 494.2 ps at FF | dde6842, top-13, `tests/flat` | open |
 | skew across the hierarchy, flat | at most 100 ps | 131.8 ps at SS, 126.4 ps at FF (fabric_clk 3.9 ps) | dde6842, top-13, `tests/flat` | open |
 | flat timing across both levels | 0 ps or more | setup -90.0 ps at SS (a scan input in functional mode), hold -7.8 ps at FF and -15.3 ps in shift | dde6842, top-13, `tests/flat` | open |
