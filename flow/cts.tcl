@@ -586,7 +586,7 @@ estimate_parasitics -placement
 
 report_clock_skew > $out/cts_skew_before_repair.txt
 repair_clock_nets
-repair_timing -setup -skip_gate_cloning -repair_tns 100
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

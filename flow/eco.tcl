@@ -42,7 +42,7 @@ foreach net [$block getNets] {
 # differently from the one that repair saw: a scan input of slice 3 came out at
 # 85 fF and 1.3 ns of slew.
 repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
 # Only new and resized cells move in legalization

@@ -41,7 +41,7 @@ if {[file exists $reports/congestion.rpt]} { error "global routing left overflow
 # the slew limit by 2.6% at single pins that repair had passed (slice-13).
 estimate_parasitics -global_routing
 repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
@@ -64,7 +64,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $reports/slack_before_second_round.txt
 report_worst_slack -min >> $reports/slack_before_second_round.txt
 repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

@@ -31,11 +31,8 @@ foreach tie [list $tie_low $tie_high] {
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_electrical
-# No stage clones gates: the copy of a clock gate that setup repair made at
-# global route had no clock on its clock pin, and 64 window registers of the
-# top went unclocked (top-13)
 if {$timing_driven} {
-  repair_timing -setup -skip_gate_cloning -repair_tns 100
+  repair_timing -setup -repair_tns 100
 }
 
 # Repair buffers on the top's north and south port nets land over the slices,
