@@ -301,6 +301,22 @@ if {$design eq "l1i_top"} {
     -clk_nets $subtree_nets -sink_clustering_enable -sink_clustering_size $top_cluster_size \
     -sink_clustering_max_diameter $top_cluster_diameter -no_insertion_delay
 
+  # The builder copies a clock gate whose subtree it splits (clone_N_NAME) and
+  # leaves the copy's clock pin unconnected: in top-13 a copy of the fill
+  # window's gate left 64 registers without a clock. Each copy joins its
+  # original's clock net and is balanced as a group of its own.
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] ne "NULL"} continue
+    if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> name] || [set original [$block findInst $name]] eq "NULL"} {
+      error "clock gate [$inst getName] has no clock"
+    }
+    set source [[$original findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $source
+    lappend gates $inst
+    puts "cts: copied clock gate [$inst getName] joined to [$source getName]"
+  }
+
   # Branches balanced on core_clk: every column's registers, every gate, and
   # every slice, whose registers follow its clock pin by the latency of the
   # slice's own tree, read from its views
