@@ -460,15 +460,22 @@ passed. The top passed 16 checks, DRC, LVS, routing, placement, macros, grid, le
    FAIL  rtl          4 of 6 items passed, 712 s
            fail registers: 1 of 14557 registers' next states differ from the RTL: u_predecode.u_resolver.r0_cross[271]
 
-The first round of setup repair at global route cloned one instance (``RSZ-0049 Cloned 1
-instances``): the fill window's clock gate, whose enable now misses its gating check because the
-gate hangs on the trunk's end. The copy drives 64 of the window registers and its clock pin was left
-unconnected. Gate-level runs (6 of 22 fail, wrong marks), crossings and constraints fail with it,
+The tree builder copied the fill window's clock gate when it split the gate's 512-register subtree
+(``clone_1_u_predecode.u_fill_stage.u_gate_window.u_icg``, with the buffer in front of it), and left
+the copy's clock pin unconnected. The copy drives 64 of the window registers. Gate-level runs (6 of 22 fail, wrong marks), crossings and constraints fail with it,
 chain 16 of the scan shift returns nothing that matches its length, and power and IR drop did not
 run, since the workload fails on the final netlist. The RTL comparison also finds
 ``r0_cross[271]``'s next state unequal, which top-12 passed; that has not been traced apart from the
-unclocked registers. Repair clones no gates from e215502 (``-skip_gate_cloning`` on every setup
-repair). The slice never cloned one, so its results do not change.
+unclocked registers. We first took the copy for the work of setup repair, whose log reports one
+cloned instance at global route, and e215502 turned its gate cloning off. A rerun of placement, tree
+and global route with that change (on top-13's scan database) still made the copy, at the tree stage,
+with no cloned instance in repair's log: the repair's clones at placement and global route are logic
+gates. e215502 was reverted, and from 3bdb73a the tree stage joins every copied gate to its original's
+clock net and balances it as a group of its own; it stops on a gate without a clock that is no copy.
+A trial of the tree stage alone on that placement joined the copy, balanced it at 594.4 ps among
+groups of 581.7 to 596.8 ps, and left no clock gate without a clock. The window registers are then
+timed, and the stage's setup TNS reads -6,822 ps instead of -558 ps, so top-13's setup figures leave
+out their paths.
 
 The other misses:
 
@@ -528,3 +535,17 @@ VSS cells sit at the east edge (x = 605 to 610 um), 50 um beyond the last VSS st
 x = 560.3 um, since the VSS straps now start 25 um west of the VDD straps. A VSS strap and a column
 of pads within the east end, and a measure of the drop at the slice pins with the slice's current
 spread over its straps, are the next steps; no own check of the latter has been written.
+
+What top-13 leaves for the next run
+-----------------------------------
+
+- Rebuild with 3bdb73a, so that the window registers are clocked and timed again.
+- The scan ports' functional budget (625 ps each way) makes the worst flat and sign-off setup paths,
+  although the ports carry data only in ``shift``. Their functional constraints need a reason from
+  the specification before any change.
+- Repair at global route sees M6 bus nets at 0.176 fF per um where extraction reads 0.215 at the
+  median and 0.255 at the 90th percentile; an estimate set from those figures would let it buffer
+  the nets to the slice pins.
+- The tree-stage trial with a span of 150 um for the trunk's end balanced every group 33 ps earlier.
+- The request gate's subtree, over 400 um, still carries the clock pins over the TT slew limit.
+- The mesh has no VSS strap in the last 50 um of the east end.

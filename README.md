@@ -24,12 +24,14 @@ The design is **not signed off**. `make signoff` rebuilt both levels from a clea
 dde6842 in one pass (runs slice-14 and top-13; its pending list is that of 217f456, which only
 removed rows) and ran every check. The slice ends **`SIGNOFF PASS`** (27 checks). The top, with the
 slice as a hardened block, ends `SIGNOFF FAIL` with 16 checks passing, DRC, LVS, routing, levels,
-bench, coverage and mutants among them. Most of its new failures have one cause: at global route,
-setup repair copied the fill window's clock gate and left the copy's clock pin unconnected, so 64
+bench, coverage and mutants among them. Most of its new failures have one cause: at the tree stage,
+the tree builder copied the fill window's clock gate and left the copy's clock pin unconnected, so 64
 window registers have no clock. That fails structure, equivalence, RTL comparison, gate-level runs,
 crossings and constraints, stops the power and IR drop runs (the workload fails on the final
-netlist), and stops chain 16 in the top's scan shift. Repair clones no gates from e215502, which has
-been run only through the tree and global route on top-13's placement (below). The top also misses
+netlist), and stops chain 16 in the top's scan shift. From 3bdb73a the tree stage joins such a copy to
+its original's clock net; that was run only through the tree stage on top-13's placement, where the
+now clocked window registers lower the stage's setup TNS from -558 ps to -6,822 ps, so top-13's timing
+figures leave out those registers' paths. The top also misses
 setup (-46.5 ps), hold (-7.8 ps), slew (245 pins), clock slew at TT (13 pins), its size and its record
 row, and flat timing misses insertion (668.8 ps) and skew (131.8 ps). Every miss stands in
 `signoff/pending` with its figure and cause.
@@ -50,7 +52,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | slice utilization | 53% on the final layout | 40.5% | dde6842, slice-14 | open after three attempts, in signoff/pending |
 | slice insertion and skew inside the slice | at most 190 ps, 30 ps | signoff's clock latency 192.1 ps and skew 48.9 ps at SS | dde6842, slice-14 | open |
 | top own cells, size limit | at most 45,000 | 60,914 logic cells in signoff (67,471 after synthesis) | dde6842, top-13 | open, in signoff/pending |
-| top structure, equivalence, RTL comparison, gate-level runs, crossings, constraints | pass, every run | fail: 64 window registers behind a copied clock gate have no clock; 16 of 22 gate-level runs pass | dde6842, top-13 | open, fix in e215502 not yet rebuilt |
+| top structure, equivalence, RTL comparison, gate-level runs, crossings, constraints | pass, every run | fail: 64 window registers behind a copied clock gate have no clock; 16 of 22 gate-level runs pass | dde6842, top-13 | open, fix in 3bdb73a not yet rebuilt |
 | top setup, signoff | 0 ps or more | -46.5 ps at SS on 140 endpoints (fill address into pass control; scan ports in functional mode -36.5 ps) | dde6842, top-13 | open |
 | top hold and removal, signoff | 0 ps or more | hold -7.8 ps at FF on 44 endpoints, removal -15.3 ps in shift | dde6842, top-13 | open |
 | top slew, signoff | 320 ps | 245 pins over at SS, worst 457 ps | dde6842, top-13 | open |
@@ -87,7 +89,7 @@ Open (each in `signoff/pending` with its figure and cause):
   190 ps and 30 ps; signoff's own clock checks pass).
 - Top, from the copied clock gate: structure, equivalence, RTL comparison (which also leaves one
   resolver register unmatched), 6 of 22 gate-level runs, crossings, constraints, power, IR drop and
-  chain 16 of the scan shift. The fix (e215502) was run through the tree and global route only.
+  chain 16 of the scan shift. The fix (3bdb73a) was run through the tree stage only.
 - Top, otherwise: size (67,471 cells against 45,000); setup (-46.5 ps), with the scan ports in
   functional mode among the worst paths because the functional constraints give them a 625 ps budget;
   hold (-7.8 ps) and removal in shift (-15.3 ps); slew on 245 pins, nets to the slices over dense M6
