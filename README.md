@@ -20,21 +20,21 @@ The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface 
 (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the project's own checks
 (`doc/verification_checks.rst`).
 
-The design is **not signed off**. `make signoff` rebuilt both levels from a clean checkout of
-dde6842 in one pass (runs slice-14 and top-13; its pending list is that of 217f456, which only
-removed rows) and ran every check. The slice ends **`SIGNOFF PASS`** (27 checks). The top, with the
-slice as a hardened block, ends `SIGNOFF FAIL` with 16 checks passing, DRC, LVS, routing, levels,
-bench, coverage and mutants among them. Most of its new failures have one cause: at the tree stage,
-the tree builder copied the fill window's clock gate and left the copy's clock pin unconnected, so 64
-window registers have no clock. That fails structure, equivalence, RTL comparison, gate-level runs,
-crossings and constraints, stops the power and IR drop runs (the workload fails on the final
-netlist), and stops chain 16 in the top's scan shift. From 3bdb73a the tree stage joins such a copy to
-its original's clock net; that was run only through the tree stage on top-13's placement, where the
-now clocked window registers lower the stage's setup TNS from -558 ps to -6,822 ps, so top-13's timing
-figures leave out those registers' paths. The top also misses
-setup (-46.5 ps), hold (-7.8 ps), slew (245 pins), clock slew at TT (13 pins), its size and its record
-row, and flat timing misses insertion (668.8 ps) and skew (131.8 ps). Every miss stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. `make signoff` rebuilt both levels from a clean checkout of dde6842
+in one pass (runs slice-14 and top-13; its pending list is that of 217f456, which only removed rows)
+and ran every check. The slice ends **`SIGNOFF PASS`** (27 checks). The top, with the slice as a
+hardened block, ends `SIGNOFF FAIL` with 16 checks passing, DRC, LVS, routing, levels, bench, coverage
+and mutants among them. Most of its new failures have one cause: at the tree stage, the tree builder
+copied the fill window's clock gate and left the copy's clock pin unconnected, so 64 window registers
+have no clock. That fails structure, equivalence, RTL comparison, gate-level runs, crossings and
+constraints, stops the power and IR drop runs (the workload fails on the final netlist), and stops
+chain 16 in the top's scan shift. From 3bdb73a the tree stage joins such a copy to its original's
+clock net; that was run only through the tree stage, on a placement of top-13's scan database, where
+the now clocked window registers lower the stage's setup TNS from -558 ps to -6,822 ps, so top-13's
+timing figures leave out those registers' paths. The top also misses setup (-46.5 ps), hold (-7.8 ps),
+slew (245 pins), clock slew at TT (13 pins), its size and its record row, and flat timing misses
+insertion (668.8 ps) and skew (131.8 ps). Every miss stands in `signoff/pending` with its figure and
+cause.
 
 **RTL freeze** is declared at commit 3eb8466. Later RTL changes need a reason from a report, a review
 or a failing test; coverage is part of the landing checks from this commit on.
