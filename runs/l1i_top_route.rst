@@ -473,9 +473,10 @@ with no cloned instance in repair's log: the repair's clones at placement and gl
 gates. e215502 was reverted, and from 3bdb73a the tree stage joins every copied gate to its original's
 clock net and balances it as a group of its own; it stops on a gate without a clock that is no copy.
 A trial of the tree stage alone on that placement joined the copy, balanced it at 594.4 ps among
-groups of 581.7 to 596.8 ps, and left no clock gate without a clock. The window registers are then
-timed, and the stage's setup TNS reads -6,822 ps instead of -558 ps, so top-13's setup figures leave
-out their paths.
+groups of 581.7 to 596.8 ps, and left no clock gate without a clock. The stage's setup TNS then
+reads -6,822 ps against top-13's -558 ps. That placement differs from top-13's only by repair without
+gate cloning, so the difference most likely comes from the window registers, which are timed again,
+and top-13's setup figures probably leave out their paths.
 
 The other misses:
 

@@ -30,8 +30,8 @@ have no clock. That fails structure, equivalence, RTL comparison, gate-level run
 constraints, stops the power and IR drop runs (the workload fails on the final netlist), and stops
 chain 16 in the top's scan shift. From 3bdb73a the tree stage joins such a copy to its original's
 clock net; that was run only through the tree stage, on a placement of top-13's scan database, where
-the now clocked window registers lower the stage's setup TNS from -558 ps to -6,822 ps, so top-13's
-timing figures leave out those registers' paths. The top also misses setup (-46.5 ps), hold (-7.8 ps),
+the stage's setup TNS reads -6,822 ps against top-13's -558 ps, most likely because the window
+registers are timed again, so top-13's timing figures probably leave out those registers' paths. The top also misses setup (-46.5 ps), hold (-7.8 ps),
 slew (245 pins), clock slew at TT (13 pins), its size and its record row, and flat timing misses
 insertion (668.8 ps) and skew (131.8 ps). Every miss stands in `signoff/pending` with its figure and
 cause.
