@@ -158,6 +158,28 @@ proc clock_buffer {master name x y source} {
   return $net
 }
 
+# The builder copies a clock gate whose subtree it splits (clone_N_NAME) and
+# leaves the copy's clock pin unconnected: in top-13 a copy of the fill
+# window's gate left 64 registers without a clock. Each copy joins its
+# original's clock net, to be balanced as a group of its own; any other gate
+# without a clock stops the stage.
+proc join_copied_gates {} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] ne "NULL"} continue
+    set original NULL
+    if {[regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> name]} { set original [$block findInst $name] }
+    if {$original eq "NULL"} { error "clock gate [$inst getName] has no clock" }
+    set source [[$original findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $source
+    lappend copies $inst
+    puts "cts: copied clock gate [$inst getName] joined to [$source getName]"
+  }
+  return $copies
+}
+
 proc move_sink {iterm net} {
   $iterm disconnect
   $iterm connect $net
@@ -301,21 +323,7 @@ if {$design eq "l1i_top"} {
     -clk_nets $subtree_nets -sink_clustering_enable -sink_clustering_size $top_cluster_size \
     -sink_clustering_max_diameter $top_cluster_diameter -no_insertion_delay
 
-  # The builder copies a clock gate whose subtree it splits (clone_N_NAME) and
-  # leaves the copy's clock pin unconnected: in top-13 a copy of the fill
-  # window's gate left 64 registers without a clock. Each copy joins its
-  # original's clock net and is balanced as a group of its own.
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[[$inst findITerm CLK] getNet] ne "NULL"} continue
-    if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> name] || [set original [$block findInst $name]] eq "NULL"} {
-      error "clock gate [$inst getName] has no clock"
-    }
-    set source [[$original findITerm CLK] getNet]
-    [$inst findITerm CLK] connect $source
-    lappend gates $inst
-    puts "cts: copied clock gate [$inst getName] joined to [$source getName]"
-  }
+  foreach inst [join_copied_gates] { lappend gates $inst }
 
   # Branches balanced on core_clk: every column's registers, every gate, and
   # every slice, whose registers follow its clock pin by the latency of the
@@ -414,6 +422,7 @@ if {$design eq "l1i_slice"} {
   clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers 0] \
     -clk_nets $subtree_nets -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -no_insertion_delay
+  foreach inst [join_copied_gates] { lappend gates [$inst findITerm CLK] }
 
   # Each SRAM clock pin gets a strong buffer of its own beside it. From the
   # subtree's leaf, the wire into the channel reached the pin 116 ps late with a
