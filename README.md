@@ -87,8 +87,8 @@ Open (each in `signoff/pending` with its figure and cause):
 - Slice: utilization (40.5% against 53%, after three attempts at the 53% outline, none of which
   routed), and its clock latency and skew against the plan's shares (192.1 ps and 48.9 ps against
   190 ps and 30 ps; signoff's own clock checks pass).
-- Top, from the copied clock gate: structure, equivalence, RTL comparison (which also leaves one
-  resolver register unmatched), 6 of 22 gate-level runs, crossings, constraints, power, IR drop and
+- Top, from the copied clock gate: structure, equivalence, RTL comparison (which also finds one
+  resolver register's next state unequal), 6 of 22 gate-level runs, crossings, constraints, power, IR drop and
   chain 16 of the scan shift. The fix (3bdb73a) was run through the tree stage only.
 - Top, otherwise: size (67,471 cells against 45,000); setup (-46.5 ps), with the scan ports in
   functional mode among the worst paths because the functional constraints give them a 625 ps budget;
