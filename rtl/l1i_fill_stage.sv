@@ -95,16 +95,26 @@ module l1i_fill_stage
   logic gated_clk_window;
   logic window_load;
 
+  // The beat registers load the bus in every cycle in which their beat can be accepted, and the
+  // handshake decides which load is kept. fill_valid and fill_beat arrive 690 ps into the cycle, too
+  // late for a gate enable, since the gate's clock pin is ahead of its registers by its own subtree
+  // (7 to 11 ps short at global route, top-16).
+  logic load_beat0;
+  logic load_beat1;
+
+  assign load_beat0 = fill_ready & ~wait_beat1;
+  assign load_beat1 = wait_beat1;
+
   l1i_clock_gate u_gate_beat0 (
     .clk         (clk),
-    .enable      (accept_beat0),
+    .enable      (load_beat0),
     .test_enable (scan_mode),
     .gated_clk   (gated_clk_beat0)
   );
 
   l1i_clock_gate u_gate_beat1 (
     .clk         (clk),
-    .enable      (accept_beat1),
+    .enable      (load_beat1),
     .test_enable (scan_mode),
     .gated_clk   (gated_clk_beat1)
   );
