@@ -394,12 +394,22 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0 (router); DRC 8 markers of the trunk's width
      - 120,260
    * - top-16
-     - 805eb81, from placement with slice-22's views written again
+     - 805eb81 to global route, 0d0f1d9 for the detailed route and ``make eco-l1i_top``
      - l1i_top
-     - global route, stopped
-     - -11.0 (global route)
-     - -31.1 (global route)
-     - +11.9 (global route)
+     - detailed route and timing ECO stage; not taken to the final stage or sign-off
+     - +10.4 after the ECO (flow extraction; -36.6 routed, -11.0 at global route)
+     - 0 after the ECO (-207 routed)
+     - +4.5 after the ECO (-7.3 routed)
+     - 0
+     - 0 (router, also after the ECO)
+     - 120,260
+   * - top-16b
+     - 0d0f1d9 with port-enabled clock gates split into parts of at most 40 registers (not committed)
+     - l1i_top
+     - global route, from top-16's placement
+     - +8.2 (global route)
+     - 0 (global route)
+     - +12.0 (global route)
      - 0
      - \-
      - 120,260
