@@ -18,6 +18,45 @@ if {$timing_driven} {
   global_placement -density $place_density
 }
 
+# Port buffers back at their pins. Global placement pulls an output's buffer
+# toward its driver, and slice-22's scan_out[1] carried 21.8 fF of slice wire
+# behind its buffer, which breaks the view's 100 ps limit at the pin before any
+# top load. The detailed placement below legalizes them where they stand.
+if {$design eq "l1i_slice"} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set moved 0
+  set unbuffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(input|output)[0-9]+$} [[$iterm getInst] getName]]} { lappend buffers [$iterm getInst] }
+    }
+    # buffer_ports passes over unread inputs
+    if {![llength $buffers]} {
+      lappend unbuffered [$bterm getName]
+      continue
+    }
+    if {[llength $buffers] > 1} { error "port [$bterm getName] has [llength $buffers] buffers" }
+    set buffer [lindex $buffers 0]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$buffer getMaster]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    $buffer setLocation $x $y
+    incr moved
+  }
+  puts "place: $moved port buffers moved to their pins, none on [llength $unbuffered] ports: $unbuffered"
+}
+
 # A tie cell beside every constant input. Synthesis leaves one cell of each
 # kind, and repair_design passes over its net: at the top the tie-low net
 # crossed the die, with 5.4 ns of slew at sign-off (top-12).
