@@ -383,6 +383,16 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 0 (router), DRC pass
      - 7,411
+   * - slice-23
+     - 0959c99 from slice-22's scan database (4 threads); sign-off with ``--record`` at 224a817
+     - l1i_slice
+     - GDS and full sign-off (``SIGNOFF PASS``, 27 checks)
+     - +9.3 (signoff; flow extraction +12.4)
+     - 0 (flow extraction)
+     - +10.1 (signoff at FF; flow extraction +9.0)
+     - 0
+     - 0 (router), DRC pass
+     - 7,411
    * - top-15
      - 2ff8238, stage by stage with the views of slice-22; bench checks again at 8298e0b
      - l1i_top
@@ -445,7 +455,8 @@ Records
 - ``l1i_slice_route.rst``: slice-5 to slice-22, the outline that routes, the slice's clock tree, SRAM
   pin access, the routed slice that went to sign-off, the repair on the last global route that took it
   to ``SIGNOFF PASS``, the SRAM arrangements at the outline of 225 rows, the fetch address share of
-  slice-22, and the timing ECO stage on slice-14 (slice-14-eco).
+  slice-22, the timing ECO stage on slice-14 (slice-14-eco), and the port buffers at the pins of
+  slice-23.
 - ``l1i_top_tree.rst``: the top's clock tree trials on the placement of top-5, and trials tree-15a to
   tree-15h of the trunk and H-tree from the slices' clock pins on the placement of top-14.
 - ``l1i_top_route.rst``: top-7 to top-15, the H-tree over the spine, scan chains restitched by clock

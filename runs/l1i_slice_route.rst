@@ -547,3 +547,58 @@ final script (two earlier attempts at 9 ps stopped at ``DRT-1231``); a functiona
 ``ECO_CHANGES``; the pin access and detailed route of the top's ECO. The slice's incremental round
 loads workers over the whole die, 6.7 GB at two threads, so the top's ECO route will likely need the
 memory of its own route.
+
+Slice-23: port buffers at the pins
+==================================
+
+In top-16 the top's repair left 31 slice pins over the views' 100 ps limit, and no top change could mend
+them. ``u_slice2/scan_out[1]`` read 220.7 ps, and the slice-22 view gave that output pin 21.8 fF of its
+own: ``buffer_ports`` had put the port's BUFx2 at the pin, and global placement then took it 111 um along
+the port edge (x = 113.1 um against the pin's 1.7 um), beside the chain's last register. With that wire
+alone the BUFx2 arc gives about 137 ps. Placement now moves every port buffer back to its pin after
+global placement and lets the detailed placement legalize it there (0959c99).
+
+.. code-block:: text
+
+   place: 706 port buffers moved to their pins, none on 60 ports: {dec_window[107]} ... scan_en scan_mode
+
+The 60 ports without a buffer of their own are the seven unread window bits, the 51 constant outputs,
+and ``scan_en`` and ``scan_mode``, which drive a small tree. Slice-23 was built from slice-22's scan
+database at 0959c99 with 4 threads. The detailed route needed eight iterations (12 violations held for
+four of them), 30.9 minutes and 15.2 GB. Sign-off (``signoff run signoff/l1i_slice.toml --record -j 6``
+at 224a817) ended ``SIGNOFF PASS`` with 27 checks and wrote the figures to ``runs/signoff.csv``. A first
+sign-off of the same build failed DRC and LVS only because its GDS was slice-22's, written before the
+change (``make abstract-l1i_slice`` does not stream the GDS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-22
+     - slice-23
+   * - largest output pin capacitance in the SS view
+     - 21.8 fF (``scan_out[1]``), 4 outputs over 5 fF
+     - 0.8 fF (``res_next[23]``)
+   * - largest input pin capacitance in the SS view, scan controls aside
+     - 5.5 fF (``rd_row[1]``)
+     - 1.4 fF (``dec_state[24]``)
+   * - setup / hold at global route
+     - +10.2 / +12.1 ps
+     - +12.9 / +9.4 ps
+   * - setup / hold, flow extraction
+     - +13.0 / +7.4 ps
+     - +12.4 / +9.0 ps
+   * - setup at SS / hold at FF, sign-off
+     - +8.7 / +11.0 ps
+     - +9.3 / +10.1 ps
+   * - clock latency / skew at SS, sign-off
+     - 185.9 / 50.0 ps
+     - 188.9 / 49.2 ps
+   * - utilization, IR drop (sign-off)
+     - 52.7%, 0.27%
+     - 52.8%, 0.27%
+   * - mean register latency in the SS view
+     - 172.5 ps
+     - 175.5 ps
+
+The skew stays over the slice's 30 ps share (pending row ``slice_clock_tree``).

@@ -3,18 +3,18 @@ l1i_slice,bench_admission_alternate_cycles_per_line,8.446
 l1i_slice,bench_admission_falling_cycles_per_line,8.071
 l1i_slice,bench_fetch_latency_cycles,5
 l1i_slice,bench_fill_cycles_per_line,2
-l1i_slice,cell_area_um2,1722.77
+l1i_slice,cell_area_um2,1725.09
 l1i_slice,core_area_um2,7410.65
 l1i_slice,die_area_um2,7516.24
 l1i_slice,excepted_endpoints,0
 l1i_slice,exceptions,4
-l1i_slice,hold_slack_ns,0.01104
+l1i_slice,hold_slack_ns,0.010132
 l1i_slice,period_ns,1.25
-l1i_slice,power_mw,20.0492
-l1i_slice,setup_slack_ns,0.008674
+l1i_slice,power_mw,20.0518
+l1i_slice,setup_slack_ns,0.009281
 l1i_slice,synth_cells,9254
 l1i_slice,timed_endpoints,10486
-l1i_slice,wire_length_um,95428.8
+l1i_slice,wire_length_um,95782.5
 l1i_top,bench_admission_alternate_cycles_per_line,8.446
 l1i_top,bench_admission_falling_cycles_per_line,8.071
 l1i_top,bench_fetch_latency_cycles,5
