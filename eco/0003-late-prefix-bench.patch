@@ -1,18 +1,28 @@
 diff --git a/tb/l1i_tb.sv b/tb/l1i_tb.sv
-index f9b09ba..c04049a 100644
+index f9b09ba..26c5039 100644
 --- a/tb/l1i_tb.sv
 +++ b/tb/l1i_tb.sv
-@@ -24,6 +24,9 @@
+@@ -9,7 +9,7 @@
+ //   decode    every length at every position, prefix runs, line ends (DR1, DR6, cases 1 and 4),
+ //             continuations after an escape, at a SIB and in prefix runs, the pace of carried
+ //             passes, every opcode and prefix run at every byte in every mode, with and without
+-//             successor
++//             successor, then the cases of late_prefix
+ //   carry     stores, re-predecodes and the carry table (DR2, DR4, DR5, cases 2, 3 and 5),
+ //             lines held behind carried passes, store, fill and queue orderings on one slot
+ //             (F1 to F5, F8), a store for a replaced line behind younger lines, fetches of
+@@ -24,6 +24,10 @@
  //             slices 6 and 7
  //   queued_fetch  fetches of slots with a queued re-predecode, compared from the cycle of
  //             the carry table update
 +//   late_prefix  the two-byte late prefix at every byte in both maps and every mode, split at
 +//             the line end with and without successor, in sequential streams, and written
-+//             and removed by stores, with class and branch compared at every finished byte
++//             and removed by stores, with class and branch compared at every finished byte.
++//             The decode run ends with these cases, because sign-off takes twelve runs at most.
  
  `timescale 1ns/1ps
  
-@@ -2742,6 +2745,522 @@ module l1i_tb;
+@@ -2742,6 +2746,522 @@ module l1i_tb;
      check_all_slots();
    endtask
  
@@ -535,7 +545,19 @@ index f9b09ba..c04049a 100644
    // Main sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2777,6 +3296,7 @@ module l1i_tb;
+@@ -2767,7 +3287,10 @@ module l1i_tb;
+       "workload": run_workload();
+       "random": run_random();
+       "fetch": run_fetch();
+-      "decode": run_decode();
++      "decode": begin
++        run_decode();
++        run_late_prefix();
++      end
+       "crossing": slice6_crossings();
+       "queued_fetch": begin
+         requeue_fetches(9);
+@@ -2777,6 +3300,7 @@ module l1i_tb;
        "admission": run_admission();
        "regs": run_regs();
        "resets": run_resets();
@@ -543,15 +565,3 @@ index f9b09ba..c04049a 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-diff --git a/tb/run.sh b/tb/run.sh
-index f67ef53..137aa40 100755
---- a/tb/run.sh
-+++ b/tb/run.sh
-@@ -19,6 +19,7 @@ runs=(
-   "+test=crossing"
-   "+test=queued_fetch"
-   "+test=admission"
-+  "+test=late_prefix"
- )
- 
- # The package goes first, so it is passed to each build on its own
