@@ -1,5 +1,5 @@
 diff --git a/tb/l1i_tb.sv b/tb/l1i_tb.sv
-index f9b09ba..26c5039 100644
+index f9b09ba..44e7d3b 100644
 --- a/tb/l1i_tb.sv
 +++ b/tb/l1i_tb.sv
 @@ -9,7 +9,7 @@
@@ -22,7 +22,7 @@ index f9b09ba..26c5039 100644
  
  `timescale 1ns/1ps
  
-@@ -2742,6 +2746,522 @@ module l1i_tb;
+@@ -2742,6 +2746,533 @@ module l1i_tb;
      check_all_slots();
    endtask
  
@@ -84,6 +84,11 @@ index f9b09ba..26c5039 100644
 +      while (late_checks.size() == 0) core_cycles(1);
 +      c = late_checks[0];
 +      v = model.latest(c.slot);
++      if (v.untracked) begin
++        fail($sformatf("%s: slot %0d lost its carry table entry before it was compared", c.what, c.slot));
++        void'(late_checks.pop_front());
++        continue;
++      end
 +      if (c.kind == CHECK_BYTE) begin
 +        fetch_now(c.slot, c.pos >= 32, r[0]);
 +        r[1] = r[0];
@@ -169,10 +174,12 @@ index f9b09ba..26c5039 100644
 +
 +  // The instruction over and over after a pad of NOPs, so that over all pads it starts at every
 +  // byte of the line. With pair set the next line follows back to back as the paired successor.
++  // Each pad's lines are compared before 16 more fills replace their carry table entries, since a
++  // slot without its entry reads as untracked and its marks could not be compared.
 +  task automatic late_sweep(bytes_t insn, bit [1:0] mode, bit pair, string what);
-+    bit [8:0] slots [$];
 +    int len = insn.size();
 +    for (int pad = 0; pad < len; pad++) begin
++      bit [8:0] slots [$];
 +      bit [1023:0] stream;
 +      bit [45:0] a = fresh_addr(2);
 +      for (int i = 0; i < 128; i++) stream[8*i +: 8] = i < pad ? 8'h90 : insn[(i - pad) % len];
@@ -180,10 +187,10 @@ index f9b09ba..26c5039 100644
 +        slots.push_back(fresh_slot());
 +        send_line(slots[$], a + 46'(l), mode, stream[512*l +: 512]);
 +      end
++      settle(40);
++      foreach (slots[l]) expect_decoded(slots[l], $sformatf("%s, mode %0d, pad %0d, line %0d", what, mode, pad, l));
++      late_wait();
 +    end
-+    settle(40);
-+    foreach (slots[i]) expect_decoded(slots[i], $sformatf("%s, mode %0d, line %0d of the sweep", what, mode, i));
-+    late_wait();
 +  endtask
 +
 +  // One late-prefix instruction of compiled 64-bit code, with its length known by construction
@@ -367,6 +374,10 @@ index f9b09ba..26c5039 100644
 +    bit [8:0] s1;
 +    bit [8:0] s2;
 +    bit [8:0] s3;
++    int lines_before = lines_accepted;
++    int stores_before = stores_accepted;
++    int fetches_before = fetch_checked;
++    int marks_before = fetch_marks_checked;
 +
 +    fork
 +      late_checker();
@@ -538,14 +549,14 @@ index f9b09ba..26c5039 100644
 +
 +    check_all_slots();
 +    check_counters(2);
-+    $display("late_prefix: %0d lines, %0d stores, %0d fetches checked (%0d with marks)", lines_accepted, stores_accepted,
-+             fetch_checked, fetch_marks_checked);
++    $display("late_prefix: %0d lines, %0d stores, %0d fetches checked (%0d with marks)", lines_accepted - lines_before,
++             stores_accepted - stores_before, fetch_checked - fetches_before, fetch_marks_checked - marks_before);
 +  endtask
 +
    // Main sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2767,7 +3287,10 @@ module l1i_tb;
+@@ -2767,7 +3298,10 @@ module l1i_tb;
        "workload": run_workload();
        "random": run_random();
        "fetch": run_fetch();
@@ -557,7 +568,7 @@ index f9b09ba..26c5039 100644
        "crossing": slice6_crossings();
        "queued_fetch": begin
          requeue_fetches(9);
-@@ -2777,6 +3300,7 @@ module l1i_tb;
+@@ -2777,6 +3311,7 @@ module l1i_tb;
        "admission": run_admission();
        "regs": run_regs();
        "resets": run_resets();
