@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prints the [power] table of l1i_top.toml: the core's bump pads on the top's M9 pairs.
+"""Prints the [power] table of signoff/l1i_top.common.toml: the core's bump pads on the top's M9 pairs.
 
 Run in OpenROAD's Python on the top's power grid:
     openroad -python -no_init -exit signoff/bumps.py build/l1i_top/pdn.odb

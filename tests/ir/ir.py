@@ -85,12 +85,14 @@ def pin_points(rows, path):
 
 
 def bump_points(toml_path, net):
-    with open(toml_path, "rb") as stream:
-        table = tomllib.load(stream)
-    try:
-        points = table["power"]["sources"][net]
-    except KeyError:
-        raise CheckError(f"{toml_path} has no power.sources.{net}")
+    # The table may stand in an included file, and only one file may give it
+    found = [table["power"]["sources"][net] for table in config_tables(toml_path)
+             if net in table.get("power", {}).get("sources", {})]
+    if not found:
+        raise CheckError(f"{toml_path} and its includes have no power.sources.{net}")
+    if len(found) > 1:
+        raise CheckError(f"{toml_path} and its includes give power.sources.{net} {len(found)} times")
+    points = found[0]
     if not points:
         raise CheckError(f"{toml_path}: power.sources.{net} is empty")
     for point in points:
@@ -103,9 +105,9 @@ def bump_points(toml_path, net):
 def config_tables(toml_path):
     with open(toml_path, "rb") as stream:
         tables = [tomllib.load(stream)]
-    if "include" in tables[0]:
-        with open(tables[0]["include"], "rb") as stream:
-            tables.append(tomllib.load(stream))
+    included = tables[0].get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        tables += config_tables(path)
     return tables
 
 
@@ -114,7 +116,7 @@ def drop_limit(tables, toml_path):
     limits = [float(table["limits"]["ir_drop_pct"]) for table in tables
               if "ir_drop_pct" in table.get("limits", {})]
     if not limits:
-        raise CheckError(f"{toml_path} and its include give no limits.ir_drop_pct")
+        raise CheckError(f"{toml_path} and its includes give no limits.ir_drop_pct")
     return min(limits)
 
 
