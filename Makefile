@@ -53,6 +53,24 @@ eco-sim: eco-rtl
 eco-rtl-%: eco-rtl
 	$(MAKE) $* BUILD=$(ECO) RTL_FILES_l1i_slice="$(call eco_files,l1i_slice)" RTL_FILES_l1i_top="$(call eco_files,l1i_top)"
 
+# Top after the late ECO: the signed-off database, copied unchanged into
+# build/eco/l1i_top, and its GDS streamed again with the changed slice's
+# layout from eco-change-l1i_slice
+eco_top_out := $(ECO)/l1i_top
+eco_top_slice := $(ECO)/l1i_slice
+eco_top_copies := final.odb final.def final.v final.pg.v scan_chains.txt
+
+.PHONY: eco-change-l1i_top
+eco-change-l1i_top: $(eco_top_out)/final.gds
+
+$(addprefix $(eco_top_out)/,$(eco_top_copies)) &: $(BUILD)/l1i_top/final.odb
+	mkdir -p $(eco_top_out)
+	cp $(addprefix $(BUILD)/l1i_top/,$(eco_top_copies)) $(eco_top_out)/
+
+$(eco_top_out)/final.gds: $(eco_top_out)/final.def $(eco_top_slice)/final.gds $(eco_top_slice)/l1i_slice.lef flow/gds.py
+	DESIGN=l1i_top OUT=$(eco_top_out) SLICE_LEF=$(eco_top_slice)/l1i_slice.lef SLICE_GDS=$(eco_top_slice)/final.gds \
+	  $(KLAYOUT) -zz -r flow/gds.py > $(eco_top_out)/gds.log 2>&1 || { tail -20 $(eco_top_out)/gds.log; exit 1; }
+
 # Landing checks
 ci:
 	tests/ci.sh

@@ -122,12 +122,36 @@ by the timer need nothing else and give every port delay against a ``-reference_
 clock pin nearest the mean clock arrival at that corner. On top-14 and slice-14 each of them names
 the same reference pins as sign-off's session of that mode and corner.
 
-A second set of databases, for example before and after a late ECO, is added by name.
-``make handoff HANDOFF_SETS="l1i_top l1i_top_eco"`` reads the new set from ``build/l1i_top_eco/``,
-``build/signoff/l1i_top_eco/``, ``build/flat_eco/`` and ``build/ir_eco/``, and writes
-``build/handoff/l1i_top_eco/``. Any of these folders can be named on the command line, for example
-``HANDOFF_SIGNOFF_l1i_top_eco=build/signoff/eco``, and ``HANDOFF_SLICES_l1i_top_eco`` names the slice
-views that the set's top was built with (``build/l1i_slice`` by default).
+``make handoff`` writes the views before and after the late ECO (the two-byte prefix) as four sets,
+each in a folder of its own under ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - set
+     - database and GDS
+     - sign-off, slice views, flat timing and IR drop
+   * - ``l1i_slice``
+     - ``build/l1i_slice/``
+     - ``build/signoff/l1i_slice/``
+   * - ``l1i_top``
+     - ``build/l1i_top/``
+     - ``build/signoff/l1i_top/``, ``build/l1i_slice/``, ``build/flat/``, ``build/ir/``
+   * - ``l1i_slice_eco``
+     - ``build/eco/l1i_slice/``, written by ``make eco-change-l1i_slice``
+     - ``build/signoff/l1i_slice_eco/``
+   * - ``l1i_top_eco``
+     - ``build/eco/l1i_top/``, written by ``make eco-change-l1i_top``
+     - ``build/signoff/l1i_top_eco/``, ``build/eco/l1i_slice/``, ``build/flat_eco/``, ``build/ir_eco/``
+
+The top keeps its database through the ECO. ``make eco-change-l1i_top`` copies the signed-off
+database, DEF, netlists and scan chains into ``build/eco/l1i_top/`` and streams the GDS again with
+the changed slice's layout. The top's netlists, LEF and SPEF therefore stay as they were, and its
+timing models and GDS change with the slice. ``HANDOFF_SETS`` picks the sets
+(``make handoff HANDOFF_SETS="l1i_slice l1i_top"`` for the frozen design alone), and any input folder
+can be named on the command line, for example ``HANDOFF_SIGNOFF_l1i_top_eco=build/signoff/eco``.
+``HANDOFF_SLICES_SET`` names the slice views that a top set was built with.
 
 Pins
 ====

@@ -2,11 +2,17 @@
 
 # Sets of databases, each named after its level, so that l1i_top_eco is a set
 # of l1i_top. Each reads its inputs from the folders below unless one is named
-# on the command line (HANDOFF_SOURCE_l1i_top_eco=build/eco/l1i_top).
-HANDOFF_SETS ?= $(LEVELS)
+# on the command line (HANDOFF_SIGNOFF_l1i_top_eco=build/signoff/eco).
+HANDOFF_SETS ?= $(LEVELS) l1i_slice_eco l1i_top_eco
 handoff_corners := SS TT FF
 handoff_budget_corners := SS FF
 handoff_modes := func shift
+
+# After the late ECO: the changed slice, and the top's unchanged database with
+# the changed slice's GDS and timing views
+HANDOFF_SOURCE_l1i_slice_eco ?= $(BUILD)/eco/l1i_slice
+HANDOFF_SOURCE_l1i_top_eco ?= $(BUILD)/eco/l1i_top
+HANDOFF_SLICES_l1i_top_eco ?= $(BUILD)/eco/l1i_slice
 
 handoff_level = $(or $(HANDOFF_LEVEL_$(1)),$(firstword $(foreach level,$(LEVELS),$(if $(filter $(level) $(level)_%,$(1)),$(level)))))
 handoff_suffix = $(patsubst $(call handoff_level,$(1))%,%,$(1))

@@ -19,9 +19,11 @@ fail() {
 for tool in openroad python3; do
   command -v $tool > /dev/null || fail "no $tool on PATH"
 done
-odb=$build/l1i_top/final.odb
-power=$build/signoff/l1i_top/power/instances.tsv
-slice_dir=$build/signoff/$slice
+# Another set of databases, such as the one after the late ECO, is named by
+# IR_DATABASE (the top's routed database), IR_TOP_SIGNOFF and IR_SLICE_SIGNOFF
+odb=${IR_DATABASE:-$build/l1i_top/final.odb}
+power=${IR_TOP_SIGNOFF:-$build/signoff/l1i_top}/power/instances.tsv
+slice_dir=${IR_SLICE_SIGNOFF:-$build/signoff/$slice}
 for file in "$odb" "$power" "$toml"; do
   [ -f "$file" ] || fail "missing file $file"
 done

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Targets of the design plan that signoff does not judge, each against its limit.
 #
-#   tests/targets/run.sh [--stage final|place] [--flat SUMMARY] [--bench LOG...] [--out DIR]
+#   tests/targets/run.sh [--build DIR] [--stage final|place] [--flat SUMMARY] [--bench LOG...] [--out DIR]
 #
-# Layout figures come from build/LEVEL/STAGE.odb (default final), clock insertion
+# Layout figures come from BUILD/LEVEL/STAGE.odb (default build, final), clock insertion
 # and skew from the flat timing summary (default build/flat/summary.txt, written
 # by tests/flat/run.sh), and the fetch latency from the fetch run of the bench
 # (build/signoff/l1i_top/bench/run.test=fetch.log or build/tb/test=fetch.log).

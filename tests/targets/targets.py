@@ -76,9 +76,9 @@ def layout_figures(level, odb, out):
     return found, None
 
 
-def layout_targets(table, stage, out):
+def layout_targets(table, build, stage, out):
     for level in LEVELS:
-        odb = f"build/{level}/{stage}.odb"
+        odb = f"{build}/{level}/{stage}.odb"
         found, reason = layout_figures(level, odb, out)
 
         # SLVT share
@@ -228,6 +228,7 @@ def clock_slew(table, sdcs, flat):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build", help="folder of the levels' databases, build/eco after the late ECO")
     parser.add_argument("--stage", default="final", help="layout checkpoint: final or place")
     parser.add_argument("--flat", default="build/flat/summary.txt", help="flat timing summary")
     parser.add_argument("--bench", nargs="*", help="bench logs of the fetch run")
@@ -244,7 +245,7 @@ def main():
         return 1
 
     table = Table()
-    layout_targets(table, args.stage, args.out)
+    layout_targets(table, args.build, args.stage, args.out)
     flat = flat_targets(table, args.flat)
     fetch_latency(table, bench)
     clock_slew(table, sdcs, flat)
