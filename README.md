@@ -64,6 +64,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | top DRC | no class beyond a stock block's | 8 markers of M6.W.3 and M7.W.3 at the trunk | 2ff8238, top-15 | open, rule fixed in 8298e0b |
 | top LVS, routing, equivalence, RTL comparison, structure, crossings, constraints, power, grid | pass | pass | 2ff8238, top-15 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and 24 of 24 gate-level runs pass (`signoff run --only bench,coverage,mutants,gatesim` on top-15's build) | 8298e0b, top-15 | met |
+| late ECO: bench, coverage, mutants on the patched RTL | pass | slice bench 15 of 15, lines and branches 100%, mutants 26 of 30 and 17 of 20, top bench 16 of 16, mutants 27 of 30 and 18 of 20 | b04e3f7, `signoff run --only lock,design,bench,coverage,mutants` on `l1i_slice_eco` and `l1i_top_eco` | met |
 | static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it), sign-off's check passes; slice 0.27% | 2ff8238, top-15 and slice-22 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | 518.5 ps at SS, 374.1 ps at FF | 2ff8238, top-15, `tests/flat` | met |
 | skew across the hierarchy, flat | at most 100 ps | 93.9 ps at SS, 77.5 ps at FF (fabric_clk 6.4 ps) | 2ff8238, top-15, `tests/flat` | met |
@@ -107,10 +108,11 @@ Open (each in `signoff/pending` with its figure and cause):
   top, so the top's last misses were not taken by it.
 - The fill port takes a line every 8.4 cycles when every line queues a re-predecode, about 6.5 cycles
   for each against the plan's two (bench run admission); the cost is not explained yet.
-- The late change (two-byte prefix): its specification, RTL, model and bench patches pass the patched
-  bench (12 of 12, before the bench patch was made again against the closure's bench), but the
-  physical ECO on the databases, its sign-off configurations, the views after it and release 1.0 are
-  not done.
+- The late change (two-byte prefix): its patches pass bench, coverage and mutants under its own
+  sign-off configurations, `signoff/l1i_slice_eco.toml` and `signoff/l1i_top_eco.toml` (Late
+  changes, section Sign-off of the ECO). The physical ECO on the databases (`make
+  eco-change-l1i_slice`), the whole sign-off after it, the views after it and release 1.0 are not
+  done.
 - Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
   it with a stale class) has no fix yet.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
@@ -134,7 +136,8 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 | `make model` | builds and checks the two Murphi models (outside CI) |
 | `make gds-l1i_slice`, `make abstract-l1i_slice`, `make gds-l1i_top` | the flow: synthesis, floorplan, power grid, scan, placement, clock tree, global route, hold repair in scan shift, detailed route, final views and GDS; each stage keeps a checkpoint in `build/LEVEL/` and runs again only when its inputs' content changes (`make STAGE-LEVEL` stops at a stage) |
 | `make picture-LEVEL` | draws the final GDS as `build/LEVEL/final.png` |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff` on each and the project's own checks (`tests/signoff.sh`); hours, outside CI |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff` on each and the project's own checks, then the same after the late ECO (`tests/signoff.sh`); hours, outside CI |
+| `make eco-change-l1i_top` | the top after the late ECO: its signed-off database copied to `build/eco/l1i_top` and its GDS streamed again with the changed slice |
 | `make check-l1i_slice` | holds the placed slice to its floorplan and scan targets |
 | `make ci` | the landing checks, also run by `.ci/run` |
 
@@ -147,9 +150,9 @@ both levels, sign-off's extraction and IR reports, and the reports of `tests/fla
 runs no flow stage and stops on any input that is missing or empty. The views land in
 `build/handoff/l1i_top/` and `build/handoff/l1i_slice/`: GDS, abstract LEF, Liberty at SS, TT and FF,
 netlists with and without power pins, SPEF, the constraints as written and as read, the port budget
-table and the timing and IR reports. `doc/integration.rst` describes them. A second set of databases,
-such as those after a late ECO, is added by name (`make handoff HANDOFF_SETS="l1i_top l1i_top_eco"`
-reads `build/l1i_top_eco/` and writes `build/handoff/l1i_top_eco/`).
+table and the timing and IR reports. `doc/integration.rst` describes them. The same views after the
+late ECO land in `build/handoff/l1i_slice_eco/` and `build/handoff/l1i_top_eco/`, from the databases
+in `build/eco/` (`make handoff HANDOFF_SETS="l1i_slice l1i_top"` writes the frozen sets alone).
 
 `PREFIX_BYTES` (2 to 4) can be tried in synthesis without editing the RTL: `make synth-l1i_slice
 PREFIX_BYTES=3`.
