@@ -1,18 +1,28 @@
 diff --git a/tb/l1i_tb.sv b/tb/l1i_tb.sv
-index f9b09ba..c04049a 100644
+index f9b09ba..44e7d3b 100644
 --- a/tb/l1i_tb.sv
 +++ b/tb/l1i_tb.sv
-@@ -24,6 +24,9 @@
+@@ -9,7 +9,7 @@
+ //   decode    every length at every position, prefix runs, line ends (DR1, DR6, cases 1 and 4),
+ //             continuations after an escape, at a SIB and in prefix runs, the pace of carried
+ //             passes, every opcode and prefix run at every byte in every mode, with and without
+-//             successor
++//             successor, then the cases of late_prefix
+ //   carry     stores, re-predecodes and the carry table (DR2, DR4, DR5, cases 2, 3 and 5),
+ //             lines held behind carried passes, store, fill and queue orderings on one slot
+ //             (F1 to F5, F8), a store for a replaced line behind younger lines, fetches of
+@@ -24,6 +24,10 @@
  //             slices 6 and 7
  //   queued_fetch  fetches of slots with a queued re-predecode, compared from the cycle of
  //             the carry table update
 +//   late_prefix  the two-byte late prefix at every byte in both maps and every mode, split at
 +//             the line end with and without successor, in sequential streams, and written
-+//             and removed by stores, with class and branch compared at every finished byte
++//             and removed by stores, with class and branch compared at every finished byte.
++//             The decode run ends with these cases, because sign-off takes twelve runs at most.
  
  `timescale 1ns/1ps
  
-@@ -2742,6 +2745,522 @@ module l1i_tb;
+@@ -2742,6 +2746,533 @@ module l1i_tb;
      check_all_slots();
    endtask
  
@@ -74,6 +84,11 @@ index f9b09ba..c04049a 100644
 +      while (late_checks.size() == 0) core_cycles(1);
 +      c = late_checks[0];
 +      v = model.latest(c.slot);
++      if (v.untracked) begin
++        fail($sformatf("%s: slot %0d lost its carry table entry before it was compared", c.what, c.slot));
++        void'(late_checks.pop_front());
++        continue;
++      end
 +      if (c.kind == CHECK_BYTE) begin
 +        fetch_now(c.slot, c.pos >= 32, r[0]);
 +        r[1] = r[0];
@@ -159,10 +174,12 @@ index f9b09ba..c04049a 100644
 +
 +  // The instruction over and over after a pad of NOPs, so that over all pads it starts at every
 +  // byte of the line. With pair set the next line follows back to back as the paired successor.
++  // Each pad's lines are compared before 16 more fills replace their carry table entries, since a
++  // slot without its entry reads as untracked and its marks could not be compared.
 +  task automatic late_sweep(bytes_t insn, bit [1:0] mode, bit pair, string what);
-+    bit [8:0] slots [$];
 +    int len = insn.size();
 +    for (int pad = 0; pad < len; pad++) begin
++      bit [8:0] slots [$];
 +      bit [1023:0] stream;
 +      bit [45:0] a = fresh_addr(2);
 +      for (int i = 0; i < 128; i++) stream[8*i +: 8] = i < pad ? 8'h90 : insn[(i - pad) % len];
@@ -170,10 +187,10 @@ index f9b09ba..c04049a 100644
 +        slots.push_back(fresh_slot());
 +        send_line(slots[$], a + 46'(l), mode, stream[512*l +: 512]);
 +      end
++      settle(40);
++      foreach (slots[l]) expect_decoded(slots[l], $sformatf("%s, mode %0d, pad %0d, line %0d", what, mode, pad, l));
++      late_wait();
 +    end
-+    settle(40);
-+    foreach (slots[i]) expect_decoded(slots[i], $sformatf("%s, mode %0d, line %0d of the sweep", what, mode, i));
-+    late_wait();
 +  endtask
 +
 +  // One late-prefix instruction of compiled 64-bit code, with its length known by construction
@@ -357,6 +374,10 @@ index f9b09ba..c04049a 100644
 +    bit [8:0] s1;
 +    bit [8:0] s2;
 +    bit [8:0] s3;
++    int lines_before = lines_accepted;
++    int stores_before = stores_accepted;
++    int fetches_before = fetch_checked;
++    int marks_before = fetch_marks_checked;
 +
 +    fork
 +      late_checker();
@@ -528,14 +549,26 @@ index f9b09ba..c04049a 100644
 +
 +    check_all_slots();
 +    check_counters(2);
-+    $display("late_prefix: %0d lines, %0d stores, %0d fetches checked (%0d with marks)", lines_accepted, stores_accepted,
-+             fetch_checked, fetch_marks_checked);
++    $display("late_prefix: %0d lines, %0d stores, %0d fetches checked (%0d with marks)", lines_accepted - lines_before,
++             stores_accepted - stores_before, fetch_checked - fetches_before, fetch_marks_checked - marks_before);
 +  endtask
 +
    // Main sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2777,6 +3296,7 @@ module l1i_tb;
+@@ -2767,7 +3298,10 @@ module l1i_tb;
+       "workload": run_workload();
+       "random": run_random();
+       "fetch": run_fetch();
+-      "decode": run_decode();
++      "decode": begin
++        run_decode();
++        run_late_prefix();
++      end
+       "crossing": slice6_crossings();
+       "queued_fetch": begin
+         requeue_fetches(9);
+@@ -2777,6 +3311,7 @@ module l1i_tb;
        "admission": run_admission();
        "regs": run_regs();
        "resets": run_resets();
@@ -543,15 +576,3 @@ index f9b09ba..c04049a 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-diff --git a/tb/run.sh b/tb/run.sh
-index f67ef53..137aa40 100755
---- a/tb/run.sh
-+++ b/tb/run.sh
-@@ -19,6 +19,7 @@ runs=(
-   "+test=crossing"
-   "+test=queued_fetch"
-   "+test=admission"
-+  "+test=late_prefix"
- )
- 
- # The package goes first, so it is passed to each build on its own
