@@ -9,7 +9,9 @@ THREADS ?= 8
 VT ?= LVT RVT SLVT
 PREFIX_BYTES ?=
 TIMING_DRIVEN ?= 1
-ECO_LEVELS ?=
+# The top's routed database goes through the timing ECO stage, which took the
+# last setup and hold misses in top-16 (-36.6 and -7.3 ps to +10.4 and +4.5 ps)
+ECO_LEVELS ?= l1i_top
 ECO_SETUP_MARGIN ?=
 ECO_HOLD_MARGIN ?=
 ECO_CHANGES ?=
