@@ -209,12 +209,29 @@ dict for {name copy} $wires {
 # untouched route of the slice carries 144 spacing markers between clock nets
 # and the rails (the same on route.odb with a single net routed again), and
 # the repair rounds ripped up clock nets for them and stopped at DRT-1231.
-set shape_cost 8
-detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -verbose 1
-drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 0 1
-drt::step_dr 7 -2 3 $shape_cost $shape_cost $shape_cost 0.95 3 1
-drt::step_end
+#
+# On the top these rounds gave the touched nets no wires at all (860 nets open
+# in top-18's GDS), so the top takes the router's usual rounds, which its clean
+# route allows.
+if {$design eq "l1i_top"} {
+  detailed_route -no_pin_access -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  set shape_cost 8
+  detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -verbose 1
+  drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 0 1
+  drt::step_dr 7 -2 3 $shape_cost $shape_cost $shape_cost 0.95 3 1
+  drt::step_end
+}
 set markers [drt::detailed_route_num_drvs]
+
+# Every touched net with more than one pin must have come out with wires
+set unwired {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unwired $name }
+}
+if {[llength $unwired]} { error "the detailed route left [llength $unwired] changed nets without wires: [lrange $unwired 0 9]" }
 
 # Markers on the changed nets and cells are the ECO's own, and there must be none
 set changed_objects [dict create]
