@@ -190,11 +190,16 @@ pin_access
 # The detailed router leaves a net with wires alone in its first rounds, but
 # it assigns tracks to every net with guides, and those tracks short the old
 # wires, so only the touched nets keep guides.
+#
+# The top routes every net again on the guides of this stage's global route:
+# with the old wires back, its router's usual rounds stopped at DRT-1231 on an
+# untouched scan enable pin (top-18), and the single rounds routed nothing.
+set reroute_all [expr {$design eq "l1i_top"}]
 set kept_prints [dict create]
 dict for {name copy} $wires {
   set net [$block findNet $name]
-  if {$net ne "NULL"} { $copy attach $net }
-  if {$net eq "NULL" || [dict exists $touched $name]} {
+  if {$net ne "NULL" && !$reroute_all} { $copy attach $net }
+  if {$net eq "NULL" || $reroute_all || [dict exists $touched $name]} {
     odb::dbWire_destroy $copy
     continue
   }
@@ -211,9 +216,8 @@ dict for {name copy} $wires {
 # the repair rounds ripped up clock nets for them and stopped at DRT-1231.
 #
 # On the top these rounds gave the touched nets no wires at all (860 nets open
-# in top-18's GDS), so the top takes the router's usual rounds, which its clean
-# route allows.
-if {$design eq "l1i_top"} {
+# in top-18's GDS), so the top takes the router's usual rounds.
+if {$reroute_all} {
   detailed_route -no_pin_access -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 } else {
   set shape_cost 8
@@ -224,14 +228,15 @@ if {$design eq "l1i_top"} {
 }
 set markers [drt::detailed_route_num_drvs]
 
-# Every touched net with more than one pin must have come out with wires
+# Every net routed again with more than one pin must have come out with wires
 set unwired {}
-foreach name [dict keys $touched] {
+set routed_again [expr {$reroute_all ? [dict keys $wires] : [dict keys $touched]}]
+foreach name $routed_again {
   set net [$block findNet $name]
   if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} { lappend unwired $name }
 }
-if {[llength $unwired]} { error "the detailed route left [llength $unwired] changed nets without wires: [lrange $unwired 0 9]" }
+if {[llength $unwired]} { error "the detailed route left [llength $unwired] nets without wires: [lrange $unwired 0 9]" }
 
 # Markers on the changed nets and cells are the ECO's own, and there must be none
 set changed_objects [dict create]
