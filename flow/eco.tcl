@@ -230,7 +230,8 @@ set markers [drt::detailed_route_num_drvs]
 
 # Every net routed again with more than one pin must have come out with wires
 set unwired {}
-set routed_again [expr {$reroute_all ? [dict keys $wires] : [dict keys $touched]}]
+set routed_again [dict keys $touched]
+if {$reroute_all} { set routed_again [lsort -unique [concat $routed_again [dict keys $wires]]] }
 foreach name $routed_again {
   set net [$block findNet $name]
   if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
