@@ -14,31 +14,34 @@ SRAMs, two 256x34 mark SRAMs and the length decoders for eight byte positions), 
 `l1i_top`, with fill staging, pass control, the boundary resolver, a 16-entry carry table, store
 invalidation, the fetch arbiter and the registers: 32 SRAM macros in all.
 
-![Routed top l1i_top with its eight slices (M1 blue, M2 red, M3 green, M4 orange, M5 purple, M6 teal, M7 brown; the spine runs along the middle), run top-15](runs/l1i_top_final.png)
+![Routed top l1i_top with its eight slices (M1 blue, M2 red, M3 green, M4 orange, M5 purple, M6 teal, M7 brown; the spine runs along the middle), run top-18](runs/l1i_top18_final.png)
 
 The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface specification
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the project's own checks
 (`doc/verification_checks.rst`) and the integration notes (`doc/integration.rst`).
 
-The design is **not signed off**. The latest runs are slice-22 and top-15, on the new outlines (slice
-122.634 x 61.29 µm, top 541.188 x 223.02 µm). They were built stage by stage from 35b3516 (slice) and
-2ff8238 (top), not by one `make signoff`. Later commits change the slice's views (a slew limit on their
-outputs, 805eb81) and the trunk's routing rule (8298e0b), so a rebuild of the final commit gives a
-different top; with those changes, run top-16 reached global route only.
+The design is **not signed off**, and release 1.0 is not declared. The latest runs are slice-23 and
+top-18 (slice 122.634 x 61.29 µm, top 541.188 x 223.02 µm), built stage by stage, not by one `make
+signoff`: slice-23 at 0959c99 from slice-22's scan database, top-18 from synthesis at a737000 and from
+its floorplan at 224a817 with slice-23's views, its final stage at 798f9c6 without the timing ECO
+stage.
 
-The slice ends **`SIGNOFF PASS`** (slice-22, sign-off with `--record` at 3633f86, 27 checks). The top,
-with the slice as a hardened block, ends `SIGNOFF OPEN` (top-15, sign-off with `--record` at 3633f86:
-25 checks pass, and bench, coverage, mutants and all 24 gate-level runs among them). It misses setup
-(-36.7 ps), hold at FF (-2.1 ps, one endpoint), slew (18 pins over 320 ps, 4 slice pins over 100 ps)
-and DRC (8 markers of the trunk's width, whose rule is fixed in 8298e0b and not rebuilt). Flat timing
-meets insertion (518.5 ps) and skew (93.9 ps) and misses setup (-51.5 ps through an unbuffered slice
-output, -14.3 ps on the fetch address into slice 0). Every miss stands in `signoff/pending` with its
-figure and cause.
+The slice ends **`SIGNOFF PASS`** (slice-23, `--record` at 224a817, 27 checks) and passes the release
+bars (`signoff run --release` at 5fe2852, 28 checks). The top, with the slice as a hardened block, was
+signed off at 798f9c6 on top-18 without the ECO stage: LVS, DRC, routing, equivalence, the RTL
+comparison, bench, coverage, mutants and all 24 gate-level runs pass, and it misses setup (-34.6 ps),
+hold at FF (-6.5 ps, 5 endpoints), slew (35 pins over 320 ps) and the clock slew at TT at one pin
+(61.4 ps against 60 ps). Flat timing meets insertion (501.2 ps) and the fetch address (+168.5 ps), and
+misses setup (-39.6 ps), hold (-5.3 ps) and skew (106.4 ps against 100 ps). The timing ECO stage takes
+setup and hold in the flow's timing (+10.1 ps and +5.9 ps before its route); its route of the top is
+running again after the first one left its changed nets unrouted (`runs/l1i_top_route.rst`). Every miss
+stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** was declared at 3eb8466. The closure changed the RTL for reasons from its reports and
 review rows: 37ad7c5 (the fixed `act_cross` bits, row C12), 3acd49a (the `fill_beat` select, row C5),
-edc6f65 (a hang of the re-predecode queue found by reading it, row C10) and 553c602 to 40fbaf0 (the
-untracked flags, rows F6 and C9). A late change is kept as patches in `eco/` that `make eco-rtl`
+edc6f65 (a hang of the re-predecode queue found by reading it, row C10), 553c602 to 40fbaf0 (the
+untracked flags, rows F6 and C9) and a737000 (the fill staging gates' enables, from staging registers
+instead of the fill port, top-16). A late change is kept as patches in `eco/` that `make eco-rtl`
 applies to a copy, so the RTL in `rtl/` stays the one the databases are built from.
 
 ## Targets and results
