@@ -439,10 +439,9 @@ Each names the run or test that covers it.
        ``max_transition`` on every data input, which the top's repair and sign-off hold (4916f76,
        a60246f). Flat and hierarchical slack of every slice pin are compared in tests/flat (bd08845).
      - tests/flat, table ``hier/boundary_compare.txt`` of each mode and corner.
-     - open: the slice pins' slew is held (4 of them 19.6 ps over at TT and FF), but flat
-       setup is -51.5 ps through a slice output that drives 35.7 fF unbuffered, and 6,782 of 8,146 slacks
-       still differ by more than 5 ps (top-15); the views limit the outputs' slew too since 805eb81,
-       judged at global route only (top-16)
+     - open: the views limit the outputs' slew too (805eb81) and the slice's port buffers stand at
+       the pins (slice-23), so no slice pin is over 100 ps in top-18's sign-off; flat setup is -39.6 ps
+       and 6,483 of 8,148 slacks still differ by more than 5 ps (top-18)
    * - C5
      - Top setup -55.4 ps on 112 endpoints (top-14): ``fill_beat`` through the beat-0 accept term and
        four buffers across the spine into the select of the 64 ``window_next`` registers.
@@ -450,7 +449,9 @@ Each names the run or test that covers it.
      - The successor's bytes load unconditionally with the window, and slice 7's are zeroed under the
        pairing flag registered at the same edge, so ``fill_beat`` reaches no select (3acd49a).
      - Bench runs, tests/xprop, and the top's setup in sign-off.
-     - fixed for ``fill_beat``; the top's setup is -36.7 ps on other paths (top-15), listed
+     - fixed for ``fill_beat``; the beat gates' enables from the fill port (-11.0 ps at top-16's
+       global route) come from staging registers since a737000; the top's setup is -34.6 ps on slice
+       outputs into the resolver without the ECO stage (top-18), listed
    * - C6
      - Hold -6.4 ps at FF at the fill data ports and removal -13.2 to -17.1 ps in shift at the fabric
        reset synchronizer (top-14), a path of the scan bypass that the flow, which repaired ``func``
@@ -459,15 +460,16 @@ Each names the run or test that covers it.
      - A stage after global route repairs hold in ``shift`` (flow/shift.tcl), and hold repair keeps
        12 ps instead of 9.
      - Sign-off's slack check in both modes and tests/flat.
-     - met for removal in shift and flat hold (+0.8 ps at FF); sign-off hold -2.1 ps at FF at one
-       store data input (top-15), listed
+     - met for removal in shift; sign-off hold -6.5 ps at FF at five fill data inputs and flat hold
+       -5.3 ps without the ECO stage (top-18), listed
    * - C7
      - Slew over 320 ps at 117 pins of the top (top-14), small inverters behind the window and write
        registers driving slice pins over 180 to 310 µm of M6.
      - medium
      - The slice pins' limit of C4 makes repair buffer those nets.
      - Sign-off's electrical check.
-     - open: 18 pins over 320 ps at SS, worst 355.2 ps (top-15, from 117 and 392.8 ps)
+     - open: 35 pins over 320 ps at SS, worst 387.3 ps, without the ECO stage whose repair takes
+       them (top-18; 18 in top-15, 117 in top-14)
    * - C8
      - The timing ECO on the routed database stopped at RSZ-0074, and with extracted parasitics its
        detailed route rerouted every net.
@@ -476,10 +478,11 @@ Each names the run or test that covers it.
        the extraction back for the nets it keeps, repairs, legalizes only new and resized cells, puts the
        untouched nets' wires back and routes only the changed nets (aebdf14, ee81b59).
      - ``make eco-LEVEL`` on the slice.
-     - works on the slice: slice-14-eco added 85 cells, rerouted 170 nets and kept the wires of
-       11,519 of 11,549 untouched nets identical; on the top the repair and incremental global route run
-       without RSZ-0074 or EST-0027, and its detailed route was not run, so the flow's final stage still
-       reads the detailed route
+     - open: repair and incremental global route work at both levels, but on the top the single
+       route rounds left all 860 changed nets without wires (sign-off's LVS on top-18), the usual rounds
+       stopped at DRT-1231, and a full reroute on the stage's guides ran out of memory beside a sign-off
+       run; the stage now stops on a changed net without wires (9a5e6cd). Whether slice-14-eco's 170
+       nets were routed was not checked
    * - C9
      - Finding F6, open since the protocol model: a replaced carry table entry leaves its resident line
        with marks from the old carry and mark-valid set once the carry changes.

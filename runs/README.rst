@@ -423,6 +423,26 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - \-
      - 120,260
+   * - top-17
+     - a737000 (fill staging gates enabled from staging registers), with slice-22's views
+     - l1i_top
+     - global route; detailed route stopped
+     - +10.2 (global route)
+     - 0 (global route)
+     - +12.0 (global route)
+     - 0
+     - \-
+     - 120,260
+   * - top-18
+     - a737000 to synthesis, 224a817 from the floorplan with slice-23's views, final without the ECO stage at 798f9c6
+     - l1i_top
+     - GDS and full sign-off (``SIGNOFF FAIL``: a stale DRC row and the clock slew at TT; slack and slew open); flat timing, scan shift, targets; the ECO stage's routes failed
+     - -34.6 (signoff; flow extraction -34.6, flat -39.6)
+     - -963 (signoff)
+     - -6.5 (signoff at FF; flat -5.3)
+     - 0
+     - 0 (router); DRC pass
+     - 120,260
    * - slice-14-eco
      - ee81b59, ``make eco-l1i_slice`` with a 12 ps hold margin on a copy of slice-14's routed database
      - l1i_slice
