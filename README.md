@@ -67,7 +67,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | top DRC | no class beyond a stock block's | pass (the trunk at three times the minimum width) | 798f9c6, top-18 | met |
 | top LVS, routing, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions | pass | pass | 798f9c6, top-18 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and 24 of 24 gate-level runs pass | 798f9c6, top-18 | met |
-| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | see the record of top-18; slice 0.27% | 798f9c6, top-18; 224a817, slice-23 | see record |
+| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 798f9c6, top-18; 224a817, slice-23 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | 501.2 ps at SS, 347.8 ps at FF | 798f9c6, top-18, `tests/flat` | met |
 | skew across the hierarchy, flat | at most 100 ps | 106.4 ps at SS, 67.2 ps at FF (fabric_clk 5.7 ps) | 798f9c6, top-18, `tests/flat` | open |
 | flat timing across both levels | 0 ps or more | setup -39.6 ps at SS; hold -5.3 ps at FF | 798f9c6, top-18, `tests/flat` | open |
