@@ -62,6 +62,14 @@ foreach net [$block getNets] {
   dict set wires [$net getName] $copy
 }
 
+# Nets that come without wires, such as those of a functional change made
+# before this stage, are routed here with the nets that it changes
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
+}
+
 # Extraction of the routed design
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -169,6 +177,9 @@ dict for {name cell} $cells_before {
 set pins_after [net_pins]
 dict for {name pins} $pins_after {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set touched $name 1 }
+}
+foreach name $unrouted {
+  if {[$block findNet $name] ne "NULL"} { dict set touched $name 1 }
 }
 
 set summary [open $reports/changes.txt w]
