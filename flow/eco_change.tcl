@@ -238,67 +238,21 @@ foreach net [$block getNets] {
   }
 }
 
-# Start places: each new cell at the mean of its connections, in rounds, so
-# that cells behind other new cells follow them
+# Places of the new cells: a global placement of them alone, with every old
+# cell locked, and then legalization. Placed at the mean of their connections
+# instead, the new cells stood packed beside the decoders and five rounds of
+# global routing left 953 overflows there.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
-set new_insts {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} { lappend new_insts $inst }
-}
-set core [$block getCoreArea]
-set core_center [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]]
-set position [dict create]
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_insts {
-    set xs 0.0
-    set ys 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} continue
-        if {[dict exists $position $neighbour]} {
-          lassign [dict get $position $neighbour] x y
-        } elseif {[dict exists $cells_before [$neighbour getName]]} {
-          lassign [center $neighbour] x y
-        } else {
-          continue
-        }
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-        incr count
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
-        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
-      }
-    }
-    if {$count} { dict set position $inst [list [expr {$xs / $count}] [expr {$ys / $count}]] }
-  }
-}
-foreach inst $new_insts {
-  lassign [expr {[dict exists $position $inst] ? [dict get $position $inst] : $core_center}] x y
-  set master [$inst getMaster]
-  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], int($x - [$master getWidth] / 2)))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], int($y - [$master getHeight] / 2)))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-# Legalize the new cells alone: every old cell is locked in place
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+global_placement -density $place_density -skip_io
 detailed_placement -max_displacement {60 30}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
