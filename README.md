@@ -114,8 +114,13 @@ Open (each in `signoff/pending` with its figure and cause):
   slacks that differ by more than 5 ps between flat and hierarchical timing.
 - The fill port takes a line every 8.4 cycles when every line queues a re-predecode, about 6.5 cycles
   for each against the plan's two (bench run admission); the cost is not explained yet.
-- The late change (two-byte prefix): the physical ECO on the databases, the sign-off of the ECO
-  levels, the views after it, `doc/integration.rst` from the final runs and release 1.0 are not done.
+- The late change (two-byte prefix): the slice's stage (`make eco-change-l1i_slice`,
+  `flow/eco_change.tcl` and `flow/eco_cones.py`) finds the changed cones by simulation and proof and
+  puts them into a copy of the frozen route, but it has not yet given a routed slice (its last run was
+  on slice-22, not slice-23), and `tests/signoff.sh` expects from that target the finished slice that
+  `make eco-change-gds-l1i_slice` and `eco-change-abstract-l1i_slice` would give. The sign-off of the
+  ECO levels, the views after the ECO, `doc/integration.rst` from the final runs and release 1.0 are
+  not done.
 - Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
   it with a stale class) has no fix yet.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
@@ -140,6 +145,7 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 | `make gds-l1i_slice`, `make abstract-l1i_slice`, `make gds-l1i_top` | the flow: synthesis, floorplan, power grid, scan, placement, clock tree, global route, hold repair in scan shift, detailed route, final views and GDS; each stage keeps a checkpoint in `build/LEVEL/` and runs again only when its inputs' content changes (`make STAGE-LEVEL` stops at a stage) |
 | `make picture-LEVEL` | draws the final GDS as `build/LEVEL/final.png` |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` on each and the project's own checks, then the same after the late ECO (`tests/signoff.sh`); hours, outside CI |
+| `make eco-change-l1i_slice` | the late change put into a copy of the frozen slice's route, as `build/eco/l1i_slice/route.odb` (`make eco-change-STAGE-l1i_slice` runs the flow's later stages there); not yet run to a routed slice |
 | `make eco-change-l1i_top` | the top after the late ECO: its signed-off database copied to `build/eco/l1i_top` and its GDS streamed again with the changed slice |
 | `make check-l1i_slice` | holds the placed slice to its floorplan and scan targets |
 | `make ci` | the landing checks, also run by `.ci/run` |
