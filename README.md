@@ -28,12 +28,11 @@ stage.
 
 The slice ends **`SIGNOFF PASS`** (slice-23, `--record` at 224a817, 27 checks) and passes the release
 bars (`signoff run --release` at 5fe2852, 28 checks). The top, with the slice as a hardened block, was
-signed off at 798f9c6 on top-18 without the ECO stage (`SIGNOFF FAIL`, 24 checks pass, `--record`):
-LVS, DRC, routing, IR drop, equivalence, the RTL comparison, bench, coverage, mutants and all 24
-gate-level runs pass, DRC fails only on its pending row, which the trunk's new rule made stale and
-which is now removed, and it misses setup (-34.6 ps),
-hold at FF (-6.5 ps, 5 endpoints), slew (35 pins over 320 ps) and the clock slew at TT at one pin
-(61.4 ps against 60 ps). Flat timing meets insertion (501.2 ps) and the fetch address (+168.5 ps), and
+signed off at 798f9c6 on top-18 without the ECO stage (`SIGNOFF FAIL`, 24 checks pass, `--record`).
+LVS, routing, IR drop, equivalence, the RTL comparison, bench, coverage, mutants and all 24 gate-level
+runs pass. DRC finds nothing and failed only on its pending row, which the trunk's new rule made stale
+and which is now removed. The top misses setup (-34.6 ps), hold at FF (-6.5 ps, 5 endpoints), slew (35
+pins over 320 ps) and the clock slew at TT at one pin (61.4 ps against 60 ps). Flat timing meets insertion (501.2 ps) and the fetch address (+168.5 ps), and
 misses setup (-39.6 ps), hold (-5.3 ps) and skew (106.4 ps against 100 ps). The timing ECO stage takes
 setup and hold in the flow's timing (+10.1 ps and +5.9 ps before its route), but its route of the top
 is not settled (`runs/l1i_top_route.rst`). Every miss stands in `signoff/pending` with its figure and
