@@ -80,7 +80,7 @@ eco_slice := $(ECO)/l1i_slice
 eco_flow = $(MAKE) BUILD=$(ECO) RTL_FILES_l1i_slice="$(call eco_files,l1i_slice)" RTL_FILES_l1i_top="$(call eco_files,l1i_top)"
 
 $(eco_slice)/route.stamp: eco-rtl-synth-l1i_slice FORCE
-	$(call stamp,$(eco_slice)/synth.stamp $(BUILD)/l1i_slice/route.stamp $(BUILD)/l1i_slice/scan_chains.txt flow/eco_change.tcl flow/eco_cones.py flow/tree_settings.tcl $(openroad_common),)
+	$(call stamp,$(eco_slice)/synth.stamp $(BUILD)/l1i_slice/route.stamp $(BUILD)/l1i_slice/scan_chains.txt flow/eco_change.tcl flow/net_pins.tcl flow/eco_cones.py flow/tree_settings.tcl $(openroad_common),)
 $(eco_slice)/route.odb: $(eco_slice)/route.stamp
 	$(l1i_slice_env) OUT=$(eco_slice) ECO_START=$(BUILD)/l1i_slice $(OPENROAD) -no_init -no_splash -exit flow/eco_change.tcl > $(eco_slice)/change.log 2>&1 || { tail -20 $(eco_slice)/change.log; exit 1; }
 

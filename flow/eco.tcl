@@ -25,18 +25,7 @@ proc report_slack {file} {
   report_check_types -max_slew -max_capacitance -violators >> $file
 }
 
-# Sorted pin list of every signal net
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names {}
-    foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-    foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
+source [file join [file dirname [info script]] net_pins.tcl]
 
 # The routed wire of a net as its encoded path
 proc wire_print {net} {

@@ -14,18 +14,7 @@ proc plain {name} { string map {\\ ""} $name }
 proc escaped {name} { string map {[ \\[ ] \\]} $name }
 proc register {name} { regsub {\$_.*$} $name {} }
 
-# Sorted pin list of every signal net
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names {}
-    foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-    foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
+source [file join [file dirname [info script]] net_pins.tcl]
 
 # Loads of a net, clock pins and output ports among them
 proc loads {net} {
