@@ -207,16 +207,14 @@ dict for {name copy} $wires {
   dict set kept_prints $name [wire_print $net]
 }
 
-# Detailed route in single rounds on the access points found above: a repair
-# round with nothing to repair, then one round that routes the nets without
-# wires and keeps the others. The router's own first round stopped with an
-# assertion when it started there. No repair rounds follow. Read back, the
-# untouched route of the slice carries 144 spacing markers between clock nets
-# and the rails (the same on route.odb with a single net routed again), and
-# the repair rounds ripped up clock nets for them and stopped at DRT-1231.
-#
-# On the top these rounds gave the touched nets no wires at all (860 nets open
-# in top-18's GDS), so the top takes the router's usual rounds.
+# The slice's schedule: single rounds on the access points found above, a
+# repair round and then a second round, because the router's own first round
+# stopped with an assertion there and its repair rounds ripped up clock nets
+# for the 144 clock-to-rail markers of slice-14 and stopped at DRT-1231. The
+# router takes up nets without wires only in its first round, so this schedule
+# routes none of the touched nets (4,968 open at sign-off on the late change's
+# slice, 860 on top-18 before the top left it), and the check below stops the
+# stage on them. The top takes the router's usual rounds.
 if {$reroute_all} {
   detailed_route -no_pin_access -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 } else {
