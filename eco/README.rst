@@ -128,3 +128,60 @@ exists yet, ``PREFIX_BYTES`` 2 and 3, and the gate-level runs. Row L1 of the des
 The run holds the present rule there (the successor is written with mark-valid clear, and the line
 before it keeps its marks), and it does not test the proposed fix. The bench's C++ is built at
 ``-Os`` and took 43 minutes on two threads for ``make eco-sim``.
+
+Change on the routed slice
+==========================
+
+The late change goes into the signed-off slice as a physical ECO: the changed decoder logic is placed in
+the free space beside the decoders, the cells and wires of everything else stay as they are, and the
+outline, pins and pin order are kept. ``make eco-change-l1i_slice`` synthesizes the patched RTL into
+``build/eco/l1i_slice/synth.v`` and runs ``flow/eco_change.tcl`` on the routed slice of
+``build/l1i_slice`` (``route.odb``). Its result is written as ``build/eco/l1i_slice/route.odb``, so the
+flow's own later stages run on it in that folder. ``make eco-change-TARGET`` runs them with
+``ECO_LEVELS=l1i_slice``, for example:
+
+.. code-block:: sh
+
+   make THREADS=3 eco-change-l1i_slice          # the change stage alone
+   make THREADS=3 eco-change-gds-l1i_slice      # timing ECO, final stage and GDS
+   make THREADS=3 eco-change-abstract-l1i_slice # slice views, one corner a session
+   make THREADS=3 eco-change-picture-l1i_slice  # build/eco/l1i_slice/final.png
+
+Make never builds that ``route.odb`` with the route stage (``-o``), and the frozen build is only read.
+
+Finding the change
+------------------
+
+No tool computes the functional patch, so the stage finds it by comparison (``flow/eco_cones.py``). It
+writes the routed database's own netlist and cuts it and the patched netlist at the registers, clock
+gates, SRAMs and ports, whose names synthesis keeps. Each register's next state is then a function of
+the cut points alone. Synthesis flattens the slice and ABC names every gate anew, so gate and net names
+say nothing and whole modules cannot be taken.
+
+Every net of both netlists is simulated on 4,096 random patterns. An endpoint whose values differ has
+changed. For the others, and for every net of the database whose values equal those of a patched net
+(or their complement), Yosys proves the pair equal (``equiv_simple``, each point on its whole cone back
+to the cut points). A pair that the proof leaves open is taken apart by a counterexample from the SAT
+solver, which joins the patterns, and the round is repeated until every pair in use is proven. The
+cones of the changed endpoints are then copied from the patched netlist, back to the nets that the
+database already has. On the slice five rounds give 410 changed endpoints (204 opcode chains, 87 state
+bits of the results, the lengths, classes and branches of the eight positions and 13 new registers),
+2,489 cells to copy and 2,014 database nets to reuse, 211 of them through an inverter of their own.
+
+As a check of the comparison, one ``AND2`` of the frozen slice's netlist was changed to an ``OR2`` in a
+copy, and the copy compared with the original: 36 endpoints changed, and 101 cells were to copy.
+
+Putting it in
+-------------
+
+The stage creates the new cells and nets, the new registers as the scan flops that the flow uses, and
+moves every changed endpoint to its new cone. The cells that only the old cones used are removed, and
+so are their nets. A new register takes the clock leaf of the nearest register on the same clock gate,
+and joins the scan chain right before that register, whose scan enable it shares. The new cells are
+placed by a global placement of their own with every old cell locked, and then legalized. All nets
+whose pins changed lose their wires, and so do old nets whose wires the new cells meet (found by the
+router's checker) and old nets that a trial route of the changed nets shorts. The timing ECO stage
+(``flow/eco.tcl``) then repairs timing and routes exactly these nets, keeping every other wire. The stage stops if an old cell
+moved or changed its size. It writes ``change/changes.txt`` with every added and removed cell, the
+nets to route and each new register's clock leaf and chain place, and ``scan_chains.txt`` with the new
+chains.

@@ -258,6 +258,43 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 
+# Old nets whose wires the new cells now meet lose them too, and are routed
+# again with the change: the router keeps the wires of every other net, and
+# it had left a short between a new register and such a wire
+set_routing_layers {*}[dict get $clock_routing_layers $design]
+drt::check_drc -output_file $reports/placed_drc.rpt
+set crossed [dict create]
+set source [open $reports/placed_drc.rpt]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  set new_object 0
+  set others {}
+  foreach item [split [string trim $sources] " "] {
+    if {$item eq ""} continue
+    set name [string range $item [expr {[string first : $item] + 1}] end]
+    if {[string match inst:* $item]} {
+      if {![dict exists $cells_before $name]} { set new_object 1 }
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" || ![dict exists $pins_before $name]} {
+      set new_object 1
+    } else {
+      lappend others $name
+    }
+  }
+  if {$new_object} {
+    foreach name $others { dict set crossed $name 1 }
+  }
+}
+close $source
+dict for {name -} $crossed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "change: [dict size $crossed] old nets meet new cells and are routed again"
+
 # Clock and scan of a new register: the clock leaf of the nearest register on
 # the same clock, and a place in the chain right before that register, whose
 # scan enable it shares
@@ -338,12 +375,59 @@ close $report
 set pins_after [net_pins]
 set touched {}
 dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins && ![dict exists $crossed $name]} continue
   lappend touched $name
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   $net clearGuides
 }
+
+# A trial route of the nets to route: old nets that it shorts against them
+# lose their wires too. The ECO stage's router keeps every other wire and does
+# not move one to make room, and it had left six shorts between rerouted
+# scan-enable nets and kept clock and scan-enable wires. The global router
+# routes only the nets without wires here.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M5 0.2
+global_route -allow_congestion
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { $net clearGuides }
+}
+pin_access
+detailed_route -no_pin_access -single_step_dr -output_drc $reports/trial_drc.rpt -verbose 0
+drt::step_dr 7 0 3 8 0 8 0.95 0 1
+drt::step_dr 7 -2 3 8 8 8 0.95 3 1
+drt::step_end
+set rerouted [dict create]
+foreach name $touched { dict set rerouted $name 1 }
+set source [open $reports/trial_drc.rpt]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  set names {}
+  set changed 0
+  foreach item [split [string trim $sources] " "] {
+    if {![string match net:* $item]} continue
+    set name [string range $item 4 end]
+    if {[dict exists $rerouted $name]} { set changed 1 } else { lappend names $name }
+  }
+  if {!$changed} continue
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set crossed $name 1 }
+  }
+}
+close $source
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  $net clearGuides
+  set name [$net getName]
+  if {([dict exists $rerouted $name] || [dict exists $crossed $name]) && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[dict exists $crossed $name] && ![dict exists $rerouted $name]} { lappend touched $name }
+}
+puts "change: trial route, [drt::detailed_route_num_drvs] markers, [dict size $crossed] old nets in all routed again"
 
 # Every old cell must stand where it stood
 set added {}
@@ -363,7 +447,7 @@ if {[llength $resized] || [llength $moved]} { error "the change resized [llength
 
 set summary [open $reports/changes.txt w]
 puts $summary "cells added [llength $added], removed [llength $removed], resized 0, moved 0, nets without wires [llength $touched], nets removed $nets_removed"
-puts $summary "new registers [llength $new_flops], inverters [dict size $inverters], tie cells $ties, port buffers $port_buffers"
+puts $summary "new registers [llength $new_flops], inverters [dict size $inverters], tie cells $ties, port buffers $port_buffers, old nets routed again with the change [dict size $crossed]"
 foreach line $clock_changes { puts $summary "clock $line" }
 foreach name $added { puts $summary "added $name" }
 foreach name $removed { puts $summary "removed $name" }
