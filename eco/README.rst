@@ -167,6 +167,8 @@ cones of the changed endpoints are then copied from the patched netlist, back to
 database already has. On the slice five rounds give 410 changed endpoints (204 opcode chains, 87 state
 bits of the results, the lengths, classes and branches of the eight positions and 13 new registers),
 2,489 cells to copy and 2,014 database nets to reuse, 211 of them through an inverter of their own.
+The comparison takes about 13 minutes on one thread, so the stage keeps its result and runs it again
+only when either netlist or ``eco_cones.py`` changed (``change/cones.key``).
 
 As a check of the comparison, one ``AND2`` of the frozen slice's netlist was changed to an ``OR2`` in a
 copy, and the copy compared with the original: 36 endpoints changed, and 101 cells were to copy.
@@ -178,10 +180,11 @@ The stage creates the new cells and nets, the new registers as the scan flops th
 moves every changed endpoint to its new cone. The cells that only the old cones used are removed, and
 so are their nets. A new register takes the clock leaf of the nearest register on the same clock gate,
 and joins the scan chain right before that register, whose scan enable it shares. The new cells are
-placed by a global placement of their own with every old cell locked, and then legalized. All nets
-whose pins changed lose their wires, and so do old nets whose wires the new cells meet (found by the
-router's checker) and old nets that a trial route of the changed nets shorts. The timing ECO stage
-(``flow/eco.tcl``) then repairs timing and routes exactly these nets, keeping every other wire. The stage stops if an old cell
+placed by a global placement of their own with every old cell locked, and then legalized. An input
+port that nothing read before and the change reads gets the same hold cell and buffer as the
+neighbouring bits of its bus. All nets whose pins changed lose their wires, and so do old nets whose
+wires the new cells meet (found by the router's checker). The timing ECO stage (``flow/eco.tcl``) then
+repairs timing and routes exactly these nets, keeping every other wire. The stage stops if an old cell
 moved or changed its size. It writes ``change/changes.txt`` with every added and removed cell, the
 nets to route and each new register's clock leaf and chain place, and ``scan_chains.txt`` with the new
 chains.

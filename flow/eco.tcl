@@ -213,19 +213,33 @@ dict for {name copy} $wires {
   dict set kept_prints $name [wire_print $net]
 }
 
-# Detailed route in single rounds on the access points found above: a repair
-# round with nothing to repair, then one round that routes the nets without
-# wires and keeps the others. The router's own first round stopped with an
-# assertion when it started there. No repair rounds follow. Read back, the
-# untouched route of the slice carries 144 spacing markers between clock nets
-# and the rails (the same on route.odb with a single net routed again), and
-# the repair rounds ripped up clock nets for them and stopped at DRT-1231.
+# Detailed route in single rounds on the access points found above, each in
+# the incremental mode, which routes the nets without wires and keeps the
+# others: a first round that routes them, and two that repair their markers.
+# The router takes a net into its workers from the guides in the first round
+# alone, so the first round must be an incremental one. A first repair round
+# with nothing to repair, as before, left every touched net without wires
+# (4,968 open nets of the late change at sign-off). The router's own repair
+# rounds are not run: read back, the untouched route of the slice carries 144
+# spacing markers between clock nets and the rails (the same on route.odb
+# with a single net routed again), and those rounds ripped up clock nets for
+# them and stopped at DRT-1231.
 set shape_cost 8
 detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -verbose 1
-drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 0 1
+drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
 drt::step_dr 7 -2 3 $shape_cost $shape_cost $shape_cost 0.95 3 1
+drt::step_dr 7 -5 3 [expr {2 * $shape_cost}] [expr {2 * $shape_cost}] [expr {2 * $shape_cost}] 0.95 3 1
 drt::step_end
 set markers [drt::detailed_route_num_drvs]
+
+# Every touched net must have wires now: the markers count no open net
+set open_nets {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend open_nets $name }
+}
+if {[llength $open_nets]} { error "the detailed route left [llength $open_nets] touched nets without wires, such as [lrange $open_nets 0 4]" }
 
 # Markers on the changed nets and cells are the ECO's own, and there must be none
 set changed_objects [dict create]

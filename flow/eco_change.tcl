@@ -57,9 +57,21 @@ proc unused {inst} {
 }
 
 # Changed logic, as found by eco_cones.py on the database's own netlist
+# The comparison takes a quarter of an hour, and runs again only when either
+# netlist or the comparison itself changed
 write_verilog $reports/database.v
-exec python3 [file join [file dirname [info script]] eco_cones.py] $reports/database.v $out/synth.v $reports \
-  --inserted {scan_out*} >@ stdout 2>@ stderr
+set cones [file join [file dirname [info script]] eco_cones.py]
+set key [exec cat $reports/database.v $out/synth.v $cones | sha256sum]
+set key_file $reports/cones.key
+if {![file exists $key_file] || ![file exists $reports/change.txt] || [exec cat $key_file] ne $key} {
+  file delete $key_file
+  exec python3 $cones $reports/database.v $out/synth.v $reports --inserted {scan_out*} >@ stdout 2>@ stderr
+  set sink [open $key_file w]
+  puts -nonewline $sink $key
+  close $sink
+} else {
+  puts "change: netlists unchanged, comparison of [clock format [file mtime $reports/change.txt]] kept"
+}
 
 set flop_lines {}
 set cell_lines {}
@@ -189,23 +201,62 @@ foreach fields $endpoint_lines {
   $iterm connect $net
 }
 
-# An input port that was read by nothing and now is gets a buffer of its own,
-# as the placement stage gives every port
+# An input port that was read by nothing and now is gets the chain of hold
+# cells and buffers that the nearest read bit of its bus has from its pin, or
+# the flow's port buffer where no bit has one. With the port buffer alone, the
+# new register behind dec_window[107] missed hold by 19.6 ps after repair.
+proc port_chain {net} {
+  set masters {}
+  while {[llength $masters] < 8} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set cell [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+    lappend masters [$cell getMaster]
+    set net [[$cell findITerm Y] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $masters
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || ![loads $net]} continue
   if {[llength [dict get $pins_before [$net getName]]] > 1} continue
-  set buffer [odb::dbInst_create $block [$db findMaster [lindex $min_buffer 0]] late_input_$port_buffers]
-  set buffered [odb::dbNet_create $block late_input_${port_buffers}_net]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $buffered
+  set chain [list [$db findMaster [lindex $min_buffer 0]]]
+  if {[regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+    for {set step 1} {$step < 8} {incr step} {
+      set found {}
+      foreach other [list [expr {$bit - $step}] [expr {$bit + $step}]] {
+        set neighbour [$block findBTerm "$bus\[$other\]"]
+        if {$neighbour eq "NULL" || [$neighbour getNet] eq "NULL"} continue
+        set found [port_chain [$neighbour getNet]]
+        if {[llength $found]} break
+      }
+      if {[llength $found]} {
+        set chain $found
+        break
+      }
+    }
   }
-  [$buffer findITerm [lindex $min_buffer 1]] connect $net
-  [$buffer findITerm [lindex $min_buffer 2]] connect $buffered
-  incr port_buffers
+  set loads_of_port [$net getITerms]
+  set driven $net
+  foreach master $chain {
+    set cell [odb::dbInst_create $block $master late_input_$port_buffers]
+    set output [odb::dbNet_create $block late_input_${port_buffers}_net]
+    [$cell findITerm A] connect $driven
+    [$cell findITerm Y] connect $output
+    set driven $output
+    incr port_buffers
+  }
+  foreach iterm $loads_of_port {
+    $iterm disconnect
+    $iterm connect $driven
+  }
 }
 
 # Cells that only the old cones used leave, and their nets with them
@@ -382,53 +433,6 @@ dict for {name pins} $pins_after {
   $net clearGuides
 }
 
-# A trial route of the nets to route: old nets that it shorts against them
-# lose their wires too. The ECO stage's router keeps every other wire and does
-# not move one to make room, and it had left six shorts between rerouted
-# scan-enable nets and kept clock and scan-enable wires. The global router
-# routes only the nets without wires here.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M5 0.2
-global_route -allow_congestion
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} { $net clearGuides }
-}
-pin_access
-detailed_route -no_pin_access -single_step_dr -output_drc $reports/trial_drc.rpt -verbose 0
-drt::step_dr 7 0 3 8 0 8 0.95 0 1
-drt::step_dr 7 -2 3 8 8 8 0.95 3 1
-drt::step_end
-set rerouted [dict create]
-foreach name $touched { dict set rerouted $name 1 }
-set source [open $reports/trial_drc.rpt]
-foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  set names {}
-  set changed 0
-  foreach item [split [string trim $sources] " "] {
-    if {![string match net:* $item]} continue
-    set name [string range $item 4 end]
-    if {[dict exists $rerouted $name]} { set changed 1 } else { lappend names $name }
-  }
-  if {!$changed} continue
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set crossed $name 1 }
-  }
-}
-close $source
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  $net clearGuides
-  set name [$net getName]
-  if {([dict exists $rerouted $name] || [dict exists $crossed $name]) && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {[dict exists $crossed $name] && ![dict exists $rerouted $name]} { lappend touched $name }
-}
-puts "change: trial route, [drt::detailed_route_num_drvs] markers, [dict size $crossed] old nets in all routed again"
-
 # Every old cell must stand where it stood
 set added {}
 set resized {}
@@ -447,7 +451,7 @@ if {[llength $resized] || [llength $moved]} { error "the change resized [llength
 
 set summary [open $reports/changes.txt w]
 puts $summary "cells added [llength $added], removed [llength $removed], resized 0, moved 0, nets without wires [llength $touched], nets removed $nets_removed"
-puts $summary "new registers [llength $new_flops], inverters [dict size $inverters], tie cells $ties, port buffers $port_buffers, old nets routed again with the change [dict size $crossed]"
+puts $summary "new registers [llength $new_flops], inverters [dict size $inverters], tie cells $ties, port buffers $port_buffers, old nets that meet new cells [dict size $crossed]"
 foreach line $clock_changes { puts $summary "clock $line" }
 foreach name $added { puts $summary "added $name" }
 foreach name $removed { puts $summary "removed $name" }

@@ -413,6 +413,17 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 144 markers, all on unchanged clock wiring and present before
      - 9,705
+   * - slice-22-late
+     - STAGE_COMMIT, ``make eco-change-l1i_slice`` and ``make eco-change-gds-l1i_slice`` on a copy of
+       slice-22's build (the late change, ``eco/``)
+     - l1i_slice
+     - STAGE_REACHED
+     - WNS_CELL
+     - \-
+     - HOLD_CELL
+     - 7 after 5 global-route rounds (trial)
+     - DRC_CELL
+     - 7,411
    * - tree-15h
      - d569dd5, the tree stage and global route alone on top-14's placement with slice-14's views
      - l1i_top
@@ -436,6 +447,8 @@ Records
   pin access, the routed slice that went to sign-off, the repair on the last global route that took it
   to ``SIGNOFF PASS``, the SRAM arrangements at the outline of 225 rows, the fetch address share of
   slice-22, and the timing ECO stage on slice-14 (slice-14-eco).
+- ``l1i_slice_eco.rst``: slice-22-late, the late change put into slice-22's routed database (the
+  comparison of the netlists, the placement of the new cells, the timing ECO stage's routing rounds).
 - ``l1i_top_tree.rst``: the top's clock tree trials on the placement of top-5, and trials tree-15a to
   tree-15h of the trunk and H-tree from the slices' clock pins on the placement of top-14.
 - ``l1i_top_route.rst``: top-7 to top-15, the H-tree over the spine, scan chains restitched by clock

@@ -1,0 +1,177 @@
+===============================================
+Late change on the routed slice (slice-22-late)
+===============================================
+
+Run slice-22-late puts the late change (two-byte prefix, ``eco/0001-late-prefix.patch``) into the
+routed database of slice-22 as a physical ECO: ``make eco-change-l1i_slice`` and then the flow's own
+ECO, final, GDS and view stages in ``build/eco/l1i_slice`` (eco/README.rst, section Change on the
+routed slice). Slice-22's build folder was copied unchanged from its build at 35b3516. Every OpenROAD
+session ran on 3 threads.
+
+The change stage works and the new logic is proven equal to the patched netlist, but the run did not
+end in a routed slice. The timing ECO stage had never routed the nets that it takes out for routing,
+and with its routing rounds corrected it stops at ``DRT-1231``. The slice after the change is
+therefore not signed off, and no view or GDS of this run can be used.
+
+Finding and placing the change
+==============================
+
+The comparison of the routed database's netlist with the patched netlist converged in five rounds of
+proof (``build/eco/l1i_slice/change.log``)::
+
+   round 1: 262 changed endpoints, 1981 cells to copy, 1624 nets of the database used, 4364 points to prove, 214 unproven, 200 counterexamples
+   round 2: 410 changed endpoints, 2397 cells to copy, 2021 nets of the database used, 410 points to prove, 105 unproven, 105 counterexamples
+   round 3: 410 changed endpoints, 2475 cells to copy, 2015 nets of the database used, 68 points to prove, 12 unproven, 12 counterexamples
+   round 4: 410 changed endpoints, 2488 cells to copy, 2014 nets of the database used, 10 points to prove, 1 unproven, 1 counterexamples
+   round 5: 410 changed endpoints, 2489 cells to copy, 2014 nets of the database used, 1 points to prove, 0 unproven, 0 counterexamples
+   eco_cones: 410 changed endpoints, 13 new registers, 2489 cells to copy, 2014 nets of the database used (211 inverted)
+   change: 721 old nets meet new cells and are routed again
+   change: 2715 cells added, 1289 removed, 0 resized, 0 moved, 4828 nets to route
+
+The 410 changed endpoints are the D pins of 204 opcode chain registers, 18 escape chain registers, 12
+prefix registers and a state and two phase registers of the position decoders, 87 state, 40 length,
+16 class, 8 branch and 4 done bits of the results, and the 13 new registers (``dec_window_q[107]``,
+its eight entry copies, three escape chain bits and one prefix bit). No output port, SRAM pin or clock
+gate enable changed. The patched netlist has 837 cells more than the frozen one after synthesis, and
+the change copies 2,489 of its cells because ABC restructured the length decoders as a whole: 2,014
+nets of the routed slice compute the same as a patched net and are reused.
+
+Each new register hangs on the clock leaf of the nearest register behind the same clock gate (0.8 to
+19.1 µm away, ``change/changes.txt``) and joins the scan chain right before it, so the chains grow
+from 1,160 and 1,159 flops to 1,163 and 1,169 (``build/eco/l1i_slice/scan_chains.txt``). The clock tree gets
+no new buffer. ``dec_window[107]``, which nothing read before, gets the hold cell and port buffer of
+its neighbouring bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change stage
+     - count
+   * - cells added: copied, new registers, inverters, port hold cell and buffer
+     - 2,715 (2,489, 13, 211, 2)
+   * - cells removed, used only by the old cones
+     - 1,289
+   * - old cells resized or moved
+     - 0 and 0 (the stage stops on any)
+   * - nets to route: pins changed, new, or crossed by a new cell
+     - 4,828
+   * - old nets whose wires the new cells meet (``drt::check_drc``)
+     - 721, most of them also with changed pins
+
+Two placements were tried. With every new cell at the mean of its connections and then legalized, a
+global route of five rounds left 953 overflows, all at x = 30 to 80 µm and y = 30 to 60 µm, the
+decoders' band. A global placement of the new cells alone with every old cell locked (density 0.7 in
+the trial, the flow's 0.65 in the stage) left 7 and shortened the global route from 221,243 to 189,336
+units of demand, so the stage places that way.
+
+As a check of the comparison, one ``AND2x2`` (``_08195_``) of slice-22's netlist was changed to an
+``OR2x2`` in a copy, and ``eco_cones.py`` compared the copy with the original: 36 endpoints changed
+and 101 cells were to copy.
+
+The timing ECO stage
+====================
+
+Run v1 went through the whole flow with the stage scripts of 1ba15a7. The ECO stage (eco.tcl as it
+stood, plus nets without wires counted as touched) repaired and routed in 11 minutes::
+
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 127 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   ECO: 68 cells added, 0 removed, 0 resized, 0 moved, 4968 nets routed again
+   [INFO DRT-0199]   Number of violations = 139.
+   ECO: 139 markers, 0 on changed nets or cells, 0 untouched nets changed
+
+Sign-off of v1 (``signoff run ... --only placement,routing,antenna,slack,clocks,electrical,equiv,frozen,drc,lvs``
+on a scratch configuration with files.synth the patched ``synth.v`` and a ``[frozen]`` table on
+slice-22's ``final.odb``, keeping pins, pin order and outline) then showed what the stage had not::
+
+   PASS  placement    4 of 4 items passed, 10 s
+   PASS  frozen       3 of 3 items passed, 27 s
+   FAIL  lvs          6 of 7 items passed, 44 s
+           fail opens: 4968 of 13121 nets open: dec_window[107] (late_input_0/A on M1 at 51.877 42.192 um does not reach port dec_window[107]), ...
+   FAIL  routing      4 of 5 items passed, 139 s
+           fail opens: 4968 of 13119 signal nets open: ...
+   FAIL  slack        30 of 36 items passed, 229 s
+           fail hold/func/SS: -0.033631 ns (at least 0), dec_window[107] to dec_window_q[107]$_DFF_P_/D; 1 of 4912 endpoints miss, by 0.03363 ns in all
+   PASS  electrical   13 of 13 items passed, 229 s
+   PASS  equiv        6 of 6 items passed, 306 s
+           note: compared only with scan_en = 0
+   PASS  clocks       10 of 10 items passed, 357 s
+   PASS  drc          3 of 3 items passed, 592 s
+   SIGNOFF FAIL scratch_eco_v1 (not signed off): 6 passed; failed: routing, lvs, slack
+
+Every one of the 4,968 nets that the stage took out for routing was left without a wire: its
+detailed route opened with a repair round in the router's DRC mode and then ran an incremental round,
+and the router takes nets into its workers from their guides in its first round alone
+(``FlexDRWorker::initNetObjs``, ``isInitDR``). Its marker count cannot show an open net, so the stage
+reported success. The same schedule served slice-14-eco, whose 170 rerouted nets were never signed
+off, so that run most likely left them open too.
+
+The stage now routes in three incremental rounds, the first of which takes the nets from their
+guides, and stops when a touched net has no wire. On the late change the first round then stopped::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [ERROR DRT-1231] Pin entry\[595\]$_DFF_P_/SE does not have access point
+
+``entry[595]`` is an old register whose scan-enable net a new register joined. Two more runs of the
+ECO stage stopped at the same pin: one with pin access run after the kept wires had returned, and one
+on a placement that kept a free site on both sides of every new cell. Neither change was kept. A trial
+route of the change inside the change stage, meant to find old nets that the new routes short, stopped
+there as well and was dropped. The cause is not known.
+
+Figures
+=======
+
+.. image:: l1i_slice_eco_v1.png
+
+The picture is v1's GDS (``make eco-change-picture-l1i_slice``), in which the 4,968 nets to route have
+no wires. The new cells stand in the band above the SRAMs and in the channel between the mark SRAMs.
+
+Slice-22's figures are its sign-off at 3633f86. Those of v1 are its sign-off above. Timing of v1 is
+not a routed slice's: 4,968 nets have no wires and so no parasitics, which flatters setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-22
+     - slice-22-late v1
+   * - setup at SS / FF
+     - +8.7 ps / +73.1 ps
+     - +18.1 ps / +77.5 ps (open nets)
+   * - hold at SS / FF
+     - +34.1 ps / +11.0 ps
+     - -33.6 ps / -29.2 ps at ``dec_window_q[107]``
+   * - clock latency and skew at SS
+     - 185.9 ps, 50.0 ps
+     - 181.3 ps, 49.4 ps
+   * - utilization
+     - 52.7%
+     - 54.8%
+   * - placed cells
+     - 11,234
+     - 12,727
+   * - wire length
+     - 95,429 µm
+     - 66,456 µm (open nets)
+   * - sign-off's frozen figures
+     - \-
+     - cells_added 2,782, cells_removed 1,289, cells_resized 0, cells_moved 0, nets_rerouted 3,496
+
+Utilization of 54.8% lies within the plan's 53% and its tolerance in ``tests/targets`` only if the
+tolerance is at least 1.8 points; ``tests/targets`` reads ``build/l1i_slice`` alone and was not run on
+the ECO build. The hold miss at ``dec_window_q[107]`` came from the new port path, which had a port
+buffer but no hold cell: repair lifted it from -37.7 ps to -19.6 ps only. The stage now gives the port
+the hold cell and buffer of its neighbours (``hold1715`` and ``input176`` at ``dec_window[106]``), and that
+was not timed, since no later run reached the final stage.
+
+Not run or not checked
+======================
+
+- A routed slice with the change: the ECO stage stops at ``DRT-1231``, so final stage, GDS, views,
+  picture and sign-off of a routed result were not reached. The GDS and picture of v1 show open nets.
+- The bench and gate-level runs on the ECO netlist, scan shift through the new chains
+  (``tests/scan_shift``), ``tests/targets`` and IR drop.
+- Whether the untouched nets keep their wires: v1's stage read 0 untouched nets changed, but with the
+  touched nets unrouted that says nothing about a routed result.
+- The top with the changed slice's views.
