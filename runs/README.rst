@@ -414,15 +414,16 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 144 markers, all on unchanged clock wiring and present before
      - 9,705
    * - slice-22-late
-     - STAGE_COMMIT, ``make eco-change-l1i_slice`` and ``make eco-change-gds-l1i_slice`` on a copy of
-       slice-22's build (the late change, ``eco/``)
+     - 39c47e5 (v1 with 1ba15a7), ``make eco-change-l1i_slice`` and ``make eco-change-gds-l1i_slice``
+       on a copy of slice-22's build (the late change, ``eco/``)
      - l1i_slice
-     - STAGE_REACHED
-     - WNS_CELL
+     - change stage; the ECO stage stopped at ``DRT-1231`` in its first routing round. V1 reached GDS and
+       sign-off (``SIGNOFF FAIL``) with its 4,968 rerouted nets left without wires
+     - +18.1 (v1 sign-off, nets open)
      - \-
-     - HOLD_CELL
+     - -33.6 (v1 sign-off at SS, ``dec_window_q[107]``)
      - 7 after 5 global-route rounds (trial)
-     - DRC_CELL
+     - v1: 139 router markers, none on changed nets; DRC pass, routing and LVS fail on the open nets
      - 7,411
    * - tree-15h
      - d569dd5, the tree stage and global route alone on top-14's placement with slice-14's views

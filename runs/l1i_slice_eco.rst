@@ -5,8 +5,26 @@ Late change on the routed slice (slice-22-late)
 Run slice-22-late puts the late change (two-byte prefix, ``eco/0001-late-prefix.patch``) into the
 routed database of slice-22 as a physical ECO: ``make eco-change-l1i_slice`` and then the flow's own
 ECO, final, GDS and view stages in ``build/eco/l1i_slice`` (eco/README.rst, section Change on the
-routed slice). Slice-22's build folder was copied unchanged from its build at 35b3516. Every OpenROAD
-session ran on 3 threads.
+routed slice). Slice-22's build folder was copied unchanged from its build at 35b3516. Its stamps are
+those of 35b3516, whose ``flow/pdn.tcl`` differs from the present one (1dcb621), so ``make
+gds-l1i_slice`` in that folder would rebuild the slice from the power grid on; the change stage reads
+the frozen route without asking make about it. Every OpenROAD session ran on 3 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - comparison of the netlists (``eco_cones.py``, one thread)
+     - 13 to 14 minutes, kept while neither netlist changes
+   * - rest of the change stage: edits, placement, checker
+     - about 3 minutes
+   * - ECO stage of v1: extraction, global route, repair, detailed route, extraction
+     - about 11 minutes, peak 6.2 GB
+   * - final stage, GDS, views at three corners (v1)
+     - 25 s, 4 s, 35 s
+   * - sign-off of v1, ten checks, ``-j 2``
+     - 9 minutes 55 seconds
 
 The change stage works and the new logic is proven equal to the patched netlist, but the run did not
 end in a routed slice. The timing ECO stage had never routed the nets that it takes out for routing,

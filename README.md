@@ -108,9 +108,12 @@ Open (each in `signoff/pending` with its figure and cause):
 - The fill port takes a line every 8.4 cycles when every line queues a re-predecode, about 6.5 cycles
   for each against the plan's two (bench run admission); the cost is not explained yet.
 - The late change (two-byte prefix): its specification, RTL, model and bench patches pass the patched
-  bench (12 of 12, before the bench patch was made again against the closure's bench), but the
-  physical ECO on the databases, its sign-off configurations, the views after it and release 1.0 are
-  not done.
+  bench (12 of 12, before the bench patch was made again against the closure's bench). The change
+  stage on the routed slice (`make eco-change-l1i_slice`) puts it in and is proven equal to the patched
+  netlist, but the ECO stage that routes it stops at DRT-1231 (run slice-22-late,
+  `runs/l1i_slice_eco.rst`), so the routed slice with the change, its sign-off configurations, the
+  views after it and release 1.0 are not done. The ECO stage's earlier routing schedule left every
+  rerouted net without wires, which slice-14-eco did not check.
 - Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
   it with a stale class) has no fix yet.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
@@ -130,6 +133,7 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 | `make sim` | builds the bench with Verilator and runs its twelve runs at `PREFIX_BYTES` 4, 3 and 2 (`tb/run.sh`) |
 | `make eco-rtl`, `make eco-sim`, `make eco-rtl-TARGET` | copies `rtl/`, `model/` and `tb/` to `build/eco` with the late change's patches from `eco/`, runs the patched bench, or runs a flow target on the copy |
 | `make eco-LEVEL` | the timing ECO stage on the routed database (the final stage reads its result for the levels in `ECO_LEVELS`) |
+| `make eco-change-l1i_slice`, `make eco-change-TARGET` | the late change put into the routed slice of `build/l1i_slice`, written as the route of `build/eco/l1i_slice`, and a flow target on that build (`eco/README.rst`) |
 | `make handoff` | the hand-off views of both levels (below) |
 | `make model` | builds and checks the two Murphi models (outside CI) |
 | `make gds-l1i_slice`, `make abstract-l1i_slice`, `make gds-l1i_top` | the flow: synthesis, floorplan, power grid, scan, placement, clock tree, global route, hold repair in scan shift, detailed route, final views and GDS; each stage keeps a checkpoint in `build/LEVEL/` and runs again only when its inputs' content changes (`make STAGE-LEVEL` stops at a stage) |
