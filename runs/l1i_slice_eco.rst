@@ -131,11 +131,16 @@ guides, and stops when a touched net has no wire. On the late change the first r
    [INFO DRT-0195] Start 0th optimization iteration.
    [ERROR DRT-1231] Pin entry\[595\]$_DFF_P_/SE does not have access point
 
-``entry[595]`` is an old register whose scan-enable net a new register joined. Two more runs of the
-ECO stage stopped at the same pin: one with pin access run after the kept wires had returned, and one
-on a placement that kept a free site on both sides of every new cell. Neither change was kept. A trial
-route of the change inside the change stage, meant to find old nets that the new routes short, stopped
-there as well and was dropped. The cause is not known.
+``entry[595]`` is an old register, and none of its nets (``scan_en_buffer_0_70_net`` on SE, its
+clock leaf, D and QN) is among the nets to route, so the router stops on the access points of an old
+pin whose wires it keeps. Three more runs of the ECO stage stopped at the same pin: one with pin access
+run after the kept wires had returned, one on a placement that kept a free site on both sides of every
+new cell, and one in which the new registers took their scan enable from a buffer of their own, so
+that no scan-enable branch was routed again. None of these changes was kept. A trial route of the
+change inside the change stage, meant to find old nets that the new routes short, stopped there as
+well and was dropped. The cause is not known. Slice-14-eco met ``DRT-1231`` at another scan-enable
+pin, ``entry[190]$_DFF_P_/SE``, and its workaround, pin access before the wires return, only held
+because its first round routed nothing.
 
 Figures
 =======
