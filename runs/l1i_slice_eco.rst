@@ -138,7 +138,9 @@ run after the kept wires had returned, one on a placement that kept a free site 
 new cell, and one in which the new registers took their scan enable from a buffer of their own, so
 that no scan-enable branch was routed again. None of these changes was kept. A trial route of the
 change inside the change stage, meant to find old nets that the new routes short, stopped there as
-well and was dropped. The cause is not known. Slice-14-eco met ``DRT-1231`` at another scan-enable
+well and was dropped. The pin has one access point in slice-22's route and one after ``pin_access``
+on the changed database (a scratch session on the change stage's result), so the router does not
+find an access point that the database holds. The cause is not known. Slice-14-eco met ``DRT-1231`` at another scan-enable
 pin, ``entry[190]$_DFF_P_/SE``, and its workaround, pin access before the wires return, only held
 because its first round routed nothing.
 
