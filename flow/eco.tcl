@@ -186,20 +186,33 @@ puts "ECO: [llength $added] cells added, $removed removed, [llength $resized] re
 # access points only in a neighbouring worker (DRT-1231 on the slice).
 pin_access
 
+# A kept wire that runs along a pin shape above M1 (the scan enable, data and
+# scan input pins of the scan flops carry M2 shapes) and meets it outside the
+# gcell of the pin's access point stops the router: a worker that clips the
+# wire at its edge finds the pin there but none of its access points
+# (DRT-1231 on entry[595]$_DFF_P_/SE of the slice, at x = 55.86 um, a worker
+# edge). Such nets are routed again with the touched ones.
+source [file join [file dirname [info script]] pin_contacts.tcl]
+set contact_nets {}
+dict for {name copy} $wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $touched $name]} continue
+  if {[wire_off_access $net $copy]} {
+    lappend contact_nets $name
+    dict set touched $name 1
+  }
+}
+puts "ECO: [llength $contact_nets] kept nets routed again for a wire along a pin"
+
 # Untouched nets get their wires back, and the touched nets are routed again.
 # The detailed router leaves a net with wires alone in its first rounds, but
 # it assigns tracks to every net with guides, and those tracks short the old
 # wires, so only the touched nets keep guides.
-#
-# The top routes every net again on the guides of this stage's global route:
-# with the old wires back, its router's usual rounds stopped at DRT-1231 on an
-# untouched scan enable pin (top-18), and the single rounds routed nothing.
-set reroute_all [expr {$design eq "l1i_top"}]
 set kept_prints [dict create]
 dict for {name copy} $wires {
   set net [$block findNet $name]
-  if {$net ne "NULL" && !$reroute_all} { $copy attach $net }
-  if {$net eq "NULL" || $reroute_all || [dict exists $touched $name]} {
+  if {$net ne "NULL"} { $copy attach $net }
+  if {$net eq "NULL" || [dict exists $touched $name]} {
     odb::dbWire_destroy $copy
     continue
   }
@@ -207,35 +220,38 @@ dict for {name copy} $wires {
   dict set kept_prints $name [wire_print $net]
 }
 
-# The slice's schedule: single rounds on the access points found above, a
-# repair round and then a second round, because the router's own first round
-# stopped with an assertion there and its repair rounds ripped up clock nets
-# for the 144 clock-to-rail markers of slice-14 and stopped at DRT-1231. The
-# router takes up nets without wires only in its first round, so this schedule
-# routes none of the touched nets (4,968 open at sign-off on the late change's
-# slice, 860 on top-18 before the top left it), and the check below stops the
-# stage on them. The top takes the router's usual rounds.
-if {$reroute_all} {
-  detailed_route -no_pin_access -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
-} else {
-  set shape_cost 8
-  detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -verbose 1
-  drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 0 1
-  drt::step_dr 7 -2 3 $shape_cost $shape_cost $shape_cost 0.95 3 1
-  drt::step_end
+# Detailed route in single rounds on the access points found above. The
+# router takes a net into its workers from the guides in the first round
+# alone, and an incremental round routes the nets without wires and keeps the
+# others, so the first two rounds are incremental; a first repair round left
+# every touched net without wires (4,968 open nets on the late change's slice,
+# 860 on top-18). Repair rounds follow, each on the workers with markers, until
+# none is left or twenty rounds have run (three incremental rounds on the late
+# change's slice went from 13,178 markers to 2,785 in the second).
+set shape_cost 8
+set marker_cost 32
+detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -verbose 1
+drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
+drt::step_dr 7 -2 3 $shape_cost $shape_cost $shape_cost 0.95 3 1
+set round 0
+while {[drt::detailed_route_num_drvs] > 0 && $round < 20} {
+  set offset [expr {-($round % 7)}]
+  set scale [expr {1 + $round / 7}]
+  drt::step_dr 7 $offset 8 [expr {$scale * $shape_cost}] $marker_cost [expr {2 * $scale * $shape_cost}] 0.95 0 0
+  incr round
 }
+drt::step_end
 set markers [drt::detailed_route_num_drvs]
+puts "ECO: detailed route ended after [expr {$round + 2}] rounds with $markers markers"
 
-# Every net routed again with more than one pin must have come out with wires
-set unwired {}
-set routed_again [dict keys $touched]
-if {$reroute_all} { set routed_again [lsort -unique [concat $routed_again [dict keys $wires]]] }
-foreach name $routed_again {
+# Every touched net must have wires now: the markers count no open net
+set open_nets {}
+foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { lappend unwired $name }
+  if {[$net getWire] eq "NULL"} { lappend open_nets $name }
 }
-if {[llength $unwired]} { error "the detailed route left [llength $unwired] nets without wires: [lrange $unwired 0 9]" }
+if {[llength $open_nets]} { error "the detailed route left [llength $open_nets] touched nets without wires, such as [lrange $open_nets 0 4]" }
 
 # Markers on the changed nets and cells are the ECO's own, and there must be none
 set changed_objects [dict create]
@@ -259,6 +275,8 @@ dict for {name print} $kept_prints {
   if {[wire_print [$block findNet $name]] ne $print} { lappend rerouted_kept $name }
 }
 set summary [open $reports/changes.txt a]
+puts $summary "kept nets routed again for a wire along a pin [llength $contact_nets]"
+foreach name $contact_nets { puts $summary "contact $name" }
 puts $summary "detailed route markers $markers, on changed nets or cells $violations, untouched nets whose wires changed [llength $rerouted_kept]"
 foreach name $rerouted_kept { puts $summary "changed $name" }
 close $summary

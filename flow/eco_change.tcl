@@ -46,9 +46,21 @@ proc unused {inst} {
 }
 
 # Changed logic, as found by eco_cones.py on the database's own netlist
+# The comparison takes a quarter of an hour, and runs again only when either
+# netlist or the comparison itself changed
 write_verilog $reports/database.v
-exec python3 [file join [file dirname [info script]] eco_cones.py] $reports/database.v $out/synth.v $reports \
-  --inserted {scan_out*} >@ stdout 2>@ stderr
+set cones [file join [file dirname [info script]] eco_cones.py]
+set key [exec cat $reports/database.v $out/synth.v $cones | sha256sum]
+set key_file $reports/cones.key
+if {![file exists $key_file] || ![file exists $reports/change.txt] || [exec cat $key_file] ne $key} {
+  file delete $key_file
+  exec python3 $cones $reports/database.v $out/synth.v $reports --inserted {scan_out*} >@ stdout 2>@ stderr
+  set sink [open $key_file w]
+  puts -nonewline $sink $key
+  close $sink
+} else {
+  puts "change: netlists unchanged, comparison of [clock format [file mtime $reports/change.txt]] kept"
+}
 
 set flop_lines {}
 set cell_lines {}
@@ -178,23 +190,62 @@ foreach fields $endpoint_lines {
   $iterm connect $net
 }
 
-# An input port that was read by nothing and now is gets a buffer of its own,
-# as the placement stage gives every port
+# An input port that was read by nothing and now is gets the chain of hold
+# cells and buffers that the nearest read bit of its bus has from its pin, or
+# the flow's port buffer where no bit has one. With the port buffer alone, the
+# new register behind dec_window[107] missed hold by 19.6 ps after repair.
+proc port_chain {net} {
+  set masters {}
+  while {[llength $masters] < 8} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set cell [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+    lappend masters [$cell getMaster]
+    set net [[$cell findITerm Y] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $masters
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || ![loads $net]} continue
   if {[llength [dict get $pins_before [$net getName]]] > 1} continue
-  set buffer [odb::dbInst_create $block [$db findMaster [lindex $min_buffer 0]] late_input_$port_buffers]
-  set buffered [odb::dbNet_create $block late_input_${port_buffers}_net]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $buffered
+  set chain [list [$db findMaster [lindex $min_buffer 0]]]
+  if {[regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+    for {set step 1} {$step < 8} {incr step} {
+      set found {}
+      foreach other [list [expr {$bit - $step}] [expr {$bit + $step}]] {
+        set neighbour [$block findBTerm "$bus\[$other\]"]
+        if {$neighbour eq "NULL" || [$neighbour getNet] eq "NULL"} continue
+        set found [port_chain [$neighbour getNet]]
+        if {[llength $found]} break
+      }
+      if {[llength $found]} {
+        set chain $found
+        break
+      }
+    }
   }
-  [$buffer findITerm [lindex $min_buffer 1]] connect $net
-  [$buffer findITerm [lindex $min_buffer 2]] connect $buffered
-  incr port_buffers
+  set loads_of_port [$net getITerms]
+  set driven $net
+  foreach master $chain {
+    set cell [odb::dbInst_create $block $master late_input_$port_buffers]
+    set output [odb::dbNet_create $block late_input_${port_buffers}_net]
+    [$cell findITerm A] connect $driven
+    [$cell findITerm Y] connect $output
+    set driven $output
+    incr port_buffers
+  }
+  foreach iterm $loads_of_port {
+    $iterm disconnect
+    $iterm connect $driven
+  }
 }
 
 # Cells that only the old cones used leave, and their nets with them
@@ -246,6 +297,43 @@ detailed_placement -max_displacement {60 30}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
+
+# Old nets whose wires the new cells now meet lose them too, and are routed
+# again with the change: the router keeps the wires of every other net, and
+# it had left a short between a new register and such a wire
+set_routing_layers {*}[dict get $clock_routing_layers $design]
+drt::check_drc -output_file $reports/placed_drc.rpt
+set crossed [dict create]
+set source [open $reports/placed_drc.rpt]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  set new_object 0
+  set others {}
+  foreach item [split [string trim $sources] " "] {
+    if {$item eq ""} continue
+    set name [string range $item [expr {[string first : $item] + 1}] end]
+    if {[string match inst:* $item]} {
+      if {![dict exists $cells_before $name]} { set new_object 1 }
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" || ![dict exists $pins_before $name]} {
+      set new_object 1
+    } else {
+      lappend others $name
+    }
+  }
+  if {$new_object} {
+    foreach name $others { dict set crossed $name 1 }
+  }
+}
+close $source
+dict for {name -} $crossed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "change: [dict size $crossed] old nets meet new cells and are routed again"
 
 # Clock and scan of a new register: the clock leaf of the nearest register on
 # the same clock, and a place in the chain right before that register, whose
@@ -327,7 +415,7 @@ close $report
 set pins_after [net_pins]
 set touched {}
 dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins && ![dict exists $crossed $name]} continue
   lappend touched $name
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -352,7 +440,7 @@ if {[llength $resized] || [llength $moved]} { error "the change resized [llength
 
 set summary [open $reports/changes.txt w]
 puts $summary "cells added [llength $added], removed [llength $removed], resized 0, moved 0, nets without wires [llength $touched], nets removed $nets_removed"
-puts $summary "new registers [llength $new_flops], inverters [dict size $inverters], tie cells $ties, port buffers $port_buffers"
+puts $summary "new registers [llength $new_flops], inverters [dict size $inverters], tie cells $ties, port buffers $port_buffers, old nets that meet new cells [dict size $crossed]"
 foreach line $clock_changes { puts $summary "clock $line" }
 foreach name $added { puts $summary "added $name" }
 foreach name $removed { puts $summary "removed $name" }

@@ -453,6 +453,18 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 144 markers, all on unchanged clock wiring and present before
      - 9,705
+   * - slice-22-late
+     - 39c47e5 (v1 with 1ba15a7), ``make eco-change-l1i_slice`` and ``make eco-change-gds-l1i_slice``
+       on a copy of slice-22's build (the late change, ``eco/``)
+     - l1i_slice
+     - change stage; the ECO stage stopped at ``DRT-1231`` in its first routing round. V1 reached GDS and
+       sign-off (``SIGNOFF FAIL``) with its 4,968 rerouted nets left without wires
+     - +18.1 (v1 sign-off, nets open)
+     - \-
+     - -33.6 (v1 sign-off at SS, ``dec_window_q[107]``)
+     - 7 after 5 global-route rounds (trial)
+     - v1: 139 router markers, none on changed nets; DRC pass, routing and LVS fail on the open nets
+     - 7,411
    * - tree-15h
      - d569dd5, the tree stage and global route alone on top-14's placement with slice-14's views
      - l1i_top
@@ -477,6 +489,8 @@ Records
   to ``SIGNOFF PASS``, the SRAM arrangements at the outline of 225 rows, the fetch address share of
   slice-22, the timing ECO stage on slice-14 (slice-14-eco), and the port buffers at the pins of
   slice-23.
+- ``l1i_slice_eco.rst``: slice-22-late, the late change put into slice-22's routed database (the
+  comparison of the netlists, the placement of the new cells, the timing ECO stage's routing rounds).
 - ``l1i_top_tree.rst``: the top's clock tree trials on the placement of top-5, and trials tree-15a to
   tree-15h of the trunk and H-tree from the slices' clock pins on the placement of top-14.
 - ``l1i_top_route.rst``: top-7 to top-15, the H-tree over the spine, scan chains restitched by clock
