@@ -104,6 +104,58 @@ if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
   source $::env(ECO_CHANGES)
 }
 
+# Early clock gates of the top. The clock tree stage balances the top's
+# groups on estimated wires, and on the routed tree of top-18 two pool gates
+# reached their first registers at 394.8 and 395.6 ps at SS, every other group
+# at 416.6 ps or later, which made 106.4 ps of skew across both levels. A gate
+# whose earliest register leads the slices' registers (the earliest slice
+# clock pin plus the slice's mean latency) by more than one delay step gets a
+# chain of delay buffers at its clock pin.
+set clock_delays {}
+if {$design eq "l1i_top"} {
+  source [file join [file dirname [info script]] clock_latency.tcl]
+  sta::worst_slack_cmd max
+  set slice_latency [string trim [read [open $::env(SLICE_LATENCY)]]]
+  set slice_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "l1i_slice"} { lappend slice_pins [pin_latency [$inst findITerm clk]] }
+  }
+  set floor [expr {[tcl::mathfunc::min {*}$slice_pins] + $slice_latency - $delay_step_ps}]
+  set delay_master [[ord::get_db] findMaster $delay_buffer]
+  global_route -start_incremental
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set arrivals {}
+    foreach pin [register_clock_pins [[$gate findITerm GCLK] getNet]] {
+      set arrival [pin_latency $pin]
+      if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} continue
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set count [expr {int(ceil(($floor - $earliest) / $delay_step_ps))}]
+    if {$count < 1} continue
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set name "eco_clock_delay_[$gate getId]_$stage"
+      set delay [odb::dbInst_create $block $delay_master $name]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set source [$clock_pin getNet]
+      $clock_pin disconnect
+      [$delay findITerm A] connect $source
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$delay findITerm Y] connect $net
+      $clock_pin connect $net
+    }
+    lappend clock_delays [$gate getName]
+    puts [format "ECO: clock gate %s, first register at %.1f ps against %.1f ps, %d delay buffers" [$gate getName] $earliest $floor $count]
+  }
+  global_connect
+  global_route -end_incremental
+}
+
 # Repair. The delay cells that the tree settings allow for hold repair are
 # barred from slew and setup repair, which had taken HB1xp67 as a repeater
 # (323 ps of slew on the slice, setup from -73 to -263 ps on the top).
@@ -225,24 +277,43 @@ dict for {name copy} $wires {
 # alone, and an incremental round routes the nets without wires and keeps the
 # others, so the first two rounds are incremental; a first repair round left
 # every touched net without wires (4,968 open nets on the late change's slice,
-# 860 on top-18). Repair rounds follow, each on the workers with markers, until
-# none is left or twenty rounds have run (three incremental rounds on the late
-# change's slice went from 13,178 markers to 2,785 in the second).
+# 860 on top-18). Then the repair rounds of the router's own schedule from its
+# fourth round on, until no marker is left, the schedule ends, or ten rounds
+# in a row bring no fewer markers (top-19's first trial held 52 markers from
+# its fourth to its ninth round).
 set shape_cost 8
 set marker_cost 32
 detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -verbose 1
 drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
 drt::step_dr 7 -2 3 $shape_cost $shape_cost $shape_cost 0.95 3 1
-set round 0
-while {[drt::detailed_route_num_drvs] > 0 && $round < 20} {
-  set offset [expr {-($round % 7)}]
-  set scale [expr {1 + $round / 7}]
-  drt::step_dr 7 $offset 8 [expr {$scale * $shape_cost}] $marker_cost [expr {2 * $scale * $shape_cost}] 0.95 0 0
-  incr round
+set repair_rounds {
+  {7 0 8 1 1 2 0} {7 -1 8 1 1 2 0} {7 -2 8 1 1 2 0} {7 -3 8 1 1 2 0} {7 -4 8 1 1 2 0}
+  {7 -5 8 1 1 2 0} {7 -6 8 1 1 2 0} {7 0 8 2 1 3 0} {7 -1 8 2 1 3 0} {7 -2 8 2 1 3 0}
+  {7 -3 8 2 1 3 0} {7 -4 8 2 1 3 0} {7 -5 8 2 1 4 0} {7 -6 8 2 1 4 0} {7 -3 8 1 1 4 1}
+  {7 0 8 4 1 4 0} {7 -1 8 4 1 4 0} {7 -2 8 4 1 10 0} {7 -3 8 4 1 10 0} {7 -4 8 4 1 10 0}
+  {7 -5 8 1 1 10 2} {7 -6 8 4 1 10 0} {5 -2 8 1 1 10 1} {7 0 8 8 2 10 0} {7 -1 8 8 2 10 0}
+  {7 -2 8 8 2 10 0} {7 -3 8 8 2 10 0} {7 -4 8 1 1 50 2}
+}
+set rounds 2
+set best [drt::detailed_route_num_drvs]
+set stalled 0
+foreach repair $repair_rounds {
+  if {$best == 0 || $stalled >= 10} break
+  lassign $repair size offset iterations drc_scale marker_scale fixed_scale mode
+  drt::step_dr $size $offset $iterations [expr {$drc_scale * $shape_cost}] [expr {$marker_scale * $marker_cost}] \
+    [expr {$fixed_scale * $shape_cost}] 0.95 $mode 0
+  incr rounds
+  set count [drt::detailed_route_num_drvs]
+  if {$count < $best} {
+    set best $count
+    set stalled 0
+  } else {
+    incr stalled
+  }
 }
 drt::step_end
 set markers [drt::detailed_route_num_drvs]
-puts "ECO: detailed route ended after [expr {$round + 2}] rounds with $markers markers"
+puts "ECO: detailed route ended after $rounds rounds with $markers markers"
 
 # Every touched net must have wires now: the markers count no open net
 set open_nets {}
@@ -275,6 +346,7 @@ dict for {name print} $kept_prints {
   if {[wire_print [$block findNet $name]] ne $print} { lappend rerouted_kept $name }
 }
 set summary [open $reports/changes.txt a]
+puts $summary "clock gates given delay buffers [llength $clock_delays]: $clock_delays"
 puts $summary "kept nets routed again for a wire along a pin [llength $contact_nets]"
 foreach name $contact_nets { puts $summary "contact $name" }
 puts $summary "detailed route markers $markers, on changed nets or cells $violations, untouched nets whose wires changed [llength $rerouted_kept]"

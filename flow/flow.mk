@@ -98,7 +98,7 @@ $$($(1)_out)/route.odb: $$($(1)_out)/route.stamp $$($(1)_out)/shift.odb
 # its result only for the levels named in ECO_LEVELS, and the detailed route
 # otherwise.
 $$($(1)_out)/eco.stamp: $$($(1)_out)/route.stamp FORCE
-	$$(call stamp,$$< flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/tree_settings.tcl $(openroad_common) $(ECO_CHANGES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$$(call stamp,$$< flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/clock_latency.tcl flow/tree_settings.tcl $(openroad_common) $(ECO_CHANGES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/eco.odb: $$($(1)_out)/eco.stamp $$($(1)_out)/route.odb
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco.log 2>&1 || { tail -20 $$($(1)_out)/eco.log; exit 1; }
 
