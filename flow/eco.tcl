@@ -64,6 +64,60 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/route.spef
 
+# Early clock gates of the top. The clock tree stage balances the top's
+# groups on estimated wires, and on the routed tree of top-18 two pool gates
+# reached their first registers at 394.8 and 395.6 ps at SS, every other group
+# at 416.6 ps or later, which made 106.4 ps of skew across both levels. A gate
+# whose earliest register leads the slices' registers (the earliest slice
+# clock pin plus the slice's mean latency) by more than one delay step gets a
+# chain of delay buffers at its clock pin. The chains go in before the global
+# route of every net, which routes them, and count as added cells.
+set clock_delays {}
+set clock_delay_cells {}
+if {$design eq "l1i_top"} {
+  source [file join [file dirname [info script]] clock_latency.tcl]
+  read_spef $reports/route.spef
+  sta::worst_slack_cmd max
+  set slice_latency [string trim [read [open $::env(SLICE_LATENCY)]]]
+  set slice_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "l1i_slice"} { lappend slice_pins [pin_latency [$inst findITerm clk]] }
+  }
+  set floor [expr {[tcl::mathfunc::min {*}$slice_pins] + $slice_latency - $delay_step_ps}]
+  set delay_master [[ord::get_db] findMaster $delay_buffer]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set arrivals {}
+    foreach pin [register_clock_pins [[$gate findITerm GCLK] getNet]] {
+      set arrival [pin_latency $pin]
+      if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} continue
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set count [expr {int(ceil(($floor - $earliest) / $delay_step_ps))}]
+    if {$count < 1} continue
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set name "eco_clock_delay_[$gate getId]_$stage"
+      set delay [odb::dbInst_create $block $delay_master $name]
+      lappend clock_delay_cells $name
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set source [$clock_pin getNet]
+      $clock_pin disconnect
+      [$delay findITerm A] connect $source
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$delay findITerm Y] connect $net
+      $clock_pin connect $net
+    }
+    lappend clock_delays [$gate getName]
+    puts [format "ECO: clock gate %s, first register at %.1f ps against %.1f ps, %d delay buffers" [$gate getName] $earliest $floor $count]
+  }
+  global_connect
+}
+
 # Global route of every net, with the settings of the global-route stage.
 # Repair buffers a net along its global route and reroutes the nets it changes.
 # The router gives a net with wires no route, and neither do the guides of the
@@ -97,6 +151,7 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+foreach name $clock_delay_cells { dict unset cells_before $name }
 set pins_before [net_pins]
 
 # A late functional change, a Tcl file of netlist edits, goes in before repair
@@ -104,57 +159,6 @@ if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
   source $::env(ECO_CHANGES)
 }
 
-# Early clock gates of the top. The clock tree stage balances the top's
-# groups on estimated wires, and on the routed tree of top-18 two pool gates
-# reached their first registers at 394.8 and 395.6 ps at SS, every other group
-# at 416.6 ps or later, which made 106.4 ps of skew across both levels. A gate
-# whose earliest register leads the slices' registers (the earliest slice
-# clock pin plus the slice's mean latency) by more than one delay step gets a
-# chain of delay buffers at its clock pin.
-set clock_delays {}
-if {$design eq "l1i_top"} {
-  source [file join [file dirname [info script]] clock_latency.tcl]
-  sta::worst_slack_cmd max
-  set slice_latency [string trim [read [open $::env(SLICE_LATENCY)]]]
-  set slice_pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "l1i_slice"} { lappend slice_pins [pin_latency [$inst findITerm clk]] }
-  }
-  set floor [expr {[tcl::mathfunc::min {*}$slice_pins] + $slice_latency - $delay_step_ps}]
-  set delay_master [[ord::get_db] findMaster $delay_buffer]
-  global_route -start_incremental
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set arrivals {}
-    foreach pin [register_clock_pins [[$gate findITerm GCLK] getNet]] {
-      set arrival [pin_latency $pin]
-      if {$arrival ne ""} { lappend arrivals $arrival }
-    }
-    if {![llength $arrivals]} continue
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set count [expr {int(ceil(($floor - $earliest) / $delay_step_ps))}]
-    if {$count < 1} continue
-    set clock_pin [$gate findITerm CLK]
-    lassign [$gate getLocation] x y
-    for {set stage 0} {$stage < $count} {incr stage} {
-      set name "eco_clock_delay_[$gate getId]_$stage"
-      set delay [odb::dbInst_create $block $delay_master $name]
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      set source [$clock_pin getNet]
-      $clock_pin disconnect
-      [$delay findITerm A] connect $source
-      set net [odb::dbNet_create $block "${name}_net"]
-      $net setSigType CLOCK
-      [$delay findITerm Y] connect $net
-      $clock_pin connect $net
-    }
-    lappend clock_delays [$gate getName]
-    puts [format "ECO: clock gate %s, first register at %.1f ps against %.1f ps, %d delay buffers" [$gate getName] $earliest $floor $count]
-  }
-  global_connect
-  global_route -end_incremental
-}
 
 # Repair. The delay cells that the tree settings allow for hold repair are
 # barred from slew and setup repair, which had taken HB1xp67 as a repeater
