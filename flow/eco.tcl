@@ -260,6 +260,27 @@ dict for {name copy} $wires {
 }
 puts "ECO: [llength $contact_nets] kept nets routed again for a wire along a pin"
 
+# Kept wires over the new, resized and moved cells. On top-19's second trial
+# the router's repair rounds left 13 shorts on M2 between kept wires and the
+# pins of new repair cells (25 markers after 21 rounds), so a kept net with a
+# wire or via on M1 or M2 over such a cell is routed again as well.
+set cell_boxes {}
+foreach name [concat $added $resized $moved] {
+  set box [[$block findInst $name] getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set tile [expr {2 * [$block getDbUnitsPerMicron]}]
+set tiles [box_tiles $cell_boxes $tile]
+set cell_nets {}
+dict for {name copy} $wires {
+  if {[dict exists $touched $name] || [$block findNet $name] eq "NULL"} continue
+  if {[wire_meets_boxes $copy {M1 M2} $tiles $tile]} {
+    lappend cell_nets $name
+    dict set touched $name 1
+  }
+}
+puts "ECO: [llength $cell_nets] kept nets routed again for a wire over a changed cell"
+
 # Untouched nets get their wires back, and the touched nets are routed again.
 # The detailed router leaves a net with wires alone in its first rounds, but
 # it assigns tracks to every net with guides, and those tracks short the old
@@ -353,6 +374,8 @@ set summary [open $reports/changes.txt a]
 puts $summary "clock gates given delay buffers [llength $clock_delays]: $clock_delays"
 puts $summary "kept nets routed again for a wire along a pin [llength $contact_nets]"
 foreach name $contact_nets { puts $summary "contact $name" }
+puts $summary "kept nets routed again for a wire over a changed cell [llength $cell_nets]"
+foreach name $cell_nets { puts $summary "over $name" }
 puts $summary "detailed route markers $markers, on changed nets or cells $violations, untouched nets whose wires changed [llength $rerouted_kept]"
 foreach name $rerouted_kept { puts $summary "changed $name" }
 close $summary

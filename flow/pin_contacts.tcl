@@ -1,4 +1,4 @@
-# Whether a routed wire meets a pin shape above M1 outside the gcell of that pin's access point
+# Where a routed wire meets pins and cells that it must not lean on
 
 # Index of the gcell that holds a coordinate, and whether it lies on a grid line
 proc gcell_index {lines value} {
@@ -108,6 +108,67 @@ proc wire_off_access {net wire} {
         if {[contact_off_access [list $via_layer $x $y $x $y] $pins $xlines $ylines]} { set found 1 }
       }
       set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $found
+}
+
+# Boxes (dbu) of cells, bucketed by tile for wire_meets_boxes
+proc box_tiles {boxes tile} {
+  set tiles [dict create]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set column [expr {$x1 / $tile}]} {$column <= $x2 / $tile} {incr column} {
+      for {set row [expr {$y1 / $tile}]} {$row <= $y2 / $tile} {incr row} {
+        dict lappend tiles "$column,$row" $box
+      }
+    }
+  }
+  return $tiles
+}
+
+# Whether a wire has a segment or via on one of the layers that overlaps a box
+proc wire_meets_boxes {wire layers tiles tile} {
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  set found 0
+  while {!$found} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+      continue
+    }
+    set check {}
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {$last ne ""} {
+        lassign $last last_x last_y
+        if {$layer in $layers} { set check [list [expr {min($x, $last_x)}] [expr {min($y, $last_y)}] [expr {max($x, $last_x)}] [expr {max($y, $last_y)}]] }
+      }
+      set last [list $x $y]
+    } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA] && $last ne ""} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      lassign $last x y
+      if {$bottom in $layers || $top in $layers} { set check [list $x $y $x $y] }
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+    if {![llength $check]} continue
+    lassign $check x1 y1 x2 y2
+    for {set column [expr {$x1 / $tile}]} {$column <= $x2 / $tile && !$found} {incr column} {
+      for {set row [expr {$y1 / $tile}]} {$row <= $y2 / $tile && !$found} {incr row} {
+        if {![dict exists $tiles "$column,$row"]} continue
+        foreach box [dict get $tiles "$column,$row"] {
+          lassign $box bx1 by1 bx2 by2
+          if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} { set found 1; break }
+        }
+      }
     }
   }
   odb::delete_dbWireDecoder $decoder
