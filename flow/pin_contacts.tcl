@@ -11,7 +11,7 @@ proc gcell_index {lines value} {
   return [list $low [expr {[lindex $lines $low] == $value}]]
 }
 
-# Pin shapes above M1 of each pin of a net, with the gcells of its access points
+# Pin shapes above M1 of each standard cell pin of a net, with the gcells of its access points
 proc upper_pin_shapes {net} {
   set grid [[ord::get_db_block] getGCellGrid]
   set xlines [$grid getGridX]
@@ -19,6 +19,9 @@ proc upper_pin_shapes {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+
+    # macro pins take no preferred access point, and the router reaches them where they lie
+    if {[[$inst getMaster] isBlock]} continue
     set orient [$inst getOrient]
     if {$orient ni {R0 MX MY R180}} { error "orientation $orient of [$inst getName] is not handled" }
     set width [[$inst getMaster] getWidth]
