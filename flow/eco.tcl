@@ -165,7 +165,24 @@ if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
 # (323 ps of slew on the slice, setup from -73 to -263 ps on the top).
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set_dont_use $delay_cells
+
+# The nets into the slices' input pins are left to the route stage. In the
+# stage's own extraction some of them read up to 116 ps against the pins'
+# 100 ps, and repair split them with BUFx2 repeaters that left 246.6 ps at
+# u_slice1/dec_window[20] after the route (top-19's fourth trial); sign-off's
+# extraction of top-18 read every slice pin within its 100 ps.
+set slice_input_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "l1i_slice"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend slice_input_nets [get_nets -of_objects [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+}
+if {[llength $slice_input_nets]} { set_dont_touch $slice_input_nets }
 repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
+if {[llength $slice_input_nets]} { unset_dont_touch $slice_input_nets }
 repair_timing -setup -setup_margin $eco_margin(ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_margin(ECO_HOLD_MARGIN) -max_buffer_percent 30
