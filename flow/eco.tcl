@@ -11,6 +11,12 @@ set reports $out/eco
 file mkdir $reports
 set block [ord::get_db_block]
 
+# The router's checker on the routed database as it comes. Slice-23, which
+# passes sign-off's DRC, reads 226 markers here (end-of-line keep-outs and
+# spacing at cells), and the checks below count only markers that were not
+# there before.
+drt::check_drc -output_file $reports/drc_before.rpt
+
 # Margins of this stage alone, to give it work on a design that already closes
 foreach {name flow_value} [list ECO_SETUP_MARGIN $setup_margin ECO_HOLD_MARGIN $hold_margin] {
   set value [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $flow_value}]
@@ -320,9 +326,10 @@ dict for {name copy} $wires {
 # others, so the first two rounds are incremental; a first repair round left
 # every touched net without wires (4,968 open nets on the late change's slice,
 # 860 on top-18). Then the repair rounds of the router's own schedule from its
-# fourth round on, until no marker is left, the schedule ends, or ten rounds
+# fourth round on, until no marker is left, the schedule ends, or five rounds
 # in a row bring no fewer markers (top-19's first trial held 52 markers from
-# its fourth to its ninth round).
+# its fourth to its ninth round, its fourth trial 12 from its ninth to its
+# fifteenth and then 11).
 set shape_cost 8
 set marker_cost 32
 detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -verbose 1
@@ -340,7 +347,7 @@ set rounds 2
 set best [drt::detailed_route_num_drvs]
 set stalled 0
 foreach repair $repair_rounds {
-  if {$best == 0 || $stalled >= 10} break
+  if {$best == 0 || $stalled >= 5} break
   lassign $repair size offset iterations drc_scale marker_scale fixed_scale mode
   drt::step_dr $size $offset $iterations [expr {$drc_scale * $shape_cost}] [expr {$marker_scale * $marker_cost}] \
     [expr {$fixed_scale * $shape_cost}] 0.95 $mode 0
@@ -370,17 +377,35 @@ if {[llength $open_nets]} { error "the detailed route left [llength $open_nets] 
 set changed_objects [dict create]
 foreach name [dict keys $touched] { dict set changed_objects net:$name 1 }
 foreach name [concat $added $resized $moved] { dict set changed_objects inst:$name 1 }
-set report [open $reports/drc.rpt]
+proc read_markers {file} {
+  set report [open $file]
+  set markers {}
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} continue
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list [string trim $type] $layer $x1 $y1 $x2 $y2 [string trim $sources]]
+    }
+  }
+  close $report
+  return $markers
+}
+set before [read_markers $reports/drc_before.rpt]
 set violations 0
 set counted 0
-foreach line [split [read $report] "\n"] {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+foreach marker [read_markers $reports/drc.rpt] {
   incr counted
-  foreach source [split [string trim $sources] " "] {
-    if {[dict exists $changed_objects $source]} { incr violations; break }
+  lassign $marker type layer x1 y1 x2 y2 sources
+  set changed 0
+  foreach source [split $sources " "] { if {[dict exists $changed_objects $source]} { set changed 1 } }
+  if {!$changed} continue
+  set old 0
+  foreach earlier $before {
+    lassign $earlier old_type old_layer old_x1 old_y1 old_x2 old_y2
+    if {$old_type eq $type && $old_layer eq $layer && $old_x1 <= $x2 && $old_x2 >= $x1 && $old_y1 <= $y2 && $old_y2 >= $y1} { set old 1; break }
   }
+  if {!$old} { incr violations }
 }
-close $report
 if {$counted != $markers} { error "$reports/drc.rpt lists $counted markers where the router counted $markers" }
 
 set rerouted_kept {}
@@ -393,11 +418,11 @@ puts $summary "kept nets routed again for a wire along a pin [llength $contact_n
 foreach name $contact_nets { puts $summary "contact $name" }
 puts $summary "kept nets routed again for a wire over a changed cell [llength $cell_nets]"
 foreach name $cell_nets { puts $summary "over $name" }
-puts $summary "detailed route markers $markers, on changed nets or cells $violations, untouched nets whose wires changed [llength $rerouted_kept]"
+puts $summary "router's checker before the stage [llength $before] markers; detailed route markers $markers, new ones on changed nets or cells $violations, untouched nets whose wires changed [llength $rerouted_kept]"
 foreach name $rerouted_kept { puts $summary "changed $name" }
 close $summary
-puts "ECO: $markers markers, $violations on changed nets or cells, [llength $rerouted_kept] untouched nets changed"
-if {$violations != 0} { error "the detailed route left $violations violations on changed nets or cells, see $reports/drc.rpt" }
+puts "ECO: [llength $before] markers before, $markers after, $violations new on changed nets or cells, [llength $rerouted_kept] untouched nets changed"
+if {$violations != 0} { error "the detailed route left $violations new violations on changed nets or cells, see $reports/drc.rpt" }
 
 # The checkpoint gets its name last, after the timing of the new route, since
 # the extraction orders the wires again
