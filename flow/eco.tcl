@@ -24,7 +24,7 @@ foreach {name flow_value} [list ECO_SETUP_MARGIN $setup_margin ECO_HOLD_MARGIN $
   set eco_margin($name) $value
 }
 
-proc report_slack {file} {
+proc write_slack_report {file} {
   report_worst_slack -max > $file
   report_worst_slack -min >> $file
   report_tns >> $file
@@ -150,7 +150,7 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion
 # changed nets by wire load.
 read_spef $reports/route.spef
 est::set_parasitics_src detailed_routing
-report_slack $reports/slack_before.txt
+write_slack_report $reports/slack_before.txt
 
 # Cells and nets before repair
 set cells_before [dict create]
@@ -192,7 +192,7 @@ if {[llength $slice_input_nets]} { unset_dont_touch $slice_input_nets }
 repair_timing -setup -setup_margin $eco_margin(ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_margin(ECO_HOLD_MARGIN) -max_buffer_percent 30
-report_slack $reports/slack_repaired.txt
+write_slack_report $reports/slack_repaired.txt
 
 # Legalize the new and resized cells only: every other cell is locked in place
 global_route -start_incremental
@@ -430,5 +430,5 @@ write_db $reports/eco.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/eco.spef
 read_spef $reports/eco.spef
-report_slack $reports/slack_after.txt
+write_slack_report $reports/slack_after.txt
 file rename -force $reports/eco.odb $out/eco.odb
