@@ -476,13 +476,17 @@ Each names the run or test that covers it.
      - medium
      - The stage copies the routed wires, routes every net globally so that repair has routes, reads
        the extraction back for the nets it keeps, repairs, legalizes only new and resized cells, puts the
-       untouched nets' wires back and routes only the changed nets (aebdf14, ee81b59).
+       untouched nets' wires back and routes only the changed nets (aebdf14, ee81b59). The route takes
+       two incremental rounds and then the router's repair rounds, also routes kept nets whose wires
+       meet a pin above M1 off its access point or lie over a changed cell, and judges its markers
+       against the router's checker on the database as it came (60b72e4 to b713078).
      - ``make eco-LEVEL`` on the slice.
-     - open: repair and incremental global route work at both levels, but on the top the single
-       route rounds left all 860 changed nets without wires (sign-off's LVS on top-18), the usual rounds
-       stopped at DRT-1231, and a full reroute on the stage's guides ran out of memory beside a sign-off
-       run; the stage now stops on a changed net without wires (9a5e6cd). Whether slice-14-eco's 170
-       nets were routed was not checked
+     - open: on the top the stage now routes its changed nets (top-19, trial 4 of the stage: 872
+       touched nets, 2,740 kept nets whose wires met a scan flop's M2 pin off its access point, which
+       had stopped the router at DRT-1231, and 853 kept nets over changed cells; 11 router markers,
+       none on a changed net). Setup after its route is 26 ps below the estimate after repair, and its
+       later form (b713078) has not completed a route on the top. On the late change's slice its route
+       ends with 60 new markers on changed nets (slice-23-late)
    * - C9
      - Finding F6, open since the protocol model: a replaced carry table entry leaves its resident line
        with marks from the old carry and mark-valid set once the carry changes.

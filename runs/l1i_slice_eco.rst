@@ -144,6 +144,63 @@ find an access point that the database holds. The cause is not known. Slice-14-e
 pin, ``entry[190]$_DFF_P_/SE``, and its workaround, pin access before the wires return, only held
 because its first round routed nothing.
 
+Cause of DRT-1231
+=================
+
+The router stops with ``DRT-1231`` when a worker takes in a pin through a wire that ends on the pin
+inside the worker's box, and none of the pin's access points lies in that box
+(``FlexDRWorker::initNet_term_helper`` keeps only the access points inside the box). The scan
+flops of ASAP7 (``SDFHx1``) carry M2 shapes in their scan enable, data and scan input pins. The kept
+wire of ``scan_en_buffer_0_70_net`` runs on M2 along the M2 shape of ``entry[595]``'s scan enable
+from 55.845 to 55.860 um and on toward 56.133 um, and the pin's only preferred access point is on its
+M1 shape at 54.873 um. A gcell is 0.57 um wide and x = 55.860 um is the edge of a worker of seven
+gcells (gcell 98). The worker to its right clips the wire at its edge, finds the pin at the clipped
+end, and has no access point for it. The earlier attempts changed nothing about that wire, which is
+why they all stopped at the same pin.
+
+``flow/pin_contacts.tcl`` now finds every kept net whose wire or via meets a pin shape above M1
+outside the gcell of that pin's access point, or across a gcell line, and the ECO stage routes those
+nets again with the touched ones (60b72e4). On slice-22-late that was 717 nets (720 of 13,053 nets
+of the change's route when read alone, 2.2 seconds), ``scan_en_buffer_0_70_net`` among them, and
+the first routing round then passed the worker that had stopped it::
+
+   ECO: 717 kept nets routed again for a wire along a pin
+   [INFO DRT-0199]   Number of violations = 13178.
+   [INFO DRT-0199]   Number of violations = 2785.
+
+Those two incremental rounds were a trial in a scratch folder and were stopped there, because an
+incremental round repairs little: the stage now follows them with the router's own repair rounds.
+
+Slice-23-late
+=============
+
+Slice-23-late is the same change put into slice-23's routed database, the slice of the release, in a
+copy of the build (``make eco-change-l1i_slice``, then ``make eco-change-gds-l1i_slice
+eco-change-abstract-l1i_slice``, 6 threads). The change stage ran at 60b72e4 in 17.5 minutes on one
+thread and ended as on slice-22::
+
+   change: 714 old nets meet new cells and are routed again
+   change: 2715 cells added, 1289 removed, 0 resized, 0 moved, 4830 nets to route
+
+The timing ECO stage then ran four times on it as the stage changed (trials 1 to 4 of the stage, the
+last at b713078). The last reached the end of its route::
+
+   ECO: 46 cells added, 0 removed, 0 resized, 0 moved, 4922 nets routed again
+   ECO: 342 kept nets routed again for a wire along a pin
+   ECO: 66 kept nets routed again for a wire over a changed cell
+   ECO: detailed route ended after 21 rounds with 417 markers
+   ECO: 142 markers before, 417 after, 60 new on changed nets or cells, 1831 untouched nets changed
+
+Setup was +19.6 ps and hold +10.8 ps after repair, on estimated wires for the changed nets. The
+router's markers fell from 12,680 after the first round to 218 after the sixteenth, and its
+seventeenth round, which rips up every net in its workers, took them to 620 and changed 1,831 kept
+nets; five rounds later the stage stopped at 417. About 5,330 of the slice's 13,100 nets are routed
+again here, in a slice at 53% utilization, and the repair rounds do not clear the last markers among
+the kept wires. No routed slice with the change exists, so its final stage, GDS, views, sign-off and
+the top with its views were not reached. What could be tried next: repair rounds without the
+rip-up-all rounds, a cap that keeps the best round's route, and fewer nets to route (the change copies
+2,489 cells, where a smaller patch of the changed cones would touch fewer old nets).
+
 Figures
 =======
 
@@ -193,7 +250,8 @@ was not timed, since no later run reached the final stage.
 Not run or not checked
 ======================
 
-- A routed slice with the change: the ECO stage stops at ``DRT-1231``, so final stage, GDS, views,
+- A routed slice with the change: on slice-22 the ECO stage stopped at ``DRT-1231``, and on slice-23
+  (slice-23-late) its route ended with 60 new markers on changed nets, so final stage, GDS, views,
   picture and sign-off of a routed result were not reached. The GDS and picture of v1 show open nets.
 - The bench and gate-level runs on the ECO netlist, scan shift through the new chains
   (``tests/scan_shift``), ``tests/targets`` and IR drop.
