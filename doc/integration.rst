@@ -3,66 +3,179 @@ Randers-L1I integration notes
 =============================
 
 Randers-L1I goes into the chip as one hard block, ``l1i_top``. It holds the eight hardened slices
-``l1i_slice`` (``u_slice0`` to ``u_slice7``) in two rows around a spine of shared logic, and 32 SRAM
-macros inside the slices. The chip sees the top's 984 signal pins, its power mesh on M8 and M9 and
-the views listed below, and nothing of the slices but their share of the power and IR budget. This
-note gives what chip integration needs to place, connect and time the block. The ports and their
-protocols are in the Randers-L1I interface specification, and the floorplan, clocking and budgets
-are derived in the Randers-L1I design plan.
+``l1i_slice`` (``u_slice0`` to ``u_slice7``) in two rows around a spine of shared logic, and the 32 SRAM
+macros sit inside the slices. The chip sees the top's 984 signal pins, its VDD and VSS mesh on M8 and
+M9 and the views listed below. Of the slices it sees only their share of the IR budget and the timing
+views that the top was built and signed off with. This note gives what we need to place, connect and
+time the block. The ports and their protocols are in the Randers-L1I interface specification, and the
+floorplan, clocking and budgets are derived in the Randers-L1I design plan.
 
-Sizes
-=====
+Release 1.0 is made of four databases, the frozen design and the same design after the late change
+(the two-byte prefix of the Randers-L1I interface specification, section Late change: two-byte
+prefix). Every table below names the run it was taken from.
 
-Every size in this note comes from the table below, which is taken from run top-14 (commit b2bfa74,
-with the slices of run slice-14). Runs slice-22 and top-15 have since reduced the outline, the slice to
-122.634 µm × 61.29 µm and the top to 541.188 µm × 223.02 µm, with a new power grid and clock tree
-(README and the run records). The table, the pin positions, the budgets and the other figures of this
-note have not been taken from those runs yet, and ``make handoff`` has not been run on them.
-
-.. list-table:: Sizes of run top-14
+.. list-table:: Runs of release 1.0
    :header-rows: 1
-   :widths: 55 45
+   :widths: 16 12 44 28
+
+   * - run
+     - level
+     - database
+     - hand-off set
+   * - slice-23
+     - ``l1i_slice``
+     - routed at commit 0959c99, ``SIGNOFF PASS`` with 27 checks passing
+     - ``l1i_slice``
+   * - top-19
+     - ``l1i_top``
+     - the top after its timing ECO stage, built with the views of slice-23
+     - ``l1i_top``
+   * - slice-23-late
+     - ``l1i_slice``
+     - slice-23 with the late change put into its route
+     - ``l1i_slice_eco``
+   * - top-19-late
+     - ``l1i_top``
+     - the database of top-19 kept as it is, its GDS and timing views remade with slice-23-late
+     - ``l1i_top_eco``
+
+The slice's tables come from slice-23. The top's tables of outline, pins, clocks, port budgets,
+power and scan still come from run top-14 (commit b2bfa74, with the slices of slice-14), whose outline
+was 610.524 µm × 240.84 µm. They are replaced by those of top-19 when its hand-off set exists.
+
+Outline and placement
+=====================
+
+.. list-table:: Outline of ``l1i_slice`` (slice-23, sign-off report)
+   :header-rows: 1
+   :widths: 50 50
 
    * - quantity
      - value
-   * - top outline
+   * - die
+     - 122.634 µm × 61.29 µm (7,516.2 µm²)
+   * - core
+     - 121.986 µm × 60.75 µm, 0.324 µm in from the sides and 0.27 µm from top and bottom
+   * - cells
+     - 11,257 placed, 8,573 logic cells without buffers and ties, 2,319 flops
+   * - utilization of the final layout
+     - 52.8%
+   * - SRAMs
+     - two ``fakeram_256x64`` and two ``fakeram7_256x34``
+
+.. list-table:: Outline of ``l1i_top`` (top-14)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - die
      - 610.524 µm × 240.84 µm (147,038.6 µm²)
-   * - top core
+   * - core
      - 609.876 µm × 240.3 µm, 0.324 µm in from the sides and 0.27 µm from top and bottom
-   * - slice outline
-     - 139.968 µm × 70.2 µm
    * - spine between the slice rows
      - 99.9 µm
    * - channels between slices and at both ends of a row
      - 10 µm (9.98 µm to 10.03 µm as placed)
-   * - fill pins, north edge
+
+The slices stand as a snake. Slices 0 to 3 form the north row from west to east and are mirrored about
+the x axis (``MX``), and slices 4 to 7 form the south row from east to west in ``R0``, so that every
+slice faces the spine with its pin edge.
+
+Pins and layers
+===============
+
+The top's signal pins sit on the four edges by interface, on M7 where a slice row lies under the edge
+and on M6 along the spine. Each pin is 0.032 µm wide and 0.192 µm deep, on a routing track.
+
+.. list-table:: Pins of ``l1i_top`` (top-14)
+   :header-rows: 1
+   :widths: 10 8 8 44 30
+
+   * - edge
+     - layer
+     - pins
+     - ports
+     - span
+   * - north
+     - M7
+     - 316
+     - ``fill_*``, above slices 1 and 2
      - x = 160.784 µm to 449.744 µm
-   * - store invalidation pins, south edge
+   * - south
+     - M7
+     - 134
+     - ``inv_*``, below slices 5 and 6
      - x = 161.360 µm to 449.168 µm
-   * - fetch pins, east edge
+   * - east
+     - M6
+     - 402
+     - ``fetch_req_*`` (12) and ``fetch_rsp_*`` (390), within the spine
      - y = 72.592 µm to 168.272 µm
-   * - AHB-Lite, scan, reset and ``fabric_clk`` pins, west edge
+   * - west
+     - M6
+     - 131
+     - ``ahb_*`` (86), ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in`` and ``scan_out`` (40), within the spine
      - y = 72.848 µm to 168.016 µm
-   * - ``core_clk`` pin, west edge
+   * - west
+     - M6
+     - 1
+     - ``core_clk``, at the southwest corner
      - y = 2.256 µm
-   * - first VSS and VDD mesh straps (centres, x and y)
-     - VSS at 10.324 µm and 10.27 µm, VDD at 35.324 µm and 35.27 µm, each rail every 50 µm
-   * - bump pads on M9
-     - 60 a rail, 12 columns by 5 rows
+
+The block routes its signals on M1 to M7, and M8 and M9 carry only its power mesh. The abstract blocks
+every layer from M1 to M9 over the whole outline, so no chip wire crosses the block, and a chip signal
+reaches a pin from outside its edge on the pin's own layer.
+
+The slice's 767 signal pins all lie on its north edge on M5, 0.024 µm wide and 0.192 µm deep, between
+its power straps. The slice routes on M1 to M5 and its abstract blocks those layers over the core, so
+the top crosses the slices on M6 and M7 only.
+
+.. list-table:: Pins of ``l1i_slice``, north edge, M5, west to east (slice-23, abstract)
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - ports
+     - pins
+     - x (µm)
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``
+     - 7
+     - 0.864 to 1.704
+   * - ``dec_*``
+     - 296
+     - 2.352 to 46.488
+   * - ``res_*``
+     - 308
+     - 46.608 to 100.056
+   * - ``clk``
+     - 1
+     - 61.632, within the ``res_*`` span
+   * - ``rd_valid``, ``rd_bank``, ``rd_row``
+     - 10
+     - 62.880 to 67.992, within the ``res_*`` span
+   * - ``wr_*``
+     - 47
+     - 100.128 to 106.920
+   * - ``rd_data``, ``rd_marks``
+     - 98
+     - 107.040 to 121.752
+
+The fetch address pins sit halfway between the pin edges of data SRAM 0 and mark SRAM 1, because the
+address goes to all four SRAMs in the cycle it arrives (Randers-L1I design plan, section Slice pins).
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff/l1i_top/`` and
-``build/handoff/l1i_slice/``. It reads the routed databases, sign-off's extraction and IR reports and
-the reports of ``tests/flat`` and ``tests/ir``, and runs no flow stage. It stops with the list of
-inputs that are missing or empty before it writes anything, and at its end it fails on any expected
-view that is missing or empty. Nothing under ``build/`` is committed, so the views are built again
-from the databases of the run they describe. ``files.tsv`` in each folder lists every file with its
-size. On the databases of top-14 the whole target took 16.5 minutes with two sessions at once, each on
-one thread (``make handoff -j2 THREADS=1``), and wrote 1.1 GB for the top and 138 MB for the slice.
+``make handoff`` writes the views of each set into ``build/handoff/SET/``. It reads the routed
+database, sign-off's extraction and IR reports and, for a top set, the reports of ``tests/flat`` and
+``tests/ir``, and it runs no flow stage. It stops with the list of inputs that are missing or empty
+before it writes anything, and it stops when sign-off read another database than the routed one. At
+its end it fails on any expected view that is missing or empty. ``files.tsv`` in each folder lists
+every file with its size. Nothing under ``build/`` is committed, so the views are built again from
+the databases of the run they describe.
 
-.. list-table:: Views of ``l1i_top`` (``build/handoff/l1i_top/``)
+.. list-table:: Views of a top set (``build/handoff/l1i_top/``)
    :header-rows: 1
    :widths: 38 62
 
@@ -91,17 +204,42 @@ one thread (``make handoff -j2 THREADS=1``), and wrote 1.1 GB for the top and 13
    * - ``reports/ir/signoff/``, ``reports/ir/tests/``
      - static IR drop from sign-off and from ``tests/ir/run.sh``
 
-The slice's folder has the same views without the flat and ``tests/ir`` reports. Its LEF and Liberty
-are written by the slice's own view script, the one that writes the views the top is built with. The
-SRAMs (``fakeram_256x64`` and ``fakeram7_256x34``) are the platform's macros, which have LEF and
-Liberty but no layout, so their cells in the GDS are empty and must be filled with the real macros
-when the chip is streamed out.
+A slice set has the same views without the flat and ``tests/ir`` reports, and its latency file holds
+the one figure of ``core_clk``. Its LEF and Liberty are written by the slice's own view script, the one
+that writes the views the top is built with. In the set of slice-23 they are the same files, byte for
+byte, as those in ``build/l1i_slice`` that the top read, and the SPEF differs from the flow's own
+extraction only in its date. The SRAMs (``fakeram_256x64`` and ``fakeram7_256x34``) are the
+platform's macros, which have LEF and Liberty but no layout, so their cells in the GDS are empty and
+must be filled with the real macros when the chip is streamed out.
 
-The top's models and port budgets are timed with the slice models that the top was built and signed
-off with (``build/l1i_slice``), not with the ones in the slice's hand-off folder. The two differ when
-the slice's view constraints have changed since the top was built. On the databases of top-14 they
-do, because the slice's models are now taken at an input transition of 100 ps in place of a
-``BUFx2_ASAP7_75t_R`` driver and carry the 100 ps limit, which came after commit b2bfa74.
+.. list-table:: Hand-off sets
+   :header-rows: 1
+   :widths: 18 12 34 36
+
+   * - set
+     - run
+     - database and GDS
+     - sign-off, slice views, flat timing and IR drop
+   * - ``l1i_slice``
+     - slice-23
+     - ``build/l1i_slice/``
+     - ``build/signoff/l1i_slice/``
+   * - ``l1i_top``
+     - top-19
+     - ``build/l1i_top/``
+     - ``build/signoff/l1i_top/``, ``build/l1i_slice/``, ``build/flat/``, ``build/ir/``
+   * - ``l1i_slice_eco``
+     - slice-23-late
+     - ``build/eco/l1i_slice/``
+     - ``build/signoff/l1i_slice_eco/``
+   * - ``l1i_top_eco``
+     - top-19-late
+     - ``build/eco/l1i_top/``
+     - ``build/signoff/l1i_top_eco/``, ``build/eco/l1i_slice/``, ``build/flat_eco/``, ``build/ir_eco/``
+
+``HANDOFF_SETS`` picks the sets (``make handoff HANDOFF_SETS="l1i_slice l1i_top"`` for the frozen
+design alone), and any input folder can be named on the command line, for example
+``HANDOFF_SIGNOFF_l1i_top_eco=build/signoff/eco``.
 
 The timing models are written in one session a corner, because with several corners loaded the fast
 model takes the slow corner's clock-to-output. The session reads the functional constraints with
@@ -110,96 +248,14 @@ adds a driver's delay to every arc. Every data input is taken at a transition of
 hold) and carries 100 ps as its ``max_transition``, since the model's tables have no slew axis and
 hold only at the slew they were taken at. Every output carries the same limit, so that the next level
 buffers beside a pin that drives a long wire. The clock pins carry the tree as ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs. There is no model of the shift mode. Shift is timed through the
-netlist, the SPEF and ``sdc/l1i_top.shift.sdc``.
+and ``max_clock_tree_path`` arcs. There is no model of the shift mode, which is timed through the
+netlist, the SPEF and the shift constraints.
 
 The SPEF files are sign-off's extraction of the handed-off database, so the chip times the block with
-the parasitics that signed it off. ``make handoff`` compares the database that sign-off read with the
-routed one and stops when they differ. ASAP7 has one set of extraction rules, so the three corner
-files hold the same parasitics, and on top-14 they equal the flow's own extraction but for the date.
-The constraints as written source ``/opt/signoff/sdc.tcl`` for their port budgets. The files written
-by the timer need nothing else and give every port delay against a ``-reference_pin``, the register
-clock pin nearest the mean clock arrival at that corner. On top-14 and slice-14 each of them names
-the same reference pins as sign-off's session of that mode and corner.
-
-``make handoff`` writes the views before and after the late ECO (the two-byte prefix) as four sets,
-each in a folder of its own under ``build/handoff/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - set
-     - database and GDS
-     - sign-off, slice views, flat timing and IR drop
-   * - ``l1i_slice``
-     - ``build/l1i_slice/``
-     - ``build/signoff/l1i_slice/``
-   * - ``l1i_top``
-     - ``build/l1i_top/``
-     - ``build/signoff/l1i_top/``, ``build/l1i_slice/``, ``build/flat/``, ``build/ir/``
-   * - ``l1i_slice_eco``
-     - ``build/eco/l1i_slice/``, written by ``make eco-change-l1i_slice``
-     - ``build/signoff/l1i_slice_eco/``
-   * - ``l1i_top_eco``
-     - ``build/eco/l1i_top/``, written by ``make eco-change-l1i_top``
-     - ``build/signoff/l1i_top_eco/``, ``build/eco/l1i_slice/``, ``build/flat_eco/``, ``build/ir_eco/``
-
-The top keeps its database through the ECO. ``make eco-change-l1i_top`` copies the signed-off
-database, DEF, netlists and scan chains into ``build/eco/l1i_top/`` and streams the GDS again with
-the changed slice's layout. The top's netlists, LEF and SPEF therefore stay as they were, and its
-timing models and GDS change with the slice. ``HANDOFF_SETS`` picks the sets
-(``make handoff HANDOFF_SETS="l1i_slice l1i_top"`` for the frozen design alone), and any input folder
-can be named on the command line, for example ``HANDOFF_SIGNOFF_l1i_top_eco=build/signoff/eco``.
-``HANDOFF_SLICES_SET`` names the slice views that a top set was built with.
-
-Pins
-====
-
-The top's signal pins sit on the four edges by interface, on M7 where a slice row lies under the
-edge and on M6 along the spine. Each pin is 0.032 µm wide and 0.192 µm deep, on a routing track.
-The spans are in section Sizes.
-
-.. list-table:: Pin groups of ``l1i_top``
-   :header-rows: 1
-   :widths: 12 10 10 68
-
-   * - edge
-     - layer
-     - pins
-     - ports and placement
-   * - north
-     - M7
-     - 316
-     - ``fill_*``, above slices 1 and 2
-   * - south
-     - M7
-     - 134
-     - ``inv_*``, below slices 5 and 6
-   * - east
-     - M6
-     - 402
-     - ``fetch_req_*`` (12) and ``fetch_rsp_*`` (390), within the spine
-   * - west
-     - M6
-     - 131
-     - ``ahb_*`` (86), ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``, ``scan_mode``,
-       ``scan_in`` and ``scan_out`` (40), within the spine
-   * - west
-     - M6
-     - 1
-     - ``core_clk``, at the southwest corner
-   * - total
-     -
-     - 984
-     -
-
-The block routes its signals on M1 to M7, and M8 and M9 hold its power mesh. The abstract blocks
-every layer from M1 to M9 over the whole outline, so no chip wire crosses the block, and a chip
-signal reaches a pin from outside its edge on the pin's own layer.
-
-The slice's 767 signal pins all lie on its north edge on M5, with the clock pin in the middle. Its
-power pins are its M5 straps. They matter only to the top, which drops its M6 straps onto them.
+the parasitics that signed it off. ASAP7 has one set of extraction rules, so the three corner files
+hold the same parasitics. The constraints as written source ``/opt/signoff/sdc.tcl`` for their port
+budgets. The files written by the timer need nothing else and give every port delay against a
+``-reference_pin``, the register clock pin nearest the mean clock arrival at that corner.
 
 Clocks
 ======
@@ -209,7 +265,51 @@ AHB-Lite pins. The top builds its own trunk from the corner to the centre of the
 balanced tree from there to the slice clock pins and its registers (Randers-L1I design plan, section
 Clocking). The two clocks are asynchronous, and every crossing between them is inside the block.
 
-.. list-table:: Clock arrival in the block (ps)
+The port budgets count from the mean arrival of the clock at the block's registers, not from the pin.
+The next level should therefore take the mean arrival of the latency file as the block's clock latency,
+and balance the chip registers that talk to the block so that they see the clock that much later than
+the block's clock pin. A timer that propagates clocks through the Liberty models applies the clock
+tree arcs on its own. Note that the block's constraints drive the clock pin through a
+``BUFx2_ASAP7_75t_R``, which sign-off counts into the latency, while the models and latency files start
+at the pin itself.
+
+.. list-table:: Clock of ``l1i_slice`` at its pin ``clk`` (slice-23, ps)
+   :header-rows: 1
+   :widths: 46 12 12 12 18
+
+   * - quantity
+     - SS
+     - TT
+     - FF
+     - source
+   * - mean arrival at the slice's registers, from the pin
+     - 175.5
+     - 136.5
+     - 115.2
+     - latency files
+   * - tree in the model, min and max (rising edge)
+     - 131.8, 206.2
+     - 99.6, 159.1
+     - 82.0, 133.7
+     - Liberty
+   * - mean arrival with the pin's ``BUFx2_ASAP7_75t_R``
+     - 188.9
+     - 145.3
+     - 121.6
+     - sign-off
+   * - skew inside the slice
+     - 49.2
+     -
+     -
+     - sign-off
+
+The top balances each slice clock pin with the latency file of its corner, so the slice's registers
+follow the pin by that mean. The slice's own insertion, 188.9 ps at SS in sign-off, is within the
+190 ps of the design plan's clock budget. Its skew of 49.2 ps is over the 30 ps share and is listed
+under Open misses. The latest slice registers are the SRAM clock pins, which are clocked 30 ps after
+the other registers on purpose, to give the fetch address more time.
+
+.. list-table:: Clock arrival in ``l1i_top`` (top-14, ps)
    :header-rows: 1
    :widths: 46 10 10 10 24
 
@@ -217,61 +317,48 @@ Clocking). The two clocks are asynchronous, and every crossing between them is i
      - SS
      - TT
      - FF
-     - run
+     - source
    * - ``core_clk``, mean arrival at the top's registers
      - 542.4
      - 441.1
      - 387.9
-     - ``make handoff`` on top-14
+     - latency files
    * - ``fabric_clk``, mean arrival at the top's registers
      - 65.8
      - 52.9
      - 46.4
-     - ``make handoff`` on top-14
+     - latency files
    * - ``core_clk`` tree in the model, min and max (rising edge)
      - 470.1, 611.1
      - 384.8, 503.6
      - 340.0, 449.1
-     - ``make handoff`` on top-14
+     - Liberty
    * - ``core_clk`` insertion to the latest register, flat
      - 674.3
      -
      - 485.0
-     - top-14, ``tests/flat``
+     - ``tests/flat``
    * - ``core_clk`` skew across both levels, flat
      - 132.7
      -
      - 104.2
-     - top-14, ``tests/flat``
-   * - ``core_clk`` at the slice clock pins, flat
-     - 420.3 to 443.8
-     -
-     - 313.1 at most
-     - top-14, ``tests/flat``
+     - ``tests/flat``
    * - ``fabric_clk`` insertion and skew, flat
      - 110.5, 6.4
      -
      - 68.0, 6.4
-     - top-14, ``tests/flat``
-
-The port budgets count from the mean arrival of the clock at the block's registers, not from the pin.
-The next level should therefore take the mean arrival as the block's clock latency, and balance the
-chip registers that talk to the block so that they see the clock that much later than the block's
-clock pin. A timer that propagates clocks through the Liberty models applies the clock tree arcs on
-its own. Note that the block's constraints drive ``core_clk`` through a ``BUFx2_ASAP7_75t_R``, which
-sign-off counts into the latency (572.4 ps at SS in top-14), while the models and latency files start
-at the pin itself.
+     - ``tests/flat``
 
 Port budgets
 ============
 
 Every port is budgeted against its own clock, driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
-The table below sums up ``ports/l1i_top_ports.tsv``, which ``make handoff`` writes from the routed
-database with one session for each mode at SS (setup) and FF (hold). It has a row for every port and
-mode with the clock, the input or output delay (min and max), the driver, the load and the worst
-setup and hold slack of the port's paths, or ``none`` where no path is timed.
+``ports/LEVEL_ports.tsv`` has a row for every port and mode with the clock, the input or output delay
+(min and max), the driver, the load and the worst setup and hold slack of the port's paths, or
+``none`` where no path is timed. ``make handoff`` writes it from the routed database with one session
+for each mode at SS (setup) and FF (hold). The tables below sum it up by group.
 
-.. list-table:: Port budgets of ``func`` (``make handoff`` on the databases of top-14)
+.. list-table:: Port budgets of ``l1i_top`` in ``func`` (top-14)
    :header-rows: 1
    :widths: 30 8 13 15 17 17
 
@@ -360,29 +447,95 @@ setup and hold slack of the port's paths, or ``none`` where no path is timed.
      - 1111.4, 2447.2
      - not checked
 
-A slack of ``none`` in the table is a port with no timed path. These are the clock pins, the test
-controls held at 0, the setup of the scan ports in ``func`` and the 33 AHB-Lite inputs that the
-block never reads (``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:2]``). Six ports miss
-their budget in ``func``. ``fill_beat`` and ``fill_valid`` miss setup by 55.4 ps and 2.0 ps, and
-``fill_data[95]``, ``scan_in[19]``, ``inv_data[42]`` and ``inv_data[46]`` miss hold by 6.4 ps,
-2.0 ps, 0.2 ps and 0.2 ps. Sign-off of top-14 reads the same slack at ``fill_beat`` and at each of
-these hold endpoints.
+In top-14 six ports missed their budget in ``func``: ``fill_beat`` and ``fill_valid`` missed setup by
+55.4 ps and 2.0 ps, and ``fill_data[95]``, ``scan_in[19]``, ``inv_data[42]`` and ``inv_data[46]``
+missed hold by 6.4 ps, 2.0 ps, 0.2 ps and 0.2 ps. The 33 AHB-Lite inputs that the block never reads
+(``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:2]``) have no timed path.
 
-In ``shift`` both clocks run at 100 MHz and every port is budgeted at 5,000 ps, half the period, with
-0 ps as the least delay. The worst setup slack is 3,854.2 ps, at ``core_rst_n``. Hold
-misses at ``fabric_rst_n`` by 17.1 ps, the removal of the fabric reset synchronizer behind the scan
-bypass, and at the same fill, store and scan inputs as in ``func``.
+The slice's budgets are what the top leaves of the 1,250 ps period at the slice boundary: the top
+takes 690 ps and 185 ps are kept for uncertainty, skew and OCV, so the slice sees its inputs 875 ps into
+the cycle and must present its outputs 875 ps before the next edge. The fetch address is the exception,
+because it goes from the pin straight to the SRAM address pins and the top's register and wire give at
+least 60 ps of it (Randers-L1I design plan, section Timing budgets).
+
+.. list-table:: Port budgets of ``l1i_slice`` in ``func`` (slice-23, ``core_clk``)
+   :header-rows: 1
+   :widths: 40 8 16 18 18
+
+   * - ports
+     - pins
+     - delay, min and max (ps)
+     - worst setup at SS (ps)
+     - worst hold at FF (ps)
+   * - ``dec_*``
+     - 296
+     - 0, 875
+     - 20.1 (``dec_state[17]``)
+     - 15.1 (``dec_window[7]``)
+   * - ``wr_*``
+     - 47
+     - 0, 875
+     - 33.3 (``wr_valid``)
+     - 31.7 (``wr_row[6]``)
+   * - ``rd_valid``, ``rd_bank``, ``rd_row``
+     - 10
+     - 60, 1000
+     - 9.3 (``rd_row[3]``)
+     - 17.0 (``rd_row[7]``)
+   * - ``rst_n``
+     - 1
+     - 0, 875
+     - 99.2
+     - 33.7
+   * - ``scan_in``
+     - 2
+     - 0, 875
+     - 41.8
+     - 34.3
+   * - ``res_*``
+     - 308
+     - 0, 875
+     - 114.0 (``res_branch[6]``)
+     - 22.1 (``res_len[14]``)
+   * - ``rd_data``, ``rd_marks``
+     - 98
+     - 0, 875
+     - 158.6 (``rd_marks[20]``)
+     - 33.8 (``rd_data[50]``)
+   * - ``scan_out``
+     - 2
+     - 0, 875
+     - 71.4
+     - 81.9
+   * - ``scan_en``, ``scan_mode``
+     - 2
+     - 0, 0
+     - held at 0
+     - held at 0
+
+No slice port misses its budget in slice-23. Sixty-one ports have no timed path: the clock, the two
+test controls, the seven window bits that no decoder reads (``dec_window[107]``, ``[115]`` and
+``[127:123]``) and 51 bits of ``res_next``, ``res_used`` and ``res_state`` that the decoding rule fixes
+to constants. In ``shift`` every slice port is budgeted at 5,000 ps, half the
+100 MHz period, with the same least delays (60 ps on the fetch address, 0 ps elsewhere). The worst
+setup slack there is 4,645.1 ps at ``dec_state[17]``, and the hold slacks are those of ``func``.
+
+In the top's ``shift`` mode both clocks run at 100 MHz and every port is budgeted at 5,000 ps, with
+0 ps as the least delay. In top-14 hold missed at ``fabric_rst_n`` by 17.1 ps, the removal of the fabric
+reset synchronizer behind the scan bypass, and at the same fill, store and scan inputs as in ``func``.
 
 Power
 =====
 
-The block has one supply, VDD, and one ground, VSS, and no pins for them at its edge. Their pins in the
-abstract are the whole grid, and the chip connects to them by bump pads on the M9 straps of the
-mesh. Each rail has M8 and M9 straps 1.6 µm wide and 50 µm apart, and the VSS straps lie 25 µm from
-the VDD straps, so that a 16 µm pad fits at every crossing of one rail's M8 and M9 straps without
-touching the other rail. ``signoff/bumps.py`` prints the pad positions that sign-off feeds.
+The block has one supply, VDD, and one ground, VSS, and no pins for them at its edge. Their pins in
+the abstract are the whole grid, and the chip connects to them by bump pads on the M9 straps of the
+mesh. ``signoff/bumps.py`` prints the pad positions that sign-off feeds.
 
-.. list-table:: Power grid of ``l1i_top``
+The slice's power pins are its M5 straps: 23 VDD and 23 VSS straps, 0.12 µm wide, a pair every 5.4 µm
+with 0.072 µm between the two rails of a pair, running the height of the core. They matter only to the
+top, which drops its M6 straps onto them and puts an M7 pair above every one of their pairs.
+
+.. list-table:: Power grid of ``l1i_top`` (top-14)
    :header-rows: 1
    :widths: 16 20 20 44
 
@@ -412,8 +565,8 @@ touching the other rail. ``signoff/bumps.py`` prints the pad positions that sign
      - mesh, bump pads on M9
 
 The static drop may take 3% of the supply on each rail, from the bump to the farthest cell. The top
-takes 2.5% of it and each slice 0.5%. Sign-off feeds each rail at its bump pads, and its analysis of
-top-14 takes 171.0 mW, 20.1 mW of it in each slice.
+takes 2.5% of it and each slice 0.5%, and the drops of the two levels add. Sign-off measures the drop
+at TT (0.7 V), so the slice's share is 3.5 mV and the top's 17.5 mV.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -424,6 +577,11 @@ top-14 takes 171.0 mW, 20.1 mW of it in each slice.
      - VSS
      - share
      - run
+   * - slice, sign-off (20.05 mW, drawn over its M5 straps)
+     - 0.25% (1.75 mV)
+     - 0.27% (1.87 mV)
+     - 0.5%
+     - slice-23
    * - top, sign-off (each slice's current on one row across it)
      - 3.17%
      - 3.27%
@@ -434,15 +592,6 @@ top-14 takes 171.0 mW, 20.1 mW of it in each slice.
      - 6.76%
      - 2.5%
      - top-14
-   * - slice, sign-off
-     - 0.16%
-     - 0.27%
-     - 0.5%
-     - slice-14
-
-Both top analyses exceed the top's share. In ``tests/ir`` the worst points are the slices' SRAM
-straps at the north and south edges of the die, 26 µm to 30 µm from the nearest M8 strap of their
-rail.
 
 Test modes and scan
 ===================
@@ -467,10 +616,15 @@ Test modes and scan
 ``scan_mode`` opens every clock gate through its test enable and passes each reset port around its
 synchronizer, so the tester must hold ``core_rst_n`` and ``fabric_rst_n`` high while it shifts. No
 chain mixes clocks, and chains of the two clocks never meet, so no lockup latch is needed. The scan
-flops have only an inverting output, and a chain inverts its stream when its path has an odd number
-of inversions. No capture mode is constrained, so capture at speed is not timed.
+flops have only an inverting output, and a chain inverts its stream when its path has an odd number of
+inversions. No capture mode is constrained, so capture at speed is not timed.
 
-.. list-table:: Scan chains (``tests/scan_shift`` on slice-14 and top-14)
+Bits 2k and 2k+1 of ``scan_in`` and ``scan_out`` are the two chains of slice k. In slice-23 its chain 0
+holds 1,160 flops and comes out as shifted in, and its chain 1 holds 1,159 flops and comes out
+inverted. These are the lengths of the flow's chain list and the parities traced through the routed
+netlist (``tests/scan_shift/chains.py trace``). The shift simulation was not run on slice-23.
+
+.. list-table:: Scan chains of ``l1i_top`` (``tests/scan_shift`` on top-14)
    :header-rows: 1
    :widths: 24 16 16 20 24
 
@@ -500,24 +654,23 @@ of inversions. No capture mode is constrained, so capture at speed is not timed.
      - 255
      - inverted
 
-Bits 2k+1 and 2k are the two chains of slice k. Every chain shifted exactly its length in the netlist
-simulation, so the longest chain needs 4,192 shift cycles.
-
 Resets
 ======
 
 Each clock domain has its own active-low reset, ``core_rst_n`` and ``fabric_rst_n``. A reset may be
 asserted asynchronously and takes effect at once. It is released inside the block through a two-flop
-synchronizer of its domain, so the chip need not release it in step with a clock. The constraints
-bound each reset port to its synchronizers within one period of its domain (1,250 ps and 2,500 ps)
-and check no hold on it. The rules that the chip must keep are in the Randers-L1I interface
-specification, section Resets. The ones that concern integration are these:
+synchronizer of its domain (``l1i_reset_sync``), so the chip need not release it in step with a clock.
+The constraints bound each reset port to its synchronizers within one period of its domain (1,250 ps
+and 2,500 ps) and check no hold on it. The slices take the synchronized core reset from the top. The
+rules that the chip must keep are in the Randers-L1I interface specification, section Resets. The ones
+that concern integration are these:
 
 * Each reset must be held low for at least 20 ns with both clocks running.
 * ``fill_ready``, ``inv_ready`` and ``fetch_req_ready`` fall with ``core_rst_n`` and rise at the third,
   or with a late release the fourth, rising edge of ``core_clk`` after ``core_rst_n`` rises.
 * During a fabric reset the AHB-Lite slave drives ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and
-  ``ahb_hrdata`` = 0.
+  ``ahb_hrdata`` = 0. These registers take their reset values at the first ``fabric_clk`` edge in
+  reset, so after power-up they are unknown until that edge.
 * A reset does not clear the SRAMs, and a core reset loses the lines that were accepted and not yet
   written.
 * In ``shift`` both resets are held high (section Test modes and scan).
@@ -525,10 +678,7 @@ specification, section Resets. The ones that concern integration are these:
 Open misses
 ===========
 
-The design is not signed off. Each miss below is listed in ``signoff/pending`` with its cause, and its
-figure comes from the run named. The figures will be refreshed from the final run. The IR figures of
-top-14 were measured against the earlier share of 1.5% and are compared here with the 2.5% that the
-top takes now.
+The slice is signed off. The top is not, and each miss is listed in ``signoff/pending`` with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -538,6 +688,10 @@ top takes now.
      - figure
      - limit
      - run
+   * - slice clock skew
+     - 49.2 ps at SS (sign-off's ``clock_skew_ns``)
+     - 30 ps
+     - slice-23
    * - top setup, sign-off
      - -55.4 ps at SS on 112 endpoints (``fill_beat`` into the window registers)
      - 0 ps
@@ -578,24 +732,7 @@ top takes now.
      - 132.7 ps at SS, 104.2 ps at FF
      - 100 ps
      - top-14, ``tests/flat``
-   * - top die area
-     - 147,038.6 µm²
-     - 121,000 µm²
-     - top-14
-   * - slice die area
-     - 9,825.8 µm²
-     - 7,520 µm²
-     - slice-14
-   * - slice utilization
-     - 40.5%
-     - 53%
-     - slice-14
-   * - slice clock latency and skew inside the slice
-     - 192.1 ps and 48.9 ps at SS
-     - 190 ps and 30 ps
-     - slice-14
 
-Two functional cases of the carry table are also open (Randers-L1I design review, rows F6 and F7).
-After a carry table flush, or when a full table replaces a resident line's entry, a later change of
-that line's carry no longer reaches it, and the line keeps marks from the old carry. Software should
-therefore flush the carry table only when it needs no further carry corrections.
+Design review row L1 of the late change is open: a store to byte 0 of a paired successor can leave
+the line before it with a stale class (Randers-L1I design review, row L1). Software should flush the
+carry table only when it needs no further carry corrections of resident lines (design review, row F7).
