@@ -16,71 +16,97 @@ prefix). Every table below names the run it was taken from.
 
 .. list-table:: Runs of release 1.0
    :header-rows: 1
-   :widths: 16 12 44 28
+   :widths: 15 11 37 37
 
    * - run
      - level
      - database
-     - hand-off set
+     - state when these tables were taken
    * - slice-23
      - ``l1i_slice``
-     - routed at commit 0959c99, ``SIGNOFF PASS`` with 27 checks passing
-     - ``l1i_slice``
+     - routed at commit 0959c99
+     - ``SIGNOFF PASS`` with 27 checks passing, hand-off set ``l1i_slice`` built
    * - top-19
      - ``l1i_top``
-     - the top after its timing ECO stage, built with the views of slice-23
-     - ``l1i_top``
+     - the top after its timing ECO stage, with the views of slice-23
+     - ECO stage not finished, so no final database, sign-off or hand-off set
    * - slice-23-late
      - ``l1i_slice``
      - slice-23 with the late change put into its route
-     - ``l1i_slice_eco``
+     - change stage done (``route.odb``, ``change/changes.txt``, ``scan_chains.txt``), ECO stage not
+       finished, so no final database, sign-off or hand-off set
    * - top-19-late
      - ``l1i_top``
      - the database of top-19 kept as it is, its GDS and timing views remade with slice-23-late
-     - ``l1i_top_eco``
+     - not built
 
-The slice's tables come from slice-23. The top's tables of outline, pins, clocks, port budgets,
-power and scan still come from run top-14 (commit b2bfa74, with the slices of slice-14), whose outline
-was 610.524 µm × 240.84 µm. They are replaced by those of top-19 when its hand-off set exists.
+The slice's tables come from slice-23, apart from section After the late change. The top's tables
+still come from run top-18, the routed top that top-19's ECO stage starts from (its final stage at
+commit 798f9c6, with the views of slice-23, signed off with ``SIGNOFF FAIL``). The ECO stage keeps the
+outline, the pins, the power grid and the scan chains, so those tables hold for top-19 too, while its
+timing, clock arrival and IR figures will change. No top hand-off set exists for either run, so the
+top's latency files, timing models, port slack table and flat timing are not in this note.
 
 Outline and placement
 =====================
 
-.. list-table:: Outline of ``l1i_slice`` (slice-23, sign-off report)
+.. list-table:: Outline of both levels
    :header-rows: 1
-   :widths: 50 50
+   :widths: 30 35 35
 
    * - quantity
-     - value
+     - ``l1i_top`` (top-18, sign-off report and DEF)
+     - ``l1i_slice`` (slice-23, sign-off report)
    * - die
+     - 541.188 µm × 223.02 µm (120,695.7 µm²)
      - 122.634 µm × 61.29 µm (7,516.2 µm²)
    * - core
-     - 121.986 µm × 60.75 µm, 0.324 µm in from the sides and 0.27 µm from top and bottom
-   * - cells
-     - 11,257 placed, 8,573 logic cells without buffers and ties, 2,319 flops
+     - 540.54 µm × 222.48 µm
+     - 121.986 µm × 60.75 µm
+   * - core inset
+     - 0.324 µm from the sides, 0.27 µm from top and bottom
+     - the same
+   * - placed cells
+     - 82,303 (the top's own 64,411 logic cells without buffers and ties, 13,305 flops)
+     - 11,257 (8,573 logic cells without buffers and ties, 2,319 flops)
    * - utilization of the final layout
+     - 59.9%
      - 52.8%
-   * - SRAMs
+   * - macros
+     - eight ``l1i_slice``
      - two ``fakeram_256x64`` and two ``fakeram7_256x34``
 
-.. list-table:: Outline of ``l1i_top`` (top-14)
-   :header-rows: 1
-   :widths: 50 50
-
-   * - quantity
-     - value
-   * - die
-     - 610.524 µm × 240.84 µm (147,038.6 µm²)
-   * - core
-     - 609.876 µm × 240.3 µm, 0.324 µm in from the sides and 0.27 µm from top and bottom
-   * - spine between the slice rows
-     - 99.9 µm
-   * - channels between slices and at both ends of a row
-     - 10 µm (9.98 µm to 10.03 µm as placed)
-
 The slices stand as a snake. Slices 0 to 3 form the north row from west to east and are mirrored about
-the x axis (``MX``), and slices 4 to 7 form the south row from east to west in ``R0``, so that every
-slice faces the spine with its pin edge.
+the x axis (``MX``, ``FS`` in DEF), and slices 4 to 7 form the south row from east to west in ``R0``,
+so that every slice faces the spine with its pin edge.
+
+.. list-table:: Slice placement in ``l1i_top`` (top-18 DEF, origin of the placed outline)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - column, west to east
+     - x (µm)
+     - north row, y = 161.46 µm, ``MX``
+     - south row, y = 0.27 µm, ``R0``
+   * - 0
+     - 10.32
+     - ``u_slice0``
+     - ``u_slice7``
+   * - 1
+     - 142.944
+     - ``u_slice1``
+     - ``u_slice6``
+   * - 2
+     - 275.568
+     - ``u_slice2``
+     - ``u_slice5``
+   * - 3
+     - 408.192
+     - ``u_slice3``
+     - ``u_slice4``
+
+This leaves a spine of 99.9 µm between the rows, channels of 9.99 µm between neighbouring slices,
+9.996 µm at the west end and 10.038 µm at the east end of each row.
 
 Pins and layers
 ===============
@@ -88,7 +114,7 @@ Pins and layers
 The top's signal pins sit on the four edges by interface, on M7 where a slice row lies under the edge
 and on M6 along the spine. Each pin is 0.032 µm wide and 0.192 µm deep, on a routing track.
 
-.. list-table:: Pins of ``l1i_top`` (top-14)
+.. list-table:: Pins of ``l1i_top`` (top-18 DEF, pin centres)
    :header-rows: 1
    :widths: 10 8 8 44 30
 
@@ -96,33 +122,33 @@ and on M6 along the spine. Each pin is 0.032 µm wide and 0.192 µm deep, on a r
      - layer
      - pins
      - ports
-     - span
+     - span (µm)
    * - north
      - M7
      - 316
      - ``fill_*``, above slices 1 and 2
-     - x = 160.784 µm to 449.744 µm
+     - x = 143.376 to 397.840
    * - south
      - M7
      - 134
      - ``inv_*``, below slices 5 and 6
-     - x = 161.360 µm to 449.168 µm
+     - x = 143.888 to 397.328
    * - east
      - M6
      - 402
-     - ``fetch_req_*`` (12) and ``fetch_rsp_*`` (390), within the spine
-     - y = 72.592 µm to 168.272 µm
+     - ``fetch_req_*`` (12, from the south end) and ``fetch_rsp_*`` (390), within the spine
+     - y = 63.632 to 159.376
    * - west
      - M6
      - 131
-     - ``ahb_*`` (86), ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``, ``scan_mode``,
-       ``scan_in`` and ``scan_out`` (40), within the spine
-     - y = 72.848 µm to 168.016 µm
+     - ``ahb_*`` (86), ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``, ``scan_in`` (20),
+       ``scan_mode`` and ``scan_out`` (20), in that order from the south, within the spine
+     - y = 63.888 to 159.120
    * - west
      - M6
      - 1
      - ``core_clk``, at the southwest corner
-     - y = 2.256 µm
+     - y = 2.256
 
 The block routes its signals on M1 to M7, and M8 and M9 carry only its power mesh. The abstract blocks
 every layer from M1 to M9 over the whole outline, so no chip wire crosses the block, and a chip signal
@@ -132,7 +158,7 @@ The slice's 767 signal pins all lie on its north edge on M5, 0.024 µm wide and 
 its power straps. The slice routes on M1 to M5 and its abstract blocks those layers over the core, so
 the top crosses the slices on M6 and M7 only.
 
-.. list-table:: Pins of ``l1i_slice``, north edge, M5, west to east (slice-23, abstract)
+.. list-table:: Pins of ``l1i_slice``, north edge, M5, west to east (slice-23 abstract, pin centres)
    :header-rows: 1
    :widths: 44 10 46
 
@@ -141,25 +167,25 @@ the top crosses the slices on M6 and M7 only.
      - x (µm)
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``
      - 7
-     - 0.864 to 1.704
+     - 0.876 to 1.692
    * - ``dec_*``
      - 296
-     - 2.352 to 46.488
+     - 2.364 to 46.476
    * - ``res_*``
      - 308
-     - 46.608 to 100.056
+     - 46.620 to 100.044
    * - ``clk``
      - 1
-     - 61.632, within the ``res_*`` span
+     - 61.644, within the ``res_*`` span
    * - ``rd_valid``, ``rd_bank``, ``rd_row``
      - 10
-     - 62.880 to 67.992, within the ``res_*`` span
+     - 62.892 to 67.980, within the ``res_*`` span
    * - ``wr_*``
      - 47
-     - 100.128 to 106.920
+     - 100.140 to 106.908
    * - ``rd_data``, ``rd_marks``
      - 98
-     - 107.040 to 121.752
+     - 107.052 to 121.740
 
 The fetch address pins sit halfway between the pin edges of data SRAM 0 and mark SRAM 1, because the
 address goes to all four SRAMs in the cycle it arrives (Randers-L1I design plan, section Slice pins).
@@ -208,7 +234,8 @@ A slice set has the same views without the flat and ``tests/ir`` reports, and it
 the one figure of ``core_clk``. Its LEF and Liberty are written by the slice's own view script, the one
 that writes the views the top is built with. In the set of slice-23 they are the same files, byte for
 byte, as those in ``build/l1i_slice`` that the top read, and the SPEF differs from the flow's own
-extraction only in its date. The SRAMs (``fakeram_256x64`` and ``fakeram7_256x34``) are the
+extraction only in its date. The set holds 22 files of 116.5 MB in all, and 766 of its 767 signal pins,
+all but the clock, carry the 100 ps limit. The SRAMs (``fakeram_256x64`` and ``fakeram7_256x34``) are the
 platform's macros, which have LEF and Liberty but no layout, so their cells in the GDS are empty and
 must be filled with the real macros when the chip is streamed out.
 
@@ -306,263 +333,249 @@ at the pin itself.
 The top balances each slice clock pin with the latency file of its corner, so the slice's registers
 follow the pin by that mean. The slice's own insertion, 188.9 ps at SS in sign-off, is within the
 190 ps of the design plan's clock budget. Its skew of 49.2 ps is over the 30 ps share and is listed
-under Open misses. The latest slice registers are the SRAM clock pins, which are clocked 30 ps after
-the other registers on purpose, to give the fetch address more time.
+under Open misses. Part of that skew is wanted, because the SRAMs are clocked about 30 ps after the
+other registers to give the fetch address more time.
 
-.. list-table:: Clock arrival in ``l1i_top`` (top-14, ps)
+.. list-table:: Clock arrival in ``l1i_top`` (top-18, sign-off report, ps)
    :header-rows: 1
-   :widths: 46 10 10 10 24
+   :widths: 52 16 16 16
 
-   * - quantity
+   * - mean arrival at the top's registers, with the pin's ``BUFx2_ASAP7_75t_R``
      - SS
      - TT
      - FF
-     - source
-   * - ``core_clk``, mean arrival at the top's registers
-     - 542.4
-     - 441.1
-     - 387.9
-     - latency files
-   * - ``fabric_clk``, mean arrival at the top's registers
-     - 65.8
-     - 52.9
-     - 46.4
-     - latency files
-   * - ``core_clk`` tree in the model, min and max (rising edge)
-     - 470.1, 611.1
-     - 384.8, 503.6
-     - 340.0, 449.1
-     - Liberty
-   * - ``core_clk`` insertion to the latest register, flat
-     - 674.3
-     -
-     - 485.0
-     - ``tests/flat``
-   * - ``core_clk`` skew across both levels, flat
-     - 132.7
-     -
-     - 104.2
-     - ``tests/flat``
-   * - ``fabric_clk`` insertion and skew, flat
-     - 110.5, 6.4
-     -
-     - 68.0, 6.4
-     - ``tests/flat``
+   * - ``core_clk``
+     - 406.9
+     - 328.8
+     - 288.7
+   * - ``fabric_clk``
+     - 102.2
+     - 75.3
+     - 61.1
+
+These are the figures that the port budgets of top-18 count from. The latency files of a top hand-off
+set give the same mean from the pin itself, without the driver, and are the ones to use at the next
+level once top-19's set exists. In top-18 the registers of every port lie within 27.1 ps of the mean
+at SS for ``core_clk`` and within 1.4 ps for ``fabric_clk``. Sign-off's clock skew over the top's
+13,313 clock pins, slice clock pins included, is 76.5 ps at SS, against the top's share of 60 ps in the
+design plan's clock budget. The insertion and skew across both levels, which the design
+plan bounds at 595 ps and 100 ps, come from ``tests/flat``, which has no output for top-18 or top-19
+in the run folders.
 
 Port budgets
 ============
 
-Every port is budgeted against its own clock, driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
-``ports/LEVEL_ports.tsv`` has a row for every port and mode with the clock, the input or output delay
-(min and max), the driver, the load and the worst setup and hold slack of the port's paths, or
-``none`` where no path is timed. ``make handoff`` writes it from the routed database with one session
-for each mode at SS (setup) and FF (hold). The tables below sum it up by group.
+Every port is budgeted against its own clock, driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF,
+and its delays count from the mean clock arrival at the block's registers. The budgets are the
+specification's, set in the block's constraints. ``ports/LEVEL_ports.tsv`` of a hand-off set has a row
+for every port and mode with the clock, the input or output delay (min and max), the driver, the load
+and the worst setup and hold slack of the port's paths, or ``none`` where no path is timed. ``make
+handoff`` writes it from the routed database with one session for each mode at SS (setup) and FF
+(hold).
 
-.. list-table:: Port budgets of ``l1i_top`` in ``func`` (top-14)
+.. list-table:: Port budgets of ``l1i_top``
    :header-rows: 1
-   :widths: 30 8 13 15 17 17
+   :widths: 40 8 14 19 19
 
    * - ports
      - pins
      - clock
-     - delay, min and max (ps)
-     - worst setup at SS (ps)
-     - worst hold at FF (ps)
-   * - ``fill_*`` inputs
-     - 315
+     - ``func``, min and max (ps)
+     - ``shift``, min and max (ps)
+   * - ``fill_*`` inputs, ``fill_ready``
+     - 316
      - ``core_clk``
      - 0, 690
-     - -55.4 (``fill_beat``)
-     - -6.4 (``fill_data[95]``)
-   * - ``fill_ready``
-     - 1
+     - 0, 5000
+   * - ``inv_*`` inputs, ``inv_ready``
+     - 134
      - ``core_clk``
      - 0, 690
-     - 226.8
-     - 118.1
-   * - ``inv_*`` inputs
-     - 133
-     - ``core_clk``
-     - 0, 690
-     - 51.7
-     - -0.2 (``inv_data[42]``)
-   * - ``inv_ready``
-     - 1
-     - ``core_clk``
-     - 0, 690
-     - 252.9
-     - 111.1
-   * - ``fetch_req_*`` inputs
-     - 11
+     - 0, 5000
+   * - ``fetch_req_*`` inputs, ``fetch_req_ready``
+     - 12
      - ``core_clk``
      - 0, 560
-     - 248.1
-     - 62.3
-   * - ``fetch_req_ready``
-     - 1
-     - ``core_clk``
-     - 0, 560
-     - 286.0
-     - 171.3
+     - 0, 5000
    * - ``fetch_rsp_*``
      - 390
      - ``core_clk``
      - 0, 500
-     - 244.1
-     - 29.5
-   * - ``ahb_*`` inputs
-     - 52
+     - 0, 5000
+   * - ``ahb_*``
+     - 86
      - ``fabric_clk``
      - 0, 1250
-     - 656.1
-     - 3.1
-   * - ``ahb_*`` outputs
-     - 34
-     - ``fabric_clk``
-     - 0, 1250
-     - 1061.3
-     - 41.0
+     - 0, 5000
    * - ``scan_in[18:0]``, ``scan_out[18:0]``
      - 38
      - ``core_clk``
-     - 0, 625
-     - not timed
-     - 23.6
+     - 0, 625, hold only
+     - 0, 5000
    * - ``scan_in[19]``, ``scan_out[19]``
      - 2
      - ``fabric_clk``
-     - 0, 1250
-     - not timed
-     - -2.0 (``scan_in[19]``)
+     - 0, 1250, hold only
+     - 0, 5000
    * - ``scan_en``, ``scan_mode``
      - 2
      - ``core_clk``
-     - 0, 0
      - held at 0
-     - held at 0
-   * - ``core_rst_n``, ``fabric_rst_n``
-     - 2
-     - none
-     - at most 1250 and 2500 to the synchronizers
-     - 1111.4, 2447.2
-     - not checked
+     - held at 1
+   * - ``core_rst_n``
+     - 1
+     - ``core_clk``
+     - at most 1250 to the synchronizer, no hold
+     - 0, 5000
+   * - ``fabric_rst_n``
+     - 1
+     - ``fabric_clk``
+     - at most 2500 to the synchronizer, no hold
+     - 0, 5000
 
-In top-14 six ports missed their budget in ``func``: ``fill_beat`` and ``fill_valid`` missed setup by
-55.4 ps and 2.0 ps, and ``fill_data[95]``, ``scan_in[19]``, ``inv_data[42]`` and ``inv_data[46]``
-missed hold by 6.4 ps, 2.0 ps, 0.2 ps and 0.2 ps. The 33 AHB-Lite inputs that the block never reads
-(``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:2]``) have no timed path.
+The scan ports carry data only in ``shift``, so ``func`` checks only their hold. The 33 AHB-Lite
+inputs that the block never reads (``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:2]``)
+have no timed path.
 
-The slice's budgets are what the top leaves of the 1,250 ps period at the slice boundary: the top
-takes 690 ps and 185 ps are kept for uncertainty, skew and OCV, so the slice sees its inputs 875 ps into
-the cycle and must present its outputs 875 ps before the next edge. The fetch address is the exception,
-because it goes from the pin straight to the SRAM address pins and the top's register and wire give at
-least 60 ps of it (Randers-L1I design plan, section Timing budgets).
+Without a top hand-off set there is no port slack table for top-18 or top-19. Sign-off of top-18 names
+one port that misses its budget. Hold at FF misses by 6.5 ps from ``fill_data[136]`` into beat-0
+staging (``u_predecode.u_fill_stage.beat0_data[136]``), 5 endpoints in all, in ``func`` and in
+``shift``. The worst output paths meet theirs, setup by 239.9 ps at ``fill_ready`` (SS) and hold by
+28.9 ps at ``fetch_rsp_data[161]`` (FF). In scan shift, ``core_rst_n`` meets removal at its
+synchronizer by 12.0 ps at FF.
 
-.. list-table:: Port budgets of ``l1i_slice`` in ``func`` (slice-23, ``core_clk``)
+The slice's budgets follow from the 1,250 ps period at the slice boundary. The top takes 690 ps and
+185 ps are kept for uncertainty, skew and OCV, so the slice sees its inputs 875 ps into the cycle and
+must present its outputs 875 ps before the next edge. The fetch address is the exception, because it
+goes from the pin straight to the SRAM address pins, and the top's register and wire give at least
+60 ps of it (Randers-L1I design plan, section Timing budgets).
+
+.. list-table:: Port budgets of ``l1i_slice`` (slice-23, ``core_clk``, ps)
    :header-rows: 1
-   :widths: 40 8 16 18 18
+   :widths: 28 7 13 13 20 19
 
    * - ports
      - pins
-     - delay, min and max (ps)
-     - worst setup at SS (ps)
-     - worst hold at FF (ps)
+     - ``func``, min and max
+     - ``shift``, min and max
+     - worst setup in ``func`` at SS
+     - worst hold at FF
    * - ``dec_*``
      - 296
      - 0, 875
+     - 0, 5000
      - 20.1 (``dec_state[17]``)
      - 15.1 (``dec_window[7]``)
    * - ``wr_*``
      - 47
      - 0, 875
+     - 0, 5000
      - 33.3 (``wr_valid``)
      - 31.7 (``wr_row[6]``)
    * - ``rd_valid``, ``rd_bank``, ``rd_row``
      - 10
      - 60, 1000
+     - 60, 5000
      - 9.3 (``rd_row[3]``)
      - 17.0 (``rd_row[7]``)
    * - ``rst_n``
      - 1
      - 0, 875
+     - 0, 5000
      - 99.2
      - 33.7
    * - ``scan_in``
      - 2
      - 0, 875
+     - 0, 5000
      - 41.8
      - 34.3
    * - ``res_*``
      - 308
      - 0, 875
+     - 0, 5000
      - 114.0 (``res_branch[6]``)
      - 22.1 (``res_len[14]``)
    * - ``rd_data``, ``rd_marks``
      - 98
      - 0, 875
+     - 0, 5000
      - 158.6 (``rd_marks[20]``)
      - 33.8 (``rd_data[50]``)
    * - ``scan_out``
      - 2
      - 0, 875
+     - 0, 5000
      - 71.4
      - 81.9
    * - ``scan_en``, ``scan_mode``
      - 2
-     - 0, 0
      - held at 0
-     - held at 0
+     - held at 1
+     - not timed
+     - not timed
 
 No slice port misses its budget in slice-23. Sixty-one ports have no timed path: the clock, the two
 test controls, the seven window bits that no decoder reads (``dec_window[107]``, ``[115]`` and
 ``[127:123]``) and 51 bits of ``res_next``, ``res_used`` and ``res_state`` that the decoding rule fixes
-to constants. In ``shift`` every slice port is budgeted at 5,000 ps, half the
-100 MHz period, with the same least delays (60 ps on the fetch address, 0 ps elsewhere). The worst
-setup slack there is 4,645.1 ps at ``dec_state[17]``, and the hold slacks are those of ``func``.
-
-In the top's ``shift`` mode both clocks run at 100 MHz and every port is budgeted at 5,000 ps, with
-0 ps as the least delay. In top-14 hold missed at ``fabric_rst_n`` by 17.1 ps, the removal of the fabric
-reset synchronizer behind the scan bypass, and at the same fill, store and scan inputs as in ``func``.
+to constants. In ``shift`` the worst setup slack is 4,645.1 ps at ``dec_state[17]``, and the hold
+slacks are those of ``func``.
 
 Power
 =====
 
 The block has one supply, VDD, and one ground, VSS, and no pins for them at its edge. Their pins in
 the abstract are the whole grid, and the chip connects to them by bump pads on the M9 straps of the
-mesh. ``signoff/bumps.py`` prints the pad positions that sign-off feeds.
+mesh.
 
-The slice's power pins are its M5 straps: 23 VDD and 23 VSS straps, 0.12 µm wide, a pair every 5.4 µm
-with 0.072 µm between the two rails of a pair, running the height of the core. They matter only to the
-top, which drops its M6 straps onto them and puts an M7 pair above every one of their pairs.
+The slice's power pins are its M5 straps, 23 of VDD and 23 of VSS, 0.12 µm wide and running the height
+of the core, with a pair every 5.4 µm and 0.072 µm between the two rails of a pair. They matter only to the
+top, which drops its M6 straps onto them and puts an M7 pair right above every one of their pairs.
 
-.. list-table:: Power grid of ``l1i_top`` (top-14)
+.. list-table:: Power grid of ``l1i_top`` (top-18 DEF, one rail)
    :header-rows: 1
-   :widths: 16 20 20 44
+   :widths: 12 14 14 18 42
 
    * - layer
+     - direction
      - width (µm)
-     - pitch (µm)
+     - pitch of a rail (µm)
      - use
    * - M1, M2
+     - horizontal
      - 0.018
      - 0.54
-     - rails along the cell rows of the spine
+     - rails along the cell rows
    * - M5
+     - vertical
      - 0.12
      - 5.4
      - straps in the spine, the same as the slice straps
    * - M6
+     - horizontal
      - 0.288
-     - 5.4
+     - 5.34
      - straps over the whole die, dropping onto the slices' M5 straps
    * - M7
+     - vertical
      - 0.544
-     - 10.8
-     - straps over the whole die
-   * - M8, M9
+     - 5.4 over the slices, 10.8 in the spine
+     - over each slice one pair right above every strap pair of the slice
+   * - M8
+     - horizontal
      - 1.6
-     - 50 a rail
-     - mesh, bump pads on M9
+     - 6.168
+     - mesh, 36 straps a rail, VDD and VSS 1.0 µm apart
+   * - M9
+     - vertical
+     - 1.6
+     - 12.5
+     - mesh, 43 VDD and 44 VSS straps, 1.0 µm apart, bump pads on every second pair
+
+The bump pads are 16 µm across and stand in seven rows, two over the SRAM band of each slice row and
+three in the spine, with the rails alternating along each row and from row to row, 74 VDD pads and 73
+VSS pads in all. Their centres are the ``[power]`` table of the top's sign-off configuration, which
+``signoff/bumps.py`` prints from the grid's database, and sign-off feeds each rail there.
 
 The static drop may take 3% of the supply on each rail, from the bump to the farthest cell. The top
 takes 2.5% of it and each slice 0.5%, and the drops of the two levels add. Sign-off measures the drop
@@ -570,28 +583,31 @@ at TT (0.7 V), so the slice's share is 3.5 mV and the top's 17.5 mV.
 
 .. list-table:: Static IR drop
    :header-rows: 1
-   :widths: 36 14 14 12 24
+   :widths: 40 17 17 10 16
 
    * - analysis
      - VDD
      - VSS
      - share
      - run
-   * - slice, sign-off (20.05 mW, drawn over its M5 straps)
+   * - slice, sign-off (20.05 mW on the workload, fed at its M5 straps)
      - 0.25% (1.75 mV)
      - 0.27% (1.87 mV)
      - 0.5%
      - slice-23
-   * - top, sign-off (each slice's current on one row across it)
-     - 3.17%
-     - 3.27%
+   * - top, sign-off (172.0 mW, each slice at the 20.05 mW of its own sign-off)
+     - 1.27% (8.90 mV)
+     - 1.26% (8.84 mV)
      - 2.5%
-     - top-14
+     - top-18
    * - top, ``tests/ir`` (each slice's current where the slice draws it)
-     - 5.85%
-     - 6.76%
+     - 0.91% (6.40 mV)
+     - 0.91% (6.37 mV)
      - 2.5%
-     - top-14
+     - top-18
+
+Both levels meet their shares, and the worst sum, 1.27% in the top and 0.27% in a slice, is 1.54% of
+the 3%.
 
 Test modes and scan
 ===================
@@ -619,16 +635,11 @@ chain mixes clocks, and chains of the two clocks never meet, so no lockup latch 
 flops have only an inverting output, and a chain inverts its stream when its path has an odd number of
 inversions. No capture mode is constrained, so capture at speed is not timed.
 
-Bits 2k and 2k+1 of ``scan_in`` and ``scan_out`` are the two chains of slice k. In slice-23 its chain 0
-holds 1,160 flops and comes out as shifted in, and its chain 1 holds 1,159 flops and comes out
-inverted. These are the lengths of the flow's chain list and the parities traced through the routed
-netlist (``tests/scan_shift/chains.py trace``). The shift simulation was not run on slice-23.
-
-.. list-table:: Scan chains of ``l1i_top`` (``tests/scan_shift`` on top-14)
+.. list-table:: Scan chains of ``l1i_top`` (chain lists of top-18 and slice-23)
    :header-rows: 1
    :widths: 24 16 16 20 24
 
-   * - ``scan_in``, ``scan_out`` bits
+   * - ``scan_in``, ``scan_out`` bit
      - clock
      - chains
      - flops a chain
@@ -646,13 +657,19 @@ netlist (``tests/scan_shift/chains.py trace``). The shift simulation was not run
    * - 16, 17, 18
      - ``core_clk``
      - 3
-     - 4,192
+     - 4,350
      - as shifted in
    * - 19
      - ``fabric_clk``
      - 1
      - 255
      - inverted
+
+Bits 2k and 2k+1 are chains 0 and 1 of slice k. The longest chain needs 4,350 shift cycles. Every flop
+of both levels is on exactly one chain (13,305 in the top, 2,319 in each slice). The lengths are those
+of the flow's chain lists, and the stream polarity is the parity of inversions traced through the routed
+netlists of top-18 and slice-23 (``tests/scan_shift/chains.py trace``), which found every chain in its
+listed order. The shift simulation of ``tests/scan_shift`` has no output for these runs.
 
 Resets
 ======
@@ -675,64 +692,107 @@ that concern integration are these:
   written.
 * In ``shift`` both resets are held high (section Test modes and scan).
 
+After the late change
+=====================
+
+The late change stays inside the slice's length decoders. It keeps the slice's outline, ports, pin
+shapes and pin order, so the slice's pins and the top's pins, netlists, LEF and SPEF stay as they are.
+The top's GDS and timing models change with the slice's layout and timing views. The changed
+slice reads one more input bit, ``dec_window[107]`` (bit 3 of window byte 13, to find ``D5``), which
+the frozen slice leaves unread, and that pin gets the same hold cell and buffer as its neighbours.
+Six window bits (``dec_window[115]`` and ``[127:123]``) stay unread.
+
+.. list-table:: Slice before and after the late change
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slice-23
+     - slice-23-late
+     - source
+   * - cells after synthesis
+     - 9,258
+     - 10,095
+     - synthesis statistics
+   * - cell area after synthesis, SRAMs included (µm²)
+     - 3,449.5
+     - 3,539.9
+     - synthesis statistics
+   * - flops
+     - 2,319
+     - 2,332
+     - synthesis statistics
+   * - cells put into the routed slice
+     -
+     - 2,715 added, 1,289 removed, none moved or resized
+     - change stage
+   * - nets to route again
+     -
+     - 4,830, of them 714 old nets that the new cells meet
+     - change stage
+   * - scan chains 0 and 1 (flops)
+     - 1,160 and 1,159
+     - 1,163 and 1,169
+     - chain lists
+
+The 13 new flops join the chains of their neighbours, so the top's scan bits 2k and 2k+1 become 1,163
+and 1,169 flops long. The late change's sign-off configuration bounds the change at 1,800 cells added,
+900 removed and 3,600 nets routed again. The change stage of slice-23-late is over all three before
+the ECO stage adds its repair (2,715 cells added, 1,289 removed, 4,830 nets to route).
+
+Slice-23-late has no final database yet, and top-19-late was not built, so their timing, clock latency,
+port slack, IR drop, chain polarities and hand-off sets are not in this note. The timing, clock and IR
+tables above describe the frozen design only.
+
 Open misses
 ===========
 
-The slice is signed off. The top is not, and each miss is listed in ``signoff/pending`` with its cause.
+The slice is signed off. The top is not, and each miss of top-18 below is listed in
+``signoff/pending`` with its cause unless the row says otherwise. Top-19's ECO stage repairs setup, hold
+and slew on this database, and its sign-off will replace the top's rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 30 14 20
+   :widths: 30 40 12 18
 
    * - miss
      - figure
      - limit
-     - run
+     - run, source
    * - slice clock skew
-     - 49.2 ps at SS (sign-off's ``clock_skew_ns``)
+     - 49.2 ps at SS
      - 30 ps
-     - slice-23
-   * - top setup, sign-off
-     - -55.4 ps at SS on 112 endpoints (``fill_beat`` into the window registers)
+     - slice-23, sign-off
+   * - top setup
+     - -34.6 ps at SS on 148 endpoints, worst ``u_slice4/res_done[5]`` through the resolver's select
+       into ``u_predecode.u_resolver.r0_origin[280]``
      - 0 ps
-     - top-14
-   * - top hold, sign-off
-     - -6.4 ps at FF on 21 endpoints (``fill_data`` into beat-0 staging)
+     - top-18, sign-off
+   * - top hold, ``func`` and ``shift``
+     - -6.5 ps at FF on 5 endpoints, worst ``fill_data[136]`` into ``beat0_data[136]``
      - 0 ps
-     - top-14
-   * - top removal in ``shift``
-     - -17.1 ps at FF (fabric reset synchronizer)
-     - 0 ps
-     - top-14
+     - top-18, sign-off
    * - top data slew
-     - 117 pins over, worst 392.8 ps at SS
+     - 35 pins over at SS, worst 387.3 ps (``_089439_/B2``), 6 pins at TT and 5 at FF
      - 320 ps
-     - top-14
+     - top-18, sign-off
    * - top clock slew at TT
-     - 116.9 ps on 75 pins of pass control's request-gate tree
+     - 61.4 ps at one pin, ``u_predecode.u_pass_ctrl.cmd_prefix[107]``
      - 60 ps
-     - top-14
-   * - static IR drop, top
-     - 3.17% and 3.27% in sign-off, 5.85% and 6.76% in ``tests/ir``
-     - 2.5%
-     - top-14
-   * - flat setup across both levels
-     - -141.1 ps at SS into ``u_slice7/dec_state[15]``
-     - 0 ps
-     - top-14, ``tests/flat``
-   * - flat hold
-     - -4.6 ps at FF in ``func``, -17.1 ps in ``shift``
-     - 0 ps
-     - top-14, ``tests/flat``
-   * - ``core_clk`` insertion from the pin, flat
-     - 674.3 ps at SS
-     - 595 ps
-     - top-14, ``tests/flat``
-   * - ``core_clk`` skew across the hierarchy, flat
-     - 132.7 ps at SS, 104.2 ps at FF
-     - 100 ps
-     - top-14, ``tests/flat``
+     - top-18, sign-off
+   * - top clock skew
+     - 76.5 ps at SS over the top's clock pins (no row in ``signoff/pending``)
+     - 60 ps share
+     - top-18, sign-off
+   * - flat timing, insertion and skew across both levels
+     - not measured on top-18 or top-19 (no ``tests/flat`` output)
+     - 0 ps, 595 ps, 100 ps
+     -
 
-Design review row L1 of the late change is open: a store to byte 0 of a paired successor can leave
-the line before it with a stale class (Randers-L1I design review, row L1). Software should flush the
-carry table only when it needs no further carry corrections of resident lines (design review, row F7).
+Sign-off of top-18 ended ``SIGNOFF FAIL`` with 24 checks passing. Besides the rows above, its DRC
+check failed only on a pending row under which nothing failed, and that row has since been removed.
+
+Two functional rules concern software. Row L1 of the Randers-L1I design review is open: after the late
+change, a store to byte 0 of a paired successor can leave the line before it with a stale class. And
+software should flush the carry table only when it needs no further carry corrections of resident
+lines (design review, row F7).
