@@ -29,7 +29,7 @@ prefix). Every table below names the run it was taken from.
    * - top-19
      - ``l1i_top``
      - the top after its timing ECO stage, with the views of slice-23
-     - ECO stage not finished, so no final database, sign-off or hand-off set
+     - final database and GDS written, sign-off started, no sign-off report or hand-off set
    * - slice-23-late
      - ``l1i_slice``
      - slice-23 with the late change put into its route
@@ -40,12 +40,14 @@ prefix). Every table below names the run it was taken from.
      - the database of top-19 kept as it is, its GDS and timing views remade with slice-23-late
      - not built
 
-The slice's tables come from slice-23, apart from section After the late change. The top's tables
-still come from run top-18, the routed top that top-19's ECO stage starts from (its final stage at
-commit 798f9c6, with the views of slice-23, signed off with ``SIGNOFF FAIL``). The ECO stage keeps the
-outline, the pins, the power grid and the scan chains, so those tables hold for top-19 too, while its
-timing, clock arrival and IR figures will change. No top hand-off set exists for either run, so the
-top's latency files, timing models, port slack table and flat timing are not in this note.
+The slice's tables come from slice-23, apart from section After the late change. The top's outline,
+slice placement, pins, power grid and scan chains come from top-19's final DEF, netlist and chain list,
+which are the same as those of top-18, the routed top that top-19's ECO stage starts from. The top's
+cell count, clock arrival, IR drop, port findings and misses still come from top-18's sign-off report
+and ``tests/ir`` (its final stage at commit 798f9c6, with the views of slice-23, ``SIGNOFF FAIL``),
+because top-19 has no sign-off report yet. Its timing and IR figures will differ. No top hand-off set
+exists, so the top's latency files, timing models, port slack table and flat timing are not in this
+note.
 
 Outline and placement
 =====================
@@ -55,7 +57,7 @@ Outline and placement
    :widths: 30 35 35
 
    * - quantity
-     - ``l1i_top`` (top-18, sign-off report and DEF)
+     - ``l1i_top`` (top-19 DEF, top-18 sign-off for cells)
      - ``l1i_slice`` (slice-23, sign-off report)
    * - die
      - 541.188 µm × 223.02 µm (120,695.7 µm²)
@@ -67,10 +69,10 @@ Outline and placement
      - 0.324 µm from the sides, 0.27 µm from top and bottom
      - the same
    * - placed cells
-     - 82,303 (the top's own 64,411 logic cells without buffers and ties, 13,305 flops)
+     - 82,303 in top-18 (the top's own 64,411 logic cells without buffers and ties, 13,305 flops)
      - 11,257 (8,573 logic cells without buffers and ties, 2,319 flops)
    * - utilization of the final layout
-     - 59.9%
+     - 59.9% in top-18
      - 52.8%
    * - macros
      - eight ``l1i_slice``
@@ -80,7 +82,7 @@ The slices stand as a snake. Slices 0 to 3 form the north row from west to east 
 the x axis (``MX``, ``FS`` in DEF), and slices 4 to 7 form the south row from east to west in ``R0``,
 so that every slice faces the spine with its pin edge.
 
-.. list-table:: Slice placement in ``l1i_top`` (top-18 DEF, origin of the placed outline)
+.. list-table:: Slice placement in ``l1i_top`` (top-19 DEF, origin of the placed outline)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -114,7 +116,7 @@ Pins and layers
 The top's signal pins sit on the four edges by interface, on M7 where a slice row lies under the edge
 and on M6 along the spine. Each pin is 0.032 µm wide and 0.192 µm deep, on a routing track.
 
-.. list-table:: Pins of ``l1i_top`` (top-18 DEF, pin centres)
+.. list-table:: Pins of ``l1i_top`` (top-19 DEF, pin centres)
    :header-rows: 1
    :widths: 10 8 8 44 30
 
@@ -532,7 +534,7 @@ The slice's power pins are its M5 straps, 23 of VDD and 23 of VSS, 0.12 µm wide
 of the core, with a pair every 5.4 µm and 0.072 µm between the two rails of a pair. They matter only to the
 top, which drops its M6 straps onto them and puts an M7 pair right above every one of their pairs.
 
-.. list-table:: Power grid of ``l1i_top`` (top-18 DEF, one rail)
+.. list-table:: Power grid of ``l1i_top`` (top-19 DEF, one rail)
    :header-rows: 1
    :widths: 12 14 14 18 42
 
@@ -635,7 +637,7 @@ chain mixes clocks, and chains of the two clocks never meet, so no lockup latch 
 flops have only an inverting output, and a chain inverts its stream when its path has an odd number of
 inversions. No capture mode is constrained, so capture at speed is not timed.
 
-.. list-table:: Scan chains of ``l1i_top`` (chain lists of top-18 and slice-23)
+.. list-table:: Scan chains of ``l1i_top`` (chain lists of top-19 and slice-23)
    :header-rows: 1
    :widths: 24 16 16 20 24
 
@@ -668,8 +670,8 @@ inversions. No capture mode is constrained, so capture at speed is not timed.
 Bits 2k and 2k+1 are chains 0 and 1 of slice k. The longest chain needs 4,350 shift cycles. Every flop
 of both levels is on exactly one chain (13,305 in the top, 2,319 in each slice). The lengths are those
 of the flow's chain lists, and the stream polarity is the parity of inversions traced through the routed
-netlists of top-18 and slice-23 (``tests/scan_shift/chains.py trace``), which found every chain in its
-listed order. The shift simulation of ``tests/scan_shift`` has no output for these runs.
+netlists of top-19 and slice-23 (``tests/scan_shift/chains.py trace``), which found every chain in its
+listed order. Top-18 traces the same. The shift simulation of ``tests/scan_shift`` has no output for these runs.
 
 Resets
 ======
