@@ -12,7 +12,7 @@ floorplan, clocking and budgets are derived in the Randers-L1I design plan.
 
 Release 1.0 is made of four databases, the frozen design and the same design after the late change
 (the two-byte prefix of the Randers-L1I interface specification, section Late change: two-byte
-prefix). Every table below names the run it was taken from.
+prefix). Every figure below names the run it was taken from.
 
 .. list-table:: Runs of release 1.0
    :header-rows: 1
@@ -43,9 +43,9 @@ prefix). Every table below names the run it was taken from.
 The slice's tables come from slice-23, apart from section After the late change. The top's outline,
 slice placement, pins, power grid and scan chains come from top-19's final DEF, netlist and chain list,
 which are the same as those of top-18, the routed top that top-19's ECO stage starts from. The top's
-cell count, clock arrival, IR drop, port findings and misses still come from top-18's sign-off report
-and ``tests/ir`` (its final stage at commit 798f9c6, with the views of slice-23, ``SIGNOFF FAIL``),
-because top-19 has no sign-off report yet. Its timing and IR figures will differ. No top hand-off set
+cell count, clock arrival, IR drop, port findings and misses still come from the sign-off report and
+``tests/ir`` of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23 and which
+ended ``SIGNOFF FAIL``, because top-19 has no sign-off report yet. Its timing and IR figures will differ. No top hand-off set
 exists, so the top's latency files, timing models, port slack table and flat timing are not in this
 note.
 
