@@ -46,8 +46,7 @@ which are the same as those of top-18, the routed top that top-19's ECO stage st
 cell count, clock arrival, IR drop, port findings and misses still come from the sign-off report and
 ``tests/ir`` of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23 and which
 ended ``SIGNOFF FAIL``, because top-19 has no sign-off report yet. Its timing and IR figures will differ. No top hand-off set
-exists, so the top's latency files, timing models, port slack table and flat timing are not in this
-note.
+exists, so the top's latency files, timing models and port slack table are not in this note.
 
 Outline and placement
 =====================
@@ -360,9 +359,38 @@ set give the same mean from the pin itself, without the driver, and are the ones
 level once top-19's set exists. In top-18 the registers of every port lie within 27.1 ps of the mean
 at SS for ``core_clk`` and within 1.4 ps for ``fabric_clk``. Sign-off's clock skew over the top's
 13,313 clock pins, slice clock pins included, is 76.5 ps at SS, against the top's share of 60 ps in the
-design plan's clock budget. The insertion and skew across both levels, which the design
-plan bounds at 595 ps and 100 ps, come from ``tests/flat``, which has no output for top-18 or top-19
-in the run folders.
+design plan's clock budget.
+
+.. list-table:: Flat timing of both levels (top-19 with slice-23, ``tests/flat`` summary, ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - SS
+     - FF
+   * - ``core_clk`` insertion from the pin, at most 595
+     - 501.4
+     - 347.9
+   * - ``core_clk`` skew across both levels, at most 100
+     - 94.4
+     - 64.2
+   * - ``core_clk`` at the slice clock pins
+     - 280.3
+     - 205.6
+   * - ``fabric_clk`` insertion and skew
+     - 113.7, 5.7
+     - 69.0, 6.2
+   * - worst setup and hold slack in ``func``
+     - -18.4, 34.1
+     - 199.4, 8.9
+   * - fetch address and gather, worst setup slack
+     - 168.8, 391.4
+     - 579.0, 752.6
+   * - worst difference of a slice pin's slack from hierarchical timing (limit 5)
+     - 55.8, 6,533 pins over
+     - 30.1, 4,458 pins over
+
+This flat run read top-19's database as its sign-off had written it out, before that sign-off ended.
 
 Port budgets
 ============
@@ -786,10 +814,14 @@ and slew on this database, and its sign-off will replace the top's rows.
      - 76.5 ps at SS over the top's clock pins (no row in ``signoff/pending``)
      - 60 ps share
      - top-18, sign-off
-   * - flat timing, insertion and skew across both levels
-     - not measured on top-18 or top-19 (no ``tests/flat`` output)
-     - 0 ps, 595 ps, 100 ps
-     -
+   * - flat setup across both levels
+     - -18.4 ps at SS
+     - 0 ps
+     - top-19, ``tests/flat``
+   * - flat against hierarchical slack at the slice pins
+     - 6,533 pins over at SS, worst 55.8 ps
+     - 5 ps
+     - top-19, ``tests/flat``
 
 Sign-off of top-18 ended ``SIGNOFF FAIL`` with 24 checks passing. Besides the rows above, its DRC
 check failed only on a pending row under which nothing failed, and that row has since been removed.
