@@ -416,9 +416,10 @@ Each names the run or test that covers it.
        the column's registers and gates, gates whose registers span more than 150 µm copied per column,
        and every group balanced to the latest slice pin (trials tree-15a to 15h).
      - tests/flat at SS and FF in both modes, and the clock slew at TT at every register clock pin.
-     - met: flat insertion 518.5 ps at SS and 374.1 ps at FF, skew 93.9 ps and 77.5 ps in both
-       modes, and no clock pin over 60 ps at TT in sign-off (top-15); the slice's own skew of 50.0 ps
-       stays over its 30 ps share
+     - met: flat insertion 501.4 ps at SS and 347.9 ps at FF, skew 94.4 ps and 64.2 ps in both modes
+       (top-19). Top-18 had reached 106.4 ps at SS, because two pool gates came out of the routed tree
+       at 394.8 and 395.6 ps, and the ECO stage gave each of them one delay buffer. The slice's own
+       skew of 49.2 ps stays over its 30 ps share
    * - C3
      - Static drop at the top 3.17% and 3.27% in sign-off and 5.85% and 6.76% in tests/ir, with each
        slice's current where it draws it, against the top's share of 2.5% (top-14).
@@ -440,8 +441,10 @@ Each names the run or test that covers it.
        a60246f). Flat and hierarchical slack of every slice pin are compared in tests/flat (bd08845).
      - tests/flat, table ``hier/boundary_compare.txt`` of each mode and corner.
      - open: the views limit the outputs' slew too (805eb81) and the slice's port buffers stand at
-       the pins (slice-23), so no slice pin is over 100 ps in top-18's sign-off; flat setup is -39.6 ps
-       and 6,483 of 8,148 slacks still differ by more than 5 ps (top-18)
+       the pins (slice-23), so no slice pin is over 100 ps in top-18's sign-off. Top-19's ECO stage
+       split the nets into slice 1's inputs with BUFx2 repeaters (up to 246.6 ps in its sign-off), and
+       the stage now leaves those nets out of electrical repair (bdd5f80), not yet routed on the top;
+       flat setup is -18.4 ps and 6,533 of 8,148 slacks still differ by more than 5 ps (top-19)
    * - C5
      - Top setup -55.4 ps on 112 endpoints (top-14): ``fill_beat`` through the beat-0 accept term and
        four buffers across the spine into the select of the 64 ``window_next`` registers.
@@ -450,8 +453,8 @@ Each names the run or test that covers it.
        pairing flag registered at the same edge, so ``fill_beat`` reaches no select (3acd49a).
      - Bench runs, tests/xprop, and the top's setup in sign-off.
      - fixed for ``fill_beat``; the beat gates' enables from the fill port (-11.0 ps at top-16's
-       global route) come from staging registers since a737000; the top's setup is -34.6 ps on slice
-       outputs into the resolver without the ECO stage (top-18), listed
+       global route) come from staging registers since a737000; the top's setup is -16.3 ps on 13
+       endpoints after the ECO stage (top-19; -34.6 ps in top-18), listed
    * - C6
      - Hold -6.4 ps at FF at the fill data ports and removal -13.2 to -17.1 ps in shift at the fabric
        reset synchronizer (top-14), a path of the scan bypass that the flow, which repaired ``func``
@@ -460,16 +463,17 @@ Each names the run or test that covers it.
      - A stage after global route repairs hold in ``shift`` (flow/shift.tcl), and hold repair keeps
        12 ps instead of 9.
      - Sign-off's slack check in both modes and tests/flat.
-     - met for removal in shift; sign-off hold -6.5 ps at FF at five fill data inputs and flat hold
-       -5.3 ps without the ECO stage (top-18), listed
+     - met: removal in shift, sign-off hold at FF and flat hold (+8.9 ps at FF) after the ECO stage's
+       hold repair (top-19; -6.5 ps and -5.3 ps in top-18)
    * - C7
      - Slew over 320 ps at 117 pins of the top (top-14), small inverters behind the window and write
        registers driving slice pins over 180 to 310 µm of M6.
      - medium
      - The slice pins' limit of C4 makes repair buffer those nets.
      - Sign-off's electrical check.
-     - open: 35 pins over 320 ps at SS, worst 387.3 ps, without the ECO stage whose repair takes
-       them (top-18; 18 in top-15, 117 in top-14)
+     - open: 11 pins over 320 ps at SS after the ECO stage, worst 345.7 ps, and 31 slice inputs over
+       their 100 ps, worst 246.6 ps at slice 1, from the stage's own repair (top-19; 35 over 320 ps,
+       worst 387.3 ps, in top-18, 117 in top-14)
    * - C8
      - The timing ECO on the routed database stopped at RSZ-0074, and with extracted parasitics its
        detailed route rerouted every net.

@@ -43,10 +43,10 @@ prefix). Every figure below names the run it was taken from.
 The slice's tables come from slice-23, apart from section After the late change. The top's outline,
 slice placement, pins, power grid and scan chains come from top-19's final DEF, netlist and chain list,
 which are the same as those of top-18, the routed top that top-19's ECO stage starts from. The top's
-cell count, clock arrival, IR drop, port findings and misses still come from the sign-off report and
-``tests/ir`` of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23 and which
-ended ``SIGNOFF FAIL``, because top-19 has no sign-off report yet. Its timing and IR figures will differ. No top hand-off set
-exists, so the top's latency files, timing models and port slack table are not in this note.
+cell count, clock arrival, IR drop and port findings still come from the sign-off report and
+``tests/ir`` of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23, and the misses
+below from top-19's sign-off. No top hand-off set was built from top-19, so the top's latency files,
+timing models and port slack table are not in this note.
 
 Outline and placement
 =====================
@@ -390,7 +390,7 @@ design plan's clock budget.
      - 55.8, 6,533 pins over
      - 30.1, 4,458 pins over
 
-This flat run read top-19's database as its sign-off had written it out, before that sign-off ended.
+This flat run read the netlist and extraction that top-19's sign-off wrote out.
 
 Port budgets
 ============
@@ -777,9 +777,8 @@ tables above describe the frozen design only.
 Open misses
 ===========
 
-The slice is signed off. The top is not, and each miss of top-18 below is listed in
-``signoff/pending`` with its cause unless the row says otherwise. Top-19's ECO stage repairs setup, hold
-and slew on this database, and its sign-off will replace the top's rows.
+The slice is signed off. The top is not, and each miss below is listed in ``signoff/pending`` with its
+cause unless the row says otherwise. Top-19 is top-18 after the timing ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -794,26 +793,22 @@ and slew on this database, and its sign-off will replace the top's rows.
      - 30 ps
      - slice-23, sign-off
    * - top setup
-     - -34.6 ps at SS on 148 endpoints, worst ``u_slice4/res_done[5]`` through the resolver's select
-       into ``u_predecode.u_resolver.r0_origin[280]``
+     - -16.3 ps at SS on 13 endpoints, worst ``u_predecode.u_store_inv.store_chunk[1]`` into
+       ``slice_dec_window[79]``
      - 0 ps
-     - top-18, sign-off
-   * - top hold, ``func`` and ``shift``
-     - -6.5 ps at FF on 5 endpoints, worst ``fill_data[136]`` into ``beat0_data[136]``
-     - 0 ps
-     - top-18, sign-off
+     - top-19, sign-off
    * - top data slew
-     - 35 pins over at SS, worst 387.3 ps (``_089439_/B2``), 6 pins at TT and 5 at FF
-     - 320 ps
-     - top-18, sign-off
+     - 41 pins over at SS, worst 246.6 ps at ``u_slice1/dec_window[20]``, 12 pins at TT and 6 at FF
+     - 100 ps at slice inputs, 320 ps elsewhere
+     - top-19, sign-off
+   * - top DRC
+     - 4 markers of M4.S.2 (M4 spacing) at two nets rerouted by the ECO stage
+     - none
+     - top-19, sign-off
    * - top clock slew at TT
-     - 61.4 ps at one pin, ``u_predecode.u_pass_ctrl.cmd_prefix[107]``
+     - 63.1 ps at one pin, ``u_predecode.u_pass_ctrl.cmd_prefix[107]``, in both modes
      - 60 ps
-     - top-18, sign-off
-   * - top clock skew
-     - 76.5 ps at SS over the top's clock pins (no row in ``signoff/pending``)
-     - 60 ps share
-     - top-18, sign-off
+     - top-19, sign-off
    * - flat setup across both levels
      - -18.4 ps at SS
      - 0 ps
@@ -823,8 +818,8 @@ and slew on this database, and its sign-off will replace the top's rows.
      - 5 ps
      - top-19, ``tests/flat``
 
-Sign-off of top-18 ended ``SIGNOFF FAIL`` with 24 checks passing. Besides the rows above, its DRC
-check failed only on a pending row under which nothing failed, and that row has since been removed.
+Hold, which top-18 missed by 6.5 ps at FF at ``fill_data[136]``, is met in top-19's sign-off, and so is
+flat hold (+8.9 ps at FF).
 
 Two functional rules concern software. Row L1 of the Randers-L1I design review is open: after the late
 change, a store to byte 0 of a paired successor can leave the line before it with a stale class. And

@@ -443,6 +443,39 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 0 (router); DRC pass
      - 120,260
+   * - top-19
+     - top-18's route through the timing ECO stage at 4939c02 (trial 4 of six), final stage at d6a4e85
+     - l1i_top
+     - ECO stage, GDS, full sign-off (``SIGNOFF FAIL``: DRC, 4 markers of M4.S.2; slack, slew and the
+       clock slew at TT open), flat timing, scan shift, targets
+     - -16.3 (signoff; flow extraction -16.3, flat -18.4)
+     - -34.7 (signoff, 13 endpoints)
+     - met at FF (signoff; flat +8.9)
+     - 0
+     - 11 router markers, none on changed nets; DRC 4 markers of M4.S.2
+     - 120,260
+   * - top-19 ECO trials 1 to 6
+     - 60b72e4 to d6a4e85, ``make eco-l1i_top`` on a copy of top-18's build
+     - l1i_top
+     - ECO stage; trials 1, 2, 5 and 6 stopped (by hand, on 13 shorts of new cells, on a proc name,
+       and on one short to VSS), trials 3 and 4 passed (record of top-19)
+     - +10.1 after repair; -14.5 (trial 3) and -16.3 (trial 4) after the route, flow extraction
+     - \-
+     - +5.9 after repair (FF)
+     - 0
+     - 7 (trial 3), 11 (trial 4), 8 (trial 6) router markers
+     - 120,260
+   * - slice-23-late
+     - 60b72e4 (change stage) and b713078 (ECO stage), on a copy of slice-23's build
+     - l1i_slice
+     - change stage; the ECO stage's route ended with 417 markers, 60 of them new on changed nets
+       (about 5,330 nets routed again, 1,831 kept nets changed by a rip-up round)
+     - +19.6 after repair (estimate)
+     - \-
+     - +10.8 after repair (estimate)
+     - 0
+     - 417 router markers (142 before the stage)
+     - 7,411
    * - slice-14-eco
      - ee81b59, ``make eco-l1i_slice`` with a 12 ps hold margin on a copy of slice-14's routed database
      - l1i_slice
@@ -489,8 +522,9 @@ Records
   to ``SIGNOFF PASS``, the SRAM arrangements at the outline of 225 rows, the fetch address share of
   slice-22, the timing ECO stage on slice-14 (slice-14-eco), and the port buffers at the pins of
   slice-23.
-- ``l1i_slice_eco.rst``: slice-22-late, the late change put into slice-22's routed database (the
-  comparison of the netlists, the placement of the new cells, the timing ECO stage's routing rounds).
+- ``l1i_slice_eco.rst``: slice-22-late and slice-23-late, the late change put into the routed slice (the
+  comparison of the netlists, the placement of the new cells, the cause of DRT-1231, the timing ECO
+  stage's routing rounds).
 - ``l1i_top_tree.rst``: the top's clock tree trials on the placement of top-5, and trials tree-15a to
   tree-15h of the trunk and H-tree from the slices' clock pins on the placement of top-14.
 - ``l1i_top_route.rst``: top-7 to top-15, the H-tree over the spine, scan chains restitched by clock
