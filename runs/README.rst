@@ -532,4 +532,5 @@ Records
   with their sign-off and flat timing, the GDS placement of flipped slices, the reading of top-12's
   clock paths, slews and IR drop, the copied clock gate of top-13, the estimates from top-13's
   extraction, the IR drop with the slices' own currents and trial meshes, the rebuild top-14, the
-  power grid for the slices' currents, top-15 on the new outline, and top-16 at global route.
+  power grid for the slices' currents, top-15 on the new outline, top-16 to top-18, and top-19, the
+  timing ECO stage's route on top-18 with its sign-off and flat timing.

@@ -56,24 +56,24 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | slice utilization | 53% on the final layout | 52.8% | 0959c99, slice-23, `tests/targets` | met |
 | slice setup and hold, sign-off | 0 ps or more | +9.3 ps at SS, +10.1 ps at FF | 224a817, slice-23 | met |
 | slice clock latency and skew inside the slice | at most 190 ps, 30 ps | 188.9 ps, 49.2 ps at SS | 224a817, slice-23 | skew open |
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (28 checks, 5fe2852) | 224a817, slice-23 | met |
-| slice view pins | at most 100 ps of slew at the top | no slice pin over 100 ps in the top's sign-off (31 in top-16) | 798f9c6, top-18 | met |
-| top die area (goal) | at most 121,000 µm² | 120,696 µm² | 798f9c6, top-18 sign-off | met |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85) | 224a817, slice-23 | met |
+| slice view pins | at most 100 ps of slew at the top | 31 slice inputs over 100 ps after the ECO stage's repair (none in top-18, 31 in top-16) | d6a4e85, top-19 | open |
+| top die area (goal) | at most 121,000 µm² | 120,696 µm² | d6a4e85, top-19 (outline of top-18) | met |
 | top setup, sign-off | 0 ps or more | -16.3 ps at SS on 13 endpoints (-34.6 ps on 148 in top-18) | d6a4e85, top-19 | open |
 | top hold, sign-off | 0 ps or more | met at FF (-6.5 ps in top-18) | d6a4e85, top-19 | met |
 | top slew, sign-off | 320 ps, 100 ps at slice inputs | 11 pins over 320 ps at SS (worst 345.7 ps) and 31 slice inputs over 100 ps (worst 246.6 ps at slice 1), against 35 over 320 ps (worst 387.3 ps) and no slice input over 100 ps in top-18 | d6a4e85, top-19 | open |
 | top clock slew at TT | 60 ps | 63.1 ps at one clock pin (61.4 ps in top-18) | d6a4e85, top-19 | open |
 | top DRC | no class beyond a stock block's | 4 markers of M4.S.2 at two nets rerouted by the ECO stage (pass in top-18) | d6a4e85, top-19 | open |
-| top LVS, routing, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions | pass | pass | 798f9c6, top-18 | met |
-| top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and 24 of 24 gate-level runs pass | 798f9c6, top-18 | met |
-| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 798f9c6, top-18; 224a817, slice-23 | met |
+| top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR | pass | pass | d6a4e85, top-19 | met |
+| top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and 24 of 24 gate-level runs pass | d6a4e85, top-19 | met |
+| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it, top-18; not run on top-19), sign-off's ir check passes on top-19; slice 0.27% | 798f9c6 and d6a4e85, top-18 and top-19; 224a817, slice-23 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | 501.4 ps at SS, 347.9 ps at FF | d6a4e85, top-19, `tests/flat` | met |
 | skew across the hierarchy, flat | at most 100 ps | 94.4 ps at SS, 64.2 ps at FF (fabric_clk 5.7 ps) | d6a4e85, top-19, `tests/flat` | met |
 | flat timing across both levels | 0 ps or more | setup -18.4 ps at SS; hold +8.9 ps at FF | d6a4e85, top-19, `tests/flat` | setup open |
 | fetch address and gather paths, flat | 0 ps or more | address +168.8 ps, gather +391.4 ps | d6a4e85, top-19, `tests/flat` | met |
 | flat against hierarchical slack of every slice pin | within 5 ps | 6,533 of 8,148 over, worst 55.8 ps | d6a4e85, top-19, `tests/flat` | open |
-| channels between slices | at most 12 µm | 9.99 µm | 798f9c6, top-18, `tests/targets` | met |
-| SLVT share | at most 35% of cells | 6.0% slice, 5.6% top | 798f9c6, slice-23 and top-18, `tests/targets` | met |
+| channels between slices | at most 12 µm | 9.99 µm | d6a4e85, top-19, `tests/targets` | met |
+| SLVT share | at most 35% of cells | 6.0% slice (slice-23), 5.7% top (top-19) | d6a4e85, `tests/targets` | met |
 | four-state reset simulation | no control output unknown | pass | a737000, `tests/xprop/run.sh` | met |
 | scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23), top 20 of 20 (top-19) | d6a4e85, `tests/scan_shift/run.sh` | met |
 
