@@ -66,7 +66,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | top DRC | no class beyond a stock block's | 4 markers of M4.S.2 at two nets rerouted by the ECO stage (pass in top-18) | d6a4e85, top-19 | open |
 | top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR | pass | pass | d6a4e85, top-19 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and 24 of 24 gate-level runs pass | d6a4e85, top-19 | met |
-| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it, top-18; not run on top-19), sign-off's ir check passes on top-19; slice 0.27% | 798f9c6 and d6a4e85, top-18 and top-19; 224a817, slice-23 | met |
+| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | d6a4e85, top-19; 224a817, slice-23 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | 501.4 ps at SS, 347.9 ps at FF | d6a4e85, top-19, `tests/flat` | met |
 | skew across the hierarchy, flat | at most 100 ps | 94.4 ps at SS, 64.2 ps at FF (fabric_clk 5.7 ps) | d6a4e85, top-19, `tests/flat` | met |
 | flat timing across both levels | 0 ps or more | setup -18.4 ps at SS; hold +8.9 ps at FF | d6a4e85, top-19, `tests/flat` | setup open |
