@@ -30,7 +30,7 @@ commit would run it again on the top (`runs/l1i_top_route.rst`, section Top-19).
 
 The slice ends **`SIGNOFF PASS`** (slice-23, `--record` at 224a817, 27 checks) and passes the release
 bars again at d6a4e85 (`signoff run --release`, `SIGNOFF PASS`, 29 checks). The top, with the slice as a
-hardened block, ends **`SIGNOFF FAIL`** on top-19 (`--record` at d6a4e85: DRC fails, slack, slew and clocks are open, and LVS, IR, equivalence, the RTL comparison, bench, coverage, mutants and all 24 gate-level runs pass), and its `signoff run --release` fails DRC, slack and slew as well. The top misses setup (-16.3 ps on 13 endpoints), slew (11 pins over 320 ps and 31 slice inputs over 100 ps), the clock slew at TT (63.1 ps at one pin) and DRC (4 markers of M4 spacing at two nets that the ECO stage rerouted); hold is met. Flat timing across both levels
+hardened block, ends **`SIGNOFF FAIL`** on top-19 (`--record` at d6a4e85, 24 checks pass: DRC and routing fail, slack, slew and clocks are open, and LVS, IR, equivalence, the RTL comparison, bench, coverage, mutants and all 24 gate-level runs pass), and its `signoff run --release` fails DRC, slack and slew as well. The top misses setup (-16.3 ps on 13 endpoints), slew (11 pins over 320 ps and 31 slice inputs over 100 ps), the clock slew at TT (63.1 ps at one pin) DRC (4 markers of M4 spacing at two nets that the ECO stage rerouted) and the router's checks (those nets and 9 spacings on M6 beside clock nets); hold is met. Flat timing across both levels
 meets insertion (501.4 ps), skew (94.4 ps at SS, 64.2 ps at FF), hold (+34.1 ps at SS, +8.9 ps at FF)
 and the fetch address (+168.8 ps), and misses setup (-18.4 ps at SS) and the agreement of flat and
 hierarchical slack at the slice pins. `tests/targets` passes 26 of 26. Every miss stands in
@@ -64,7 +64,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | top slew, sign-off | 320 ps, 100 ps at slice inputs | 11 pins over 320 ps at SS (worst 345.7 ps) and 31 slice inputs over 100 ps (worst 246.6 ps at slice 1), against 35 over 320 ps (worst 387.3 ps) and no slice input over 100 ps in top-18 | d6a4e85, top-19 | open |
 | top clock slew at TT | 60 ps | 63.1 ps at one clock pin (61.4 ps in top-18) | d6a4e85, top-19 | open |
 | top DRC | no class beyond a stock block's | 4 markers of M4.S.2 at two nets rerouted by the ECO stage (pass in top-18) | d6a4e85, top-19 | open |
-| top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR | pass | pass | d6a4e85, top-19 | met |
+| top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR | pass | pass (routing fails at 20 places beside rerouted nets, in `signoff/pending`) | d6a4e85, top-19 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and 24 of 24 gate-level runs pass | d6a4e85, top-19 | met |
 | static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | d6a4e85, top-19; 224a817, slice-23 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | 501.4 ps at SS, 347.9 ps at FF | d6a4e85, top-19, `tests/flat` | met |
