@@ -50,8 +50,8 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 
 | target | specification | measured | commit, run | state |
 | --- | --- | --- | --- | --- |
-| fill throughput (`bench_fill_cycles_per_line`) | at most 2.0 | 2.000 | 798f9c6, top-18 sign-off, bench run `workload` | met |
-| fetch latency without contention | at most 5 cycles | 5 | 798f9c6, top-18 sign-off, `tests/targets` | met |
+| fill throughput (`bench_fill_cycles_per_line`) | at most 2.0 | 2.000 | d6a4e85, top-19 sign-off, bench run `workload` | met |
+| fetch latency without contention | at most 5 cycles | 5 | d6a4e85, top-19 sign-off, `tests/targets` | met |
 | slice die area (goal) | at most 7,520 µm² | 7,516.2 µm² | 224a817, slice-23 sign-off | met |
 | slice utilization | 53% on the final layout | 52.8% | 0959c99, slice-23, `tests/targets` | met |
 | slice setup and hold, sign-off | 0 ps or more | +9.3 ps at SS, +10.1 ps at FF | 224a817, slice-23 | met |
