@@ -380,8 +380,13 @@ foreach name [concat $added $resized $moved] { dict set changed_objects inst:$na
 proc read_markers {file} {
   set report [open $file]
   set markers {}
+  set type ""
+  set sources ""
   foreach line [split [read $report] "\n"] {
-    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} continue
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+      set sources ""
+      continue
+    }
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
       lappend markers [list [string trim $type] $layer $x1 $y1 $x2 $y2 [string trim $sources]]
