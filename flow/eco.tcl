@@ -320,63 +320,30 @@ dict for {name copy} $wires {
   dict set kept_prints $name [wire_print $net]
 }
 
-# Detailed route in single rounds on the access points found above. The
-# router takes a net into its workers from the guides in the first round
-# alone, and an incremental round routes the nets without wires and keeps the
-# others, so the first two rounds are incremental; a first repair round left
-# every touched net without wires (4,968 open nets on the late change's slice,
-# 860 on top-18). Then the repair rounds of the router's own schedule from its
-# fourth round on, until no marker is left, the schedule ends, or five rounds
-# in a row bring no fewer markers (top-19's first trial held 52 markers from
-# its fourth to its ninth round, its fourth trial 12 from its ninth to its
-# fifteenth and then 11).
-set shape_cost 8
-set marker_cost 32
-detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -verbose 1
-drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
-drt::step_dr 7 -2 3 $shape_cost $shape_cost $shape_cost 0.95 3 1
-set repair_rounds {
-  {7 0 8 1 1 2 0} {7 -1 8 1 1 2 0} {7 -2 8 1 1 2 0} {7 -3 8 1 1 2 0} {7 -4 8 1 1 2 0}
-  {7 -5 8 1 1 2 0} {7 -6 8 1 1 2 0} {7 0 8 2 1 3 0} {7 -1 8 2 1 3 0} {7 -2 8 2 1 3 0}
-  {7 -3 8 2 1 3 0} {7 -4 8 2 1 3 0} {7 -5 8 2 1 4 0} {7 -6 8 2 1 4 0} {7 -3 8 1 1 4 1}
-  {7 0 8 4 1 4 0} {7 -1 8 4 1 4 0} {7 -2 8 4 1 10 0} {7 -3 8 4 1 10 0} {7 -4 8 4 1 10 0}
-  {7 -5 8 1 1 10 2} {7 -6 8 4 1 10 0} {5 -2 8 1 1 10 1} {7 0 8 8 2 10 0} {7 -1 8 8 2 10 0}
-  {7 -2 8 8 2 10 0} {7 -3 8 8 2 10 0} {7 -4 8 1 1 50 2}
-}
-set rounds 2
-set best [drt::detailed_route_num_drvs]
-set stalled 0
-foreach repair $repair_rounds {
-  if {$best == 0 || $stalled >= 5} break
-  lassign $repair size offset iterations drc_scale marker_scale fixed_scale mode
-  drt::step_dr $size $offset $iterations [expr {$drc_scale * $shape_cost}] [expr {$marker_scale * $marker_cost}] \
-    [expr {$fixed_scale * $shape_cost}] 0.95 $mode 0
-  incr rounds
-  set count [drt::detailed_route_num_drvs]
-  if {$count < $best} {
-    set best $count
-    set stalled 0
-  } else {
-    incr stalled
+# Kept wires of nets with a non-default rule (the top's clock trunk, three
+# times the width on M6 and M7). The router takes a kept wire as a fixed shape
+# and spaces other nets from it as from a wire of the layer's width, so
+# top-19's rerouted nets ran on M6 at 0.064 um beside clock_split_4_net and
+# clock_split_8_net, where the spacing table asks 0.072 um (nine markers in
+# sign-off's routing check). Each such wire gets a blockage as wide as that
+# spacing asks, for the length of the route, and the blockages go again
+# before the database is written.
+set rule_blockages {}
+dict for {name print} $kept_prints {
+  set net [$block findNet $name]
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  foreach shape [rule_wire_boxes [$net getWire] $rule] {
+    lassign $shape layer x1 y1 x2 y2
+    set blockage [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    $blockage setEffectiveWidth [$layer getWidth]
+    lappend rule_blockages $blockage
   }
 }
-drt::step_end
-set markers [drt::detailed_route_num_drvs]
-puts "ECO: detailed route ended after $rounds rounds with $markers markers"
+puts "ECO: [llength $rule_blockages] blockages beside kept wires of non-default rule nets"
 
-# Every touched net must have wires now: the markers count no open net
-set open_nets {}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { lappend open_nets $name }
-}
-if {[llength $open_nets]} { error "the detailed route left [llength $open_nets] touched nets without wires, such as [lrange $open_nets 0 4]" }
-
-# Markers on the changed nets and cells are the ECO's own, and there must be none
-set changed_objects [dict create]
-foreach name [dict keys $touched] { dict set changed_objects net:$name 1 }
-foreach name [concat $added $resized $moved] { dict set changed_objects inst:$name 1 }
+# Markers that the router's checker did not read on the database as it came:
+# same type and layer, overlapping boxes
 proc read_markers {file} {
   set report [open $file]
   set markers {}
@@ -395,23 +362,91 @@ proc read_markers {file} {
   close $report
   return $markers
 }
-set before [read_markers $reports/drc_before.rpt]
-set violations 0
-set counted 0
-foreach marker [read_markers $reports/drc.rpt] {
-  incr counted
-  lassign $marker type layer x1 y1 x2 y2 sources
-  set changed 0
-  foreach source [split $sources " "] { if {[dict exists $changed_objects $source]} { set changed 1 } }
-  if {!$changed} continue
-  set old 0
-  foreach earlier $before {
-    lassign $earlier old_type old_layer old_x1 old_y1 old_x2 old_y2
-    if {$old_type eq $type && $old_layer eq $layer && $old_x1 <= $x2 && $old_x2 >= $x1 && $old_y1 <= $y2 && $old_y2 >= $y1} { set old 1; break }
-  }
-  if {!$old} { incr violations }
+set before [dict create]
+foreach marker [read_markers $reports/drc_before.rpt] {
+  lassign $marker type layer x1 y1 x2 y2
+  dict lappend before "$type|$layer" [list $x1 $y1 $x2 $y2]
 }
-if {$counted != $markers} { error "$reports/drc.rpt lists $counted markers where the router counted $markers" }
+proc new_markers {markers before} {
+  set found {}
+  foreach marker $markers {
+    lassign $marker type layer x1 y1 x2 y2
+    set old 0
+    if {[dict exists $before "$type|$layer"]} {
+      foreach box [dict get $before "$type|$layer"] {
+        lassign $box old_x1 old_y1 old_x2 old_y2
+        if {$old_x1 <= $x2 && $old_x2 >= $x1 && $old_y1 <= $y2 && $old_y2 >= $y1} { set old 1; break }
+      }
+    }
+    if {!$old} { lappend found $marker }
+  }
+  return $found
+}
+
+# Detailed route in single rounds on the access points found above. The
+# router takes a net into its workers from the guides in the first round
+# alone, and an incremental round routes the nets without wires and keeps the
+# others, so the first two rounds are incremental; a first repair round left
+# every touched net without wires (4,968 open nets on the late change's slice,
+# 860 on top-18). Then the repair rounds of the router's own schedule from its
+# fourth round on, without its rounds that rip up every net of a worker (one
+# of them changed 1,831 kept nets on the late change's slice and took it from
+# 218 markers to 620). The route ends when no marker is new against the
+# checker's reading before the stage, since the markers that were there
+# already (142 on slice-23, 534 on top-18) never all go, or when the
+# schedule ends.
+set shape_cost 8
+set marker_cost 32
+foreach file [glob -nocomplain $reports/drc.rpt-*.rpt] { file delete $file }
+detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -drc_report_iter_step 1 -verbose 1
+set rounds {
+  {7 0 3 1 0 1 3 1} {7 -2 3 1 0.25 1 3 1}
+  {7 0 8 1 1 2 0 0} {7 -1 8 1 1 2 0 0} {7 -2 8 1 1 2 0 0} {7 -3 8 1 1 2 0 0} {7 -4 8 1 1 2 0 0}
+  {7 -5 8 1 1 2 0 0} {7 -6 8 1 1 2 0 0} {7 0 8 2 1 3 0 0} {7 -1 8 2 1 3 0 0} {7 -2 8 2 1 3 0 0}
+  {7 -3 8 2 1 3 0 0} {7 -4 8 2 1 3 0 0} {7 -5 8 2 1 4 0 0} {7 -6 8 2 1 4 0 0}
+  {7 0 8 4 1 4 0 0} {7 -1 8 4 1 4 0 0} {7 -2 8 4 1 10 0 0} {7 -3 8 4 1 10 0 0} {7 -4 8 4 1 10 0 0}
+  {7 -5 8 1 1 10 2 0} {7 -6 8 4 1 10 0 0} {7 0 8 8 2 10 0 0} {7 -1 8 8 2 10 0 0}
+  {7 -2 8 8 2 10 0 0} {7 -3 8 8 2 10 0 0} {7 -4 8 1 1 50 2 0}
+}
+# The router writes no marker report for its round 0
+set done 0
+set seen {}
+foreach round $rounds {
+  lassign $round size offset iterations drc_scale marker_scale fixed_scale mode follow_guide
+  drt::step_dr $size $offset $iterations [expr {int($drc_scale * $shape_cost)}] [expr {int($marker_scale * $marker_cost)}] \
+    [expr {int($fixed_scale * $shape_cost)}] 0.95 $mode $follow_guide
+  incr done
+  set written {}
+  foreach file [glob -nocomplain $reports/drc.rpt-*.rpt] {
+    if {$file ni $seen} { lappend written $file }
+  }
+  set seen [concat $seen $written]
+  if {$done == 1 && ![llength $written]} continue
+  if {[llength $written] != 1} { error "the router wrote [llength $written] marker reports in round $done" }
+  set round_markers [read_markers [lindex $written 0]]
+  if {[llength $round_markers] != [drt::detailed_route_num_drvs]} { error "[lindex $written 0] lists [llength $round_markers] markers where the router counted [drt::detailed_route_num_drvs]" }
+  set new_count [llength [new_markers $round_markers $before]]
+  puts "ECO: round $done, [llength $round_markers] markers, $new_count new"
+  if {$new_count == 0} break
+}
+drt::step_end
+foreach blockage $rule_blockages { odb::dbObstruction_destroy $blockage }
+set markers [drt::detailed_route_num_drvs]
+puts "ECO: detailed route ended after $done rounds with $markers markers"
+
+# Every touched net must have wires now: the markers count no open net
+set open_nets {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend open_nets $name }
+}
+if {[llength $open_nets]} { error "the detailed route left [llength $open_nets] touched nets without wires, such as [lrange $open_nets 0 4]" }
+
+# Every marker left must have been there before the stage
+set final_markers [read_markers $reports/drc.rpt]
+if {[llength $final_markers] != $markers} { error "$reports/drc.rpt lists [llength $final_markers] markers where the router counted $markers" }
+set violations [llength [new_markers $final_markers $before]]
 
 set rerouted_kept {}
 dict for {name print} $kept_prints {
@@ -423,11 +458,12 @@ puts $summary "kept nets routed again for a wire along a pin [llength $contact_n
 foreach name $contact_nets { puts $summary "contact $name" }
 puts $summary "kept nets routed again for a wire over a changed cell [llength $cell_nets]"
 foreach name $cell_nets { puts $summary "over $name" }
-puts $summary "router's checker before the stage [llength $before] markers; detailed route markers $markers, new ones on changed nets or cells $violations, untouched nets whose wires changed [llength $rerouted_kept]"
+puts $summary "blockages beside kept wires of non-default rule nets [llength $rule_blockages]"
+puts $summary "router's checker before the stage [llength [read_markers $reports/drc_before.rpt]] markers; detailed route rounds $done, markers $markers, new ones $violations, untouched nets whose wires changed [llength $rerouted_kept]"
 foreach name $rerouted_kept { puts $summary "changed $name" }
 close $summary
-puts "ECO: [llength $before] markers before, $markers after, $violations new on changed nets or cells, [llength $rerouted_kept] untouched nets changed"
-if {$violations != 0} { error "the detailed route left $violations new violations on changed nets or cells, see $reports/drc.rpt" }
+puts "ECO: $markers markers after the route, $violations of them new, [llength $rerouted_kept] untouched nets changed"
+if {$violations != 0} { error "the detailed route left $violations new markers, see $reports/drc.rpt" }
 
 # The checkpoint gets its name last, after the timing of the new route, since
 # the extraction orders the wires again

@@ -177,3 +177,63 @@ proc wire_meets_boxes {wire layers tiles tile} {
   odb::delete_dbWireDecoder $decoder
   return $found
 }
+
+# Boxes that hold other wires at a non-default rule's spacing from a wire: its
+# segments and via pads on each layer where that spacing is wider than the
+# layer's own, widened by the difference. The spacing is the rule's, or the
+# layer's spacing table at the rule's width where that asks more (0.072 um
+# beside the top's 0.096 um trunk wires on M6 and M7, where the rule gives
+# 0.064 um).
+proc rule_wire_boxes {wire rule} {
+  set extra [dict create]
+  set half_width [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    set spacing [expr {max([$layer_rule getSpacing], [$layer getSpacing [$layer_rule getWidth]])}]
+    if {$spacing <= [$layer getSpacing]} continue
+    dict set extra [$layer getName] [expr {$spacing - [$layer getSpacing]}]
+    dict set half_width [$layer getName] [expr {[$layer_rule getWidth] / 2}]
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set layer "NULL"
+  set last ""
+  set boxes {}
+  while 1 {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set last ""
+      continue
+    }
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      set name [$layer getName]
+      if {$last ne "" && [dict exists $extra $name]} {
+        lassign $last last_x last_y
+        set grow [expr {[dict get $half_width $name] + [dict get $extra $name]}]
+        lappend boxes [list $layer [expr {min($x, $last_x) - $grow}] [expr {min($y, $last_y) - $grow}] \
+          [expr {max($x, $last_x) + $grow}] [expr {max($y, $last_y) + $grow}]]
+      }
+      set last [list $x $y]
+      continue
+    }
+    if {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA] && $last ne ""} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      lassign $last x y
+      foreach box [$via getBoxes] {
+        set box_layer [$box getTechLayer]
+        if {$box_layer eq "NULL" || ![dict exists $extra [$box_layer getName]]} continue
+        set grow [dict get $extra [$box_layer getName]]
+        lappend boxes [list $box_layer [expr {$x + [$box xMin] - $grow}] [expr {$y + [$box yMin] - $grow}] \
+          [expr {$x + [$box xMax] + $grow}] [expr {$y + [$box yMax] + $grow}]]
+      }
+      set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $boxes
+}
