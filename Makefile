@@ -17,8 +17,9 @@ sim:
 model:
 	model/murphi/run.sh
 
+# Every warning fails, apart from those listed with their reasons in flow/lint.vlt
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module l1i_top $(call rtl_files,l1i_top)
+	verilator --lint-only -Wall --top-module l1i_top flow/lint.vlt $(call rtl_files,l1i_top) $(macro_models)
 
 # Late change: copies of the frozen RTL, reference model and testbench with the
 # patches in eco/ applied in order, lint of the changed slice, the testbench on
