@@ -516,8 +516,8 @@ Each names the run or test that covers it.
      - low
      - ``make sim`` also runs every bench run at 2 and 3.
      - ``make sim``.
-     - met: die 7,516.2 µm² (sign-off's goal of 7,520) and 52.7% on the final layout
-       (slice-22, ``tests/targets``)1
+     - met: ``tb/run.sh`` passed its 36 runs, twelve at each of 4, 3 and 2, on the RTL of 122ea15
+       and the bench of c3fcc88 (Randers-L1I verification checks, section Results on the RTL)
    * - C12
      - Pass control stored 17 ``act_cross`` bits that are constant by construction, and the RTL
        comparison passed only through synthesis's reading of them. The four-state check never looked
@@ -528,8 +528,8 @@ Each names the run or test that covers it.
        (6fa9601). ``ahb_hreadyout`` and ``ahb_hresp`` reset synchronously and are unknown until the
        first fabric_clk edge in reset, which is listed, not fixed.
      - Bench runs, tests/xprop, sign-off's RTL comparison.
-     - met: die 7,516.2 µm² (sign-off's goal of 7,520) and 52.7% on the final layout
-       (slice-22, ``tests/targets``)2
+     - met for the bits and the four ready outputs (bench and RTL comparison in the top-19 sign-off,
+       ``tests/xprop`` at a737000); the AHB outputs in reset are open
 
 Late change: two-byte prefix
 ============================
