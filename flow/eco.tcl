@@ -79,7 +79,8 @@ write_spef $reports/route.spef
 # chain of delay buffers at its clock pin. The chains go in before the global
 # route of every net, which routes them, and count as added cells.
 set clock_delays {}
-set clock_delay_cells {}
+set clock_copies {}
+set clock_cells {}
 if {$design eq "l1i_top"} {
   source [file join [file dirname [info script]] clock_latency.tcl]
   read_spef $reports/route.spef
@@ -107,7 +108,7 @@ if {$design eq "l1i_top"} {
     for {set stage 0} {$stage < $count} {incr stage} {
       set name "eco_clock_delay_[$gate getId]_$stage"
       set delay [odb::dbInst_create $block $delay_master $name]
-      lappend clock_delay_cells $name
+      lappend clock_cells $name
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
       set source [$clock_pin getNet]
@@ -120,6 +121,41 @@ if {$design eq "l1i_top"} {
     }
     lappend clock_delays [$gate getName]
     puts [format "ECO: clock gate %s, first register at %.1f ps against %.1f ps, %d delay buffers" [$gate getName] $earliest $floor $count]
+  }
+
+  # Registers whose clock pin reads more than sign-off's 60 ps of clock slew
+  # at SS on the routed tree. Top-19 had one, cmd_prefix[107] at 66.1 ps (63.1
+  # at TT), placed 73 um south of its buffer and of the ten other registers on
+  # its net. Each gets a copy of its buffer beside it, fed from that buffer's
+  # input, so that the long wire moves ahead of the stage and the register's
+  # latency stays about the same.
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 60.0} continue
+    set clock_pin [sta::sta_to_db_pin $pin]
+    set source [$clock_pin getNet]
+    set buffer ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "clock pin [get_full_name $pin] reads $slew ps behind a driver that is not a buffer"
+    }
+    set register [$clock_pin getInst]
+    set name "eco_clock_copy_[$register getId]"
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    lappend clock_cells $name
+    lassign [$register getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lappend clock_copies [$register getName]
+    puts [format "ECO: clock pin %s at %.1f ps, a copy of %s beside it" [get_full_name $pin] $slew [$buffer getName]]
   }
   global_connect
 }
@@ -157,7 +193,7 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-foreach name $clock_delay_cells { dict unset cells_before $name }
+foreach name $clock_cells { dict unset cells_before $name }
 set pins_before [net_pins]
 
 # A late functional change, a Tcl file of netlist edits, goes in before repair
@@ -454,6 +490,7 @@ dict for {name print} $kept_prints {
 }
 set summary [open $reports/changes.txt a]
 puts $summary "clock gates given delay buffers [llength $clock_delays]: $clock_delays"
+puts $summary "registers given a copy of their clock buffer [llength $clock_copies]: $clock_copies"
 puts $summary "kept nets routed again for a wire along a pin [llength $contact_nets]"
 foreach name $contact_nets { puts $summary "contact $name" }
 puts $summary "kept nets routed again for a wire over a changed cell [llength $cell_nets]"
