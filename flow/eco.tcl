@@ -312,7 +312,8 @@ set contact_nets {}
 dict for {name copy} $wires {
   set net [$block findNet $name]
   if {$net eq "NULL" || [dict exists $touched $name]} continue
-  if {[wire_off_access $net $copy]} {
+  if {[catch {wire_off_access $net $copy} off_access]} { error "pin contacts of $name: $::errorInfo" }
+  if {$off_access} {
     lappend contact_nets $name
     dict set touched $name 1
   }
