@@ -296,6 +296,36 @@ foreach name [lsort [dict keys $touched]] { puts $summary "net $name" }
 close $summary
 puts "ECO: [llength $added] cells added, $removed removed, [llength $resized] resized, [llength $moved] moved, [dict size $touched] nets routed again"
 
+# Kept wires of nets with a non-default rule (the top's clock trunk, three
+# times the width on M6 and M7). The router takes a kept wire as a fixed shape
+# and spaces other nets from it as from a wire of the layer's width, so
+# top-19's rerouted nets ran on M6 at 0.064 um beside clock_split_4_net and
+# clock_split_8_net, where the spacing table asks 0.072 um (nine markers in
+# sign-off's routing check). Each such wire gets a blockage as wide as that
+# spacing asks, on M3 and above, for the length of the route; the blockages
+# go again before the database is written. They must stand before the router
+# reads the design for pin access, which it does not read again. On M1 and M2
+# they would take access points from the pins beside the wire. Such a net
+# stays as it is.
+source [file join [file dirname [info script]] pin_contacts.tcl]
+set rule_blockages {}
+set rule_nets [dict create]
+dict for {name copy} $wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $touched $name]} continue
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  dict set rule_nets $name 1
+  foreach shape [rule_wire_boxes $copy $rule] {
+    lassign $shape layer x1 y1 x2 y2
+    if {[$layer getRoutingLevel] < 3} continue
+    set blockage [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    $blockage setEffectiveWidth [$layer getWidth]
+    lappend rule_blockages $blockage
+  }
+}
+puts "ECO: [llength $rule_blockages] blockages beside kept wires of [dict size $rule_nets] non-default rule nets"
+
 # Pin access on the new placement while no net has wires. With the wires in
 # place the router finds fewer access points, and a pin can then be left with
 # access points only in a neighbouring worker (DRT-1231 on the slice).
@@ -307,11 +337,10 @@ pin_access
 # wire at its edge finds the pin there but none of its access points
 # (DRT-1231 on entry[595]$_DFF_P_/SE of the slice, at x = 55.86 um, a worker
 # edge). Such nets are routed again with the touched ones.
-source [file join [file dirname [info script]] pin_contacts.tcl]
 set contact_nets {}
 dict for {name copy} $wires {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $touched $name]} continue
+  if {$net eq "NULL" || [dict exists $touched $name] || [dict exists $rule_nets $name]} continue
   if {[catch {wire_off_access $net $copy} off_access]} { error "pin contacts of $name: $::errorInfo" }
   if {$off_access} {
     lappend contact_nets $name
@@ -333,7 +362,7 @@ set tile [expr {2 * [$block getDbUnitsPerMicron]}]
 set tiles [box_tiles $cell_boxes $tile]
 set cell_nets {}
 dict for {name copy} $wires {
-  if {[dict exists $touched $name] || [$block findNet $name] eq "NULL"} continue
+  if {[dict exists $touched $name] || [dict exists $rule_nets $name] || [$block findNet $name] eq "NULL"} continue
   if {[wire_meets_boxes $copy {M1 M2} $tiles $tile]} {
     lappend cell_nets $name
     dict set touched $name 1
@@ -357,30 +386,13 @@ dict for {name copy} $wires {
   dict set kept_prints $name [wire_print $net]
 }
 
-# Kept wires of nets with a non-default rule (the top's clock trunk, three
-# times the width on M6 and M7). The router takes a kept wire as a fixed shape
-# and spaces other nets from it as from a wire of the layer's width, so
-# top-19's rerouted nets ran on M6 at 0.064 um beside clock_split_4_net and
-# clock_split_8_net, where the spacing table asks 0.072 um (nine markers in
-# sign-off's routing check). Each such wire gets a blockage as wide as that
-# spacing asks, for the length of the route, and the blockages go again
-# before the database is written.
-set rule_blockages {}
-dict for {name print} $kept_prints {
-  set net [$block findNet $name]
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} continue
-  foreach shape [rule_wire_boxes [$net getWire] $rule] {
-    lassign $shape layer x1 y1 x2 y2
-    set blockage [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
-    $blockage setEffectiveWidth [$layer getWidth]
-    lappend rule_blockages $blockage
-  }
-}
-puts "ECO: [llength $rule_blockages] blockages beside kept wires of non-default rule nets"
 
-# Markers that the router's checker did not read on the database as it came:
-# same type and layer, overlapping boxes
+# The stage's own markers: those that the router's checker did not read on
+# the database as it came (same type and layer, overlapping boxes), on a
+# changed net or cell. The router reads markers among kept wires that the
+# checker does not, such as 125 between the slice's clock nets and the rails
+# on M1 and M2, where the full route had tapered the clock nets' rule at the
+# pins, and they stay while those wires stay as they were.
 proc read_markers {file} {
   set report [open $file]
   set markers {}
@@ -404,10 +416,15 @@ foreach marker [read_markers $reports/drc_before.rpt] {
   lassign $marker type layer x1 y1 x2 y2
   dict lappend before "$type|$layer" [list $x1 $y1 $x2 $y2]
 }
-proc new_markers {markers before} {
+proc new_markers {markers before changed_objects} {
   set found {}
   foreach marker $markers {
-    lassign $marker type layer x1 y1 x2 y2
+    lassign $marker type layer x1 y1 x2 y2 sources
+    set changed 0
+    foreach source [split $sources " "] {
+      if {[dict exists $changed_objects $source]} { set changed 1 }
+    }
+    if {!$changed} continue
     set old 0
     if {[dict exists $before "$type|$layer"]} {
       foreach box [dict get $before "$type|$layer"] {
@@ -419,6 +436,9 @@ proc new_markers {markers before} {
   }
   return $found
 }
+set changed_objects [dict create]
+foreach name [dict keys $touched] { dict set changed_objects net:$name 1 }
+foreach name [concat $added $resized $moved] { dict set changed_objects inst:$name 1 }
 
 # Detailed route in single rounds on the access points found above. The
 # router takes a net into its workers from the guides in the first round
@@ -428,10 +448,8 @@ proc new_markers {markers before} {
 # 860 on top-18). Then the repair rounds of the router's own schedule from its
 # fourth round on, without its rounds that rip up every net of a worker (one
 # of them changed 1,831 kept nets on the late change's slice and took it from
-# 218 markers to 620). The route ends when no marker is new against the
-# checker's reading before the stage, since the markers that were there
-# already (142 on slice-23, 534 on top-18) never all go, or when the
-# schedule ends.
+# 218 markers to 620). The route ends when none of the stage's own markers
+# is left, or when the schedule ends.
 set shape_cost 8
 set marker_cost 32
 foreach file [glob -nocomplain $reports/drc.rpt-*.rpt] { file delete $file }
@@ -462,7 +480,7 @@ foreach round $rounds {
   if {[llength $written] != 1} { error "the router wrote [llength $written] marker reports in round $done" }
   set round_markers [read_markers [lindex $written 0]]
   if {[llength $round_markers] != [drt::detailed_route_num_drvs]} { error "[lindex $written 0] lists [llength $round_markers] markers where the router counted [drt::detailed_route_num_drvs]" }
-  set new_count [llength [new_markers $round_markers $before]]
+  set new_count [llength [new_markers $round_markers $before $changed_objects]]
   puts "ECO: round $done, [llength $round_markers] markers, $new_count new"
   if {$new_count == 0} break
 }
@@ -480,15 +498,20 @@ foreach name [dict keys $touched] {
 }
 if {[llength $open_nets]} { error "the detailed route left [llength $open_nets] touched nets without wires, such as [lrange $open_nets 0 4]" }
 
-# Every marker left must have been there before the stage
-set final_markers [read_markers $reports/drc.rpt]
-if {[llength $final_markers] != $markers} { error "$reports/drc.rpt lists [llength $final_markers] markers where the router counted $markers" }
-set violations [llength [new_markers $final_markers $before]]
-
+# None of the stage's own markers may be left, and a kept net that the
+# repair rounds routed again counts as changed (top-19's DRC markers, at
+# net22685 and net19246, were on two such nets)
 set rerouted_kept {}
 dict for {name print} $kept_prints {
-  if {[wire_print [$block findNet $name]] ne $print} { lappend rerouted_kept $name }
+  if {[wire_print [$block findNet $name]] ne $print} {
+    lappend rerouted_kept $name
+    dict set changed_objects net:$name 1
+  }
 }
+set final_markers [read_markers $reports/drc.rpt]
+if {[llength $final_markers] != $markers} { error "$reports/drc.rpt lists [llength $final_markers] markers where the router counted $markers" }
+set violations [llength [new_markers $final_markers $before $changed_objects]]
+
 set summary [open $reports/changes.txt a]
 puts $summary "clock gates given delay buffers [llength $clock_delays]: $clock_delays"
 puts $summary "registers given a copy of their clock buffer [llength $clock_copies]: $clock_copies"
