@@ -281,7 +281,10 @@ foreach net [$block getNets] {
 # Places of the new cells: a global placement of them alone, with every old
 # cell locked, and then legalization. Placed at the mean of their connections
 # instead, the new cells stood packed beside the decoders and five rounds of
-# global routing left 953 overflows there.
+# global routing left 953 overflows there. Each new cell keeps a site free on
+# either side: without it they filled the decoder area to 70 to 78% of each
+# 10 um square, and the detailed route of slice-23-late held about 90 markers
+# of its own there, most on M2 beside the cells' pins.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -292,7 +295,14 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-global_placement -density $place_density -skip_io
+set timing_cells [dict create]
+foreach cell [get_cells -hierarchical *] { dict set timing_cells [get_full_name $cell] $cell }
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} { lappend new_cells [dict get $timing_cells [plain [$inst getName]]] }
+}
+set_placement_padding -instances $new_cells -left 1 -right 1
+global_placement -density $place_density -skip_io -pad_left 1 -pad_right 1
 detailed_placement -max_displacement {60 30}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
