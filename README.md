@@ -137,6 +137,7 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 
 | command | what it does |
 | --- | --- |
+| `make lint` | Verilator's lint of the top and every module below it, with the SRAM and clock-gate models; every warning fails apart from the few waived with their reasons in `flow/lint.vlt` |
 | `make sim` | builds the bench with Verilator and runs its twelve runs at `PREFIX_BYTES` 4, 3 and 2 (`tb/run.sh`) |
 | `make eco-rtl`, `make eco-sim`, `make eco-rtl-TARGET` | copies `rtl/`, `model/` and `tb/` to `build/eco` with the late change's patches from `eco/`, runs the patched bench, or runs a flow target on the copy |
 | `make eco-LEVEL` | the timing ECO stage on the routed database (the final stage reads its result for the levels in `ECO_LEVELS`, `l1i_top` unless given): repair on the extracted parasitics, delay at the top's early clock gates, legalization of new and resized cells only, and a detailed route of the changed nets and of the kept nets that the router cannot keep (`flow/eco.tcl`, `flow/pin_contacts.tcl`) |
