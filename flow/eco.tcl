@@ -296,35 +296,7 @@ foreach name [lsort [dict keys $touched]] { puts $summary "net $name" }
 close $summary
 puts "ECO: [llength $added] cells added, $removed removed, [llength $resized] resized, [llength $moved] moved, [dict size $touched] nets routed again"
 
-# Kept wires of nets with a non-default rule (the top's clock trunk, three
-# times the width on M6 and M7). The router takes a kept wire as a fixed shape
-# and spaces other nets from it as from a wire of the layer's width, so
-# top-19's rerouted nets ran on M6 at 0.064 um beside clock_split_4_net and
-# clock_split_8_net, where the spacing table asks 0.072 um (nine markers in
-# sign-off's routing check). Each such wire gets a blockage as wide as that
-# spacing asks, on M3 and above, for the length of the route; the blockages
-# go again before the database is written. They must stand before the router
-# reads the design for pin access, which it does not read again. On M1 and M2
-# they would take access points from the pins beside the wire. Such a net
-# stays as it is.
 source [file join [file dirname [info script]] pin_contacts.tcl]
-set rule_blockages {}
-set rule_nets [dict create]
-dict for {name copy} $wires {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $touched $name]} continue
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} continue
-  dict set rule_nets $name 1
-  foreach shape [rule_wire_boxes $copy $rule] {
-    lassign $shape layer x1 y1 x2 y2
-    if {[$layer getRoutingLevel] < 3} continue
-    set blockage [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
-    $blockage setEffectiveWidth [$layer getWidth]
-    lappend rule_blockages $blockage
-  }
-}
-puts "ECO: [llength $rule_blockages] blockages beside kept wires of [dict size $rule_nets] non-default rule nets"
 
 # Pin access on the new placement while no net has wires. With the wires in
 # place the router finds fewer access points, and a pin can then be left with
@@ -340,7 +312,7 @@ pin_access
 set contact_nets {}
 dict for {name copy} $wires {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $touched $name] || [dict exists $rule_nets $name]} continue
+  if {$net eq "NULL" || [dict exists $touched $name]} continue
   if {[catch {wire_off_access $net $copy} off_access]} { error "pin contacts of $name: $::errorInfo" }
   if {$off_access} {
     lappend contact_nets $name
@@ -362,13 +334,36 @@ set tile [expr {2 * [$block getDbUnitsPerMicron]}]
 set tiles [box_tiles $cell_boxes $tile]
 set cell_nets {}
 dict for {name copy} $wires {
-  if {[dict exists $touched $name] || [dict exists $rule_nets $name] || [$block findNet $name] eq "NULL"} continue
+  if {[dict exists $touched $name] || [$block findNet $name] eq "NULL"} continue
   if {[wire_meets_boxes $copy {M1 M2} $tiles $tile]} {
     lappend cell_nets $name
     dict set touched $name 1
   }
 }
 puts "ECO: [llength $cell_nets] kept nets routed again for a wire over a changed cell"
+
+# Kept nets of a rule wider than the layer, the top's clock trunk at three
+# times the width on M6 and M7, are routed again as well. The router holds
+# the spacing that such a wire needs only while it routes the net itself, and
+# top-19's rerouted nets ran on M6 at 0.064 um beside clock_split_4_net and
+# clock_split_8_net, where the spacing table asks 0.072 um at the trunk's
+# width (nine markers in sign-off's routing check).
+set rule_nets {}
+dict for {name copy} $wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $touched $name] || [$net getNonDefaultRule] eq "NULL"} continue
+  set wide 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [[$net getNonDefaultRule] getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} { set wide 1 }
+  }
+  if {$wide} {
+    lappend rule_nets $name
+    dict set touched $name 1
+  }
+}
+puts "ECO: [llength $rule_nets] kept nets of a wide rule routed again"
 
 # Untouched nets get their wires back, and the touched nets are routed again.
 # The detailed router leaves a net with wires alone in its first rounds, but
@@ -485,7 +480,6 @@ foreach round $rounds {
   if {$new_count == 0} break
 }
 drt::step_end
-foreach blockage $rule_blockages { odb::dbObstruction_destroy $blockage }
 set markers [drt::detailed_route_num_drvs]
 puts "ECO: detailed route ended after $done rounds with $markers markers"
 
@@ -519,7 +513,7 @@ puts $summary "kept nets routed again for a wire along a pin [llength $contact_n
 foreach name $contact_nets { puts $summary "contact $name" }
 puts $summary "kept nets routed again for a wire over a changed cell [llength $cell_nets]"
 foreach name $cell_nets { puts $summary "over $name" }
-puts $summary "blockages beside kept wires of non-default rule nets [llength $rule_blockages]"
+puts $summary "kept nets of a wide rule routed again [llength $rule_nets]: $rule_nets"
 puts $summary "router's checker before the stage [llength [read_markers $reports/drc_before.rpt]] markers; detailed route rounds $done, markers $markers, new ones $violations, untouched nets whose wires changed [llength $rerouted_kept]"
 foreach name $rerouted_kept { puts $summary "changed $name" }
 close $summary
