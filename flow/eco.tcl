@@ -415,7 +415,7 @@ proc new_markers {markers before changed_objects} {
   set found {}
   foreach marker $markers {
     lassign $marker type layer x1 y1 x2 y2 sources
-    set changed 0
+    set changed [expr {![dict size $changed_objects]}]
     foreach source [split $sources " "] {
       if {[dict exists $changed_objects $source]} { set changed 1 }
     }
@@ -475,7 +475,23 @@ foreach round $rounds {
   if {[llength $written] != 1} { error "the router wrote [llength $written] marker reports in round $done" }
   set round_markers [read_markers [lindex $written 0]]
   if {[llength $round_markers] != [drt::detailed_route_num_drvs]} { error "[lindex $written 0] lists [llength $round_markers] markers where the router counted [drt::detailed_route_num_drvs]" }
-  set new_count [llength [new_markers $round_markers $before $changed_objects]]
+
+  # The first report's markers among kept wires alone join those read before
+  # the stage, since the incremental rounds route no kept net. A repair round
+  # can route a kept net again, so from then on a new marker counts whatever
+  # its nets: top-20's first trial held 7 markers at net22685, a kept net that
+  # the repair rounds had moved beside a VSS strap, once its touched nets were clean.
+  if {[llength $seen] == 1} {
+    foreach marker $round_markers {
+      lassign $marker type layer x1 y1 x2 y2 sources
+      set kept 1
+      foreach source [split $sources " "] {
+        if {[dict exists $changed_objects $source]} { set kept 0 }
+      }
+      if {$kept} { dict lappend before "$type|$layer" [list $x1 $y1 $x2 $y2] }
+    }
+  }
+  set new_count [llength [new_markers $round_markers $before {}]]
   puts "ECO: round $done, [llength $round_markers] markers, $new_count new"
   if {$new_count == 0} break
 }
