@@ -370,13 +370,17 @@ puts "ECO: [llength $rule_nets] kept nets of a wide rule routed again"
 # it assigns tracks to every net with guides, and those tracks short the old
 # wires, so only the touched nets keep guides.
 set kept_prints [dict create]
+set originals [dict create]
 dict for {name copy} $wires {
   set net [$block findNet $name]
-  if {$net ne "NULL"} { $copy attach $net }
   if {$net eq "NULL" || [dict exists $touched $name]} {
     odb::dbWire_destroy $copy
     continue
   }
+  set original [odb::dbWire_create $block]
+  $original append $copy
+  dict set originals $name $original
+  $copy attach $net
   $net clearGuides
   dict set kept_prints $name [wire_print $net]
 }
@@ -411,6 +415,7 @@ foreach marker [read_markers $reports/drc_before.rpt] {
   lassign $marker type layer x1 y1 x2 y2
   dict lappend before "$type|$layer" [list $x1 $y1 $x2 $y2]
 }
+set checker_before $before
 proc new_markers {markers before changed_objects} {
   set found {}
   foreach marker $markers {
@@ -508,19 +513,37 @@ foreach name [dict keys $touched] {
 }
 if {[llength $open_nets]} { error "the detailed route left [llength $open_nets] touched nets without wires, such as [lrange $open_nets 0 4]" }
 
-# None of the stage's own markers may be left, and a kept net that the
-# repair rounds routed again counts as changed (top-19's DRC markers, at
-# net22685 and net19246, were on two such nets)
-set rerouted_kept {}
-dict for {name print} $kept_prints {
-  if {[wire_print [$block findNet $name]] ne $print} {
-    lappend rerouted_kept $name
-    dict set changed_objects net:$name 1
-  }
-}
+# A kept net that the router changed and left with a marker gets its own
+# wires back. The router adds patches and other vias to kept wires as it reads
+# them: in every top trial it put an M4 patch on net22685 at the pin of
+# _116599_, 0.02 um from a VSS via (seven markers), which its repair rounds
+# never cleared.
 set final_markers [read_markers $reports/drc.rpt]
 if {[llength $final_markers] != $markers} { error "$reports/drc.rpt lists [llength $final_markers] markers where the router counted $markers" }
-set violations [llength [new_markers $final_markers $before $changed_objects]]
+set restored {}
+foreach marker $final_markers {
+  foreach source [split [lindex $marker 6] " "] {
+    set name [string range $source 4 end]
+    if {![string match net:* $source] || ![dict exists $originals $name] || $name in $restored} continue
+    set net [$block findNet $name]
+    if {[wire_print $net] eq [dict get $kept_prints $name]} continue
+    odb::dbWire_destroy [$net getWire]
+    [dict get $originals $name] attach $net
+    dict unset originals $name
+    lappend restored $name
+  }
+}
+dict for {name original} $originals { odb::dbWire_destroy $original }
+puts "ECO: [llength $restored] kept nets given their own wires back: $restored"
+set rerouted_kept {}
+dict for {name print} $kept_prints {
+  if {[wire_print [$block findNet $name]] ne $print} { lappend rerouted_kept $name }
+}
+
+# The result is judged by the same checker as the database before the stage:
+# no marker may be new
+drt::check_drc -output_file $reports/drc_after.rpt
+set violations [llength [new_markers [read_markers $reports/drc_after.rpt] $checker_before {}]]
 
 set summary [open $reports/changes.txt a]
 puts $summary "clock gates given delay buffers [llength $clock_delays]: $clock_delays"
@@ -530,11 +553,12 @@ foreach name $contact_nets { puts $summary "contact $name" }
 puts $summary "kept nets routed again for a wire over a changed cell [llength $cell_nets]"
 foreach name $cell_nets { puts $summary "over $name" }
 puts $summary "kept nets of a wide rule routed again [llength $rule_nets]: $rule_nets"
-puts $summary "router's checker before the stage [llength [read_markers $reports/drc_before.rpt]] markers; detailed route rounds $done, markers $markers, new ones $violations, untouched nets whose wires changed [llength $rerouted_kept]"
+puts $summary "kept nets given their own wires back [llength $restored]: $restored"
+puts $summary "router's checker before the stage [llength [read_markers $reports/drc_before.rpt]] markers, after it [llength [read_markers $reports/drc_after.rpt]], new ones $violations; detailed route rounds $done, router markers $markers; untouched nets whose wires changed [llength $rerouted_kept]"
 foreach name $rerouted_kept { puts $summary "changed $name" }
 close $summary
-puts "ECO: $markers markers after the route, $violations of them new, [llength $rerouted_kept] untouched nets changed"
-if {$violations != 0} { error "the detailed route left $violations new markers, see $reports/drc.rpt" }
+puts "ECO: $markers router markers after the route; the checker reads $violations new markers; [llength $rerouted_kept] untouched nets changed"
+if {$violations != 0} { error "the ECO left $violations new markers, see $reports/drc_after.rpt" }
 
 # The checkpoint gets its name last, after the timing of the new route, since
 # the extraction orders the wires again
