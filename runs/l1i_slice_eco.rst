@@ -201,6 +201,77 @@ the top with its views were not reached. What could be tried next: repair rounds
 rip-up-all rounds, a cap that keeps the best round's route, and fewer nets to route (the change copies
 2,489 cells, where a smaller patch of the changed cones would touch fewer old nets).
 
+Slice-23-late, second placement
+===============================
+
+The ECO stage's route of slice-23-late was taken up again with the stage as it stood at 6ed10e9 to
+733ec3c (6 threads, the change stage's route of 60b72e4 first). The router now writes a marker
+report after every round (``-drc_report_iter_step 1``), and the stage reads it, so the route can stop
+on what the markers are rather than on their number. Three things came out of those reports.
+
+First, 125 of the markers that stay to the end are ``Metal Spacing`` on M1 and M2 between the slice's
+clock nets (``clknet_0_clock_gated_7`` and others, rule ``CTS_NDR_0`` at double spacing) and the VDD
+and VSS rails, with 4 more between the clock gates and their own output nets. They are there from the
+first report on, among kept wires alone, and the router's checker on the database before the stage
+does not read them: the full route had tapered the rule at the pins. The stage counts only markers on
+changed nets and cells, and later (19926cc) every marker that is not in the first report among kept
+wires alone.
+
+Second, blockages beside the kept wires of rule nets, written to hold other nets at the rule's
+spacing, did nothing in the first trial: the router reads the design once, for pin access, and the
+blockages went in after it (the round counts were those of b713078 to the marker). Put in before pin
+access, they gave 7,155 markers after the first rounds instead of 2,863, nearly all shorts between
+the clock nets' own wires and the blockages around them, because the router takes a kept wire as a net
+of its own and not as a fixed shape. The blockages were dropped, and the top's wide trunk nets are now
+routed again instead (``runs/l1i_top_route.rst``, section Top-20).
+
+Third, the markers that stay are shorts and end-of-line keep-outs on M2 between kept wires and the
+nets of the change, in the densest 10 µm squares of the decoders. The change stage had put the new
+cells into squares already at 70 to 78% cell area. It now keeps one site free on either side of each
+new cell (51e026e, ``-pad_left 1 -pad_right 1`` and the same padding for legalization), and the
+squares came out at 69 to 71%, with more of the new cells in the column at x = 70 to 80 µm
+(21 to 59%). Placement moved them 0.1 µm on average and 4.1 µm at most.
+
+.. list-table:: Router markers after each round (own markers in brackets where counted)
+   :header-rows: 1
+
+   * - round
+     - placement of 60b72e4 (b713078)
+     - padded placement of 51e026e (733ec3c)
+   * - 2
+     - 2,863
+     - 2,472 (2,337)
+   * - 3
+     - 1,334
+     - 1,059 (924)
+   * - 5
+     - 644
+     - 489 (354)
+   * - 9
+     - 347
+     - 244 (109)
+   * - 12
+     - 268
+     - 212 (77)
+   * - 16
+     - 218
+     - about 205 (63 to 79 from round 12 to 21)
+   * - 17
+     - 620 after the rip-up-all round
+     - no rip-up-all rounds
+   * - 22, 23, 24
+     - \-
+     - 94 (53), 87 (46), 87 (46)
+
+The padded run was stopped after its 24th round: the script had been edited while it ran, and
+OpenROAD reads a script as it goes, so the run could not have ended cleanly (the same thing stopped a
+top trial with ``extra characters after close-quote``). Its last 46 own markers were shorts on M2
+(53 of 85 in round 12) between a kept net and a net of the change, at pins of old cells that the
+change's nets reach. Routing again every kept net with an M1 or M2 wire over a cell that has a pin on
+a changed net would take 3,345 more of the 8,240 kept nets (read on the change stage's route), most of
+the slice, so that was not done. The stage now repeats the schedule's last eight rounds while they
+lower the count (19926cc), since the last rounds took the markers from 205 to 87.
+
 Figures
 =======
 
