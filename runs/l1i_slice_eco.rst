@@ -272,6 +272,14 @@ a changed net would take 3,345 more of the 8,240 kept nets (read on the change s
 the slice, so that was not done. The stage now repeats the schedule's last eight rounds while they
 lower the count (19926cc), since the last rounds took the markers from 205 to 87.
 
+The stage at 19926cc then ran on the padded placement from a worktree of that commit. Its rounds
+repeat those above to the marker, since only the rule for what counts changed; counted its way, 75
+of the 87 markers after round 24 are new (the round that rips up nets near markers, the 22nd, had
+also routed the clock nets of the 125 rule markers again, which makes them changed kept nets). Its
+25th round ran for 21 minutes at 25 GB beside the top's sign-off, with 70 markers at 70% of its
+workers, and was stopped by hand to keep the sign-off's memory. So the late change still has no
+routed slice, and its sign-off, views and the top with them were not reached.
+
 Figures
 =======
 
@@ -322,8 +330,10 @@ Not run or not checked
 ======================
 
 - A routed slice with the change: on slice-22 the ECO stage stopped at ``DRT-1231``, and on slice-23
-  (slice-23-late) its route ended with 60 new markers on changed nets, so final stage, GDS, views,
-  picture and sign-off of a routed result were not reached. The GDS and picture of v1 show open nets.
+  (slice-23-late) its route ended with 60 new markers on changed nets, and with the padded placement
+  it held 46 to 75 new markers from the 23rd round on until it was stopped, so final stage, GDS,
+  views, picture and sign-off of a routed result were not reached. The GDS and picture of v1 show
+  open nets.
 - The bench and gate-level runs on the ECO netlist, scan shift through the new chains
   (``tests/scan_shift``), ``tests/targets`` and IR drop.
 - Whether the untouched nets keep their wires: v1's stage read 0 untouched nets changed, but with the
