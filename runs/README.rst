@@ -465,6 +465,39 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 7 (trial 3), 11 (trial 4), 8 (trial 6) router markers
      - 120,260
+   * - top-20
+     - top-18's route through the timing ECO stage at 19926cc (trial 7), final stage and GDS at 19926cc
+     - l1i_top
+     - ECO stage, GDS, full sign-off (``SIGNOFF FAIL``; DRC passes, slack open), scan shift
+     - -21.3 (signoff; flow extraction -21.3)
+     - -210.2 (signoff, 51 endpoints)
+     - met at FF (signoff; flow extraction -1.6)
+     - 0
+     - 7 router markers, all of the router's first report at a kept net given its own wires back;
+       DRC pass
+     - 120,260
+   * - top-20 ECO trials 1 to 6
+     - 6ed10e9 to 52b0108, ``make eco-l1i_top`` in top-19's build
+     - l1i_top
+     - ECO stage; trials 1 and 6 stopped on a script edited while they ran, 2, 3 and 5 by hand, 4 on 7
+       new markers at ``net22685``
+     - +10.1 after repair
+     - \-
+     - +5.9 after repair
+     - 0
+     - 7 (trials 4 and 6)
+     - 120,260
+   * - slice-23-late, padded placement
+     - 51e026e (change stage), 733ec3c and 19926cc (ECO stage), in slice-23's build
+     - l1i_slice
+     - change stage; both ECO routes stopped by hand, at their 24th and 25th rounds (87 markers, 46 and
+       75 of them new)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 87 router markers (142 before the stage)
+     - 7,411
    * - slice-23-late
      - 60b72e4 (change stage) and b713078 (ECO stage), on a copy of slice-23's build
      - l1i_slice
@@ -524,7 +557,7 @@ Records
   slice-23.
 - ``l1i_slice_eco.rst``: slice-22-late and slice-23-late, the late change put into the routed slice (the
   comparison of the netlists, the placement of the new cells, the cause of DRT-1231, the timing ECO
-  stage's routing rounds).
+  stage's routing rounds, the padded placement).
 - ``l1i_top_tree.rst``: the top's clock tree trials on the placement of top-5, and trials tree-15a to
   tree-15h of the trunk and H-tree from the slices' clock pins on the placement of top-14.
 - ``l1i_top_route.rst``: top-7 to top-15, the H-tree over the spine, scan chains restitched by clock
@@ -532,5 +565,6 @@ Records
   with their sign-off and flat timing, the GDS placement of flipped slices, the reading of top-12's
   clock paths, slews and IR drop, the copied clock gate of top-13, the estimates from top-13's
   extraction, the IR drop with the slices' own currents and trial meshes, the rebuild top-14, the
-  power grid for the slices' currents, top-15 on the new outline, top-16 to top-18, and top-19, the
-  timing ECO stage's route on top-18 with its sign-off and flat timing.
+  power grid for the slices' currents, top-15 on the new outline, top-16 to top-18, top-19, the
+  timing ECO stage's route on top-18 with its sign-off and flat timing, and top-20, the stage as
+  committed at 19926cc.
