@@ -416,10 +416,11 @@ Each names the run or test that covers it.
        the column's registers and gates, gates whose registers span more than 150 µm copied per column,
        and every group balanced to the latest slice pin (trials tree-15a to 15h).
      - tests/flat at SS and FF in both modes, and the clock slew at TT at every register clock pin.
-     - met: flat insertion 501.4 ps at SS and 347.9 ps at FF, skew 94.4 ps and 64.2 ps in both modes
-       (top-19). Top-18 had reached 106.4 ps at SS, because two pool gates came out of the routed tree
-       at 394.8 and 395.6 ps, and the ECO stage gave each of them one delay buffer. The slice's own
-       skew of 49.2 ps stays over its 30 ps share
+     - met: flat insertion 524.2 ps at SS and 370.0 ps at FF, skew 99.7 ps and 69.5 ps in both modes,
+       and the clock slew at TT passes sign-off (top-20, whose ECO stage routes the trunk again; top-19
+       had 501.4 ps and 94.4 ps). Top-18 had reached 106.4 ps at SS, because two pool gates came out of
+       the routed tree at 394.8 and 395.6 ps, and the ECO stage gives each of them one delay buffer.
+       The slice's own skew of 49.2 ps stays over its 30 ps share
    * - C3
      - Static drop at the top 3.17% and 3.27% in sign-off and 5.85% and 6.76% in tests/ir, with each
        slice's current where it draws it, against the top's share of 2.5% (top-14).
@@ -442,9 +443,10 @@ Each names the run or test that covers it.
      - tests/flat, table ``hier/boundary_compare.txt`` of each mode and corner.
      - open: the views limit the outputs' slew too (805eb81) and the slice's port buffers stand at
        the pins (slice-23), so no slice pin is over 100 ps in top-18's sign-off. Top-19's ECO stage
-       split the nets into slice 1's inputs with BUFx2 repeaters (up to 246.6 ps in its sign-off), and
-       the stage now leaves those nets out of electrical repair (bdd5f80), not yet routed on the top;
-       flat setup is -18.4 ps and 6,533 of 8,148 slacks still differ by more than 5 ps (top-19)
+       split the nets into slice 1's inputs with BUFx2 repeaters (up to 246.6 ps in its sign-off); the
+       stage now leaves those nets out of electrical repair, and top-20 reads up to 117.5 ps there;
+       flat setup is -23.0 ps and 6,537 of 8,148 slacks still differ by more than 5 ps, worst 29.8 ps
+       (top-20)
    * - C5
      - Top setup -55.4 ps on 112 endpoints (top-14): ``fill_beat`` through the beat-0 accept term and
        four buffers across the spine into the select of the 64 ``window_next`` registers.
@@ -453,8 +455,8 @@ Each names the run or test that covers it.
        pairing flag registered at the same edge, so ``fill_beat`` reaches no select (3acd49a).
      - Bench runs, tests/xprop, and the top's setup in sign-off.
      - fixed for ``fill_beat``; the beat gates' enables from the fill port (-11.0 ps at top-16's
-       global route) come from staging registers since a737000; the top's setup is -16.3 ps on 13
-       endpoints after the ECO stage (top-19; -34.6 ps in top-18), listed
+       global route) come from staging registers since a737000; the top's setup is -21.3 ps on 51
+       endpoints after the ECO stage (top-20; -16.3 ps in top-19, -34.6 ps in top-18), listed
    * - C6
      - Hold -6.4 ps at FF at the fill data ports and removal -13.2 to -17.1 ps in shift at the fabric
        reset synchronizer (top-14), a path of the scan bypass that the flow, which repaired ``func``
@@ -463,17 +465,17 @@ Each names the run or test that covers it.
      - A stage after global route repairs hold in ``shift`` (flow/shift.tcl), and hold repair keeps
        12 ps instead of 9.
      - Sign-off's slack check in both modes and tests/flat.
-     - met: removal in shift, sign-off hold at FF and flat hold (+8.9 ps at FF) after the ECO stage's
-       hold repair (top-19; -6.5 ps and -5.3 ps in top-18)
+     - met: removal in shift, sign-off hold at FF (+2.3 ps) and flat hold (+2.3 ps at FF) after the
+       ECO stage's hold repair (top-20; +8.9 ps flat in top-19, -6.5 ps and -5.3 ps in top-18)
    * - C7
      - Slew over 320 ps at 117 pins of the top (top-14), small inverters behind the window and write
        registers driving slice pins over 180 to 310 µm of M6.
      - medium
      - The slice pins' limit of C4 makes repair buffer those nets.
      - Sign-off's electrical check.
-     - open: 11 pins over 320 ps at SS after the ECO stage, worst 345.7 ps, and 31 slice inputs over
-       their 100 ps, worst 246.6 ps at slice 1, from the stage's own repair (top-19; 35 over 320 ps,
-       worst 387.3 ps, in top-18, 117 in top-14)
+     - open: 27 pins over their limit at SS after the ECO stage, worst 402.8 ps, on nets that its
+       route made longer after repair, and slice inputs up to 117.5 ps (top-20; 41 in top-19, 35 over
+       320 ps, worst 387.3 ps, in top-18, 117 in top-14)
    * - C8
      - The timing ECO on the routed database stopped at RSZ-0074, and with extracted parasitics its
        detailed route rerouted every net.
@@ -485,12 +487,13 @@ Each names the run or test that covers it.
        meet a pin above M1 off its access point or lie over a changed cell, and judges its markers
        against the router's checker on the database as it came (60b72e4 to b713078).
      - ``make eco-LEVEL`` on the slice.
-     - open: on the top the stage now routes its changed nets (top-19, trial 4 of the stage: 872
-       touched nets, 2,740 kept nets whose wires met a scan flop's M2 pin off its access point, which
-       had stopped the router at DRT-1231, and 853 kept nets over changed cells; 11 router markers,
-       none on a changed net). Setup after its route is 26 ps below the estimate after repair, and its
-       later form (b713078) has not completed a route on the top. On the late change's slice its route
-       ends with 60 new markers on changed nets (slice-23-late)
+     - open: on the top the stage as committed (19926cc) completes its route and top-20's sign-off
+       passes DRC and routing: 804 touched nets, 2,740 kept nets whose wires met a scan flop's M2 pin
+       off its access point, 778 over changed cells and the ten trunk nets routed again, 7 router
+       markers left, all from the router's reading of one kept net, which got its own wires back.
+       Setup after the route is 31 ps below the estimate after repair (-21.3 ps), and the stage has no
+       repair after its route. On the late change's slice its route still ends with 46 to 75 new
+       markers (slice-23-late, padded placement)
    * - C9
      - Finding F6, open since the protocol model: a replaced carry table entry leaves its resident line
        with marks from the old carry and mark-valid set once the carry changes.

@@ -14,7 +14,7 @@ SRAMs, two 256x34 mark SRAMs and the length decoders for eight byte positions), 
 `l1i_top`, with fill staging, pass control, the boundary resolver, a 16-entry carry table, store
 invalidation, the fetch arbiter and the registers: 32 SRAM macros in all.
 
-![Routed top l1i_top with its eight slices (M1 blue, M2 red, M3 green, M4 orange, M5 purple, M6 teal, M7 brown; the spine runs along the middle), run top-19](runs/l1i_top19_final.png)
+![Routed top l1i_top with its eight slices (M1 blue, M2 red, M3 green, M4 orange, M5 purple, M6 teal, M7 brown; the spine runs along the middle), run top-20](runs/l1i_top20_final.png)
 
 The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface specification
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the project's own checks
@@ -22,19 +22,25 @@ The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface 
 
 The design is **not signed off**, and release 1.0 is **not declared**: the late change (the two-byte
 prefix) has no routed slice yet, so the views after it do not exist. The latest runs are slice-23 and
-top-19 (slice 122.634 x 61.29 µm, top 541.188 x 223.02 µm). Both were built in steps, not by one `make
-signoff`: slice-23 at 0959c99 from slice-22's scan database; top-19 is top-18's route (synthesis at
-a737000, floorplan to route at 224a817 with slice-23's views) taken through the timing ECO stage at
-4939c02, with its final stage at d6a4e85. The ECO stage changed after that run, so `make` at the landing
-commit would run it again on the top (`runs/l1i_top_route.rst`, section Top-19).
+top-20 (slice 122.634 x 61.29 µm, top 541.188 x 223.02 µm). Both were built in steps, not by one `make
+signoff`: slice-23 at 0959c99 from slice-22's scan database; top-20 is top-18's route (synthesis at
+a737000, floorplan to route at 224a817 with slice-23's views) taken through the timing ECO stage,
+final stage and GDS at 19926cc, whose flow scripts are those of the landing commit
+(`runs/l1i_top_route.rst`, section Top-20).
 
 The slice ends **`SIGNOFF PASS`** (slice-23, `--record` at 224a817, 27 checks) and passes the release
 bars again at d6a4e85 (`signoff run --release`, `SIGNOFF PASS`, 29 checks). The top, with the slice as a
-hardened block, ends **`SIGNOFF FAIL`** on top-19 (`--record` at d6a4e85, 24 checks pass: DRC and routing fail, slack, slew and clocks are open, and LVS, IR, equivalence, the RTL comparison, bench, coverage, mutants and all 24 gate-level runs pass), and its `signoff run --release` fails DRC, slack and slew as well. The top misses setup (-16.3 ps on 13 endpoints), slew (11 pins over 320 ps and 31 slice inputs over 100 ps), the clock slew at TT (63.1 ps at one pin) DRC (4 markers of M4 spacing at two nets that the ECO stage rerouted) and the router's checks (those nets and 9 spacings on M6 beside clock nets); hold is met. Flat timing across both levels
-meets insertion (501.4 ps), skew (94.4 ps at SS, 64.2 ps at FF), hold (+34.1 ps at SS, +8.9 ps at FF)
-and the fetch address (+168.8 ps), and misses setup (-18.4 ps at SS) and the agreement of flat and
-hierarchical slack at the slice pins. `tests/targets` passes 26 of 26. Every miss stands in
-`signoff/pending` with its figure and cause.
+hardened block, ends **`SIGNOFF FAIL`** on top-20 (`--record` at 4a781c5, 24 checks pass). Its DRC,
+routing and clock checks failed only because their pending rows, written for top-19, had nothing left
+to cover: the DRC deck, the router's checks and the clock slew at TT now pass, and those rows are
+removed. Slack and slew stay open: setup -21.3 ps at SS on 51 endpoints (hold met, +2.3 ps at FF),
+27 pins over their slew limit at SS (worst 402.8 ps against 320 ps, slice inputs up to 117.5 ps
+against 100 ps). LVS, IR, equivalence, the RTL comparison, bench (16 of 16), coverage, mutants and all
+24 gate-level runs pass. Flat timing across both levels meets insertion (524.2 ps), skew (99.7 ps at
+SS, 69.5 ps at FF), hold (+34.1 ps at SS, +2.3 ps at FF) and the fetch address (+162.3 ps), and misses
+setup (-23.0 ps at SS) and the agreement of flat and hierarchical slack at the slice pins (worst 29.8
+ps). `tests/targets` passes 26 of 26. Every miss stands in `signoff/pending` with its figure and cause.
+No `signoff run --release` was run on top-20.
 
 **RTL freeze** was declared at 3eb8466. The closure changed the RTL for reasons from its reports and
 review rows: 37ad7c5 (the fixed `act_cross` bits, row C12), 3acd49a (the `fill_beat` select, row C5),
@@ -50,32 +56,32 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 
 | target | specification | measured | commit, run | state |
 | --- | --- | --- | --- | --- |
-| fill throughput (`bench_fill_cycles_per_line`) | at most 2.0 | 2.000 | d6a4e85, top-19 sign-off, bench run `workload` | met |
-| fetch latency without contention | at most 5 cycles | 5 | d6a4e85, top-19 sign-off, `tests/targets` | met |
+| fill throughput (`bench_fill_cycles_per_line`) | at most 2.0 | 2.000 | 4a781c5, top-20 sign-off, bench run `workload` | met |
+| fetch latency without contention | at most 5 cycles | 5 | 4a781c5, top-20 sign-off, `tests/targets` | met |
 | slice die area (goal) | at most 7,520 µm² | 7,516.2 µm² | 224a817, slice-23 sign-off | met |
 | slice utilization | 53% on the final layout | 52.8% | 0959c99, slice-23, `tests/targets` | met |
 | slice setup and hold, sign-off | 0 ps or more | +9.3 ps at SS, +10.1 ps at FF | 224a817, slice-23 | met |
 | slice clock latency and skew inside the slice | at most 190 ps, 30 ps | 188.9 ps, 49.2 ps at SS | 224a817, slice-23 | skew open |
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85) | 224a817, slice-23 | met |
-| slice view pins | at most 100 ps of slew at the top | 31 slice inputs over 100 ps after the ECO stage's repair (none in top-18, 31 in top-16) | d6a4e85, top-19 | open |
-| top die area (goal) | at most 121,000 µm² | 120,696 µm² | d6a4e85, top-19 (outline of top-18) | met |
-| top setup, sign-off | 0 ps or more | -16.3 ps at SS on 13 endpoints (-34.6 ps on 148 in top-18) | d6a4e85, top-19 | open |
-| top hold, sign-off | 0 ps or more | met at FF (-6.5 ps in top-18) | d6a4e85, top-19 | met |
-| top slew, sign-off | 320 ps, 100 ps at slice inputs | 11 pins over 320 ps at SS (worst 345.7 ps) and 31 slice inputs over 100 ps (worst 246.6 ps at slice 1), against 35 over 320 ps (worst 387.3 ps) and no slice input over 100 ps in top-18 | d6a4e85, top-19 | open |
-| top clock slew at TT | 60 ps | 63.1 ps at one clock pin (61.4 ps in top-18) | d6a4e85, top-19 | open |
-| top DRC | no class beyond a stock block's | 4 markers of M4.S.2 at two nets rerouted by the ECO stage (pass in top-18) | d6a4e85, top-19 | open |
-| top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR | pass | pass (routing fails at 20 places beside rerouted nets, in `signoff/pending`) | d6a4e85, top-19 | met |
-| top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and 24 of 24 gate-level runs pass | d6a4e85, top-19 | met |
-| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | d6a4e85, top-19; 224a817, slice-23 | met |
-| clock insertion from the corner pin, flat | at most 595 ps | 501.4 ps at SS, 347.9 ps at FF | d6a4e85, top-19, `tests/flat` | met |
-| skew across the hierarchy, flat | at most 100 ps | 94.4 ps at SS, 64.2 ps at FF (fabric_clk 5.7 ps) | d6a4e85, top-19, `tests/flat` | met |
-| flat timing across both levels | 0 ps or more | setup -18.4 ps at SS; hold +8.9 ps at FF | d6a4e85, top-19, `tests/flat` | setup open |
-| fetch address and gather paths, flat | 0 ps or more | address +168.8 ps, gather +391.4 ps | d6a4e85, top-19, `tests/flat` | met |
-| flat against hierarchical slack of every slice pin | within 5 ps | 6,533 of 8,148 over, worst 55.8 ps | d6a4e85, top-19, `tests/flat` | open |
-| channels between slices | at most 12 µm | 9.99 µm | d6a4e85, top-19, `tests/targets` | met |
-| SLVT share | at most 35% of cells | 6.0% slice (slice-23), 5.7% top (top-19) | d6a4e85, `tests/targets` | met |
+| slice view pins | at most 100 ps of slew at the top | slice inputs up to 117.5 ps at SS, 110.0 ps at TT, 107.3 ps at FF (none over in top-18, up to 246.6 ps in top-19) | 4a781c5, top-20 | open |
+| top die area (goal) | at most 121,000 µm² | 120,696 µm² | 4a781c5, top-20 (outline of top-18) | met |
+| top setup, sign-off | 0 ps or more | -21.3 ps at SS on 51 endpoints (-16.3 ps on 13 in top-19, -34.6 ps on 148 in top-18) | 4a781c5, top-20 | open |
+| top hold, sign-off | 0 ps or more | +2.3 ps at FF (-6.5 ps in top-18) | 4a781c5, top-20 | met |
+| top slew, sign-off | 320 ps, 100 ps at slice inputs | 27 pins over at SS (worst 402.8 ps at `_089671_/B2`, slice inputs up to 117.5 ps), 5 at TT, 2 at FF; top-19 had 41 at SS, top-18 35 | 4a781c5, top-20 | open |
+| top clock slew at TT | 60 ps | pass (63.1 ps at one clock pin in top-19, now behind its own copy of the clock buffer) | 4a781c5, top-20 | met |
+| top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | 4a781c5, top-20 | met |
+| top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | 4a781c5, top-20 | met |
+| top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and 24 of 24 gate-level runs pass | 4a781c5, top-20 | met |
+| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 4a781c5, top-20; 224a817, slice-23 | met |
+| clock insertion from the corner pin, flat | at most 595 ps | 524.2 ps at SS, 370.0 ps at FF | 4a781c5, top-20, `tests/flat` | met |
+| skew across the hierarchy, flat | at most 100 ps | 99.7 ps at SS, 69.5 ps at FF (fabric_clk 5.7 ps) | 4a781c5, top-20, `tests/flat` | met |
+| flat timing across both levels | 0 ps or more | setup -23.0 ps at SS; hold +34.1 ps at SS, +2.3 ps at FF | 4a781c5, top-20, `tests/flat` | setup open |
+| fetch address and gather paths, flat | 0 ps or more | address +162.3 ps, gather +391.5 ps | 4a781c5, top-20, `tests/flat` | met |
+| flat against hierarchical slack of every slice pin | within 5 ps | 6,537 of 8,148 over, worst 29.8 ps | 4a781c5, top-20, `tests/flat` | open |
+| channels between slices | at most 12 µm | 9.99 µm | 4a781c5, top-20, `tests/targets` | met |
+| SLVT share | at most 35% of cells | 6.0% slice (slice-23), 5.6% top (top-20) | 4a781c5, `tests/targets` | met |
 | four-state reset simulation | no control output unknown | pass | a737000, `tests/xprop/run.sh` | met |
-| scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23), top 20 of 20 (top-19) | d6a4e85, `tests/scan_shift/run.sh` | met |
+| scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23, d6a4e85), top 20 of 20 (top-20, 19926cc) | `tests/scan_shift/run.sh` | met |
 
 The slice is far below its first estimate of 22,000 cells at every `PREFIX_BYTES` value (8,231 to
 9,254 cells after synthesis, `runs/prefix_bytes.rst`), so the default of 4 comes nearest and nothing is
@@ -92,35 +98,37 @@ on every data pin and its port buffers at the pins, the floorplan check, the pro
 shift, the four-state check, flat timing with the comparison against the hierarchical slack, the
 targets outside sign-off and the IR check with each slice's current where it draws it), the bench with
 twelve runs passing at every `PREFIX_BYTES` value, the hand-off views (`make handoff`; the frozen
-slice's set built on slice-23), the timing ECO stage's route on the top (top-19: the changed nets
-routed, with the kept nets that the router could not keep, and the early clock gates delayed), and the
+slice's set built on slice-23), the timing ECO stage on the top as committed (top-20: the changed nets routed with the kept nets
+that the router could not keep and the clock trunk, the early clock gates delayed, a clock buffer
+copied beside a far register), and the
 late change's specification, patches and sign-off configurations (`eco/`,
 `signoff/l1i_slice_eco.toml`, `signoff/l1i_top_eco.toml`), whose bench, coverage and mutants pass on
 the patched RTL. Of the closure's targets, the slice's die area, utilization and sign-off (`--release`
-too), the top's die area, hold, LVS, flat insertion, skew and hold, the fetch address, channels, the
-SLVT share, scan shift and every row of `tests/targets` are met (slice-23 and top-19).
+too), the top's die area, hold, DRC, routing, clock slew, LVS, flat insertion, skew and hold, the fetch address, channels, the
+SLVT share, scan shift and every row of `tests/targets` are met (slice-23 and top-20), and `make lint` passes.
 
 Open (each in `signoff/pending` with its figure and cause):
 - Slice: its clock skew (49.2 ps against a 30 ps share).
-- Top (top-19): setup -16.3 ps at SS on 13 endpoints; slew at 41 pins, worst 246.6 ps at slice 1's
-  inputs, where the ECO stage's repair split the nets with weak repeaters (the stage now leaves those
-  nets alone, not yet routed on the top); DRC, 4 markers of M4.S.2 at two kept nets that the stage's
-  repair rounds rerouted; and the clock slew at TT, 63.1 ps at one clock pin against 60 ps.
-- The ECO stage at the landing commit differs from the one that made top-19 (slice-input nets kept out
-  of repair, markers judged against the router's checker on the database as it came, five stalled
-  rounds), so `make` would run it again on the top; its one run in that form (trial 6) stopped on a
-  short to VSS.
-- Flat: setup -18.4 ps at SS (fill data into beat 0 staging), and 6,533 of 8,148 boundary slacks that
-  differ by more than 5 ps between flat and hierarchical timing.
+- Top (top-20): setup -21.3 ps at SS on 51 endpoints, and slew at 27 pins at SS (worst 402.8 ps on
+  nets that the ECO stage's route made longer after its repair, slice inputs up to 117.5 ps). The stage
+  has no repair after its route, which lost 31 ps of setup against its estimate.
+- Flat: setup -23.0 ps at SS, and 6,537 of 8,148 boundary slacks that differ by more than 5 ps
+  between flat and hierarchical timing (worst 29.8 ps). Skew is met by 0.3 ps (99.7 ps at SS).
 - The fill port takes a line every 8.4 cycles when every line queues a re-predecode, about 6.5 cycles
   for each against the plan's two (bench run admission); the cost is not explained yet.
 - The late change (two-byte prefix): the change stage puts it into a copy of slice-23's route
-  (2,715 cells added, 1,289 removed, 4,830 nets to route), but the ECO stage's route of it ended with
-  417 markers, 60 of them new on changed nets (slice-23-late, `runs/l1i_slice_eco.rst`). So there is no
-  routed slice with the change, no sign-off of `l1i_slice_eco` or `l1i_top_eco`, no views after the
-  change and no flat timing after it, and release 1.0 is not declared. The change already exceeds the
-  ECO configuration's goals for cells added (1,800), cells removed (900) and nets rerouted (3,600).
+  (2,715 cells added, 1,289 removed, 4,830 nets to route), now with a free site beside each new cell,
+  but the ECO stage's route of it still holds 46 to 75 new markers, shorts on M2 between kept wires
+  and the change's nets at old cells' pins (`runs/l1i_slice_eco.rst`, sections Slice-23-late and its
+  second placement). So there is no routed slice with the change, no sign-off of `l1i_slice_eco` or
+  `l1i_top_eco`, no views after the change and no flat timing after it, and release 1.0 is not
+  declared. The change already exceeds the ECO configuration's goals for cells added (1,800), cells
+  removed (900) and nets rerouted (3,600).
 - `make signoff` has not been run once on a clean checkout of the landing commit.
+- `doc/integration.rst` still gives the top's figures of top-19 and top-18, and no top hand-off set
+  from top-19 or top-20 is described there.
+- The top's own clock skew against the plan's share of 60 ps has no pending row (76.5 ps read from
+  top-18 in the integration notes); flat skew is met.
 - Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
   it with a stale class) has no fix yet.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
@@ -140,14 +148,14 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 | `make lint` | Verilator's lint of the top and every module below it, with the SRAM and clock-gate models; every warning fails apart from the few waived with their reasons in `flow/lint.vlt` |
 | `make sim` | builds the bench with Verilator and runs its twelve runs at `PREFIX_BYTES` 4, 3 and 2 (`tb/run.sh`) |
 | `make eco-rtl`, `make eco-sim`, `make eco-rtl-TARGET` | copies `rtl/`, `model/` and `tb/` to `build/eco` with the late change's patches from `eco/`, runs the patched bench, or runs a flow target on the copy |
-| `make eco-LEVEL` | the timing ECO stage on the routed database (the final stage reads its result for the levels in `ECO_LEVELS`, `l1i_top` unless given): repair on the extracted parasitics, delay at the top's early clock gates, legalization of new and resized cells only, and a detailed route of the changed nets and of the kept nets that the router cannot keep (`flow/eco.tcl`, `flow/pin_contacts.tcl`) |
+| `make eco-LEVEL` | the timing ECO stage on the routed database (the final stage reads its result for the levels in `ECO_LEVELS`, `l1i_top` unless given): repair on the extracted parasitics, delay at the top's early clock gates and a buffer copy at a register over the clock slew, legalization of new and resized cells only, and a detailed route of the changed nets, the kept nets that the router cannot keep and the top's clock trunk, judged on the router's markers by round (`flow/eco.tcl`, `flow/pin_contacts.tcl`) |
 | `make eco-change-l1i_slice`, `make eco-change-TARGET` | the late change put into the routed slice of `build/l1i_slice`, written as the route of `build/eco/l1i_slice`, and a flow target on that build (`eco/README.rst`) |
 | `make handoff` | the hand-off views of both levels (below) |
 | `make model` | builds and checks the two Murphi models (outside CI) |
 | `make gds-l1i_slice`, `make abstract-l1i_slice`, `make gds-l1i_top` | the flow: synthesis, floorplan, power grid, scan, placement, clock tree, global route, hold repair in scan shift, detailed route, final views and GDS; each stage keeps a checkpoint in `build/LEVEL/` and runs again only when its inputs' content changes (`make STAGE-LEVEL` stops at a stage) |
 | `make picture-LEVEL` | draws the final GDS as `build/LEVEL/final.png` |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` on each and the project's own checks, then the same after the late ECO (`tests/signoff.sh`); hours, outside CI |
-| `make eco-change-l1i_slice` | the late change put into a copy of the frozen slice's route, as `build/eco/l1i_slice/route.odb` (`make eco-change-STAGE-l1i_slice` runs the flow's later stages there); on slice-23 the ECO stage's route ended with 60 new markers, so no routed slice with the change exists yet |
+| `make eco-change-l1i_slice` | the late change put into a copy of the frozen slice's route, as `build/eco/l1i_slice/route.odb` (`make eco-change-STAGE-l1i_slice` runs the flow's later stages there); on slice-23 the ECO stage's route still ends with new markers, so no routed slice with the change exists yet |
 | `make eco-change-l1i_top` | the top after the late ECO: its signed-off database copied to `build/eco/l1i_top` and its GDS streamed again with the changed slice |
 | `make check-l1i_slice` | holds the placed slice to its floorplan and scan targets |
 | `make ci` | the landing checks, also run by `.ci/run` |
