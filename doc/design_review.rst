@@ -484,8 +484,9 @@ Each names the run or test that covers it.
        the extraction back for the nets it keeps, repairs, legalizes only new and resized cells, puts the
        untouched nets' wires back and routes only the changed nets (aebdf14, ee81b59). The route takes
        two incremental rounds and then the router's repair rounds, also routes kept nets whose wires
-       meet a pin above M1 off its access point or lie over a changed cell, and judges its markers
-       against the router's checker on the database as it came (60b72e4 to b713078).
+       meet a pin above M1 off its access point or lie over a changed cell and the nets of a wide rule,
+       and judges the router's markers of every round against the checker's reading before the stage
+       and the router's first reading of the kept wires (60b72e4 to 19926cc).
      - ``make eco-LEVEL`` on the slice.
      - open: on the top the stage as committed (19926cc) completes its route and top-20's sign-off
        passes DRC and routing: 804 touched nets, 2,740 kept nets whose wires met a scan flop's M2 pin
