@@ -26,27 +26,28 @@ prefix). Every figure below names the run it was taken from.
      - ``l1i_slice``
      - routed at commit 0959c99
      - ``SIGNOFF PASS`` with 27 checks passing, hand-off set ``l1i_slice`` built
-   * - top-19
+   * - top-20
      - ``l1i_top``
-     - the top after its timing ECO stage, with the views of slice-23
-     - final database and GDS written, sign-off started, no sign-off report or hand-off set
+     - the top after its timing ECO stage at 19926cc, with the views of slice-23
+     - ``SIGNOFF FAIL`` with 24 checks passing (setup and slew open; DRC, routing and clocks failed
+       only on stale pending rows); ``tests/flat`` and ``tests/ir`` run
    * - slice-23-late
      - ``l1i_slice``
      - slice-23 with the late change put into its route
      - change stage done (``route.odb``, ``change/changes.txt``, ``scan_chains.txt``), ECO stage not
        finished, so no final database, sign-off or hand-off set
-   * - top-19-late
+   * - top-20-late
      - ``l1i_top``
-     - the database of top-19 kept as it is, its GDS and timing views remade with slice-23-late
+     - the database of top-20 kept as it is, its GDS and timing views remade with slice-23-late
      - not built
 
 The slice's tables come from slice-23, apart from section After the late change. The top's outline,
 slice placement, pins, power grid and scan chains come from top-19's final DEF, netlist and chain list,
-which are the same as those of top-18, the routed top that top-19's ECO stage starts from. The top's
-cell count, clock arrival, IR drop and port findings still come from the sign-off report and
-``tests/ir`` of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23, and the misses
-below from top-19's sign-off. No top hand-off set was built from top-19, so the top's latency files,
-timing models and port slack table are not in this note.
+which are the same as those of top-18, the routed top that the ECO stage of top-19 and top-20 starts
+from. The top's cell count, clock arrival, IR drop and port findings still come from the sign-off
+report and ``tests/ir`` of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23;
+the flat timing and the misses below come from top-20. The top's latency files, timing models and port
+slack table are not in this note.
 
 Outline and placement
 =====================
@@ -253,7 +254,7 @@ must be filled with the real macros when the chip is streamed out.
      - ``build/l1i_slice/``
      - ``build/signoff/l1i_slice/``
    * - ``l1i_top``
-     - top-19
+     - top-20
      - ``build/l1i_top/``
      - ``build/signoff/l1i_top/``, ``build/l1i_slice/``, ``build/flat/``, ``build/ir/``
    * - ``l1i_slice_eco``
@@ -261,7 +262,7 @@ must be filled with the real macros when the chip is streamed out.
      - ``build/eco/l1i_slice/``
      - ``build/signoff/l1i_slice_eco/``
    * - ``l1i_top_eco``
-     - top-19-late
+     - top-20-late
      - ``build/eco/l1i_top/``
      - ``build/signoff/l1i_top_eco/``, ``build/eco/l1i_slice/``, ``build/flat_eco/``, ``build/ir_eco/``
 
@@ -361,7 +362,7 @@ at SS for ``core_clk`` and within 1.4 ps for ``fabric_clk``. Sign-off's clock sk
 13,313 clock pins, slice clock pins included, is 76.5 ps at SS, against the top's share of 60 ps in the
 design plan's clock budget.
 
-.. list-table:: Flat timing of both levels (top-19 with slice-23, ``tests/flat`` summary, ps)
+.. list-table:: Flat timing of both levels (top-20 with slice-23, ``tests/flat`` summary, ps)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -369,28 +370,28 @@ design plan's clock budget.
      - SS
      - FF
    * - ``core_clk`` insertion from the pin, at most 595
-     - 501.4
-     - 347.9
+     - 524.2
+     - 370.0
    * - ``core_clk`` skew across both levels, at most 100
-     - 94.4
-     - 64.2
+     - 99.7
+     - 69.5
    * - ``core_clk`` at the slice clock pins
-     - 280.3
-     - 205.6
+     - 303.0
+     - 227.7
    * - ``fabric_clk`` insertion and skew
      - 113.7, 5.7
      - 69.0, 6.2
    * - worst setup and hold slack in ``func``
-     - -18.4, 34.1
-     - 199.4, 8.9
+     - -23.0, 34.1
+     - 195.8, 2.3
    * - fetch address and gather, worst setup slack
-     - 168.8, 391.4
-     - 579.0, 752.6
+     - 162.3, 391.5
+     - 573.3, 753.5
    * - worst difference of a slice pin's slack from hierarchical timing (limit 5)
-     - 55.8, 6,533 pins over
-     - 30.1, 4,458 pins over
+     - 29.8, 6,537 pins over
+     - 30.9, 4,446 pins over
 
-This flat run read the netlist and extraction that top-19's sign-off wrote out.
+This flat run read the netlist and extraction that top-20's sign-off wrote out.
 
 Port budgets
 ============
@@ -770,7 +771,7 @@ and 1,169 flops long. The late change's sign-off configuration bounds the change
 900 removed and 3,600 nets routed again. The change stage of slice-23-late is over all three before
 the ECO stage adds its repair (2,715 cells added, 1,289 removed, 4,830 nets to route).
 
-Slice-23-late has no final database yet, and top-19-late was not built, so their timing, clock latency,
+Slice-23-late has no final database yet, and top-20-late was not built, so their timing, clock latency,
 port slack, IR drop, chain polarities and hand-off sets are not in this note. The timing, clock and IR
 tables above describe the frozen design only.
 
@@ -778,7 +779,7 @@ Open misses
 ===========
 
 The slice is signed off. The top is not, and each miss below is listed in ``signoff/pending`` with its
-cause unless the row says otherwise. Top-19 is top-18 after the timing ECO stage.
+cause unless the row says otherwise. Top-20 is top-18 after the timing ECO stage as committed.
 
 .. list-table::
    :header-rows: 1
@@ -793,33 +794,27 @@ cause unless the row says otherwise. Top-19 is top-18 after the timing ECO stage
      - 30 ps
      - slice-23, sign-off
    * - top setup
-     - -16.3 ps at SS on 13 endpoints, worst ``u_predecode.u_store_inv.store_chunk[1]`` into
+     - -21.3 ps at SS on 51 endpoints, worst ``u_predecode.u_store_inv.store_chunk[1]`` into
        ``slice_dec_window[79]``
      - 0 ps
-     - top-19, sign-off
+     - top-20, sign-off
    * - top data slew
-     - 41 pins over at SS, worst 246.6 ps at ``u_slice1/dec_window[20]``, 12 pins at TT and 6 at FF
+     - 27 pins over at SS, worst 402.8 ps at ``_089671_/B2``, slice inputs up to 117.5 ps
+       (``u_slice1/dec_window[48]``), 5 pins at TT and 2 at FF
      - 100 ps at slice inputs, 320 ps elsewhere
-     - top-19, sign-off
-   * - top DRC
-     - 4 markers of M4.S.2 (M4 spacing) at two nets rerouted by the ECO stage
-     - none
-     - top-19, sign-off
-   * - top clock slew at TT
-     - 63.1 ps at one pin, ``u_predecode.u_pass_ctrl.cmd_prefix[107]``, in both modes
-     - 60 ps
-     - top-19, sign-off
+     - top-20, sign-off
    * - flat setup across both levels
-     - -18.4 ps at SS
+     - -23.0 ps at SS
      - 0 ps
-     - top-19, ``tests/flat``
+     - top-20, ``tests/flat``
    * - flat against hierarchical slack at the slice pins
-     - 6,533 pins over at SS, worst 55.8 ps
+     - 6,537 pins over at SS, worst 29.8 ps
      - 5 ps
-     - top-19, ``tests/flat``
+     - top-20, ``tests/flat``
 
-Hold, which top-18 missed by 6.5 ps at FF at ``fill_data[136]``, is met in top-19's sign-off, and so is
-flat hold (+8.9 ps at FF).
+Hold, which top-18 missed by 6.5 ps at FF at ``fill_data[136]``, is met in top-20's sign-off (+2.3 ps at
+FF), and so is flat hold (+2.3 ps at FF). DRC, the router's checks and the clock slew at TT pass in
+top-20. Flat skew is met by 0.3 ps.
 
 Two functional rules concern software. Row L1 of the Randers-L1I design review is open: after the late
 change, a store to byte 0 of a paired successor can leave the line before it with a stale class. And
