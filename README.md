@@ -98,7 +98,7 @@ on every data pin and its port buffers at the pins, the floorplan check, the pro
 shift, the four-state check, flat timing with the comparison against the hierarchical slack, the
 targets outside sign-off and the IR check with each slice's current where it draws it), the bench with
 twelve runs passing at every `PREFIX_BYTES` value, the hand-off views (`make handoff`; the frozen
-slice's set built on slice-23), the timing ECO stage on the top as committed (top-20: the changed nets routed with the kept nets
+slice's set built on slice-23, the top's on top-20 with 48 files), the timing ECO stage on the top as committed (top-20: the changed nets routed with the kept nets
 that the router could not keep and the clock trunk, the early clock gates delayed, a clock buffer
 copied beside a far register), and the
 late change's specification, patches and sign-off configurations (`eco/`,
@@ -125,8 +125,8 @@ Open (each in `signoff/pending` with its figure and cause):
   declared. The change already exceeds the ECO configuration's goals for cells added (1,800), cells
   removed (900) and nets rerouted (3,600).
 - `make signoff` has not been run once on a clean checkout of the landing commit.
-- `doc/integration.rst` still gives the top's figures of top-19 and top-18, and no top hand-off set
-  from top-19 or top-20 is described there.
+- `doc/integration.rst` still gives the top's cell count, clock arrival, IR drop and layout tables of
+  top-18 and top-19, and does not yet describe the top's hand-off set, which was built from top-20.
 - The top's own clock skew against the plan's share of 60 ps has no pending row (76.5 ps read from
   top-18 in the integration notes); flat skew is met.
 - Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
