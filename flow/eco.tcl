@@ -386,12 +386,12 @@ dict for {name copy} $wires {
 }
 
 
-# The stage's own markers: those that the router's checker did not read on
-# the database as it came (same type and layer, overlapping boxes), on a
-# changed net or cell. The router reads markers among kept wires that the
-# checker does not, such as 125 between the slice's clock nets and the rails
-# on M1 and M2, where the full route had tapered the clock nets' rule at the
-# pins, and they stay while those wires stay as they were.
+# New markers: those that the router's checker did not read on the database
+# as it came (same type and layer, overlapping boxes). The router reads
+# markers among kept wires that the checker does not, such as 125 between the
+# slice's clock nets and the rails on M1 and M2, where the full route had
+# tapered the clock nets' rule at the pins, so its first report's markers
+# among kept wires alone count as read before the stage too (below).
 proc read_markers {file} {
   set report [open $file]
   set markers {}
@@ -447,8 +447,8 @@ foreach name [concat $added $resized $moved] { dict set changed_objects inst:$na
 # 860 on top-18). Then the repair rounds of the router's own schedule from its
 # fourth round on, without its rounds that rip up every net of a worker (one
 # of them changed 1,831 kept nets on the late change's slice and took it from
-# 218 markers to 620). The route ends when none of the stage's own markers
-# is left, or when the schedule ends.
+# 218 markers to 620). The route ends when no marker is new, or when the
+# schedule ends.
 set shape_cost 8
 set marker_cost 32
 foreach file [glob -nocomplain $reports/drc.rpt-*.rpt] { file delete $file }
