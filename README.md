@@ -25,8 +25,9 @@ prefix) has no routed slice yet, so the views after it do not exist. The latest 
 top-20 (slice 122.634 x 61.29 µm, top 541.188 x 223.02 µm). Both were built in steps, not by one `make
 signoff`: slice-23 at 0959c99 from slice-22's scan database; top-20 is top-18's route (synthesis at
 a737000, floorplan to route at 224a817 with slice-23's views) taken through the timing ECO stage,
-final stage and GDS at 19926cc, whose flow scripts are those of the landing commit
-(`runs/l1i_top_route.rst`, section Top-20).
+final stage and GDS at 19926cc. After that run only comments changed in `flow/eco.tcl`; since a stage's
+stamp covers its whole script, `make` at the landing commit would run the ECO stage on the top again,
+with the same commands (`runs/l1i_top_route.rst`, section Top-20).
 
 The slice ends **`SIGNOFF PASS`** (slice-23, `--record` at 224a817, 27 checks) and passes the release
 bars again at d6a4e85 (`signoff run --release`, `SIGNOFF PASS`, 29 checks). The top, with the slice as a
