@@ -34,7 +34,8 @@ bars again at d6a4e85 (`signoff run --release`, `SIGNOFF PASS`, 29 checks). The 
 hardened block, ends **`SIGNOFF FAIL`** on top-20 (`--record` at 4a781c5, 24 checks pass). Its DRC,
 routing and clock checks failed only because their pending rows, written for top-19, had nothing left
 to cover: the DRC deck, the router's checks and the clock slew at TT now pass, and those rows are
-removed. Slack and slew stay open: setup -21.3 ps at SS on 51 endpoints (hold met, +2.3 ps at FF),
+removed (`signoff run --only drc,routing,clocks` on top-20 with the rows removed: `SIGNOFF PARTIAL`,
+all three pass). Slack and slew stay open: setup -21.3 ps at SS on 51 endpoints (hold met, +2.3 ps at FF),
 27 pins over their slew limit at SS (worst 402.8 ps against 320 ps, slice inputs up to 117.5 ps
 against 100 ps). LVS, IR, equivalence, the RTL comparison, bench (16 of 16), coverage, mutants and all
 24 gate-level runs pass. Flat timing across both levels meets insertion (524.2 ps), skew (99.7 ps at
