@@ -415,15 +415,10 @@ foreach marker [read_markers $reports/drc_before.rpt] {
   lassign $marker type layer x1 y1 x2 y2
   dict lappend before "$type|$layer" [list $x1 $y1 $x2 $y2]
 }
-proc new_markers {markers before changed_objects} {
+proc new_markers {markers before} {
   set found {}
   foreach marker $markers {
-    lassign $marker type layer x1 y1 x2 y2 sources
-    set changed [expr {![dict size $changed_objects]}]
-    foreach source [split $sources " "] {
-      if {[dict exists $changed_objects $source]} { set changed 1 }
-    }
-    if {!$changed} continue
+    lassign $marker type layer x1 y1 x2 y2
     set old 0
     if {[dict exists $before "$type|$layer"]} {
       foreach box [dict get $before "$type|$layer"] {
@@ -492,7 +487,6 @@ while {$done < [llength $schedule]} {
   # the router's reading of the kept wires. A repair round can route a kept
   # net again, so from then on a new marker counts whatever its nets.
   if {[llength $seen] == 1} {
-    set read_in [dict create]
     foreach marker $round_markers {
       lassign $marker type layer x1 y1 x2 y2 sources
       set kept 1
@@ -504,7 +498,7 @@ while {$done < [llength $schedule]} {
       dict lappend read_in "$type|$layer" [list $x1 $y1 $x2 $y2]
     }
   }
-  set new_count [llength [new_markers $round_markers $before {}]]
+  set new_count [llength [new_markers $round_markers $before]]
   puts "ECO: round $done, [llength $round_markers] markers, $new_count new"
   if {$new_count == 0} break
   if {$done == [llength $schedule] && ($tail_best eq "" || $new_count < $tail_best)} {
@@ -535,7 +529,7 @@ set final_markers [read_markers $reports/drc.rpt]
 if {[llength $final_markers] != $markers} { error "$reports/drc.rpt lists [llength $final_markers] markers where the router counted $markers" }
 set restored {}
 foreach marker $final_markers {
-  if {[llength [new_markers [list $marker] $read_in {}]]} continue
+  if {[llength [new_markers [list $marker] $read_in]]} continue
   foreach source [split [lindex $marker 6] " "] {
     set name [string range $source 4 end]
     if {![string match net:* $source] || ![dict exists $originals $name] || $name in $restored} continue
@@ -557,7 +551,7 @@ dict for {name print} $kept_prints {
 
 # None of the router's markers may be new: each must have been read before
 # the stage or in the first report among kept wires alone
-set violations [llength [new_markers $final_markers $before {}]]
+set violations [llength [new_markers $final_markers $before]]
 
 set summary [open $reports/changes.txt a]
 puts $summary "clock gates given delay buffers [llength $clock_delays]: $clock_delays"
