@@ -129,8 +129,8 @@ Open (each in `signoff/pending` with its figure and cause):
 - `make signoff` has not been run once on a clean checkout of the landing commit.
 - `doc/integration.rst` still gives the top's cell count, clock arrival, IR drop and layout tables of
   top-18 and top-19, and does not yet describe the top's hand-off set, which was built from top-20.
-- The top's own clock skew against the plan's share of 60 ps has no pending row (76.5 ps read from
-  top-18 in the integration notes); flat skew is met.
+- The top's own clock skew against the plan's share of 60 ps (76.5 ps read from top-18 in the
+  integration notes, not measured on top-20); flat skew is met.
 - Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
   it with a stale class) has no fix yet.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
