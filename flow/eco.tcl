@@ -1,13 +1,16 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, in two passes: the first on the detailed
+# route, the second on the first pass's result (ECO_INPUT eco, ECO_STAGE eco2)
 
-set input_db $::env(OUT)/route.odb
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set input_db $::env(OUT)/$eco_input.odb
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] tree_settings.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-set reports $out/eco
+set reports $out/$eco_stage
 file mkdir $reports
 set block [ord::get_db_block]
 
@@ -197,7 +200,7 @@ foreach name $clock_cells { dict unset cells_before $name }
 set pins_before [net_pins]
 
 # A late functional change, a Tcl file of netlist edits, goes in before repair
-if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
+if {$eco_input eq "route" && [info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
   source $::env(ECO_CHANGES)
 }
 
@@ -208,14 +211,20 @@ if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set_dont_use $delay_cells
 
-# The nets into the slices' input pins are left to the route stage. In the
-# stage's own extraction some of them read up to 116 ps against the pins'
-# 100 ps, and repair split them with BUFx2 repeaters that left 246.6 ps at
-# u_slice1/dec_window[20] after the route (top-19's fourth trial); sign-off's
-# extraction of top-18 read every slice pin within its 100 ps.
+# With the detailed route as its parasitic source, repair times a net that it
+# has just made without its wire until it updates its changes, so a repeater
+# that it places can be judged too weak. Top-20's first pass left wire32656, a
+# BUFx2 driving 133 um to four pins, at 402.8 ps after the route. The second
+# pass sees such nets extracted and repairs them.
+#
+# The first pass leaves the nets into the slices' input pins alone. There,
+# repair split them with BUFx2 repeaters that left 246.6 ps at
+# u_slice1/dec_window[20] after the route (top-19's fourth trial). The second
+# pass repairs them on the first pass's extraction, which read them as
+# sign-off did in top-20 (117.5 ps against 100 ps at u_slice1/dec_window[48]).
 set slice_input_nets {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "l1i_slice"} continue
+  if {$eco_input ne "route" || [[$inst getMaster] getName] ne "l1i_slice"} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       lappend slice_input_nets [get_nets -of_objects [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
@@ -575,4 +584,4 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/eco.spef
 read_spef $reports/eco.spef
 write_slack_report $reports/slack_after.txt
-file rename -force $reports/eco.odb $out/eco.odb
+file rename -force $reports/eco.odb $out/$eco_stage.odb

@@ -95,14 +95,21 @@ $$($(1)_out)/route.odb: $$($(1)_out)/route.stamp $$($(1)_out)/shift.odb
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/route.tcl > $$($(1)_out)/route.log 2>&1 || { tail -20 $$($(1)_out)/route.log; exit 1; }
 
 # Timing ECO on the routed database (make eco-LEVEL). The final stage reads
-# its result only for the levels named in ECO_LEVELS, and the detailed route
-# otherwise.
+# its second pass only for the levels named in ECO_LEVELS, and the detailed
+# route otherwise.
 $$($(1)_out)/eco.stamp: $$($(1)_out)/route.stamp FORCE
 	$$(call stamp,$$< flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/clock_latency.tcl flow/tree_settings.tcl $(openroad_common) $(ECO_CHANGES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/eco.odb: $$($(1)_out)/eco.stamp $$($(1)_out)/route.odb
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco.log 2>&1 || { tail -20 $$($(1)_out)/eco.log; exit 1; }
 
-$(1)_final_input := $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
+# Its second pass repairs on the first pass's extraction what the first
+# pass's route left (make eco2-LEVEL).
+$$($(1)_out)/eco2.stamp: $$($(1)_out)/eco.stamp FORCE
+	$$(call stamp,$$< flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/clock_latency.tcl flow/tree_settings.tcl $(openroad_common),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+$$($(1)_out)/eco2.odb: $$($(1)_out)/eco2.stamp $$($(1)_out)/eco.odb
+	$$($(1)_env) ECO_INPUT=eco ECO_STAGE=eco2 $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco2.log 2>&1 || { tail -20 $$($(1)_out)/eco2.log; exit 1; }
+
+$(1)_final_input := $(if $(filter $(1),$(ECO_LEVELS)),eco2,route)
 $$($(1)_out)/final.stamp: $$($(1)_out)/$$($(1)_final_input).stamp FORCE
 	$$(call stamp,$$< flow/final.tcl flow/tree_settings.tcl $(openroad_common),$$(filter eco,$$($(1)_final_input)))
 $$($(1)_out)/final.odb: $$($(1)_out)/final.stamp $$($(1)_out)/$$($(1)_final_input).odb
@@ -113,7 +120,7 @@ $$($(1)_out)/gds.stamp: $$($(1)_out)/final.stamp FORCE
 $$($(1)_out)/final.gds: $$($(1)_out)/gds.stamp $$($(1)_out)/final.odb
 	$$($(1)_env) SLICE_GDS=$(BUILD)/l1i_slice/final.gds $(KLAYOUT) -zz -r flow/gds.py > $$($(1)_out)/gds.log 2>&1 || { tail -20 $$($(1)_out)/gds.log; exit 1; }
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) grt-$(1) shift-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) check-$(1) image-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) grt-$(1) shift-$(1) route-$(1) eco-$(1) eco2-$(1) final-$(1) gds-$(1) check-$(1) image-$(1) picture-$(1)
 synth-$(1): $$($(1)_out)/synth.v
 floorplan-$(1): $$($(1)_out)/floorplan.odb
 pdn-$(1): $$($(1)_out)/pdn.odb
@@ -124,6 +131,7 @@ grt-$(1): $$($(1)_out)/grt.odb
 shift-$(1): $$($(1)_out)/shift.odb
 route-$(1): $$($(1)_out)/route.odb
 eco-$(1): $$($(1)_out)/eco.odb
+eco2-$(1): $$($(1)_out)/eco2.odb
 final-$(1): $$($(1)_out)/final.odb
 gds-$(1): $$($(1)_out)/final.gds
 
