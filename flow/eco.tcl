@@ -379,6 +379,7 @@ puts "ECO: [llength $rule_nets] kept nets of a wide rule routed again"
 # it assigns tracks to every net with guides, and those tracks short the old
 # wires, so only the touched nets keep guides.
 set kept_prints [dict create]
+set kept_guides [dict create]
 set originals [dict create]
 dict for {name copy} $wires {
   set net [$block findNet $name]
@@ -390,6 +391,12 @@ dict for {name copy} $wires {
   $original append $copy
   dict set originals $name $original
   $copy attach $net
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set kept_guides $name $guides
   $net clearGuides
   dict set kept_prints $name [wire_print $net]
 }
@@ -455,8 +462,6 @@ foreach name [concat $added $resized $moved] { dict set changed_objects inst:$na
 # schedule ends.
 set shape_cost 8
 set marker_cost 32
-foreach file [glob -nocomplain $reports/drc.rpt-*.rpt] { file delete $file }
-detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -drc_report_iter_step 1 -verbose 1
 set rounds {
   {7 0 3 1 0 1 3 1} {7 -2 3 1 0.25 1 3 1}
   {7 0 8 1 1 2 0 0} {7 -1 8 1 1 2 0 0} {7 -2 8 1 1 2 0 0} {7 -3 8 1 1 2 0 0} {7 -4 8 1 1 2 0 0}
@@ -466,58 +471,127 @@ set rounds {
   {7 -5 8 1 1 10 2 0} {7 -6 8 4 1 10 0 0} {7 0 8 8 2 10 0 0} {7 -1 8 8 2 10 0 0}
   {7 -2 8 8 2 10 0 0} {7 -3 8 8 2 10 0 0} {7 -4 8 1 1 50 2 0}
 }
-# The router writes no marker report for its round 0. When the schedule ends
-# with new markers left, its last eight rounds run again for as long as each
-# such pass leaves fewer: on the late change's slice the last rounds of the
-# schedule took the markers from 205 to 87 (slice-23-late, second placement).
-set done 0
-set seen {}
-set read_in [dict create]
-set schedule $rounds
-set tail_best ""
-while {$done < [llength $schedule]} {
-  set round [lindex $schedule $done]
-  lassign $round size offset iterations drc_scale marker_scale fixed_scale mode follow_guide
-  drt::step_dr $size $offset $iterations [expr {int($drc_scale * $shape_cost)}] [expr {int($marker_scale * $marker_cost)}] \
-    [expr {int($fixed_scale * $shape_cost)}] 0.95 $mode $follow_guide
-  incr done
-  set written {}
-  foreach file [glob -nocomplain $reports/drc.rpt-*.rpt] {
-    if {$file ni $seen} { lappend written $file }
-  }
-  set seen [concat $seen $written]
-  if {$done == 1 && ![llength $written]} continue
-  if {[llength $written] != 1} { error "the router wrote [llength $written] marker reports in round $done" }
-  set round_markers [read_markers [lindex $written 0]]
-  if {[llength $round_markers] != [drt::detailed_route_num_drvs]} { error "[lindex $written 0] lists [llength $round_markers] markers where the router counted [drt::detailed_route_num_drvs]" }
 
-  # The first report's markers among kept wires alone join those read before
-  # the stage, since the incremental rounds route no kept net: they come from
-  # the router's reading of the kept wires. A repair round can route a kept
-  # net again, so from then on a new marker counts whatever its nets.
-  if {[llength $seen] == 1} {
-    foreach marker $round_markers {
-      lassign $marker type layer x1 y1 x2 y2 sources
-      set kept 1
-      foreach source [split $sources " "] {
-        if {[dict exists $changed_objects $source]} { set kept 0 }
+# Rip-up around the markers that a route leaves new. On the late change's
+# slice they stayed in four spots of a few um each, shorts on M2 between kept
+# wires and the change's nets at old cells' pins (46 to 75 new markers after
+# 24 rounds, second placement), which the repair rounds never cleared because
+# they route the kept nets there only in part. Every net with a wire on M1 to
+# M3 near such a marker loses its wires, a kept one gets its guides back, and
+# the router routes them all again; the spot grows by 2 um each time.
+set ripped_nets {}
+set rip_attempts 3
+set guides_touched [dict create]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set guides_touched $name $guides
+}
+set read_in [dict create]
+set total_rounds 0
+for {set attempt 0} {1} {incr attempt} {
+  foreach file [glob -nocomplain $reports/drc.rpt-*.rpt] { file delete $file }
+  detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -drc_report_iter_step 1 -verbose 1
+
+  # The router writes no marker report for its round 0. When the schedule
+  # ends with new markers left, its last eight rounds run again for as long as
+  # each such pass leaves fewer: on the late change's slice the last rounds of
+  # the schedule took the markers from 205 to 87 (slice-23-late, second
+  # placement).
+  set done 0
+  set seen {}
+  set schedule $rounds
+  set tail_best ""
+  while {$done < [llength $schedule]} {
+    set round [lindex $schedule $done]
+    lassign $round size offset iterations drc_scale marker_scale fixed_scale mode follow_guide
+    drt::step_dr $size $offset $iterations [expr {int($drc_scale * $shape_cost)}] [expr {int($marker_scale * $marker_cost)}] \
+      [expr {int($fixed_scale * $shape_cost)}] 0.95 $mode $follow_guide
+    incr done
+    incr total_rounds
+    set written {}
+    foreach file [glob -nocomplain $reports/drc.rpt-*.rpt] {
+      if {$file ni $seen} { lappend written $file }
+    }
+    set seen [concat $seen $written]
+    if {$done == 1 && ![llength $written]} continue
+    if {[llength $written] != 1} { error "the router wrote [llength $written] marker reports in round $done" }
+    set round_markers [read_markers [lindex $written 0]]
+    if {[llength $round_markers] != [drt::detailed_route_num_drvs]} { error "[lindex $written 0] lists [llength $round_markers] markers where the router counted [drt::detailed_route_num_drvs]" }
+
+    # The first report's markers among kept wires alone join those read
+    # before the stage, since the incremental rounds route no kept net: they
+    # come from the router's reading of the kept wires. A repair round can
+    # route a kept net again, so from then on a new marker counts whatever
+    # its nets.
+    if {$attempt == 0 && [llength $seen] == 1} {
+      foreach marker $round_markers {
+        lassign $marker type layer x1 y1 x2 y2 sources
+        set kept 1
+        foreach source [split $sources " "] {
+          if {[dict exists $changed_objects $source]} { set kept 0 }
+        }
+        if {!$kept} continue
+        dict lappend before "$type|$layer" [list $x1 $y1 $x2 $y2]
+        dict lappend read_in "$type|$layer" [list $x1 $y1 $x2 $y2]
       }
-      if {!$kept} continue
-      dict lappend before "$type|$layer" [list $x1 $y1 $x2 $y2]
-      dict lappend read_in "$type|$layer" [list $x1 $y1 $x2 $y2]
+    }
+    set new_found [new_markers $round_markers $before]
+    puts "ECO: route $attempt, round $done, [llength $round_markers] markers, [llength $new_found] new"
+    if {![llength $new_found]} break
+    if {$done == [llength $schedule] && ($tail_best eq "" || [llength $new_found] < $tail_best)} {
+      set tail_best [llength $new_found]
+      lappend schedule {*}[lrange $rounds end-7 end]
     }
   }
-  set new_count [llength [new_markers $round_markers $before]]
-  puts "ECO: round $done, [llength $round_markers] markers, $new_count new"
-  if {$new_count == 0} break
-  if {$done == [llength $schedule] && ($tail_best eq "" || $new_count < $tail_best)} {
-    set tail_best $new_count
-    lappend schedule {*}[lrange $rounds end-7 end]
+  drt::step_end
+  if {![llength $new_found] || $attempt == $rip_attempts} break
+
+  # The spots: each new marker's box grown on every side
+  set grow [expr {2 * ($attempt + 1) * [$block getDbUnitsPerMicron]}]
+  set spots {}
+  foreach marker $new_found {
+    lassign $marker type layer x1 y1 x2 y2
+    set scale [$block getDbUnitsPerMicron]
+    lappend spots [list [expr {int($x1 * $scale) - $grow}] [expr {int($y1 * $scale) - $grow}] [expr {int($x2 * $scale) + $grow}] [expr {int($y2 * $scale) + $grow}]]
   }
+  set spot_tiles [box_tiles $spots $tile]
+  set spot_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $guides_touched $name] && ![dict exists $kept_guides $name]} continue
+    if {[wire_meets_boxes [$net getWire] {M1 M2 M3} $spot_tiles $tile]} { lappend spot_nets $net }
+  }
+
+  # Only the nets of the spots keep guides, since the router gives tracks to
+  # every net with guides (see above)
+  foreach net [$block getNets] { $net clearGuides }
+  foreach net $spot_nets {
+    set name [$net getName]
+    odb::dbWire_destroy [$net getWire]
+    set guides [expr {[dict exists $guides_touched $name] ? [dict get $guides_touched $name] : [dict get $kept_guides $name]}]
+    foreach guide $guides {
+      lassign $guide layer via x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+    if {[dict exists $originals $name]} {
+      odb::dbWire_destroy [dict get $originals $name]
+      dict unset originals $name
+      dict unset kept_prints $name
+    }
+    if {$name ni $ripped_nets} { lappend ripped_nets $name }
+    dict set touched $name 1
+  }
+  puts "ECO: route $attempt left [llength $new_found] new markers, [llength $spot_nets] nets in [llength $spots] spots routed again"
 }
-drt::step_end
 set markers [drt::detailed_route_num_drvs]
-puts "ECO: detailed route ended after $done rounds with $markers markers"
+puts "ECO: detailed route ended after $total_rounds rounds in [expr {$attempt + 1}] routes with $markers markers"
 
 # Every touched net must have wires now: the markers count no open net
 set open_nets {}
@@ -571,7 +645,9 @@ puts $summary "kept nets routed again for a wire over a changed cell [llength $c
 foreach name $cell_nets { puts $summary "over $name" }
 puts $summary "kept nets of a wide rule routed again [llength $rule_nets]: $rule_nets"
 puts $summary "kept nets given their own wires back [llength $restored]: $restored"
-puts $summary "router's checker before the stage [llength [read_markers $reports/drc_before.rpt]] markers; detailed route rounds $done, markers $markers, new ones $violations; untouched nets whose wires changed [llength $rerouted_kept]"
+puts $summary "nets routed again around new markers [llength $ripped_nets]"
+foreach name $ripped_nets { puts $summary "spot $name" }
+puts $summary "router's checker before the stage [llength [read_markers $reports/drc_before.rpt]] markers; detailed routes [expr {$attempt + 1}], rounds $total_rounds, markers $markers, new ones $violations; untouched nets whose wires changed [llength $rerouted_kept]"
 foreach name $rerouted_kept { puts $summary "changed $name" }
 close $summary
 puts "ECO: $markers markers after the route, $violations of them new, [llength $rerouted_kept] untouched nets changed"
