@@ -528,7 +528,7 @@ The timing ECO stage (``make eco-LEVEL``) repairs the routed database in place. 
 the extracted parasitics of the detailed route and repairs slew and capacitance, setup and hold with
 the margins of the global-route stage (10%, 10 ps and 12 ps), or with ``ECO_SETUP_MARGIN`` and
 ``ECO_HOLD_MARGIN`` where a run gives them. A net that repair leaves alone keeps its extracted values,
-and a net that it changes is timed on a new global route. Only new and resized cells are legalized, and
+and a net that it changes is timed on a new global route once repair updates its changes. Only new and resized cells are legalized, and
 every other cell keeps its place. The changed nets are routed again, first globally and then in
 detail, while every other net keeps its wires. A late functional change goes through the same stage
 as a Tcl file of netlist edits (``ECO_CHANGES``), which is applied before repair. The stage writes
