@@ -84,6 +84,7 @@ write_spef $reports/route.spef
 set clock_delays {}
 set clock_copies {}
 set clock_cells {}
+set pin_buffers {}
 if {$design eq "l1i_top"} {
   source [file join [file dirname [info script]] clock_latency.tcl]
   read_spef $reports/route.spef
@@ -160,6 +161,47 @@ if {$design eq "l1i_top"} {
     lappend clock_copies [$register getName]
     puts [format "ECO: clock pin %s at %.1f ps, a copy of %s beside it" [get_full_name $pin] $slew [$buffer getName]]
   }
+
+  # Slice input pins over their slew limit, in the second pass. Repair
+  # buffers such a net along its route and then times the last stretch
+  # without its wire: top-20's second pass, run with repair on these nets,
+  # took u_slice1/dec_window[58] from 101.9 to 159.0 ps in its own estimate.
+  # Each pin gets a buffer of its own 2 um outside the slice's keep-out, so
+  # that the long wire ends at a buffer input, whose limit is 320 ps.
+  if {$eco_input ne "route"} {
+    report_check_types -max_slew -violators > $reports/slice_pin_slew.txt
+    set pin_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$primary]
+    set report [open $reports/slice_pin_slew.txt]
+    foreach line [split [read $report] "\n"] {
+      if {![string match *VIOLATED* $line]} continue
+      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)\s*$} $line -> pin_name limit slew slack]} { error "unread line in $reports/slice_pin_slew.txt: $line" }
+      set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+      set slice [$pin getInst]
+      if {[[$slice getMaster] getName] ne "l1i_slice" || ![$pin isInputSignal]} continue
+      set source [$pin getNet]
+      set slice_box [$slice getBBox]
+      set pin_box [$pin getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set outside [expr {int((2.0 + $halo_y) * [$block getDbUnitsPerMicron])}]
+      if {[$pin_box yMin] - [$slice_box yMin] < [$slice_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$slice_box yMin] - $outside}]
+      } else {
+        set y [expr {[$slice_box yMax] + $outside}]
+      }
+      set name "eco_slice_pin_[$slice getId]_[[$pin getMTerm] getId]"
+      set buffer [odb::dbInst_create $block $pin_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $source
+      set net [odb::dbNet_create $block "${name}_net"]
+      $pin disconnect
+      $pin connect $net
+      [$buffer findITerm Y] connect $net
+      lappend pin_buffers $name
+      puts [format "ECO: slice pin %s at %s ps, a buffer beside it" $pin_name $slew]
+    }
+    close $report
+  }
   global_connect
 }
 
@@ -196,7 +238,7 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-foreach name $clock_cells { dict unset cells_before $name }
+foreach name [concat $clock_cells $pin_buffers] { dict unset cells_before $name }
 set pins_before [net_pins]
 
 # A late functional change, a Tcl file of netlist edits, goes in before repair
@@ -639,6 +681,7 @@ set violations [llength [new_markers $final_markers $before]]
 set summary [open $reports/changes.txt a]
 puts $summary "clock gates given delay buffers [llength $clock_delays]: $clock_delays"
 puts $summary "registers given a copy of their clock buffer [llength $clock_copies]: $clock_copies"
+puts $summary "slice input pins given a buffer [llength $pin_buffers]: $pin_buffers"
 puts $summary "kept nets routed again for a wire along a pin [llength $contact_nets]"
 foreach name $contact_nets { puts $summary "contact $name" }
 puts $summary "kept nets routed again for a wire over a changed cell [llength $cell_nets]"
