@@ -162,12 +162,14 @@ if {$design eq "l1i_top"} {
     puts [format "ECO: clock pin %s at %.1f ps, a copy of %s beside it" [get_full_name $pin] $slew [$buffer getName]]
   }
 
-  # Slice input pins over their slew limit, in the second pass. Repair
-  # buffers such a net along its route and then times the last stretch
-  # without its wire: top-20's second pass, run with repair on these nets,
-  # took u_slice1/dec_window[58] from 101.9 to 159.0 ps in its own estimate.
-  # Each pin gets a buffer of its own 2 um outside the slice's keep-out, so
-  # that the long wire ends at a buffer input, whose limit is 320 ps.
+  # Slice pins over their slew limit, in the second pass. Repair buffers an
+  # input's net along its route and then times the last stretch without its
+  # wire: top-20's second pass, run with repair on these nets, took
+  # u_slice1/dec_window[58] from 101.9 to 159.0 ps in its own estimate, and it
+  # left the outputs (u_slice6/res_state[109] at 112.5 ps) as they were. Each
+  # pin gets a buffer of its own 2 um outside the slice's keep-out, so that the
+  # long wire ends at a buffer input, whose limit is 320 ps, or starts at a
+  # buffer output.
   if {$eco_input ne "route"} {
     report_check_types -max_slew -violators > $reports/slice_pin_slew.txt
     set pin_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$primary]
@@ -177,7 +179,7 @@ if {$design eq "l1i_top"} {
       if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)\s*$} $line -> pin_name limit slew slack]} { error "unread line in $reports/slice_pin_slew.txt: $line" }
       set pin [sta::sta_to_db_pin [get_pins $pin_name]]
       set slice [$pin getInst]
-      if {[[$slice getMaster] getName] ne "l1i_slice" || ![$pin isInputSignal]} continue
+      if {[[$slice getMaster] getName] ne "l1i_slice"} continue
       set source [$pin getNet]
       set slice_box [$slice getBBox]
       set pin_box [$pin getBBox]
@@ -192,11 +194,16 @@ if {$design eq "l1i_top"} {
       set buffer [odb::dbInst_create $block $pin_master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $source
       set net [odb::dbNet_create $block "${name}_net"]
       $pin disconnect
       $pin connect $net
-      [$buffer findITerm Y] connect $net
+      if {[$pin isInputSignal]} {
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+      } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $source
+      }
       lappend pin_buffers $name
       puts [format "ECO: slice pin %s at %s ps, a buffer beside it" $pin_name $slew]
     }
@@ -681,7 +688,7 @@ set violations [llength [new_markers $final_markers $before]]
 set summary [open $reports/changes.txt a]
 puts $summary "clock gates given delay buffers [llength $clock_delays]: $clock_delays"
 puts $summary "registers given a copy of their clock buffer [llength $clock_copies]: $clock_copies"
-puts $summary "slice input pins given a buffer [llength $pin_buffers]: $pin_buffers"
+puts $summary "slice pins given a buffer [llength $pin_buffers]: $pin_buffers"
 puts $summary "kept nets routed again for a wire along a pin [llength $contact_nets]"
 foreach name $contact_nets { puts $summary "contact $name" }
 puts $summary "kept nets routed again for a wire over a changed cell [llength $cell_nets]"
