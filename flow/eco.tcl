@@ -261,29 +261,37 @@ set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set_dont_use $delay_cells
 
 # With the detailed route as its parasitic source, repair times a net that it
-# has just made without its wire until it updates its changes, so a repeater
-# that it places can be judged too weak. Top-20's first pass left wire32656, a
-# BUFx2 driving 133 um to four pins, at 402.8 ps after the route. The second
-# pass sees such nets extracted and repairs them.
+# has just made without its wire until the next repair command updates its
+# changes from their global routes, so a repeater that it places can be judged
+# too weak. Top-20's first pass left wire32656, a BUFx2 driving 133 um to four
+# pins, at 402.8 ps after the route. The second pass sees such nets extracted,
+# and runs electrical repair once more after setup repair, on those updates.
 #
-# The first pass leaves the nets into the slices' input pins alone. There,
-# repair split them with BUFx2 repeaters that left 246.6 ps at
-# u_slice1/dec_window[20] after the route (top-19's fourth trial). The second
-# pass repairs them on the first pass's extraction, which read them as
-# sign-off did in top-20 (117.5 ps against 100 ps at u_slice1/dec_window[48]).
-set slice_input_nets {}
+# The nets of the slices' pins stay out of electrical repair. On the inputs it
+# split them with BUFx2 repeaters that left 246.6 ps at u_slice1/dec_window[20]
+# after the route (top-19's fourth trial), and in top-20's second pass it took
+# u_slice1/dec_window[59], which met its limit, to 182.8 ps in its own
+# estimate. The second pass gives the pins over their limit a buffer each
+# instead (above).
+set slice_pin_nets {}
 foreach inst [$block getInsts] {
-  if {$eco_input ne "route" || [[$inst getMaster] getName] ne "l1i_slice"} continue
+  if {[[$inst getMaster] getName] ne "l1i_slice"} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend slice_input_nets [get_nets -of_objects [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {![$iterm isInputSignal] && ($eco_input eq "route" || ![$iterm isOutputSignal])} continue
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend slice_pin_nets [get_nets -of_objects [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     }
   }
 }
-if {[llength $slice_input_nets]} { set_dont_touch $slice_input_nets }
+if {[llength $slice_pin_nets]} { set_dont_touch $slice_pin_nets }
 repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
-if {[llength $slice_input_nets]} { unset_dont_touch $slice_input_nets }
+if {[llength $slice_pin_nets]} { unset_dont_touch $slice_pin_nets }
 repair_timing -setup -setup_margin $eco_margin(ECO_SETUP_MARGIN) -repair_tns 100
+if {$eco_input ne "route"} {
+  if {[llength $slice_pin_nets]} { set_dont_touch $slice_pin_nets }
+  repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
+  if {[llength $slice_pin_nets]} { unset_dont_touch $slice_pin_nets }
+}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_margin(ECO_HOLD_MARGIN) -max_buffer_percent 30
 write_slack_report $reports/slack_repaired.txt
