@@ -533,11 +533,14 @@ set rounds {
 # slice they stayed in four spots of a few um each, shorts on M2 between kept
 # wires and the change's nets at old cells' pins (46 to 75 new markers after
 # 24 rounds, second placement), which the repair rounds never cleared because
-# they route the kept nets there only in part. Every net with a wire on M1 to
-# M3 near such a marker loses its wires, a kept one gets its guides back, and
-# the router routes them all again; the spot grows by 2 um each time.
+# they route the kept nets there only in part. Once three rounds pass without
+# a new low, every net with a wire on M1 to M3 near such a marker loses its
+# wires, a kept one gets its guides back, and the router routes them all
+# again; the spot grows by 2 um each time. The last route runs the whole
+# schedule.
 set ripped_nets {}
 set rip_attempts 3
+set stall_rounds 3
 set guides_touched [dict create]
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -564,6 +567,9 @@ for {set attempt 0} {1} {incr attempt} {
   set seen {}
   set schedule $rounds
   set tail_best ""
+  set best_new ""
+  set best_round 0
+  unset -nocomplain round_markers
   while {$done < [llength $schedule]} {
     set round [lindex $schedule $done]
     lassign $round size offset iterations drc_scale marker_scale fixed_scale mode follow_guide
@@ -577,9 +583,20 @@ for {set attempt 0} {1} {incr attempt} {
     }
     set seen [concat $seen $written]
     if {$done == 1 && ![llength $written]} continue
-    if {[llength $written] != 1} { error "the router wrote [llength $written] marker reports in round $done" }
-    set round_markers [read_markers [lindex $written 0]]
-    if {[llength $round_markers] != [drt::detailed_route_num_drvs]} { error "[lindex $written 0] lists [llength $round_markers] markers where the router counted [drt::detailed_route_num_drvs]" }
+
+    # The router skips a round that it judges useless (DRT-0200) and then
+    # writes no report; its count must then be that of the round before
+    if {![llength $written]} {
+      if {![info exists round_markers] || [llength $round_markers] != [drt::detailed_route_num_drvs]} {
+        error "the router wrote no marker report in round $done, and its count is not that of the round before"
+      }
+      puts "ECO: route $attempt, round $done skipped by the router"
+    } elseif {[llength $written] != 1} {
+      error "the router wrote [llength $written] marker reports in round $done"
+    } else {
+      set round_markers [read_markers [lindex $written 0]]
+      if {[llength $round_markers] != [drt::detailed_route_num_drvs]} { error "[lindex $written 0] lists [llength $round_markers] markers where the router counted [drt::detailed_route_num_drvs]" }
+    }
 
     # The first report's markers among kept wires alone join those read
     # before the stage, since the incremental rounds route no kept net: they
@@ -601,6 +618,11 @@ for {set attempt 0} {1} {incr attempt} {
     set new_found [new_markers $round_markers $before]
     puts "ECO: route $attempt, round $done, [llength $round_markers] markers, [llength $new_found] new"
     if {![llength $new_found]} break
+    if {$best_new eq "" || [llength $new_found] < $best_new} {
+      set best_new [llength $new_found]
+      set best_round $done
+    }
+    if {$attempt < $rip_attempts && $done - $best_round >= $stall_rounds} break
     if {$done == [llength $schedule] && ($tail_best eq "" || [llength $new_found] < $tail_best)} {
       set tail_best [llength $new_found]
       lappend schedule {*}[lrange $rounds end-7 end]
