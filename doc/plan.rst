@@ -525,23 +525,27 @@ Timing ECO
 ----------
 
 The timing ECO stage (``make eco-LEVEL``) repairs the routed database in place. It times the design on
-the extracted parasitics of the detailed route and repairs slew and capacitance, setup and hold with
-the margins of the global-route stage (10%, 10 ps and 12 ps), or with ``ECO_SETUP_MARGIN`` and
+the extracted parasitics of the detailed route and repairs slew and capacitance, setup and hold with the
+margins of the global-route stage (10%, 10 ps and 12 ps), or with ``ECO_SETUP_MARGIN`` and
 ``ECO_HOLD_MARGIN`` where a run gives them. A net that repair leaves alone keeps its extracted values,
-and a net that it changes is timed on a new global route once repair updates its changes. Only new and resized cells are legalized, and
-every other cell keeps its place. The changed nets are routed again, first globally and then in
-detail, while every other net keeps its wires. A late functional change goes through the same stage
-as a Tcl file of netlist edits (``ECO_CHANGES``), which is applied before repair. The stage writes
-``eco.odb`` and a list of the cells added, removed, resized and moved and of the nets routed again
-(``eco/changes.txt``).
+and a net that it changes is timed on a new global route once repair updates its changes. Only new and
+resized cells are legalized, and every other cell keeps its place. The changed nets are routed again,
+first globally and then in detail, while every other net keeps its wires. A late functional change goes
+through the same stage as a Tcl file of netlist edits (``ECO_CHANGES``), which is applied before repair.
+The stage writes ``eco.odb`` and a list of the cells added, removed, resized and moved and of the nets
+routed again (``eco/changes.txt``).
 
-Where the route leaves markers that the database did not have before, every net with a wire on M1 to
-M3 within 2 µm of one of them loses its wires and is routed again, and the spot grows by 2 µm each time,
-up to three times. The stage then runs a second time on its own result (``make eco2-LEVEL``, which
-writes ``eco2.odb`` and ``eco2/changes.txt``). Repair times a net that it has just made without its
-wire until it updates its changes, so the first pass can leave a repeater too weak for the wire that
-the route then gives it. The second pass sees every such wire extracted. The final stage reads
-``eco2.odb`` for the levels named in ``ECO_LEVELS`` and the detailed route for the others.
+Where the route leaves markers that the database did not have before and three rounds pass without a
+new low, every net with a wire on M1 to M3 within 2 µm of one of them loses its wires and is routed
+again, and the spot grows by 2 µm each time, up to three times. The final stage reads ``eco.odb`` for the levels named in ``ECO_LEVELS`` and the
+detailed route for the others.
+
+Repair times a net that it has just made without its wire until it updates its changes, so the stage
+can leave a repeater too weak for the wire that the route then gives it. A second pass of the stage on
+its own result (``make eco2-LEVEL``, which writes ``eco2.odb`` and ``eco2/changes.txt``) sees every
+such wire extracted, gives each slice pin over its slew limit a buffer beside it, and repairs slew
+again after setup repair. The final stage does not read it yet, because on top-20 its route ended
+with two shorts (``runs/l1i_top_route.rst``, section Top-21).
 
 Power
 =====

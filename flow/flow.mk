@@ -95,21 +95,22 @@ $$($(1)_out)/route.odb: $$($(1)_out)/route.stamp $$($(1)_out)/shift.odb
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/route.tcl > $$($(1)_out)/route.log 2>&1 || { tail -20 $$($(1)_out)/route.log; exit 1; }
 
 # Timing ECO on the routed database (make eco-LEVEL). The final stage reads
-# its second pass only for the levels named in ECO_LEVELS, and the detailed
-# route otherwise.
+# its result only for the levels named in ECO_LEVELS, and the detailed route
+# otherwise.
 $$($(1)_out)/eco.stamp: $$($(1)_out)/route.stamp FORCE
 	$$(call stamp,$$< flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/clock_latency.tcl flow/tree_settings.tcl $(openroad_common) $(ECO_CHANGES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/eco.odb: $$($(1)_out)/eco.stamp $$($(1)_out)/route.odb
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco.log 2>&1 || { tail -20 $$($(1)_out)/eco.log; exit 1; }
 
 # Its second pass repairs on the first pass's extraction what the first
-# pass's route left (make eco2-LEVEL).
+# pass's route left (make eco2-LEVEL). The final stage does not read it yet:
+# on top-20 its route ended with two shorts that four routes did not clear.
 $$($(1)_out)/eco2.stamp: $$($(1)_out)/eco.stamp FORCE
 	$$(call stamp,$$< flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/clock_latency.tcl flow/tree_settings.tcl $(openroad_common),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/eco2.odb: $$($(1)_out)/eco2.stamp $$($(1)_out)/eco.odb
 	$$($(1)_env) ECO_INPUT=eco ECO_STAGE=eco2 $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco2.log 2>&1 || { tail -20 $$($(1)_out)/eco2.log; exit 1; }
 
-$(1)_final_input := $(if $(filter $(1),$(ECO_LEVELS)),eco2,route)
+$(1)_final_input := $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
 $$($(1)_out)/final.stamp: $$($(1)_out)/$$($(1)_final_input).stamp FORCE
 	$$(call stamp,$$< flow/final.tcl flow/tree_settings.tcl $(openroad_common),$$(filter eco,$$($(1)_final_input)))
 $$($(1)_out)/final.odb: $$($(1)_out)/final.stamp $$($(1)_out)/$$($(1)_final_input).odb
