@@ -535,10 +535,10 @@ through the same stage as a Tcl file of netlist edits (``ECO_CHANGES``), which i
 The stage writes ``eco.odb`` and a list of the cells added, removed, resized and moved and of the nets
 routed again (``eco/changes.txt``).
 
-Where the route leaves markers that the database did not have before and three rounds pass without a
-new low, every net with a wire on M1 to M3 within 2 µm of one of them loses its wires and is routed
-again, and the spot grows by 2 µm each time, up to three times. The final stage reads ``eco.odb`` for the levels named in ``ECO_LEVELS`` and the
-detailed route for the others.
+Where the route leaves markers that the database did not have before and three rounds pass without a new
+low, every net with a wire on M1 to M3 within 2 µm of one of them loses its wires and is routed again,
+and the spot grows by 2 µm each time, up to three times. The final stage reads ``eco.odb`` for the
+levels named in ``ECO_LEVELS`` and the detailed route for the others.
 
 Repair times a net that it has just made without its wire until it updates its changes, so the stage
 can leave a repeater too weak for the wire that the route then gives it. A second pass of the stage on
