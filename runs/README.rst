@@ -487,6 +487,18 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 7 (trials 4 and 6)
      - 120,260
+   * - top-21 trials 1 to 5
+     - 4f1ddeb to 3b7a528, the ECO stage's second pass on top-20's ``eco.odb``, by hand in top-20's
+       build
+     - l1i_top
+     - ECO stage's second pass; trials 1 to 3 stopped by hand on slice-pin slew after repair, 4 on a
+       round that the router skipped, 5 on two shorts left after four routes
+     - +5.4 after repair (trials 4, 5)
+     - 0.0 after repair
+     - +0.5 after repair (FF)
+     - 0
+     - 2 router markers, both new (trial 5)
+     - 120,260
    * - slice-23-late, padded placement
      - 51e026e (change stage), 733ec3c and 19926cc (ECO stage), in slice-23's build
      - l1i_slice
