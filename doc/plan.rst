@@ -137,7 +137,11 @@ On realistic code, where a line with an extra pass is rare, the rate stays at on
 cycles. A store or queued re-predecode takes
 one line slot, so the fill port should pause for two cycles. When every line queues a re-predecode, the
 bench run admission measures a line every 8.4 cycles, about 6.5 cycles of fill port for each
-re-predecode against the two planned, and that cost is not yet explained.
+re-predecode against the two planned. The re-predecode sequencer in the store invalidation unit accounts
+for most of it: the fill port is held from the step that leaves IDLE, which waits for fill staging to
+empty, through the read grant, two cycles of read latency, a capture cycle and the load into pass
+control, at least five cycles before the port opens again. This comes from reading the RTL, not from a
+trace of the run.
 
 Every line can queue one re-predecode at its carry table update in cycle 9. Reserving a queue entry
 at the fill port for every line ahead of its update would need five entries at one line every two

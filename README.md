@@ -25,9 +25,11 @@ prefix) has no routed slice yet, so the views after it do not exist. The latest 
 top-20 (slice 122.634 x 61.29 µm, top 541.188 x 223.02 µm). Both were built in steps, not by one `make
 signoff`: slice-23 at 0959c99 from slice-22's scan database; top-20 is top-18's route (synthesis at
 a737000, floorplan to route at 224a817 with slice-23's views) taken through the timing ECO stage,
-final stage and GDS at 19926cc. After that run only comments changed in `flow/eco.tcl`; since a stage's
-stamp covers its whole script, `make` at the landing commit would run the ECO stage on the top again,
-with the same commands (`runs/l1i_top_route.rst`, section Top-20).
+final stage and GDS at 19926cc. `flow/eco.tcl` has changed since then (a rip-up around markers that a
+route leaves new, and a second pass that the final stage does not read yet). On top-20's route none of
+those changes acts, since its rounds reached a new low until no marker was new; but a stage's stamp
+covers its whole script, so `make` at the landing commit runs the ECO stage on the top again
+(`runs/l1i_top_route.rst`, sections Top-20 and Top-21).
 
 The slice ends **`SIGNOFF PASS`** (slice-23, `--record` at 224a817, 27 checks) and passes the release
 bars again at d6a4e85 (`signoff run --release`, `SIGNOFF PASS`, 29 checks). The top, with the slice as a
@@ -112,12 +114,19 @@ SLVT share, scan shift and every row of `tests/targets` are met (slice-23 and to
 Open (each in `signoff/pending` with its figure and cause):
 - Slice: its clock skew (49.2 ps against a 30 ps share).
 - Top (top-20): setup -21.3 ps at SS on 51 endpoints, and slew at 27 pins at SS (worst 402.8 ps on
-  nets that the ECO stage's route made longer after its repair, slice inputs up to 117.5 ps). The stage
-  has no repair after its route, which lost 31 ps of setup against its estimate.
+  a net that the ECO stage's repair made and timed without its wire, slice pins up to 117.5 ps). A
+  second pass of the stage on top-20 (top-21, `make eco2-l1i_top`) repaired setup to +5.35 ps and
+  every slew limit in its own estimate, with a buffer beside each of the 20 slice pins over their
+  limit, but its route ended with two shorts on M3 at the pins of two `AO222x2` cells that four routes
+  did not clear, so it wrote no database and the final stage still reads the first pass.
 - Flat: setup -23.0 ps at SS, and 6,537 of 8,148 boundary slacks that differ by more than 5 ps
   between flat and hierarchical timing (worst 29.8 ps). Skew is met by 0.3 ps (99.7 ps at SS).
-- The fill port takes a line every 8.4 cycles when every line queues a re-predecode, about 6.5 cycles
-  for each against the plan's two (bench run admission); the cost is not explained yet.
+- The fill port takes a line every 8.4 cycles when every line queues a re-predecode (bench run
+  admission, 8.446 and 8.071 cycles in its two forms), about 6.5 cycles of fill port for each
+  re-predecode where the plan expected two. Reading the re-predecode sequencer in
+  `rtl/l1i_store_inv.sv` accounts for most of it: the fill port is held from its QUIET step, which
+  waits for fill staging to empty, through the read grant, two cycles of read latency, capture and the
+  load into pass control, at least five cycles. This was read, not traced cycle by cycle.
 - The late change (two-byte prefix): the change stage puts it into a copy of slice-23's route
   (2,715 cells added, 1,289 removed, 4,830 nets to route), now with a free site beside each new cell,
   but the ECO stage's route of it still holds 46 to 75 new markers, shorts on M2 between kept wires
@@ -150,7 +159,8 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 | `make lint` | Verilator's lint of the top and every module below it, with the SRAM and clock-gate models; every warning fails apart from the few waived with their reasons in `flow/lint.vlt` |
 | `make sim` | builds the bench with Verilator and runs its twelve runs at `PREFIX_BYTES` 4, 3 and 2 (`tb/run.sh`) |
 | `make eco-rtl`, `make eco-sim`, `make eco-rtl-TARGET` | copies `rtl/`, `model/` and `tb/` to `build/eco` with the late change's patches from `eco/`, runs the patched bench, or runs a flow target on the copy |
-| `make eco-LEVEL` | the timing ECO stage on the routed database (the final stage reads its result for the levels in `ECO_LEVELS`, `l1i_top` unless given): repair on the extracted parasitics, delay at the top's early clock gates and a buffer copy at a register over the clock slew, legalization of new and resized cells only, and a detailed route of the changed nets, the kept nets that the router cannot keep and the top's clock trunk, judged on the router's markers by round (`flow/eco.tcl`, `flow/pin_contacts.tcl`) |
+| `make eco-LEVEL` | the timing ECO stage on the routed database (the final stage reads its result for the levels in `ECO_LEVELS`, `l1i_top` unless given): repair on the extracted parasitics, delay at the top's early clock gates and a buffer copy at a register over the clock slew, legalization of new and resized cells only, and a detailed route of the changed nets, the kept nets that the router cannot keep and the top's clock trunk, judged on the router's markers by round, with up to three rip-ups around markers that stay new (`flow/eco.tcl`, `flow/pin_contacts.tcl`) |
+| `make eco2-LEVEL` | a second pass of the ECO stage on its own result, with a buffer beside each slice pin over its slew limit and a second slew repair after setup repair; not read by the final stage, since on top-20 its route ended with two shorts |
 | `make eco-change-l1i_slice`, `make eco-change-TARGET` | the late change put into the routed slice of `build/l1i_slice`, written as the route of `build/eco/l1i_slice`, and a flow target on that build (`eco/README.rst`) |
 | `make handoff` | the hand-off views of both levels (below) |
 | `make model` | builds and checks the two Murphi models (outside CI) |
