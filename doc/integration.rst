@@ -44,10 +44,9 @@ prefix). Every figure below names the run it was taken from.
 The slice's tables come from slice-23, apart from section After the late change. The top's outline,
 slice placement, pins, power grid and scan chains come from top-19's final DEF, netlist and chain list,
 which are the same as those of top-18, the routed top that the ECO stage of top-19 and top-20 starts
-from. The top's cell count, clock arrival, IR drop and port findings still come from the sign-off
-report and ``tests/ir`` of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23;
-the flat timing and the misses below come from top-20. The top's latency files, timing models and port
-slack table are not in this note.
+from. The top's cell count, IR drop, clock latency files, port slack table, flat timing and misses
+come from top-20; the clock arrival with the pin's driver and the per-rail sign-off drop come from the
+sign-off report of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23.
 
 Outline and placement
 =====================
@@ -57,7 +56,7 @@ Outline and placement
    :widths: 30 35 35
 
    * - quantity
-     - ``l1i_top`` (top-19 DEF, top-18 sign-off for cells)
+     - ``l1i_top`` (top-19 DEF, top-20 sign-off for cells)
      - ``l1i_slice`` (slice-23, sign-off report)
    * - die
      - 541.188 µm × 223.02 µm (120,695.7 µm²)
@@ -69,10 +68,10 @@ Outline and placement
      - 0.324 µm from the sides, 0.27 µm from top and bottom
      - the same
    * - placed cells
-     - 82,303 in top-18 (the top's own 64,411 logic cells without buffers and ties, 13,305 flops)
+     - 82,666 in top-20 (the top's own 64,411 logic cells without buffers and ties, 13,305 flops)
      - 11,257 (8,573 logic cells without buffers and ties, 2,319 flops)
    * - utilization of the final layout
-     - 59.9% in top-18
+     - 60.0% in top-20
      - 52.8%
    * - macros
      - eight ``l1i_slice``
@@ -338,28 +337,41 @@ follow the pin by that mean. The slice's own insertion, 188.9 ps at SS in sign-o
 under Open misses. Part of that skew is wanted, because the SRAMs are clocked about 30 ps after the
 other registers to give the fetch address more time.
 
-.. list-table:: Clock arrival in ``l1i_top`` (top-18, sign-off report, ps)
+.. list-table:: Mean clock arrival at the registers of ``l1i_top`` (ps)
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 40 10 10 10 30
 
-   * - mean arrival at the top's registers, with the pin's ``BUFx2_ASAP7_75t_R``
+   * - clock
      - SS
      - TT
      - FF
-   * - ``core_clk``
+     - source
+   * - ``core_clk``, from the pin
+     - 414.6
+     - 340.4
+     - 302.7
+     - latency files of top-20's hand-off set
+   * - ``fabric_clk``, from the pin
+     - 65.4
+     - 52.6
+     - 46.0
+     - latency files of top-20's hand-off set
+   * - ``core_clk``, with the pin's ``BUFx2_ASAP7_75t_R``
      - 406.9
      - 328.8
      - 288.7
-   * - ``fabric_clk``
+     - sign-off report of top-18
+   * - ``fabric_clk``, with the pin's ``BUFx2_ASAP7_75t_R``
      - 102.2
      - 75.3
      - 61.1
+     - sign-off report of top-18
 
-These are the figures that the port budgets of top-18 count from. The latency files of a top hand-off
-set give the same mean from the pin itself, without the driver, and are the ones to use at the next
-level once top-19's set exists. In top-18 the registers of every port lie within 27.1 ps of the mean
-at SS for ``core_clk`` and within 1.4 ps for ``fabric_clk``. Sign-off's clock skew over the top's
-13,313 clock pins, slice clock pins included, is 76.5 ps at SS, against the top's share of 60 ps in the
+The latency files are the figures to use at the next level. Top-20's trunk, routed again by its ECO
+stage, reaches the slice clock pins 22.7 ps later than top-18's, so its ``core_clk`` mean is later too.
+In top-18 the registers of every port lie within 27.1 ps of the mean at SS for ``core_clk`` and within
+1.4 ps for ``fabric_clk``. Sign-off's clock skew over the top's 13,313 clock pins, slice clock pins
+included, is 60.6 ps at SS in top-20 (76.5 ps in top-18), against the top's share of 60 ps in the
 design plan's clock budget.
 
 .. list-table:: Flat timing of both levels (top-20 with slice-23, ``tests/flat`` summary, ps)
@@ -468,12 +480,56 @@ The scan ports carry data only in ``shift``, so ``func`` checks only their hold.
 inputs that the block never reads (``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:2]``)
 have no timed path.
 
-Without a top hand-off set there is no port slack table for top-18 or top-19. Sign-off of top-18 names
-one port that misses its budget. Hold at FF misses by 6.5 ps from ``fill_data[136]`` into beat-0
-staging (``u_predecode.u_fill_stage.beat0_data[136]``), 5 endpoints in all, in ``func`` and in
-``shift``. The worst output paths meet theirs, setup by 239.9 ps at ``fill_ready`` (SS) and hold by
-28.9 ps at ``fetch_rsp_data[161]`` (FF). In scan shift, ``core_rst_n`` meets removal at its
-synchronizer by 12.0 ps at FF.
+The port slack table of top-20's hand-off set gives the worst slack of each group of ports below. In
+``func`` one port misses its budget: setup at ``fill_data[54]`` by 8.0 ps at SS, one of the 51
+endpoints of top-20's setup miss. Hold is met at every port, by 7.6 ps at least (``fill_data[11]`` at
+FF). In ``shift`` every port has more than 3.9 ns of setup slack, and ``core_rst_n`` meets removal at
+its synchronizer by 5.8 ps at FF.
+
+.. list-table:: Worst port slack of ``l1i_top`` in ``func`` (top-20 hand-off set, ps)
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - ports
+     - pins
+     - setup at SS
+     - hold at FF
+   * - ``fill_*`` inputs
+     - 315
+     - -8.0 (``fill_data[54]``)
+     - +7.6 (``fill_data[11]``)
+   * - ``fill_ready``
+     - 1
+     - +241.8
+     - +119.8
+   * - ``inv_*`` inputs
+     - 133
+     - +10.7 (``inv_valid``)
+     - +15.9 (``inv_line_addr[32]``)
+   * - ``inv_ready``
+     - 1
+     - +285.4
+     - +93.6
+   * - ``fetch_req_*`` inputs
+     - 11
+     - +223.7 (``fetch_req_slot[1]``)
+     - +55.4 (``fetch_req_slot[4]``)
+   * - ``fetch_*`` outputs
+     - 391
+     - +252.0 (``fetch_rsp_parity_error``)
+     - +28.1 (``fetch_rsp_data[159]``)
+   * - ``ahb_*`` inputs, timed
+     - 19 of 52
+     - +661.9 (``ahb_haddr[7]``)
+     - +13.2 (``ahb_hsel``)
+   * - ``ahb_*`` outputs
+     - 34
+     - +1,074.2 (``ahb_hrdata[18]``)
+     - +40.0 (``ahb_hrdata[19]``)
+   * - ``scan_in``, ``scan_out``
+     - 40
+     - hold only
+     - +26.7 (``scan_in[17]``)
 
 The slice's budgets follow from the 1,250 ps period at the slice boundary. The top takes 690 ps and
 185 ps are kept for uncertainty, skew and OCV, so the slice sees its inputs 875 ps into the cycle and
@@ -630,12 +686,12 @@ at TT (0.7 V), so the slice's share is 3.5 mV and the top's 17.5 mV.
      - 1.27% (8.90 mV)
      - 1.26% (8.84 mV)
      - 2.5%
-     - top-18
+     - top-18; top-20 reads the same worst, 1.27% (8.90 mV)
    * - top, ``tests/ir`` (each slice's current where the slice draws it)
      - 0.91% (6.40 mV)
      - 0.91% (6.37 mV)
      - 2.5%
-     - top-18
+     - top-18 and top-20
 
 Both levels meet their shares, and the worst sum, 1.27% in the top and 0.27% in a slice, is 1.54% of
 the 3%.
