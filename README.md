@@ -136,10 +136,11 @@ Open (each in `signoff/pending` with its figure and cause):
   declared. The change already exceeds the ECO configuration's goals for cells added (1,800), cells
   removed (900) and nets rerouted (3,600).
 - `make signoff` has not been run once on a clean checkout of the landing commit.
-- `doc/integration.rst` still gives the top's cell count, clock arrival, IR drop and layout tables of
-  top-18 and top-19, and does not yet describe the top's hand-off set, which was built from top-20.
-- The top's own clock skew against the plan's share of 60 ps (76.5 ps read from top-18 in the
-  integration notes, not measured on top-20); flat skew is met.
+- The top's own clock skew is 60.6 ps at SS in top-20's sign-off record (76.5 ps in top-18), against
+  the plan's share of 60 ps; flat skew across both levels is met.
+- `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
+  same as top-18's) and the clock arrival with the pin's driver from top-18's sign-off; the rest of
+  the top's tables come from top-20.
 - Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
   it with a stale class) has no fix yet.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
