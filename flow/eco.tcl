@@ -1,5 +1,5 @@
-# Timing ECO on the routed database, in two passes: the first on the detailed
-# route, the second on the first pass's result (ECO_INPUT eco, ECO_STAGE eco2)
+# Timing ECO on the routed database, or a second pass on its own result
+# (ECO_INPUT eco, ECO_STAGE eco2)
 
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
