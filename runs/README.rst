@@ -510,6 +510,17 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 87 router markers (142 before the stage)
      - 7,411
+   * - slice-23-late, rip-up
+     - 51e026e (change stage), 3b7a528 (ECO stage), by hand in a worktree, in slice-23's build
+     - l1i_slice
+     - ECO stage; the first run killed for memory at round 25, the second ended with an error after
+       four routes (85 rounds, up to 9,322 nets routed again around the new markers)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 291 router markers, 80 new (145 before the stage)
+     - 7,411
    * - slice-23-late
      - 60b72e4 (change stage) and b713078 (ECO stage), on a copy of slice-23's build
      - l1i_slice

@@ -326,14 +326,65 @@ buffer but no hold cell: repair lifted it from -37.7 ps to -19.6 ps only. The st
 the hold cell and buffer of its neighbours (``hold1715`` and ``input176`` at ``dec_window[106]``), and that
 was not timed, since no later run reached the final stage.
 
+Slice-23-late, rip-up around the new markers
+============================================
+
+The third attempt at the change's route kept the padded placement of 51e026e and changed the route
+(3b7a528, from a worktree at 6 threads in slice-23's build). When three rounds pass without a new low
+of new markers, every net with a wire on M1 to M3 within 2 µm of a new marker loses its wires, a kept
+net gets back the guides of the stage's global route, and the router routes them all again; the spot
+grows to 4 and 6 µm in the next two routes, and the last route runs the whole schedule. The first run
+of it was killed by the kernel for memory at its 25th round (25.7 GB, beside the top's second ECO
+pass); the second set the stall rule above and ran alone with the top's pass at first.
+
+.. list-table:: New markers by route (router markers in all in brackets)
+   :header-rows: 1
+
+   * - route
+     - nets routed again
+     - after round 5
+     - after round 9
+     - at the end
+   * - 0, the change's nets and the kept nets that the stage takes with them
+     - 4,924, and 411 kept nets
+     - 354 (489)
+     - 109 (244)
+     - 70 (205), round 21
+   * - 1, spots of 2 µm
+     - 3,772 more
+     - 139 (335)
+     - 88 (284)
+     - 78 (274), round 14
+   * - 2, spots of 4 µm
+     - 7,547
+     - 85 (296)
+     - 80 (291)
+     - 79 (290), round 14
+   * - 3, spots of 6 µm, whole schedule
+     - 9,322
+     - \-
+     - \-
+     - 80 (291), round 36
+
+The stage ended with an error after 85 rounds: 291 markers, 80 of them new (57 shorts, 214 spacing,
+9 end-of-line keep-outs, 2 end-of-line spacing and 9 rechecks over all markers, 214 of them on M2).
+Routing again most nets of the slice around the spots (9,322 of the 13,164 that the stage routed or
+kept), from the stage's own global route, left as many new markers as routing the change's nets alone,
+so the kept wires are not what holds them. They
+stay in the decoder squares that the change filled, at the pins of old and new cells, which points at
+pin access in the change's placement. A placement of the change with more room around its cells, or
+the change spread over more of the free rows, is the next attempt; it was not made in this session.
+The run shows one more cost of the rip-up: the spots take in long nets that only pass through, 276
+nets for one marker on the top and 9,322 for 79 on the slice.
+
 Not run or not checked
 ======================
 
 - A routed slice with the change: on slice-22 the ECO stage stopped at ``DRT-1231``, and on slice-23
-  (slice-23-late) its route ended with 60 new markers on changed nets, and with the padded placement
-  it held 46 to 75 new markers from the 23rd round on until it was stopped, so final stage, GDS,
-  views, picture and sign-off of a routed result were not reached. The GDS and picture of v1 show
-  open nets.
+  (slice-23-late) its route ended with 60 new markers on changed nets; with the padded placement it
+  held 46 to 75 new markers from the 23rd round on until it was stopped, and with the rip-up around
+  the markers it ended with 80 new after four routes. So final stage, GDS, views, picture and sign-off
+  of a routed result were not reached. The GDS and picture of v1 show open nets.
 - The bench and gate-level runs on the ECO netlist, scan shift through the new chains
   (``tests/scan_shift``), ``tests/targets`` and IR drop.
 - Whether the untouched nets keep their wires: v1's stage read 0 untouched nets changed, but with the
