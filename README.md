@@ -44,7 +44,8 @@ against 100 ps). LVS, IR, equivalence, the RTL comparison, bench (16 of 16), cov
 SS, 69.5 ps at FF), hold (+34.1 ps at SS, +2.3 ps at FF) and the fetch address (+162.3 ps), and misses
 setup (-23.0 ps at SS) and the agreement of flat and hierarchical slack at the slice pins (worst 29.8
 ps). `tests/targets` passes 26 of 26. Every miss stands in `signoff/pending` with its figure and cause.
-No `signoff run --release` was run on top-20.
+`signoff run --release` on top-20 (started at 3b7a528; the databases are those of 19926cc) ends **`SIGNOFF FAIL`** with 28
+checks passing and slack and electrical failing, as above.
 
 **RTL freeze** was declared at 3eb8466. The closure changed the RTL for reasons from its reports and
 review rows: 37ad7c5 (the fixed `act_cross` bits, row C12), 3acd49a (the `fill_beat` select, row C5),
@@ -107,7 +108,9 @@ that the router could not keep and the clock trunk, the early clock gates delaye
 copied beside a far register), and the
 late change's specification, patches and sign-off configurations (`eco/`,
 `signoff/l1i_slice_eco.toml`, `signoff/l1i_top_eco.toml`), whose bench, coverage and mutants pass on
-the patched RTL. Of the closure's targets, the slice's die area, utilization and sign-off (`--release`
+the patched RTL. The ECO stage now routes again the nets around markers that its route leaves new
+(up to three times), and has a second pass (`make eco2-LEVEL`) that the final stage does not read yet.
+Of the closure's targets, the slice's die area, utilization and sign-off (`--release`
 too), the top's die area, hold, DRC, routing, clock slew, LVS, flat insertion, skew and hold, the fetch address, channels, the
 SLVT share, scan shift and every row of `tests/targets` are met (slice-23 and top-20), and `make lint` passes.
 
@@ -128,13 +131,16 @@ Open (each in `signoff/pending` with its figure and cause):
   waits for fill staging to empty, through the read grant, two cycles of read latency, capture and the
   load into pass control, at least five cycles. This was read, not traced cycle by cycle.
 - The late change (two-byte prefix): the change stage puts it into a copy of slice-23's route
-  (2,715 cells added, 1,289 removed, 4,830 nets to route), now with a free site beside each new cell,
-  but the ECO stage's route of it still holds 46 to 75 new markers, shorts on M2 between kept wires
-  and the change's nets at old cells' pins (`runs/l1i_slice_eco.rst`, sections Slice-23-late and its
-  second placement). So there is no routed slice with the change, no sign-off of `l1i_slice_eco` or
-  `l1i_top_eco`, no views after the change and no flat timing after it, and release 1.0 is not
-  declared. The change already exceeds the ECO configuration's goals for cells added (1,800), cells
-  removed (900) and nets rerouted (3,600).
+  (2,715 cells added, 1,289 removed, 4,830 nets to route), with a free site beside each new cell, but
+  the ECO stage's route of it does not close. It held 46 to 75 new markers (shorts on M2 between kept
+  wires and the change's nets at old cells' pins), and with the nets around each new marker routed
+  again in three more routes, up to 9,322 of the slice's nets, it ended with 80 new markers
+  (`runs/l1i_slice_eco.rst`, sections Slice-23-late, its second placement and its rip-up). Since
+  routing nearly every net again did not clear them, the cause is taken to be pin access in the
+  change's placement, and a placement with more room is the next attempt. So there is no routed slice
+  with the change, no sign-off of `l1i_slice_eco` or `l1i_top_eco`, no views after the change and no
+  flat timing after it, and release 1.0 is not declared. The change already exceeds the ECO
+  configuration's goals for cells added (1,800), cells removed (900) and nets rerouted (3,600).
 - `make signoff` has not been run once on a clean checkout of the landing commit.
 - The top's own clock skew is 60.6 ps at SS in top-20's sign-off record (76.5 ps in top-18), against
   the plan's share of 60 ps; flat skew across both levels is met.
