@@ -27,7 +27,7 @@ signoff`: slice-23 at 0959c99 from slice-22's scan database; top-20 is top-18's 
 a737000, floorplan to route at 224a817 with slice-23's views) taken through the timing ECO stage,
 final stage and GDS at 19926cc. `flow/eco.tcl` has changed since then (a rip-up around markers that a
 route leaves new, and a second pass that the final stage does not read yet). On top-20's route none of
-those changes acts, since its rounds reached a new low until no marker was new; but a stage's stamp
+those changes acts, since its rounds never went three rounds without a new low; but a stage's stamp
 covers its whole script, so `make` at the landing commit runs the ECO stage on the top again
 (`runs/l1i_top_route.rst`, sections Top-20 and Top-21).
 
@@ -136,7 +136,7 @@ Open (each in `signoff/pending` with its figure and cause):
   wires and the change's nets at old cells' pins), and with the nets around each new marker routed
   again in three more routes, up to 9,322 of the slice's nets, it ended with 80 new markers
   (`runs/l1i_slice_eco.rst`, sections Slice-23-late, its second placement and its rip-up). Since
-  routing nearly every net again did not clear them, the cause is taken to be pin access in the
+  routing most of the slice's nets again did not clear them, the cause is taken to be pin access in the
   change's placement, and a placement with more room is the next attempt. So there is no routed slice
   with the change, no sign-off of `l1i_slice_eco` or `l1i_top_eco`, no views after the change and no
   flat timing after it, and release 1.0 is not declared. The change already exceeds the ECO
