@@ -373,7 +373,7 @@ kept), from the stage's own global route, left as many new markers as routing th
 so the kept wires are not what holds them. They
 stay in the decoder squares that the change filled, at the pins of old and new cells, which points at
 pin access in the change's placement. A placement of the change with more room around its cells, or
-the change spread over more of the free rows, is the next attempt; it was not made in this session.
+the change spread over more of the free rows, is the next attempt; it has not been made.
 The run shows one more cost of the rip-up: the spots take in long nets that only pass through, 276
 nets for one marker on the top and 9,322 for 79 on the slice.
 
