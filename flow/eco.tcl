@@ -283,15 +283,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $slice_pin_nets]} { set_dont_touch $slice_pin_nets }
-repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
-if {[llength $slice_pin_nets]} { unset_dont_touch $slice_pin_nets }
-repair_timing -setup -setup_margin $eco_margin(ECO_SETUP_MARGIN) -repair_tns 100
-if {$eco_input ne "route"} {
-  if {[llength $slice_pin_nets]} { set_dont_touch $slice_pin_nets }
+proc repair_off_slice_pins {nets} {
+  global slew_margin cap_margin
+  if {[llength $nets]} { set_dont_touch $nets }
   repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
-  if {[llength $slice_pin_nets]} { unset_dont_touch $slice_pin_nets }
+  if {[llength $nets]} { unset_dont_touch $nets }
 }
+repair_off_slice_pins $slice_pin_nets
+repair_timing -setup -setup_margin $eco_margin(ECO_SETUP_MARGIN) -repair_tns 100
+if {$eco_input ne "route"} { repair_off_slice_pins $slice_pin_nets }
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_margin(ECO_HOLD_MARGIN) -max_buffer_percent 30
 write_slack_report $reports/slack_repaired.txt

@@ -25,6 +25,7 @@ export FLOW_HOME THREADS VT PREFIX_BYTES TIMING_DRIVEN ECO_SETUP_MARGIN ECO_HOLD
 
 flow_common := flow/settings.tcl
 openroad_common := $(flow_common) flow/open.tcl
+eco_scripts := flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/clock_latency.tcl flow/tree_settings.tcl $(openroad_common)
 
 # RTL files of a level, from its design description
 rtl_files = $(or $(RTL_FILES_$(1)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null))
@@ -98,7 +99,7 @@ $$($(1)_out)/route.odb: $$($(1)_out)/route.stamp $$($(1)_out)/shift.odb
 # its result only for the levels named in ECO_LEVELS, and the detailed route
 # otherwise.
 $$($(1)_out)/eco.stamp: $$($(1)_out)/route.stamp FORCE
-	$$(call stamp,$$< flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/clock_latency.tcl flow/tree_settings.tcl $(openroad_common) $(ECO_CHANGES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$$(call stamp,$$< $(eco_scripts) $(ECO_CHANGES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/eco.odb: $$($(1)_out)/eco.stamp $$($(1)_out)/route.odb
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco.log 2>&1 || { tail -20 $$($(1)_out)/eco.log; exit 1; }
 
@@ -106,7 +107,7 @@ $$($(1)_out)/eco.odb: $$($(1)_out)/eco.stamp $$($(1)_out)/route.odb
 # pass's route left (make eco2-LEVEL). The final stage does not read it yet:
 # on top-20 its route ended with two shorts that four routes did not clear.
 $$($(1)_out)/eco2.stamp: $$($(1)_out)/eco.stamp FORCE
-	$$(call stamp,$$< flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/clock_latency.tcl flow/tree_settings.tcl $(openroad_common),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$$(call stamp,$$< $(eco_scripts),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/eco2.odb: $$($(1)_out)/eco2.stamp $$($(1)_out)/eco.odb
 	$$($(1)_env) ECO_INPUT=eco ECO_STAGE=eco2 $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco2.log 2>&1 || { tail -20 $$($(1)_out)/eco2.log; exit 1; }
 
