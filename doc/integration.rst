@@ -370,8 +370,8 @@ other registers to give the fetch address more time.
 The latency files are the figures to use at the next level. Top-20's trunk, routed again by its ECO
 stage, reaches the slice clock pins 22.7 ps later than top-18's, so its ``core_clk`` mean is later too.
 In top-18 the registers of every port lie within 27.1 ps of the mean at SS for ``core_clk`` and within
-1.4 ps for ``fabric_clk``. Sign-off's clock skew over the top's 13,313 clock pins, slice clock pins
-included, is 60.6 ps at SS in top-20 (76.5 ps in top-18), against the top's share of 60 ps in the
+1.4 ps for ``fabric_clk``. Sign-off's clock skew over the top's clock pins (13,313 in top-18), slice clock
+pins included, is 60.6 ps at SS in top-20 (76.5 ps in top-18), against the top's share of 60 ps in the
 design plan's clock budget.
 
 .. list-table:: Flat timing of both levels (top-20 with slice-23, ``tests/flat`` summary, ps)
@@ -481,8 +481,8 @@ inputs that the block never reads (``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``a
 have no timed path.
 
 The port slack table of top-20's hand-off set gives the worst slack of each group of ports below. In
-``func`` one port misses its budget: setup at ``fill_data[54]`` by 8.0 ps at SS, one of the 51
-endpoints of top-20's setup miss. Hold is met at every port, by 7.6 ps at least (``fill_data[11]`` at
+``func`` one port misses its budget: setup at ``fill_data[54]`` by 8.0 ps at SS, into beat-0 staging
+(the table's own timing session; sign-off's list of failing endpoints was not compared). Hold is met at every port, by 7.6 ps at least (``fill_data[11]`` at
 FF). In ``shift`` every port has more than 3.9 ns of setup slack, and ``core_rst_n`` meets removal at
 its synchronizer by 5.8 ps at FF.
 
