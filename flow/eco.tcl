@@ -435,6 +435,16 @@ puts "ECO: [llength $rule_nets] kept nets of a wide rule routed again"
 # The detailed router leaves a net with wires alone in its first rounds, but
 # it assigns tracks to every net with guides, and those tracks short the old
 # wires, so only the touched nets keep guides.
+# A net's guides as plain values, to give them back after its wires are
+# destroyed
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  return $guides
+}
 set kept_prints [dict create]
 set kept_guides [dict create]
 set originals [dict create]
@@ -448,12 +458,7 @@ dict for {name copy} $wires {
   $original append $copy
   dict set originals $name $original
   $copy attach $net
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  dict set kept_guides $name $guides
+  dict set kept_guides $name [net_guides $net]
   $net clearGuides
   dict set kept_prints $name [wire_print $net]
 }
@@ -545,12 +550,7 @@ set guides_touched [dict create]
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  dict set guides_touched $name $guides
+  dict set guides_touched $name [net_guides $net]
 }
 set read_in [dict create]
 set total_rounds 0
@@ -654,7 +654,11 @@ for {set attempt 0} {1} {incr attempt} {
   foreach net $spot_nets {
     set name [$net getName]
     odb::dbWire_destroy [$net getWire]
-    set guides [expr {[dict exists $guides_touched $name] ? [dict get $guides_touched $name] : [dict get $kept_guides $name]}]
+    if {[dict exists $guides_touched $name]} {
+      set guides [dict get $guides_touched $name]
+    } else {
+      set guides [dict get $kept_guides $name]
+    }
     foreach guide $guides {
       lassign $guide layer via x1 y1 x2 y2 congested
       odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
