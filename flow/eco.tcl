@@ -538,11 +538,13 @@ set rounds {
 # slice they stayed in four spots of a few um each, shorts on M2 between kept
 # wires and the change's nets at old cells' pins (46 to 75 new markers after
 # 24 rounds, second placement), which the repair rounds never cleared because
-# they route the kept nets there only in part. Once three rounds pass without
-# a new low, every net with a wire on M1 to M3 near such a marker loses its
-# wires, a kept one gets its guides back, and the router routes them all
-# again; the spot grows by 2 um each time. The last route runs the whole
-# schedule.
+# they route the kept nets there only in part. Once the schedule has run and
+# three rounds pass without a new low, every net with a wire on M1 to M3 near
+# such a marker loses its wires, a kept one gets its guides back, and the
+# router routes them all again; the spot grows by 2 um each time. The rip-up
+# waits for the schedule's later rounds, which raise the marker costs: on
+# top-21 (fifth trial) it came at round 10 with one marker left, and the
+# routes after it ended with two.
 set ripped_nets {}
 set rip_attempts 3
 set stall_rounds 3
@@ -622,7 +624,7 @@ for {set attempt 0} {1} {incr attempt} {
       set best_new [llength $new_found]
       set best_round $done
     }
-    if {$attempt < $rip_attempts && $done - $best_round >= $stall_rounds} break
+    if {$attempt < $rip_attempts && $done >= [llength $rounds] && $done - $best_round >= $stall_rounds} break
     if {$done == [llength $schedule] && ($tail_best eq "" || [llength $new_found] < $tail_best)} {
       set tail_best [llength $new_found]
       lappend schedule {*}[lrange $rounds end-7 end]
@@ -735,7 +737,12 @@ puts $summary "router's checker before the stage [llength [read_markers $reports
 foreach name $rerouted_kept { puts $summary "changed $name" }
 close $summary
 puts "ECO: $markers markers after the route, $violations of them new, [llength $rerouted_kept] untouched nets changed"
-if {$violations != 0} { error "the detailed route left $violations new markers, see $reports/drc.rpt" }
+# A route that fails still leaves its database in the reports, to read the
+# markers' wires
+if {$violations != 0} {
+  write_db $reports/unfinished.odb
+  error "the detailed route left $violations new markers, see $reports/drc.rpt and $reports/unfinished.odb"
+}
 
 # The checkpoint gets its name last, after the timing of the new route, since
 # the extraction orders the wires again
