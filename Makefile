@@ -73,17 +73,24 @@ $(eco_top_out)/final.gds: $(eco_top_out)/final.def $(eco_top_slice)/final.gds $(
 	  $(KLAYOUT) -zz -r flow/gds.py > $(eco_top_out)/gds.log 2>&1 || { tail -20 $(eco_top_out)/gds.log; exit 1; }
 
 # The late change on the routed slice of $(BUILD)/l1i_slice: the logic of the
-# patched netlist that its route lacks goes into a copy, written as the route of
-# $(ECO)/l1i_slice, and the flow's ECO, final, GDS and view stages finish it
-# there (make eco-change-gds-l1i_slice, eco-change-abstract-l1i_slice). The
-# -o flags keep make from building that route with the route stage.
+# patched netlist that its route lacks goes into a copy, which is routed again
+# as the route of $(ECO)/l1i_slice, and the flow's ECO, final, GDS and view
+# stages finish it there (make eco-change-gds-l1i_slice,
+# eco-change-abstract-l1i_slice). The -o flags keep make from building that
+# route with the route stage.
 eco_slice := $(ECO)/l1i_slice
 eco_flow = $(MAKE) BUILD=$(ECO) RTL_FILES_l1i_slice="$(call eco_files,l1i_slice)" RTL_FILES_l1i_top="$(call eco_files,l1i_top)"
 
-$(eco_slice)/route.stamp: eco-rtl-synth-l1i_slice FORCE
+$(eco_slice)/change.stamp: eco-rtl-synth-l1i_slice FORCE
 	$(call stamp,$(eco_slice)/synth.stamp $(BUILD)/l1i_slice/route.stamp $(BUILD)/l1i_slice/scan_chains.txt flow/eco_change.tcl flow/net_pins.tcl flow/eco_cones.py flow/tree_settings.tcl $(openroad_common),)
-$(eco_slice)/route.odb: $(eco_slice)/route.stamp
+$(eco_slice)/change.odb: $(eco_slice)/change.stamp
 	$(l1i_slice_env) OUT=$(eco_slice) ECO_START=$(BUILD)/l1i_slice $(OPENROAD) -no_init -no_splash -exit flow/eco_change.tcl > $(eco_slice)/change.log 2>&1 || { tail -20 $(eco_slice)/change.log; exit 1; }
+
+# The changed slice is routed again in full (flow/eco_reroute.tcl says why)
+$(eco_slice)/route.stamp: $(eco_slice)/change.stamp FORCE
+	$(call stamp,$< flow/eco_reroute.tcl flow/tree_settings.tcl $(openroad_common),)
+$(eco_slice)/route.odb: $(eco_slice)/route.stamp $(eco_slice)/change.odb
+	$(l1i_slice_env) OUT=$(eco_slice) $(OPENROAD) -no_init -no_splash -exit flow/eco_reroute.tcl > $(eco_slice)/reroute.log 2>&1 || { tail -20 $(eco_slice)/reroute.log; exit 1; }
 
 .PHONY: eco-change-l1i_slice
 eco-change-l1i_slice: $(eco_slice)/route.odb

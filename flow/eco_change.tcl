@@ -1,6 +1,7 @@
 # Late functional change on the routed database of ECO_START: the logic of the
 # patched netlist that the database lacks goes in beside its connections, the
-# cells that only the old cones used leave, and every other cell keeps its place
+# cells that only the old cones used leave, and every other cell keeps its place.
+# The nets whose pins changed lose their wires.
 
 set input_db $::env(ECO_START)/route.odb
 source [file join [file dirname [info script]] open.tcl]
@@ -459,4 +460,4 @@ close $summary
 puts "change: [llength $added] cells added, [llength $removed] removed, 0 resized, 0 moved, [llength $touched] nets to route"
 foreach line $clock_changes { puts "change: clock tree: $line" }
 
-write_db $out/route.odb
+write_db $out/change.odb
