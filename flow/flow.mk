@@ -12,6 +12,7 @@ TIMING_DRIVEN ?= 1
 # The top's routed database goes through the timing ECO stage, which took the
 # last setup and hold misses in top-16 (-36.6 and -7.3 ps to +10.4 and +4.5 ps)
 ECO_LEVELS ?= l1i_top
+ECO2_LEVELS ?= l1i_top
 ECO_SETUP_MARGIN ?=
 ECO_HOLD_MARGIN ?=
 ECO_CHANGES ?=
@@ -95,25 +96,32 @@ $$($(1)_out)/route.stamp: $$($(1)_out)/shift.stamp FORCE
 $$($(1)_out)/route.odb: $$($(1)_out)/route.stamp $$($(1)_out)/shift.odb
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/route.tcl > $$($(1)_out)/route.log 2>&1 || { tail -20 $$($(1)_out)/route.log; exit 1; }
 
-# Timing ECO on the routed database (make eco-LEVEL). The final stage reads
-# its result only for the levels named in ECO_LEVELS, and the detailed route
-# otherwise.
+# Timing ECO on the routed database (make eco-LEVEL). For the levels named in
+# ECO_LEVELS the final stage reads its result through the swap stage below,
+# and the detailed route otherwise.
 $$($(1)_out)/eco.stamp: $$($(1)_out)/route.stamp FORCE
 	$$(call stamp,$$< $(eco_scripts) $(ECO_CHANGES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/eco.odb: $$($(1)_out)/eco.stamp $$($(1)_out)/route.odb
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco.log 2>&1 || { tail -20 $$($(1)_out)/eco.log; exit 1; }
 
 # Its second pass repairs on the first pass's extraction what the first
-# pass's route left (make eco2-LEVEL). The final stage does not read it yet:
-# on top-20 its route ended with two shorts that four routes did not clear.
+# pass's route left (make eco2-LEVEL), for the levels in ECO2_LEVELS.
 $$($(1)_out)/eco2.stamp: $$($(1)_out)/eco.stamp FORCE
 	$$(call stamp,$$< $(eco_scripts),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/eco2.odb: $$($(1)_out)/eco2.stamp $$($(1)_out)/eco.odb
 	$$($(1)_env) ECO_INPUT=eco ECO_STAGE=eco2 $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco2.log 2>&1 || { tail -20 $$($(1)_out)/eco2.log; exit 1; }
 
-$(1)_final_input := $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
+# Threshold swaps on the last pass's route, which change no wire (make
+# swap-LEVEL)
+$(1)_swap_input := $(if $(filter $(1),$(ECO2_LEVELS)),eco2,eco)
+$$($(1)_out)/swap.stamp: $$($(1)_out)/$$($(1)_swap_input).stamp FORCE
+	$$(call stamp,$$< flow/eco_swap.tcl flow/tree_settings.tcl $(openroad_common),$$($(1)_swap_input) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+$$($(1)_out)/swap.odb: $$($(1)_out)/swap.stamp $$($(1)_out)/$$($(1)_swap_input).odb
+	$$($(1)_env) SWAP_INPUT=$$($(1)_swap_input) $(OPENROAD) -no_init -no_splash -exit flow/eco_swap.tcl > $$($(1)_out)/swap.log 2>&1 || { tail -20 $$($(1)_out)/swap.log; exit 1; }
+
+$(1)_final_input := $(if $(filter $(1),$(ECO_LEVELS)),swap,route)
 $$($(1)_out)/final.stamp: $$($(1)_out)/$$($(1)_final_input).stamp FORCE
-	$$(call stamp,$$< flow/final.tcl flow/tree_settings.tcl $(openroad_common),$$(filter eco,$$($(1)_final_input)))
+	$$(call stamp,$$< flow/final.tcl flow/tree_settings.tcl $(openroad_common),$$(filter swap,$$($(1)_final_input)))
 $$($(1)_out)/final.odb: $$($(1)_out)/final.stamp $$($(1)_out)/$$($(1)_final_input).odb
 	$$($(1)_env) FINAL_INPUT=$$($(1)_final_input) $(OPENROAD) -no_init -no_splash -exit flow/final.tcl > $$($(1)_out)/final.log 2>&1 || { tail -20 $$($(1)_out)/final.log; exit 1; }
 
@@ -122,7 +130,7 @@ $$($(1)_out)/gds.stamp: $$($(1)_out)/final.stamp FORCE
 $$($(1)_out)/final.gds: $$($(1)_out)/gds.stamp $$($(1)_out)/final.odb
 	$$($(1)_env) SLICE_GDS=$(BUILD)/l1i_slice/final.gds $(KLAYOUT) -zz -r flow/gds.py > $$($(1)_out)/gds.log 2>&1 || { tail -20 $$($(1)_out)/gds.log; exit 1; }
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) grt-$(1) shift-$(1) route-$(1) eco-$(1) eco2-$(1) final-$(1) gds-$(1) check-$(1) image-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) grt-$(1) shift-$(1) route-$(1) eco-$(1) eco2-$(1) swap-$(1) final-$(1) gds-$(1) check-$(1) image-$(1) picture-$(1)
 synth-$(1): $$($(1)_out)/synth.v
 floorplan-$(1): $$($(1)_out)/floorplan.odb
 pdn-$(1): $$($(1)_out)/pdn.odb
@@ -134,6 +142,7 @@ shift-$(1): $$($(1)_out)/shift.odb
 route-$(1): $$($(1)_out)/route.odb
 eco-$(1): $$($(1)_out)/eco.odb
 eco2-$(1): $$($(1)_out)/eco2.odb
+swap-$(1): $$($(1)_out)/swap.odb
 final-$(1): $$($(1)_out)/final.odb
 gds-$(1): $$($(1)_out)/final.gds
 
