@@ -60,9 +60,21 @@ proc threshold {master} {
   return $threshold
 }
 
-# Setup
-repair_timing -setup -setup_margin $swap_margin(ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
+# Setup. Repair times each net of a cell that it has swapped from the global
+# route's estimate, and stopped at -7.92 ps on top-21 where the extraction of
+# the same wires read -0.08 ps. The swaps change no wire, so the extraction is
+# read again after each repair, and repair runs again on it while the worst
+# slack improves.
+set worst [sta::worst_slack_cmd max]
+for {set round 1} {$round <= 4} {incr round} {
+  repair_timing -setup -setup_margin $swap_margin(ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
+  read_spef $reports/input.spef
+  set previous $worst
+  set worst [sta::worst_slack_cmd max]
+  puts [format "swap: setup round %d, worst slack %.2f ps on the extraction" $round [expr {$worst * 1e12}]]
+  if {$worst >= $swap_margin(ECO_SETUP_MARGIN) * 1e-12 || $worst <= $previous} break
+}
 
 # Slew: the driver of a pin over its limit takes the next faster variant
 # while that lowers the slew at the pin
@@ -114,6 +126,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $swap_margin(ECO_
   lappend hold_paths [list [get_full_name [$path_end pin]] $drivers]
 }
 set hold_swaps {}
+array set hold_refused {setup 0 gain 0}
 foreach hold_path $hold_paths {
   lassign $hold_path endpoint drivers
   set endpoint [get_pins $endpoint]
@@ -127,14 +140,20 @@ foreach hold_path $hold_paths {
     set slack [get_property $endpoint slack_min]
     set before [$inst getMaster]
     $inst swapMaster $slower
-    if {[get_property $pin slack_max] < $swap_margin(ECO_SETUP_MARGIN) || [get_property $endpoint slack_min] <= $slack} {
+    if {[get_property $pin slack_max] < $swap_margin(ECO_SETUP_MARGIN)} {
       $inst swapMaster $before
+      incr hold_refused(setup)
+      continue
+    }
+    if {[get_property $endpoint slack_min] <= $slack} {
+      $inst swapMaster $before
+      incr hold_refused(gain)
       continue
     }
     lappend hold_swaps [$inst getName]
   }
 }
-puts "swap: [llength $hold_paths] hold paths under the margin, [llength $hold_swaps] swaps to a slower cell on them"
+puts "swap: [llength $hold_paths] hold paths under the margin, [llength $hold_swaps] swaps to a slower cell on them, $hold_refused(setup) refused for setup and $hold_refused(gain) for no gain"
 
 set swapped {}
 foreach inst [$block getInsts] {
