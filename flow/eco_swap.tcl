@@ -32,9 +32,9 @@ proc write_slack_report {file} {
   report_check_types -max_slew -max_capacitance -violators >> $file
 }
 
-# Repair swaps a master through the global router's callbacks, which need
-# its grid: without a global route the first swap stopped the session
-# (signal 11 in GlobalRouter::addDirtyNet). The route itself is not used.
+# A master swap calls the global router's callbacks, which need its grid:
+# without a global route the first swap stopped the session (signal 11 in
+# GlobalRouter::addDirtyNet). The route itself is not used.
 set_routing_layers {*}[dict get $clock_routing_layers $design]
 global_route -congestion_iterations 30 -allow_congestion
 
@@ -42,7 +42,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/input.spef
 read_spef $reports/input.spef
-est::set_parasitics_src detailed_routing
 write_slack_report $reports/slack_before.txt
 
 set masters_before [dict create]
@@ -50,30 +49,74 @@ foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst
 
 # Threshold variants, slowest first
 set thresholds {R L SL}
-proc variant {master threshold} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} { return "" }
-  set other [[ord::get_db] findMaster $stem$threshold]
+proc variant {inst step} {
+  global thresholds
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem threshold]} { return "" }
+  set index [expr {[lsearch -exact $thresholds $threshold] + $step}]
+  if {$index < 0 || $index >= [llength $thresholds]} { return "" }
+  set other [[ord::get_db] findMaster $stem[lindex $thresholds $index]]
   return [expr {$other eq "NULL" ? "" : $other}]
 }
-proc threshold {master} {
-  if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> threshold]} { return "" }
-  return $threshold
+
+# The output pins of the cells on the data part of each path: the path's
+# pins run from its endpoint back to its start, and the data part begins
+# after the last port, register or block on the way
+proc data_drivers {path_ends} {
+  set paths {}
+  foreach path_end $path_ends {
+    set drivers {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {![$pin is_driver]} continue
+      if {[$pin is_top_level_port]} {
+        set drivers {}
+        continue
+      }
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {[$master isSequential] || [$master getType] ne "CORE"} {
+        set drivers {}
+        continue
+      }
+      lappend drivers [get_full_name $pin]
+    }
+    lappend paths [list [get_full_name [$path_end pin]] $drivers]
+  }
+  return $paths
 }
 
-# Setup. Repair times each net of a cell that it has swapped from the global
-# route's estimate, and stopped at -7.92 ps on top-21 where the extraction of
-# the same wires read -0.08 ps. The swaps change no wire, so the extraction is
-# read again after each repair, and repair runs again on it while the worst
-# slack improves.
-set worst [sta::worst_slack_cmd max]
+# Setup: a cell on the data part of a failing path takes the next faster
+# variant where that raises the endpoint's slack and keeps the cell's own
+# hold slack above the margin, or where it was below, no lower. The resizer's
+# own threshold repair is not used here: it times a swapped cell's nets from
+# the global route, and stopped at -7.92 ps on top-21 where the extraction of
+# the same wires read -0.08 ps. The paths are read first, since timing again
+# drops them.
+set setup_swaps {}
 for {set round 1} {$round <= 4} {incr round} {
-  repair_timing -setup -setup_margin $swap_margin(ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
-  read_spef $reports/input.spef
-  set previous $worst
-  set worst [sta::worst_slack_cmd max]
-  puts [format "swap: setup round %d, worst slack %.2f ps on the extraction" $round [expr {$worst * 1e12}]]
-  if {$worst >= $swap_margin(ECO_SETUP_MARGIN) * 1e-12 || $worst <= $previous} break
+  set swaps_before [llength $setup_swaps]
+  set paths [data_drivers [find_timing_paths -path_delay max -slack_max $swap_margin(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1]]
+  foreach setup_path $paths {
+    lassign $setup_path endpoint drivers
+    set endpoint [get_pins $endpoint]
+    foreach driver $drivers {
+      if {[get_property $endpoint slack_max] >= $swap_margin(ECO_SETUP_MARGIN)} break
+      set pin [get_pins $driver]
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set faster [variant $inst 1]
+      if {$faster eq ""} continue
+      set slack [get_property $endpoint slack_max]
+      set hold [get_property $pin slack_min]
+      set before [$inst getMaster]
+      $inst swapMaster $faster
+      if {[get_property $endpoint slack_max] <= $slack || [get_property $pin slack_min] < min($hold, $swap_margin(ECO_HOLD_MARGIN))} {
+        $inst swapMaster $before
+        continue
+      }
+      lappend setup_swaps [$inst getName]
+    }
+  }
+  puts [format "swap: setup round %d, %d paths under the margin, %d swaps, worst slack %.2f ps" $round [llength $paths] \
+    [expr {[llength $setup_swaps] - $swaps_before}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {[llength $setup_swaps] == $swaps_before} break
 }
 
 # Slew: the driver of a pin over its limit takes the next faster variant
@@ -93,11 +136,7 @@ foreach pin_name $slew_pins {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   if {[llength $driver] != 1} continue
   set inst [[sta::sta_to_db_pin $driver] getInst]
-  while {1} {
-    set index [lsearch -exact $thresholds [threshold [$inst getMaster]]]
-    if {$index < 0 || $index == [llength $thresholds] - 1} break
-    set faster [variant [$inst getMaster] [lindex $thresholds [expr {$index + 1}]]]
-    if {$faster eq ""} break
+  while {[set faster [variant $inst 1]] ne ""} {
     set slew [get_property $pin slew_max]
     set before [$inst getMaster]
     $inst swapMaster $faster
@@ -111,49 +150,30 @@ foreach pin_name $slew_pins {
 puts "swap: [llength $slew_pins] pins over their slew limit, [llength [lsort -unique $slew_swaps]] drivers made faster"
 
 # Hold: a cell on the data part of a failing hold path takes the next slower
-# variant where the slack of every setup path through it stays above the
-# margin. The paths are read first, since timing again drops them.
-set hold_paths {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $swap_margin(ECO_HOLD_MARGIN) -group_path_count 300 -endpoint_path_count 1] {
-  set drivers {}
-  foreach pin [[$path_end path] pins] {
-    if {![$pin is_driver]} continue
-    if {[$pin is_top_level_port]} { set drivers {}; continue }
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {[$master isSequential] || [$master getType] ne "CORE"} { set drivers {}; continue }
-    lappend drivers [get_full_name $pin]
-  }
-  lappend hold_paths [list [get_full_name [$path_end pin]] $drivers]
-}
+# variant where that raises the endpoint's hold slack and the slack of every
+# setup path through the cell stays above the margin
 set hold_swaps {}
-array set hold_refused {setup 0 gain 0}
-foreach hold_path $hold_paths {
+set paths [data_drivers [find_timing_paths -path_delay min -slack_max $swap_margin(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1]]
+foreach hold_path $paths {
   lassign $hold_path endpoint drivers
   set endpoint [get_pins $endpoint]
   foreach driver $drivers {
+    if {[get_property $endpoint slack_min] >= $swap_margin(ECO_HOLD_MARGIN)} break
     set pin [get_pins $driver]
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    set index [lsearch -exact $thresholds [threshold [$inst getMaster]]]
-    if {$index <= 0} continue
-    set slower [variant [$inst getMaster] [lindex $thresholds [expr {$index - 1}]]]
+    set slower [variant $inst -1]
     if {$slower eq ""} continue
     set slack [get_property $endpoint slack_min]
     set before [$inst getMaster]
     $inst swapMaster $slower
-    if {[get_property $pin slack_max] < $swap_margin(ECO_SETUP_MARGIN)} {
+    if {[get_property $pin slack_max] < $swap_margin(ECO_SETUP_MARGIN) || [get_property $endpoint slack_min] <= $slack} {
       $inst swapMaster $before
-      incr hold_refused(setup)
-      continue
-    }
-    if {[get_property $endpoint slack_min] <= $slack} {
-      $inst swapMaster $before
-      incr hold_refused(gain)
       continue
     }
     lappend hold_swaps [$inst getName]
   }
 }
-puts "swap: [llength $hold_paths] hold paths under the margin, [llength $hold_swaps] swaps to a slower cell on them, $hold_refused(setup) refused for setup and $hold_refused(gain) for no gain"
+puts "swap: [llength $paths] hold paths under the margin, [llength $hold_swaps] swaps to a slower cell on them"
 
 set swapped {}
 foreach inst [$block getInsts] {
