@@ -5,7 +5,8 @@
 # round, after padding the new cells, and after routing up to 9,322 nets
 # again around the markers (slice-23-late). So every signal and clock net loses
 # its wires here and the slice is routed again as the flow routes it, on the
-# change's placement. Cells, pins and outline stay as the change left them.
+# change's placement, with the change's logic repaired first. Pins, outline and
+# the place of every cell that keeps its master stay as the change left them.
 
 set input_db $::env(OUT)/change.odb
 source [file join [file dirname [info script]] open.tcl]
@@ -33,6 +34,46 @@ set_global_routing_layer_adjustment M4-M5 0.2
 file delete $reports/congestion.rpt
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 if {[file exists $reports/congestion.rpt]} { error "global routing left overflow, see $reports/congestion.rpt" }
+
+# Repair of the change's logic on the global route, before the detailed
+# route, as the global-route stage repairs the frozen slice. The change puts
+# its cells in unrepaired: on this route they read -381.3 ps of setup and up
+# to 505.9 ps of slew, and the ECO stage's repair after the detailed route
+# left 5 new markers that its rounds did not clear (slice-23-late, full
+# route). Cells that keep their master keep their place.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/slack_before_repair.txt
+report_worst_slack -min >> $reports/slack_before_repair.txt
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+set_dont_use $delay_cells
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max > $reports/slack_repaired.txt
+report_worst_slack -min >> $reports/slack_repaired.txt
+
+file delete $reports/congestion_after_repair.rpt
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $reports/congestion_after_repair.rpt -verbose
+if {[file exists $reports/congestion_after_repair.rpt]} { error "global routing after repair left overflow, see $reports/congestion_after_repair.rpt" }
 
 # As in the flow's route stage, the router's own markers do not end the
 # stage: the ECO stage after it counts only new ones, and sign-off's DRC
