@@ -58,67 +58,6 @@ proc variant {inst step} {
   return [expr {$other eq "NULL" ? "" : $other}]
 }
 
-# The output pins of the cells on the data part of each path: the path's
-# pins run from its endpoint back to its start, and the data part begins
-# after the last port, register or block on the way
-proc data_drivers {path_ends} {
-  set paths {}
-  foreach path_end $path_ends {
-    set drivers {}
-    foreach pin [lreverse [[$path_end path] pins]] {
-      if {![$pin is_driver]} continue
-      if {[$pin is_top_level_port]} {
-        set drivers {}
-        continue
-      }
-      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-      if {[$master isSequential] || [$master getType] ne "CORE"} {
-        set drivers {}
-        continue
-      }
-      lappend drivers [get_full_name $pin]
-    }
-    lappend paths [list [get_full_name [$path_end pin]] $drivers]
-  }
-  return $paths
-}
-
-# Setup: a cell on the data part of a failing path takes the next faster
-# variant where that raises the endpoint's slack and keeps the cell's own
-# hold slack above the margin, or where it was below, no lower. The resizer's
-# own threshold repair is not used here: it times a swapped cell's nets from
-# the global route, and stopped at -7.92 ps on top-21 where the extraction of
-# the same wires read -0.08 ps. The paths are read first, since timing again
-# drops them.
-set setup_swaps {}
-for {set round 1} {$round <= 4} {incr round} {
-  set swaps_before [llength $setup_swaps]
-  set paths [data_drivers [find_timing_paths -path_delay max -slack_max $swap_margin(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1]]
-  foreach setup_path $paths {
-    lassign $setup_path endpoint drivers
-    set endpoint [get_pins $endpoint]
-    foreach driver $drivers {
-      if {[get_property $endpoint slack_max] >= $swap_margin(ECO_SETUP_MARGIN)} break
-      set pin [get_pins $driver]
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set faster [variant $inst 1]
-      if {$faster eq ""} continue
-      set slack [get_property $endpoint slack_max]
-      set hold [get_property $pin slack_min]
-      set before [$inst getMaster]
-      $inst swapMaster $faster
-      if {[get_property $endpoint slack_max] <= $slack || [get_property $pin slack_min] < min($hold, $swap_margin(ECO_HOLD_MARGIN))} {
-        $inst swapMaster $before
-        continue
-      }
-      lappend setup_swaps [$inst getName]
-    }
-  }
-  puts [format "swap: setup round %d, %d paths under the margin, %d swaps, worst slack %.2f ps" $round [llength $paths] \
-    [expr {[llength $setup_swaps] - $swaps_before}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  if {[llength $setup_swaps] == $swaps_before} break
-}
-
 # Slew: the driver of a pin over its limit takes the next faster variant
 # while that lowers the slew at the pin
 report_check_types -max_slew -violators > $reports/slew_before.txt
@@ -151,9 +90,29 @@ puts "swap: [llength $slew_pins] pins over their slew limit, [llength [lsort -un
 
 # Hold: a cell on the data part of a failing hold path takes the next slower
 # variant where that raises the endpoint's hold slack and the slack of every
-# setup path through the cell stays above the margin
+# setup path through the cell stays above the margin. The paths are read
+# first, since timing again drops them. A path's pins run from its endpoint
+# back to its start, and the data part begins after the last port, register
+# or block on the way.
+set paths {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $swap_margin(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+  set drivers {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {![$pin is_driver]} continue
+    if {[$pin is_top_level_port]} {
+      set drivers {}
+      continue
+    }
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE"} {
+      set drivers {}
+      continue
+    }
+    lappend drivers [get_full_name $pin]
+  }
+  lappend paths [list [get_full_name [$path_end pin]] $drivers]
+}
 set hold_swaps {}
-set paths [data_drivers [find_timing_paths -path_delay min -slack_max $swap_margin(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1]]
 foreach hold_path $paths {
   lassign $hold_path endpoint drivers
   set endpoint [get_pins $endpoint]
@@ -174,6 +133,17 @@ foreach hold_path $paths {
   }
 }
 puts "swap: [llength $paths] hold paths under the margin, [llength $hold_swaps] swaps to a slower cell on them"
+write_slack_report $reports/slack_hold.txt
+
+# Setup, by the resizer's threshold swaps alone, last. The resizer times the
+# nets of a cell that it has swapped from the global route, so its own figure
+# reads worse than the extraction of the same wires (top-21: -7.92 ps in this
+# stage, -0.08 ps in the final stage), and the slew and hold swaps above are
+# judged before it, on the extraction. A greedy setup swap judged on the
+# extraction, with these hold swaps, reached only -7.91 ps in the final stage.
+est::set_parasitics_src detailed_routing
+repair_timing -setup -setup_margin $swap_margin(ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
 
 set swapped {}
 foreach inst [$block getInsts] {
@@ -187,5 +157,4 @@ foreach line $swapped { puts $summary "swapped $line" }
 close $summary
 puts "swap: [llength $swapped] cells take another threshold variant"
 
-write_slack_report $reports/slack_after.txt
 write_db $out/swap.odb
