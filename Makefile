@@ -86,7 +86,10 @@ $(eco_slice)/change.stamp: eco-rtl-synth-l1i_slice FORCE
 $(eco_slice)/change.odb: $(eco_slice)/change.stamp
 	$(l1i_slice_env) OUT=$(eco_slice) ECO_START=$(BUILD)/l1i_slice $(OPENROAD) -no_init -no_splash -exit flow/eco_change.tcl > $(eco_slice)/change.log 2>&1 || { tail -20 $(eco_slice)/change.log; exit 1; }
 
-# The changed slice is routed again in full (flow/eco_reroute.tcl says why)
+# The changed slice is routed again in full (flow/eco_reroute.tcl says why),
+# and the swap stage finishes it on that route: the timing ECO stage's
+# incremental route of its repair did not close on it (17 new markers from
+# the 9th round on, slice-23-late, full route)
 $(eco_slice)/route.stamp: $(eco_slice)/change.stamp FORCE
 	$(call stamp,$< flow/eco_reroute.tcl flow/tree_settings.tcl $(openroad_common),)
 $(eco_slice)/route.odb: $(eco_slice)/route.stamp $(eco_slice)/change.odb
@@ -95,7 +98,7 @@ $(eco_slice)/route.odb: $(eco_slice)/route.stamp $(eco_slice)/change.odb
 .PHONY: eco-change-l1i_slice
 eco-change-l1i_slice: $(eco_slice)/route.odb
 eco-change-%: $(eco_slice)/route.odb
-	$(eco_flow) -o $(eco_slice)/route.odb -o $(eco_slice)/route.stamp ECO_LEVELS=l1i_slice $*
+	$(eco_flow) -o $(eco_slice)/route.odb -o $(eco_slice)/route.stamp ECO_LEVELS=l1i_slice SWAP_ROUTE_LEVELS=l1i_slice $*
 
 # Landing checks
 ci:

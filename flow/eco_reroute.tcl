@@ -39,8 +39,9 @@ if {[file exists $reports/congestion.rpt]} { error "global routing left overflow
 # route, as the global-route stage repairs the frozen slice. The change puts
 # its cells in unrepaired: on this route they read -381.3 ps of setup and up
 # to 505.9 ps of slew, and the ECO stage's repair after the detailed route
-# left 5 new markers that its rounds did not clear (slice-23-late, full
-# route). Cells that keep their master keep their place.
+# left new markers that its rounds did not clear (5, and 17 after one round
+# of repair here, slice-23-late, full route). Cells that keep their master
+# keep their place.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -55,16 +56,21 @@ repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+
+# Legalization of new and resized cells alone
+proc legalize_changed {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalize_changed $cells_before
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
@@ -75,9 +81,30 @@ file delete $reports/congestion_after_repair.rpt
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $reports/congestion_after_repair.rpt -verbose
 if {[file exists $reports/congestion_after_repair.rpt]} { error "global routing after repair left overflow, see $reports/congestion_after_repair.rpt" }
 
+# Second round on the routes that the detailed route will follow, as in the
+# global-route stage. With one round the detailed route read -40.3 ps of
+# setup and -12.2 ps of hold where the estimate had +17.1 and +11.2 ps.
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/slack_before_second_round.txt
+report_worst_slack -min >> $reports/slack_before_second_round.txt
+set_dont_use $delay_cells
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+legalize_changed $cells_before
+check_placement -verbose
+global_connect
+file delete $reports/congestion_second_round.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_second_round.rpt
+if {[file exists $reports/congestion_second_round.rpt]} { error "global routing after the second repair left overflow, see $reports/congestion_second_round.rpt" }
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/slack_second_round.txt
+report_worst_slack -min >> $reports/slack_second_round.txt
+
 # As in the flow's route stage, the router's own markers do not end the
-# stage: the ECO stage after it counts only new ones, and sign-off's DRC
-# reads the layout
+# stage, and sign-off's DRC reads the layout
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 puts "reroute: [drt::detailed_route_num_drvs] markers after the detailed route"
 write_db $out/route.odb

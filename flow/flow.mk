@@ -13,6 +13,7 @@ TIMING_DRIVEN ?= 1
 # last setup and hold misses in top-16 (-36.6 and -7.3 ps to +10.4 and +4.5 ps)
 ECO_LEVELS ?= l1i_top
 ECO2_LEVELS ?= l1i_top
+SWAP_ROUTE_LEVELS ?=
 ECO_SETUP_MARGIN ?=
 ECO_HOLD_MARGIN ?=
 ECO_CHANGES ?=
@@ -112,8 +113,9 @@ $$($(1)_out)/eco2.odb: $$($(1)_out)/eco2.stamp $$($(1)_out)/eco.odb
 	$$($(1)_env) ECO_INPUT=eco ECO_STAGE=eco2 $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco2.log 2>&1 || { tail -20 $$($(1)_out)/eco2.log; exit 1; }
 
 # Threshold swaps on the last pass's route, which change no wire (make
-# swap-LEVEL)
-$(1)_swap_input := $(if $(filter $(1),$(ECO2_LEVELS)),eco2,eco)
+# swap-LEVEL), or on the detailed route itself for the levels in
+# SWAP_ROUTE_LEVELS
+$(1)_swap_input := $(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(SWAP_ROUTE_LEVELS)),route,eco))
 $$($(1)_out)/swap.stamp: $$($(1)_out)/$$($(1)_swap_input).stamp FORCE
 	$$(call stamp,$$< flow/eco_swap.tcl flow/tree_settings.tcl $(openroad_common),$$($(1)_swap_input) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/swap.odb: $$($(1)_out)/swap.stamp $$($(1)_out)/$$($(1)_swap_input).odb
