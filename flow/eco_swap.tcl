@@ -38,6 +38,18 @@ proc write_slack_report {file} {
 set_routing_layers {*}[dict get $clock_routing_layers $design]
 global_route -congestion_iterations 30 -allow_congestion
 
+# Copies of the routed wires, which go back before the database is written:
+# extraction orders every wire again, and the checkpoints of the flow keep
+# the router's own order
+set wires [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  dict set wires [$net getName] $copy
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/input.spef
@@ -56,6 +68,67 @@ proc variant {inst step} {
   if {$index < 0 || $index >= [llength $thresholds]} { return "" }
   set other [[ord::get_db] findMaster $stem[lindex $thresholds $index]]
   return [expr {$other eq "NULL" ? "" : $other}]
+}
+
+# The output pins of the cells on the data part of each path: the path's
+# pins run from its endpoint back to its start, and the data part begins
+# after the last port, register or block on the way
+proc data_drivers {path_ends} {
+  set paths {}
+  foreach path_end $path_ends {
+    set drivers {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {![$pin is_driver]} continue
+      if {[$pin is_top_level_port]} {
+        set drivers {}
+        continue
+      }
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {[$master isSequential] || [$master getType] ne "CORE"} {
+        set drivers {}
+        continue
+      }
+      lappend drivers [get_full_name $pin]
+    }
+    lappend paths [list [get_full_name [$path_end pin]] $drivers]
+  }
+  return $paths
+}
+
+# Setup: a cell on the data part of a failing path takes the next faster
+# variant where that raises the endpoint's slack and keeps the cell's own
+# hold slack above the margin, or where it was below, no lower. The
+# resizer's own threshold repair is not used: on a routed database it takes
+# the wires off every net of a cell that it swaps (123 nets open in top-21's
+# GDS, found by sign-off's LVS), and the final stage's extraction then read
+# those nets as bare pins (-0.08 ps of setup where the wires give -7.9 ps).
+set setup_swaps {}
+for {set round 1} {$round <= 4} {incr round} {
+  set swaps_before [llength $setup_swaps]
+  set paths [data_drivers [find_timing_paths -path_delay max -slack_max $swap_margin(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1]]
+  foreach setup_path $paths {
+    lassign $setup_path endpoint drivers
+    set endpoint [get_pins $endpoint]
+    foreach driver $drivers {
+      if {[get_property $endpoint slack_max] >= $swap_margin(ECO_SETUP_MARGIN)} break
+      set pin [get_pins $driver]
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set faster [variant $inst 1]
+      if {$faster eq ""} continue
+      set slack [get_property $endpoint slack_max]
+      set hold [get_property $pin slack_min]
+      set before [$inst getMaster]
+      $inst swapMaster $faster
+      if {[get_property $endpoint slack_max] <= $slack || [get_property $pin slack_min] < min($hold, $swap_margin(ECO_HOLD_MARGIN))} {
+        $inst swapMaster $before
+        continue
+      }
+      lappend setup_swaps [$inst getName]
+    }
+  }
+  puts [format "swap: setup round %d, %d paths under the margin, %d swaps, worst slack %.2f ps" $round [llength $paths] \
+    [expr {[llength $setup_swaps] - $swaps_before}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {[llength $setup_swaps] == $swaps_before} break
 }
 
 # Slew: the driver of a pin over its limit takes the next faster variant
@@ -90,29 +163,9 @@ puts "swap: [llength $slew_pins] pins over their slew limit, [llength [lsort -un
 
 # Hold: a cell on the data part of a failing hold path takes the next slower
 # variant where that raises the endpoint's hold slack and the slack of every
-# setup path through the cell stays above the margin. The paths are read
-# first, since timing again drops them. A path's pins run from its endpoint
-# back to its start, and the data part begins after the last port, register
-# or block on the way.
-set paths {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $swap_margin(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
-  set drivers {}
-  foreach pin [lreverse [[$path_end path] pins]] {
-    if {![$pin is_driver]} continue
-    if {[$pin is_top_level_port]} {
-      set drivers {}
-      continue
-    }
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {[$master isSequential] || [$master getType] ne "CORE"} {
-      set drivers {}
-      continue
-    }
-    lappend drivers [get_full_name $pin]
-  }
-  lappend paths [list [get_full_name [$path_end pin]] $drivers]
-}
+# setup path through the cell stays above the margin
 set hold_swaps {}
+set paths [data_drivers [find_timing_paths -path_delay min -slack_max $swap_margin(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1]]
 foreach hold_path $paths {
   lassign $hold_path endpoint drivers
   set endpoint [get_pins $endpoint]
@@ -133,17 +186,6 @@ foreach hold_path $paths {
   }
 }
 puts "swap: [llength $paths] hold paths under the margin, [llength $hold_swaps] swaps to a slower cell on them"
-write_slack_report $reports/slack_hold.txt
-
-# Setup, by the resizer's threshold swaps alone, last. The resizer times the
-# nets of a cell that it has swapped from the global route, so its own figure
-# reads worse than the extraction of the same wires (top-21: -7.92 ps in this
-# stage, -0.08 ps in the final stage), and the slew and hold swaps above are
-# judged before it, on the extraction. A greedy setup swap judged on the
-# extraction, with these hold swaps, reached only -7.91 ps in the final stage.
-est::set_parasitics_src detailed_routing
-repair_timing -setup -setup_margin $swap_margin(ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
 
 set swapped {}
 foreach inst [$block getInsts] {
@@ -156,5 +198,14 @@ puts $summary "cells swapped [llength $swapped]"
 foreach line $swapped { puts $summary "swapped $line" }
 close $summary
 puts "swap: [llength $swapped] cells take another threshold variant"
+write_slack_report $reports/slack_after.txt
+
+# Every net keeps its wire
+dict for {name copy} $wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "$name lost its wire" }
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
 
 write_db $out/swap.odb
