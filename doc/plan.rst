@@ -539,17 +539,32 @@ through the same stage as a Tcl file of netlist edits (``ECO_CHANGES``), which i
 The stage writes ``eco.odb`` and a list of the cells added, removed, resized and moved and of the nets
 routed again (``eco/changes.txt``).
 
-Where the route leaves markers that the database did not have before and three rounds pass without a new
-low, every net with a wire on M1 to M3 within 2 µm of one of them loses its wires and is routed again,
-and the spot grows by 2 µm each time, up to three times. The final stage reads ``eco.odb`` for the
-levels named in ``ECO_LEVELS`` and the detailed route for the others.
+Where the route leaves markers that the database did not have before, and three rounds pass without
+a new low after the route's whole schedule has run, every net with a wire on M1 to M3 within 2 µm of
+one of them loses its wires and is routed again, and the spot grows by 2 µm each time, up to three
+times. A route that fails leaves its database in the stage's reports (``unfinished.odb``).
 
 Repair times a net that it has just made without its wire until it updates its changes, so the stage
 can leave a repeater too weak for the wire that the route then gives it. A second pass of the stage on
 its own result (``make eco2-LEVEL``, which writes ``eco2.odb`` and ``eco2/changes.txt``) sees every
 such wire extracted, gives each slice pin over its slew limit a buffer beside it, and repairs slew
-again after setup repair. The final stage does not read it yet, because on top-20 its route ended
-with two shorts (``runs/l1i_top_route.rst``, section Top-21).
+again after setup repair. The top takes the second pass (``ECO2_LEVELS``).
+
+Each route of the stage also moves timing on its own, because it routes again every kept net whose wire
+runs along a pin outside the pin's access gcell (about 2,000 on the top, whatever the pass changed),
+every kept net with an M1 or M2 wire over a changed cell, and the top's clock trunk. On top-21 the
+second pass's route took setup from +5.35 ps to -22.92 ps, mostly on such nets. The swap stage
+(``make swap-LEVEL``, ``flow/eco_swap.tcl``) therefore follows the last pass and changes only the
+threshold variant of cells, which in ASAP7 differ in their implant layers alone, so no wire moves and
+the extraction stays exact. It gives a pin over its slew limit a faster driver, gives the cells on a
+hold path under the margin a slower variant where setup keeps its margin, and then runs the resizer's
+threshold repair for setup. The final stage reads ``swap.odb`` for the levels named in ``ECO_LEVELS``
+and the detailed route for the others.
+
+The late change is routed differently (``eco/README.rst``). Its cells go in without repair, and on
+slice-23 routing them beside the kept wires never finished, so the change's database loses every
+signal wire, its logic is repaired on a global route with every old cell in place, and the slice is
+routed again in full (``flow/eco_reroute.tcl``) before the ECO stage and the swap stage finish it.
 
 Power
 =====

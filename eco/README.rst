@@ -314,17 +314,24 @@ Change on the routed slice
 ==========================
 
 The late change goes into the signed-off slice as a physical ECO: the changed decoder logic is placed in
-the free space beside the decoders, the cells and wires of everything else stay as they are, and the
-outline, pins and pin order are kept. ``make eco-change-l1i_slice`` synthesizes the patched RTL into
+the free space beside the decoders, every other cell stays where it is, and the outline, pins and pin
+order are kept. ``make eco-change-l1i_slice`` synthesizes the patched RTL into
 ``build/eco/l1i_slice/synth.v`` and runs ``flow/eco_change.tcl`` on the routed slice of
-``build/l1i_slice`` (``route.odb``). Its result is written as ``build/eco/l1i_slice/route.odb``, so the
-flow's own later stages run on it in that folder. ``make eco-change-TARGET`` runs them with
-``ECO_LEVELS=l1i_slice``, for example:
+``build/l1i_slice`` (``route.odb``), which writes ``build/eco/l1i_slice/change.odb``.
+
+The change's own nets were first routed beside the kept wires of every other net, and on slice-23 that
+route never finished (60 to 80 new markers in three attempts, ``runs/l1i_slice_eco.rst``). So
+``flow/eco_reroute.tcl`` takes every signal wire off the change's database, repairs the change's
+logic on a global route with every old cell locked in place (the change's cells come in unrepaired,
+at -381 ps of setup and up to 506 ps of slew), and routes the whole slice again as the flow's route
+stage does. This misses the ECO's goal for nets routed again, and the wires of the frozen slice are
+not kept. Its result is ``build/eco/l1i_slice/route.odb``, so the flow's own later stages run on it in
+that folder. ``make eco-change-TARGET`` runs them with ``ECO_LEVELS=l1i_slice``, for example:
 
 .. code-block:: sh
 
-   make THREADS=3 eco-change-l1i_slice          # the change stage alone
-   make THREADS=3 eco-change-gds-l1i_slice      # timing ECO, final stage and GDS
+   make THREADS=3 eco-change-l1i_slice          # the change stage and the full route
+   make THREADS=3 eco-change-gds-l1i_slice      # timing ECO, swap stage, final stage and GDS
    make THREADS=3 eco-change-abstract-l1i_slice # slice views, one corner a session
    make THREADS=3 eco-change-picture-l1i_slice  # build/eco/l1i_slice/final.png
 

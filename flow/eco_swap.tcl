@@ -126,8 +126,7 @@ for {set round 1} {$round <= 4} {incr round} {
       lappend setup_swaps [$inst getName]
     }
   }
-  puts [format "swap: setup round %d, %d paths under the margin, %d swaps, worst slack %.2f ps" $round [llength $paths] \
-    [expr {[llength $setup_swaps] - $swaps_before}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  puts "swap: setup round $round, [llength $paths] paths under the margin, [expr {[llength $setup_swaps] - $swaps_before}] swaps"
   if {[llength $setup_swaps] == $swaps_before} break
 }
 

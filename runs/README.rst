@@ -487,6 +487,28 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 7 (trials 4 and 6)
      - 120,260
+   * - top-21
+     - top-20's ``eco.odb`` through the ECO stage's second pass at 70e9afa (trial 6) and the swap stage,
+       final stage and GDS at b6c2f66, by hand and with make in top-20's build
+     - l1i_top
+     - second pass, swap stage, GDS, sign-off (``--record``)
+     - -7.91 (final stage's extraction; -22.92 after the second pass's route)
+     - -12.2 (final stage)
+     - +3.29 (final stage)
+     - 0
+     - 0 new router markers
+     - 120,260
+   * - top-21 swap trials
+     - 31206df to ad7c853, ``make swap-l1i_top final-l1i_top gds-l1i_top`` on trial 6's ``eco2.odb``
+     - l1i_top
+     - swap stage and final stage four times; the resizer's threshold swaps left 123 nets without
+       wires (sign-off's LVS on ad7c853, run stopped after it)
+     - -0.08 with nets open, -7.91 without the resizer (final stage)
+     - \-
+     - -5.44 to +3.29 (final stage)
+     - 0
+     - \-
+     - 120,260
    * - top-21 trials 1 to 5
      - 4f1ddeb to 3b7a528, the ECO stage's second pass on top-20's ``eco.odb``, by hand in top-20's
        build
@@ -509,6 +531,29 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - \-
      - 0
      - 87 router markers (142 before the stage)
+     - 7,411
+   * - slice-23-late, full route 1
+     - 51e026e (change stage), 198875c (full route), 70e9afa (ECO stage), by hand in a worktree, in
+       slice-23's build
+     - l1i_slice
+     - full route without a marker; the ECO stage's route stopped by hand at round 24 (5 new markers
+       from round 10, 42 at round 24)
+     - -381.3 before repair, +4.81 after (ECO stage's estimate)
+     - \-
+     - -0.92 after repair (estimate)
+     - 0
+     - 0 after the full route
+     - 7,411
+   * - slice-23-late, full route 2
+     - 51e026e (change stage), 2aa3289 (repair and full route), 70e9afa (ECO stage)
+     - l1i_slice
+     - repair on the global route, full route without a marker; the ECO stage's route stopped by hand
+       at round 11 (17 new markers from round 9)
+     - -40.28 after the route, -23.24 after the ECO stage's repair (its estimate)
+     - -136.7 after the route
+     - -12.22 after the route
+     - 0
+     - 0 after the full route
      - 7,411
    * - slice-23-late, rip-up
      - 51e026e (change stage), 3b7a528 (ECO stage), by hand in a worktree, in slice-23's build

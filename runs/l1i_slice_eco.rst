@@ -377,6 +377,56 @@ the change spread over more of the free rows, is the next attempt; it has not be
 The run shows one more cost of the rip-up: the spots take in long nets that only pass through, 276
 nets for one marker on the top and 9,322 for 79 on the slice.
 
+Slice-23-late, full route
+=========================
+
+After three incremental routes of the change that ended with new markers (the change's own placement,
+the padded placement and the rip-up around the markers), the change's database loses every signal
+and clock wire and the slice is routed again in full on the change's placement
+(``flow/eco_reroute.tcl``, 6 threads, in slice-23's build, the change stage's result of 51e026e copied
+as ``change.odb``). The first run (198875c) routed it as the flow's route stage does::
+
+   reroute: 8240 nets lose their wires
+   [INFO GRT-0096] Final congestion report:
+   Total           530245        192873           36.37%             0 /  0 /  0
+   reroute: 0 markers after the detailed route
+
+The detailed route took 27.5 minutes and ended without a marker, where the incremental routes had left
+60 to 80 new ones. The change's cells then read -381.3 ps of setup and slews up to 505.9 ps, since
+they come in without repair. The timing ECO stage on that route (70e9afa) repaired it to +4.81 ps of
+setup and -0.92 ps of hold in its estimate (157 cells added, 72 resized, 451 nets touched, 323 kept
+nets routed again for a wire along a pin and 379 for a wire over a changed cell), but its route held 5
+new markers from round 10 to round 20, shorts within 2 by 7 µm at x = 66 µm, y = 48 to 55 µm, and 42
+after the rounds that rip up around markers; it was stopped by hand at round 24.
+
+The second run (2aa3289) repairs the change's logic on the global route, with every old cell locked,
+before the detailed route. That took the estimate from -359.8 ps to +17.1 ps of setup (108 buffers in
+49 nets for slew, 22 buffers and 46 resized cells for setup), and the detailed route again ended
+without a marker in 27.0 minutes. Its extraction in the timing ECO stage read -40.28 ps of setup,
+-12.22 ps of hold and eight pins over the slew limit, and the stage's repair reached -23.24 ps and
++5.64 ps (138 cells added, 63 resized, 10 moved, 404 nets touched, 330 and 319 kept nets routed
+again). Its route held 17 new markers from round 9 to round 11 and was stopped by hand there.
+
+The third run (8badc5d) repairs twice on the global route, as the flow's global-route stage does, and
+leaves the timing ECO stage out: the swap stage reads the full route directly. The second round found
+what the first had left on the routes that the detailed route follows::
+
+   slack_repaired.txt (placement estimate, after the first round)   setup +17.12 ps, hold +11.16 ps
+   slack_before_second_round.txt (global route)                     setup -27.28 ps, hold -8.48 ps
+   slack_second_round.txt (global route)                            setup  -8.15 ps, hold +12.00 ps
+
+The first round inserted 108 buffers for slew and 22 for setup and resized 48 cells, the second 23
+buffers for slew and setup, 131 for hold, and resized 86 cells. The detailed route again ended
+without a marker in about 27 minutes. The swap stage (b6c2f66) read -11.10 ps of setup and +7.92 ps
+of hold on the route's extraction, made 4 setup swaps and 31 hold swaps, and the final stage's
+extraction reads +10.85 ps of setup and +9.31 ps of hold with no pin over its slew or capacitance
+limit. That is the slice of the late change used from here on (``build/eco/l1i_slice``), with its
+GDS and its views at SS, TT and FF.
+
+A first run of the swap stage on this route, at 8badc5d, used the resizer's threshold repair, which
+takes the wires off the nets of the cells it swaps (``runs/l1i_top_route.rst``, section Top-21); its
+result was replaced before any sign-off read it.
+
 Not run or not checked
 ======================
 
