@@ -31,21 +31,28 @@ prefix). Every figure below names the run it was taken from.
      - the top after its timing ECO stage at 19926cc, with the views of slice-23
      - ``SIGNOFF FAIL`` with 24 checks passing (setup and slew open; DRC, routing and clocks failed
        only on stale pending rows); ``tests/flat`` and ``tests/ir`` run
+   * - top-21
+     - ``l1i_top``
+     - top-20's ECO result through the stage's second pass (70e9afa) and the swap stage (b6c2f66)
+     - ``SIGNOFF FAIL`` with 27 checks passing (setup open by 7.9 ps; electrical failed only on a
+       stale pending row); ``tests/flat`` run; no hand-off set
    * - slice-23-late
      - ``l1i_slice``
-     - slice-23 with the late change put into its route
-     - change stage done (``route.odb``, ``change/changes.txt``, ``scan_chains.txt``), ECO stage not
-       finished, so no final database, sign-off or hand-off set
-   * - top-20-late
+     - slice-23 with the late change put into its placement and the whole slice routed again
+     - ``SIGNOFF FAIL`` with 27 checks passing (the clock slew at TT at five pins and the ECO's goals
+       fail); GDS and views at SS, TT and FF built; no hand-off set
+   * - top-21-late
      - ``l1i_top``
-     - the database of top-20 kept as it is, its GDS and timing views remade with slice-23-late
-     - not built
+     - the database of top-21 kept as it is, its GDS remade with slice-23-late
+     - sign-off of ``l1i_top_eco``: TOPECO_INTEG; no hand-off set
 
 The slice's tables come from slice-23, apart from section After the late change. The top's outline,
 slice placement, pins, power grid and scan chains come from top-19's final DEF, netlist and chain list,
 which are the same as those of top-18, the routed top that the ECO stage of top-19 and top-20 starts
-from. The top's cell count, IR drop, clock latency files, port slack table, flat timing and misses
-come from top-20; the clock arrival with the pin's driver and the per-rail sign-off drop come from the
+from. The top's cell count, IR drop, clock latency files and port slack table come from top-20, whose
+hand-off set was built; top-21 changes no cell place or pin of top-20 apart from the second pass's
+repair (124 cells added, 25 resized) and its threshold swaps, and its hand-off set was not built. The
+flat timing and the misses come from top-21; the clock arrival with the pin's driver and the per-rail sign-off drop come from the
 sign-off report of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23.
 
 Outline and placement
@@ -371,10 +378,11 @@ The latency files are the figures to use at the next level. Top-20's trunk, rout
 stage, reaches the slice clock pins 22.7 ps later than top-18's, so its ``core_clk`` mean is later too.
 In top-18 the registers of every port lie within 27.1 ps of the mean at SS for ``core_clk`` and within
 1.4 ps for ``fabric_clk``. Sign-off's clock skew over the top's clock pins (13,313 in top-18), slice clock
-pins included, is 60.6 ps at SS in top-20 (76.5 ps in top-18), against the top's share of 60 ps in the
-design plan's clock budget.
+pins included, is 60.6 ps at SS in top-20 (76.5 ps in top-18) and 66.7 ps in top-21, whose second ECO
+pass routed the trunk again, against the top's share of 60 ps in the design plan's clock budget. The
+latency files were not remade for top-21.
 
-.. list-table:: Flat timing of both levels (top-20 with slice-23, ``tests/flat`` summary, ps)
+.. list-table:: Flat timing of both levels (top-21 with slice-23, ``tests/flat`` summary, ps)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -382,28 +390,29 @@ design plan's clock budget.
      - SS
      - FF
    * - ``core_clk`` insertion from the pin, at most 595
-     - 524.2
-     - 370.0
+     - 525.6
+     - 370.7
    * - ``core_clk`` skew across both levels, at most 100
-     - 99.7
-     - 69.5
+     - 105.3
+     - 74.3
    * - ``core_clk`` at the slice clock pins
-     - 303.0
-     - 227.7
+     - 304.5
+     - 228.4
    * - ``fabric_clk`` insertion and skew
      - 113.7, 5.7
      - 69.0, 6.2
    * - worst setup and hold slack in ``func``
-     - -23.0, 34.1
-     - 195.8, 2.3
+     - -19.9, 34.1
+     - 197.9, 8.9
    * - fetch address and gather, worst setup slack
-     - 162.3, 391.5
-     - 573.3, 753.5
+     - 155.3, 411.1
+     - 566.8, 758.7
    * - worst difference of a slice pin's slack from hierarchical timing (limit 5)
-     - 29.8, 6,537 pins over
-     - 30.9, 4,446 pins over
+     - 38.6, 6,600 pins over
+     - 25.5, 4,466 pins over
 
-This flat run read the netlist and extraction that top-20's sign-off wrote out.
+This flat run read the netlist and extraction that top-21's sign-off wrote out. Top-20 had 99.7 ps of
+skew and -23.0 ps of setup at SS.
 
 Port budgets
 ============
@@ -827,15 +836,18 @@ and 1,169 flops long. The late change's sign-off configuration bounds the change
 900 removed and 3,600 nets routed again. The change stage of slice-23-late is over all three before
 the ECO stage adds its repair (2,715 cells added, 1,289 removed, 4,830 nets to route).
 
-Slice-23-late has no final database yet, and top-20-late was not built, so their timing, clock latency,
-port slack, IR drop, chain polarities and hand-off sets are not in this note. The timing, clock and IR
-tables above describe the frozen design only.
+Slice-23-late is routed again in full on the change's placement, so its wires are not those of
+slice-23, while its outline, pins, pin order and the places of every cell that kept its master are.
+Its sign-off reads +11.0 ps of setup at SS and +10.1 ps of hold at FF. Its hand-off set, port slack
+table and latency files were not built, and neither were the flat timing and IR drop of the top with
+it, so the timing, clock and IR tables above describe the frozen design only.
 
 Open misses
 ===========
 
 The slice is signed off. The top is not, and each miss below is listed in ``signoff/pending`` with its
-cause unless the row says otherwise. Top-20 is top-18 after the timing ECO stage as committed.
+cause unless the row says otherwise. Top-21 is top-20 after the timing ECO stage's second pass and the
+swap stage.
 
 .. list-table::
    :header-rows: 1
@@ -850,27 +862,39 @@ cause unless the row says otherwise. Top-20 is top-18 after the timing ECO stage
      - 30 ps
      - slice-23, sign-off
    * - top setup
-     - -21.3 ps at SS on 51 endpoints, worst ``u_predecode.u_store_inv.store_chunk[1]`` into
-       ``slice_dec_window[79]``
+     - -7.9 ps at SS on 4 endpoints, the gate enable of ``u_predecode.u_resolver.u_r0_gate.u_icg_copy0``
+       from ``u_slice3/res_done[5]``
      - 0 ps
-     - top-20, sign-off
-   * - top data slew
-     - 27 pins over at SS, worst 402.8 ps at ``_089671_/B2``, slice inputs up to 117.5 ps
-       (``u_slice1/dec_window[48]``), 5 pins at TT and 2 at FF
-     - 100 ps at slice inputs, 320 ps elsewhere
-     - top-20, sign-off
+     - top-21, sign-off
    * - flat setup across both levels
-     - -23.0 ps at SS
+     - -19.9 ps at SS
      - 0 ps
-     - top-20, ``tests/flat``
+     - top-21, ``tests/flat``
+   * - flat skew across both levels
+     - 105.3 ps at SS
+     - 100 ps
+     - top-21, ``tests/flat``
    * - flat against hierarchical slack at the slice pins
-     - 6,537 pins over at SS, worst 29.8 ps
+     - 6,600 pins over at SS, worst 38.6 ps
      - 5 ps
-     - top-20, ``tests/flat``
+     - top-21, ``tests/flat``
+   * - top's own clock skew
+     - 66.7 ps at SS
+     - 60 ps share
+     - top-21, sign-off report
+   * - late change, slice clock slew at TT
+     - 90.0 ps at ``dec_source_q[5]``, 5 pins over
+     - 60 ps
+     - slice-23-late, sign-off
+   * - late change, size of the ECO
+     - 3,003 cells added, 1,304 removed, 12,857 nets routed again
+     - 1,800, 900, 3,600
+     - slice-23-late, sign-off
 
-Hold, which top-18 missed by 6.5 ps at FF at ``fill_data[136]``, is met in top-20's sign-off (+2.3 ps at
-FF), and so is flat hold (+2.3 ps at FF). DRC, the router's checks and the clock slew at TT pass in
-top-20. Flat skew is met by 0.3 ps.
+Hold is met in top-21's sign-off (+8.9 ps at FF) and in flat timing (+8.9 ps at FF), and no pin of the
+top is over its slew or capacitance limit, slice pins included. DRC, LVS, the router's checks and the
+clock slew at TT pass in top-21. Top-20 met flat skew with 99.7 ps; the second pass routed the clock
+trunk again.
 
 Two functional rules concern software. Row L1 of the Randers-L1I design review is open: after the late
 change, a store to byte 0 of a paired successor can leave the line before it with a stale class. And

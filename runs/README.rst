@@ -491,12 +491,13 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - top-20's ``eco.odb`` through the ECO stage's second pass at 70e9afa (trial 6) and the swap stage,
        final stage and GDS at b6c2f66, by hand and with make in top-20's build
      - l1i_top
-     - second pass, swap stage, GDS, sign-off (``--record``)
-     - -7.91 (final stage's extraction; -22.92 after the second pass's route)
-     - -12.2 (final stage)
-     - +3.29 (final stage)
+     - second pass, swap stage, GDS, sign-off (``--record``: ``SIGNOFF FAIL``, 27 pass; slack open,
+       electrical only on its stale row), flat timing (setup -19.9, skew 105.3 ps)
+     - -7.9 (signoff; final stage -7.91, -22.92 after the second pass's route; flat -19.9)
+     - -19.7 (signoff, 4 endpoints)
+     - +8.9 (signoff at FF)
      - 0
-     - 0 new router markers
+     - 0 new router markers; DRC pass
      - 120,260
    * - top-21 swap trials
      - 31206df to ad7c853, ``make swap-l1i_top final-l1i_top gds-l1i_top`` on trial 6's ``eco2.odb``
@@ -531,6 +532,18 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - \-
      - 0
      - 87 router markers (142 before the stage)
+     - 7,411
+   * - slice-23-late, full route 3
+     - 51e026e (change stage), 8badc5d (two rounds of repair and full route), b6c2f66 (swap, final,
+       GDS, views), ``make eco-change-gds-l1i_slice eco-change-abstract-l1i_slice``
+     - l1i_slice
+     - full route without a marker, swap stage, GDS, views, sign-off of ``l1i_slice_eco``
+       (``--record``: ``SIGNOFF FAIL``, 27 pass; clocks and goals fail)
+     - +11.0 (signoff; -11.10 before the swaps)
+     - 0
+     - +10.1 (signoff at FF)
+     - 0
+     - 0 after the full route; DRC pass
      - 7,411
    * - slice-23-late, full route 1
      - 51e026e (change stage), 198875c (full route), 70e9afa (ECO stage), by hand in a worktree, in
@@ -625,7 +638,8 @@ Records
   slice-23.
 - ``l1i_slice_eco.rst``: slice-22-late and slice-23-late, the late change put into the routed slice (the
   comparison of the netlists, the placement of the new cells, the cause of DRT-1231, the timing ECO
-  stage's routing rounds, the padded placement).
+  stage's routing rounds, the padded placement, the rip-up around new markers, the three full routes
+  of the changed slice and the sign-off of ``l1i_slice_eco``).
 - ``l1i_top_tree.rst``: the top's clock tree trials on the placement of top-5, and trials tree-15a to
   tree-15h of the trunk and H-tree from the slices' clock pins on the placement of top-14.
 - ``l1i_top_route.rst``: top-7 to top-15, the H-tree over the spine, scan chains restitched by clock
@@ -634,5 +648,6 @@ Records
   clock paths, slews and IR drop, the copied clock gate of top-13, the estimates from top-13's
   extraction, the IR drop with the slices' own currents and trial meshes, the rebuild top-14, the
   power grid for the slices' currents, top-15 on the new outline, top-16 to top-18, top-19, the
-  timing ECO stage's route on top-18 with its sign-off and flat timing, and top-20, the stage as
-  committed at 19926cc.
+  timing ECO stage's route on top-18 with its sign-off and flat timing, top-20, the stage as
+  committed at 19926cc, and top-21, its second pass and the swap stage with their sign-off and flat
+  timing.

@@ -427,16 +427,34 @@ A first run of the swap stage on this route, at 8badc5d, used the resizer's thre
 takes the wires off the nets of the cells it swaps (``runs/l1i_top_route.rst``, section Top-21); its
 result was replaced before any sign-off read it.
 
+Sign-off of the changed slice
+=============================
+
+``signoff run signoff/l1i_slice_eco.toml -j 4 --record`` on the third full route with the swap
+stage of b6c2f66::
+
+   FAIL  clocks       8 of 10 items passed, 686 s
+           fail slew/func/TT: 89.981 ps (at most 60), dec_source_q[5]$_DFF_P_/CLK; 5 of 2332 pins over
+   FAIL  goals        2 of 5 items passed, 0 s
+           fail cells_added: 3003 (at most 1800)
+           fail cells_removed: 1304 (at most 900)
+           fail nets_rerouted: 12857 (at most 3600)
+   SIGNOFF FAIL l1i_slice_eco (not signed off): 27 passed; failed: clocks, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +11.0 ps at SS and hold +10.1 ps at FF, and the frozen check (pins, pin order, outline,
+ports), DRC, LVS, routing, IR, electrical, bench (15 of 15), the 24 gate-level runs, coverage and
+mutants pass. ``cells_moved_unresized`` is -90: no cell that kept its master moved. The goals fail by
+the size of the change and by the full route. The clock slew fails at five clock pins at TT: the full
+route gave the clock nets of the change's placement new wires, and no clock cell was added or moved
+for them; it was not looked into further.
+
 Not run or not checked
 ======================
 
-- A routed slice with the change: on slice-22 the ECO stage stopped at ``DRT-1231``, and on slice-23
-  (slice-23-late) its route ended with 60 new markers on changed nets; with the padded placement it
-  held 46 to 75 new markers from the 23rd round on until it was stopped, and with the rip-up around
-  the markers it ended with 80 new after four routes. So final stage, GDS, views, picture and sign-off
-  of a routed result were not reached. The GDS and picture of v1 show open nets.
-- The bench and gate-level runs on the ECO netlist, scan shift through the new chains
-  (``tests/scan_shift``), ``tests/targets`` and IR drop.
-- Whether the untouched nets keep their wires: v1's stage read 0 untouched nets changed, but with the
-  touched nets unrouted that says nothing about a routed result.
-- The top with the changed slice's views.
+- An incremental route of the change that keeps the frozen slice's wires: three attempts ended with
+  new markers, so the slice is routed again in full.
+- The timing ECO stage on the fully routed slice: its incremental route left 5, then 17, new markers
+  and was stopped by hand both times, so the swap stage alone finishes the change.
+- The clock slew at TT of the changed slice (five pins over 60 ps) has no fix.
+- Flat timing, IR drop, scan shift through the new chains, the four-state check and
+  ``tests/targets`` after the change, and the hand-off views after it.

@@ -14,38 +14,43 @@ SRAMs, two 256x34 mark SRAMs and the length decoders for eight byte positions), 
 `l1i_top`, with fill staging, pass control, the boundary resolver, a 16-entry carry table, store
 invalidation, the fetch arbiter and the registers: 32 SRAM macros in all.
 
-![Routed top l1i_top with its eight slices (M1 blue, M2 red, M3 green, M4 orange, M5 purple, M6 teal, M7 brown; the spine runs along the middle), run top-20](runs/l1i_top20_final.png)
+![Routed top l1i_top with its eight slices (M1 blue, M2 red, M3 green, M4 orange, M5 purple, M6 teal, M7 brown; the spine runs along the middle), run top-21](runs/l1i_top21_final.png)
 
 The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface specification
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the project's own checks
 (`doc/verification_checks.rst`) and the integration notes (`doc/integration.rst`).
 
-The design is **not signed off**, and release 1.0 is **not declared**: the late change (the two-byte
-prefix) has no routed slice yet, so the views after it do not exist. The latest runs are slice-23 and
-top-20 (slice 122.634 x 61.29 µm, top 541.188 x 223.02 µm). Both were built in steps, not by one `make
-signoff`: slice-23 at 0959c99 from slice-22's scan database; top-20 is top-18's route (synthesis at
-a737000, floorplan to route at 224a817 with slice-23's views) taken through the timing ECO stage,
-final stage and GDS at 19926cc. `flow/eco.tcl` has changed since then (a rip-up around markers that a
-route leaves new, and a second pass that the final stage does not read yet). On top-20's route none of
-those changes acts, since its rounds never went three rounds without a new low; but a stage's stamp
-covers its whole script, so `make` at the landing commit runs the ECO stage on the top again
-(`runs/l1i_top_route.rst`, sections Top-20 and Top-21).
+The design is **not signed off**, and release 1.0 is **not declared**: the top misses setup by 7.9 ps
+and the late change's databases do not pass their sign-off. The latest runs are slice-23, top-21 and
+slice-23-late with the top after it (slice 122.634 x 61.29 µm, top 541.188 x 223.02 µm). None was
+built by one `make signoff`: slice-23 at 0959c99 from slice-22's scan database; top-21 is top-18's
+route (synthesis at a737000, floorplan to route at 224a817 with slice-23's views) taken through the
+timing ECO stage (19926cc, top-20), its second pass (70e9afa) and the swap stage, final stage and GDS
+(b6c2f66). The stamps of the ECO stage and the swap stage changed after those runs, by a rule that
+does not act on those routes and by one log line, so `make` at the landing commit runs those stages
+on the top again (`runs/l1i_top_route.rst`, sections Top-20 and Top-21).
 
 The slice ends **`SIGNOFF PASS`** (slice-23, `--record` at 224a817, 27 checks) and passes the release
 bars again at d6a4e85 (`signoff run --release`, `SIGNOFF PASS`, 29 checks). The top, with the slice as a
-hardened block, ends **`SIGNOFF FAIL`** on top-20 (`--record` at 4a781c5, 24 checks pass). Its DRC,
-routing and clock checks failed only because their pending rows, written for top-19, had nothing left
-to cover: the DRC deck, the router's checks and the clock slew at TT now pass, and those rows are
-removed (`signoff run --only drc,routing,clocks` on top-20 with the rows removed: `SIGNOFF PARTIAL`,
-all three pass). Slack and slew stay open: setup -21.3 ps at SS on 51 endpoints (hold met, +2.3 ps at FF),
-27 pins over their slew limit at SS (worst 402.8 ps against 320 ps, slice inputs up to 117.5 ps
-against 100 ps). LVS, IR, equivalence, the RTL comparison, bench (16 of 16), coverage, mutants and all
-24 gate-level runs pass. Flat timing across both levels meets insertion (524.2 ps), skew (99.7 ps at
-SS, 69.5 ps at FF), hold (+34.1 ps at SS, +2.3 ps at FF) and the fetch address (+162.3 ps), and misses
-setup (-23.0 ps at SS) and the agreement of flat and hierarchical slack at the slice pins (worst 29.8
-ps). `tests/targets` passes 26 of 26. Every miss stands in `signoff/pending` with its figure and cause.
-`signoff run --release` on top-20 (started at 3b7a528; the databases are those of 19926cc) ends **`SIGNOFF FAIL`** with 28
-checks passing and slack and electrical failing, as above.
+hardened block, ends **`SIGNOFF FAIL`** on top-21 (`--record`, started at b6c2f66), with 27 checks passing, slack open and electrical failing.
+Setup misses by 7.9 ps at SS on 4 endpoints (-19.7 ps in all), all on the gate enable of one copy of
+the resolver's clock gate behind an OR tree whose cells are all SLVT already. Hold is met at FF, and
+for the first time every slew, capacitance and fanout limit holds, slice pins included; the electrical
+check failed only on its pending row, which had nothing left to cover and is removed. Flat timing
+across both levels (`tests/flat` on top-21's extraction) meets insertion (525.6 ps), hold (+34.1 ps at
+SS, +8.9 ps at FF) and the fetch address (+155.3 ps), and misses setup (-19.9 ps at SS), the agreement
+of flat and hierarchical slack at the slice pins (worst 38.6 ps) and now skew: 105.3 ps at SS against
+100 ps, where top-20 had 99.7 ps. The second pass's route routed the clock trunk and 55 clock nets
+again, and the top's own skew rose from 60.6 to 66.7 ps. `tests/targets` passes 26 of 26 on top-20 and was not run on top-21.
+Every miss stands in `signoff/pending` with its figure and cause.
+
+The late change is routed: the change stage puts it into a copy of slice-23's route, the whole slice is
+routed again after two rounds of repair on its global route, and the swap stage finishes it (setup
++11.0 ps, hold +10.1 ps at sign-off). `l1i_slice_eco` ends **`SIGNOFF FAIL`** with 27 checks passing:
+the clock slew at TT reaches 90.0 ps at five clock pins against 60 ps, and the ECO's own goals fail,
+since the change adds 3,003 cells and removes 1,304 and the full route routes 12,857 nets again
+(goals 1,800, 900 and 3,600). The top's database with the changed slice's views, `l1i_top_eco`, ends
+TOPECO_VERDICT. Flat timing after the change was not run.
 
 **RTL freeze** was declared at 3eb8466. The closure changed the RTL for reasons from its reports and
 review rows: 37ad7c5 (the fixed `act_cross` bits, row C12), 3acd49a (the `fill_beat` select, row C5),
@@ -68,25 +73,32 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | slice setup and hold, sign-off | 0 ps or more | +9.3 ps at SS, +10.1 ps at FF | 224a817, slice-23 | met |
 | slice clock latency and skew inside the slice | at most 190 ps, 30 ps | 188.9 ps, 49.2 ps at SS | 224a817, slice-23 | skew open |
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85) | 224a817, slice-23 | met |
-| slice view pins | at most 100 ps of slew at the top | slice inputs up to 117.5 ps at SS, 110.0 ps at TT, 107.3 ps at FF (none over in top-18, up to 246.6 ps in top-19) | 4a781c5, top-20 | open |
-| top die area (goal) | at most 121,000 µm² | 120,696 µm² | 4a781c5, top-20 (outline of top-18) | met |
-| top setup, sign-off | 0 ps or more | -21.3 ps at SS on 51 endpoints (-16.3 ps on 13 in top-19, -34.6 ps on 148 in top-18) | 4a781c5, top-20 | open |
-| top hold, sign-off | 0 ps or more | +2.3 ps at FF (-6.5 ps in top-18) | 4a781c5, top-20 | met |
-| top slew, sign-off | 320 ps, 100 ps at slice inputs | 27 pins over at SS (worst 402.8 ps at `_089671_/B2`, slice inputs up to 117.5 ps), 5 at TT, 2 at FF; top-19 had 41 at SS, top-18 35 | 4a781c5, top-20 | open |
-| top clock slew at TT | 60 ps | pass (63.1 ps at one clock pin in top-19, now behind its own copy of the clock buffer) | 4a781c5, top-20 | met |
-| top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | 4a781c5, top-20 | met |
-| top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | 4a781c5, top-20 | met |
-| top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and 24 of 24 gate-level runs pass | 4a781c5, top-20 | met |
-| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 4a781c5, top-20; 224a817, slice-23 | met |
-| clock insertion from the corner pin, flat | at most 595 ps | 524.2 ps at SS, 370.0 ps at FF | 4a781c5, top-20, `tests/flat` | met |
-| skew across the hierarchy, flat | at most 100 ps | 99.7 ps at SS, 69.5 ps at FF (fabric_clk 5.7 ps) | 4a781c5, top-20, `tests/flat` | met |
-| flat timing across both levels | 0 ps or more | setup -23.0 ps at SS; hold +34.1 ps at SS, +2.3 ps at FF | 4a781c5, top-20, `tests/flat` | setup open |
-| fetch address and gather paths, flat | 0 ps or more | address +162.3 ps, gather +391.5 ps | 4a781c5, top-20, `tests/flat` | met |
-| flat against hierarchical slack of every slice pin | within 5 ps | 6,537 of 8,148 over, worst 29.8 ps | 4a781c5, top-20, `tests/flat` | open |
+| slice view pins | at most 100 ps of slew at the top | none over at SS, TT or FF (top-20 had slice inputs up to 117.5 ps at SS) | b6c2f66, top-21 sign-off | met |
+| top die area (goal) | at most 121,000 µm² | 120,696 µm² | b6c2f66, top-21 (outline of top-18) | met |
+| top setup, sign-off | 0 ps or more | -7.9 ps at SS on 4 endpoints, -19.7 ps in all (-21.3 ps on 51 in top-20, -16.3 ps on 13 in top-19, -34.6 ps on 148 in top-18) | b6c2f66, top-21 | open |
+| top hold, sign-off | 0 ps or more | +8.9 ps at FF (+2.3 ps in top-20, -6.5 ps in top-18) | b6c2f66, top-21 | met |
+| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | none over (27 pins over at SS in top-20, 41 in top-19, 35 in top-18) | b6c2f66, top-21 | met |
+| top clock slew at TT | 60 ps | pass (63.1 ps at one clock pin in top-19, now behind its own copy of the clock buffer) | b6c2f66, top-21 | met |
+| top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | b6c2f66, top-21 | met |
+| top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | b6c2f66, top-21 | met |
+| top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and 24 of 24 gate-level runs pass | b6c2f66, top-21 | met |
+| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% and 0.91% in `tests/ir` (each slice's current where it draws it, top-20; not run on top-21), sign-off's ir check passes on top-21; slice 0.27% | 4a781c5, top-20; b6c2f66, top-21; 224a817, slice-23 | met |
+| clock insertion from the corner pin, flat | at most 595 ps | 525.6 ps at SS, 370.7 ps at FF | b6c2f66, top-21, `tests/flat` | met |
+| skew across the hierarchy, flat | at most 100 ps | 105.3 ps at SS, 74.3 ps at FF (fabric_clk 5.7 ps); 99.7 ps at SS in top-20 | b6c2f66, top-21, `tests/flat` | open |
+| flat timing across both levels | 0 ps or more | setup -19.9 ps at SS (-23.0 ps in top-20); hold +34.1 ps at SS, +8.9 ps at FF | b6c2f66, top-21, `tests/flat` | setup open |
+| fetch address and gather paths, flat | 0 ps or more | address +155.3 ps, gather +411.1 ps | b6c2f66, top-21, `tests/flat` | met |
+| flat against hierarchical slack of every slice pin | within 5 ps | 6,600 of 8,148 over at SS, worst 38.6 ps | b6c2f66, top-21, `tests/flat` | open |
 | channels between slices | at most 12 µm | 9.99 µm | 4a781c5, top-20, `tests/targets` | met |
 | SLVT share | at most 35% of cells | 6.0% slice (slice-23), 5.6% top (top-20) | 4a781c5, `tests/targets` | met |
 | four-state reset simulation | no control output unknown | pass | a737000, `tests/xprop/run.sh` | met |
 | scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23, d6a4e85), top 20 of 20 (top-20, 19926cc) | `tests/scan_shift/run.sh` | met |
+| late change: slice setup and hold, sign-off | 0 ps or more | +11.0 ps at SS, +10.1 ps at FF | b6c2f66, slice-23-late full route 3, `l1i_slice_eco` sign-off | met |
+| late change: slice outline, pins, pin order, ports | kept | kept (frozen check, 4 of 4) | b6c2f66, `l1i_slice_eco` sign-off | met |
+| late change: unchanged cells keep their places | 0 moved without a resize | -90 (`cells_moved - cells_resized`) | b6c2f66, `l1i_slice_eco` sign-off | met |
+| late change: cells added, removed, nets routed again (goals) | at most 1,800, 900, 3,600 | 3,003, 1,304, 12,857 (the whole slice routed again) | b6c2f66, `l1i_slice_eco` sign-off | open |
+| late change: slice clock slew at TT | 60 ps | 90.0 ps at `dec_source_q[5]`, 5 pins over | b6c2f66, `l1i_slice_eco` sign-off | open |
+| late change: slice sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 27 checks pass (DRC, LVS, IR, routing, slack, electrical, bench, 24 gate-level runs, coverage, mutants); clocks and goals fail | b6c2f66, `l1i_slice_eco` with `--record` | open |
+| late change: top sign-off with the changed slice | `SIGNOFF PASS` | TOPECO_ROW | b6c2f66, `l1i_top_eco` with `--record` | open |
 
 The slice is far below its first estimate of 22,000 cells at every `PREFIX_BYTES` value (8,231 to
 9,254 cells after synthesis, `runs/prefix_bytes.rst`), so the default of 4 comes nearest and nothing is
@@ -103,50 +115,49 @@ on every data pin and its port buffers at the pins, the floorplan check, the pro
 shift, the four-state check, flat timing with the comparison against the hierarchical slack, the
 targets outside sign-off and the IR check with each slice's current where it draws it), the bench with
 twelve runs passing at every `PREFIX_BYTES` value, the hand-off views (`make handoff`; the frozen
-slice's set built on slice-23, the top's on top-20 with 48 files), the timing ECO stage on the top as committed (top-20: the changed nets routed with the kept nets
-that the router could not keep and the clock trunk, the early clock gates delayed, a clock buffer
-copied beside a far register), and the
-late change's specification, patches and sign-off configurations (`eco/`,
-`signoff/l1i_slice_eco.toml`, `signoff/l1i_top_eco.toml`), whose bench, coverage and mutants pass on
-the patched RTL. The ECO stage now routes again the nets around markers that its route leaves new
-(up to three times), and has a second pass (`make eco2-LEVEL`) that the final stage does not read yet.
-Of the closure's targets, the slice's die area, utilization and sign-off (`--release`
-too), the top's die area, hold, DRC, routing, clock slew, LVS, flat insertion, skew and hold, the fetch address, channels, the
-SLVT share, scan shift and every row of `tests/targets` are met (slice-23 and top-20), and `make lint` passes.
+slice's set built on slice-23, the top's on top-20 with 48 files), the timing ECO stage with its
+second pass and the swap stage after it (top-21), and the late change's specification, patches,
+sign-off configurations and routed slice (`eco/`, `signoff/l1i_slice_eco.toml`,
+`signoff/l1i_top_eco.toml`), whose bench, coverage and mutants pass on the patched RTL. Of the
+closure's targets, the slice's die area, utilization and sign-off (`--release` too), the top's die
+area, hold, slew, capacitance and fanout (slice pins included), DRC, routing, clock slew, LVS, IR,
+flat insertion and hold, the fetch address, channels, the SLVT share, scan shift and every row of
+`tests/targets` are met (slice-23, top-21, and top-20 for `tests/targets`, `tests/ir` and scan shift),
+and `make lint` passes. The changed slice meets setup, hold, slew, DRC, LVS, IR and its frozen outline,
+pins and cell places.
 
 Open (each in `signoff/pending` with its figure and cause):
 - Slice: its clock skew (49.2 ps against a 30 ps share).
-- Top (top-20): setup -21.3 ps at SS on 51 endpoints, and slew at 27 pins at SS (worst 402.8 ps on
-  a net that the ECO stage's repair made and timed without its wire, slice pins up to 117.5 ps). A
-  second pass of the stage on top-20 (top-21, `make eco2-l1i_top`) repaired setup to +5.35 ps and
-  every slew limit in its own estimate, with a buffer beside each of the 20 slice pins over their
-  limit, but its route ended with two shorts on M3 at the pins of two `AO222x2` cells that four routes
-  did not clear, so it wrote no database and the final stage still reads the first pass.
-- Flat: setup -23.0 ps at SS, and 6,537 of 8,148 boundary slacks that differ by more than 5 ps
-  between flat and hierarchical timing (worst 29.8 ps). Skew is met by 0.3 ps (99.7 ps at SS).
+- Top (top-21): setup -7.9 ps at SS on 4 endpoints, the gate enable of `u_r0_gate.u_icg_copy0` from
+  `u_slice3/res_done[5]` through an OR tree whose 24 cells are all SLVT. Every route of the ECO stage
+  moves timing on its own (the second pass's route took +5.35 ps to -22.92 ps), because it routes
+  again about 2,000 kept nets whose wire runs along a pin, every kept net over a changed cell and the
+  clock trunk, whatever the pass changed; the threshold swaps that change no wire recovered 15 ps.
+  Sizing the last gate needs a route. Limiting the kept nets that a pass routes again to those near its
+  changes is the next attempt; it has not been made.
+- Flat (top-21): setup -19.9 ps at SS, skew 105.3 ps at SS against 100 ps (99.7 ps on top-20, before
+  the second pass routed the clock trunk again), and 6,600 of 8,148 boundary slacks that differ by
+  more than 5 ps between flat and hierarchical timing (worst 38.6 ps).
+- The top's own clock skew is 66.7 ps at SS in top-21's sign-off (60.6 ps in top-20), against the
+  plan's share of 60 ps.
 - The fill port takes a line every 8.4 cycles when every line queues a re-predecode (bench run
   admission, 8.446 and 8.071 cycles in its two forms), about 6.5 cycles of fill port for each
   re-predecode where the plan expected two. Reading the re-predecode sequencer in
   `rtl/l1i_store_inv.sv` accounts for most of it: the fill port is held from its QUIET step, which
   waits for fill staging to empty, through the read grant, two cycles of read latency, capture and the
   load into pass control, at least five cycles. This was read, not traced cycle by cycle.
-- The late change (two-byte prefix): the change stage puts it into a copy of slice-23's route
-  (2,715 cells added, 1,289 removed, 4,830 nets to route), with a free site beside each new cell, but
-  the ECO stage's route of it does not close. It held 46 to 75 new markers (shorts on M2 between kept
-  wires and the change's nets at old cells' pins), and with the nets around each new marker routed
-  again in three more routes, up to 9,322 of the slice's nets, it ended with 80 new markers
-  (`runs/l1i_slice_eco.rst`, sections Slice-23-late, its second placement and its rip-up). Since
-  routing most of the slice's nets again did not clear them, the cause is taken to be pin access in the
-  change's placement, and a placement with more room is the next attempt. So there is no routed slice
-  with the change, no sign-off of `l1i_slice_eco` or `l1i_top_eco`, no views after the change and no
-  flat timing after it, and release 1.0 is not declared. The change already exceeds the ECO
-  configuration's goals for cells added (1,800), cells removed (900) and nets rerouted (3,600).
+- The late change: the incremental route of the change beside the kept wires never finished (three
+  attempts, `runs/l1i_slice_eco.rst`), so the changed slice is routed again in full, which misses the
+  ECO's goals for cells added (3,003 against 1,800), removed (1,304 against 900) and nets routed again
+  (12,857 against 3,600), and its clock slew at TT reaches 90.0 ps at five pins against 60 ps. The
+  timing ECO stage's incremental route did not close on the fully routed slice either (17 new markers),
+  so the swap stage alone finishes it. `l1i_top_eco`: TOPECO_OPEN. Flat timing, IR, scan shift,
+  the four-state check and the targets after the change were not run, and neither were the hand-off
+  views after it, so release 1.0 is not declared.
 - `make signoff` has not been run once on a clean checkout of the landing commit.
-- The top's own clock skew is 60.6 ps at SS in top-20's sign-off record (76.5 ps in top-18), against
-  the plan's share of 60 ps; flat skew across both levels is met.
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's) and the clock arrival with the pin's driver from top-18's sign-off; the rest of
-  the top's tables come from top-20.
+  the top's tables come from top-20, whose hand-off set was not rebuilt for top-21.
 - Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
   it with a stale class) has no fix yet.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
@@ -166,15 +177,15 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 | `make lint` | Verilator's lint of the top and every module below it, with the SRAM and clock-gate models; every warning fails apart from the few waived with their reasons in `flow/lint.vlt` |
 | `make sim` | builds the bench with Verilator and runs its twelve runs at `PREFIX_BYTES` 4, 3 and 2 (`tb/run.sh`) |
 | `make eco-rtl`, `make eco-sim`, `make eco-rtl-TARGET` | copies `rtl/`, `model/` and `tb/` to `build/eco` with the late change's patches from `eco/`, runs the patched bench, or runs a flow target on the copy |
-| `make eco-LEVEL` | the timing ECO stage on the routed database (the final stage reads its result for the levels in `ECO_LEVELS`, `l1i_top` unless given): repair on the extracted parasitics, delay at the top's early clock gates and a buffer copy at a register over the clock slew, legalization of new and resized cells only, and a detailed route of the changed nets, the kept nets that the router cannot keep and the top's clock trunk, judged on the router's markers by round, with up to three rip-ups around markers that stay new (`flow/eco.tcl`, `flow/pin_contacts.tcl`) |
-| `make eco2-LEVEL` | a second pass of the ECO stage on its own result, with a buffer beside each slice pin over its slew limit and a second slew repair after setup repair; not read by the final stage, since on top-20 its route ended with two shorts |
-| `make eco-change-l1i_slice`, `make eco-change-TARGET` | the late change put into the routed slice of `build/l1i_slice`, written as the route of `build/eco/l1i_slice`, and a flow target on that build (`eco/README.rst`) |
+| `make eco-LEVEL` | the timing ECO stage on the routed database (the final stage reads its result through the swap stage for the levels in `ECO_LEVELS`, `l1i_top` unless given): repair on the extracted parasitics, delay at the top's early clock gates and a buffer copy at a register over the clock slew, legalization of new and resized cells only, and a detailed route of the changed nets, the kept nets that the router cannot keep and the top's clock trunk, judged on the router's markers by round, with up to three rip-ups around markers that stay new (`flow/eco.tcl`, `flow/pin_contacts.tcl`) |
+| `make eco2-LEVEL` | a second pass of the ECO stage on its own result, with a buffer beside each slice pin over its slew limit and a second slew repair after setup repair, for the levels in `ECO2_LEVELS` (`l1i_top`) |
+| `make swap-LEVEL` | threshold swaps on the last ECO pass's route, which change no wire: a faster driver for a pin over its slew limit, slower cells on hold paths where setup keeps its margin, faster cells on setup paths where hold keeps its margin (`flow/eco_swap.tcl`); the final stage reads it for the levels in `ECO_LEVELS` |
+| `make eco-change-l1i_slice`, `make eco-change-TARGET` | the late change put into the routed slice of `build/l1i_slice` (`change.odb`), its logic repaired on a global route and the whole slice routed again as the route of `build/eco/l1i_slice`, and a flow target on that build, where the swap stage reads the route directly (`eco/README.rst`) |
 | `make handoff` | the hand-off views of both levels (below) |
 | `make model` | builds and checks the two Murphi models (outside CI) |
 | `make gds-l1i_slice`, `make abstract-l1i_slice`, `make gds-l1i_top` | the flow: synthesis, floorplan, power grid, scan, placement, clock tree, global route, hold repair in scan shift, detailed route, final views and GDS; each stage keeps a checkpoint in `build/LEVEL/` and runs again only when its inputs' content changes (`make STAGE-LEVEL` stops at a stage) |
 | `make picture-LEVEL` | draws the final GDS as `build/LEVEL/final.png` |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` on each and the project's own checks, then the same after the late ECO (`tests/signoff.sh`); hours, outside CI |
-| `make eco-change-l1i_slice` | the late change put into a copy of the frozen slice's route, as `build/eco/l1i_slice/route.odb` (`make eco-change-STAGE-l1i_slice` runs the flow's later stages there); on slice-23 the ECO stage's route still ends with new markers, so no routed slice with the change exists yet |
 | `make eco-change-l1i_top` | the top after the late ECO: its signed-off database copied to `build/eco/l1i_top` and its GDS streamed again with the changed slice |
 | `make check-l1i_slice` | holds the placed slice to its floorplan and scan targets |
 | `make ci` | the landing checks, also run by `.ci/run` |
