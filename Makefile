@@ -74,7 +74,7 @@ $(eco_top_out)/final.gds: $(eco_top_out)/final.def $(eco_top_slice)/final.gds $(
 
 # The late change on the routed slice of $(BUILD)/l1i_slice: the logic of the
 # patched netlist that its route lacks goes into a copy, which is routed again
-# as the route of $(ECO)/l1i_slice, and the flow's ECO, final, GDS and view
+# as the route of $(ECO)/l1i_slice, and the flow's swap, final, GDS and view
 # stages finish it there (make eco-change-gds-l1i_slice,
 # eco-change-abstract-l1i_slice). The -o flags keep make from building that
 # route with the route stage.

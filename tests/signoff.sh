@@ -51,7 +51,7 @@ step targets tests/targets/run.sh
 
 # Late ECO: the slice changed on its signed-off database, then the top's
 # database, unchanged, with the changed slice's GDS and views. The slice's change,
-# its ECO, final, GDS and view stages write build/eco/l1i_slice, and
+# its full route, swap, final, GDS and view stages write build/eco/l1i_slice, and
 # eco-change-l1i_top writes build/eco/l1i_top.
 step eco-copies make eco-rtl
 step eco-slice make eco-change-gds-l1i_slice eco-change-abstract-l1i_slice THREADS="$threads"
