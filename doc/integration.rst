@@ -44,7 +44,8 @@ prefix). Every figure below names the run it was taken from.
    * - top-21-late
      - ``l1i_top``
      - the database of top-21 kept as it is, its GDS remade with slice-23-late
-     - sign-off of ``l1i_top_eco``: TOPECO_INTEG; no hand-off set
+     - sign-off of ``l1i_top_eco`` killed for memory; its timing alone reads setup -92.2 ps at SS on
+       1,238 endpoints and four slice inputs over 100 ps of slew; no hand-off set
 
 The slice's tables come from slice-23, apart from section After the late change. The top's outline,
 slice placement, pins, power grid and scan chains come from top-19's final DEF, netlist and chain list,
@@ -890,6 +891,14 @@ swap stage.
      - 3,003 cells added, 1,304 removed, 12,857 nets routed again
      - 1,800, 900, 3,600
      - slice-23-late, sign-off
+   * - late change, top setup with the changed slice
+     - -92.2 ps at SS on 1,238 endpoints, worst ``u_slice3/res_done[1]``
+     - 0 ps
+     - top-21-late, timing checks alone
+   * - late change, slew at the slice inputs
+     - 138.6 ps at ``u_slice7/dec_window[107]``, 4 pins over
+     - 100 ps
+     - top-21-late, timing checks alone
 
 Hold is met in top-21's sign-off (+8.9 ps at FF) and in flat timing (+8.9 ps at FF), and no pin of the
 top is over its slew or capacitance limit, slice pins included. DRC, LVS, the router's checks and the

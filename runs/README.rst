@@ -533,6 +533,18 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 87 router markers (142 before the stage)
      - 7,411
+   * - top-21-late
+     - top-21's database kept, its GDS streamed with slice-23-late (``make eco-change-l1i_top`` at
+       b6c2f66), sign-off of ``l1i_top_eco``
+     - l1i_top
+     - whole sign-off killed for memory after 16 checks passed (frozen 25 of 25); timing checks and LVS
+       alone: slack and electrical fail, LVS passes
+     - -92.2 (signoff, timing alone; worst ``u_slice3/res_done[1]``)
+     - -39,110 (signoff, 1,238 endpoints)
+     - met (signoff)
+     - 0
+     - \-
+     - 120,260
    * - slice-23-late, full route 3
      - 51e026e (change stage), 8badc5d (two rounds of repair and full route), b6c2f66 (swap, final,
        GDS, views), ``make eco-change-gds-l1i_slice eco-change-abstract-l1i_slice``

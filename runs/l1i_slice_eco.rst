@@ -448,6 +448,29 @@ the size of the change and by the full route. The clock slew fails at five clock
 route gave the clock nets of the change's placement new wires, and no clock cell was added or moved
 for them; it was not looked into further.
 
+The top with the changed slice
+==============================
+
+``make eco-change-l1i_top`` copied top-21's database into ``build/eco/l1i_top`` and streamed its GDS
+with the changed slice. The whole sign-off of ``l1i_top_eco`` (``-j 4 --record``) passed 16 checks,
+among them the frozen check (25 of 25: netlist, placement, pins, outline and clock tree of the top
+kept), bench, gate-level runs, coverage and mutants, and was then killed by the kernel for memory
+(``oom_reaper: reaped process 699 (python3)``) while two other sign-off runs, ``tests/flat`` and a CI
+dry run were going. A run of the timing checks and LVS alone (``--only
+slack,electrical,corners,clocks,levels,goals,lvs`` into ``build/signoff/l1i_top_eco_timing``) read::
+
+   PASS  lvs          7 of 7 items passed, 1391 s
+   FAIL  electrical   11 of 13 items passed, 1606 s
+           fail slew/func/SS: 4 pins over; worst u_slice7/dec_window[107] 0.1386 ns (at most 0.1), u_slice5/dec_window[107] 0.1155 ns (at most 0.1)
+   FAIL  slack        41 of 42 items passed, 1614 s
+           fail setup/func/SS: -0.09224 ns (at least 0), u_slice3/res_done[1] to u_predecode.u_resolver.u_r0_gate.u_icg_copy0/ENA; 1238 of 28653 endpoints miss, by 39.11 ns in all
+
+The changed slice meets its own port budgets, yet the top misses by 92.2 ps where it missed by 7.9 ps
+with the frozen slice, so the top's slack rested on the frozen slice being faster than its budget at
+``res_done``. The frozen slice left window bit 107 unread and the change reads it, so the top's
+drivers of that bit meet a slice pin limit for the first time. The clocks, levels and goals checks of
+that run had not ended at landing.
+
 Not run or not checked
 ======================
 

@@ -49,8 +49,15 @@ routed again after two rounds of repair on its global route, and the swap stage 
 +11.0 ps, hold +10.1 ps at sign-off). `l1i_slice_eco` ends **`SIGNOFF FAIL`** with 27 checks passing:
 the clock slew at TT reaches 90.0 ps at five clock pins against 60 ps, and the ECO's own goals fail,
 since the change adds 3,003 cells and removes 1,304 and the full route routes 12,857 nets again
-(goals 1,800, 900 and 3,600). The top's database with the changed slice's views, `l1i_top_eco`, ends
-TOPECO_VERDICT. Flat timing after the change was not run.
+(goals 1,800, 900 and 3,600). The top's database with the changed slice's views, `l1i_top_eco`, has no
+verdict: its whole run was killed by the kernel for memory (three sign-off runs, `tests/flat` and a CI
+dry run were going at once) after 16 checks had passed, among them the frozen check (25 of 25), bench,
+gate-level runs, coverage and mutants. A run of its timing and LVS alone (`--only
+slack,electrical,corners,clocks,levels,goals,lvs`, `SIGNOFF PARTIAL` at best) reads setup -92.2 ps at
+SS on 1,238 endpoints (worst `u_slice3/res_done[1]` into the same clock gate enable), four slice input
+pins over 100 ps of slew (`u_slice7/dec_window[107]` at 138.6 ps, the window bit that the change now
+reads), hold met and LVS passing. The changed slice meets its own port budgets, so the top's slack
+rested on the frozen slice being faster than its budget. Flat timing after the change was not run.
 
 **RTL freeze** was declared at 3eb8466. The closure changed the RTL for reasons from its reports and
 review rows: 37ad7c5 (the fixed `act_cross` bits, row C12), 3acd49a (the `fill_beat` select, row C5),
@@ -98,7 +105,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | late change: cells added, removed, nets routed again (goals) | at most 1,800, 900, 3,600 | 3,003, 1,304, 12,857 (the whole slice routed again) | b6c2f66, `l1i_slice_eco` sign-off | open |
 | late change: slice clock slew at TT | 60 ps | 90.0 ps at `dec_source_q[5]`, 5 pins over | b6c2f66, `l1i_slice_eco` sign-off | open |
 | late change: slice sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 27 checks pass (DRC, LVS, IR, routing, slack, electrical, bench, 24 gate-level runs, coverage, mutants); clocks and goals fail | b6c2f66, `l1i_slice_eco` with `--record` | open |
-| late change: top sign-off with the changed slice | `SIGNOFF PASS` | TOPECO_ROW | b6c2f66, `l1i_top_eco` with `--record` | open |
+| late change: top sign-off with the changed slice | `SIGNOFF PASS` | no verdict (whole run killed for memory after 16 checks passed); timing alone: setup -92.2 ps at SS on 1,238 endpoints, 4 slice inputs over 100 ps of slew (138.6 ps), hold and LVS pass | b6c2f66, `l1i_top_eco`, `--only` run | open |
 
 The slice is far below its first estimate of 22,000 cells at every `PREFIX_BYTES` value (8,231 to
 9,254 cells after synthesis, `runs/prefix_bytes.rst`), so the default of 4 comes nearest and nothing is
@@ -151,7 +158,7 @@ Open (each in `signoff/pending` with its figure and cause):
   ECO's goals for cells added (3,003 against 1,800), removed (1,304 against 900) and nets routed again
   (12,857 against 3,600), and its clock slew at TT reaches 90.0 ps at five pins against 60 ps. The
   timing ECO stage's incremental route did not close on the fully routed slice either (17 new markers),
-  so the swap stage alone finishes it. `l1i_top_eco`: TOPECO_OPEN. Flat timing, IR, scan shift,
+  so the swap stage alone finishes it. `l1i_top_eco` (top-21 with the changed slice's views) misses setup by 92.2 ps at SS on 1,238 endpoints and slew at four slice inputs (worst 138.6 ps at `u_slice7/dec_window[107]`, the bit that the change now reads), in a run of its timing and LVS alone; its whole sign-off was killed for memory and not run again. Flat timing, IR, scan shift,
   the four-state check and the targets after the change were not run, and neither were the hand-off
   views after it, so release 1.0 is not declared.
 - `make signoff` has not been run once on a clean checkout of the landing commit.
