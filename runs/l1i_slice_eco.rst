@@ -469,7 +469,7 @@ The changed slice meets its own port budgets, yet the top misses by 92.2 ps wher
 with the frozen slice, so the top's slack rested on the frozen slice being faster than its budget at
 ``res_done``. The frozen slice left window bit 107 unread and the change reads it, so the top's
 drivers of that bit meet a slice pin limit for the first time. The clocks, levels and goals checks of
-that run had not ended at landing.
+that run had not ended after 46 minutes, and the run was stopped by hand before landing.
 
 Not run or not checked
 ======================

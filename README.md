@@ -53,7 +53,8 @@ since the change adds 3,003 cells and removes 1,304 and the full route routes 12
 verdict: its whole run was killed by the kernel for memory (three sign-off runs, `tests/flat` and a CI
 dry run were going at once) after 16 checks had passed, among them the frozen check (25 of 25), bench,
 gate-level runs, coverage and mutants. A run of its timing and LVS alone (`--only
-slack,electrical,corners,clocks,levels,goals,lvs`, `SIGNOFF PARTIAL` at best) reads setup -92.2 ps at
+slack,electrical,corners,clocks,levels,goals,lvs`, stopped by hand before its clocks, levels and goals
+checks ended) reads setup -92.2 ps at
 SS on 1,238 endpoints (worst `u_slice3/res_done[1]` into the same clock gate enable), four slice input
 pins over 100 ps of slew (`u_slice7/dec_window[107]` at 138.6 ps, the window bit that the change now
 reads), hold met and LVS passing. The changed slice meets its own port budgets, so the top's slack
