@@ -35,6 +35,7 @@ proc write_slack_report {file} {
 }
 
 source [file join [file dirname [info script]] net_pins.tcl]
+source [file join [file dirname [info script]] pin_contacts.tcl]
 
 # The routed wire of a net as its encoded path
 proc wire_print {net} {
@@ -47,18 +48,9 @@ proc wire_print {net} {
   return $print
 }
 
-# Copies of the routed wires. Extraction orders every wire again, and the
-# detailed router reads an ordered wire differently from its own (200,000
-# violations on the slice's first round), so the untouched nets get these
-# copies back before the route.
-set wires [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set copy [odb::dbWire_create $block]
-  $copy append $wire
-  dict set wires [$net getName] $copy
-}
+# Copies of the routed wires: the untouched nets get them back before the
+# route (200,000 violations on the slice's first round with the ordered ones)
+set wires [wire_copies $block]
 
 # Nets that come without wires, such as those of a functional change made
 # before this stage, are routed here with the nets that it changes
@@ -361,8 +353,6 @@ foreach name $moved { puts $summary "moved $name" }
 foreach name [lsort [dict keys $touched]] { puts $summary "net $name" }
 close $summary
 puts "ECO: [llength $added] cells added, $removed removed, [llength $resized] resized, [llength $moved] moved, [dict size $touched] nets routed again"
-
-source [file join [file dirname [info script]] pin_contacts.tcl]
 
 # Pin access on the new placement while no net has wires. With the wires in
 # place the router finds fewer access points, and a pin can then be left with

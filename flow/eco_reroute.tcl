@@ -50,12 +50,19 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst g
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/slack_before_repair.txt
 report_worst_slack -min >> $reports/slack_before_repair.txt
-set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-set_dont_use $delay_cells
-repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+
+# Slew, setup and hold repair on the current estimate, the delay cells kept
+# for hold
+proc repair_change {} {
+  global slew_margin cap_margin setup_margin hold_margin
+  set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+  set_dont_use $delay_cells
+  repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+}
+repair_change
 
 # Legalization of new and resized cells alone
 proc legalize_changed {cells_before} {
@@ -87,11 +94,7 @@ if {[file exists $reports/congestion_after_repair.rpt]} { error "global routing 
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/slack_before_second_round.txt
 report_worst_slack -min >> $reports/slack_before_second_round.txt
-set_dont_use $delay_cells
-repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_change
 global_route -start_incremental
 legalize_changed $cells_before
 check_placement -verbose

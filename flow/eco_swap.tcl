@@ -38,17 +38,10 @@ proc write_slack_report {file} {
 set_routing_layers {*}[dict get $clock_routing_layers $design]
 global_route -congestion_iterations 30 -allow_congestion
 
-# Copies of the routed wires, which go back before the database is written:
-# extraction orders every wire again, and the checkpoints of the flow keep
-# the router's own order
-set wires [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set copy [odb::dbWire_create $block]
-  $copy append $wire
-  dict set wires [$net getName] $copy
-}
+# Copies of the routed wires, which go back before the database is written,
+# so that the checkpoints of the flow keep the router's own order
+source [file join [file dirname [info script]] pin_contacts.tcl]
+set wires [wire_copies $block]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

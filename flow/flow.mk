@@ -117,7 +117,7 @@ $$($(1)_out)/eco2.odb: $$($(1)_out)/eco2.stamp $$($(1)_out)/eco.odb
 # SWAP_ROUTE_LEVELS
 $(1)_swap_input := $(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(SWAP_ROUTE_LEVELS)),route,eco))
 $$($(1)_out)/swap.stamp: $$($(1)_out)/$$($(1)_swap_input).stamp FORCE
-	$$(call stamp,$$< flow/eco_swap.tcl flow/tree_settings.tcl $(openroad_common),$$($(1)_swap_input) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$$(call stamp,$$< flow/eco_swap.tcl flow/pin_contacts.tcl flow/tree_settings.tcl $(openroad_common),$$($(1)_swap_input) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/swap.odb: $$($(1)_out)/swap.stamp $$($(1)_out)/$$($(1)_swap_input).odb
 	$$($(1)_env) SWAP_INPUT=$$($(1)_swap_input) $(OPENROAD) -no_init -no_splash -exit flow/eco_swap.tcl > $$($(1)_out)/swap.log 2>&1 || { tail -20 $$($(1)_out)/swap.log; exit 1; }
 

@@ -1,5 +1,20 @@
 # Where a routed wire meets pins and cells that it must not lean on
 
+# Copies of the routed signal wires by net name. Extraction orders every wire
+# again, and the detailed router reads an ordered wire differently from its
+# own, so a stage that extracts puts these copies back.
+proc wire_copies {block} {
+  set wires [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set wires [$net getName] $copy
+  }
+  return $wires
+}
+
 # Index of the gcell that holds a coordinate, and whether it lies on a grid line
 proc gcell_index {lines value} {
   set low 0

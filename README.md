@@ -26,9 +26,11 @@ slice-23-late with the top after it (slice 122.634 x 61.29 µm, top 541.188 x 22
 built by one `make signoff`: slice-23 at 0959c99 from slice-22's scan database; top-21 is top-18's
 route (synthesis at a737000, floorplan to route at 224a817 with slice-23's views) taken through the
 timing ECO stage (19926cc, top-20), its second pass (70e9afa) and the swap stage, final stage and GDS
-(b6c2f66). The stamps of the ECO stage and the swap stage changed after those runs, by a rule that
-does not act on those routes and by one log line, so `make` at the landing commit runs those stages
-on the top again (`runs/l1i_top_route.rst`, sections Top-20 and Top-21).
+(b6c2f66). The stamps of the ECO stage, the swap stage and the late change's full route changed
+after those runs, by a rule that does not act on those routes, one log line and two procedures that
+gather repeated code (the swap stage, rerun on the changed slice's route after that change, made the
+same 35 swaps), so `make` at the landing commit runs those stages again (`runs/l1i_top_route.rst`,
+sections Top-20 and Top-21).
 
 The slice ends **`SIGNOFF PASS`** (slice-23, `--record` at 224a817, 27 checks) and passes the release
 bars again at d6a4e85 (`signoff run --release`, `SIGNOFF PASS`, 29 checks). The top, with the slice as a
