@@ -423,6 +423,9 @@ extraction reads +10.85 ps of setup and +9.31 ps of hold with no pin over its sl
 limit. That is the slice of the late change used from here on (``build/eco/l1i_slice``), with its
 GDS and its views at SS, TT and FF.
 
+.. image:: l1i_slice23_late_final.png
+   :alt: The changed slice after its full route and the swap stage (slice-23-late, full route 3)
+
 A first run of the swap stage on this route, at 8badc5d, used the resizer's threshold repair, which
 takes the wires off the nets of the cells it swaps (``runs/l1i_top_route.rst``, section Top-21); its
 result was replaced before any sign-off read it.
