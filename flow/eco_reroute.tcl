@@ -3,28 +3,62 @@
 # The incremental route of the change's nets beside the kept wires never
 # finished: 60 to 80 new markers stayed beside the decoders after a rip-up-all
 # round, after padding the new cells, and after routing up to 9,322 nets
-# again around the markers (slice-23-late). So every signal and clock net loses
-# its wires here and the slice is routed again as the flow routes it, on the
+# again around the markers (slice-23-late). So every signal net loses its
+# wires here and the slice is routed again as the flow routes it, on the
 # change's placement, with the change's logic repaired first. Pins, outline and
 # the place of every cell that keeps its master stay as the change left them.
+#
+# The clock nets that the change left with wires keep them. Routed again (full
+# route 3), clock_root_net grew from 164 to 205 um and the slice's mean clock
+# latency rose by 19.5 ps at SS. The port budgets count from the register
+# nearest that mean, so hold repair then put a delay cell behind 124 result
+# registers that had not moved, and their outputs left the slice 110 ps later
+# than the signed-off slice's views give, which the kept top cannot absorb.
 
 set input_db $::env(OUT)/change.odb
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] tree_settings.tcl]
+source [file join [file dirname [info script]] pin_contacts.tcl]
 set block [ord::get_db_block]
 set reports $out/reroute
 file mkdir $reports
 
+set clock_wires [dict create]
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+    if {[$net getSigType] eq "CLOCK"} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      dict set clock_wires [$net getName] $copy
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
   $net clearGuides
 }
-puts "reroute: $cleared nets lose their wires"
+puts "reroute: $cleared nets lose their wires, [dict size $clock_wires] clock nets keep theirs"
+
+# Kept clock wires extracted before the port budgets are read, so that they
+# count from the register nearest the routed tree's mean latency. Each
+# estimate below replaces these values and is followed by them again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/clock.spef
+read_spef $reports/clock.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+puts "reroute: mean clock latency [format %.1f [mean_clock_arrival core_clk SS]] ps at SS"
+
+# The clock nets are routed globally with the rest, so that their tracks count
+# against the signal nets, and get their own wires back before the detailed
+# route
+dict for {name copy} $clock_wires {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
 
 # Global route with the flow's layer settings and rounds
 set_routing_layers {*}[dict get $clock_routing_layers $design]
@@ -42,12 +76,10 @@ if {[file exists $reports/congestion.rpt]} { error "global routing left overflow
 # left new markers that its rounds did not clear (5, and 17 after one round
 # of repair here, slice-23-late, full route). Cells that keep their master
 # keep their place.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
 estimate_parasitics -global_routing
+read_spef $reports/clock.spef
 report_worst_slack -max > $reports/slack_before_repair.txt
 report_worst_slack -min >> $reports/slack_before_repair.txt
 
@@ -81,6 +113,7 @@ legalize_changed $cells_before
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+read_spef $reports/clock.spef
 report_worst_slack -max > $reports/slack_repaired.txt
 report_worst_slack -min >> $reports/slack_repaired.txt
 
@@ -92,6 +125,7 @@ if {[file exists $reports/congestion_after_repair.rpt]} { error "global routing 
 # global-route stage. With one round the detailed route read -40.3 ps of
 # setup and -12.2 ps of hold where the estimate had +17.1 and +11.2 ps.
 estimate_parasitics -global_routing
+read_spef $reports/clock.spef
 report_worst_slack -max > $reports/slack_before_second_round.txt
 report_worst_slack -min >> $reports/slack_before_second_round.txt
 repair_change
@@ -103,11 +137,87 @@ file delete $reports/congestion_second_round.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion_second_round.rpt
 if {[file exists $reports/congestion_second_round.rpt]} { error "global routing after the second repair left overflow, see $reports/congestion_second_round.rpt" }
 estimate_parasitics -global_routing
+read_spef $reports/clock.spef
 report_worst_slack -max > $reports/slack_second_round.txt
 report_worst_slack -min >> $reports/slack_second_round.txt
 
-# As in the flow's route stage, the router's own markers do not end the
-# stage, and sign-off's DRC reads the layout
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
-puts "reroute: [drt::detailed_route_num_drvs] markers after the detailed route"
+# Pin access on the final placement while no net has wires, then the kept
+# clock wires go back without guides. A kept wire that meets a pin outside the
+# gcell of its access point stops the router (DRT-1231, see the ECO stage), so
+# such a net is routed again.
+pin_access
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  set print {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend print [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $print
+}
+set kept_prints [dict create]
+set clock_rerouted {}
+dict for {name copy} $clock_wires {
+  set net [$block findNet $name]
+  if {[wire_off_access $net $copy]} {
+    odb::dbWire_destroy $copy
+    lappend clock_rerouted $name
+    continue
+  }
+  $copy attach $net
+  $net clearGuides
+  dict set kept_prints $name [wire_print $net]
+}
+puts "reroute: [dict size $kept_prints] clock nets keep their wires, [llength $clock_rerouted] routed again for a wire along a pin: $clock_rerouted"
+
+# Detailed route in single rounds. A plain route rips up every net of a
+# worker in its first rounds, and broke 25 of the kept clock nets on its
+# first round, so the first two rounds are incremental (every net without
+# wires is routed) and the rest repair around the markers, as in the ECO
+# stage's schedule. The router's markers do not end the stage, as in the
+# flow's route stage, and sign-off's DRC reads the layout.
+set shape_cost 8
+set marker_cost 32
+set rounds {
+  {7 0 3 1 0 1 3 1} {7 -2 3 1 0.25 1 3 1}
+  {7 0 8 1 1 2 0 0} {7 -1 8 1 1 2 0 0} {7 -2 8 1 1 2 0 0} {7 -3 8 1 1 2 0 0} {7 -4 8 1 1 2 0 0}
+  {7 -5 8 1 1 2 0 0} {7 -6 8 1 1 2 0 0} {7 0 8 2 1 3 0 0} {7 -1 8 2 1 3 0 0} {7 -2 8 2 1 3 0 0}
+  {7 -3 8 2 1 3 0 0} {7 -4 8 2 1 3 0 0} {7 -5 8 2 1 4 0 0} {7 -6 8 2 1 4 0 0}
+  {7 0 8 4 1 4 0 0} {7 -1 8 4 1 4 0 0} {7 -2 8 4 1 10 0 0} {7 -3 8 4 1 10 0 0} {7 -4 8 4 1 10 0 0}
+  {7 -5 8 1 1 10 2 0} {7 -6 8 4 1 10 0 0} {7 0 8 8 2 10 0 0} {7 -1 8 8 2 10 0 0}
+  {7 -2 8 8 2 10 0 0} {7 -3 8 8 2 10 0 0} {7 -4 8 1 1 50 2 0}
+}
+detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -verbose 1
+set done 0
+foreach round $rounds {
+  lassign $round size offset iterations drc_scale marker_scale fixed_scale mode follow_guide
+  drt::step_dr $size $offset $iterations [expr {int($drc_scale * $shape_cost)}] [expr {int($marker_scale * $marker_cost)}] \
+    [expr {int($fixed_scale * $shape_cost)}] 0.95 $mode $follow_guide
+  incr done
+  puts "reroute: round $done, [drt::detailed_route_num_drvs] markers"
+  if {$done >= 2 && [drt::detailed_route_num_drvs] == 0} break
+}
+drt::step_end
+set markers [drt::detailed_route_num_drvs]
+
+# Every net with two pins or more must have wires, since the markers count no
+# open net
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+}
+if {[llength $open_nets]} { error "the detailed route left [llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]" }
+
+set changed_clock {}
+dict for {name print} $kept_prints {
+  if {[wire_print [$block findNet $name]] ne $print} { lappend changed_clock $name }
+}
+set summary [open $reports/route.txt w]
+puts $summary "rounds $done, markers $markers"
+puts $summary "clock nets kept [dict size $kept_prints], changed by the repair rounds [llength $changed_clock]: $changed_clock"
+puts $summary "clock nets routed again for a wire along a pin [llength $clock_rerouted]: $clock_rerouted"
+close $summary
+puts "reroute: $markers markers after $done rounds, [llength $changed_clock] kept clock nets changed by the repair rounds"
 write_db $out/route.odb
