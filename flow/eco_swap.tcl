@@ -123,6 +123,62 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[llength $setup_swaps] == $swaps_before} break
 }
 
+# Capture clocks of the endpoints that still fail setup. A buffer on the
+# endpoint's clock path whose output has a single load, such as a delay chain
+# at a clock gate, takes the next slower variant, which delays the clock of
+# everything below it and moves no wire. A swap stays where the endpoint
+# gains, the design's worst setup slack and total negative slack do not fall,
+# and the worst hold slack stays above the margin, or where it was below, no
+# lower. Top-21 missed setup by 3.6 to 7.9 ps at two gate enables of the
+# resolver, whose data paths were SLVT throughout, and at two fill inputs,
+# each captured behind such a chain.
+proc clock_chain {endpoint} {
+  set inst [[sta::sta_to_db_pin $endpoint] getInst]
+  set chain {}
+  for {set step 0} {$step < 40} {incr step} {
+    set clock_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} { set clock_net [$iterm getNet] }
+    }
+    if {$clock_net eq ""} break
+    set driver ""
+    set loads 0
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$driver eq "" || [llength [$clock_net getBTerms]]} break
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master] && $loads == 1} { lappend chain $driver }
+    if {![string match BUF* $master] && ![string match ICG* $master]} break
+    set inst $driver
+  }
+  return $chain
+}
+set clock_swaps {}
+set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+foreach path_end $failing {
+  set endpoint [$path_end pin]
+  foreach inst [clock_chain $endpoint] {
+    while {[set slower [variant $inst -1]] ne ""} {
+      set slack [get_property $endpoint slack_max]
+      if {$slack >= 0} break
+      set worst [worst_slack -max]
+      set total [total_negative_slack -max]
+      set hold [worst_slack -min]
+      set before [$inst getMaster]
+      $inst swapMaster $slower
+      if {[get_property $endpoint slack_max] <= $slack || [worst_slack -max] < $worst || [total_negative_slack -max] < $total
+          || [worst_slack -min] < min($hold, $swap_margin(ECO_HOLD_MARGIN))} {
+        $inst swapMaster $before
+        break
+      }
+      lappend clock_swaps [$inst getName]
+    }
+  }
+}
+puts "swap: [llength $failing] endpoints under 0 ps, [llength $clock_swaps] swaps to a slower clock buffer on their clock paths"
+
 # Slew: the driver of a pin over its limit takes the next faster variant
 # while that lowers the slew at the pin
 report_check_types -max_slew -violators > $reports/slew_before.txt
