@@ -41,18 +41,6 @@ foreach net [$block getNets] {
 }
 puts "reroute: $cleared nets lose their wires, [dict size $clock_wires] clock nets keep theirs"
 
-# Kept clock wires extracted before the port budgets are read, so that they
-# count from the register nearest the routed tree's mean latency. Each
-# estimate below replaces these values and is followed by them again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/clock.spef
-read_spef $reports/clock.spef
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-puts "reroute: mean clock latency [format %.1f [mean_clock_arrival core_clk SS]] ps at SS"
-
 # The clock nets are routed globally with the rest, so that their tracks count
 # against the signal nets, and get their own wires back before the detailed
 # route
@@ -79,7 +67,16 @@ if {[file exists $reports/congestion.rpt]} { error "global routing left overflow
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
 estimate_parasitics -global_routing
-read_spef $reports/clock.spef
+
+# The port budgets count from the register nearest the mean clock latency,
+# chosen as the constraints are read, so they are read again on this estimate
+# rather than on the netlist without wires. The kept clock wires' own
+# extraction is not read in, because a SPEF read after the estimate left every
+# other net without parasitics (setup read +51.1 ps before repair).
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+puts "reroute: mean clock latency [format %.1f [mean_clock_arrival core_clk SS]] ps at SS on the estimate"
 report_worst_slack -max > $reports/slack_before_repair.txt
 report_worst_slack -min >> $reports/slack_before_repair.txt
 
@@ -113,7 +110,6 @@ legalize_changed $cells_before
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-read_spef $reports/clock.spef
 report_worst_slack -max > $reports/slack_repaired.txt
 report_worst_slack -min >> $reports/slack_repaired.txt
 
@@ -125,7 +121,6 @@ if {[file exists $reports/congestion_after_repair.rpt]} { error "global routing 
 # global-route stage. With one round the detailed route read -40.3 ps of
 # setup and -12.2 ps of hold where the estimate had +17.1 and +11.2 ps.
 estimate_parasitics -global_routing
-read_spef $reports/clock.spef
 report_worst_slack -max > $reports/slack_before_second_round.txt
 report_worst_slack -min >> $reports/slack_before_second_round.txt
 repair_change
@@ -137,7 +132,6 @@ file delete $reports/congestion_second_round.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion_second_round.rpt
 if {[file exists $reports/congestion_second_round.rpt]} { error "global routing after the second repair left overflow, see $reports/congestion_second_round.rpt" }
 estimate_parasitics -global_routing
-read_spef $reports/clock.spef
 report_worst_slack -max > $reports/slack_second_round.txt
 report_worst_slack -min >> $reports/slack_second_round.txt
 
