@@ -159,7 +159,9 @@ set clock_swaps {}
 set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
 foreach path_end $failing {
   set endpoint [$path_end pin]
-  foreach inst [clock_chain $endpoint] {
+  set chain [clock_chain $endpoint]
+  puts "swap: [get_full_name $endpoint] at [format %.2f [get_property $endpoint slack_max]] ps, single-load clock buffers [lmap inst $chain { $inst getName }]"
+  foreach inst $chain {
     while {[set slower [variant $inst -1]] ne ""} {
       set slack [get_property $endpoint slack_max]
       if {$slack >= 0} break
@@ -168,11 +170,16 @@ foreach path_end $failing {
       set hold [worst_slack -min]
       set before [$inst getMaster]
       $inst swapMaster $slower
+      set trial [format "%s %s to %s: endpoint %.2f to %.2f ps, worst setup %.2f to %.2f, total %.2f to %.2f, worst hold %.2f to %.2f" \
+        [get_full_name $endpoint] [$inst getName] [$slower getName] $slack [get_property $endpoint slack_max] $worst [worst_slack -max] \
+        $total [total_negative_slack -max] $hold [worst_slack -min]]
       if {[get_property $endpoint slack_max] <= $slack || [worst_slack -max] < $worst || [total_negative_slack -max] < $total
           || [worst_slack -min] < min($hold, $swap_margin(ECO_HOLD_MARGIN))} {
         $inst swapMaster $before
+        puts "swap: clock trial refused, $trial"
         break
       }
+      puts "swap: clock trial kept, $trial"
       lappend clock_swaps [$inst getName]
     }
   }
