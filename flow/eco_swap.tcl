@@ -127,11 +127,15 @@ for {set round 1} {$round <= 4} {incr round} {
 # endpoint's clock path whose output has a single load, such as a delay chain
 # at a clock gate, takes the next slower variant, which delays the clock of
 # everything below it and moves no wire. A swap stays where the endpoint
-# gains, the design's worst setup slack and total negative slack do not fall,
-# and the worst hold slack stays above the margin, or where it was below, no
-# lower. Top-21 missed setup by 3.6 to 7.9 ps at two gate enables of the
-# resolver, whose data paths were SLVT throughout, and at two fill inputs,
-# each captured behind such a chain.
+# gains, the worst setup slack and the total negative slack of the design do
+# not fall, and the worst hold slack stays above the margin, or where it was
+# below, no lower. Setup is judged with the scan enable held low, as in the
+# functional mode, because this session leaves it free and then times the
+# scan paths at the functional clock (-547.4 ps on top-21); hold is judged
+# with it free, so that the shift paths into a delayed register count.
+# Top-21 missed setup by 3.6 to 7.9 ps at two gate enables of the resolver,
+# whose data paths were SLVT throughout, and at two fill inputs, each
+# captured behind such a chain.
 proc clock_chain {endpoint} {
   set inst [[sta::sta_to_db_pin $endpoint] getInst]
   set chain {}
@@ -156,35 +160,52 @@ proc clock_chain {endpoint} {
   return $chain
 }
 set clock_swaps {}
-set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
-foreach path_end $failing {
-  set endpoint [$path_end pin]
-  set chain [clock_chain $endpoint]
-  puts "swap: [get_full_name $endpoint] at [format %.2f [get_property $endpoint slack_max]] ps, single-load clock buffers [lmap inst $chain { $inst getName }]"
-  foreach inst $chain {
-    while {[set slower [variant $inst -1]] ne ""} {
-      set slack [get_property $endpoint slack_max]
-      if {$slack >= 0} break
-      set worst [worst_slack -max]
-      set total [total_negative_slack -max]
-      set hold [worst_slack -min]
-      set before [$inst getMaster]
-      $inst swapMaster $slower
-      set trial [format "%s %s to %s: endpoint %.2f to %.2f ps, worst setup %.2f to %.2f, total %.2f to %.2f, worst hold %.2f to %.2f" \
-        [get_full_name $endpoint] [$inst getName] [$slower getName] $slack [get_property $endpoint slack_max] $worst [worst_slack -max] \
-        $total [total_negative_slack -max] $hold [worst_slack -min]]
-      if {[get_property $endpoint slack_max] <= $slack || [worst_slack -max] < $worst || [total_negative_slack -max] < $total
-          || [worst_slack -min] < min($hold, $swap_margin(ECO_HOLD_MARGIN))} {
-        $inst swapMaster $before
-        puts "swap: clock trial refused, $trial"
-        break
+set scan_enable [get_ports scan_en]
+for {set round 1} {$round <= 3} {incr round} {
+  set swaps_before [llength $clock_swaps]
+  set_case_analysis 0 $scan_enable
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    if {![[$path_end pin] is_top_level_port]} { lappend failing [get_full_name [$path_end pin]] }
+  }
+  unset_case_analysis $scan_enable
+  set hold [worst_slack -min]
+  foreach name $failing {
+    set endpoint [get_pins $name]
+    set chain [clock_chain $endpoint]
+    puts "swap: clock round $round, $name, single-load clock buffers [lmap inst $chain { $inst getName }]"
+    foreach inst $chain {
+      while {[set slower [variant $inst -1]] ne ""} {
+        set_case_analysis 0 $scan_enable
+        set slack [get_property $endpoint slack_max]
+        if {$slack >= 0} {
+          unset_case_analysis $scan_enable
+          break
+        }
+        set worst [worst_slack -max]
+        set total [total_negative_slack -max]
+        set before [$inst getMaster]
+        $inst swapMaster $slower
+        set trial [format "%s to %s: endpoint %.2f to %.2f ps, worst setup %.2f to %.2f, total %.2f to %.2f" \
+          [$inst getName] [$slower getName] $slack [get_property $endpoint slack_max] $worst [worst_slack -max] $total [total_negative_slack -max]]
+        set kept [expr {[get_property $endpoint slack_max] > $slack && [worst_slack -max] >= $worst && [total_negative_slack -max] >= $total}]
+        unset_case_analysis $scan_enable
+        set new_hold [worst_slack -min]
+        append trial [format ", worst hold %.2f to %.2f" $hold $new_hold]
+        if {!$kept || $new_hold < min($hold, $swap_margin(ECO_HOLD_MARGIN))} {
+          $inst swapMaster $before
+          puts "swap: clock trial refused, $trial"
+          break
+        }
+        puts "swap: clock trial kept, $trial"
+        set hold $new_hold
+        lappend clock_swaps [$inst getName]
       }
-      puts "swap: clock trial kept, $trial"
-      lappend clock_swaps [$inst getName]
     }
   }
+  if {[llength $clock_swaps] == $swaps_before} break
 }
-puts "swap: [llength $failing] endpoints under 0 ps, [llength $clock_swaps] swaps to a slower clock buffer on their clock paths"
+puts "swap: [llength $clock_swaps] swaps to a slower clock buffer on the clock paths of endpoints under 0 ps"
 
 # Slew: the driver of a pin over its limit takes the next faster variant
 # while that lowers the slew at the pin
