@@ -95,33 +95,38 @@ proc data_drivers {path_ends} {
 # the wires off every net of a cell that it swaps (123 nets open in top-21's
 # GDS, found by sign-off's LVS), and the final stage's extraction then read
 # those nets as bare pins (-0.08 ps of setup where the wires give -7.9 ps).
-set setup_swaps {}
-for {set round 1} {$round <= 4} {incr round} {
-  set swaps_before [llength $setup_swaps]
-  set paths [data_drivers [find_timing_paths -path_delay max -slack_max $swap_margin(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1]]
-  foreach setup_path $paths {
-    lassign $setup_path endpoint drivers
-    set endpoint [get_pins $endpoint]
-    foreach driver $drivers {
-      if {[get_property $endpoint slack_max] >= $swap_margin(ECO_SETUP_MARGIN)} break
-      set pin [get_pins $driver]
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set faster [variant $inst 1]
-      if {$faster eq ""} continue
-      set slack [get_property $endpoint slack_max]
-      set hold [get_property $pin slack_min]
-      set before [$inst getMaster]
-      $inst swapMaster $faster
-      if {[get_property $endpoint slack_max] <= $slack || [get_property $pin slack_min] < min($hold, $swap_margin(ECO_HOLD_MARGIN))} {
-        $inst swapMaster $before
-        continue
+proc setup_swaps {pass} {
+  global swap_margin
+  set swapped {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set swaps_before [llength $swapped]
+    set paths [data_drivers [find_timing_paths -path_delay max -slack_max $swap_margin(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1]]
+    foreach setup_path $paths {
+      lassign $setup_path endpoint drivers
+      set endpoint [get_pins $endpoint]
+      foreach driver $drivers {
+        if {[get_property $endpoint slack_max] >= $swap_margin(ECO_SETUP_MARGIN)} break
+        set pin [get_pins $driver]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set faster [variant $inst 1]
+        if {$faster eq ""} continue
+        set slack [get_property $endpoint slack_max]
+        set hold [get_property $pin slack_min]
+        set before [$inst getMaster]
+        $inst swapMaster $faster
+        if {[get_property $endpoint slack_max] <= $slack || [get_property $pin slack_min] < min($hold, $swap_margin(ECO_HOLD_MARGIN))} {
+          $inst swapMaster $before
+          continue
+        }
+        lappend swapped [$inst getName]
       }
-      lappend setup_swaps [$inst getName]
     }
+    puts "swap: setup pass $pass, round $round, [llength $paths] paths under the margin, [expr {[llength $swapped] - $swaps_before}] swaps"
+    if {[llength $swapped] == $swaps_before} break
   }
-  puts "swap: setup round $round, [llength $paths] paths under the margin, [expr {[llength $setup_swaps] - $swaps_before}] swaps"
-  if {[llength $setup_swaps] == $swaps_before} break
+  return $swapped
 }
+set setup_swaps [setup_swaps 1]
 
 # Capture clocks of the endpoints that still fail setup. A buffer on the
 # endpoint's clock path whose output has a single load, such as a delay chain
@@ -206,6 +211,17 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $clock_swaps] == $swaps_before} break
 }
 puts "swap: [llength $clock_swaps] swaps to a slower clock buffer on the clock paths of endpoints under 0 ps"
+
+# The port budgets count from the register nearest the mean clock latency,
+# which the clock swaps move, so the constraints are read again and the
+# setup swaps run once more. Read again after top-22's clock swaps, they took
+# fill_data[110] from over +12 ps in this stage's reading to -4.0 ps, near
+# sign-off's -5.4 ps, which reads each corner alone.
+if {[llength $clock_swaps]} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set setup_swaps [concat $setup_swaps [setup_swaps 2]]
+}
 
 # Slew: the driver of a pin over its limit takes the next faster variant
 # while that lowers the slew at the pin
