@@ -149,6 +149,22 @@ proc wire_print {net} {
   }
   return $print
 }
+# A net's guides as plain values, to give them back after its wires are
+# destroyed
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  return $guides
+}
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set saved_guides [$net getName] [net_guides $net]
+}
+
 set kept_prints [dict create]
 set clock_rerouted {}
 dict for {name copy} $clock_wires {
@@ -181,18 +197,64 @@ set rounds {
   {7 -5 8 1 1 10 2 0} {7 -6 8 4 1 10 0 0} {7 0 8 8 2 10 0 0} {7 -1 8 8 2 10 0 0}
   {7 -2 8 8 2 10 0 0} {7 -3 8 8 2 10 0 0} {7 -4 8 1 1 50 2 0}
 }
-detailed_route -no_pin_access -single_step_dr -output_drc $reports/drc.rpt -verbose 1
-set done 0
-foreach round $rounds {
-  lassign $round size offset iterations drc_scale marker_scale fixed_scale mode follow_guide
-  drt::step_dr $size $offset $iterations [expr {int($drc_scale * $shape_cost)}] [expr {int($marker_scale * $marker_cost)}] \
-    [expr {int($fixed_scale * $shape_cost)}] 0.95 $mode $follow_guide
-  incr done
-  puts "reroute: round $done, [drt::detailed_route_num_drvs] markers"
-  if {$done >= 2 && [drt::detailed_route_num_drvs] == 0} break
+proc route_rounds {rounds report} {
+  global shape_cost marker_cost
+  detailed_route -no_pin_access -single_step_dr -output_drc $report -verbose 1
+  set done 0
+  foreach round $rounds {
+    lassign $round size offset iterations drc_scale marker_scale fixed_scale mode follow_guide
+    drt::step_dr $size $offset $iterations [expr {int($drc_scale * $shape_cost)}] [expr {int($marker_scale * $marker_cost)}] \
+      [expr {int($fixed_scale * $shape_cost)}] 0.95 $mode $follow_guide
+    incr done
+    puts "reroute: round $done, [drt::detailed_route_num_drvs] markers"
+    if {$done >= 2 && [drt::detailed_route_num_drvs] == 0} break
+  }
+  drt::step_end
+  return $done
 }
-drt::step_end
+set done [route_rounds $rounds $reports/drc.rpt]
 set markers [drt::detailed_route_num_drvs]
+
+# Rip-up at the markers that the schedule leaves. Full route 4 ended with 11,
+# shorts and spacing on M1 to M3 among clock nets whose kept wires the repair
+# rounds had changed in part (38 of them). Every net with a wire on M1 to M3
+# within 2 um of a marker loses its wires and gets its global route back, and
+# only those nets are routed again, in the schedule's first rounds and its
+# repair rounds; the spot grows by 2 um at each attempt.
+set ripped {}
+set tile [expr {2 * [$block getDbUnitsPerMicron]}]
+for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
+  set scale [$block getDbUnitsPerMicron]
+  set grow [expr {2 * $attempt * $scale}]
+  set spots {}
+  set report [open $reports/[expr {$attempt == 1 ? "drc.rpt" : "drc_spot[expr {$attempt - 1}].rpt"}]]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend spots [list [expr {int($x1 * $scale) - $grow}] [expr {int($y1 * $scale) - $grow}] [expr {int($x2 * $scale) + $grow}] [expr {int($y2 * $scale) + $grow}]]
+    }
+  }
+  close $report
+  if {[llength $spots] != $markers} { error "the marker report lists [llength $spots] markers where the router counted $markers" }
+  set spot_tiles [box_tiles $spots $tile]
+  set spot_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[wire_meets_boxes [$net getWire] {M1 M2 M3} $spot_tiles $tile]} { lappend spot_nets $net }
+  }
+  foreach net [$block getNets] { $net clearGuides }
+  foreach net $spot_nets {
+    set name [$net getName]
+    odb::dbWire_destroy [$net getWire]
+    foreach guide [dict get $saved_guides $name] {
+      lassign $guide layer via x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+    if {$name ni $ripped} { lappend ripped $name }
+  }
+  puts "reroute: spot rip-up $attempt, [llength $spot_nets] nets around $markers markers routed again"
+  incr done [route_rounds $rounds $reports/drc_spot$attempt.rpt]
+  set markers [drt::detailed_route_num_drvs]
+}
 
 # Every net with two pins or more must have wires, since the markers count no
 # open net
@@ -210,6 +272,7 @@ dict for {name print} $kept_prints {
 }
 set summary [open $reports/route.txt w]
 puts $summary "rounds $done, markers $markers"
+puts $summary "nets routed again around markers [llength $ripped]: $ripped"
 puts $summary "clock nets kept [dict size $kept_prints], changed by the repair rounds [llength $changed_clock]: $changed_clock"
 puts $summary "clock nets routed again for a wire along a pin [llength $clock_rerouted]: $clock_rerouted"
 close $summary
