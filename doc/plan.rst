@@ -556,15 +556,23 @@ every kept net with an M1 or M2 wire over a changed cell, and the top's clock tr
 second pass's route took setup from +5.35 ps to -22.92 ps, mostly on such nets. The swap stage
 (``make swap-LEVEL``, ``flow/eco_swap.tcl``) therefore follows the last pass and changes only the
 threshold variant of cells, which in ASAP7 differ in their implant layers alone, so no wire moves and
-the extraction stays exact. It gives a pin over its slew limit a faster driver, gives the cells on a
-hold path under the margin a slower variant where setup keeps its margin, and then runs the resizer's
-threshold repair for setup. The final stage reads ``swap.odb`` for the levels named in ``ECO_LEVELS``
-and the detailed route for the others.
+the extraction stays exact. It gives the cells on a setup path under the margin a faster variant
+where their hold keeps its margin, and then slows the capture clock of an endpoint that still fails:
+a buffer on its clock path whose output has a single load, such as a delay chain in front of a clock
+gate, takes a slower variant where the endpoint gains and the design's worst and total setup slack
+and its worst hold slack do not fall. Those clock swaps move the mean clock latency from which the
+port budgets count, so the constraints are then read again and the setup swaps run once more. Last,
+a pin over its slew limit gets a faster driver, and the cells on a hold path under the margin a
+slower variant where setup keeps its margin. The resizer's own threshold repair is not used, because
+on a routed database it takes the wires off the nets of every cell that it swaps. The final stage
+reads ``swap.odb`` for the levels named in ``ECO_LEVELS`` and the detailed route for the others.
 
 The late change is routed differently (``eco/README.rst``). Its cells go in without repair, and on
 slice-23 routing them beside the kept wires never finished, so the change's database loses every
 signal wire, its logic is repaired on a global route with every old cell in place, and the slice is
-routed again in full (``flow/eco_reroute.tcl``) before the ECO stage and the swap stage finish it.
+routed again (``flow/eco_reroute.tcl``) before the swap stage finishes it. The clock nets keep the
+signed-off slice's wires, since the slice's clock latency, and with it the timing at its ports that
+the kept top relies on, must stay as it was.
 
 Power
 =====

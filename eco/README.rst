@@ -323,17 +323,23 @@ The change's own nets were first routed beside the kept wires of every other net
 route never finished (60 to 80 new markers in three attempts, ``runs/l1i_slice_eco.rst``). So
 ``flow/eco_reroute.tcl`` takes every signal wire off the change's database, repairs the change's
 logic on a global route with every old cell locked in place (the change's cells come in unrepaired,
-at -381 ps of setup and up to 506 ps of slew), and routes the whole slice again as the flow's route
-stage does. This misses the ECO's goal for nets routed again, and the wires of the frozen slice are
-not kept. Its result is ``build/eco/l1i_slice/route.odb``, so the flow's own later stages run on it in
-that folder. ``make eco-change-TARGET`` runs them with ``ECO_LEVELS=l1i_slice``, for example:
+at -381 ps of setup and up to 506 ps of slew), and routes every signal net of the slice again. The
+clock nets keep the frozen slice's wires: routed again (full route 3), the tree reached the
+registers 19.5 ps later on average, hold repair then delayed 124 result outputs that count from the
+mean latency, and the kept top missed setup by 92 ps. The detailed route runs in single rounds, the
+first two incremental so that the kept clock wires stay, and then rips up and routes again the nets
+around any markers left. This misses the ECO's goal for nets routed again. Its result is
+``build/eco/l1i_slice/route.odb``, so the flow's own later stages run on it in that folder. ``make
+eco-change-TARGET`` runs them with ``ECO_LEVELS=l1i_slice`` and ``SWAP_ROUTE_LEVELS=l1i_slice``, so
+that the swap stage reads that route directly. The router's result depends on its thread count, and
+the recorded routes used 8 threads:
 
 .. code-block:: sh
 
-   make THREADS=3 eco-change-l1i_slice          # the change stage and the full route
-   make THREADS=3 eco-change-gds-l1i_slice      # timing ECO, swap stage, final stage and GDS
-   make THREADS=3 eco-change-abstract-l1i_slice # slice views, one corner a session
-   make THREADS=3 eco-change-picture-l1i_slice  # build/eco/l1i_slice/final.png
+   make THREADS=8 eco-change-l1i_slice          # the change stage and the full route
+   make THREADS=8 eco-change-gds-l1i_slice      # swap stage, final stage and GDS
+   make THREADS=8 eco-change-abstract-l1i_slice # slice views, one corner a session
+   make THREADS=8 eco-change-picture-l1i_slice  # build/eco/l1i_slice/final.png
 
 Make never builds that ``route.odb`` with the route stage (``-o``), and the frozen build is only read.
 
