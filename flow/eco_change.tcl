@@ -195,9 +195,14 @@ foreach fields $endpoint_lines {
 # cells and buffers that the nearest read bit of its bus has from its pin, or
 # the flow's port buffer where no bit has one. With the port buffer alone, the
 # new register behind dec_window[107] missed hold by 19.6 ps after repair.
+# Each cell of the chain goes where the neighbour's cell lies, shifted by the
+# distance between the two pins, so that the port's own buffer is at its pin.
+# Placed with the change's other cells instead, the chain of dec_window[107]
+# began 27 um from the pin, and the pin took 7.7 fF, which the top's driver
+# of that bit met at 138.6 ps of slew (slice-23-late, full route 3).
 proc port_chain {net} {
-  set masters {}
-  while {[llength $masters] < 8} {
+  set cells {}
+  while {[llength $cells] < 8} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
@@ -205,19 +210,25 @@ proc port_chain {net} {
     if {[llength $loads] != 1} break
     set cell [[lindex $loads 0] getInst]
     if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
-    lappend masters [$cell getMaster]
+    lappend cells $cell
     set net [[$cell findITerm Y] getNet]
     if {$net eq "NULL"} break
   }
-  return $masters
+  return $cells
+}
+proc pin_x {bterm} {
+  set box [$bterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 set port_buffers 0
+set chain_places [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || ![loads $net]} continue
   if {[llength [dict get $pins_before [$net getName]]] > 1} continue
   set chain [list [$db findMaster [lindex $min_buffer 0]]]
+  set places {}
   if {[regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
     for {set step 1} {$step < 8} {incr step} {
       set found {}
@@ -228,18 +239,21 @@ foreach bterm [$block getBTerms] {
         if {[llength $found]} break
       }
       if {[llength $found]} {
-        set chain $found
+        set chain [lmap cell $found { $cell getMaster }]
+        set shift [expr {[pin_x $bterm] - [pin_x $neighbour]}]
+        set places [lmap cell $found { lassign [$cell getLocation] x y; list [expr {$x + $shift}] $y }]
         break
       }
     }
   }
   set loads_of_port [$net getITerms]
   set driven $net
-  foreach master $chain {
+  foreach master $chain place $places {
     set cell [odb::dbInst_create $block $master late_input_$port_buffers]
     set output [odb::dbNet_create $block late_input_${port_buffers}_net]
     [$cell findITerm A] connect $driven
     [$cell findITerm Y] connect $output
+    if {$place ne ""} { dict set chain_places [$cell getName] $place }
     set driven $output
     incr port_buffers
   }
@@ -304,6 +318,9 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -instances $new_cells -left 1 -right 1
 global_placement -density $place_density -skip_io -pad_left 1 -pad_right 1
+dict for {name place} $chain_places {
+  [$block findInst $name] setLocation {*}$place
+}
 detailed_placement -max_displacement {60 30}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
