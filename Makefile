@@ -95,10 +95,27 @@ $(eco_slice)/route.stamp: $(eco_slice)/change.stamp FORCE
 $(eco_slice)/route.odb: $(eco_slice)/route.stamp $(eco_slice)/change.odb
 	$(l1i_slice_env) OUT=$(eco_slice) $(OPENROAD) -no_init -no_splash -exit flow/eco_reroute.tcl > $(eco_slice)/reroute.log 2>&1 || { tail -20 $(eco_slice)/reroute.log; exit 1; }
 
+# Output arrivals of the signed-off slice. The top keeps taking the slice's
+# outputs as slice-23's views give them, so the swap stage holds the changed
+# slice's outputs to these (flow/eco_swap.tcl).
+$(eco_slice)/port_reference.txt: $(BUILD)/l1i_slice/final.odb flow/port_arrivals.tcl flow/port_timing.tcl
+	$(l1i_slice_env) OUT=$(eco_slice) ARRIVAL_DB=$(BUILD)/l1i_slice/final.odb ARRIVAL_SPEF=$(BUILD)/l1i_slice/final.spef ARRIVAL_OUT=$@.new \
+	  $(OPENROAD) -no_init -no_splash -exit flow/port_arrivals.tcl > $(eco_slice)/port_reference.log 2>&1 || { tail -20 $(eco_slice)/port_reference.log; exit 1; }
+	mv $@.new $@
+
+# Hold slack of the kept top at each slice output, at FF, the floor below
+# which the swap stage keeps the changed slice's outputs from arriving
+$(eco_slice)/port_context.txt: $(BUILD)/l1i_top/final.odb flow/port_context.tcl
+	$(l1i_top_env) OUT=$(eco_slice) CORNER=FF CONTEXT_DB=$(BUILD)/l1i_top/final.odb CONTEXT_SPEF=$(BUILD)/l1i_top/final.spef \
+	  CONTEXT_CHILD=l1i_slice CONTEXT_OUT=$@.new $(OPENROAD) -no_init -no_splash -exit flow/port_context.tcl > $(eco_slice)/port_context.log 2>&1 \
+	  || { tail -20 $(eco_slice)/port_context.log; exit 1; }
+	mv $@.new $@
+
 .PHONY: eco-change-l1i_slice
 eco-change-l1i_slice: $(eco_slice)/route.odb
-eco-change-%: $(eco_slice)/route.odb
-	$(eco_flow) -o $(eco_slice)/route.odb -o $(eco_slice)/route.stamp ECO_LEVELS=l1i_slice SWAP_ROUTE_LEVELS=l1i_slice $*
+eco-change-%: $(eco_slice)/route.odb $(eco_slice)/port_reference.txt $(eco_slice)/port_context.txt
+	$(eco_flow) -o $(eco_slice)/route.odb -o $(eco_slice)/route.stamp ECO_LEVELS=l1i_slice SWAP_ROUTE_LEVELS=l1i_slice \
+	  SWAP_PORT_REFERENCE=$(eco_slice)/port_reference.txt SWAP_PORT_CONTEXT=$(eco_slice)/port_context.txt $*
 
 # Landing checks
 ci:

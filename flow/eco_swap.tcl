@@ -223,6 +223,98 @@ if {[llength $clock_swaps]} {
   set setup_swaps [concat $setup_swaps [setup_swaps 2]]
 }
 
+# Outputs against a reference level (SWAP_PORT_REFERENCE, a table of
+# flow/port_arrivals.tcl), for a level whose parent is kept: the parent takes
+# every output as the reference's views give it. An output that arrives later
+# at SS than in the reference gets faster cells on its latest path while that
+# lowers its latest arrival and its earliest arrival at FF stays above a
+# floor, or where it was below, no lower. The floor is the reference's
+# earliest arrival, less the parent's hold slack at that output beyond the
+# hold margin where SWAP_PORT_CONTEXT gives that slack (flow/port_context.tcl).
+# An output whose earliest arrival lies below the floor gets slower cells on
+# its earliest path in the same way. The late change's first full route with
+# kept clock wires left 257 of 357 slice outputs later than slice-23's, up to
+# 36.3 ps, and the kept top then missed setup by 0.2 ps at
+# u_slice3/res_done[5], 3.6 ps later than before; without the parent's slack,
+# the floor stopped every swap on that output.
+set port_swaps {}
+if {[info exists ::env(SWAP_PORT_REFERENCE)] && $::env(SWAP_PORT_REFERENCE) ne ""} {
+  source [file join [file dirname [info script]] port_timing.tcl]
+  proc read_table {file columns} {
+    set table [open $file]
+    set rows {}
+    foreach line [split [read $table] "\n"] {
+      if {$line eq ""} continue
+      if {[llength $line] != $columns} { error "unread line in $file: $line" }
+      lappend rows $line
+    }
+    close $table
+    return $rows
+  }
+  set references [read_table $::env(SWAP_PORT_REFERENCE) 3]
+  set rooms [dict create]
+  if {[info exists ::env(SWAP_PORT_CONTEXT)] && $::env(SWAP_PORT_CONTEXT) ne ""} {
+    foreach row [read_table $::env(SWAP_PORT_CONTEXT) 2] { dict set rooms {*}$row }
+  }
+  set later 0
+  set earlier 0
+  set floors [dict create]
+  foreach reference $references {
+    lassign $reference name reference_latest reference_earliest
+    if {$reference_latest eq "-"} continue
+    set port [get_ports $name]
+    if {$port eq ""} { error "the reference's output $name is not a port here" }
+    set room [expr {[dict exists $rooms $name] ? max(0.0, [dict get $rooms $name] - $swap_margin(ECO_HOLD_MARGIN)) : 0.0}]
+    set floor [expr {$reference_earliest - $room}]
+    dict set floors $name $floor
+    foreach {side step} {max 1 min -1} {
+      set latest [port_arrival $port max SS]
+      set earliest [port_arrival $port min FF]
+      if {$latest eq "" || $earliest eq ""} { error "output $name has no arrival here" }
+      if {$side eq "max" ? $latest <= $reference_latest : $earliest >= $floor} continue
+      incr [expr {$side eq "max" ? "later" : "earlier"}]
+      set path_ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      foreach driver [lindex [data_drivers $path_ends] 0 1] {
+        set inst [[sta::sta_to_db_pin [get_pins $driver]] getInst]
+        while {[set other [variant $inst $step]] ne ""} {
+          set latest [port_arrival $port max SS]
+          set earliest [port_arrival $port min FF]
+          if {$side eq "max" ? $latest <= $reference_latest : $earliest >= $floor} break
+          set before [$inst getMaster]
+          $inst swapMaster $other
+          set new_latest [port_arrival $port max SS]
+          set new_earliest [port_arrival $port min FF]
+          if {$side eq "max"} {
+            set kept [expr {$new_latest < $latest && $new_earliest >= min($earliest, $floor)}]
+          } else {
+            set kept [expr {$new_earliest > $earliest && $new_latest <= max($latest, $reference_latest)}]
+          }
+          if {!$kept} {
+            $inst swapMaster $before
+            break
+          }
+          lappend port_swaps [$inst getName]
+        }
+      }
+    }
+  }
+  set still_later 0
+  set still_earlier 0
+  set report [open $reports/ports.txt w]
+  puts $report "output latest reference_latest earliest floor (ps)"
+  foreach reference $references {
+    lassign $reference name reference_latest reference_earliest
+    if {$reference_latest eq "-"} continue
+    set latest [port_arrival [get_ports $name] max SS]
+    set earliest [port_arrival [get_ports $name] min FF]
+    if {$latest > $reference_latest} { incr still_later }
+    if {$earliest < [dict get $floors $name]} { incr still_earlier }
+    puts $report [format "%s %.2f %.2f %.2f %.2f" $name $latest $reference_latest $earliest [dict get $floors $name]]
+  }
+  close $report
+  puts "swap: outputs later than the reference $later, under their floor $earlier; [llength $port_swaps] swaps; still later $still_later, still under $still_earlier"
+}
+
 # Slew: the driver of a pin over its limit takes the next faster variant
 # while that lowers the slew at the pin
 report_check_types -max_slew -violators > $reports/slew_before.txt

@@ -14,6 +14,8 @@ TIMING_DRIVEN ?= 1
 ECO_LEVELS ?= l1i_top
 ECO2_LEVELS ?= l1i_top
 SWAP_ROUTE_LEVELS ?=
+SWAP_PORT_REFERENCE ?=
+SWAP_PORT_CONTEXT ?=
 ECO_SETUP_MARGIN ?=
 ECO_HOLD_MARGIN ?=
 ECO_CHANGES ?=
@@ -116,10 +118,10 @@ $$($(1)_out)/eco2.odb: $$($(1)_out)/eco2.stamp $$($(1)_out)/eco.odb
 # swap-LEVEL), or on the detailed route itself for the levels in
 # SWAP_ROUTE_LEVELS
 $(1)_swap_input := $(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(SWAP_ROUTE_LEVELS)),route,eco))
-$$($(1)_out)/swap.stamp: $$($(1)_out)/$$($(1)_swap_input).stamp FORCE
-	$$(call stamp,$$< flow/eco_swap.tcl flow/pin_contacts.tcl flow/tree_settings.tcl $(openroad_common),$$($(1)_swap_input) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+$$($(1)_out)/swap.stamp: $$($(1)_out)/$$($(1)_swap_input).stamp $(SWAP_PORT_REFERENCE) $(SWAP_PORT_CONTEXT) FORCE
+	$$(call stamp,$$< flow/eco_swap.tcl flow/pin_contacts.tcl flow/port_timing.tcl flow/tree_settings.tcl $(openroad_common) $(SWAP_PORT_REFERENCE) $(SWAP_PORT_CONTEXT),$$($(1)_swap_input) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/swap.odb: $$($(1)_out)/swap.stamp $$($(1)_out)/$$($(1)_swap_input).odb
-	$$($(1)_env) SWAP_INPUT=$$($(1)_swap_input) $(OPENROAD) -no_init -no_splash -exit flow/eco_swap.tcl > $$($(1)_out)/swap.log 2>&1 || { tail -20 $$($(1)_out)/swap.log; exit 1; }
+	$$($(1)_env) SWAP_INPUT=$$($(1)_swap_input) SWAP_PORT_REFERENCE=$(SWAP_PORT_REFERENCE) SWAP_PORT_CONTEXT=$(SWAP_PORT_CONTEXT) $(OPENROAD) -no_init -no_splash -exit flow/eco_swap.tcl > $$($(1)_out)/swap.log 2>&1 || { tail -20 $$($(1)_out)/swap.log; exit 1; }
 
 $(1)_final_input := $(if $(filter $(1),$(ECO_LEVELS)),swap,route)
 $$($(1)_out)/final.stamp: $$($(1)_out)/$$($(1)_final_input).stamp FORCE
