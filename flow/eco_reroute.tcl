@@ -216,30 +216,45 @@ set done [route_rounds $rounds $reports/drc.rpt]
 set markers [drt::detailed_route_num_drvs]
 
 # Rip-up at the markers that the schedule leaves. Full route 4 ended with 11,
-# shorts and spacing on M1 to M3 among clock nets whose kept wires the repair
-# rounds had changed in part (38 of them). Every net with a wire on M1 to M3
-# within 2 um of a marker loses its wires and gets its global route back, and
-# only those nets are routed again, in the schedule's first rounds and its
-# repair rounds; the spot grows by 2 um at each attempt.
+# shorts and spacing among clock nets whose kept wires the repair rounds had
+# changed in part, and sign-off's LVS found two of the shorts. The nets named
+# in the markers lose their wires and get their global route back, and only
+# they are routed again, in the schedule's first rounds and its repair rounds.
+# A second and third attempt add every net with a wire on M1 to M4 within 1
+# and then 2 um of a marker. Ripping up all nets within 2 um at once (692
+# nets around 6 markers) started again from 3,673 markers.
 set ripped {}
 set tile [expr {2 * [$block getDbUnitsPerMicron]}]
 for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
   set scale [$block getDbUnitsPerMicron]
-  set grow [expr {2 * $attempt * $scale}]
+  set grow [expr {($attempt - 1) * $scale}]
   set spots {}
+  set named {}
   set report [open $reports/[expr {$attempt == 1 ? "drc.rpt" : "drc_spot[expr {$attempt - 1}].rpt"}]]
   foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        if {[string match net:* $source]} { lappend named [string range $source 4 end] }
+      }
+    }
     if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
       lappend spots [list [expr {int($x1 * $scale) - $grow}] [expr {int($y1 * $scale) - $grow}] [expr {int($x2 * $scale) + $grow}] [expr {int($y2 * $scale) + $grow}]]
     }
   }
   close $report
   if {[llength $spots] != $markers} { error "the marker report lists [llength $spots] markers where the router counted $markers" }
-  set spot_tiles [box_tiles $spots $tile]
   set spot_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    if {[wire_meets_boxes [$net getWire] {M1 M2 M3} $spot_tiles $tile]} { lappend spot_nets $net }
+  foreach name [lsort -unique $named] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    lappend spot_nets $net
+  }
+  if {$attempt > 1} {
+    set spot_tiles [box_tiles $spots $tile]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || $net in $spot_nets} continue
+      if {[wire_meets_boxes [$net getWire] {M1 M2 M3 M4} $spot_tiles $tile]} { lappend spot_nets $net }
+    }
   }
   foreach net [$block getNets] { $net clearGuides }
   foreach net $spot_nets {
@@ -251,7 +266,7 @@ for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
     }
     if {$name ni $ripped} { lappend ripped $name }
   }
-  puts "reroute: spot rip-up $attempt, [llength $spot_nets] nets around $markers markers routed again"
+  puts "reroute: rip-up $attempt, [llength $spot_nets] nets at $markers markers routed again"
   incr done [route_rounds $rounds $reports/drc_spot$attempt.rpt]
   set markers [drt::detailed_route_num_drvs]
 }

@@ -41,11 +41,11 @@ l1i_top,core_area_um2,120259
 l1i_top,die_area_um2,120696
 l1i_top,excepted_endpoints,902
 l1i_top,exceptions,18
-l1i_top,hold_slack_ns,0.008913
+l1i_top,hold_slack_ns,0.007069
 l1i_top,max_delays_ns,13.75
 l1i_top,period_ns,1.25
-l1i_top,power_mw,172.042
-l1i_top,setup_slack_ns,-0.007913
+l1i_top,power_mw,172.039
+l1i_top,setup_slack_ns,0.003499
 l1i_top,synth_cells,71510
 l1i_top,timed_endpoints,58201
 l1i_top,wire_length_um,1.22862e+06
