@@ -487,6 +487,28 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 7 (trials 4 and 6)
      - 120,260
+   * - top-22
+     - top-21's ``eco2.odb`` through the swap stage with its clock swaps, final stage and GDS at
+       49326ed, by hand in top-20's build, 4 threads
+     - l1i_top
+     - swap stage, GDS, sign-off (``--record``: ``SIGNOFF FAIL``, 28 pass; slack failed only on its
+       stale pending row), flat timing (setup -2.3, skew 105.4 ps)
+     - +3.5 (signoff; final stage +3.50; flat -2.3)
+     - 0 (signoff)
+     - +7.1 (signoff at FF)
+     - 0
+     - 0 new router markers; DRC pass
+     - 120,260
+   * - top-22a
+     - as top-22 with the first clock swaps (fff5229: no second reading of the constraints)
+     - l1i_top
+     - swap stage, final stage, GDS; judged by a timing session with SS alone, as sign-off reads it
+     - -5.39 (SS alone; ``fill_data[110]``)
+     - \-
+     - +7.07 (FF alone)
+     - 0
+     - \-
+     - 120,260
    * - top-21
      - top-20's ``eco.odb`` through the ECO stage's second pass at 70e9afa (trial 6) and the swap stage,
        final stage and GDS at b6c2f66, by hand and with make in top-20's build
@@ -650,8 +672,9 @@ Records
   slice-23.
 - ``l1i_slice_eco.rst``: slice-22-late and slice-23-late, the late change put into the routed slice (the
   comparison of the netlists, the placement of the new cells, the cause of DRT-1231, the timing ECO
-  stage's routing rounds, the padded placement, the rip-up around new markers, the three full routes
-  of the changed slice and the sign-off of ``l1i_slice_eco``).
+  stage's routing rounds, the padded placement, the rip-up around new markers, the full routes of the
+  changed slice, the cause of the kept top's 92 ps miss, the route that keeps the clock wires, the
+  outputs held to slice-23's arrivals, and the sign-off of ``l1i_slice_eco`` and ``l1i_top_eco``).
 - ``l1i_top_tree.rst``: the top's clock tree trials on the placement of top-5, and trials tree-15a to
   tree-15h of the trunk and H-tree from the slices' clock pins on the placement of top-14.
 - ``l1i_top_route.rst``: top-7 to top-15, the H-tree over the spine, scan chains restitched by clock
@@ -661,5 +684,5 @@ Records
   extraction, the IR drop with the slices' own currents and trial meshes, the rebuild top-14, the
   power grid for the slices' currents, top-15 on the new outline, top-16 to top-18, top-19, the
   timing ECO stage's route on top-18 with its sign-off and flat timing, top-20, the stage as
-  committed at 19926cc, and top-21, its second pass and the swap stage with their sign-off and flat
-  timing.
+  committed at 19926cc, top-21, its second pass and the swap stage with their sign-off and flat
+  timing, and top-22, the swap stage's clock swaps with their sign-off and flat timing.
