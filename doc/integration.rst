@@ -36,24 +36,31 @@ prefix). Every figure below names the run it was taken from.
      - top-20's ECO result through the stage's second pass (70e9afa) and the swap stage (b6c2f66)
      - ``SIGNOFF FAIL`` with 27 checks passing (setup open by 7.9 ps; electrical failed only on a
        stale pending row); ``tests/flat`` run; no hand-off set
+   * - top-22
+     - ``l1i_top``
+     - top-21's second ECO pass through the swap stage with its clock swaps (49326ed)
+     - ``SIGNOFF PASS`` with 30 checks passing; ``tests/flat``, ``tests/ir``, scan shift and
+       ``tests/targets`` run (flat setup and skew open); no hand-off set
    * - slice-23-late
      - ``l1i_slice``
-     - slice-23 with the late change put into its placement and the whole slice routed again
-     - ``SIGNOFF FAIL`` with 27 checks passing (the clock slew at TT at five pins and the ECO's goals
-       fail); GDS and views at SS, TT and FF built; no hand-off set
-   * - top-21-late
+     - slice-23 with the late change put into its placement, every signal net routed again and the
+       signed-off clock wires kept (full route 4), outputs held to slice-23's arrivals
+     - two clock-net shorts in sign-off's LVS; the whole sign-off last ran on full route 3
+       (``SIGNOFF FAIL``: the clock slew at TT and the ECO's goals); GDS and views at SS, TT and FF
+       built; no hand-off set
+   * - top-22-late
      - ``l1i_top``
-     - the database of top-21 kept as it is, its GDS remade with slice-23-late
-     - sign-off of ``l1i_top_eco`` killed for memory; its timing alone reads setup -92.2 ps at SS on
-       1,238 endpoints and four slice inputs over 100 ps of slew; no hand-off set
+     - the database of top-22 kept as it is, with the views of slice-23-late
+     - timing checks of ``l1i_top_eco`` alone: setup +11.2 ps at SS, hold +7.1 ps at FF, three slice
+       inputs over 100 ps of slew (``dec_window[107]``); no whole sign-off, no hand-off set
 
 The slice's tables come from slice-23, apart from section After the late change. The top's outline,
 slice placement, pins, power grid and scan chains come from top-19's final DEF, netlist and chain list,
 which are the same as those of top-18, the routed top that the ECO stage of top-19 and top-20 starts
 from. The top's cell count, IR drop, clock latency files and port slack table come from top-20, whose
-hand-off set was built; top-21 changes no cell place or pin of top-20 apart from the second pass's
-repair (124 cells added, 25 resized) and its threshold swaps, and its hand-off set was not built. The
-flat timing and the misses come from top-21; the clock arrival with the pin's driver and the per-rail sign-off drop come from the
+hand-off set was built; top-21 and top-22 change no cell place or pin of top-20 apart from the
+second pass's repair (124 cells added, 25 resized) and threshold swaps, and their hand-off sets were
+not built. The flat timing and the misses come from top-22; the clock arrival with the pin's driver and the per-rail sign-off drop come from the
 sign-off report of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23.
 
 Outline and placement
@@ -379,11 +386,11 @@ The latency files are the figures to use at the next level. Top-20's trunk, rout
 stage, reaches the slice clock pins 22.7 ps later than top-18's, so its ``core_clk`` mean is later too.
 In top-18 the registers of every port lie within 27.1 ps of the mean at SS for ``core_clk`` and within
 1.4 ps for ``fabric_clk``. Sign-off's clock skew over the top's clock pins (13,313 in top-18), slice clock
-pins included, is 60.6 ps at SS in top-20 (76.5 ps in top-18) and 66.7 ps in top-21, whose second ECO
-pass routed the trunk again, against the top's share of 60 ps in the design plan's clock budget. The
-latency files were not remade for top-21.
+pins included, is 60.6 ps at SS in top-20 (76.5 ps in top-18), 66.7 ps in top-21, whose second ECO
+pass routed the trunk again, and 65.5 ps in top-22, against the top's share of 60 ps in the design
+plan's clock budget. The latency files were not remade for top-21 or top-22.
 
-.. list-table:: Flat timing of both levels (top-21 with slice-23, ``tests/flat`` summary, ps)
+.. list-table:: Flat timing of both levels (top-22 with slice-23, ``tests/flat`` summary, ps)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -394,8 +401,8 @@ latency files were not remade for top-21.
      - 525.6
      - 370.7
    * - ``core_clk`` skew across both levels, at most 100
-     - 105.3
-     - 74.3
+     - 105.4
+     - 74.4
    * - ``core_clk`` at the slice clock pins
      - 304.5
      - 228.4
@@ -403,17 +410,17 @@ latency files were not remade for top-21.
      - 113.7, 5.7
      - 69.0, 6.2
    * - worst setup and hold slack in ``func``
-     - -19.9, 34.1
-     - 197.9, 8.9
+     - -2.3, 32.7
+     - 199.1, 7.1
    * - fetch address and gather, worst setup slack
-     - 155.3, 411.1
-     - 566.8, 758.7
+     - 155.2, 411.2
+     - 566.7, 758.8
    * - worst difference of a slice pin's slack from hierarchical timing (limit 5)
-     - 38.6, 6,600 pins over
-     - 25.5, 4,466 pins over
+     - 38.6, 6,601 pins over
+     - 25.6, 4,471 pins over
 
-This flat run read the netlist and extraction that top-21's sign-off wrote out. Top-20 had 99.7 ps of
-skew and -23.0 ps of setup at SS.
+This flat run read the netlist and extraction that top-22's first sign-off run wrote out. Top-21 had
+105.3 ps of skew and -19.9 ps of setup at SS, top-20 99.7 ps and -23.0 ps.
 
 Port budgets
 ============
@@ -862,27 +869,23 @@ swap stage.
      - 49.2 ps at SS
      - 30 ps
      - slice-23, sign-off
-   * - top setup
-     - -7.9 ps at SS on 4 endpoints, the gate enable of ``u_predecode.u_resolver.u_r0_gate.u_icg_copy0``
-       from ``u_slice3/res_done[5]``
-     - 0 ps
-     - top-21, sign-off
    * - flat setup across both levels
-     - -19.9 ps at SS
+     - -2.3 ps at SS, the gate enable of ``u_predecode.u_resolver.u_r0_gate.u_icg_copy0`` from
+       ``u_slice3/res_done[5]``
      - 0 ps
-     - top-21, ``tests/flat``
+     - top-22, ``tests/flat``
    * - flat skew across both levels
-     - 105.3 ps at SS
+     - 105.4 ps at SS
      - 100 ps
-     - top-21, ``tests/flat``
+     - top-22, ``tests/flat``
    * - flat against hierarchical slack at the slice pins
-     - 6,600 pins over at SS, worst 38.6 ps
+     - 6,601 pins over at SS, worst 38.6 ps
      - 5 ps
-     - top-21, ``tests/flat``
+     - top-22, ``tests/flat``
    * - top's own clock skew
-     - 66.7 ps at SS
+     - 65.5 ps at SS
      - 60 ps share
-     - top-21, sign-off report
+     - top-22, sign-off report
    * - late change, slice clock slew at TT
      - 90.0 ps at ``dec_source_q[5]``, 5 pins over
      - 60 ps
@@ -891,19 +894,19 @@ swap stage.
      - 3,003 cells added, 1,304 removed, 12,857 nets routed again
      - 1,800, 900, 3,600
      - slice-23-late, sign-off
-   * - late change, top setup with the changed slice
-     - -92.2 ps at SS on 1,238 endpoints, worst ``u_slice3/res_done[1]``
-     - 0 ps
-     - top-21-late, timing checks alone
+   * - late change, shorts between clock nets of the changed slice
+     - 2, found by sign-off's LVS
+     - 0
+     - slice-23-late full route 4, ``--only drc,lvs``
    * - late change, slew at the slice inputs
-     - 138.6 ps at ``u_slice7/dec_window[107]``, 4 pins over
+     - 140.6 ps at ``u_slice7/dec_window[107]``, 3 pins over
      - 100 ps
-     - top-21-late, timing checks alone
+     - top-22-late, timing checks alone
 
-Hold is met in top-21's sign-off (+8.9 ps at FF) and in flat timing (+8.9 ps at FF), and no pin of the
-top is over its slew or capacitance limit, slice pins included. DRC, LVS, the router's checks and the
-clock slew at TT pass in top-21. Top-20 met flat skew with 99.7 ps; the second pass routed the clock
-trunk again.
+The top is signed off on top-22 (``SIGNOFF PASS``): setup +3.5 ps at SS, hold +7.1 ps at FF, and no
+pin over its slew or capacitance limit, slice pins included. With the views of slice-23-late the kept
+top meets setup (+11.2 ps) and hold (+7.1 ps) in its timing checks alone. Top-20 met flat skew with
+99.7 ps; the second ECO pass routed the clock trunk again.
 
 Two functional rules concern software. Row L1 of the Randers-L1I design review is open: after the late
 change, a store to byte 0 of a paired successor can leave the line before it with a stale class. And

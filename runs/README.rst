@@ -567,6 +567,30 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - \-
      - 120,260
+   * - slice-23-late, full route 5
+     - fe8195f (change stage), 801364b (route with the rip-up at markers), 8 threads, in a scratch
+       folder
+     - l1i_slice
+     - ROUTE5STAGE
+     - \-
+     - \-
+     - \-
+     - 0
+     - ROUTE5DRC
+     - 7,411
+   * - slice-23-late, full route 4
+     - 51e026e (change stage), b99ee3f (route keeping the clock wires), 49326ed and b6e697b (swap
+       stage, the second with the port step), final, GDS, views; ``l1i_top_eco`` timing checks on
+       top-22
+     - l1i_slice
+     - route with 11 router markers (two shorts in sign-off's LVS), swap stage, views; the kept top
+       meets setup (+11.2) and hold with them
+     - +15.78 (final stage); top +11.2 (signoff, timing alone)
+     - 0
+     - +9.71 (final stage); top +7.1
+     - 0
+     - 11 router markers; 2 shorts (signoff LVS)
+     - 7,411
    * - slice-23-late, full route 3
      - 51e026e (change stage), 8badc5d (two rounds of repair and full route), b6c2f66 (swap, final,
        GDS, views), ``make eco-change-gds-l1i_slice eco-change-abstract-l1i_slice``

@@ -474,13 +474,174 @@ with the frozen slice, so the top's slack rested on the frozen slice being faste
 drivers of that bit meet a slice pin limit for the first time. The clocks, levels and goals checks of
 that run had not ended after 46 minutes, and the run was stopped by hand before landing.
 
+Why the top missed by 92 ps with the changed slice
+==================================================
+
+The changed slice's views were compared with slice-23's pin by pin (the delay of each output at
+5.76 fF of load, at SS). 124 of the 357 outputs, all ``res_*``, left the slice 110 to 122 ps later
+(``res_done[1]`` 307.1 ps against 422.8 ps, ``res_branch[0]`` 310.1 ps against 432.2 ps). None of
+their registers had moved and their clock arrived as before (``res_done[1]$_DFF_P_/CLK`` at 102.0
+and 102.7 ps at FF), but each now drove its output through a hold cell (``hold2750``,
+``HB4xp67_ASAP7_75t_R``) that the second round of repair in the full route had put in: that round
+found 132 endpoints under the hold margin and inserted 131 cells, the last at ``res_state[71]``.
+
+The outputs' budgets count from the register nearest the mean clock latency, and the full route had
+moved that mean. It gave every clock net new wires, and ``clock_root_net`` grew from 164.4 to
+204.6 µm, 39 µm of it on M5, so that the first buffer of the decoders' gate
+(``clock_delay_9239_1_0``) took 83.2 ps at SS instead of 54.9 ps, and every register behind that gate
+came 26 to 29 ps later. The mean latency over the slice's registers rose from 188.9 to 208.4 ps at SS,
+and the view's latency from 175.5 to 195.0 ps. The result registers, whose branch of the tree had not
+changed, then lay that much further below the register that the budgets count from, their outputs
+missed the hold margin, and hold repair delayed them. The top's database is kept, so it takes every
+slice output as slice-23's view gives it.
+
+Slice-23-late, full route 4: the clock wires kept
+=================================================
+
+The full route now keeps the wires of every clock net that the change left routed (271 of 283) and
+routes every signal net again (``flow/eco_reroute.tcl``, b99ee3f, 8 threads). The clock nets are
+routed globally with the rest, so that their tracks count, and get their own wires back before the
+detailed route. The constraints are read again on the global route's estimate, so that the budgets
+count from a register chosen on that estimate rather than on the netlist without wires. A first
+version, which read the kept wires' extraction after each estimate, was stopped after its repair:
+reading that SPEF left every other net without parasitics (+51.1 ps of setup before repair).
+
+A plain detailed route broke the kept clock nets in its first round (``DRT-0206``, connectivity
+errors on 25 of them, in a trial in a scratch folder), because its first rounds rip up every net of
+a worker. The route therefore runs in single rounds, as the ECO stage does: two incremental rounds
+route every net without wires, and the repair rounds of the ECO stage's schedule follow. Eight clock
+nets whose kept wire runs along a pin outside the gcell of its access point were routed again, since
+such a wire stops the router (``DRT-1231``).
+
+::
+
+   reroute: 7969 nets lose their wires, 271 clock nets keep theirs
+   reroute: mean clock latency 202.9 ps at SS on the estimate
+   reroute: 263 clock nets keep their wires, 8 routed again for a wire along a pin: ...
+   reroute: round 1, 8515 markers
+   reroute: round 2, 1380 markers
+   reroute: round 7, 135 markers
+   reroute: round 24, 12 markers
+   reroute: 11 markers after 28 rounds, 38 kept clock nets changed by the repair rounds
+
+Repair found 7 hold endpoints in each of its rounds, where full route 3 had found 8 and then 132,
+and inserted 6 hold cells. The 11 markers left are shorts and spacing among clock nets on M1 to M3,
+most of them between nets whose kept wires the repair rounds had changed in part. The swap stage
+made 4 setup and 23 hold swaps, and the final stage's extraction reads +15.78 ps of setup and +9.66 ps
+of hold. The slice's latency in its views is 177.6, 138.1 and 116.6 ps at SS, TT and FF, against
+slice-23's 175.5, 136.5 and 115.2 ps. Of the 357 outputs, 22 leave the slice more than 5 ps later
+than in slice-23's view at 5.76 fF, and one more than 20 ps (``res_branch[7]``, 386.6 against
+421.3 ps).
+
+Sign-off's DRC and LVS alone on this route (``--only drc,lvs``) found two of the shorts::
+
+   fail shorts: 2 shorts: clknet_0_clock_gated_10 to clknet_0_clock_gated_13, clknet_4_7_0_clock_gated_10 to clknet_4_7_0_clock_gated_13
+
+and a timing run of ``l1i_top_eco`` (top-22's database with these views, ``--only
+slack,electrical``) read::
+
+   OPEN  electrical   11 of 13 items passed, 1664 s
+           fail slew/func/SS: 3 pins over; worst u_slice7/dec_window[107] 0.1406 ns (at most 0.1), u_slice5/dec_window[107] 0.1166 ns (at most 0.1)
+   OPEN  slack        41 of 42 items passed, 1665 s
+           fail setup/func/SS: -0.000196 ns (at least 0), u_slice3/res_done[5] to u_predecode.u_resolver.u_r0_gate.u_icg_copy0/ENA; 1 of 28653 endpoints miss, by 0.000196 ns in all
+
+So keeping the clock wires took the kept top from -92.2 ps on 1,238 endpoints to -0.2 ps on one
+(``res_done[5]`` now 3.6 ps later than in slice-23), with hold at +7.1 ps. Three faults were left, and
+each got a fix.
+
+- The input ``dec_window[107]``, which the frozen slice did not read, takes 7.74 fF where its
+  neighbours take 0.87 fF. The change stage had given it the neighbouring bit's chain of a hold cell
+  and a buffer, but placed that chain with the change's other cells, 27 µm from the pin (36.3 µm of
+  wire). The stage now puts each cell of such a chain where the neighbour's cell lies, shifted by the
+  distance between the two pins; in the new change database the hold cell lies about 3 µm from the
+  pin.
+- The outputs move by a few picoseconds with their new wires, and the kept top cannot absorb it. A
+  table of slice-23's output arrivals (latest at SS, earliest at FF, ``flow/port_arrivals.tcl``, in
+  the session of a flow stage) and one of the kept top's hold slack at every slice output at FF
+  (``flow/port_context.tcl``, the least over the eight instances, in a session with FF alone) now
+  go to the swap stage, which gives an output that leaves later than in slice-23 faster cells on its
+  path while its earliest arrival stays above slice-23's less the top's hold slack beyond the margin
+  (12 ps). On this route that step made 249 swaps and left 2 of 353 outputs later (``res_tag[0]``
+  by 3.3 ps and ``res_tag[2]`` by 1.8 ps) and ``res_done[5]`` at 368.7 ps against 377.4 ps. With
+  slice-23's earliest arrivals alone as the floor it made 48 swaps and could not move
+  ``res_done[5]``, whose path is as fast at FF as before; the top's hold slack there is 81.8 ps.
+- The markers left after the schedule now start a rip-up of the nets named in them, whose global
+  routes are given back, and only those nets are routed again; a second and third attempt add the
+  nets within 1 and 2 µm. Ripping up every net within 2 µm at once (692 nets around 6 markers, in a
+  run stopped by hand) had started again from 3,673 markers.
+
+The port step on full route 4
+=============================
+
+The swap stage with both tables (b6e697b, 4 threads) ran on full route 4 again, followed by the final
+stage, GDS and views::
+
+   swap: outputs later than the reference 247, under their floor 2; 249 swaps; still later 2, still under 2
+   swap: 59 hold paths under the margin, 23 swaps to a slower cell on them
+   swap: 272 cells take another threshold variant
+
+In the new views two outputs leave later than in slice-23's (``res_tag[0]`` by 3.0 ps and
+``res_tag[2]`` by 1.6 ps, which the top does not time), and ``res_done[5]`` leaves 8.4 ps earlier. The
+final stage reads +15.78 ps of setup and +9.71 ps of hold, and the views' latency is unchanged. The
+timing checks of ``l1i_top_eco`` on top-22 with these views::
+
+   OPEN  electrical   11 of 13 items passed, 1615 s
+           fail slew/func/SS: 3 pins over; worst u_slice7/dec_window[107] 0.1406 ns (at most 0.1), u_slice5/dec_window[107] 0.1166 ns (at most 0.1)
+   FAIL  slack        42 of 43 items passed, 1616 s
+           fail pending/*: nothing fails under the pending row l1i_top_eco:slack:*: remove the row
+   figures: period_ns=1.25 setup_slack_ns=0.011159 hold_slack_ns=0.007069
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``l1i_top_eco``, timing checks alone
+     - full route 3 (top-21)
+     - full route 4 (top-22)
+     - full route 4 with the port step (top-22)
+   * - setup at SS
+     - -92.2 ps on 1,238 endpoints
+     - -0.2 ps on 1 endpoint
+     - +11.2 ps
+   * - hold at FF
+     - met
+     - +7.1 ps
+     - +7.1 ps
+   * - slice input pins over 100 ps of slew
+     - 4 (138.6 ps)
+     - 3 (140.6 ps)
+     - 3 (140.6 ps)
+
+The pending row of that slack is removed. The slew at ``dec_window[107]`` needs the corrected change
+stage, and the shorts need the rip-up.
+
+Full route 5
+============
+
+Full route 5 is the change stage with the port chain beside its pin (fe8195f) and the full route with
+the rip-up of the nets named in the markers (801364b), 8 threads, in a scratch folder. Its schedule
+repeated full route 4's figures to 8,474, 1,311 and 292 markers in its first three rounds and ended
+with 6 after 28 rounds, all of them shorts and spacing among clock nets. Its first rip-up routed the
+10 nets named in them again::
+
+   reroute: rip-up 1, 10 nets at 6 markers routed again
+   reroute: round 1, 429 markers
+   reroute: round 8, 31 markers
+   reroute: round 12, 22 markers
+
+ROUTE5END
+
+A first version of the rip-up took every net with a wire on M1 to M3 within 2 µm of a marker (692
+nets around the same 6 markers, in a run stopped by hand after 6 rounds at 74 markers).
+
 Not run or not checked
 ======================
 
 - An incremental route of the change that keeps the frozen slice's wires: three attempts ended with
-  new markers, so the slice is routed again in full.
+  new markers, so every signal net of the slice is routed again.
 - The timing ECO stage on the fully routed slice: its incremental route left 5, then 17, new markers
   and was stopped by hand both times, so the swap stage alone finishes the change.
-- The clock slew at TT of the changed slice (five pins over 60 ps) has no fix.
-- Flat timing, IR drop, scan shift through the new chains, the four-state check and
-  ``tests/targets`` after the change, and the hand-off views after it.
+- The whole sign-off of ``l1i_slice_eco`` and ``l1i_top_eco`` on full routes 4 and 5, and the clock
+  slew at TT of the changed slice since full route 3 (five pins over 60 ps there).
+- Flat timing, IR drop, scan shift through the new chains and ``tests/targets`` after the change, and
+  the hand-off views after it. The four-state check passes on the changed RTL (``tests/xprop/run.sh``
+  with ``RTL=build/eco/rtl``).
