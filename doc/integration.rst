@@ -40,7 +40,7 @@ prefix). Every figure below names the run it was taken from.
      - ``l1i_top``
      - top-21's second ECO pass through the swap stage with its clock swaps (49326ed)
      - ``SIGNOFF PASS`` with 30 checks passing; ``tests/flat``, ``tests/ir``, scan shift and
-       ``tests/targets`` run (flat setup and skew open); no hand-off set
+       ``tests/targets`` run (flat setup and skew open); hand-off set ``l1i_top`` built (48 files)
    * - slice-23-late
      - ``l1i_slice``
      - slice-23 with the late change put into its placement, every signal net routed again and the
@@ -59,8 +59,9 @@ slice placement, pins, power grid and scan chains come from top-19's final DEF, 
 which are the same as those of top-18, the routed top that the ECO stage of top-19 and top-20 starts
 from. The top's cell count, IR drop, clock latency files and port slack table come from top-20, whose
 hand-off set was built; top-21 and top-22 change no cell place or pin of top-20 apart from the
-second pass's repair (124 cells added, 25 resized) and threshold swaps, and their hand-off sets were
-not built. The flat timing and the misses come from top-22; the clock arrival with the pin's driver and the per-rail sign-off drop come from the
+second pass's repair (124 cells added, 25 resized) and threshold swaps. Top-22's hand-off set was
+built at the end of its session and only its latency files were read into these notes, so the port
+slack table and the IR figures below remain top-20's. The flat timing and the misses come from top-22; the clock arrival with the pin's driver and the per-rail sign-off drop come from the
 sign-off report of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23.
 
 Outline and placement
@@ -268,15 +269,15 @@ must be filled with the real macros when the chip is streamed out.
      - ``build/l1i_slice/``
      - ``build/signoff/l1i_slice/``
    * - ``l1i_top``
-     - top-20
+     - top-22 (top-20 before)
      - ``build/l1i_top/``
      - ``build/signoff/l1i_top/``, ``build/l1i_slice/``, ``build/flat/``, ``build/ir/``
    * - ``l1i_slice_eco``
-     - slice-23-late
+     - slice-23-late, not built
      - ``build/eco/l1i_slice/``
      - ``build/signoff/l1i_slice_eco/``
    * - ``l1i_top_eco``
-     - top-20-late
+     - top-22-late, not built
      - ``build/eco/l1i_top/``
      - ``build/signoff/l1i_top_eco/``, ``build/eco/l1i_slice/``, ``build/flat_eco/``, ``build/ir_eco/``
 
@@ -362,15 +363,15 @@ other registers to give the fetch address more time.
      - FF
      - source
    * - ``core_clk``, from the pin
-     - 414.6
-     - 340.4
-     - 302.7
-     - latency files of top-20's hand-off set
+     - 414.4
+     - 339.8
+     - 302.0
+     - latency files of top-22's hand-off set (414.6, 340.4 and 302.7 in top-20's)
    * - ``fabric_clk``, from the pin
      - 65.4
      - 52.6
      - 46.0
-     - latency files of top-20's hand-off set
+     - latency files of top-22's hand-off set
    * - ``core_clk``, with the pin's ``BUFx2_ASAP7_75t_R``
      - 406.9
      - 328.8
@@ -388,7 +389,7 @@ In top-18 the registers of every port lie within 27.1 ps of the mean at SS for `
 1.4 ps for ``fabric_clk``. Sign-off's clock skew over the top's clock pins (13,313 in top-18), slice clock
 pins included, is 60.6 ps at SS in top-20 (76.5 ps in top-18), 66.7 ps in top-21, whose second ECO
 pass routed the trunk again, and 65.5 ps in top-22, against the top's share of 60 ps in the design
-plan's clock budget. The latency files were not remade for top-21 or top-22.
+plan's clock budget. The latency files were remade for top-22 (the table above).
 
 .. list-table:: Flat timing of both levels (top-22 with slice-23, ``tests/flat`` summary, ps)
    :header-rows: 1

@@ -571,12 +571,13 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - fe8195f (change stage), 801364b (route with the rip-up at markers), 8 threads, in a scratch
        folder
      - l1i_slice
-     - ROUTE5STAGE
+     - change stage; route stopped by hand at landing, in the 15th round of its first rip-up of the
+       nets named in the markers (20 markers); no database
      - \-
      - \-
      - \-
      - 0
-     - ROUTE5DRC
+     - 6 router markers after the schedule, 20 in the rip-up
      - 7,411
    * - slice-23-late, full route 4
      - 51e026e (change stage), b99ee3f (route keeping the clock wires), 49326ed and b6e697b (swap

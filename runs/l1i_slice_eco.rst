@@ -627,8 +627,13 @@ with 6 after 28 rounds, all of them shorts and spacing among clock nets. Its fir
    reroute: round 1, 429 markers
    reroute: round 8, 31 markers
    reroute: round 12, 22 markers
+   reroute: round 15, 20 markers
 
-ROUTE5END
+Each round of the rip-up still reads the whole slice and took 3 to 8 minutes beside two sign-off runs,
+and the run was stopped by hand at landing after its 15th round with 20 markers, so full route 5 has
+no database. The markers that remain after such a rip-up are again among clock nets with the wider
+rule, which the repair rounds route in part; a rip-up that routes those nets with their whole
+global route in a round of its own, before the other nets, is the next thing to try.
 
 A first version of the rip-up took every net with a wire on M1 to M3 within 2 µm of a marker (692
 nets around the same 6 markers, in a run stopped by hand after 6 rounds at 74 markers).

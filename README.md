@@ -58,7 +58,7 @@ slice-23's arrival, within the kept top's hold slack at that output. A timing ru
 that pin 27 µm away; the stage now puts them beside the pin. Full route 4 also left 11 router markers
 among clock nets, two of them shorts that sign-off's LVS finds. The route now rips up and routes
 again the nets named in such markers, and its rerun with the corrected change stage (full route 5)
-had not ended at landing. The whole sign-off of `l1i_slice_eco` was last run on full route 3
+was stopped by hand at landing, with 20 markers left in its first rip-up. The whole sign-off of `l1i_slice_eco` was last run on full route 3
 (`SIGNOFF FAIL`: the clock slew at TT and the ECO's goals), and that of `l1i_top_eco` not since
 it was killed for memory. The four-state check passes on the changed RTL; flat timing, IR, scan shift
 and the targets after the change were not run (`runs/l1i_slice_eco.rst`).
@@ -128,7 +128,7 @@ on every data pin and its port buffers at the pins, the floorplan check, the pro
 shift, the four-state check, flat timing with the comparison against the hierarchical slack, the
 targets outside sign-off and the IR check with each slice's current where it draws it), the bench with
 twelve runs passing at every `PREFIX_BYTES` value, the hand-off views (`make handoff`; the frozen
-slice's set built on slice-23, the top's on top-20 with 48 files), the timing ECO stage with its
+slice's set built on slice-23, the top's on top-22 with 48 files), the timing ECO stage with its
 second pass and the swap stage after it with its clock swaps (top-22), and the late change's
 specification, patches, sign-off configurations and routed slice (`eco/`,
 `signoff/l1i_slice_eco.toml`, `signoff/l1i_top_eco.toml`), whose bench, coverage and mutants pass on
@@ -163,14 +163,15 @@ Open (each in `signoff/pending` with its figure and cause):
   nets routed again (12,857 against 3,600, full route 3). Full route 4 keeps the clock wires but left
   two clock-net shorts that sign-off's LVS finds, and the slew at `dec_window[107]` of the kept top's
   slices is 140.6 ps against 100 ps; the fixes for both are committed, and the route that carries them
-  (full route 5) had not ended at landing. The clock slew at TT of full route 3 (90.0 ps at five pins)
+  (full route 5) was stopped at landing with 20 markers left. The clock slew at TT of full route 3 (90.0 ps at five pins)
   was not measured again. No whole sign-off of either late-change level, flat timing, IR, scan shift,
   targets or hand-off views after the change were run on the routes of this landing, so release 1.0
   is not declared.
 - `make signoff` has not been run once on a clean checkout of the landing commit.
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's) and the clock arrival with the pin's driver from top-18's sign-off; the rest of
-  the top's tables come from top-20, whose hand-off set was not rebuilt for top-21 or top-22.
+  the top's port slack table and IR figures come from top-20's hand-off set; top-22's set is built,
+  and only its latency files were read into the notes.
 - Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
   it with a stale class) has no fix yet.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
