@@ -343,6 +343,15 @@ the recorded routes used 8 threads:
 
 Make never builds that ``route.odb`` with the route stage (``-o``), and the frozen build is only read.
 
+The top is kept, so it takes every slice output as slice-23's views give it. ``make
+eco-change-TARGET`` therefore first writes two tables into ``build/eco/l1i_slice``: slice-23's output
+arrivals, latest at SS and earliest at FF (``port_reference.txt``, ``flow/port_arrivals.tcl``), and
+the kept top's hold slack at every slice output at FF, the least over the eight instances
+(``port_context.txt``, ``flow/port_context.tcl``). The swap stage gives an output that arrives later
+than slice-23's faster cells on its path, as long as its earliest arrival stays above slice-23's less
+the top's hold slack beyond the hold margin. Note that the second table reads the top's routed
+database, so make builds the top before the changed slice's swap stage.
+
 Finding the change
 ------------------
 
