@@ -91,7 +91,7 @@ $(eco_slice)/change.odb: $(eco_slice)/change.stamp
 # incremental route of its repair did not close on it (17 new markers from
 # the 9th round on, slice-23-late, full route)
 $(eco_slice)/route.stamp: $(eco_slice)/change.stamp FORCE
-	$(call stamp,$< flow/eco_reroute.tcl flow/tree_settings.tcl flow/pin_contacts.tcl $(openroad_common),)
+	$(call stamp,$< flow/eco_reroute.tcl flow/tree_settings.tcl flow/pin_contacts.tcl flow/route_rounds.tcl $(openroad_common),)
 $(eco_slice)/route.odb: $(eco_slice)/route.stamp $(eco_slice)/change.odb
 	$(l1i_slice_env) OUT=$(eco_slice) $(OPENROAD) -no_init -no_splash -exit flow/eco_reroute.tcl > $(eco_slice)/reroute.log 2>&1 || { tail -20 $(eco_slice)/reroute.log; exit 1; }
 

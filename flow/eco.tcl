@@ -36,17 +36,8 @@ proc write_slack_report {file} {
 
 source [file join [file dirname [info script]] net_pins.tcl]
 source [file join [file dirname [info script]] pin_contacts.tcl]
+source [file join [file dirname [info script]] route_rounds.tcl]
 
-# The routed wire of a net as its encoded path
-proc wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return "" }
-  set print {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    lappend print [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $print
-}
 
 # Copies of the routed wires: the untouched nets get them back before the
 # route (200,000 violations on the slice's first round with the ordered ones)
@@ -425,16 +416,6 @@ puts "ECO: [llength $rule_nets] kept nets of a wide rule routed again"
 # The detailed router leaves a net with wires alone in its first rounds, but
 # it assigns tracks to every net with guides, and those tracks short the old
 # wires, so only the touched nets keep guides.
-# A net's guides as plain values, to give them back after its wires are
-# destroyed
-proc net_guides {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  return $guides
-}
 set kept_prints [dict create]
 set kept_guides [dict create]
 set originals [dict create]
@@ -460,24 +441,6 @@ dict for {name copy} $wires {
 # slice's clock nets and the rails on M1 and M2, where the full route had
 # tapered the clock nets' rule at the pins, so its first report's markers
 # among kept wires alone count as read before the stage too (below).
-proc read_markers {file} {
-  set report [open $file]
-  set markers {}
-  set type ""
-  set sources ""
-  foreach line [split [read $report] "\n"] {
-    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
-      set sources ""
-      continue
-    }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      lappend markers [list [string trim $type] $layer $x1 $y1 $x2 $y2 [string trim $sources]]
-    }
-  }
-  close $report
-  return $markers
-}
 set before [dict create]
 foreach marker [read_markers $reports/drc_before.rpt] {
   lassign $marker type layer x1 y1 x2 y2
@@ -502,27 +465,10 @@ set changed_objects [dict create]
 foreach name [dict keys $touched] { dict set changed_objects net:$name 1 }
 foreach name [concat $added $resized $moved] { dict set changed_objects inst:$name 1 }
 
-# Detailed route in single rounds on the access points found above. The
-# router takes a net into its workers from the guides in the first round
-# alone, and an incremental round routes the nets without wires and keeps the
-# others, so the first two rounds are incremental; a first repair round left
-# every touched net without wires (4,968 open nets on the late change's slice,
-# 860 on top-18). Then the repair rounds of the router's own schedule from its
-# fourth round on, without its rounds that rip up every net of a worker (one
-# of them changed 1,831 kept nets on the late change's slice and took it from
-# 218 markers to 620). The route ends when no marker is new, or when the
+# Detailed route in single rounds (flow/route_rounds.tcl) on the access
+# points found above. The route ends when no marker is new, or when the
 # schedule ends.
-set shape_cost 8
-set marker_cost 32
-set rounds {
-  {7 0 3 1 0 1 3 1} {7 -2 3 1 0.25 1 3 1}
-  {7 0 8 1 1 2 0 0} {7 -1 8 1 1 2 0 0} {7 -2 8 1 1 2 0 0} {7 -3 8 1 1 2 0 0} {7 -4 8 1 1 2 0 0}
-  {7 -5 8 1 1 2 0 0} {7 -6 8 1 1 2 0 0} {7 0 8 2 1 3 0 0} {7 -1 8 2 1 3 0 0} {7 -2 8 2 1 3 0 0}
-  {7 -3 8 2 1 3 0 0} {7 -4 8 2 1 3 0 0} {7 -5 8 2 1 4 0 0} {7 -6 8 2 1 4 0 0}
-  {7 0 8 4 1 4 0 0} {7 -1 8 4 1 4 0 0} {7 -2 8 4 1 10 0 0} {7 -3 8 4 1 10 0 0} {7 -4 8 4 1 10 0 0}
-  {7 -5 8 1 1 10 2 0} {7 -6 8 4 1 10 0 0} {7 0 8 8 2 10 0 0} {7 -1 8 8 2 10 0 0}
-  {7 -2 8 8 2 10 0 0} {7 -3 8 8 2 10 0 0} {7 -4 8 1 1 50 2 0}
-}
+set rounds $route_schedule
 
 # Rip-up around the markers that a route leaves new. On the late change's
 # slice they stayed in four spots of a few um each, shorts on M2 between kept

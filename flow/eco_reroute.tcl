@@ -19,6 +19,7 @@ set input_db $::env(OUT)/change.odb
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] tree_settings.tcl]
 source [file join [file dirname [info script]] pin_contacts.tcl]
+source [file join [file dirname [info script]] route_rounds.tcl]
 set block [ord::get_db_block]
 set reports $out/reroute
 file mkdir $reports
@@ -140,25 +141,6 @@ report_worst_slack -min >> $reports/slack_second_round.txt
 # gcell of its access point stops the router (DRT-1231, see the ECO stage), so
 # such a net is routed again.
 pin_access
-proc wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return "" }
-  set print {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    lappend print [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $print
-}
-# A net's guides as plain values, to give them back after its wires are
-# destroyed
-proc net_guides {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  return $guides
-}
 set saved_guides [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -183,20 +165,9 @@ puts "reroute: [dict size $kept_prints] clock nets keep their wires, [llength $c
 # Detailed route in single rounds. A plain route rips up every net of a
 # worker in its first rounds, and broke 25 of the kept clock nets on its
 # first round, so the first two rounds are incremental (every net without
-# wires is routed) and the rest repair around the markers, as in the ECO
-# stage's schedule. The router's markers do not end the stage, as in the
-# flow's route stage, and sign-off's DRC reads the layout.
-set shape_cost 8
-set marker_cost 32
-set rounds {
-  {7 0 3 1 0 1 3 1} {7 -2 3 1 0.25 1 3 1}
-  {7 0 8 1 1 2 0 0} {7 -1 8 1 1 2 0 0} {7 -2 8 1 1 2 0 0} {7 -3 8 1 1 2 0 0} {7 -4 8 1 1 2 0 0}
-  {7 -5 8 1 1 2 0 0} {7 -6 8 1 1 2 0 0} {7 0 8 2 1 3 0 0} {7 -1 8 2 1 3 0 0} {7 -2 8 2 1 3 0 0}
-  {7 -3 8 2 1 3 0 0} {7 -4 8 2 1 3 0 0} {7 -5 8 2 1 4 0 0} {7 -6 8 2 1 4 0 0}
-  {7 0 8 4 1 4 0 0} {7 -1 8 4 1 4 0 0} {7 -2 8 4 1 10 0 0} {7 -3 8 4 1 10 0 0} {7 -4 8 4 1 10 0 0}
-  {7 -5 8 1 1 10 2 0} {7 -6 8 4 1 10 0 0} {7 0 8 8 2 10 0 0} {7 -1 8 8 2 10 0 0}
-  {7 -2 8 8 2 10 0 0} {7 -3 8 8 2 10 0 0} {7 -4 8 1 1 50 2 0}
-}
+# wires is routed) and the rest repair around the markers, on the ECO
+# stage's schedule (flow/route_rounds.tcl). The router's markers do not end
+# the stage, as in the flow's route stage, and sign-off's DRC reads the layout.
 proc route_rounds {rounds report} {
   global shape_cost marker_cost
   detailed_route -no_pin_access -single_step_dr -output_drc $report -verbose 1
@@ -212,7 +183,7 @@ proc route_rounds {rounds report} {
   drt::step_end
   return $done
 }
-set done [route_rounds $rounds $reports/drc.rpt]
+set done [route_rounds $route_schedule $reports/drc.rpt]
 set markers [drt::detailed_route_num_drvs]
 
 # Rip-up at the markers that the schedule leaves. Full route 4 ended with 11,
@@ -230,18 +201,13 @@ for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
   set grow [expr {($attempt - 1) * $scale}]
   set spots {}
   set named {}
-  set report [open $reports/[expr {$attempt == 1 ? "drc.rpt" : "drc_spot[expr {$attempt - 1}].rpt"}]]
-  foreach line [split [read $report] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [split [string trim $sources] " "] {
-        if {[string match net:* $source]} { lappend named [string range $source 4 end] }
-      }
+  foreach marker [read_markers $reports/[expr {$attempt == 1 ? "drc.rpt" : "drc_spot[expr {$attempt - 1}].rpt"}]] {
+    lassign $marker type layer x1 y1 x2 y2 sources
+    foreach source [split $sources " "] {
+      if {[string match net:* $source]} { lappend named [string range $source 4 end] }
     }
-    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      lappend spots [list [expr {int($x1 * $scale) - $grow}] [expr {int($y1 * $scale) - $grow}] [expr {int($x2 * $scale) + $grow}] [expr {int($y2 * $scale) + $grow}]]
-    }
+    lappend spots [list [expr {int($x1 * $scale) - $grow}] [expr {int($y1 * $scale) - $grow}] [expr {int($x2 * $scale) + $grow}] [expr {int($y2 * $scale) + $grow}]]
   }
-  close $report
   if {[llength $spots] != $markers} { error "the marker report lists [llength $spots] markers where the router counted $markers" }
   set spot_nets {}
   foreach name [lsort -unique $named] {
@@ -267,7 +233,7 @@ for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
     if {$name ni $ripped} { lappend ripped $name }
   }
   puts "reroute: rip-up $attempt, [llength $spot_nets] nets at $markers markers routed again"
-  incr done [route_rounds $rounds $reports/drc_spot$attempt.rpt]
+  incr done [route_rounds $route_schedule $reports/drc_spot$attempt.rpt]
   set markers [drt::detailed_route_num_drvs]
 }
 

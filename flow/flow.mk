@@ -29,7 +29,7 @@ export FLOW_HOME THREADS VT PREFIX_BYTES TIMING_DRIVEN ECO_SETUP_MARGIN ECO_HOLD
 
 flow_common := flow/settings.tcl
 openroad_common := $(flow_common) flow/open.tcl
-eco_scripts := flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/clock_latency.tcl flow/tree_settings.tcl $(openroad_common)
+eco_scripts := flow/eco.tcl flow/net_pins.tcl flow/pin_contacts.tcl flow/route_rounds.tcl flow/clock_latency.tcl flow/tree_settings.tcl $(openroad_common)
 
 # RTL files of a level, from its design description
 rtl_files = $(or $(RTL_FILES_$(1)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null))
