@@ -614,6 +614,9 @@ timing checks of ``l1i_top_eco`` on top-22 with these views::
 The pending row of that slack is removed. The slew at ``dec_window[107]`` needs the corrected change
 stage, and the shorts need the rip-up.
 
+.. image:: l1i_slice23_late_route4.png
+   :alt: The changed slice after full route 4, which keeps the clock wires, and the swap stage with the port step
+
 Full route 5
 ============
 
