@@ -162,6 +162,17 @@ dict for {name copy} $clock_wires {
 }
 puts "reroute: [dict size $kept_prints] clock nets keep their wires, [llength $clock_rerouted] routed again for a wire along a pin: $clock_rerouted"
 
+# The kept clock wires are marked FIXED for the detailed route, so that the
+# router treats them as fixed and routes the signal nets around them. With
+# ROUTED wires its repair rounds ripped up clock nets beside a marker and left
+# shorts and spacing errors between two clock nets that no later round
+# cleared (6 markers after full route 5, two shorts in sign-off's LVS after
+# full route 4). The router reports no marker between two fixed nets, which
+# is safe here because these wires are the signed-off slice's own.
+dict for {name print} $kept_prints {
+  set_wire_type [$block findNet $name] FIXED
+}
+
 # Detailed route in single rounds. A plain route rips up every net of a
 # worker in its first rounds, and broke 25 of the kept clock nets on its
 # first round, so the first two rounds are incremental (every net without
@@ -186,10 +197,8 @@ proc route_rounds {rounds report} {
 set done [route_rounds $route_schedule $reports/drc.rpt]
 set markers [drt::detailed_route_num_drvs]
 
-# Rip-up at the markers that the schedule leaves. Full route 4 ended with 11,
-# shorts and spacing among clock nets whose kept wires the repair rounds had
-# changed in part, and sign-off's LVS found two of the shorts. The nets named
-# in the markers lose their wires and get their global route back, and only
+# Rip-up at the markers that the schedule leaves. The signal nets named in
+# the markers lose their wires and get their global route back, and only
 # they are routed again, in the schedule's first rounds and its repair rounds.
 # A second and third attempt add every net with a wire on M1 to M4 within 1
 # and then 2 um of a marker. Ripping up all nets within 2 um at once (692
@@ -212,13 +221,13 @@ for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
   set spot_nets {}
   foreach name [lsort -unique $named] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $kept_prints $name]} continue
     lappend spot_nets $net
   }
   if {$attempt > 1} {
     set spot_tiles [box_tiles $spots $tile]
     foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || $net in $spot_nets} continue
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || $net in $spot_nets || [dict exists $kept_prints [$net getName]]} continue
       if {[wire_meets_boxes [$net getWire] {M1 M2 M3 M4} $spot_tiles $tile]} { lappend spot_nets $net }
     }
   }
@@ -247,15 +256,20 @@ foreach net [$block getNets] {
 }
 if {[llength $open_nets]} { error "the detailed route left [llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]" }
 
+# The kept clock wires go back to ROUTED and must then match the signed-off
+# slice's wires exactly
 set changed_clock {}
 dict for {name print} $kept_prints {
-  if {[wire_print [$block findNet $name]] ne $print} { lappend changed_clock $name }
+  set net [$block findNet $name]
+  set_wire_type $net ROUTED
+  if {[wire_print $net] ne $print} { lappend changed_clock $name }
 }
+if {[llength $changed_clock]} { error "the detailed route changed [llength $changed_clock] kept clock nets, such as [lrange $changed_clock 0 4]" }
 set summary [open $reports/route.txt w]
 puts $summary "rounds $done, markers $markers"
 puts $summary "nets routed again around markers [llength $ripped]: $ripped"
-puts $summary "clock nets kept [dict size $kept_prints], changed by the repair rounds [llength $changed_clock]: $changed_clock"
+puts $summary "clock nets kept [dict size $kept_prints], changed [llength $changed_clock]"
 puts $summary "clock nets routed again for a wire along a pin [llength $clock_rerouted]: $clock_rerouted"
 close $summary
-puts "reroute: $markers markers after $done rounds, [llength $changed_clock] kept clock nets changed by the repair rounds"
+puts "reroute: $markers markers after $done rounds, [dict size $kept_prints] clock nets kept unchanged"
 write_db $out/route.odb

@@ -65,3 +65,68 @@ set route_schedule {
   {7 -5 8 1 1 10 2 0} {7 -6 8 4 1 10 0 0} {7 0 8 8 2 10 0 0} {7 -1 8 8 2 10 0 0}
   {7 -2 8 8 2 10 0 0} {7 -3 8 8 2 10 0 0} {7 -4 8 1 1 50 2 0}
 }
+
+# A wire as a list of decoded operations. A patch (RECT) keeps its four
+# offsets from the wire's own data, since the decoder returns them to C++
+# callers alone.
+proc wire_ops {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {1} {
+    set op [$decoder next]
+    switch $op {
+      0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      4 { lappend ops [list point {*}[$decoder getPoint]] }
+      5 { lappend ops [list point_ext {*}[$decoder getPoint_ext]] }
+      6 { lappend ops [list via [$decoder getVia]] }
+      7 { lappend ops [list tech_via [$decoder getTechVia]] }
+      8 {
+        set index [$decoder getJunctionId]
+        set offsets {}
+        for {set step 0} {$step < 4} {incr step} { lappend offsets [$wire getData [expr {$index + $step}]] }
+        lappend ops [list rect {*}$offsets]
+      }
+      9 { lappend ops [list iterm [$decoder getITerm]] }
+      10 { lappend ops [list bterm [$decoder getBTerm]] }
+      11 { lappend ops [list rule [$decoder getRule]] }
+      12 { break }
+      default { error "wire of [[$wire getNet] getName]: wire operation $op is not handled" }
+    }
+  }
+  return $ops
+}
+
+# The net's wire encoded again with every path of the given type (ROUTED or
+# FIXED). The router takes a net whose wire is FIXED as fixed and does not rip
+# it up.
+proc set_wire_type {net type} {
+  set ops [wire_ops [$net getWire]]
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set count [llength $ops]
+  for {set index 0} {$index < $count} {incr index} {
+    set op [lindex $ops $index]
+    set rule {}
+    if {[lindex $ops [expr {$index + 1}] 0] eq "rule"} { set rule [lindex $ops [expr {$index + 1}] 1] }
+    switch [lindex $op 0] {
+      path - junction { $encoder newPath [lindex $op 1] $type {*}$rule }
+      short { $encoder newPathShort [lindex $op 1] [lindex $op 2] $type {*}$rule }
+      vwire { $encoder newPathVirtualWire [lindex $op 1] [lindex $op 2] $type {*}$rule }
+      point { $encoder addPoint [lindex $op 1] [lindex $op 2] }
+      point_ext { $encoder addPoint [lindex $op 1] [lindex $op 2] [lindex $op 3] }
+      via { $encoder addVia [lindex $op 1] }
+      tech_via { $encoder addTechVia [lindex $op 1] }
+      rect { $encoder addRect {*}[lrange $op 1 4] }
+      iterm { $encoder addITerm [lindex $op 1] }
+      bterm { $encoder addBTerm [lindex $op 1] }
+      rule { }
+    }
+  }
+  $encoder end
+}
