@@ -541,11 +541,8 @@ Late change: two-byte prefix
 The late change (Randers-L1I interface specification, section Late change: two-byte prefix) gets the
 same review. We worked these cases through the section by hand, and each came out as the section says.
 The first four were also run through the patched slice's decode stage alone, the line-end cases as the
-stop in slice 7 and the carried pass at byte 0. No bench run covers the change yet. The eleven runs of
-``make sim``, built from the patched copy at commit 42c73ae, pass six and fail workload, random with
-seeds 2 and 3, decode and carry, each only on lines in 64-bit mode, where the frozen reference model
-still decodes ``D5`` as a map 0 opcode. With the late prefix's detection tied off in that copy, all
-eleven pass.
+stop in slice 7 and the carried pass at byte 0. The bench now covers the change with patches 0003 and
+0004 in ``eco/`` (the late-prefix cases of bench run decode, ``eco/README.rst``).
 
 * ``D5`` at slice position 7 (byte 15) with its payload in the next slice, finished by slice 1 in pass 1.
 * Four prefixes and then the pair at slice position 7, nine deciding bytes, exactly the window.
@@ -557,7 +554,11 @@ eleven pass.
   slice 7 row is written with mark-valid clear, and the changed carry into the next line queues that
   line's re-predecode when the table holds its slot.
 
-One fault was found. It is not new with the late change, but the payload's M and W add to it.
+This first reading found one fault (row L1). It is not new with the late change, but the payload's M
+and W add to it. A second review of the section worked byte sequences through it from the
+requirements, the plan and the specification alone, recomputed every row of its examples and its
+line-end table, and found four more faults (rows L2 to L5), all in the wording of the specification.
+The patched model and RTL already gave the results that the corrected section states.
 
 .. list-table::
    :header-rows: 1
@@ -586,3 +587,41 @@ One fault was found. It is not new with the late change, but the payload's M and
      - To be written: bench run carry with this store, with W changed instead of M, and with the
        frozen ``8B C0`` case.
      - open
+   * - L2
+     - Line A in mode 2 ends with ``66 D5`` at bytes 62 and 63 without a paired successor, so A+1's table
+       entry holds phase 5 with ``opsize`` = 1. A+1 is filled later in mode 1 and begins ``08 05 34 12``.
+       The table is searched by address alone, and the section did not say in which mode a carried phase
+       is decoded. Read as "W = 1 gives operand size 64 whatever the prefixes", the first start of A+1 is
+       6. Read with section Sizes, it is 4.
+     - medium
+     - The section states that a carried phase 5 or 6 is decoded in the mode of the line it enters,
+       where W acts as REX.W does, so not at all outside 64-bit mode, with this case as its example.
+     - Directed case in the late-prefix cases of bench run decode (patch 0005), in modes 1 and 0.
+     - open
+   * - L3
+     - Mode 2, ``PREFIX_BYTES`` = 4, no paired successor: ``90`` at bytes 0 to 48, ``2E`` at 49 to 62 and
+       ``D5`` at 63. The origin at 49 has consumed 15 bytes when it reaches byte 64. The late section made
+       it a crossing continuation with slices 6 and 7 written with mark-valid clear, and section Passes
+       made it invalid, without saying which of the two rules comes first.
+     - low
+     - Section Passes states that the count rule comes first, and the late section gives this case:
+       length 15, class 3, valid rows and a carry out of offset 0, with or without the successor.
+     - Directed case in bench run decode (patch 0005).
+     - open
+   * - L4
+     - In the line-end table's column "X+1 comes later", the closing sentence gave start bits at bytes 0
+       to 63 of X, but slice 7's mark row is written with mark-valid clear and so reads as zero.
+     - low
+     - The sentence now separates the resolver's start bits from the stored row, and gives the bytes of
+       X before the pair.
+     - Directed case in bench run decode (patch 0005): a fetch of X without successor.
+     - open
+   * - L5
+     - ``PREFIX_BYTES`` = 2, ``66 66 66 66`` at bytes 59 to 62 and ``D5`` at 63, with a paired successor
+       that begins ``08 8B 45 08``. The origin at 59 takes the pair in pass 2, where the section said
+       that slice 7 finishes the pair in pass 1.
+     - low
+     - The section says that slice 7 finishes the pair in the pass that reaches ``D5``. Lengths and
+       starts were right, so nothing else changes.
+     - None needed: the wording only. The late-prefix cases already run at ``PREFIX_BYTES`` 2.
+     - fixed in the specification

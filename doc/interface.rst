@@ -489,7 +489,8 @@ consumed (*k* − 1) × ``PREFIX_BYTES`` bytes. The request of pass *k* + 1 at b
 *k* at byte *q* − ``PREFIX_BYTES``, a fixed shift, so no two origins ever need the same byte in one pass.
 
 * An origin whose consumed count reaches 15 without finishing finishes as invalid.
-* An origin whose next byte is 64 or more is crossing. It stays unfinished in this line.
+* An origin whose next byte is 64 or more is crossing, unless the rule above has finished it. It stays
+  unfinished in this line.
 * At most ``MAX_PASSES`` = 8 passes are run. A position still unfinished then finishes as invalid.
 * A continuation carried in from the previous line is decoded in passes of its own (section Resolver
   and carry).
@@ -587,7 +588,8 @@ Other prefixes
 The late prefix is always the last prefix of an instruction.
 
 * Legacy prefixes can come before it and keep their effect. ``66`` gives operand size 16 when W is 0,
-  and W = 1 gives operand size 64 whatever the prefixes, as REX.W does. ``67`` gives address size 32.
+  and in 64-bit mode W = 1 gives operand size 64 whatever the prefixes, as REX.W does. ``67`` gives
+  address size 32.
 * A REX before it is taken as a prefix but has no effect, because W replaces REX.W. This holds with or
   without legacy prefixes between the REX and ``D5``.
 * No prefix and no escape is recognized after the payload. The byte after the payload is the opcode
@@ -619,8 +621,13 @@ paired successor. A position whose ``D5`` is byte 63 stops at byte 64 in phase 5
 payload is byte 63 stops at byte 64 in phase 6. Such a position is crossing like any other, with next
 byte 0 in the next line and a count of the bytes consumed up to byte 64. Its continuation carry holds
 the state, and the carried pass of the next line decodes from byte 0 (section Resolver and carry). The
-mark rows are written as for every unfinished last instruction (section Special cases). With a paired
-successor, slice 7 sees bytes 64 to 71 and finishes the pair in pass 1.
+mark rows are written as for every unfinished last instruction (section Special cases). The count rule
+of section Passes comes first, so a position that has consumed 15 bytes when it reaches byte 64
+finishes as invalid and does not cross. For example, with ``PREFIX_BYTES`` = 4, a line in mode 2 that
+holds ``90`` at bytes 0 to 48, ``2E`` at bytes 49 to 62 and ``D5`` at byte 63 and is entered at offset 0
+has its origin at byte 49 finish in pass 4 with length 15 and class 3, with or without a paired
+successor. Every mark row of the line is then written valid, and the carry out of the line is offset 0. With a paired successor, slice 7 sees bytes 64
+to 71 and finishes the pair in the pass that reaches ``D5``.
 
 Decoder state
 -------------
@@ -648,6 +655,14 @@ Only a stop at byte 64 yields these phases, so the top carries them into byte 0 
 else. A slice therefore decodes them at its position 0 only, and a request in phase 5 or 6 at positions
 1 to 7 gives an unspecified result. In phase 5 the slice takes W and M from its byte 0 and ignores
 ``rex_w`` and ``map`` of the state.
+
+The carry table is searched by line address alone, so such a carry can enter a line of another mode.
+The carried phase is decoded all the same. Byte 0 is the payload in phase 5 and the opcode in phase 6,
+and M selects the map. W acts as REX.W does in the mode of the line being decoded, which outside
+64-bit mode is not at all. For example, line A in mode 2 ends with ``66 D5`` at bytes 62 and 63 and has
+no paired successor, so A+1's entry holds phase 5 with ``opsize`` = 1. When A+1 is filled later in
+mode 1 and begins ``08 05 34 12``, the payload ``08`` sets W, which mode 1 ignores, ``05`` takes a
+2-byte immediate because ``66`` gives operand size 16, and the first start of A+1 is 4.
 
 Examples
 --------
@@ -867,8 +882,11 @@ class 1.
        7's mark row is written with mark-valid clear. The carried pass of X+1 decodes ``AF C1`` and finds
        *r* = 2, so the first start of X+1 is 2.
 
-The start bits of X are set at bytes 0 to 63 in the first case and at bytes 0 to 62 in the second. In
-both cases the first start of X+1 is the same with and without the paired successor.
+Bytes 0 to 62 of X hold ``90`` in the first case and bytes 0 to 61 in the second. The resolver sets the
+start bits of X at bytes 0 to 63 in the first case and at bytes 0 to 62 in the second. In the column
+"X+1 comes later" slice 7's mark row of X is written with mark-valid clear, so it reads as zero and a
+fetch sees no start at bytes 56 to 63 of X. In both cases the first start of X+1 is the same with and
+without the paired successor.
 
 Carry table
 ===========
