@@ -147,25 +147,11 @@ foreach net [$block getNets] {
   dict set saved_guides [$net getName] [net_guides $net]
 }
 
-# Kept clock wires on M1 or M2 over a cell that repair added or resized here
-# are routed again too. Fixed, they left a repair buffer's pin no access: a
-# short between net2654 and clknet_4_14_0_clock_gated_9 on M2 stayed through
-# two rip-ups (full route 6, stopped by hand).
-set cell_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} continue
-  set box [$inst getBBox]
-  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set tile [expr {2 * [$block getDbUnitsPerMicron]}]
-set cell_tiles [box_tiles $cell_boxes $tile]
-
 set kept_prints [dict create]
 set clock_rerouted {}
 dict for {name copy} $clock_wires {
   set net [$block findNet $name]
-  if {[wire_off_access $net $copy] || [wire_meets_boxes $copy {M1 M2} $cell_tiles $tile]} {
+  if {[wire_off_access $net $copy]} {
     odb::dbWire_destroy $copy
     lappend clock_rerouted $name
     continue
@@ -174,15 +160,43 @@ dict for {name copy} $clock_wires {
   $net clearGuides
   dict set kept_prints $name [wire_print $net]
 }
-puts "reroute: [dict size $kept_prints] clock nets keep their wires, [llength $clock_rerouted] routed again for a wire along a pin or over a repaired cell: $clock_rerouted"
+
+# The kept wires against the new placement, before any signal net has wires.
+# The router reports no marker between two fixed objects, and a cell's pin is
+# one, so a kept wire that touches or crowds a pin of a cell that the change
+# or the repair placed stays in the layout unseen. After full route 7
+# sign-off's LVS found two such shorts, on the M2 scan enable pins of new
+# scan flops. So the router's checker reads the kept wires first, and every
+# clock net named in its markers is routed again.
+drt::check_drc -output_file $reports/drc_kept.rpt
+set crowded {}
+foreach marker [read_markers $reports/drc_kept.rpt] {
+  foreach source [split [lindex $marker 6] " "] {
+    if {![string match net:* $source]} continue
+    set name [string range $source 4 end]
+    if {[dict exists $kept_prints $name] && $name ni $crowded} { lappend crowded $name }
+  }
+}
+foreach name $crowded {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  foreach guide [dict get $saved_guides $name] {
+    lassign $guide layer via x1 y1 x2 y2 congested
+    odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+  }
+  dict unset kept_prints $name
+  lappend clock_rerouted $name
+}
+puts "reroute: [llength [read_markers $reports/drc_kept.rpt]] markers on the kept clock wires, [llength $crowded] of their nets routed again: $crowded"
+puts "reroute: [dict size $kept_prints] clock nets keep their wires, [llength $clock_rerouted] routed again for a wire along a pin or a marker: $clock_rerouted"
 
 # The kept clock wires are marked FIXED for the detailed route, so that the
 # router treats them as fixed and routes the signal nets around them. With
 # ROUTED wires its repair rounds ripped up clock nets beside a marker and left
 # shorts and spacing errors between two clock nets that no later round
 # cleared (6 markers after full route 5, two shorts in sign-off's LVS after
-# full route 4). The router reports no marker between two fixed nets, which
-# is safe here because these wires are the signed-off slice's own.
+# full route 4). The router reports no marker between two fixed objects,
+# which the checker's reading above makes up for.
 dict for {name print} $kept_prints {
   set_wire_type [$block findNet $name] FIXED
 }
@@ -218,6 +232,7 @@ set markers [drt::detailed_route_num_drvs]
 # and then 2 um of a marker. Ripping up all nets within 2 um at once (692
 # nets around 6 markers) started again from 3,673 markers.
 set ripped {}
+set tile [expr {2 * [$block getDbUnitsPerMicron]}]
 for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
   set scale [$block getDbUnitsPerMicron]
   set grow [expr {($attempt - 1) * $scale}]
@@ -278,11 +293,16 @@ dict for {name print} $kept_prints {
   if {[wire_print $net] ne $print} { lappend changed_clock $name }
 }
 if {[llength $changed_clock]} { error "the detailed route changed [llength $changed_clock] kept clock nets, such as [lrange $changed_clock 0 4]" }
+# The router's checker on the whole routed slice, clock wires included
+drt::check_drc -output_file $reports/drc_routed.rpt
+set checked [llength [read_markers $reports/drc_routed.rpt]]
+puts "reroute: the router's checker finds $checked markers on the routed slice"
+
 set summary [open $reports/route.txt w]
-puts $summary "rounds $done, markers $markers"
+puts $summary "rounds $done, markers $markers, checker markers $checked"
 puts $summary "nets routed again around markers [llength $ripped]: $ripped"
 puts $summary "clock nets kept [dict size $kept_prints], changed [llength $changed_clock]"
-puts $summary "clock nets routed again for a wire along a pin or over a repaired cell [llength $clock_rerouted]: $clock_rerouted"
+puts $summary "clock nets routed again for a wire along a pin or a marker [llength $clock_rerouted]: $clock_rerouted"
 close $summary
 puts "reroute: $markers markers after $done rounds, [dict size $kept_prints] clock nets kept unchanged"
 write_db $out/route.odb
