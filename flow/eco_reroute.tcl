@@ -147,11 +147,26 @@ foreach net [$block getNets] {
   dict set saved_guides [$net getName] [net_guides $net]
 }
 
+# Kept clock wires on M1 or M2 over a cell that repair added or resized here
+# are routed again too. Fixed, such a wire left a repair buffer's pin without
+# an access point that missed it: a short between net2654 and
+# clknet_4_14_0_clock_gated_9 on M2 stayed through two rip-ups (full route
+# 6), and the checker below does not see it, since nothing touches yet.
+set cell_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set tile [expr {2 * [$block getDbUnitsPerMicron]}]
+set cell_tiles [box_tiles $cell_boxes $tile]
+
 set kept_prints [dict create]
 set clock_rerouted {}
 dict for {name copy} $clock_wires {
   set net [$block findNet $name]
-  if {[wire_off_access $net $copy]} {
+  if {[wire_off_access $net $copy] || [wire_meets_boxes $copy {M1 M2} $cell_tiles $tile]} {
     odb::dbWire_destroy $copy
     lappend clock_rerouted $name
     continue
@@ -188,7 +203,7 @@ foreach name $crowded {
   lappend clock_rerouted $name
 }
 puts "reroute: [llength [read_markers $reports/drc_kept.rpt]] markers on the kept clock wires, [llength $crowded] of their nets routed again: $crowded"
-puts "reroute: [dict size $kept_prints] clock nets keep their wires, [llength $clock_rerouted] routed again for a wire along a pin or a marker: $clock_rerouted"
+puts "reroute: [dict size $kept_prints] clock nets keep their wires, [llength $clock_rerouted] routed again for a wire along a pin, over a repaired cell or in a marker: $clock_rerouted"
 
 # The kept clock wires are marked FIXED for the detailed route, so that the
 # router treats them as fixed and routes the signal nets around them. With
@@ -232,7 +247,6 @@ set markers [drt::detailed_route_num_drvs]
 # and then 2 um of a marker. Ripping up all nets within 2 um at once (692
 # nets around 6 markers) started again from 3,673 markers.
 set ripped {}
-set tile [expr {2 * [$block getDbUnitsPerMicron]}]
 for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
   set scale [$block getDbUnitsPerMicron]
   set grow [expr {($attempt - 1) * $scale}]
@@ -302,7 +316,7 @@ set summary [open $reports/route.txt w]
 puts $summary "rounds $done, markers $markers, checker markers $checked"
 puts $summary "nets routed again around markers [llength $ripped]: $ripped"
 puts $summary "clock nets kept [dict size $kept_prints], changed [llength $changed_clock]"
-puts $summary "clock nets routed again for a wire along a pin or a marker [llength $clock_rerouted]: $clock_rerouted"
+puts $summary "clock nets routed again for a wire along a pin, over a repaired cell or in a marker [llength $clock_rerouted]: $clock_rerouted"
 close $summary
 puts "reroute: $markers markers after $done rounds, [dict size $kept_prints] clock nets kept unchanged"
 write_db $out/route.odb
