@@ -597,7 +597,7 @@ The patched model and RTL already gave the results that the corrected section st
      - The section states that a carried phase 5 or 6 is decoded in the mode of the line it enters,
        where W acts as REX.W does, so not at all outside 64-bit mode, with this case as its example.
      - Directed case in the late-prefix cases of bench run decode (patch 0005), in modes 1 and 0.
-     - open
+     - met: first start 4 in mode 1 and 6 in mode 0 (run late_prefix_end, case 1, on the patched RTL)
    * - L3
      - Mode 2, ``PREFIX_BYTES`` = 4, no paired successor: ``90`` at bytes 0 to 48, ``2E`` at 49 to 62 and
        ``D5`` at 63. The origin at 49 has consumed 15 bytes when it reaches byte 64. The late section made
@@ -607,15 +607,22 @@ The patched model and RTL already gave the results that the corrected section st
      - Section Passes states that the count rule comes first, and the late section gives this case:
        length 15, class 3, valid rows and a carry out of offset 0, with or without the successor.
      - Directed case in bench run decode (patch 0005).
-     - open
+     - met: length 15 and class 3 at byte 49, every row valid, carry 0, with and without the successor
+       (run late_prefix_end, case 2)
    * - L4
      - In the line-end table's column "X+1 comes later", the closing sentence gave start bits at bytes 0
        to 63 of X, but slice 7's mark row is written with mark-valid clear and so reads as zero.
      - low
      - The sentence now separates the resolver's start bits from the stored row, and gives the bytes of
-       X before the pair.
+       X before the pair. The first correction said that the row reads as zero, and the directed case
+       failed on it: slice 7 reads ``11111111`` (``01111111`` for ``D5 80``) with mark-valid 0, since a
+       line write with mark-valid 0 writes the marks as decoded in the frozen design too. Only the clear
+       of a store invalidation writes the row as zero. Section Line storage now says so, and marks under
+       mark-valid 0 must not be used.
      - Directed case in bench run decode (patch 0005): a fetch of X without successor.
-     - open
+     - open: run late_prefix_end read mark-valid 0 in slice 7 and the expected rows in slices 0 to 6,
+       and failed 4 checks against the first correction's zero row; the case with the corrected check
+       runs in the ECO levels' sign-off bench
    * - L5
      - ``PREFIX_BYTES`` = 2, ``66 66 66 66`` at bytes 59 to 62 and ``D5`` at 63, with a paired successor
        that begins ``08 8B 45 08``. The origin at 59 takes the pair in pass 2, where the section said

@@ -46,6 +46,8 @@ of every line in one data row (64 bits, byte *i* of the slice at ``[8i+7:8i]``) 
 Class and branch are written at every byte as decoded there and mean something only where start is
 set. Mark-valid says that the marks were computed from the bytes now in the data row with a carry that
 the unit trusted. A mark-valid clear writes the whole mark row as zero and leaves the data row alone.
+A line write can also write mark-valid 0 (section Special cases). It then writes the marks as the
+decoders found them, and marks under a mark-valid of 0 must not be used.
 A fetch also returns the mark rows of a line as cleared while the carry table no longer tracks it
 (section Carry table, Untracked lines).
 A line write writes the data and mark rows of one bank in all eight slices at the same edge, so a read
@@ -884,9 +886,9 @@ class 1.
 
 Bytes 0 to 62 of X hold ``90`` in the first case and bytes 0 to 61 in the second. The resolver sets the
 start bits of X at bytes 0 to 63 in the first case and at bytes 0 to 62 in the second. In the column
-"X+1 comes later" slice 7's mark row of X is written with mark-valid clear, so it reads as zero and a
-fetch sees no start at bytes 56 to 63 of X. In both cases the first start of X+1 is the same with and
-without the paired successor.
+"X+1 comes later" slice 7's mark row of X is written with mark-valid 0, so a fetch of X returns
+mark-valid 0 for slice 7 and its marks must not be used. In both cases the first start of X+1 is the
+same with and without the paired successor.
 
 Carry table
 ===========

@@ -193,6 +193,26 @@ The patched RTL agrees with the patched model and with the specification's figur
 was compared, so no mismatch is open. The Murphi model of the predecode pipeline models neither byte
 values nor decode passes (a carry is one bit), so the late change does not reach it and it is unchanged.
 
+Patch 0005 adds three line-end cases from the second review of the specification (design review rows
+L2 to L4) to the end of the late-prefix cases, so the run decode runs them too, and a run
+``late_prefix_end`` that runs them alone (``+case=1`` to ``3`` picks one). Each checks the
+specification's own figures as well as the model's:
+
+* a line in mode 2 that ends with ``66 D5`` and no successor, and its successor filled later in mode 1
+  and in mode 0 (first start 4 and 6),
+* ``90`` at bytes 0 to 48, ``2E`` at 49 to 62 and ``D5`` at 63, with and without the successor (length
+  15 and class 3 at byte 49, every row valid, carry 0),
+* the rows of a line that ends crossing, ``D5`` at 63 and ``D5 80`` at 62 and 63, before and after its
+  successor (slices 0 to 6 valid with a start at every byte, slice 7 with mark-valid 0, first start 4
+  and 2 in the successor).
+
+Run ``late_prefix_end`` alone, built from the patched copy with two Verilator threads (103 minutes),
+passed the first two cases and failed the third on 4 checks: slice 7 reads ``11111111`` (and
+``01111111``) with mark-valid 0 where the first correction of the specification gave a zero row. The
+frozen design writes the decoded marks under mark-valid 0 in every line write but a store's clear, so
+the specification now says that, and the third case checks mark-valid alone in slice 7. That corrected
+case has not been run on its own; it runs in the run decode of the ECO levels' sign-off bench.
+
 Not run: ``make eco-sim`` itself (its ``-Os`` build took 43 minutes on two threads), the gate-level
 runs, and everything that needs the ECO's databases. Row L1 of the design review stays open. The
 late-prefix cases hold the present rule there (the successor is written with mark-valid clear, and the
