@@ -616,9 +616,8 @@ The patched model and RTL already gave the results that the corrected section st
      - The sentence now separates the resolver's start bits from the stored row, and gives the bytes of
        X before the pair. The first correction said that the row reads as zero, and the directed case
        failed on it: slice 7 reads ``11111111`` (``01111111`` for ``D5 80``) with mark-valid 0, since a
-       line write with mark-valid 0 writes the marks as decoded in the frozen design too. Only the clear
-       of a store invalidation writes the row as zero. Section Line storage now says so, and marks under
-       mark-valid 0 must not be used.
+       line write with mark-valid 0 writes the marks as decoded in the frozen design too, while predecode
+       is enabled. Section Line storage now says so, and marks under mark-valid 0 must not be used.
      - Directed case in bench run decode (patch 0005): a fetch of X without successor.
      - open: run late_prefix_end read mark-valid 0 in slice 7 and the expected rows in slices 0 to 6,
        and failed 4 checks against the first correction's zero row; the case with the corrected check

@@ -46,8 +46,8 @@ of every line in one data row (64 bits, byte *i* of the slice at ``[8i+7:8i]``) 
 Class and branch are written at every byte as decoded there and mean something only where start is
 set. Mark-valid says that the marks were computed from the bytes now in the data row with a carry that
 the unit trusted. A mark-valid clear writes the whole mark row as zero and leaves the data row alone.
-A line write can also write mark-valid 0 (section Special cases). It then writes the marks as the
-decoders found them, and marks under a mark-valid of 0 must not be used.
+A line write can also write mark-valid 0 (section Special cases). With predecode enabled it then
+writes the marks as the decoders found them, and marks under a mark-valid of 0 must not be used.
 A fetch also returns the mark rows of a line as cleared while the carry table no longer tracks it
 (section Carry table, Untracked lines).
 A line write writes the data and mark rows of one bank in all eight slices at the same edge, so a read

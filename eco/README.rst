@@ -209,8 +209,9 @@ specification's own figures as well as the model's:
 Run ``late_prefix_end`` alone, built from the patched copy with two Verilator threads (103 minutes),
 passed the first two cases and failed the third on 4 checks: slice 7 reads ``11111111`` (and
 ``01111111``) with mark-valid 0 where the first correction of the specification gave a zero row. The
-frozen design writes the decoded marks under mark-valid 0 in every line write but a store's clear, so
-the specification now says that, and the third case checks mark-valid alone in slice 7. That corrected
+frozen design's resolver writes the decoded marks under mark-valid 0 while predecode is enabled (only
+a store's clear and a line write with predecode disabled write zero marks), so the specification now
+says that, and the third case checks mark-valid alone in slice 7. That corrected
 case has not been run on its own; it runs in the run decode of the ECO levels' sign-off bench.
 
 Not run: ``make eco-sim`` itself (its ``-Os`` build took 43 minutes on two threads), the gate-level
