@@ -57,12 +57,12 @@ prefix). Every figure below names the run it was taken from.
 The slice's tables come from slice-23, apart from section After the late change. The top's outline,
 slice placement, pins, power grid and scan chains come from top-19's final DEF, netlist and chain list,
 which are the same as those of top-18, the routed top that the ECO stage of top-19 and top-20 starts
-from. The top's cell count, IR drop, clock latency files and port slack table come from top-20, whose
-hand-off set was built; top-21 and top-22 change no cell place or pin of top-20 apart from the
-second pass's repair (124 cells added, 25 resized) and threshold swaps. Top-22's hand-off set was
-built at the end of its session and only its latency files were read into these notes, so the port
-slack table and the IR figures below remain top-20's. The flat timing and the misses come from top-22; the clock arrival with the pin's driver and the per-rail sign-off drop come from the
-sign-off report of top-18, whose final stage ran at commit 798f9c6 with the views of slice-23.
+from. Top-21 and top-22 change no cell place or pin of top-20 apart from the second pass's repair
+(124 cells added, 25 resized) and threshold swaps. The top's cell count and utilization are still
+those of top-20's sign-off. The clock latency files, the port slack table and both rows of the top's
+IR drop come from top-22's hand-off set, and the flat timing and the frozen top's misses come from
+top-22 as well. The clock arrival with the pin's driver comes from the sign-off report of top-18,
+whose final stage ran at commit 798f9c6 with the views of slice-23.
 
 Outline and placement
 =====================
@@ -498,13 +498,13 @@ The scan ports carry data only in ``shift``, so ``func`` checks only their hold.
 inputs that the block never reads (``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:2]``)
 have no timed path.
 
-The port slack table of top-20's hand-off set gives the worst slack of each group of ports below. In
-``func`` one port misses its budget: setup at ``fill_data[54]`` by 8.0 ps at SS, into beat-0 staging
-(the table's own timing session; sign-off's list of failing endpoints was not compared). Hold is met at every port, by 7.6 ps at least (``fill_data[11]`` at
-FF). In ``shift`` every port has more than 3.9 ns of setup slack, and ``core_rst_n`` meets removal at
-its synchronizer by 5.8 ps at FF.
+The port slack table of top-22's hand-off set gives the worst slack of each group of ports below. In
+``func`` every port meets its budget. The least setup slack is 11.7 ps at SS (``fill_line_addr[17]``),
+and the least hold slack is 11.6 ps at FF (``fill_data[49]``). In ``shift`` every port has at least
+3,979.5 ps of setup slack (``core_rst_n``), and ``core_rst_n`` meets removal at its synchronizer by
+9.5 ps at FF. In top-20's set, setup at ``fill_data[54]`` missed by 8.0 ps at SS.
 
-.. list-table:: Worst port slack of ``l1i_top`` in ``func`` (top-20 hand-off set, ps)
+.. list-table:: Worst port slack of ``l1i_top`` in ``func`` (top-22 hand-off set, ps)
    :header-rows: 1
    :widths: 30 14 28 28
 
@@ -514,40 +514,40 @@ its synchronizer by 5.8 ps at FF.
      - hold at FF
    * - ``fill_*`` inputs
      - 315
-     - -8.0 (``fill_data[54]``)
-     - +7.6 (``fill_data[11]``)
+     - +11.7 (``fill_line_addr[17]``)
+     - +11.6 (``fill_data[49]``)
    * - ``fill_ready``
      - 1
-     - +241.8
-     - +119.8
+     - +239.6
+     - +121.8
    * - ``inv_*`` inputs
      - 133
-     - +10.7 (``inv_valid``)
-     - +15.9 (``inv_line_addr[32]``)
+     - +12.9 (``inv_valid``)
+     - +18.9 (``inv_line_addr[23]``)
    * - ``inv_ready``
      - 1
-     - +285.4
-     - +93.6
+     - +282.9
+     - +95.7
    * - ``fetch_req_*`` inputs
      - 11
-     - +223.7 (``fetch_req_slot[1]``)
-     - +55.4 (``fetch_req_slot[4]``)
+     - +225.6 (``fetch_req_slot[1]``)
+     - +52.8 (``fetch_req_slot[4]``)
    * - ``fetch_*`` outputs
      - 391
-     - +252.0 (``fetch_rsp_parity_error``)
-     - +28.1 (``fetch_rsp_data[159]``)
+     - +256.4 (``fetch_rsp_parity_error``)
+     - +30.1 (``fetch_rsp_data[159]``)
    * - ``ahb_*`` inputs, timed
      - 19 of 52
-     - +661.9 (``ahb_haddr[7]``)
-     - +13.2 (``ahb_hsel``)
+     - +662.0 (``ahb_haddr[7]``)
+     - +13.3 (``ahb_hwdata[1]``)
    * - ``ahb_*`` outputs
      - 34
      - +1,074.2 (``ahb_hrdata[18]``)
-     - +40.0 (``ahb_hrdata[19]``)
+     - +39.9 (``ahb_hrdata[19]``)
    * - ``scan_in``, ``scan_out``
      - 40
      - hold only
-     - +26.7 (``scan_in[17]``)
+     - +30.6 (``scan_in[17]``)
 
 The slice's budgets follow from the 1,250 ps period at the slice boundary. The top takes 690 ps and
 185 ps are kept for uncertainty, skew and OCV, so the slice sees its inputs 875 ps into the cycle and
@@ -704,12 +704,12 @@ at TT (0.7 V), so the slice's share is 3.5 mV and the top's 17.5 mV.
      - 1.27% (8.90 mV)
      - 1.26% (8.84 mV)
      - 2.5%
-     - top-18; top-20 reads the same worst, 1.27% (8.90 mV)
+     - top-22, the same as top-18 (and top-20 on VDD)
    * - top, ``tests/ir`` (each slice's current where the slice draws it)
      - 0.91% (6.40 mV)
      - 0.91% (6.37 mV)
      - 2.5%
-     - top-18 and top-20
+     - top-22, the same as top-18 and top-20
 
 Both levels meet their shares, and the worst sum, 1.27% in the top and 0.27% in a slice, is 1.54% of
 the 3%.

@@ -641,6 +641,84 @@ global route in a round of its own, before the other nets, is the next thing to 
 A first version of the rip-up took every net with a wire on M1 to M3 within 2 µm of a marker (692
 nets around the same 6 markers, in a run stopped by hand after 6 rounds at 74 markers).
 
+Full route 6
+============
+
+The markers that full routes 4 and 5 left were all between two clock nets, both of which had kept
+their signed-off wires. The router's repair rounds rip up every net of a worker that a marker touches,
+kept clock nets included, and route them again in pieces with the wider rule, and two such pieces
+then ended up too close. Full route 6 (b14b9d8, 8 threads, in a scratch folder, from full route 5's
+change database) marks the kept clock wires FIXED for the detailed route. The router treats a net whose
+wire is FIXED as fixed, so it routes the signal nets around the clock wires and never rips them up.
+Afterwards the wires go back to ROUTED and must match the signed-off wires exactly. On full route 4's
+database, three repair rounds with the clock wires fixed left all 283 clock nets unchanged. They also
+reported no marker, because the router reports none between two fixed nets, so that test could not see
+route 4's two clock shorts. Here that is safe only because the fixed wires are the signed-off slice's
+own, and sign-off's DRC and LVS read the whole layout afterwards.
+
+The schedule then converged much faster than in full route 5::
+
+   reroute: 263 clock nets keep their wires, 8 routed again for a wire along a pin
+   reroute: round 1, 8040 markers
+   reroute: round 3, 137 markers
+   reroute: round 8, 2 markers
+   reroute: round 22, 1 markers
+   reroute: round 28, 1 markers
+
+The last marker was a short on M2 between ``net2654``, the net of a buffer that the stage's own repair
+had added, and the fixed wire of ``clknet_4_14_0_clock_gated_9``. The buffer had been placed under
+that wire, so its pin had no access that missed it. Routing ``net2654`` again (rip-up 1) gave the same
+short, and the run was stopped by hand in rip-up 2. For full route 7, kept clock wires on M1 or M2
+over a cell that the stage's repair adds or resizes were routed again, as the ECO stage does for the
+kept wires of other nets (a3396f5).
+
+Full route 7
+============
+
+Full route 7 is full route 6 with the clock nets over repaired cells routed again (a3396f5, 8 threads,
+from the same change database), followed by the swap stage with both port tables, the final stage, GDS
+and the views. The stage's repair added 150 buffers and resized 3 cells on the global route, and 29
+kept clock nets had a wire on M1 or M2 over one of them. With the 8 whose wire runs along a pin, 37
+clock nets were routed again, among them ``clknet_0_clock_gated_11`` and ``clknet_2_2_0_clock_free_net``
+above the leaves, and 234 kept their signed-off wires::
+
+   reroute: 234 clock nets keep their wires, 37 routed again for a wire along a pin or over a repaired cell
+   reroute: round 1, 8145 markers
+   reroute: round 3, 135 markers
+   reroute: round 5, 13 markers
+   reroute: round 7, 0 markers
+   reroute: 0 markers after 7 rounds, 234 clock nets kept unchanged
+
+The schedule stopped at its seventh round without a marker, so no rip-up ran. The swap stage and the
+final stage then read::
+
+   swap: outputs later than the reference 252, under their floor 1; 265 swaps; still later 2, still under 1
+   swap: 53 hold paths under the margin, 15 swaps to a slower cell on them
+   swap: 270 cells take another threshold variant
+   worst slack max 11.75
+   worst slack min 9.50
+
+The views give a clock latency of 177.4 ps at SS, 138.0 ps at TT and 116.5 ps at FF, against 175.5,
+136.5 and 115.2 ps in slice-23's.
+
+The sign-off run of ``l1i_slice_eco`` on it (0f94438's configuration, stopped by hand after 15
+checks) passed slack (36 of 36), electrical (13 of 13), frozen, corners, grid, placement and
+structure, and found the clock slew at TT met, so its pending row has nothing left to cover. LVS
+failed on two shorts that the router had not reported::
+
+   FAIL  lvs          6 of 7 items passed, 103 s
+           fail shorts: 2 shorts: clknet_leaf_9_clock_gated_4 to scan_en_buffer_0_86_net, clknet_leaf_14_clock_gated_4 to scan_en_buffer_0_66_net
+
+At the first, the kept M2 wire of ``clknet_leaf_9_clock_gated_4`` runs from x = 71.685 to 72.261 µm at
+y = 45.585 µm over the M2 scan enable pin of a scan flop that the change placed. The router treats a
+cell's pins as fixed too, and it reports no marker between two fixed objects, so neither the schedule
+nor the box test saw it. The stage now runs the router's own checker (``drt::check_drc``) on the kept
+clock wires after pin access, before any signal net has wires, and routes again every clock net that
+its markers name. It runs the checker on the routed slice again at the end (0f94438).
+
+.. image:: l1i_slice23_late_route7.png
+   :alt: The changed slice after full route 7, the swap stage and the final stage
+
 Not run or not checked
 ======================
 
