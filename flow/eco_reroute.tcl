@@ -247,12 +247,13 @@ set markers [drt::detailed_route_num_drvs]
 # and then 2 um of a marker. Ripping up all nets within 2 um at once (692
 # nets around 6 markers) started again from 3,673 markers.
 set ripped {}
+set last_report $reports/drc.rpt
 for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
   set scale [$block getDbUnitsPerMicron]
   set grow [expr {($attempt - 1) * $scale}]
   set spots {}
   set named {}
-  foreach marker [read_markers $reports/[expr {$attempt == 1 ? "drc.rpt" : "drc_spot[expr {$attempt - 1}].rpt"}]] {
+  foreach marker [read_markers $last_report] {
     lassign $marker type layer x1 y1 x2 y2 sources
     foreach source [split $sources " "] {
       if {[string match net:* $source]} { lappend named [string range $source 4 end] }
@@ -273,6 +274,12 @@ for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
       if {[wire_meets_boxes [$net getWire] {M1 M2 M3 M4} $spot_tiles $tile]} { lappend spot_nets $net }
     }
   }
+  # A marker between kept clock wires names no net that may be ripped up, and
+  # a round without guides stops the router (DRT-0626, full route 9)
+  if {![llength $spot_nets]} {
+    puts "reroute: rip-up $attempt, no net to route again at $markers markers"
+    continue
+  }
   foreach net [$block getNets] { $net clearGuides }
   foreach net $spot_nets {
     set name [$net getName]
@@ -284,7 +291,8 @@ for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
     if {$name ni $ripped} { lappend ripped $name }
   }
   puts "reroute: rip-up $attempt, [llength $spot_nets] nets at $markers markers routed again"
-  incr done [route_rounds $route_schedule $reports/drc_spot$attempt.rpt]
+  set last_report $reports/drc_spot$attempt.rpt
+  incr done [route_rounds $route_schedule $last_report]
   set markers [drt::detailed_route_num_drvs]
 }
 
