@@ -619,9 +619,9 @@ The patched model and RTL already gave the results that the corrected section st
        line write with mark-valid 0 writes the marks as decoded in the frozen design too, while predecode
        is enabled. Section Line storage now says so, and marks under mark-valid 0 must not be used.
      - Directed case in bench run decode (patch 0005): a fetch of X without successor.
-     - open: run late_prefix_end read mark-valid 0 in slice 7 and the expected rows in slices 0 to 6,
-       and failed 4 checks against the first correction's zero row; the case with the corrected check
-       runs in the ECO levels' sign-off bench
+     - met: the corrected case passes in bench run decode of ``l1i_slice_eco``'s sign-off at 57175ec
+       (997 late-prefix lines); before it, run late_prefix_end failed 4 checks against the first
+       correction's zero row
    * - L5
      - ``PREFIX_BYTES`` = 2, ``66 66 66 66`` at bytes 59 to 62 and ``D5`` at 63, with a paired successor
        that begins ``08 8B 45 08``. The origin at 59 takes the pair in pass 2, where the section said

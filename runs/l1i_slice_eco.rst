@@ -719,6 +719,41 @@ its markers name. It runs the checker on the routed slice again at the end (0f94
 .. image:: l1i_slice23_late_route7.png
    :alt: The changed slice after full route 7, the swap stage and the final stage
 
+Full routes 8 to 10
+===================
+
+Full route 8 (0f94438) dropped the box test for clock wires over repaired cells in favour of the
+checker's reading. The checker found 11 markers on the kept clock wires: the two shorts above (three
+markers) and metal spacing and end-of-line errors of ``clknet_leaf_20_clock_gated_4`` and
+``clknet_4_10_0_clock_gated_7`` beside new cells, which sign-off's DRC would also have to read.
+The run was stopped by hand because the repair buffer of full route 6 breaks no rule until the route,
+and the box test came back beside the checker (41b3949).
+
+Full route 9 (41b3949, 8 threads) routed again the 37 nets of the box test and the 3 that the checker
+named, all three leaf nets of ``clock_gated_4`` with 31 registers each in the decoders. The schedule
+then held 117 to 121 markers from its 4th round to its 21st, dropped to 5 in its 22nd round (the
+round that rips up the nets near each marker), and ended there::
+
+   reroute: 7 markers on the kept clock wires, 3 of their nets routed again
+   reroute: 231 clock nets keep their wires, 40 routed again for a wire along a pin, over a repaired cell or in a marker
+   reroute: round 5, 118 markers
+   reroute: round 21, 112 markers
+   reroute: round 28, 5 markers
+   reroute: rip-up 1, 0 nets at 5 markers routed again
+   [ERROR DRT-0626] Guide loading failed.
+
+Four of the five markers are end-of-line errors on M2 at (20.56, 44.66) µm between two kept wires,
+``clknet_4_4_0_clock_gated_13`` and ``clknet_0_clock_gated_10``, and one is metal spacing on M2
+between ``clknet_0_clock_gated_13`` and ``VSS``. The checker finds nothing in either place on
+slice-23's final database, and the stage did not get as far as comparing the kept wires, so it is not
+known whether the repair rounds changed them. The rip-up found no net that it may route again and
+started the router without guides, which stopped the run without a database. A rip-up attempt with no
+net now goes on to the next, wider one (57175ec).
+
+Full route 10 keeps the wires of the nets that the checker names but does not fix them, so the repair
+rounds can move them where they must, instead of routing those leaf nets again from their global
+route. It runs with 6 threads from an uncommitted copy of 6ebf550 with that change.
+
 Not run or not checked
 ======================
 
