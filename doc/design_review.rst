@@ -619,7 +619,7 @@ The patched model and RTL already gave the results that the corrected section st
        line write with mark-valid 0 writes the marks as decoded in the frozen design too, while predecode
        is enabled. Section Line storage now says so, and marks under mark-valid 0 must not be used.
      - Directed case in bench run decode (patch 0005): a fetch of X without successor.
-     - met: the corrected case passes in bench run decode of ``l1i_slice_eco``'s sign-off at 57175ec
+     - met: the corrected case passes in bench run decode of ``l1i_slice_eco``'s sign-off at 02c923a
        (997 late-prefix lines); before it, run late_prefix_end failed 4 checks against the first
        correction's zero row
    * - L5

@@ -212,7 +212,7 @@ passed the first two cases and failed the third on 4 checks: slice 7 reads ``111
 frozen design's resolver writes the decoded marks under mark-valid 0 while predecode is enabled (only
 a store's clear and a line write with predecode disabled write zero marks), so the specification now
 says that, and the third case checks mark-valid alone in slice 7. The corrected case was not run on
-its own. It passes in the run decode of ``l1i_slice_eco``'s sign-off bench at 57175ec (bench 15 of 15,
+its own. It passes in the run decode of ``l1i_slice_eco``'s sign-off bench at 02c923a (bench 15 of 15,
 997 late-prefix lines, 3,661 fetches compared with marks).
 
 Not run: ``make eco-sim`` itself (its ``-Os`` build took 43 minutes on two threads), the gate-level
