@@ -348,9 +348,14 @@ logic on a global route with every old cell locked in place (the change's cells 
 at -381 ps of setup and up to 506 ps of slew), and routes every signal net of the slice again. The
 clock nets keep the frozen slice's wires: routed again (full route 3), the tree reached the
 registers 19.5 ps later on average, hold repair then delayed 124 result outputs that count from the
-mean latency, and the kept top missed setup by 92 ps. The detailed route runs in single rounds, the
-first two incremental so that the kept clock wires stay, and then rips up and routes again the nets
-around any markers left. This misses the ECO's goal for nets routed again. Its result is
+mean latency, and the kept top missed setup by 92 ps. The kept clock wires are marked FIXED for the
+detailed route, so that the router routes the signal nets around them and never rips them up, and
+they must come out of it unchanged. Kept clock wires that run along a pin off its access point, or lie
+on M1 or M2 over a cell that the stage's repair placed, are routed again, and so is every clock net
+that the router's checker (``drt::check_drc``) names when it reads the kept wires against the new
+placement before the route, since the router reports no marker between a fixed wire and a cell's pin.
+The detailed route runs in single rounds, the first two incremental, and then rips up and routes
+again the signal nets around any markers left. This misses the ECO's goal for nets routed again. Its result is
 ``build/eco/l1i_slice/route.odb``, so the flow's own later stages run on it in that folder. ``make
 eco-change-TARGET`` runs them with ``ECO_LEVELS=l1i_slice`` and ``SWAP_ROUTE_LEVELS=l1i_slice``, so
 that the swap stage reads that route directly. The router's result depends on its thread count, and

@@ -492,7 +492,8 @@ hold slack at SS; signoff's own figures are in the record of each run.
        49326ed, by hand in top-20's build, 4 threads
      - l1i_top
      - swap stage, GDS, sign-off (``--record``: ``SIGNOFF FAIL``, 28 pass; slack failed only on its
-       stale pending row), flat timing (setup -2.3, skew 105.4 ps)
+       stale pending row; then ``SIGNOFF PASS``, 30 checks, at b6e697b, and the release bars at
+       b14b9d8), flat timing (setup -2.3, skew 105.4 ps)
      - +3.5 (signoff; final stage +3.50; flat -2.3)
      - 0 (signoff)
      - +7.1 (signoff at FF)
@@ -567,6 +568,77 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - \-
      - 120,260
+   * - top-22-late
+     - top-22's database kept, its GDS streamed with slice-23-late full route 7, sign-off of
+       ``l1i_top_eco`` (``--release`` at 57175ec), ``tests/flat``, ``tests/ir``, ``tests/targets``
+     - l1i_top
+     - sign-off ``SIGNOFF FAIL``, 29 pass (levels fails on the slice's run, record has no row); flat
+       timing (setup -4.0, skew 104.9 ps); IR 0.91%
+     - +8.7 (signoff); flat -4.0
+     - 0 (signoff)
+     - +7.1 (signoff at FF)
+     - 0
+     - DRC, LVS and routing pass (the slice as its abstract)
+     - 120,260
+   * - slice-23-late, full route 10
+     - as full route 9, but the clock nets that the checker names keep their wires unfixed; an
+       uncommitted copy of 6ebf550, 6 threads, in a scratch folder
+     - l1i_slice
+     - schedule ended with 8 markers, all between kept clock wires or to ``VSS``; the rip-up had no
+       net to route and stopped the router (DRT-0626); no database
+     - \-
+     - \-
+     - \-
+     - 0
+     - 8 router markers (120 from round 8 to 21)
+     - 7,411
+   * - slice-23-late, full route 9
+     - 41b3949 (box test and the router's checker on the kept clock wires), 8 threads, in a scratch
+       folder
+     - l1i_slice
+     - schedule ended with 5 markers, all on kept clock wires; the rip-up had no net to route and
+       stopped the router (DRT-0626); no database
+     - \-
+     - \-
+     - \-
+     - 0
+     - 5 router markers (117 from round 4 to 21)
+     - 7,411
+   * - slice-23-late, full route 8
+     - 0f94438 (the router's checker instead of the box test), 8 threads, in a scratch folder
+     - l1i_slice
+     - stopped by hand in its first round, to put the box test back (11 checker markers on kept
+       clock wires, 4 nets routed again)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 7,411
+   * - slice-23-late, full route 7
+     - full route 5's change database, a3396f5 (kept clock wires fixed, those over repaired cells
+       routed again), 8 threads; swap, final, GDS and views by ``make`` in the ECO build at a3396f5
+     - l1i_slice
+     - route without a router marker after 7 rounds, swap stage, views, sign-off of ``l1i_slice_eco``
+       (``--release`` at 02c923a: ``SIGNOFF FAIL``, 26 pass; routing, LVS, goals and record fail)
+     - +11.75 (final stage); +8.6 (signoff)
+     - 0
+     - +9.50 (final stage); +10.0 (signoff at FF)
+     - 0
+     - 0 router markers; sign-off: 2 shorts (LVS and routing) and 1 M2 corner spacing
+     - 7,411
+   * - slice-23-late, full route 6
+     - full route 5's change database, b14b9d8 (kept clock wires fixed during the route), 8 threads,
+       in a scratch folder
+     - l1i_slice
+     - schedule ended with 1 marker after 28 rounds; stopped by hand in its second rip-up; no
+       database
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1 router marker (a short under a repair buffer), 2 in the first rip-up
+     - 7,411
    * - slice-23-late, full route 5
      - fe8195f (change stage), 801364b (route with the rip-up at markers), 8 threads, in a scratch
        folder

@@ -750,9 +750,27 @@ known whether the repair rounds changed them. The rip-up found no net that it ma
 started the router without guides, which stopped the run without a database. A rip-up attempt with no
 net now goes on to the next, wider one (57175ec).
 
-Full route 10 keeps the wires of the nets that the checker names but does not fix them, so the repair
-rounds can move them where they must, instead of routing those leaf nets again from their global
-route. It runs with 6 threads from an uncommitted copy of 6ebf550 with that change.
+Full route 10 kept the wires of the nets that the checker names but did not fix them, so that the
+repair rounds could move them where they must, instead of routing those leaf nets again from their
+global route. It ran with 6 threads from an uncommitted copy of 6ebf550 with that change, and went the
+way of full route 9::
+
+   reroute: 7 markers on the kept clock wires, 3 of their nets not fixed
+   reroute: round 8, 121 markers
+   reroute: round 21, 120 markers
+   reroute: round 22, 10 markers
+   reroute: round 28, 8 markers
+   reroute: rip-up 1, 0 nets at 8 markers routed again
+   [ERROR DRT-0626] Guide loading failed.
+
+Its eight markers are again between kept clock wires, this time on M4 beside the clock gates at
+about (36 to 38, 33.5 to 33.9) µm, two of them shorts (``clknet_0_clock_gated_13`` to
+``clock_gated_11``, ``clknet_0_clock_gated_7`` to ``clock_gated_7``), and the same spacing to
+``VSS`` as in full route 9. Slice-23's final database has none of them, so either the router changed
+kept wires despite their FIXED type, or a net among the 37 routed again lies there. Neither run reached
+the stage's comparison of the kept wires, so this is open. The next attempt should compare the kept
+wires right after the schedule and stop there with a database. Full route 7, which ended without a
+marker, stays the late change's database.
 
 Not run or not checked
 ======================
@@ -761,8 +779,32 @@ Not run or not checked
   new markers, so every signal net of the slice is routed again.
 - The timing ECO stage on the fully routed slice: its incremental route left 5, then 17, new markers
   and was stopped by hand both times, so the swap stage alone finishes the change.
-- The whole sign-off of ``l1i_slice_eco`` and ``l1i_top_eco`` on full routes 4 and 5, and the clock
-  slew at TT of the changed slice since full route 3 (five pins over 60 ps there).
-- Flat timing, IR drop, scan shift through the new chains and ``tests/targets`` after the change, and
-  the hand-off views after it. The four-state check passes on the changed RTL (``tests/xprop/run.sh``
-  with ``RTL=build/eco/rtl``).
+- The whole sign-off of ``l1i_slice_eco`` and ``l1i_top_eco`` on full route 4. Full routes 5, 6, 8, 9
+  and 10 left no database.
+- Whether the repair rounds of full routes 9 and 10 changed kept clock wires that were FIXED: neither
+  run reached the stage's comparison.
+- A route of the changed slice whose layout passes sign-off's LVS and routing checks.
+
+Run on full route 7 and not listed above: the sign-off of ``l1i_slice_eco`` (section Full route 7),
+scan shift through both chains of the changed slice (134 and 128 bits) and all 20 chains of the top
+with it, and the four-state check on the patched RTL, all passing.
+
+The kept top with full route 7's views (top-22-late, ``l1i_top_eco --release`` at 57175ec) passes 29
+checks, among them slack (setup +8.7 ps at SS, hold +7.1 ps at FF), electrical (no slice pin over its
+slew limit, where full route 4 had 140.6 ps at ``dec_window[107]``), LVS, DRC, routing, IR, frozen (25
+of 25) and its goals. It fails levels, because the slice's own run fails, and record, which has no row
+for this level yet::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail l1i_slice: build/signoff/l1i_slice_eco/report.json says FAIL
+   PASS  goals        8 of 8 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... setup_slack_ns=0.008709 hold_slack_ns=0.007069 ...
+
+Flat timing after the change (``tests/flat`` on it) reads setup -4.0 ps at SS, skew 104.9 ps,
+insertion 526.7 ps and hold +32.7 ps at SS and +7.1 ps at FF. The worst path runs from the input
+``fill_line_addr[17]`` through two hold cells into ``u_predecode.issue_next_valid`` in the top alone.
+Its input delay counts from the mean clock latency of all registers, which the changed slice moved,
+so it is 1.7 ps worse than top-22's flat worst. ``tests/ir`` reads 0.91% on both rails, and
+``tests/targets`` on ``build/eco`` passes 23 of 26: the changed slice's utilization is 55.0% against
+53% ± 1, since the change adds its cells inside the kept outline, and flat skew fails in both modes.

@@ -19,8 +19,8 @@ l1i_slice_eco,bench_admission_alternate_cycles_per_line,8.446
 l1i_slice_eco,bench_admission_falling_cycles_per_line,8.071
 l1i_slice_eco,bench_fetch_latency_cycles,5
 l1i_slice_eco,bench_fill_cycles_per_line,2
-l1i_slice_eco,cell_area_um2,1906.5
-l1i_slice_eco,cells_moved_unresized,-90
+l1i_slice_eco,cell_area_um2,1893.81
+l1i_slice_eco,cells_moved_unresized,-314
 l1i_slice_eco,core_area_um2,7410.65
 l1i_slice_eco,die_area_um2,7516.24
 l1i_slice_eco,excepted_endpoints,0

@@ -20,48 +20,59 @@ The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface 
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the project's own checks
 (`doc/verification_checks.rst`) and the integration notes (`doc/integration.rst`).
 
-The design is **not signed off**, and release 1.0 is **not declared**. The latest runs are slice-23,
-top-22 and slice-23-late with the top after it (slice 122.634 x 61.29 µm, top 541.188 x 223.02 µm).
-None was built by one `make signoff`: slice-23 at 0959c99 from slice-22's scan database; top-22 is
-top-18's route (synthesis at a737000, floorplan to route at 224a817 with slice-23's views) taken
-through the timing ECO stage (19926cc, top-20), its second pass (70e9afa, top-21) and the swap stage,
-final stage and GDS at 49326ed. The stamps of the ECO stage changed after those runs, by a rule that
-does not act on those routes, one log line and a procedure that gathers repeated code, so `make` at
-the landing commit runs the top's ECO passes again (`runs/l1i_top_route.rst`, sections Top-20 to
-Top-22).
+**Release 1.0** is declared by the commit whose message begins "Release 1.0", from the best routed
+databases, and the design is **not signed off**. Both frozen levels end `SIGNOFF PASS`, with their
+release bars too, but flat timing across the hierarchy, two clock
+skew shares and the late change's layout stay open, each after three or more attempts, with its
+figure in `signoff/pending` and below. The runs are slice-23, top-22 and slice-23-late full route 7
+with the top after it (slice 122.634 x 61.29 µm, top 541.188 x 223.02 µm). None was built by one
+`make signoff`: slice-23 at 0959c99 from slice-22's scan database; top-22 is top-18's route
+(synthesis at a737000, floorplan to route at 224a817 with slice-23's views) taken through the timing
+ECO stage (19926cc, top-20), its second pass (70e9afa, top-21) and the swap stage, final stage and GDS
+at 49326ed. The stamps of the top's ECO stage changed after those runs, by a rule that does not act on
+those routes, one log line and a procedure that gathers repeated code, so `make` at the landing
+commit runs the top's ECO passes again (`runs/l1i_top_route.rst`, sections Top-20 to Top-22).
 
-The slice ends **`SIGNOFF PASS`** (slice-23, `--record` at 224a817, 27 checks) and passes the release
-bars again at d6a4e85 (`signoff run --release`, `SIGNOFF PASS`, 29 checks). The top, with the slice as
-a hardened block, now meets every timing item of its sign-off: setup +3.5 ps at SS and hold +7.1 ps at
-FF on top-22 (`--record`), where top-21 missed setup by 7.9 ps on four endpoints. The swap stage gave
-the capture clocks of the two failing clock gate enables slower threshold variants of their own delay
-buffers, which moves no wire. It then read the port budgets again, and the two fill inputs that had
-missed showed up and took faster hold cells (sign-off reads 61.6 ps of hold on them at FF). That run
-ended `SIGNOFF FAIL` with 28 checks passing, only because the pending row of the top's slack had nothing left to
-cover. With the row removed, a second whole run ends **`SIGNOFF PASS`** for `l1i_top` (30 checks,
-at b6e697b on top-22's databases). Flat timing across both levels (`tests/flat` on top-22)
-meets insertion (525.6 ps), hold (+32.7 ps at SS, +7.1 ps at FF) and the fetch address (+155.2 ps),
-and misses setup by 2.3 ps (the same path as the top's worst, which hierarchical timing with the slice's
-view reads 5.8 ps better), skew (105.4 ps at SS against 100 ps) and the agreement of flat and
-hierarchical slack at the slice pins (worst 38.6 ps). Every miss stands in `signoff/pending` with its
-figure and cause.
+| level | database | `signoff run --release` | commit |
+| --- | --- | --- | --- |
+| `l1i_slice` | slice-23 | `SIGNOFF PASS`, 29 checks | d6a4e85 |
+| `l1i_top` | top-22 | `SIGNOFF PASS`, 30 checks | b14b9d8 |
+| `l1i_slice_eco` | slice-23-late, full route 7 | `SIGNOFF FAIL`, 26 checks pass; routing and LVS (two clock-to-pin shorts, one spacing error), the ECO's goals and the figure record fail | 02c923a |
+| `l1i_top_eco` | top-22 with full route 7's views | `SIGNOFF FAIL`, 29 checks pass; only levels (the slice's own run) and the figure record, which has no row for this level yet, fail | 57175ec |
 
-The late change is routed, and its timing against the kept top is met, but neither of its levels is
-signed off. Full route 3 had routed every clock net of the changed slice again; the tree then reached
-the registers 19.5 ps later on average, hold repair delayed 124 result outputs whose budgets count
-from that mean, and the kept top missed setup by 92.2 ps. The route now keeps the signed-off clock
-wires and routes every signal net again (full route 4), and the swap stage holds each slice output to
-slice-23's arrival, within the kept top's hold slack at that output. A timing run of `l1i_top_eco`
-(top-22 with the views of full route 4 after that swap stage) meets setup (+11.2 ps at SS) and hold
-(+7.1 ps at FF), so its pending row is removed. It still fails slew at `dec_window[107]` of two slices
-(140.6 ps against 100 ps), because the change stage had placed the new hold cell and buffer behind
-that pin 27 µm away; the stage now puts them beside the pin. Full route 4 also left 11 router markers
-among clock nets, two of them shorts that sign-off's LVS finds. The route now rips up and routes
-again the nets named in such markers, and its rerun with the corrected change stage (full route 5)
-was stopped by hand at landing, with 20 markers left in its first rip-up. The whole sign-off of `l1i_slice_eco` was last run on full route 3
-(`SIGNOFF FAIL`: the clock slew at TT and the ECO's goals), and that of `l1i_top_eco` not since
-it was killed for memory. The four-state check passes on the changed RTL; flat timing, IR, scan shift
-and the targets after the change were not run (`runs/l1i_slice_eco.rst`).
+The slice ends **`SIGNOFF PASS`** (slice-23, `--record` at 224a817, 27 checks) and passes its release
+bars (29 checks at d6a4e85). The top, with the slice as a hardened block, ends **`SIGNOFF PASS`** on
+top-22 (30 checks at b6e697b) and passes its release bars at b14b9d8: setup +3.5 ps at SS and hold
++7.1 ps at FF. The swap stage gave the capture clocks of the two clock gate enables that top-21 missed
+slower threshold variants of their own delay buffers, which moves no wire. Flat timing across both
+levels (`tests/flat` on top-22) meets insertion (525.6 ps), hold (+32.7 ps at SS, +7.1 ps at FF) and
+the fetch address (+155.2 ps), and misses setup by 2.3 ps (the path that hierarchical timing with the
+slice's view reads at +3.5 ps), skew (105.4 ps at SS against 100 ps) and the agreement of flat and
+hierarchical slack at the slice pins (worst 38.6 ps).
+
+The late change is routed and timed at both levels, and its layout misses in three places. Since
+every signal net of the changed slice is routed again, the route marks the signed-off clock wires as
+fixed, so that the router takes them as they are and routes around them (full route 6, b14b9d8). On
+its own that left a short under a repair buffer, because the router reports no marker between a
+fixed wire and a cell's pin. Clock wires over repaired cells are routed again (full route 7), and the
+router's own checker now reads the kept wires against the new placement before the route (full
+routes 8 to 10). Full route 7 ends its schedule without a router marker and is the late change's
+database here. Its sign-off meets slack (setup +8.6 ps at SS, hold +10.0 ps at FF), electrical,
+clocks, DRC, IR, frozen outline, pins and cell places, bench (with the line-end cases of the second
+review), gate-level runs, coverage and mutants, and fails routing and LVS on two shorts between kept
+clock wires and the M2 scan enable pins of new scan flops, and one spacing error. Full route 9, with
+the checker's reading, held 117 markers for 18 rounds, ended with 5 between kept clock wires and
+stopped on an empty rip-up (now fixed). Full route 10, which keeps the wires that the checker names
+without fixing them, ended the same way with 8, two of them shorts between kept clock wires that
+slice-23 does not have (`runs/l1i_slice_eco.rst`).
+
+The kept top with full route 7's views in all eight instances (top-22-late) meets every timing item
+of its sign-off (setup +8.7 ps at SS, hold +7.1 ps at FF, no slice pin over its slew
+limit), LVS, DRC, routing, IR, its frozen netlist, placement and clock tree (25 of 25) and its goals
+of no change. Flat timing after the change reads setup -4.0 ps at SS on a top path from
+`fill_line_addr[17]` (-2.3 ps before it), skew 104.9 ps, insertion 526.7 ps and hold +32.7 ps at SS
+and +7.1 ps at FF. The top's IR drop stays 0.91% on both rails, and the changed slice's utilization is
+55.0% against 53%.
 
 **RTL freeze** was declared at 3eb8466. The closure changed the RTL for reasons from its reports and
 review rows: 37ad7c5 (the fixed `act_cross` bits, row C12), 3acd49a (the `fill_beat` select, row C5),
@@ -93,7 +104,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | 49326ed, top-22 | met |
 | top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | 49326ed, top-22 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and gate-level runs pass | 49326ed, top-22 | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack) | b6e697b, top-22 | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8) | b6e697b, top-22 | met |
 | static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% on VDD and VSS in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 49326ed, top-22; 224a817, slice-23 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | 525.6 ps at SS, 370.7 ps at FF | 49326ed, top-22, `tests/flat` | met |
 | skew across the hierarchy, flat | at most 100 ps | 105.4 ps at SS, 74.4 ps at FF (fabric_clk 5.7 ps); 105.3 ps in top-21, 99.7 ps in top-20 | 49326ed, top-22, `tests/flat` | open |
@@ -104,14 +115,19 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | SLVT share | at most 35% of cells | 6.0% slice (slice-23), 5.7% top (top-22) | 49326ed, `tests/targets` | met |
 | four-state reset simulation | no control output unknown | pass | a737000, `tests/xprop/run.sh` | met |
 | scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23, d6a4e85), top 20 of 20 (top-22, 49326ed) | `tests/scan_shift/run.sh` | met |
-| late change: slice setup and hold, sign-off | 0 ps or more | +11.0 ps at SS, +10.1 ps at FF | b6c2f66, slice-23-late full route 3, `l1i_slice_eco` sign-off | met |
-| late change: slice outline, pins, pin order, ports | kept | kept (frozen check, 4 of 4) | b6c2f66, `l1i_slice_eco` sign-off | met |
-| late change: unchanged cells keep their places | 0 moved without a resize | -90 (`cells_moved - cells_resized`) | b6c2f66, `l1i_slice_eco` sign-off | met |
-| late change: cells added, removed, nets routed again (goals) | at most 1,800, 900, 3,600 | 3,003, 1,304, 12,857 (the whole slice routed again) | b6c2f66, `l1i_slice_eco` sign-off | open |
-| late change: slice clock slew at TT | 60 ps | 90.0 ps at `dec_source_q[5]`, 5 pins over | b6c2f66, `l1i_slice_eco` sign-off | open |
-| late change: slice sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 27 checks pass (DRC, LVS, IR, routing, slack, electrical, bench, 24 gate-level runs, coverage, mutants); clocks and goals fail | b6c2f66, `l1i_slice_eco` with `--record` | open |
-| late change: top timing with the changed slice | 0 ps or more, 100 ps of slew at slice inputs | setup +11.2 ps at SS, hold +7.1 ps at FF (-92.2 ps on 1,238 endpoints with full route 3); slew 140.6 ps at `u_slice7/dec_window[107]`, 3 pins over | b6e697b, top-22 with slice-23-late full route 4, `l1i_top_eco` timing checks alone | slew open |
-| late change: top sign-off with the changed slice | `SIGNOFF PASS` | no whole run since the one killed for memory (16 checks had passed) | b6c2f66, `l1i_top_eco` | open |
+| late change: slice setup and hold, sign-off | 0 ps or more | +8.6 ps at SS, +10.0 ps at FF | 02c923a, slice-23-late full route 7, `l1i_slice_eco` sign-off | met |
+| late change: slice outline, pins, pin order, ports | kept | kept (frozen check, 4 of 4) | 02c923a, full route 7 | met |
+| late change: unchanged cells keep their places | 0 moved without a resize | -314 (`cells_moved - cells_resized`) | 02c923a, full route 7 | met |
+| late change: cells added, removed, nets routed again (goals) | at most 1,800, 900, 3,600 | 2,883, 1,290, 13,069 (the whole slice routed again) | 02c923a, full route 7 | open |
+| late change: slice clock slew at TT | 60 ps | none over | 02c923a, full route 7 | met |
+| late change: slice DRC, LVS and routing | no class beyond a stock block's; pass | DRC passes; LVS and routing find 2 shorts between kept clock wires and new scan enable pins, and routing 1 M2 corner spacing | 02c923a, full route 7 | open |
+| late change: slice IR, bench, gate-level runs, coverage, mutants | pass | pass (bench 15 of 15 with the line-end cases, 24 of 24 gate-level runs) | 02c923a, full route 7 | met |
+| late change: slice sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 26 checks pass; routing, LVS, goals and record fail | 02c923a, `l1i_slice_eco --release` | open |
+| late change: top sign-off with the changed slice | `SIGNOFF PASS` | `SIGNOFF FAIL`, 29 checks pass (setup +8.7 ps at SS, hold +7.1 ps at FF, electrical, LVS, DRC, routing, IR, frozen 25 of 25, goals 8 of 8); levels fails on the slice's own run, and record has no row | 57175ec, top-22-late | open |
+| late change: flat timing, insertion and skew | as frozen | setup -4.0 ps at SS (a top path from `fill_line_addr[17]`), hold +32.7 ps at SS and +7.1 ps at FF, insertion 526.7 ps, skew 104.9 ps, fetch address +165.8 ps; 6,755 boundary slacks more than 5 ps from hierarchical timing | 57175ec, top-22-late, `tests/flat` | setup and skew open |
+| late change: static IR drop at the top | at most 2.5% | 0.91% on VDD and VSS (`tests/ir`); sign-off's ir check passes | 57175ec, top-22-late | met |
+| late change: slice utilization | 53% ± 1 on the final layout | 55.0% | full route 7, `tests/targets` on `build/eco` | open |
+| late change: scan shift and four-state check | every chain shifts; no control output unknown | slice 2 of 2 chains (134 and 128 bits), top 20 of 20; four-state pass | full route 7, `tests/scan_shift`, `tests/xprop` on the patched RTL | met |
 
 The slice is far below its first estimate of 22,000 cells at every `PREFIX_BYTES` value (8,231 to
 9,254 cells after synthesis, `runs/prefix_bytes.rst`), so the default of 4 comes nearest and nothing is
@@ -132,12 +148,15 @@ slice's set built on slice-23, the top's on top-22 with 48 files), the timing EC
 second pass and the swap stage after it with its clock swaps (top-22), and the late change's
 specification, patches, sign-off configurations and routed slice (`eco/`,
 `signoff/l1i_slice_eco.toml`, `signoff/l1i_top_eco.toml`), whose bench, coverage and mutants pass on
-the patched RTL. Of the closure's targets, the slice's sign-off (`--release` too) and the top's
-sign-off (`SIGNOFF PASS` on top-22) are met, and so are the slice's die area and utilization, the
+the patched RTL. Of the closure's targets, the slice's sign-off and the top's sign-off (`SIGNOFF
+PASS` on slice-23 and top-22, with the release bars of both) are met, and so are the slice's die area and utilization, the
 top's die area, flat insertion and hold, the fetch address, channels, the SLVT share, IR in
 `tests/ir`, scan shift and every row of `tests/targets` but flat skew (slice-23 and top-22), and
-`make lint` passes. The changed slice met setup, hold, slew, DRC, LVS, IR and its frozen outline, pins
-and cell places on full route 3, and the kept top meets setup and hold with the views of full route 4.
+`make lint` passes. The changed slice of full route 7 meets setup, hold, slew, clock slew, DRC, IR,
+its frozen outline, pins and cell places, the bench with the line-end cases of the second review of
+its specification (rows L2 to L5, all met), the gate-level runs, coverage, mutants, scan shift and the
+four-state check. The kept top with the changed slice meets every timing item, LVS, DRC and routing of its
+sign-off, and its IR drop after the change is 0.91%.
 
 Open (each in `signoff/pending` with its figure and cause):
 - Slice: its clock skew (49.2 ps against a 30 ps share).
@@ -159,19 +178,22 @@ Open (each in `signoff/pending` with its figure and cause):
   load into pass control, at least five cycles. This was read, not traced cycle by cycle.
 - The late change: the incremental route of the change beside the kept wires never finished (three
   attempts, `runs/l1i_slice_eco.rst`), so every signal net of the changed slice is routed again,
-  which misses the ECO's goals for cells added (3,003 against 1,800), removed (1,304 against 900) and
-  nets routed again (12,857 against 3,600, full route 3). Full route 4 keeps the clock wires but left
-  two clock-net shorts that sign-off's LVS finds, and the slew at `dec_window[107]` of the kept top's
-  slices is 140.6 ps against 100 ps; the fixes for both are committed, and the route that carries them
-  (full route 5) was stopped at landing with 20 markers left. The clock slew at TT of full route 3 (90.0 ps at five pins)
-  was not measured again. No whole sign-off of either late-change level, flat timing, IR, scan shift,
-  targets or hand-off views after the change were run on the routes of this landing, so release 1.0
-  is not declared.
+  which misses the ECO's goals for cells added (2,883 against 1,800), removed (1,290 against 900) and
+  nets routed again (13,069 against 3,600, full route 7). Full route 7, the database of the release,
+  has two shorts between kept clock wires and the M2 scan enable pins of new scan flops and one M2
+  corner spacing, which sign-off's LVS and routing checks find and the router could not report. The
+  stage now reads the kept wires with the router's checker before the route, but both routes with that
+  reading (full routes 9 and 10) ended with markers between kept clock wires that slice-23 does not
+  have, and stopped on a rip-up with no net (fixed since). Whether the router changed fixed wires there
+  is not known. After the change, flat setup is -4.0 ps at SS on a top path from
+  `fill_line_addr[17]`, whose port budget counts from a mean clock latency that the changed slice
+  moved, skew is 104.9 ps, and the slice's utilization is 55.0% against 53% ± 1, because the change
+  adds its cells inside the kept outline. The kept top's own run fails only its levels check, on the
+  slice's run, and its figure record, which has no row yet.
 - `make signoff` has not been run once on a clean checkout of the landing commit.
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
-  same as top-18's) and the clock arrival with the pin's driver from top-18's sign-off; the rest of
-  the top's port slack table and IR figures come from top-20's hand-off set; top-22's set is built,
-  and only its latency files were read into the notes.
+  same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
+  from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
 - Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
   it with a stale class) has no fix yet.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
