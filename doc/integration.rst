@@ -845,18 +845,23 @@ and 1,169 flops long. The late change's sign-off configuration bounds the change
 900 removed and 3,600 nets routed again. The change stage of slice-23-late is over all three before
 the ECO stage adds its repair (2,715 cells added, 1,289 removed, 4,830 nets to route).
 
-Slice-23-late is routed again in full on the change's placement, so its wires are not those of
-slice-23, while its outline, pins, pin order and the places of every cell that kept its master are.
-Its sign-off reads +11.0 ps of setup at SS and +10.1 ps of hold at FF. Its hand-off set, port slack
-table and latency files were not built, and neither were the flat timing and IR drop of the top with
-it, so the timing, clock and IR tables above describe the frozen design only.
+Slice-23-late is routed again in full on the change's placement (full route 7), so its signal wires
+are not those of slice-23, while its outline, pins, pin order, the places of every cell that kept its
+master and 234 of its 271 clock wires are. Its sign-off reads +8.6 ps of setup at SS and +10.0 ps of
+hold at FF, and its views give a clock latency of 177.4 ps at SS, 138.0 ps at TT and 116.5 ps at FF
+(175.5, 136.5 and 115.2 ps in slice-23's). The kept top with these views meets setup (+8.7 ps at SS)
+and hold (+7.1 ps at FF), and no slice pin is over its slew limit. Flat timing after the change reads
+setup -4.0 ps at SS, skew 104.9 ps and insertion 526.7 ps, and the top's drop stays 0.91% on both
+rails in ``tests/ir``. The hand-off sets after the change (``build/handoff/l1i_slice_eco`` and
+``build/handoff/l1i_top_eco``) hold their own port slack tables and latency files. The timing, clock
+and IR tables above describe the frozen design.
 
 Open misses
 ===========
 
-The slice is signed off. The top is not, and each miss below is listed in ``signoff/pending`` with its
-cause unless the row says otherwise. Top-21 is top-20 after the timing ECO stage's second pass and the
-swap stage.
+Both frozen levels are signed off, and the design across both levels is not. Each miss below is
+listed in ``signoff/pending`` with its cause unless the row says otherwise. Top-21 is top-20 after the
+timing ECO stage's second pass and the swap stage.
 
 .. list-table::
    :header-rows: 1
@@ -887,26 +892,27 @@ swap stage.
      - 65.5 ps at SS
      - 60 ps share
      - top-22, sign-off report
-   * - late change, slice clock slew at TT
-     - 90.0 ps at ``dec_source_q[5]``, 5 pins over
-     - 60 ps
-     - slice-23-late, sign-off
    * - late change, size of the ECO
-     - 3,003 cells added, 1,304 removed, 12,857 nets routed again
+     - 2,883 cells added, 1,290 removed, 13,069 nets routed again
      - 1,800, 900, 3,600
-     - slice-23-late, sign-off
-   * - late change, shorts between clock nets of the changed slice
-     - 2, found by sign-off's LVS
+     - slice-23-late full route 7, sign-off
+   * - late change, shorts between kept clock wires and scan enable pins of the changed slice
+     - 2, found by sign-off's LVS and routing checks, and one M2 corner spacing
      - 0
-     - slice-23-late full route 4, ``--only drc,lvs``
-   * - late change, slew at the slice inputs
-     - 140.6 ps at ``u_slice7/dec_window[107]``, 3 pins over
-     - 100 ps
-     - top-22-late, timing checks alone
+     - slice-23-late full route 7, sign-off
+   * - late change, flat setup and skew
+     - -4.0 ps and 104.9 ps at SS
+     - 0 ps, 100 ps
+     - top-22-late, ``tests/flat``
+   * - late change, slice utilization
+     - 55.0%
+     - 53% ± 1
+     - slice-23-late full route 7, ``tests/targets``
 
 The top is signed off on top-22 (``SIGNOFF PASS``): setup +3.5 ps at SS, hold +7.1 ps at FF, and no
-pin over its slew or capacitance limit, slice pins included. With the views of slice-23-late the kept
-top meets setup (+11.2 ps) and hold (+7.1 ps) in its timing checks alone. Top-20 met flat skew with
+pin over its slew or capacitance limit, slice pins included. With the views of slice-23-late (full
+route 7) the kept top passes every check of its sign-off but its levels check, which reads the changed
+slice's failing run, and its figure record. Top-20 met flat skew with
 99.7 ps; the second ECO pass routed the clock trunk again.
 
 Two functional rules concern software. Row L1 of the Randers-L1I design review is open: after the late

@@ -652,8 +652,8 @@ change database) marks the kept clock wires FIXED for the detailed route. The ro
 wire is FIXED as fixed, so it routes the signal nets around the clock wires and never rips them up.
 Afterwards the wires go back to ROUTED and must match the signed-off wires exactly. On full route 4's
 database, three repair rounds with the clock wires fixed left all 283 clock nets unchanged. They also
-reported no marker, because the router reports none between two fixed nets, so that test could not see
-route 4's two clock shorts. Here that is safe only because the fixed wires are the signed-off slice's
+reported no marker, so that test did not see route 4's two clock shorts, which lie between two fixed
+nets. Here that is safe only because the fixed wires are the signed-off slice's
 own, and sign-off's DRC and LVS read the whole layout afterwards.
 
 The schedule then converged much faster than in full route 5::
@@ -766,8 +766,9 @@ way of full route 9::
 Its eight markers are again between kept clock wires, this time on M4 beside the clock gates at
 about (36 to 38, 33.5 to 33.9) µm, two of them shorts (``clknet_0_clock_gated_13`` to
 ``clock_gated_11``, ``clknet_0_clock_gated_7`` to ``clock_gated_7``), and the same spacing to
-``VSS`` as in full route 9. Slice-23's final database has none of them, so either the router changed
-kept wires despite their FIXED type, or a net among the 37 routed again lies there. Neither run reached
+``VSS`` as in full route 9. The M4 places were not read with the checker on slice-23's final
+database. If slice-23 has no marker there either, then either the router changed kept wires despite
+their FIXED type, or a clock net among the 37 routed again lies there. Neither run reached
 the stage's comparison of the kept wires, so this is open. The next attempt should compare the kept
 wires right after the schedule and stop there with a database. Full route 7, which ended without a
 marker, stays the late change's database.

@@ -63,8 +63,8 @@ review), gate-level runs, coverage and mutants, and fails routing and LVS on two
 clock wires and the M2 scan enable pins of new scan flops, and one spacing error. Full route 9, with
 the checker's reading, held 117 markers for 18 rounds, ended with 5 between kept clock wires and
 stopped on an empty rip-up (now fixed). Full route 10, which keeps the wires that the checker names
-without fixing them, ended the same way with 8, two of them shorts between kept clock wires that
-slice-23 does not have (`runs/l1i_slice_eco.rst`).
+without fixing them, ended the same way with 8, two of them shorts between kept clock wires
+(`runs/l1i_slice_eco.rst`). Slice-23 has no marker where full route 9's lie.
 
 The kept top with full route 7's views in all eight instances (top-22-late) meets every timing item
 of its sign-off (setup +8.7 ps at SS, hold +7.1 ps at FF, no slice pin over its slew
@@ -183,8 +183,8 @@ Open (each in `signoff/pending` with its figure and cause):
   has two shorts between kept clock wires and the M2 scan enable pins of new scan flops and one M2
   corner spacing, which sign-off's LVS and routing checks find and the router could not report. The
   stage now reads the kept wires with the router's checker before the route, but both routes with that
-  reading (full routes 9 and 10) ended with markers between kept clock wires that slice-23 does not
-  have, and stopped on a rip-up with no net (fixed since). Whether the router changed fixed wires there
+  reading (full routes 9 and 10) ended with markers between kept clock wires (none of full route 9's
+  is in slice-23), and stopped on a rip-up with no net (fixed since). Whether the router changed fixed wires there
   is not known. After the change, flat setup is -4.0 ps at SS on a top path from
   `fill_line_addr[17]`, whose port budget counts from a mean clock latency that the changed slice
   moved, skew is 104.9 ps, and the slice's utilization is 55.0% against 53% ± 1, because the change
