@@ -144,7 +144,8 @@ on every data pin and its port buffers at the pins, the floorplan check, the pro
 shift, the four-state check, flat timing with the comparison against the hierarchical slack, the
 targets outside sign-off and the IR check with each slice's current where it draws it), the bench with
 twelve runs passing at every `PREFIX_BYTES` value, the hand-off views (`make handoff`; the frozen
-slice's set built on slice-23, the top's on top-22 with 48 files), the timing ECO stage with its
+slice's set built on slice-23, the top's on top-22 with 48 files, and the sets after the late change
+on full route 7 and top-22-late with 22 and 48 files), the timing ECO stage with its
 second pass and the swap stage after it with its clock swaps (top-22), and the late change's
 specification, patches, sign-off configurations and routed slice (`eco/`,
 `signoff/l1i_slice_eco.toml`, `signoff/l1i_top_eco.toml`), whose bench, coverage and mutants pass on
