@@ -597,10 +597,7 @@ for {set attempt 0} {1} {incr attempt} {
     } else {
       set guides [dict get $kept_guides $name]
     }
-    foreach guide $guides {
-      lassign $guide layer via x1 y1 x2 y2 congested
-      odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-    }
+    give_guides $net $guides
     if {[dict exists $originals $name]} {
       odb::dbWire_destroy [dict get $originals $name]
       dict unset originals $name

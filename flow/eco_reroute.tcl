@@ -177,15 +177,14 @@ dict for {name copy} $clock_wires {
 }
 
 # The kept wires against the new placement, before any signal net has wires.
-# The router reports no marker between two fixed objects, and a cell's pin is
-# one, so a kept wire that touches or crowds a pin of a cell that the change
-# or the repair placed stays in the layout unseen. After full route 7
-# sign-off's LVS found two such shorts, on the M2 scan enable pins of new
-# scan flops. So the router's checker reads the kept wires first, and every
+# The router did not report a fixed wire that touches a cell's pin: after
+# full route 7, without a router marker, sign-off's LVS found two shorts
+# between kept wires and the M2 scan enable pins of new scan flops. So the router's checker reads the kept wires first, and every
 # clock net named in its markers is routed again.
 drt::check_drc -output_file $reports/drc_kept.rpt
+set kept_markers [read_markers $reports/drc_kept.rpt]
 set crowded {}
-foreach marker [read_markers $reports/drc_kept.rpt] {
+foreach marker $kept_markers {
   foreach source [split [lindex $marker 6] " "] {
     if {![string match net:* $source]} continue
     set name [string range $source 4 end]
@@ -195,14 +194,11 @@ foreach marker [read_markers $reports/drc_kept.rpt] {
 foreach name $crowded {
   set net [$block findNet $name]
   odb::dbWire_destroy [$net getWire]
-  foreach guide [dict get $saved_guides $name] {
-    lassign $guide layer via x1 y1 x2 y2 congested
-    odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-  }
+  give_guides $net [dict get $saved_guides $name]
   dict unset kept_prints $name
   lappend clock_rerouted $name
 }
-puts "reroute: [llength [read_markers $reports/drc_kept.rpt]] markers on the kept clock wires, [llength $crowded] of their nets routed again: $crowded"
+puts "reroute: [llength $kept_markers] markers on the kept clock wires, [llength $crowded] of their nets routed again: $crowded"
 puts "reroute: [dict size $kept_prints] clock nets keep their wires, [llength $clock_rerouted] routed again for a wire along a pin, over a repaired cell or in a marker: $clock_rerouted"
 
 # The kept clock wires are marked FIXED for the detailed route, so that the
@@ -210,8 +206,8 @@ puts "reroute: [dict size $kept_prints] clock nets keep their wires, [llength $c
 # ROUTED wires its repair rounds ripped up clock nets beside a marker and left
 # shorts and spacing errors between two clock nets that no later round
 # cleared (6 markers after full route 5, two shorts in sign-off's LVS after
-# full route 4). The router reports no marker between two fixed objects,
-# which the checker's reading above makes up for.
+# full route 4). The checker's reading above stands in for the markers that
+# the router does not give on fixed wires.
 dict for {name print} $kept_prints {
   set_wire_type [$block findNet $name] FIXED
 }
@@ -284,10 +280,7 @@ for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
   foreach net $spot_nets {
     set name [$net getName]
     odb::dbWire_destroy [$net getWire]
-    foreach guide [dict get $saved_guides $name] {
-      lassign $guide layer via x1 y1 x2 y2 congested
-      odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-    }
+    give_guides $net [dict get $saved_guides $name]
     if {$name ni $ripped} { lappend ripped $name }
   }
   puts "reroute: rip-up $attempt, [llength $spot_nets] nets at $markers markers routed again"

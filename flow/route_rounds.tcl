@@ -23,6 +23,14 @@ proc net_guides {net} {
   return $guides
 }
 
+# Guides from net_guides given back to a net
+proc give_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via x1 y1 x2 y2 congested
+    odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+  }
+}
+
 # The router's marker report as {type layer x1 y1 x2 y2 sources} (um)
 proc read_markers {file} {
   set report [open $file]
@@ -70,7 +78,7 @@ set route_schedule {
 # offsets from the wire's own data, since the decoder returns them to C++
 # callers alone.
 proc wire_ops {wire} {
-  set decoder [odb::dbWireDecoder]
+  set decoder [odb::new_dbWireDecoder]
   $decoder begin $wire
   set ops {}
   while {1} {
@@ -94,9 +102,13 @@ proc wire_ops {wire} {
       10 { lappend ops [list bterm [$decoder getBTerm]] }
       11 { lappend ops [list rule [$decoder getRule]] }
       12 { break }
-      default { error "wire of [[$wire getNet] getName]: wire operation $op is not handled" }
+      default {
+        odb::delete_dbWireDecoder $decoder
+        error "wire of [[$wire getNet] getName]: wire operation $op is not handled"
+      }
     }
   }
+  odb::delete_dbWireDecoder $decoder
   return $ops
 }
 
@@ -107,7 +119,7 @@ proc set_wire_type {net type} {
   set ops [wire_ops [$net getWire]]
   odb::dbWire_destroy [$net getWire]
   set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
+  set encoder [odb::new_dbWireEncoder]
   $encoder begin $wire
   set count [llength $ops]
   for {set index 0} {$index < $count} {incr index} {
@@ -129,4 +141,5 @@ proc set_wire_type {net type} {
     }
   }
   $encoder end
+  odb::delete_dbWireEncoder $encoder
 }
