@@ -570,7 +570,8 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 120,260
    * - top-22-late
      - top-22's database kept, its GDS streamed with slice-23-late full route 7, sign-off of
-       ``l1i_top_eco`` (``--release`` at 57175ec), ``tests/flat``, ``tests/ir``, ``tests/targets``
+       ``l1i_top_eco`` (``--release`` at 57175ec), ``tests/flat``, ``tests/ir`` and ``tests/targets``
+       at 27dc186
      - l1i_top
      - sign-off ``SIGNOFF FAIL``, 29 pass (levels fails on the slice's run, record has no row); flat
        timing (setup -4.0, skew 104.9 ps); IR 0.91%

@@ -802,7 +802,7 @@ for this level yet::
    ERROR record       0 of 1 items passed, 0 s
    figures: ... setup_slack_ns=0.008709 hold_slack_ns=0.007069 ...
 
-Flat timing after the change (``tests/flat`` on it) reads setup -4.0 ps at SS, skew 104.9 ps,
+Flat timing after the change (``tests/flat`` on it, at 27dc186) reads setup -4.0 ps at SS, skew 104.9 ps,
 insertion 526.7 ps and hold +32.7 ps at SS and +7.1 ps at FF. The worst path runs from the input
 ``fill_line_addr[17]`` through two hold cells into ``u_predecode.issue_next_valid`` in the top alone.
 Its input delay counts from the mean clock latency of all registers, which the changed slice moved,

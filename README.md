@@ -124,10 +124,10 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | late change: slice IR, bench, gate-level runs, coverage, mutants | pass | pass (bench 15 of 15 with the line-end cases, 24 of 24 gate-level runs) | 02c923a, full route 7 | met |
 | late change: slice sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 26 checks pass; routing, LVS, goals and record fail | 02c923a, `l1i_slice_eco --release` | open |
 | late change: top sign-off with the changed slice | `SIGNOFF PASS` | `SIGNOFF FAIL`, 29 checks pass (setup +8.7 ps at SS, hold +7.1 ps at FF, electrical, LVS, DRC, routing, IR, frozen 25 of 25, goals 8 of 8); levels fails on the slice's own run, and record has no row | 57175ec, top-22-late | open |
-| late change: flat timing, insertion and skew | as frozen | setup -4.0 ps at SS (a top path from `fill_line_addr[17]`), hold +32.7 ps at SS and +7.1 ps at FF, insertion 526.7 ps, skew 104.9 ps, fetch address +165.8 ps; 6,755 boundary slacks more than 5 ps from hierarchical timing | 57175ec, top-22-late, `tests/flat` | setup and skew open |
-| late change: static IR drop at the top | at most 2.5% | 0.91% on VDD and VSS (`tests/ir`); sign-off's ir check passes | 57175ec, top-22-late | met |
-| late change: slice utilization | 53% ± 1 on the final layout | 55.0% | full route 7, `tests/targets` on `build/eco` | open |
-| late change: scan shift and four-state check | every chain shifts; no control output unknown | slice 2 of 2 chains (134 and 128 bits), top 20 of 20; four-state pass | full route 7, `tests/scan_shift`, `tests/xprop` on the patched RTL | met |
+| late change: flat timing, insertion and skew | as frozen | setup -4.0 ps at SS (a top path from `fill_line_addr[17]`), hold +32.7 ps at SS and +7.1 ps at FF, insertion 526.7 ps, skew 104.9 ps, fetch address +165.8 ps; 6,755 boundary slacks more than 5 ps from hierarchical timing | 27dc186, top-22-late, `tests/flat` | setup and skew open |
+| late change: static IR drop at the top | at most 2.5% | 0.91% on VDD and VSS (`tests/ir`); sign-off's ir check passes | 27dc186, top-22-late, `tests/ir` | met |
+| late change: slice utilization | 53% ± 1 on the final layout | 55.0% | 27dc186, full route 7, `tests/targets` on `build/eco` | open |
+| late change: scan shift and four-state check | every chain shifts; no control output unknown | slice 2 of 2 chains (134 and 128 bits), top 20 of 20; four-state pass | a3396f5, full route 7, `tests/scan_shift`, `tests/xprop` on the patched RTL | met |
 
 The slice is far below its first estimate of 22,000 cells at every `PREFIX_BYTES` value (8,231 to
 9,254 cells after synthesis, `runs/prefix_bytes.rst`), so the default of 4 comes nearest and nothing is
