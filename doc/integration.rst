@@ -788,8 +788,9 @@ rules that the chip must keep are in the Randers-L1I interface specification, se
 that concern integration are these:
 
 * Each reset must be held low for at least 20 ns with both clocks running.
-* ``fill_ready``, ``inv_ready`` and ``fetch_req_ready`` fall with ``core_rst_n`` and rise at the third,
-  or with a late release the fourth, rising edge of ``core_clk`` after ``core_rst_n`` rises.
+* ``fill_ready``, ``inv_ready`` and ``fetch_req_ready`` fall with ``core_rst_n``. ``fetch_req_ready``
+  rises at the third rising edge of ``core_clk`` after ``core_rst_n`` rises (the fourth with a late
+  release), ``fill_ready`` and ``inv_ready`` at the fourth (the fifth).
 * During a fabric reset the AHB-Lite slave drives ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and
   ``ahb_hrdata`` = 0. These registers take their reset values at the first ``fabric_clk`` edge in
   reset, so after power-up they are unknown until that edge.

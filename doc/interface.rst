@@ -99,13 +99,14 @@ cycles on realistic code. Extra decode passes use the decode cycles that fills l
 port goes on accepting lines while a line ahead takes them. Lines are predecoded and written in the
 order in which they were accepted.
 
-When the beat accepted right after beat 1 of line L (at the next edge) is beat 0 of line L+1 in the same
-mode, that beat's bytes 0 to 7 complete the window of slice 7 of L. We call L+1 the paired successor.
+When the beat accepted right after beat 1 of line L (at the next edge) is beat 0 of line L+1 (line
+address plus one, modulo 2\ :sup:`46`) in the same mode, that beat's bytes 0 to 7 complete the window of
+slice 7 of L. We call L+1 the paired successor. Modes are compared by their codes, so 2 and 3 differ.
 Otherwise slice 7 of L decodes without next bytes.
 
 ``fill_ready`` is low in these cases:
 
-* while the core domain is in reset and in the first cycle after it (section Resets),
+* while the core domain is in reset and in the first two cycles after it (section Resets),
 * while every in-flight entry is taken (eight lines, counting stores and re-predecodes),
 * from the edge after every place of the re-predecode queue has been taken (section Carry table),
 * in the cycles in which a store or a queued re-predecode takes the line slot of the pipeline.
@@ -518,8 +519,9 @@ bits. The walk gives the carry out of the line:
 The carry into the line selects one of the 16 results. Every line, whether fill, store or re-predecode,
 takes it by the first rule that applies:
 
-#. A line that is the sequential successor (same mode, address plus one) of the line resolved just
-   before it in the pipeline takes that line's carry out.
+#. A line that is the sequential successor (same mode code, so 2 and 3 differ, and line address plus
+   one modulo 2\ :sup:`46`) of the line resolved just before it in the pipeline takes that line's carry
+   out.
 #. Otherwise the carry table is searched by line address, and a hit gives its carry.
 #. On a miss, a store takes the first start in bytes 0 to 14 of the old marks when the old mark rows of
    slices 0 and 1 were both valid and hold such a start. Every other miss gives offset 0.
@@ -899,16 +901,17 @@ code mode (2 bits) and its age. The rules:
 
 * A search never hits more than one entry.
 * When line L is resolved with carry in *c*, the entry for L's address is written with *c*, L's slot
-  and L's mode, and created if absent. The entry for the address plus one is written with L's carry
-  out, created if absent, and keeps its slot field. Entries with offset 0 are kept with their slots.
+  and L's mode, and created if absent. The entry for the address plus one (modulo
+  2\ :sup:`46`) is written with L's carry out, created if absent, and keeps its slot field. Entries with offset 0 are kept with their slots.
 * When a write changes the carry of an entry whose slot is valid, that slot is queued for a re-predecode.
   The write of L's own entry never queues L's slot.
 * A fill into slot S clears the slot field of every entry that names S, at the fill's carry table
   update. The carry stays.
 * When all 16 entries are valid, a new entry replaces the one created earliest. When one line creates
-  two entries, it replaces the two created earliest. When it creates one and the entry created earliest
-  is its other one, that entry counts as created now and the new entry replaces the next earliest, so
-  an update never replaces its own partner. A resident line whose entry is replaced becomes untracked
+  two entries, it replaces the two created earliest, and the line's own entry counts as created first.
+  When it creates one and the entry created earliest is its other one, that entry counts as created
+  just before the new entry, and the new entry replaces the next earliest, so an update never replaces
+  its own partner. A resident line whose entry is replaced becomes untracked
   (below).
 * A flush empties the table (section Registers) and nothing else, and so does a core reset. Resident
   lines keep their marks and mark-valid, also where these were computed from a carry that the flush or
@@ -926,8 +929,8 @@ carry changed. The queue follows these rules:
 * A fill drops the entries queued for its slot in every cycle in which it waits in fill staging, and a
   store drops them at its acceptance.
 * Entries leave in order. A queued re-predecode starts only when no line write to its slot is staged or
-  in flight. It leaves the queue when it starts its read, then resolves like any other line and ends
-  with a line write.
+  in flight. It leaves the queue when it starts its read, then is decoded without successor bytes, as
+  stores are, resolves like any other line and ends with a line write.
 * A push waits one cycle in an input register, and enters the queue only when the carry has changed.
   A place counts as taken from the push until the re-predecode in it starts its read, or until the head
   has passed it when its entry was dropped.
@@ -942,9 +945,10 @@ slot drops its entries when it is staged or accepted, and no entry is pushed for
 write to it is staged or in flight. One in-flight entry is kept for re-predecodes while the queue is not
 empty, so the head's line is loaded once it has been read. The fill port thus stops for admission only
 while the queue is full. Each re-predecode also takes the pipeline for its own pass, and the fill port
-pauses meanwhile. When every line queues one, the port takes a line every 8.4 cycles (8.1 when each line
-changes the carry into the line accepted just before it), so a re-predecode costs about 6.5 cycles of
-fill port there (bench run admission, the run of this section's admission rule at the full rate).
+pauses meanwhile. When every line queues one, the port takes a line every 8.4 cycles, so a re-predecode costs about 6.5
+cycles of fill port there (bench run admission, the run of this section's admission rule at the full
+rate). The same run's second form, rounds of 14 lines at falling addresses whose first line queues
+nothing, takes a line every 8.1 cycles.
 
 Untracked lines
 ---------------
@@ -1017,7 +1021,8 @@ Store invalidation port
    * - ``inv_byte_en``
      - in
      - 8
-     - bytes of the chunk written
+     - bytes of the chunk written. A store with no bit set re-predecodes the line unchanged and counts in
+       REPREDECODES.
    * - ``inv_data``
      - in
      - 64
@@ -1041,6 +1046,8 @@ wait for queued re-predecodes, because its acceptance drops them. Then the unit:
 A store waiting or in flight counts as a line write pending to its slot for later stores,
 re-predecodes and fetches. REPREDECODES counts the line writes of stores and queued re-predecodes.
 
+The tag side presents a store for a line only once beat 0 of its fill has been accepted, since a store
+accepted before that beat would read the old line, and its bytes would be lost when the fill lands.
 Unlike the other valid/ready ports, ``inv_valid`` may fall before the store has been accepted. The tag
 side withdraws a store for a line once beat 0 of that line's replacement has been presented on the fill
 port, and sends none after that. The unit keeps no line addresses in its arrays, so a store accepted
@@ -1126,8 +1133,9 @@ Special cases
   of the slice that holds its origin and of slice 7 are written with mark-valid clear, and the other
   slices are written normally. The continuation carry is recorded for the next address. These rows are
   not completed later.
-* **Store before the first start.** When the old marks were valid and the byte mask touches a byte below
-  the old first start, or when the old marks were not valid and the mask touches a byte of slice 0 or 1,
+* **Store before the first start.** When the old marks were valid (the mark rows of slices 0 and 1 both
+  valid with a start in bytes 0 to 14, as in rule 3 of section Resolver and carry) and the byte mask
+  touches a byte below the old first start, or when the old marks were not valid and the mask touches a byte of slice 0 or 1,
   the re-predecoded line is written with mark-valid clear in all eight slices. The carry into it can no
   longer be trusted.
 * **Store and fill on one slot.** A store is compared with the newest fill to its slot that is staged
@@ -1137,7 +1145,8 @@ Special cases
   address is equal (a refill of the same line), the store waits for the fill and is merged into the
   refilled line, which is harmless because the refill brings the same line.
 * **Predecode disabled.** With predecode enable at 0, every line write (fill, store or re-predecode)
-  writes all marks 0 with mark-valid clear, and no carry is written to the table. A fill still clears the
+  writes all marks 0 with mark-valid clear, no carry is taken from the table or written to it, and
+  CARRY_HITS does not count. A fill still clears the
   slot fields that name its slot and removes its slot from the re-predecode queue.
 
 Meeting cases
@@ -1245,7 +1254,9 @@ response.
    * - 0x004
      - CTRL
      - RW
-     - bit 0 predecode enable (reset 1), bit 1 parity check enable (reset 1)
+     - bit 0 predecode enable (reset 1), bit 1 parity check enable (reset 1). When predecode enable
+       changes, each line takes the value that its carry select stage sees, for its marks and its table
+       update.
    * - 0x008
      - CMD
      - RW
@@ -1262,7 +1273,8 @@ response.
    * - 0x014
      - SECOND_PASSES
      - RO
-     - lines that needed more than one pass, at the last snapshot
+     - line writes (fill, store or re-predecode) made with predecode enabled that took a second pass or
+       the passes of a carried continuation, at the last snapshot
    * - 0x018
      - REPREDECODES
      - RO
@@ -1284,7 +1296,8 @@ response.
      - RO
      - at the last snapshot: bit 31 valid, bits 11:3 slot, bits 2:0 slice of the last parity error
 
-The counters are 32 bits wide, live in the core domain, wrap, and are cleared by a core reset. A busy
+The counters are 32 bits wide, live in the core domain, wrap, and are cleared by a core reset, and so
+is PARITY_INFO. A busy
 bit in STATUS is set from the write of its CMD bit until the core's acknowledge has been seen low again.
 
 Each control bit crosses to ``core_clk`` as a level through its own ``l1i_sync``. The flush request is a
@@ -1408,9 +1421,10 @@ progress is withdrawn and the core drops its acknowledge. A fabric reset never f
 and never clears a counter.
 
 No port accepts a transfer while the logic behind it is in reset. ``fill_ready``, ``inv_ready`` and
-``fetch_req_ready`` have an asynchronous clear, fall together with ``core_rst_n`` and stay low until one
-cycle after the synchronized reset has been released. A ready output therefore rises at the third, or
-with a late release the fourth, rising edge of ``core_clk`` after ``core_rst_n`` rises.
+``fetch_req_ready`` have an asynchronous clear and fall together with ``core_rst_n``. ``fetch_req_ready``
+rises at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, or the fourth with a late
+release. ``fill_ready`` and ``inv_ready`` are also gated by a register set one cycle after the
+synchronized reset ends, so they rise one edge later, at the fourth (or fifth) rising edge.
 ``fetch_rsp_valid`` is 0 in reset. During a fabric reset the AHB-Lite slave drives
 ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0, as AHB-Lite requires, and a transfer
 presented then has no effect. Its first transfer after reset is handled normally.
