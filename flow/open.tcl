@@ -17,8 +17,17 @@ if {[info exists ::env(CORNER)]} {
   set flow_corners {SS FF}
 }
 define_corners {*}$flow_corners
+# A stage that times scan shift (shift_timing set) reads the SEQ libraries
+# without the clock gates' condition ENA + !ENA*SE. With SE held high the
+# timer takes that conditional arc and disables the unconditional CLK to GCLK
+# arc, so registers behind a gate would have no clock.
 foreach flow_corner $flow_corners {
-  foreach lib [concat [corner_libs $flow_corner] $macro_libs] { read_liberty -corner $flow_corner $lib }
+  foreach lib [concat [corner_libs $flow_corner] $macro_libs] {
+    if {[info exists shift_timing] && [string match *_SEQ_* [file tail $lib]]} {
+      set lib [condition_free_copy $lib $out/liberty_shift]
+    }
+    read_liberty -corner $flow_corner $lib
+  }
 
   # The top reads the slice as a hardened block
   if {$design eq "l1i_top"} {

@@ -28,6 +28,23 @@ set cell_libs [corner_libs $corner]
 set seq_lib $lib_dir/asap7sc7p5t_SEQ_[lindex $vt_list 0]_SS_nldm_220123.lib
 set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x34.lib]
 
+# Copy of a SEQ library without the clock gates' enable condition on the
+# CLK to GCLK arc
+proc condition_free_copy {lib folder} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  if {![regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]} {
+    error "no clock gate condition in $lib"
+  }
+  file mkdir $folder
+  set copy $folder/[file tail $lib]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
+
 # LEF
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}

@@ -5,6 +5,7 @@
 # through the scan bypass, and that path missed removal by 13 to 17 ps at
 # sign-off (top-14). Hold buffers placed here sit on shift-only paths.
 set input_db $::env(OUT)/grt.odb
+set shift_timing 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] tree_settings.tcl]
 set ::clock_tree_built 1
@@ -14,6 +15,7 @@ set_routing_layers {*}[dict get $clock_routing_layers $design]
 
 set reports $out/shift
 file mkdir $reports
+check_setup -verbose -no_clock > $reports/no_clock.txt
 estimate_parasitics -global_routing
 report_worst_slack -min > $reports/slack_before.txt
 report_checks -path_delay min -group_path_count 5 -format end >> $reports/slack_before.txt
