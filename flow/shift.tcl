@@ -20,7 +20,16 @@ estimate_parasitics -global_routing
 report_worst_slack -min > $reports/slack_before.txt
 report_checks -path_delay min -group_path_count 5 -format end >> $reports/slack_before.txt
 
+# The SRAMs have no scan mux, so their inputs stay timed in shift on
+# functional paths, whose hold the earlier stages repair with margin. Their
+# reads and writes during shift are not observed, and a hold buffer placed
+# here on the fetch address cost that path 80 ps of functional setup, so this
+# repair leaves them out. Sign-off still times them in shift, and the stage
+# fails if one misses at the estimate.
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+if {[llength $sram_inputs]} { set_false_path -hold -to $sram_inputs }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+if {[llength $sram_inputs]} { unset_path_exceptions -hold -to $sram_inputs }
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
@@ -34,3 +43,10 @@ estimate_parasitics -global_routing
 report_worst_slack -min > $reports/slack.txt
 report_worst_slack -max >> $reports/slack.txt
 report_checks -path_delay min -group_path_count 5 -format end >> $reports/slack.txt
+if {[llength $sram_inputs]} {
+  report_checks -path_delay min -to $sram_inputs -group_path_count 5 -format end > $reports/sram_hold.txt
+  foreach pin $sram_inputs {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < 0} { error "hold in shift misses at SRAM input [get_full_name $pin] by $slack" }
+  }
+}
