@@ -522,7 +522,9 @@ takes it by the first rule that applies:
 #. A line that is the sequential successor (same mode code, so 2 and 3 differ, and line address plus
    one modulo 2\ :sup:`46`) of the line resolved just before it in the pipeline takes that line's carry
    out.
-#. Otherwise the carry table is searched by line address, and a hit gives its carry.
+#. Otherwise the carry table is searched by line address, and a hit gives its carry. A line that takes
+   the carry of a stale entry is written with mark-valid clear in all eight slices (section Special
+   cases, Store into a carried instruction).
 #. On a miss, a store takes the first start in bytes 0 to 14 of the old marks when the old mark rows of
    slices 0 and 1 were both valid and hold such a start. Every other miss gives offset 0.
 
@@ -897,26 +899,37 @@ Carry table
 
 The table has 16 entries. An entry holds a valid bit, a line address (46 bits), the carry into that line
 (kind, offset or continuation with next byte, state and count), a slot valid bit, a slot (9 bits), the
-code mode (2 bits) and its age. The rules:
+code mode (2 bits) and its age. For the rule of section Special cases, Store into a carried
+instruction, it also holds a paired bit, a source valid bit with a source slot (9 bits) and a stale
+bit. The rules:
 
 * A search never hits more than one entry.
-* When line L is resolved with carry in *c*, the entry for L's address is written with *c*, L's slot
-  and L's mode, and created if absent. The entry for the address plus one (modulo
-  2\ :sup:`46`) is written with L's carry out, created if absent, and keeps its slot field. Entries with offset 0 are kept with their slots.
+* When line L is resolved with carry in *c*, the entry for L's address is written with *c*, L's slot and
+  L's mode, and created if absent. The entry for the address plus one (modulo 2\ :sup:`46`) is written
+  with L's carry out, created if absent, and keeps its slot field. Entries with offset 0 are kept with
+  their slots.
+* The write of L's carry out sets the paired bit and the source slot (L's slot) of the entry for the
+  address plus one when L was decoded with its paired successor and its carry out is an offset greater
+  than 0, and clears both otherwise. It also clears the stale bit. The write of L's own entry keeps
+  all three.
 * When a write changes the carry of an entry whose slot is valid, that slot is queued for a re-predecode.
-  The write of L's own entry never queues L's slot.
-* A fill into slot S clears the slot field of every entry that names S, at the fill's carry table
-  update. The carry stays.
+  A write of the carry out into a stale entry counts as a change. The write of L's own entry never
+  queues L's slot.
+* A fill into slot S clears the slot field and the source field of every entry that names S, at the
+  fill's carry table update, or with predecode disabled when the fill leaves the carry select stage.
+  The carry stays.
 * When all 16 entries are valid, a new entry replaces the one created earliest. When one line creates
   two entries, it replaces the two created earliest, and the line's own entry counts as created first.
   When it creates one and the entry created earliest is its other one, that entry counts as created
   just before the new entry, and the new entry replaces the next earliest, so an update never replaces
-  its own partner. A resident line whose entry is replaced becomes untracked
-  (below).
+  its own partner. A resident line whose entry is replaced becomes untracked (below), and so does
+  the source slot of a replaced entry, since no later store can find that line.
 * A flush empties the table (section Registers) and nothing else, and so does a core reset. Resident
   lines keep their marks and mark-valid, also where these were computed from a carry that the flush or
   reset removed, and no slot becomes untracked. Software must therefore flush or reset the core only
   when it needs no further carry corrections of the resident lines, or refill those lines afterwards.
+  After a flush a store can no longer find the line before it either (section Special cases, Store
+  into a carried instruction).
 * The event counter CARRY_HITS counts searches that hit.
 
 The re-predecode queue has four entries. Each holds the slot, line address and mode of the entry whose
@@ -928,9 +941,11 @@ carry changed. The queue follows these rules:
   re-predecode resolves with the newest carry, and the second runs after the first has been written.
 * A fill drops the entries queued for its slot in every cycle in which it waits in fill staging, and a
   store drops them at its acceptance.
-* Entries leave in order. A queued re-predecode starts only when no line write to its slot is staged or
-  in flight. It leaves the queue when it starts its read, then is decoded without successor bytes, as
-  stores are, resolves like any other line and ends with a line write.
+* Entries leave in order. A queued re-predecode starts only when no fill or store of its slot is staged
+  or in flight and no line write to its slot is in the write command or SRAM write stage. An earlier
+  re-predecode of the same slot may still be in flight before those stages, because it leaves the bytes
+  as they are and resolves first. It leaves the queue when it starts its read, then is decoded without
+  successor bytes, as stores are, resolves like any other line and ends with a line write.
 * A push waits one cycle in an input register, and enters the queue only when the carry has changed.
   A place counts as taken from the push until the re-predecode in it starts its read, or until the head
   has passed it when its entry was dropped.
@@ -939,16 +954,18 @@ carry changed. The queue follows these rules:
   line from the next edge on. Only an update queues an entry, so a push never finds the queue full and
   no re-predecode is lost.
 
-The held line waits only for the head to start its read. The head never waits for a line behind the held
-one, because no line write to a queued slot can be staged or in flight behind it. A fill or store of the
-slot drops its entries when it is staged or accepted, and no entry is pushed for a slot while a line
-write to it is staged or in flight. One in-flight entry is kept for re-predecodes while the queue is not
-empty, so the head's line is loaded once it has been read. The fill port thus stops for admission only
-while the queue is full. Each re-predecode also takes the pipeline for its own pass, and the fill port
-pauses meanwhile. When every line queues one, the port takes a line every 8.4 cycles, so a re-predecode costs about 6.5
-cycles of fill port there (bench run admission, the run of this section's admission rule at the full
-rate). The same run's second form, rounds of 14 lines at falling addresses whose first line queues
-nothing, takes a line every 8.1 cycles.
+The held line waits only for the head to start its read, and the head waits only for fills and stores of
+its slot and for lines that have been resolved. None of those fills and stores can be staged or in
+flight behind the held line, because a fill or store of the slot drops its entries when it is staged or
+accepted, and no entry is pushed for a slot while a fill or store of it is staged or in flight. A store
+in the sequencer does not stand in the head's way either, since it starts its read only when every line
+ahead of it can still find a free place (section Store invalidation port). One in-flight entry is kept
+for re-predecodes while the queue is not empty, so the head's line is loaded once it has been read. The
+fill port thus stops for admission only while the queue is full. Each re-predecode also takes the
+pipeline for its own pass, and the fill port pauses meanwhile. When every line queues one, the port
+takes a line every 8.4 cycles, so a re-predecode costs about 6.5 cycles of fill port there (bench run
+admission, the run of this section's admission rule at the full rate). The same run's second form,
+rounds of 14 lines at falling addresses whose first line queues nothing, takes a line every 8.1 cycles.
 
 Untracked lines
 ---------------
@@ -957,8 +974,11 @@ Later changes of the carry into a line whose entry has been replaced no longer r
 stops trusting its marks. It keeps one untracked flag per slot, and the SRAM rows are not written:
 
 * The carry table update that replaces an entry whose slot field is valid sets that slot's flag,
-  unless the slot is the updating line's own. A fill's update clears the slot fields that name its
-  slot first, so a fill never marks its own slot.
+  unless the slot is the updating line's own, and so does it for the entry's valid source slot. A
+  fill's update clears the slot and source fields that name its slot first, so a fill never marks its
+  own slot.
+* The update of a store into a carried instruction sets the flag of its entry's source slot (section
+  Special cases).
 * A fetch of an untracked slot returns ``fetch_rsp_marks`` and ``fetch_rsp_mark_valid`` as 0 in every
   slice, as after a mark-valid clear. The data, and ``fetch_rsp_parity_error``, are those of the rows
   read.
@@ -1034,7 +1054,11 @@ Store invalidation port
 
 One store is taken per handshake into one staging register. The store waits there while a fill of its
 slot is staged or a line write to its slot is in flight, so that it reads the newest bytes. It does not
-wait for queued re-predecodes, because its acceptance drops them. Then the unit:
+wait for queued re-predecodes, because its acceptance drops them. Before its read it also waits until
+the lines in flight and the taken places of the re-predecode queue number four or fewer, and a queued
+re-predecode that can start goes first meanwhile. Each line ahead then finds a place for the one entry
+that its update can push, so none of them is held in the carry select stage while the store waits for
+the resolver to empty (section Carry table). Then the unit:
 
 #. reads the data and mark rows of the slot in all eight slices,
 #. writes mark-valid clear in all eight slices,
@@ -1135,9 +1159,23 @@ Special cases
   not completed later.
 * **Store before the first start.** When the old marks were valid (the mark rows of slices 0 and 1 both
   valid with a start in bytes 0 to 14, as in rule 3 of section Resolver and carry) and the byte mask
-  touches a byte below the old first start, or when the old marks were not valid and the mask touches a byte of slice 0 or 1,
-  the re-predecoded line is written with mark-valid clear in all eight slices. The carry into it can no
-  longer be trusted.
+  touches a byte below the old first start, or when the old marks were not valid and the mask touches a
+  byte of slice 0 or 1, the re-predecoded line is written with mark-valid clear in all eight slices. The
+  carry into it can no longer be trusted.
+* **Store into a carried instruction.** Slice 7 of a line X that was decoded with its paired successor
+  X+1 may finish its last instruction from bytes 0 to *c* − 1 of X+1, where *c* is the offset carry
+  into X+1. A store to X+1 that takes such a carry from the table (the entry is paired, section Carry
+  table) and whose byte mask touches a byte below *c* changes an instruction that began in X. The store
+  is written with mark-valid clear in all eight slices, its entry is marked stale, and the slot of X
+  becomes untracked at the store's carry table update, so a fetch of X returns its mark rows as
+  cleared until X is written again. A line that later takes the stale entry's carry from the table is
+  written with mark-valid clear in all eight slices. The entry is trusted again once a line with X's
+  address is resolved and writes its carry out into it, and that write queues a re-predecode of a
+  resident X+1. For example, X ends with ``D5`` at byte 63 and X+1 begins ``08 8B 45 08``, so the
+  carry into X+1 is 4. A store of ``88`` to byte 0 of X+1 makes the instruction map 1 ``8B`` with
+  rel32, 7 bytes, class 1 and branch 1, which X's slice 7 decoded as 5 bytes of class 0. A fetch of X
+  then returns mark-valid 0 in every slice, and a later fill of X+1 that is not a sequential successor
+  is written with mark-valid clear.
 * **Store and fill on one slot.** A store is compared with the newest fill to its slot that is staged
   or in flight, including a fill accepted while the store waits. Older fills do not count. When the line
   address of that fill differs from ``inv_line_addr``, the store was meant for the evicted line and is
@@ -1146,8 +1184,10 @@ Special cases
   refilled line, which is harmless because the refill brings the same line.
 * **Predecode disabled.** With predecode enable at 0, every line write (fill, store or re-predecode)
   writes all marks 0 with mark-valid clear, no carry is taken from the table or written to it, and
-  CARRY_HITS does not count. A fill still clears the
-  slot fields that name its slot and removes its slot from the re-predecode queue.
+  CARRY_HITS does not count. A fill still clears the slot and source fields that name its slot and
+  removes its slot from the re-predecode queue. A store still searches the table for the rule of a
+  store into a carried instruction, and marks the entry stale and the line before it untracked where
+  that rule applies.
 
 Meeting cases
 =============
@@ -1208,6 +1248,8 @@ that the order is not specified and either outcome is correct.
    * - Carry change with every place of the re-predecode queue taken
      - The line whose update makes it waits in the carry select stage until the head has started its
        read (section Carry table).
+   * - Store ready for its read while lines in flight and taken queue places number more than four
+     - The store waits, and queued re-predecodes start before it (section Store invalidation port).
    * - Entry of a resident line replaced, with a fetch, fill or store of its slot in flight
      - The slot becomes untracked at the replacing update. A fetch accepted in the cycle before that
        update or later returns the mark rows as cleared, an earlier one as stored. A fill or store in
