@@ -298,6 +298,7 @@ module l1i_predecode
   logic                                  queue_pop;
   logic [REQUEUE_DEPTH-1:0]              queue_entry_valid;
   logic [REQUEUE_DEPTH-1:0][SLOT_W-1:0]  queue_entry_slot;
+  logic [$clog2(REQUEUE_DEPTH):0]        queue_taken;
 
   l1i_carry_table u_carry_table (
     .clk               (clk),
@@ -368,6 +369,7 @@ module l1i_predecode
     .push_old_carry (requeue_old_carry),
     .push_new_carry (update_carry_out),
     .full           (requeue_full),
+    .taken          (queue_taken),
     .head_valid     (queue_valid),
     .head_slot      (queue_slot),
     .head_addr      (queue_addr),
@@ -411,6 +413,8 @@ module l1i_predecode
     .line_tail         (line_tail),
     .write_pending     (write_pending),
     .write_slot        (write_slot),
+    .lines_used        (lines_used),
+    .queue_taken       (queue_taken),
     .fill_ready        (fill_ready),
     .quiet             (quiet),
     .rp_rd_req         (rp_rd_req),

@@ -18,6 +18,7 @@ module l1i_repredecode_queue
   input  carry_t                                   push_old_carry,
   input  carry_t                                   push_new_carry,
   output logic                                     full,
+  output logic [$clog2(REQUEUE_DEPTH):0]           taken,
 
   input  logic [1:0]                               drop_valid,
   input  logic [1:0][SLOT_W-1:0]                   drop_slot,
@@ -82,7 +83,8 @@ module l1i_repredecode_queue
   end
 
   // Places count until the read pointer passes them, holes included
-  assign full = (used + (PTR_W+1)'(in_valid)) == (PTR_W+1)'(REQUEUE_DEPTH);
+  assign taken = used + (PTR_W+1)'(in_valid);
+  assign full = taken == (PTR_W+1)'(REQUEUE_DEPTH);
   assign head_valid = stored_valid[read_ptr];
   assign head_slot = stored_slot[read_ptr];
   assign head_addr = entry_addr[read_ptr];

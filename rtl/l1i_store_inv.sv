@@ -46,6 +46,8 @@ module l1i_store_inv
   input  logic [TAG_W-1:0]                          line_tail,
   input  logic [1:0]                                write_pending,
   input  logic [1:0][SLOT_W-1:0]                    write_slot,
+  input  logic [TAG_W:0]                            lines_used,
+  input  logic [$clog2(REQUEUE_DEPTH):0]            queue_taken,
 
   input  logic                                      fill_ready,
   output logic                                      quiet,
@@ -186,6 +188,9 @@ module l1i_store_inv
   end
 
   // Sequencer. The queue goes first, since the resolver may be holding a line until it drains.
+  // A store reads only once the lines in flight and the taken queue places fit in the queue. Each
+  // line pushes at most once and none enters before the store's load, so no line ahead is held for
+  // queue space while the store waits for an empty resolver and a tag. A head goes first meanwhile.
   step_t               step;
   logic                job_store;
   logic [SLOT_W-1:0]   job_slot;
@@ -201,6 +206,14 @@ module l1i_store_inv
   assign job_lost = ~job_store & ~(queue_valid & (queue_slot == job_slot));
   assign job_wait = job_store ? (store_wait | store_drop) : (queue_wait | job_lost);
   assign job_drop = job_store & store_drop;
+
+  logic store_room;
+  logic job_room;
+  logic job_yield;
+
+  assign store_room = ({1'b0, lines_used} + (TAG_W+2)'(queue_taken)) <= (TAG_W+2)'(REQUEUE_DEPTH);
+  assign job_room = ~job_store | store_room;
+  assign job_yield = job_store & ~store_room & queue_valid & ~queue_wait;
 
   always_comb begin
     queue_pop = 1'b0;
@@ -229,9 +242,9 @@ module l1i_store_inv
           end
         end
         QUIET: begin
-          if (job_wait) begin
+          if (job_wait || job_yield) begin
             step <= IDLE;
-          end else if (!staged_valid && !fill_ready) begin
+          end else if (!staged_valid && !fill_ready && job_room) begin
             step <= READ;
             rp_rd_req <= 1'b1;
           end
@@ -350,6 +363,13 @@ module l1i_store_inv
       load_info.old_first = old_first;
       load_info.force_clear = old_valid ? touch_before
                                         : ((store_chunk < 3'd2) & (|store_byte_en));
+    end
+  end
+
+  // The room found at the read lasts until the load
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(job_store && step != IDLE && step != QUIET && !store_room));
     end
   end
 
