@@ -33,6 +33,7 @@ module l1i_carry_table
   input  logic [SLOT_W-1:0]          update_slot,
   input  logic                       update_fill,
   input  logic [1:0]                 update_mode,
+  input  logic                       fill_done,
 
   output logic [1:0]                 evict_valid,
   output logic [1:0][SLOT_W-1:0]     evict_slot,
@@ -156,7 +157,8 @@ module l1i_carry_table
     end
   end
 
-  // Slot flag of the successor's entry after the update of this cycle
+  // Slot flag of the successor's entry after the update of this cycle. A fill clears the slot
+  // fields that name its slot also with predecode disabled, when it makes no update.
   logic [CARRY_ENTRIES-1:0] slot_valid_next;
   logic [CARRY_ENTRIES-1:0] found_next_entry;
   logic                     found_next_slot_valid;
@@ -164,14 +166,14 @@ module l1i_carry_table
   always_comb begin
     slot_valid_next = entry_slot_valid;
     found_next_entry = match_next;
-    if (update) begin
-      if (update_fill) begin
-        for (int i = 0; i < CARRY_ENTRIES; i++) begin
-          if (entry_slot[i] == update_slot) begin
-            slot_valid_next[i] = 1'b0;
-          end
+    if (fill_done) begin
+      for (int i = 0; i < CARRY_ENTRIES; i++) begin
+        if (entry_slot[i] == update_slot) begin
+          slot_valid_next[i] = 1'b0;
         end
       end
+    end
+    if (update) begin
       slot_valid_next[slot_line] = 1'b1;
       if (!hit_next || (update_fill && entry_slot[hit_next_index] == update_slot)) begin
         slot_valid_next[slot_next] = 1'b0;
@@ -278,11 +280,15 @@ module l1i_carry_table
       entry_valid <= '0;
       entry_slot_valid <= '0;
       oldest <= '0;
-    end else if (update) begin
-      entry_slot_valid <= slot_valid_next;
-      entry_valid[slot_line] <= 1'b1;
-      entry_valid[slot_next] <= 1'b1;
-      oldest <= oldest_next;
+    end else begin
+      if (update || fill_done) begin
+        entry_slot_valid <= slot_valid_next;
+      end
+      if (update) begin
+        entry_valid[slot_line] <= 1'b1;
+        entry_valid[slot_next] <= 1'b1;
+        oldest <= oldest_next;
+      end
     end
   end
 

@@ -217,6 +217,7 @@ module l1i_predecode
   logic [SLOT_W-1:0]        update_slot;
   logic                     update_fill;
   logic [1:0]               update_mode;
+  logic                     fill_done;
   logic                     clear_req;
   logic [SLOT_W-1:0]        clear_slot;
   logic                     clear_ack;
@@ -255,6 +256,7 @@ module l1i_predecode
     .update_slot       (update_slot),
     .update_fill       (update_fill),
     .update_mode       (update_mode),
+    .fill_done         (fill_done),
     .carry_start       (carry_start),
     .carry_in          (carry_in),
     .carry_tag         (carry_tag),
@@ -320,6 +322,7 @@ module l1i_predecode
     .update_slot       (update_slot),
     .update_fill       (update_fill),
     .update_mode       (update_mode),
+    .fill_done         (fill_done),
     .evict_valid       (evict_valid),
     .evict_slot        (evict_slot),
     .requeue_full      (requeue_full),

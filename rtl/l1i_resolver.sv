@@ -42,6 +42,7 @@ module l1i_resolver
   output logic [SLOT_W-1:0]                         update_slot,
   output logic                                      update_fill,
   output logic [1:0]                                update_mode,
+  output logic                                      fill_done,
 
   // Passes for a carried continuation
   output logic                                      carry_start,
@@ -502,6 +503,9 @@ module l1i_resolver
   assign update_slot = r2_info.slot;
   assign update_fill = r2_info.kind == LINE_FILL;
   assign update_mode = r2_info.mode;
+
+  // Slot fields cleared by a fill, also with predecode disabled
+  assign fill_done = complete & update_fill;
 
 
   // Write command register
