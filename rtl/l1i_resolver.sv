@@ -359,15 +359,13 @@ module l1i_resolver
     carry_table_side = table_hit ? table_carry : carry_t'('0);
     carry_select = carry_table_side;
     carry_from_table = 1'b1;
-    // A store takes the table's carry, and the old first start only on a miss
-    if (r2_info.kind == LINE_STORE) begin
-      if (!table_hit && r2_info.old_valid) begin
-        carry_select = '0;
-        carry_select.offset = r2_info.old_first;
-        carry_from_table = 1'b0;
-      end
-    end else if (r2_successor) begin
+    // Successor first, then the table, then a store's old first start on a miss
+    if (r2_successor) begin
       carry_select = last_carry;
+      carry_from_table = 1'b0;
+    end else if (r2_info.kind == LINE_STORE && !table_hit && r2_info.old_valid) begin
+      carry_select = '0;
+      carry_select.offset = r2_info.old_first;
       carry_from_table = 1'b0;
     end
   end
