@@ -144,6 +144,8 @@ module l1i_store_inv
   // slot decides whether the store is dropped. That is the staged line when there is one, else the
   // matching tag furthest from the tail, so the tags are compared in place and only the match bits
   // are put in age order.
+  // The head does not wait for an earlier re-predecode of its slot in flight, which may be the line
+  // held for queue space. It reads the same bytes and resolves after that line in any case.
   logic              store_wait;
   logic              store_drop;
   logic              queue_wait;
@@ -161,7 +163,8 @@ module l1i_store_inv
       store_wait = store_wait | slot_match;
       fill_match[t] = slot_match & (line_pending_info[t].kind == LINE_FILL);
       fill_other[t] = line_pending_info[t].addr != store_addr;
-      queue_wait = queue_wait | (line_pending[t] & (line_pending_info[t].slot == queue_slot));
+      queue_wait = queue_wait | (line_pending[t] & (line_pending_info[t].kind != LINE_REQUEUE)
+                                 & (line_pending_info[t].slot == queue_slot));
     end
     for (int i = 0; i < SLICES; i++) begin
       match_by_age[i] = fill_match[TAG_W'(line_tail + TAG_W'(i))];
@@ -366,10 +369,15 @@ module l1i_store_inv
     end
   end
 
-  // The room found at the read lasts until the load
+  // The room found at the read lasts until the load, and no fill or store of the head's slot is in
+  // flight
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(job_store && step != IDLE && step != QUIET && !store_room));
+      for (int t = 0; t < SLICES; t++) begin
+        assert (!(queue_valid && line_pending[t] && line_pending_info[t].kind != LINE_REQUEUE
+                  && line_pending_info[t].slot == queue_slot));
+      end
     end
   end
 
