@@ -217,6 +217,7 @@ module l1i_predecode
   logic [SLOT_W-1:0]        update_slot;
   logic                     update_fill;
   logic [1:0]               update_mode;
+  logic                     fill_done;
   logic                     clear_req;
   logic [SLOT_W-1:0]        clear_slot;
   logic                     clear_ack;
@@ -255,6 +256,7 @@ module l1i_predecode
     .update_slot       (update_slot),
     .update_fill       (update_fill),
     .update_mode       (update_mode),
+    .fill_done         (fill_done),
     .carry_start       (carry_start),
     .carry_in          (carry_in),
     .carry_tag         (carry_tag),
@@ -298,6 +300,7 @@ module l1i_predecode
   logic                                  queue_pop;
   logic [REQUEUE_DEPTH-1:0]              queue_entry_valid;
   logic [REQUEUE_DEPTH-1:0][SLOT_W-1:0]  queue_entry_slot;
+  logic [$clog2(REQUEUE_DEPTH):0]        queue_taken;
 
   l1i_carry_table u_carry_table (
     .clk               (clk),
@@ -319,6 +322,7 @@ module l1i_predecode
     .update_slot       (update_slot),
     .update_fill       (update_fill),
     .update_mode       (update_mode),
+    .fill_done         (fill_done),
     .evict_valid       (evict_valid),
     .evict_slot        (evict_slot),
     .requeue_full      (requeue_full),
@@ -368,6 +372,7 @@ module l1i_predecode
     .push_old_carry (requeue_old_carry),
     .push_new_carry (update_carry_out),
     .full           (requeue_full),
+    .taken          (queue_taken),
     .head_valid     (queue_valid),
     .head_slot      (queue_slot),
     .head_addr      (queue_addr),
@@ -411,6 +416,8 @@ module l1i_predecode
     .line_tail         (line_tail),
     .write_pending     (write_pending),
     .write_slot        (write_slot),
+    .lines_used        (lines_used),
+    .queue_taken       (queue_taken),
     .fill_ready        (fill_ready),
     .quiet             (quiet),
     .rp_rd_req         (rp_rd_req),

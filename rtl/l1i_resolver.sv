@@ -42,6 +42,7 @@ module l1i_resolver
   output logic [SLOT_W-1:0]                         update_slot,
   output logic                                      update_fill,
   output logic [1:0]                                update_mode,
+  output logic                                      fill_done,
 
   // Passes for a carried continuation
   output logic                                      carry_start,
@@ -358,15 +359,13 @@ module l1i_resolver
     carry_table_side = table_hit ? table_carry : carry_t'('0);
     carry_select = carry_table_side;
     carry_from_table = 1'b1;
-    // A store takes the table's carry, and the old first start only on a miss
-    if (r2_info.kind == LINE_STORE) begin
-      if (!table_hit && r2_info.old_valid) begin
-        carry_select = '0;
-        carry_select.offset = r2_info.old_first;
-        carry_from_table = 1'b0;
-      end
-    end else if (r2_successor) begin
+    // Successor first, then the table, then a store's old first start on a miss
+    if (r2_successor) begin
       carry_select = last_carry;
+      carry_from_table = 1'b0;
+    end else if (r2_info.kind == LINE_STORE && !table_hit && r2_info.old_valid) begin
+      carry_select = '0;
+      carry_select.offset = r2_info.old_first;
       carry_from_table = 1'b0;
     end
   end
@@ -502,6 +501,9 @@ module l1i_resolver
   assign update_slot = r2_info.slot;
   assign update_fill = r2_info.kind == LINE_FILL;
   assign update_mode = r2_info.mode;
+
+  // Slot fields cleared by a fill, also with predecode disabled
+  assign fill_done = complete & update_fill;
 
 
   // Write command register
