@@ -440,6 +440,10 @@ package l1i_ref_pkg;
     bit [8:0]  slot;
     bit [1:0]  mode;
     longint    age;
+    bit        source_valid;
+    bit [8:0]  source_slot;
+    bit        paired;
+    bit        stale;
   } entry_t;
 
   typedef struct packed {
@@ -467,6 +471,9 @@ package l1i_ref_pkg;
     carry_t last_carry_in;
     line_result_t last_result;
     bit verbose;
+
+    // Entry whose carry the last carry_for gave by a table hit, -1 for a successor or a miss
+    int carry_entry;
 
     // Slots whose line lost its table entry
     bit untracked [SLOTS];
@@ -518,9 +525,46 @@ package l1i_ref_pkg;
       return entries[i].carry;
     endfunction
 
+    function bit successor(bit [45:0] addr, bit [1:0] mode);
+      return last_valid && last_mode == mode && last_addr + 46'd1 == addr;
+    endfunction
+
     function carry_t carry_for(bit [45:0] addr, bit [1:0] mode);
-      if (last_valid && last_mode == mode && last_addr + 46'd1 == addr) return last_carry_out;
+      carry_entry = -1;
+      if (successor(addr, mode)) return last_carry_out;
+      carry_entry = find(addr);
       return search(addr);
+    endfunction
+
+    function bit stale_carry();
+      return carry_entry >= 0 && entries[carry_entry].stale;
+    endfunction
+
+    // A store that takes an offset carry from an entry written by a paired decode, and writes a
+    // byte of the line below that offset, changes an instruction that the line before decoded
+    function bit store_carried(int e, bit [2:0] chunk, bit [7:0] byte_en);
+      if (e < 0 || !entries[e].paired || entries[e].carry.cont) return 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        if (byte_en[i] && 8 * int'(chunk) + i < int'(entries[e].carry.offset)) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Its entry no longer matches the stored bytes, and the line before loses its marks
+    function void mark_stale(int e, bit [8:0] slot);
+      entries[e].stale = 1'b1;
+      if (entries[e].source_valid && entries[e].source_slot != slot) mark_untracked(entries[e].source_slot);
+      entries[e].source_valid = 1'b0;
+      if (verbose) $display("model: entry of %h stale", entries[e].addr);
+    endfunction
+
+    // A fill of the slot, also with predecode disabled
+    function void release_slot(bit [8:0] slot);
+      foreach (entries[k]) begin
+        if (!entries[k].valid) continue;
+        if (entries[k].slot_valid && entries[k].slot == slot) entries[k].slot_valid = 1'b0;
+        if (entries[k].source_valid && entries[k].source_slot == slot) entries[k].source_valid = 1'b0;
+      end
     endfunction
 
     // The rows as stored, which a fetch of an untracked slot sees as cleared (check_fetch)
@@ -543,8 +587,9 @@ package l1i_ref_pkg;
       return victim;
     endfunction
 
-    // The entry replaced for a new one, the one created earliest. A resident line named by it
-    // becomes untracked, unless it sits in the updating line's own slot.
+    // The entry replaced for a new one, the one created earliest. A resident line named by it, by
+    // its slot or as the source of its carry, becomes untracked, unless it sits in the updating
+    // line's own slot.
     function int allocate(bit [45:0] addr, bit [8:0] slot);
       int victim = -1;
       for (int i = 0; i < TABLE_ENTRIES; i++) begin
@@ -556,6 +601,7 @@ package l1i_ref_pkg;
       if (victim < 0) begin
         victim = oldest();
         if (entries[victim].slot_valid && entries[victim].slot != slot) mark_untracked(entries[victim].slot);
+        if (entries[victim].source_valid && entries[victim].source_slot != slot) mark_untracked(entries[victim].source_slot);
       end
       entries[victim] = '0;
       entries[victim].valid = 1'b1;
@@ -564,13 +610,13 @@ package l1i_ref_pkg;
       return victim;
     endfunction
 
+    // With paired set the line was decoded with its paired successor's bytes
     function void update_table(bit [45:0] addr, bit [8:0] slot, bit [1:0] mode, carry_t carry_in,
-                               carry_t carry_out, bit is_fill);
+                               carry_t carry_out, bit is_fill, bit paired = 1'b0);
       int i;
       int i_next;
-      if (is_fill) begin
-        foreach (entries[k]) if (entries[k].valid && entries[k].slot_valid && entries[k].slot == slot) entries[k].slot_valid = 1'b0;
-      end
+      bit carried = paired && !carry_out.cont && carry_out.offset != 4'd0;
+      if (is_fill) release_slot(slot);
       // An update never replaces its own partner. When the table is full and the partner is the
       // entry created earliest, it counts as created now, ahead of the new entry.
       i = find(addr);
@@ -589,7 +635,8 @@ package l1i_ref_pkg;
         i = allocate(addr + 46'd1, slot);
         entries[i].carry = carry_out;
         entries[i].mode = mode;
-      end else if (entries[i].carry != carry_out) begin
+      end else if (entries[i].carry != carry_out || entries[i].stale) begin
+        // A stale entry counts as changed even when the value is equal
         entries[i].carry = carry_out;
         if (entries[i].slot_valid) begin
           requeue_t r;
@@ -600,6 +647,10 @@ package l1i_ref_pkg;
           if (verbose) $display("model: carry into %h changed to %s, slot %0d queued", addr + 46'd1, carry_text(carry_out), r.slot);
         end
       end
+      entries[i].stale = 1'b0;
+      entries[i].source_valid = carried;
+      entries[i].source_slot = slot;
+      entries[i].paired = carried;
       last_valid = 1'b1;
       last_addr = addr;
       last_mode = mode;
@@ -655,6 +706,7 @@ package l1i_ref_pkg;
       drop_queued(slot);
       untracked[slot] = 1'b0;
       if (!predecode_enable) begin
+        release_slot(slot);
         res = '0;
         res.check = '1;
         add_version(slot, data, res, addr, mode, stamp);
@@ -662,9 +714,13 @@ package l1i_ref_pkg;
       end
       c = carry_for(addr, mode);
       res = run_line(data, succ_present, succ, mode, c);
-      if (verbose) $display("model: fill slot %0d addr %h mode %0d succ %0d carry in %s out %s", slot, addr, mode,
-                            succ_present, carry_text(c), carry_text(res.carry_out));
-      update_table(addr, slot, mode, c, res.carry_out, 1'b1);
+      if (verbose) $display("model: fill slot %0d addr %h mode %0d succ %0d carry in %s out %s stale %0d", slot, addr,
+                            mode, succ_present, carry_text(c), carry_text(res.carry_out), stale_carry());
+      if (stale_carry()) begin
+        res.mark_valid = '0;
+        res.check = '0;
+      end
+      update_table(addr, slot, mode, c, res.carry_out, 1'b1, succ_present);
       add_version(slot, data, res, addr, mode, stamp);
     endfunction
 
@@ -703,28 +759,34 @@ package l1i_ref_pkg;
       line_result_t res;
       carry_t c = '0;
       bit untrusted = store_untrusted(slot, chunk, byte_en);
+      bit carried;
       int first = first_start(old);
       for (int i = 0; i < 8; i++) if (byte_en[i]) merged[64*chunk + 8*i +: 8] = data[8*i +: 8];
       repredecodes++;
       drop_queued(slot);
       untracked[slot] = 1'b0;
       if (!predecode_enable) begin
+        // The carried-instruction check searches the table here too, uncounted
+        if (!successor(addr, mode) && store_carried(find(addr), chunk, byte_en)) mark_stale(find(addr), slot);
         res = '0;
         res.check = '1;
         add_version(slot, merged, res, addr, mode, stamp);
         return;
       end
-      // Table first, old marks only on a miss
-      if (find(addr) >= 0) c = search(addr);
+      // Successor, then the table, old marks only on a miss
+      carry_entry = -1;
+      if (successor(addr, mode) || find(addr) >= 0) c = carry_for(addr, mode);
       else if (old.mark_valid[0] && old.mark_valid[1] && first >= 0) c.offset = 4'(first);
+      carried = store_carried(carry_entry, chunk, byte_en);
       res = run_line(merged, 1'b0, '0, mode, c);
-      if (verbose) $display("model: store slot %0d addr %h chunk %0d carry in %s out %s untrusted %0d", slot, addr,
-                            chunk, carry_text(c), carry_text(res.carry_out), untrusted);
-      if (untrusted) begin
+      if (verbose) $display("model: store slot %0d addr %h chunk %0d carry in %s out %s untrusted %0d carried %0d stale %0d",
+                            slot, addr, chunk, carry_text(c), carry_text(res.carry_out), untrusted, carried, stale_carry());
+      if (untrusted || carried || stale_carry()) begin
         res.mark_valid = '0;
         res.check = '0;
       end
       update_table(addr, slot, mode, c, res.carry_out, 1'b0);
+      if (carried) mark_stale(find(addr), slot);
       add_version(slot, merged, res, addr, mode, stamp);
       if (!old.known) versions[slot][$].known = 1'b0;
     endfunction
@@ -740,14 +802,22 @@ package l1i_ref_pkg;
         n++;
         repredecodes++;
         if (!old.known) continue;
-        // A re-predecode that finds no carry keeps an untracked slot untracked
-        if ((last_valid && last_mode == r.mode && last_addr + 46'd1 == r.addr) || find(r.addr) >= 0) begin
-          untracked[r.slot] = 1'b0;
+        if (!predecode_enable) begin
+          res = '0;
+          res.check = '1;
+          add_version(r.slot, old.data, res, r.addr, r.mode, stamp);
+          continue;
         end
+        // A re-predecode that finds no carry keeps an untracked slot untracked
+        if (successor(r.addr, r.mode) || find(r.addr) >= 0) untracked[r.slot] = 1'b0;
         c = carry_for(r.addr, r.mode);
         res = run_line(old.data, 1'b0, '0, r.mode, c);
-        if (verbose) $display("model: re-predecode slot %0d addr %h carry in %s out %s", r.slot, r.addr,
-                              carry_text(c), carry_text(res.carry_out));
+        if (verbose) $display("model: re-predecode slot %0d addr %h carry in %s out %s stale %0d", r.slot, r.addr,
+                              carry_text(c), carry_text(res.carry_out), stale_carry());
+        if (stale_carry()) begin
+          res.mark_valid = '0;
+          res.check = '0;
+        end
         update_table(r.addr, r.slot, r.mode, c, res.carry_out, 1'b0);
         add_version(r.slot, old.data, res, r.addr, r.mode, stamp);
       end
