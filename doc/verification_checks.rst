@@ -33,8 +33,9 @@ name the optimization that made them.
        in every mode
    * - ``carry``
      - stores, re-predecodes and the carry table, orderings of stores, fills and queued re-predecodes on
-       one slot, a second carry change that reaches a tracked line, and a carry change after a line's
-       table entry was replaced (review row F6)
+       one slot, a second carry change that reaches a tracked line, a carry change after a line's
+       table entry was replaced (review row F6), and then the cases of the four runs at the end of
+       this table
    * - ``regs``
      - register block, snapshot and flush, and the control bits after a reset of one side
    * - ``resets``
@@ -46,6 +47,23 @@ name the optimization that made them.
      - fetches of a slot with a queued re-predecode, compared from the cycle of the table update
    * - ``admission``
      - lines at the full fill rate that each queue a re-predecode (review row F8), with the rate printed
+   * - ``store_queue_full``
+     - refills at the full rate that fill the re-predecode queue while a store holds the store
+       sequencer and the last refill waits in the carry select stage. Both ready outputs must rise
+       within 3,000 cycles and every fetch must be answered within 2,000, so a hang fails the run
+       instead of stopping it.
+   * - ``predecode_off_fill``
+     - a fill with predecode disabled into the slot of a tracked line, then a carry change into that
+       line, which must queue nothing and leave the fill's zero marks
+   * - ``store_successor``
+     - stores to the sequential successor of the line resolved just before them, which take its carry
+       out without a search (CARRY_HITS, and the first start after a flush)
+   * - ``carried_store``
+     - stores into bytes of a paired successor below the carry that the line before gave it (in four
+       forms, one in mode 1), then the successor filled again alone and the line before filled again
+
+Sign-off takes at most twelve runs from a design description, and the first twelve runs above fill
+that, so the design descriptions run the last four through ``carry``.
 
 Second carry change
 -------------------

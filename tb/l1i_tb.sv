@@ -13,9 +13,17 @@
 //   carry     stores, re-predecodes and the carry table (DR2, DR4, DR5, cases 2, 3 and 5),
 //             lines held behind carried passes, store, fill and queue orderings on one slot
 //             (F1 to F5, F8), a store for a replaced line behind younger lines, fetches of
-//             queued slots, a carry change after the line's entry was replaced (F6)
+//             queued slots, a carry change after the line's entry was replaced (F6), then the
+//             cases of the four runs below
 //   admission lines at the full fill rate that each queue a re-predecode (F8),
 //             FIGURE admission_alternate_cycles_per_line, admission_falling_cycles_per_line
+//   store_queue_full  a store taken by the store sequencer while refills fill the re-predecode
+//             queue: the ports open again and every fetch is answered, each wait bounded
+//   predecode_off_fill  a fill with predecode disabled clears the slot fields that name its slot
+//   store_successor  a store to the sequential successor of the line resolved before it takes
+//             that line's carry out, without a table search
+//   carried_store  stores into the bytes of a paired successor that the line before decoded:
+//             the line before reads as untracked and the successor's entry stays stale
 //   regs      register block, snapshot, flush, control after one reset (DR7, case 6)
 //   resets    each reset in traffic, first access after reset, minimum-length resets
 //             alone and together during the flush and snapshot handshakes, ready outputs
@@ -2244,6 +2252,7 @@ module l1i_tb;
     replaced_entry();
     check_all_slots();
     check_counters(2);
+    fault_cases();
   endtask
 
   // Lines in which every instruction carries six prefixes, so each needs a second pass
@@ -2449,6 +2458,354 @@ module l1i_tb;
       if (cleared != 0) note($sformatf("%s: %0d slices returned with mark-valid clear", name, cleared));
     end
     check_counters(2);
+  endtask
+
+  // Fault cases of the carry table and the store sequencer
+
+  // Starts in bytes first to last of a fetched half, as byte numbers of the line
+  function automatic string starts_text(response_t r, bit half, int first, int last);
+    string text = "";
+    for (int p = first; p <= last; p++) begin
+      if (r.marks[4 * (p - 32 * half)]) text = {text, text == "" ? "" : " ", $sformatf("%0d", p)};
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  // Both halves of a slot against the model's newest version, marks included
+  task automatic expect_version(bit [8:0] slot, string what);
+    for (int h = 0; h < 2; h++) begin
+      response_t r;
+      string msg;
+      fetch_now(slot, 1'(h), r);
+      msg = check_fetch(model.latest(slot), 1'(h), r.data, r.marks, r.mark_valid, r.parity_error, 1'b1);
+      if (msg != "") fail($sformatf("%s: slot %0d half %0d: %s", what, slot, h, msg));
+    end
+  endtask
+
+  // A fetch that gives up after limit cycles, so that a run ends when the unit hangs
+  task automatic fetch_within(bit [8:0] slot, bit half, int limit, output bit answered);
+    int id;
+    int waited = 0;
+    answered = 1'b0;
+    while (fetch_req_ready !== 1'b1 && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (fetch_req_ready !== 1'b1) return;
+    send_fetch(slot, half, id);
+    while (!responses.exists(id) && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+    answered = responses.exists(id);
+  endtask
+
+  // A beat of a mode 2 line that gives up after limit cycles
+  task automatic beat_within(bit beat, bit [255:0] data, bit [8:0] slot, bit [45:0] addr, int limit,
+                             output bit accepted);
+    int waited = 0;
+    if (beat == 1'b0) beat0_presented[slot] = addr;
+    fill_valid = 1'b1;
+    fill_beat = beat;
+    fill_data = data;
+    fill_slot = slot;
+    fill_line_addr = addr;
+    fill_mode = 2'd2;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (fill_ready !== 1'b1 && waited < limit);
+    accepted = fill_ready === 1'b1;
+    #0.1;
+    fill_valid = 1'b0;
+  endtask
+
+  // Refills of b+8 down to b+3 at the full rate, each changing the carry into the line refilled
+  // just before it from 0, fill the re-predecode queue while a store to C, accepted with beat 0 of
+  // b+4, holds the store sequencer. b+3 is then held in the carry select stage. The store must
+  // finish, the queue head start its read and both ports open again.
+  task automatic store_queue_full();
+    bit [45:0] b = fresh_addr(10);
+    bit [45:0] c = fresh_addr();
+    bit [8:0] store_slot = 9'd290;
+    int stores_before;
+    int waited = 0;
+    longint first_beat = -1;
+    longint store_cycle = -1;
+    bit answered;
+    bit accepted = 1'b1;
+    do_flush();
+    for (int k = 1; k <= 8; k++) send_line(9'(300 + k), b + 46'(k), 2'd2, nop_line());
+    send_line(store_slot, c, 2'd2, nop_line());
+    settle(40);
+
+    // Every beat back to back, the store presented with beat 0 of b+4
+    stores_before = stores_accepted;
+    for (int k = 8; k >= 3 && accepted; k--) begin
+      bit [511:0] line = put(nop_line(), 61 + (8 - k) % 3, '{8'hB8, 8'h01, 8'h02, 8'h03, 8'h04});
+      if (k == 4) begin
+        inv_valid = 1'b1;
+        inv_slot = store_slot;
+        inv_line_addr = c;
+        inv_chunk = 3'd2;
+        inv_byte_en = 8'h48;
+        inv_data = {8{8'h90}};
+        inv_mode = 2'd2;
+      end
+      beat_within(1'b0, line[255:0], 9'(300 + k), b + 46'(k), 3000, accepted);
+      if (first_beat < 0) first_beat = beat0_stamp;
+      if (inv_valid && stores_accepted > stores_before) inv_valid = 1'b0;
+      if (accepted) beat_within(1'b1, line[511:256], 9'(300 + k), b + 46'(k), 3000, accepted);
+      if (inv_valid && stores_accepted > stores_before) inv_valid = 1'b0;
+      if (!accepted) begin
+        inv_valid = 1'b0;
+        fail($sformatf("store against a full re-predecode queue: fill_ready low for 3000 cycles with a beat of line b+%0d offered, the unit hangs",
+                       k));
+        return;
+      end
+    end
+    while (inv_valid && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+      if (stores_accepted > stores_before) inv_valid = 1'b0;
+    end
+    if (inv_valid) begin
+      inv_valid = 1'b0;
+      fail($sformatf("store against a full re-predecode queue: the store to slot %0d was not accepted within %0d cycles",
+                     store_slot, waited));
+      return;
+    end
+    store_cycle = last_store_cyc;
+    note($sformatf("store against a full re-predecode queue: store accepted in cycle %0d and last beat in cycle %0d after the first refill's beat 0",
+                   store_cycle - first_beat, last_beat_cyc - first_beat));
+
+    // Both ports open again
+    waited = 0;
+    while (!(fill_ready === 1'b1 && inv_ready === 1'b1) && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!(fill_ready === 1'b1 && inv_ready === 1'b1)) begin
+      fail($sformatf("store against a full re-predecode queue: fill_ready %b and inv_ready %b still low %0d cycles after the last refill beat (store accepted in cycle %0d after the first refill's beat 0), the unit hangs",
+                     fill_ready, inv_ready, waited, store_cycle - first_beat));
+      return;
+    end
+
+    // Every refilled slot and the stored one answer
+    for (int k = 8; k >= 2; k--) begin
+      bit [8:0] slot = k == 2 ? store_slot : 9'(300 + k);
+      fetch_within(slot, 1'b0, 2000, answered);
+      if (!answered) begin
+        fail($sformatf("store against a full re-predecode queue: fetch of slot %0d not answered within 2000 cycles, although both ports had opened again",
+                       slot));
+          return;
+      end
+    end
+    settle(60);
+    check_all_slots();
+    check_counters(1);
+  endtask
+
+  // A fill with predecode disabled clears the slot fields that name its slot. B's entry names
+  // slot 20 until C is filled there with predecode disabled, so the carry change into B that its
+  // predecessor makes afterwards queues nothing, and slot 20 keeps C's marks (all 0, mark-valid 0).
+  task automatic predecode_off_fill();
+    bit [45:0] b = fresh_addr(2) + 46'd1;
+    bit [8:0] slot = 9'd20;
+    snapshot_t earlier;
+    snapshot_t later;
+    do_flush();
+    send_line(slot, b, 2'd2, nop_line());
+    settle(40);
+
+    // C into the same slot with predecode disabled
+    ahb_write(REG_CTRL, 32'h2);
+    model.predecode_enable = 1'b0;
+    core_cycles(20);
+    send_line(slot, fresh_addr(), 2'd2, {16{$urandom}});
+    settle(40);
+    ahb_write(REG_CTRL, 32'h3);
+    model.predecode_enable = 1'b1;
+    core_cycles(20);
+
+    // Carry 3 into b
+    do_snapshot(earlier);
+    send_line(9'd40, b - 46'd1, 2'd2, put(nop_line(), 62, '{8'hB8, 8'h01, 8'h02, 8'h03, 8'h04}));
+    settle(60);
+    do_snapshot(later);
+    if (later.repredecodes != earlier.repredecodes) begin
+      fail($sformatf("fill with predecode disabled: REPREDECODES went up by %0d when the carry into line %h changed, although slot %0d had been filled with another line with predecode disabled",
+                     later.repredecodes - earlier.repredecodes, b, slot));
+    end
+    uncertain = 1'b1;
+    for (int h = 0; h < 2; h++) begin
+      response_t r;
+      fetch_now(slot, 1'(h), r);
+      if (r.mark_valid !== 4'd0 || r.marks !== '0) begin
+        fail($sformatf("fill with predecode disabled: slice %0d of slot %0d reads marks %h with mark-valid %b, expected the fill's marks, all 0 with mark-valid 0",
+                       4 * h, slot, r.marks[31:0], r.mark_valid[0]));
+        break;
+      end
+    end
+    uncertain = 1'b0;
+    check_all_slots();
+    check_counters(2);
+  endtask
+
+  // A store that is the sequential successor of the line resolved just before it takes that line's
+  // carry out and searches nothing. With A and A+1 in place both stores find the same carry either
+  // way, so only CARRY_HITS tells. After a flush a search misses, and A+1 would take its old first
+  // start instead of the carry 3 out of A.
+  task automatic store_successor();
+    bit [511:0] line = put(nop_line(), 62, '{8'hB8, 8'h01, 8'h02, 8'h03, 8'h04});
+    bit [45:0] a = fresh_addr(2);
+    snapshot_t earlier;
+    snapshot_t later;
+    response_t r;
+
+    // Stores to A and then A+1
+    do_flush();
+    send_line(9'd1, a, 2'd2, line);
+    send_line(9'd2, a + 46'd1, 2'd2, line);
+    settle(40);
+    do_snapshot(earlier);
+    send_store(9'd1, a, 3'd3, 8'h01, 64'h90, 2'd2);
+    settle(40);
+    send_store(9'd2, a + 46'd1, 3'd3, 8'h01, 64'h90, 2'd2);
+    settle(40);
+    do_snapshot(later);
+    if (later.carry_hits - earlier.carry_hits != 1) begin
+      fail($sformatf("store to a sequential successor: CARRY_HITS went up by %0d for a store to line %h and then one to %h, expected 1, because the second store takes the carry out of the first",
+                     later.carry_hits - earlier.carry_hits, a, a + 46'd1));
+    end
+
+    // A+1 alone, then A alone, each followed by a flush, then a store to A+1
+    a = fresh_addr(2);
+    send_line(9'd2, a + 46'd1, 2'd2, nop_line());
+    settle(40);
+    do_flush();
+    send_line(9'd1, a, 2'd2, line);
+    settle(40);
+    do_flush();
+    send_store(9'd2, a + 46'd1, 3'd4, 8'h01, 64'h90, 2'd2);
+    settle(40);
+    uncertain = 1'b1;
+    fetch_now(9'd2, 1'b0, r);
+    uncertain = 1'b0;
+    if (r.mark_valid[0] !== 1'b1 || r.marks[31:0] !== 32'h1111_1000) begin
+      fail($sformatf("store to a sequential successor after a flush: slice 0 of slot 2 reads marks %h with mark-valid %b (starts at %s), expected 11111000 with mark-valid 1 from the carry 3 out of line %h",
+                     r.marks[31:0], r.mark_valid[0], starts_text(r, 1'b0, 0, 7), a));
+    end
+    check_all_slots();
+    check_counters(2);
+  endtask
+
+  // Line X ends with an instruction that its paired successor X+1 completes with an offset carry
+  // above 0, and a store changes byte 0 of X+1. X then reads as untracked, and the carry table's
+  // entry for X+1 stays stale, so X+1 filled again without its predecessor is written with
+  // mark-valid clear. A fill of X writes the entry again and re-predecodes the resident X+1.
+  // The forms are D5 at byte 63 with its payload's M or W changed, the same shape in mode 1 with
+  // 0F 84, and 8B at byte 63 with its ModRM changed. Without the late prefix D5 takes an imm8, so
+  // the store still touches a byte below the carry of 1.
+  task automatic carried_store_case(int form);
+    bit [45:0] x = fresh_addr(2);
+    bit [8:0] sx = 9'd60;
+    bit [8:0] sy = 9'd61;
+    bit [1:0] mode = form == 1 ? 2'd1 : 2'd2;
+    bit [511:0] tail;
+    bit [511:0] head;
+    bit [7:0] value;
+    string what;
+    int e;
+    response_t r [2];
+    case (form)
+      0: begin
+        tail = put(nop_line(), 63, '{8'hD5});
+        head = put(nop_line(), 0, '{8'h08, 8'h8B, 8'h45, 8'h08, 8'hC3});
+        value = 8'h88;
+        what = "store of 88 over byte 0 of X+1, X ending with D5";
+      end
+      1: begin
+        tail = put(nop_line(), 63, '{8'h0F});
+        head = put(nop_line(), 0, '{8'h84, 8'h10, 8'h00, 8'h00, 8'h00});
+        value = 8'h05;
+        what = "store of 05 over byte 0 of X+1 in mode 1, X ending with 0F";
+      end
+      2: begin
+        tail = put(nop_line(), 63, '{8'h8B});
+        head = put(nop_line(), 0, '{8'hC0});
+        value = 8'h80;
+        what = "store of 80 over byte 0 of X+1, X ending with 8B";
+      end
+      default: begin
+        tail = put(nop_line(), 63, '{8'hD5});
+        head = put(nop_line(), 0, '{8'h08, 8'hB8, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08});
+        value = 8'h00;
+        what = "store of 00 over byte 0 of X+1, X ending with D5 and X+1 with B8";
+      end
+    endcase
+
+    // X and its paired successor
+    do_flush();
+    send_line(sx, x, mode, tail);
+    send_line(sy, x + 46'd1, mode, head);
+    settle(40);
+    e = model.find(x + 46'd1);
+    if (e < 0 || !model.entries[e].paired || model.entries[e].source_slot != sx) begin
+      fail($sformatf("%s: bench error, X+1 was not decoded as the paired successor of X with a carry above 0", what));
+      return;
+    end
+
+    // Store into byte 0 of X+1
+    send_store(sy, x + 46'd1, 3'd0, 8'h01, 64'(value), mode);
+    settle(60);
+    head[7:0] = value;
+    uncertain = 1'b1;
+    fetch_now(sx, 1'b0, r[0]);
+    fetch_now(sx, 1'b1, r[1]);
+    if (r[1].mark_valid[3] !== 1'b0) begin
+      fail($sformatf("%s: slice 7 of X (slot %0d) reads mark-valid 1 and marks %h at byte 63 after the store, expected mark-valid 0",
+                     what, sx, r[1].marks[127:124]));
+    end else if ({r[1].mark_valid, r[0].mark_valid} !== 8'h00 || r[0].marks !== '0 || r[1].marks !== '0) begin
+      fail($sformatf("%s: X (slot %0d) reads mark-valid %b after the store, expected every slice cleared, since X is untracked",
+                     what, sx, {r[1].mark_valid, r[0].mark_valid}));
+    end
+    uncertain = 1'b0;
+    expect_mark_valid(sy, 8'h00, {what, ", stored line"});
+
+    // Another line into X+1's slot, then X+1 again without its predecessor
+    send_line(sy, fresh_addr(), mode, nop_line());
+    settle(40);
+    send_line(sy, x + 46'd1, mode, head);
+    settle(40);
+    uncertain = 1'b1;
+    fetch_now(sy, 1'b0, r[0]);
+    fetch_now(sy, 1'b1, r[1]);
+    uncertain = 1'b0;
+    if ({r[1].mark_valid, r[0].mark_valid} !== 8'h00) begin
+      fail($sformatf("%s: X+1 filled again without its predecessor reads mark-valid %b with starts at %s in bytes 0 to 7, expected mark-valid clear, since its carry table entry is stale",
+                     what, {r[1].mark_valid, r[0].mark_valid}, starts_text(r[0], 1'b0, 0, 7)));
+    end
+
+    // X again, without its successor
+    send_line(sx, x, mode, tail);
+    settle(80);
+    expect_version(sy, {what, ", X+1 re-predecoded after X was filled again"});
+    expect_version(sx, {what, ", X filled again"});
+  endtask
+
+  task automatic carried_store();
+    for (int form = 0; form < 4; form++) carried_store_case(form);
+    check_all_slots();
+    check_counters(2);
+  endtask
+
+  // The four cases above, the hang last, since nothing can follow it
+  task automatic fault_cases();
+    predecode_off_fill();
+    store_successor();
+    carried_store();
+    store_queue_full();
   endtask
 
   task automatic run_regs();
@@ -2774,6 +3131,10 @@ module l1i_tb;
         check_all_slots();
       end
       "carry": run_carry();
+      "store_queue_full": store_queue_full();
+      "predecode_off_fill": predecode_off_fill();
+      "store_successor": store_successor();
+      "carried_store": carried_store();
       "admission": run_admission();
       "regs": run_regs();
       "resets": run_resets();

@@ -19,6 +19,10 @@ runs=(
   "+test=crossing"
   "+test=queued_fetch"
   "+test=admission"
+  "+test=store_queue_full"
+  "+test=predecode_off_fill"
+  "+test=store_successor"
+  "+test=carried_store"
 )
 
 # The package goes first, so it is passed to each build on its own
