@@ -33,6 +33,12 @@ eco-rtl-synth-l1i_slice`` into ``build/eco/l1i_slice``.
    * - ``0004-late-prefix-bench-deep.patch``
      - every opcode of both maps behind a late prefix at window bytes 12 and 13, added to the
        late-prefix cases for a mutant that survived them
+   * - ``0005-late-prefix-review-cases.patch``
+     - three line-end cases from the second review, added to the late-prefix cases and run alone as
+       ``+test=late_prefix_end``
+   * - ``0006-carried-store-bench.patch``
+     - the late-prefix store over the payload at byte 0 of a paired successor also expects the line
+       before it to read as untracked
 
 The patched slice was built at commit 42c73ae with ``make eco-rtl-synth-l1i_slice`` and
 ``make eco-rtl-place-l1i_slice`` (one thread), and the frozen slice with ``make synth-l1i_slice`` and
@@ -109,7 +115,8 @@ specification too. The cases are:
   3, back to back and with gaps), whose model starts must also match the generator's boundaries,
 * stores that write ``D5`` inside a line and at byte 63, change the payload (map and W), overwrite the
   ``D5`` or the pair, and overwrite the payload at byte 0 of a paired successor, which is below its
-  first start and so writes that line with mark-valid clear.
+  first start and so writes that line with mark-valid clear, and which leaves the line before it
+  untracked (patch 0006).
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +223,13 @@ its own. It passes in the run decode of ``l1i_slice_eco``'s sign-off bench at 02
 997 late-prefix lines, 3,661 fetches compared with marks).
 
 Not run: ``make eco-sim`` itself (its ``-Os`` build took 43 minutes on two threads), the gate-level
-runs, and everything that needs the ECO's databases. Row L1 of the design review stays open. The
-late-prefix cases hold the present rule there (the successor is written with mark-valid clear, and the
-line before it keeps its marks), and they do not test the proposed fix.
+runs, and everything that needs the ECO's databases.
+
+Patch 0006 holds the late-prefix store case to the rule for a store into an instruction carried in
+from the line before (Randers-L1I interface specification, section Special cases), which replaces
+the stale result of design review row L1: the successor is written with mark-valid clear and the line
+before it reads as untracked. The patched RTL still keeps that line's marks, so the runs decode and
+``late_prefix`` of ``make eco-sim`` fail on this check until the RTL follows the rule.
 
 Sign-off of the ECO
 ===================
