@@ -3,6 +3,7 @@
 // Each entry of these arrays is written under its own clock gate, so every
 // entry has an always_ff of its own on a different gated clock
 lint_off -rule MULTIDRIVEN -file "*/l1i_pass_ctrl.sv" -match "*lq_info*"
+lint_off -rule MULTIDRIVEN -file "*/l1i_pass_ctrl.sv" -match "*lq_touch*"
 lint_off -rule MULTIDRIVEN -file "*/l1i_pass_ctrl.sv" -match "*pool_*"
 lint_off -rule MULTIDRIVEN -file "*/l1i_carry_table.sv" -match "*entry_*"
 

@@ -6,7 +6,10 @@
 // entries that the update writes into account, so lines can follow back to back.
 // Entries are allocated in order and the oldest is replaced, since an entry is only ever removed by a
 // flush. A changed carry into a line whose slot is known queues that slot for a re-predecode, and a
-// replaced entry that names a slot marks that slot untracked.
+// replaced entry that names a slot marks that slot untracked. An entry written from a line decoded
+// with its paired successor also keeps that line's slot as its source, because the line's last marks
+// depend on the first bytes of this one; a store into those bytes marks the entry stale and the source
+// untracked.
 
 module l1i_carry_table
   import l1i_pkg::*;
@@ -33,10 +36,14 @@ module l1i_carry_table
   input  logic [SLOT_W-1:0]          update_slot,
   input  logic                       update_fill,
   input  logic [1:0]                 update_mode,
+  input  logic                       update_paired,
   input  logic                       fill_done,
+  input  logic                       store_carried,
+  output logic                       hit_paired,
+  output logic                       hit_stale,
 
-  output logic [1:0]                 evict_valid,
-  output logic [1:0][SLOT_W-1:0]     evict_slot,
+  output logic [4:0]                 evict_valid,
+  output logic [4:0][SLOT_W-1:0]     evict_slot,
 
   input  logic                       requeue_full,
   input  logic                       requeue_hold,
@@ -44,7 +51,8 @@ module l1i_carry_table
   output logic [SLOT_W-1:0]          requeue_slot,
   output logic [ADDR_W-1:0]          requeue_addr,
   output logic [1:0]                 requeue_mode,
-  output carry_t                     requeue_old_carry
+  output carry_t                     requeue_old_carry,
+  output logic                       requeue_stale
 );
 
   localparam int IDX_W = $clog2(CARRY_ENTRIES);
@@ -55,6 +63,10 @@ module l1i_carry_table
   logic [CARRY_ENTRIES-1:0]               entry_slot_valid;
   logic [CARRY_ENTRIES-1:0][SLOT_W-1:0]   entry_slot;
   logic [CARRY_ENTRIES-1:0][1:0]          entry_mode;
+  logic [CARRY_ENTRIES-1:0]               entry_paired;
+  logic [CARRY_ENTRIES-1:0]               entry_stale;
+  logic [CARRY_ENTRIES-1:0]               entry_source_valid;
+  logic [CARRY_ENTRIES-1:0][SLOT_W-1:0]   entry_source;
   logic [IDX_W-1:0]                       oldest;
 
   // Search
@@ -215,6 +227,11 @@ module l1i_carry_table
   assign hit = hit_line;
   assign hit_carry = hit_line_carry;
 
+  // Only an update, a fill or a store leaving the select stage changes an entry, so the line in that
+  // stage reads its entry's flags as they stand
+  assign hit_paired = hit_line & entry_paired[hit_line_index];
+  assign hit_stale = hit_line & entry_stale[hit_line_index];
+
   // The select stage holds its line while a changed carry could find the requeue full
   assign block = hit_next & hit_next_slot_valid & requeue_full;
 
@@ -258,6 +275,14 @@ module l1i_carry_table
     evict_valid[1] = update & ~hit_next & entry_valid[slot_next] & entry_slot_valid[slot_next]
                    & (entry_slot[slot_next] != update_slot);
     evict_slot[1] = entry_slot[slot_next];
+    evict_valid[2] = update & ~hit_line & entry_valid[slot_line] & entry_source_valid[slot_line]
+                   & (entry_source[slot_line] != update_slot);
+    evict_slot[2] = entry_source[slot_line];
+    evict_valid[3] = update & ~hit_next & entry_valid[slot_next] & entry_source_valid[slot_next]
+                   & (entry_source[slot_next] != update_slot);
+    evict_slot[3] = entry_source[slot_next];
+    evict_valid[4] = store_carried & entry_source_valid[hit_line_index];
+    evict_slot[4] = entry_source[hit_line_index];
   end
 
   // Resident successor of an updated line. The queue compares its old and new carry.
@@ -270,6 +295,7 @@ module l1i_carry_table
   assign requeue_addr = update_addr_next;
   assign requeue_mode = entry_mode[hit_next_index];
   assign requeue_old_carry = entry_carry[hit_next_index];
+  assign requeue_stale = entry_stale[hit_next_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,6 +315,57 @@ module l1i_carry_table
         entry_valid[slot_next] <= 1'b1;
         oldest <= oldest_next;
       end
+    end
+  end
+
+  // Source and stale flags. The successor's entry takes them from the line's carry out, a new entry
+  // of the line itself starts without them, and an entry that the line already had keeps them. A
+  // fill clears the sources that name its slot, and a store into a carried instruction marks its
+  // entry stale and hands the source to the untracked flags.
+  logic [CARRY_ENTRIES-1:0] source_valid_next;
+  logic [CARRY_ENTRIES-1:0] stale_next;
+  logic [CARRY_ENTRIES-1:0] paired_next;
+
+  always_comb begin
+    source_valid_next = entry_source_valid;
+    stale_next = entry_stale;
+    paired_next = entry_paired;
+    if (fill_done) begin
+      for (int i = 0; i < CARRY_ENTRIES; i++) begin
+        if (entry_source[i] == update_slot) begin
+          source_valid_next[i] = 1'b0;
+        end
+      end
+    end
+    if (update) begin
+      if (!hit_line) begin
+        source_valid_next[slot_line] = 1'b0;
+        stale_next[slot_line] = 1'b0;
+        paired_next[slot_line] = 1'b0;
+      end
+      source_valid_next[slot_next] = update_paired;
+      stale_next[slot_next] = 1'b0;
+      paired_next[slot_next] = update_paired;
+    end
+    if (store_carried) begin
+      source_valid_next[hit_line_index] = 1'b0;
+      stale_next[hit_line_index] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_source_valid <= '0;
+      entry_stale <= '0;
+      entry_paired <= '0;
+    end else if (flush_now) begin
+      entry_source_valid <= '0;
+      entry_stale <= '0;
+      entry_paired <= '0;
+    end else begin
+      entry_source_valid <= source_valid_next;
+      entry_stale <= stale_next;
+      entry_paired <= paired_next;
     end
   end
 
@@ -312,6 +389,7 @@ module l1i_carry_table
       if (write_next) begin
         entry_addr[i] <= update_addr_next;
         entry_carry[i] <= update_carry_out;
+        entry_source[i] <= update_slot;
         if (!hit_next) begin
           entry_mode[i] <= update_mode;
         end

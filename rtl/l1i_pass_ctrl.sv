@@ -24,6 +24,7 @@ module l1i_pass_ctrl
   input  logic [1:0]                                          fill_mode,
   input  logic                                                load_req,
   input  line_info_t                                          load_info,
+  input  logic [3:0]                                          load_touch,
   output logic                                                load_ack,
 
   // Tags
@@ -58,6 +59,7 @@ module l1i_pass_ctrl
   input  logic                                                line_ready,
   output logic [TAG_W-1:0]                                    line_tag,
   output line_info_t                                          line_info,
+  output logic [3:0]                                          line_touch,
   output logic                                                line_multi,
   output origin_t [LINE_BYTES-1:0]                            line_origin,
   output cross_t [CROSS_ORIGINS-1:0]                          line_cross,
@@ -296,6 +298,7 @@ module l1i_pass_ctrl
   // Tags in flight
   logic [LINES-1:0]           lq_valid;
   line_info_t [LINES-1:0]     lq_info;
+  logic [LINES-1:0][3:0]      lq_touch;
   logic [LINES-1:0]           lq_next_valid;
   logic [LINES-1:0]           lq_replay;
   logic [TAG_W-1:0]           tail;
@@ -682,7 +685,13 @@ module l1i_pass_ctrl
   assign take = line_valid & line_ready;
   assign take_engine = (from_engine | engine_last) & line_ready;
   assign line_tag = head_resolve;
-  assign line_info = lq_info[head_resolve];
+  // The resolver takes the successor flag with the line, for its carry table update
+  always_comb begin
+    line_info = lq_info[head_resolve];
+    line_info.next_valid = lq_next_valid[head_resolve];
+  end
+
+  assign line_touch = lq_touch[head_resolve];
   assign line_multi = from_engine | engine_last;
 
   always_comb begin
@@ -776,6 +785,7 @@ module l1i_pass_ctrl
 
     always_ff @(posedge info_clk) begin
       lq_info[i] <= grant_fill ? fill_line : load_info;
+      lq_touch[i] <= grant_fill ? 4'd15 : load_touch;
     end
   end
 

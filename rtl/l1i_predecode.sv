@@ -134,6 +134,7 @@ module l1i_predecode
   // Pass control
   logic                          load_req;
   line_info_t                    load_info;
+  logic [3:0]                    load_touch;
   logic                          load_ack;
   logic [TAG_W:0]                lines_used;
   logic [SLICES-1:0]             line_pending;
@@ -143,6 +144,7 @@ module l1i_predecode
   logic                          line_ready;
   logic [TAG_W-1:0]              line_tag;
   line_info_t                    line_info;
+  logic [3:0]                    line_touch;
   logic                          line_multi;
   origin_t [LINE_BYTES-1:0]      line_origin;
   cross_t [CROSS_ORIGINS-1:0]    line_cross;
@@ -164,6 +166,7 @@ module l1i_predecode
     .fill_mode         (issue_mode),
     .load_req          (load_req),
     .load_info         (load_info),
+    .load_touch        (load_touch),
     .load_ack          (load_ack),
     .lines_used        (lines_used),
     .line_pending      (line_pending),
@@ -190,6 +193,7 @@ module l1i_predecode
     .line_ready        (line_ready),
     .line_tag          (line_tag),
     .line_info         (line_info),
+    .line_touch        (line_touch),
     .line_multi        (line_multi),
     .line_origin       (line_origin),
     .line_cross        (line_cross),
@@ -223,8 +227,12 @@ module l1i_predecode
   logic                     clear_ack;
   logic [1:0]               write_pending;
   logic [1:0][SLOT_W-1:0]   write_slot;
-  logic [1:0]               evict_valid;
-  logic [1:0][SLOT_W-1:0]   evict_slot;
+  logic [4:0]               evict_valid;
+  logic [4:0][SLOT_W-1:0]   evict_slot;
+  logic                     table_paired;
+  logic                     table_stale;
+  logic                     update_paired;
+  logic                     store_carried;
   logic                     untracked_clear;
   logic [SLOT_W-1:0]        untracked_clear_slot;
 
@@ -237,6 +245,7 @@ module l1i_predecode
     .line_ready        (line_ready),
     .line_tag          (line_tag),
     .line_info         (line_info),
+    .line_touch        (line_touch),
     .line_multi        (line_multi),
     .resolve_tag       (resolve_tag),
     .line_origin       (line_origin),
@@ -248,6 +257,8 @@ module l1i_predecode
     .table_hit         (table_hit),
     .table_carry       (table_carry),
     .table_block       (table_block),
+    .table_paired      (table_paired),
+    .table_stale       (table_stale),
     .update            (update),
     .update_addr       (update_addr),
     .update_addr_next  (update_addr_next),
@@ -256,6 +267,8 @@ module l1i_predecode
     .update_slot       (update_slot),
     .update_fill       (update_fill),
     .update_mode       (update_mode),
+    .update_paired     (update_paired),
+    .store_carried     (store_carried),
     .fill_done         (fill_done),
     .carry_start       (carry_start),
     .carry_in          (carry_in),
@@ -293,6 +306,7 @@ module l1i_predecode
   logic [ADDR_W-1:0]                     requeue_addr;
   logic [1:0]                            requeue_mode;
   carry_t                                requeue_old_carry;
+  logic                                  requeue_stale;
   logic                                  queue_valid;
   logic [SLOT_W-1:0]                     queue_slot;
   logic [ADDR_W-1:0]                     queue_addr;
@@ -322,6 +336,10 @@ module l1i_predecode
     .update_slot       (update_slot),
     .update_fill       (update_fill),
     .update_mode       (update_mode),
+    .update_paired     (update_paired),
+    .store_carried     (store_carried),
+    .hit_paired        (table_paired),
+    .hit_stale         (table_stale),
     .fill_done         (fill_done),
     .evict_valid       (evict_valid),
     .evict_slot        (evict_slot),
@@ -331,11 +349,12 @@ module l1i_predecode
     .requeue_slot      (requeue_slot),
     .requeue_addr      (requeue_addr),
     .requeue_mode      (requeue_mode),
-    .requeue_old_carry (requeue_old_carry)
+    .requeue_old_carry (requeue_old_carry),
+    .requeue_stale     (requeue_stale)
   );
 
-  // Slots whose line lost its table entry
-  l1i_untracked u_untracked (
+  // Slots whose line lost its table entry, or whose last marks a store made stale
+  l1i_untracked #(.SETS(5)) u_untracked (
     .clk               (clk),
     .rst_n             (rst_n),
     .set_valid         (evict_valid),
@@ -371,6 +390,7 @@ module l1i_predecode
     .push_mode      (requeue_mode),
     .push_old_carry (requeue_old_carry),
     .push_new_carry (update_carry_out),
+    .push_stale     (requeue_stale),
     .full           (requeue_full),
     .taken          (queue_taken),
     .head_valid     (queue_valid),
@@ -434,6 +454,7 @@ module l1i_predecode
     .clear_ack         (clear_ack),
     .load_req          (load_req),
     .load_info         (load_info),
+    .load_touch        (load_touch),
     .load_ack          (load_ack)
   );
 

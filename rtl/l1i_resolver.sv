@@ -21,6 +21,7 @@ module l1i_resolver
   output logic                                      line_ready,
   input  logic [TAG_W-1:0]                          line_tag,
   input  line_info_t                                line_info,
+  input  logic [3:0]                                line_touch,
   input  logic                                      line_multi,
   output logic [TAG_W-1:0]                          resolve_tag,
   input  origin_t [LINE_BYTES-1:0]                  line_origin,
@@ -34,6 +35,8 @@ module l1i_resolver
   input  logic                                      table_hit,
   input  carry_t                                    table_carry,
   input  logic                                      table_block,
+  input  logic                                      table_paired,
+  input  logic                                      table_stale,
   output logic                                      update,
   output logic [ADDR_W-1:0]                         update_addr,
   output logic [ADDR_W-1:0]                         update_addr_next,
@@ -42,6 +45,8 @@ module l1i_resolver
   output logic [SLOT_W-1:0]                         update_slot,
   output logic                                      update_fill,
   output logic [1:0]                                update_mode,
+  output logic                                      update_paired,
+  output logic                                      store_carried,
   output logic                                      fill_done,
 
   // Passes for a carried continuation
@@ -106,6 +111,7 @@ module l1i_resolver
   logic                          r0_valid;
   logic [TAG_W-1:0]              r0_tag;
   line_info_t                    r0_info;
+  logic [3:0]                    r0_touch;
   logic                          r0_multi;
   origin_t [LINE_BYTES-1:0]      r0_origin;
   cross_t [CROSS_ORIGINS-1:0]    r0_cross;
@@ -136,6 +142,7 @@ module l1i_resolver
   always_ff @(posedge r0_clk) begin
     r0_tag <= line_tag;
     r0_info <= line_info;
+    r0_touch <= line_touch;
     r0_multi <= line_multi;
     r0_origin <= line_origin;
     r0_cross <= line_cross;
@@ -195,6 +202,7 @@ module l1i_resolver
   // Resolver stage 1: slice chains
   logic [TAG_W-1:0]                                    r1_tag;
   line_info_t                                          r1_info;
+  logic [3:0]                                          r1_touch;
   logic                                                r1_multi;
   logic [ADDR_W-1:0]                                   r1_addr_next;
   exit_t  [SLICES-1:0][SLICE_BYTES-1:0]                r1_exit;
@@ -228,6 +236,7 @@ module l1i_resolver
   always_ff @(posedge r1_clk) begin
     r1_tag <= r0_tag;
     r1_info <= r0_info;
+    r1_touch <= r0_touch;
     r1_multi <= r0_multi;
     r1_addr_next <= r0_info.addr + 1'b1;
     r1_exit <= map_exit;
@@ -285,10 +294,8 @@ module l1i_resolver
 
   // Resolver stage 2: entry of every slice for the sixteen line entries
   logic [TAG_W-1:0]                                    r2_tag;
-  // The slice keeps the line's next-valid flag, so that field is not used here
-  /* verilator lint_off UNUSEDSIGNAL */
   line_info_t                                          r2_info;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]                                          r2_touch;
   logic                                                r2_multi;
   logic [ADDR_W-1:0]                                   r2_addr_next;
   logic                                                r2_successor;
@@ -335,6 +342,7 @@ module l1i_resolver
   always_ff @(posedge r2_clk) begin
     r2_tag <= r1_tag;
     r2_info <= r1_info;
+    r2_touch <= r1_touch;
     r2_multi <= r1_multi;
     r2_addr_next <= r1_addr_next;
     r2_successor <= successor;
@@ -505,6 +513,19 @@ module l1i_resolver
   // Slot fields cleared by a fill, also with predecode disabled
   assign fill_done = complete & update_fill;
 
+  // A line decoded with its paired successor whose last instruction ends in it left marks that depend
+  // on the successor's first bytes. A store into those bytes, found by the table's carry into its
+  // line, cannot trust that carry, and neither can a later line that takes it. The table marks the
+  // entry stale and the line before untracked, also with predecode disabled.
+  logic carried_store;
+  logic stale_taken;
+
+  assign update_paired = r2_info.next_valid & ~carry_out.cont & (carry_out.offset != 4'd0);
+  assign carried_store = (r2_info.kind == LINE_STORE) & ~r2_successor & table_paired
+                       & ~table_carry.cont & (r2_touch < table_carry.offset);
+  assign stale_taken = ~r2_successor & table_stale;
+  assign store_carried = complete & carried_store;
+
 
   // Write command register
   logic                        wr_valid_q;
@@ -560,7 +581,7 @@ module l1i_resolver
         wr_class_q <= r2_class;
         wr_branch_q <= r2_branch;
         for (int k = 0; k < SLICES; k++) begin
-          wr_mark_valid_q[k] <= ~r2_info.force_clear
+          wr_mark_valid_q[k] <= ~r2_info.force_clear & ~carried_store & ~stale_taken
                               & ~(carry_out.cont & ((k == SLICES - 1) | (3'(k) == open_slice)));
         end
       end else begin

@@ -70,6 +70,7 @@ module l1i_store_inv
 
   output logic                                      load_req,
   output line_info_t                                load_info,
+  output logic [3:0]                                load_touch,
   input  logic                                      load_ack
 );
 
@@ -346,6 +347,16 @@ module l1i_store_inv
     for (int i = 0; i < SLICE_BYTES; i++) begin
       if (store_byte_en[i] && ({store_chunk, 3'(i)} < {2'b00, old_first})) begin
         touch_before = 1'b1;
+      end
+    end
+  end
+
+  // Lowest byte of 0 to 14 that the store writes, 15 for none
+  always_comb begin
+    load_touch = 4'd15;
+    for (int i = SLICE_BYTES - 1; i >= 0; i--) begin
+      if (job_store && store_byte_en[i] && ({store_chunk, 3'(i)} < 6'd15)) begin
+        load_touch = 4'({store_chunk, 3'(i)});
       end
     end
   end

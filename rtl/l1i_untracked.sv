@@ -2,17 +2,21 @@
 //
 // A resident line whose table entry is replaced can no longer be reached by a change of the carry into
 // it, so we report its marks as not valid from then on. Each slot has a flag, set by the table update
-// that replaces the entry naming the slot and cleared by the next line write that resolves the slot
+// that replaces the entry naming the slot or the entry that keeps it as a source, or by a store into
+// an instruction that began in that line, and cleared by the next line write that resolves the slot
 // with a known carry. The fetch path reads the flag with the mark row.
 
 module l1i_untracked
   import l1i_pkg::*;
+#(
+  parameter int SETS = 5
+)
 (
   input  logic                   clk,
   input  logic                   rst_n,
 
-  input  logic [1:0]             set_valid,
-  input  logic [1:0][SLOT_W-1:0] set_slot,
+  input  logic [SETS-1:0]             set_valid,
+  input  logic [SETS-1:0][SLOT_W-1:0] set_slot,
   input  logic                   clear_valid,
   input  logic [SLOT_W-1:0]      clear_slot,
 
@@ -31,7 +35,7 @@ module l1i_untracked
   always_comb begin
     set_hot = '0;
     clear_hot = '0;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < SETS; i++) begin
       if (set_valid[i]) begin
         set_hot[set_slot[i]] = 1'b1;
       end
@@ -53,7 +57,7 @@ module l1i_untracked
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < SETS; i++) begin
         assert (!(set_valid[i] && clear_valid && set_slot[i] == clear_slot));
       end
     end
