@@ -37,6 +37,7 @@ module l1i_carry_table
   input  logic                       update_fill,
   input  logic [1:0]                 update_mode,
   input  logic                       update_paired,
+  input  logic                       update_stale,
   input  logic                       fill_done,
   input  logic                       store_carried,
   output logic                       hit_paired,
@@ -52,7 +53,7 @@ module l1i_carry_table
   output logic [ADDR_W-1:0]          requeue_addr,
   output logic [1:0]                 requeue_mode,
   output carry_t                     requeue_old_carry,
-  output logic                       requeue_stale
+  output logic                       requeue_trust_change
 );
 
   localparam int IDX_W = $clog2(CARRY_ENTRIES);
@@ -295,7 +296,7 @@ module l1i_carry_table
   assign requeue_addr = update_addr_next;
   assign requeue_mode = entry_mode[hit_next_index];
   assign requeue_old_carry = entry_carry[hit_next_index];
-  assign requeue_stale = entry_stale[hit_next_index];
+  assign requeue_trust_change = entry_stale[hit_next_index] ^ update_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,8 +319,9 @@ module l1i_carry_table
     end
   end
 
-  // Source and stale flags. The successor's entry takes them from the line's carry out, a new entry
-  // of the line itself starts without them, and an entry that the line already had keeps them. A
+  // Source and stale flags. The successor's entry takes them from the line's carry out, which is
+  // stale when the line could not trust its own carry in, a new entry of the line itself starts
+  // without them, and an entry that the line already had keeps them. A
   // fill clears the sources that name its slot, and a store into a carried instruction marks its
   // entry stale and hands the source to the untracked flags.
   logic [CARRY_ENTRIES-1:0] source_valid_next;
@@ -344,7 +346,7 @@ module l1i_carry_table
         paired_next[slot_line] = 1'b0;
       end
       source_valid_next[slot_next] = update_paired;
-      stale_next[slot_next] = 1'b0;
+      stale_next[slot_next] = update_stale;
       paired_next[slot_next] = update_paired;
     end
     if (store_carried) begin

@@ -232,6 +232,7 @@ module l1i_predecode
   logic                     table_paired;
   logic                     table_stale;
   logic                     update_paired;
+  logic                     update_stale;
   logic                     store_carried;
   logic                     untracked_clear;
   logic [SLOT_W-1:0]        untracked_clear_slot;
@@ -268,6 +269,7 @@ module l1i_predecode
     .update_fill       (update_fill),
     .update_mode       (update_mode),
     .update_paired     (update_paired),
+    .update_stale      (update_stale),
     .store_carried     (store_carried),
     .fill_done         (fill_done),
     .carry_start       (carry_start),
@@ -306,7 +308,7 @@ module l1i_predecode
   logic [ADDR_W-1:0]                     requeue_addr;
   logic [1:0]                            requeue_mode;
   carry_t                                requeue_old_carry;
-  logic                                  requeue_stale;
+  logic                                  requeue_trust_change;
   logic                                  queue_valid;
   logic [SLOT_W-1:0]                     queue_slot;
   logic [ADDR_W-1:0]                     queue_addr;
@@ -337,6 +339,7 @@ module l1i_predecode
     .update_fill       (update_fill),
     .update_mode       (update_mode),
     .update_paired     (update_paired),
+    .update_stale      (update_stale),
     .store_carried     (store_carried),
     .hit_paired        (table_paired),
     .hit_stale         (table_stale),
@@ -350,7 +353,7 @@ module l1i_predecode
     .requeue_addr      (requeue_addr),
     .requeue_mode      (requeue_mode),
     .requeue_old_carry (requeue_old_carry),
-    .requeue_stale     (requeue_stale)
+    .requeue_trust_change (requeue_trust_change)
   );
 
   // Slots whose line lost its table entry, or whose last marks a store made stale
@@ -390,7 +393,7 @@ module l1i_predecode
     .push_mode      (requeue_mode),
     .push_old_carry (requeue_old_carry),
     .push_new_carry (update_carry_out),
-    .push_stale     (requeue_stale),
+    .push_trust_change (requeue_trust_change),
     .full           (requeue_full),
     .taken          (queue_taken),
     .head_valid     (queue_valid),

@@ -3,7 +3,8 @@
 // Entries leave in order. A fill or store to a slot drops that slot's entries where they stand, and
 // the read pointer steps over the holes one per cycle. A push is held in an input register for a
 // cycle and enters only if its carry has changed, because the new carry is known late in the push
-// cycle. A carry written over a stale entry counts as changed. The input register counts toward full.
+// cycle. A carry that becomes stale or trusted again counts as changed. The input register counts
+// toward full.
 
 module l1i_repredecode_queue
   import l1i_pkg::*;
@@ -17,7 +18,7 @@ module l1i_repredecode_queue
   input  logic [1:0]                               push_mode,
   input  carry_t                                   push_old_carry,
   input  carry_t                                   push_new_carry,
-  input  logic                                     push_stale,
+  input  logic                                     push_trust_change,
   output logic                                     full,
   output logic [$clog2(REQUEUE_DEPTH):0]           taken,
 
@@ -53,7 +54,7 @@ module l1i_repredecode_queue
   logic [1:0]                           in_mode;
   carry_t                               in_old_carry;
   carry_t                               in_new_carry;
-  logic                                 in_stale;
+  logic                                 in_trust_change;
   logic                                 push_dropped;
   logic                                 in_dropped;
 
@@ -81,7 +82,7 @@ module l1i_repredecode_queue
       in_mode <= push_mode;
       in_old_carry <= push_old_carry;
       in_new_carry <= push_new_carry;
-      in_stale <= push_stale;
+      in_trust_change <= push_trust_change;
     end
   end
 
@@ -94,7 +95,7 @@ module l1i_repredecode_queue
   assign head_mode = entry_mode[read_ptr];
 
   assign advance = (used != '0) & (~head_valid | pop);
-  assign accept = in_valid & (in_stale | (in_old_carry != in_new_carry));
+  assign accept = in_valid & (in_trust_change | (in_old_carry != in_new_carry));
 
   // Entry flags. A drop in the cycle of the write leaves a hole, so the late drop stays off the
   // pointers.

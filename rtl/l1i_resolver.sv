@@ -46,6 +46,7 @@ module l1i_resolver
   output logic                                      update_fill,
   output logic [1:0]                                update_mode,
   output logic                                      update_paired,
+  output logic                                      update_stale,
   output logic                                      store_carried,
   output logic                                      fill_done,
 
@@ -513,18 +514,31 @@ module l1i_resolver
   // Slot fields cleared by a fill, also with predecode disabled
   assign fill_done = complete & update_fill;
 
-  // A line decoded with its paired successor whose last instruction ends in it left marks that depend
-  // on the successor's first bytes. A store into those bytes, found by the table's carry into its
-  // line, cannot trust that carry, and neither can a later line that takes it. The table marks the
-  // entry stale and the line before untracked, also with predecode disabled.
+  // A line decoded with its paired successor whose last instruction ends in it, or carries on from
+  // it, left marks that depend on the successor's first bytes (the offset, or the next byte of a
+  // continuation). A store into those bytes, found by the table's carry into its line, cannot trust
+  // that carry. The table marks the entry stale and the line before untracked, also with predecode
+  // disabled. A line resolved from a carry it cannot trust is written with mark-valid clear, and its
+  // own carry out is stale too, for the table and for a sequential successor.
   logic carried_store;
-  logic stale_taken;
+  logic untrusted;
+  logic last_stale;
 
-  assign update_paired = r2_info.next_valid & ~carry_out.cont & (carry_out.offset != 4'd0);
+  assign update_paired = r2_info.next_valid & (carry_out.offset != 4'd0);
   assign carried_store = (r2_info.kind == LINE_STORE) & ~r2_successor & table_paired
-                       & ~table_carry.cont & (r2_touch < table_carry.offset);
-  assign stale_taken = ~r2_successor & table_stale;
+                       & (r2_touch < table_carry.offset);
+  assign untrusted = r2_info.force_clear | carried_store
+                   | (r2_successor ? last_stale : table_stale);
+  assign update_stale = untrusted;
   assign store_carried = complete & carried_store;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_stale <= 1'b0;
+    end else if (complete) begin
+      last_stale <= untrusted;
+    end
+  end
 
 
   // Write command register
@@ -581,7 +595,7 @@ module l1i_resolver
         wr_class_q <= r2_class;
         wr_branch_q <= r2_branch;
         for (int k = 0; k < SLICES; k++) begin
-          wr_mark_valid_q[k] <= ~r2_info.force_clear & ~carried_store & ~stale_taken
+          wr_mark_valid_q[k] <= ~untrusted
                               & ~(carry_out.cont & ((k == SLICES - 1) | (3'(k) == open_slice)));
         end
       end else begin

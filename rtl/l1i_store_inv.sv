@@ -219,6 +219,14 @@ module l1i_store_inv
   assign job_room = ~job_store | store_room;
   assign job_yield = job_store & ~store_room & queue_valid & ~queue_wait;
 
+  // A store that could start keeps the fill port closed, so the lines ahead and their re-predecodes
+  // drain and its wait is bounded, and it goes before a queue head once it has room
+  logic store_ready;
+  logic store_first;
+
+  assign store_ready = store_valid & ~store_wait & ~store_drop;
+  assign store_first = store_ready & store_room;
+
   always_comb begin
     queue_pop = 1'b0;
     store_release = 1'b0;
@@ -239,9 +247,7 @@ module l1i_store_inv
     end else begin
       case (step)
         IDLE: begin
-          if (queue_valid && !queue_wait) begin
-            step <= QUIET;
-          end else if (store_valid && !store_wait && !store_drop) begin
+          if (store_first || (queue_valid && !queue_wait) || store_ready) begin
             step <= QUIET;
           end
         end
@@ -281,7 +287,7 @@ module l1i_store_inv
 
   always_ff @(posedge clk) begin
     if (step == IDLE) begin
-      if (queue_valid && !queue_wait) begin
+      if (!store_first && queue_valid && !queue_wait) begin
         job_store <= 1'b0;
         job_slot <= queue_slot;
         job_addr <= queue_addr;
@@ -295,7 +301,7 @@ module l1i_store_inv
     end
   end
 
-  assign quiet = step != IDLE;
+  assign quiet = (step != IDLE) | store_ready;
   assign rp_rd_bank = job_slot[0];
   assign rp_rd_row = job_slot[SLOT_W-1:1];
 
