@@ -580,13 +580,16 @@ The patched model and RTL already gave the results that the corrected section st
        The frozen design keeps a stale carry in the same way when ``8B`` is at byte 63 and a store
        changes its ModRM ``C0`` at byte 0 of X+1 to ``80``.
      - medium
-     - Proposed, in the top and so outside the slice ECO: a store into bytes 0 to 14 of a line also
-       writes mark-valid clear into slice 7 of the line before it when the table holds that line with
-       its slot, and marks its own line's entry so that the next fill of that line is written with
-       mark-valid clear. Not yet specified or built.
-     - To be written: bench run carry with this store, with W changed instead of M, and with the
-       frozen ``8B C0`` case.
-     - open
+     - In the top, for the frozen design too: the table entry of X+1 keeps X's slot as its source when
+       X was decoded with its paired successor and ends with an offset carry. A store to X+1 that takes
+       that carry and writes a byte below it makes X untracked, is written with mark-valid clear, and
+       marks the entry stale, so a later line of that address is written with mark-valid clear until
+       X is resolved again (interface specification, section Special cases, Store into a carried
+       instruction).
+     - Bench run ``carried_store`` (this case, W changed instead of M, the mode 1 form ``0F 84`` to
+       ``0F 05`` and the frozen ``8B C0`` case), also inside run ``carry``, and the late-prefix store
+       case of patch 0006
+     - met (bench at 38637aa)
    * - L2
      - Line A in mode 2 ends with ``66 D5`` at bytes 62 and 63 without a paired successor, so A+1's table
        entry holds phase 5 with ``opsize`` = 1. A+1 is filled later in mode 1 and begins ``08 05 34 12``.
@@ -630,4 +633,93 @@ The patched model and RTL already gave the results that the corrected section st
      - The section says that slice 7 finishes the pair in the pass that reaches ``D5``. Lengths and
        starts were right, so nothing else changes.
      - None needed: the wording only. The late-prefix cases already run at ``PREFIX_BYTES`` 2.
+     - fixed in the specification
+
+Stores, re-predecodes and the queue
+===================================
+
+Four faults were found in the RTL after the closure: a hang between a store in the sequencer and a
+line held for queue space, slot fields kept by a fill with predecode disabled, stores that searched the
+table before taking the carry of the line resolved just before them, and row L1. The RTL was mended for
+each (bench runs ``store_queue_full``, ``predecode_off_fill``, ``store_successor`` and
+``carried_store``), and random refills with stores found a second hang, in which a queue head waited
+for an earlier re-predecode of its own slot that was the held line. The rules that the mends added to
+the specification (sections Special cases, Carry table and Store invalidation port) were then reviewed
+from the requirements, the plan and the specification alone, with byte sequences and cycle orders
+worked by hand. That review found the seven faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - S1
+     - Lines A, B and C filled back to back as paired successors, A ending in ``D5`` and B beginning
+       ``08 8B 45 08``. A store of ``04 05 90`` to bytes 1, 3 and 4 of B is found by the store rule,
+       but B's carry out, computed from the stale carry 4, is written into C's entry as trusted, and C
+       is re-predecoded with starts at 1, 4 and 10 onward and mark-valid set, where its true first
+       start is still 0. Store before the first start leaked in the same way.
+     - high
+     - A line that does not trust its carry in writes its carry out as stale, a sequential successor
+       does not trust it either, and a change of the stale bit queues a resident successor (section
+       Resolver and carry).
+     - Bench case appended to run ``carried_store``
+     - RTL at 9476a8e, bench case in progress
+   * - S2
+     - Mode 1, X ends with ``66 66`` and its paired successor begins ``66 66 66 90``. The carry out of X
+       is a continuation with next byte 2 that used bytes of X+1, but only offset carries were paired,
+       so a store of ``90`` to byte 0 of X+1 left a later refill of X+1 with first start 4 and
+       mark-valid set.
+     - high
+     - A continuation carry out whose next byte is above 0 is paired too, and the store rule is bounded
+       by its next byte.
+     - Bench case appended to run ``carried_store``
+     - RTL at 9476a8e, bench case in progress
+   * - S3
+     - With predecode disabled, a store writes ``B0`` to byte 63 of X. No carry is written, so the
+       resident X+1 keeps marks from the old carry with mark-valid set, and enabling predecode again
+       corrects nothing.
+     - medium
+     - Not fixed. Proposed: with predecode disabled, a store marks the entry for its address plus one
+       stale and makes that entry's slot untracked. Until then software that stores into code with
+       predecode disabled refills the following line.
+     - None yet
+     - open
+   * - S4
+     - A store under a stream of fills in which every line queues a re-predecode: queued re-predecodes
+       went first whenever the sequencer was idle, and the fill port opened between jobs, so the store
+       could wait for as long as the L2 kept sending.
+     - medium
+     - A store that can start holds the fill port closed and goes before a queue head once it has room,
+       so its wait ends when the lines ahead and their re-predecodes have drained.
+     - Bench case appended to run ``store_queue_full``
+     - RTL at 9476a8e, bench case in progress
+   * - S5
+     - The store's room count holds only if no line enters between the count and the load. The
+       specification did not say that the fill port stays closed there, and read literally it let two
+       fills in behind the count, which hangs the unit as in the first fault.
+     - medium
+     - Section Store invalidation port states the closed fill port, the empty resolver before the
+       mark-valid clear and the bound of the wait, and section Fill port lists the case.
+     - Wording, with row S4's case
+     - fixed in the specification
+   * - S6
+     - The queue rules said that a second re-predecode of a slot runs after the first has been written,
+       while the new start rule lets it read while the first is still in flight.
+     - low
+     - The second now resolves after the first, which is what both rules give.
+     - None needed: the wording only
+     - fixed in the specification
+   * - S7
+     - A flush in the cycle of a store into a carried instruction, and "until X is written again" against
+       a re-predecode that leaves the untracked flag set, had no stated outcome.
+     - low
+     - The meeting case says that the line before still becomes untracked, and the rule refers to the
+       untracked flag's own clearing rules.
+     - None needed: the wording only
      - fixed in the specification

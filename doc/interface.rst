@@ -109,7 +109,8 @@ Otherwise slice 7 of L decodes without next bytes.
 * while the core domain is in reset and in the first two cycles after it (section Resets),
 * while every in-flight entry is taken (eight lines, counting stores and re-predecodes),
 * from the edge after every place of the re-predecode queue has been taken (section Carry table),
-* in the cycles in which a store or a queued re-predecode takes the line slot of the pipeline.
+* in the cycles in which a store or a queued re-predecode takes the line slot of the pipeline, and
+  while a store that can start waits for it (section Store invalidation port).
 
 ``fill_ready`` can fall between beat 0 and beat 1 of a line.
 
@@ -522,14 +523,18 @@ takes it by the first rule that applies:
 #. A line that is the sequential successor (same mode code, so 2 and 3 differ, and line address plus
    one modulo 2\ :sup:`46`) of the line resolved just before it in the pipeline takes that line's carry
    out.
-#. Otherwise the carry table is searched by line address, and a hit gives its carry. A line that takes
-   the carry of a stale entry is written with mark-valid clear in all eight slices (section Special
-   cases, Store into a carried instruction).
+#. Otherwise the carry table is searched by line address, and a hit gives its carry.
 #. On a miss, a store takes the first start in bytes 0 to 14 of the old marks when the old mark rows of
    slices 0 and 1 were both valid and hold such a start. Every other miss gives offset 0.
 
 A store therefore uses its old marks only when the table no longer knows the line. The table's carry is
 newer, because the old marks may have been written before the carry into the line changed.
+
+A line does not trust its carry when it is a store that section Special cases writes with mark-valid
+clear (Store before the first start, Store into a carried instruction), when it takes a stale table
+entry by rule 2, or when it takes by rule 1 the carry out of a line that did not trust its own. Such a
+line is written with mark-valid clear in all eight slices, and its carry out is stale: the table takes
+it with the stale bit set, and a sequential successor does not trust it either.
 
 A carry in of kind continuation adds passes after pass 1, which decode only the carried state from the
 carried byte on, under the rules of section Passes. They return the
@@ -909,11 +914,12 @@ bit. The rules:
   with L's carry out, created if absent, and keeps its slot field. Entries with offset 0 are kept with
   their slots.
 * The write of L's carry out sets the paired bit and the source slot (L's slot) of the entry for the
-  address plus one when L was decoded with its paired successor and its carry out is an offset greater
-  than 0, and clears both otherwise. It also clears the stale bit. The write of L's own entry keeps
-  all three.
+  address plus one when L was decoded with its paired successor and its carry out is an offset above 0
+  or a continuation whose next byte is above 0, and clears both otherwise. It sets the stale bit when
+  L did not trust its carry (section Resolver and carry) and clears it otherwise. The write of L's own
+  entry keeps all three.
 * When a write changes the carry of an entry whose slot is valid, that slot is queued for a re-predecode.
-  A write of the carry out into a stale entry counts as a change. The write of L's own entry never
+  A write that sets or clears the stale bit counts as a change. The write of L's own entry never
   queues L's slot.
 * A fill into slot S clears the slot field and the source field of every entry that names S, at the
   fill's carry table update, or with predecode disabled when the fill leaves the carry select stage.
@@ -938,7 +944,7 @@ carry changed. The queue follows these rules:
 * No entry is queued for a slot while a fill, store or re-predecode of that slot is staged or has not
   yet reached its carry table update, because that line resolves with the new carry.
 * A slot that is already queued is queued again when the carry into its line changes again. The first
-  re-predecode resolves with the newest carry, and the second runs after the first has been written.
+  re-predecode resolves with the newest carry, and the second resolves after the first.
 * A fill drops the entries queued for its slot in every cycle in which it waits in fill staging, and a
   store drops them at its acceptance.
 * Entries leave in order. A queued re-predecode starts only when no fill or store of its slot is staged
@@ -1054,11 +1060,14 @@ Store invalidation port
 
 One store is taken per handshake into one staging register. The store waits there while a fill of its
 slot is staged or a line write to its slot is in flight, so that it reads the newest bytes. It does not
-wait for queued re-predecodes, because its acceptance drops them. Before its read it also waits until
-the lines in flight and the taken places of the re-predecode queue number four or fewer, and a queued
-re-predecode that can start goes first meanwhile. Each line ahead then finds a place for the one entry
-that its update can push, so none of them is held in the carry select stage while the store waits for
-the resolver to empty (section Carry table). Then the unit:
+wait for queued re-predecodes, because its acceptance drops them. A store that can start holds
+``fill_ready`` low from then until its line has been loaded into the pipeline, so no line enters
+ahead of it. It starts its read once the lines in flight and the taken places of the re-predecode
+queue number four or fewer, and until then queued re-predecodes go first. Each line ahead then finds a
+place for the one entry that its update can push, so none of them is held in the carry select stage
+while the store waits for the resolver to empty before its mark-valid clear. The wait is bounded,
+because no new line enters: at most eight lines drain, and the re-predecodes that they and their
+re-predecodes queue end within the 16 table entries (section Carry table). Then the unit:
 
 #. reads the data and mark rows of the slot in all eight slices,
 #. writes mark-valid clear in all eight slices,
@@ -1163,19 +1172,20 @@ Special cases
   byte of slice 0 or 1, the re-predecoded line is written with mark-valid clear in all eight slices. The
   carry into it can no longer be trusted.
 * **Store into a carried instruction.** Slice 7 of a line X that was decoded with its paired successor
-  X+1 may finish its last instruction from bytes 0 to *c* − 1 of X+1, where *c* is the offset carry
-  into X+1. A store to X+1 that takes such a carry from the table (the entry is paired, section Carry
-  table) and whose byte mask touches a byte below *c* changes an instruction that began in X. The store
-  is written with mark-valid clear in all eight slices, its entry is marked stale, and the slot of X
-  becomes untracked at the store's carry table update, so a fetch of X returns its mark rows as
-  cleared until X is written again. A line that later takes the stale entry's carry from the table is
-  written with mark-valid clear in all eight slices. The entry is trusted again once a line with X's
-  address is resolved and writes its carry out into it, and that write queues a re-predecode of a
-  resident X+1. For example, X ends with ``D5`` at byte 63 and X+1 begins ``08 8B 45 08``, so the
-  carry into X+1 is 4. A store of ``88`` to byte 0 of X+1 makes the instruction map 1 ``8B`` with
-  rel32, 7 bytes, class 1 and branch 1, which X's slice 7 decoded as 5 bytes of class 0. A fetch of X
-  then returns mark-valid 0 in every slice, and a later fill of X+1 that is not a sequential successor
-  is written with mark-valid clear.
+  X+1 may finish its last instruction, or carry it on, from bytes 0 to *c* − 1 of X+1, where *c* is the
+  offset carry into X+1 or the next byte of a continuation carry. A store to X+1 that takes such a carry
+  from the table (the entry is paired, section Carry table) and whose byte mask touches a byte below *c*
+  changes an instruction that began in X. The store is written with mark-valid clear in all eight
+  slices, its entry is marked stale, and the slot of X becomes untracked at the store's carry table
+  update, so a fetch of X returns its mark rows as cleared until its untracked flag is cleared (section
+  Carry table, Untracked lines). Lines that later take the stale carry, and the lines that follow them,
+  do not trust it (section Resolver and carry). The entry is trusted again once a line with X's address
+  is resolved from a trusted carry and writes its carry out into it, and that write queues a
+  re-predecode of a resident X+1. For example, X ends with ``D5`` at byte 63 and X+1 begins ``08 8B 45
+  08``, so the carry into X+1 is 4. A store of ``88`` to byte 0 of X+1 makes the instruction map 1
+  ``8B`` with rel32, 7 bytes, class 1 and branch 1, which X's slice 7 decoded as 5 bytes of class 0. A
+  fetch of X then returns mark-valid 0 in every slice, and a later fill of X+1 that is not a sequential
+  successor is written with mark-valid clear.
 * **Store and fill on one slot.** A store is compared with the newest fill to its slot that is staged
   or in flight, including a fill accepted while the store waits. Older fills do not count. When the line
   address of that fill differs from ``inv_line_addr``, the store was meant for the evicted line and is
@@ -1237,7 +1247,7 @@ that the order is not specified and either outcome is correct.
        A fetch accepted earlier returns the old marks.
    * - Second carry change of an entry whose slot is already queued
      - A second entry is queued. The first re-predecode resolves with the newest carry, and the second
-       repeats it after the first has been written.
+       repeats it and resolves after the first.
    * - Carry change while a fill, store or re-predecode of the entry's slot is staged or ahead of its
        table update
      - Nothing is queued, and that line resolves with the new carry.
@@ -1249,7 +1259,8 @@ that the order is not specified and either outcome is correct.
      - The line whose update makes it waits in the carry select stage until the head has started its
        read (section Carry table).
    * - Store ready for its read while lines in flight and taken queue places number more than four
-     - The store waits, and queued re-predecodes start before it (section Store invalidation port).
+     - The store waits with the fill port held, and queued re-predecodes start before it (section Store
+       invalidation port).
    * - Entry of a resident line replaced, with a fetch, fill or store of its slot in flight
      - The slot becomes untracked at the replacing update. A fetch accepted in the cycle before that
        update or later returns the mark rows as cleared, an earlier one as stored. A fill or store in
@@ -1257,7 +1268,8 @@ that the order is not specified and either outcome is correct.
    * - Sequential successor and a table entry for the same line
      - The carry out of the line resolved just before wins, and the entry is overwritten with it.
    * - Flush and a table update in the same cycle
-     - The flush wins. The table is empty after that cycle and the update queues nothing.
+     - The flush wins. The table is empty after that cycle and the update queues nothing. A store into
+       a carried instruction resolved in that cycle still makes the line before it untracked.
    * - Flush and queued re-predecodes
      - The queue is kept. Each queued re-predecode resolves with the carry found after the flush.
    * - Fetch and a line write or a predecode read on one bank in one cycle

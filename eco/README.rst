@@ -228,8 +228,7 @@ runs, and everything that needs the ECO's databases.
 Patch 0006 holds the late-prefix store case to the rule for a store into an instruction carried in
 from the line before (Randers-L1I interface specification, section Special cases), which replaces
 the stale result of design review row L1: the successor is written with mark-valid clear and the line
-before it reads as untracked. The patched RTL still keeps that line's marks, so the runs decode and
-``late_prefix`` of ``make eco-sim`` fail on this check until the RTL follows the rule.
+before it reads as untracked.
 
 Sign-off of the ECO
 ===================
