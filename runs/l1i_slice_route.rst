@@ -602,3 +602,46 @@ change (``make abstract-l1i_slice`` does not stream the GDS).
      - 175.5 ps
 
 The skew stays over the slice's 30 ps share (pending row ``slice_clock_tree``).
+
+Slice-24: scan shift timed with the clock gates open
+====================================================
+
+The hold repair in scan shift (``flow/shift.tcl``) read the stock SEQ libraries, in which the clock
+gates' CLK to GCLK arc carries the condition ``ENA + !ENA*SE``. With SE held high the timer takes that
+arc and disables the unconditional one, so everything behind a gate had no clock in that stage. Sign-off,
+the flat timing and the hand-off budgets already read copies without the condition. The stage now reads
+such copies too (30e592f). On the slice's global route the change shows up at the mark SRAM address
+inputs, whose clock comes through the SRAM clock gate, as the stage's report before repair shows::
+
+   stock libraries:           worst slack min 12.07   (res_state[40] scan input)
+   condition-free libraries:  worst slack min  9.42   (g_bank[1].u_mark.u_ram/addr_in[7])
+
+Slice-24a, the first build with the new libraries (``make gds-l1i_slice abstract-l1i_slice`` from an
+empty build, 8 threads), had the repair put two hold buffers on those paths, for 9.42 to 11.31 ps of
+hold slack under the 12 ps margin. One of them, ``HB4xp67``, added 102 ps to the fetch address into the
+data SRAM, which has no setup to give, and the final stage read -80.3 ps of setup at SS on
+``rd_row[7]`` into ``g_bank[0].u_data.u_ram``. The SRAMs have no scan mux, so their inputs stay timed
+in shift on functional paths, while their reads and writes in shift are never observed. The stage now
+leaves the SRAM inputs out of its repair, reports their hold in ``shift/sram_hold.txt`` and fails if
+one misses at the estimate (fb2a868). Slice-24 repaired nothing in shift, as slice-23 had, and its
+``check_setup -no_clock`` report is empty.
+
+Slice-24 is also the first slice built by ``make`` from an empty build directory on one machine: every
+stage from synthesis to the views, 8 threads. Its figures equal slice-23's, which was built at 4
+threads from slice-22's scan database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-24a
+     - slice-24
+   * - hold buffers of the shift stage
+     - 2 (on two SRAM address paths)
+     - 0
+   * - setup / hold, flow extraction
+     - -80.3 / +8.5 ps
+     - +12.4 / +9.0 ps
+   * - setup at SS / hold at FF, sign-off
+     - not run
+     - +9.3 / +10.1 ps (``SIGNOFF PASS``, 29 checks, before the RTL changes of 38637aa)
