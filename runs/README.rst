@@ -754,6 +754,36 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - \-
      - 146,553
+   * - slice-24a
+     - 30e592f, ``make gds-l1i_slice abstract-l1i_slice`` from an empty build (8 threads)
+     - l1i_slice
+     - GDS and views; the shift stage's hold buffers on two SRAM address paths
+     - -80.3 (flow extraction)
+     - -564.8 (flow extraction)
+     - +8.5 (flow extraction)
+     - 0
+     - 0 (router)
+     - 7,411
+   * - slice-24
+     - fb2a868 from the shift stage of slice-24a's build (8 threads); sign-off at 4671b0d
+     - l1i_slice
+     - GDS, views and full sign-off
+     - +9.3 (signoff; flow extraction +12.4)
+     - 0 (flow extraction)
+     - +10.1 (signoff at FF; flow extraction +9.0)
+     - 0
+     - 0 (router), DRC pass
+     - 7,411
+   * - slice-24-late, full route 11
+     - fb2a868, ``make eco-change-l1i_slice`` on slice-24 (6 threads)
+     - l1i_slice
+     - detailed route, stopped by hand in round 10 with 116 markers
+     - \-
+     - \-
+     - \-
+     - 0
+     - 116 router markers
+     - 7,411
 
 Records
 =======
@@ -766,13 +796,14 @@ Records
 - ``l1i_slice_route.rst``: slice-5 to slice-22, the outline that routes, the slice's clock tree, SRAM
   pin access, the routed slice that went to sign-off, the repair on the last global route that took it
   to ``SIGNOFF PASS``, the SRAM arrangements at the outline of 225 rows, the fetch address share of
-  slice-22, the timing ECO stage on slice-14 (slice-14-eco), and the port buffers at the pins of
-  slice-23.
-- ``l1i_slice_eco.rst``: slice-22-late and slice-23-late, the late change put into the routed slice (the
+  slice-22, the timing ECO stage on slice-14 (slice-14-eco), the port buffers at the pins of
+  slice-23, and slice-24a and slice-24, the shift stage timed with the clock gates open.
+- ``l1i_slice_eco.rst``: slice-22-late, slice-23-late and slice-24-late, the late change put into the routed slice (the
   comparison of the netlists, the placement of the new cells, the cause of DRT-1231, the timing ECO
   stage's routing rounds, the padded placement, the rip-up around new markers, the full routes of the
   changed slice, the cause of the kept top's 92 ps miss, the route that keeps the clock wires, the
-  outputs held to slice-23's arrivals, and the sign-off of ``l1i_slice_eco`` and ``l1i_top_eco``).
+  outputs held to slice-23's arrivals, the sign-off of ``l1i_slice_eco`` and ``l1i_top_eco``, and
+  full route 11 on slice-24 with the scan shift of its chains).
 - ``l1i_top_tree.rst``: the top's clock tree trials on the placement of top-5, and trials tree-15a to
   tree-15h of the trunk and H-tree from the slices' clock pins on the placement of top-14.
 - ``l1i_top_route.rst``: top-7 to top-15, the H-tree over the spine, scan chains restitched by clock
