@@ -461,6 +461,7 @@ package l1i_ref_pkg;
     bit [45:0] last_addr;
     bit [1:0] last_mode;
     carry_t last_carry_out;
+    bit last_stale;
     bit predecode_enable;
     int unsigned lines_filled;
     int unsigned second_passes;
@@ -474,6 +475,7 @@ package l1i_ref_pkg;
 
     // Entry whose carry the last carry_for gave by a table hit, -1 for a successor or a miss
     int carry_entry;
+    bit carry_stale;
 
     // Slots whose line lost its table entry
     bit untracked [SLOTS];
@@ -500,6 +502,7 @@ package l1i_ref_pkg;
         end
       end
       last_valid = 1'b0;
+      last_stale = 1'b0;
       lines_filled = 0;
       second_passes = 0;
       repredecodes = 0;
@@ -529,21 +532,28 @@ package l1i_ref_pkg;
       return last_valid && last_mode == mode && last_addr + 46'd1 == addr;
     endfunction
 
+    // A successor takes the trust of the line before it, a table hit that of the entry
     function carry_t carry_for(bit [45:0] addr, bit [1:0] mode);
       carry_entry = -1;
-      if (successor(addr, mode)) return last_carry_out;
+      carry_stale = 1'b0;
+      if (successor(addr, mode)) begin
+        carry_stale = last_stale;
+        return last_carry_out;
+      end
       carry_entry = find(addr);
+      if (carry_entry >= 0) carry_stale = entries[carry_entry].stale;
       return search(addr);
     endfunction
 
     function bit stale_carry();
-      return carry_entry >= 0 && entries[carry_entry].stale;
+      return carry_stale;
     endfunction
 
-    // A store that takes an offset carry from an entry written by a paired decode, and writes a
-    // byte of the line below that offset, changes an instruction that the line before decoded
+    // A store that takes a carry from an entry written by a paired decode, and writes a byte of the
+    // line below its offset (the next byte of a continuation), changes an instruction that the line
+    // before decoded
     function bit store_carried(int e, bit [2:0] chunk, bit [7:0] byte_en);
-      if (e < 0 || !entries[e].paired || entries[e].carry.cont) return 1'b0;
+      if (e < 0 || !entries[e].paired) return 1'b0;
       for (int i = 0; i < 8; i++) begin
         if (byte_en[i] && 8 * int'(chunk) + i < int'(entries[e].carry.offset)) return 1'b1;
       end
@@ -610,12 +620,13 @@ package l1i_ref_pkg;
       return victim;
     endfunction
 
-    // With paired set the line was decoded with its paired successor's bytes
+    // With paired set the line was decoded with its paired successor's bytes, and with stale set it
+    // was resolved from a carry it could not trust, so its carry out is stale too
     function void update_table(bit [45:0] addr, bit [8:0] slot, bit [1:0] mode, carry_t carry_in,
-                               carry_t carry_out, bit is_fill, bit paired = 1'b0);
+                               carry_t carry_out, bit is_fill, bit paired = 1'b0, bit stale = 1'b0);
       int i;
       int i_next;
-      bit carried = paired && !carry_out.cont && carry_out.offset != 4'd0;
+      bit carried = paired && carry_out.offset != 4'd0;
       if (is_fill) release_slot(slot);
       // An update never replaces its own partner. When the table is full and the partner is the
       // entry created earliest, it counts as created now, ahead of the new entry.
@@ -635,8 +646,8 @@ package l1i_ref_pkg;
         i = allocate(addr + 46'd1, slot);
         entries[i].carry = carry_out;
         entries[i].mode = mode;
-      end else if (entries[i].carry != carry_out || entries[i].stale) begin
-        // A stale entry counts as changed even when the value is equal
+      end else if (entries[i].carry != carry_out || entries[i].stale != stale) begin
+        // A change of trust counts as a change of carry
         entries[i].carry = carry_out;
         if (entries[i].slot_valid) begin
           requeue_t r;
@@ -644,10 +655,11 @@ package l1i_ref_pkg;
           r.addr = addr + 46'd1;
           r.mode = entries[i].mode;
           requeue.push_back(r);
-          if (verbose) $display("model: carry into %h changed to %s, slot %0d queued", addr + 46'd1, carry_text(carry_out), r.slot);
+          if (verbose) $display("model: carry into %h changed to %s stale %0d, slot %0d queued", addr + 46'd1,
+                                carry_text(carry_out), stale, r.slot);
         end
       end
-      entries[i].stale = 1'b0;
+      entries[i].stale = stale;
       entries[i].source_valid = carried;
       entries[i].source_slot = slot;
       entries[i].paired = carried;
@@ -655,6 +667,7 @@ package l1i_ref_pkg;
       last_addr = addr;
       last_mode = mode;
       last_carry_out = carry_out;
+      last_stale = stale;
     endfunction
 
     function line_result_t run_line(bit [511:0] data, bit succ_present, bit [63:0] succ, bit [1:0] mode,
@@ -720,7 +733,7 @@ package l1i_ref_pkg;
         res.mark_valid = '0;
         res.check = '0;
       end
-      update_table(addr, slot, mode, c, res.carry_out, 1'b1, succ_present);
+      update_table(addr, slot, mode, c, res.carry_out, 1'b1, succ_present, stale_carry());
       add_version(slot, data, res, addr, mode, stamp);
     endfunction
 
@@ -775,17 +788,19 @@ package l1i_ref_pkg;
       end
       // Successor, then the table, old marks only on a miss
       carry_entry = -1;
+      carry_stale = 1'b0;
       if (successor(addr, mode) || find(addr) >= 0) c = carry_for(addr, mode);
       else if (old.mark_valid[0] && old.mark_valid[1] && first >= 0) c.offset = 4'(first);
       carried = store_carried(carry_entry, chunk, byte_en);
       res = run_line(merged, 1'b0, '0, mode, c);
       if (verbose) $display("model: store slot %0d addr %h chunk %0d carry in %s out %s untrusted %0d carried %0d stale %0d",
                             slot, addr, chunk, carry_text(c), carry_text(res.carry_out), untrusted, carried, stale_carry());
-      if (untrusted || carried || stale_carry()) begin
+      untrusted = untrusted || carried || stale_carry();
+      if (untrusted) begin
         res.mark_valid = '0;
         res.check = '0;
       end
-      update_table(addr, slot, mode, c, res.carry_out, 1'b0);
+      update_table(addr, slot, mode, c, res.carry_out, 1'b0, 1'b0, untrusted);
       if (carried) mark_stale(find(addr), slot);
       add_version(slot, merged, res, addr, mode, stamp);
       if (!old.known) versions[slot][$].known = 1'b0;
@@ -818,7 +833,7 @@ package l1i_ref_pkg;
           res.mark_valid = '0;
           res.check = '0;
         end
-        update_table(r.addr, r.slot, r.mode, c, res.carry_out, 1'b0);
+        update_table(r.addr, r.slot, r.mode, c, res.carry_out, 1'b0, 1'b0, stale_carry());
         add_version(r.slot, old.data, res, r.addr, r.mode, stamp);
       end
       foreach (pending_slots[k]) begin
