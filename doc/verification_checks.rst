@@ -51,7 +51,9 @@ name the optimization that made them.
      - refills at the full rate that fill the re-predecode queue while a store holds the store
        sequencer and the last refill waits in the carry select stage. Both ready outputs must rise
        within 3,000 cycles and every fetch must be answered within 2,000, so a hang fails the run
-       instead of stopping it.
+       instead of stopping it. A store is then offered amid refills that each queue a re-predecode,
+       and a fetch of the stored slot must be answered within 400 cycles of its acceptance while the
+       L2 side keeps offering lines.
    * - ``predecode_off_fill``
      - a fill with predecode disabled into the slot of a tracked line, then a carry change into that
        line, which must queue nothing and leave the fill's zero marks
@@ -59,8 +61,12 @@ name the optimization that made them.
      - stores to the sequential successor of the line resolved just before them, which take its carry
        out without a search (CARRY_HITS, and the first start after a flush)
    * - ``carried_store``
-     - stores into bytes of a paired successor below the carry that the line before gave it (in four
-       forms, one in mode 1), then the successor filled again alone and the line before filled again
+     - stores into bytes of a paired successor below the carry that the line before gave it (in five
+       forms, two in mode 1, one of them a prefix run that continues into the successor), then the
+       successor filled again alone and the line before filled again. Then three lines filled back to
+       back and a store into the bytes that the first one's last instruction took from the second. The
+       second line and the re-predecoded third must read mark-valid clear, also when both are filled
+       again back to back, until a fill of the first line makes the chain trusted again.
 
 Sign-off takes at most twelve runs from a design description, and the first twelve runs above fill
 that, so the design descriptions run the last four through ``carry``.

@@ -18,12 +18,14 @@
 //   admission lines at the full fill rate that each queue a re-predecode (F8),
 //             FIGURE admission_alternate_cycles_per_line, admission_falling_cycles_per_line
 //   store_queue_full  a store taken by the store sequencer while refills fill the re-predecode
-//             queue: the ports open again and every fetch is answered, each wait bounded
+//             queue: the ports open again and every fetch is answered, each wait bounded.
+//             Then a store amid lines that each queue a re-predecode, written within a bound
 //   predecode_off_fill  a fill with predecode disabled clears the slot fields that name its slot
 //   store_successor  a store to the sequential successor of the line resolved before it takes
 //             that line's carry out, without a table search
 //   carried_store  stores into the bytes of a paired successor that the line before decoded:
-//             the line before reads as untracked and the successor's entry stays stale
+//             the line before reads as untracked and the successor's entry stays stale, also
+//             for a continuation, and the stale carry out of such a line reaches the next line
 //   regs      register block, snapshot, flush, control after one reset (DR7, case 6)
 //   resets    each reset in traffic, first access after reset, minimum-length resets
 //             alone and together during the flush and snapshot handshakes, ready outputs
@@ -2604,6 +2606,103 @@ module l1i_tb;
     settle(60);
     check_all_slots();
     check_counters(1);
+    store_in_stream();
+  endtask
+
+  // A store accepted while lines come at the full fill rate and each queues a re-predecode, as in
+  // the alternate form of run admission. Once the store could start it keeps the fill port closed,
+  // and it goes before a queue head once the lines in flight and the taken queue places number four
+  // or fewer. It therefore waits for at most eight lines in flight, four queued re-predecodes and a
+  // chain of 16 that they queue, 28 line writes in all, and at about 12 cycles each 400 cycles cover
+  // that with room to spare. The L2 keeps offering lines for 200 cycles beyond that, so a store that
+  // yields to the queue for as long as lines come fails here.
+  localparam int STREAM_STORE_LIMIT = 400;
+
+  task automatic store_in_stream();
+    bit [511:0] tails [2];
+    bit [45:0] base = fresh_addr(12);
+    bit [45:0] c = fresh_addr();
+    bit [8:0] slots [12];
+    bit [8:0] store_slot = fresh_slot();
+    bit streaming = 1'b1;
+    bit accepted = 1'b1;
+    bit answered = 1'b0;
+    int stores_before;
+    int lines = 0;
+    int waited = 0;
+    int cleared;
+    longint store_cycle = -1;
+    tails[0] = put(nop_line(), 57, '{8'h48, 8'hB8, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07});
+    tails[1] = put(nop_line(), 59, '{8'h48, 8'hB8, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08});
+    foreach (slots[l]) slots[l] = fresh_slot();
+    do_flush();
+    for (int l = 0; l < 12; l++) send_line(slots[l], base + 46'(l), 2'd2, l % 2 == 1 ? nop_line() : tails[0]);
+    send_line(store_slot, c, 2'd2, nop_line());
+    settle(60);
+
+    fork
+      // L2: the even lines again and again, the carry out switching between 3 and 5 every round
+      begin
+        for (int round = 1; streaming && accepted; round++) begin
+          for (int i = 0; i < 6 && accepted; i++) begin
+            bit [511:0] line = tails[round % 2];
+            beat_within(1'b0, line[255:0], slots[2 * i], base + 46'(2 * i), 3000, accepted);
+            if (accepted) beat_within(1'b1, line[511:256], slots[2 * i], base + 46'(2 * i), 3000, accepted);
+            if (accepted) lines++;
+          end
+        end
+      end
+
+      // Core: the store after the first rounds, then a fetch of the stored half
+      begin
+        core_cycles(100);
+        stores_before = stores_accepted;
+        inv_valid = 1'b1;
+        inv_slot = store_slot;
+        inv_line_addr = c;
+        inv_chunk = 3'd0;
+        inv_byte_en = 8'h01;
+        inv_data = 64'hCC;
+        inv_mode = 2'd2;
+        while (stores_accepted == stores_before && waited < 3000) begin
+          core_cycles(1);
+          waited++;
+        end
+        inv_valid = 1'b0;
+        if (stores_accepted == stores_before) begin
+          fail($sformatf("store in a stream of re-predecodes: the store to slot %0d was not accepted within %0d cycles",
+                         store_slot, waited));
+        end else begin
+          store_cycle = last_store_cyc;
+          fetch_within(store_slot, 1'b0, STREAM_STORE_LIMIT, answered);
+          waited = int'(cyc - store_cycle);
+          if (!answered) begin
+            fail($sformatf("store in a stream of re-predecodes: the store to slot %0d accepted in cycle %0d was not written within %0d cycles while the L2 kept offering lines (%0d lines accepted so far)",
+                           store_slot, store_cycle, STREAM_STORE_LIMIT, lines));
+            core_cycles(200);
+          end else begin
+            note($sformatf("store in a stream of re-predecodes: fetch of the stored slot answered %0d cycles after the store was accepted, %0d lines accepted so far",
+                           waited, lines));
+          end
+        end
+        streaming = 1'b0;
+      end
+    join
+    if (!accepted) begin
+      fail("store in a stream of re-predecodes: fill_ready low for 3000 cycles with a beat offered, the unit hangs");
+      return;
+    end
+    settle(150);
+    for (int l = 0; l < 12; l++) begin
+      expect_true_carry(slots[l], base + 46'(l), $sformatf("store in a stream of re-predecodes, line %0d", l), cleared);
+    end
+    expect_version(store_slot, "store in a stream of re-predecodes, stored line");
+    check_all_slots();
+
+    // A line write that is in flight when the carry into its slot changes takes the new carry, and
+    // no re-predecode is queued for it. How often that happens here depends on the store's timing,
+    // which the model does not follow, so only lines and fetches are compared.
+    check_counters(0);
   endtask
 
   // A fill with predecode disabled clears the slot fields that name its slot. B's entry names
@@ -2701,17 +2800,20 @@ module l1i_tb;
   endtask
 
   // Line X ends with an instruction that its paired successor X+1 completes with an offset carry
-  // above 0, and a store changes byte 0 of X+1. X then reads as untracked, and the carry table's
-  // entry for X+1 stays stale, so X+1 filled again without its predecessor is written with
-  // mark-valid clear. A fill of X writes the entry again and re-predecodes the resident X+1.
-  // The forms are D5 at byte 63 with its payload's M or W changed, the same shape in mode 1 with
-  // 0F 84, and 8B at byte 63 with its ModRM changed. Without the late prefix D5 takes an imm8, so
-  // the store still touches a byte below the carry of 1.
+  // above 0, or carries on into it with a next byte above 0, and a store changes byte 0 of X+1. X
+  // then reads as untracked, and the carry table's entry for X+1 stays stale, so X+1 filled again
+  // without its predecessor is written with mark-valid clear. A fill of X writes the entry again
+  // and re-predecodes the resident X+1. The forms are D5 at byte 63 with its payload's M or W
+  // changed, the same shape in mode 1 with 0F 84, 8B at byte 63 with its ModRM changed, and a run
+  // of 66 prefixes from the end of X into X+1 in mode 1. Without the late prefix D5 takes an imm8,
+  // so the store still touches a byte below the carry of 1. The prefix run starts two bytes before
+  // the end of X, so a pass stops at byte 2 of X+1 with PREFIX_BYTES 4 and at byte 1 with 3. With 2
+  // it would stop at byte 0, which is no paired carry, so there it starts at byte 63.
   task automatic carried_store_case(int form);
     bit [45:0] x = fresh_addr(2);
     bit [8:0] sx = 9'd60;
     bit [8:0] sy = 9'd61;
-    bit [1:0] mode = form == 1 ? 2'd1 : 2'd2;
+    bit [1:0] mode = form == 1 || form == 4 ? 2'd1 : 2'd2;
     bit [511:0] tail;
     bit [511:0] head;
     bit [7:0] value;
@@ -2737,11 +2839,18 @@ module l1i_tb;
         value = 8'h80;
         what = "store of 80 over byte 0 of X+1, X ending with 8B";
       end
-      default: begin
+      3: begin
         tail = put(nop_line(), 63, '{8'hD5});
         head = put(nop_line(), 0, '{8'h08, 8'hB8, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08});
         value = 8'h00;
         what = "store of 00 over byte 0 of X+1, X ending with D5 and X+1 with B8";
+      end
+      default: begin
+        tail = put(nop_line(), PREFIX_BYTES > 2 ? 62 : 63, '{8'h66, 8'h66});
+        head = put(nop_line(), 0, '{8'h66, 8'h66, 8'h66});
+        value = 8'h90;
+        what = $sformatf("store of 90 over byte 0 of X+1 in mode 1, X ending with %0d bytes 66 and X+1 beginning with 3",
+                         PREFIX_BYTES > 2 ? 2 : 1);
       end
     endcase
 
@@ -2752,7 +2861,8 @@ module l1i_tb;
     settle(40);
     e = model.find(x + 46'd1);
     if (e < 0 || !model.entries[e].paired || model.entries[e].source_slot != sx) begin
-      fail($sformatf("%s: bench error, X+1 was not decoded as the paired successor of X with a carry above 0", what));
+      fail($sformatf("%s: bench error, X+1 was not decoded as the paired successor of X with a carry or next byte above 0",
+                     what));
       return;
     end
 
@@ -2794,8 +2904,90 @@ module l1i_tb;
     expect_version(sx, {what, ", X filled again"});
   endtask
 
+  // Lines A, B and C filled back to back, each the paired successor of the one before, and a store
+  // into the bytes of B that A's last instruction took. B is resolved from a carry it cannot trust,
+  // so its carry out into C is stale and C's re-predecode is written with mark-valid clear. B filled
+  // again alone takes its stale entry, and C filled right behind it takes B's stale carry out, so
+  // both read mark-valid clear. A filled again writes B's entry trusted, and B and C are
+  // re-predecoded from there. A ends with D5 and its payload, 08, and map 0 opcode 8B with ModRM
+  // and disp8 in B. Without the late prefix it ends with 05, whose imm32 also ends at byte 4 of B.
+  task automatic carried_chain();
+    bit [45:0] a = fresh_addr(3);
+    bit [8:0] slots [3] = '{9'd10, 9'd11, 9'd12};
+    bit [511:0] lines [3];
+    bytes_t late = '{8'hD5, 8'h08, 8'h8B, 8'h45, 8'h08};
+    bit [7:0] last = decode_bytes(late, 2'd2).len == 5'd5 ? 8'hD5 : 8'h05;
+    string what = $sformatf("store into B over the instruction that A began, A ending with %h", last);
+    snapshot_t earlier;
+    snapshot_t later;
+    response_t r [2];
+    int unsigned repredecodes;
+    int e;
+    lines[0] = put(nop_line(), 63, '{last});
+    lines[1] = put({64{8'hB0}}, 0, '{8'h08, 8'h8B, 8'h45, 8'h08});
+    lines[2] = put(nop_line(), 0, '{8'h05, 8'h44, 8'h33, 8'h22, 8'h11});
+
+    // A, B and C back to back
+    do_flush();
+    for (int l = 0; l < 3; l++) send_line(slots[l], a + 46'(l), 2'd2, lines[l]);
+    settle(40);
+    e = model.find(a + 46'd1);
+    if (e < 0 || !model.entries[e].paired || model.entries[e].carry.cont || model.entries[e].carry.offset != 4'd4) begin
+      fail($sformatf("%s: bench error, B was not decoded as the paired successor of A with the carry 4", what));
+      return;
+    end
+
+    // 04, 05 and 90 into bytes 1, 3 and 4 of B
+    do_snapshot(earlier);
+    repredecodes = model.repredecodes;
+    send_store(slots[1], a + 46'd1, 3'd0, 8'h1A, 64'h0000_0090_0500_0400, 2'd2);
+    settle(80);
+    do_snapshot(later);
+    lines[1][8 +: 8] = 8'h04;
+    lines[1][24 +: 16] = 16'h9005;
+    uncertain = 1'b1;
+    fetch_now(slots[0], 1'b0, r[0]);
+    fetch_now(slots[0], 1'b1, r[1]);
+    uncertain = 1'b0;
+    if ({r[1].mark_valid, r[0].mark_valid} !== 8'h00 || r[0].marks !== '0 || r[1].marks !== '0) begin
+      fail($sformatf("%s: A (slot %0d) reads mark-valid %b after the store, expected every slice cleared, since A is untracked",
+                     what, slots[0], {r[1].mark_valid, r[0].mark_valid}));
+    end
+    expect_mark_valid(slots[1], 8'h00, {what, ", B"});
+    fetch_now(slots[2], 1'b0, r[0]);
+    fetch_now(slots[2], 1'b1, r[1]);
+    if ({r[1].mark_valid, r[0].mark_valid} !== 8'h00) begin
+      fail($sformatf("%s: C (slot %0d) reads mark-valid %b with starts at %s in bytes 0 to 15 after its re-predecode, expected mark-valid clear, since B's carry out is stale",
+                     what, slots[2], {r[1].mark_valid, r[0].mark_valid}, starts_text(r[0], 1'b0, 0, 15)));
+    end
+    if (later.repredecodes - earlier.repredecodes != model.repredecodes - repredecodes) begin
+      fail($sformatf("%s: REPREDECODES went up by %0d, expected %0d for the store and C's re-predecode", what,
+                     later.repredecodes - earlier.repredecodes, model.repredecodes - repredecodes));
+    end
+
+    // B alone, then C right behind it
+    send_line(slots[1], a + 46'd1, 2'd2, lines[1]);
+    send_line(slots[2], a + 46'd2, 2'd2, lines[2]);
+    settle(80);
+    expect_mark_valid(slots[1], 8'h00, {what, ", B filled again alone"});
+    uncertain = 1'b1;
+    fetch_now(slots[2], 1'b0, r[0]);
+    fetch_now(slots[2], 1'b1, r[1]);
+    uncertain = 1'b0;
+    if ({r[1].mark_valid, r[0].mark_valid} !== 8'h00) begin
+      fail($sformatf("%s: C filled again right behind B reads mark-valid %b with starts at %s in bytes 0 to 15, expected mark-valid clear, since it takes B's stale carry out",
+                     what, {r[1].mark_valid, r[0].mark_valid}, starts_text(r[0], 1'b0, 0, 15)));
+    end
+
+    // A again, which heals the chain
+    send_line(slots[0], a, 2'd2, lines[0]);
+    settle(120);
+    for (int l = 0; l < 3; l++) expect_version(slots[l], $sformatf("%s, line %0d after A was filled again", what, l));
+  endtask
+
   task automatic carried_store();
-    for (int form = 0; form < 4; form++) carried_store_case(form);
+    for (int form = 0; form < 5; form++) carried_store_case(form);
+    carried_chain();
     check_all_slots();
     check_counters(2);
   endtask
