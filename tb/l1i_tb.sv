@@ -2849,8 +2849,8 @@ module l1i_tb;
         tail = put(nop_line(), PREFIX_BYTES > 2 ? 62 : 63, '{8'h66, 8'h66});
         head = put(nop_line(), 0, '{8'h66, 8'h66, 8'h66});
         value = 8'h90;
-        what = $sformatf("store of 90 over byte 0 of X+1 in mode 1, X ending with %0d bytes 66 and X+1 beginning with 3",
-                         PREFIX_BYTES > 2 ? 2 : 1);
+        what = $sformatf("store of 90 over byte 0 of X+1 in mode 1, X ending with %s and X+1 beginning with 66 66 66",
+                         PREFIX_BYTES > 2 ? "66 66" : "66");
       end
     endcase
 
