@@ -10,7 +10,7 @@ l1i_slice,excepted_endpoints,0
 l1i_slice,exceptions,4
 l1i_slice,hold_slack_ns,0.010132
 l1i_slice,period_ns,1.25
-l1i_slice,power_mw,20.0518
+l1i_slice,power_mw,20.0521
 l1i_slice,setup_slack_ns,0.009281
 l1i_slice,synth_cells,9254
 l1i_slice,timed_endpoints,10486
