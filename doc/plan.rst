@@ -132,17 +132,17 @@ about six lines are in flight between acceptance and write. Extra passes take th
 fills leave free, so the fill port goes on accepting while a line takes them, and the lines behind it
 wait in their in-flight entries until it has been resolved. Each slice keeps a line in an in-flight
 entry from cycle 3 until its write, about five entries at full rate out of eight. The three spare
-entries cover about six cycles of delay at the resolver, one extra pass, before the fill port stops.
-On realistic code, where a line with an extra pass is rare, the rate stays at one line every two
-cycles. A store or queued re-predecode takes one line slot of the pipeline, but holds the fill port
-for longer. A store holds ``fill_ready`` low for 7 to 8 cycles on an idle unit and up to about 12
-between fills. When every line queues a re-predecode, the bench run admission measures a line every
-8.4 cycles, about 6.5 cycles of fill port for each re-predecode. The sequencer in the store
-invalidation unit, which runs stores and re-predecodes through the same steps, accounts for most of
-it. The fill port is held from the step that leaves IDLE, which waits for fill staging to empty,
-through the read grant, two cycles of read latency, a capture cycle and the load into pass control, at
-least five cycles before the port opens again. This comes from reading the RTL, not from a trace of
-the run.
+entries cover about six cycles of delay at the resolver, one extra pass, before the fill port stops. On
+realistic code, where a line with an extra pass is rare, the rate stays at one line every two cycles. A
+store or queued re-predecode takes one line slot of the pipeline, but holds the fill port for longer. A
+store holds ``fill_ready`` low for 7 to 8 cycles on an idle unit, and longer between fills, until the
+lines in flight and the queued re-predecodes leave it room (interface specification, section Store
+invalidation port). When every line queues a re-predecode, the bench run admission measures a line every
+8.4 cycles, about 6.5 cycles of fill port for each re-predecode. The sequencer in the store invalidation
+unit, which runs stores and re-predecodes through the same steps, accounts for most of it. The fill port
+is held from the step that leaves IDLE, which waits for fill staging to empty, through the read grant,
+two cycles of read latency, a capture cycle and the load into pass control, at least five cycles before
+the port opens again. This comes from reading the RTL, not from a trace of the run.
 
 Every line can queue one re-predecode at its carry table update in cycle 9. Reserving a queue entry
 at the fill port for every line ahead of its update would need five entries at one line every two

@@ -784,6 +784,26 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 116 router markers
      - 7,411
+   * - top-23 trial
+     - d6d5f25 (the first three RTL mends), ``make place-l1i_top`` with slice-24's views (4 threads)
+     - l1i_top
+     - placement, then stopped in global route for the next RTL
+     - -1.1 (placement estimate)
+     - -1.1
+     - \-
+     - \-
+     - \-
+     - 120,259
+   * - top-23
+     - 9476a8e, ``make gds-l1i_top`` with slice-24's views (8 threads)
+     - l1i_top
+     - TOP23_ROWSTAGE
+     - -5.4 (placement estimate)
+     - -35.6
+     - TOP23_ROWHOLD
+     - TOP23_ROWOVF
+     - \-
+     - 120,259
 
 Records
 =======
@@ -814,4 +834,5 @@ Records
   power grid for the slices' currents, top-15 on the new outline, top-16 to top-18, top-19, the
   timing ECO stage's route on top-18 with its sign-off and flat timing, top-20, the stage as
   committed at 19926cc, top-21, its second pass and the swap stage with their sign-off and flat
-  timing, and top-22, the swap stage's clock swaps with their sign-off and flat timing.
+  timing, top-22, the swap stage's clock swaps with their sign-off and flat timing, and top-23, the
+  first top with the mended store and carry table RTL.
