@@ -522,7 +522,8 @@ takes it by the first rule that applies:
 
 #. A line that is the sequential successor (same mode code, so 2 and 3 differ, and line address plus
    one modulo 2\ :sup:`46`) of the line resolved just before it in the pipeline takes that line's carry
-   out.
+   out. That line is kept through a flush, and a line written with predecode disabled counts as one.
+   Only a core reset clears it.
 #. Otherwise the carry table is searched by line address, and a hit gives its carry.
 #. On a miss, a store takes the first start in bytes 0 to 14 of the old marks when the old mark rows of
    slices 0 and 1 were both valid and hold such a start. Every other miss gives offset 0.
