@@ -797,11 +797,11 @@ hold slack at SS; signoff's own figures are in the record of each run.
    * - top-23
      - 9476a8e, ``make gds-l1i_top`` with slice-24's views (8 threads)
      - l1i_top
-     - TOP23_ROWSTAGE
-     - -5.4 (placement estimate)
-     - -35.6
-     - TOP23_ROWHOLD
-     - TOP23_ROWOVF
+     - global route with its repair; stopped at landing in the incremental route after hold repair
+     - -33.4 (global route after repair; -5.4 at placement)
+     - -55.4 (global route after repair)
+     - +12.0 (global route after hold repair)
+     - 0 (first global route)
      - \-
      - 120,259
 

@@ -20,6 +20,16 @@ The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface 
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the project's own checks
 (`doc/verification_checks.rst`) and the integration notes (`doc/integration.rst`).
 
+**After Release 1.0** the top's RTL was mended for four faults, and then for three that a review of
+the new rules found (section What is closed and what is open). The top has not been laid out again
+with it: top-23, its first run (`make gds-l1i_top` at 9476a8e), had reached its global route, where
+repair left -33.4 ps of setup on 3 endpoints at the resolver's input clock gate, when this
+landed. Release 1.0's top databases, and every top, flat, IR and hand-off figure below that names
+top-18 to top-22 or top-22-late, therefore come from the RTL before 38637aa. The slice holds none of
+the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift stage's new
+libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at 4671b0d). The late change's route on slice-24 (full
+route 11) did not finish, so the changed slice's layout figures stay those of full route 7.
+
 **Release 1.0** is declared by the commit whose message begins "Release 1.0", from the best routed
 databases, and the design is **not signed off**. Both frozen levels end `SIGNOFF PASS`, with their
 release bars too, but flat timing across the hierarchy, two clock
@@ -92,9 +102,9 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | fetch latency without contention | at most 5 cycles | 5 | b6e697b, top-22 sign-off, `tests/targets` | met |
 | slice die area (goal) | at most 7,520 µm² | 7,516.2 µm² | 224a817, slice-23 sign-off | met |
 | slice utilization | 53% on the final layout | 52.8% | 0959c99, slice-23, `tests/targets` | met |
-| slice setup and hold, sign-off | 0 ps or more | +9.3 ps at SS, +10.1 ps at FF | 224a817, slice-23 | met |
+| slice setup and hold, sign-off | 0 ps or more | +9.3 ps at SS, +10.1 ps at FF (slice-23 and slice-24 alike) | 224a817, slice-23; 4671b0d, slice-24 | met |
 | slice clock latency and skew inside the slice | at most 190 ps, 30 ps | 188.9 ps, 49.2 ps at SS | 224a817, slice-23 | skew open |
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85) | 224a817, slice-23 | met |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85). Slice-24 with the mended top RTL in its bench: `SIGNOFF PASS`, 28 checks, with `--record` | 224a817, slice-23; 4671b0d, slice-24 | met |
 | slice view pins | at most 100 ps of slew at the top | none over at SS, TT or FF (top-20 had slice inputs up to 117.5 ps at SS) | b6c2f66, top-21 sign-off | met |
 | top die area (goal) | at most 121,000 µm² | 120,696 µm² | b6c2f66, top-21 (outline of top-18) | met |
 | top setup, sign-off | 0 ps or more | +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18) | 49326ed, top-22 | met |
@@ -114,7 +124,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | channels between slices | at most 12 µm | 9.99 µm | 49326ed, top-22, `tests/targets` | met |
 | SLVT share | at most 35% of cells | 6.0% slice (slice-23), 5.7% top (top-22) | 49326ed, `tests/targets` | met |
 | four-state reset simulation | no control output unknown | pass | a737000, `tests/xprop/run.sh` | met |
-| scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23, d6a4e85), top 20 of 20 (top-22, 49326ed) | `tests/scan_shift/run.sh` | met |
+| scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23, d6a4e85; slice-24, 1,160 and 1,159 flops, 4671b0d), top 20 of 20 (top-22, 49326ed) | `tests/scan_shift/run.sh` | met |
 | late change: slice setup and hold, sign-off | 0 ps or more | +8.6 ps at SS, +10.0 ps at FF | 02c923a, slice-23-late full route 7, `l1i_slice_eco` sign-off | met |
 | late change: slice outline, pins, pin order, ports | kept | kept (frozen check, 4 of 4) | 02c923a, full route 7 | met |
 | late change: unchanged cells keep their places | 0 moved without a resize | -314 (`cells_moved - cells_resized`) | 02c923a, full route 7 | met |
@@ -127,7 +137,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | late change: flat timing, insertion and skew | as frozen | setup -4.0 ps at SS (a top path from `fill_line_addr[17]`), hold +32.7 ps at SS and +7.1 ps at FF, insertion 526.7 ps, skew 104.9 ps, fetch address +165.8 ps; 6,755 boundary slacks more than 5 ps from hierarchical timing | 27dc186, top-22-late, `tests/flat` | setup and skew open |
 | late change: static IR drop at the top | at most 2.5% | 0.91% on VDD and VSS (`tests/ir`); sign-off's ir check passes | 27dc186, top-22-late, `tests/ir` | met |
 | late change: slice utilization | 53% ± 1 on the final layout | 55.0% | 27dc186, full route 7, `tests/targets` on `build/eco` | open |
-| late change: scan shift and four-state check | every chain shifts; no control output unknown | slice 2 of 2 chains (134 and 128 bits), top 20 of 20; four-state pass | a3396f5, full route 7, `tests/scan_shift`, `tests/xprop` on the patched RTL | met |
+| late change: scan shift and four-state check | every chain shifts; no control output unknown | slice 2 of 2 chains (1,163 and 1,169 flops, on full route 7 and again on slice-24-late's change database at 4671b0d), top 20 of 20 (full route 7); four-state pass | a3396f5, full route 7; 4671b0d, slice-24-late; `tests/scan_shift`, `tests/xprop` on the patched RTL | met |
 
 The slice is far below its first estimate of 22,000 cells at every `PREFIX_BYTES` value (8,231 to
 9,254 cells after synthesis, `runs/prefix_bytes.rst`), so the default of 4 comes nearest and nothing is
@@ -137,13 +147,35 @@ bench run passes at `PREFIX_BYTES` 2, 3 and 4, but the fill rate is 2.779 cycles
 
 ## What is closed and what is open
 
-Closed: the specification and review table with its rows C1 to C12, the two Murphi models (`make
+After Release 1.0 these are closed at the RTL, the specification and the bench, and not yet in a
+layout of the top:
+- Four faults of the top, each mended at its cause with a bench run that fails before the mend and
+  passes after it: a hang between a store in the sequencer and a line held for re-predecode queue
+  space (run `store_queue_full`), slot fields kept by a fill with predecode disabled
+  (`predecode_off_fill`), stores that searched the table before taking the carry of the line resolved
+  just before them (`store_successor`), and the stale marks of the line before a store into its last
+  instruction, design review row L1 (`carried_store`). Random refills with stores found a second hang,
+  a queue head waiting for an earlier re-predecode of its own slot, mended in the same RTL. A review of
+  the new rules found rows S1 to S7 of `doc/design_review.rst`: stale carries passed on as trusted,
+  continuation carries left unpaired and an unbounded store wait are mended with cases added to the
+  same runs, and three are wording. The new runs are also called from run `carry`, since sign-off takes
+  at most twelve runs. `tb/run.sh` passes 48 of 48 at `PREFIX_BYTES` 4, 3 and 2 and `make eco-sim` 48
+  of 48 (7579b24's bench and model with 9476a8e's RTL, Verilator at `-O0`). The top grows from
+  71,510 to 74,993 cells after synthesis, most of it for the source slots and the untracked flags'
+  extra set ports.
+- The specification states when the ready outputs rise after a core reset, a store's hold on the fill
+  port, the form of the 8.1 cycles, and thirteen rules that a reader could not settle before.
+- The hold repair in scan shift reads the SEQ libraries without the clock gates' enable condition, as
+  sign-off does, and leaves the SRAM inputs out of its repair (slice-24, `runs/l1i_slice_route.rst`).
+- The changed slice's pending rows name their items, and its chains are 1,163 and 1,169 flops.
+
+Closed before Release 1.0: the specification and review table with its rows C1 to C12, the two Murphi models (`make
 model`), the reference model, the RTL of both levels, constraints by mode, the flow from synthesis to
 GDS at both levels with a stage that repairs hold in scan shift, the slice's views with a slew limit
 on every data pin and its port buffers at the pins, the floorplan check, the project's own checks (scan
 shift, the four-state check, flat timing with the comparison against the hierarchical slack, the
 targets outside sign-off and the IR check with each slice's current where it draws it), the bench with
-twelve runs passing at every `PREFIX_BYTES` value, the hand-off views (`make handoff`; the frozen
+twelve runs passing at every `PREFIX_BYTES` value (sixteen since the mends above), the hand-off views (`make handoff`; the frozen
 slice's set built on slice-23, the top's on top-22 with 48 files, and the sets after the late change
 on full route 7 and top-22-late with 22 and 48 files), the timing ECO stage with its
 second pass and the swap stage after it with its clock swaps (top-22), and the late change's
@@ -173,7 +205,7 @@ Open (each in `signoff/pending` with its figure and cause):
   top-20), against the plan's share of 60 ps.
 - The fill port takes a line every 8.4 cycles when every line queues a re-predecode (bench run
   admission, 8.446 and 8.071 cycles in its two forms), about 6.5 cycles of fill port for each
-  re-predecode where the plan expected two. Reading the re-predecode sequencer in
+  re-predecode against the one line slot that it takes. Reading the re-predecode sequencer in
   `rtl/l1i_store_inv.sv` accounts for most of it: the fill port is held from its QUIET step, which
   waits for fill staging to empty, through the read grant, two cycles of read latency, capture and the
   load into pass control, at least five cycles. This was read, not traced cycle by cycle.
@@ -195,13 +227,28 @@ Open (each in `signoff/pending` with its figure and cause):
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
   from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
-- Design review row L1 of the late change (a store at byte 0 of the successor leaves the line before
-  it with a stale class) has no fix yet.
+- The top is not laid out with the RTL in `rtl/`: top-23 (`make gds-l1i_top` at 9476a8e) had reached
+  its global route (setup -33.4 ps on 3 endpoints after repair, no overflow) when this landed, and the late change's slice on slice-24 (full route 11) was stopped
+  with 116 router markers. Every top, flat, IR and hand-off figure in this README that names top-18 to
+  top-22 comes from the RTL before 38637aa.
+- Design review row S3: a store made with predecode disabled writes no carry, so a resident next line
+  keeps marks from the old carry with mark-valid set. It has no fix yet. Software that stores into code
+  with predecode disabled refills the following line.
+- Found by reading the RTL and not mended: no push is held for the slot of a queued re-predecode
+  between its read and its load, so a carry change in that window can queue the slot a second time,
+  against the queue rule of the interface specification. The cost is one extra re-predecode.
+- The reference model does not take a line written with predecode disabled as the line resolved just
+  before, which the RTL does and the specification states. No bench run toggles predecode enable
+  between sequential lines, so the difference is not exercised.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
 - Mutant survivors that no test at the ports can reach, as analysed from the bench (earlier record):
   a REX.W bit of a start state that a prefix always replaces, bit 25 of an event counter, the slot
   bits of a parity error capture with no way to inject an error, two values that only an assertion
   inside the design observes, and the escape and SIB phases of a carried start state in the slice.
+  The draw on the mended RTL (the CI run at f5baab0) adds one: the term of a queue head's wait for a
+  fill or store of its slot in flight (`rtl/l1i_store_inv.sv`, line 167) stuck at 0. Fills and stores
+  drop the slot's entries and no entry is pushed while one is in flight, so the term is never true,
+  which the assertion beside it checks in every bench run. It has no test that can kill it.
 
 ## Using the repository
 
