@@ -20,15 +20,15 @@ The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface 
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the project's own checks
 (`doc/verification_checks.rst`) and the integration notes (`doc/integration.rst`).
 
-**After Release 1.0** the top's RTL was mended for four faults, and then for three that a review of
-the new rules found (section What is closed and what is open). The top has not been laid out again
-with it: top-23, its first run (`make gds-l1i_top` at 9476a8e), had reached its global route, where
-repair left -33.4 ps of setup on 3 endpoints at the resolver's input clock gate, when this
-landed. Release 1.0's top databases, and every top, flat, IR and hand-off figure below that names
-top-18 to top-22 or top-22-late, therefore come from the RTL before 38637aa. The slice holds none of
-the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift stage's new
-libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at 4671b0d). The late change's route on slice-24 (full
-route 11) did not finish, so the changed slice's layout figures stay those of full route 7.
+**After Release 1.0** the top's RTL was mended for four faults, and then for three that a review of the
+new rules found (section What is closed and what is open). The top has not been laid out again with it:
+top-23, its first run (`make gds-l1i_top` at 9476a8e), had reached its global route, where repair left
+-33.4 ps of setup on 3 endpoints at the resolver's input clock gate, when this landed. Release 1.0's top
+databases, and every top, flat, IR and hand-off figure below that names top-18 to top-22 or top-22-late,
+therefore come from the RTL before 38637aa. The slice holds none of the changed logic. It was rebuilt
+from an empty build as slice-24, with the scan shift stage's new libraries, and gives slice-23's figures
+and `SIGNOFF PASS` (28 checks, `--record` at 4671b0d). The late change's route on slice-24 (full route
+11) did not finish, so the changed slice's layout figures stay those of full route 7.
 
 **Release 1.0** is declared by the commit whose message begins "Release 1.0", from the best routed
 databases, and the design is **not signed off**. Both frozen levels end `SIGNOFF PASS`, with their
