@@ -160,7 +160,9 @@ layout of the top:
   continuation carries left unpaired and an unbounded store wait are mended with cases added to the
   same runs, and three are wording. The new runs are also called from run `carry`, since sign-off takes
   at most twelve runs. `tb/run.sh` passes 48 of 48 at `PREFIX_BYTES` 4, 3 and 2 and `make eco-sim` 48
-  of 48 (7579b24's bench and model with 9476a8e's RTL, Verilator at `-O0`). The top grows from
+  of 48 (7579b24's bench and model with 9476a8e's RTL, Verilator at `-O0`). The landing checks
+  (`make ci` in a clean clone with an empty home, 6 threads) pass 7 of 7 at f5baab0, the top's bench
+  16 of 16 with coverage and mutants among them. The top grows from
   71,510 to 74,993 cells after synthesis, most of it for the source slots and the untracked flags'
   extra set ports.
 - The specification states when the ready outputs rise after a core reset, a store's hold on the fill
