@@ -13,18 +13,7 @@ source $platform/liberty_suppressions.tcl
 # condition, as sign-off and the flat timing read them.
 proc clock_gates_open {lib} {
   if {![string match *_SEQ_* [file tail $lib]]} { return $lib }
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  if {![regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]} {
-    error "no clock gate condition in $lib"
-  }
-  set copy $::work/liberty_${::mode}_$::corner/[file tail $lib]
-  file mkdir [file dirname $copy]
-  set file [open $copy w]
-  puts -nonewline $file $text
-  close $file
-  return $copy
+  return [condition_free_copy $lib $::work/liberty_${::mode}_$::corner]
 }
 
 # Session as sign-off sets it up: parasitics before and after the constraints,

@@ -51,20 +51,13 @@ source $root/flow/settings.tcl
 # With SE tied high in shift, OpenSTA takes that arc as the one that applies and
 # disables the unconditional one, so no rising edge would pass a clock gate. We
 # drop the condition in a copy of each SEQ library in the output folder.
-file mkdir $out/liberty
 foreach lib [concat $cell_libs $macro_libs] {
   if {[string match *_SEQ_* [file tail $lib]]} {
-    set stream [open $lib]
-    set text [read $stream]
-    close $stream
-    set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
-    if {!$count} {
-      fail "no clock gate condition to remove in $lib"
+    if {[catch {condition_free_copy $lib $out/liberty} copy]} {
+      fail $copy
+    } else {
+      set lib $copy
     }
-    set lib $out/liberty/[file tail $lib]
-    set stream [open $lib w]
-    puts -nonewline $stream $text
-    close $stream
   }
   read_liberty $lib
 }
