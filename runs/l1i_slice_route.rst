@@ -628,7 +628,8 @@ one misses at the estimate (fb2a868). Slice-24 repaired nothing in shift, as sli
 
 Slice-24 is also the first slice built by ``make`` from an empty build directory on one machine: every
 stage from synthesis to the views, 8 threads. Its figures equal slice-23's, which was built at 4
-threads from slice-22's scan database.
+threads from slice-22's scan database, and ``make picture-l1i_slice`` draws a picture byte for byte
+equal to ``l1i_slice23_final.png``, so no second copy is kept.
 
 .. list-table::
    :header-rows: 1
