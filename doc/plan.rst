@@ -476,7 +476,9 @@ Clock gates (``l1i_clock_gate``) guard the wide register groups: fill staging, w
 and the carry table. The fill port's 690 ps input delay leaves too little room for a gate's enable,
 because the gate's clock pin leads its registers by the gate's own subtree. The beat registers of fill
 staging therefore load the bus in every cycle in which their beat can be accepted, and their gates are
-enabled from staging registers alone. In ``shift`` both clocks
+enabled from staging registers alone. For the same reason the resolver's input stage is gated on any
+line that pass control may offer, without the OR of the slices' stop bits, and only its valid bit says
+whether a line was taken. In ``shift`` both clocks
 run at 100 MHz and ``scan_mode`` opens every gate through its test enable. Each slice has two chains, and the top three ``core_clk`` chains and one
 ``fabric_clk`` chain, and no chain mixes clocks.
 

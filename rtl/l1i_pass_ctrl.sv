@@ -56,6 +56,7 @@ module l1i_pass_ctrl
 
   // Line to the resolver
   output logic                                                line_valid,
+  output logic                                                line_offer,
   input  logic                                                line_ready,
   output logic [TAG_W-1:0]                                    line_tag,
   output line_info_t                                          line_info,
@@ -682,6 +683,12 @@ module l1i_pass_ctrl
   assign engine_last = result_pass & act_busy & ~hot_pass & (act_tag == head_resolve);
   assign from_pool = |pool_read;
   assign line_valid = from_engine | engine_last | from_pool | direct;
+
+  // Superset of line_valid for the resolver's input clock gate. It leaves out the slices' stops
+  // (first_multi) and the next pass (hot_pass), whose OR over every position would otherwise end
+  // on the gate enable.
+  assign line_offer = from_engine | (result_pass & act_busy & (act_tag == head_resolve)) | from_pool
+                    | (result_full & (result_tag == head_resolve));
   assign take = line_valid & line_ready;
   assign take_engine = (from_engine | engine_last) & line_ready;
   assign line_tag = head_resolve;
@@ -921,6 +928,7 @@ module l1i_pass_ctrl
       assert (!line_written || lq_valid[head_free]);
       assert (!(result_pass && !act_busy));
       assert (!(direct && (from_engine || from_pool)));
+      assert (!line_valid || line_offer);
     end
   end
 

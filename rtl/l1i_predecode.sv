@@ -141,6 +141,7 @@ module l1i_predecode
   line_info_t [SLICES-1:0]       line_pending_info;
   logic [TAG_W-1:0]              line_tail;
   logic                          line_valid;
+  logic                          line_offer;
   logic                          line_ready;
   logic [TAG_W-1:0]              line_tag;
   line_info_t                    line_info;
@@ -190,6 +191,7 @@ module l1i_predecode
     .res_used          (res_used),
     .res_state         (res_state),
     .line_valid        (line_valid),
+    .line_offer        (line_offer),
     .line_ready        (line_ready),
     .line_tag          (line_tag),
     .line_info         (line_info),
@@ -243,6 +245,7 @@ module l1i_predecode
     .scan_mode         (scan_mode),
     .predecode_enable  (predecode_enable),
     .line_valid        (line_valid),
+    .line_offer        (line_offer),
     .line_ready        (line_ready),
     .line_tag          (line_tag),
     .line_info         (line_info),

@@ -18,6 +18,7 @@ module l1i_resolver
 
   // Line from pass control
   input  logic                                      line_valid,
+  input  logic                                      line_offer,
   output logic                                      line_ready,
   input  logic [TAG_W-1:0]                          line_tag,
   input  line_info_t                                line_info,
@@ -131,11 +132,13 @@ module l1i_resolver
     end
   end
 
+  // The gate opens on every line that pass control may offer. Stage 0 then also loads in cycles
+  // without a line, but r0_valid stays clear and nothing reads its fields before r0_move.
   logic r0_clk;
 
   l1i_clock_gate u_r0_gate (
     .clk         (clk),
-    .enable      (line_valid & line_ready),
+    .enable      (line_offer & line_ready),
     .test_enable (scan_mode),
     .gated_clk   (r0_clk)
   );
