@@ -804,6 +804,17 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0 (first global route)
      - \-
      - 120,259
+   * - top-24
+     - 1399767, ``make gds-l1i_top`` from top-23's tree database (8 threads)
+     - l1i_top
+     - global route with both repair rounds and the shift stage; stopped in the detailed route for the
+       next RTL
+     - -61.9 (global route after the second round)
+     - -156.3 (global route after the second round)
+     - +12.0 (global route); shift +12.1 after 2 hold buffers
+     - 0
+     - \-
+     - 120,259
 
 Records
 =======
@@ -834,5 +845,6 @@ Records
   power grid for the slices' currents, top-15 on the new outline, top-16 to top-18, top-19, the
   timing ECO stage's route on top-18 with its sign-off and flat timing, top-20, the stage as
   committed at 19926cc, top-21, its second pass and the swap stage with their sign-off and flat
-  timing, top-22, the swap stage's clock swaps with their sign-off and flat timing, and top-23, the
-  first top with the mended store and carry table RTL.
+  timing, top-22, the swap stage's clock swaps with their sign-off and flat timing, top-23, the
+  first top with the mended store and carry table RTL, and top-24, its global route, which moved the
+  resolver's input clock gate enable off the slices' stop bits.
