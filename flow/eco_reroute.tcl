@@ -218,17 +218,32 @@ dict for {name print} $kept_prints {
 # wires is routed) and the rest repair around the markers, on the ECO
 # stage's schedule (flow/route_rounds.tcl). The router's markers do not end
 # the stage, as in the flow's route stage, and sign-off's DRC reads the layout.
+# The schedule also stops once three repair rounds have not lowered the
+# count. Full route 11 held 116 markers (M1 and M2 spacing) from its 6th
+# round to its 10th, at about 4.5 minutes a round, and the report that names
+# their nets is written only when the rounds end.
 proc route_rounds {rounds report} {
   global shape_cost marker_cost
   detailed_route -no_pin_access -single_step_dr -output_drc $report -verbose 1
   set done 0
+  set fewest -1
+  set stalled 0
   foreach round $rounds {
     lassign $round size offset iterations drc_scale marker_scale fixed_scale mode follow_guide
     drt::step_dr $size $offset $iterations [expr {int($drc_scale * $shape_cost)}] [expr {int($marker_scale * $marker_cost)}] \
       [expr {int($fixed_scale * $shape_cost)}] 0.95 $mode $follow_guide
     incr done
-    puts "reroute: round $done, [drt::detailed_route_num_drvs] markers"
-    if {$done >= 2 && [drt::detailed_route_num_drvs] == 0} break
+    set count [drt::detailed_route_num_drvs]
+    puts "reroute: round $done, $count markers"
+    if {$done >= 2 && $count == 0} break
+    if {$done <= 2} continue
+    if {$fewest < 0 || $count < $fewest} {
+      set fewest $count
+      set stalled 0
+    } elseif {[incr stalled] >= 3} {
+      puts "reroute: no fewer markers in three rounds, the rounds stop at $count"
+      break
+    }
   }
   drt::step_end
   return $done
@@ -236,9 +251,9 @@ proc route_rounds {rounds report} {
 set done [route_rounds $route_schedule $reports/drc.rpt]
 set markers [drt::detailed_route_num_drvs]
 
-# Rip-up at the markers that the schedule leaves. The signal nets named in
-# the markers lose their wires and get their global route back, and only
-# they are routed again, in the schedule's first rounds and its repair rounds.
+# Rip-up at the markers that the schedule leaves. The nets named in the
+# markers lose their wires and get their global route back, and only they are
+# routed again, in the schedule's first rounds and its repair rounds.
 # A second and third attempt add every net with a wire on M1 to M4 within 1
 # and then 2 um of a marker. Ripping up all nets within 2 um at once (692
 # nets around 6 markers) started again from 3,673 markers.
@@ -260,9 +275,21 @@ for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
   set spot_nets {}
   foreach name [lsort -unique $named] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $kept_prints $name]} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     lappend spot_nets $net
   }
+
+  # A kept clock wire named in a marker is fixed, so the router's rounds
+  # cannot move it, and it is routed again with the signal nets, as the
+  # checker's clock nets before the route are
+  foreach net $spot_nets {
+    set name [$net getName]
+    if {![dict exists $kept_prints $name]} continue
+    set_wire_type $net ROUTED
+    dict unset kept_prints $name
+    lappend clock_rerouted $name
+  }
+
   if {$attempt > 1} {
     set spot_tiles [box_tiles $spots $tile]
     foreach net [$block getNets] {
@@ -270,8 +297,7 @@ for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
       if {[wire_meets_boxes [$net getWire] {M1 M2 M3 M4} $spot_tiles $tile]} { lappend spot_nets $net }
     }
   }
-  # A marker between kept clock wires names no net that may be ripped up, and
-  # a round without guides stops the router (DRT-0626, full route 9)
+  # A round without guides stops the router (DRT-0626, full route 9)
   if {![llength $spot_nets]} {
     puts "reroute: rip-up $attempt, no net to route again at $markers markers"
     continue
@@ -307,7 +333,13 @@ dict for {name print} $kept_prints {
   set_wire_type $net ROUTED
   if {[wire_print $net] ne $print} { lappend changed_clock $name }
 }
-if {[llength $changed_clock]} { error "the detailed route changed [llength $changed_clock] kept clock nets, such as [lrange $changed_clock 0 4]" }
+if {[llength $changed_clock]} {
+  set changed [open $reports/changed_clock.txt w]
+  puts $changed [join $changed_clock "\n"]
+  close $changed
+  write_db $reports/route_changed_clock.odb
+  error "the detailed route changed [llength $changed_clock] kept clock nets, such as [lrange $changed_clock 0 4] (all in $reports/changed_clock.txt, database in $reports/route_changed_clock.odb)"
+}
 # The router's checker on the whole routed slice, clock wires included
 drt::check_drc -output_file $reports/drc_routed.rpt
 set checked [llength [read_markers $reports/drc_routed.rpt]]

@@ -784,6 +784,18 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 116 router markers
      - 7,411
+   * - slice-24-late, full route 12
+     - c4da46f with the stage's stall stop and clock rip-up, ``make eco-change-l1i_slice`` on slice-24
+       (6 threads)
+     - l1i_slice
+     - detailed route: schedule stopped at 116 markers in round 9, rip-up 1 stopped by hand in its 20th
+       round at 197 markers
+     - \-
+     - \-
+     - \-
+     - 0
+     - 197 router markers
+     - 7,411
    * - top-23 trial
      - d6d5f25 (the first three RTL mends), ``make place-l1i_top`` with slice-24's views (4 threads)
      - l1i_top
