@@ -201,16 +201,96 @@ foreach name $crowded {
 puts "reroute: [llength $kept_markers] markers on the kept clock wires, [llength $crowded] of their nets routed again: $crowded"
 puts "reroute: [dict size $kept_prints] clock nets keep their wires, [llength $clock_rerouted] routed again for a wire along a pin, over a repaired cell or in a marker: $clock_rerouted"
 
-# The kept clock wires are marked FIXED for the detailed route, so that the
-# router treats them as fixed and routes the signal nets around them. With
-# ROUTED wires its repair rounds ripped up clock nets beside a marker and left
-# shorts and spacing errors between two clock nets that no later round
-# cleared (6 markers after full route 5, two shorts in sign-off's LVS after
-# full route 4). The checker's reading above stands in for the markers that
-# the router does not give on fixed wires.
-dict for {name print} $kept_prints {
-  set_wire_type [$block findNet $name] FIXED
+# The kept clock wires become special wiring for the detailed route, so that
+# the router takes them as it takes the rails and routes the other nets around
+# them. The router does not hold a FIXED wire: with the kept wires FIXED, full
+# route 12 ended its rounds at 116 markers between the clock gates' output and
+# root nets and the rails, where the checker above had found none. A kept net's
+# wire is set aside meanwhile and goes back after the route. The path iterator
+# gives the segments and vias with their real widths but leaves out the
+# wire's patches (RECT), which are read from the decoder.
+proc hold_as_special {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set step [odb::new_dbWirePathShape]
+  $paths begin $wire
+  set boxes 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr boxes
+    }
+  }
+  odb::delete_dbWirePathShape $step
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      set last [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set last [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lassign $last x y
+      set index [$decoder getJunctionId]
+      lassign [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }] dx1 dy1 dx2 dy2
+      odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
+      incr boxes
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+
+  set copy [odb::dbWire_create [$net getBlock]]
+  $copy append $wire
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return [list $copy $boxes]
 }
+
+# A held net back to its own wire, or without wires for the router
+proc release_special {net copy} {
+  $net destroySWires
+  $net clearSpecial
+  if {$copy ne ""} { $copy attach $net }
+}
+
+set held [dict create]
+set held_boxes 0
+dict for {name print} $kept_prints {
+  lassign [hold_as_special [$block findNet $name]] copy boxes
+  dict set held $name $copy
+  incr held_boxes $boxes
+}
+puts "reroute: [dict size $held] kept clock nets held as special wiring, $held_boxes boxes"
+
+# The checker again on the held shapes, which must give what it gave on the
+# kept wires
+drt::check_drc -output_file $reports/drc_held.rpt
+set held_markers [read_markers $reports/drc_held.rpt]
+puts "reroute: [llength $held_markers] markers on the held wiring, [llength $kept_markers] on the kept wires"
+if {[llength $held_markers] > [llength $kept_markers]} { error "the held wiring has more markers than the kept wires, see $reports/drc_held.rpt" }
 
 # Detailed route in single rounds. A plain route rips up every net of a
 # worker in its first rounds, and broke 25 of the kept clock nets on its
@@ -249,57 +329,77 @@ proc route_rounds {rounds report} {
   return $done
 }
 set done [route_rounds $route_schedule $reports/drc.rpt]
-set markers [drt::detailed_route_num_drvs]
 
-# Rip-up at the markers that the schedule leaves. The nets named in the
-# markers lose their wires and get their global route back, and only they are
-# routed again, in the schedule's first rounds and its repair rounds.
+# Markers that name no routed net lie between held wiring, rails and cells,
+# which no round can move. Full routes 12 and 14 held 111 such markers from
+# their 6th round on (clock vias and buffer pins against the M1 and M2 rails),
+# on shapes that are the same in slice-24, whose sign-off DRC passes and whose
+# router check finds none of them. Sign-off's DRC reads the result.
+#
+# The router keeps the markers of its earlier routes in its count and
+# report: after full route 14's first rip-up every marker stood twice, so
+# each is taken once.
+proc split_markers {report} {
+  global block held
+  set routed {}
+  set fixed {}
+  set listed [read_markers $report]
+  if {[llength $listed] != [drt::detailed_route_num_drvs]} {
+    error "$report lists [llength $listed] markers where the router counted [drt::detailed_route_num_drvs]"
+  }
+  foreach marker [lsort -unique $listed] {
+    set movable 0
+    foreach source [split [lindex $marker 6] " "] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $held $name]} { set movable 1 }
+    }
+    if {$movable} { lappend routed $marker } else { lappend fixed $marker }
+  }
+  return [list $routed $fixed]
+}
+lassign [split_markers $reports/drc.rpt] routed_markers fixed_markers
+puts "reroute: [llength $routed_markers] markers on routed nets, [llength $fixed_markers] on held wiring, rails and cells alone"
+
+# Rip-up at the markers on routed nets that the schedule leaves. The nets
+# named in them lose their wires and get their global route back, and only
+# they are routed again, in the schedule's first rounds and its repair rounds.
 # A second and third attempt add every net with a wire on M1 to M4 within 1
-# and then 2 um of a marker. Ripping up all nets within 2 um at once (692
-# nets around 6 markers) started again from 3,673 markers.
+# and then 2 um of such a marker. Ripping up all nets within 2 um at once (692
+# nets around 6 markers) started again from 3,673 markers. Held clock nets
+# stay held: released into the rip-up, the 38 nets at full route 12's markers
+# went from 116 markers to 1,173 and were still at 197 after 20 rounds.
 set ripped {}
-set last_report $reports/drc.rpt
-for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
+for {set attempt 1} {$attempt <= 3 && [llength $routed_markers] > 0} {incr attempt} {
   set scale [$block getDbUnitsPerMicron]
   set grow [expr {($attempt - 1) * $scale}]
   set spots {}
   set named {}
-  foreach marker [read_markers $last_report] {
+  foreach marker $routed_markers {
     lassign $marker type layer x1 y1 x2 y2 sources
     foreach source [split $sources " "] {
       if {[string match net:* $source]} { lappend named [string range $source 4 end] }
     }
     lappend spots [list [expr {int($x1 * $scale) - $grow}] [expr {int($y1 * $scale) - $grow}] [expr {int($x2 * $scale) + $grow}] [expr {int($y2 * $scale) + $grow}]]
   }
-  if {[llength $spots] != $markers} { error "the marker report lists [llength $spots] markers where the router counted $markers" }
   set spot_nets {}
   foreach name [lsort -unique $named] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $held $name]} continue
     lappend spot_nets $net
-  }
-
-  # A kept clock wire named in a marker is fixed, so the router's rounds
-  # cannot move it, and it is routed again with the signal nets, as the
-  # checker's clock nets before the route are
-  foreach net $spot_nets {
-    set name [$net getName]
-    if {![dict exists $kept_prints $name]} continue
-    set_wire_type $net ROUTED
-    dict unset kept_prints $name
-    lappend clock_rerouted $name
   }
 
   if {$attempt > 1} {
     set spot_tiles [box_tiles $spots $tile]
     foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || $net in $spot_nets || [dict exists $kept_prints [$net getName]]} continue
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || $net in $spot_nets} continue
       if {[wire_meets_boxes [$net getWire] {M1 M2 M3 M4} $spot_tiles $tile]} { lappend spot_nets $net }
     }
   }
   # A round without guides stops the router (DRT-0626, full route 9)
   if {![llength $spot_nets]} {
-    puts "reroute: rip-up $attempt, no net to route again at $markers markers"
+    puts "reroute: rip-up $attempt, no net to route again at [llength $routed_markers] markers"
     continue
   }
   foreach net [$block getNets] { $net clearGuides }
@@ -309,10 +409,21 @@ for {set attempt 1} {$attempt <= 3 && $markers > 0} {incr attempt} {
     give_guides $net [dict get $saved_guides $name]
     if {$name ni $ripped} { lappend ripped $name }
   }
-  puts "reroute: rip-up $attempt, [llength $spot_nets] nets at $markers markers routed again"
+  puts "reroute: rip-up $attempt, [llength $spot_nets] nets at [llength $routed_markers] markers routed again"
   set last_report $reports/drc_spot$attempt.rpt
   incr done [route_rounds $route_schedule $last_report]
-  set markers [drt::detailed_route_num_drvs]
+  lassign [split_markers $last_report] routed_markers fixed_markers
+  puts "reroute: [llength $routed_markers] markers on routed nets, [llength $fixed_markers] on held wiring, rails and cells alone"
+}
+set markers [drt::detailed_route_num_drvs]
+
+# The held clock nets get their own wires back, which must then match the
+# signed-off slice's wires exactly
+set changed_clock {}
+dict for {name print} $kept_prints {
+  set net [$block findNet $name]
+  release_special $net [dict get $held $name]
+  if {[wire_print $net] ne $print} { lappend changed_clock $name }
 }
 
 # Every net with two pins or more must have wires, since the markers count no
@@ -325,14 +436,6 @@ foreach net [$block getNets] {
 }
 if {[llength $open_nets]} { error "the detailed route left [llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]" }
 
-# The kept clock wires go back to ROUTED and must then match the signed-off
-# slice's wires exactly
-set changed_clock {}
-dict for {name print} $kept_prints {
-  set net [$block findNet $name]
-  set_wire_type $net ROUTED
-  if {[wire_print $net] ne $print} { lappend changed_clock $name }
-}
 if {[llength $changed_clock]} {
   set changed [open $reports/changed_clock.txt w]
   puts $changed [join $changed_clock "\n"]
@@ -346,7 +449,7 @@ set checked [llength [read_markers $reports/drc_routed.rpt]]
 puts "reroute: the router's checker finds $checked markers on the routed slice"
 
 set summary [open $reports/route.txt w]
-puts $summary "rounds $done, markers $markers, checker markers $checked"
+puts $summary "rounds $done, markers $markers ([llength $routed_markers] on routed nets, [llength $fixed_markers] on held wiring, rails and cells alone), checker markers $checked"
 puts $summary "nets routed again around markers [llength $ripped]: $ripped"
 puts $summary "clock nets kept [dict size $kept_prints], changed [llength $changed_clock]"
 puts $summary "clock nets routed again for a wire along a pin, over a repaired cell or in a marker [llength $clock_rerouted]: $clock_rerouted"

@@ -13,6 +13,10 @@ TIMING_DRIVEN ?= 1
 # last setup and hold misses in top-16 (-36.6 and -7.3 ps to +10.4 and +4.5 ps)
 ECO_LEVELS ?= l1i_top
 ECO2_LEVELS ?= l1i_top
+# A third pass for the slew that the second pass's route left: top-25 ended
+# with two pins on a repair buffer's 34 fF net at 324.7 and 322.4 ps against
+# 320 ps, after threshold swaps
+ECO3_LEVELS ?= l1i_top
 SWAP_ROUTE_LEVELS ?=
 SWAP_PORT_REFERENCE ?=
 SWAP_PORT_CONTEXT ?=
@@ -114,10 +118,17 @@ $$($(1)_out)/eco2.stamp: $$($(1)_out)/eco.stamp FORCE
 $$($(1)_out)/eco2.odb: $$($(1)_out)/eco2.stamp $$($(1)_out)/eco.odb
 	$$($(1)_env) ECO_INPUT=eco ECO_STAGE=eco2 $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco2.log 2>&1 || { tail -20 $$($(1)_out)/eco2.log; exit 1; }
 
+# Its third pass, on the second pass's extraction (make eco3-LEVEL), for the
+# levels in ECO3_LEVELS
+$$($(1)_out)/eco3.stamp: $$($(1)_out)/eco2.stamp FORCE
+	$$(call stamp,$$< $(eco_scripts),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+$$($(1)_out)/eco3.odb: $$($(1)_out)/eco3.stamp $$($(1)_out)/eco2.odb
+	$$($(1)_env) ECO_INPUT=eco2 ECO_STAGE=eco3 $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $$($(1)_out)/eco3.log 2>&1 || { tail -20 $$($(1)_out)/eco3.log; exit 1; }
+
 # Threshold swaps on the last pass's route, which change no wire (make
 # swap-LEVEL), or on the detailed route itself for the levels in
 # SWAP_ROUTE_LEVELS
-$(1)_swap_input := $(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(SWAP_ROUTE_LEVELS)),route,eco))
+$(1)_swap_input := $(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(SWAP_ROUTE_LEVELS)),route,eco)))
 $$($(1)_out)/swap.stamp: $$($(1)_out)/$$($(1)_swap_input).stamp $(SWAP_PORT_REFERENCE) $(SWAP_PORT_CONTEXT) FORCE
 	$$(call stamp,$$< flow/eco_swap.tcl flow/pin_contacts.tcl flow/port_timing.tcl flow/tree_settings.tcl $(openroad_common) $(SWAP_PORT_REFERENCE) $(SWAP_PORT_CONTEXT),$$($(1)_swap_input) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/swap.odb: $$($(1)_out)/swap.stamp $$($(1)_out)/$$($(1)_swap_input).odb
@@ -134,7 +145,7 @@ $$($(1)_out)/gds.stamp: $$($(1)_out)/final.stamp FORCE
 $$($(1)_out)/final.gds: $$($(1)_out)/gds.stamp $$($(1)_out)/final.odb
 	$$($(1)_env) SLICE_GDS=$(BUILD)/l1i_slice/final.gds $(KLAYOUT) -zz -r flow/gds.py > $$($(1)_out)/gds.log 2>&1 || { tail -20 $$($(1)_out)/gds.log; exit 1; }
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) grt-$(1) shift-$(1) route-$(1) eco-$(1) eco2-$(1) swap-$(1) final-$(1) gds-$(1) check-$(1) image-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) grt-$(1) shift-$(1) route-$(1) eco-$(1) eco2-$(1) eco3-$(1) swap-$(1) final-$(1) gds-$(1) check-$(1) image-$(1) picture-$(1)
 synth-$(1): $$($(1)_out)/synth.v
 floorplan-$(1): $$($(1)_out)/floorplan.odb
 pdn-$(1): $$($(1)_out)/pdn.odb
@@ -146,6 +157,7 @@ shift-$(1): $$($(1)_out)/shift.odb
 route-$(1): $$($(1)_out)/route.odb
 eco-$(1): $$($(1)_out)/eco.odb
 eco2-$(1): $$($(1)_out)/eco2.odb
+eco3-$(1): $$($(1)_out)/eco3.odb
 swap-$(1): $$($(1)_out)/swap.odb
 final-$(1): $$($(1)_out)/final.odb
 gds-$(1): $$($(1)_out)/final.gds
