@@ -796,6 +796,18 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 197 router markers
      - 7,411
+   * - slice-24-late, full route 14
+     - 7488393's late-change route (kept clock nets held as special wiring) without its marker
+       deduplication, ``make eco-change-l1i_slice`` on slice-24 (8 threads)
+     - l1i_slice
+     - detailed route: schedule stopped at 116 markers in round 9 (5 on routed nets, 111 on held
+       wiring, rails and cells), rip-up 1 left the same 5, rip-up 2 stopped by hand
+     - \-
+     - \-
+     - \-
+     - 0
+     - 116 router markers
+     - 7,411
    * - top-23 trial
      - d6d5f25 (the first three RTL mends), ``make place-l1i_top`` with slice-24's views (4 threads)
      - l1i_top
