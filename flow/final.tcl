@@ -25,6 +25,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
+# The constraints count the input and output delays from the mean clock
+# arrival when they are read: read them again now that the clock nets have
+# their parasitics, or the report times the ports against the estimate's
+# arrivals (top-25's second ECO pass: hold at a fill input -5.48 ps read
+# before the extraction, +2.80 ps after it)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max > $reports/slack.txt
 report_worst_slack -min >> $reports/slack.txt
 report_tns >> $reports/slack.txt

@@ -839,6 +839,18 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - \-
      - 120,259
+   * - top-25
+     - c4da46f, ``make gds-l1i_top`` from an empty top build with slice-24's views (8 threads) to the
+       swap stage; 7488393, the third ECO pass, swap, final stage and GDS (6 threads)
+     - l1i_top
+     - GDS; sign-off stopped with the machine after 16 passing checks
+     - +10.01 (final stage after the swap stage; -128.52 after the detailed route)
+     - 0 (final stage)
+     - +8.93 (third ECO pass's route; the final stage's -7.72 reads the constraints before the
+       extraction)
+     - 0
+     - 0 (router)
+     - 120,259
 
 Records
 =======

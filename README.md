@@ -21,14 +21,19 @@ The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface 
 (`doc/verification_checks.rst`) and the integration notes (`doc/integration.rst`).
 
 **After Release 1.0** the top's RTL was mended for four faults, and then for three that a review of the
-new rules found (section What is closed and what is open). The top has not been laid out again with it:
-top-23, its first run (`make gds-l1i_top` at 9476a8e), had reached its global route, where repair left
--33.4 ps of setup on 3 endpoints at the resolver's input clock gate, when this landed. Release 1.0's top
-databases, and every top, flat, IR and hand-off figure below that names top-18 to top-22 or top-22-late,
-therefore come from the RTL before 38637aa. The slice holds none of the changed logic. It was rebuilt
-from an empty build as slice-24, with the scan shift stage's new libraries, and gives slice-23's figures
-and `SIGNOFF PASS` (28 checks, `--record` at 4671b0d). The late change's route on slice-24 (full route
-11) did not finish, so the changed slice's layout figures stay those of full route 7.
+new rules found (section What is closed and what is open). The top is laid out with it as top-25:
+`make gds-l1i_top` at c4da46f from an empty top build with slice-24's views, then a third timing ECO
+pass, the swap stage, the final stage and the GDS at 7488393 (`runs/l1i_top_route.rst`, section
+Top-25). Top-25 has no sign-off result: its run (`signoff run signoff/l1i_top.toml --record -j 12` at
+7488393) had passed 16 checks, among them the bench (16 of 16), the gate-level runs (24 of 24),
+mutants, coverage, equivalence, placement and power, and was still in timing, routing, IR, DRC, LVS
+and levels when the machine that held the build was replaced, and the build went with it. The flow's
+own figures of top-25 are in the table below. Release 1.0's top databases, and every top, flat, IR and hand-off
+figure below that names top-18 to top-22 or top-22-late, come from the RTL before 38637aa. The slice
+holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
+stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
+4671b0d). The late change's route on slice-24 (full routes 11 to 14) has not reached a database, so
+the changed slice's layout figures stay those of full route 7.
 
 **Release 1.0** is declared by the commit whose message begins "Release 1.0", from the best routed
 databases, and the design is **not signed off**. Both frozen levels end `SIGNOFF PASS`, with their
@@ -107,22 +112,22 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85). Slice-24 with the mended top RTL in its bench: `SIGNOFF PASS`, 28 checks, with `--record` | 224a817, slice-23; 4671b0d, slice-24 | met |
 | slice view pins | at most 100 ps of slew at the top | none over at SS, TT or FF (top-20 had slice inputs up to 117.5 ps at SS) | b6c2f66, top-21 sign-off | met |
 | top die area (goal) | at most 121,000 µm² | 120,696 µm² | b6c2f66, top-21 (outline of top-18) | met |
-| top setup, sign-off | 0 ps or more | +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18) | 49326ed, top-22 | met |
-| top hold, sign-off | 0 ps or more | +7.1 ps at FF (+8.9 ps in top-21, +2.3 ps in top-20, -6.5 ps in top-18) | 49326ed, top-22 | met |
-| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | none over (27 pins over at SS in top-20, 41 in top-19, 35 in top-18) | 49326ed, top-22 | met |
+| top setup, sign-off | 0 ps or more | top-22: +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18); top-25: +10.01 ps at SS in the final stage's report, sign-off not finished | 49326ed, top-22; 7488393, top-25 | met on top-22, open on top-25 |
+| top hold, sign-off | 0 ps or more | top-22: +7.1 ps at FF (+8.9 ps in top-21, +2.3 ps in top-20, -6.5 ps in top-18); top-25: +8.93 ps after the third ECO pass's route, sign-off not finished | 49326ed, top-22; 7488393, top-25 | met on top-22, open on top-25 |
+| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | top-22: none over (27 pins over at SS in top-20, 41 in top-19, 35 in top-18); top-25: `u_slice1/res_state[33]` at 100.05 ps in the swap stage's reading, sign-off not finished | 49326ed, top-22; 7488393, top-25 | met on top-22, open on top-25 |
 | top clock slew at TT | 60 ps | pass (63.1 ps at one clock pin in top-19, now behind its own copy of the clock buffer) | 49326ed, top-22 | met |
 | top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | 49326ed, top-22 | met |
 | top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | 49326ed, top-22 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and gate-level runs pass | 49326ed, top-22 | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8) | b6e697b, top-22 | met |
+| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine | b6e697b, top-22; 7488393, top-25 | met on top-22, open on top-25 |
 | static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% on VDD and VSS in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 49326ed, top-22; 224a817, slice-23 | met |
-| clock insertion from the corner pin, flat | at most 595 ps | 525.6 ps at SS, 370.7 ps at FF | 49326ed, top-22, `tests/flat` | met |
-| skew across the hierarchy, flat | at most 100 ps | 105.4 ps at SS, 74.4 ps at FF (fabric_clk 5.7 ps); 105.3 ps in top-21, 99.7 ps in top-20 | 49326ed, top-22, `tests/flat` | open |
-| flat timing across both levels | 0 ps or more | setup -2.3 ps at SS (-19.9 ps in top-21, -23.0 ps in top-20); hold +32.7 ps at SS, +7.1 ps at FF | 49326ed, top-22, `tests/flat` | setup open |
-| fetch address and gather paths, flat | 0 ps or more | address +155.2 ps, gather +411.2 ps | 49326ed, top-22, `tests/flat` | met |
-| flat against hierarchical slack of every slice pin | within 5 ps | 6,601 of 8,148 over at SS, worst 38.6 ps | 49326ed, top-22, `tests/flat` | open |
+| clock insertion from the corner pin, flat | at most 595 ps | top-25: 540.3 ps at SS, 392.7 ps at FF; top-22: 525.6 ps, 370.7 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met |
+| skew across the hierarchy, flat | at most 100 ps | top-25: 97.3 ps at SS, 82.8 ps at FF (fabric_clk 7.2 ps); top-22: 105.4 ps at SS, 74.4 ps at FF; 105.3 ps in top-21, 99.7 ps in top-20 | 7488393, top-25; 49326ed, top-22; `tests/flat` | met on top-25, open on top-22 |
+| flat timing across both levels | 0 ps or more | top-25: setup +5.8 ps at SS, hold +28.0 ps at SS and +7.8 ps at FF; top-22: setup -2.3 ps at SS (-19.9 ps in top-21, -23.0 ps in top-20), hold +32.7 ps and +7.1 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met on top-25, setup open on top-22 |
+| fetch address and gather paths, flat | 0 ps or more | top-25: address +95.5 ps, gather +377.9 ps; top-22: +155.2 ps, +411.2 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met |
+| flat against hierarchical slack of every slice pin | within 5 ps | top-25: 6,876 of 8,148 over at SS, worst 46.1 ps; top-22: 6,601, worst 38.6 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | open |
 | channels between slices | at most 12 µm | 9.99 µm | 49326ed, top-22, `tests/targets` | met |
-| SLVT share | at most 35% of cells | 6.0% slice (slice-23), 5.7% top (top-22) | 49326ed, `tests/targets` | met |
+| SLVT share | at most 35% of cells | 6.0% slice (slice-23), 6.0% top (top-25; 5.7% in top-22) | 7488393 and 49326ed, `tests/targets` | met |
 | four-state reset simulation | no control output unknown | pass | a737000, `tests/xprop/run.sh` | met |
 | scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23, d6a4e85; slice-24, 1,160 and 1,159 flops, 4671b0d), top 20 of 20 (top-22, 49326ed) | `tests/scan_shift/run.sh` | met |
 | late change: slice setup and hold, sign-off | 0 ps or more | +8.6 ps at SS, +10.0 ps at FF | 02c923a, slice-23-late full route 7, `l1i_slice_eco` sign-off | met |
@@ -147,8 +152,8 @@ bench run passes at `PREFIX_BYTES` 2, 3 and 4, but the fill rate is 2.779 cycles
 
 ## What is closed and what is open
 
-After Release 1.0 these are closed at the RTL, the specification and the bench, and not yet in a
-layout of the top:
+After Release 1.0 these are closed at the RTL, the specification and the bench, and laid out in
+top-25:
 - Four faults of the top, each mended at its cause with a bench run that fails before the mend and
   passes after it: a hang between a store in the sequencer and a line held for re-predecode queue
   space (run `store_queue_full`), slot fields kept by a fill with predecode disabled
@@ -195,14 +200,13 @@ sign-off, and its IR drop after the change is 0.91%.
 
 Open (each in `signoff/pending` with its figure and cause):
 - Slice: its clock skew (49.2 ps against a 30 ps share).
-- Flat (top-22): setup -2.3 ps at SS into the gate enable of `u_r0_gate.u_icg_copy0` from
-  `u_slice3/res_done[5]` (hierarchical timing reads +3.5 ps there), skew 105.4 ps at SS against 100
-  ps (99.7 ps on top-20, before the second ECO pass routed the clock trunk again), and 6,601 of 8,148
-  boundary slacks that differ by more than 5 ps between flat and hierarchical timing (worst 38.6 ps).
+- Flat timing: on top-25 it meets setup (+5.8 ps at SS), hold, insertion and skew (97.3 ps at SS),
+  and 6,876 of 8,148 slice-pin slacks differ by more than 5 ps between flat and hierarchical timing
+  (worst 46.1 ps at `u_slice1/res_pos[0]`). On top-22, Release 1.0's top, flat setup is -2.3 ps at SS
+  into the gate enable of `u_r0_gate.u_icg_copy0` from `u_slice3/res_done[5]` and skew 105.4 ps at SS.
   Every route of the ECO stage moves timing on its own, because it routes again about 2,000 kept nets
   whose wire runs along a pin, every kept net over a changed cell and the clock trunk, whatever the
-  pass changed. Limiting those reroutes to nets near the changes is the next attempt on skew; it has
-  not been made.
+  pass changed.
 - The top's own clock skew is 65.5 ps at SS in top-22's sign-off (66.7 ps in top-21, 60.6 ps in
   top-20), against the plan's share of 60 ps.
 - The fill port takes a line every 8.4 cycles when every line queues a re-predecode (bench run
@@ -219,8 +223,13 @@ Open (each in `signoff/pending` with its figure and cause):
   corner spacing, which sign-off's LVS and routing checks find and the router could not report. The
   stage now reads the kept wires with the router's checker before the route, but both routes with that
   reading (full routes 9 and 10) ended with markers between kept clock wires (none of full route 9's
-  is in slice-23), and stopped on a rip-up with no net (fixed since). Whether the router changed fixed wires there
-  is not known. After the change, flat setup is -4.0 ps at SS on a top path from
+  is in slice-23), and stopped on a rip-up with no net (fixed since). On slice-24 the route now holds
+  the kept clock nets as special wiring, which the router cannot move (full route 14, 7488393). Its
+  schedule ended at 116 markers, exactly as full route 12's with FIXED wires did: 111 between held
+  clock wiring and the rails next to clock buffer pins, on shapes that are the same in slice-24, and 5
+  at M5 pins of the slice's pin edge that a rip-up of their nets left in place. It was stopped in its
+  second rip-up, whose counts the router's repeated markers had doubled, and left no database.
+  Whether sign-off's DRC takes those markers as errors is not known. After the change, flat setup is -4.0 ps at SS on a top path from
   `fill_line_addr[17]`, whose port budget counts from a mean clock latency that the changed slice
   moved, skew is 104.9 ps, and the slice's utilization is 55.0% against 53% ± 1, because the change
   adds its cells inside the kept outline. The kept top's own run fails only its levels check, on the
@@ -229,10 +238,17 @@ Open (each in `signoff/pending` with its figure and cause):
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
   from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
-- The top is not laid out with the RTL in `rtl/`: top-23 (`make gds-l1i_top` at 9476a8e) had reached
-  its global route (setup -33.4 ps on 3 endpoints after repair, no overflow) when this landed, and the late change's slice on slice-24 (full route 11) was stopped
-  with 116 router markers. Every top, flat, IR and hand-off figure in this README that names top-18 to
-  top-22 comes from the RTL before 38637aa.
+- The top laid out with the RTL in `rtl/` (top-25) is not signed off: its sign-off run ended with the
+  machine that held it, after 16 passing checks, and the swap stage left one slice input,
+  `u_slice1/res_state[33]`, at 100.05 ps of slew against the slice view's 100 ps (the flow's reading at
+  SS). Every top, flat, IR and
+  hand-off figure in this README that names top-18 to top-22 comes from the RTL before 38637aa, and
+  the hand-off views and `doc/integration.rst` have not been written again from top-25.
+- The final stage's report of top-25 read the constraints before the extraction, so the input delays
+  counted from the mean clock arrival without parasitics and gave -7.72 ps of hold at a fill input,
+  where a reading after the extraction gave +2.80 ps on the second pass's database. The stage now reads
+  them again after the extraction; no top has been through it since (`runs/l1i_top_route.rst`,
+  section Top-25).
 - Design review row S3: a store made with predecode disabled writes no carry, so a resident next line
   keeps marks from the old carry with mark-valid set. It has no fix yet. Software that stores into code
   with predecode disabled refills the following line.
@@ -265,8 +281,9 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 | `make eco-rtl`, `make eco-sim`, `make eco-rtl-TARGET` | copies `rtl/`, `model/` and `tb/` to `build/eco` with the late change's patches from `eco/`, runs the patched bench, or runs a flow target on the copy |
 | `make eco-LEVEL` | the timing ECO stage on the routed database (the final stage reads its result through the swap stage for the levels in `ECO_LEVELS`, `l1i_top` unless given): repair on the extracted parasitics, delay at the top's early clock gates and a buffer copy at a register over the clock slew, legalization of new and resized cells only, and a detailed route of the changed nets, the kept nets that the router cannot keep and the top's clock trunk, judged on the router's markers by round, with up to three rip-ups around markers that stay new (`flow/eco.tcl`, `flow/pin_contacts.tcl`) |
 | `make eco2-LEVEL` | a second pass of the ECO stage on its own result, with a buffer beside each slice pin over its slew limit and a second slew repair after setup repair, for the levels in `ECO2_LEVELS` (`l1i_top`) |
+| `make eco3-LEVEL` | a third pass on the second pass's result, for the levels in `ECO3_LEVELS` (`l1i_top`); the swap stage then reads it |
 | `make swap-LEVEL` | threshold swaps on the last ECO pass's route, which change no wire: faster cells on setup paths where hold keeps its margin, slower clock buffers with a single load on the clock paths of endpoints that still fail, a faster driver for a pin over its slew limit, slower cells on hold paths where setup keeps its margin, and, with `SWAP_PORT_REFERENCE` and `SWAP_PORT_CONTEXT`, outputs held to a reference level's arrivals (`flow/eco_swap.tcl`); the final stage reads it for the levels in `ECO_LEVELS` |
-| `make eco-change-l1i_slice`, `make eco-change-TARGET` | the late change put into the routed slice of `build/l1i_slice` (`change.odb`), its logic repaired on a global route and every signal net routed again beside the kept clock wires as the route of `build/eco/l1i_slice`, and a flow target on that build, where the swap stage reads the route directly and holds the outputs to slice-23's arrivals within the kept top's hold slack (`eco/README.rst`) |
+| `make eco-change-l1i_slice`, `make eco-change-TARGET` | the late change put into the routed slice of `build/l1i_slice` (`change.odb`), its logic repaired on a global route and every signal net routed again beside the kept clock wires, held as special wiring during the detailed route, as the route of `build/eco/l1i_slice`, and a flow target on that build, where the swap stage reads the route directly and holds the outputs to slice-23's arrivals within the kept top's hold slack (`eco/README.rst`) |
 | `make handoff` | the hand-off views of both levels (below) |
 | `make model` | builds and checks the two Murphi models (outside CI) |
 | `make gds-l1i_slice`, `make abstract-l1i_slice`, `make gds-l1i_top` | the flow: synthesis, floorplan, power grid, scan, placement, clock tree, global route, hold repair in scan shift, detailed route, final views and GDS; each stage keeps a checkpoint in `build/LEVEL/` and runs again only when its inputs' content changes (`make STAGE-LEVEL` stops at a stage) |
