@@ -774,6 +774,17 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 0 (router), DRC pass
      - 7,411
+   * - slice-24, rebuilt
+     - 95165f8, ``make gds-l1i_slice abstract-l1i_slice`` from an empty build on a new machine (8
+       threads); sign-off at 95165f8
+     - l1i_slice
+     - GDS, views and full sign-off; the same layout as slice-24
+     - +9.3 (signoff; flow extraction +9.05, now read with the constraints after the extraction)
+     - 0 (flow extraction)
+     - +10.1 (signoff at FF; flow extraction +9.02)
+     - 0
+     - 0 (router), DRC pass
+     - 7,411
    * - slice-24-late, full route 11
      - fb2a868, ``make eco-change-l1i_slice`` on slice-24 (6 threads)
      - l1i_slice

@@ -646,3 +646,15 @@ equal to ``l1i_slice23_final.png``, so no second copy is kept.
    * - setup at SS / hold at FF, sign-off
      - not run
      - +9.3 / +10.1 ps (``SIGNOFF PASS``, 29 checks, before the RTL changes of 38637aa)
+
+Slice-24 rebuilt on a new machine
+=================================
+
+The machine that held slice-24's build was replaced, so the slice was built again from an empty build
+at 95165f8 (``make gds-l1i_slice abstract-l1i_slice``, 8 threads), in 63 minutes to its views. Its
+picture (``make picture-l1i_slice``) is byte for byte ``l1i_slice23_final.png``, so the layout is
+slice-24's. The final stage now reads the constraints again after the extraction, and its report
+reads setup +9.05 ps and hold +9.02 ps at SS, where it read +12.4 ps and +9.0 ps with the
+constraints read before the extraction; sign-off reads +9.3 ps. Sign-off (``signoff run
+signoff/l1i_slice.toml --record -j 4`` at 95165f8) ends ``SIGNOFF PASS`` with 28 checks, and its
+recorded figures are those of slice-24, so ``runs/signoff.csv`` did not change.

@@ -32,7 +32,8 @@ own figures of top-25 are in the table below. Release 1.0's top databases, and e
 figure below that names top-18 to top-22 or top-22-late, come from the RTL before 38637aa. The slice
 holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
 stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
-4671b0d). The late change's route on slice-24 (full routes 11 to 14) has not reached a database, so
+4671b0d, and again at 95165f8 after a rebuild from an empty build on a new machine, which drew the
+same layout). The late change's route on slice-24 (full routes 11 to 14) has not reached a database, so
 the changed slice's layout figures stay those of full route 7.
 
 **Release 1.0** is declared by the commit whose message begins "Release 1.0", from the best routed
@@ -109,7 +110,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | slice utilization | 53% on the final layout | 52.8% | 0959c99, slice-23, `tests/targets` | met |
 | slice setup and hold, sign-off | 0 ps or more | +9.3 ps at SS, +10.1 ps at FF (slice-23 and slice-24 alike) | 224a817, slice-23; 4671b0d, slice-24 | met |
 | slice clock latency and skew inside the slice | at most 190 ps, 30 ps | 188.9 ps, 49.2 ps at SS | 224a817, slice-23 | skew open |
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85). Slice-24 with the mended top RTL in its bench: `SIGNOFF PASS`, 28 checks, with `--record` | 224a817, slice-23; 4671b0d, slice-24 | met |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85). Slice-24 with the mended top RTL in its bench: `SIGNOFF PASS`, 28 checks, with `--record`, at 4671b0d and again on its rebuild from an empty build at 95165f8 (the same layout, the same recorded figures) | 224a817, slice-23; 4671b0d and 95165f8, slice-24 | met |
 | slice view pins | at most 100 ps of slew at the top | none over at SS, TT or FF (top-20 had slice inputs up to 117.5 ps at SS) | b6c2f66, top-21 sign-off | met |
 | top die area (goal) | at most 121,000 µm² | 120,696 µm² | b6c2f66, top-21 (outline of top-18) | met |
 | top setup, sign-off | 0 ps or more | top-22: +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18); top-25: +10.01 ps at SS in the final stage's report, sign-off not finished | 49326ed, top-22; 7488393, top-25 | met on top-22, open on top-25 |
