@@ -3,13 +3,15 @@
 #
 # usage: tests/scan_shift/run.sh l1i_slice|l1i_top   (env BUILD, default build; OUT)
 #
-# The netlist is written from build/LEVEL/final.odb, or place.odb before routing
-# exists. Every chain is traced from scan_in to scan_out and compared with the
-# flow's scan_chains.txt, every flop must be on a chain, and a Verilator run with
-# scan_mode and scan_en at 1 shifts a pseudo-random stream through all chains at
-# once. A chain passes when its stream comes out after exactly its listed length,
-# inverted when the traced path has an odd number of inversions. The top is
-# simulated flat with the slice netlist in its eight instances.
+# The netlist is written from build/LEVEL/final.odb, or route.odb before the
+# final stage (the late change's route, whose final stage waits for the top), or
+# place.odb before routing exists. Every chain is traced from scan_in to
+# scan_out and compared with the flow's scan_chains.txt, every flop must be on a
+# chain, and a Verilator run with scan_mode and scan_en at 1 shifts a
+# pseudo-random stream through all chains at once. A chain passes when its stream comes
+# out after exactly its listed length, inverted when the traced path has an odd
+# number of inversions. The top is simulated flat with the slice netlist in its
+# eight instances.
 #
 # The check was seen to fail on a slice database in which break_chain.tcl had
 # taken one flop's scan input from the flop two places before it: the trace
@@ -47,13 +49,13 @@ levels=$level
 [ "$level" = l1i_top ] && levels="l1i_slice l1i_top"
 for name in $levels; do
   database=
-  for stage in final place; do
+  for stage in final route place; do
     if [ -f "$build/$name/$stage.odb" ]; then
       database=$build/$name/$stage.odb
       break
     fi
   done
-  [ -n "$database" ] || fail "no final.odb or place.odb in $build/$name"
+  [ -n "$database" ] || fail "no final.odb, route.odb or place.odb in $build/$name"
   [ -f "$build/$name/scan_chains.txt" ] || fail "no $build/$name/scan_chains.txt"
   echo "database $name: $database"
   DB=$database NETLIST=$out/$name.v timeout 600 openroad -no_init -no_splash -exit $here/netlist.tcl \
