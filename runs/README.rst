@@ -819,6 +819,18 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 116 router markers
      - 7,411
+   * - slice-24-late, full route 15
+     - 95165f8 (the late-change route of 7488393 with its marker deduplication), ``make
+       eco-change-l1i_slice`` on slice-24 rebuilt (6 threads)
+     - l1i_slice
+     - detailed route to a database: schedule at 116 markers, three rip-ups that left the same 5 on
+       routed nets (M5 at the north pins), 231 kept clock nets unchanged; scan shift passes on it
+     - \-
+     - \-
+     - \-
+     - 0
+     - 116 router markers (5 on routed nets); the router's checker 192 on the whole slice
+     - 7,411
    * - top-23 trial
      - d6d5f25 (the first three RTL mends), ``make place-l1i_top`` with slice-24's views (4 threads)
      - l1i_top

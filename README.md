@@ -143,7 +143,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | late change: flat timing, insertion and skew | as frozen | setup -4.0 ps at SS (a top path from `fill_line_addr[17]`), hold +32.7 ps at SS and +7.1 ps at FF, insertion 526.7 ps, skew 104.9 ps, fetch address +165.8 ps; 6,755 boundary slacks more than 5 ps from hierarchical timing | 27dc186, top-22-late, `tests/flat` | setup and skew open |
 | late change: static IR drop at the top | at most 2.5% | 0.91% on VDD and VSS (`tests/ir`); sign-off's ir check passes | 27dc186, top-22-late, `tests/ir` | met |
 | late change: slice utilization | 53% ± 1 on the final layout | 55.0% | 27dc186, full route 7, `tests/targets` on `build/eco` | open |
-| late change: scan shift and four-state check | every chain shifts; no control output unknown | slice 2 of 2 chains (1,163 and 1,169 flops, on full route 7 and again on slice-24-late's change database at 4671b0d), top 20 of 20 (full route 7); four-state pass | a3396f5, full route 7; 4671b0d, slice-24-late; `tests/scan_shift`, `tests/xprop` on the patched RTL | met |
+| late change: scan shift and four-state check | every chain shifts; no control output unknown | slice 2 of 2 chains (1,163 and 1,169 flops, each out after exactly its length, on full route 7, on slice-24-late's change database at 4671b0d and on full route 15's routed database at 7f28c26), top 20 of 20 (full route 7); four-state pass | a3396f5, full route 7; 4671b0d, slice-24-late; 7f28c26, full route 15; `tests/scan_shift`, `tests/xprop` on the patched RTL | met |
 
 The slice is far below its first estimate of 22,000 cells at every `PREFIX_BYTES` value (8,231 to
 9,254 cells after synthesis, `runs/prefix_bytes.rst`), so the default of 4 comes nearest and nothing is
@@ -229,8 +229,13 @@ Open (each in `signoff/pending` with its figure and cause):
   schedule ended at 116 markers, exactly as full route 12's with FIXED wires did: 111 between held
   clock wiring and the rails next to clock buffer pins, on shapes that are the same in slice-24, and 5
   at M5 pins of the slice's pin edge that a rip-up of their nets left in place. It was stopped in its
-  second rip-up, whose counts the router's repeated markers had doubled, and left no database.
-  Whether sign-off's DRC takes those markers as errors is not known. After the change, flat setup is -4.0 ps at SS on a top path from
+  second rip-up, whose counts the router's repeated markers had doubled, and left no database. Full
+  route 15 (95165f8, markers taken once) ran the same schedule and three rip-ups, and wrote the first
+  database of the change on slice-24, with the 231 kept clock nets unchanged and the same 116
+  markers, of which the 5 at the north pins (M5 spacing to VSS at `scan_out[1]` and four
+  `dec_state` pins) are not on slice-24's route. Its swap, final, GDS and view stages and its
+  sign-off wait for the top's final database, which the top's rebuild on the new machine had not
+  reached. Whether sign-off's DRC takes those markers as errors is not known. After the change, flat setup is -4.0 ps at SS on a top path from
   `fill_line_addr[17]`, whose port budget counts from a mean clock latency that the changed slice
   moved, skew is 104.9 ps, and the slice's utilization is 55.0% against 53% ± 1, because the change
   adds its cells inside the kept outline. The kept top's own run fails only its levels check, on the
