@@ -28,7 +28,9 @@ Top-25). Top-25 has no sign-off result: its run (`signoff run signoff/l1i_top.to
 7488393) had passed 16 checks, among them the bench (16 of 16), the gate-level runs (24 of 24),
 mutants, coverage, equivalence, placement and power, and was still in timing, routing, IR, DRC, LVS
 and levels when the machine that held the build was replaced, and the build went with it. The flow's
-own figures of top-25 are in the table below. Release 1.0's top databases, and every top, flat, IR and hand-off
+own figures of top-25 are in the table below. The rebuild of the top from an empty build at 95165f8
+repeats top-25's figures up to its first ECO pass, which was still running at this landing
+(`runs/l1i_top_route.rst`, section Top-25 rebuilt on a new machine). Release 1.0's top databases, and every top, flat, IR and hand-off
 figure below that names top-18 to top-22 or top-22-late, come from the RTL before 38637aa. The slice
 holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
 stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
@@ -167,7 +169,7 @@ top-25:
   same runs, and three are wording. The new runs are also called from run `carry`, since sign-off takes
   at most twelve runs. `tb/run.sh` passes 48 of 48 at `PREFIX_BYTES` 4, 3 and 2 and `make eco-sim` 48
   of 48 (7579b24's bench and model with 9476a8e's RTL, Verilator at `-O0`). The landing checks
-  (`make ci` in a clean clone with an empty home, 6 threads) pass 7 of 7 at f5baab0, the top's bench
+  (`make ci` in a clean clone with an empty home, 6 threads) pass 7 of 7 at f5baab0 and again at b54bbe8, the top's bench
   16 of 16 with coverage and mutants among them. The top grows from
   71,510 to 74,993 cells after synthesis, most of it for the source slots and the untracked flags'
   extra set ports.
@@ -175,7 +177,8 @@ top-25:
   port, the form of the 8.1 cycles, and thirteen rules that a reader could not settle before.
 - The hold repair in scan shift reads the SEQ libraries without the clock gates' enable condition, as
   sign-off does, and leaves the SRAM inputs out of its repair (slice-24, `runs/l1i_slice_route.rst`).
-- The changed slice's pending rows name their items, and its chains are 1,163 and 1,169 flops.
+- The changed slice's pending rows name their items, and its chains are 1,163 and 1,169 flops, each
+  of which shifts in exactly its length on full route 15's database (7f28c26).
 
 Closed before Release 1.0: the specification and review table with its rows C1 to C12, the two Murphi models (`make
 model`), the reference model, the RTL of both levels, constraints by mode, the flow from synthesis to
