@@ -29,7 +29,7 @@ Top-25). Top-25 has no sign-off result: its run (`signoff run signoff/l1i_top.to
 mutants, coverage, equivalence, placement and power, and was still in timing, routing, IR, DRC, LVS
 and levels when the machine that held the build was replaced, and the build went with it. The flow's
 own figures of top-25 are in the table below. The rebuild of the top from an empty build at 95165f8
-repeats top-25's figures up to its first ECO pass, which was still running at this landing
+repeats top-25's figures through its first ECO pass; its second pass was running at this landing
 (`runs/l1i_top_route.rst`, section Top-25 rebuilt on a new machine). Release 1.0's top databases, and every top, flat, IR and hand-off
 figure below that names top-18 to top-22 or top-22-late, come from the RTL before 38637aa. The slice
 holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
