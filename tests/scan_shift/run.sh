@@ -8,10 +8,10 @@
 # place.odb before routing exists. Every chain is traced from scan_in to
 # scan_out and compared with the flow's scan_chains.txt, every flop must be on a
 # chain, and a Verilator run with scan_mode and scan_en at 1 shifts a
-# pseudo-random stream through all chains at once. A chain passes when its stream comes
-# out after exactly its listed length, inverted when the traced path has an odd
-# number of inversions. The top is simulated flat with the slice netlist in its
-# eight instances.
+# pseudo-random stream through all chains at once. A chain passes when its
+# stream comes out after exactly its listed length, inverted when the traced
+# path has an odd number of inversions. The top is simulated flat with the slice
+# netlist in its eight instances.
 #
 # The check was seen to fail on a slice database in which break_chain.tcl had
 # taken one flop's scan input from the flop two places before it: the trace

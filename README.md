@@ -35,8 +35,9 @@ figure below that names top-18 to top-22 or top-22-late, come from the RTL befor
 holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
 stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
 4671b0d, and again at 95165f8 after a rebuild from an empty build on a new machine, which drew the
-same layout). The late change's route on slice-24 (full routes 11 to 14) has not reached a database, so
-the changed slice's layout figures stay those of full route 7.
+same layout). Of the late change's routes on slice-24, full routes 11 to 14 reached no database and
+full route 15 reached one that has not been through the swap, final and GDS stages, so the changed
+slice's layout figures stay those of full route 7.
 
 **Release 1.0** is declared by the commit whose message begins "Release 1.0", from the best routed
 databases, and the design is **not signed off**. Both frozen levels end `SIGNOFF PASS`, with their
