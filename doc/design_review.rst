@@ -669,7 +669,7 @@ worked by hand. That review found the seven faults below.
        does not trust it either, and a change of the stale bit queues a resident successor (section
        Resolver and carry).
      - Bench case appended to run ``carried_store``
-     - RTL at 9476a8e, bench case in progress
+     - met (bench at 7579b24)
    * - S2
      - Mode 1, X ends with ``66 66`` and its paired successor begins ``66 66 66 90``. The carry out of X
        is a continuation with next byte 2 that used bytes of X+1, but only offset carries were paired,
@@ -679,7 +679,7 @@ worked by hand. That review found the seven faults below.
      - A continuation carry out whose next byte is above 0 is paired too, and the store rule is bounded
        by its next byte.
      - Bench case appended to run ``carried_store``
-     - RTL at 9476a8e, bench case in progress
+     - met (bench at 7579b24)
    * - S3
      - With predecode disabled, a store writes ``B0`` to byte 63 of X. No carry is written, so the
        resident X+1 keeps marks from the old carry with mark-valid set, and enabling predecode again
@@ -698,7 +698,7 @@ worked by hand. That review found the seven faults below.
      - A store that can start holds the fill port closed and goes before a queue head once it has room,
        so its wait ends when the lines ahead and their re-predecodes have drained.
      - Bench case appended to run ``store_queue_full``
-     - RTL at 9476a8e, bench case in progress
+     - met (bench at 7579b24)
    * - S5
      - The store's room count holds only if no line enters between the count and the load. The
        specification did not say that the fill port stays closed there, and read literally it let two

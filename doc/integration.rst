@@ -916,7 +916,5 @@ route 7) the kept top passes every check of its sign-off but its levels check, w
 slice's failing run, and its figure record. Top-20 met flat skew with
 99.7 ps; the second ECO pass routed the clock trunk again.
 
-Two functional rules concern software. Row L1 of the Randers-L1I design review is open: after the late
-change, a store to byte 0 of a paired successor can leave the line before it with a stale class. And
-software should flush the carry table only when it needs no further carry corrections of resident
-lines (design review, row F7).
+One functional rule concerns software. Software should flush the carry table only when it needs no
+further carry corrections of resident lines (design review, row F7).
