@@ -919,6 +919,9 @@ bit. The rules:
   or a continuation whose next byte is above 0, and clears both otherwise. It sets the stale bit when
   L did not trust its carry (section Resolver and carry) and clears it otherwise. The write of L's own
   entry keeps all three.
+* A line written with predecode disabled makes no write. It sets the stale bit of the entry for its
+  address plus one, where there is one, and leaves the carry, slot and source fields as they are
+  (section Special cases, Predecode disabled).
 * When a write changes the carry of an entry whose slot is valid, that slot is queued for a re-predecode.
   A write that sets or clears the stale bit counts as a change. The write of L's own entry never
   queues L's slot.
@@ -986,6 +989,8 @@ stops trusting its marks. It keeps one untracked flag per slot, and the SRAM row
   own slot.
 * The update of a store into a carried instruction sets the flag of its entry's source slot (section
   Special cases).
+* A line write with predecode disabled sets the flag of the slot named by the entry for its address
+  plus one, unless that slot is its own (section Special cases, Predecode disabled).
 * A fetch of an untracked slot returns ``fetch_rsp_marks`` and ``fetch_rsp_mark_valid`` as 0 in every
   slice, as after a mark-valid clear. The data, and ``fetch_rsp_parity_error``, are those of the rows
   read.
@@ -1194,8 +1199,16 @@ Special cases
   address is equal (a refill of the same line), the store waits for the fill and is merged into the
   refilled line, which is harmless because the refill brings the same line.
 * **Predecode disabled.** With predecode enable at 0, every line write (fill, store or re-predecode)
-  writes all marks 0 with mark-valid clear, no carry is taken from the table or written to it, and
-  CARRY_HITS does not count. A fill still clears the slot and source fields that name its slot and
+  writes all marks 0 with mark-valid clear, no carry is written to the table, and CARRY_HITS does not
+  count. The line still takes its carry by the rules of section Resolver and carry, with the passes of
+  a continuation carry, so a sequential successor that takes its carry out by rule 1 gets the true
+  one, or a stale one when the line did not trust its own carry. Because that carry out never reaches
+  the table, the write instead sets the stale bit of the entry for its address plus one, where the
+  table holds one, and makes that entry's slot untracked unless it is the line's own. For example, X
+  and X+1 (all ``90``) are resident and a store with predecode disabled writes ``B0`` to byte 63 of X,
+  which moves the first start of X+1 to byte 1. A fetch of X+1 then returns mark-valid 0, and a later
+  fill of X+1 that is not a sequential successor is written with mark-valid clear until X is written
+  again with predecode enabled. A fill still clears the slot and source fields that name its slot and
   removes its slot from the re-predecode queue. A store still searches the table for the rule of a
   store into a carried instruction, and marks the entry stale and the line before it untracked where
   that rule applies.

@@ -34,7 +34,7 @@ name the optimization that made them.
    * - ``carry``
      - stores, re-predecodes and the carry table, orderings of stores, fills and queued re-predecodes on
        one slot, a second carry change that reaches a tracked line, a carry change after a line's
-       table entry was replaced (review row F6), and then the cases of the four runs at the end of
+       table entry was replaced (review row F6), and then the cases of the six runs at the end of
        this table
    * - ``regs``
      - register block, snapshot and flush, and the control bits after a reset of one side
@@ -67,9 +67,19 @@ name the optimization that made them.
        back and a store into the bytes that the first one's last instruction took from the second. The
        second line and the re-predecoded third must read mark-valid clear, also when both are filled
        again back to back, until a fill of the first line makes the chain trusted again.
+   * - ``predecode_off_store``
+     - a store with predecode disabled that writes ``B0`` to byte 63 of a line whose resident
+       successor holds ``NOP`` throughout, which moves the successor's first start to byte 1. The
+       successor must read mark-valid clear, and again when it is filled behind another line, and it
+       must start at byte 1 with mark-valid set once the line before is written with predecode
+       enabled, by a fill followed by the successor or by a store.
+   * - ``predecode_off_carry``
+     - a line written with predecode disabled, whose carry in comes from the table as a continuation
+       or as an offset, and the next line, filled after it with predecode enabled. The table has no
+       entry for that line, so it must start at byte 1 from the carry out of the line before.
 
 Sign-off takes at most twelve runs from a design description, and the first twelve runs above fill
-that, so the design descriptions run the last four through ``carry``.
+that, so the design descriptions run the last six through ``carry``.
 
 Second carry change
 -------------------
@@ -143,6 +153,18 @@ The run does reach the admission limit: in a scratch copy of the bench that watc
 places were taken in 33 cycles, and no push came while they were. A scratch copy of the queue that loses
 every push made while it holds an entry fails the run, with stale marks on nine lines and REPREDECODES
 at 59 against 69.
+
+Lines written with predecode disabled
+-------------------------------------
+
+The runs ``predecode_off_store`` and ``predecode_off_carry`` follow the interface specification, section
+Special cases, Predecode disabled, and both also run at the end of ``carry``. They compare the slots
+with the model as the other runs do, and they also check the successor's marks against fixed values,
+so that they fail on a unit that breaks the rules even where the model agrees with it.
+
+In a scratch copy of the bench, the line before the successor was written again
+without ``B0`` and no lines replaced the table entry of the line after the disabled one. The checks
+after the rewrite then failed in both forms, and so did the run's own check of the table.
 
 Other PREFIX_BYTES values
 -------------------------

@@ -521,10 +521,11 @@ package l1i_ref_pkg;
       return -1;
     endfunction
 
+    // CARRY_HITS counts only the searches of lines written with predecode enabled
     function carry_t search(bit [45:0] addr);
       int i = find(addr);
       if (i < 0) return '0;
-      carry_hits++;
+      if (predecode_enable) carry_hits++;
       return entries[i].carry;
     endfunction
 
@@ -663,11 +664,28 @@ package l1i_ref_pkg;
       entries[i].source_valid = carried;
       entries[i].source_slot = slot;
       entries[i].paired = carried;
+      resolved(addr, mode, carry_out, stale);
+    endfunction
+
+    // The line that a sequential successor takes its carry from
+    function void resolved(bit [45:0] addr, bit [1:0] mode, carry_t carry_out, bit stale);
       last_valid = 1'b1;
       last_addr = addr;
       last_mode = mode;
       last_carry_out = carry_out;
       last_stale = stale;
+    endfunction
+
+    // A line written with predecode disabled still resolves, for its successor, but writes no entry.
+    // Its carry out is lost to the table, so the entry for the next address goes stale and the line
+    // that it names is no longer tracked. Carry, slot and source fields stay as they are.
+    function void skip_table(bit [45:0] addr, bit [8:0] slot, bit [1:0] mode, carry_t carry_out, bit stale);
+      int i = find(addr + 46'd1);
+      resolved(addr, mode, carry_out, stale);
+      if (i < 0) return;
+      entries[i].stale = 1'b1;
+      if (entries[i].slot_valid && entries[i].slot != slot) mark_untracked(entries[i].slot);
+      if (verbose) $display("model: entry of %h stale after a line written with predecode disabled", addr + 46'd1);
     endfunction
 
     function line_result_t run_line(bit [511:0] data, bit succ_present, bit [63:0] succ, bit [1:0] mode,
@@ -718,14 +736,18 @@ package l1i_ref_pkg;
       lines_filled++;
       drop_queued(slot);
       untracked[slot] = 1'b0;
+      c = carry_for(addr, mode);
       if (!predecode_enable) begin
         release_slot(slot);
+        res = resolve_line(data, succ_present, succ, mode, c);
+        if (verbose) $display("model: fill slot %0d addr %h with predecode disabled, carry in %s out %s stale %0d", slot,
+                              addr, carry_text(c), carry_text(res.carry_out), stale_carry());
+        skip_table(addr, slot, mode, res.carry_out, stale_carry());
         res = '0;
         res.check = '1;
         add_version(slot, data, res, addr, mode, stamp);
         return;
       end
-      c = carry_for(addr, mode);
       res = run_line(data, succ_present, succ, mode, c);
       if (verbose) $display("model: fill slot %0d addr %h mode %0d succ %0d carry in %s out %s stale %0d", slot, addr,
                             mode, succ_present, carry_text(c), carry_text(res.carry_out), stale_carry());
@@ -778,20 +800,27 @@ package l1i_ref_pkg;
       repredecodes++;
       drop_queued(slot);
       untracked[slot] = 1'b0;
-      if (!predecode_enable) begin
-        // The carried-instruction check searches the table here too, uncounted
-        if (!successor(addr, mode) && store_carried(find(addr), chunk, byte_en)) mark_stale(find(addr), slot);
-        res = '0;
-        res.check = '1;
-        add_version(slot, merged, res, addr, mode, stamp);
-        return;
-      end
+
       // Successor, then the table, old marks only on a miss
       carry_entry = -1;
       carry_stale = 1'b0;
       if (successor(addr, mode) || find(addr) >= 0) c = carry_for(addr, mode);
       else if (old.mark_valid[0] && old.mark_valid[1] && first >= 0) c.offset = 4'(first);
       carried = store_carried(carry_entry, chunk, byte_en);
+
+      // Predecode disabled: zero marks, and the carried-instruction check still applies
+      if (!predecode_enable) begin
+        res = resolve_line(merged, 1'b0, '0, mode, c);
+        if (verbose) $display("model: store slot %0d addr %h chunk %0d with predecode disabled, carry in %s out %s untrusted %0d carried %0d stale %0d",
+                              slot, addr, chunk, carry_text(c), carry_text(res.carry_out), untrusted, carried, stale_carry());
+        untrusted = untrusted || carried || stale_carry();
+        if (carried) mark_stale(carry_entry, slot);
+        skip_table(addr, slot, mode, res.carry_out, untrusted);
+        res = '0;
+        res.check = '1;
+        add_version(slot, merged, res, addr, mode, stamp);
+        return;
+      end
       res = run_line(merged, 1'b0, '0, mode, c);
       if (verbose) $display("model: store slot %0d addr %h chunk %0d carry in %s out %s untrusted %0d carried %0d stale %0d",
                             slot, addr, chunk, carry_text(c), carry_text(res.carry_out), untrusted, carried, stale_carry());
@@ -818,6 +847,9 @@ package l1i_ref_pkg;
         repredecodes++;
         if (!old.known) continue;
         if (!predecode_enable) begin
+          c = carry_for(r.addr, r.mode);
+          res = resolve_line(old.data, 1'b0, '0, r.mode, c);
+          skip_table(r.addr, r.slot, r.mode, res.carry_out, stale_carry());
           res = '0;
           res.check = '1;
           add_version(r.slot, old.data, res, r.addr, r.mode, stamp);

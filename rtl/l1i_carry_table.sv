@@ -39,12 +39,13 @@ module l1i_carry_table
   input  logic                       update_paired,
   input  logic                       update_stale,
   input  logic                       fill_done,
+  input  logic                       disabled_done,
   input  logic                       store_carried,
   output logic                       hit_paired,
   output logic                       hit_stale,
 
-  output logic [4:0]                 evict_valid,
-  output logic [4:0][SLOT_W-1:0]     evict_slot,
+  output logic [5:0]                 evict_valid,
+  output logic [5:0][SLOT_W-1:0]     evict_slot,
 
   input  logic                       requeue_full,
   input  logic                       requeue_hold,
@@ -284,6 +285,9 @@ module l1i_carry_table
     evict_slot[3] = entry_source[slot_next];
     evict_valid[4] = store_carried & entry_source_valid[hit_line_index];
     evict_slot[4] = entry_source[hit_line_index];
+    evict_valid[5] = disabled_done & hit_next & entry_slot_valid[hit_next_index]
+                   & (entry_slot[hit_next_index] != update_slot);
+    evict_slot[5] = entry_slot[hit_next_index];
   end
 
   // Resident successor of an updated line. The queue compares its old and new carry.
@@ -323,7 +327,8 @@ module l1i_carry_table
   // stale when the line could not trust its own carry in, a new entry of the line itself starts
   // without them, and an entry that the line already had keeps them. A
   // fill clears the sources that name its slot, and a store into a carried instruction marks its
-  // entry stale and hands the source to the untracked flags.
+  // entry stale and hands the source to the untracked flags. A line written with predecode disabled
+  // marks the successor's entry stale and hands its slot to the untracked flags.
   logic [CARRY_ENTRIES-1:0] source_valid_next;
   logic [CARRY_ENTRIES-1:0] stale_next;
   logic [CARRY_ENTRIES-1:0] paired_next;
@@ -352,6 +357,9 @@ module l1i_carry_table
     if (store_carried) begin
       source_valid_next[hit_line_index] = 1'b0;
       stale_next[hit_line_index] = 1'b1;
+    end
+    if (disabled_done && hit_next) begin
+      stale_next[hit_next_index] = 1'b1;
     end
   end
 

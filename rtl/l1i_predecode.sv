@@ -224,13 +224,14 @@ module l1i_predecode
   logic                     update_fill;
   logic [1:0]               update_mode;
   logic                     fill_done;
+  logic                     disabled_done;
   logic                     clear_req;
   logic [SLOT_W-1:0]        clear_slot;
   logic                     clear_ack;
   logic [1:0]               write_pending;
   logic [1:0][SLOT_W-1:0]   write_slot;
-  logic [4:0]               evict_valid;
-  logic [4:0][SLOT_W-1:0]   evict_slot;
+  logic [5:0]               evict_valid;
+  logic [5:0][SLOT_W-1:0]   evict_slot;
   logic                     table_paired;
   logic                     table_stale;
   logic                     update_paired;
@@ -275,6 +276,7 @@ module l1i_predecode
     .update_stale      (update_stale),
     .store_carried     (store_carried),
     .fill_done         (fill_done),
+    .disabled_done     (disabled_done),
     .carry_start       (carry_start),
     .carry_in          (carry_in),
     .carry_tag         (carry_tag),
@@ -347,6 +349,7 @@ module l1i_predecode
     .hit_paired        (table_paired),
     .hit_stale         (table_stale),
     .fill_done         (fill_done),
+    .disabled_done     (disabled_done),
     .evict_valid       (evict_valid),
     .evict_slot        (evict_slot),
     .requeue_full      (requeue_full),
@@ -360,7 +363,7 @@ module l1i_predecode
   );
 
   // Slots whose line lost its table entry, or whose last marks a store made stale
-  l1i_untracked #(.SETS(5)) u_untracked (
+  l1i_untracked #(.SETS(6)) u_untracked (
     .clk               (clk),
     .rst_n             (rst_n),
     .set_valid         (evict_valid),

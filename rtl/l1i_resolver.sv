@@ -50,6 +50,7 @@ module l1i_resolver
   output logic                                      update_stale,
   output logic                                      store_carried,
   output logic                                      fill_done,
+  output logic                                      disabled_done,
 
   // Passes for a carried continuation
   output logic                                      carry_start,
@@ -393,8 +394,8 @@ module l1i_resolver
   logic        used_table;
   logic [3:0]  entry;
 
-  assign continuation_needed = r2_valid & predecode_enable & carry_select.cont
-                             & ~continuation_wait & ~continuation_ready;
+  // Also with predecode disabled, so that the line passes its true carry out to a successor
+  assign continuation_needed = r2_valid & carry_select.cont & ~continuation_wait & ~continuation_ready;
   assign carry_start = continuation_needed;
   assign carry_in = carry_select;
   assign carry_tag = r2_tag;
@@ -476,8 +477,7 @@ module l1i_resolver
 
   // A line waits here while the requeue could overflow, see the carry table. Writes to one bank
   // stay two cycles apart, which leaves every other cycle of a bank to the fetch side.
-  assign complete = r2_valid & ~wr_busy
-                  & (~predecode_enable | ~carry_used.cont | continuation_ready)
+  assign complete = r2_valid & ~wr_busy & (~carry_used.cont | continuation_ready)
                   & ~(predecode_enable & table_block);
 
   assign line_written = complete;
@@ -516,6 +516,10 @@ module l1i_resolver
 
   // Slot fields cleared by a fill, also with predecode disabled
   assign fill_done = complete & update_fill;
+
+  // With predecode disabled the carry out never reaches the table, so the table marks the entry of
+  // the next line stale and its slot untracked instead
+  assign disabled_done = complete & ~predecode_enable;
 
   // A line decoded with its paired successor whose last instruction ends in it, or carries on from
   // it, left marks that depend on the successor's first bytes (the offset, or the next byte of a

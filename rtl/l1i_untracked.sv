@@ -2,14 +2,15 @@
 //
 // A resident line whose table entry is replaced can no longer be reached by a change of the carry into
 // it, so we report its marks as not valid from then on. Each slot has a flag, set by the table update
-// that replaces the entry naming the slot or the entry that keeps it as a source, or by a store into
-// an instruction that began in that line, and cleared by the next line write that resolves the slot
-// with a known carry. The fetch path reads the flag with the mark row.
+// that replaces the entry naming the slot or the entry that keeps it as a source, by a store into an
+// instruction that began in that line, or by a write of the line before with predecode disabled. The
+// next line write that resolves the slot with a known carry clears it. The fetch path reads the flag
+// with the mark row.
 
 module l1i_untracked
   import l1i_pkg::*;
 #(
-  parameter int SETS = 5
+  parameter int SETS = 6
 )
 (
   input  logic                   clk,

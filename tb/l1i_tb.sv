@@ -14,7 +14,7 @@
 //             lines held behind carried passes, store, fill and queue orderings on one slot
 //             (F1 to F5, F8), a store for a replaced line behind younger lines, fetches of
 //             queued slots, a carry change after the line's entry was replaced (F6), then the
-//             cases of the four runs below
+//             cases of the six runs below
 //   admission lines at the full fill rate that each queue a re-predecode (F8),
 //             FIGURE admission_alternate_cycles_per_line, admission_falling_cycles_per_line
 //   store_queue_full  a store taken by the store sequencer while refills fill the re-predecode
@@ -26,6 +26,12 @@
 //   carried_store  stores into the bytes of a paired successor that the line before decoded:
 //             the line before reads as untracked and the successor's entry stays stale, also
 //             for a continuation, and the stale carry out of such a line reaches the next line
+//   predecode_off_store  a store with predecode disabled that moves the first start of the
+//             resident successor: the successor reads as untracked and is refilled with
+//             mark-valid clear until the line before is written again with predecode enabled
+//   predecode_off_carry  a line written with predecode disabled is the line resolved just
+//             before the next one, which takes its carry out, with a continuation and with
+//             an offset carry from the table into the line
 //   regs      register block, snapshot, flush, control after one reset (DR7, case 6)
 //   resets    each reset in traffic, first access after reset, minimum-length resets
 //             alone and together during the flush and snapshot handshakes, ready outputs
@@ -2992,11 +2998,171 @@ module l1i_tb;
     check_counters(2);
   endtask
 
-  // The four cases above, the hang last, since nothing can follow it
+  // X and X+1 hold NOPs, and a store with predecode disabled writes B0 (MOV AL, imm8) to byte 63 of X,
+  // so the first start of X+1 moves to byte 1. The store writes nothing to the table, so the entry
+  // for X+1 goes stale and X+1 reads as untracked, and X+1 filled again behind another line is
+  // written with mark-valid clear. X written again with predecode enabled brings X+1 back with its
+  // start at byte 1, in form 0 by a fill of X followed by X+1 and in form 1 by a store to X that
+  // re-predecodes the resident X+1.
+  task automatic predecode_off_store_case(int form);
+    bit [45:0] x = fresh_addr(2);
+    bit [8:0] sx = 9'd70;
+    bit [8:0] sy = 9'd71;
+    bit [511:0] stored = put(nop_line(), 63, '{8'hB0});
+    string what = $sformatf("store of B0 to byte 63 of X with predecode disabled, form %0d", form);
+    response_t r [2];
+
+    // X and X+1, carry 0 into X+1
+    do_flush();
+    send_line(sx, x, 2'd2, nop_line());
+    send_line(sy, x + 46'd1, 2'd2, nop_line());
+    settle(40);
+
+    // Store to X with predecode disabled
+    ahb_write(REG_CTRL, 32'h2);
+    model.predecode_enable = 1'b0;
+    core_cycles(20);
+    send_store(sx, x, 3'd7, 8'h80, 64'hB000_0000_0000_0000, 2'd2);
+    settle(40);
+    ahb_write(REG_CTRL, 32'h3);
+    model.predecode_enable = 1'b1;
+    core_cycles(20);
+
+    // X+1 as resident
+    uncertain = 1'b1;
+    fetch_now(sy, 1'b0, r[0]);
+    uncertain = 1'b0;
+    if (r[0].mark_valid[0] === 1'b1 && r[0].marks[0] === 1'b1) begin
+      fail($sformatf("%s: X+1 (slot %0d) reads a start at byte 0 with mark-valid 1 (slice 0 marks %h), although its first start is now byte 1",
+                     what, sy, r[0].marks[31:0]));
+    end else if (r[0].mark_valid !== 4'h0 || r[0].marks !== '0) begin
+      fail($sformatf("%s: X+1 (slot %0d) reads mark-valid %b in half 0 with starts at %s in bytes 0 to 7, expected marks and mark-valid 0, since X+1 is untracked",
+                     what, sy, r[0].mark_valid, starts_text(r[0], 1'b0, 0, 7)));
+    end
+
+    // X+1 again behind another line, from its stale entry
+    send_line(9'd72, fresh_addr(), 2'd2, nop_line());
+    settle(40);
+    send_line(sy, x + 46'd1, 2'd2, nop_line());
+    settle(40);
+    uncertain = 1'b1;
+    fetch_now(sy, 1'b0, r[0]);
+    fetch_now(sy, 1'b1, r[1]);
+    uncertain = 1'b0;
+    if (r[0].mark_valid[0] === 1'b1 && r[0].marks[0] === 1'b1) begin
+      fail($sformatf("%s: X+1 filled again behind another line reads a start at byte 0 with mark-valid 1 (slice 0 marks %h), although its first start is byte 1",
+                     what, r[0].marks[31:0]));
+    end else if ({r[1].mark_valid, r[0].mark_valid} !== 8'h00) begin
+      fail($sformatf("%s: X+1 filled again behind another line reads mark-valid %b with starts at %s in bytes 0 to 7, expected mark-valid clear, since its carry table entry is stale",
+                     what, {r[1].mark_valid, r[0].mark_valid}, starts_text(r[0], 1'b0, 0, 7)));
+    end
+
+    // X written again with predecode enabled
+    if (form == 0) begin
+      send_line(sx, x, 2'd2, stored);
+      send_line(sy, x + 46'd1, 2'd2, nop_line());
+      settle(40);
+    end else begin
+      send_store(sx, x, 3'd7, 8'h80, 64'hB000_0000_0000_0000, 2'd2);
+      settle(80);
+    end
+    uncertain = 1'b1;
+    fetch_now(sy, 1'b0, r[0]);
+    uncertain = 1'b0;
+    if (r[0].mark_valid[0] !== 1'b1 || r[0].marks[31:0] !== 32'h1111_1110) begin
+      fail($sformatf("%s: after X was written again with predecode enabled, slice 0 of X+1 reads marks %h with mark-valid %b (starts at %s), expected 11111110 with mark-valid 1",
+                     what, r[0].marks[31:0], r[0].mark_valid[0], starts_text(r[0], 1'b0, 0, 7)));
+    end
+    expect_version(sy, {what, ", X+1 after X was written again"});
+    expect_version(sx, {what, ", X written again"});
+  endtask
+
+  task automatic predecode_off_store();
+    for (int form = 0; form < 2; form++) predecode_off_store_case(form);
+    check_all_slots();
+    check_counters(2);
+  endtask
+
+  // P at a-1 ends with 8B, and A at a holds B0 throughout. ModRM B0 takes a disp32, so P's last
+  // instruction ends at byte 5 of A, A starts at 5, 7, ..., 63 and its carry out is the offset 1. A
+  // is written with predecode disabled, and A+1 is the next line, with predecode enabled. The table
+  // has no entry for a+1, so only A's carry out gives A+1 its start at byte 1. In form 0 P has no
+  // paired successor and the entry for a holds a continuation. In form 1 P was decoded with A
+  // behind it and the entry holds the offset 5. A+1 is filled first there, so that later lines
+  // replace its entry before the one for a.
+  task automatic predecode_off_carry_case(int form);
+    bit [45:0] a = fresh_addr(4) + 46'd1;
+    bit [511:0] tail = put(nop_line(), 63, '{8'h8B});
+    bit [511:0] line = {64{8'hB0}};
+    string what = "A+1 behind A written with predecode disabled, offset carry into A";
+    response_t r;
+    int e;
+    if (form == 0) what = "A+1 behind A written with predecode disabled, continuation carry into A";
+    do_flush();
+    if (form == 0) begin
+      // P alone, then a line elsewhere
+      send_line(9'd80, a - 46'd1, 2'd2, tail);
+      settle(40);
+      send_line(9'd82, a + 46'h4000, 2'd2, nop_line());
+      settle(40);
+    end else begin
+      // A+1, then P and A, then lines until the entry for a+1 is replaced
+      send_line(9'd83, a + 46'd1, 2'd2, nop_line());
+      send_line(9'd80, a - 46'd1, 2'd2, tail);
+      send_line(9'd81, a, 2'd2, line);
+      settle(40);
+      for (int i = 0; i < 12 && model.find(a + 46'd1) >= 0; i++) begin
+        send_line(9'(84 + i), fresh_addr(), 2'd2, nop_line());
+        core_cycles(2);
+      end
+      settle(40);
+    end
+    e = model.find(a);
+    if (e < 0 || model.find(a + 46'd1) >= 0 || model.entries[e].carry.cont != (form == 0) ||
+        model.entries[e].carry.offset != (form == 0 ? 4'd0 : 4'd5)) begin
+      fail($sformatf("%s: bench error, the table does not hold the carry into A alone", what));
+      return;
+    end
+
+    // A with predecode disabled
+    ahb_write(REG_CTRL, 32'h2);
+    model.predecode_enable = 1'b0;
+    core_cycles(20);
+    send_line(9'd81, a, 2'd2, line);
+    settle(40);
+    ahb_write(REG_CTRL, 32'h3);
+    model.predecode_enable = 1'b1;
+    core_cycles(20);
+
+    // A+1 next
+    send_line(9'd83, a + 46'd1, 2'd2, nop_line());
+    settle(40);
+    uncertain = 1'b1;
+    fetch_now(9'd83, 1'b0, r);
+    uncertain = 1'b0;
+    if (r.mark_valid[0] === 1'b1 && r.marks[0] === 1'b1) begin
+      fail($sformatf("%s: slot 83 reads a start at byte 0 with mark-valid 1 (slice 0 marks %h), expected the first start at byte 1 from the carry out of A",
+                     what, r.marks[31:0]));
+    end else if (r.mark_valid[0] !== 1'b1 || r.marks[31:0] !== 32'h1111_1110) begin
+      fail($sformatf("%s: slice 0 of slot 83 reads marks %h with mark-valid %b (starts at %s), expected 11111110 with mark-valid 1",
+                     what, r.marks[31:0], r.mark_valid[0], starts_text(r, 1'b0, 0, 7)));
+    end
+    expect_version(9'd83, what);
+  endtask
+
+  task automatic predecode_off_carry();
+    for (int form = 0; form < 2; form++) predecode_off_carry_case(form);
+    check_all_slots();
+    check_counters(2);
+  endtask
+
+  // The six cases above, the hang last, since nothing can follow it
   task automatic fault_cases();
     predecode_off_fill();
     store_successor();
     carried_store();
+    predecode_off_store();
+    predecode_off_carry();
     store_queue_full();
   endtask
 
@@ -3327,6 +3493,8 @@ module l1i_tb;
       "predecode_off_fill": predecode_off_fill();
       "store_successor": store_successor();
       "carried_store": carried_store();
+      "predecode_off_store": predecode_off_store();
+      "predecode_off_carry": predecode_off_carry();
       "admission": run_admission();
       "regs": run_regs();
       "resets": run_resets();

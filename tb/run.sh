@@ -23,6 +23,8 @@ runs=(
   "+test=predecode_off_fill"
   "+test=store_successor"
   "+test=carried_store"
+  "+test=predecode_off_store"
+  "+test=predecode_off_carry"
 )
 
 # The package goes first, so it is passed to each build on its own
