@@ -685,11 +685,13 @@ worked by hand. That review found the seven faults below.
        resident X+1 keeps marks from the old carry with mark-valid set, and enabling predecode again
        corrects nothing.
      - medium
-     - Not fixed. Proposed: with predecode disabled, a store marks the entry for its address plus one
-       stale and makes that entry's slot untracked. Until then software that stores into code with
-       predecode disabled refills the following line.
-     - None yet
-     - open
+     - Every line write with predecode disabled (fill, store or re-predecode) marks the entry for its
+       address plus one stale and makes that entry's slot untracked, unless the slot is its own. The
+       line still takes its carry by the usual rules, continuation passes included, and passes its true
+       carry out to a sequential successor (interface specification, section Special cases, Predecode
+       disabled).
+     - Bench runs ``predecode_off_store`` and ``predecode_off_carry``, also inside run ``carry``
+     - met (bench at 4cf6ffa)
    * - S4
      - A store under a stream of fills in which every line queues a re-predecode: queued re-predecodes
        went first whenever the sequencer was idle, and the fill port opened between jobs, so the store

@@ -156,8 +156,8 @@ bench run passes at `PREFIX_BYTES` 2, 3 and 4, but the fill rate is 2.779 cycles
 
 ## What is closed and what is open
 
-After Release 1.0 these are closed at the RTL, the specification and the bench, and laid out in
-top-25:
+After Release 1.0 these are closed at the RTL, the specification and the bench. All but the last are
+laid out in top-25, and top-26 carries them all:
 - Four faults of the top, each mended at its cause with a bench run that fails before the mend and
   passes after it: a hang between a store in the sequencer and a line held for re-predecode queue
   space (run `store_queue_full`), slot fields kept by a fill with predecode disabled
@@ -180,6 +180,18 @@ top-25:
   sign-off does, and leaves the SRAM inputs out of its repair (slice-24, `runs/l1i_slice_route.rst`).
 - The changed slice's pending rows name their items, and its chains are 1,163 and 1,169 flops, each
   of which shifts in exactly its length on full route 15's database (7f28c26).
+- Two faults of lines written with predecode disabled, mended at 4cf6ffa in the top's RTL, the
+  specification (section Special cases, Predecode disabled) and the model: such a line took no passes
+  for a continuation carry and passed a false carry out to its successor, and its carry out never
+  reached the table, so a store with predecode disabled left the resident next line's marks valid
+  (design review row S3). Such a line now takes its carry as any line does, and marks the entry for
+  its address plus one stale and that entry's slot untracked. Bench runs `predecode_off_store` and
+  `predecode_off_carry` fail on the RTL before the mend (45 of 54 runs of `tb/run.sh` pass there) and
+  pass after it (54 of 54 at `PREFIX_BYTES` 4, 2 and 3). Sign-off's lock, design, bench (16 of 16),
+  coverage and mutants pass on this RTL (`signoff run signoff/l1i_top.toml --only
+  lock,design,bench,mutants,coverage` at 4cf6ffa). Six mutants survive there: `dec_state_q[70]` and
+  `dec_valid_q` of a slice, bit 25 of an event counter, a bit of the snapshot's parity capture, pass
+  control's `cmd_next_valid` and the queue head's wait term in `rtl/l1i_store_inv.sv`.
 
 Closed before Release 1.0: the specification and review table with its rows C1 to C12, the two Murphi models (`make
 model`), the reference model, the RTL of both levels, constraints by mode, the flow from synthesis to
@@ -187,7 +199,7 @@ GDS at both levels with a stage that repairs hold in scan shift, the slice's vie
 on every data pin and its port buffers at the pins, the floorplan check, the project's own checks (scan
 shift, the four-state check, flat timing with the comparison against the hierarchical slack, the
 targets outside sign-off and the IR check with each slice's current where it draws it), the bench with
-twelve runs passing at every `PREFIX_BYTES` value (sixteen since the mends above), the hand-off views (`make handoff`; the frozen
+twelve runs passing at every `PREFIX_BYTES` value (eighteen since the mends above), the hand-off views (`make handoff`; the frozen
 slice's set built on slice-23, the top's on top-22 with 48 files, and the sets after the late change
 on full route 7 and top-22-late with 22 and 48 files), the timing ECO stage with its
 second pass and the swap stage after it with its clock swaps (top-22), and the late change's
@@ -259,15 +271,9 @@ Open (each in `signoff/pending` with its figure and cause):
   where a reading after the extraction gave +2.80 ps on the second pass's database. The stage now reads
   them again after the extraction; no top has been through it since (`runs/l1i_top_route.rst`,
   section Top-25).
-- Design review row S3: a store made with predecode disabled writes no carry, so a resident next line
-  keeps marks from the old carry with mark-valid set. It has no fix yet. Software that stores into code
-  with predecode disabled refills the following line.
 - Found by reading the RTL and not mended: no push is held for the slot of a queued re-predecode
   between its read and its load, so a carry change in that window can queue the slot a second time,
   against the queue rule of the interface specification. The cost is one extra re-predecode.
-- The reference model does not take a line written with predecode disabled as the line resolved just
-  before, which the RTL does and the specification states. No bench run toggles predecode enable
-  between sequential lines, so the difference is not exercised.
 - `ahb_hreadyout` and `ahb_hresp` reset on `fabric_clk` and are unknown until its first edge in reset.
 - Mutant survivors that no test at the ports can reach, as analysed from the bench (earlier record):
   a REX.W bit of a start state that a prefix always replaces, bit 25 of an event counter, the slot
