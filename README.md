@@ -21,7 +21,8 @@ The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface 
 (`doc/verification_checks.rst`) and the integration notes (`doc/integration.rst`).
 
 **After Release 1.0** the top's RTL was mended for four faults, and then for three that a review of the
-new rules found (section What is closed and what is open). The top is laid out with it as top-25:
+new rules found (section What is closed and what is open). The top is laid out with the RTL of c4da46f as
+top-25, without the two mends of 4cf6ffa:
 `make gds-l1i_top` at c4da46f from an empty top build with slice-24's views, then a third timing ECO
 pass, the swap stage, the final stage and the GDS at 7488393 (`runs/l1i_top_route.rst`, section
 Top-25). Top-25 has no sign-off result: its run (`signoff run signoff/l1i_top.toml --record -j 12` at
@@ -29,8 +30,8 @@ Top-25). Top-25 has no sign-off result: its run (`signoff run signoff/l1i_top.to
 mutants, coverage, equivalence, placement and power, and was still in timing, routing, IR, DRC, LVS
 and levels when the machine that held the build was replaced, and the build went with it. The flow's
 own figures of top-25 are in the table below. The rebuild of the top from an empty build at 95165f8
-repeats top-25's figures through its first ECO pass; its second pass was running at this landing
-(`runs/l1i_top_route.rst`, section Top-25 rebuilt on a new machine). Release 1.0's top databases, and every top, flat, IR and hand-off
+repeated top-25's figures through its first ECO pass and was not finished (`runs/l1i_top_route.rst`,
+section Top-25 rebuilt on a new machine). Release 1.0's top databases, and every top, flat, IR and hand-off
 figure below that names top-18 to top-22 or top-22-late, come from the RTL before 38637aa. The slice
 holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
 stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
@@ -98,7 +99,7 @@ review rows: 37ad7c5 (the fixed `act_cross` bits, row C12), 3acd49a (the `fill_b
 edc6f65 (a hang of the re-predecode queue found by reading it, row C10), 553c602 to 40fbaf0 (the
 untracked flags, rows F6 and C9) and a737000 (the fill staging gates' enables, from staging registers
 instead of the fill port, top-16). A late change is kept as patches in `eco/` that `make eco-rtl`
-applies to a copy, so the RTL in `rtl/` stays the one the databases are built from.
+applies to a copy, so the RTL in `rtl/` holds no part of the late change.
 
 ## Targets and results
 
@@ -157,7 +158,7 @@ bench run passes at `PREFIX_BYTES` 2, 3 and 4, but the fill rate is 2.779 cycles
 ## What is closed and what is open
 
 After Release 1.0 these are closed at the RTL, the specification and the bench. All but the last are
-laid out in top-25, and top-26 carries them all:
+laid out in top-25, from the RTL of c4da46f, and no top is laid out from the RTL of 4cf6ffa:
 - Four faults of the top, each mended at its cause with a bench run that fails before the mend and
   passes after it: a hang between a store in the sequencer and a line held for re-predecode queue
   space (run `store_queue_full`), slot fields kept by a fill with predecode disabled
@@ -260,7 +261,8 @@ Open (each in `signoff/pending` with its figure and cause):
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
   from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
-- The top laid out with the RTL in `rtl/` (top-25) is not signed off: its sign-off run ended with the
+- The top laid out with the RTL of c4da46f (top-25) is not signed off, and no top is laid out from the
+  RTL of 4cf6ffa. Top-25's sign-off run ended with the
   machine that held it, after 16 passing checks, and the swap stage left one slice input,
   `u_slice1/res_state[33]`, at 100.05 ps of slew against the slice view's 100 ps (the flow's reading at
   SS). Every top, flat, IR and
