@@ -175,18 +175,19 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   unset_case_analysis $scan_enable
   set hold [worst_slack -min]
+
+  # Each change of the case analysis times the whole top again (about half a
+  # minute), so setup is read with it set throughout and it is lifted only
+  # for the hold reading of a trial
+  set_case_analysis 0 $scan_enable
   foreach name $failing {
     set endpoint [get_pins $name]
     set chain [clock_chain $endpoint]
     puts "swap: clock round $round, $name, single-load clock buffers [lmap inst $chain { $inst getName }]"
     foreach inst $chain {
       while {[set slower [variant $inst -1]] ne ""} {
-        set_case_analysis 0 $scan_enable
         set slack [get_property $endpoint slack_max]
-        if {$slack >= 0} {
-          unset_case_analysis $scan_enable
-          break
-        }
+        if {$slack >= 0} break
         set worst [worst_slack -max]
         set total [total_negative_slack -max]
         set before [$inst getMaster]
@@ -196,6 +197,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set kept [expr {[get_property $endpoint slack_max] > $slack && [worst_slack -max] >= $worst && [total_negative_slack -max] >= $total}]
         unset_case_analysis $scan_enable
         set new_hold [worst_slack -min]
+        set_case_analysis 0 $scan_enable
         append trial [format ", worst hold %.2f to %.2f" $hold $new_hold]
         if {!$kept || $new_hold < min($hold, $swap_margin(ECO_HOLD_MARGIN))} {
           $inst swapMaster $before
@@ -208,6 +210,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
+  unset_case_analysis $scan_enable
   if {[llength $clock_swaps] == $swaps_before} break
 }
 puts "swap: [llength $clock_swaps] swaps to a slower clock buffer on the clock paths of endpoints under 0 ps"
