@@ -874,6 +874,17 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 0 (router)
      - 120,259
+   * - top-26
+     - c9e6cfb, ``make gds-l1i_top`` from an empty build with slice-24 rebuilt (12 threads) to the
+       third ECO pass; fb53b4d, the swap stage, final stage and GDS
+     - l1i_top
+     - GDS; sign-off started at fb53b4d
+     - -16.39 (final stage; -61.26 after the detailed route, -46.52 after the third ECO pass)
+     - -20.77 (final stage)
+     - -7.44 (final stage, a scan shift path; -13.82 after the third ECO pass)
+     - 0
+     - 0 (router)
+     - 120,259
 
 Records
 =======
@@ -906,4 +917,5 @@ Records
   committed at 19926cc, top-21, its second pass and the swap stage with their sign-off and flat
   timing, top-22, the swap stage's clock swaps with their sign-off and flat timing, top-23, the
   first top with the mended store and carry table RTL, and top-24, its global route, which moved the
-  resolver's input clock gate enable off the slices' stop bits.
+  resolver's input clock gate enable off the slices' stop bits, top-25 and its rebuild, and top-26,
+  the first top from the RTL of 4cf6ffa, with its three ECO passes and swap stage.

@@ -31,12 +31,17 @@ mutants, coverage, equivalence, placement and power, and was still in timing, ro
 and levels when the machine that held the build was replaced, and the build went with it. The flow's
 own figures of top-25 are in the table below. The rebuild of the top from an empty build at 95165f8
 repeated top-25's figures through its first ECO pass and was not finished (`runs/l1i_top_route.rst`,
-section Top-25 rebuilt on a new machine). Release 1.0's top databases, and every top, flat, IR and hand-off
+section Top-25 rebuilt on a new machine). Top-26 is the first top laid out from the RTL of 4cf6ffa,
+which carries every mend: `make gds-l1i_top` from an empty build at c9e6cfb to the third ECO pass,
+and the swap stage, final stage and GDS at fb53b4d (`runs/l1i_top_route.rst`, section Top-26). Its
+final database misses setup by 16.39 ps and hold by 7.44 ps in the flow's reading, and leaves two
+slice inputs over their 100 ps slew limit, so it is not signed off; its sign-off run was started at
+fb53b4d and had no result at this landing. Release 1.0's top databases, and every top, flat, IR and hand-off
 figure below that names top-18 to top-22 or top-22-late, come from the RTL before 38637aa. The slice
 holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
 stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
-4671b0d, and again at 95165f8 after a rebuild from an empty build on a new machine, which drew the
-same layout). Of the late change's routes on slice-24, full routes 11 to 14 reached no database and
+4671b0d, and again at 95165f8 and at c9e6cfb after rebuilds from an empty build on new machines,
+which drew the same layout). Of the late change's routes on slice-24, full routes 11 to 14 reached no database and
 full route 15 reached one that has not been through the swap, final and GDS stages, so the changed
 slice's layout figures stay those of full route 7.
 
@@ -114,17 +119,17 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | slice utilization | 53% on the final layout | 52.8% | 0959c99, slice-23, `tests/targets` | met |
 | slice setup and hold, sign-off | 0 ps or more | +9.3 ps at SS, +10.1 ps at FF (slice-23 and slice-24 alike) | 224a817, slice-23; 4671b0d, slice-24 | met |
 | slice clock latency and skew inside the slice | at most 190 ps, 30 ps | 188.9 ps, 49.2 ps at SS | 224a817, slice-23 | skew open |
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85). Slice-24 with the mended top RTL in its bench: `SIGNOFF PASS`, 28 checks, with `--record`, at 4671b0d and again on its rebuild from an empty build at 95165f8 (the same layout, the same recorded figures) | 224a817, slice-23; 4671b0d and 95165f8, slice-24 | met |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85). Slice-24 with the mended top RTL in its bench: `SIGNOFF PASS`, 28 checks, with `--record`, at 4671b0d and again on its rebuilds from an empty build at 95165f8 and c9e6cfb (the same layout, the same recorded figures) | 224a817, slice-23; 4671b0d, 95165f8 and c9e6cfb, slice-24 | met |
 | slice view pins | at most 100 ps of slew at the top | none over at SS, TT or FF (top-20 had slice inputs up to 117.5 ps at SS) | b6c2f66, top-21 sign-off | met |
 | top die area (goal) | at most 121,000 µm² | 120,696 µm² | b6c2f66, top-21 (outline of top-18) | met |
-| top setup, sign-off | 0 ps or more | top-22: +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18); top-25: +10.01 ps at SS in the final stage's report, sign-off not finished | 49326ed, top-22; 7488393, top-25 | met on top-22, open on top-25 |
-| top hold, sign-off | 0 ps or more | top-22: +7.1 ps at FF (+8.9 ps in top-21, +2.3 ps in top-20, -6.5 ps in top-18); top-25: +8.93 ps after the third ECO pass's route, sign-off not finished | 49326ed, top-22; 7488393, top-25 | met on top-22, open on top-25 |
-| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | top-22: none over (27 pins over at SS in top-20, 41 in top-19, 35 in top-18); top-25: `u_slice1/res_state[33]` at 100.05 ps in the swap stage's reading, sign-off not finished | 49326ed, top-22; 7488393, top-25 | met on top-22, open on top-25 |
+| top setup, sign-off | 0 ps or more | top-22: +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18); top-25: +10.01 ps at SS in the final stage's report, sign-off not finished; top-26: -16.39 ps at SS in the final stage's report (the request stage's clock gate enable) | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
+| top hold, sign-off | 0 ps or more | top-22: +7.1 ps at FF (+8.9 ps in top-21, +2.3 ps in top-20, -6.5 ps in top-18); top-25: +8.93 ps after the third ECO pass's route, sign-off not finished; top-26: -7.44 ps in the final stage's report (a scan shift path into `cmd_prefix[128]`) | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
+| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | top-22: none over (27 pins over at SS in top-20, 41 in top-19, 35 in top-18); top-25: `u_slice1/res_state[33]` at 100.05 ps in the swap stage's reading, sign-off not finished; top-26: `u_slice7/rd_marks[28]` at 107.37 ps and `u_slice1/res_state[108]` at 104.01 ps in the final stage's report | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
 | top clock slew at TT | 60 ps | pass (63.1 ps at one clock pin in top-19, now behind its own copy of the clock buffer) | 49326ed, top-22 | met |
 | top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | 49326ed, top-22 | met |
 | top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | 49326ed, top-22 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and gate-level runs pass | 49326ed, top-22 | met |
-| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine | b6e697b, top-22; 7488393, top-25 | met on top-22, open on top-25 |
+| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine. Top-26: run started, no result at this landing | b6e697b, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
 | static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% on VDD and VSS in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 49326ed, top-22; 224a817, slice-23 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | top-25: 540.3 ps at SS, 392.7 ps at FF; top-22: 525.6 ps, 370.7 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met |
 | skew across the hierarchy, flat | at most 100 ps | top-25: 97.3 ps at SS, 82.8 ps at FF (fabric_clk 7.2 ps); top-22: 105.4 ps at SS, 74.4 ps at FF; 105.3 ps in top-21, 99.7 ps in top-20 | 7488393, top-25; 49326ed, top-22; `tests/flat` | met on top-25, open on top-22 |
@@ -158,7 +163,8 @@ bench run passes at `PREFIX_BYTES` 2, 3 and 4, but the fill rate is 2.779 cycles
 ## What is closed and what is open
 
 After Release 1.0 these are closed at the RTL, the specification and the bench. All but the last are
-laid out in top-25, from the RTL of c4da46f, and no top is laid out from the RTL of 4cf6ffa:
+laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the RTL of 4cf6ffa,
+which misses timing and is not signed off:
 - Four faults of the top, each mended at its cause with a bench run that fails before the mend and
   passes after it: a hang between a store in the sequencer and a line held for re-predecode queue
   space (run `store_queue_full`), slot fields kept by a fill with predecode disabled
@@ -179,6 +185,9 @@ laid out in top-25, from the RTL of c4da46f, and no top is laid out from the RTL
   port, the form of the 8.1 cycles, and thirteen rules that a reader could not settle before.
 - The hold repair in scan shift reads the SEQ libraries without the clock gates' enable condition, as
   sign-off does, and leaves the SRAM inputs out of its repair (slice-24, `runs/l1i_slice_route.rst`).
+- The final stage reads the constraints again after its extraction, so that the input delays count
+  from the mean clock arrival with parasitics. On top-26 it gives the swap stage's figures, where
+  top-25's final stage had read 10.5 ps of hold less (`runs/l1i_top_route.rst`, section Top-26).
 - The changed slice's pending rows name their items, and its chains are 1,163 and 1,169 flops, each
   of which shifts in exactly its length on full route 15's database (7f28c26).
 - Two faults of lines written with predecode disabled, mended at 4cf6ffa in the top's RTL, the
@@ -261,18 +270,23 @@ Open (each in `signoff/pending` with its figure and cause):
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
   from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
-- The top laid out with the RTL of c4da46f (top-25) is not signed off, and no top is laid out from the
-  RTL of 4cf6ffa. Top-25's sign-off run ended with the
+- Top-26, the top laid out from the RTL of 4cf6ffa, is not signed off. After three ECO passes and
+  the swap stage its final database reads -16.39 ps of setup at SS on the enable of pass control's
+  request stage clock gate, a path from the slices' resolve outputs through the OR of the 64 stop
+  bits that is SLVT throughout, -7.44 ps of hold on a scan shift path into `cmd_prefix[128]`, whose
+  clock the swap stage slowed, and two slice inputs over their slew limit (107.37 and 104.01 ps). Each
+  ECO pass's route took setup further than its repair mended (-61.26 ps after the detailed route,
+  -46.52 ps after the third pass). Its sign-off run had no result at this landing, and flat timing,
+  `tests/ir` and `tests/targets` have not run on it, so no signed-off top has been through the
+  repaired scan shift hold stage. The top laid out with the RTL of c4da46f (top-25) is not signed off
+  either. Top-25's sign-off run ended with the
   machine that held it, after 16 passing checks, and the swap stage left one slice input,
   `u_slice1/res_state[33]`, at 100.05 ps of slew against the slice view's 100 ps (the flow's reading at
   SS). Every top, flat, IR and
   hand-off figure in this README that names top-18 to top-22 comes from the RTL before 38637aa, and
-  the hand-off views and `doc/integration.rst` have not been written again from top-25.
-- The final stage's report of top-25 read the constraints before the extraction, so the input delays
-  counted from the mean clock arrival without parasitics and gave -7.72 ps of hold at a fill input,
-  where a reading after the extraction gave +2.80 ps on the second pass's database. The stage now reads
-  them again after the extraction; no top has been through it since (`runs/l1i_top_route.rst`,
-  section Top-25).
+  the hand-off views and `doc/integration.rst` have not been written again from top-25 or top-26.
+  The last finished top layout before top-26 is top-25 (RTL of c4da46f, GDS at 7488393), and the last
+  signed-off one is top-22 (Release 1.0); neither carries every mend.
 - Found by reading the RTL and not mended: no push is held for the slot of a queued re-predecode
   between its read and its load, so a carry change in that window can queue the slot a second time,
   against the queue rule of the interface specification. The cost is one extra re-predecode.
