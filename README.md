@@ -139,7 +139,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | channels between slices | at most 12 µm | 9.99 µm | 49326ed, top-22, `tests/targets` | met |
 | SLVT share | at most 35% of cells | 6.0% slice (slice-23), 6.0% top (top-25; 5.7% in top-22) | 7488393 and 49326ed, `tests/targets` | met |
 | four-state reset simulation | no control output unknown | pass | a737000, `tests/xprop/run.sh` | met |
-| scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23, d6a4e85; slice-24, 1,160 and 1,159 flops, 4671b0d), top 20 of 20 (top-22, 49326ed) | `tests/scan_shift/run.sh` | met |
+| scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23, d6a4e85; slice-24, 1,160 and 1,159 flops, 4671b0d), top 20 of 20 (top-22, 49326ed; top-26, fb53b4d) | `tests/scan_shift/run.sh` | met |
 | late change: slice setup and hold, sign-off | 0 ps or more | +8.6 ps at SS, +10.0 ps at FF | 02c923a, slice-23-late full route 7, `l1i_slice_eco` sign-off | met |
 | late change: slice outline, pins, pin order, ports | kept | kept (frozen check, 4 of 4) | 02c923a, full route 7 | met |
 | late change: unchanged cells keep their places | 0 moved without a resize | -314 (`cells_moved - cells_resized`) | 02c923a, full route 7 | met |
@@ -276,8 +276,8 @@ Open (each in `signoff/pending` with its figure and cause):
   bits that is SLVT throughout, -7.44 ps of hold on a scan shift path into `cmd_prefix[128]`, whose
   clock the swap stage slowed, and two slice inputs over their slew limit (107.37 and 104.01 ps). Each
   ECO pass's route took setup further than its repair mended (-61.26 ps after the detailed route,
-  -46.52 ps after the third pass). Its sign-off run had no result at this landing, and flat timing,
-  `tests/ir` and `tests/targets` have not run on it, so no signed-off top has been through the
+  -46.52 ps after the third pass). Its scan shift passes all 20 chains. Its sign-off run had no result at this landing, and flat
+  timing, `tests/ir` and `tests/targets` have not run on it, so no signed-off top has been through the
   repaired scan shift hold stage. The top laid out with the RTL of c4da46f (top-25) is not signed off
   either. Top-25's sign-off run ended with the
   machine that held it, after 16 passing checks, and the swap stage left one slice input,
