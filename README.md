@@ -35,8 +35,7 @@ section Top-25 rebuilt on a new machine). Top-26 is the first top laid out from 
 which carries every mend: `make gds-l1i_top` from an empty build at c9e6cfb to the third ECO pass,
 and the swap stage, final stage and GDS at fb53b4d (`runs/l1i_top_route.rst`, section Top-26). Its
 final database misses setup by 16.39 ps and hold by 7.44 ps in the flow's reading, and leaves two
-slice inputs over their 100 ps slew limit, so it is not signed off; its sign-off run was started at
-fb53b4d and had no result at this landing. Release 1.0's top databases, and every top, flat, IR and hand-off
+slice inputs over their 100 ps slew limit, so it is not signed off; its sign-off run at fb53b4d had passed 12 checks (lock, size, design, equivalence, structure, the bench with 16 of 16, coverage, the gate-level runs with 24 of 24, crossings, rtl, mutants and DRC) and was still in timing, routing, IR, LVS and levels at this landing. Release 1.0's top databases, and every top, flat, IR and hand-off
 figure below that names top-18 to top-22 or top-22-late, come from the RTL before 38637aa. The slice
 holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
 stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
@@ -129,7 +128,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | 49326ed, top-22 | met |
 | top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | 49326ed, top-22 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and gate-level runs pass | 49326ed, top-22 | met |
-| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine. Top-26: run started, no result at this landing | b6e697b, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
+| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine. Top-26: 12 checks passed, DRC among them, and the run was still in timing, routing, IR, LVS and levels at this landing | b6e697b, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
 | static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% on VDD and VSS in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 49326ed, top-22; 224a817, slice-23 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | top-25: 540.3 ps at SS, 392.7 ps at FF; top-22: 525.6 ps, 370.7 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met |
 | skew across the hierarchy, flat | at most 100 ps | top-25: 97.3 ps at SS, 82.8 ps at FF (fabric_clk 7.2 ps); top-22: 105.4 ps at SS, 74.4 ps at FF; 105.3 ps in top-21, 99.7 ps in top-20 | 7488393, top-25; 49326ed, top-22; `tests/flat` | met on top-25, open on top-22 |
@@ -276,7 +275,7 @@ Open (each in `signoff/pending` with its figure and cause):
   bits that is SLVT throughout, -7.44 ps of hold on a scan shift path into `cmd_prefix[128]`, whose
   clock the swap stage slowed, and two slice inputs over their slew limit (107.37 and 104.01 ps). Each
   ECO pass's route took setup further than its repair mended (-61.26 ps after the detailed route,
-  -46.52 ps after the third pass). Its scan shift passes all 20 chains. Its sign-off run had no result at this landing, and flat
+  -46.52 ps after the third pass). Its scan shift passes all 20 chains. Its sign-off run at fb53b4d had passed 12 checks (lock, size, design, equivalence, structure, the bench with 16 of 16, coverage, the gate-level runs with 24 of 24, crossings, rtl, mutants and DRC) and was still in timing, routing, IR, LVS and levels at this landing, and flat
   timing, `tests/ir` and `tests/targets` have not run on it, so no signed-off top has been through the
   repaired scan shift hold stage. The top laid out with the RTL of c4da46f (top-25) is not signed off
   either. Top-25's sign-off run ended with the
