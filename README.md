@@ -33,15 +33,14 @@ own figures of top-25 are in the table below. The rebuild of the top from an emp
 repeated top-25's figures through its first ECO pass and was not finished (`runs/l1i_top_route.rst`,
 section Top-25 rebuilt on a new machine). Top-26 is the first top laid out from the RTL of 4cf6ffa,
 which carries every mend: `make gds-l1i_top` from an empty build at c9e6cfb to the third ECO pass,
-and the swap stage, final stage and GDS at fb53b4d (`runs/l1i_top_route.rst`, section Top-26). Its
-final database misses setup by 16.39 ps and hold by 7.44 ps in the flow's reading, and leaves two
-slice inputs over their 100 ps slew limit, so it is not signed off; its sign-off run at fb53b4d had passed 12 checks (lock, size, design, equivalence, structure, the bench with 16 of 16, coverage, the gate-level runs with 24 of 24, crossings, rtl, mutants and DRC) and was still in timing, routing, IR, LVS and levels at this landing. Release 1.0's top databases, and every top, flat, IR and hand-off
-figure below that names top-18 to top-22 or top-22-late, come from the RTL before 38637aa. The slice
-holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
+and the swap stage, final stage and GDS at fb53b4d (`runs/l1i_top_route.rst`, section Top-26). It
+misses timing and is not signed off (section What is closed and what is open). Release 1.0's top
+databases, and every top, flat, IR and hand-off figure below that names top-18 to top-22 or
+top-22-late, come from the RTL before 38637aa. The slice holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
 stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
 4671b0d, and again at 95165f8 and at c9e6cfb after rebuilds from an empty build on new machines,
-which drew the same layout). Of the late change's routes on slice-24, full routes 11 to 14 reached no database and
-full route 15 reached one that has not been through the swap, final and GDS stages, so the changed
+which drew the same layout). Of the late change's routes on slice-24, full routes 11 to 14 reached
+no database and full route 15 reached one that has not been through the swap, final and GDS stages, so the changed
 slice's layout figures stay those of full route 7.
 
 **Release 1.0** is declared by the commit whose message begins "Release 1.0", from the best routed
@@ -162,8 +161,7 @@ bench run passes at `PREFIX_BYTES` 2, 3 and 4, but the fill rate is 2.779 cycles
 ## What is closed and what is open
 
 After Release 1.0 these are closed at the RTL, the specification and the bench. All but the last are
-laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the RTL of 4cf6ffa,
-which misses timing and is not signed off:
+laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the RTL of 4cf6ffa:
 - Four faults of the top, each mended at its cause with a bench run that fails before the mend and
   passes after it: a hang between a store in the sequencer and a line held for re-predecode queue
   space (run `store_queue_full`), slot fields kept by a fill with predecode disabled
@@ -275,9 +273,11 @@ Open (each in `signoff/pending` with its figure and cause):
   bits that is SLVT throughout, -7.44 ps of hold on a scan shift path into `cmd_prefix[128]`, whose
   clock the swap stage slowed, and two slice inputs over their slew limit (107.37 and 104.01 ps). Each
   ECO pass's route took setup further than its repair mended (-61.26 ps after the detailed route,
-  -46.52 ps after the third pass). Its scan shift passes all 20 chains. Its sign-off run at fb53b4d had passed 12 checks (lock, size, design, equivalence, structure, the bench with 16 of 16, coverage, the gate-level runs with 24 of 24, crossings, rtl, mutants and DRC) and was still in timing, routing, IR, LVS and levels at this landing, and flat
-  timing, `tests/ir` and `tests/targets` have not run on it, so no signed-off top has been through the
-  repaired scan shift hold stage. The top laid out with the RTL of c4da46f (top-25) is not signed off
+  -46.52 ps after the third pass). Its scan shift passes all 20 chains. Its sign-off run at fb53b4d
+  had passed 12 checks (lock, size, design, equivalence, structure, the bench with 16 of 16, coverage,
+  the gate-level runs with 24 of 24, crossings, rtl, mutants and DRC) and was still in timing,
+  routing, IR, LVS and levels at this landing. Flat timing, `tests/ir` and `tests/targets` have not
+  run on it, so no signed-off top has been through the repaired scan shift hold stage. The top laid out with the RTL of c4da46f (top-25) is not signed off
   either. Top-25's sign-off run ended with the
   machine that held it, after 16 passing checks, and the swap stage left one slice input,
   `u_slice1/res_state[33]`, at 100.05 ps of slew against the slice view's 100 ps (the flow's reading at
