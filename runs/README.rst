@@ -878,7 +878,7 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - c9e6cfb, ``make gds-l1i_top`` from an empty build with slice-24 rebuilt (12 threads) to the
        third ECO pass; fb53b4d, the swap stage, final stage and GDS
      - l1i_top
-     - GDS; sign-off at fb53b4d passed 12 checks, DRC among them, and had not reached a verdict at landing
+     - GDS; sign-off at fb53b4d fails slack and electrical, 19 checks pass (LVS and DRC among them), routing, IR and levels unfinished at landing
      - -16.39 (final stage; -61.26 after the detailed route, -46.52 after the third ECO pass)
      - -20.77 (final stage)
      - -7.44 (final stage, a scan shift path; -13.82 after the third ECO pass)

@@ -127,7 +127,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | 49326ed, top-22 | met |
 | top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | 49326ed, top-22 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and gate-level runs pass | 49326ed, top-22 | met |
-| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine. Top-26: 12 checks passed, DRC among them, and the run was still in timing, routing, IR, LVS and levels at this landing | b6e697b, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
+| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine. Top-26: slack and electrical fail, 19 checks pass (LVS and DRC among them), and routing, IR and levels were still running at this landing | b6e697b, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
 | static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% on VDD and VSS in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 49326ed, top-22; 224a817, slice-23 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | top-25: 540.3 ps at SS, 392.7 ps at FF; top-22: 525.6 ps, 370.7 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met |
 | skew across the hierarchy, flat | at most 100 ps | top-25: 97.3 ps at SS, 82.8 ps at FF (fabric_clk 7.2 ps); top-22: 105.4 ps at SS, 74.4 ps at FF; 105.3 ps in top-21, 99.7 ps in top-20 | 7488393, top-25; 49326ed, top-22; `tests/flat` | met on top-25, open on top-22 |
@@ -274,11 +274,13 @@ Open (each in `signoff/pending` with its figure and cause):
   clock the swap stage slowed, and two slice inputs over their slew limit (107.37 and 104.01 ps). Each
   ECO pass's route took setup further than its repair mended (-61.26 ps after the detailed route,
   -46.52 ps after the third pass). Its scan shift passes all 20 chains. Its sign-off run at fb53b4d
-  had passed 12 checks (lock, size, design, equivalence, structure, the bench with 16 of 16, coverage,
-  the gate-level runs with 24 of 24, crossings, rtl, mutants and DRC) and was still in timing,
-  routing, IR, LVS and levels at this landing. Flat timing, `tests/ir` and `tests/targets` have not
-  run on it, so no signed-off top has been through the repaired scan shift hold stage. The top laid out with the RTL of c4da46f (top-25) is not signed off
-  either. Top-25's sign-off run ended with the
+  confirms these figures: slack fails with setup -16.39 ps at SS (3 of 29,128 endpoints) and hold
+  -7.44 ps at SS on the shift path, and at FF -2.91 ps from `inv_data[22]` into `store_data[22]`, and
+  electrical fails on the same two slice inputs. Nineteen checks had passed, LVS, DRC, the bench (16
+  of 16) and the gate-level runs (24 of 24) among them, and routing, IR and levels were still running
+  at this landing. Flat timing, `tests/ir` and `tests/targets` have not run on it, so no signed-off
+  top has been through the repaired scan shift hold stage. The top laid out with the RTL of c4da46f
+  (top-25) is not signed off either. Top-25's sign-off run ended with the
   machine that held it, after 16 passing checks, and the swap stage left one slice input,
   `u_slice1/res_state[33]`, at 100.05 ps of slew against the slice view's 100 ps (the flow's reading at
   SS). Every top, flat, IR and
