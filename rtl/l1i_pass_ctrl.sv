@@ -634,24 +634,27 @@ module l1i_pass_ctrl
     end
   end
 
-  // Requests of a pass are taken when its results are seen, even if a fill goes first
+  // Requests of a pass are taken when its results are seen, even if a fill goes first. The
+  // registers take the next pass's requests in every cycle that can start a pass or a replay, and
+  // hold them through the cycle of a held pass. A replay's requests (all set, no prefix) are put in
+  // at the output from cmd_replay, so neither the gate's enable nor the registers' inputs wait for
+  // the OR over the slices' stops that decides hot_pass.
   logic request_clk;
+  logic request_offer;
+
+  assign request_offer = ((result_full & oldest & engine_free) | (result_pass & act_busy) | replay_ready)
+                       & ~held_pass;
 
   l1i_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (hot_pass | grant_replay),
+    .enable      (request_offer),
     .test_enable (scan_mode),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (hot_pass) begin
-      cmd_req <= next_req;
-      cmd_prefix <= next_prefix;
-    end else begin
-      cmd_req <= '1;
-      cmd_prefix <= '0;
-    end
+    cmd_req <= next_req;
+    cmd_prefix <= next_prefix;
   end
 
   always_comb begin
@@ -667,8 +670,8 @@ module l1i_pass_ctrl
           dec_state[k][j] = (k*SLICE_BYTES + j < 15 && cmd_carry_byte == 4'(k*SLICE_BYTES + j))
                           ? cmd_carry_state : '0;
         end else begin
-          dec_req[k][j] = cmd_req[k*SLICE_BYTES+j];
-          dec_state[k][j] = prefix_state(cmd_prefix[k*SLICE_BYTES+j]);
+          dec_req[k][j] = cmd_req[k*SLICE_BYTES+j] | cmd_replay;
+          dec_state[k][j] = prefix_state(cmd_replay ? 3'b000 : cmd_prefix[k*SLICE_BYTES+j]);
         end
       end
     end
@@ -848,17 +851,23 @@ module l1i_pass_ctrl
     end
   end
 
+  // The engine's registers are written in every cycle that can take a line into the engine. A line
+  // that turns out to have no stop leaves the engine idle, so what it wrote is not read, and neither
+  // the gate's enable nor the registers' select waits for the OR over the slices' stops.
   logic engine_clk;
+  logic engine_offer;
+
+  assign engine_offer = result_full & oldest & engine_free;
 
   l1i_clock_gate u_engine_gate (
     .clk         (clk),
-    .enable      (to_engine | (result_pass & act_busy)),
+    .enable      (engine_offer | (result_pass & act_busy)),
     .test_enable (scan_mode),
     .gated_clk   (engine_clk)
   );
 
   always_ff @(posedge engine_clk) begin
-    if (to_engine) begin
+    if (engine_offer) begin
       act_tag <= result_tag;
       act_pass <= 4'd2;
       act_origin <= first_origin;
@@ -929,6 +938,22 @@ module l1i_pass_ctrl
       assert (!(result_pass && !act_busy));
       assert (!(direct && (from_engine || from_pool)));
       assert (!line_valid || line_offer);
+      // The request and engine registers' enables are supersets, and a held pass keeps its requests
+      assert (!(hot_pass || grant_replay) || request_offer || held_pass);
+      assert (!(held_pass && (hot_pass || grant_replay)));
+      assert (!to_engine || engine_offer);
+    end
+  end
+
+  // A line offered to the engine without a stop leaves it idle in the next cycle
+  logic engine_unused_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_unused_q <= 1'b0;
+    end else begin
+      engine_unused_q <= engine_offer & ~to_engine;
+      assert (!engine_unused_q || !act_busy);
     end
   end
 
