@@ -885,6 +885,16 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 0 (router)
      - 120,259
+   * - top-27
+     - 7379192 (its files), ``make gds-l1i_top`` from an empty build with slice-24 rebuilt (12 threads)
+     - l1i_top
+     - first ECO pass; the second was running at landing
+     - -19.72 (first ECO pass's route; -48.32 after the detailed route, +4.68 at global route)
+     - -1,050.18 (first ECO pass's route)
+     - -15.23 (first ECO pass's route; -7.13 after the detailed route)
+     - 0
+     - 0 (router)
+     - 120,259
 
 Records
 =======
@@ -917,5 +927,7 @@ Records
   committed at 19926cc, top-21, its second pass and the swap stage with their sign-off and flat
   timing, top-22, the swap stage's clock swaps with their sign-off and flat timing, top-23, the
   first top with the mended store and carry table RTL, and top-24, its global route, which moved the
-  resolver's input clock gate enable off the slices' stop bits, top-25 and its rebuild, and top-26,
-  the first top from the RTL of 4cf6ffa, with its three ECO passes and swap stage.
+  resolver's input clock gate enable off the slices' stop bits, top-25 and its rebuild, top-26,
+  the first top from the RTL of 4cf6ffa, with its three ECO passes and swap stage, and top-27, with
+  pass control's request and engine gates enabled off the stop OR, the route's loss against the
+  global route and the extracted capacitance per layer.

@@ -34,7 +34,10 @@ repeated top-25's figures through its first ECO pass and was not finished (`runs
 section Top-25 rebuilt on a new machine). Top-26 is the first top laid out from the RTL of 4cf6ffa,
 which carries every mend: `make gds-l1i_top` from an empty build at c9e6cfb to the third ECO pass,
 and the swap stage, final stage and GDS at fb53b4d (`runs/l1i_top_route.rst`, section Top-26). It
-misses timing and is not signed off (section What is closed and what is open). Release 1.0's top
+misses timing and is not signed off (section What is closed and what is open). 7379192 then enables
+pass control's request and engine gates without waiting for the OR of the 64 stop bits, which set
+top-26's worst path; the function is unchanged. Top-27, laid out from the RTL of 7379192, had reached
+its second ECO pass at this landing (`runs/l1i_top_route.rst`, section Top-27). Release 1.0's top
 databases, and every top, flat, IR and hand-off figure below that names top-18 to top-22 or
 top-22-late, come from the RTL before 38637aa. The slice holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
 stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
@@ -185,6 +188,12 @@ laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the
 - The final stage reads the constraints again after its extraction, so that the input delays count
   from the mean clock arrival with parasitics. On top-26 it gives the swap stage's figures, where
   top-25's final stage had read 10.5 ps of hold less (`runs/l1i_top_route.rst`, section Top-26).
+- Pass control's request and engine clock gates are enabled by supersets that leave out the OR of
+  the slices' 64 stop bits, and a replay's requests are put in at the output (7379192), with
+  assertions that the enables are supersets and that the registers hold what a held pass needs. The
+  54 runs of `tb/run.sh` pass on a copy that builds the bench at -O0, and an assertion stops run
+  `random` seed 1 when the replay term is taken out. On top-27's route the request gate's enables
+  read +8.1 ps or more, where top-26's route had read -61.26 ps on them.
 - The changed slice's pending rows name their items, and its chains are 1,163 and 1,169 flops, each
   of which shifts in exactly its length on full route 15's database (7f28c26).
 - Two faults of lines written with predecode disabled, mended at 4cf6ffa in the top's RTL, the
@@ -267,6 +276,17 @@ Open (each in `signoff/pending` with its figure and cause):
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
   from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
+- Top-27, the top laid out from the RTL of 7379192, is not finished: at this landing its second ECO
+  pass was running. Its global route met setup (+4.68 ps) and hold (+12.00 ps) with no slew over,
+  the detailed route read -48.32 ps of setup and -7.13 ps of hold, and the first ECO pass's route
+  -19.72 ps, -15.23 ps and 22 pins over their slew limit. The worst paths run from the slices' resolve
+  outputs through the OR of the 64 stop bits into the line record's `direct` select (`r0_origin`),
+  `lq_replay` and the line information gates' enables. Between the global route and the route's
+  extraction the long nets gain capacitance (M5 and M7 read 11% and 20% more per micron than the
+  estimate that the global route's repair uses) and the slice clock pin's arrival 16.3 ps.
+- `tb/run.sh` as committed builds the bench at Verilator's default -Os, and on this machine its first
+  build was still compiling one generated 37 MB C++ file after 3 hours 41 minutes. The same runs built
+  at -O0 take minutes.
 - Top-26, the top laid out from the RTL of 4cf6ffa, is not signed off. After three ECO passes and
   the swap stage its final database reads -16.39 ps of setup at SS on the enable of pass control's
   request stage clock gate, a path from the slices' resolve outputs through the OR of the 64 stop
