@@ -192,8 +192,11 @@ laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the
   the slices' 64 stop bits, and a replay's requests are put in at the output (7379192), with
   assertions that the enables are supersets and that the registers hold what a held pass needs. The
   54 runs of `tb/run.sh` pass on a copy that builds the bench at -O0, and an assertion stops run
-  `random` seed 1 when the replay term is taken out. On top-27's route the request gate's enables
-  read +8.1 ps or more, where top-26's route had read -61.26 ps on them.
+  `random` seed 1 when the replay term is taken out. Sign-off's lock, design, bench (16 of 16),
+  coverage and mutants pass on this RTL (`signoff run signoff/l1i_top.toml --only
+  lock,design,bench,mutants,coverage` at 1edb714), with the same six survivors as at 4cf6ffa. On
+  top-27's route the request gate's enables read +8.1 ps or more; after top-26's third ECO pass the
+  gate and its copy had read -46.52 and -41.44 ps.
 - The changed slice's pending rows name their items, and its chains are 1,163 and 1,169 flops, each
   of which shifts in exactly its length on full route 15's database (7f28c26).
 - Two faults of lines written with predecode disabled, mended at 4cf6ffa in the top's RTL, the
