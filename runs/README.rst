@@ -888,10 +888,11 @@ hold slack at SS; signoff's own figures are in the record of each run.
    * - top-27
      - 7379192 (its files), ``make gds-l1i_top`` from an empty build with slice-24 rebuilt (12 threads)
      - l1i_top
-     - first ECO pass; the second was running at landing
-     - -19.72 (first ECO pass's route; -48.32 after the detailed route, +4.68 at global route)
-     - -1,050.18 (first ECO pass's route)
-     - -15.23 (first ECO pass's route; -7.13 after the detailed route)
+     - second ECO pass; the third was running at landing
+     - -63.36 (second ECO pass's route; -19.72 after the first, -48.32 after the detailed route,
+       +4.68 at global route)
+     - -8,581.52 (second ECO pass's route)
+     - -8.73 (second ECO pass's route; -15.23 after the first, -7.13 after the detailed route)
      - 0
      - 0 (router)
      - 120,259

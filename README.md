@@ -37,7 +37,7 @@ and the swap stage, final stage and GDS at fb53b4d (`runs/l1i_top_route.rst`, se
 misses timing and is not signed off (section What is closed and what is open). 7379192 then enables
 pass control's request and engine gates without waiting for the OR of the 64 stop bits, which set
 top-26's worst path; the function is unchanged. Top-27, laid out from the RTL of 7379192, had reached
-its second ECO pass at this landing (`runs/l1i_top_route.rst`, section Top-27). Release 1.0's top
+its third ECO pass at this landing (`runs/l1i_top_route.rst`, section Top-27). Release 1.0's top
 databases, and every top, flat, IR and hand-off figure below that names top-18 to top-22 or
 top-22-late, come from the RTL before 38637aa. The slice holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
 stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
@@ -279,10 +279,12 @@ Open (each in `signoff/pending` with its figure and cause):
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
   from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
-- Top-27, the top laid out from the RTL of 7379192, is not finished: at this landing its second ECO
+- Top-27, the top laid out from the RTL of 7379192, is not finished: at this landing its third ECO
   pass was running. Its global route met setup (+4.68 ps) and hold (+12.00 ps) with no slew over,
-  the detailed route read -48.32 ps of setup and -7.13 ps of hold, and the first ECO pass's route
-  -19.72 ps, -15.23 ps and 22 pins over their slew limit. The worst paths run from the slices' resolve
+  the detailed route read -48.32 ps of setup and -7.13 ps of hold, the first ECO pass's route
+  -19.72 ps, -15.23 ps and 22 pins over their slew limit, and the second pass's route -63.36 ps,
+  -8.73 ps and 5 pins over, its worst path behind a repeater that its electrical repair put on a
+  stop bit's net (44.9 fF at 298.5 ps of slew on the extraction). The worst paths run from the slices' resolve
   outputs through the OR of the 64 stop bits into the line record's `direct` select (`r0_origin`),
   `lq_replay` and the line information gates' enables. Between the global route and the route's
   extraction the long nets gain capacitance (M5 and M7 read 11% and 20% more per micron than the
