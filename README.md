@@ -194,7 +194,9 @@ laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the
   54 runs of `tb/run.sh` pass on a copy that builds the bench at -O0, and an assertion stops run
   `random` seed 1 when the replay term is taken out. Sign-off's lock, design, bench (16 of 16),
   coverage and mutants pass on this RTL (`signoff run signoff/l1i_top.toml --only
-  lock,design,bench,mutants,coverage` at 1edb714), with the same six survivors as at 4cf6ffa. On
+  lock,design,bench,mutants,coverage` at 1edb714), with the same six survivors as at 4cf6ffa, and
+  the landing checks pass 7 of 7 at 1edb714 (`.ci/run` in a clean clone with an empty home, 3
+  threads). On
   top-27's route the request gate's enables read +8.1 ps or more; after top-26's third ECO pass the
   gate and its copy had read -46.52 and -41.44 ps.
 - The changed slice's pending rows name their items, and its chains are 1,163 and 1,169 flops, each
