@@ -567,8 +567,18 @@ and its worst hold slack do not fall. Those clock swaps move the mean clock late
 port budgets count, so the constraints are then read again and the setup swaps run once more. Last,
 a pin over its slew limit gets a faster driver, and the cells on a hold path under the margin a
 slower variant where setup keeps its margin. The resizer's own threshold repair is not used, because
-on a routed database it takes the wires off the nets of every cell that it swaps. The final stage
-reads ``swap.odb`` for the levels named in ``ECO_LEVELS`` and the detailed route for the others.
+on a routed database it takes the wires off the nets of every cell that it swaps.
+
+All of these stages time the functional mode, where the reset ports' hold and removal are false
+paths, so only the shift stage, on the global route, times the reset ports' path through the scan
+bypass into the synchronizers' reset pins. The shift swap stage (``make shift_swap-LEVEL``,
+``flow/shift_swap.tcl``) therefore reads the swap stage's result in scan shift mode, from its own
+extraction at SS and FF, and gives the cells on a shift hold or removal path under the hold margin a
+slower variant where the endpoint gains and the cell's shift setup keeps its margin. It then reads
+the functional constraints with the scan enable held low and stops if a swapped cell's setup slack,
+or the worst setup slack, falls under the setup margin, and it stops if a shift hold or removal path
+still misses. The final stage reads ``shift_swap.odb`` for the levels named in ``ECO_LEVELS`` and
+the detailed route for the others.
 
 The late change is routed differently (``eco/README.rst``). Its cells go in without repair, and on
 slice-23 routing them beside the kept wires never finished, so the change's database loses every

@@ -52,41 +52,8 @@ write_slack_report $reports/slack_before.txt
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 
-# Threshold variants, slowest first
-set thresholds {R L SL}
-proc variant {inst step} {
-  global thresholds
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem threshold]} { return "" }
-  set index [expr {[lsearch -exact $thresholds $threshold] + $step}]
-  if {$index < 0 || $index >= [llength $thresholds]} { return "" }
-  set other [[ord::get_db] findMaster $stem[lindex $thresholds $index]]
-  return [expr {$other eq "NULL" ? "" : $other}]
-}
-
-# The output pins of the cells on the data part of each path: the path's
-# pins run from its endpoint back to its start, and the data part begins
-# after the last port, register or block on the way
-proc data_drivers {path_ends} {
-  set paths {}
-  foreach path_end $path_ends {
-    set drivers {}
-    foreach pin [lreverse [[$path_end path] pins]] {
-      if {![$pin is_driver]} continue
-      if {[$pin is_top_level_port]} {
-        set drivers {}
-        continue
-      }
-      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-      if {[$master isSequential] || [$master getType] ne "CORE"} {
-        set drivers {}
-        continue
-      }
-      lappend drivers [get_full_name $pin]
-    }
-    lappend paths [list [get_full_name [$path_end pin]] $drivers]
-  }
-  return $paths
-}
+# Threshold variants and the data part of a path
+source [file join [file dirname [info script]] swap_cells.tcl]
 
 # Setup: a cell on the data part of a failing path takes the next faster
 # variant where that raises the endpoint's slack and keeps the cell's own

@@ -104,8 +104,8 @@ $$($(1)_out)/route.odb: $$($(1)_out)/route.stamp $$($(1)_out)/shift.odb
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit flow/route.tcl > $$($(1)_out)/route.log 2>&1 || { tail -20 $$($(1)_out)/route.log; exit 1; }
 
 # Timing ECO on the routed database (make eco-LEVEL). For the levels named in
-# ECO_LEVELS the final stage reads its result through the swap stage below,
-# and the detailed route otherwise.
+# ECO_LEVELS the final stage reads its result through the swap and shift swap
+# stages below, and the detailed route otherwise.
 $$($(1)_out)/eco.stamp: $$($(1)_out)/route.stamp FORCE
 	$$(call stamp,$$< $(eco_scripts) $(ECO_CHANGES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/eco.odb: $$($(1)_out)/eco.stamp $$($(1)_out)/route.odb
@@ -130,13 +130,20 @@ $$($(1)_out)/eco3.odb: $$($(1)_out)/eco3.stamp $$($(1)_out)/eco2.odb
 # SWAP_ROUTE_LEVELS
 $(1)_swap_input := $(if $(filter $(1),$(ECO3_LEVELS)),eco3,$(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(SWAP_ROUTE_LEVELS)),route,eco)))
 $$($(1)_out)/swap.stamp: $$($(1)_out)/$$($(1)_swap_input).stamp $(SWAP_PORT_REFERENCE) $(SWAP_PORT_CONTEXT) FORCE
-	$$(call stamp,$$< flow/eco_swap.tcl flow/pin_contacts.tcl flow/port_timing.tcl flow/tree_settings.tcl $(openroad_common) $(SWAP_PORT_REFERENCE) $(SWAP_PORT_CONTEXT),$$($(1)_swap_input) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$$(call stamp,$$< flow/eco_swap.tcl flow/swap_cells.tcl flow/pin_contacts.tcl flow/port_timing.tcl flow/tree_settings.tcl $(openroad_common) $(SWAP_PORT_REFERENCE) $(SWAP_PORT_CONTEXT),$$($(1)_swap_input) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/swap.odb: $$($(1)_out)/swap.stamp $$($(1)_out)/$$($(1)_swap_input).odb
 	$$($(1)_env) SWAP_INPUT=$$($(1)_swap_input) SWAP_PORT_REFERENCE=$(SWAP_PORT_REFERENCE) SWAP_PORT_CONTEXT=$(SWAP_PORT_CONTEXT) $(OPENROAD) -no_init -no_splash -exit flow/eco_swap.tcl > $$($(1)_out)/swap.log 2>&1 || { tail -20 $$($(1)_out)/swap.log; exit 1; }
 
-$(1)_final_input := $(if $(filter $(1),$(ECO_LEVELS)),swap,route)
+# Threshold swaps for scan shift hold and removal on the swap stage's result,
+# timed in shift mode from the stage's own extraction (make shift_swap-LEVEL)
+$$($(1)_out)/shift_swap.stamp: $$($(1)_out)/swap.stamp FORCE
+	$$(call stamp,$$< flow/shift_swap.tcl flow/swap_cells.tcl flow/pin_contacts.tcl flow/tree_settings.tcl constraints/$(1).shift.sdc constraints/$(1).func.sdc $(openroad_common),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+$$($(1)_out)/shift_swap.odb: $$($(1)_out)/shift_swap.stamp $$($(1)_out)/swap.odb
+	$$($(1)_env) SDC=constraints/$(1).shift.sdc FUNC_SDC=constraints/$(1).func.sdc $(OPENROAD) -no_init -no_splash -exit flow/shift_swap.tcl > $$($(1)_out)/shift_swap.log 2>&1 || { tail -20 $$($(1)_out)/shift_swap.log; exit 1; }
+
+$(1)_final_input := $(if $(filter $(1),$(ECO_LEVELS)),shift_swap,route)
 $$($(1)_out)/final.stamp: $$($(1)_out)/$$($(1)_final_input).stamp FORCE
-	$$(call stamp,$$< flow/final.tcl flow/tree_settings.tcl $(openroad_common),$$(filter swap,$$($(1)_final_input)))
+	$$(call stamp,$$< flow/final.tcl flow/tree_settings.tcl $(openroad_common),$$(filter shift_swap,$$($(1)_final_input)))
 $$($(1)_out)/final.odb: $$($(1)_out)/final.stamp $$($(1)_out)/$$($(1)_final_input).odb
 	$$($(1)_env) FINAL_INPUT=$$($(1)_final_input) $(OPENROAD) -no_init -no_splash -exit flow/final.tcl > $$($(1)_out)/final.log 2>&1 || { tail -20 $$($(1)_out)/final.log; exit 1; }
 
@@ -145,7 +152,7 @@ $$($(1)_out)/gds.stamp: $$($(1)_out)/final.stamp FORCE
 $$($(1)_out)/final.gds: $$($(1)_out)/gds.stamp $$($(1)_out)/final.odb
 	$$($(1)_env) SLICE_GDS=$(BUILD)/l1i_slice/final.gds $(KLAYOUT) -zz -r flow/gds.py > $$($(1)_out)/gds.log 2>&1 || { tail -20 $$($(1)_out)/gds.log; exit 1; }
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) grt-$(1) shift-$(1) route-$(1) eco-$(1) eco2-$(1) eco3-$(1) swap-$(1) final-$(1) gds-$(1) check-$(1) image-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) cts-$(1) grt-$(1) shift-$(1) route-$(1) eco-$(1) eco2-$(1) eco3-$(1) swap-$(1) shift_swap-$(1) final-$(1) gds-$(1) check-$(1) image-$(1) picture-$(1)
 synth-$(1): $$($(1)_out)/synth.v
 floorplan-$(1): $$($(1)_out)/floorplan.odb
 pdn-$(1): $$($(1)_out)/pdn.odb
@@ -159,6 +166,7 @@ eco-$(1): $$($(1)_out)/eco.odb
 eco2-$(1): $$($(1)_out)/eco2.odb
 eco3-$(1): $$($(1)_out)/eco3.odb
 swap-$(1): $$($(1)_out)/swap.odb
+shift_swap-$(1): $$($(1)_out)/shift_swap.odb
 final-$(1): $$($(1)_out)/final.odb
 gds-$(1): $$($(1)_out)/final.gds
 
