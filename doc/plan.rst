@@ -574,10 +574,12 @@ paths, so only the shift stage, on the global route, times the reset ports' path
 bypass into the synchronizers' reset pins. The shift swap stage (``make shift_swap-LEVEL``,
 ``flow/shift_swap.tcl``) therefore reads the swap stage's result in scan shift mode, from its own
 extraction at SS and FF, and gives the cells on a shift hold or removal path under the hold margin a
-slower variant where the endpoint gains and the cell's shift setup keeps its margin. It then reads
-the functional constraints with the scan enable held low and stops if a swapped cell's setup slack,
-or the worst setup slack, falls under the setup margin, and it stops if a shift hold or removal path
-still misses. The final stage reads ``shift_swap.odb`` for the levels named in ``ECO_LEVELS`` and
+slower variant where the endpoint gains and the cell's shift setup keeps its margin. OpenSTA keeps
+the exceptions of one constraint file when it reads another, and the functional file makes the reset
+ports' hold false, so each mode is timed in a session of its own: after the shift session, a
+functional one with the scan enable held low gives a swapped cell its old variant back where its
+setup slack falls under the setup margin, and stops if the worst setup slack does; a last shift
+session stops the stage if a shift hold or removal path misses. The final stage reads ``shift_swap.odb`` for the levels named in ``ECO_LEVELS`` and
 the detailed route for the others.
 
 The late change is routed differently (``eco/README.rst``). Its cells go in without repair, and on

@@ -139,7 +139,11 @@ $$($(1)_out)/swap.odb: $$($(1)_out)/swap.stamp $$($(1)_out)/$$($(1)_swap_input).
 $$($(1)_out)/shift_swap.stamp: $$($(1)_out)/swap.stamp FORCE
 	$$(call stamp,$$< flow/shift_swap.tcl flow/swap_cells.tcl flow/pin_contacts.tcl flow/tree_settings.tcl constraints/$(1).shift.sdc constraints/$(1).func.sdc $(openroad_common),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 $$($(1)_out)/shift_swap.odb: $$($(1)_out)/shift_swap.stamp $$($(1)_out)/swap.odb
-	$$($(1)_env) SDC=constraints/$(1).shift.sdc FUNC_SDC=constraints/$(1).func.sdc $(OPENROAD) -no_init -no_splash -exit flow/shift_swap.tcl > $$($(1)_out)/shift_swap.log 2>&1 || { tail -20 $$($(1)_out)/shift_swap.log; exit 1; }
+	rm -f $$($(1)_out)/shift_swap_trial.odb $$($(1)_out)/shift_swap_guard.odb $$@
+	for step in trial:shift guard:func check:shift; do \
+	  $$($(1)_env) SHIFT_SWAP_STEP=$$$${step%:*} SDC=constraints/$(1).$$$${step#*:}.sdc $(OPENROAD) -no_init -no_splash -exit flow/shift_swap.tcl \
+	    > $$($(1)_out)/shift_swap_$$$${step%:*}.log 2>&1 || { tail -20 $$($(1)_out)/shift_swap_$$$${step%:*}.log; exit 1; }; \
+	done
 
 $(1)_final_input := $(if $(filter $(1),$(ECO_LEVELS)),shift_swap,route)
 $$($(1)_out)/final.stamp: $$($(1)_out)/$$($(1)_final_input).stamp FORCE

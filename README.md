@@ -343,7 +343,7 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 | `make eco2-LEVEL` | a second pass of the ECO stage on its own result, with a buffer beside each slice pin over its slew limit and a second slew repair after setup repair, for the levels in `ECO2_LEVELS` (`l1i_top`) |
 | `make eco3-LEVEL` | a third pass on the second pass's result, for the levels in `ECO3_LEVELS` (`l1i_top`); the swap stage then reads it |
 | `make swap-LEVEL` | threshold swaps on the last ECO pass's route, which change no wire: faster cells on setup paths where hold keeps its margin, slower clock buffers with a single load on the clock paths of endpoints that still fail, a faster driver for a pin over its slew limit, slower cells on hold paths where setup keeps its margin, and, with `SWAP_PORT_REFERENCE` and `SWAP_PORT_CONTEXT`, outputs held to a reference level's arrivals (`flow/eco_swap.tcl`) |
-| `make shift_swap-LEVEL` | threshold swaps on the swap stage's result for scan shift hold and removal, timed in shift mode from the stage's own extraction at SS and FF: slower cells on a shift hold or removal path under the hold margin; the stage fails if a shift path still misses or a swapped cell's functional setup falls under the setup margin (`flow/shift_swap.tcl`); the final stage reads it for the levels in `ECO_LEVELS` |
+| `make shift_swap-LEVEL` | threshold swaps on the swap stage's result for scan shift hold and removal, timed in shift mode from the stage's own extraction at SS and FF: slower cells on a shift hold or removal path under the hold margin, then, in a session of its own for the functional mode, the old variant back where a swapped cell's setup falls under the setup margin; the stage fails if the worst functional setup falls under the margin or a shift hold or removal path misses (`flow/shift_swap.tcl`); the final stage reads it for the levels in `ECO_LEVELS` |
 | `make eco-change-l1i_slice`, `make eco-change-TARGET` | the late change put into the routed slice of `build/l1i_slice` (`change.odb`), its logic repaired on a global route and every signal net routed again beside the kept clock wires, held as special wiring during the detailed route, as the route of `build/eco/l1i_slice`, and a flow target on that build, where the swap stage reads the route directly and holds the outputs to slice-23's arrivals within the kept top's hold slack (`eco/README.rst`) |
 | `make handoff` | the hand-off views of both levels (below) |
 | `make model` | builds and checks the two Murphi models (outside CI) |
