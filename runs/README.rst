@@ -831,6 +831,19 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 116 router markers (5 on routed nets); the router's checker 192 on the whole slice
      - 7,411
+   * - slice-24-late, full route 16
+     - 9beb970, ``make eco-change-l1i_slice`` on slice-24 rebuilt (8 threads), then ``make
+       eco-change-gds-l1i_slice eco-change-abstract-l1i_slice`` with top-28's database (4 threads)
+     - l1i_slice
+     - GDS and views; sign-off fails routing (5 M5 spacings at the north pins) and its goals, 27
+       checks pass
+     - +8.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 117 router markers after the schedule (6 on routed nets); the router's checker 244 on the
+       whole slice
+     - 7,411
    * - top-23 trial
      - d6d5f25 (the first three RTL mends), ``make place-l1i_top`` with slice-24's views (4 threads)
      - l1i_top
@@ -887,12 +900,26 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 120,259
    * - top-27
      - 7379192 (its files), ``make gds-l1i_top`` from an empty build with slice-24 rebuilt (12 threads)
+       to the second ECO pass; the third pass, swap stage, final stage and GDS as in top-28
      - l1i_top
-     - second ECO pass; the third was running at landing
-     - -63.36 (second ECO pass's route; -19.72 after the first, -48.32 after the detailed route,
-       +4.68 at global route)
-     - -8,581.52 (second ECO pass's route)
-     - -8.73 (second ECO pass's route; -15.23 after the first, -7.13 after the detailed route)
+     - GDS; ``make signoff`` at 068e6dd fails removal in scan shift at FF (-0.08 ps, ``core_rst_n``
+       into the core reset synchronizer) and the record
+     - +6.12 (final stage; -12.62 after the third ECO pass's route, -63.36 after the second's,
+       -19.72 after the first's, -48.32 after the detailed route, +4.68 at global route)
+     - 0 (final stage)
+     - +8.87 (final stage; functional mode)
+     - 0
+     - 0 (router)
+     - 120,259
+   * - top-28
+     - 9beb970, ``make gds-l1i_top`` from an empty build (12 threads), with slice-24 rebuilt from the
+       files of 068e6dd, which later commits do not change for the slice; top-27 up to the swap
+       stage, then the shift swap stage
+     - l1i_top
+     - GDS; sign-off with ``--record`` at 9beb970 had passed 26 checks and failed none at landing (slack: setup +5.36 ps at SS, hold +7.25 ps at FF, shift removal +5.08 ps at FF)
+     - +6.12 (final stage)
+     - 0 (final stage)
+     - +8.87 (final stage); scan shift removal +3.73 after the shift swap stage, -1.37 before
      - 0
      - 0 (router)
      - 120,259
@@ -931,4 +958,4 @@ Records
   resolver's input clock gate enable off the slices' stop bits, top-25 and its rebuild, top-26,
   the first top from the RTL of 4cf6ffa, with its three ECO passes and swap stage, and top-27, with
   pass control's request and engine gates enabled off the stop OR, the route's loss against the
-  global route and the extracted capacitance per layer.
+  global route and the extracted capacitance per layer, and top-28, with the shift swap stage.

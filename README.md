@@ -36,15 +36,21 @@ which carries every mend: `make gds-l1i_top` from an empty build at c9e6cfb to t
 and the swap stage, final stage and GDS at fb53b4d (`runs/l1i_top_route.rst`, section Top-26). It
 misses timing and is not signed off (section What is closed and what is open). 7379192 then enables
 pass control's request and engine gates without waiting for the OR of the 64 stop bits, which set
-top-26's worst path; the function is unchanged. Top-27, laid out from the RTL of 7379192, had reached
-its third ECO pass at this landing (`runs/l1i_top_route.rst`, section Top-27). Release 1.0's top
+top-26's worst path; the function is unchanged. Top-27, laid out from the RTL of 7379192, closes
+functional timing, and `make signoff` at 068e6dd fails it on removal in scan shift at FF (-0.08 ps
+from `core_rst_n` into the core reset synchronizer) and on its record. Top-28 is the same layout
+through the swap stage, followed by the shift swap stage of 9beb970, which gives the two buffers on
+that path their slowest threshold variant: its sign-off run with `--record` at 9beb970 had passed every check it had finished at this landing, slack among them (setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF), and was still in routing, levels and record (`runs/l1i_top_route.rst`, sections Top-27
+and Top-28). Release 1.0's top
 databases, and every top, flat, IR and hand-off figure below that names top-18 to top-22 or
 top-22-late, come from the RTL before 38637aa. The slice holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
 stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
 4671b0d, and again at 95165f8 and at c9e6cfb after rebuilds from an empty build on new machines,
-which drew the same layout). Of the late change's routes on slice-24, full routes 11 to 14 reached
-no database and full route 15 reached one that has not been through the swap, final and GDS stages, so the changed
-slice's layout figures stay those of full route 7.
+which drew the same layout), and again on its rebuild from the files of 068e6dd (29 checks,
+without `--record`, its record check passing). Of the late change's routes on slice-24, full route 16 (9beb970) is the first taken
+through the swap, shift swap, final, GDS and view stages: its sign-off passes slack, DRC, frozen and
+record and fails routing on 5 M5 spacings at the slice's north pins and its goals
+(`runs/l1i_slice_eco.rst`, section Full route 16).
 
 **Release 1.0** is declared by the commit whose message begins "Release 1.0", from the best routed
 databases, and the design is **not signed off**. Both frozen levels end `SIGNOFF PASS`, with their
@@ -123,14 +129,14 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85). Slice-24 with the mended top RTL in its bench: `SIGNOFF PASS`, 28 checks, with `--record`, at 4671b0d and again on its rebuilds from an empty build at 95165f8 and c9e6cfb (the same layout, the same recorded figures) | 224a817, slice-23; 4671b0d, 95165f8 and c9e6cfb, slice-24 | met |
 | slice view pins | at most 100 ps of slew at the top | none over at SS, TT or FF (top-20 had slice inputs up to 117.5 ps at SS) | b6c2f66, top-21 sign-off | met |
 | top die area (goal) | at most 121,000 µm² | 120,696 µm² | b6c2f66, top-21 (outline of top-18) | met |
-| top setup, sign-off | 0 ps or more | top-22: +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18); top-25: +10.01 ps at SS in the final stage's report, sign-off not finished; top-26: -16.39 ps at SS in the final stage's report (the request stage's clock gate enable) | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
-| top hold, sign-off | 0 ps or more | top-22: +7.1 ps at FF (+8.9 ps in top-21, +2.3 ps in top-20, -6.5 ps in top-18); top-25: +8.93 ps after the third ECO pass's route, sign-off not finished; top-26: -7.44 ps in the final stage's report (a scan shift path into `cmd_prefix[128]`) | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
-| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | top-22: none over (27 pins over at SS in top-20, 41 in top-19, 35 in top-18); top-25: `u_slice1/res_state[33]` at 100.05 ps in the swap stage's reading, sign-off not finished; top-26: `u_slice7/rd_marks[28]` at 107.37 ps and `u_slice1/res_state[108]` at 104.01 ps in the final stage's report | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
+| top setup, sign-off | 0 ps or more | top-22: +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18); top-25: +10.01 ps at SS in the final stage's report, sign-off not finished; top-26: -16.39 ps at SS in the final stage's report (the request stage's clock gate enable); top-28: +5.36 ps at SS in sign-off's slack check (run at 9beb970, unfinished at landing) | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and in top-28's checks so far, open on top-25 and top-26 |
+| top hold, sign-off | 0 ps or more | top-22: +7.1 ps at FF (+8.9 ps in top-21, +2.3 ps in top-20, -6.5 ps in top-18); top-25: +8.93 ps after the third ECO pass's route, sign-off not finished; top-26: -7.44 ps in the final stage's report (a scan shift path into `cmd_prefix[128]`); top-27: removal in scan shift -0.08 ps at FF (`make signoff` at 068e6dd); top-28: +7.25 ps at FF, removal in scan shift +5.08 ps at FF, in sign-off's slack check (run at 9beb970, unfinished at landing) | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 068e6dd, top-27; 9beb970, top-28 | met on top-22 and in top-28's checks so far, open on top-25 and top-26 |
+| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | top-22: none over (27 pins over at SS in top-20, 41 in top-19, 35 in top-18); top-25: `u_slice1/res_state[33]` at 100.05 ps in the swap stage's reading, sign-off not finished; top-26: `u_slice7/rd_marks[28]` at 107.37 ps and `u_slice1/res_state[108]` at 104.01 ps in the final stage's report; top-28: none over in sign-off's electrical check (run at 9beb970, unfinished at landing) | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and in top-28's checks so far, open on top-25 and top-26 |
 | top clock slew at TT | 60 ps | pass (63.1 ps at one clock pin in top-19, now behind its own copy of the clock buffer) | 49326ed, top-22 | met |
 | top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | 49326ed, top-22 | met |
 | top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | 49326ed, top-22 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and gate-level runs pass | 49326ed, top-22 | met |
-| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine. Top-26: slack and electrical fail, 19 checks pass (LVS and DRC among them), and routing, IR and levels were still running at this landing | b6e697b, top-22; 7488393, top-25; fb53b4d, top-26 | met on top-22, open on top-25 and top-26 |
+| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine. Top-26: slack and electrical fail, 19 checks pass (LVS and DRC among them), and routing, IR and levels were still running at this landing. Top-28: at this landing its run with `--record` at 9beb970 had passed 26 checks (slack, electrical, DRC, LVS, IR, equivalence, bench 16 of 16, gate-level runs 24 of 24 and mutants among them), failed none, and was still in routing, levels and record | b6e697b, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and in top-28's checks so far, open on top-25 and top-26 |
 | static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% on VDD and VSS in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 49326ed, top-22; 224a817, slice-23 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | top-25: 540.3 ps at SS, 392.7 ps at FF; top-22: 525.6 ps, 370.7 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met |
 | skew across the hierarchy, flat | at most 100 ps | top-25: 97.3 ps at SS, 82.8 ps at FF (fabric_clk 7.2 ps); top-22: 105.4 ps at SS, 74.4 ps at FF; 105.3 ps in top-21, 99.7 ps in top-20 | 7488393, top-25; 49326ed, top-22; `tests/flat` | met on top-25, open on top-22 |
@@ -143,12 +149,12 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23, d6a4e85; slice-24, 1,160 and 1,159 flops, 4671b0d), top 20 of 20 (top-22, 49326ed; top-26, fb53b4d) | `tests/scan_shift/run.sh` | met |
 | late change: slice setup and hold, sign-off | 0 ps or more | +8.6 ps at SS, +10.0 ps at FF | 02c923a, slice-23-late full route 7, `l1i_slice_eco` sign-off | met |
 | late change: slice outline, pins, pin order, ports | kept | kept (frozen check, 4 of 4) | 02c923a, full route 7 | met |
-| late change: unchanged cells keep their places | 0 moved without a resize | -314 (`cells_moved - cells_resized`) | 02c923a, full route 7 | met |
-| late change: cells added, removed, nets routed again (goals) | at most 1,800, 900, 3,600 | 2,883, 1,290, 13,069 (the whole slice routed again) | 02c923a, full route 7 | open |
+| late change: unchanged cells keep their places | 0 moved without a resize | -320 (`cells_moved - cells_resized`; -314 on full route 7) | 9beb970, full route 16; 02c923a, full route 7 | met |
+| late change: cells added, removed, nets routed again (goals) | at most 1,800, 900, 3,600 | 2,883, 1,290, 13,096 (the whole slice routed again; 13,069 nets on full route 7) | 9beb970, full route 16; 02c923a, full route 7 | open |
 | late change: slice clock slew at TT | 60 ps | none over | 02c923a, full route 7 | met |
-| late change: slice DRC, LVS and routing | no class beyond a stock block's; pass | DRC passes; LVS and routing find 2 shorts between kept clock wires and new scan enable pins, and routing 1 M2 corner spacing | 02c923a, full route 7 | open |
+| late change: slice DRC, LVS and routing | no class beyond a stock block's; pass | full route 16: DRC passes, LVS finds no short (its one failing item is a pending row of full route 7 under which nothing fails, removed since); routing finds 5 M5 spacings between VSS straps and the wires of north-edge pins. Full route 7: LVS and routing found 2 shorts between kept clock wires and new scan enable pins, and routing 1 M2 corner spacing | 9beb970, full route 16; 02c923a, full route 7 | open |
 | late change: slice IR, bench, gate-level runs, coverage, mutants | pass | pass (bench 15 of 15 with the line-end cases, 24 of 24 gate-level runs) | 02c923a, full route 7 | met |
-| late change: slice sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 26 checks pass; routing, LVS, goals and record fail | 02c923a, `l1i_slice_eco --release` | open |
+| late change: slice sign-off | `SIGNOFF PASS` | full route 16: `SIGNOFF FAIL`, 27 checks pass (slack: setup +8.3 ps, hold +8.1 ps); routing fails on the 5 M5 spacings, LVS and routing on pending rows of full route 7 under which nothing fails (removed since), goals open. Full route 7: 26 checks pass; routing, LVS, goals and record fail | 9beb970, full route 16; 02c923a, `l1i_slice_eco --release` | open |
 | late change: top sign-off with the changed slice | `SIGNOFF PASS` | `SIGNOFF FAIL`, 29 checks pass (setup +8.7 ps at SS, hold +7.1 ps at FF, electrical, LVS, DRC, routing, IR, frozen 25 of 25, goals 8 of 8); levels fails on the slice's own run, and record has no row | 57175ec, top-22-late | open |
 | late change: flat timing, insertion and skew | as frozen | setup -4.0 ps at SS (a top path from `fill_line_addr[17]`), hold +32.7 ps at SS and +7.1 ps at FF, insertion 526.7 ps, skew 104.9 ps, fetch address +165.8 ps; 6,755 boundary slacks more than 5 ps from hierarchical timing | 27dc186, top-22-late, `tests/flat` | setup and skew open |
 | late change: static IR drop at the top | at most 2.5% | 0.91% on VDD and VSS (`tests/ir`); sign-off's ir check passes | 27dc186, top-22-late, `tests/ir` | met |
@@ -256,7 +262,7 @@ Open (each in `signoff/pending` with its figure and cause):
 - The late change: the incremental route of the change beside the kept wires never finished (three
   attempts, `runs/l1i_slice_eco.rst`), so every signal net of the changed slice is routed again,
   which misses the ECO's goals for cells added (2,883 against 1,800), removed (1,290 against 900) and
-  nets routed again (13,069 against 3,600, full route 7). Full route 7, the database of the release,
+  nets routed again (13,096 against 3,600 on full route 16, 13,069 on full route 7). Full route 7, the database of the release,
   has two shorts between kept clock wires and the M2 scan enable pins of new scan flops and one M2
   corner spacing, which sign-off's LVS and routing checks find and the router could not report. The
   stage now reads the kept wires with the router's checker before the route, but both routes with that
@@ -267,30 +273,31 @@ Open (each in `signoff/pending` with its figure and cause):
   clock wiring and the rails next to clock buffer pins, on shapes that are the same in slice-24, and 5
   at M5 pins of the slice's pin edge that a rip-up of their nets left in place. It was stopped in its
   second rip-up, whose counts the router's repeated markers had doubled, and left no database. Full
-  route 15 (95165f8, markers taken once) ran the same schedule and three rip-ups, and wrote the first
-  database of the change on slice-24, with the 231 kept clock nets unchanged and the same 116
-  markers, of which the 5 at the north pins (M5 spacing to VSS at `scan_out[1]` and four
-  `dec_state` pins) are not on slice-24's route. Its swap, final, GDS and view stages and its
-  sign-off wait for the top's final database, which the top's rebuild on the new machine had not
-  reached. Whether sign-off's DRC takes those markers as errors is not known. After the change, flat setup is -4.0 ps at SS on a top path from
+  route 16 (9beb970) holds the 231 kept clock nets unchanged and went through the swap, shift swap,
+  final, GDS and view stages; its sign-off passes 27 checks, slack (setup +8.3 ps, hold +8.1 ps),
+  DRC, frozen and record among them, and fails routing on 5 M5 spacings between VSS straps and the
+  wires of the north-edge pins `scan_out[1]` and `dec_state[23]`, `[59]`, `[95]` and `[131]`, which
+  slice-24's own route does not have: the change's route reaches those pins from the M4 track below
+  them, beside the strap's end, and no rip-up or later route of those nets moved it
+  (`runs/l1i_slice_eco.rst`, section Full route 16). After the change on full route 7 with the kept top-22, flat setup is -4.0 ps at SS on a top path from
   `fill_line_addr[17]`, whose port budget counts from a mean clock latency that the changed slice
   moved, skew is 104.9 ps, and the slice's utilization is 55.0% against 53% ± 1, because the change
-  adds its cells inside the kept outline. The kept top's own run fails only its levels check, on the
-  slice's run, and its figure record, which has no row yet.
-- `make signoff` has not been run once on a clean checkout of the landing commit.
+  adds its cells inside the kept outline. The kept top with full route 16's views (`l1i_top_eco`, run at 9beb970 without `--record`) was still running at this landing; its levels check fails on the slice's run (pending row) and its record has no row yet.
+- `make signoff` at 068e6dd fails the top and the kept top after the late change on removal in scan
+  shift at FF (-0.08 ps), which the shift swap stage of 9beb970 mends in top-28, and the top on its
+  record, which top-28's `--record` run renews; the changed slice fails on pending rows that no
+  longer matched its failures (its 5 M5 spacings, and rows of full route 7's shorts under which
+  nothing fails). `make signoff` has not been run whole at the landing commit.
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
   from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
-- Top-27, the top laid out from the RTL of 7379192, is not finished: at this landing its third ECO
-  pass was running. Its global route met setup (+4.68 ps) and hold (+12.00 ps) with no slew over,
-  the detailed route read -48.32 ps of setup and -7.13 ps of hold, the first ECO pass's route
-  -19.72 ps, -15.23 ps and 22 pins over their slew limit, and the second pass's route -63.36 ps,
-  -8.73 ps and 5 pins over, its worst path behind a repeater that its electrical repair put on a
-  stop bit's net (44.9 fF at 298.5 ps of slew on the extraction). The worst paths run from the slices' resolve
-  outputs through the OR of the 64 stop bits into the line record's `direct` select (`r0_origin`),
-  `lq_replay` and the line information gates' enables. Between the global route and the route's
-  extraction the long nets gain capacitance (M5 and M7 read 11% and 20% more per micron than the
-  estimate that the global route's repair uses) and the slice clock pin's arrival 16.3 ps.
+- Top-28, the top laid out from the RTL of 7379192 with the shift swap stage (9beb970), is not yet
+  signed off: its sign-off run with `--record` at 9beb970 had passed 26 checks and failed none at this
+  landing (setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF, no pin over
+  its electrical limits, DRC, LVS and IR), and routing, levels and record were still running. Flat
+  timing, `tests/ir`, `tests/targets`, scan shift and the hand-off views have not run on top-27 or
+  top-28; top-27's 20 chains shift at 068e6dd, and top-28 differs from it by two threshold swaps
+  (`runs/l1i_top_route.rst`, sections Top-27 and Top-28).
 - `tb/run.sh` as committed builds the bench at Verilator's default -Os, and on this machine its first
   build was still compiling one generated 37 MB C++ file after 3 hours 41 minutes. The same runs built
   at -O0 take minutes.
