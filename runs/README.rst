@@ -916,7 +916,7 @@ hold slack at SS; signoff's own figures are in the record of each run.
        files of 068e6dd, which later commits do not change for the slice; top-27 up to the swap
        stage, then the shift swap stage
      - l1i_top
-     - GDS; sign-off with ``--record`` at 9beb970 had passed 26 checks and failed none at landing (slack: setup +5.36 ps at SS, hold +7.25 ps at FF, shift removal +5.08 ps at FF)
+     - GDS; ``SIGNOFF PASS`` (29 checks, ``--record`` at 9beb970; setup +5.36 ps at SS, hold +7.25 ps at FF, shift removal +5.08 ps at FF)
      - +6.12 (final stage)
      - 0 (final stage)
      - +8.87 (final stage); scan shift removal +3.73 after the shift swap stage, -1.37 before

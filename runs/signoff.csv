@@ -36,16 +36,16 @@ l1i_top,bench_admission_alternate_cycles_per_line,8.446
 l1i_top,bench_admission_falling_cycles_per_line,8.071
 l1i_top,bench_fetch_latency_cycles,5
 l1i_top,bench_fill_cycles_per_line,2
-l1i_top,cell_area_um2,11810.9
+l1i_top,cell_area_um2,12236.9
 l1i_top,core_area_um2,120259
 l1i_top,die_area_um2,120696
 l1i_top,excepted_endpoints,902
 l1i_top,exceptions,18
-l1i_top,hold_slack_ns,0.007069
+l1i_top,hold_slack_ns,0.005077
 l1i_top,max_delays_ns,13.75
 l1i_top,period_ns,1.25
-l1i_top,power_mw,172.039
-l1i_top,setup_slack_ns,0.003499
-l1i_top,synth_cells,71510
-l1i_top,timed_endpoints,58201
-l1i_top,wire_length_um,1.22862e+06
+l1i_top,power_mw,172.665
+l1i_top,setup_slack_ns,0.005355
+l1i_top,synth_cells,74535
+l1i_top,timed_endpoints,59163
+l1i_top,wire_length_um,1.26444e+06

@@ -40,7 +40,7 @@ top-26's worst path; the function is unchanged. Top-27, laid out from the RTL of
 functional timing, and `make signoff` at 068e6dd fails it on removal in scan shift at FF (-0.08 ps
 from `core_rst_n` into the core reset synchronizer) and on its record. Top-28 is the same layout
 through the swap stage, followed by the shift swap stage of 9beb970, which gives the two buffers on
-that path their slowest threshold variant: its sign-off run with `--record` at 9beb970 had passed every check it had finished at this landing, slack among them (setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF), and was still in routing, levels and record (`runs/l1i_top_route.rst`, sections Top-27
+that path their slowest threshold variant: its sign-off (`signoff run signoff/l1i_top.toml --record` at 9beb970) ends `SIGNOFF PASS` with 29 checks: setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF (`runs/l1i_top_route.rst`, sections Top-27
 and Top-28). Release 1.0's top
 databases, and every top, flat, IR and hand-off figure below that names top-18 to top-22 or
 top-22-late, come from the RTL before 38637aa. The slice holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
@@ -129,14 +129,14 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85). Slice-24 with the mended top RTL in its bench: `SIGNOFF PASS`, 28 checks, with `--record`, at 4671b0d and again on its rebuilds from an empty build at 95165f8 and c9e6cfb (the same layout, the same recorded figures) | 224a817, slice-23; 4671b0d, 95165f8 and c9e6cfb, slice-24 | met |
 | slice view pins | at most 100 ps of slew at the top | none over at SS, TT or FF (top-20 had slice inputs up to 117.5 ps at SS) | b6c2f66, top-21 sign-off | met |
 | top die area (goal) | at most 121,000 µm² | 120,696 µm² | b6c2f66, top-21 (outline of top-18) | met |
-| top setup, sign-off | 0 ps or more | top-22: +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18); top-25: +10.01 ps at SS in the final stage's report, sign-off not finished; top-26: -16.39 ps at SS in the final stage's report (the request stage's clock gate enable); top-28: +5.36 ps at SS in sign-off's slack check (run at 9beb970, unfinished at landing) | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and in top-28's checks so far, open on top-25 and top-26 |
-| top hold, sign-off | 0 ps or more | top-22: +7.1 ps at FF (+8.9 ps in top-21, +2.3 ps in top-20, -6.5 ps in top-18); top-25: +8.93 ps after the third ECO pass's route, sign-off not finished; top-26: -7.44 ps in the final stage's report (a scan shift path into `cmd_prefix[128]`); top-27: removal in scan shift -0.08 ps at FF (`make signoff` at 068e6dd); top-28: +7.25 ps at FF, removal in scan shift +5.08 ps at FF, in sign-off's slack check (run at 9beb970, unfinished at landing) | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 068e6dd, top-27; 9beb970, top-28 | met on top-22 and in top-28's checks so far, open on top-25 and top-26 |
-| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | top-22: none over (27 pins over at SS in top-20, 41 in top-19, 35 in top-18); top-25: `u_slice1/res_state[33]` at 100.05 ps in the swap stage's reading, sign-off not finished; top-26: `u_slice7/rd_marks[28]` at 107.37 ps and `u_slice1/res_state[108]` at 104.01 ps in the final stage's report; top-28: none over in sign-off's electrical check (run at 9beb970, unfinished at landing) | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and in top-28's checks so far, open on top-25 and top-26 |
+| top setup, sign-off | 0 ps or more | top-22: +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18); top-25: +10.01 ps at SS in the final stage's report, sign-off not finished; top-26: -16.39 ps at SS in the final stage's report (the request stage's clock gate enable); top-28: +5.36 ps at SS | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and top-28, open on top-25 and top-26 |
+| top hold, sign-off | 0 ps or more | top-22: +7.1 ps at FF (+8.9 ps in top-21, +2.3 ps in top-20, -6.5 ps in top-18); top-25: +8.93 ps after the third ECO pass's route, sign-off not finished; top-26: -7.44 ps in the final stage's report (a scan shift path into `cmd_prefix[128]`); top-27: removal in scan shift -0.08 ps at FF (`make signoff` at 068e6dd); top-28: +7.25 ps at FF, removal in scan shift +5.08 ps at FF | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 068e6dd, top-27; 9beb970, top-28 | met on top-22 and top-28, open on top-25 and top-26 |
+| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | top-22: none over (27 pins over at SS in top-20, 41 in top-19, 35 in top-18); top-25: `u_slice1/res_state[33]` at 100.05 ps in the swap stage's reading, sign-off not finished; top-26: `u_slice7/rd_marks[28]` at 107.37 ps and `u_slice1/res_state[108]` at 104.01 ps in the final stage's report; top-28: none over | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and top-28, open on top-25 and top-26 |
 | top clock slew at TT | 60 ps | pass (63.1 ps at one clock pin in top-19, now behind its own copy of the clock buffer) | 49326ed, top-22 | met |
 | top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | 49326ed, top-22 | met |
 | top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | 49326ed, top-22 | met |
 | top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and gate-level runs pass | 49326ed, top-22 | met |
-| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine. Top-26: slack and electrical fail, 19 checks pass (LVS and DRC among them), and routing, IR and levels were still running at this landing. Top-28: at this landing its run with `--record` at 9beb970 had passed 26 checks (slack, electrical, DRC, LVS, IR, equivalence, bench 16 of 16, gate-level runs 24 of 24 and mutants among them), failed none, and was still in routing, levels and record | b6e697b, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and in top-28's checks so far, open on top-25 and top-26 |
+| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine. Top-26: slack and electrical fail, 19 checks pass (LVS and DRC among them), and routing, IR and levels were still running at this landing. Top-28: `SIGNOFF PASS`, 29 checks, with `--record` (slack, electrical, DRC, LVS, routing, IR, equivalence, levels, bench 16 of 16, gate-level runs 24 of 24, coverage and mutants among them) | b6e697b, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and top-28, open on top-25 and top-26 |
 | static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% on VDD and VSS in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 49326ed, top-22; 224a817, slice-23 | met |
 | clock insertion from the corner pin, flat | at most 595 ps | top-25: 540.3 ps at SS, 392.7 ps at FF; top-22: 525.6 ps, 370.7 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met |
 | skew across the hierarchy, flat | at most 100 ps | top-25: 97.3 ps at SS, 82.8 ps at FF (fabric_clk 7.2 ps); top-22: 105.4 ps at SS, 74.4 ps at FF; 105.3 ps in top-21, 99.7 ps in top-20 | 7488393, top-25; 49326ed, top-22; `tests/flat` | met on top-25, open on top-22 |
@@ -220,6 +220,14 @@ laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the
   `dec_valid_q` of a slice, bit 25 of an event counter, a bit of the snapshot's parity capture, pass
   control's `cmd_next_valid` and the queue head's wait term in `rtl/l1i_store_inv.sv`.
 
+- The top laid out from the mended RTL is signed off: top-28 (the RTL of 7379192, `make gds-l1i_top`
+  at 9beb970) ends `SIGNOFF PASS` with 29 checks (`signoff run signoff/l1i_top.toml --record` at
+  9beb970), setup +5.36 ps at SS, hold +7.25 ps at FF. The shift swap stage after the swap stage
+  times scan shift from its own extraction and took the core reset synchronizer's removal in shift
+  from -0.08 ps at FF (top-27, `make signoff` at 068e6dd) to +5.08 ps with two threshold swaps on
+  `core_rst_n`'s path; its check step stops the stage on top-27's database (-1.37 ps in its reading).
+  The top's record in `runs/signoff.csv` is top-28's.
+
 Closed before Release 1.0: the specification and review table with its rows C1 to C12, the two Murphi models (`make
 model`), the reference model, the RTL of both levels, constraints by mode, the flow from synthesis to
 GDS at both levels with a stage that repairs hold in scan shift, the slice's views with a slew limit
@@ -285,19 +293,16 @@ Open (each in `signoff/pending` with its figure and cause):
   adds its cells inside the kept outline. The kept top with full route 16's views (`l1i_top_eco`, run at 9beb970 without `--record`) was still running at this landing; its levels check fails on the slice's run (pending row) and its record has no row yet.
 - `make signoff` at 068e6dd fails the top and the kept top after the late change on removal in scan
   shift at FF (-0.08 ps), which the shift swap stage of 9beb970 mends in top-28, and the top on its
-  record, which top-28's `--record` run renews; the changed slice fails on pending rows that no
+  record, which top-28's `--record` run at 9beb970 renews; the changed slice fails on pending rows that no
   longer matched its failures (its 5 M5 spacings, and rows of full route 7's shorts under which
   nothing fails). `make signoff` has not been run whole at the landing commit.
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
   from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
-- Top-28, the top laid out from the RTL of 7379192 with the shift swap stage (9beb970), is not yet
-  signed off: its sign-off run with `--record` at 9beb970 had passed 26 checks and failed none at this
-  landing (setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF, no pin over
-  its electrical limits, DRC, LVS and IR), and routing, levels and record were still running. Flat
-  timing, `tests/ir`, `tests/targets`, scan shift and the hand-off views have not run on top-27 or
-  top-28; top-27's 20 chains shift at 068e6dd, and top-28 differs from it by two threshold swaps
-  (`runs/l1i_top_route.rst`, sections Top-27 and Top-28).
+- Top-28 (the RTL of 7379192, laid out at 9beb970) is signed off, but flat timing, `tests/ir`,
+  `tests/targets`, scan shift and the hand-off views have not run on it or on top-27; top-27's 20
+  chains shift at 068e6dd, and top-28 differs from it by two threshold swaps. The hand-off views and
+  `doc/integration.rst` still come from top-22 (`runs/l1i_top_route.rst`, sections Top-27 and Top-28).
 - `tb/run.sh` as committed builds the bench at Verilator's default -Os, and on this machine its first
   build was still compiling one generated 37 MB C++ file after 3 hours 41 minutes. The same runs built
   at -O0 take minutes.
