@@ -155,7 +155,7 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 | late change: slice DRC, LVS and routing | no class beyond a stock block's; pass | full route 16: DRC passes, LVS finds no short (its one failing item is a pending row of full route 7 under which nothing fails, removed since); routing finds 5 M5 spacings between VSS straps and the wires of north-edge pins. Full route 7: LVS and routing found 2 shorts between kept clock wires and new scan enable pins, and routing 1 M2 corner spacing | 9beb970, full route 16; 02c923a, full route 7 | open |
 | late change: slice IR, bench, gate-level runs, coverage, mutants | pass | pass (bench 15 of 15 with the line-end cases, 24 of 24 gate-level runs) | 02c923a, full route 7 | met |
 | late change: slice sign-off | `SIGNOFF PASS` | full route 16: `SIGNOFF FAIL`, 27 checks pass (slack: setup +8.3 ps, hold +8.1 ps); routing fails on the 5 M5 spacings, LVS and routing on pending rows of full route 7 under which nothing fails (removed since), goals open. Full route 7: 26 checks pass; routing, LVS, goals and record fail | 9beb970, full route 16; 02c923a, `l1i_slice_eco --release` | open |
-| late change: top sign-off with the changed slice | `SIGNOFF PASS` | top-28 with full route 16's views: `SIGNOFF OPEN`, 29 checks pass (setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF, LVS, DRC, routing, IR, frozen 25 of 25, goals 8 of 8), levels (the slice's run) and record (no row) open; 9beb970. Top-22-late: `SIGNOFF FAIL`, 29 checks pass (setup +8.7 ps at SS, hold +7.1 ps at FF, electrical, LVS, DRC, routing, IR, frozen 25 of 25, goals 8 of 8); levels fails on the slice's own run, and record has no row | 57175ec, top-22-late | open |
+| late change: top sign-off with the changed slice | `SIGNOFF PASS` | top-28 with full route 16's views: `SIGNOFF OPEN`, 29 checks pass (setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF, LVS, DRC, routing, IR, frozen 25 of 25, goals 8 of 8), levels (the slice's run) and record (no row) open; 9beb970. Top-22-late: `SIGNOFF FAIL`, 29 checks pass (setup +8.7 ps at SS, hold +7.1 ps at FF, electrical, LVS, DRC, routing, IR, frozen 25 of 25, goals 8 of 8); levels fails on the slice's own run, and record has no row | 9beb970, top-28 with full route 16; 57175ec, top-22-late | open |
 | late change: flat timing, insertion and skew | as frozen | setup -4.0 ps at SS (a top path from `fill_line_addr[17]`), hold +32.7 ps at SS and +7.1 ps at FF, insertion 526.7 ps, skew 104.9 ps, fetch address +165.8 ps; 6,755 boundary slacks more than 5 ps from hierarchical timing | 27dc186, top-22-late, `tests/flat` | setup and skew open |
 | late change: static IR drop at the top | at most 2.5% | 0.91% on VDD and VSS (`tests/ir`); sign-off's ir check passes | 27dc186, top-22-late, `tests/ir` | met |
 | late change: slice utilization | 53% ± 1 on the final layout | 55.0% | 27dc186, full route 7, `tests/targets` on `build/eco` | open |
@@ -291,11 +291,11 @@ Open (each in `signoff/pending` with its figure and cause):
   `fill_line_addr[17]`, whose port budget counts from a mean clock latency that the changed slice
   moved, skew is 104.9 ps, and the slice's utilization is 55.0% against 53% ± 1, because the change
   adds its cells inside the kept outline. The kept top with full route 16's views (`signoff run signoff/l1i_top_eco.toml` at 9beb970, without `--record`) ends `SIGNOFF OPEN` with 29 checks passing, slack among them (setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF, as top-28's), and only its levels check (the slice's run) and its record (no row yet) open.
-- `make signoff` at 068e6dd fails the top and the kept top after the late change on removal in scan
-  shift at FF (-0.08 ps), which the shift swap stage of 9beb970 mends in top-28, and the top on its
-  record, which top-28's `--record` run at 9beb970 renews; the changed slice fails on pending rows that no
-  longer matched its failures (its 5 M5 spacings, and rows of full route 7's shorts under which
-  nothing fails). `make signoff` has not been run whole at the landing commit.
+- `make signoff` has not been run whole at the landing commit. Its layout and sign-off steps were run
+  one by one at 9beb970: the slice passes, the top passes (with `--record`), the changed slice fails
+  routing on its 5 M5 spacings and its goals, and the kept top is open on levels and record, each on
+  its pending row. Flat timing, `tests/ir`, `tests/targets`, scan shift and the four-state check of
+  that script were not run.
 - `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
   same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
   from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
