@@ -276,13 +276,16 @@ while {[llength $work]} {
     lappend removed [$inst getName]
     odb::dbInst_destroy $inst
   }
-  set work {}
-  foreach net [lsort -unique $inputs] {
+  # The next round goes in name order. Sorted as handles, the cells went in
+  # the order of their addresses, which changes from run to run, and so did
+  # the order of the freed ids that the later stages' new cells take.
+  set drivers [dict create]
+  foreach net $inputs {
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { lappend work [$iterm getInst] }
+      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
     }
   }
-  set work [lsort -unique $work]
+  set work [lmap name [lsort [dict keys $drivers]] { dict get $drivers $name }]
 }
 set nets_removed 0
 foreach net [$block getNets] {

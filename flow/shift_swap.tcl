@@ -2,12 +2,12 @@
 #
 # The shift stage repairs hold in scan shift mode on the global route. The
 # stages after it time the functional mode, where the reset ports' removal is
-# not checked, so their repairs, routes and swaps move those paths unseen: the
-# core reset synchronizer of top-27 reached sign-off 0.08 ps short of removal
-# in shift at FF. This stage times scan shift from its own extraction, at SS
-# and FF, and gives each cell on the data part of a shift hold or removal
-# path under the hold margin the next slower threshold variant, as the swap
-# stage does in the functional mode. A swap changes no pin and no wire.
+# not checked, so their repairs, routes and swaps can move shift hold and
+# removal paths unseen. This stage times scan shift from its own extraction,
+# at SS and FF, and gives each cell on the data part of a shift hold or
+# removal path under the hold margin the next slower threshold variant, as
+# the swap stage does in the functional mode. A swap changes no pin and no
+# wire.
 #
 # OpenSTA keeps the exceptions of one constraint file when it reads another,
 # and the functional constraints make the reset ports' hold false, so each
