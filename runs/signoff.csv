@@ -20,18 +20,18 @@ l1i_slice_eco,bench_admission_falling_cycles_per_line,8.071
 l1i_slice_eco,bench_fetch_latency_cycles,5
 l1i_slice_eco,bench_fill_cycles_per_line,2
 l1i_slice_eco,cell_area_um2,1893.81
-l1i_slice_eco,cells_moved_unresized,-314
+l1i_slice_eco,cells_moved_unresized,-321
 l1i_slice_eco,core_area_um2,7410.65
 l1i_slice_eco,die_area_um2,7516.24
 l1i_slice_eco,excepted_endpoints,0
 l1i_slice_eco,exceptions,4
-l1i_slice_eco,hold_slack_ns,0.010074
+l1i_slice_eco,hold_slack_ns,0.008598
 l1i_slice_eco,period_ns,1.25
-l1i_slice_eco,power_mw,20.1032
-l1i_slice_eco,setup_slack_ns,0.011011
+l1i_slice_eco,power_mw,20.0886
+l1i_slice_eco,setup_slack_ns,0.006793
 l1i_slice_eco,synth_cells,10091
 l1i_slice_eco,timed_endpoints,10538
-l1i_slice_eco,wire_length_um,110823
+l1i_slice_eco,wire_length_um,112035
 l1i_top,bench_admission_alternate_cycles_per_line,8.446
 l1i_top,bench_admission_falling_cycles_per_line,8.071
 l1i_top,bench_fetch_latency_cycles,5
