@@ -832,8 +832,9 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 116 router markers (5 on routed nets); the router's checker 192 on the whole slice
      - 7,411
    * - slice-24-late, full route 16
-     - 9beb970, ``make eco-change-l1i_slice`` on slice-24 rebuilt (8 threads), then ``make
-       eco-change-gds-l1i_slice eco-change-abstract-l1i_slice`` with top-28's database (4 threads)
+     - 9beb970, ``make eco-change-l1i_slice`` on slice-24 rebuilt (the change stage at 2 threads, the
+       route at 8), then ``make eco-change-gds-l1i_slice eco-change-abstract-l1i_slice`` with top-28's
+       database (4 threads)
      - l1i_slice
      - GDS and views; sign-off fails routing (5 M5 spacings at the north pins) and its goals, 27
        checks pass
@@ -842,6 +843,20 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - +8.1 (sign-off)
      - 0
      - 117 router markers after the schedule (6 on routed nets); the router's checker 244 on the
+       whole slice
+     - 7,411
+   * - slice-24-late, full route 17
+     - b323976 (the change stage's cells removed in name order), ``make eco-change-l1i_slice`` and
+       ``make eco-change-gds-l1i_slice eco-change-abstract-l1i_slice`` on slice-24 and top-28 (8
+       threads), as ``make signoff`` runs them; sign-off with ``--record`` at b323976
+     - l1i_slice
+     - GDS and views; sign-off open on routing (the same 5 M5 spacings) and its goals, 27 checks pass;
+       ``cells_moved_unresized`` -321
+     - +6.8 (sign-off; final stage +6.33)
+     - 0
+     - +8.6 (sign-off; final stage +8.14)
+     - 0
+     - 117 router markers after the schedule (6 on routed nets); the router's checker 250 on the
        whole slice
      - 7,411
    * - top-23 trial
@@ -914,7 +929,9 @@ hold slack at SS; signoff's own figures are in the record of each run.
    * - top-28
      - 9beb970, ``make gds-l1i_top`` from an empty build (12 threads), with slice-24 rebuilt from the
        files of 068e6dd, which later commits do not change for the slice; top-27 up to the swap
-       stage, then the shift swap stage
+       stage, then the shift swap stage; the shift swap, final and GDS stages again at b323976
+       (``make signoff``'s step, 8 threads), with the same two swaps and final figures; sign-off
+       ``SIGNOFF PASS``, 30 checks, at b323976
      - l1i_top
      - GDS; ``SIGNOFF PASS`` (29 checks, ``--record`` at 9beb970; setup +5.36 ps at SS, hold +7.25 ps at FF, shift removal +5.08 ps at FF)
      - +6.12 (final stage)
