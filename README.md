@@ -20,37 +20,16 @@ The specification is in `doc/`: the design plan (`doc/plan.rst`), the interface 
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the project's own checks
 (`doc/verification_checks.rst`) and the integration notes (`doc/integration.rst`).
 
-**After Release 1.0** the top's RTL was mended for four faults, and then for three that a review of the
-new rules found (section What is closed and what is open). The top is laid out with the RTL of c4da46f as
-top-25, without the two mends of 4cf6ffa:
-`make gds-l1i_top` at c4da46f from an empty top build with slice-24's views, then a third timing ECO
-pass, the swap stage, the final stage and the GDS at 7488393 (`runs/l1i_top_route.rst`, section
-Top-25). Top-25 has no sign-off result: its run (`signoff run signoff/l1i_top.toml --record -j 12` at
-7488393) had passed 16 checks, among them the bench (16 of 16), the gate-level runs (24 of 24),
-mutants, coverage, equivalence, placement and power, and was still in timing, routing, IR, DRC, LVS
-and levels when the machine that held the build was replaced, and the build went with it. The flow's
-own figures of top-25 are in the table below. The rebuild of the top from an empty build at 95165f8
-repeated top-25's figures through its first ECO pass and was not finished (`runs/l1i_top_route.rst`,
-section Top-25 rebuilt on a new machine). Top-26 is the first top laid out from the RTL of 4cf6ffa,
-which carries every mend: `make gds-l1i_top` from an empty build at c9e6cfb to the third ECO pass,
-and the swap stage, final stage and GDS at fb53b4d (`runs/l1i_top_route.rst`, section Top-26). It
-misses timing and is not signed off (section What is closed and what is open). 7379192 then enables
-pass control's request and engine gates without waiting for the OR of the 64 stop bits, which set
-top-26's worst path; the function is unchanged. Top-27, laid out from the RTL of 7379192, closes
-functional timing, and `make signoff` at 068e6dd fails it on removal in scan shift at FF (-0.08 ps
-from `core_rst_n` into the core reset synchronizer) and on its record. Top-28 is the same layout
-through the swap stage, followed by the shift swap stage of 9beb970, which gives the two buffers on
-that path their slowest threshold variant: its sign-off (`signoff run signoff/l1i_top.toml --record` at 9beb970) ends `SIGNOFF PASS` with 29 checks: setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF (`runs/l1i_top_route.rst`, sections Top-27
-and Top-28). Release 1.0's top
-databases, and every top, flat, IR and hand-off figure below that names top-18 to top-22 or
-top-22-late, come from the RTL before 38637aa. The slice holds none of the changed logic. It was rebuilt from an empty build as slice-24, with the scan shift
-stage's new libraries, and gives slice-23's figures and `SIGNOFF PASS` (28 checks, `--record` at
-4671b0d, and again at 95165f8 and at c9e6cfb after rebuilds from an empty build on new machines,
-which drew the same layout), and again on its rebuild from the files of 068e6dd (29 checks,
-without `--record`, its record check passing). Of the late change's routes on slice-24, full route 16 (9beb970) is the first taken
-through the swap, shift swap, final, GDS and view stages: its sign-off passes slack, DRC, frozen and
-record and fails routing on 5 M5 spacings at the slice's north pins and its goals
-(`runs/l1i_slice_eco.rst`, section Full route 16).
+**Current databases.** The slice is slice-24 and the top is top-28, laid out from the current RTL
+(the top's RTL of 7379192; the slice's RTL is that of Release 1.0). Top-28 is the layout of
+7379192's RTL through the swap stage, followed by the shift swap stage, which gives the two buffers
+on `core_rst_n`'s path into the core reset synchronizer their slowest threshold variant
+(`runs/l1i_top_route.rst`, section Top-28). Both end `SIGNOFF PASS` in the steps of `make signoff` at
+b323976: the slice with 29 checks, the top with 30 (setup +5.36 ps at SS, hold +7.25 ps at FF,
+removal in scan shift +5.08 ps at FF). The late change's database is full route 17, the changed slice
+that `make signoff` builds at b323976; its sign-off is open on 5 M5 spacings at the slice's north pins
+and on the ECO's goals (`runs/l1i_slice_eco.rst`, section Full route 17). The section What is closed
+and what is open gives every step of that run.
 
 **Release 1.0** is declared by the commit whose message begins "Release 1.0", from the best routed
 databases, and the design is **not signed off**. Both frozen levels end `SIGNOFF PASS`, with their
@@ -120,46 +99,46 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty unless a 
 
 | target | specification | measured | commit, run | state |
 | --- | --- | --- | --- | --- |
-| fill throughput (`bench_fill_cycles_per_line`) | at most 2.0 | 2.000 | b6e697b, top-22 sign-off, bench run `workload` | met |
-| fetch latency without contention | at most 5 cycles | 5 | b6e697b, top-22 sign-off, `tests/targets` | met |
-| slice die area (goal) | at most 7,520 µm² | 7,516.2 µm² | 224a817, slice-23 sign-off | met |
-| slice utilization | 53% on the final layout | 52.8% | 0959c99, slice-23, `tests/targets` | met |
-| slice setup and hold, sign-off | 0 ps or more | +9.3 ps at SS, +10.1 ps at FF (slice-23 and slice-24 alike) | 224a817, slice-23; 4671b0d, slice-24 | met |
-| slice clock latency and skew inside the slice | at most 190 ps, 30 ps | 188.9 ps, 49.2 ps at SS | 224a817, slice-23 | skew open |
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks, with `--record` (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants); release bars pass (29 checks at d6a4e85). Slice-24 with the mended top RTL in its bench: `SIGNOFF PASS`, 28 checks, with `--record`, at 4671b0d and again on its rebuilds from an empty build at 95165f8 and c9e6cfb (the same layout, the same recorded figures) | 224a817, slice-23; 4671b0d, 95165f8 and c9e6cfb, slice-24 | met |
-| slice view pins | at most 100 ps of slew at the top | none over at SS, TT or FF (top-20 had slice inputs up to 117.5 ps at SS) | b6c2f66, top-21 sign-off | met |
-| top die area (goal) | at most 121,000 µm² | 120,696 µm² | b6c2f66, top-21 (outline of top-18) | met |
-| top setup, sign-off | 0 ps or more | top-22: +3.5 ps at SS (-7.9 ps on 4 endpoints in top-21, -21.3 ps on 51 in top-20, -34.6 ps on 148 in top-18); top-25: +10.01 ps at SS in the final stage's report, sign-off not finished; top-26: -16.39 ps at SS in the final stage's report (the request stage's clock gate enable); top-28: +5.36 ps at SS | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and top-28, open on top-25 and top-26 |
-| top hold, sign-off | 0 ps or more | top-22: +7.1 ps at FF (+8.9 ps in top-21, +2.3 ps in top-20, -6.5 ps in top-18); top-25: +8.93 ps after the third ECO pass's route, sign-off not finished; top-26: -7.44 ps in the final stage's report (a scan shift path into `cmd_prefix[128]`); top-27: removal in scan shift -0.08 ps at FF (`make signoff` at 068e6dd); top-28: +7.25 ps at FF, removal in scan shift +5.08 ps at FF | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 068e6dd, top-27; 9beb970, top-28 | met on top-22 and top-28, open on top-25 and top-26 |
-| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | top-22: none over (27 pins over at SS in top-20, 41 in top-19, 35 in top-18); top-25: `u_slice1/res_state[33]` at 100.05 ps in the swap stage's reading, sign-off not finished; top-26: `u_slice7/rd_marks[28]` at 107.37 ps and `u_slice1/res_state[108]` at 104.01 ps in the final stage's report; top-28: none over | 49326ed, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and top-28, open on top-25 and top-26 |
-| top clock slew at TT | 60 ps | pass (63.1 ps at one clock pin in top-19, now behind its own copy of the clock buffer) | 49326ed, top-22 | met |
-| top DRC | no class beyond a stock block's | pass (4 markers of M4.S.2 in top-19) | 49326ed, top-22 | met |
-| top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass (routing failed at 20 places in top-19) | 49326ed, top-22 | met |
-| top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants and gate-level runs pass | 49326ed, top-22 | met |
-| top sign-off | `SIGNOFF PASS` | top-22: `SIGNOFF PASS`, 30 checks (the run before it, with `--record`, failed only on the removed pending row of the top's slack); release bars pass (30 checks at b14b9d8). Top-25: 16 checks passed before the run ended with the machine. Top-26: slack and electrical fail, 19 checks pass (LVS and DRC among them), and routing, IR and levels were still running at this landing. Top-28: `SIGNOFF PASS`, 29 checks, with `--record` (slack, electrical, DRC, LVS, routing, IR, equivalence, levels, bench 16 of 16, gate-level runs 24 of 24, coverage and mutants among them) | b6e697b, top-22; 7488393, top-25; fb53b4d, top-26; 9beb970, top-28 | met on top-22 and top-28, open on top-25 and top-26 |
-| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% on VDD and VSS in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 49326ed, top-22; 224a817, slice-23 | met |
-| clock insertion from the corner pin, flat | at most 595 ps | top-25: 540.3 ps at SS, 392.7 ps at FF; top-22: 525.6 ps, 370.7 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met |
-| skew across the hierarchy, flat | at most 100 ps | top-25: 97.3 ps at SS, 82.8 ps at FF (fabric_clk 7.2 ps); top-22: 105.4 ps at SS, 74.4 ps at FF; 105.3 ps in top-21, 99.7 ps in top-20 | 7488393, top-25; 49326ed, top-22; `tests/flat` | met on top-25, open on top-22 |
-| flat timing across both levels | 0 ps or more | top-25: setup +5.8 ps at SS, hold +28.0 ps at SS and +7.8 ps at FF; top-22: setup -2.3 ps at SS (-19.9 ps in top-21, -23.0 ps in top-20), hold +32.7 ps and +7.1 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met on top-25, setup open on top-22 |
-| fetch address and gather paths, flat | 0 ps or more | top-25: address +95.5 ps, gather +377.9 ps; top-22: +155.2 ps, +411.2 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | met |
-| flat against hierarchical slack of every slice pin | within 5 ps | top-25: 6,876 of 8,148 over at SS, worst 46.1 ps; top-22: 6,601, worst 38.6 ps | 7488393, top-25; 49326ed, top-22; `tests/flat` | open |
-| channels between slices | at most 12 µm | 9.99 µm | 49326ed, top-22, `tests/targets` | met |
-| SLVT share | at most 35% of cells | 6.0% slice (slice-23), 6.0% top (top-25; 5.7% in top-22) | 7488393 and 49326ed, `tests/targets` | met |
-| four-state reset simulation | no control output unknown | pass | a737000, `tests/xprop/run.sh` | met |
-| scan shift through every chain | every chain shifts its length | slice 2 of 2 (slice-23, d6a4e85; slice-24, 1,160 and 1,159 flops, 4671b0d), top 20 of 20 (top-22, 49326ed; top-26, fb53b4d) | `tests/scan_shift/run.sh` | met |
-| late change: slice setup and hold, sign-off | 0 ps or more | +8.6 ps at SS, +10.0 ps at FF | 02c923a, slice-23-late full route 7, `l1i_slice_eco` sign-off | met |
-| late change: slice outline, pins, pin order, ports | kept | kept (frozen check, 4 of 4) | 02c923a, full route 7 | met |
-| late change: unchanged cells keep their places | 0 moved without a resize | -320 (`cells_moved - cells_resized`; -314 on full route 7) | 9beb970, full route 16; 02c923a, full route 7 | met |
-| late change: cells added, removed, nets routed again (goals) | at most 1,800, 900, 3,600 | 2,883, 1,290, 13,096 (the whole slice routed again; 13,069 nets on full route 7) | 9beb970, full route 16; 02c923a, full route 7 | open |
-| late change: slice clock slew at TT | 60 ps | none over | 02c923a, full route 7 | met |
-| late change: slice DRC, LVS and routing | no class beyond a stock block's; pass | full route 16: DRC passes, LVS finds no short (its one failing item is a pending row of full route 7 under which nothing fails, removed since); routing finds 5 M5 spacings between VSS straps and the wires of north-edge pins. Full route 7: LVS and routing found 2 shorts between kept clock wires and new scan enable pins, and routing 1 M2 corner spacing | 9beb970, full route 16; 02c923a, full route 7 | open |
-| late change: slice IR, bench, gate-level runs, coverage, mutants | pass | pass (bench 15 of 15 with the line-end cases, 24 of 24 gate-level runs) | 02c923a, full route 7 | met |
-| late change: slice sign-off | `SIGNOFF PASS` | full route 16: `SIGNOFF FAIL`, 27 checks pass (slack: setup +8.3 ps, hold +8.1 ps); routing fails on the 5 M5 spacings, LVS and routing on pending rows of full route 7 under which nothing fails (removed since), goals open. Full route 7: 26 checks pass; routing, LVS, goals and record fail | 9beb970, full route 16; 02c923a, `l1i_slice_eco --release` | open |
-| late change: top sign-off with the changed slice | `SIGNOFF PASS` | top-28 with full route 16's views: `SIGNOFF OPEN`, 29 checks pass (setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF, LVS, DRC, routing, IR, frozen 25 of 25, goals 8 of 8), levels (the slice's run) and record (no row) open; 9beb970. Top-22-late: `SIGNOFF FAIL`, 29 checks pass (setup +8.7 ps at SS, hold +7.1 ps at FF, electrical, LVS, DRC, routing, IR, frozen 25 of 25, goals 8 of 8); levels fails on the slice's own run, and record has no row | 9beb970, top-28 with full route 16; 57175ec, top-22-late | open |
-| late change: flat timing, insertion and skew | as frozen | setup -4.0 ps at SS (a top path from `fill_line_addr[17]`), hold +32.7 ps at SS and +7.1 ps at FF, insertion 526.7 ps, skew 104.9 ps, fetch address +165.8 ps; 6,755 boundary slacks more than 5 ps from hierarchical timing | 27dc186, top-22-late, `tests/flat` | setup and skew open |
-| late change: static IR drop at the top | at most 2.5% | 0.91% on VDD and VSS (`tests/ir`); sign-off's ir check passes | 27dc186, top-22-late, `tests/ir` | met |
-| late change: slice utilization | 53% ± 1 on the final layout | 55.0% | 27dc186, full route 7, `tests/targets` on `build/eco` | open |
-| late change: scan shift and four-state check | every chain shifts; no control output unknown | slice 2 of 2 chains (1,163 and 1,169 flops, each out after exactly its length, on full route 7, on slice-24-late's change database at 4671b0d and on full route 15's routed database at 7f28c26), top 20 of 20 (full route 7); four-state pass | a3396f5, full route 7; 4671b0d, slice-24-late; 7f28c26, full route 15; `tests/scan_shift`, `tests/xprop` on the patched RTL | met |
+| fill throughput (`bench_fill_cycles_per_line`) | at most 2.0 | 2.000 | b323976, top-28 sign-off, bench run `workload` | met |
+| fetch latency without contention | at most 5 cycles | 5 | b323976, top-28 sign-off, `tests/targets` | met |
+| slice die area (goal) | at most 7,520 µm² | 7,516.2 µm² | b323976, slice-24 sign-off | met |
+| slice utilization | 53% on the final layout | 52.8% | 9b5c946, slice-24, `tests/targets` | met |
+| slice setup and hold, sign-off | 0 ps or more | +9.3 ps at SS, +10.1 ps at FF | b323976, slice-24 | met |
+| slice clock latency and skew inside the slice | at most 190 ps, 30 ps | 188.9 ps, 49.2 ps at SS | b323976, slice-24 | skew open |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (IR 0.27%, DRC, LVS, 24 of 24 gate-level runs, coverage, mutants, record); the release bars passed on slice-23 (29 checks at d6a4e85) and have not run on slice-24 | b323976, slice-24 | met |
+| slice view pins | at most 100 ps of slew at the top | none over at SS, TT or FF | b323976, top-28 sign-off | met |
+| top die area (goal) | at most 121,000 µm² | 120,696 µm² | b323976, top-28 sign-off | met |
+| top setup, sign-off | 0 ps or more | +5.36 ps at SS | b323976, top-28 | met |
+| top hold, sign-off | 0 ps or more | +7.25 ps at FF; removal in scan shift +5.08 ps at FF | b323976, top-28 | met |
+| top slew, capacitance and fanout, sign-off | 320 ps, 100 ps at slice inputs | none over | b323976, top-28 | met |
+| top clock slew at TT | 60 ps | none over (clocks check, 16 of 16) | b323976, top-28 | met |
+| top DRC | no class beyond a stock block's | pass | b323976, top-28 | met |
+| top LVS, equivalence, RTL comparison, structure, crossings, constraints, power, grid, exceptions, IR, routing | pass | pass | b323976, top-28 | met |
+| top bench, coverage, mutants, gate-level runs | pass | bench 16 of 16, coverage, mutants, gate-level runs 24 of 24 | b323976, top-28 | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, record among them (recorded with `--record` at 9beb970) | b323976, top-28 | met |
+| static IR drop | at most 3% in all: 2.5% top, 0.5% slice | top 0.91% on VDD and VSS in `tests/ir` (each slice's current where it draws it), sign-off's ir check passes; slice 0.27% | 9b5c946, top-28 and slice-24 | met |
+| clock insertion from the corner pin, flat | at most 595 ps | 522.5 ps at SS, 384.9 ps at FF | 9b5c946, top-28, `tests/flat` | met |
+| skew across the hierarchy, flat | at most 100 ps | 76.6 ps at SS, 68.8 ps at FF (`fabric_clk` 4.9 ps) | 9b5c946, top-28, `tests/flat` | met |
+| flat timing across both levels | 0 ps or more | setup -2.8 ps at SS (two input paths, TNS -5.1 ps), hold +31.2 ps at SS and +6.1 ps at FF | 9b5c946, top-28, `tests/flat` | setup open |
+| fetch address and gather paths, flat | 0 ps or more | address +18.6 ps, gather +366.4 ps at SS | 9b5c946, top-28, `tests/flat` | met |
+| flat against hierarchical slack of every slice pin | within 5 ps | 7,284 of 8,146 over at SS, worst 32.9 ps | 9b5c946, top-28, `tests/flat` | open |
+| channels between slices | at most 12 µm | 9.99 µm | 9b5c946, top-28, `tests/targets` | met |
+| SLVT share | at most 35% of cells | 6.0% slice, 5.4% top | 9b5c946, slice-24 and top-28, `tests/targets` | met |
+| four-state reset simulation | no control output unknown | pass | 9b5c946, `tests/xprop/run.sh` | met |
+| scan shift through every chain | every chain shifts its length | slice 2 of 2, top 20 of 20 | 9b5c946, slice-24 and top-28, `tests/scan_shift/run.sh` | met |
+| late change: slice setup and hold, sign-off | 0 ps or more | +6.8 ps at SS, +8.6 ps at FF | b323976, full route 17, `l1i_slice_eco` sign-off | met |
+| late change: slice outline, pins, pin order, ports | kept | kept (frozen check, 4 of 4) | b323976, full route 17 | met |
+| late change: unchanged cells keep their places | 0 moved without a resize | -321 (`cells_moved - cells_resized`: 7 moved, 328 resized), within the record | b323976 and 9b5c946, full route 17 | met |
+| late change: cells added, removed, nets routed again (goals) | at most 1,800, 900, 3,600 | 2,883, 1,290, 13,074 (the whole slice routed again) | b323976, full route 17 | open |
+| late change: slice clock slew at TT | 60 ps | none over | b323976, full route 17 | met |
+| late change: slice DRC, LVS and routing | no class beyond a stock block's; pass | DRC and LVS pass; routing finds 5 M5 spacings between VSS straps and the wires of north-edge pins | b323976, full route 17 | open |
+| late change: slice IR, bench, gate-level runs, coverage, mutants | pass | pass (bench 15 of 15 with the line-end cases, 24 of 24 gate-level runs) | b323976, full route 17 | met |
+| late change: slice sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 checks pass, record among them; routing (the 5 M5 spacings) and goals open | 9b5c946, full route 17 | open |
+| late change: top sign-off with the changed slice | `SIGNOFF PASS` | `SIGNOFF OPEN`, 29 checks pass (setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF, LVS, DRC, routing, IR, frozen, goals); levels (the slice's run) and record (no row) open | 9b5c946, top-28 with full route 17's views | open |
+| late change: flat timing, insertion and skew | as frozen | setup -3.0 ps at SS (the two input paths of the frozen design), hold +31.2 ps at SS and +6.5 ps at FF, insertion 523.5 ps, skew 76.7 ps at SS; 7,281 slice-pin slacks more than 5 ps from hierarchical timing | 46d3b0a, `tests/flat` | setup open |
+| late change: static IR drop at the top | at most 2.5% | 0.91% on VDD and VSS (`tests/ir`); sign-off's ir check passes | 46d3b0a, `tests/ir` | met |
+| late change: slice utilization | 53% ± 1 on the final layout | 55.0% | 46d3b0a, full route 17, `tests/targets` on `build/eco` | open |
+| late change: scan shift and four-state check | every chain shifts; no control output unknown | slice 2 of 2 chains, top 20 of 20; four-state pass | 46d3b0a, full route 17, `tests/scan_shift`, `tests/xprop` on the patched RTL | met |
 
 The slice is far below its first estimate of 22,000 cells at every `PREFIX_BYTES` value (8,231 to
 9,254 cells after synthesis, `runs/prefix_bytes.rst`), so the default of 4 comes nearest and nothing is
@@ -169,8 +148,8 @@ bench run passes at `PREFIX_BYTES` 2, 3 and 4, but the fill rate is 2.779 cycles
 
 ## What is closed and what is open
 
-After Release 1.0 these are closed at the RTL, the specification and the bench. All but the last are
-laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the RTL of 4cf6ffa:
+After Release 1.0 these are closed at the RTL, the specification and the bench, and all of them are
+laid out in top-28, from the RTL of 7379192:
 - Four faults of the top, each mended at its cause with a bench run that fails before the mend and
   passes after it: a hang between a store in the sequencer and a line held for re-predecode queue
   space (run `store_queue_full`), slot fields kept by a fill with predecode disabled
@@ -192,8 +171,7 @@ laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the
 - The hold repair in scan shift reads the SEQ libraries without the clock gates' enable condition, as
   sign-off does, and leaves the SRAM inputs out of its repair (slice-24, `runs/l1i_slice_route.rst`).
 - The final stage reads the constraints again after its extraction, so that the input delays count
-  from the mean clock arrival with parasitics. On top-26 it gives the swap stage's figures, where
-  top-25's final stage had read 10.5 ps of hold less (`runs/l1i_top_route.rst`, section Top-26).
+  from the mean clock arrival with parasitics (`runs/l1i_top_route.rst`, section Top-26).
 - Pass control's request and engine clock gates are enabled by supersets that leave out the OR of
   the slices' 64 stop bits, and a replay's requests are put in at the output (7379192), with
   assertions that the enables are supersets and that the registers hold what a held pass needs. The
@@ -202,9 +180,7 @@ laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the
   coverage and mutants pass on this RTL (`signoff run signoff/l1i_top.toml --only
   lock,design,bench,mutants,coverage` at 1edb714), with the same six survivors as at 4cf6ffa, and
   the landing checks pass 7 of 7 at 1edb714 (`.ci/run` in a clean clone with an empty home, 3
-  threads). On
-  top-27's route the request gate's enables read +8.1 ps or more; after top-26's third ECO pass the
-  gate and its copy had read -46.52 and -41.44 ps.
+  threads). On top-28's route the request gate's enables read +8.1 ps or more.
 - The changed slice's pending rows name their items, and its chains are 1,163 and 1,169 flops, each
   of which shifts in exactly its length on full route 15's database (7f28c26).
 - Two faults of lines written with predecode disabled, mended at 4cf6ffa in the top's RTL, the
@@ -220,13 +196,12 @@ laid out in top-25, from the RTL of c4da46f, and all of them in top-26, from the
   `dec_valid_q` of a slice, bit 25 of an event counter, a bit of the snapshot's parity capture, pass
   control's `cmd_next_valid` and the queue head's wait term in `rtl/l1i_store_inv.sv`.
 
-- The top laid out from the mended RTL is signed off: top-28 (the RTL of 7379192, `make gds-l1i_top`
-  at 9beb970) ends `SIGNOFF PASS` with 29 checks (`signoff run signoff/l1i_top.toml --record` at
-  9beb970), setup +5.36 ps at SS, hold +7.25 ps at FF. The shift swap stage after the swap stage
-  times scan shift from its own extraction and took the core reset synchronizer's removal in shift
-  from -0.08 ps at FF (top-27, `make signoff` at 068e6dd) to +5.08 ps with two threshold swaps on
-  `core_rst_n`'s path; its check step stops the stage on top-27's database (-1.37 ps in its reading).
-  The top's record in `runs/signoff.csv` is top-28's.
+- The top laid out from the mended RTL, top-28, is signed off (subsection below). The shift swap
+  stage times scan shift from its own extraction after the swap stage, and two threshold swaps on
+  `core_rst_n`'s path give the core reset synchronizer's removal in shift +5.08 ps at FF.
+- The changed slice repeats from run to run: the change stage removes the old cones' cells in name
+  order (b323976), and the changed slice that `make signoff` builds, full route 17, is the one whose
+  figures `runs/signoff.csv` holds (`runs/l1i_slice_eco.rst`, section Full route 17).
 
 Closed before Release 1.0: the specification and review table with its rows C1 to C12, the two Murphi models (`make
 model`), the reference model, the RTL of both levels, constraints by mode, the flow from synthesis to
@@ -250,83 +225,81 @@ its specification (rows L2 to L5, all met), the gate-level runs, coverage, mutan
 four-state check. The kept top with the changed slice meets every timing item, LVS, DRC and routing of its
 sign-off, and its IR drop after the change is 0.91%.
 
+### `make signoff` at b323976
+
+The steps of `tests/signoff.sh` ran at b323976, and from the own checks of the frozen design on at
+9b5c946, which adds only the changed slice's recorded figures to `runs/signoff.csv`. They were started
+by hand in two streams, each step once its inputs were built, instead of in one sequence, and the
+sign-off runs took 4 to 6 jobs. The layouts were not rebuilt from an empty build: make found slice-24
+and top-28, made from empty builds with the files of 9beb970 (the slice at 8 threads, the top at 12),
+current, and ran again only the top's shift swap, final and GDS stages, whose script gained a comment
+at b323976. They gave the same two swaps and the same final figures. A whole run from an empty build
+at one commit takes longer than a session here (the top's layout alone took four hours at 12 threads)
+and has not been made.
+
+| step | result | commit |
+| --- | --- | --- |
+| layout-slice | nothing to rebuild | b323976 |
+| layout-top | shift swap, final and GDS stages again: the same 2 swaps, final setup +6.12 ps, hold +8.87 ps | b323976 |
+| signoff-slice | `SIGNOFF PASS`, 29 checks | b323976 |
+| signoff-top | `SIGNOFF PASS`, 30 checks | b323976 |
+| flat-timing | fails on setup (-2.8 ps at SS) and on the comparison with hierarchical timing, row `flat_timing` | 9b5c946 |
+| ir-top | passes, 0.91% on VDD and VSS | 9b5c946 |
+| scan-shift-slice, scan-shift-top | pass, 2 of 2 and 20 of 20 chains | 9b5c946 |
+| four-state | passes | 9b5c946 |
+| targets | passes, 26 of 26 | 9b5c946 |
+| eco-copies, eco-slice, eco-top | full route 17 (final setup +6.33 ps, hold +8.14 ps) and the kept top with its GDS | b323976 |
+| signoff-slice-eco | with `--record` at b323976, the run whose folder the top's levels check reads: `SIGNOFF OPEN`, 27 checks pass; as `make signoff` runs it, on its own folder: `SIGNOFF OPEN`, 28 checks pass, record among them (-321 against the recorded -321); routing (the 5 M5 spacings) and goals open | b323976, 9b5c946 |
+| signoff-top-eco | `SIGNOFF OPEN`, 29 checks pass; levels (the slice's run is open) and record (no row) open | 9b5c946 |
+| flat-timing-eco | fails on setup (-3.0 ps at SS, the same two input paths) and on the comparison with hierarchical timing, row `late_change_eco` | 46d3b0a |
+| ir-top-eco | passes, 0.91% | 46d3b0a |
+| scan-shift-slice-eco, scan-shift-top-eco | pass, 2 of 2 and 20 of 20 chains | 46d3b0a |
+| four-state-eco | passes | 46d3b0a |
+| targets-eco | 25 of 26: the changed slice's utilization, 55.0% against 53% ± 1, row `late_change_eco` | 46d3b0a |
+
+Every step that fails or stays open does so only on items that `signoff/pending` lists. The changed
+slice's record check, which failed at 068e6dd (-337 against the -314 of full route 7), passes on full
+route 17. The own checks of the late change ran at 46d3b0a, which adds only run records and pending
+rows. Each step's commit is the commit checked out when it started.
+
 Open (each in `signoff/pending` with its figure and cause):
 - Slice: its clock skew (49.2 ps against a 30 ps share).
-- Flat timing: on top-25 it meets setup (+5.8 ps at SS), hold, insertion and skew (97.3 ps at SS),
-  and 6,876 of 8,148 slice-pin slacks differ by more than 5 ps between flat and hierarchical timing
-  (worst 46.1 ps at `u_slice1/res_pos[0]`). On top-22, Release 1.0's top, flat setup is -2.3 ps at SS
-  into the gate enable of `u_r0_gate.u_icg_copy0` from `u_slice3/res_done[5]` and skew 105.4 ps at SS.
-  Every route of the ECO stage moves timing on its own, because it routes again about 2,000 kept nets
-  whose wire runs along a pin, every kept net over a changed cell and the clock trunk, whatever the
-  pass changed.
-- The top's own clock skew is 65.5 ps at SS in top-22's sign-off (66.7 ps in top-21, 60.6 ps in
-  top-20), against the plan's share of 60 ps.
+- Flat timing: on top-28 with slice-24 it misses setup by 2.8 ps at SS on two input paths of the
+  top (from `fill_data[133]` and `inv_slot[8]`), where the top's sign-off reads +5.36 ps on the first.
+  An input's delay counts from the register at the mean clock arrival, and flat timing takes that
+  mean over the slices' registers too (486.8 ps against 478.6 ps at SS), so each `core_clk` input
+  path reads about 8 ps less. Hold, insertion and skew meet their targets. 7,284 of 8,146 slice-pin
+  slacks differ by more than 5 ps between flat and hierarchical timing at SS (worst 32.9 ps at
+  `u_slice7/rst_n`).
+- The top's own clock skew is 65.1 ps at SS in top-28's sign-off, against the plan's share of 60 ps.
 - The fill port takes a line every 8.4 cycles when every line queues a re-predecode (bench run
   admission, 8.446 and 8.071 cycles in its two forms), about 6.5 cycles of fill port for each
   re-predecode against the one line slot that it takes. Reading the re-predecode sequencer in
   `rtl/l1i_store_inv.sv` accounts for most of it: the fill port is held from its QUIET step, which
   waits for fill staging to empty, through the read grant, two cycles of read latency, capture and the
   load into pass control, at least five cycles. This was read, not traced cycle by cycle.
-- The late change: the incremental route of the change beside the kept wires never finished (three
-  attempts, `runs/l1i_slice_eco.rst`), so every signal net of the changed slice is routed again,
-  which misses the ECO's goals for cells added (2,883 against 1,800), removed (1,290 against 900) and
-  nets routed again (13,096 against 3,600 on full route 16, 13,069 on full route 7). Full route 7, the database of the release,
-  has two shorts between kept clock wires and the M2 scan enable pins of new scan flops and one M2
-  corner spacing, which sign-off's LVS and routing checks find and the router could not report. The
-  stage now reads the kept wires with the router's checker before the route, but both routes with that
-  reading (full routes 9 and 10) ended with markers between kept clock wires (none of full route 9's
-  is in slice-23), and stopped on a rip-up with no net (fixed since). On slice-24 the route now holds
-  the kept clock nets as special wiring, which the router cannot move (full route 14, 7488393). Its
-  schedule ended at 116 markers, exactly as full route 12's with FIXED wires did: 111 between held
-  clock wiring and the rails next to clock buffer pins, on shapes that are the same in slice-24, and 5
-  at M5 pins of the slice's pin edge that a rip-up of their nets left in place. It was stopped in its
-  second rip-up, whose counts the router's repeated markers had doubled, and left no database. Full
-  route 16 (9beb970) holds the 231 kept clock nets unchanged and went through the swap, shift swap,
-  final, GDS and view stages; its sign-off passes 27 checks, slack (setup +8.3 ps, hold +8.1 ps),
-  DRC, frozen and record among them, and fails routing on 5 M5 spacings between VSS straps and the
-  wires of the north-edge pins `scan_out[1]` and `dec_state[23]`, `[59]`, `[95]` and `[131]`, which
-  slice-24's own route does not have: the change's route reaches those pins from the M4 track below
-  them, beside the strap's end, and no rip-up or later route of those nets moved it
-  (`runs/l1i_slice_eco.rst`, section Full route 16). After the change on full route 7 with the kept top-22, flat setup is -4.0 ps at SS on a top path from
-  `fill_line_addr[17]`, whose port budget counts from a mean clock latency that the changed slice
-  moved, skew is 104.9 ps, and the slice's utilization is 55.0% against 53% ± 1, because the change
-  adds its cells inside the kept outline. The kept top with full route 16's views (`signoff run signoff/l1i_top_eco.toml` at 9beb970, without `--record`) ends `SIGNOFF OPEN` with 29 checks passing, slack among them (setup +5.36 ps at SS, hold +7.25 ps at FF, removal in scan shift +5.08 ps at FF, as top-28's), and only its levels check (the slice's run) and its record (no row yet) open.
-- `make signoff` has not been run whole at the landing commit. Its layout and sign-off steps were run
-  one by one at 9beb970: the slice passes, the top passes (with `--record`), the changed slice fails
-  routing on its 5 M5 spacings and its goals, and the kept top is open on levels and record, each on
-  its pending row. Flat timing, `tests/ir`, `tests/targets`, scan shift and the four-state check of
-  that script were not run.
-- `doc/integration.rst` takes the top's outline, placement, pins and grid from the DEF of top-19 (the
-  same as top-18's), the clock arrival with the pin's driver from top-18's sign-off and the cell count
-  from top-20's; its port slack table, latency files and IR figures come from top-22's hand-off set.
-- Top-28 (the RTL of 7379192, laid out at 9beb970) is signed off, but flat timing, `tests/ir`,
-  `tests/targets`, scan shift and the hand-off views have not run on it or on top-27; top-27's 20
-  chains shift at 068e6dd, and top-28 differs from it by two threshold swaps. The hand-off views and
-  `doc/integration.rst` still come from top-22 (`runs/l1i_top_route.rst`, sections Top-27 and Top-28).
+- The late change (full route 17) routes every signal net of the changed slice again beside the 231
+  kept clock nets, which it holds unchanged, because three incremental routes of the change ended with
+  new markers. It misses the ECO's goals for cells added (2,883 against 1,800), removed (1,290
+  against 900) and nets routed again (13,074 against 3,600). Its sign-off as `make signoff` runs it
+  passes 28 checks, slack (setup +6.8 ps, hold +8.6 ps), DRC, LVS, frozen and record among them, and
+  fails routing on 5 M5
+  spacings between VSS straps and the wires of the north-edge pins `scan_out[1]` and
+  `dec_state[23]`, `[59]`, `[95]` and `[131]`, which slice-24's own route does not have: the change's
+  route reaches those pins from the M4 track below them, beside the strap's end, and no rip-up or
+  later route of those nets moved it (`runs/l1i_slice_eco.rst`, sections Full route 16 and 17).
+- The kept top with full route 17's views (top-28's database unchanged, its GDS with the changed
+  slice's) passes 29 checks of its sign-off and is open on levels, since the slice's run is open, and
+  on its record, which has no row. After the change, flat timing misses setup by 3.0 ps at SS on the
+  same two input paths as before it and 7,281 slice-pin slacks differ by more than 5 ps from
+  hierarchical timing, and the changed slice's utilization is 55.0% against 53% ± 1, because the
+  change adds its cells inside the kept outline.
+- `make signoff` has not been run from an empty build at one commit (subsection above).
+- The hand-off views and `doc/integration.rst` come from Release 1.0's top-22 and have not been
+  written from top-28.
 - `tb/run.sh` as committed builds the bench at Verilator's default -Os, and on this machine its first
   build was still compiling one generated 37 MB C++ file after 3 hours 41 minutes. The same runs built
   at -O0 take minutes.
-- Top-26, the top laid out from the RTL of 4cf6ffa, is not signed off. After three ECO passes and
-  the swap stage its final database reads -16.39 ps of setup at SS on the enable of pass control's
-  request stage clock gate, a path from the slices' resolve outputs through the OR of the 64 stop
-  bits that is SLVT throughout, -7.44 ps of hold on a scan shift path into `cmd_prefix[128]`, whose
-  clock the swap stage slowed, and two slice inputs over their slew limit (107.37 and 104.01 ps). Each
-  ECO pass's route took setup further than its repair mended (-61.26 ps after the detailed route,
-  -46.52 ps after the third pass). Its scan shift passes all 20 chains. Its sign-off run at fb53b4d
-  confirms these figures: slack fails with setup -16.39 ps at SS (3 of 29,128 endpoints) and hold
-  -7.44 ps at SS on the shift path, and at FF -2.91 ps from `inv_data[22]` into `store_data[22]`, and
-  electrical fails on the same two slice inputs. Nineteen checks had passed, LVS, DRC, the bench (16
-  of 16) and the gate-level runs (24 of 24) among them, and routing, IR and levels were still running
-  at this landing. Flat timing, `tests/ir` and `tests/targets` have not run on it, so no signed-off
-  top has been through the repaired scan shift hold stage. The top laid out with the RTL of c4da46f
-  (top-25) is not signed off either. Top-25's sign-off run ended with the
-  machine that held it, after 16 passing checks, and the swap stage left one slice input,
-  `u_slice1/res_state[33]`, at 100.05 ps of slew against the slice view's 100 ps (the flow's reading at
-  SS). Every top, flat, IR and
-  hand-off figure in this README that names top-18 to top-22 comes from the RTL before 38637aa, and
-  the hand-off views and `doc/integration.rst` have not been written again from top-25 or top-26.
-  The last finished top layout before top-26 is top-25 (RTL of c4da46f, GDS at 7488393), and the last
-  signed-off one is top-22 (Release 1.0); neither carries every mend.
 - Found by reading the RTL and not mended: no push is held for the slot of a queued re-predecode
   between its read and its load, so a carry change in that window can queue the slot a second time,
   against the queue rule of the interface specification. The cost is one extra re-predecode.
