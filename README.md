@@ -234,8 +234,7 @@ sign-off runs took 4 to 6 jobs. The layouts were not rebuilt from an empty build
 and top-28, made from empty builds with the files of 9beb970 (the slice at 8 threads, the top at 12),
 current, and ran again only the top's shift swap, final and GDS stages, whose script gained a comment
 at b323976. They gave the same two swaps and the same final figures. A whole run from an empty build
-at one commit takes longer than a session here (the top's layout alone took four hours at 12 threads)
-and has not been made.
+at one commit, in which the top's layout alone takes four hours at 12 threads, has not been made.
 
 | step | result | commit |
 | --- | --- | --- |
