@@ -418,8 +418,9 @@ Putting it in
 
 The stage creates the new cells and nets, the new registers as the scan flops that the flow uses, and
 moves every changed endpoint to its new cone. The cells that only the old cones used are removed, in
-rounds in name order so that the database comes out the same in every run, and so are their nets. A new register takes the clock leaf of the nearest register on the same clock gate,
-and joins the scan chain right before that register, whose scan enable it shares. The new cells are
+rounds in name order so that the database comes out the same in every run, and so are their nets. A
+new register takes the clock leaf of the nearest register on the same clock gate, and joins the scan
+chain right before that register, whose scan enable it shares. The new cells are
 placed by a global placement of their own with every old cell locked, and then legalized. An input
 port that nothing read before and the change reads gets the same hold cell and buffer as the
 neighbouring bits of its bus. All nets whose pins changed lose their wires, and so do old nets whose
