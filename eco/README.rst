@@ -320,8 +320,10 @@ pair, as they must. The top's table on top-15's ``final.odb`` against its ``fina
 items with no change in 209 s, and reached about 8 GB in sign-off and Yosys together. With
 ``final.odb`` itself as the start, the check stops with ``frozen.start is the final layout itself``.
 
-``make signoff`` (``tests/signoff.sh``) runs the ECO after the frozen levels: ``make eco-rtl``, ``make
-eco-change-l1i_slice``, ``make eco-change-l1i_top``, the sign-off of ``l1i_slice_eco`` into
+``make signoff`` (``tests/signoff.sh``) runs the ECO beside the frozen top, once the frozen slice is
+signed off: ``make eco-rtl``, ``make eco-change-l1i_slice`` while the top is laid out, then the
+slice's swap, final and view stages and ``make eco-change-l1i_top`` once the top's database is
+written, the sign-off of ``l1i_slice_eco`` into
 ``build/signoff/l1i_slice_eco`` and of ``l1i_top_eco``, and then flat timing, IR drop, scan shift,
 the four-state check and the targets on the changed databases (``build/flat_eco``, ``build/ir_eco``
 and so on). ``make handoff`` writes the views after the ECO as the sets ``l1i_slice_eco`` and

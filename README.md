@@ -333,7 +333,7 @@ only `SIGNOFF PASS` from it is signed off. `make model` needs the Debian package
 | `make model` | builds and checks the two Murphi models (outside CI) |
 | `make gds-l1i_slice`, `make abstract-l1i_slice`, `make gds-l1i_top` | the flow: synthesis, floorplan, power grid, scan, placement, clock tree, global route, hold repair in scan shift, detailed route, final views and GDS; each stage keeps a checkpoint in `build/LEVEL/` and runs again only when its inputs' content changes (`make STAGE-LEVEL` stops at a stage) |
 | `make picture-LEVEL` | draws the final GDS as `build/LEVEL/final.png` |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff` on each and the project's own checks, then the same after the late ECO (`tests/signoff.sh`); hours, outside CI |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff` on each and the project's own checks, then the same after the late ECO, the ECO in a second stream beside the top's layout and sign-off (`tests/signoff.sh`; THREADS for the layouts, SIDE_THREADS for the second stream during the top's layout, SIGNOFF_JOBS); hours, outside CI |
 | `make eco-change-l1i_top` | the top after the late ECO: its signed-off database copied to `build/eco/l1i_top` and its GDS streamed again with the changed slice |
 | `make check-l1i_slice` | holds the placed slice to its floorplan and scan targets |
 | `make ci` | the landing checks, also run by `.ci/run` |
