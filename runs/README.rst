@@ -940,6 +940,38 @@ hold slack at SS; signoff's own figures are in the record of each run.
      - 0
      - 0 (router)
      - 120,259
+   * - make signoff at 1506210, slice
+     - 1506210, ``make signoff`` in a clean clone with an empty build (12 threads)
+     - l1i_slice
+     - slice-24 again, its final DEF, netlist and views byte for byte; ``SIGNOFF PASS``, 28 checks
+       (lock not applicable in the clone's folder)
+     - +9.3 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (router), DRC pass
+     - 7,411
+   * - make signoff at 1506210, top
+     - 1506210, as above (12 threads)
+     - l1i_top
+     - top-28 again, its final DEF, netlist and SPEF byte for byte; ``SIGNOFF PASS``, 30 checks
+     - +5.36 (sign-off; final stage +6.12)
+     - 0 (final stage)
+     - +7.25 (sign-off at FF; scan shift removal +5.08)
+     - 0
+     - 0 (router)
+     - 120,259
+   * - make signoff at 1506210, changed slice
+     - 1506210, as above (change and route at 3 threads, the rest at 12)
+     - l1i_slice
+     - full route 17 again, its final DEF, netlist and views byte for byte; sign-off open on routing
+       (the same 5 M5 spacings) and its goals, 28 checks pass, record among them
+     - +6.8 (sign-off; final stage +6.33)
+     - 0
+     - +8.6 (sign-off; final stage +8.14)
+     - 0
+     - 117 router markers after the schedule (6 on routed nets)
+     - 7,411
 
 Records
 =======
@@ -976,3 +1008,5 @@ Records
   the first top from the RTL of 4cf6ffa, with its three ECO passes and swap stage, and top-27, with
   pass control's request and engine gates enabled off the stop OR, the route's loss against the
   global route and the extracted capacitance per layer, and top-28, with the shift swap stage.
+- ``make_signoff.rst``: ``make signoff`` at 1506210 from an empty build, its steps and the databases
+  that it repeated.
