@@ -220,6 +220,8 @@ Closed:
   scan shift, die area and record.
 - `make signoff` runs whole from a clean checkout in 4 hours 40 minutes, in two streams, and gives
   the same slice, top and changed slice as the earlier builds (`runs/make_signoff.rst`).
+- The landing checks (`.ci/run` in a clean clone with an empty home, 8 threads) pass 7 of 7 at
+  2833f92, in 16 minutes.
 - The late change's specification, patches, sign-off configurations and routed slice (`eco/`,
   `signoff/l1i_slice_eco.toml`, `signoff/l1i_top_eco.toml`). Its bench, coverage and mutants pass on
   the patched RTL. The change stage removes the old cones' cells in name order, so the changed slice
