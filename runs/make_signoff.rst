@@ -164,6 +164,12 @@ netlist, and in its SPEF but for the date line:
      - change and route at 3 threads, swap to views at 12
      - the reroute log, round by round, and the LEF and the SS and FF timing views
 
+The run's layouts are therefore the pictures of top-28 and full route 17, drawn from those builds:
+
+.. image:: l1i_top28_final.png
+
+.. image:: l1i_slice_eco_route17.png
+
 The changed slice's record check passes again (``cells_moved_unresized`` -321 against the recorded
 -321), so the change stage's order by cell name holds at a third thread count. The top took 2 hours
 30 minutes from its synthesis to its GDS, against about 4 hours for top-28 itself, which shared the
